@@ -1,0 +1,569 @@
+Tagged-send match engine: specification
+=======================================
+
+The engine matches tagged sends arriving from the network against receives
+posted by the host, for one 200 Gb/s port of the NIC. Headers arrive from the
+packet parser, posted receives from the queue engine. A header that finds its
+receive is forwarded and its payload is written to host memory over the DMA
+stream. A header that finds none is stored, its eager payload is dropped, and
+the sender is told to wait until the receive is posted, when the engine pulls
+the message. Every packet is checked against its message's sequence window, so
+that retransmissions and late originals are never placed twice.
+
+This document is the plan of record for the implementation. Each binding rule
+has an identifier (REQ-xx-nn). The verification plan (``doc/verification.rst``)
+maps every identifier to its tests. Bit-level interface details are repeated in
+``doc/interface.rst`` where they are seen at the ports.
+
+Definitions
+-----------
+
+Key
+  The pair (source, tag): 16 + 64 bits.
+Bucket
+  ``hash(source, tag)``, 8 bits. The posted table and the unexpected store
+  share it, so key conflicts are bucket conflicts.
+Message
+  One of 128 message slots, numbered by the sender (``msg``, 7 bits), with a
+  4-bit generation (``gen``) that the sender advances for every new use of the
+  slot and for every new attempt after a retry request.
+Packet
+  One header and its payload of 1 to 4096 bytes. Packet ``psn`` of a message
+  covers message bytes ``psn*4096`` to ``psn*4096 + len - 1``.
+Operation
+  One entry into the match pipeline: a header, a posted receive (post lane),
+  or an insert of a posted receive (header lane).
+Acceptance order
+  Operations are ordered by the cycle in which their port accepted them. A
+  posted receive and a header accepted in the same cycle are ordered with the
+  posted receive first. Every outcome is defined by this order (REQ-MT-01).
+Utilization
+  Standard-cell area of the scan-mapped netlist (each flop at its scan cell's
+  area; no fill, tap or decap) over the core area less the macro area.
+  Padding is not counted; the placed density with padding is reported beside
+  it.
+Placed instances
+  Standard cells after detailed placement, without fill, tap or decap cells.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Rule
+   * - REQ-CK-01
+     - ``core_clk`` runs at 900 MHz (1111 ps) and clocks every unit except the
+       register block. ``fab_clk`` runs at 400 MHz (2500 ps), asynchronous to
+       ``core_clk``, and clocks the AHB-Lite slave and its shadow registers.
+   * - REQ-CK-02
+     - ``core_rst_n`` and ``fab_rst_n`` are active low and may be asserted
+       asynchronously, alone or together. Each is released through a two-flop
+       synchroniser in its own domain, and every register uses the
+       synchronised reset synchronously. Each reset is also synchronised into
+       the other domain.
+   * - REQ-CK-03
+     - A core reset clears every message state to idle, every valid bit of
+       both tables, the overflow queue, the in-flight records, the staging
+       ring and all queues. Macro contents are not cleared; a record is
+       never used before it is written (REQ-RS-02).
+   * - REQ-CK-04
+     - No port accepts a transfer while the logic behind it is in reset:
+       ``hdr_ready``, ``pl_ready`` and ``post_ready`` are low while the core
+       domain is in reset and in the first cycle after it ends; ``dma_tvalid``,
+       ``rsp_valid`` and ``hdr_dec_valid`` are low while it is in reset.
+   * - REQ-CK-05
+     - A fabric reset alone returns the AHB slave to idle and clears the
+       configuration shadow to its reset values; the core domain keeps its
+       tables, messages and traffic, and keeps its configuration registers.
+   * - REQ-CK-06
+     - Mode ``func``: both clocks at speed, ``scan_en`` = 0. Mode ``shift``:
+       both clocks at 100 MHz, ``scan_en`` = 1. Every flop is a scan flop;
+       23 chains on ``core_clk`` and one on ``fab_clk``, stitched by location.
+       The RTL carries ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]``
+       with the outputs tied low until the chains are stitched.
+   * - REQ-CK-07
+     - Clock gates are the kit's integrated clock gate behind the wrapper
+       ``tme_icg``, with the test enable on ``scan_en``.
+
+Crossings
+~~~~~~~~~
+
+Configuration moves from ``fab_clk`` to ``core_clk``, and counter snapshots
+move back, each by a four-phase request and acknowledge handshake through
+two-flop synchronisers. The data is held stable in its source domain from the
+request until the acknowledge returns; held data registers are not reset and
+load only when a request starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Rule
+   * - REQ-CD-01
+     - While either domain is in reset, both ends of every handshake return
+       to idle, and a receiving end ignores requests until both resets have
+       ended. A configuration write that is cut by a reset is either applied
+       whole or not at all; a torn word never reaches the core.
+   * - REQ-CD-02
+     - An AHB access to a core-domain register (configuration write, counter
+       snapshot) while the core domain is in reset ends at once with an ERROR
+       response (two cycles, ``ahb_hresp`` = 1). Reads of the fabric-side
+       identification register are served in any case.
+   * - REQ-CD-03
+     - Every crossing path is bounded by ``set_max_delay
+       -ignore_clock_latency`` of at most 1.111 ns with ``set_false_path
+       -hold``.
+
+Header interface (west)
+-----------------------
+
+``hdr_valid``/``hdr_ready`` carry one 256-bit header descriptor per transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - ``tag``
+     - 64-bit tag
+   * - 79:64
+     - ``src``
+     - source identifier
+   * - 86:80
+     - ``msg``
+     - message slot, 0 to 127
+   * - 87
+     - reserved
+     - ignored
+   * - 91:88
+     - ``gen``
+     - generation of the message slot
+   * - 93:92
+     - ``cls``
+     - 0 first eager packet, 1 eager continuation, 2 pulled data, 3 reserved
+   * - 95:94
+     - reserved
+     - ignored
+   * - 103:96
+     - ``psn``
+     - packet sequence number in the message, 0 to 255
+   * - 111:104
+     - reserved
+     - ignored
+   * - 124:112
+     - ``len``
+     - payload length in bytes, 1 to 4096
+   * - 127:125
+     - reserved
+     - ignored
+   * - 148:128
+     - ``mlen``
+     - message length in bytes, 1 to 1,048,576 (value 0 means 1,048,576)
+   * - 255:149
+     - reserved
+     - parser metadata, ignored
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Rule
+   * - REQ-HI-01
+     - The engine accepts one header a cycle while ``hdr_ready`` is high.
+       ``hdr_ready`` falls when the skid buffer is full, when the decision
+       queue of the staging unit is full (16 decided packets whose payload has
+       not ended), or while the core is in reset.
+   * - REQ-HI-02
+     - Every accepted header gets exactly one decision, in acceptance order:
+       ``hdr_dec_valid`` high for one cycle with ``hdr_dec_drop`` = 1 for a
+       drop and 0 for a forward. There is no ready on the decision.
+   * - REQ-HI-03
+     - Without contention the decision is given 4 cycles after the accepting
+       cycle at the ports (the C4 register drives ``hdr_dec_valid`` and
+       ``hdr_dec_drop``), and never more than 8 (FIGURE ``decision_cycles``).
+   * - REQ-HI-04
+     - A header with ``cls`` = 3, ``len`` = 0, ``len`` > 4096, or
+       ``psn*4096 >= mlen`` is dropped and counted as a protocol error. Its
+       payload is still taken and discarded.
+   * - REQ-HI-05
+     - The bucket is the exclusive OR of the ten bytes of {``src``, ``tag``}
+       and the low byte of the ``HASH_SEED`` register.
+
+Payload interface (west)
+------------------------
+
+``pl_valid``/``pl_ready`` carry 256-bit beats with ``pl_keep[31:0]`` (byte 0 in
+bits 7:0), ``pl_last`` on the last beat of a packet and ``pl_err`` on the last
+beat of a packet that the parser found bad. Payloads arrive in the order of
+their headers, one per accepted header; a payload may start before, with or
+after its header's decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Rule
+   * - REQ-PL-01
+     - Every beat but the last of a packet has all 32 keep bits set; the last
+       has keep bits 0 to n-1 set. A packet's byte count is the sum of its
+       keep bits.
+   * - REQ-PL-02
+     - A packet ends well when its last beat has ``pl_err`` = 0 and its byte
+       count equals the header's ``len``. Otherwise it ends badly.
+   * - REQ-PL-03
+     - ``pl_ready`` falls only when the staging ring has no free beat, while a
+       discarded tail waits for the command queue to empty (REQ-ST-04), or
+       while the core is in reset.
+
+Posted receive interface (north)
+--------------------------------
+
+``post_valid``/``post_ready`` carry one 128-bit posted receive descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - ``tag``
+     - tag to match
+   * - 79:64
+     - ``src``
+     - source to match
+   * - 127:80
+     - ``addr``
+     - host byte address of the receive buffer (48 bits, zero-extended to 64)
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Rule
+   * - REQ-PI-01
+     - ``post_ready`` falls only when the posted overflow queue is full
+       (8 entries) or while the core is in reset.
+   * - REQ-PI-02
+     - The receive buffer is taken to hold the whole message; its length is
+       not checked.
+
+DMA interface (east)
+--------------------
+
+AXI4-Stream, ``dma_tvalid``/``dma_tready``, ``dma_tdata[255:0]``,
+``dma_tkeep[31:0]``, ``dma_tlast`` and ``dma_tuser[63:0]``, the host byte
+address of the beat's first byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Rule
+   * - REQ-DM-01
+     - Only bytes of forwarded packets leave, in payload order, each beat with
+       the host address ``addr + psn*4096 + 32*beat``. ``dma_tlast`` marks the
+       last beat of a DMA command (a chunk, REQ-ST-02).
+   * - REQ-DM-02
+     - Beats leave back to back while ``dma_tready`` is high and committed
+       data is waiting: 230 Gb/s at 900 MHz (FIGURE ``payload_gbps``).
+   * - REQ-DM-03
+     - ``dma_tvalid`` and the data stay stable until ``dma_tready``.
+
+Response interface (east)
+-------------------------
+
+``rsp_valid``/``rsp_ready`` carry one 128-bit response to the transmit
+scheduler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``kind``
+     - 1 ACK, 2 RESTART-WAIT, 3 RESTART-RETRY, 4 PULL
+   * - 7:4
+     - ``gen``
+     - generation of the message
+   * - 14:8
+     - ``msg``
+     - message slot
+   * - 15
+     - reserved
+     - 0
+   * - 31:16
+     - ``src``
+     - source of the message
+   * - 39:32
+     - ``psn``
+     - ACK: the packet acknowledged; otherwise 0
+   * - 60:40
+     - ``count``
+     - ACK: bytes placed of the message; PULL: message length; otherwise 0
+   * - 63:61
+     - reserved
+     - 0
+   * - 127:64
+     - ``tag``
+     - PULL: the message's tag; otherwise 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Rule
+   * - REQ-RP-01
+     - Responses of each kind leave in the order of their causes. Between
+       kinds, ACK has priority, then PULL, then the two restarts; the order
+       between kinds is otherwise free.
+   * - REQ-RP-02
+     - A full response queue holds its producer: an ACK queue of 8, a restart
+       queue of 4 and a pull queue of 4. A held producer stalls the header
+       lane at C4 (REQ-MT-09); nothing is lost.
+
+Match rules
+-----------
+
+Posted table: 256 buckets by ``PT_WAYS`` ways (3 to 6, default 4) of the
+128-bit posted descriptor, valid bits and a per-bucket posting order in flops.
+Unexpected store: 256 buckets by 2 ways of a 128-bit header record
+(``tag``, ``src``, ``msg``, ``gen``, ``mlen``), valid bits and arrival order in
+flops, behind a two-entry write buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Rule
+   * - REQ-MT-01
+     - Every outcome is as if operations were executed one at a time in
+       acceptance order, with the exceptions REQ-MT-06 and REQ-MT-07.
+   * - REQ-MT-02
+     - A first packet (``cls`` = 0) of a message whose state is idle, or done
+       or retry with another ``gen``, is matched against the posted table of
+       its bucket. The oldest valid entry with the same key hits, is
+       invalidated, and the packet is forwarded to the entry's address; the
+       message becomes placing with the packet's ``gen``.
+   * - REQ-MT-03
+     - Such a first packet that misses is stored in the unexpected store if a
+       way of its bucket is free; its payload is dropped, the message becomes
+       restarted, and a RESTART-WAIT response is queued.
+   * - REQ-MT-04
+     - If both unexpected ways of the bucket are valid, the header is not
+       stored; its payload is dropped, the message becomes retry with the
+       packet's ``gen``, a RESTART-RETRY response is queued, and the
+       event is counted. The sender sends the message again with a new
+       ``gen``.
+   * - REQ-MT-05
+     - A posted receive first looks up the unexpected store of its bucket
+       (post lane). The oldest valid stored header with the same key hits: it
+       is invalidated, its message becomes pulling, the receive's address is
+       written as the message's buffer address, and a PULL response is
+       queued. A receive that misses is inserted into a free way of its
+       bucket as the youngest entry.
+   * - REQ-MT-06
+     - A receive whose bucket has no free way, or whose bucket already has
+       receives waiting, enters the posted overflow queue (8 entries, posting
+       order); receives of other buckets pass it. While it waits it is not
+       visible to headers: a header with its key misses and is stored
+       (REQ-MT-03). When a header is stored in a bucket with waiting
+       receives, and when a way of that bucket frees, the waiting receives of
+       that bucket repeat their unexpected-store lookup in posting order; the
+       oldest one that misses is inserted if a way is free. This is the
+       ordering exception that a full bucket allows: the message is pulled,
+       not placed eagerly.
+   * - REQ-MT-07
+     - A first packet refused by a full unexpected bucket (REQ-MT-04) is not
+       seen by later receives; its message is delivered by the sender's next
+       attempt. This is the ordering exception that a full unexpected bucket
+       allows.
+   * - REQ-MT-08
+     - A posted receive whose unexpected-store lookup missed, and a header with
+       the same key that is stored before the receive's insert is final, meet:
+       the insert is cancelled and the receive repeats its lookup, so it
+       pulls that header.
+   * - REQ-MT-09
+     - The header lane stalls as a whole at C4 when a header must store and
+       the write buffer is full, or when its response queue is full. Stalls
+       cost throughput only; outcomes stay those of REQ-MT-01.
+   * - REQ-MT-10
+     - A header of a full bucket-free workload runs at one per cycle; only
+       inserts take a header-lane slot. A receive that hits a stored header
+       costs no header slot (FIGURE ``headers_per_cycle``).
+
+Message states
+--------------
+
+Each of the 128 message slots has a state and a generation in flops with
+reset, and a 128-bit record in two register-file macros: ``u_rs_hi`` holds the
+buffer address, ``u_rs_lo`` the bytes placed (21 bits), the window base
+(8 bits) and the 32-packet bitmap. The record of a message with packets in
+flight is held in flops (the in-flight records) and written back when its last
+packet in flight ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - idle
+     - never used since reset
+   * - placing
+     - matched on its first packet; eager packets are placed
+   * - restarted
+     - stored as unexpected; waiting for a posted receive
+   * - pulling
+     - a receive hit the stored header; pulled data is placed
+   * - done
+     - every byte placed and acknowledged; duplicates are acknowledged again
+   * - retry
+     - refused by a full unexpected bucket; waiting for a new ``gen``
+
+Packet rules, for a header of message ``m``, generation ``g``, class ``c``
+and sequence ``p``, where ``S`` and ``G`` are the state and generation of
+``m``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Case
+     - Decision and effect
+   * - REQ-RS-01
+     - ``c`` first, and ``S`` idle, or ``S`` done or retry with ``g`` /= ``G``
+     - matched (REQ-MT-02 to REQ-MT-04)
+   * - REQ-RS-02
+     - ``S`` idle and ``c`` not first
+     - drop, counted as out-of-state; the macro record is not read
+   * - REQ-RS-03
+     - ``S`` placing and ``c`` eager, or ``S`` pulling and ``c`` pulled, with
+       ``g`` = ``G``
+     - window check: forward when ``base <= p < base+32``, its bitmap bit is
+       clear and ``p`` is not in flight; drop and ACK again when
+       ``p < base`` or the bit is set (duplicate); drop without ACK when ``p``
+       is in flight; drop and count when ``p >= base+32``
+   * - REQ-RS-04
+     - ``S`` restarted or pulling, ``c`` eager, ``g`` = ``G``
+     - drop, counted as a late original; no state change
+   * - REQ-RS-05
+     - ``S`` done, ``g`` = ``G``
+     - drop and ACK again (duplicate after a lost ACK)
+   * - REQ-RS-06
+     - ``S`` retry, ``g`` = ``G``
+     - drop, counted as a late original of the refused attempt
+   * - REQ-RS-07
+     - ``S`` placing, restarted or pulling with ``g`` /= ``G``; ``S``
+       restarted and ``c`` pulled; ``S`` placing and ``c`` pulled; ``S`` done
+       or retry with ``g`` /= ``G`` and ``c`` not first
+     - drop, counted as out-of-state
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Rule
+   * - REQ-RS-08
+     - A forwarded packet is entered as in flight. Its bitmap bit, bytes placed
+       and ACK are written only when its payload ends well; the ACK carries
+       the bytes placed after it. A bad end clears the in-flight entry, sends
+       no ACK and is counted; the retransmission is then accepted.
+   * - REQ-RS-09
+     - The window base advances over every set bitmap bit from bit 0, and the
+       bitmap shifts with it.
+   * - REQ-RS-10
+     - When the bytes placed reach ``mlen`` the message becomes done.
+   * - REQ-RS-11
+     - A first packet that ends badly leaves its message placing, so its
+       retransmission is not matched again and is placed by the window rule.
+   * - REQ-RS-12
+     - At most 16 packets are in flight; a header that would exceed this waits
+       in C1.
+
+Payload staging
+---------------
+
+The staging ring holds 128 beats (4 KB) in four 128x64 register files. Beats
+are written as they arrive into the range of their packet. A queue of packet
+ranges is paired in order with the decisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Rule
+   * - REQ-ST-01
+     - Bytes commit only after the match decides forward. A drop frees exactly
+       its own packet's range; the write pointer never moves back over a
+       later packet.
+   * - REQ-ST-02
+     - A forwarded packet is committed in chunks of up to 8 beats (256 bytes):
+       a chunk ends after 8 beats or at the packet's last beat. Each chunk
+       becomes one DMA command. The command queue holds 16 commands, as many
+       as the ring has chunks.
+   * - REQ-ST-03
+     - The DMA side reads the macros with the next read address when a beat
+       is taken, so that beats leave back to back (CTU CAN FD IP Core, merge
+       request "RX Buffer RAM pipeline"). A beat written in the cycle in which
+       it is read is bypassed from the write data.
+   * - REQ-ST-04
+     - A forwarded packet that ends badly discards its uncommitted tail, and
+       does so only when no DMA command is pending; until then ``pl_ready`` is
+       low (omap_target: Verification Report, section 2, the finding on a
+       write ended right after a complete chunk). Committed chunks are still
+       written; the retransmission rewrites the same host bytes.
+   * - REQ-ST-05
+     - A dropped packet's beats never reach the DMA stream.
+
+Registers (south, AHB-Lite on ``fab_clk``)
+------------------------------------------
+
+32-bit AHB-Lite slave, word accesses only (``ahb_hsize`` = 2); a narrower or
+unaligned access ends with an ERROR response. Unmapped addresses read 0 and
+ignore writes. The map is in ``doc/interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Rule
+   * - REQ-RG-01
+     - ``CTRL.ENABLE`` (reset 1) and ``HASH_SEED`` reach the core through
+       one configuration handshake; a write completes on the AHB bus only
+       when the core has taken it (the slave inserts wait states).
+   * - REQ-RG-02
+     - A write of 1 to ``SNAPSHOT`` copies every core counter at one core
+       cycle into the fabric-side shadow; reads of the counters return the
+       shadow. The access completes when the copy is in the shadow.
+   * - REQ-RG-03
+     - Counters are 32 bits and wrap. A core reset clears them.
+   * - REQ-RG-04
+     - ``CTRL.ENABLE`` = 0 holds ``hdr_ready`` and ``post_ready`` low after
+       the current transfers; traffic already accepted completes.
+   * - REQ-RG-05
+     - ``HASH_SEED`` may be changed only while both tables are empty.
+
+Size and sizing parameter
+-------------------------
+
+``PT_WAYS`` (3 to 6) is the only sizing parameter. It sets the number of
+posted-table macros and nothing else of the interfaces. Its value is chosen
+from the first synthesis to come nearest 50,000 placed instances; the
+figure and the run that gave it are in the README.
+
+Physical plan
+-------------
+
+The block is one flat level. The outline is about 1.6:1 with the long edges
+north and south, sized for 52% utilization from the first synthesis. The top's
+power grid is drawn on M8 and M9 and is not the block's. The top's M8 straps
+run east to west; VDD straps are centred at y = 5.4 um + 21.6 um k and VSS
+straps at y = 16.2 um + 21.6 um k from the block's origin. The block's M6
+straps lie directly under them, and its supply pins are minimum-width M7
+landings on unreserved M7 tracks over each M6 strap.
