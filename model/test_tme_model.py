@@ -1,0 +1,1038 @@
+"""Directed tests of the reference model, one or more per rule of the specification."""
+
+import json
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from tme_model import (  # noqa: E402
+    CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, FREE_WINDOW, PACKET_BYTES, Trace, bucket_of,
+    decode_header, encode_header, key_in_bucket)
+
+SRC = 0x0A0B
+GAP = 20
+ADDR = 0x1000_0000
+
+
+def tag_in(bucket, index, src=SRC):
+    return key_in_bucket(bucket, src, 0x100 + index)
+
+
+class Scenario:
+    """Trace with a cycle cursor; every call moves the cursor GAP cycles on."""
+
+    def __init__(self, pt_ways=4):
+        self.trace = Trace(pt_ways=pt_ways)
+        self.cycle = 0
+
+    def at(self, cycle):
+        if cycle is None:
+            cycle = self.cycle
+        self.cycle = max(self.cycle, cycle) + GAP
+        return cycle
+
+    def wait(self, cycles):
+        self.cycle += cycles
+
+    def post(self, tag, addr, cycle=None, src=SRC):
+        self.trace.post(self.at(cycle), src, tag, addr)
+
+    def header(self, tag, msg, gen=1, cls=CLS_FIRST, psn=0, length=64, mlen=None, cycle=None, src=SRC, **extra):
+        if mlen is None:
+            mlen = (psn + 1) * PACKET_BYTES
+        cycle = self.at(cycle)
+        end = self.trace.header(cycle, src, tag, msg, gen, cls, psn, length, mlen, **extra)
+        self.cycle = max(self.cycle, end + GAP)
+        return end
+
+    def reset(self, cycle=None):
+        self.trace.reset(self.at(cycle))
+
+    def run(self):
+        result = self.trace.run()
+        self.result = result
+        return result
+
+
+def reasons(result):
+    return [decision["reason"] for decision in result["decisions"]]
+
+
+def drops(result):
+    return [decision["drop"] for decision in result["decisions"]]
+
+
+def kinds(result, queue):
+    return [response["kind"] for response in result["responses"][queue]]
+
+
+def addresses(result):
+    return [decision["addr"] for decision in result["decisions"]]
+
+
+def hexaddr(value):
+    return "%016x" % value
+
+
+class ModelCase(unittest.TestCase):
+    def assertClean(self, result):
+        self.assertEqual(result["errors"], [])
+        self.assertEqual(result["free"], [])
+
+    def counter(self, result, name):
+        return result["counters"][name]
+
+
+# HEADER INTERFACE
+
+class HeaderRules(ModelCase):
+    def test_req_hi_04_protocol_errors(self):
+        scenario = Scenario()
+        tag = tag_in(3, 0)
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=1, cls=CLS_RESERVED)
+        scenario.header(tag, msg=1, length=0, mlen=64)
+        scenario.header(tag, msg=1, length=4097, mlen=8192)
+        scenario.header(tag, msg=1, psn=1, length=64, mlen=PACKET_BYTES)
+        scenario.header(tag, msg=1, length=64, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["protocol_error"] * 4 + ["match"])
+        self.assertEqual(self.counter(result, "PROTOCOL_ERRORS"), 4)
+        self.assertEqual(self.counter(result, "HDR_DROPPED"), 4)
+        self.assertEqual(self.counter(result, "OUT_OF_STATE"), 0)
+        # payloads of the errors are taken and discarded: the stream holds only the last packet
+        self.assertEqual(len(result["dma"]), 2)
+        self.assertEqual(result["dma"][0]["addr"], hexaddr(ADDR))
+
+    def test_req_hi_04_mlen_zero_is_one_mebibyte(self):
+        scenario = Scenario()
+        tag = tag_in(3, 0)
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=1, length=64, mlen=0)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=255, length=64, mlen=0)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "outside"])
+        self.assertEqual(self.counter(result, "PROTOCOL_ERRORS"), 0)
+
+    def test_req_hi_05_bucket_hash(self):
+        tag = 0x0807060504030201
+        self.assertEqual(bucket_of(0x0102, tag, 0), 0x0B)
+        self.assertEqual(bucket_of(0x0102, tag, 0x5A), 0x0B ^ 0x5A)
+        self.assertEqual(bucket_of(0x0102, tag, 0x15A), 0x0B ^ 0x5A)
+        for bucket in (0, 17, 255):
+            self.assertEqual(bucket_of(SRC, tag_in(bucket, 7), 0), bucket)
+        # five receives of one bucket: the fifth waits; another bucket does not
+        scenario = Scenario()
+        for index in range(5):
+            scenario.post(tag_in(40, index), ADDR + index * 0x100000)
+        scenario.post(tag_in(41, 0), ADDR)
+        result = scenario.run()
+        self.assertEqual(self.counter(result, "POSTS_QUEUED"), 1)
+
+    def test_header_field_coding(self):
+        word = encode_header(0x1122334455667788, 0xBEEF, 0x55, 0xA, 2, 0x12, 4096, 0x100000)
+        fields = decode_header(word)
+        self.assertEqual(fields, {"tag": 0x1122334455667788, "src": 0xBEEF, "msg": 0x55, "gen": 0xA, "cls": 2,
+                                  "psn": 0x12, "len": 4096, "mlen": 0x100000})
+
+
+# MATCH RULES
+
+class MatchRules(ModelCase):
+    def test_req_mt_04_same_cycle_pull_is_free(self):
+        scenario = Scenario()
+        key_a, key_b, key_c = tag_in(9, 0), tag_in(9, 1), tag_in(9, 2)
+        scenario.header(key_a, msg=1)
+        scenario.header(key_b, msg=2)
+        cycle = scenario.cycle
+        scenario.trace.post(cycle, SRC, key_a, ADDR)
+        scenario.trace.header(cycle, SRC, key_c, 3, 1, CLS_FIRST, 0, 64, 64)
+        result = scenario.run()
+        self.assertEqual(result["errors"], [])
+        # the receive is first in acceptance order, but a refusal is allowed too
+        self.assertEqual(kinds(result, "restart"), ["RESTART-WAIT"] * 3)
+        self.assertEqual(result["responses"]["pull"][0]["msg"], 1)
+        self.assertEqual([item["rule"] for item in result["free"]], ["REQ-MT-04"])
+        post = [event for event in scenario.trace.events if event["type"] == "post"][-1]
+        post["cycle"] -= 1
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(kinds(result, "restart"), ["RESTART-WAIT"] * 3)
+
+    def test_req_mt_01_receive_before_header(self):
+        trace = Trace()
+        tag = tag_in(9, 0)
+        trace.post(100, SRC, tag, ADDR)
+        trace.header(108, SRC, tag, 1, 1, CLS_FIRST, 0, 64, 64)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match"])
+
+    def test_req_mt_01_header_before_receive(self):
+        scenario = Scenario()
+        tag = tag_in(9, 0)
+        scenario.header(tag, msg=1)
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=1, cls=CLS_PULLED, length=64, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["stored", "forward"])
+        self.assertEqual(kinds(result, "pull"), ["PULL"])
+
+    def test_req_mt_02_oldest_entry_hits(self):
+        scenario = Scenario()
+        tag = tag_in(12, 0)
+        scenario.post(tag, ADDR)
+        scenario.post(tag, ADDR + 0x200000)
+        scenario.header(tag, msg=5, gen=3, length=100, mlen=8192)
+        scenario.header(tag, msg=5, gen=3, cls=CLS_EAGER, psn=1, length=100, mlen=8192)
+        scenario.header(tag, msg=6, gen=1, length=64, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "forward", "match"])
+        self.assertEqual(addresses(result), [hexaddr(ADDR), hexaddr(ADDR + PACKET_BYTES), hexaddr(ADDR + 0x200000)])
+        self.assertEqual(self.counter(result, "HDR_FORWARDED"), 3)
+
+    def test_req_mt_03_miss_is_stored(self):
+        scenario = Scenario()
+        scenario.header(tag_in(12, 0), msg=7, gen=2, length=300, mlen=300, src=0x3344)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(drops(result), [1])
+        restart = result["responses"]["restart"][0]
+        self.assertEqual((restart["kind"], restart["gen"], restart["msg"], restart["src"]), ("RESTART-WAIT", 2, 7, 0x3344))
+        self.assertEqual(restart["word"], "%032x" % (2 | 2 << 4 | 7 << 8 | 0x3344 << 16))
+        self.assertEqual(result["dma"], [])
+        self.assertEqual(self.counter(result, "UX_STORED"), 1)
+
+    def test_req_mt_04_retry_on_full_unexpected_bucket(self):
+        scenario = Scenario()
+        scenario.header(tag_in(20, 0), msg=1)
+        scenario.header(tag_in(20, 1), msg=2)
+        scenario.header(tag_in(20, 2), msg=3, gen=4)
+        scenario.header(tag_in(20, 2), msg=3, gen=4, cls=CLS_EAGER, psn=1, mlen=8192)
+        scenario.header(tag_in(20, 2), msg=3, gen=4)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["stored", "stored", "retry", "late", "late_repeat"])
+        self.assertEqual(kinds(result, "restart"), ["RESTART-WAIT", "RESTART-WAIT", "RESTART-RETRY", "RESTART-RETRY"])
+        self.assertEqual(result["responses"]["restart"][2]["gen"], 4)
+        self.assertEqual(self.counter(result, "RETRY_REFUSED"), 1)
+        self.assertEqual(self.counter(result, "LATE_ORIGINALS"), 2)
+
+    def test_req_mt_05_receive_pulls_oldest_stored_header(self):
+        scenario = Scenario()
+        tag = tag_in(30, 0)
+        scenario.header(tag, msg=10, gen=1, length=64, mlen=5000, src=SRC)
+        scenario.header(tag, msg=11, gen=1, length=64, mlen=64, src=SRC)
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=10, gen=1, cls=CLS_PULLED, psn=0, length=4096, mlen=5000)
+        scenario.header(tag, msg=10, gen=1, cls=CLS_PULLED, psn=1, length=904, mlen=5000)
+        result = scenario.run()
+        self.assertClean(result)
+        pull = result["responses"]["pull"][0]
+        self.assertEqual((pull["msg"], pull["count"], pull["tag"]), (10, 5000, tag))
+        self.assertEqual(pull["word"], "%032x" % (4 | 1 << 4 | 10 << 8 | SRC << 16 | 5000 << 40 | tag << 64))
+        self.assertEqual(reasons(result)[2:], ["forward", "forward"])
+        self.assertEqual(addresses(result)[2:], [hexaddr(ADDR), hexaddr(ADDR + PACKET_BYTES)])
+        self.assertEqual([ack["count"] for ack in result["responses"]["ack"]], [4096, 5000])
+        self.assertEqual(self.counter(result, "PULLS"), 1)
+
+    def test_req_mt_05_pull_count_of_largest_message(self):
+        scenario = Scenario()
+        tag = tag_in(30, 0)
+        scenario.header(tag, msg=10, length=64, mlen=0)
+        scenario.post(tag, ADDR)
+        result = scenario.run()
+        self.assertEqual(result["responses"]["pull"][0]["count"], 1 << 20)
+
+    def test_req_mt_05_miss_inserted_youngest(self):
+        scenario = Scenario()
+        tag = tag_in(31, 0)
+        scenario.post(tag, ADDR)
+        scenario.post(tag_in(31, 1), ADDR + 0x100000)
+        scenario.post(tag, ADDR + 0x200000)
+        scenario.header(tag, msg=1, mlen=64)
+        scenario.header(tag, msg=2, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(addresses(result), [hexaddr(ADDR), hexaddr(ADDR + 0x200000)])
+
+    def test_req_mt_06_waiting_receive_rechecked_on_store(self):
+        scenario = Scenario()
+        for index in range(4):
+            scenario.post(tag_in(50, index), ADDR + index * 0x100000)
+        waiting = tag_in(50, 9)
+        scenario.post(waiting, ADDR + 0x900000)
+        scenario.header(waiting, msg=20, length=64, mlen=64)
+        scenario.header(waiting, msg=20, cls=CLS_PULLED, length=64, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(self.counter(result, "POSTS_QUEUED"), 1)
+        self.assertEqual(reasons(result), ["stored", "forward"])
+        self.assertEqual(kinds(result, "pull"), ["PULL"])
+        self.assertEqual(addresses(result)[1], hexaddr(ADDR + 0x900000))
+
+    def test_req_mt_06_stored_header_goes_to_oldest_waiting_receive(self):
+        scenario = Scenario()
+        for index in range(4):
+            scenario.post(tag_in(50, index), ADDR + index * 0x100000)
+        waiting = tag_in(50, 9)
+        scenario.post(waiting, ADDR + 0x900000)
+        scenario.post(waiting, ADDR + 0xA00000)
+        scenario.header(waiting, msg=20, length=64, mlen=64)
+        scenario.header(waiting, msg=20, cls=CLS_PULLED, length=64, mlen=64)
+        scenario.header(waiting, msg=21, length=64, mlen=64)
+        scenario.header(waiting, msg=21, cls=CLS_PULLED, length=64, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(addresses(result), [None, hexaddr(ADDR + 0x900000), None, hexaddr(ADDR + 0xA00000)])
+        self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [20, 21])
+
+    def test_req_mt_06_freed_way_admits_oldest(self):
+        scenario = Scenario()
+        for index in range(4):
+            scenario.post(tag_in(50, index), ADDR + index * 0x100000)
+        waiting = tag_in(50, 9)
+        scenario.post(waiting, ADDR + 0x900000)
+        scenario.post(tag_in(50, 10), ADDR + 0xA00000)
+        scenario.header(tag_in(50, 0), msg=1, mlen=64)
+        scenario.header(waiting, msg=2, mlen=64)
+        scenario.header(tag_in(50, 10), msg=3, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "match", "match"])
+        self.assertEqual(addresses(result), [hexaddr(ADDR), hexaddr(ADDR + 0x900000), hexaddr(ADDR + 0xA00000)])
+        self.assertEqual(self.counter(result, "POSTS_QUEUED"), 2)
+
+    def test_req_mt_06_readmitted_receive_window(self):
+        for distance, free in ((1, True), (7, True), (8, False)):
+            trace = Trace()
+            for index in range(4):
+                trace.post(index * 2, SRC, tag_in(50, index), ADDR + index * 0x100000)
+            waiting = tag_in(50, 9)
+            trace.post(10, SRC, waiting, ADDR + 0x900000)
+            trace.header(40, SRC, tag_in(50, 0), 1, 1, CLS_FIRST, 0, 64, 64)
+            trace.header(40 + distance, SRC, waiting, 2, 1, CLS_FIRST, 0, 64, 64)
+            result = trace.run()
+            self.assertEqual(reasons(result), ["match", "match"])
+            self.assertEqual([item["rule"] for item in result["free"]], ["REQ-MT-06"] if free else [])
+
+    def test_req_mt_06_queue_keeps_posting_order(self):
+        # pipeline model, earlier REQ-MT-06: with receives waiting, a header stored while the
+        # oldest one's lookup ran was pulled by a younger receive (its own lookup, or a
+        # second queue lookup running beside the first)
+        trace = Trace()
+        tag = tag_in(51, 0)
+        for index in range(6):
+            trace.post(10 + index, SRC, tag, ADDR + index * 0x100000)
+        for index in range(7):
+            trace.header(40 + index, SRC, tag, 60 + index, 1, CLS_FIRST, 0, 32, 32)
+        for index in range(7):
+            trace.header(100 + 20 * index, SRC, tag, 60 + index, 1, CLS_PULLED, 0, 32, 32)
+        result = trace.run()
+        self.assertEqual(result["errors"], [])
+        self.assertEqual(result["counters"]["POSTS_QUEUED"], 2)
+        placed = [decision["addr"] for decision in result["decisions"] if decision["addr"] is not None]
+        self.assertEqual(placed, [hexaddr(ADDR + index * 0x100000) for index in range(6)])
+        self.assertEqual({item["rule"] for item in result["free"]}, {"REQ-MT-06"})
+
+    def test_req_mt_06_overflow_queue_full_is_an_error(self):
+        scenario = Scenario()
+        for index in range(4 + 9):
+            scenario.post(tag_in(60, index), ADDR + index * 0x100000)
+        result = scenario.run()
+        self.assertEqual(len(result["errors"]), 1)
+        self.assertIn("REQ-PI-01", result["errors"][0]["error"])
+
+    def test_req_mt_07_refused_packet_not_seen_by_receive(self):
+        scenario = Scenario()
+        scenario.header(tag_in(20, 0), msg=1)
+        scenario.header(tag_in(20, 1), msg=2)
+        refused = tag_in(20, 2)
+        scenario.header(refused, msg=3, gen=4, mlen=64)
+        scenario.post(refused, ADDR)
+        scenario.header(refused, msg=3, gen=5, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["stored", "stored", "retry", "match"])
+        self.assertEqual(kinds(result, "pull"), [])
+        self.assertEqual(addresses(result)[3], hexaddr(ADDR))
+
+    def test_req_mt_08_lookup_store_race(self):
+        trace = Trace()
+        tag = tag_in(70, 0)
+        trace.post(100, SRC, tag, ADDR)
+        trace.header(100, SRC, tag, 4, 1, CLS_FIRST, 0, 64, 64)
+        trace.header(140, SRC, tag, 4, 1, CLS_PULLED, 0, 64, 64)
+        trace.header(180, SRC, tag, 5, 1, CLS_FIRST, 0, 64, 64)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["stored_insert_cancelled", "forward", "stored"])
+        self.assertEqual(kinds(result, "restart"), ["RESTART-WAIT", "RESTART-WAIT"])
+        self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [4])
+        self.assertEqual(addresses(result)[1], hexaddr(ADDR))
+
+    def test_req_mt_08_window(self):
+        for distance, free in ((1, True), (3, True), (7, True), (8, False), (20, False)):
+            trace = Trace()
+            tag = tag_in(70, 0)
+            trace.post(100, SRC, tag, ADDR)
+            trace.header(100 + distance, SRC, tag, 4, 1, CLS_FIRST, 0, 64, 64)
+            result = trace.run()
+            self.assertEqual(reasons(result), ["match"])
+            self.assertEqual([item["rule"] for item in result["free"]], ["REQ-MT-08"] if free else [])
+
+    def test_req_mt_08_meeting_receive_keeps_its_turn(self):
+        # pipeline model, earlier REQ-MT-08: the cancelled insert of R0 went back through the
+        # post lane, and R1, posted two cycles later, pulled the header first
+        trace = Trace()
+        tag = tag_in(71, 0)
+        trace.post(100, SRC, tag, ADDR)
+        trace.header(100, SRC, tag, 4, 1, CLS_FIRST, 0, 32, 32)
+        trace.post(102, SRC, tag, ADDR + 0x100000)
+        trace.header(140, SRC, tag, 4, 1, CLS_PULLED, 0, 32, 32)
+        trace.header(180, SRC, tag, 5, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["stored_insert_cancelled", "forward", "match"])
+        self.assertEqual(addresses(result)[1:], [hexaddr(ADDR), hexaddr(ADDR + 0x100000)])
+
+    def test_req_mt_08_refused_header_leaves_insert(self):
+        scenario = Scenario()
+        scenario.header(tag_in(70, 1), msg=1)
+        scenario.header(tag_in(70, 2), msg=2)
+        tag = tag_in(70, 0)
+        cycle = scenario.cycle
+        scenario.trace.post(cycle, SRC, tag, ADDR)
+        scenario.trace.header(cycle, SRC, tag, 4, 1, CLS_FIRST, 0, 64, 64)
+        scenario.trace.header(cycle + 40, SRC, tag, 4, 2, CLS_FIRST, 0, 64, 64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["stored", "stored", "retry", "match"])
+        self.assertEqual(kinds(result, "pull"), [])
+
+    def test_req_mt_08_older_entry_hit_leaves_insert(self):
+        trace = Trace()
+        tag = tag_in(70, 0)
+        trace.post(10, SRC, tag, ADDR)
+        trace.post(100, SRC, tag, ADDR + 0x100000)
+        trace.header(100, SRC, tag, 4, 1, CLS_FIRST, 0, 64, 64)
+        trace.header(140, SRC, tag, 5, 1, CLS_FIRST, 0, 64, 64)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(addresses(result), [hexaddr(ADDR), hexaddr(ADDR + 0x100000)])
+
+    def test_req_mt_09_nothing_lost_behind_full_queues(self):
+        trace = Trace()
+        for index in range(8):
+            trace.header(10 + index, SRC, tag_in(80 + index, 0), index, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual([restart["msg"] for restart in result["responses"]["restart"]], list(range(8)))
+
+    def test_req_mt_10_receive_hits_do_not_change_headers(self):
+        def workload(with_posts):
+            trace = Trace()
+            for index in range(8):
+                trace.header(index * 2, SRC, tag_in(100 + index, 0), 100 + index, 1, CLS_FIRST, 0, 32, 32)
+            for index in range(16):
+                trace.post(40 + index, SRC, tag_in(120 + index, 0), ADDR + index * PACKET_BYTES)
+            for cycle in range(80, 200):
+                trace.header(cycle, SRC, tag_in(120 + cycle % 16, 0), cycle % 16, 1, CLS_EAGER if cycle >= 96 else CLS_FIRST,
+                             (cycle - 80) // 16, 32, 8 * PACKET_BYTES)
+            if with_posts:
+                for index in range(8):
+                    trace.post(80 + 4 * index, SRC, tag_in(100 + index, 0), ADDR + 0x800000)
+            return trace.run()
+
+        plain = workload(False)
+        mixed = workload(True)
+        self.assertEqual(plain["errors"], [])
+        self.assertEqual(reasons(plain)[8:], reasons(mixed)[8:])
+        self.assertEqual(mixed["counters"]["PULLS"], 8)
+        self.assertEqual(mixed["counters"]["HDR_FORWARDED"], 120)
+
+
+# MESSAGE STATES
+
+class MessageRules(ModelCase):
+    def complete_message(self, scenario, tag, msg, gen, mlen=64, addr=ADDR):
+        scenario.post(tag, addr)
+        scenario.header(tag, msg=msg, gen=gen, length=mlen, mlen=mlen)
+
+    def test_req_rs_01_first_packet_matched(self):
+        scenario = Scenario()
+        tag = tag_in(5, 0)
+        self.complete_message(scenario, tag, 1, 1)
+        self.complete_message(scenario, tag, 1, 2, addr=ADDR + 0x100000)
+        scenario.header(tag_in(6, 1), msg=2)
+        scenario.header(tag_in(6, 2), msg=3)
+        scenario.header(tag_in(6, 3), msg=4, gen=7)
+        scenario.post(tag_in(6, 3), ADDR + 0x300000)
+        scenario.header(tag_in(6, 3), msg=4, gen=8, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "match", "stored", "stored", "retry", "match"])
+
+    def test_req_rs_02_idle_not_first(self):
+        scenario = Scenario()
+        scenario.header(tag_in(5, 0), msg=9, cls=CLS_EAGER, psn=1, mlen=8192)
+        scenario.header(tag_in(5, 0), msg=9, cls=CLS_PULLED)
+        result = scenario.run()
+        self.assertEqual(reasons(result), ["out_of_state", "out_of_state"])
+        self.assertEqual(self.counter(result, "OUT_OF_STATE"), 2)
+
+    def test_req_rs_03_window(self):
+        scenario = Scenario()
+        tag = tag_in(7, 0)
+        mlen = 64 * PACKET_BYTES
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=1, length=4096, mlen=mlen)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=0, length=4096, mlen=mlen)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=2, length=100, mlen=mlen)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=2, length=100, mlen=mlen)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=33, length=100, mlen=mlen)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=32, length=100, mlen=mlen)
+        cycle = scenario.cycle
+        scenario.trace.header(cycle, SRC, tag, 1, 1, CLS_EAGER, 5, 4096, mlen)
+        scenario.trace.header(cycle + 20, SRC, tag, 1, 1, CLS_EAGER, 5, 4096, mlen)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "duplicate", "forward", "duplicate", "outside", "forward",
+                                           "forward", "in_flight"])
+        acks = result["responses"]["ack"]
+        self.assertEqual([(ack["psn"], ack["count"]) for ack in acks],
+                         [(0, 4096), (0, 4096), (2, 4196), (2, 4196), (32, 4296), (5, 8392)])
+        self.assertEqual(self.counter(result, "DUPLICATES"), 2)
+        self.assertEqual(self.counter(result, "OUTSIDE_WINDOW"), 1)
+
+    def test_req_rs_04_late_eager_while_restarted_and_pulling(self):
+        scenario = Scenario()
+        tag = tag_in(8, 0)
+        mlen = 3 * PACKET_BYTES
+        scenario.header(tag, msg=2, gen=5, length=4096, mlen=mlen)
+        scenario.header(tag, msg=2, gen=5, cls=CLS_EAGER, psn=1, length=4096, mlen=mlen)
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=2, gen=5, cls=CLS_EAGER, psn=2, length=4096, mlen=mlen)
+        scenario.header(tag, msg=2, gen=5, cls=CLS_FIRST, psn=0, length=4096, mlen=mlen)
+        for psn in range(3):
+            scenario.header(tag, msg=2, gen=5, cls=CLS_PULLED, psn=psn, length=4096, mlen=mlen)
+        scenario.header(tag, msg=2, gen=5, cls=CLS_EAGER, psn=1, length=4096, mlen=mlen)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["stored", "late", "late", "late_repeat", "forward", "forward", "forward",
+                                           "done_duplicate"])
+        self.assertEqual(self.counter(result, "LATE_ORIGINALS"), 3)
+        self.assertEqual([(pull["msg"], pull["gen"], pull["count"]) for pull in result["responses"]["pull"]],
+                         [(2, 5, mlen), (2, 5, mlen)])
+        self.assertEqual(len(result["dma"]), 3 * 128)
+        self.assertEqual(result["dma"][128]["addr"], hexaddr(ADDR + PACKET_BYTES))
+
+    def test_req_rs_05_done_state_and_lost_ack(self):
+        scenario = Scenario()
+        tag = tag_in(9, 0)
+        mlen = PACKET_BYTES + 100
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=3, gen=2, length=4096, mlen=mlen)
+        scenario.header(tag, msg=3, gen=2, cls=CLS_EAGER, psn=1, length=100, mlen=mlen)
+        scenario.header(tag, msg=3, gen=2, cls=CLS_EAGER, psn=1, length=100, mlen=mlen)
+        scenario.header(tag, msg=3, gen=2, cls=CLS_FIRST, psn=0, length=4096, mlen=mlen)
+        scenario.header(tag, msg=3, gen=2, cls=CLS_PULLED, psn=0, length=4096, mlen=mlen)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "forward"] + ["done_duplicate"] * 3)
+        self.assertEqual([(ack["psn"], ack["count"]) for ack in result["responses"]["ack"]],
+                         [(0, 4096), (1, mlen), (1, mlen), (0, mlen), (0, mlen)])
+        self.assertEqual(self.counter(result, "DUPLICATES"), 3)
+        self.assertEqual(self.counter(result, "ACKS_SENT"), 5)
+
+    def test_req_rs_06_retry_same_gen_is_late(self):
+        scenario = Scenario()
+        scenario.header(tag_in(20, 0), msg=1)
+        scenario.header(tag_in(20, 1), msg=2)
+        tag = tag_in(20, 2)
+        scenario.header(tag, msg=3, gen=4, mlen=8192)
+        scenario.header(tag, msg=3, gen=4, mlen=8192)
+        scenario.header(tag, msg=3, gen=4, cls=CLS_EAGER, psn=1, mlen=8192)
+        scenario.header(tag, msg=3, gen=4, cls=CLS_PULLED, psn=1, mlen=8192)
+        result = scenario.run()
+        self.assertEqual(reasons(result)[2:], ["retry", "late_repeat", "late", "late"])
+        self.assertEqual(self.counter(result, "LATE_ORIGINALS"), 3)
+        self.assertEqual(kinds(result, "restart")[2:], ["RESTART-RETRY", "RESTART-RETRY"])
+
+    def test_req_rs_01_generations_in_serial_order(self):
+        scenario = Scenario()
+        tag = tag_in(5, 0)
+        self.complete_message(scenario, tag, 1, 15)
+        scenario.post(tag, ADDR + 0x100000)
+        scenario.header(tag, msg=1, gen=14, length=64, mlen=64)
+        scenario.header(tag, msg=1, gen=7, length=64, mlen=64)
+        scenario.header(tag, msg=1, gen=0, length=64, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "late", "late", "match"])
+        self.assertEqual(addresses(result)[3], hexaddr(ADDR + 0x100000))
+
+    def test_req_rs_14_stale_first_packet_after_retry(self):
+        # messages model, earlier REQ-RS-01: a first packet of message A (gen 0) repeated before
+        # its last ACK came back arrives after message B (gen 1) of the slot was refused; it
+        # matched B's receive and A's bytes went into B's buffer
+        scenario = Scenario()
+        tag = tag_in(22, 0)
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=9, gen=0, length=64, mlen=64)
+        scenario.header(tag_in(22, 1), msg=30, gen=1)
+        scenario.header(tag_in(22, 2), msg=31, gen=1)
+        scenario.header(tag, msg=9, gen=1, length=64, mlen=64)
+        scenario.post(tag, ADDR + 0x100000)
+        scenario.header(tag, msg=9, gen=0, length=64, mlen=64)
+        scenario.header(tag, msg=9, gen=2, length=64, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "stored", "stored", "retry", "late", "match"])
+        self.assertEqual(addresses(result)[5], hexaddr(ADDR + 0x100000))
+
+    def test_req_rs_06_lost_restart_retry_is_repeated(self):
+        # messages model, earlier REQ-RS-06: the RESTART-RETRY of message B was lost; every
+        # packet the sender repeated with the refused gen was dropped without a response
+        scenario = Scenario()
+        scenario.header(tag_in(23, 1), msg=30, gen=1)
+        scenario.header(tag_in(23, 2), msg=31, gen=1)
+        tag = tag_in(23, 0, src=0x4455)
+        scenario.header(tag, msg=9, gen=1, length=64, mlen=64, src=0x4455)
+        scenario.header(tag, msg=9, gen=1, cls=CLS_EAGER, psn=0, length=64, mlen=64, src=0x4455)
+        scenario.header(tag, msg=9, gen=1, length=64, mlen=64, src=0x4455)
+        result = scenario.run()
+        self.assertClean(result)
+        restarts = result["responses"]["restart"]
+        self.assertEqual([(item["kind"], item["gen"], item["msg"], item["src"]) for item in restarts[2:]],
+                         [("RESTART-RETRY", 1, 9, 0x4455)] * 2)
+
+    def test_req_rs_04_lost_wait_and_pull_are_repeated(self):
+        scenario = Scenario()
+        tag = tag_in(24, 0)
+        scenario.header(tag, msg=9, gen=3, length=64, mlen=64)
+        scenario.header(tag, msg=9, gen=3, length=64, mlen=64)
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=9, gen=3, length=64, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(kinds(result, "restart"), ["RESTART-WAIT", "RESTART-WAIT"])
+        self.assertEqual(kinds(result, "pull"), ["PULL", "PULL"])
+        self.assertEqual(result["responses"]["pull"][0]["word"], result["responses"]["pull"][1]["word"])
+
+    def test_req_rs_07_out_of_state(self):
+        scenario = Scenario()
+        placing, restarted, pulling, done, retry = (tag_in(11, index) for index in range(5))
+        mlen = 4 * PACKET_BYTES
+        scenario.post(placing, ADDR)
+        scenario.header(placing, msg=1, gen=1, mlen=mlen)
+        scenario.header(placing, msg=1, gen=2, mlen=mlen)
+        scenario.header(placing, msg=1, gen=1, cls=CLS_PULLED, psn=1, mlen=mlen)
+        scenario.header(restarted, msg=2, gen=1, mlen=mlen)
+        scenario.header(restarted, msg=2, gen=2, mlen=mlen)
+        scenario.header(restarted, msg=2, gen=1, cls=CLS_PULLED, mlen=mlen)
+        scenario.header(pulling, msg=3, gen=1, mlen=mlen)
+        scenario.post(pulling, ADDR + 0x100000)
+        scenario.header(pulling, msg=3, gen=2, cls=CLS_PULLED, mlen=mlen)
+        scenario.post(done, ADDR + 0x200000)
+        scenario.header(done, msg=4, gen=1, length=64, mlen=64)
+        scenario.header(done, msg=4, gen=2, cls=CLS_EAGER, psn=0, length=64, mlen=64)
+        scenario.header(tag_in(12, 1), msg=6, gen=1)
+        scenario.header(tag_in(12, 2), msg=7, gen=1)
+        retry = tag_in(12, 3)
+        scenario.header(retry, msg=5, gen=1)
+        scenario.header(retry, msg=5, gen=2, cls=CLS_PULLED)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "out_of_state", "out_of_state",
+                                           "stored", "out_of_state", "out_of_state",
+                                           "stored", "out_of_state",
+                                           "match", "out_of_state",
+                                           "stored", "stored", "retry", "out_of_state"])
+        self.assertEqual(self.counter(result, "OUT_OF_STATE"), 7)
+
+    def test_req_rs_08_ack_at_good_end_only(self):
+        scenario = Scenario()
+        tag = tag_in(13, 0)
+        mlen = 2 * PACKET_BYTES
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=1, length=4096, mlen=mlen)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=1, length=4096, mlen=mlen, err=True)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=1, length=4096, mlen=mlen, beats=64)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=1, length=4096, mlen=mlen)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "forward", "forward", "forward"])
+        self.assertEqual([(ack["psn"], ack["count"]) for ack in result["responses"]["ack"]], [(0, 4096), (1, 8192)])
+        self.assertEqual(self.counter(result, "BAD_ENDS"), 2)
+
+    def test_req_rs_09_base_advances_over_set_bits(self):
+        trace = Trace()
+        tag = tag_in(14, 0)
+        mlen = 64 * PACKET_BYTES
+        trace.post(0, SRC, tag, ADDR)
+        trace.header(10, SRC, tag, 1, 1, CLS_FIRST, 0, 4096, mlen, payload_cycle=200)
+        trace.header(11, SRC, tag, 1, 1, CLS_EAGER, 1, 32, mlen)
+        trace.header(100, SRC, tag, 1, 1, CLS_EAGER, 32, 32, mlen)
+        trace.header(400, SRC, tag, 1, 1, CLS_EAGER, 33, 32, mlen)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "forward", "outside", "forward"])
+
+    def test_req_rs_10_done_when_placed_reaches_mlen(self):
+        scenario = Scenario()
+        tag = tag_in(15, 0)
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=1, length=4096, mlen=4096 + 32)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=1, length=32, mlen=4096 + 32)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=1, length=32, mlen=4096 + 32)
+        scenario.header(tag, msg=1, gen=2, length=32, mlen=32)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "forward", "done_duplicate", "stored"])
+
+    def test_req_rs_11_bad_first_packet_stays_placing(self):
+        scenario = Scenario()
+        tag = tag_in(16, 0)
+        scenario.post(tag, ADDR)
+        scenario.post(tag, ADDR + 0x100000)
+        scenario.header(tag, msg=1, length=4096, mlen=4096, err=True)
+        scenario.header(tag, msg=1, length=4096, mlen=4096)
+        scenario.header(tag, msg=2, length=64, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "forward", "match"])
+        self.assertEqual(addresses(result), [hexaddr(ADDR), hexaddr(ADDR), hexaddr(ADDR + 0x100000)])
+
+    def test_req_rs_12_in_flight_limit_is_a_trace_error(self):
+        trace = Trace()
+        for index in range(17):
+            tag = tag_in(index, 0)
+            trace.post(index, SRC, tag, ADDR + index * 0x100000)
+            trace.header(100 + index, SRC, tag, index, 1, CLS_FIRST, 0, 64, 64, payload_cycle=1000)
+        result = trace.run()
+        messages = " ".join(error["error"] for error in result["errors"])
+        self.assertIn("REQ-RS-12", messages)
+        self.assertIn("REQ-HI-01", messages)
+
+    def test_req_rs_13_duplicate_racing_completion(self):
+        for offset, reason, free in ((-20, "in_flight", False), (-3, "in_flight", True), (0, "in_flight", True),
+                                     (3, "duplicate", True), (8, "duplicate", True), (9, "duplicate", False)):
+            trace = Trace()
+            tag = tag_in(17, 0)
+            mlen = 4 * PACKET_BYTES
+            trace.post(0, SRC, tag, ADDR)
+            trace.header(10, SRC, tag, 1, 1, CLS_FIRST, 0, 4096, mlen)
+            end = trace.header(20, SRC, tag, 1, 1, CLS_EAGER, 1, 4096, mlen, payload_cycle=200)
+            trace.header(end + offset, SRC, tag, 1, 1, CLS_EAGER, 1, 4096, mlen)
+            result = trace.run()
+            self.assertEqual(reasons(result)[2], reason, offset)
+            rules = [item["rule"] for item in result["free"]]
+            self.assertEqual("REQ-RS-13" in rules, free, offset)
+            self.assertEqual(set(rules) - {"REQ-RS-13", "REQ-RP-01"}, set(), offset)
+
+    def test_req_rs_13_window_edge_changes_outside_decision(self):
+        trace = Trace()
+        tag = tag_in(17, 0)
+        mlen = 64 * PACKET_BYTES
+        trace.post(0, SRC, tag, ADDR)
+        end = trace.header(10, SRC, tag, 1, 1, CLS_FIRST, 0, 4096, mlen, payload_cycle=100)
+        trace.header(end + 5, SRC, tag, 1, 1, CLS_EAGER, 32, 32, mlen)
+        result = trace.run()
+        self.assertEqual(reasons(result), ["match", "forward"])
+        self.assertEqual([item["rule"] for item in result["free"]], ["REQ-RS-13"])
+
+    def test_req_rp_01_ack_order_and_window(self):
+        trace = Trace()
+        tag_a, tag_b = tag_in(18, 0), tag_in(19, 0)
+        trace.post(0, SRC, tag_a, ADDR)
+        trace.post(1, SRC, tag_b, ADDR + 0x100000)
+        trace.header(10, SRC, tag_a, 1, 1, CLS_FIRST, 0, 64, 64)
+        trace.header(12, SRC, tag_b, 2, 1, CLS_FIRST, 0, 64, 64)
+        trace.header(100, SRC, tag_a, 1, 1, CLS_FIRST, 0, 64, 64)
+        end = trace.header(101, SRC, tag_b, 2, 1, CLS_FIRST, 0, 64, 64)
+        result = trace.run()
+        self.assertEqual([ack["msg"] for ack in result["responses"]["ack"]], [1, 2, 1, 2])
+        self.assertEqual(result["free"], [])
+        trace.post(end - 30, SRC, tag_in(21, 0), ADDR)
+        trace.header(end + 5, SRC, tag_in(21, 0), 3, 1, CLS_FIRST, 0, 64, 64)
+        trace.header(end + 10, SRC, tag_a, 1, 1, CLS_FIRST, 0, 64, 64)
+        result = trace.run()
+        self.assertEqual({item["rule"] for item in result["free"]}, {"REQ-RP-01"})
+        self.assertEqual([ack["msg"] for ack in result["responses"]["ack"]], [1, 2, 1, 2, 3, 1])
+
+
+# STAGING AND DMA
+
+class StagingRules(ModelCase):
+    def test_req_st_01_and_st_05_only_forwarded_bytes(self):
+        scenario = Scenario()
+        scenario.post(tag_in(1, 0), ADDR)
+        scenario.post(tag_in(3, 0), ADDR + 0x100000)
+        scenario.header(tag_in(1, 0), msg=1, length=40, mlen=40)
+        scenario.header(tag_in(2, 0), msg=2, length=40, mlen=40)
+        scenario.header(tag_in(3, 0), msg=3, length=40, mlen=40)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual([beat["addr"] for beat in result["dma"]],
+                         [hexaddr(ADDR), hexaddr(ADDR + 32), hexaddr(ADDR + 0x100000), hexaddr(ADDR + 0x100020)])
+        self.assertEqual([beat["keep"] for beat in result["dma"]], ["ffffffff", "000000ff"] * 2)
+        self.assertEqual(self.counter(result, "DMA_BEATS"), 4)
+
+    def test_req_st_02_chunks(self):
+        scenario = Scenario()
+        tag = tag_in(1, 0)
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=1, length=20 * 32, mlen=20 * 32 + 1)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=0, length=20 * 32, mlen=20 * 32 + 1)
+        result = scenario.run()
+        self.assertEqual([chunk["beats"] for chunk in result["chunks"]], [8, 8, 4])
+        self.assertEqual([index for index, beat in enumerate(result["dma"]) if beat["last"]], [7, 15, 19])
+        self.assertEqual([chunk["addr"] for chunk in result["chunks"]],
+                         [hexaddr(ADDR), hexaddr(ADDR + 256), hexaddr(ADDR + 512)])
+
+    def test_req_st_03_back_to_back_single_beats(self):
+        trace = Trace()
+        for index in range(6):
+            trace.post(index, SRC, tag_in(index, 0), ADDR + index * 0x1000)
+        for index in range(6):
+            trace.header(20 + index, SRC, tag_in(index, 0), index, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual([beat["addr"] for beat in result["dma"]], [hexaddr(ADDR + index * 0x1000) for index in range(6)])
+        self.assertEqual([beat["last"] for beat in result["dma"]], [1] * 6)
+
+    def test_req_st_04_bad_end_discards_tail(self):
+        cases = ((20, True, None, [8, 8]), (16, True, None, [8]), (8, True, None, []), (64, False, 4096, [8] * 7))
+        for beats, err, length, chunks in cases:
+            scenario = Scenario()
+            tag = tag_in(1, 0)
+            scenario.post(tag, ADDR)
+            scenario.header(tag, msg=1, length=length or beats * 32, mlen=8192, beats=beats, err=err)
+            result = scenario.run()
+            self.assertEqual([chunk["beats"] for chunk in result["chunks"]], chunks, beats)
+            self.assertEqual(self.counter(result, "BAD_ENDS"), 1)
+            self.assertEqual(result["responses"]["ack"], [])
+
+    def test_req_dm_01_beat_addresses(self):
+        scenario = Scenario()
+        tag = tag_in(2, 0)
+        base = 0xABCD_0000_0000
+        scenario.post(tag, base)
+        scenario.header(tag, msg=1, length=4096, mlen=3 * 4096)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=2, length=64, mlen=3 * 4096)
+        result = scenario.run()
+        self.assertEqual(result["dma"][127]["addr"], hexaddr(base + 127 * 32))
+        self.assertEqual(result["dma"][128]["addr"], hexaddr(base + 2 * 4096))
+        self.assertEqual(result["dma"][129]["last"], 1)
+
+
+# RESETS
+
+class ResetRules(ModelCase):
+    def test_dr_08_reset_during_placement(self):
+        trace = Trace()
+        tag = tag_in(4, 0)
+        mlen = 4 * PACKET_BYTES
+        trace.post(0, SRC, tag, ADDR)
+        trace.header(10, SRC, tag, 1, 1, CLS_FIRST, 0, 4096, mlen)
+        trace.header(200, SRC, tag, 1, 1, CLS_EAGER, 1, 4096, mlen)
+        trace.reset(230)
+        trace.payload_free = 240
+        trace.header(240, SRC, tag, 1, 1, CLS_EAGER, 2, 4096, mlen)
+        result = trace.run()
+        self.assertEqual(reasons(result), ["match", "forward", "out_of_state"])
+        self.assertEqual(result["counters"]["OUT_OF_STATE"], 1)
+        self.assertEqual(result["counters"]["HDR_ACCEPTED"], 1)
+        self.assertEqual({item["rule"] for item in result["free"]}, {"REQ-CK-03"})
+        self.assertEqual(len(result["responses"]["ack"]), 1)
+        self.assertEqual(len(result["dma"]), 128 + 24)
+
+    def test_dr_07_core_reset_clears_tables_and_counters(self):
+        trace = Trace()
+        tag = tag_in(4, 0)
+        trace.post(0, SRC, tag, ADDR)
+        trace.header(10, SRC, tag_in(4, 1), 2, 1, CLS_FIRST, 0, 32, 32)
+        trace.reset(100)
+        trace.header(110, SRC, tag, 1, 1, CLS_FIRST, 0, 32, 32)
+        trace.post(130, SRC, tag_in(4, 1), ADDR)
+        result = trace.run()
+        self.assertEqual(reasons(result), ["stored", "stored"])
+        self.assertEqual(result["responses"]["pull"], [])
+        self.assertEqual(result["counters"]["POSTS_ACCEPTED"], 1)
+        self.assertEqual(result["counters"]["UX_STORED"], 1)
+
+
+# DESIGN REVIEW CASES
+
+class ReviewCases(ModelCase):
+    def pair(self, first, second, distance):
+        trace = Trace()
+        tag = tag_in(33, 0)
+        cycle = 100
+        ops = {"post": lambda at, n: trace.post(at, SRC, tag, ADDR + n * 0x100000),
+               "header": lambda at, n: trace.header(at, SRC, tag, 10 + n, 1, CLS_FIRST, 0, 32, 32)}
+        ops[first](cycle, 0)
+        ops[second](cycle + distance, 1)
+        return trace
+
+    def test_dr_01_post_then_header(self):
+        for distance in (1, 2, 3):
+            result = self.pair("post", "header", distance).run()
+            self.assertEqual(reasons(result), ["match"])
+            self.assertEqual([item["rule"] for item in result["free"]], ["REQ-MT-08"])
+
+    def test_dr_01_header_then_post(self):
+        for distance in (1, 2, 3):
+            result = self.pair("header", "post", distance).run()
+            self.assertClean(result)
+            self.assertEqual(reasons(result), ["stored"])
+            self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [10])
+
+    def test_dr_01_post_then_post(self):
+        for distance in (1, 2, 3):
+            trace = self.pair("post", "post", distance)
+            tag = tag_in(33, 0)
+            trace.header(200, SRC, tag, 1, 1, CLS_FIRST, 0, 32, 32)
+            trace.header(230, SRC, tag, 2, 1, CLS_FIRST, 0, 32, 32)
+            result = trace.run()
+            self.assertClean(result)
+            self.assertEqual(addresses(result), [hexaddr(ADDR), hexaddr(ADDR + 0x100000)])
+
+    def test_dr_01_miss_then_miss(self):
+        for distance in (1, 2, 3):
+            trace = self.pair("header", "header", distance)
+            trace.header(150, SRC, tag_in(33, 0), 3, 1, CLS_FIRST, 0, 32, 32)
+            trace.post(200, SRC, tag_in(33, 0), ADDR)
+            trace.post(220, SRC, tag_in(33, 0), ADDR)
+            result = trace.run()
+            self.assertClean(result)
+            self.assertEqual(reasons(result), ["stored", "stored", "retry"])
+            self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [10, 11])
+
+    def test_dr_01_hit_then_hit(self):
+        for distance in (1, 2, 3):
+            trace = Trace()
+            tag = tag_in(33, 0)
+            trace.post(10, SRC, tag, ADDR)
+            trace.post(11, SRC, tag, ADDR + 0x100000)
+            trace.header(100, SRC, tag, 1, 1, CLS_FIRST, 0, 32, 32)
+            trace.header(100 + distance, SRC, tag, 2, 1, CLS_FIRST, 0, 32, 32)
+            result = trace.run()
+            self.assertClean(result)
+            self.assertEqual(addresses(result), [hexaddr(ADDR), hexaddr(ADDR + 0x100000)])
+
+    def test_dr_02_drop_between_forwards(self):
+        for beats in (1, 2, 32, 8):
+            trace = Trace()
+            trace.post(0, SRC, tag_in(1, 0), ADDR)
+            trace.post(1, SRC, tag_in(3, 0), ADDR + 0x100000)
+            trace.header(10, SRC, tag_in(1, 0), 1, 1, CLS_FIRST, 0, beats * 32, beats * 32)
+            trace.header(11, SRC, tag_in(2, 0), 2, 1, CLS_FIRST, 0, beats * 32, beats * 32)
+            trace.header(12, SRC, tag_in(3, 0), 3, 1, CLS_FIRST, 0, beats * 32, beats * 32)
+            result = trace.run()
+            self.assertEqual(result["errors"], [])
+            expected = [hexaddr(ADDR + 32 * index) for index in range(beats)]
+            expected += [hexaddr(ADDR + 0x100000 + 32 * index) for index in range(beats)]
+            self.assertEqual([beat["addr"] for beat in result["dma"]], expected)
+
+    def test_dr_02_one_beat_packets_every_third_dropped(self):
+        trace = Trace()
+        for index in range(30):
+            if index % 3 != 2:
+                trace.post(index, SRC, tag_in(index, 0), ADDR + index * 0x1000)
+        for index in range(30):
+            trace.header(50 + index, SRC, tag_in(index, 0), index, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertEqual(drops(result), [1 if index % 3 == 2 else 0 for index in range(30)])
+        self.assertEqual([beat["addr"] for beat in result["dma"]],
+                         [hexaddr(ADDR + index * 0x1000) for index in range(30) if index % 3 != 2])
+
+    def test_dr_03_miss_then_post(self):
+        for distance in (0, 1, 2, 3):
+            trace = Trace()
+            tag = tag_in(44, 0)
+            trace.header(100, SRC, tag, 1, 1, CLS_FIRST, 0, 32, 32)
+            trace.post(101 + distance, SRC, tag, ADDR)
+            trace.post(101 + distance + 1, SRC, tag_in(45, 0), ADDR + 0x100000)
+            trace.header(150, SRC, tag_in(45, 0), 2, 1, CLS_FIRST, 0, 32, 32)
+            result = trace.run()
+            self.assertClean(result)
+            self.assertEqual(reasons(result), ["stored", "match"])
+            self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [1])
+
+    def test_dr_04_posts_hitting_stored_headers_at_full_header_rate(self):
+        MatchRules.test_req_mt_10_receive_hits_do_not_change_headers(self)
+
+    def test_dr_05_full_bucket_does_not_block_other_buckets(self):
+        scenario = Scenario()
+        for index in range(4):
+            scenario.post(tag_in(17, index), ADDR + index * 0x100000)
+        scenario.post(tag_in(17, 9), ADDR + 0x900000)
+        scenario.header(tag_in(18, 0), msg=40, length=32, mlen=32)
+        scenario.post(tag_in(18, 0), ADDR + 0xA00000)
+        scenario.header(tag_in(18, 0), msg=40, cls=CLS_PULLED, length=32, mlen=32)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["stored", "forward"])
+        self.assertEqual(addresses(result)[1], hexaddr(ADDR + 0xA00000))
+
+    def test_dr_05_posting_order_through_the_queue(self):
+        scenario = Scenario()
+        tag = tag_in(17, 0)
+        for index in range(5):
+            scenario.post(tag, ADDR + index * 0x100000)
+        scenario.header(tag, msg=1, length=32, mlen=32)
+        scenario.post(tag, ADDR + 5 * 0x100000)
+        for index in range(5):
+            scenario.header(tag, msg=2 + index, length=32, mlen=32)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(addresses(result), [hexaddr(ADDR + index * 0x100000) for index in range(6)])
+        self.assertEqual(result["counters"]["POSTS_QUEUED"], 2)
+
+    def test_dr_06_errored_and_early_end_at_beat_64(self):
+        for cls, psn in ((CLS_FIRST, 0), (CLS_EAGER, 1)):
+            for err, beats in ((True, 64), (False, 64)):
+                scenario = Scenario()
+                tag = tag_in(6, 0)
+                mlen = 2 * PACKET_BYTES
+                scenario.post(tag, ADDR)
+                if psn:
+                    scenario.header(tag, msg=1, length=4096, mlen=mlen)
+                scenario.header(tag, msg=1, cls=cls, psn=psn, length=4096, mlen=mlen, err=err, beats=beats)
+                scenario.header(tag, msg=1, cls=cls if psn else CLS_FIRST, psn=psn, length=4096, mlen=mlen)
+                result = scenario.run()
+                self.assertClean(result)
+                self.assertEqual(reasons(result)[-2:], ["match" if psn == 0 else "forward", "forward"])
+                self.assertEqual(result["responses"]["ack"][-1]["count"], 4096 * (psn + 1))
+                self.assertEqual(result["counters"]["BAD_ENDS"], 1)
+                self.assertEqual(result["counters"]["DMA_BEATS"], 128 * (psn + 1) + 56)
+
+
+class CommandLine(unittest.TestCase):
+    def test_command_prints_json(self):
+        trace = Trace()
+        trace.post(0, SRC, tag_in(1, 0), ADDR)
+        trace.header(10, SRC, tag_in(1, 0), 1, 1, CLS_FIRST, 0, 32, 32)
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "trace.json")
+            with open(path, "w") as handle:
+                json.dump(trace.as_dict(), handle)
+            script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "tme_model.py")
+            output = subprocess.run([sys.executable, script, path], check=True, capture_output=True, text=True).stdout
+        result = json.loads(output)
+        self.assertEqual(result["counters"]["HDR_FORWARDED"], 1)
+        self.assertEqual(len(result["counters"]), 16)
+
+
+if __name__ == "__main__":
+    unittest.main()

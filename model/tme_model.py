@@ -1,0 +1,857 @@
+#!/usr/bin/env python3
+"""Reference model of the tagged-send match engine.
+
+Operations are executed one at a time in acceptance order (posted receive
+before header in one cycle). A payload end is a derived event placed after
+the operations of the cycle in which both its last beat and its decision
+are known. Outcomes that the specification leaves free (races inside
+FREE_WINDOW cycles) are listed under "free" with the rule that allows them.
+
+Usage: python3 model/tme_model.py TRACE.json
+
+A trace is {"pt_ways": 4, "hash_seed": 0, "events": [...]}, each event with
+"type" and "cycle" (the cycle its port accepted it):
+  hdr    tag, src, msg, gen, cls, psn, len, mlen, or data (256-bit word)
+  post   tag, src, addr, or data (128-bit word)
+  beat   data, keep (hex), last, err
+  reset  a core reset; events after it start afresh
+  seed   value: HASH_SEED, only while both tables are empty
+The k-th payload after a reset belongs to the k-th header after it.
+"""
+
+import argparse
+import copy
+import heapq
+import json
+import sys
+
+# SIZES
+BUCKETS = 256
+MESSAGES = 128
+UX_WAYS = 2
+PT_WAYS_DEFAULT = 4
+OVERFLOW_DEPTH = 8
+INFLIGHT_MAX = 16
+OUTSTANDING_MAX = 16
+WINDOW_PACKETS = 32
+PACKET_BYTES = 4096
+BEAT_BYTES = 32
+RING_BEATS = 128
+CHUNK_BEATS = 8
+MLEN_MAX = 1 << 20
+GEN_MODULO = 16
+
+# TIMING AT THE PORTS
+DECISION_DELAY = 4
+POST_LOOKUP_DELAY = 3
+FREE_WINDOW = 8
+QUEUE_LOOKUP_CYCLES = 4
+
+# HEADER CLASSES
+CLS_FIRST = 0
+CLS_EAGER = 1
+CLS_PULLED = 2
+CLS_RESERVED = 3
+
+# RESPONSE KINDS
+KIND_ACK = 1
+KIND_RESTART_WAIT = 2
+KIND_RESTART_RETRY = 3
+KIND_PULL = 4
+
+# MESSAGE STATES
+IDLE = "idle"
+PLACING = "placing"
+RESTARTED = "restarted"
+PULLING = "pulling"
+DONE = "done"
+RETRY = "retry"
+
+COUNTERS = [
+    "HDR_ACCEPTED",
+    "HDR_FORWARDED",
+    "HDR_DROPPED",
+    "DUPLICATES",
+    "OUTSIDE_WINDOW",
+    "LATE_ORIGINALS",
+    "OUT_OF_STATE",
+    "PROTOCOL_ERRORS",
+    "UX_STORED",
+    "RETRY_REFUSED",
+    "POSTS_ACCEPTED",
+    "POSTS_QUEUED",
+    "PULLS",
+    "BAD_ENDS",
+    "ACKS_SENT",
+    "DMA_BEATS",
+]
+
+# ORDER OF EVENTS IN ONE CYCLE
+ORDER_RESET = 0
+ORDER_CONFIG = 1
+ORDER_POST = 2
+ORDER_HEADER = 3
+ORDER_BEAT = 4
+ORDER_END = 5
+
+
+# FIELD CODING
+
+def field(word, low, width):
+    return (word >> low) & ((1 << width) - 1)
+
+
+def decode_header(word):
+    return {
+        "tag": field(word, 0, 64),
+        "src": field(word, 64, 16),
+        "msg": field(word, 80, 7),
+        "gen": field(word, 88, 4),
+        "cls": field(word, 92, 2),
+        "psn": field(word, 96, 8),
+        "len": field(word, 112, 13),
+        "mlen": field(word, 128, 21),
+    }
+
+
+def encode_header(tag, src, msg, gen, cls, psn, length, mlen):
+    word = tag & ((1 << 64) - 1)
+    word |= (src & 0xFFFF) << 64
+    word |= (msg & 0x7F) << 80
+    word |= (gen & 0xF) << 88
+    word |= (cls & 0x3) << 92
+    word |= (psn & 0xFF) << 96
+    word |= (length & 0x1FFF) << 112
+    word |= (mlen & 0x1FFFFF) << 128
+    return word
+
+
+def decode_post(word):
+    return {
+        "tag": field(word, 0, 64),
+        "src": field(word, 64, 16),
+        "addr": field(word, 80, 48),
+    }
+
+
+def encode_post(tag, src, addr):
+    return (tag & ((1 << 64) - 1)) | ((src & 0xFFFF) << 64) | ((addr & ((1 << 48) - 1)) << 80)
+
+
+def encode_response(kind, gen, msg, src, psn=0, count=0, tag=0):
+    word = kind & 0xF
+    word |= (gen & 0xF) << 4
+    word |= (msg & 0x7F) << 8
+    word |= (src & 0xFFFF) << 16
+    word |= (psn & 0xFF) << 32
+    word |= (count & 0x1FFFFF) << 40
+    word |= (tag & ((1 << 64) - 1)) << 64
+    return word
+
+
+def message_length(mlen_field):
+    return mlen_field if mlen_field else MLEN_MAX
+
+
+def bucket_of(src, tag, seed):
+    value = seed & 0xFF
+    for index in range(8):
+        value ^= (tag >> (8 * index)) & 0xFF
+    value ^= src & 0xFF
+    value ^= (src >> 8) & 0xFF
+    return value
+
+
+def popcount(value):
+    return bin(value).count("1")
+
+
+def parse_int(value):
+    if isinstance(value, int):
+        return value
+    text = str(value).strip().lower()
+    if text.startswith("0x"):
+        return int(text, 16)
+    return int(text, 16) if any(ch in "abcdef" for ch in text) else int(text)
+
+
+def protocol_error(header):
+    if header["cls"] == CLS_RESERVED:
+        return True
+    if header["len"] == 0 or header["len"] > PACKET_BYTES:
+        return True
+    return header["psn"] * PACKET_BYTES >= message_length(header["mlen"])
+
+
+# MESSAGE RULES
+
+class Record:
+    """Resume record of one message: buffer address and window."""
+
+    __slots__ = ("addr", "placed", "base", "bitmap")
+
+    def __init__(self, addr=0):
+        self.addr = addr
+        self.placed = 0
+        self.base = 0
+        self.bitmap = 0
+
+    def copy(self):
+        other = Record(self.addr)
+        other.placed = self.placed
+        other.base = self.base
+        other.bitmap = self.bitmap
+        return other
+
+    def as_tuple(self):
+        return (self.addr, self.placed, self.base, self.bitmap)
+
+
+def window_check(record, psn, in_flight):
+    offset = psn - record.base
+    if psn < record.base:
+        return "duplicate"
+    if offset < WINDOW_PACKETS and (record.bitmap >> offset) & 1:
+        return "duplicate"
+    if psn in in_flight:
+        return "in_flight"
+    if offset >= WINDOW_PACKETS:
+        return "outside"
+    return "forward"
+
+
+def newer(gen, than):
+    """Serial order of 4-bit generations: 1 to 7 steps ahead is newer."""
+    return 1 <= (gen - than) % GEN_MODULO <= GEN_MODULO // 2 - 1
+
+
+def classify(header, state, gen, record, in_flight):
+    """Packet rules REQ-RS-01..07 and REQ-RS-14; 'match' goes on to the tables."""
+    cls = header["cls"]
+    same = header["gen"] == gen
+    if state == IDLE:
+        return "match" if cls == CLS_FIRST else "out_of_state"
+    if state in (DONE, RETRY) and newer(header["gen"], gen):
+        return "match" if cls == CLS_FIRST else "out_of_state"
+    if state in (DONE, RETRY) and not same:
+        return "late"
+    if state == DONE:
+        return "done_duplicate"
+    if state == RETRY:
+        return "late"
+    if not same:
+        return "out_of_state"
+    if state == PLACING:
+        if cls == CLS_PULLED:
+            return "out_of_state"
+        return window_check(record, header["psn"], in_flight)
+    if state == RESTARTED:
+        return "out_of_state" if cls == CLS_PULLED else "late"
+    if cls == CLS_PULLED:
+        return window_check(record, header["psn"], in_flight)
+    return "late"
+
+
+def apply_end(state, record, packet, good):
+    """Payload end of a forwarded packet (REQ-RS-08..10); returns new state."""
+    if not good:
+        return state, record, None
+    offset = packet["psn"] - record.base
+    if 0 <= offset < WINDOW_PACKETS:
+        record.bitmap |= 1 << offset
+    record.placed += packet["len"]
+    while record.bitmap & 1:
+        record.bitmap >>= 1
+        record.base += 1
+    if record.placed >= message_length(packet["mlen"]):
+        state = DONE
+    return state, record, record.placed
+
+
+# ENGINE
+
+class Engine:
+    def __init__(self, pt_ways=PT_WAYS_DEFAULT, hash_seed=0):
+        if not 3 <= pt_ways <= 6:
+            raise ValueError("PT_WAYS must be 3 to 6")
+        self.pt_ways = pt_ways
+        self.hash_seed = hash_seed
+        self.decisions = []
+        self.dma = []
+        self.chunks = []
+        self.responses = {"ack": [], "restart": [], "pull": []}
+        self.free = []
+        self.errors = []
+        self.serial = 0
+        self.clear()
+
+    def clear(self):
+        self.state = [IDLE] * MESSAGES
+        self.gen = [0] * MESSAGES
+        self.record = [Record() for _ in range(MESSAGES)]
+        self.history = [[] for _ in range(MESSAGES)]
+        self.posted = [[] for _ in range(BUCKETS)]
+        self.stored = [[] for _ in range(BUCKETS)]
+        self.queue = []
+        self.in_flight = {}
+        self.counters = [0] * len(COUNTERS)
+        self.packets = []
+        self.pending_ends = []
+        self.pulled_at = set()
+
+    def count(self, name, amount=1):
+        index = COUNTERS.index(name)
+        self.counters[index] = (self.counters[index] + amount) & 0xFFFFFFFF
+
+    def next_serial(self):
+        self.serial += 1
+        return self.serial
+
+    # RESPONSES
+
+    def respond(self, queue, kind, cause, source, header=None, **fields):
+        word = encode_response(kind, **fields)
+        entry = {"kind": kind, "word": word, "cause": cause, "source": source}
+        entry.update(fields)
+        self.responses[queue].append(entry)
+        if kind == KIND_ACK:
+            self.count("ACKS_SENT")
+        return entry
+
+    def pull(self, bucket, receive, cause, source):
+        """Posted receive hits a stored header (REQ-MT-05)."""
+        key = receive["key"]
+        ways = self.stored[bucket]
+        for position, stored in enumerate(ways):
+            if stored["key"] == key:
+                del ways[position]
+                msg = stored["msg"]
+                self.state[msg] = PULLING
+                self.gen[msg] = stored["gen"]
+                self.record[msg] = Record(receive["addr"])
+                self.history[msg].append(("pull", cause))
+                self.count("PULLS")
+                self.respond("pull", KIND_PULL, cause, source,
+                             gen=stored["gen"], msg=msg, src=stored["src"],
+                             count=message_length(stored["mlen"]), tag=stored["tag"])
+                return True
+        return False
+
+    def insert(self, bucket, receive, cycle, reentry):
+        entry = dict(receive)
+        entry["inserted"] = cycle
+        entry["reentry"] = reentry
+        self.posted[bucket].append(entry)
+
+    def recheck(self, bucket, cycle, cause, source):
+        """Waiting receives of a bucket repeat their lookup (REQ-MT-06)."""
+        kept = []
+        for receive in self.queue:
+            if receive["bucket"] != bucket:
+                kept.append(receive)
+                continue
+            if self.pull(bucket, receive, cause, source):
+                continue
+            if len(self.posted[bucket]) < self.pt_ways and not any(
+                    other["bucket"] == bucket for other in kept):
+                self.insert(bucket, receive, cycle, True)
+                continue
+            kept.append(receive)
+        self.queue = kept
+
+    def waiting(self, bucket):
+        return any(receive["bucket"] == bucket for receive in self.queue)
+
+    # POSTED RECEIVE
+
+    def post(self, cycle, fields):
+        self.count("POSTS_ACCEPTED")
+        bucket = bucket_of(fields["src"], fields["tag"], self.hash_seed)
+        receive = {
+            "key": (fields["src"], fields["tag"]),
+            "addr": fields["addr"],
+            "bucket": bucket,
+            "accepted": cycle,
+        }
+        source = "queue" if self.waiting(bucket) else "post"
+        if self.pull(bucket, receive, cycle + POST_LOOKUP_DELAY, source):
+            self.pulled_at.add((bucket, cycle))
+            return
+        if self.waiting(bucket) or len(self.posted[bucket]) >= self.pt_ways:
+            if len(self.queue) >= OVERFLOW_DEPTH:
+                self.errors.append({"cycle": cycle, "error": "post accepted with the overflow queue full (REQ-PI-01)"})
+                return
+            self.queue.append(receive)
+            self.count("POSTS_QUEUED")
+            return
+        self.insert(bucket, receive, cycle, False)
+
+    # HEADER
+
+    def header(self, cycle, fields, index, payload):
+        self.count("HDR_ACCEPTED")
+        header = dict(fields)
+        header["accepted"] = cycle
+        header["index"] = index
+        decide = cycle + DECISION_DELAY
+        packet = {"header": header, "drop": True, "reason": None, "addr": None,
+                  "psn": header["psn"], "len": header["len"], "mlen": header["mlen"],
+                  "msg": header["msg"], "accepted": cycle, "payload": payload}
+        self.packets.append(packet)
+        outstanding = sum(1 for other in self.packets
+                          if other["payload"] is None or other["payload"][1] is None or other["payload"][1] >= cycle)
+        if outstanding > OUTSTANDING_MAX:
+            self.errors.append({"cycle": cycle, "error": "more than 16 headers without payload end (REQ-HI-01)"})
+
+        if protocol_error(header):
+            self.finish_decision(packet, cycle, "protocol_error")
+            self.count("PROTOCOL_ERRORS")
+            return packet
+
+        msg = header["msg"]
+        in_flight = self.flight_of(msg)
+        outcome = classify(header, self.state[msg], self.gen[msg], self.record[msg], in_flight)
+        self.check_end_race(packet, outcome)
+
+        if outcome == "match":
+            self.match(packet, cycle)
+        elif outcome == "forward":
+            packet["addr"] = self.record[msg].addr + header["psn"] * PACKET_BYTES
+            self.forward(packet, cycle)
+        elif outcome in ("duplicate", "done_duplicate"):
+            self.finish_decision(packet, cycle, outcome)
+            self.count("DUPLICATES")
+            self.respond("ack", KIND_ACK, decide, "decision", gen=self.gen[msg], msg=msg,
+                         src=header["src"], psn=header["psn"], count=self.record[msg].placed)
+        elif outcome == "in_flight":
+            self.finish_decision(packet, cycle, outcome)
+        elif outcome == "outside":
+            self.finish_decision(packet, cycle, outcome)
+            self.count("OUTSIDE_WINDOW")
+        elif outcome == "late":
+            self.finish_decision(packet, cycle, outcome)
+            self.count("LATE_ORIGINALS")
+            if header["cls"] == CLS_FIRST and header["gen"] == self.gen[msg]:
+                self.repeat_response(packet, decide)
+        else:
+            self.finish_decision(packet, cycle, "out_of_state")
+            self.count("OUT_OF_STATE")
+        return packet
+
+    def repeat_response(self, packet, decide):
+        """A repeated first packet repeats its restart or pull (REQ-RS-04, REQ-RS-06)."""
+        header = packet["header"]
+        msg = header["msg"]
+        state = self.state[msg]
+        packet["reason"] = "late_repeat"
+        if state == RESTARTED:
+            self.respond("restart", KIND_RESTART_WAIT, decide, "decision", gen=header["gen"], msg=msg,
+                         src=header["src"])
+        elif state == RETRY:
+            self.respond("restart", KIND_RESTART_RETRY, decide, "decision", gen=header["gen"], msg=msg,
+                         src=header["src"])
+        elif state == PULLING:
+            self.respond("pull", KIND_PULL, decide, "decision", gen=header["gen"], msg=msg, src=header["src"],
+                         count=message_length(header["mlen"]), tag=header["tag"])
+
+    def flight_of(self, msg):
+        return {psn for (other, psn) in self.in_flight if other == msg}
+
+    def finish_decision(self, packet, cycle, reason, forward=False):
+        packet["drop"] = not forward
+        packet["reason"] = reason
+        self.decisions.append(packet)
+        self.count("HDR_DROPPED" if packet["drop"] else "HDR_FORWARDED")
+
+    def forward(self, packet, cycle):
+        msg = packet["msg"]
+        if len(self.in_flight) >= INFLIGHT_MAX:
+            self.errors.append({"cycle": cycle, "error": "more than 16 packets in flight (REQ-RS-12)"})
+        self.in_flight[(msg, packet["psn"])] = packet
+        self.history[msg].append(("forward", cycle))
+        self.finish_decision(packet, cycle, packet["reason"] or "forward", forward=True)
+
+    def match(self, packet, cycle):
+        """First packet against the posted table (REQ-MT-02..04, REQ-MT-08)."""
+        header = packet["header"]
+        msg = header["msg"]
+        key = (header["src"], header["tag"])
+        bucket = bucket_of(header["src"], header["tag"], self.hash_seed)
+        decide = cycle + DECISION_DELAY
+        ways = self.posted[bucket]
+        racing = None
+        for position, entry in enumerate(ways):
+            if entry["key"] != key:
+                continue
+            if not entry["reentry"] and entry["inserted"] == cycle:
+                racing = entry
+                continue
+            self.note_insert_race(packet, entry, cycle)
+            del ways[position]
+            self.state[msg] = PLACING
+            self.gen[msg] = header["gen"]
+            self.record[msg] = Record(entry["addr"])
+            self.history[msg].append(("match", cycle))
+            packet["addr"] = entry["addr"] + header["psn"] * PACKET_BYTES
+            packet["reason"] = "match"
+            self.forward(packet, cycle)
+            if self.waiting(bucket):
+                self.recheck(bucket, cycle, decide, "way_freed")
+            return
+
+        if len(self.stored[bucket]) + 1 >= UX_WAYS and (bucket, cycle) in self.pulled_at:
+            self.free.append({"rule": "REQ-MT-04", "header": header["index"], "cycle": cycle,
+                              "note": "a receive accepted in the same cycle pulled from the bucket; stored or refused"})
+        if len(self.stored[bucket]) >= UX_WAYS:
+            self.state[msg] = RETRY
+            self.gen[msg] = header["gen"]
+            self.history[msg].append(("retry", cycle))
+            self.finish_decision(packet, cycle, "retry")
+            self.count("RETRY_REFUSED")
+            self.respond("restart", KIND_RESTART_RETRY, decide, "decision",
+                         gen=header["gen"], msg=msg, src=header["src"])
+            return
+
+        self.stored[bucket].append({"key": key, "tag": header["tag"], "src": header["src"],
+                                    "msg": msg, "gen": header["gen"], "mlen": header["mlen"]})
+        self.state[msg] = RESTARTED
+        self.gen[msg] = header["gen"]
+        self.record[msg] = Record()
+        self.history[msg].append(("store", cycle))
+        self.finish_decision(packet, cycle, "stored")
+        self.count("UX_STORED")
+        self.respond("restart", KIND_RESTART_WAIT, decide, "decision",
+                     gen=header["gen"], msg=msg, src=header["src"])
+        if racing is not None:
+            # Insert cancelled, the receive repeats its lookup (REQ-MT-08)
+            ways.remove(racing)
+            if not self.pull(bucket, racing, decide, "insert_cancel"):
+                self.insert(bucket, racing, cycle, False)
+            packet["reason"] = "stored_insert_cancelled"
+        if self.waiting(bucket):
+            self.recheck(bucket, cycle, decide, "store")
+
+    # FREE ORDER
+
+    def note_insert_race(self, packet, entry, cycle):
+        distance = cycle - entry["inserted"]
+        if 0 < distance < FREE_WINDOW:
+            rule = "REQ-MT-06" if entry["reentry"] else "REQ-MT-08"
+            self.free.append({"rule": rule, "header": packet["header"]["index"], "cycle": cycle,
+                              "note": "hit a receive whose insert is %d cycles old; it may instead be stored and pulled" % distance})
+
+    def check_end_race(self, packet, outcome):
+        """A payload end of the same message near this header (REQ-RS-13)."""
+        header = packet["header"]
+        msg = header["msg"]
+        cycle = header["accepted"]
+        history = self.history[msg]
+        applied = [position for position, item in enumerate(history)
+                   if item[0] == "end" and cycle - item[1] <= FREE_WINDOW]
+        pending = [end for end in self.pending_ends if end["msg"] == msg and end["time"] - cycle <= FREE_WINDOW]
+        if not applied and not pending:
+            return
+        state = self.state[msg]
+        record = self.record[msg].copy()
+        in_flight = self.flight_of(msg)
+        if applied:
+            later = history[applied[0]:]
+            if any(item[0] not in ("end", "forward") for item in later):
+                self.free.append({"rule": "REQ-RS-13", "header": header["index"], "cycle": cycle,
+                                  "note": "payload end and a state change of the message within the window"})
+                return
+            state, record = later[0][2], later[0][3].copy()
+            for item in later:
+                if item[0] == "end":
+                    in_flight.add(item[4]["psn"])
+        for end in pending:
+            state, record, _ = apply_end(state, record, end["packet"], end["good"])
+            in_flight.discard(end["packet"]["psn"])
+        other = classify(header, state, self.gen[msg], record, in_flight)
+        duplicate = outcome in ("duplicate", "done_duplicate")
+        if other != outcome or (duplicate and record.placed != self.record[msg].placed):
+            self.free.append({"rule": "REQ-RS-13", "header": header["index"], "cycle": cycle,
+                              "note": "%s here, %s with the payload end on the other side" % (outcome, other)})
+
+    # PAYLOAD
+
+    def commit(self, packet):
+        """Chunks of a decided packet (REQ-ST-01..05); returns its end event."""
+        beats, end_cycle = packet["payload"][:2] if packet["payload"] else ([], None)
+        cut = packet["payload"][2] if packet["payload"] and len(packet["payload"]) > 2 else None
+        ended = end_cycle is not None
+        good = False
+        if ended:
+            byte_count = sum(popcount(beat["keep"]) for beat in beats)
+            good = (not beats[-1]["err"]) and byte_count == packet["len"]
+        if packet["drop"]:
+            return None
+        for start in range(0, len(beats), CHUNK_BEATS):
+            chunk = beats[start:start + CHUNK_BEATS]
+            complete = len(chunk) == CHUNK_BEATS and (start + CHUNK_BEATS < len(beats) or not ended)
+            tail = start + len(chunk) >= len(beats)
+            if not complete and not (tail and ended):
+                break
+            if tail and ended and not good:
+                break
+            self.chunks.append({"addr": packet["addr"] + BEAT_BYTES * start, "beats": len(chunk),
+                                "header": packet["header"]["index"]})
+            if cut is not None and chunk[-1]["cycle"] >= cut - 2 * FREE_WINDOW:
+                self.free.append({"rule": "REQ-CK-03", "header": packet["header"]["index"], "cycle": cut,
+                                  "note": "chunk at %d committed next to a core reset may be lost" % len(self.dma)})
+            for offset, beat in enumerate(chunk):
+                self.dma.append({"data": beat["data"], "keep": beat["keep"],
+                                 "last": 1 if offset == len(chunk) - 1 else 0,
+                                 "addr": packet["addr"] + BEAT_BYTES * (start + offset)})
+                self.count("DMA_BEATS")
+        if not ended:
+            return None
+        time = max(end_cycle, packet["accepted"] + DECISION_DELAY)
+        event = {"time": time, "packet": packet, "good": good, "msg": packet["msg"]}
+        self.pending_ends.append(event)
+        return event
+
+    def end(self, event):
+        packet = event["packet"]
+        msg = packet["msg"]
+        self.pending_ends.remove(event)
+        self.in_flight.pop((msg, packet["psn"]), None)
+        before_state = self.state[msg]
+        before_record = self.record[msg].copy()
+        if not event["good"]:
+            self.count("BAD_ENDS")
+        state, record, placed = apply_end(self.state[msg], self.record[msg], packet, event["good"])
+        self.state[msg] = state
+        self.history[msg].append(("end", event["time"], before_state, before_record, packet))
+        if placed is not None:
+            header = packet["header"]
+            self.respond("ack", KIND_ACK, event["time"] + 1, "completion", gen=header["gen"], msg=msg,
+                         src=header["src"], psn=packet["psn"], count=placed)
+
+    # RUN
+
+    def run(self, events):
+        ordered = []
+        for position, event in enumerate(events):
+            order = {"reset": ORDER_RESET, "seed": ORDER_CONFIG, "post": ORDER_POST,
+                     "hdr": ORDER_HEADER, "beat": ORDER_BEAT}[event["type"]]
+            ordered.append((int(event["cycle"]), order, position, event))
+        ordered.sort(key=lambda item: item[:3])
+
+        # payloads of each reset epoch, in order
+        epochs = [[]]
+        beats = []
+        for cycle, _, _, event in ordered:
+            if event["type"] == "reset":
+                if beats:
+                    epochs[-1].append((beats, None, cycle))
+                epochs.append([])
+                beats = []
+            elif event["type"] == "beat":
+                beats.append({"data": parse_int(event.get("data", 0)),
+                              "keep": parse_int(event.get("keep", "ffffffff")),
+                              "last": int(event.get("last", 0)), "err": int(event.get("err", 0)),
+                              "cycle": cycle})
+                if beats[-1]["last"]:
+                    epochs[-1].append((beats, cycle))
+                    beats = []
+        if beats:
+            epochs[-1].append((beats, None))
+
+        derived = []
+        epoch = 0
+        epoch_headers = 0
+        resets = []
+        sequence = 0
+        for cycle, order, _, event in ordered:
+            while derived and derived[0][:2] < (cycle, order):
+                self.end(heapq.heappop(derived)[3])
+            kind = event["type"]
+            if kind == "reset":
+                resets.append(cycle)
+                for item in derived:
+                    self.free.append({"rule": "REQ-CK-03", "header": item[3]["packet"]["header"]["index"],
+                                      "cycle": cycle, "note": "payload end lost at core reset"})
+                derived = []
+                self.clear()
+                epoch += 1
+                epoch_headers = 0
+            elif kind == "seed":
+                if any(self.posted[b] or self.stored[b] for b in range(BUCKETS)):
+                    self.errors.append({"cycle": cycle, "error": "HASH_SEED changed with tables not empty (REQ-RG-05)"})
+                self.hash_seed = parse_int(event["value"]) & 0xFF
+            elif kind == "post":
+                self.post(cycle, post_fields(event))
+            elif kind == "hdr":
+                index = len(self.decisions)
+                payloads = epochs[epoch]
+                payload = payloads[epoch_headers] if epoch_headers < len(payloads) else None
+                epoch_headers += 1
+                packet = self.header(cycle, header_fields(event), index, payload)
+                end_event = self.commit(packet)
+                if end_event is not None:
+                    sequence += 1
+                    heapq.heappush(derived, (end_event["time"], ORDER_END, sequence, end_event))
+        while derived:
+            self.end(heapq.heappop(derived)[3])
+        self.flag_response_order(resets)
+        return self.result()
+
+    def flag_response_order(self, resets):
+        slow = ("queue", "store")
+        reach = QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH
+        for queue in ("ack", "pull"):
+            entries = sorted(enumerate(self.responses[queue]), key=lambda item: item[1]["cause"])
+            for position, (first, a) in enumerate(entries):
+                for second, b in entries[position + 1:]:
+                    window = reach if a["source"] in slow or b["source"] in slow else FREE_WINDOW
+                    if b["cause"] - a["cause"] > reach:
+                        break
+                    if b["cause"] - a["cause"] > window:
+                        continue
+                    if a["source"] != b["source"] or a["source"] in slow:
+                        self.free.append({"rule": "REQ-RP-01", "response": queue, "index": sorted([first, second]),
+                                          "cycle": a["cause"],
+                                          "note": "%s and %s causes within the window" % (a["source"], b["source"])})
+        for reset in resets:
+            for queue, entries in self.responses.items():
+                for position, entry in enumerate(entries):
+                    if reset - FREE_WINDOW <= entry["cause"] < reset + FREE_WINDOW:
+                        self.free.append({"rule": "REQ-CK-03", "response": queue, "index": [position],
+                                          "cycle": entry["cause"], "note": "response caused next to a core reset"})
+
+    def result(self):
+        return {
+            "decisions": [{"header": packet["header"]["index"], "cycle": packet["accepted"],
+                           "msg": packet["msg"], "psn": packet["psn"], "drop": 1 if packet["drop"] else 0,
+                           "reason": packet["reason"],
+                           "addr": None if packet["addr"] is None else "%016x" % packet["addr"]}
+                          for packet in self.decisions],
+            "dma": [{"data": "%064x" % beat["data"], "keep": "%08x" % beat["keep"], "last": beat["last"],
+                     "addr": "%016x" % beat["addr"]} for beat in self.dma],
+            "chunks": [{"addr": "%016x" % chunk["addr"], "beats": chunk["beats"], "header": chunk["header"]}
+                       for chunk in self.chunks],
+            "responses": {queue: [response_json(entry) for entry in entries]
+                          for queue, entries in self.responses.items()},
+            "counters": dict(zip(COUNTERS, self.counters)),
+            "free": self.free,
+            "errors": self.errors,
+        }
+
+
+def response_json(entry):
+    names = {KIND_ACK: "ACK", KIND_RESTART_WAIT: "RESTART-WAIT", KIND_RESTART_RETRY: "RESTART-RETRY", KIND_PULL: "PULL"}
+    out = {"kind": names[entry["kind"]], "word": "%032x" % entry["word"], "cause": entry["cause"]}
+    for name in ("gen", "msg", "src", "psn", "count", "tag"):
+        if name in entry:
+            out[name] = entry[name]
+    return out
+
+
+def header_fields(event):
+    if "data" in event:
+        return decode_header(parse_int(event["data"]))
+    fields = {"tag": 0, "src": 0, "msg": 0, "gen": 0, "cls": 0, "psn": 0, "len": 1, "mlen": 1}
+    for name in fields:
+        if name in event:
+            fields[name] = parse_int(event[name])
+    return fields
+
+
+def post_fields(event):
+    if "data" in event:
+        return decode_post(parse_int(event["data"]))
+    return {"tag": parse_int(event.get("tag", 0)), "src": parse_int(event.get("src", 0)),
+            "addr": parse_int(event.get("addr", 0)) & ((1 << 48) - 1)}
+
+
+def run_trace(trace):
+    engine = Engine(pt_ways=int(trace.get("pt_ways", PT_WAYS_DEFAULT)),
+                    hash_seed=parse_int(trace.get("hash_seed", 0)))
+    return engine.run(trace["events"])
+
+
+# TRACE BUILDER
+
+class Trace:
+    """Builds port traces; payload beats follow their header on a free cycle."""
+
+    def __init__(self, pt_ways=PT_WAYS_DEFAULT, hash_seed=0):
+        self.pt_ways = pt_ways
+        self.hash_seed = hash_seed
+        self.events = []
+        self.payload_free = 0
+        self.packet_serial = 0
+
+    def post(self, cycle, src, tag, addr):
+        self.events.append({"type": "post", "cycle": cycle, "src": src, "tag": tag, "addr": addr})
+
+    def header(self, cycle, src, tag, msg, gen, cls, psn, length, mlen,
+               beats=None, err=False, payload_cycle=None, gap=0):
+        """A header and its payload; beats overrides the count of beats sent."""
+        self.events.append({"type": "hdr", "cycle": cycle, "src": src, "tag": tag, "msg": msg, "gen": gen,
+                            "cls": cls, "psn": psn, "len": length, "mlen": mlen})
+        start = cycle if payload_cycle is None else payload_cycle
+        return self.payload(max(start, self.payload_free), length, beats=beats, err=err, gap=gap)
+
+    def payload(self, cycle, length, beats=None, err=False, gap=0):
+        self.packet_serial += 1
+        length = max(length, 1)
+        full = (min(length, RING_BEATS * BEAT_BYTES) + BEAT_BYTES - 1) // BEAT_BYTES
+        count = full if beats is None else beats
+        remaining = length
+        for beat in range(count):
+            take = min(remaining, BEAT_BYTES) if remaining > 0 else BEAT_BYTES
+            if beat == count - 1 and beats is None:
+                take = remaining
+            keep = (1 << take) - 1 if beat == count - 1 else 0xFFFFFFFF
+            remaining -= BEAT_BYTES
+            data = payload_data(self.packet_serial, beat, keep)
+            self.events.append({"type": "beat", "cycle": cycle + beat * (1 + gap), "data": "%064x" % data,
+                                "keep": "%08x" % keep, "last": 1 if beat == count - 1 else 0,
+                                "err": 1 if err and beat == count - 1 else 0})
+        end = cycle + (count - 1) * (1 + gap)
+        self.payload_free = end + 1
+        return end
+
+    def reset(self, cycle):
+        """Core reset; beats not yet taken at that cycle are never sent."""
+        self.events = [event for event in self.events if event["type"] != "beat" or event["cycle"] < cycle]
+        self.events.append({"type": "reset", "cycle": cycle})
+        self.payload_free = max(self.payload_free, cycle + 1)
+
+    def as_dict(self):
+        return {"pt_ways": self.pt_ways, "hash_seed": self.hash_seed, "events": self.events}
+
+    def run(self):
+        return run_trace(self.as_dict())
+
+
+def payload_data(serial, beat, keep):
+    data = 0
+    for lane in range(BEAT_BYTES):
+        if (keep >> lane) & 1:
+            data |= ((serial * 37 + beat * 11 + lane * 5 + 1) & 0xFF) << (8 * lane)
+    return data
+
+
+def key_in_bucket(bucket, src, tag_high, seed=0):
+    """A tag whose key (src, tag) falls into the given bucket."""
+    tag = tag_high << 8
+    low = bucket_of(src, tag, seed) ^ bucket
+    return tag | low
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Reference model of the tagged-send match engine")
+    parser.add_argument("trace", help="trace JSON: {pt_ways, hash_seed, events: [...]}")
+    args = parser.parse_args(argv)
+    with open(args.trace) as handle:
+        trace = json.load(handle)
+    json.dump(run_trace(trace), sys.stdout, indent=1)
+    sys.stdout.write("\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
