@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Self-test of the layout checks: each passes on a good layout and fails on each fault.
+
+Usage: run_cases.py [DEF]   (default: the generated case in build/checks/cases/good.def)
+
+With a DEF (e.g. build/tme/6_place.def), the faults are built from that DEF.
+Exit 1 when a check fails on the good layout or passes on a fault.
+"""
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+WORK = os.path.join("build", "checks", "cases")
+
+# fault builder, check and its options, text the check prints
+FAULTS = (
+    ("padding_neighbour", ["check_padding.py"], "east gap 0.000 um"),
+    ("m7_reserved_wire", ["check_m7_tracks.py"], "on reserved track"),
+    ("m7_tracks_restored", ["check_m7_tracks.py"], "are not a third"),
+    ("macro_orientation", ["check_floorplan.py"], "pins do not face each other"),
+    ("macro_keepout", ["check_floorplan.py"], "cells in macro keep-outs"),
+    ("pin_side", ["check_floorplan.py"], "is on the east edge, not west"),
+    ("m8_wire", ["check_floorplan.py"], "shapes on M8"),
+    ("scan_unbalanced", ["check_floorplan.py"], "chains are not balanced"),
+    ("scan_sync_end", ["check_floorplan.py"], "ends on a synchroniser's first stage"),
+    ("utilization_extra_cells", ["check_utilization.py", "--max-util", "58"], "above 58"),
+    ("slvt_netlist", ["check_slvt.py"], "SLVT share"),
+)
+
+# hand-written cases: file, check and its options, expected exit status, text the check prints
+CASES = (
+    ("padding_pass.def", ["check_padding.py"], 0, "padding_violations 0"),
+    ("padding_fail.def", ["check_padding.py"], 1, "padding_violations 2"),
+    ("m7_pass.def", ["check_m7_tracks.py", "--phase", "2"], 0, "m7_reserved_violations 0"),
+    ("m7_fail.def", ["check_m7_tracks.py", "--phase", "2"], 1, "m7_reserved_violations 3"),
+    ("trunk_pass.def", ["check_clock_trunks.py", "--clock", "core_clk"], 0, "clock_trunk_below_M6_um 0"),
+    ("trunk_fail.def", ["check_clock_trunks.py", "--clock", "core_clk"], 1, "VIOLATION root_net M4"),
+    ("truncated.def", ["check_utilization.py"], 1, "ERROR"),
+)
+
+
+def run(command):
+    result = subprocess.run([sys.executable] + command, cwd=ROOT, capture_output=True, text=True, check=False)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    os.makedirs(os.path.join(ROOT, WORK), exist_ok=True)
+    if len(sys.argv) > 1:
+        good = sys.argv[1]
+    else:
+        good = os.path.join(WORK, "good.def")
+        status, output = run(["tests/cases/make_layout_case.py", good])
+        if status:
+            print(output)
+            return 1
+    misses = []
+
+    status, output = run(["scripts/check_layout.py", good])
+    print(f"{'ok  ' if status == 0 else 'MISS'} check_layout passes on {good}")
+    if status:
+        print(output)
+        misses.append("check_layout on the good layout")
+
+    for name, check, says in FAULTS:
+        suffix = ".def"
+        target = os.path.join(WORK, "faults", name + suffix)
+        status, output = run([f"tests/faults/{name}.py", good, target])
+        if status:
+            print(f"MISS builder {name}: {output.strip()}")
+            misses.append(name)
+            continue
+        status, output = run([f"scripts/{check[0]}", target] + check[1:])
+        caught = status == 1 and says in output and "Traceback" not in output
+        print(f"{'ok  ' if caught else 'MISS'} {name}: {check[0]} exit {status}, says '{says}': {says in output}")
+        if not caught:
+            misses.append(name)
+
+    for file_name, check, expected, says in CASES:
+        path = os.path.join("tests", "cases", file_name)
+        status, output = run([f"scripts/{check[0]}", path] + check[1:])
+        good_result = status == expected and says in output and "Traceback" not in output
+        print(f"{'ok  ' if good_result else 'MISS'} {file_name}: {check[0]} exit {status} (expected {expected}), "
+              f"says '{says}': {says in output}")
+        if not good_result:
+            print(output)
+            misses.append(file_name)
+
+    print(f"{len(misses)} misses" + (f": {', '.join(misses)}" if misses else ""))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
