@@ -1,0 +1,92 @@
+{
+  "top": "tme",
+  "files": [
+    "rtl/tme_pkg.sv",
+    "rtl/tme_sync.sv",
+    "rtl/tme_reset_sync.sv",
+    "rtl/tme_icg.sv",
+    "rtl/tme_sram_sp256x128.sv",
+    "rtl/tme_sram_rf128x64.sv",
+    "rtl/tme_hdr_in.sv",
+    "rtl/tme_post_in.sv",
+    "rtl/tme_ptab.sv",
+    "rtl/tme_uxs.sv",
+    "rtl/tme_resume.sv",
+    "rtl/tme_match.sv",
+    "rtl/tme_stage.sv",
+    "rtl/tme_dma_out.sv",
+    "rtl/tme_rsp.sv",
+    "rtl/tme_regs.sv",
+    "rtl/tme.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tme_tb",
+    "files": [
+      "tb/tme_tb_pkg.sv",
+      "tb/tme_ref_pkg.sv",
+      "tb/tme_stim_pkg.sv",
+      "tb/tme_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=tables",
+      "+test=overflow",
+      "+test=messages",
+      "+test=staging",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2",
+      "+test=random +seed=3"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tme_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tme_func.sdc",
+      "constraints/tme_shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,26 @@
+// Two-flop synchroniser for level signals entering the clk domain.
+module tme_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,       // synchronous, active high
+  input  logic [WIDTH-1:0] d,         // from another clock domain
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage2_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1_q <= '0;
+      stage2_q <= '0;
+    end else begin
+      stage1_q <= d;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign q = stage2_q;
+
+endmodule
