@@ -1,0 +1,69 @@
+# Synthesis of tme by gatesyn. Words: FILELIST SDC OUT_DIR THREADS [TOP]
+lassign $argv file_list sdc_file out_dir threads top
+if {$top eq ""} { set top tme }
+set platform $env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set_thread_count $threads
+file mkdir $out_dir/reports
+
+# LIBRARIES
+# Slow corner, RVT first so that it sets the units; the macros' views come last
+foreach vt {RVT LVT} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+flow_source $platform/setRC.tcl
+
+# CELLS
+# Every flop must have a scan twin (SDFH, SDFL): no DFFHQx4, no set or clear flops, no latches.
+# Scan flops and clock gates are placed later or by the RTL only; the smallest cells hinder pin access.
+# The full adder cell is slow at SS (over 200 ps from its sum pin) and has one size only.
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG* FAx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+# SOURCES
+# The list holds one file a line, relative to the repository, with // or # comments and +incdir+
+set sources {}
+set includes {}
+set channel [open $file_list]
+foreach line [split [read $channel] \n] {
+    regsub {(//|#).*$} $line {} line
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[regexp {^\+incdir\+(.*)$} $line -> folder]} {
+        lappend includes {*}[split [string trimright $folder +] +]
+        continue
+    }
+    lappend sources $line
+}
+close $channel
+set include_words {}
+foreach folder $includes { lappend include_words -include $folder }
+read_rtl -top $top {*}$include_words $sources
+
+# REGISTERS
+# Registers pair one to one with the source, in their own polarity, for the equivalence and RTL checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# BUILD
+synthesize -effort medium
+write_netlist -flat -paths $out_dir/1_synth.v
+
+# REPORTS
+report_results > $out_dir/reports/1_synth_results.txt
+report_cell_usage -flat > $out_dir/reports/1_synth_cells.txt
+report_design_area > $out_dir/reports/1_synth_area.txt
+report_estimate -path_count 4 > $out_dir/reports/1_synth_estimate.txt
+report_checks -path_count 10 -group_path_count 10 > $out_dir/reports/1_synth_paths.txt
