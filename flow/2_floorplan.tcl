@@ -1,0 +1,339 @@
+# Floorplan: outline, macros, rows, taps, tracks, pins and power grid.
+# Inputs: $build_dir/1_synth.v, constraints/tme_func.sdc, flow/settings.tcl, flow/common.tcl.
+# Outputs: reports/2_floorplan.txt. Checkpoint: $build_dir/2_floorplan.odb
+source flow/settings.tcl
+source flow/common.tcl
+
+read_physical_views
+read_views
+read_verilog $build_dir/1_synth.v
+link_design $top
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$tech getDbUnitsPerMicron]
+proc dbu {microns} { expr {round($microns * $::dbu)} }
+proc microns {value} { expr {double($value) / $::dbu} }
+proc snap_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
+foreach lib [$db getLibs] {
+    set found [$lib findSite $site]
+    if {$found ne "NULL"} { set site_object $found }
+}
+set site_width [microns [$site_object getWidth]]
+set row_height [microns [$site_object getHeight]]
+
+# MACROS BY ROLE
+# Found by master, told apart by the wrapper instance that holds them, in the order of their index
+proc macros_like {master role} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {[regexp "${role}(\[0-9\]*)" [$inst getName] -> index]} {
+            lappend found [list [expr {$index eq "" ? 0 : $index}] $inst]
+        }
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+set posted_ways [macros_like fakeram_256x128 pt_way]
+set unexpected_ways [macros_like fakeram_256x128 ux_way]
+set resume_macros [concat [macros_like fakeregfile_128x64 rs_lo] [macros_like fakeregfile_128x64 rs_hi]]
+set staging_macros [macros_like fakeregfile_128x64 ps_]
+set placed_count [llength [concat $posted_ways $unexpected_ways $resume_macros $staging_macros]]
+set macro_count 0
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { incr macro_count } }
+if {$placed_count != $macro_count || [llength $unexpected_ways] != 2 || [llength $resume_macros] != 2
+    || [llength $staging_macros] != 4 || [llength $posted_ways] < 3} {
+    error "floorplan: found $placed_count of $macro_count macros by role"
+}
+set ram_master [[lindex $posted_ways 0] getMaster]
+set ram_width [microns [$ram_master getWidth]]
+set ram_height [microns [$ram_master getHeight]]
+set regfile_master [[lindex $staging_macros 0] getMaster]
+set regfile_width [microns [$regfile_master getWidth]]
+set regfile_height [microns [$regfile_master getHeight]]
+
+# OUTLINE
+# Utilization counts every flop at its scan twin's area, over the core less the macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [micron_area $master]}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} { set master [$db findMaster $twin] }
+    set cell_area [expr {$cell_area + [micron_area $master]}]
+}
+set core_area [expr {$cell_area / $utilization + $macro_area}]
+
+# The north row ends flush with the core's top edge, within one row, with its origin on the macro grid
+set target_height [expr {sqrt($core_area / $aspect_ratio)}]
+set best ""
+for {set steps 0} {$steps < 200} {incr steps} {
+    set height [snap_up [expr {$steps * $grid_step + $ram_height}] $row_height]
+    if {$best eq "" || abs($height - $target_height) < abs($best - $target_height)} {
+        set best $height
+        set north_offset [expr {$steps * $grid_step}]
+    }
+}
+set core_height $best
+set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_margin}]
+set die_y1 [expr {$core_y1 + $core_margin}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+puts [format "floorplan: cells %.1f um2 (scan-mapped), macros %.1f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+# TRACKS
+# The kit's tracks, but every third M7 track is left out
+set reserved_tracks {}
+set channel [open $platform/openRoad/make_tracks.tcl]
+foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*make_tracks\s+(\S+)\s+(.*)$} $line -> layer options]} continue
+    if {$layer ne $reserved_layer} {
+        make_tracks $layer {*}$options
+        continue
+    }
+    set x_offset [dict get $options -x_offset]
+    set x_pitch [dict get $options -x_pitch]
+    for {set index 0} {$index < $reserved_period} {incr index} {
+        set offset [expr {$x_offset + $index * $x_pitch}]
+        if {$index == $reserved_index} {
+            set reserved_offset $offset
+            continue
+        }
+        make_tracks $layer -x_offset $offset -x_pitch [expr {$reserved_period * $x_pitch}] \
+            -y_offset [dict get $options -y_offset] -y_pitch [dict get $options -y_pitch]
+    }
+    set reserved_pitch [expr {$reserved_period * $x_pitch}]
+}
+close $channel
+
+# MACRO PLACEMENT
+proc place_at {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+}
+proc site_up {x} { expr {$::core_x0 + [snap_up [expr {$x - $::core_x0}] $::site_width]} }
+
+# North row: facing pairs from the west edge, posted ways first; a macro's pins face its pair's channel
+set north_y [expr {$core_y0 + $north_offset}]
+set north_pairs {}
+for {set index 0} {$index < [llength $posted_ways]} {incr index 2} {
+    lappend north_pairs [lrange $posted_ways $index [expr {$index + 1}]]
+}
+lappend north_pairs $unexpected_ways
+set x $core_x0
+foreach pair $north_pairs {
+    lassign $pair west east
+    place_at $west $x $north_y MY
+    set x [site_up [expr {$x + $ram_width + $ram_channel}]]
+    if {$east eq ""} continue
+    place_at $east $x $north_y R0
+    set x [site_up [expr {$x + $ram_width + $ram_pair_gap}]]
+}
+set north_row_end $x
+
+# East column: the resume pair at the top, the staging pairs flush with the south edge
+set column_x [site_up [expr {$north_row_end + $column_gap}]]
+set resume_y [expr {$core_y0 + [snap_down [expr {$core_y1 - $regfile_height - $core_y0}] $grid_step]}]
+set x $column_x
+place_at [lindex $resume_macros 0] $x $resume_y MY
+set x [site_up [expr {$x + $regfile_width + $regfile_channel}]]
+place_at [lindex $resume_macros 1] $x $resume_y R0
+set x $column_x
+foreach {west east} $staging_macros {
+    place_at $west $x $core_y0 MY
+    set x [site_up [expr {$x + $regfile_width + $regfile_channel}]]
+    place_at $east $x $core_y0 R0
+    set x [site_up [expr {$x + $regfile_width + $regfile_pair_gap}]]
+}
+if {$x > $core_x1} {
+    error "floorplan: the east column ends at $x um, past the core's edge at $core_x1 um"
+}
+
+# Every macro inside the core, on the site and row grid, with its pins on M4 tracks, and apart from the others
+set core [$block getCoreArea]
+set placed_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [microns [expr {[$box xMin] - [$core xMin]}]]
+    set y [microns [expr {[$box yMin] - [$core yMin]}]]
+    set faults {}
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "outside the core"
+    }
+    if {abs($x / $site_width - round($x / $site_width)) > 1e-6 || abs($y / $row_height - round($y / $row_height)) > 1e-6} {
+        lappend faults "off the placement grid"
+    }
+    if {[$box yMin] % [dbu 0.048] != 0} {
+        lappend faults "pins off the M4 tracks"
+    }
+    foreach other $placed_boxes {
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            lappend faults "overlapping another macro"
+        }
+    }
+    if {[llength $faults]} {
+        error "floorplan: macro [$inst getName] is [join $faults {, }]"
+    }
+    lappend placed_boxes $box
+}
+
+# ROWS AND TAPS
+# The kit's tap distance, read from its own tap script
+set channel [open $platform/openRoad/tapcell.tcl]
+regexp -- {-distance\s+([0-9.]+)} [read $channel] -> tap_distance
+close $channel
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# West below the north row, east from the north, posted descriptors over the unexpected pair,
+# the rest on the south edge away from the staging macros; clocks at fixed places on the south edge
+proc ports_like {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        foreach bterm [$::block getBTerms] {
+            if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName] }
+        }
+    }
+    lsort -dictionary -unique $found
+}
+proc interval {low high} { format "%.3f-%.3f" $low $high }
+set north_bottom [expr {$north_y - $macro_halo - 2.0}]
+set west_split [expr {$core_y0 + 0.45 * ($north_bottom - $core_y0)}]
+set_io_pin_constraint -region left:[interval [expr {$west_split + 0.5}] $north_bottom] \
+    -group -order -pin_names [ports_like {hdr_valid hdr_ready hdr_dec_* hdr_data*}]
+set_io_pin_constraint -region left:[interval [expr {$core_y0 + 1.0}] [expr {$west_split - 0.5}]] \
+    -group -order -pin_names [ports_like {pl_valid pl_ready pl_last pl_err pl_keep* pl_data*}]
+set east_split [expr {$core_y1 - 0.3 * $core_height}]
+set_io_pin_constraint -region right:[interval $east_split [expr {$core_y1 - 1.0}]] \
+    -group -order -pin_names [ports_like {rsp_valid rsp_ready rsp_data*}]
+set_io_pin_constraint -region right:[interval [expr {$core_y0 + 1.0}] [expr {$east_split - 1.0}]] \
+    -group -order -pin_names [ports_like {dma_tvalid dma_tready dma_tlast dma_tkeep* dma_tuser* dma_tdata*}]
+set unexpected_x0 [microns [[[lindex $unexpected_ways 0] getBBox] xMin]]
+set unexpected_x1 [microns [[[lindex $unexpected_ways 1] getBBox] xMax]]
+set_io_pin_constraint -region top:[interval $unexpected_x0 $unexpected_x1] \
+    -group -order -pin_names [ports_like {post_valid post_ready post_data*}]
+set south_x1 [expr {$column_x - 2.0}]
+set_io_pin_constraint -region bottom:[interval [expr {$core_x0 + 2.0}] [expr {0.45 * $south_x1}]] \
+    -group -order -pin_names [ports_like {ahb_*}]
+# Scan ports in chain order, each chain's input beside its output
+set scan_ports scan_en
+for {set chain 0} {$chain < $core_chains + $fab_chains} {incr chain} {
+    lappend scan_ports scan_in\[$chain\] scan_out\[$chain\]
+}
+set_io_pin_constraint -region bottom:[interval [expr {0.55 * $south_x1}] $south_x1] -group -order -pin_names $scan_ports
+set clock_x [snap_down [expr {0.5 * $south_x1}] 0.048]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0.0] -pin_size {0.024 0.240}
+place_pin -pin_name fab_clk -layer M5 -location [list [expr {$clock_x - 4.8}] 0.0] -pin_size {0.024 0.240}
+set_io_pin_constraint -region bottom:[interval [expr {$clock_x - 12.0}] [expr {$clock_x - 6.0}]] \
+    -pin_names [ports_like {core_rst_n fab_rst_n}]
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+
+# POWER GRID
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset $m5_strap_offset
+# M6 straps lie under the top's M8 straps, at the same pitch and offset from the block's origin
+set m6_offset [expr {$vdd_strap_offset - $core_y0}]
+set m6_spacing [expr {$vss_strap_offset - $vdd_strap_offset - $m6_strap_width}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_spacing -pitch $strap_pitch \
+    -offset $m6_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen -dont_add_pins
+
+# SUPPLY LANDINGS
+# Short minimum-width M7 shapes on unreserved tracks over each M6 strap; they are the block's supply pins
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set via67 [$tech findVia VIA67]
+set landing_width [microns [$m7 getWidth]]
+proc reserved_track {x} {
+    set index [expr {round(($x - $::reserved_offset) / $::reserved_pitch)}]
+    expr {abs($x - $::reserved_offset - $index * $::reserved_pitch) < 1e-6}
+}
+proc landing_x {x} {
+    set track_pitch [expr {$::reserved_pitch / $::reserved_period}]
+    set track [expr {$::reserved_offset + round(($x - $::reserved_offset) / $track_pitch) * $track_pitch}]
+    if {[reserved_track $track]} { set track [expr {$track + $track_pitch}] }
+    return $track
+}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    $net setSpecial
+    set wire [odb::dbSWire_create $net ROUTED]
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+    set straps {}
+    foreach existing [$net getSWires] {
+        foreach box [$existing getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+            lappend straps [list [microns [$box yMin]] [microns [$box yMax]] [microns [$box xMin]] [microns [$box xMax]]]
+        }
+    }
+    set strap_offset [expr {$net_name eq "VDD" ? $vdd_strap_offset : $vss_strap_offset}]
+    foreach strap $straps {
+        lassign $strap y_low y_high x_low x_high
+        set y [expr {($y_low + $y_high) / 2.0}]
+        set steps [expr {($y - $strap_offset) / $strap_pitch}]
+        if {abs($steps - round($steps)) > 1e-6} {
+            error "floorplan: $net_name strap on M6 at y = $y um is not under the top's M8 strap"
+        }
+        for {set x [expr {$x_low + $landing_pitch / 2.0}]} {$x < $x_high - 1.0} {set x [expr {$x + $landing_pitch}]} {
+            set track [landing_x $x]
+            set x1 [dbu [expr {$track - $landing_width / 2.0}]]
+            set x2 [dbu [expr {$track + $landing_width / 2.0}]]
+            set y1 [dbu [expr {$y - $landing_length / 2.0}]]
+            set y2 [dbu [expr {$y + $landing_length / 2.0}]]
+            odb::dbSBox_create $wire $m7 $x1 $y1 $x2 $y2 STRIPE
+            foreach step {-1 0 1} {
+                odb::dbSBox_create $wire $via67 [dbu $track] [dbu [expr {$y + $step * $landing_cut_pitch}]] STRIPE
+            }
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin $m7 $x1 $y1 $x2 $y2
+            $pin setPlacementStatus FIRM
+        }
+    }
+}
+
+# RESERVED M7 TRACKS
+# A thin routing obstruction on each reserved track over the whole block
+set die [$block getDieArea]
+set half_width [expr {[$m7 getWidth] / 2}]
+for {set x $reserved_offset} {$x < [microns [$die xMax]]} {set x [expr {$x + $reserved_pitch}]} {
+    set center [dbu $x]
+    odb::dbObstruction_create $block $m7 [expr {$center - $half_width}] [$die yMin] [expr {$center + $half_width}] [$die yMax]
+}
+
+# CHECKS
+check_supply -floorplanning
+check_constraints 1
+
+write_db $build_dir/2_floorplan.odb
+write_def $build_dir/2_floorplan.def
+write_stage_report 2_floorplan

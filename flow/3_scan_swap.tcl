@@ -1,0 +1,60 @@
+# Scan swap: every flop becomes its kit scan twin, with its scan enable on scan_en; scan inputs stay open until stitching.
+# Inputs: $build_dir/2_floorplan.odb, flow/settings.tcl, flow/common.tcl. Outputs: reports/3_scan_swap.txt.
+# Checkpoint: $build_dir/3_scan_swap.odb
+source flow/settings.tcl
+source flow/common.tcl
+
+# The constraints are read after the swap, since they name pins of the flops that are made anew
+read_views
+read_db $build_dir/2_floorplan.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# SWAP
+# The twin has two more pins, so each flop is made anew under its own name, with D, CLK and QN as before
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+set missing {}
+foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} continue
+    set master [$db findMaster $twin]
+    if {$master eq "NULL"} {
+        lappend missing [[$inst getMaster] getName]
+        continue
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net} $connections {
+        [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+}
+if {[llength $missing]} {
+    error "scan swap: no scan twin for [lsort -unique $missing]"
+}
+global_connect
+
+# Every flop and latch must now be a scan flop
+set plain {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} { lappend plain [$inst getName] }
+}
+if {[llength $plain]} {
+    error "scan swap: [llength $plain] flops or latches left without a scan twin, such as [lrange $plain 0 4]"
+}
+puts "scan swap: $swapped flops swapped"
+read_constraints
+
+check_constraints 1
+write_db $build_dir/3_scan_swap.odb
+write_stage_report 3_scan_swap

@@ -1,0 +1,34 @@
+# Detailed placement: timing repair of the stitched design, then legalisation with the padding rule.
+# Inputs: $build_dir/5_scan_stitch.odb, flow/settings.tcl, flow/common.tcl.
+# Outputs: $build_dir/6_place.def, reports/6_place.txt, reports/6_place_paths.txt, reports/6_congestion.rpt.
+# Checkpoint: $build_dir/6_place.odb
+source flow/settings.tcl
+source flow/common.tcl
+
+load_stage $build_dir/5_scan_stitch.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+apply_padding
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -max_passes 4
+
+# LEGALISATION
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# CHECKS
+check_constraints 0
+check_supply
+
+estimate_parasitics -placement
+write_db $build_dir/6_place.odb
+write_def $build_dir/6_place.def
+write_stage_report 6_place
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/6_place_paths.txt
+
+# ROUTABILITY
+# A trial global route after the checkpoint, for its congestion figures only
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/6_congestion.rpt

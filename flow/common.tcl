@@ -1,0 +1,226 @@
+# LOADING
+proc read_views {} {
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty $lib
+    }
+}
+
+proc read_physical_views {} {
+    read_lef -tech $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef -library $lef
+    }
+}
+
+proc load_stage {odb} {
+    read_views
+    read_db $odb
+    read_constraints
+}
+
+# A constraint that matches nothing stops the stage
+proc read_constraints {} {
+    with_output_to_variable messages { read_sdc $::func_sdc }
+    puts -nonewline $messages
+    if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages line]} {
+        error "constraints: $::func_sdc does not read cleanly: $line"
+    }
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+# CHECKS
+# Every endpoint is constrained, every register clocked, no loop; before stitching, open scan inputs aside
+proc check_constraints {open_scan_inputs} {
+    with_output_to_variable text {
+        check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    }
+    set faults {}
+    set heading ""
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: (.*)$} $line -> heading]} continue
+        set name [string trim $line]
+        if {$name eq "" || $heading eq ""} continue
+        if {[string match "*unconstrained endpoints*" $heading]} {
+            set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+            if {$open_scan_inputs && [string match */SI $name] && [$pin net] eq "NULL"} continue
+            # check_setup also lists ends that only a set_max_delay from an asynchronous input bounds
+            if {[llength [find_timing_paths -to $pin -path_delay max]]} continue
+        }
+        lappend faults "$heading: $name"
+    }
+    if {[llength $faults]} {
+        error "constraints: [llength $faults] faults, such as [join [lrange $faults 0 4] {; }]"
+    }
+    puts "constraints: every endpoint constrained, every register clocked"
+}
+
+# Every supply pin of every cell and macro reaches the grid
+proc check_supply {args} {
+    foreach net {VDD VSS} {
+        check_power_grid -net $net {*}$args
+    }
+}
+
+# SCAN CELLS
+# The kit's scan twin of a flop: same drive, same edge, QN only
+proc scan_twin {master_name} {
+    if {[regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+        return SDFHx${drive}_$suffix
+    }
+    if {[regexp {^DFFLQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+        return SDFLx${drive}_$suffix
+    }
+    return ""
+}
+
+proc is_scan_flop {master_name} {
+    return [regexp {^SDF[HL]x[0-9]+_ASAP7} $master_name]
+}
+
+# PADDING
+# One site each side of every standard cell with five or more signal pins, from the LEF as read
+proc padded_master {master} {
+    if {![$master isCore]} { return 0 }
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+    }
+    expr {$signal_pins >= $::padding_pin_count}
+}
+
+proc apply_padding {} {
+    set padded {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[padded_master $master]} { lappend padded [$master getName] }
+        }
+    }
+    set_placement_padding -masters $padded -left $::padding_sites -right $::padding_sites
+    return $padded
+}
+
+# NAMES
+# The unit of an instance is the chain of u_ levels that begins its flattened name (library wrappers aside)
+proc unit_of {name} {
+    set unit {}
+    foreach level [lrange [split [string trimleft $name \\] .] 0 end-1] {
+        if {![string match u_* $level] || [string match u_sync_* $level] || [string match u_icg_* $level]} break
+        lappend unit $level
+    }
+    if {![llength $unit]} { return tme }
+    join $unit .
+}
+
+proc pin_unit {pin} {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} { return port }
+    return [unit_of [lindex [split $name /] 0]]
+}
+
+# REPORTS
+proc micron_area {master} {
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+proc placement_figures {} {
+    set block [ord::get_db_block]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set macro_area 0.0
+    set cell_area 0.0
+    set scan_area 0.0
+    set padded_area 0.0
+    set cells 0
+    set taps 0
+    set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [micron_area $master]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[$master getType] in {CORE_WELLTAP ENDCAP} || [string match TAPCELL* [$master getName]]} {
+            incr taps
+            continue
+        }
+        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} { set master [[ord::get_db] findMaster $twin] }
+        set area [micron_area $master]
+        set scan_area [expr {$scan_area + $area}]
+        set pad [expr {[padded_master $master] ? 2 * $::padding_sites : 0}]
+        set height [expr {double([$master getHeight]) / $dbu}]
+        set padded_area [expr {$padded_area + $area + $pad * $site_width * $height}]
+    }
+    set free [expr {$core_area - $macro_area}]
+    dict create cells $cells taps $taps core_area $core_area macro_area $macro_area cell_area $cell_area \
+        scan_area $scan_area utilization [expr {$scan_area / $free}] padded_density [expr {$padded_area / $free}]
+}
+
+proc clock_figures {clock} {
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq ""} { set worst $slack }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    list $worst $total $failing
+}
+
+proc write_stage_report {stage} {
+    file mkdir $::report_dir
+    set out [open $::report_dir/$stage.txt w]
+    set figures [placement_figures]
+    puts $out "stage $stage"
+    puts $out [format "instances %d (standard cells, without taps and fill), taps %d" [dict get $figures cells] [dict get $figures taps]]
+    puts $out [format "core area %.1f um2, macro area %.1f um2, cell area %.1f um2, scan-mapped %.1f um2" \
+        [dict get $figures core_area] [dict get $figures macro_area] [dict get $figures cell_area] [dict get $figures scan_area]]
+    puts $out [format "utilization %.3f (scan-mapped cells over core less macros), placed density with padding %.3f" \
+        [dict get $figures utilization] [dict get $figures padded_density]]
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        lassign [clock_figures $clock] worst total failing
+        if {$worst eq ""} {
+            puts $out "$clock setup: no path"
+        } else {
+            puts $out [format "%s setup WNS %.1f ps TNS %.1f ps failing endpoints %d" $clock $worst $total $failing]
+        }
+    }
+    puts $out "\nfailing setup endpoints by unit (count, worst slack ps, start unit -> end unit)"
+    set pairs [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        set key "[pin_unit [get_property $path startpoint]] -> [pin_unit [get_property $path endpoint]]"
+        set slack [get_property $path slack]
+        if {[dict exists $pairs $key]} {
+            lassign [dict get $pairs $key] count worst
+            dict set pairs $key [list [incr count] [expr {min($worst, $slack)}]]
+        } else {
+            dict set pairs $key [list 1 $slack]
+        }
+    }
+    set rows {}
+    dict for {key figures} $pairs { lappend rows [list {*}$figures $key] }
+    foreach row [lsort -real -index 1 $rows] {
+        puts $out [format "%6d %8.1f  %s" {*}$row]
+    }
+    puts $out "\nworst setup paths (slack ps, start unit, end unit, start, end)"
+    foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        puts $out [format "%8.1f  %-10s %-10s %s -> %s" [get_property $path slack] [pin_unit $start] [pin_unit $end] \
+            [get_full_name $start] [get_full_name $end]]
+    }
+    close $out
+    puts [exec cat $::report_dir/$stage.txt]
+}

@@ -1,0 +1,19 @@
+# Picture of a placed layout from its DEF, since the router's database can't be read here.
+# Inputs: PICTURE_DEF (default $build_dir/6_place.def). Output: PICTURE_PNG (default doc/images/tme_placed.png).
+source flow/settings.tcl
+set def_file [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build_dir/6_place.def"}]
+set png_file [file normalize [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "doc/images/tme_placed.png"}]]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $def_file
+
+# Cells, macros, pins and the supply straps; the rails and lowest layers would cover the cells
+set height [expr {double([[[ord::get_db_block] getBBox] getDY]) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+set hidden {}
+foreach layer {M1 M2 M3 V1 V2 V3} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution [expr {$height / 900}] {*}$hidden $png_file

@@ -1,0 +1,73 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+set site asap7sc7p5t
+set flavours {R L}
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavour $flavours { string cat $lef_dir/asap7sc7p5t_28_ $flavour _1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeregfile_128x64}
+set macro_lefs [lmap master $macro_masters { string cat $lef_dir/ $master .lef }]
+set slow_libs {}
+foreach flavour $flavours {
+    lappend slow_libs {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}VT_SS_nldm_*.lib*]]
+}
+set macro_libs [lmap master $macro_masters { string cat $lib_dir/ $master .lib }]
+set tap_master TAPCELL_ASAP7_75t_R
+set buffer_master BUFx4_ASAP7_75t_R
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# Cells that repair may not add: flops without a scan twin, clock gates (the RTL's only), the slow full adder
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG* FAx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# DESIGN
+set top tme
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/tme"}]
+set report_dir $build_dir/reports
+set func_sdc constraints/tme_func.sdc
+
+# FLOORPLAN
+set utilization 0.52
+set aspect_ratio 1.6
+# Core inset and macro grid: 2.16 um is the least step on both the row (0.27) and the M4 track (0.048) grids
+set core_margin 2.16
+set grid_step 2.16
+# Channel between two facing macros of one pair, and the gap between the pairs of the north row
+set ram_channel 12.96
+set ram_pair_gap 0.0
+set regfile_channel 8.64
+set regfile_pair_gap 0.0
+# Logic strip between the north row and the east column
+set column_gap 8.64
+set macro_halo 1.08
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+# Every third M7 track stays empty for the chip's spine
+set reserved_layer M7
+set reserved_period 3
+set reserved_index 2
+
+# POWER
+# The top's M8 straps: VDD at 5.4 + 21.6k, VSS at 16.2 + 21.6k (block origin)
+set strap_pitch 21.6
+set vdd_strap_offset 5.4
+set vss_strap_offset 16.2
+set m6_strap_width 0.544
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set landing_length 1.728
+set landing_pitch 10.8
+set landing_cut_pitch 0.08
+
+# PLACEMENT
+set place_density 0.62
+set padding_pin_count 5
+set padding_sites 1
+
+# SCAN
+set core_chains 23
+set fab_chains 1
