@@ -1,0 +1,857 @@
+// Match pipeline: header lane against the posted table, post lane against the unexpected store, inserts and forwarding.
+module tme_match
+  import tme_pkg::*;
+#(
+  parameter int PT_WAYS = 4
+) (
+  // CLOCK AND RESET
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // HEADER LANE FROM INGRESS
+  input  logic                   hdr_c0_valid,
+  input  logic [SEQ_BITS-1:0]    hdr_c0_seq,
+  input  logic                   hdr_c1_valid,
+  input  hdr_op_t                hdr_c1_op,
+  output logic                   hdr_c1_take,
+
+  // POST LANE FROM INGRESS
+  input  logic                   post_p0_valid,
+  input  post_op_t               post_p0_op,
+  output logic                   post_p0_take,
+  output logic [BUCKET_BITS-1:0] post_query_bucket,
+  output logic                   post_query_probe,
+  output logic [QUEUE_BITS-1:0]  post_query_slot,
+  input  logic                   post_query_waiting,
+  output logic                   post_res_valid,
+  output logic [1:0]             post_res_kind,
+  output post_op_t               post_res_op,
+  output logic                   post_trig_valid,
+  output logic [BUCKET_BITS-1:0] post_trig_bucket,
+
+  // RESUME STATE
+  output logic                   rs_rd_en,
+  output logic [MSG_BITS-1:0]    rs_rd_msg,
+  output logic                   lane_adv,
+  output logic                   lane_c2_valid,
+  output logic [MSG_BITS-1:0]    lane_c2_msg,
+  output logic                   lane_c3_valid,
+  output hdr_op_t                lane_c3_op,
+  input  rs_view_t               rs_view,
+  output logic [1:0]             match_outcome,
+  output logic [ADDR_BITS-1:0]   match_addr,
+  output logic                   pull_upd_valid,
+  output logic [MSG_BITS-1:0]    pull_upd_msg,
+  output logic [3:0]             pull_upd_gen,
+  output logic [ADDR_BITS-1:0]   pull_upd_addr,
+  input  logic [ENTRY_BITS:0]    rs_inflight_count,
+
+  // DECISION TO THE PARSER AND STAGING
+  output logic                   hdr_dec_valid,
+  output logic                   hdr_dec_drop,
+  output logic                   dec_valid,
+  output logic                   dec_drop,
+  output logic [63:0]            dec_addr,
+  output logic [12:0]            dec_len,
+  output logic [ENTRY_BITS-1:0]  dec_id,
+
+  // REPEATED ACK
+  output logic                   ackd_valid,
+  input  logic                   ackd_ready,
+  output logic [15:0]            ackd_src,
+  output logic [MSG_BITS-1:0]    ackd_msg,
+  output logic [3:0]             ackd_gen,
+  output logic [7:0]             ackd_psn,
+  output logic [COUNT_BITS-1:0]  ackd_count,
+
+  // RESTART
+  output logic                   rst_valid,
+  input  logic                   rst_ready,
+  output logic                   rst_retry,
+  output logic [15:0]            rst_src,
+  output logic [MSG_BITS-1:0]    rst_msg,
+  output logic [3:0]             rst_gen,
+
+  // PULL
+  output logic                   pull_valid,
+  input  logic                   pull_ready,
+  output logic [15:0]            pull_src,
+  output logic [MSG_BITS-1:0]    pull_msg,
+  output logic [3:0]             pull_gen,
+  output logic [COUNT_BITS-1:0]  pull_mlen,
+  output logic [63:0]            pull_tag,
+
+  // EVENTS
+  output logic                   ev_hdr_forwarded,
+  output logic                   ev_hdr_dropped,
+  output logic                   ev_duplicates,
+  output logic                   ev_outside_window,
+  output logic                   ev_late_originals,
+  output logic                   ev_out_of_state,
+  output logic                   ev_protocol_errors,
+  output logic                   ev_ux_stored,
+  output logic                   ev_retry_refused,
+  output logic                   ev_pulls
+);
+
+  localparam int KEY_BITS     = 80;
+  localparam int IN_FLIGHT_MAX = ENTRIES;
+  localparam int WB_DEPTH     = 2;
+
+  // ---------------------------------------------------------------------------
+  // TABLES
+  // ---------------------------------------------------------------------------
+  logic                                pt_rd_en;
+  logic [PT_WAYS-1:0][WORD_BITS-1:0]   pt_rd_data;
+  logic                                pt_ins_valid;
+  logic [BUCKET_BITS-1:0]              pt_ins_bucket;
+  logic [PT_WAYS-1:0]                  pt_ins_way;
+  logic [WORD_BITS-1:0]                pt_ins_data;
+  logic                                pt_clr_valid;
+  logic [PT_WAYS-1:0]                  pt_hdr_valid;
+  logic [PT_WAYS-1:0][PT_WAYS-1:0]     pt_hdr_older;
+  logic [PT_WAYS-1:0]                  pt_post_valid;
+
+  logic                                ux_rd_en;
+  logic [UX_WAYS-1:0][WORD_BITS-1:0]   ux_rd_data;
+  logic                                ux_store_valid;
+  ux_rec_t                             ux_store_rec;
+  logic                                ux_clr_valid;
+  logic [UX_WAYS-1:0]                  ux_post_valid;
+  logic                                ux_post_way1_older;
+  logic [UX_WAYS-1:0]                  ux_hdr_valid;
+  logic [1:0]                          ux_buf_count;
+  logic [1:0]                          ux_buf_valid;
+  logic [1:0][BUCKET_BITS-1:0]         ux_buf_bucket;
+  logic [1:0]                          ux_buf_way;
+  ux_rec_t [1:0]                       ux_buf_rec;
+  logic                                ux_drain_valid;
+  logic [BUCKET_BITS-1:0]              ux_drain_bucket;
+  logic                                ux_drain_way;
+  ux_rec_t                             ux_drain_rec;
+
+  // ---------------------------------------------------------------------------
+  // HEADER LANE REGISTERS
+  // ---------------------------------------------------------------------------
+  logic                                c2_valid_q;
+  hdr_op_t                             c2_op_q;
+  logic                                c3_valid_q;
+  hdr_op_t                             c3_op_q;
+  logic [PT_WAYS-1:0][WORD_BITS-1:0]   c3_way_data_q;
+  logic [PT_WAYS-1:0]                  c3_ovl_way_q;    // last insert when C3 was entered
+  logic [WORD_BITS-1:0]                c3_ovl_data_q;
+
+  logic                                c4_valid_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  hdr_op_t                             c4_op_q;         // class and order are spent in C3
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]                          c4_rule_q;
+  logic [1:0]                          c4_outcome_q;
+  logic [PT_WAYS-1:0]                  c4_pt_way_q;     // posted way that hit
+  logic                                c4_took_post_q;  // hit the receive waiting in P4
+  logic                                c4_ux_way_q;
+  logic [ADDR_BITS-1:0]                c4_hit_addr_q;   // receive that hit
+  logic [ADDR_BITS-1:0]                c4_buf_addr_q;   // buffer of a placing message
+  logic                                c4_use_hit_q;
+  logic [ENTRY_BITS-1:0]               c4_entry_q;
+  logic                                c4_drop_q;
+
+  logic                                c4_pt_clear;
+  logic                                c4_store;
+  logic                                c4_first_hit;
+
+  assign c4_pt_clear  = c4_valid_q & (|c4_pt_way_q);
+  assign c4_store     = c4_valid_q & (c4_rule_q == RULE_MATCH) & (c4_outcome_q == OUT_STORE);
+  assign c4_first_hit = c4_valid_q & (c4_rule_q == RULE_MATCH) & (c4_outcome_q == OUT_HIT);
+
+  // ---------------------------------------------------------------------------
+  // POST LANE REGISTERS
+  // ---------------------------------------------------------------------------
+  logic                                p1_valid_q;
+  post_op_t                            p1_op_q;
+  logic                                p2_valid_q;
+  post_op_t                            p2_op_q;
+  logic                                p2_held_q;
+  ux_rec_t [UX_WAYS-1:0]               p2_data_q;
+  logic                                p3_valid_q;
+  post_op_t                            p3_op_q;
+  ux_rec_t [UX_WAYS-1:0]               p3_data_q;
+  logic                                p4_valid_q;
+  post_op_t                            p4_op_q;
+  logic                                p4_hit_q;
+  logic                                p4_way_q;
+  ux_rec_t [UX_WAYS-1:0]               p4_recs_q;       // both ways, selected by p4_way_q
+  ux_rec_t                             p4_rec_q;
+
+  // last insert, always equal to the macro word it wrote; written to the
+  // table in the cycle after P4 decided it
+  logic                                fi_valid_q;
+  logic                                fi_write_q;
+  logic [BUCKET_BITS-1:0]              fi_bucket_q;
+  logic [PT_WAYS-1:0]                  fi_way_q;
+  logic [WORD_BITS-1:0]                fi_data_q;
+
+  // ---------------------------------------------------------------------------
+  // HEADER LANE CONTROL
+  // ---------------------------------------------------------------------------
+  logic                                adv;
+  logic                                c3_go;
+  logic                                pull_again_valid_q;   // PULL repeated by a late first packet
+  logic                                in_flight_hold;
+  logic                                insert_go;
+  logic [ENTRY_BITS+1:0]               in_flight_sum;
+
+  // the C3 header moves only when every resource of its C4 has room
+  assign c3_go = ~rs_view.hold
+               & (~ackd_valid | ackd_ready)
+               & (~rst_valid | rst_ready)
+               & (~pull_again_valid_q | pull_ready)
+               & ((ux_buf_count + 2'(c4_store)) < 2'(WB_DEPTH));
+  assign adv   = ~c3_valid_q | c3_go;
+
+  assign in_flight_sum  = (ENTRY_BITS + 2)'(rs_inflight_count) + (ENTRY_BITS + 2)'(c2_valid_q)
+                        + (ENTRY_BITS + 2)'(c3_valid_q) + (ENTRY_BITS + 2)'(c4_valid_q);
+  assign in_flight_hold = in_flight_sum >= (ENTRY_BITS + 2)'(IN_FLIGHT_MAX);
+
+  assign hdr_c1_take = hdr_c1_valid & adv & ~in_flight_hold & ~fi_write_q;
+  assign pt_rd_en    = hdr_c1_take;
+  assign rs_rd_en    = hdr_c1_take;
+  assign rs_rd_msg   = hdr_c1_op.msg;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c2_valid_q <= 1'b0;
+      c3_valid_q <= 1'b0;
+    end else if (adv) begin
+      c2_valid_q <= hdr_c1_take;
+      c3_valid_q <= c2_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv) begin
+      c2_op_q       <= hdr_c1_op;
+      c3_op_q       <= c2_op_q;
+      c3_way_data_q <= pt_rd_data;
+      c3_ovl_way_q  <= (fi_valid_q & (fi_bucket_q == c2_op_q.bucket)) ? fi_way_q : '0;
+      c3_ovl_data_q <= fi_data_q;
+    end
+  end
+
+  assign lane_adv      = adv;
+  assign lane_c2_valid = c2_valid_q;
+  assign lane_c2_msg   = c2_op_q.msg;
+  assign lane_c3_valid = c3_valid_q;
+  assign lane_c3_op    = c3_op_q;
+
+  // ---------------------------------------------------------------------------
+  // P4 PENDING INSERT AS SEEN BY THE HEADER LANE
+  // ---------------------------------------------------------------------------
+  logic [KEY_BITS-1:0]                 p4_key;
+  logic                                p4_convert;      // a header with its key is stored now
+  logic                                p4_taken;        // a header took it at the last edge
+  logic                                p4_queue;
+  logic                                p4_inserting;
+  logic [PT_WAYS-1:0]                  p4_pt_valid;
+  logic                                p4_pt_full;
+
+  assign p4_key      = {p4_op_q.src, p4_op_q.tag};
+  assign p4_convert  = p4_valid_q & ~p4_hit_q & c4_store & ({c4_op_q.src, c4_op_q.tag} == p4_key);
+  assign p4_taken    = p4_valid_q & ~p4_hit_q & c4_valid_q & c4_took_post_q;
+  assign p4_pt_valid = pt_post_valid
+                     & ~((c4_pt_clear & (c4_op_q.bucket == p4_op_q.bucket)) ? c4_pt_way_q : '0);
+  assign p4_pt_full  = &p4_pt_valid;
+  assign p4_queue    = post_query_waiting | p4_pt_full;
+  assign p4_inserting = p4_valid_q & ~p4_hit_q & ~p4_convert & ~p4_taken & ~p4_queue;
+
+  // ---------------------------------------------------------------------------
+  // C3: POSTED-TABLE COMPARE AND OLDEST HIT
+  // ---------------------------------------------------------------------------
+  logic [KEY_BITS-1:0]                 c3_key;
+  logic [PT_WAYS-1:0][WORD_BITS-1:0]   c3_way_data;
+  logic [PT_WAYS-1:0]                  c3_way_valid;
+  logic [PT_WAYS-1:0]                  c3_way_hit;
+  logic [PT_WAYS-1:0]                  c3_way_sel;
+  logic                                c3_post_hit;
+  logic                                c3_hit;
+  logic [ADDR_BITS-1:0]                c3_hit_addr;
+  logic [UX_WAYS-1:0]                  c3_ux_taken;
+  logic                                c3_ux_free;
+  logic                                c3_ux_way;
+  logic [1:0]                          c3_outcome;
+  logic                                c3_matching;
+  logic                                c3_forward;
+
+  assign c3_key      = {c3_op_q.src, c3_op_q.tag};
+  assign c3_matching = rs_view.rule == RULE_MATCH;
+
+  // Inserts written after a header's read replace that way's word, after the
+  // compare. At most two fall between the read and C3: the one the
+  // last-insert register held when the header entered C3, kept in the C3
+  // overlay, and the one it holds now.
+  logic [PT_WAYS-1:0] c3_way_from_insert;
+  logic [PT_WAYS-1:0] c3_way_from_overlay;
+  logic               c3_insert_key_eq;
+  logic               c3_overlay_key_eq;
+
+  assign c3_insert_key_eq  = fi_data_q[KEY_BITS-1:0] == c3_key;
+  assign c3_overlay_key_eq = c3_ovl_data_q[KEY_BITS-1:0] == c3_key;
+
+  always_comb begin
+    for (int w = 0; w < PT_WAYS; w++) begin
+      c3_way_from_insert[w]  = fi_valid_q & (fi_bucket_q == c3_op_q.bucket) & fi_way_q[w];
+      c3_way_from_overlay[w] = c3_ovl_way_q[w] & ~c3_way_from_insert[w];
+      c3_way_data[w]         = c3_way_from_insert[w] ? fi_data_q
+                             : (c3_way_from_overlay[w] ? c3_ovl_data_q : c3_way_data_q[w]);
+    end
+  end
+
+  assign c3_way_valid = pt_hdr_valid
+                      & ~((c4_pt_clear & (c4_op_q.bucket == c3_op_q.bucket)) ? c4_pt_way_q : '0);
+
+  always_comb begin
+    for (int w = 0; w < PT_WAYS; w++) begin
+      c3_way_hit[w] = c3_way_valid[w] & (c3_way_from_insert[w] ? c3_insert_key_eq
+                                         : (c3_way_from_overlay[w] ? c3_overlay_key_eq
+                                            : (c3_way_data_q[w][KEY_BITS-1:0] == c3_key)));
+    end
+    for (int w = 0; w < PT_WAYS; w++) begin
+      c3_way_sel[w] = c3_way_hit[w];
+      for (int v = 0; v < PT_WAYS; v++) begin
+        if ((v != w) & c3_way_hit[v] & ~pt_hdr_older[w][v]) begin
+          c3_way_sel[w] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // a receive that missed the unexpected store and is older than this
+  // header is the youngest candidate
+  assign c3_post_hit = p4_inserting & ~(|c3_way_hit) & (p4_key == c3_key)
+                     & post_older(p4_op_q.hseq, c3_op_q.seq);
+  assign c3_hit      = (|c3_way_hit) | c3_post_hit;
+
+  always_comb begin
+    c3_hit_addr = c3_post_hit ? p4_op_q.addr : '0;
+    for (int w = 0; w < PT_WAYS; w++) begin
+      if (c3_way_sel[w]) begin
+        c3_hit_addr = c3_hit_addr | c3_way_data[w][POST_ADDR_LSB +: ADDR_BITS];
+      end
+    end
+  end
+
+  // unexpected ways: the older header stored in C4 takes its way, a pull
+  // acting now frees one
+  always_comb begin
+    c3_ux_taken = ux_hdr_valid;
+    if (c4_store & (c4_op_q.bucket == c3_op_q.bucket)) begin
+      c3_ux_taken[c4_ux_way_q] = 1'b1;
+    end
+    if (ux_clr_valid & (p4_op_q.bucket == c3_op_q.bucket)) begin
+      c3_ux_taken[p4_way_q] = 1'b0;
+    end
+  end
+
+  assign c3_ux_free = ~(&c3_ux_taken);
+  assign c3_ux_way  = c3_ux_taken[0];
+
+  always_comb begin
+    if (~c3_matching) begin
+      c3_outcome = OUT_NONE;
+    end else if (c3_hit) begin
+      c3_outcome = OUT_HIT;
+    end else if (c3_ux_free) begin
+      c3_outcome = OUT_STORE;
+    end else begin
+      c3_outcome = OUT_REFUSE;
+    end
+  end
+
+  assign c3_forward    = (c3_matching & c3_hit) | (rs_view.rule == RULE_FORWARD);
+  assign match_outcome = c3_outcome;
+  assign match_addr    = c3_hit_addr;
+
+  // ---------------------------------------------------------------------------
+  // C4: DECISION REGISTER
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c4_valid_q <= 1'b0;
+      c4_drop_q  <= 1'b0;
+    end else begin
+      c4_valid_q <= adv & c3_valid_q;
+      if (adv) begin
+        c4_drop_q <= ~c3_forward;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv) begin
+      c4_op_q        <= c3_op_q;
+      c4_rule_q      <= rs_view.rule;
+      c4_outcome_q   <= c3_outcome;
+      c4_pt_way_q    <= (c3_valid_q & c3_matching) ? c3_way_sel : '0;
+      c4_took_post_q <= c3_valid_q & c3_matching & c3_post_hit;
+      c4_ux_way_q    <= c3_ux_way;
+      c4_hit_addr_q  <= c3_hit_addr;
+      c4_buf_addr_q  <= rs_view.addr;
+      c4_use_hit_q   <= c3_matching;
+      c4_entry_q     <= rs_view.entry;
+    end
+  end
+
+  assign hdr_dec_valid = c4_valid_q;
+  assign hdr_dec_drop  = c4_drop_q;
+  assign dec_valid     = c4_valid_q;
+  assign dec_drop      = c4_drop_q;
+  assign dec_len       = c4_op_q.len;
+  assign dec_id        = c4_entry_q;
+  assign dec_addr      = 64'(c4_use_hit_q ? c4_hit_addr_q : c4_buf_addr_q)
+                       + {44'd0, c4_op_q.psn, {PAGE_BITS{1'b0}}};
+
+  // table updates of C4
+  assign pt_clr_valid   = c4_pt_clear;
+  assign ux_store_valid = c4_store;
+
+  always_comb begin
+    ux_store_rec      = '0;
+    ux_store_rec.tag  = c4_op_q.tag;
+    ux_store_rec.src  = c4_op_q.src;
+    ux_store_rec.msg  = c4_op_q.msg;
+    ux_store_rec.gen  = c4_op_q.gen;
+    ux_store_rec.mlen = c4_op_q.mlen;
+  end
+
+  // waiting receives of the bucket recheck
+  assign post_trig_valid  = c4_pt_clear | c4_store;
+  assign post_trig_bucket = c4_op_q.bucket;
+
+  // ---------------------------------------------------------------------------
+  // RESPONSES OF C4
+  // ---------------------------------------------------------------------------
+  logic ackd_load;
+  logic rst_load;
+
+  assign ackd_load = adv & c3_valid_q & (rs_view.rule == RULE_DUPLICATE);
+  assign rst_load  = adv & c3_valid_q & ((c3_matching & ~c3_hit)
+                                        | (rs_view.again == AGAIN_WAIT)
+                                        | (rs_view.again == AGAIN_RETRY));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ackd_valid <= 1'b0;
+      rst_valid  <= 1'b0;
+    end else begin
+      ackd_valid <= ackd_load | (ackd_valid & ~ackd_ready);
+      rst_valid  <= rst_load | (rst_valid & ~rst_ready);
+    end
+  end
+
+  // data registers load whenever their request is free; only valid waits
+  // for the packet rule
+  logic ackd_take;
+  logic rst_take;
+
+  assign ackd_take = adv & c3_valid_q & (~ackd_valid | ackd_ready);
+  assign rst_take  = adv & c3_valid_q & (~rst_valid | rst_ready);
+
+  always_ff @(posedge clk) begin
+    if (ackd_take) begin
+      ackd_src   <= c3_op_q.src;
+      ackd_msg   <= c3_op_q.msg;
+      ackd_gen   <= c3_op_q.gen;
+      ackd_psn   <= c3_op_q.psn;
+      ackd_count <= rs_view.count;
+    end
+    if (rst_take) begin
+      rst_retry <= c3_matching ? ~c3_ux_free : (rs_view.again == AGAIN_RETRY);
+      rst_src   <= c3_op_q.src;
+      rst_msg   <= c3_op_q.msg;
+      rst_gen   <= c3_op_q.gen;
+    end
+  end
+
+  // PULL REPEATED BY A LATE FIRST PACKET OF A PULLING MESSAGE
+  logic                  pull_again_load;
+  logic                  pull_again_take;
+  logic [15:0]           pull_again_src;
+  logic [MSG_BITS-1:0]   pull_again_msg;
+  logic [3:0]            pull_again_gen;
+  logic [COUNT_BITS-1:0] pull_again_mlen;
+  logic [63:0]           pull_again_tag;
+
+  assign pull_again_load = adv & c3_valid_q & (rs_view.again == AGAIN_PULL);
+  assign pull_again_take = adv & c3_valid_q & (~pull_again_valid_q | pull_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pull_again_valid_q <= 1'b0;
+    end else begin
+      pull_again_valid_q <= pull_again_load | (pull_again_valid_q & ~pull_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pull_again_take) begin
+      pull_again_src  <= c3_op_q.src;
+      pull_again_msg  <= c3_op_q.msg;
+      pull_again_gen  <= c3_op_q.gen;
+      pull_again_mlen <= c3_op_q.mlen;
+      pull_again_tag  <= c3_op_q.tag;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // POST LANE CONTROL
+  // ---------------------------------------------------------------------------
+  logic p_adv;
+  logic p4_free;
+  logic p4_resolve;
+  logic pull_go;
+  logic drain_block;
+
+  // a full write buffer takes the read slot of P1
+  assign drain_block  = (ux_buf_count == 2'(WB_DEPTH)) & p1_valid_q;
+  // P3 moves on only behind an empty P4 or a pull; an insert, a queued or a
+  // taken receive leaves a bubble, which keeps the decision off the lane's
+  // enables (inserts come at most every second cycle anyway)
+  assign p4_free      = ~p4_valid_q | pull_go;
+  assign p_adv        = p4_free & ~drain_block;
+  assign post_p0_take = post_p0_valid & (p_adv | ~p1_valid_q);
+  assign ux_rd_en     = p1_valid_q & p_adv;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p1_valid_q <= 1'b0;
+      p2_valid_q <= 1'b0;
+      p3_valid_q <= 1'b0;
+    end else begin
+      if (p_adv | ~p1_valid_q) begin
+        p1_valid_q <= post_p0_take;
+      end
+      if (p_adv) begin
+        p2_valid_q <= p1_valid_q;
+        p3_valid_q <= p2_valid_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (post_p0_take) begin
+      p1_op_q <= post_p0_op;
+    end
+    if (p_adv) begin
+      p2_op_q <= p1_op_q;
+      p3_op_q <= p2_op_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // P2 AND P3: UNEXPECTED-STORE VIEW
+  // ---------------------------------------------------------------------------
+  // newest first: the header stored now, the write buffer, the last drain,
+  // then what the macro returned
+  function automatic ux_rec_t ux_newest(input logic [BUCKET_BITS-1:0] bucket,
+                                        input logic way,
+                                        input ux_rec_t older,
+                                        input logic store_now,
+                                        input logic [BUCKET_BITS-1:0] store_bucket,
+                                        input logic store_way,
+                                        input ux_rec_t store_rec,
+                                        input logic [1:0] buf_valid,
+                                        input logic [1:0][BUCKET_BITS-1:0] buf_bucket,
+                                        input logic [1:0] buf_way,
+                                        input ux_rec_t [1:0] buf_rec);
+    ux_rec_t rec;
+    rec = older;
+    for (int e = 0; e < 2; e++) begin
+      if (buf_valid[e] & (buf_bucket[e] == bucket) & (buf_way[e] == way)) begin
+        rec = buf_rec[e];
+      end
+    end
+    if (store_now & (store_bucket == bucket) & (store_way == way)) begin
+      rec = store_rec;
+    end
+    return rec;
+  endfunction
+
+  ux_rec_t [UX_WAYS-1:0] p2_view;
+  ux_rec_t [UX_WAYS-1:0] p3_view;
+
+  always_comb begin
+    for (int w = 0; w < UX_WAYS; w++) begin
+      p2_view[w] = p2_held_q ? p2_data_q[w] : ux_rd_data[w][$bits(ux_rec_t)-1:0];
+      if (ux_drain_valid & (ux_drain_bucket == p2_op_q.bucket) & (ux_drain_way == 1'(w))) begin
+        p2_view[w] = ux_drain_rec;
+      end
+      p2_view[w] = ux_newest(p2_op_q.bucket, 1'(w), p2_view[w], c4_store, c4_op_q.bucket,
+                             c4_ux_way_q, ux_store_rec, ux_buf_valid, ux_buf_bucket,
+                             ux_buf_way, ux_buf_rec);
+      p3_view[w] = ux_newest(p3_op_q.bucket, 1'(w), p3_data_q[w], c4_store, c4_op_q.bucket,
+                             c4_ux_way_q, ux_store_rec, ux_buf_valid, ux_buf_bucket,
+                             ux_buf_way, ux_buf_rec);
+    end
+  end
+
+  // a held stage keeps its view, so that a drain during the hold is not lost
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p2_held_q <= 1'b0;
+    end else begin
+      p2_held_q <= ~p_adv & p2_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~p_adv) begin
+      p2_data_q <= p2_view;
+      p3_data_q <= p3_view;
+    end else begin
+      p3_data_q <= p2_view;
+    end
+  end
+
+  // P3 COMPARE
+  logic [KEY_BITS-1:0] p3_key;
+  logic [UX_WAYS-1:0]  p3_valid;
+  logic [UX_WAYS-1:0]  p3_hit;
+  logic                p3_way1_older;
+  logic                p3_sel_way;
+  logic                p3_any_hit;
+
+  assign p3_key = {p3_op_q.src, p3_op_q.tag};
+
+  always_comb begin
+    p3_valid      = ux_post_valid;
+    p3_way1_older = ux_post_way1_older;
+    if (c4_store & (c4_op_q.bucket == p3_op_q.bucket)) begin
+      p3_valid[c4_ux_way_q] = 1'b1;
+      p3_way1_older         = ~c4_ux_way_q;
+    end
+    // the stored header that P4 pulls is gone for younger receives
+    if (p4_valid_q & p4_hit_q & (p4_op_q.bucket == p3_op_q.bucket)) begin
+      p3_valid[p4_way_q] = 1'b0;
+    end
+    for (int w = 0; w < UX_WAYS; w++) begin
+      p3_hit[w] = p3_valid[w] & ({p3_view[w].src, p3_view[w].tag} == p3_key);
+    end
+  end
+
+  assign p3_any_hit = |p3_hit;
+  assign p3_sel_way = (p3_hit == 2'b11) ? p3_way1_older : p3_hit[1];
+
+  // ---------------------------------------------------------------------------
+  // P4: PULL, INSERT OR WAIT
+  // ---------------------------------------------------------------------------
+  logic [PT_WAYS-1:0] p4_free_way;
+  logic               p4_older_same_key;
+  logic               p4_c3_same_key;
+  logic               p4_slot_ok;
+  logic               c1_first_key;
+  logic               c2_first_key;
+  logic               c3_first_key;
+  logic               p4_append;
+  logic               p4_join;
+  logic               p4_pull;
+
+  assign c1_first_key   = hdr_c1_valid & (hdr_c1_op.cls == CLS_FIRST)
+                        & ({hdr_c1_op.src, hdr_c1_op.tag} == p4_key);
+  assign c2_first_key   = c2_valid_q & (c2_op_q.cls == CLS_FIRST)
+                        & ({c2_op_q.src, c2_op_q.tag} == p4_key);
+  assign c3_first_key   = c3_valid_q & (c3_op_q.cls == CLS_FIRST) & (c3_key == p4_key);
+
+  // an older first packet with this key must find the table without it
+  assign p4_older_same_key = (c1_first_key & ~post_older(p4_op_q.hseq, hdr_c1_op.seq))
+                           | (c2_first_key & ~post_older(p4_op_q.hseq, c2_op_q.seq))
+                           | (c3_first_key & ~post_older(p4_op_q.hseq, c3_op_q.seq));
+  // a first packet with this key in C3 may take the receive itself
+  assign p4_c3_same_key    = c3_first_key;
+
+  // an insert goes behind every older header waiting in the skid buffer
+  assign p4_slot_ok = ~(hdr_c0_valid & ~post_older(p4_op_q.hseq, hdr_c0_seq)) & ~fi_write_q;
+
+  always_comb begin
+    p4_free_way = '0;
+    for (int w = PT_WAYS - 1; w >= 0; w--) begin
+      if (~p4_pt_valid[w]) begin
+        p4_free_way = '0;
+        p4_free_way[w] = 1'b1;
+      end
+    end
+  end
+
+  // only while the lane moves and never in two cycles running, so that a
+  // header between its read and C3 meets at most two inserts
+  assign insert_go = adv & p4_inserting & ~p4_older_same_key & ~p4_c3_same_key & p4_slot_ok;
+  // a new receive whose bucket has receives waiting joins them, even on a hit
+  assign p4_join   = p4_valid_q & ~p4_op_q.probe & post_query_waiting & ~p4_taken;
+  assign pull_go   = p4_pull & ~pull_again_valid_q & pull_ready;
+  assign p4_append = p4_join | (p4_valid_q & ~p4_hit_q & ~p4_convert & ~p4_taken & p4_queue);
+  assign p4_resolve = p4_taken | p4_append | insert_go | pull_go;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p4_valid_q <= 1'b0;
+    end else if (p_adv) begin
+      p4_valid_q <= p3_valid_q;
+    end else if (p4_resolve) begin
+      p4_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p_adv) begin
+      p4_op_q  <= p3_op_q;
+      p4_hit_q <= p3_any_hit;
+      p4_way_q  <= p3_sel_way;
+      p4_recs_q <= p3_view;
+    end else if (p4_convert) begin
+      p4_hit_q  <= 1'b1;
+      p4_way_q  <= c4_ux_way_q;
+      p4_recs_q <= {ux_store_rec, ux_store_rec};
+    end
+  end
+
+  assign p4_rec_q = p4_recs_q[p4_way_q];
+
+  // insert into the posted table
+  assign pt_ins_valid  = fi_write_q;
+  assign pt_ins_bucket = fi_bucket_q;
+  assign pt_ins_way    = fi_way_q;
+  assign pt_ins_data   = fi_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fi_valid_q <= 1'b0;
+      fi_write_q <= 1'b0;
+    end else begin
+      fi_valid_q <= fi_valid_q | insert_go;
+      fi_write_q <= insert_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert_go) begin
+      fi_bucket_q <= p4_op_q.bucket;
+      fi_way_q    <= p4_free_way;
+      fi_data_q   <= {p4_op_q.addr, p4_op_q.src, p4_op_q.tag};
+    end
+  end
+
+  // pull: a repeated PULL goes first; the buffer-address write of a receive
+  // waits for a first-packet hit's write
+  assign p4_pull        = p4_valid_q & p4_hit_q & ~p4_join & ~c4_first_hit;
+  assign pull_valid     = pull_again_valid_q | p4_pull;
+  assign pull_src       = pull_again_valid_q ? pull_again_src  : p4_rec_q.src;
+  assign pull_msg       = pull_again_valid_q ? pull_again_msg  : p4_rec_q.msg;
+  assign pull_gen       = pull_again_valid_q ? pull_again_gen  : p4_rec_q.gen;
+  assign pull_mlen      = pull_again_valid_q ? pull_again_mlen : p4_rec_q.mlen;
+  assign pull_tag       = pull_again_valid_q ? pull_again_tag  : p4_rec_q.tag;
+  assign pull_upd_valid = pull_go;
+  assign pull_upd_msg   = p4_rec_q.msg;
+  assign pull_upd_gen   = p4_rec_q.gen;
+  assign pull_upd_addr  = p4_op_q.addr;
+  assign ux_clr_valid   = pull_go;
+
+  // resolution towards the overflow queue
+  assign post_query_bucket = p4_op_q.bucket;
+  assign post_query_probe  = p4_op_q.probe;
+  assign post_query_slot   = p4_op_q.slot;
+  // The resolution reaches the queue one cycle later, to keep P4's decision
+  // off the queue's enables; P4 is empty in that cycle unless it pulled, and
+  // the queue hides a slot whose removal is on its way.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      post_res_valid <= 1'b0;
+    end else begin
+      post_res_valid <= p4_resolve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // a new receive joins to look up again after a hit, or when a trigger of
+    // its bucket comes in the cycle of the decision
+    post_res_kind <= ~p4_append ? RES_DONE
+                   : (p4_op_q.probe ? RES_STAY
+                      : ((p4_hit_q | (post_trig_valid & (post_trig_bucket == p4_op_q.bucket)))
+                         ? RES_RECHECK : RES_APPEND));
+    post_res_op   <= p4_op_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // TABLE INSTANCES
+  // ---------------------------------------------------------------------------
+  tme_ptab #(
+    .PT_WAYS(PT_WAYS)
+  ) u_ptab (
+    .clk        (clk),
+    .rst        (rst),
+    .rd_en      (pt_rd_en),
+    .rd_bucket  (hdr_c1_op.bucket),
+    .rd_data    (pt_rd_data),
+    .ins_valid  (pt_ins_valid),
+    .ins_bucket (pt_ins_bucket),
+    .ins_way    (pt_ins_way),
+    .ins_data   (pt_ins_data),
+    .clr_valid  (pt_clr_valid),
+    .clr_bucket (c4_op_q.bucket),
+    .clr_way    (c4_pt_way_q),
+    .hdr_bucket (c3_op_q.bucket),
+    .hdr_valid  (pt_hdr_valid),
+    .hdr_older  (pt_hdr_older),
+    .post_bucket(p4_op_q.bucket),
+    .post_valid (pt_post_valid)
+  );
+
+  tme_uxs u_uxs (
+    .clk            (clk),
+    .rst            (rst),
+    .rd_en          (ux_rd_en),
+    .rd_bucket      (p1_op_q.bucket),
+    .rd_data        (ux_rd_data),
+    .store_valid    (ux_store_valid),
+    .store_bucket   (c4_op_q.bucket),
+    .store_way      (c4_ux_way_q),
+    .store_rec      (ux_store_rec),
+    .clr_valid      (ux_clr_valid),
+    .clr_bucket     (p4_op_q.bucket),
+    .clr_way        (p4_way_q),
+    .post_bucket    (p3_op_q.bucket),
+    .post_valid     (ux_post_valid),
+    .post_way1_older(ux_post_way1_older),
+    .hdr_bucket     (c3_op_q.bucket),
+    .hdr_valid      (ux_hdr_valid),
+    .buf_count      (ux_buf_count),
+    .buf_valid      (ux_buf_valid),
+    .buf_bucket     (ux_buf_bucket),
+    .buf_way        (ux_buf_way),
+    .buf_rec        (ux_buf_rec),
+    .drain_valid    (ux_drain_valid),
+    .drain_bucket   (ux_drain_bucket),
+    .drain_way      (ux_drain_way),
+    .drain_rec      (ux_drain_rec)
+  );
+
+  // ---------------------------------------------------------------------------
+  // EVENTS
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_pulls <= 1'b0;
+    end else begin
+      ev_pulls <= pull_go;
+    end
+  end
+
+  assign ev_hdr_forwarded   = c4_valid_q & ~c4_drop_q;
+  assign ev_hdr_dropped     = c4_valid_q & c4_drop_q;
+  assign ev_duplicates      = c4_valid_q & (c4_rule_q == RULE_DUPLICATE);
+  assign ev_outside_window  = c4_valid_q & (c4_rule_q == RULE_OUTSIDE);
+  assign ev_late_originals  = c4_valid_q & (c4_rule_q == RULE_LATE);
+  assign ev_out_of_state    = c4_valid_q & (c4_rule_q == RULE_OUT_STATE);
+  assign ev_protocol_errors = c4_valid_q & (c4_rule_q == RULE_PROTOCOL);
+  assign ev_ux_stored       = c4_store;
+  assign ev_retry_refused   = c4_valid_q & (c4_rule_q == RULE_MATCH) & (c4_outcome_q == OUT_REFUSE);
+
+endmodule

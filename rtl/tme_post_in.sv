@@ -1,0 +1,303 @@
+// Posted ingress: skid buffer, decode and hash of posted receives, and the posted overflow queue.
+module tme_post_in
+  import tme_pkg::*;
+(
+  // CLOCK AND RESET
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // POSTED RECEIVE PORT
+  input  logic                   post_valid,
+  output logic                   post_ready,
+  input  logic [127:0]           post_data,
+
+  // CONFIGURATION AND HEADER COUNT
+  input  logic                   cfg_enable,
+  input  logic [7:0]             cfg_hash_seed,
+  input  logic [SEQ_BITS-1:0]    hdr_seq,
+
+  // POST LANE ENTRY
+  output logic                   post_p0_valid,
+  output post_op_t               post_p0_op,
+  input  logic                   post_p0_take,
+
+  // WAITING RECEIVES OF THE BUCKET IN P4
+  input  logic [BUCKET_BITS-1:0] post_query_bucket,
+  input  logic                   post_query_probe,
+  input  logic [QUEUE_BITS-1:0]  post_query_slot,
+  output logic                   post_query_waiting,
+
+  // RESOLUTION IN P4 AND RECHECK TRIGGER
+  input  logic                   post_res_valid,
+  input  logic [1:0]             post_res_kind,
+  input  post_op_t               post_res_op,
+  input  logic                   post_trig_valid,
+  input  logic [BUCKET_BITS-1:0] post_trig_bucket,
+
+  // EVENTS
+  output logic                   ev_posts_accepted,
+  output logic                   ev_posts_queued
+);
+
+  localparam int SKID_DEPTH = 2;
+  localparam int LANE_BITS  = QUEUE_BITS + 1;
+  // a receive older than every header still before C4 keeps that order when
+  // its count is pulled up to this distance from the current count
+  localparam logic [SEQ_BITS-1:0] SEQ_CLAMP = 8'd64;
+
+  // PORT DECODE
+  post_op_t port_op;
+  logic     accept;
+  logic     ready_q;
+
+  assign accept     = post_valid & post_ready;
+  assign post_ready = ready_q;
+
+  always_comb begin
+    port_op        = '0;
+    port_op.tag    = post_data[POST_TAG_LSB +: 64];
+    port_op.src    = post_data[POST_SRC_LSB +: 16];
+    port_op.addr   = post_data[POST_ADDR_LSB +: ADDR_BITS];
+    port_op.bucket = bucket_hash(port_op.src, port_op.tag, cfg_hash_seed);
+    port_op.hseq   = hdr_seq;
+  end
+
+  function automatic logic [SEQ_BITS-1:0] clamp_seq(input logic [SEQ_BITS-1:0] hseq,
+                                                    input logic [SEQ_BITS-1:0] now);
+    logic [SEQ_BITS-1:0] distance;
+    distance = now - hseq;
+    return (distance >= SEQ_CLAMP) ? (now - SEQ_CLAMP) : hseq;
+  endfunction
+
+  // OVERFLOW QUEUE STATE
+  logic [QUEUE_DEPTH-1:0]   slot_valid_q;
+  logic [QUEUE_DEPTH-1:0]   slot_trig_q;
+  logic [QUEUE_DEPTH-1:0]   slot_busy_q;      // rechecking in the post lane
+  post_op_t                 slot_op_q [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]   slot_older_q [QUEUE_DEPTH];   // [i][j]: i older than j
+  logic [LANE_BITS-1:0]     lane_new_q;       // new receives between P0 and P4
+  logic [LANE_BITS-1:0]     queue_count;
+
+  always_comb begin
+    queue_count = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_count = queue_count + LANE_BITS'(slot_valid_q[i]);
+    end
+  end
+
+  // OLDEST RECHECK
+  // The oldest waiting receive to look up is chosen one cycle ahead. The
+  // receives of one bucket look up one at a time, so the choice leaves out
+  // the buckets with a lookup on its way and the receive leaving now; a
+  // trigger of the chosen bucket makes the choice again from the oldest.
+  logic [QUEUE_DEPTH-1:0] choice_ready;
+  logic [QUEUE_DEPTH-1:0] choice_oldest;
+  logic                   choice_any;
+  logic [QUEUE_BITS-1:0]  choice_slot;
+  logic [QUEUE_DEPTH-1:0] busy_now;
+  logic [QUEUE_DEPTH-1:0] bucket_busy;
+  logic                   probe_valid_q;
+  logic [QUEUE_BITS-1:0]  probe_slot_q;
+  logic                   probe_any;
+  logic [QUEUE_BITS-1:0]  probe_slot;
+
+  always_comb begin
+    busy_now = slot_busy_q;
+    busy_now[probe_slot] = slot_busy_q[probe_slot] | probe_any;   // taken now or held
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      bucket_busy[i] = 1'b0;
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (slot_valid_q[j] & busy_now[j] & (slot_op_q[j].bucket == slot_op_q[i].bucket)) begin
+          bucket_busy[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign choice_ready = slot_valid_q & slot_trig_q & ~busy_now & ~bucket_busy;
+  assign choice_any   = |choice_ready;
+
+  always_comb begin
+    choice_slot = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      choice_oldest[i] = choice_ready[i];
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (choice_ready[j] & slot_older_q[j][i]) begin
+          choice_oldest[i] = 1'b0;
+        end
+      end
+    end
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (choice_oldest[i]) begin
+        choice_slot = QUEUE_BITS'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probe_valid_q <= 1'b0;
+    end else begin
+      probe_valid_q <= choice_any
+                     & ~(post_trig_valid & (post_trig_bucket == slot_op_q[choice_slot].bucket));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_slot_q <= choice_slot;
+  end
+
+  assign probe_slot = probe_slot_q;
+  assign probe_any  = probe_valid_q & slot_valid_q[probe_slot_q] & slot_trig_q[probe_slot_q]
+                    & ~slot_busy_q[probe_slot_q];
+
+  // SKID BUFFER
+  // Every receive passes the skid buffer, so that the port reaches only its
+  // write enables; a waiting receive keeps its order count.
+  post_op_t   skid_q [SKID_DEPTH];
+  logic [1:0] skid_count_q;
+  logic       skid_wr_q;
+  logic       skid_rd_q;
+  logic       admit;          // room in the queue for every new receive in the lane
+  logic       new_take;
+  logic       new_resolved;
+  logic       probe_take;
+  logic       skid_pop;
+
+  assign admit        = (queue_count + lane_new_q) < LANE_BITS'(QUEUE_DEPTH);
+  assign probe_take   = post_p0_take & probe_any;
+  assign new_take     = post_p0_take & ~probe_any;
+  assign skid_pop     = new_take;
+  assign new_resolved = post_res_valid & ~post_res_op.probe;
+
+  always_comb begin
+    post_p0_valid = 1'b0;
+    post_p0_op    = '0;
+    if (probe_any) begin
+      post_p0_valid    = 1'b1;
+      post_p0_op       = slot_op_q[probe_slot];
+      post_p0_op.hseq  = hdr_seq;
+      post_p0_op.probe = 1'b1;
+      post_p0_op.slot  = probe_slot;
+    end else if (admit & (skid_count_q != 2'd0)) begin
+      post_p0_valid    = 1'b1;
+      post_p0_op       = skid_q[skid_rd_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_count_q      <= 2'd0;
+      skid_wr_q         <= 1'b0;
+      skid_rd_q         <= 1'b0;
+      ready_q           <= 1'b0;
+      lane_new_q        <= '0;
+      ev_posts_accepted <= 1'b0;
+    end else begin
+      skid_count_q      <= skid_count_q + {1'b0, accept} - {1'b0, skid_pop};
+      skid_wr_q         <= skid_wr_q ^ accept;
+      skid_rd_q         <= skid_rd_q ^ skid_pop;
+      ready_q           <= cfg_enable & ((skid_count_q + {1'b0, accept} - {1'b0, skid_pop}) < 2'(SKID_DEPTH));
+      lane_new_q        <= lane_new_q + LANE_BITS'(new_take) - LANE_BITS'(new_resolved);
+      ev_posts_accepted <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      // a free entry takes the port every cycle; accept only moves the pointer
+      if ((skid_count_q != 2'(SKID_DEPTH)) & (skid_wr_q == 1'(i))) begin
+        skid_q[i] <= port_op;
+      end else begin
+        skid_q[i].hseq <= clamp_seq(skid_q[i].hseq, hdr_seq);
+      end
+    end
+  end
+
+  // WAITING QUERY
+  logic leaving;          // a waiting receive that pulled or was inserted
+
+  assign leaving = post_res_valid & post_res_op.probe & (post_res_kind == RES_DONE);
+
+  always_comb begin
+    post_query_waiting = 1'b0;
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      if (slot_valid_q[j] & (slot_op_q[j].bucket == post_query_bucket)
+          & (~post_query_probe | slot_older_q[j][post_query_slot])
+          & ~(leaving & (post_res_op.slot == QUEUE_BITS'(j)))) begin
+        post_query_waiting = 1'b1;
+      end
+    end
+  end
+
+  // QUEUE UPDATE
+  logic                   append;
+  logic [QUEUE_DEPTH-1:0] free_first;
+  logic [QUEUE_BITS-1:0]  free_slot;
+
+  assign append = post_res_valid & ((post_res_kind == RES_APPEND) | (post_res_kind == RES_RECHECK));
+
+  always_comb begin
+    free_slot  = '0;
+    free_first = '0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (~slot_valid_q[i]) begin
+        free_slot = QUEUE_BITS'(i);
+      end
+    end
+    free_first[free_slot] = append;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid_q <= '0;
+      slot_trig_q  <= '0;
+      slot_busy_q  <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (probe_take & (probe_slot == QUEUE_BITS'(i))) begin
+          slot_busy_q[i] <= 1'b1;
+          slot_trig_q[i] <= 1'b0;
+        end
+        if (post_res_valid & post_res_op.probe & (post_res_op.slot == QUEUE_BITS'(i))) begin
+          slot_busy_q[i] <= 1'b0;
+          if (post_res_kind == RES_DONE) begin
+            slot_valid_q[i] <= 1'b0;
+          end
+        end
+        if (free_first[i]) begin
+          slot_valid_q[i] <= 1'b1;
+          slot_busy_q[i]  <= 1'b0;
+          slot_trig_q[i]  <= (post_res_kind == RES_RECHECK)
+                           | (post_trig_valid & (post_trig_bucket == post_res_op.bucket));
+        end
+        if (post_trig_valid & slot_valid_q[i] & (slot_op_q[i].bucket == post_trig_bucket)) begin
+          slot_trig_q[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (free_first[i]) begin
+        slot_op_q[i]       <= post_res_op;
+        slot_op_q[i].probe <= 1'b0;
+        slot_op_q[i].slot  <= QUEUE_BITS'(i);
+        for (int j = 0; j < QUEUE_DEPTH; j++) begin
+          slot_older_q[j][i] <= slot_valid_q[j];
+          slot_older_q[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_posts_queued <= 1'b0;
+    end else begin
+      ev_posts_queued <= append;
+    end
+  end
+
+endmodule
