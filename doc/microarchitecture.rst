@@ -20,7 +20,9 @@ Hierarchy
    * - ``tme``
      - ``tme``
      - top; reset synchronisers ``u_sync_core_rst``, ``u_sync_fab_rst`` and
-       the cross-domain reset synchronisers
+       the cross-domain reset synchronisers ``u_sync_core_rst_fab`` (core
+       reset on ``fab_clk``) and ``u_sync_fab_rst_core`` (fabric reset on
+       ``core_clk``), each a ``tme_reset_sync`` on the raw pin
    * - ``u_hdr_in``
      - ``tme_hdr_in``
      - header skid buffer, decode, hash, class
@@ -83,6 +85,139 @@ Library modules
        cycles after the pin moves; the scan flops of the kit have no
        asynchronous reset.
 
+Match complex units
+-------------------
+
+The four units of the match complex under ``tme`` are wired to each other by
+nets that carry the same name as the ports on both sides, so the top declares
+one net per port name below and connects by name. Bundles use the packed types
+of ``tme_pkg`` (``hdr_op_t``, ``post_op_t``, ``rs_view_t``). ``clk`` is
+``core_clk`` and ``rst`` the synchronised core reset on every unit; ``u_match``
+and ``u_ptab`` take the parameter ``PT_WAYS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Driver
+     - Readers
+     - Meaning
+   * - ``hdr_valid``, ``hdr_ready``, ``hdr_data[255:0]``
+     - top ports
+     - ``u_hdr_in``
+     - header interface
+   * - ``hdr_dec_valid``, ``hdr_dec_drop``
+     - ``u_match``
+     - top ports
+     - the C4 decision register (equal to ``dec_valid``, ``dec_drop``)
+   * - ``post_valid``, ``post_ready``, ``post_data[127:0]``
+     - top ports
+     - ``u_post_in``
+     - posted receive interface
+   * - ``cfg_enable``, ``cfg_hash_seed[7:0]``
+     - ``u_regs``
+     - ``u_hdr_in``, ``u_post_in``
+     - configuration
+   * - ``hdr_hold``
+     - ``u_stage``
+     - ``u_hdr_in``
+     - no more headers accepted
+   * - ``hdr_seq[7:0]``
+     - ``u_hdr_in``
+     - ``u_post_in``, ``u_resume``
+     - count of accepted headers (acceptance order of posted receives and
+       of payload ends)
+   * - ``hdr_c0_valid``, ``hdr_c0_seq[7:0]``
+     - ``u_hdr_in``
+     - ``u_match``
+     - oldest header waiting in the skid buffer
+   * - ``hdr_c1_valid``, ``hdr_c1_op`` (``hdr_op_t``)
+     - ``u_hdr_in``
+     - ``u_match``
+     - decoded header in C1 (hash, class, protocol check)
+   * - ``hdr_c1_take``
+     - ``u_match``
+     - ``u_hdr_in``
+     - C1 moves to C2 in this cycle
+   * - ``post_p0_valid``, ``post_p0_op`` (``post_op_t``)
+     - ``u_post_in``
+     - ``u_match``
+     - next receive for the post lane (new, or a waiting one that rechecks)
+   * - ``post_p0_take``
+     - ``u_match``
+     - ``u_post_in``
+     - the post lane takes it in this cycle
+   * - ``post_query_bucket[7:0]``, ``post_query_probe``,
+       ``post_query_slot[2:0]``
+     - ``u_match``
+     - ``u_post_in``
+     - bucket of the receive in P4, and its overflow slot if it is waiting
+   * - ``post_query_waiting``
+     - ``u_post_in``
+     - ``u_match``
+     - receives of that bucket are waiting (older ones, for a waiting receive)
+   * - ``post_res_valid``, ``post_res_kind[1:0]``, ``post_res_op``
+       (``post_op_t``)
+     - ``u_match``
+     - ``u_post_in``
+     - registered; a receive in P4 was resolved: done (0), append to the
+       overflow queue (1), stay waiting (2), or append and look up again (3,
+       a new receive that hit while receives of its bucket wait, or that met
+       a header stored in its bucket)
+   * - ``post_trig_valid``, ``post_trig_bucket[7:0]``
+     - ``u_match``
+     - ``u_post_in``
+     - a header was stored in, or a posted way freed in, this bucket
+   * - ``rs_rd_en``, ``rs_rd_msg[6:0]``
+     - ``u_match``
+     - ``u_resume``
+     - resume-state read of the header leaving C1
+   * - ``lane_adv``, ``lane_c2_valid``, ``lane_c2_msg[6:0]``,
+       ``lane_c3_valid``, ``lane_c3_op`` (``hdr_op_t``)
+     - ``u_match``
+     - ``u_resume``
+     - header lane moves C2 to C3 to C4; the headers in C2 and C3
+   * - ``rs_view`` (``rs_view_t``)
+     - ``u_resume``
+     - ``u_match``
+     - packet rule of the header in C3, response it repeats, buffer
+       address, repeated ACK count, free in-flight entry
+   * - ``match_outcome[1:0]``, ``match_addr[47:0]``
+     - ``u_match``
+     - ``u_resume``
+     - posted-table result of a first packet in C3 (hit, store, refuse) and
+       the hit receive's address
+   * - ``pull_upd_valid``, ``pull_upd_msg[6:0]``, ``pull_upd_gen[3:0]``,
+       ``pull_upd_addr[47:0]``
+     - ``u_match``
+     - ``u_resume``
+     - a posted receive hit a stored header: message pulling, buffer address
+   * - ``rs_inflight_count[4:0]``
+     - ``u_resume``
+     - ``u_match``
+     - in-flight entries in use (REQ-RS-12)
+   * - ``dec_*``, ``ackd_*``, ``rst_*``, ``pull_*``
+     - ``u_match``
+     - ``u_stage``, ``u_rsp``
+     - below
+   * - ``end_valid``, ``end_id[3:0]``, ``end_good``, ``ackc_*``
+     - ``u_stage``, ``u_resume``
+     - ``u_resume``, ``u_rsp``
+     - below
+   * - ``ev_hdr_accepted``; ``ev_posts_accepted``, ``ev_posts_queued``;
+       ``ev_hdr_forwarded``, ``ev_hdr_dropped``, ``ev_duplicates``,
+       ``ev_outside_window``, ``ev_late_originals``, ``ev_out_of_state``,
+       ``ev_protocol_errors``, ``ev_ux_stored``, ``ev_retry_refused``,
+       ``ev_pulls``
+     - ``u_hdr_in``; ``u_post_in``; ``u_match``
+     - ``u_regs``
+     - event pulses 0, 10, 11, 1 to 9 and 12 of the counter table
+
+The posted-table macros are ``u_match/u_ptab/u_pt_way0`` to ``u_pt_way2`` and,
+for ``PT_WAYS`` above 3, ``u_match/u_ptab/g_way3/u_pt_way3`` and so on. The
+unexpected-store macros are ``u_match/u_uxs/u_ux_way0`` and ``u_ux_way1``, the
+resume-state macros ``u_resume/u_rs_lo`` and ``u_resume/u_rs_hi``.
+
 Match complex to staging
 ------------------------
 
@@ -109,7 +244,10 @@ Match complex to staging
      - forward: the in-flight entry of the packet
    * - ``end_valid``
      - stage to resume
-     - a forwarded packet's payload has ended, in forward order
+     - a forwarded packet's payload has ended, in forward order; registered,
+       three cycles after the last beat's cycle at the port or two cycles
+       after ``dec_valid``, whichever is later, once every earlier packet has
+       ended
    * - ``end_id[3:0]``
      - stage to resume
      - its in-flight entry
@@ -118,8 +256,76 @@ Match complex to staging
      - 1 when it ended well (REQ-PL-02)
    * - ``hdr_hold``
      - stage to header ingress
-     - registered; 1 when the range queue has room for no more than the
-       headers that may already be in the pipeline (6)
+     - registered; 1 when 10 or more of the 16 decision entries are in use,
+       so that the headers that may already be in the pipeline (6) still
+       find an entry
+
+A decision entry is freed when its packet is resolved: dropped and ended, or
+forwarded and every chunk committed (or its bad tail discarded). The payload
+side also keeps a range entry for each of up to 8 packets whose payload has
+started and which are not yet resolved.
+
+Staging to DMA out
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``cmd_valid``
+     - stage to DMA out
+     - push of one chunk command, only while ``cmd_room``; the chunk's
+       beats are written at the latest at the same edge
+   * - ``cmd_start[7:0]``
+     - stage to DMA out
+     - ring slot of the chunk's first beat, with the wrap bit
+   * - ``cmd_beats[3:0]``
+     - stage to DMA out
+     - 1 to 8
+   * - ``cmd_bytes[5:0]``
+     - stage to DMA out
+     - bytes of the chunk's last beat, 1 to 32 (``dma_tkeep`` bits 0 to n-1)
+   * - ``cmd_addr[63:0]``
+     - stage to DMA out
+     - host address of the chunk's first byte
+   * - ``cmd_room``
+     - DMA out to stage
+     - registered; the 16-entry command queue takes a push in this cycle
+   * - ``cmd_idle``
+     - DMA out to stage
+     - no command queued or being read
+   * - ``read_ptr[7:0]``
+     - DMA out to stage
+     - oldest ring slot not yet read, while not ``cmd_idle``; the stage
+       frees slots up to it
+   * - ``rd_en``, ``rd_addr[6:0]``
+     - DMA out to stage
+     - read of the four ``u_ps_*`` macros with the next address, issued in
+       the cycle in which the macro output moves to the output register
+   * - ``rd_data[255:0]``
+     - stage to DMA out
+     - macro read data, held while ``rd_en`` is low
+
+Clock gates and crossings of the datapath
+-----------------------------------------
+
+The datapath instantiates ``tme_icg`` for three register banks whose enables
+come from registers: ``u_stage/u_icg_s1`` (write stage of the ring),
+``u_regs/u_icg_hold`` (counter copy on ``core_clk``, loaded at snapshot start)
+and ``u_regs/u_icg_shadow`` (counter shadow on ``fab_clk``). Registers whose
+load follows an input in the same cycle (``dma_tready``, ``rsp_ready``,
+``pl_valid``) use plain enables, because the simulator does not order a gated
+clock behind an input that changes on the same edge.
+
+The handshakes of ``u_regs`` cross through ``u_sync_config_request`` and
+``u_sync_snapshot_request`` (``fab_clk`` to ``core_clk``) and
+``u_sync_config_ack`` and ``u_sync_snapshot_ack`` (back). The held data are
+``hold_write_ctrl``, ``hold_write_seed``, ``hold_enable`` and ``hold_seed``
+(``fab_clk``, read on ``core_clk`` while the request is seen) and
+``snapshot_hold`` (``core_clk``, read on ``fab_clk`` while the acknowledge is
+seen).
 
 Match complex to response generator
 -----------------------------------
@@ -141,6 +347,8 @@ Each request is a valid/ready pair; a low ready stalls its producer.
    * - pull (``pull_*``)
      - ``src``, ``msg``, ``gen``, ``mlen[20:0]``, ``tag[63:0]``
 
+Each signal is the request's prefix and the field name (``ackc_valid``,
+``ackc_ready``, ``ackc_src``, ``rst_retry``, ``pull_tag``).
 A completion ACK and a repeated ACK in the same cycle leave in that order.
 
 Configuration and events
@@ -173,7 +381,7 @@ Configuration and events
      - match
    * - 5
      - ``LATE_ORIGINALS``
-     - match (REQ-RS-04, REQ-RS-06)
+     - match (REQ-RS-04, REQ-RS-06, REQ-RS-14)
    * - 6
      - ``OUT_OF_STATE``
      - match (REQ-RS-02, REQ-RS-07)
@@ -194,7 +402,9 @@ Configuration and events
      - posted ingress (entered the overflow queue)
    * - 12
      - ``PULLS``
-     - match
+     - match (receives that hit a stored header; a PULL repeated for a late
+       first packet is not counted) (receives that hit a stored header; a PULL queued again by
+       REQ-RS-04 is not counted)
    * - 13
      - ``BAD_ENDS``
      - stage (forwarded packets that ended badly)

@@ -25,8 +25,10 @@ Bucket
   share it, so key conflicts are bucket conflicts.
 Message
   One of 128 message slots, numbered by the sender (``msg``, 7 bits), with a
-  4-bit generation (``gen``) that the sender advances for every new use of the
-  slot and for every new attempt after a retry request.
+  4-bit generation (``gen``) that the sender advances by one for every new use
+  of the slot and for every new attempt after a retry request. A ``g`` is newer
+  than ``G`` when ``(g - G) mod 16`` is 1 to 7 and older when it is 8 to 15;
+  a packet is assumed never to outlive seven generations of its slot.
 Packet
   One header and its payload of 1 to 4096 bytes. Packet ``psn`` of a message
   covers message bytes ``psn*4096`` to ``psn*4096 + len - 1``.
@@ -108,8 +110,8 @@ load only when a request starts.
        whole or not at all; a torn word never reaches the core.
    * - REQ-CD-02
      - An AHB access to a core-domain register (configuration write, counter
-       snapshot) while the core domain is in reset ends at once with an ERROR
-       response (two cycles, ``ahb_hresp`` = 1). Reads of the fabric-side
+       snapshot) while the core domain is in reset ends with an ERROR
+       response (two cycles, ``ahb_hresp`` = 1) after three wait states. Reads of the fabric-side
        identification register are served in any case.
    * - REQ-CD-03
      - Every crossing path is bounded by ``set_max_delay
@@ -175,8 +177,9 @@ Header interface (west)
    * - REQ-HI-01
      - The engine accepts one header a cycle while ``hdr_ready`` is high.
        ``hdr_ready`` falls when the skid buffer is full, when the decision
-       queue of the staging unit is full (16 decided packets whose payload has
-       not ended), or while the core is in reset.
+       queue of the staging unit is nearly full (16 decided packets whose
+       payload has not ended or whose chunks wait for room in the command
+       queue), or while the core is in reset.
    * - REQ-HI-02
      - Every accepted header gets exactly one decision, in acceptance order:
        ``hdr_dec_valid`` high for one cycle with ``hdr_dec_drop`` = 1 for a
@@ -215,9 +218,10 @@ after its header's decision.
      - A packet ends well when its last beat has ``pl_err`` = 0 and its byte
        count equals the header's ``len``. Otherwise it ends badly.
    * - REQ-PL-03
-     - ``pl_ready`` falls only when the staging ring has no free beat, while a
-       discarded tail waits for the command queue to empty (REQ-ST-04), or
-       while the core is in reset.
+     - ``pl_ready`` falls only when the staging ring has fewer than two free
+       beats, when 8 packets whose payload has started are not yet committed
+       or freed, while a discarded tail waits for the command queue to empty
+       (REQ-ST-04), or while the core is in reset.
 
 Posted receive interface (north)
 --------------------------------
@@ -246,8 +250,15 @@ Posted receive interface (north)
    * - ID
      - Rule
    * - REQ-PI-01
-     - ``post_ready`` falls only when the posted overflow queue is full
-       (8 entries) or while the core is in reset.
+     - ``post_ready`` falls when the posted skid buffer (2 receives) is
+       full, and while the core is in reset. A receive leaves the skid
+       buffer for the post lane only while the posted overflow queue
+       (8 entries) has room for it and for every new receive in the post
+       lane, and while the post lane moves. The post lane is held by a full
+       pull queue (REQ-RP-02), by a repeated PULL (REQ-RS-04), by a drain
+       of the full write buffer, and by an insert that waits for its
+       header-lane slot; a receive that is inserted or queued holds it for
+       one more cycle.
    * - REQ-PI-02
      - The receive buffer is taken to hold the whole message; its length is
        not checked.
@@ -306,7 +317,8 @@ scheduler.
      - ACK: the packet acknowledged; otherwise 0
    * - 60:40
      - ``count``
-     - ACK: bytes placed of the message; PULL: message length; otherwise 0
+     - ACK: bytes placed of the message; PULL: message length in bytes
+       (``mlen`` 0 gives 1,048,576); otherwise 0
    * - 63:61
      - reserved
      - 0
@@ -322,11 +334,16 @@ scheduler.
    * - REQ-RP-01
      - Responses of each kind leave in the order of their causes. Between
        kinds, ACK has priority, then PULL, then the two restarts; the order
-       between kinds is otherwise free.
+       between kinds is otherwise free. The cause of an ACK is its payload
+       end (cycle T + 1 of REQ-RS-13) or its decision (acceptance + 4); of a
+       PULL, the receive's lookup (acceptance + 3) or the store of the
+       header it hits (the header's acceptance + 4). Two responses of one
+       kind whose causes are of different sources and 8 cycles or less
+       apart may leave in either order.
    * - REQ-RP-02
      - A full response queue holds its producer: an ACK queue of 8, a restart
        queue of 4 and a pull queue of 4. A held producer stalls the header
-       lane at C4 (REQ-MT-09); nothing is lost.
+       lane in C3 (REQ-MT-09); nothing is lost.
 
 Match rules
 -----------
@@ -344,7 +361,8 @@ flops, behind a two-entry write buffer.
      - Rule
    * - REQ-MT-01
      - Every outcome is as if operations were executed one at a time in
-       acceptance order, with the exceptions REQ-MT-06 and REQ-MT-07.
+       acceptance order, with the exceptions REQ-MT-06 to REQ-MT-08 and the
+       payload-end order of REQ-RS-13.
    * - REQ-MT-02
      - A first packet (``cls`` = 0) of a message whose state is idle, or done
        or retry with another ``gen``, is matched against the posted table of
@@ -360,7 +378,9 @@ flops, behind a two-entry write buffer.
        stored; its payload is dropped, the message becomes retry with the
        packet's ``gen``, a RESTART-RETRY response is queued, and the
        event is counted. The sender sends the message again with a new
-       ``gen``.
+       ``gen``. When a posted receive accepted in the same cycle pulls a
+       header of that bucket, the first packet is either stored or refused
+       (the order is free).
    * - REQ-MT-05
      - A posted receive first looks up the unexpected store of its bucket
        (post lane). The oldest valid stored header with the same key hits: it
@@ -369,16 +389,24 @@ flops, behind a two-entry write buffer.
        queued. A receive that misses is inserted into a free way of its
        bucket as the youngest entry.
    * - REQ-MT-06
-     - A receive whose bucket has no free way, or whose bucket already has
+     - A receive that misses, and whose bucket has no free way or already has
        receives waiting, enters the posted overflow queue (8 entries, posting
        order); receives of other buckets pass it. While it waits it is not
        visible to headers: a header with its key misses and is stored
-       (REQ-MT-03). When a header is stored in a bucket with waiting
-       receives, and when a way of that bucket frees, the waiting receives of
-       that bucket repeat their unexpected-store lookup in posting order; the
-       oldest one that misses is inserted if a way is free. This is the
-       ordering exception that a full bucket allows: the message is pulled,
-       not placed eagerly.
+       (REQ-MT-03). When a header is stored in a bucket with waiting receives,
+       and when a way of that bucket frees, the waiting receives of that bucket
+       repeat their unexpected-store lookup in posting order; the oldest one
+       that misses is inserted if a way is free. The queue looks up the
+       receives of a bucket one at a time, and a header stored in the bucket
+       restarts these lookups from the oldest. A receive whose own lookup ends
+       while receives of its bucket wait joins them at the tail of the queue,
+       even when its lookup hit, and is looked up from there. A stored header
+       is thus always taken by the oldest receive with its key. A receive
+       admitted by a freed way is seen by the headers accepted 8 or more cycles
+       after the header that freed the way; a header with its key accepted 1 to
+       7 cycles after that header either hits it or is stored and pulled by it.
+       This is the ordering exception that a full bucket allows: the message is
+       pulled, not placed eagerly.
    * - REQ-MT-07
      - A first packet refused by a full unexpected bucket (REQ-MT-04) is not
        seen by later receives; its message is delivered by the sender's next
@@ -387,12 +415,19 @@ flops, behind a two-entry write buffer.
    * - REQ-MT-08
      - A posted receive whose unexpected-store lookup missed, and a header with
        the same key that is stored before the receive's insert is final, meet:
-       the insert is cancelled and the receive repeats its lookup, so it
-       pulls that header.
+       the insert is cancelled and the receive pulls that header at once, ahead
+       of any later receive. When several inserts of the key are on their way,
+       the oldest one meets the header. A header accepted in the receive's
+       cycle always meets it so; one accepted 1 to 7 cycles later either meets
+       it so or hits the inserted entry; one accepted 8 or more cycles later
+       hits the entry. A header that hits an older entry, or that is refused by
+       a full unexpected bucket (REQ-MT-04), leaves the insert as it is.
    * - REQ-MT-09
-     - The header lane stalls as a whole at C4 when a header must store and
-       the write buffer is full, or when its response queue is full. Stalls
-       cost throughput only; outcomes stay those of REQ-MT-01.
+     - The header lane stalls as a whole, with its header held in C3, while
+       the write buffer has no room for one more header or while the
+       repeated-ACK or restart request of the previous decision is still
+       waiting for its queue. Stalls cost throughput only; outcomes stay
+       those of REQ-MT-01.
    * - REQ-MT-10
      - A header of a full bucket-free workload runs at one per cycle; only
        inserts take a header-lane slot. A receive that hits a stored header
@@ -437,7 +472,8 @@ and sequence ``p``, where ``S`` and ``G`` are the state and generation of
      - Case
      - Decision and effect
    * - REQ-RS-01
-     - ``c`` first, and ``S`` idle, or ``S`` done or retry with ``g`` /= ``G``
+     - ``c`` first, and ``S`` idle, or ``S`` done or retry with ``g`` newer
+       than ``G``
      - matched (REQ-MT-02 to REQ-MT-04)
    * - REQ-RS-02
      - ``S`` idle and ``c`` not first
@@ -451,18 +487,24 @@ and sequence ``p``, where ``S`` and ``G`` are the state and generation of
        is in flight; drop and count when ``p >= base+32``
    * - REQ-RS-04
      - ``S`` restarted or pulling, ``c`` eager, ``g`` = ``G``
-     - drop, counted as a late original; no state change
+     - drop, counted as a late original; no state change. A first packet
+       (``c`` = 0) queues its response again: RESTART-WAIT when restarted,
+       PULL (from the header's fields) when pulling
    * - REQ-RS-05
      - ``S`` done, ``g`` = ``G``
      - drop and ACK again (duplicate after a lost ACK)
    * - REQ-RS-06
      - ``S`` retry, ``g`` = ``G``
-     - drop, counted as a late original of the refused attempt
+     - drop, counted as a late original of the refused attempt; a first
+       packet queues RESTART-RETRY again
    * - REQ-RS-07
      - ``S`` placing, restarted or pulling with ``g`` /= ``G``; ``S``
        restarted and ``c`` pulled; ``S`` placing and ``c`` pulled; ``S`` done
-       or retry with ``g`` /= ``G`` and ``c`` not first
+       or retry with ``g`` newer than ``G`` and ``c`` not first
      - drop, counted as out-of-state
+   * - REQ-RS-14
+     - ``S`` done or retry with ``g`` older than ``G``
+     - drop, counted as a late original of an earlier attempt or use
 
 .. list-table::
    :header-rows: 1
@@ -473,18 +515,29 @@ and sequence ``p``, where ``S`` and ``G`` are the state and generation of
      - A forwarded packet is entered as in flight. Its bitmap bit, bytes placed
        and ACK are written only when its payload ends well; the ACK carries
        the bytes placed after it. A bad end clears the in-flight entry, sends
-       no ACK and is counted; the retransmission is then accepted.
+       no ACK and is counted; the retransmission is then accepted. An ACK
+       sent again (REQ-RS-03, REQ-RS-05) carries the duplicate's ``psn`` and
+       the bytes placed at its decision.
    * - REQ-RS-09
      - The window base advances over every set bitmap bit from bit 0, and the
        bitmap shifts with it.
    * - REQ-RS-10
-     - When the bytes placed reach ``mlen`` the message becomes done.
+     - When the bytes placed reach the ``mlen`` of the packet that ends, the
+       message becomes done.
    * - REQ-RS-11
      - A first packet that ends badly leaves its message placing, so its
        retransmission is not matched again and is placed by the window rule.
    * - REQ-RS-12
      - At most 16 packets are in flight; a header that would exceed this waits
        in C1.
+   * - REQ-RS-13
+     - A payload end takes effect after the operations accepted in cycle T,
+       the later of the cycle of the packet's last beat and the cycle of its
+       decision (the fourth cycle after its header was accepted while the
+       header lane is not held); a packet ends only once it is decided. For a header of the same message
+       accepted 8 cycles or less from T, on either side, or accepted before T
+       and decided after it, the order is free: its decision and ACK may be
+       those with the end applied or not.
 
 Payload staging
 ---------------
@@ -510,14 +563,19 @@ ranges is paired in order with the decisions.
    * - REQ-ST-03
      - The DMA side reads the macros with the next read address when a beat
        is taken, so that beats leave back to back (CTU CAN FD IP Core, merge
-       request "RX Buffer RAM pipeline"). A beat written in the cycle in which
-       it is read is bypassed from the write data.
+       request "RX Buffer RAM pipeline"). A chunk's command is queued no
+       earlier than the edge that writes its last beat, and the DMA side
+       reads only beats of queued commands, so a beat is read at the
+       earliest two edges after it is written; a one-beat packet written and
+       committed into an empty ring is never read stale.
    * - REQ-ST-04
      - A forwarded packet that ends badly discards its uncommitted tail, and
        does so only when no DMA command is pending; until then ``pl_ready`` is
        low (omap_target: Verification Report, section 2, the finding on a
        write ended right after a complete chunk). Committed chunks are still
-       written; the retransmission rewrites the same host bytes.
+       written; the retransmission rewrites the same host bytes. The chunk
+       that holds the last beat of a bad end is part of the tail and is never
+       committed, even when it has 8 beats.
    * - REQ-ST-05
      - A dropped packet's beats never reach the DMA stream.
 
