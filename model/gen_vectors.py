@@ -4,8 +4,11 @@
 Writes two sets into tb/vectors/: "directed" (the rule cases in sequence, a
 core reset, the first header after it) and "random" (senders and a host
 with losses, retries, duplicates, bad ends; seeded). Outputs are taken to be
-always ready. No operation is placed where the specification leaves the
-outcome free, so every expected value is exact.
+always ready, and the model takes every decision 4 cycles after its header
+(no hold of REQ-MT-09). No operation is placed where the specification
+leaves the outcome free, and none that the model refuses (two transfers of
+one port in a cycle, a posted receive offered while the skid buffer is full,
+REQ-PI-01), so every expected value is exact.
 
 File layout, one $readmemh word per line, first line a comment:
   SET_count.hex    entries of hdr, post, pl, ctrl, dec, dma, ack, restart, pull

@@ -135,11 +135,127 @@ class HeaderRules(ModelCase):
         result = scenario.run()
         self.assertEqual(self.counter(result, "POSTS_QUEUED"), 1)
 
+    def test_req_hi_01_sixteen_packets_without_payload_end(self):
+        for count, errors in ((16, []), (17, ["more than 16 headers without payload end (REQ-HI-01)"])):
+            trace = Trace()
+            for index in range(count):
+                trace.header(100 + index, SRC, tag_in(index, 0), index, 1, CLS_FIRST, 0, 32, 32, payload_cycle=1000)
+            result = trace.run()
+            self.assertEqual([error["error"] for error in result["errors"]], errors, count)
+
+    def test_req_hi_01_one_header_a_cycle(self):
+        trace = Trace()
+        trace.header(10, SRC, tag_in(1, 0), 1, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(10, SRC, tag_in(2, 0), 2, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertEqual([error["error"] for error in result["errors"]], ["two headers accepted in one cycle (REQ-HI-01)"])
+
     def test_header_field_coding(self):
         word = encode_header(0x1122334455667788, 0xBEEF, 0x55, 0xA, 2, 0x12, 4096, 0x100000)
         fields = decode_header(word)
         self.assertEqual(fields, {"tag": 0x1122334455667788, "src": 0xBEEF, "msg": 0x55, "gen": 0xA, "cls": 2,
                                   "psn": 0x12, "len": 4096, "mlen": 0x100000})
+
+
+# POSTED RECEIVE INTERFACE
+
+class PostedRules(ModelCase):
+    def fill_queue(self, trace):
+        """Four receives fill bucket 60, eight more wait in the overflow queue; returns the next cycle."""
+        for index in range(12):
+            trace.post(20 * index, SRC, tag_in(60, index), ADDR + index * 0x100000)
+        return 20 * 12
+
+    def test_req_pi_01_full_queue_holds_receives_in_skid_buffer(self):
+        # earlier REQ-PI-01: post_ready fell with the overflow queue full, so the ninth waiting
+        # receive was an error; now it and one more wait in the skid buffer, the next is refused
+        for extra, errors in ((2, 0), (3, 1)):
+            scenario = Scenario()
+            for index in range(4 + 8 + extra):
+                scenario.post(tag_in(60, index), ADDR + index * 0x100000)
+            result = scenario.run()
+            self.assertEqual(len(result["errors"]), errors, extra)
+            self.assertEqual(self.counter(result, "POSTS_QUEUED"), 8)
+            self.assertEqual(self.counter(result, "POSTS_ACCEPTED"), 4 + 8 + extra)
+        self.assertIn("skid buffer full (REQ-PI-01)", result["errors"][0]["error"])
+
+    def test_req_pi_01_held_receive_enters_when_queue_has_room(self):
+        # the receive enters the post lane at the decision of the header whose store lets a
+        # waiting receive leave the queue; headers with its key see it 8 cycles after that
+        for distance, free in ((7, True), (8, False)):
+            trace = Trace()
+            held = self.fill_queue(trace)
+            tag = tag_in(61, 0)
+            trace.post(held, SRC, tag, ADDR + 0xF00000)
+            freeing = held + 30
+            trace.header(freeing, SRC, tag_in(60, 4), 1, 1, CLS_FIRST, 0, 32, 32)
+            trace.header(freeing + 4 + distance, SRC, tag, 2, 1, CLS_FIRST, 0, 32, 32)
+            result = trace.run()
+            self.assertEqual(result["errors"], [])
+            self.assertEqual(reasons(result), ["stored", "match"])
+            self.assertEqual(addresses(result)[1], hexaddr(ADDR + 0xF00000))
+            self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [1])
+            self.assertEqual(self.counter(result, "POSTS_QUEUED"), 8)
+            self.assertEqual([item["rule"] for item in result["free"]], ["REQ-PI-01", "REQ-MT-08"] if free else [], distance)
+
+    def test_req_pi_01_header_during_hold_is_free(self):
+        # a header with the key of a receive held in the skid buffer does not see it; acceptance
+        # order would have the receive first, so the outcome is listed as free
+        for distance in (0, 5, 20):
+            trace = Trace()
+            held = self.fill_queue(trace)
+            tag = tag_in(61, 0)
+            trace.post(held, SRC, tag, ADDR + 0xF00000)
+            trace.header(held + distance, SRC, tag, 9, 1, CLS_FIRST, 0, 32, 32)
+            freeing = held + 30
+            trace.header(freeing, SRC, tag_in(60, 4), 1, 1, CLS_FIRST, 0, 32, 32)
+            result = trace.run()
+            self.assertEqual(result["errors"], [])
+            self.assertEqual(reasons(result), ["stored", "stored"])
+            self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [1, 9])
+            self.assertIn("REQ-PI-01", [item["rule"] for item in result["free"]], distance)
+
+    def test_req_pi_01_inserted_receives_hold_the_post_lane(self):
+        for step, refused in ((1, True), (2, False)):
+            trace = Trace()
+            for index in range(30):
+                trace.post(step * index, SRC, tag_in(index, 0), ADDR + index * 0x1000)
+            result = trace.run()
+            errors = [error["error"] for error in result["errors"]]
+            self.assertEqual(bool(errors), refused, step)
+            self.assertTrue(all("skid buffer full (REQ-PI-01)" in error for error in errors))
+        # receives that pull leave the lane at once: one a cycle is taken
+        trace = Trace()
+        for index in range(12):
+            trace.header(index, SRC, tag_in(100 + index, 0), index, 1, CLS_FIRST, 0, 32, 32)
+        for index in range(12):
+            trace.post(100 + index, SRC, tag_in(100 + index, 0), ADDR + index * 0x1000)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual([pull["cause"] for pull in result["responses"]["pull"]], list(range(103, 115)))
+
+    def test_req_pi_01_repeated_pull_holds_the_post_lane(self):
+        for repeat, cause in ((False, 67), (True, 68)):
+            trace = Trace()
+            pulled, other = tag_in(30, 0), tag_in(31, 0)
+            trace.header(0, SRC, pulled, 1, 1, CLS_FIRST, 0, 32, 32)
+            trace.post(20, SRC, pulled, ADDR)
+            trace.header(40, SRC, other, 2, 1, CLS_FIRST, 0, 32, 32)
+            if repeat:
+                trace.header(60, SRC, pulled, 1, 1, CLS_FIRST, 0, 32, 32)
+            trace.post(64, SRC, other, ADDR + 0x100000)
+            result = trace.run()
+            self.assertEqual(result["errors"], [])
+            self.assertEqual(result["responses"]["pull"][-1]["msg"], 2)
+            self.assertEqual(result["responses"]["pull"][-1]["cause"], cause)
+
+    def test_req_pi_01_one_post_a_cycle(self):
+        trace = Trace()
+        trace.post(10, SRC, tag_in(1, 0), ADDR)
+        trace.post(10, SRC, tag_in(2, 0), ADDR)
+        result = trace.run()
+        self.assertEqual([error["error"] for error in result["errors"]],
+                         ["two posts accepted in one cycle (posted receive interface)"])
 
 
 # MATCH RULES
@@ -343,13 +459,22 @@ class MatchRules(ModelCase):
         self.assertEqual(placed, [hexaddr(ADDR + index * 0x100000) for index in range(6)])
         self.assertEqual({item["rule"] for item in result["free"]}, {"REQ-MT-06"})
 
-    def test_req_mt_06_overflow_queue_full_is_an_error(self):
+    def test_req_mt_06_hit_while_receives_wait_joins_the_queue(self):
         scenario = Scenario()
-        for index in range(4 + 9):
-            scenario.post(tag_in(60, index), ADDR + index * 0x100000)
+        for index in range(4):
+            scenario.post(tag_in(50, index), ADDR + index * 0x100000)
+        scenario.post(tag_in(50, 9), ADDR + 0x900000)
+        stored = tag_in(50, 8)
+        scenario.header(stored, msg=20, length=64, mlen=64)
+        scenario.post(stored, ADDR + 0x800000)
+        scenario.header(stored, msg=20, cls=CLS_PULLED, length=64, mlen=64)
         result = scenario.run()
-        self.assertEqual(len(result["errors"]), 1)
-        self.assertIn("REQ-PI-01", result["errors"][0]["error"])
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["stored", "forward"])
+        self.assertEqual(addresses(result)[1], hexaddr(ADDR + 0x800000))
+        # the receive that hit while a receive of its bucket waited entered the queue too
+        self.assertEqual(self.counter(result, "POSTS_QUEUED"), 2)
+        self.assertEqual(self.counter(result, "PULLS"), 1)
 
     def test_req_mt_07_refused_packet_not_seen_by_receive(self):
         scenario = Scenario()
@@ -429,6 +554,49 @@ class MatchRules(ModelCase):
         self.assertClean(result)
         self.assertEqual(addresses(result), [hexaddr(ADDR), hexaddr(ADDR + 0x100000)])
 
+    def test_req_mt_08_oldest_insert_on_its_way_takes_the_header(self):
+        trace = Trace()
+        tag = tag_in(72, 0)
+        trace.post(100, SRC, tag, ADDR)
+        trace.post(101, SRC, tag, ADDR + 0x100000)
+        trace.header(101, SRC, tag, 4, 1, CLS_FIRST, 0, 64, 64)
+        trace.header(140, SRC, tag, 5, 1, CLS_FIRST, 0, 64, 64)
+        result = trace.run()
+        self.assertEqual(result["errors"], [])
+        self.assertEqual(reasons(result), ["match", "match"])
+        self.assertEqual(addresses(result), [hexaddr(ADDR), hexaddr(ADDR + 0x100000)])
+        self.assertEqual([item["rule"] for item in result["free"]], ["REQ-MT-08"])
+
+    def held_lane_trace(self, delay):
+        trace = Trace()
+        first, second = tag_in(73, 0), tag_in(74, 0)
+        mlen = 2 * PACKET_BYTES
+        held = (lambda cycle: None) if delay == 0 else (lambda cycle: cycle + 4 + delay)
+        trace.post(0, SRC, first, ADDR)
+        trace.header(20, SRC, first, 1, 1, CLS_FIRST, 0, 64, mlen, decided=held(20))
+        trace.header(60, SRC, first, 1, 1, CLS_EAGER, 1, 64, mlen, decided=held(60))
+        trace.header(100, SRC, second, 2, 1, CLS_FIRST, 0, 32, 32, decided=held(100))
+        trace.header(140, SRC, first, 1, 1, CLS_EAGER, 1, 64, mlen, decided=held(140))
+        trace.post(180, SRC, second, ADDR + 0x100000)
+        trace.header(220, SRC, second, 2, 1, CLS_PULLED, 0, 32, 32, decided=held(220))
+        return trace.run()
+
+    def test_req_mt_09_held_header_lane_keeps_outcomes(self):
+        plain = self.held_lane_trace(0)
+        held = self.held_lane_trace(12)
+        self.assertClean(plain)
+        self.assertClean(held)
+        self.assertEqual(reasons(plain), ["match", "forward", "stored", "duplicate", "forward"])
+        for name in ("decisions", "dma", "counters"):
+            self.assertEqual(plain[name], held[name], name)
+        for queue in ("ack", "restart", "pull"):
+            self.assertEqual([item["word"] for item in plain["responses"][queue]],
+                             [item["word"] for item in held["responses"][queue]], queue)
+        # causes move with the decisions: restart, the ACK sent again, payload ends after them
+        self.assertEqual(held["responses"]["restart"][0]["cause"], 100 + 4 + 12)
+        self.assertEqual([ack["cause"] for ack in plain["responses"]["ack"]], [25, 65, 144, 225])
+        self.assertEqual([ack["cause"] for ack in held["responses"]["ack"]], [37, 77, 156, 237])
+
     def test_req_mt_09_nothing_lost_behind_full_queues(self):
         trace = Trace()
         for index in range(8):
@@ -443,7 +611,7 @@ class MatchRules(ModelCase):
             for index in range(8):
                 trace.header(index * 2, SRC, tag_in(100 + index, 0), 100 + index, 1, CLS_FIRST, 0, 32, 32)
             for index in range(16):
-                trace.post(40 + index, SRC, tag_in(120 + index, 0), ADDR + index * PACKET_BYTES)
+                trace.post(40 + 2 * index, SRC, tag_in(120 + index, 0), ADDR + index * PACKET_BYTES)
             for cycle in range(80, 200):
                 trace.header(cycle, SRC, tag_in(120 + cycle % 16, 0), cycle % 16, 1, CLS_EAGER if cycle >= 96 else CLS_FIRST,
                              (cycle - 80) // 16, 32, 8 * PACKET_BYTES)
@@ -480,6 +648,23 @@ class MessageRules(ModelCase):
         result = scenario.run()
         self.assertClean(result)
         self.assertEqual(reasons(result), ["match", "match", "stored", "stored", "retry", "match"])
+
+    def test_req_rs_01_newer_is_one_to_seven_ahead(self):
+        scenario = Scenario()
+        tag = tag_in(5, 0)
+        self.complete_message(scenario, tag, 1, 3)
+        scenario.post(tag, ADDR + 0x100000)
+        scenario.header(tag, msg=1, gen=11, length=64, mlen=64)
+        scenario.header(tag, msg=1, gen=11, cls=CLS_EAGER, psn=0, length=64, mlen=64)
+        scenario.header(tag, msg=1, gen=10, cls=CLS_EAGER, psn=0, length=64, mlen=64)
+        scenario.header(tag, msg=1, gen=10, length=64, mlen=64)
+        result = scenario.run()
+        self.assertClean(result)
+        # 8 ahead is older (REQ-RS-14), 7 ahead is newer (REQ-RS-07, REQ-RS-01)
+        self.assertEqual(reasons(result), ["match", "late", "late", "out_of_state", "match"])
+        self.assertEqual(self.counter(result, "LATE_ORIGINALS"), 2)
+        self.assertEqual(self.counter(result, "OUT_OF_STATE"), 1)
+        self.assertEqual(addresses(result)[4], hexaddr(ADDR + 0x100000))
 
     def test_req_rs_02_idle_not_first(self):
         scenario = Scenario()
@@ -674,6 +859,22 @@ class MessageRules(ModelCase):
         self.assertEqual([(ack["psn"], ack["count"]) for ack in result["responses"]["ack"]], [(0, 4096), (1, 8192)])
         self.assertEqual(self.counter(result, "BAD_ENDS"), 2)
 
+    def test_req_rs_08_ack_sent_again_carries_duplicate_psn_and_count_at_decision(self):
+        scenario = Scenario()
+        tag = tag_in(13, 0)
+        mlen = 2 * PACKET_BYTES + 100
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=1, length=4096, mlen=mlen)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=1, length=4096, mlen=mlen)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=0, length=4096, mlen=mlen)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=2, length=100, mlen=mlen)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=1, length=4096, mlen=mlen)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "forward", "duplicate", "forward", "done_duplicate"])
+        self.assertEqual([(ack["psn"], ack["count"]) for ack in result["responses"]["ack"]],
+                         [(0, 4096), (1, 8192), (0, 8192), (2, 8292), (1, 8292)])
+
     def test_req_rs_09_base_advances_over_set_bits(self):
         trace = Trace()
         tag = tag_in(14, 0)
@@ -699,6 +900,19 @@ class MessageRules(ModelCase):
         self.assertClean(result)
         self.assertEqual(reasons(result), ["match", "forward", "done_duplicate", "stored"])
 
+    def test_req_rs_10_done_at_mlen_of_the_ending_packet(self):
+        scenario = Scenario()
+        tag = tag_in(15, 0)
+        scenario.post(tag, ADDR)
+        scenario.header(tag, msg=1, length=4096, mlen=3 * PACKET_BYTES)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=1, length=32, mlen=PACKET_BYTES + 32)
+        scenario.header(tag, msg=1, cls=CLS_EAGER, psn=2, length=32, mlen=3 * PACKET_BYTES)
+        result = scenario.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "forward", "done_duplicate"])
+        self.assertEqual([(ack["psn"], ack["count"]) for ack in result["responses"]["ack"]],
+                         [(0, 4096), (1, 4128), (2, 4128)])
+
     def test_req_rs_11_bad_first_packet_stays_placing(self):
         scenario = Scenario()
         tag = tag_in(16, 0)
@@ -716,7 +930,7 @@ class MessageRules(ModelCase):
         trace = Trace()
         for index in range(17):
             tag = tag_in(index, 0)
-            trace.post(index, SRC, tag, ADDR + index * 0x100000)
+            trace.post(2 * index, SRC, tag, ADDR + index * 0x100000)
             trace.header(100 + index, SRC, tag, index, 1, CLS_FIRST, 0, 64, 64, payload_cycle=1000)
         result = trace.run()
         messages = " ".join(error["error"] for error in result["errors"])
@@ -738,6 +952,42 @@ class MessageRules(ModelCase):
             rules = [item["rule"] for item in result["free"]]
             self.assertEqual("REQ-RS-13" in rules, free, offset)
             self.assertEqual(set(rules) - {"REQ-RS-13", "REQ-RP-01"}, set(), offset)
+
+    def test_req_rs_13_end_before_decision_takes_effect_at_decision(self):
+        # the last beat comes 50 cycles before the header: T is the decision, not the beat
+        for offset, reason, free in ((0, "in_flight", True), (1, "duplicate", True), (8, "duplicate", True),
+                                     (9, "duplicate", False)):
+            trace = Trace()
+            tag = tag_in(17, 0)
+            mlen = 4 * PACKET_BYTES
+            trace.post(0, SRC, tag, ADDR)
+            trace.header(10, SRC, tag, 1, 1, CLS_FIRST, 0, 4096, mlen)
+            trace.header(200, SRC, tag, 1, 1, CLS_EAGER, 1, 32, mlen, payload_cycle=150)
+            end = 200 + 4
+            trace.header(end + offset, SRC, tag, 1, 1, CLS_EAGER, 1, 32, mlen)
+            result = trace.run()
+            self.assertEqual(result["responses"]["ack"][1]["cause"], end + 1, offset)
+            self.assertEqual(reasons(result)[2], reason, offset)
+            self.assertEqual("REQ-RS-13" in [item["rule"] for item in result["free"]], free, offset)
+
+    def test_req_rs_13_accepted_before_t_decided_after_it(self):
+        # the packet's decision is held to 240, so T is 240; a header of its message accepted
+        # at 220 or 230 is decided after T and may see the end applied or not
+        for accepted, packet_decided, free in ((220, 240, True), (230, 240, True), (220, None, False),
+                                               (250, 240, False)):
+            trace = Trace()
+            tag = tag_in(17, 0)
+            mlen = 4 * PACKET_BYTES
+            trace.post(0, SRC, tag, ADDR)
+            trace.header(10, SRC, tag, 1, 1, CLS_FIRST, 0, 4096, mlen)
+            trace.header(200, SRC, tag, 1, 1, CLS_EAGER, 1, 32, mlen, payload_cycle=150, decided=packet_decided)
+            decided = None if packet_decided is None else max(packet_decided + 1, accepted + 4)
+            trace.header(accepted, SRC, tag, 1, 1, CLS_EAGER, 1, 32, mlen, decided=decided)
+            result = trace.run()
+            self.assertEqual(result["errors"], [], accepted)
+            self.assertEqual("REQ-RS-13" in [item["rule"] for item in result["free"]], free, (accepted, packet_decided))
+            applied = packet_decided is None or accepted > packet_decided
+            self.assertEqual(reasons(result)[2], "duplicate" if applied else "in_flight", accepted)
 
     def test_req_rs_13_window_edge_changes_outside_decision(self):
         trace = Trace()
@@ -768,6 +1018,44 @@ class MessageRules(ModelCase):
         result = trace.run()
         self.assertEqual({item["rule"] for item in result["free"]}, {"REQ-RP-01"})
         self.assertEqual([ack["msg"] for ack in result["responses"]["ack"]], [1, 2, 1, 2, 3, 1])
+
+
+    def test_req_rp_01_causes_of_acks_and_pulls(self):
+        trace = Trace()
+        placed, pulled, met = tag_in(18, 0), tag_in(19, 0), tag_in(20, 0)
+        trace.post(0, SRC, placed, ADDR)
+        trace.header(10, SRC, placed, 1, 1, CLS_FIRST, 0, 64, 64)
+        trace.header(40, SRC, placed, 1, 1, CLS_FIRST, 0, 64, 64)
+        trace.header(60, SRC, pulled, 2, 1, CLS_FIRST, 0, 32, 32)
+        trace.post(80, SRC, pulled, ADDR + 0x100000)
+        trace.post(100, SRC, met, ADDR + 0x200000)
+        trace.header(100, SRC, met, 3, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertClean(result)
+        # ACK: payload end T + 1 (T the decision at 14), then the decision of the duplicate
+        self.assertEqual([(ack["psn"], ack["cause"]) for ack in result["responses"]["ack"]], [(0, 15), (0, 44)])
+        # PULL: the receive's lookup (acceptance + 3), the store of the header it meets (acceptance + 4)
+        self.assertEqual([(pull["msg"], pull["cause"]) for pull in result["responses"]["pull"]], [(2, 83), (3, 104)])
+
+    def test_req_rp_02_held_producer_delays_later_decisions(self):
+        # the restart queue of 4 is full: the fifth header waits in C3 and every later decision moves
+        decided = [14, 15, 16, 17, 18, 30, 31, 32]
+        trace = Trace()
+        for index in range(8):
+            trace.header(10 + index, SRC, tag_in(80 + index, 0), index, 1, CLS_FIRST, 0, 32, 32,
+                         decided=decided[index])
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual([(restart["msg"], restart["cause"]) for restart in result["responses"]["restart"]],
+                         list(zip(range(8), decided)))
+        # a decision before acceptance + 4, and one that does not follow the previous decision
+        for header, wrong, error in ((0, 13, "REQ-HI-03"), (6, 29, "REQ-HI-02")):
+            bad = Trace()
+            bad.events = [dict(event) for event in trace.events]
+            [event for event in bad.events if event["type"] == "hdr"][header]["decided"] = wrong
+            errors = [item["error"] for item in bad.run()["errors"]]
+            self.assertEqual(len(errors), 1, wrong)
+            self.assertIn(error, errors[0])
 
 
 # STAGING AND DMA
@@ -821,6 +1109,16 @@ class StagingRules(ModelCase):
             self.assertEqual([chunk["beats"] for chunk in result["chunks"]], chunks, beats)
             self.assertEqual(self.counter(result, "BAD_ENDS"), 1)
             self.assertEqual(result["responses"]["ack"], [])
+
+    def test_req_st_04_chunk_holding_bad_last_beat_not_committed(self):
+        for beats, chunks in ((8, []), (16, [8]), (24, [8, 8]), (17, [8, 8])):
+            scenario = Scenario()
+            tag = tag_in(1, 0)
+            scenario.post(tag, ADDR)
+            scenario.header(tag, msg=1, length=beats * 32, mlen=8192, err=True)
+            result = scenario.run()
+            self.assertEqual([chunk["beats"] for chunk in result["chunks"]], chunks, beats)
+            self.assertEqual(result["counters"]["DMA_BEATS"], 8 * len(chunks), beats)
 
     def test_req_dm_01_beat_addresses(self):
         scenario = Scenario()
@@ -948,9 +1246,9 @@ class ReviewCases(ModelCase):
         trace = Trace()
         for index in range(30):
             if index % 3 != 2:
-                trace.post(index, SRC, tag_in(index, 0), ADDR + index * 0x1000)
+                trace.post(2 * index, SRC, tag_in(index, 0), ADDR + index * 0x1000)
         for index in range(30):
-            trace.header(50 + index, SRC, tag_in(index, 0), index, 1, CLS_FIRST, 0, 32, 32)
+            trace.header(70 + index, SRC, tag_in(index, 0), index, 1, CLS_FIRST, 0, 32, 32)
         result = trace.run()
         self.assertEqual(drops(result), [1 if index % 3 == 2 else 0 for index in range(30)])
         self.assertEqual([beat["addr"] for beat in result["dma"]],

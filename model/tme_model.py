@@ -3,15 +3,22 @@
 
 Operations are executed one at a time in acceptance order (posted receive
 before header in one cycle). A payload end is a derived event placed after
-the operations of the cycle in which both its last beat and its decision
-are known. Outcomes that the specification leaves free (races inside
-FREE_WINDOW cycles) are listed under "free" with the rule that allows them.
+the operations of cycle T, the later of its last beat and its decision
+(REQ-RS-13). A posted receive passes the two-entry skid buffer and takes
+effect when it enters the post lane (REQ-PI-01): at its acceptance unless the
+lane is held (one more cycle after the lookup of a receive that is inserted
+or queued, a repeated PULL) or the overflow queue lacks room; its lookup ends
+POST_LOOKUP_DELAY moving cycles later. Outcomes that the specification leaves
+free (races inside FREE_WINDOW cycles, receives held in the skid buffer) are
+listed under "free" with the rule that allows them.
 
 Usage: python3 model/tme_model.py TRACE.json
 
 A trace is {"pt_ways": 4, "hash_seed": 0, "events": [...]}, each event with
 "type" and "cycle" (the cycle its port accepted it):
-  hdr    tag, src, msg, gen, cls, psn, len, mlen, or data (256-bit word)
+  hdr    tag, src, msg, gen, cls, psn, len, mlen, or data (256-bit word);
+         optional decided: the cycle of its decision when the header lane
+         was held (REQ-MT-09), else acceptance + 4
   post   tag, src, addr, or data (128-bit word)
   beat   data, keep (hex), last, err
   reset  a core reset; events after it start afresh
@@ -31,6 +38,7 @@ MESSAGES = 128
 UX_WAYS = 2
 PT_WAYS_DEFAULT = 4
 OVERFLOW_DEPTH = 8
+SKID_DEPTH = 2
 INFLIGHT_MAX = 16
 OUTSTANDING_MAX = 16
 WINDOW_PACKETS = 32
@@ -298,6 +306,14 @@ class Engine:
         self.packets = []
         self.pending_ends = []
         self.pulled_at = set()
+        self.skid = []
+        self.lane = []
+        self.lane_held = set()
+        self.last_entry = None
+        self.holds = []
+        self.last_header = None
+        self.last_decided = None
+        self.last_post = None
 
     def count(self, name, amount=1):
         index = COUNTERS.index(name)
@@ -345,6 +361,7 @@ class Engine:
 
     def recheck(self, bucket, cycle, cause, source):
         """Waiting receives of a bucket repeat their lookup (REQ-MT-06)."""
+        before = len(self.queue)
         kept = []
         for receive in self.queue:
             if receive["bucket"] != bucket:
@@ -358,6 +375,11 @@ class Engine:
                 continue
             kept.append(receive)
         self.queue = kept
+        if len(kept) < before:
+            # receives held for room enter no earlier than the trigger's decision
+            for receive in self.skid:
+                if receive.pop("blocked", False):
+                    receive["room_at"] = max(receive.get("room_at", cause), cause)
 
     def waiting(self, bucket):
         return any(receive["bucket"] == bucket for receive in self.queue)
@@ -365,38 +387,124 @@ class Engine:
     # POSTED RECEIVE
 
     def post(self, cycle, fields):
+        """Port acceptance: the receive waits in the skid buffer (REQ-PI-01)."""
         self.count("POSTS_ACCEPTED")
-        bucket = bucket_of(fields["src"], fields["tag"], self.hash_seed)
-        receive = {
+        if self.last_post == cycle:
+            self.errors.append({"cycle": cycle, "error": "two posts accepted in one cycle (posted receive interface)"})
+            return
+        self.last_post = cycle
+        # post_ready is registered: the receives still waiting at the start of this cycle
+        waiting = len(self.skid) + sum(1 for record in self.lane
+                                       if record["entry"] >= cycle and record["accepted"] < cycle)
+        if waiting >= SKID_DEPTH:
+            self.errors.append({"cycle": cycle, "error": "post accepted with the posted skid buffer full (REQ-PI-01)"})
+            return
+        self.skid.append({
             "key": (fields["src"], fields["tag"]),
             "addr": fields["addr"],
-            "bucket": bucket,
+            "bucket": bucket_of(fields["src"], fields["tag"], self.hash_seed),
             "accepted": cycle,
-        }
-        source = "queue" if self.waiting(bucket) else "post"
-        if self.pull(bucket, receive, cycle + POST_LOOKUP_DELAY, source):
+        })
+
+    def lane_new(self, cycle):
+        """New receives in the post lane whose lookup has not ended and that are not queued."""
+        return [record for record in self.lane
+                if record["entry"] < cycle <= record["end"] and not record["queued"]]
+
+    def post_entry(self):
+        """Cycle in which the oldest receive of the skid buffer enters the post lane, or None."""
+        if not self.skid:
+            return None
+        receive = self.skid[0]
+        entry = max(receive["accepted"], receive.get("room_at", receive["accepted"]))
+        if self.last_entry is not None:
+            entry = max(entry, self.last_entry + 1)
+        while True:
+            while entry in self.lane_held:
+                entry += 1
+            lane = self.lane_new(entry)
+            if len(self.queue) + len(lane) + 1 <= OVERFLOW_DEPTH:
+                return entry
+            if not lane or len(self.queue) + 1 > OVERFLOW_DEPTH:
+                receive["blocked"] = True
+                return None
+            entry = min(record["end"] for record in lane) + 1
+
+    def enter_post(self, entry):
+        """The oldest receive of the skid buffer enters the post lane."""
+        receive = self.skid.pop(0)
+        receive.pop("room_at", None)
+        self.last_entry = entry
+        end = entry
+        moved = 0
+        while moved < POST_LOOKUP_DELAY:
+            end += 1
+            if end not in self.lane_held:
+                moved += 1
+        outcome = self.lookup(entry, end, receive)
+        self.lane = [record for record in self.lane if record["end"] >= entry - FREE_WINDOW]
+        self.lane.append({"entry": entry, "end": end, "accepted": receive["accepted"], "queued": outcome == "queue"})
+        if outcome in ("insert", "queue", "rejoin"):
+            # an inserted or queued receive holds the lane one more cycle
+            held = end + 1
+            while held in self.lane_held:
+                held += 1
+            self.lane_held.add(held)
+        if entry > receive["accepted"]:
+            self.holds.append({"bucket": receive["bucket"], "accepted": receive["accepted"], "entry": entry})
+        self.holds = [hold for hold in self.holds if hold["entry"] + FREE_WINDOW > entry]
+
+    def lookup(self, cycle, end, receive):
+        """Lookup of a receive in the post lane (REQ-MT-05, REQ-MT-06)."""
+        bucket = receive["bucket"]
+        waiting = self.waiting(bucket)
+        source = "queue" if waiting else "post"
+        if self.pull(bucket, receive, end, source):
             self.pulled_at.add((bucket, cycle))
-            return
-        if self.waiting(bucket) or len(self.posted[bucket]) >= self.pt_ways:
+            if waiting:
+                # joins the waiting receives of its bucket and is looked up from there
+                self.count("POSTS_QUEUED")
+                return "rejoin"
+            return "pull"
+        if waiting or len(self.posted[bucket]) >= self.pt_ways:
             if len(self.queue) >= OVERFLOW_DEPTH:
-                self.errors.append({"cycle": cycle, "error": "post accepted with the overflow queue full (REQ-PI-01)"})
-                return
+                self.errors.append({"cycle": cycle, "error": "receive entered the post lane without room in the overflow queue (REQ-PI-01)"})
+                return "lost"
             self.queue.append(receive)
             self.count("POSTS_QUEUED")
-            return
+            return "queue"
         self.insert(bucket, receive, cycle, False)
+        return "insert"
+
+    def note_held_receives(self, packet, bucket):
+        """A first packet of a bucket whose receive waits or waited in the skid buffer (REQ-PI-01)."""
+        cycle = packet["accepted"]
+        held = [receive["accepted"] for receive in self.skid if receive["bucket"] == bucket]
+        held += [hold["accepted"] for hold in self.holds
+                 if hold["bucket"] == bucket and hold["accepted"] <= cycle < hold["entry"] + FREE_WINDOW]
+        if held:
+            self.free.append({"rule": "REQ-PI-01", "header": packet["header"]["index"], "cycle": cycle,
+                              "note": "a receive of the bucket accepted at %d waited in the skid buffer" % min(held)})
 
     # HEADER
 
-    def header(self, cycle, fields, index, payload):
+    def header(self, cycle, fields, index, payload, decided=None):
         self.count("HDR_ACCEPTED")
         header = dict(fields)
         header["accepted"] = cycle
         header["index"] = index
-        decide = cycle + DECISION_DELAY
+        decide = cycle + DECISION_DELAY if decided is None else decided
+        if self.last_header == cycle:
+            self.errors.append({"cycle": cycle, "error": "two headers accepted in one cycle (REQ-HI-01)"})
+        elif decide < cycle + DECISION_DELAY:
+            self.errors.append({"cycle": cycle, "error": "decision before the fourth cycle after acceptance (REQ-HI-03)"})
+        elif self.last_decided is not None and decide <= self.last_decided:
+            self.errors.append({"cycle": cycle, "error": "decisions not one a cycle in acceptance order (REQ-HI-02)"})
+        self.last_header = cycle
+        self.last_decided = decide
         packet = {"header": header, "drop": True, "reason": None, "addr": None,
                   "psn": header["psn"], "len": header["len"], "mlen": header["mlen"],
-                  "msg": header["msg"], "accepted": cycle, "payload": payload}
+                  "msg": header["msg"], "accepted": cycle, "decided": decide, "payload": payload}
         self.packets.append(packet)
         outstanding = sum(1 for other in self.packets
                           if other["payload"] is None or other["payload"][1] is None or other["payload"][1] >= cycle)
@@ -453,6 +561,8 @@ class Engine:
         elif state == PULLING:
             self.respond("pull", KIND_PULL, decide, "decision", gen=header["gen"], msg=msg, src=header["src"],
                          count=message_length(header["mlen"]), tag=header["tag"])
+            # the repeated PULL holds the post lane in its decision cycle (REQ-PI-01)
+            self.lane_held.add(decide)
 
     def flight_of(self, msg):
         return {psn for (other, psn) in self.in_flight if other == msg}
@@ -477,7 +587,8 @@ class Engine:
         msg = header["msg"]
         key = (header["src"], header["tag"])
         bucket = bucket_of(header["src"], header["tag"], self.hash_seed)
-        decide = cycle + DECISION_DELAY
+        decide = packet["decided"]
+        self.note_held_receives(packet, bucket)
         ways = self.posted[bucket]
         racing = None
         for position, entry in enumerate(ways):
@@ -548,7 +659,9 @@ class Engine:
         history = self.history[msg]
         applied = [position for position, item in enumerate(history)
                    if item[0] == "end" and cycle - item[1] <= FREE_WINDOW]
-        pending = [end for end in self.pending_ends if end["msg"] == msg and end["time"] - cycle <= FREE_WINDOW]
+        # within the window on either side of T, or accepted before T and decided after it
+        pending = [end for end in self.pending_ends if end["msg"] == msg
+                   and (end["time"] - cycle <= FREE_WINDOW or packet["decided"] > end["time"])]
         if not applied and not pending:
             return
         state = self.state[msg]
@@ -606,7 +719,7 @@ class Engine:
                 self.count("DMA_BEATS")
         if not ended:
             return None
-        time = max(end_cycle, packet["accepted"] + DECISION_DELAY)
+        time = max(end_cycle, packet["decided"])
         event = {"time": time, "packet": packet, "good": good, "msg": packet["msg"]}
         self.pending_ends.append(event)
         return event
@@ -664,8 +777,7 @@ class Engine:
         resets = []
         sequence = 0
         for cycle, order, _, event in ordered:
-            while derived and derived[0][:2] < (cycle, order):
-                self.end(heapq.heappop(derived)[3])
+            self.settle(derived, (cycle, order))
             kind = event["type"]
             if kind == "reset":
                 resets.append(cycle)
@@ -687,15 +799,31 @@ class Engine:
                 payloads = epochs[epoch]
                 payload = payloads[epoch_headers] if epoch_headers < len(payloads) else None
                 epoch_headers += 1
-                packet = self.header(cycle, header_fields(event), index, payload)
+                decided = int(event["decided"]) if event.get("decided") is not None else None
+                packet = self.header(cycle, header_fields(event), index, payload, decided)
                 end_event = self.commit(packet)
                 if end_event is not None:
                     sequence += 1
                     heapq.heappush(derived, (end_event["time"], ORDER_END, sequence, end_event))
-        while derived:
-            self.end(heapq.heappop(derived)[3])
+        self.settle(derived, None)
         self.flag_response_order(resets)
         return self.result()
+
+    def settle(self, derived, limit):
+        """Payload ends and post-lane entries before the operation at limit, in order."""
+        while True:
+            entry = self.post_entry()
+            post_key = None if entry is None else (entry, ORDER_POST)
+            end_key = derived[0][:2] if derived else None
+            # a receive of the skid buffer is older than a posted receive accepted in its entry cycle
+            post_due = post_key is not None and (limit is None or post_key <= limit)
+            end_due = end_key is not None and (limit is None or end_key < limit)
+            if post_due and (not end_due or post_key < end_key):
+                self.enter_post(entry)
+            elif end_due:
+                self.end(heapq.heappop(derived)[3])
+            else:
+                return
 
     def flag_response_order(self, resets):
         slow = ("queue", "store")
@@ -787,10 +915,12 @@ class Trace:
         self.events.append({"type": "post", "cycle": cycle, "src": src, "tag": tag, "addr": addr})
 
     def header(self, cycle, src, tag, msg, gen, cls, psn, length, mlen,
-               beats=None, err=False, payload_cycle=None, gap=0):
+               beats=None, err=False, payload_cycle=None, gap=0, decided=None):
         """A header and its payload; beats overrides the count of beats sent."""
         self.events.append({"type": "hdr", "cycle": cycle, "src": src, "tag": tag, "msg": msg, "gen": gen,
                             "cls": cls, "psn": psn, "len": length, "mlen": mlen})
+        if decided is not None:
+            self.events[-1]["decided"] = decided
         start = cycle if payload_cycle is None else payload_cycle
         return self.payload(max(start, self.payload_free), length, beats=beats, err=err, gap=gap)
 
