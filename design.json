@@ -56,7 +56,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 20,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=tables",
@@ -67,7 +67,8 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2 +verilator+rand+reset+2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,188 @@
+Verification plan
+=================
+
+Every requirement of ``doc/spec.rst`` is covered by a testbench test
+(TC-xx-nn, described in ``tb/README.rst``), by a test of the reference model
+(``model/test_tme_model.py``, each named after its requirement, ``test_req_xx_nn_*``), by a model check
+(``model/murphi``), by a sign-off check, or by one of the project's own
+scripts (``scripts/``). The testbench checks the RTL against a reference of the
+specification's rules. The reference model's tests fix the expected outcome of
+each rule, and the vectors that the model generates (``tb/vectors``) are the
+cross-check between the two.
+
+Results are kept in the README with the run that gave them. A test that fails
+stays in and is listed in ``tb/pending``.
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Requirement
+     - Testbench tests
+     - Other evidence
+   * - REQ-CK-01
+     - every run (``core_clk`` from ``+period_ns``, ``fab_clk`` at 2.5 ns)
+     - sign-off ``sdc``, ``slack``
+   * - REQ-CK-02
+     - TC-RG-03 to TC-RG-08
+     - sign-off ``crossings``
+   * - REQ-CK-03
+     - TC-RG-06, TC-RG-08, TC-RD-02
+     - model ``test_dr_07_core_reset_clears_tables_and_counters``
+   * - REQ-CK-04
+     - every run (no transfer in reset or in the first cycle after it),
+       TC-RG-05
+     -
+   * - REQ-CK-05
+     - TC-RG-03, TC-RG-04
+     -
+   * - REQ-CK-06
+     - none (scan is added in the layout)
+     - scan flush simulation of the stitched netlist; own check
+       ``check_floorplan.py`` (chains)
+   * - REQ-CK-07
+     - every run (the RTL's clock gates)
+     - sign-off ``equiv``, ``rtl`` (gates proved as enables)
+   * - REQ-CD-01
+     - TC-RG-03, TC-RG-04, TC-RG-07
+     - sign-off ``crossings``
+   * - REQ-CD-02
+     - TC-RG-05
+     -
+   * - REQ-CD-03
+     -
+     - sign-off ``constrained``, ``exceptions`` (early and whole runs)
+   * - REQ-HI-01
+     - TC-WL-01, TC-ST-06, TC-BP-01 to TC-BP-03
+     -
+   * - REQ-HI-02
+     - every run (one decision per accepted header, in order)
+     -
+   * - REQ-HI-03
+     - every run (``FIGURE decision_cycles``)
+     - sign-off goal ``bench_max_decision_cycles``
+   * - REQ-HI-04
+     - TC-RS-05
+     - model ``test_req_hi_04_*``
+   * - REQ-HI-05
+     - every run (keys are chosen by bucket), TC-RG-03
+     - model ``test_req_hi_05_bucket_hash``
+   * - REQ-PL-01 to REQ-PL-03
+     - TC-ST-01 to TC-ST-06
+     -
+   * - REQ-PI-01
+     - TC-OV-05
+     -
+   * - REQ-PI-02
+     - TC-WL-01 (addresses only)
+     -
+   * - REQ-DM-01
+     - TC-ST-01 to TC-ST-06, every run (DMA stream in order)
+     - model ``test_req_dm_01_beat_addresses``
+   * - REQ-DM-02
+     - TC-WL-02 (``FIGURE payload_gbps``)
+     - sign-off goal ``bench_payload_gbps``
+   * - REQ-DM-03
+     - TC-BP-01, TC-BP-03
+     -
+   * - REQ-RP-01
+     - TC-RS-01, TC-BP-01
+     - model ``test_req_rp_01_ack_order_and_window``
+   * - REQ-RP-02
+     - TC-BP-02
+     -
+   * - REQ-MT-01 to REQ-MT-05
+     - TC-MT-01 to TC-MT-07, TC-RD-01
+     - model tests of each; Murphi ``pipeline.m``
+   * - REQ-MT-06
+     - TC-OV-01 to TC-OV-03
+     - model ``test_req_mt_06_*``; Murphi ``pipeline.m``
+   * - REQ-MT-07
+     - TC-OV-04
+     - model ``test_req_mt_07_*``
+   * - REQ-MT-08
+     - TC-MT-05
+     - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
+   * - REQ-MT-09
+     - TC-BP-02
+     -
+   * - REQ-MT-10
+     - TC-WL-02, TC-WL-03 (``FIGURE headers_per_cycle``)
+     - sign-off goal ``bench_headers_per_cycle``
+   * - REQ-RS-01 to REQ-RS-07, REQ-RS-14
+     - TC-RS-01 to TC-RS-07, TC-OV-04, TC-RD-01
+     - model tests of each; Murphi ``messages.m``
+   * - REQ-RS-08, REQ-RS-11
+     - TC-ST-03, TC-ST-04
+     - model ``test_req_rs_08_*``, ``test_req_rs_11_*``
+   * - REQ-RS-09, REQ-RS-10
+     - TC-RS-03, TC-RS-07
+     -
+   * - REQ-RS-12, REQ-RS-13
+     - TC-RS-04, TC-RS-06
+     - model ``test_req_rs_13_*``
+   * - REQ-ST-01 to REQ-ST-05
+     - TC-ST-01 to TC-ST-06
+     - model tests of each
+   * - REQ-RG-01 to REQ-RG-03
+     - TC-RG-01, TC-RG-03, TC-RG-04, every run (counters at the end)
+     -
+   * - REQ-RG-04
+     - TC-RG-02
+     -
+   * - REQ-RG-05
+     - TC-RG-03 (the seed is written while the tables are empty)
+     -
+
+Every run also checks that no control output is unknown once the reset has
+acted. The bench runs in four states in the simulator as well as in Verilator.
+
+Implementation
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target (specification's limit)
+     - Check
+     - Seen to fail on
+   * - Utilization 52% at the floorplan (scan-mapped)
+     - ``scripts/check_utilization.py``
+     - ``tests/faults/utilization_extra_cells.py``
+   * - Padding of one site beside cells with five or more signal pins
+     - ``scripts/check_padding.py``
+     - ``tests/faults/padding_neighbour.py``
+   * - Every third M7 track empty
+     - ``scripts/check_m7_tracks.py``
+     - ``tests/faults/m7_reserved_wire.py``,
+       ``tests/faults/m7_tracks_restored.py``
+   * - SLVT at most 35% of cells
+     - ``scripts/check_slvt.py``
+     - ``tests/faults/slvt_netlist.py``
+   * - Floorplan, pins by edge, macro orientation, layers, scan chains
+     - ``scripts/check_floorplan.py``
+     - ``tests/faults/macro_orientation.py``, ``pin_side.py``,
+       ``macro_keepout.py``, ``m8_wire.py``, ``scan_unbalanced.py``,
+       ``scan_sync_end.py``
+   * - Clock trunks on M6 and M7
+     - ``scripts/check_clock_trunks.py``
+     - ``tests/faults/clock_trunk_low.py``
+   * - Clock skew and insertion delay
+     - ``scripts/check_clock_skew.tcl``
+     - a placed layout without a tree
+   * - Static IR drop within 2% per rail
+     - sign-off ``ir``, fed at the M7 landings
+     -
+   * - Timing, slew, capacitance, fanout in both modes at every corner
+     - sign-off ``slack``, ``electrical``, ``clocks``, ``sdc``
+     -
+   * - Netlists equal to the RTL
+     - sign-off ``equiv``, ``rtl``; the equivalence checker
+     -
+
+The fault entries of ``signoff/tme.toml`` plant each fault above in a copy
+of the project and require the check to fail.

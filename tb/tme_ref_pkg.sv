@@ -1,0 +1,1061 @@
+// Reference of the specification's match, message, staging and response rules for the testbench scoreboard.
+package tme_ref_pkg;
+  import tme_tb_pkg::*;
+
+  // RECORDS
+  typedef struct {
+    logic [15:0] src;
+    logic [63:0] tag;
+    logic [47:0] addr;
+    int bucket;
+    int uid;
+    int t_acc;
+    int visible_kind;   // 0 final, 1 own insert, 2 admitted by a freed way
+    int t_ref;          // acceptance of the receive, or of the header that freed the way
+  } post_t;
+
+  localparam int VISIBLE_FINAL = 0;
+  localparam int VISIBLE_INSERT = 1;
+  localparam int VISIBLE_ADMITTED = 2;
+
+  typedef struct {
+    logic [15:0] src;
+    logic [63:0] tag;
+    int msg;
+    int gen;
+    int mlen;           // field value
+  } stored_t;
+
+  typedef struct {
+    int state;
+    int gen;
+    int base;
+    logic [31:0] bitmap;
+    int bytes;
+    int mlen;           // bytes, of the matching header
+    logic [255:0] inflight;
+    logic [63:0] addr;
+  } message_t;
+
+  typedef struct {
+    logic [255:0] data;
+    logic [31:0] keep;
+    bit last;
+    logic [63:0] user;
+    int pkt;
+    int beat;
+  } dma_t;
+
+  typedef struct {
+    logic [127:0] word;
+    bit floating;       // its order against the fixed ones is free
+  } response_t;
+
+  // An ACK sent again whose place among the message's ACKs, and its count, are free (REQ-RS-13)
+  typedef struct {
+    logic [127:0] word;  // count field ignored
+    int counts[$];
+    bit optional;
+    int absent_counter;
+    int header;
+  } ack_float_t;
+
+  // Rule outcome of one header against its message
+  localparam int ACT_DROP = 0;
+  localparam int ACT_FORWARD = 1;
+  localparam int ACT_MATCH = 2;
+
+  typedef struct {
+    int action;
+    int counter;
+    bit ack;
+    int count;
+    int resp;           // response queued again: 0, KIND_WAIT, KIND_RETRY or KIND_PULL
+    string rule;
+  } outcome_t;
+
+  class packet_c;
+    int id;
+    int t_acc;
+    int t_dec;
+    bit decided;
+    bit drop_seen;
+    header_t h;
+    bit processed;
+    bit forward;
+    logic [63:0] dma_base;
+    string rule;
+    logic [255:0] data[$];
+    logic [31:0] keep[$];
+    bit ended;
+    int t_last;
+    bit err;
+    int bytes;
+    bit completion_made;
+
+    function new(int id);
+      this.id = id;
+    endfunction
+
+    function bit good();
+      return ended && !err && bytes == h.len;
+    endfunction
+
+    function string text();
+      return $sformatf("header #%0d (msg %0d gen %0d cls %0d psn %0d len %0d mlen %0d src %h tag %h, accepted cycle %0d)", id,
+                       h.msg, h.gen, h.cls, h.psn, h.len, h.mlen, h.src, h.tag, t_acc);
+    endfunction
+  endclass
+
+  class completion_c;
+    packet_c pkt;
+    int t_end;          // REQ-RS-13: later of the last beat and the decision
+  endclass
+
+  class op_c;
+    bit is_post;
+    post_t post;
+    packet_c pkt;
+  endclass
+
+  class tme_ref;
+    // SETTINGS
+    int end_window = 8;         // REQ-RS-13: a payload end and a header this close may pass each other
+    int meet_window = 7;        // REQ-MT-06, REQ-MT-08: an insert seen or met within this
+    int race_cycles = 24;       // re-entry of waiting receives settles within this
+    logic [7:0] seed;
+    bit seed_known = 1;
+    int now;
+    bit trace;
+
+    // TABLES AND MESSAGES
+    post_t ptab[BUCKETS][$];
+    stored_t ux[BUCKETS][$];
+    post_t waiting[$];
+    message_t msgs[MESSAGES];
+    int ux_freed_at[BUCKETS];   // a waiting receive pulled a stored header
+    int ux_pulled_at[BUCKETS];  // a posted receive pulled a stored header
+
+    // OPERATIONS IN FLIGHT
+    op_c ops[$];
+    packet_c undecided[$];
+    packet_c payload_wait[$];
+    packet_c dma_wait[$];
+    completion_c pend[MESSAGES][$];
+    completion_c comps[$];
+    int dma_quiet;
+
+    // EXPECTATIONS
+    dma_t dma_exp[$];
+    dma_t dma_obs[$];
+    response_t ack_exp[MESSAGES][$];
+    response_t ack_obs[MESSAGES][$];
+    ack_float_t ack_float[MESSAGES][$];
+    response_t restart_exp[$];
+    response_t restart_obs[$];
+    response_t pull_exp[$];
+    response_t pull_obs[$];
+
+    int cnt[COUNTERS];
+    int post_uid;
+    int pkt_id;
+    int hits[string];
+
+    function new();
+      seed = 8'h00;
+      post_uid = 0;
+      pkt_id = 0;
+      trace = 0;
+      reset_all();
+    endfunction
+
+    bit failed;
+
+    // The simulation ends at the end of the time step, so every loop stops once failed is set
+    function void fail(string text);
+      if (!failed) $display("BENCH FAIL: cycle %0d: %s", now, text);
+      failed = 1;
+      $finish;
+    endfunction
+
+    function void race(string text);
+      fail({"bench stimulus race (the outcome is free and the bench cannot tell which was taken): ", text});
+    endfunction
+
+    function void hit(string rule);
+      if (hits.exists(rule)) hits[rule]++;
+      else hits[rule] = 1;
+    endfunction
+
+    // Core reset: every state, queue and counter of the core is cleared, the hash seed returns to 0
+    function void reset_all();
+      for (int b = 0; b < BUCKETS; b++) begin
+        ptab[b].delete();
+        ux[b].delete();
+        ux_freed_at[b] = -1000;
+        ux_pulled_at[b] = -1000;
+      end
+      for (int m = 0; m < MESSAGES; m++) begin
+        msgs[m] = '{state: ST_IDLE, gen: 0, base: 0, bitmap: '0, bytes: 0, mlen: 0, inflight: '0, addr: '0};
+        pend[m].delete();
+        ack_exp[m].delete();
+        ack_obs[m].delete();
+        ack_float[m].delete();
+      end
+      waiting.delete();
+      ops.delete();
+      undecided.delete();
+      payload_wait.delete();
+      dma_wait.delete();
+      comps.delete();
+      dma_exp.delete();
+      dma_obs.delete();
+      restart_exp.delete();
+      restart_obs.delete();
+      pull_exp.delete();
+      pull_obs.delete();
+      for (int i = 0; i < COUNTERS; i++) cnt[i] = 0;
+      dma_quiet = 0;
+      seed = 8'h00;
+      seed_known = 1;
+    endfunction
+
+    // PORT EVENTS
+
+    function void post_accepted(int t, logic [127:0] word);
+      op_c op;
+      post_t p;
+      p.tag = word[63:0];
+      p.src = word[79:64];
+      p.addr = word[127:80];
+      p.bucket = int'(bucket_of(p.src, p.tag, seed));
+      p.uid = post_uid++;
+      p.t_acc = t;
+      p.visible_kind = VISIBLE_INSERT;
+      p.t_ref = t;
+      cnt[CNT_POSTS_ACCEPTED]++;
+      op = new();
+      op.is_post = 1;
+      op.post = p;
+      ops.push_back(op);
+    endfunction
+
+    function packet_c header_accepted(int t, logic [255:0] word);
+      op_c op;
+      packet_c k;
+      k = new(pkt_id++);
+      k.t_acc = t;
+      k.h = header_unpack(word);
+      cnt[CNT_HDR_ACCEPTED]++;
+      op = new();
+      op.pkt = k;
+      ops.push_back(op);
+      undecided.push_back(k);
+      payload_wait.push_back(k);
+      dma_wait.push_back(k);
+      return k;
+    endfunction
+
+    function void payload_beat(int t, logic [255:0] data, logic [31:0] keep, bit last, bit err);
+      packet_c k;
+      if (payload_wait.size() == 0) fail("payload beat accepted with no header waiting for its payload");
+      k = payload_wait[0];
+      k.data.push_back(data);
+      k.keep.push_back(keep);
+      if (last) begin
+        k.ended = 1;
+        k.t_last = t;
+        k.err = err;
+        k.bytes = 0;
+        foreach (k.keep[i]) k.bytes += $countones(k.keep[i]);
+        void'(payload_wait.pop_front());
+        make_completion(k);
+        make_dma();
+      end
+    endfunction
+
+    function packet_c decision(int t, bit drop);
+      packet_c k;
+      if (undecided.size() == 0) fail("DR-12: hdr_dec_valid with no accepted header waiting for its decision");
+      k = undecided.pop_front();
+      k.decided = 1;
+      k.t_dec = t;
+      k.drop_seen = drop;
+      return k;
+    endfunction
+
+    function void dma_beat(logic [255:0] data, logic [31:0] keep, bit last, logic [63:0] user);
+      dma_t d;
+      d.data = data;
+      d.keep = keep;
+      d.last = last;
+      d.user = user;
+      cnt[CNT_DMA_BEATS]++;
+      dma_obs.push_back(d);
+      compare_dma();
+    endfunction
+
+    function void response(logic [127:0] word);
+      response_t r;
+      r.word = word;
+      r.floating = 0;
+      if (trace) $display("TRACE %0d: response %s", now, response_text(word));
+      case (int'(word[3:0]))
+        KIND_ACK: begin
+          cnt[CNT_ACKS_SENT]++;
+          ack_obs[word[14:8]].push_back(r);
+          compare_ack(int'(word[14:8]));
+        end
+        KIND_WAIT, KIND_RETRY: begin
+          restart_obs.push_back(r);
+          compare_restart();
+        end
+        KIND_PULL: begin
+          pull_obs.push_back(r);
+          compare_pull();
+        end
+        default: fail({"response of unknown kind: ", response_text(word)});
+      endcase
+    endfunction
+
+    // Once a cycle, after the port events
+    function void tick(int t, bit dma_valid);
+      int limit;
+      now = t;
+      dma_quiet = dma_valid ? 0 : dma_quiet + 1;
+      process_ops();
+      limit = t;
+      foreach (ops[i]) if (!ops[i].is_post) begin
+        if (ops[i].pkt.t_acc < limit) limit = ops[i].pkt.t_acc;
+        break;
+      end
+      while (comps.size() > 0 && comps[0].t_end + end_window < limit && !failed) apply_completion(comps[0]);
+    endfunction
+
+    // OPERATIONS IN ACCEPTANCE ORDER
+
+    // A header is judged once every payload end that may pass it is known
+    function void process_ops();
+      while (ops.size() > 0 && !failed) begin
+        if (ops[0].is_post) begin
+          do_post(ops[0].post);
+          void'(ops.pop_front());
+        end
+        else if (ops[0].pkt.decided && now > ops[0].pkt.t_dec + end_window) begin
+          do_header(ops[0].pkt);
+          void'(ops.pop_front());
+        end
+        else break;
+      end
+    endfunction
+
+    function int find_posted(int b, logic [15:0] src, logic [63:0] tag);
+      for (int i = 0; i < ptab[b].size(); i++) if (ptab[b][i].src == src && ptab[b][i].tag == tag) return i;
+      return -1;
+    endfunction
+
+    function int find_stored(int b, logic [15:0] src, logic [63:0] tag);
+      for (int i = 0; i < ux[b].size(); i++) if (ux[b][i].src == src && ux[b][i].tag == tag) return i;
+      return -1;
+    endfunction
+
+    function bit has_waiting(int b);
+      foreach (waiting[i]) if (waiting[i].bucket == b) return 1;
+      return 0;
+    endfunction
+
+    function void do_post(post_t p);
+      int b;
+      int s;
+      b = p.bucket;
+      if (!seed_known) fail("bench: posted receive while the hash seed of the core is not known");
+      if (has_waiting(b)) begin
+        // REQ-MT-06: joins the waiting receives of its bucket and is looked up from there
+        cnt[CNT_POSTS_QUEUED]++;
+        s = find_stored(b, p.src, p.tag);
+        if (trace) $display("TRACE %0d: post %0d key %h/%h bucket %0d joins waiting receives%s", now, p.uid, p.src, p.tag, b,
+                            s >= 0 ? " and pulls" : "");
+        if (s >= 0) begin
+          hit("MT-06 post behind waiting receives pulls");
+          pull(p, s, 1);
+        end
+        else begin
+          hit("MT-06 post behind waiting receives");
+          waiting.push_back(p);
+        end
+        return;
+      end
+      s = find_stored(b, p.src, p.tag);
+      if (trace) $display("TRACE %0d: post %0d key %h/%h bucket %0d addr %h accepted %0d: %s", now, p.uid, p.src, p.tag, b, p.addr,
+                          p.t_acc, s >= 0 ? "hits stored" : (ptab[b].size() >= PT_WAYS) ? "waits" : "inserted");
+      if (s >= 0) begin
+        hit("MT-05 post hits stored header");
+        ux_pulled_at[b] = p.t_acc;
+        pull(p, s, 0);
+      end
+      else if (ptab[b].size() >= PT_WAYS) begin
+        hit("MT-06 post to full bucket");
+        waiting.push_back(p);
+        cnt[CNT_POSTS_QUEUED]++;
+      end
+      else begin
+        hit("MT-05 post inserted");
+        p.visible_kind = VISIBLE_INSERT;
+        p.t_ref = p.t_acc;
+        ptab[b].push_back(p);
+      end
+    endfunction
+
+    function void pull(post_t p, int s, bit floating);
+      stored_t e;
+      e = ux[p.bucket][s];
+      ux[p.bucket].delete(s);
+      start_pull(e, p.addr, floating);
+    endfunction
+
+    function void start_pull(stored_t e, logic [47:0] addr, bit floating);
+      response_t r;
+      msgs[e.msg] = '{state: ST_PULLING, gen: e.gen, base: 0, bitmap: '0, bytes: 0, mlen: mlen_bytes(e.mlen), inflight: '0,
+                      addr: {16'h0, addr}};
+      cnt[CNT_PULLS]++;
+      r.word = response_pack(KIND_PULL, e.gen, e.msg, e.src, 0, mlen_bytes(e.mlen), e.tag);
+      r.floating = floating;
+      pull_exp.push_back(r);
+      compare_pull();
+    endfunction
+
+    // Waiting receives of bucket b repeat their lookup in posting order; t is the trigger header's acceptance
+    function void reenter(int b, int t);
+      int i;
+      int s;
+      i = 0;
+      while (i < waiting.size()) begin
+        if (waiting[i].bucket == b) begin
+          s = find_stored(b, waiting[i].src, waiting[i].tag);
+          if (s >= 0) begin
+            hit("MT-06 waiting receive pulls on re-entry");
+            ux_freed_at[b] = t;
+            pull(waiting[i], s, 1);
+            waiting.delete(i);
+            continue;
+          end
+        end
+        i++;
+      end
+      foreach (waiting[j]) begin
+        if (waiting[j].bucket == b) begin
+          if (ptab[b].size() < PT_WAYS) begin
+            hit("MT-06 waiting receive admitted");
+            waiting[j].visible_kind = VISIBLE_ADMITTED;
+            waiting[j].t_ref = t;
+            ptab[b].push_back(waiting[j]);
+            waiting.delete(j);
+          end
+          break;
+        end
+      end
+    endfunction
+
+    // Generation g newer than G: 1 to 7 steps ahead
+    function bit newer(int g, int big_g);
+      int d;
+      d = (g - big_g) & 15;
+      return d >= 1 && d <= 7;
+    endfunction
+
+    // Message rules REQ-RS-01 to REQ-RS-07 and REQ-RS-14 for one header against a message state
+    function outcome_t rule(message_t s, header_t h);
+      outcome_t o;
+      bit same;
+      bit window;
+      int p;
+      o.action = ACT_DROP;
+      o.counter = -1;
+      o.ack = 0;
+      o.count = 0;
+      o.resp = 0;
+      o.rule = "";
+      same = (h.gen == s.gen);
+      window = 0;
+      case (s.state)
+        ST_IDLE: begin
+          if (h.cls == CLS_FIRST) begin
+            o.action = ACT_MATCH;
+            o.rule = "RS-01 first packet of idle message";
+          end
+          else begin
+            o.counter = CNT_OUT_OF_STATE;
+            o.rule = "RS-02 idle and not first";
+          end
+        end
+        ST_DONE, ST_RETRY: begin
+          if (same && s.state == ST_DONE) begin
+            o.counter = CNT_DUPLICATES;
+            o.ack = 1;
+            o.count = s.bytes;
+            o.rule = "RS-05 done, duplicate acknowledged";
+          end
+          else if (same) begin
+            o.counter = CNT_LATE_ORIGINALS;
+            o.rule = "RS-06 late original of a refused attempt";
+            if (h.cls == CLS_FIRST) begin
+              o.resp = KIND_RETRY;
+              o.rule = "RS-06 refused first packet again, RESTART-RETRY again";
+            end
+          end
+          else if (!newer(h.gen, s.gen)) begin
+            o.counter = CNT_LATE_ORIGINALS;
+            o.rule = "RS-14 older generation after done or retry";
+          end
+          else if (h.cls == CLS_FIRST) begin
+            o.action = ACT_MATCH;
+            o.rule = "RS-01 first packet of a newer generation";
+          end
+          else begin
+            o.counter = CNT_OUT_OF_STATE;
+            o.rule = "RS-07 done or retry, newer gen, not first";
+          end
+        end
+        ST_PLACING: begin
+          if (!same) begin
+            o.counter = CNT_OUT_OF_STATE;
+            o.rule = "RS-07 placing, other gen";
+          end
+          else if (h.cls == CLS_PULLED) begin
+            o.counter = CNT_OUT_OF_STATE;
+            o.rule = "RS-07 placing, pulled data";
+          end
+          else window = 1;
+        end
+        ST_PULLING: begin
+          if (!same) begin
+            o.counter = CNT_OUT_OF_STATE;
+            o.rule = "RS-07 pulling, other gen";
+          end
+          else if (h.cls == CLS_PULLED) window = 1;
+          else begin
+            o.counter = CNT_LATE_ORIGINALS;
+            o.rule = "RS-04 pulling, late eager packet";
+            if (h.cls == CLS_FIRST) begin
+              o.resp = KIND_PULL;
+              o.rule = "RS-04 pulling, first packet again, PULL again";
+            end
+          end
+        end
+        default: begin
+          if (!same) begin
+            o.counter = CNT_OUT_OF_STATE;
+            o.rule = "RS-07 restarted, other gen";
+          end
+          else if (h.cls == CLS_PULLED) begin
+            o.counter = CNT_OUT_OF_STATE;
+            o.rule = "RS-07 restarted, pulled data";
+          end
+          else begin
+            o.counter = CNT_LATE_ORIGINALS;
+            o.rule = "RS-04 restarted, late eager packet";
+            if (h.cls == CLS_FIRST) begin
+              o.resp = KIND_WAIT;
+              o.rule = "RS-04 restarted, first packet again, RESTART-WAIT again";
+            end
+          end
+        end
+      endcase
+      if (window) begin
+        p = h.psn;
+        if (p < s.base || (p < s.base + WINDOW && s.bitmap[p - s.base])) begin
+          o.counter = CNT_DUPLICATES;
+          o.ack = 1;
+          o.count = s.bytes;
+          o.rule = (p < s.base) ? "RS-03 duplicate below the window" : "RS-03 duplicate, bit set";
+        end
+        else if (p >= s.base + WINDOW) begin
+          o.counter = CNT_OUTSIDE_WINDOW;
+          o.rule = "RS-03 outside the window";
+        end
+        else if (s.inflight[p]) o.rule = "RS-03 in flight, no ACK";
+        else begin
+          o.action = ACT_FORWARD;
+          o.rule = "RS-03 inside the window";
+        end
+      end
+      return o;
+    endfunction
+
+    function bit same_outcome(outcome_t a, outcome_t b);
+      return a.action == b.action && a.counter == b.counter && a.ack == b.ack && (!a.ack || a.count == b.count) &&
+             a.resp == b.resp;
+    endfunction
+
+    // Effect of a payload end on its message record; returns the bytes placed after it, or -1 for a bad end
+    function int end_effect(ref message_t s, packet_c k);
+      int offset;
+      s.inflight[k.h.psn] = 1'b0;
+      if (!k.good()) return -1;
+      offset = k.h.psn - s.base;
+      if (offset >= 0 && offset < WINDOW) s.bitmap[offset] = 1'b1;
+      s.bytes += k.h.len;
+      while (s.bitmap[0]) begin
+        s.bitmap = s.bitmap >> 1;
+        s.base++;
+      end
+      if ((s.state == ST_PLACING || s.state == ST_PULLING) && s.bytes >= mlen_bytes(k.h.mlen)) s.state = ST_DONE;
+      return s.bytes;
+    endfunction
+
+    function void do_header(packet_c k);
+      header_t h;
+      int m;
+      outcome_t o;
+      outcome_t branch[$];
+      completion_c unsure[$];
+      message_t s;
+      int chosen[$];
+      bit expect_drop;
+      string list;
+      h = k.h;
+      m = h.msg;
+      k.processed = 1;
+      if (h.cls == CLS_RESERVED || h.len == 0 || h.len > PACKET_BYTES || h.psn * PACKET_BYTES >= mlen_bytes(h.mlen)) begin
+        o = '{action: ACT_DROP, counter: CNT_PROTOCOL_ERRORS, ack: 0, count: 0, resp: 0, rule: "HI-04 protocol error"};
+        branch.push_back(o);
+        chosen.push_back(0);
+      end
+      else begin
+        // payload ends of this message: seen for certain, or free to pass this header (REQ-RS-13)
+        while (pend[m].size() > 0 && pend[m][0].t_end + end_window < k.t_acc) apply_completion(pend[m][0]);
+        for (int i = 0; i < pend[m].size(); i++)
+          if (pend[m][i].t_end - end_window <= k.t_acc || pend[m][i].t_end <= k.t_dec) unsure.push_back(pend[m][i]);
+        s = msgs[m];
+        branch.push_back(rule(s, h));
+        foreach (unsure[i]) begin
+          void'(end_effect(s, unsure[i].pkt));
+          branch.push_back(rule(s, h));
+        end
+        list = "";
+        foreach (branch[j]) list = {list, $sformatf(" [%0d ends applied: %s]", j, branch[j].rule)};
+        foreach (branch[j]) if ((branch[j].action == ACT_MATCH) != (branch[0].action == ACT_MATCH))
+          race({k.text(), ": matched or not depending on a payload end;", list});
+        if (branch[0].action == ACT_MATCH) chosen.push_back(0);
+        else foreach (branch[j]) if ((branch[j].action == ACT_FORWARD) == !k.drop_seen) chosen.push_back(j);
+        if (chosen.size() == 0)
+          fail($sformatf("%s: expected %s (%s;%s), saw %s at cycle %0d", k.text(), k.drop_seen ? "forward" : "drop",
+                         state_name(msgs[m].state), list, k.drop_seen ? "drop" : "forward", k.t_dec));
+        // ends that must have been seen before this header
+        for (int j = 0; j < chosen[0]; j++) apply_completion(unsure[j]);
+        if (chosen[0] > 0) hit("RS-13 header sees a racing payload end");
+        for (int j = 0; j < chosen[0]; j++) void'(unsure.pop_front());
+      end
+      o = branch[chosen[0]];
+      k.rule = o.rule;
+      hit(o.rule);
+      case (o.action)
+        ACT_FORWARD: forward(k, msgs[m].addr);
+        ACT_MATCH: match(k);
+        default: begin
+          cnt[CNT_HDR_DROPPED]++;
+          drop_effects(k, branch, chosen);
+          if (o.resp == KIND_WAIT || o.resp == KIND_RETRY) emit_restart(o.resp, h);
+          if (o.resp == KIND_PULL) begin
+            response_t r;
+            r.word = response_pack(KIND_PULL, h.gen, m, h.src, 0, mlen_bytes(h.mlen), h.tag);
+            r.floating = 1;
+            pull_exp.push_back(r);
+            compare_pull();
+          end
+        end
+      endcase
+      expect_drop = !k.forward;
+      if (expect_drop != k.drop_seen)
+        fail($sformatf("%s: expected %s (%s, message %s gen %0d base %0d bitmap %h bytes %0d), saw %s at cycle %0d", k.text(),
+                       expect_drop ? "drop" : "forward", k.rule, state_name(msgs[m].state), msgs[m].gen, msgs[m].base,
+                       msgs[m].bitmap, msgs[m].bytes, k.drop_seen ? "drop" : "forward", k.t_dec));
+      if (trace) $display("TRACE %0d: %s -> %s (%s)", now, k.text(), k.drop_seen ? "drop" : "forward", k.rule);
+      make_completion(k);
+      make_dma();
+    endfunction
+
+    // Counter and ACK of a dropped header; branch j saw the first j racing payload ends of its message
+    function void drop_effects(packet_c k, outcome_t branch[$], int chosen[$]);
+      ack_float_t f;
+      int m;
+      int absent;
+      bit any_ack;
+      bit differ;
+      bit good_left;
+      m = k.h.msg;
+      absent = -2;
+      any_ack = 0;
+      differ = 0;
+      good_left = 0;
+      f.word = response_pack(KIND_ACK, k.h.gen, m, k.h.src, k.h.psn, 0, '0);
+      f.optional = 0;
+      f.header = k.id;
+      foreach (chosen[j]) begin
+        outcome_t o;
+        bit known;
+        o = branch[chosen[j]];
+        if (o.resp != branch[chosen[0]].resp) race({k.text(), ": a response is queued again or not depending on a payload end"});
+        if (!same_outcome(o, branch[chosen[0]])) differ = 1;
+        if (o.ack) begin
+          any_ack = 1;
+          known = 0;
+          foreach (f.counts[c]) if (f.counts[c] == o.count) known = 1;
+          if (!known) f.counts.push_back(o.count);
+        end
+        else begin
+          if (absent != -2 && absent != o.counter) race({k.text(), ": its counter depends on a payload end"});
+          absent = o.counter;
+          f.optional = 1;
+        end
+      end
+      f.absent_counter = absent;
+      if (!any_ack) begin
+        if (branch[chosen[0]].counter >= 0) cnt[branch[chosen[0]].counter]++;
+        return;
+      end
+      for (int i = 0; i < pend[m].size(); i++)
+        if ((pend[m][i].t_end - end_window <= k.t_acc || pend[m][i].t_end <= k.t_dec) && pend[m][i].pkt.good()) good_left = 1;
+      if (!differ && !good_left) begin
+        cnt[CNT_DUPLICATES]++;
+        emit_ack(m, k.h.gen, k.h.src, k.h.psn, f.counts[0]);
+        return;
+      end
+      if (!f.optional) cnt[CNT_DUPLICATES]++;
+      if (trace) begin
+        string list;
+        list = "";
+        foreach (f.counts[c]) list = {list, $sformatf(" %0d", f.counts[c])};
+        $display("TRACE %0d: ACK again of header #%0d free in place, counts%s%s", now, k.id, list, f.optional ? " or none" : "");
+      end
+      hit(f.optional ? "RS-13 ACK again or not, racing a payload end" : "RS-13 ACK again racing a payload end");
+      ack_float[m].push_back(f);
+      compare_ack(m);
+    endfunction
+
+    function void forward(packet_c k, logic [63:0] addr);
+      k.forward = 1;
+      k.dma_base = addr + 64'(k.h.psn) * PACKET_BYTES;
+      msgs[k.h.msg].inflight[k.h.psn] = 1'b1;
+      cnt[CNT_HDR_FORWARDED]++;
+    endfunction
+
+    // First packet against the posted table, else the unexpected store
+    function void match(packet_c k);
+      header_t h;
+      int b;
+      int e;
+      int m;
+      int distance;
+      bit meet;
+      post_t entry;
+      h = k.h;
+      m = h.msg;
+      if (!seed_known) fail("bench: first packet while the hash seed of the core is not known");
+      b = int'(bucket_of(h.src, h.tag, seed));
+      e = find_posted(b, h.src, h.tag);
+      meet = 0;
+      if (e >= 0) begin
+        // REQ-MT-08, REQ-MT-06: an insert on its way may meet the header instead
+        entry = ptab[b][e];
+        distance = k.t_acc - entry.t_ref;
+        if (entry.visible_kind == VISIBLE_INSERT && distance <= 0) begin
+          meet = 1;
+          if (!k.drop_seen) fail($sformatf("REQ-MT-08: %s accepted in the cycle of receive %0d must meet it, not hit it", k.text(),
+                                           entry.uid));
+        end
+        else if (entry.visible_kind != VISIBLE_FINAL && distance <= meet_window && k.drop_seen) meet = 1;
+      end
+      if (e >= 0 && !meet) begin
+        hit(entry.visible_kind == VISIBLE_FINAL || distance > meet_window ? "MT-02 hit" : "MT-08 hit of an insert on its way");
+        msgs[m] = '{state: ST_PLACING, gen: h.gen, base: 0, bitmap: '0, bytes: 0, mlen: mlen_bytes(h.mlen), inflight: '0,
+                    addr: {16'h0, ptab[b][e].addr}};
+        ptab[b].delete(e);
+        k.rule = "MT-02 hit";
+        forward(k, msgs[m].addr);
+        if (has_waiting(b)) reenter(b, k.t_acc);
+        return;
+      end
+      cnt[CNT_HDR_DROPPED]++;
+      if (ux[b].size() < UX_WAYS) begin
+        if (k.t_acc - ux_freed_at[b] <= race_cycles)
+          race($sformatf("%s stored in bucket %0d while a waiting receive frees an unexpected way", k.text(), b));
+        if (k.t_acc == ux_pulled_at[b] && ux[b].size() == UX_WAYS - 1)
+          race($sformatf("%s stored or refused in bucket %0d, pulled by a receive of the same cycle (REQ-MT-04)", k.text(), b));
+        cnt[CNT_UX_STORED]++;
+        emit_restart(KIND_WAIT, h);
+        if (meet) begin
+          hit("MT-08 header met by an insert on its way");
+          k.rule = "MT-08 stored and pulled by an insert on its way";
+          ptab[b].delete(e);
+          start_pull('{src: h.src, tag: h.tag, msg: m, gen: h.gen, mlen: h.mlen}, entry.addr, 1);
+          if (has_waiting(b)) reenter(b, k.t_acc);
+        end
+        else begin
+          hit("MT-03 miss, stored");
+          k.rule = "MT-03 miss, stored";
+          ux[b].push_back('{src: h.src, tag: h.tag, msg: m, gen: h.gen, mlen: h.mlen});
+          msgs[m] = '{state: ST_RESTARTED, gen: h.gen, base: 0, bitmap: '0, bytes: 0, mlen: mlen_bytes(h.mlen), inflight: '0,
+                      addr: '0};
+          if (has_waiting(b)) reenter(b, k.t_acc);
+        end
+      end
+      else begin
+        msgs[m].state = ST_RETRY;
+        msgs[m].gen = h.gen;
+        cnt[CNT_RETRY_REFUSED]++;
+        k.rule = "MT-04 miss, unexpected bucket full";
+        hit(k.rule);
+        emit_restart(KIND_RETRY, h);
+      end
+    endfunction
+
+    function void emit_restart(int kind, header_t h);
+      response_t r;
+      r.word = response_pack(kind, h.gen, h.msg, h.src, 0, 0, '0);
+      r.floating = 0;
+      restart_exp.push_back(r);
+      compare_restart();
+    endfunction
+
+    // PAYLOAD ENDS
+
+    function void make_completion(packet_c k);
+      completion_c c;
+      if (!k.processed || !k.forward || !k.ended || k.completion_made) return;
+      k.completion_made = 1;
+      c = new();
+      c.pkt = k;
+      c.t_end = (k.t_last > k.t_dec) ? k.t_last : k.t_dec;
+      pend[k.h.msg].push_back(c);
+      comps.push_back(c);
+    endfunction
+
+    function void apply_completion(completion_c c);
+      packet_c k;
+      int m;
+      int count;
+      k = c.pkt;
+      m = k.h.msg;
+      foreach (comps[i]) if (comps[i] == c) begin
+        comps.delete(i);
+        break;
+      end
+      for (int i = 0; i < pend[m].size(); i++) if (pend[m][i] == c) begin
+        pend[m].delete(i);
+        break;
+      end
+      count = end_effect(msgs[m], k);
+      if (trace) $display("TRACE %0d: end of header #%0d (msg %0d psn %0d) %s, last beat cycle %0d, T %0d", now, k.id, m, k.h.psn,
+                          count < 0 ? "bad" : "good", k.t_last, c.t_end);
+      if (count < 0) begin
+        cnt[CNT_BAD_ENDS]++;
+        hit("RS-08 bad end");
+      end
+      else begin
+        emit_ack(m, k.h.gen, k.h.src, k.h.psn, count);
+        if (msgs[m].state == ST_DONE) hit("RS-10 done");
+      end
+    endfunction
+
+    // DMA STREAM
+
+    function void make_dma();
+      packet_c k;
+      dma_t d;
+      int n;
+      int committed;
+      bit good;
+      while (dma_wait.size() > 0) begin
+        k = dma_wait[0];
+        if (!k.processed) break;
+        if (k.forward && !k.ended) break;
+        if (k.forward) begin
+          n = k.data.size();
+          good = k.good();
+          committed = good ? n : CHUNK_BEATS * ((n - 1) / CHUNK_BEATS);
+          if (!good) hit(committed > 0 ? "ST-04 bad end after committed chunks" : "ST-04 bad end, nothing committed");
+          for (int i = 0; i < committed; i++) begin
+            d.data = k.data[i];
+            d.keep = k.keep[i];
+            d.last = (i % CHUNK_BEATS == CHUNK_BEATS - 1) || (good && i == n - 1);
+            d.user = k.dma_base + 64'(32 * i);
+            d.pkt = k.id;
+            d.beat = i;
+            dma_exp.push_back(d);
+          end
+        end
+        k.data.delete();
+        k.keep.delete();
+        void'(dma_wait.pop_front());
+      end
+      compare_dma();
+    endfunction
+
+    function void compare_dma();
+      dma_t e;
+      dma_t o;
+      logic [255:0] mask;
+      while (dma_exp.size() > 0 && dma_obs.size() > 0 && !failed) begin
+        e = dma_exp.pop_front();
+        o = dma_obs.pop_front();
+        mask = keep_mask(e.keep);
+        if (o.keep !== e.keep || o.last !== e.last || o.user !== e.user || ((o.data ^ e.data) & mask) != '0)
+          fail($sformatf("DMA beat %0d of header #%0d: expected keep %h last %0d addr %h data %h, saw keep %h last %0d addr %h data %h",
+                         e.beat, e.pkt, e.keep, e.last, e.user, e.data, o.keep, o.last, o.user, o.data));
+      end
+    endfunction
+
+    // RESPONSES
+
+    function void emit_ack(int m, int gen, logic [15:0] src, int psn, int count);
+      response_t r;
+      r.word = response_pack(KIND_ACK, gen, m, src, psn, count, '0);
+      r.floating = 0;
+      ack_exp[m].push_back(r);
+      compare_ack(m);
+    endfunction
+
+    function bit float_matches(ack_float_t f, logic [127:0] word);
+      logic [127:0] masked;
+      masked = word;
+      masked[60:40] = '0;
+      if (masked !== f.word) return 0;
+      foreach (f.counts[i]) if (f.counts[i] == int'(word[60:40])) return 1;
+      return 0;
+    endfunction
+
+    function void compare_ack(int m);
+      int found;
+      while (ack_obs[m].size() > 0 && !failed) begin
+        if (ack_exp[m].size() > 0 && ack_obs[m][0].word === ack_exp[m][0].word) begin
+          void'(ack_obs[m].pop_front());
+          void'(ack_exp[m].pop_front());
+          continue;
+        end
+        // the ACK of an end not yet applied may look like an ACK sent again: wait for the end
+        for (int i = 0; i < pend[m].size(); i++) if (pend[m][i].pkt.good() && pend[m][i].pkt.h.psn == int'(ack_obs[m][0].word[39:32])) return;
+        // an ACK sent again by a header not yet judged
+        foreach (ops[i]) if (!ops[i].is_post && ops[i].pkt.h.msg == m && ops[i].pkt.h.psn == int'(ack_obs[m][0].word[39:32])) return;
+        found = -1;
+        for (int i = 0; i < ack_float[m].size(); i++) if (float_matches(ack_float[m][i], ack_obs[m][0].word)) begin
+          found = i;
+          break;
+        end
+        if (found >= 0) begin
+          if (ack_float[m][found].optional) begin
+            cnt[CNT_DUPLICATES]++;
+            hit("RS-13 racing duplicate acknowledged");
+          end
+          ack_float[m].delete(found);
+          void'(ack_obs[m].pop_front());
+          continue;
+        end
+        if (ack_exp[m].size() == 0) return;
+        fail($sformatf("ACK of message %0d: expected %s%s, saw %s", m, response_text(ack_exp[m][0].word),
+                       ack_float[m].size() > 0 ? " or an ACK again of a racing duplicate" : "", response_text(ack_obs[m][0].word)));
+        return;
+      end
+    endfunction
+
+    function void compare_restart();
+      while (restart_obs.size() > 0 && restart_exp.size() > 0 && !failed) begin
+        if (restart_obs[0].word !== restart_exp[0].word)
+          fail($sformatf("restart response: expected %s, saw %s", response_text(restart_exp[0].word),
+                         response_text(restart_obs[0].word)));
+        void'(restart_obs.pop_front());
+        void'(restart_exp.pop_front());
+      end
+    endfunction
+
+    function void compare_pull();
+      bit found;
+      int first;
+      while (pull_obs.size() > 0 && !failed) begin
+        found = 0;
+        foreach (pull_exp[i]) if (pull_exp[i].floating && pull_exp[i].word === pull_obs[0].word) begin
+          pull_exp.delete(i);
+          found = 1;
+          break;
+        end
+        if (!found) begin
+          first = -1;
+          foreach (pull_exp[i]) if (!pull_exp[i].floating) begin
+            first = i;
+            break;
+          end
+          if (first < 0) return;
+          if (pull_exp[first].word !== pull_obs[0].word)
+            fail($sformatf("PULL response: expected %s, saw %s", response_text(pull_exp[first].word),
+                           response_text(pull_obs[0].word)));
+          pull_exp.delete(first);
+        end
+        void'(pull_obs.pop_front());
+      end
+    endfunction
+
+    // Responses the engine owes: fixed ACK and restart expectations not yet seen (a receive may wait in the skid buffer)
+    function bit responses_due();
+      if (restart_exp.size() > 0) return 1;
+      for (int m = 0; m < MESSAGES; m++) if (ack_exp[m].size() > 0) return 1;
+      return 0;
+    endfunction
+
+    // END OF RUN
+
+    function bit idle();
+      if (ops.size() > 0 || undecided.size() > 0 || payload_wait.size() > 0 || dma_wait.size() > 0) return 0;
+      if (comps.size() > 0 || dma_exp.size() > 0 || dma_obs.size() > 0) return 0;
+      if (restart_exp.size() > 0 || restart_obs.size() > 0 || pull_exp.size() > 0 || pull_obs.size() > 0) return 0;
+      for (int m = 0; m < MESSAGES; m++) begin
+        if (ack_obs[m].size() > 0 || ack_exp[m].size() > 0) return 0;
+        for (int i = 0; i < ack_float[m].size(); i++) if (!ack_float[m][i].optional) return 0;
+      end
+      return 1;
+    endfunction
+
+    // What is still expected or unexplained, for the final report
+    function string leftovers();
+      string text;
+      text = "";
+      if (ops.size() > 0) text = {text, $sformatf(" %0d operations unprocessed;", ops.size())};
+      if (undecided.size() > 0) text = {text, $sformatf(" %0d headers without decision (oldest %s);", undecided.size(),
+                                                        undecided[0].text())};
+      if (payload_wait.size() > 0) text = {text, $sformatf(" %0d payloads not ended;", payload_wait.size())};
+      if (comps.size() > 0) text = {text, $sformatf(" %0d payload ends unapplied;", comps.size())};
+      if (dma_exp.size() > 0) text = {text, $sformatf(" %0d DMA beats expected, first of header #%0d beat %0d;", dma_exp.size(),
+                                                      dma_exp[0].pkt, dma_exp[0].beat)};
+      if (dma_obs.size() > 0) text = {text, $sformatf(" %0d DMA beats unexplained (addr %h);", dma_obs.size(), dma_obs[0].user)};
+      if (restart_exp.size() > 0) text = {text, " restart expected: ", response_text(restart_exp[0].word), ";"};
+      if (restart_obs.size() > 0) text = {text, " restart unexplained: ", response_text(restart_obs[0].word), ";"};
+      if (pull_exp.size() > 0) text = {text, " PULL expected: ", response_text(pull_exp[0].word), ";"};
+      if (pull_obs.size() > 0) text = {text, " PULL unexplained: ", response_text(pull_obs[0].word), ";"};
+      for (int m = 0; m < MESSAGES; m++) begin
+        if (ack_exp[m].size() > 0) text = {text, " ACK expected: ", response_text(ack_exp[m][0].word), ";"};
+        for (int i = 0; i < ack_float[m].size(); i++) if (!ack_float[m][i].optional) begin
+          text = {text, $sformatf(" ACK again of header #%0d expected;", ack_float[m][i].header)};
+          break;
+        end
+        if (ack_obs[m].size() > 0) text = {text, " ACK unexplained: ", response_text(ack_obs[m][0].word), ";"};
+      end
+      return text;
+    endfunction
+
+    // Racing duplicates that were not acknowledged take their other counter
+    function void settle_optional();
+      for (int m = 0; m < MESSAGES; m++) begin
+        for (int i = 0; i < ack_float[m].size(); i++) begin
+          if (!ack_float[m][i].optional) fail($sformatf("ACK again of header #%0d never seen", ack_float[m][i].header));
+          hit("RS-13 racing duplicate not acknowledged");
+          if (ack_float[m][i].absent_counter >= 0) cnt[ack_float[m][i].absent_counter]++;
+        end
+        ack_float[m].delete();
+      end
+    endfunction
+
+    function void print_hits();
+      foreach (hits[rule]) $display("RULE %s: %0d", rule, hits[rule]);
+    endfunction
+  endclass
+
+endpackage

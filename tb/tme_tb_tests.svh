@@ -1,0 +1,1293 @@
+// Runs of the testbench, included in module tme_tb. Identifiers are listed in tb/README.rst.
+
+  // WORKLOAD: sustained traffic, throughput figures (TC-WL-01 to TC-WL-04)
+  task automatic test_workload();
+    int msgs[24];
+    int next_psn[24];
+    int m;
+    int t0;
+    int h0;
+    int d0;
+    int base;
+    int slots;
+    real gbps;
+    real rate_full;
+    real rate_pull;
+    key_t key;
+    header_t h;
+    key_t life_key[$];
+    int life_msg[$];
+    int life_gen[$];
+    int pool;
+
+    set_seed(8'h3C);
+
+    // TC-WL-01: receives posted ahead, multi-beat packets offered every cycle
+    for (int i = 0; i < 24; i++) begin
+      msgs[i] = stim.alloc_msg();
+      key = stim.key_in_bucket(10 * i + 3);
+      stim.key_of[msgs[i]] = key;
+      stim.post(key, stim.random_addr());
+    end
+    drain();
+    for (int i = 0; i < 24; i++) stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, stim.mixed_len(), 1 << 20, stim.key_of[msgs[i]]));
+    for (int round = 1; round <= 4; round++)
+      for (int i = 0; i < 24; i++) stim.send(stim.make_header(msgs[i], CLS_CONT, round, stim.mixed_len(), 1 << 20, stim.key_of[msgs[i]]));
+    drain();
+    check_counters("after the mixed phase");
+
+    // TC-WL-02: steady window, one-beat packets, a header every cycle, no insert
+    for (int i = 0; i < 24; i++) next_psn[i] = 5;
+    for (int j = 0; j < 4300; j++) begin
+      m = j % 24;
+      stim.send(stim.make_header(msgs[m], CLS_CONT, next_psn[m], stim.rand_range(1, 32), 1 << 20, stim.key_of[msgs[m]]));
+      next_psn[m]++;
+    end
+    h0 = headers_taken;
+    while (headers_taken < h0 + 100) @(negedge core_clk);
+    t0 = cyc;
+    h0 = headers_taken;
+    d0 = dma_taken;
+    while (cyc < t0 + 4000) @(negedge core_clk);
+    rate_full = real'(headers_taken - h0) / 4000.0;
+    gbps = real'(dma_taken - d0) * 256.0 / (4000.0 * period_ns);
+    $display("WINDOW full rate: cycles %0d..%0d headers %0d DMA beats %0d", t0, cyc, headers_taken - h0, dma_taken - d0);
+    drain();
+
+    // TC-WL-03 (DR-04): a header every cycle, a post hitting a stored header every fourth cycle
+    slots = 1060;
+    pool = MESSAGES - 1 - 32;
+    for (int j = 0; j < slots; j++) begin
+      m = 32 + j % pool;
+      stim.gen_of[m] = (stim.gen_of[m] + 1) % 16;
+      life_msg.push_back(m);
+      life_gen.push_back(stim.gen_of[m]);
+      life_key.push_back(stim.key_in_bucket((37 * j) % BUCKETS));
+    end
+    base = cyc + 10;
+    for (int i = 0; i < slots; i++) begin
+      stim.gen_of[life_msg[i]] = life_gen[i];
+      stim.send(stim.make_header(life_msg[i], CLS_FIRST, 0, 32, 32, life_key[i]), base + 4 * i);
+      if (i >= 16) begin
+        stim.gen_of[life_msg[i - 16]] = life_gen[i - 16];
+        stim.send(stim.make_header(life_msg[i - 16], CLS_PULLED, 0, 32, 32, life_key[i - 16]), base + 4 * i + 1);
+      end
+      else stim.send(stim.filler_header(), base + 4 * i + 1);
+      if (i >= 2) begin
+        stim.gen_of[life_msg[i - 2]] = life_gen[i - 2];
+        stim.send(stim.make_header(life_msg[i - 2], CLS_CONT, 0, 32, 32, life_key[i - 2]), base + 4 * i + 2);
+      end
+      else stim.send(stim.filler_header(), base + 4 * i + 2);
+      if (i >= 5) begin
+        stim.gen_of[life_msg[i - 5]] = life_gen[i - 5];
+        stim.send(stim.make_header(life_msg[i - 5], CLS_PULLED, 0, 32, 32, life_key[i - 5]), base + 4 * i + 3);
+      end
+      else stim.send(stim.filler_header(), base + 4 * i + 3);
+      if (i >= 8) stim.post(life_key[i - 8], stim.random_addr(), base + 4 * i + 1);
+    end
+    while (cyc < base + 80) @(negedge core_clk);
+    t0 = cyc;
+    h0 = headers_taken;
+    while (cyc < t0 + 4000) @(negedge core_clk);
+    rate_pull = real'(headers_taken - h0) / 4000.0;
+    $display("WINDOW pull phase: cycles %0d..%0d headers %0d", t0, cyc, headers_taken - h0);
+    drain();
+    for (int i = slots - 16; i < slots; i++) begin
+      stim.gen_of[life_msg[i]] = life_gen[i];
+      stim.key_of[life_msg[i]] = life_key[i];
+      finish_message(life_msg[i]);
+    end
+
+    // TC-WL-04: figures of the run
+    $display("FIGURE payload_gbps %0.2f", gbps);
+    $display("FIGURE headers_per_cycle %0.4f", (rate_pull < rate_full) ? rate_pull : rate_full);
+    $display("WINDOWS headers_per_cycle full rate %0.4f, pull phase %0.4f", rate_full, rate_pull);
+  endtask
+
+  // TABLES: pairs of table updates in one bucket (TC-MT-01 to TC-MT-06)
+  localparam int PAIR_POST_HDR = 0;
+  localparam int PAIR_HDR_POST = 1;
+  localparam int PAIR_POST_POST = 2;
+  localparam int PAIR_MISS_MISS = 3;
+  localparam int PAIR_HIT_HIT = 4;
+
+  task automatic pair_case(int pair, bit same_key, int distance);
+    key_t k1;
+    key_t k2;
+    int m1;
+    int m2;
+    int m3;
+    int t0;
+    int len;
+    k1 = stim.key_in_bucket(stim.next_bucket());
+    k2 = same_key ? k1 : stim.other_key(k1);
+    len = stim.rand_range(1, 64);
+    m1 = stim.alloc_msg();
+    m2 = stim.alloc_msg();
+    stim.key_of[m1] = k1;
+    stim.key_of[m2] = k2;
+    case (pair)
+      PAIR_POST_HDR: begin
+        t0 = cyc + 6;
+        stim.post(k1, stim.random_addr(), t0, 1);
+        stim.send(stim.make_header(m2, CLS_FIRST, 0, len, len, k2), t0 + distance, 1);
+        drain();
+      end
+      PAIR_HDR_POST: begin
+        t0 = cyc + 6;
+        stim.send(stim.make_header(m1, CLS_FIRST, 0, len, len, k1), t0, 1);
+        stim.post(k2, stim.random_addr(), t0 + distance, 1);
+        drain();
+      end
+      PAIR_POST_POST: begin
+        t0 = cyc + 6;
+        stim.post(k1, stim.random_addr(), t0, 1);
+        stim.post(k2, stim.random_addr(), t0 + distance, 1);
+        drain();
+        stim.send(stim.make_header(m1, CLS_FIRST, 0, len, len, k1));
+        stim.send(stim.make_header(m2, CLS_FIRST, 0, len, len, k2));
+        drain();
+      end
+      PAIR_MISS_MISS: begin
+        t0 = cyc + 6;
+        stim.send(stim.make_header(m1, CLS_FIRST, 0, len, len, k1), t0, 1);
+        stim.send(stim.make_header(m2, CLS_FIRST, 0, len, len, k2), t0 + distance, 1);
+        drain();
+        // a third miss in the bucket finds both unexpected ways taken
+        m3 = stim.alloc_msg();
+        stim.key_of[m3] = stim.other_key(k1);
+        stim.send(stim.make_header(m3, CLS_FIRST, 0, len, len, stim.key_of[m3]));
+        drain();
+        stim.post(k1, stim.random_addr());
+        stim.post(k2, stim.random_addr());
+        drain();
+      end
+      default: begin
+        stim.post(k1, stim.random_addr());
+        stim.post(k2, stim.random_addr());
+        drain();
+        t0 = cyc + 6;
+        stim.send(stim.make_header(m1, CLS_FIRST, 0, len, len, k1), t0, 1);
+        stim.send(stim.make_header(m2, CLS_FIRST, 0, len, len, k2), t0 + distance, 1);
+        drain();
+      end
+    endcase
+    finish_message(m1);
+    finish_message(m2);
+  endtask
+
+  // A miss followed by a post some operations later (DR-03)
+  task automatic miss_then_post(int distance, int kind);
+    key_t k1;
+    key_t kx;
+    int m1;
+    int mx;
+    int t0;
+    int b;
+    b = stim.next_bucket();
+    k1 = stim.key_in_bucket(b);
+    if (kind == 2) begin
+      // a header stored earlier in another bucket
+      mx = stim.alloc_msg();
+      kx = stim.key_in_bucket(stim.next_bucket());
+      stim.key_of[mx] = kx;
+      stim.send(stim.make_header(mx, CLS_FIRST, 0, 20, 20, kx));
+      drain();
+    end
+    else kx = (kind == 0) ? stim.other_key(k1) : k1;
+    m1 = stim.alloc_msg();
+    stim.key_of[m1] = k1;
+    t0 = cyc + 6;
+    stim.send(stim.make_header(m1, CLS_FIRST, 0, 40, 40, k1), t0, 1);
+    for (int i = 1; i < distance; i++) stim.send(stim.filler_header(), t0 + i, 1);
+    stim.post(kx, stim.random_addr(), t0 + distance, 1);
+    drain();
+    finish_message(m1);
+    if (kind == 2) finish_message(mx);
+    if (kind == 0) begin
+      // the inserted receive is found by a later first packet
+      mx = stim.alloc_msg();
+      stim.key_of[mx] = kx;
+      stim.send(stim.make_header(mx, CLS_FIRST, 0, 33, 33, kx));
+      drain();
+    end
+  endtask
+
+  // First packets of one-packet messages
+  function automatic int sweep_first(key_t key);
+    int m;
+    m = stim.alloc_msg();
+    stim.key_of[m] = key;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, key));
+    return m;
+  endfunction
+
+  function automatic void sweep_hits(key_t key, int count);
+    for (int i = 0; i < count; i++) void'(sweep_first(key));
+  endfunction
+
+  task automatic test_tables();
+    key_t key;
+    key_t keys[4];
+    int msgs[6];
+    int t0;
+    int b;
+    set_seed(8'hA7);
+    stim.fresh_bucket = 3;
+
+    // TC-MT-01: same-bucket back-to-back hits, one key and four keys
+    key = stim.key_in_bucket(stim.next_bucket());
+    for (int i = 0; i < 4; i++) stim.post(key, stim.random_addr());
+    drain();
+    t0 = cyc + 6;
+    for (int i = 0; i < 5; i++) begin
+      msgs[i] = stim.alloc_msg();
+      stim.key_of[msgs[i]] = key;
+      stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 32, 32, key), t0 + i, 1);
+    end
+    drain();
+    finish_message(msgs[4]);
+    keys[0] = stim.key_in_bucket(stim.next_bucket());
+    for (int i = 1; i < 4; i++) keys[i] = stim.other_key(keys[0]);
+    for (int i = 0; i < 4; i++) stim.post(keys[i], stim.random_addr());
+    drain();
+    t0 = cyc + 6;
+    for (int i = 0; i < 4; i++) begin
+      msgs[i] = stim.alloc_msg();
+      stim.key_of[msgs[i]] = keys[3 - i];
+      stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 64, 64, keys[3 - i]), t0 + i, 1);
+    end
+    msgs[4] = stim.alloc_msg();
+    stim.key_of[msgs[4]] = keys[1];
+    stim.send(stim.make_header(msgs[4], CLS_FIRST, 0, 64, 64, keys[1]), t0 + 4, 1);
+    drain();
+    finish_message(msgs[4]);
+
+    // TC-MT-02 (DR-01): every pair of table updates, one key and one bucket, distances 0 to 3
+    for (int pair = PAIR_POST_HDR; pair <= PAIR_HIT_HIT; pair++)
+      for (int same = 0; same < 2; same++)
+        for (int distance = (pair == PAIR_POST_HDR) ? 0 : 1; distance <= 3; distance++) pair_case(pair, same, distance);
+
+    // TC-MT-03 (DR-03): a miss followed by a post 0 to 3 operations later
+    for (int kind = 0; kind < 3; kind++)
+      for (int distance = 0; distance <= 3; distance++) miss_then_post(distance, kind);
+
+    // TC-MT-04: post then post into a bucket with one free way
+    key = stim.key_in_bucket(stim.next_bucket());
+    for (int i = 0; i < 3; i++) stim.post(key, stim.random_addr());
+    drain();
+    t0 = cyc + 6;
+    stim.post(key, stim.random_addr(), t0, 1);
+    stim.post(key, stim.random_addr(), t0 + 1, 1);
+    drain();
+    for (int i = 0; i < 5; i++) begin
+      msgs[i] = stim.alloc_msg();
+      stim.key_of[msgs[i]] = key;
+      stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 32, 32, key));
+      drain();
+      wait_cycles(ref_model.race_cycles + 8);
+    end
+
+    // TC-MT-07: a hit frees a way of a full bucket; a post 1 to 3 cycles later is inserted, not queued
+    for (int d = 1; d <= 3; d++) begin
+      b = stim.next_bucket();
+      for (int i = 0; i < 4; i++) begin
+        keys[i] = stim.key_in_bucket(b);
+        stim.post(keys[i], stim.random_addr());
+      end
+      drain();
+      msgs[0] = stim.alloc_msg();
+      stim.key_of[msgs[0]] = keys[0];
+      key = stim.key_in_bucket(b);
+      t0 = cyc + 6;
+      stim.send(stim.make_header(msgs[0], CLS_FIRST, 0, 32, 32, keys[0]), t0, 1);
+      stim.post(key, stim.random_addr(), t0 + d, 1);
+      drain();
+      keys[0] = key;
+      for (int i = 0; i < 4; i++) begin
+        msgs[i] = stim.alloc_msg();
+        stim.key_of[msgs[i]] = keys[i];
+        stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 32, 32, keys[i]));
+      end
+      drain();
+    end
+
+    // TC-MT-07: a hit and a post of another key in one bucket with a free way, both orders, distances 0 to 6
+    for (int d = -6; d <= 6; d++) begin
+      b = stim.next_bucket();
+      keys[0] = stim.key_in_bucket(b);
+      keys[1] = stim.key_in_bucket(b);
+      stim.post(keys[0], stim.random_addr());
+      drain();
+      msgs[0] = stim.alloc_msg();
+      stim.key_of[msgs[0]] = keys[0];
+      t0 = cyc + 8;
+      stim.send(stim.make_header(msgs[0], CLS_FIRST, 0, 32, 32, keys[0]), t0, 1);
+      stim.post(keys[1], stim.random_addr(), t0 + d, 1);
+      drain();
+      msgs[1] = stim.alloc_msg();
+      stim.key_of[msgs[1]] = keys[1];
+      stim.send(stim.make_header(msgs[1], CLS_FIRST, 0, 32, 32, keys[1]));
+      drain();
+    end
+
+    // TC-MT-05 (REQ-MT-08): stores racing lookups while posts stream every cycle
+    t0 = cyc + 8;
+    for (int i = 0; i < 14; i++) stim.post(stim.random_key(), stim.random_addr(), t0 + i);
+    for (int i = 0; i < 3; i++) begin
+      msgs[i] = stim.alloc_msg();
+      keys[i] = stim.key_in_bucket(stim.next_bucket());
+      stim.key_of[msgs[i]] = keys[i];
+      stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 48, 48, keys[i]), t0 + 2 + i);
+    end
+    stim.post(keys[2], stim.random_addr(), t0 + 14);
+    stim.post(keys[0], stim.random_addr(), t0 + 15);
+    stim.post(keys[1], stim.random_addr(), t0 + 16);
+    drain();
+    for (int i = 0; i < 3; i++) finish_message(msgs[i]);
+    for (int d = 1; d <= 3; d++) begin
+      // the post follows its header's store at distance d while other posts insert
+      t0 = cyc + 8;
+      for (int i = 0; i < 6; i++) stim.post(stim.random_key(), stim.random_addr(), t0 + i);
+      msgs[0] = stim.alloc_msg();
+      keys[0] = stim.key_in_bucket(stim.next_bucket());
+      stim.key_of[msgs[0]] = keys[0];
+      stim.send(stim.make_header(msgs[0], CLS_FIRST, 0, 48, 48, keys[0]), t0 + 1);
+      stim.post(keys[0], stim.random_addr(), t0 + 6 + d);
+      drain();
+      finish_message(msgs[0]);
+    end
+
+    // TC-MT-08: every bucket in turn: valid bits, posting order over reused ways, a clear and an insert in one
+    // cycle, stores, a refusal, pulls
+    for (int batch = 0; batch < BUCKETS / 8; batch++) begin
+      key_t kk[8];
+      key_t kx[8];
+      key_t ky[8];
+      key_t kz[8];
+      int mx[8];
+      int my[8];
+      for (int j = 0; j < 8; j++) begin
+        kk[j] = stim.key_in_bucket(8 * batch + j);
+        for (int i = 0; i < 4; i++) stim.post(kk[j], stim.random_addr());
+      end
+      drain();
+      for (int j = 0; j < 8; j++) sweep_hits(kk[j], 2);
+      drain();
+      // a receive whose insert meets the clear of a hit in its bucket, and follows the clear of the bucket before
+      t0 = cyc + 8;
+      for (int n = 0; n < 8; n++) begin
+        int j;
+        int m;
+        j = (n + 1) % 8;
+        stim.post(kk[j], stim.random_addr(), t0 + 10 * n, 1);
+        m = stim.alloc_msg();
+        stim.key_of[m] = kk[j];
+        stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, kk[j]), t0 + 10 * n + 2, 1);
+        stim.post(kk[j], stim.random_addr(), t0 + 10 * n + 4, 1);
+      end
+      drain();
+      for (int j = 0; j < 8; j++) sweep_hits(kk[j], 3);
+      for (int j = 0; j < 8; j++) begin
+        kx[j] = stim.other_key(kk[j]);
+        ky[j] = stim.other_key(kk[j]);
+        kz[j] = stim.other_key(kk[j]);
+        mx[j] = sweep_first(kx[j]);
+        my[j] = sweep_first(ky[j]);
+        void'(sweep_first(kz[j]));
+      end
+      drain();
+      for (int j = 0; j < 8; j++) begin
+        stim.post(ky[j], stim.random_addr());
+        stim.post(kx[j], stim.random_addr());
+      end
+      drain();
+      for (int j = 0; j < 8; j++) begin
+        stim.advance_message(mx[j]);
+        stim.advance_message(my[j]);
+      end
+      drain();
+    end
+
+    // TC-MT-06: a header every cycle across many buckets, hits and misses mixed
+    for (int i = 0; i < 40; i++) stim.post(stim.random_key(), stim.random_addr());
+    drain();
+    for (int i = 0; i < 20; i++) begin
+      msgs[0] = stim.alloc_msg();
+      stim.key_of[msgs[0]] = stim.random_key();
+      stim.send(stim.make_header(msgs[0], CLS_FIRST, 0, 16, 16, stim.key_of[msgs[0]]));
+    end
+    drain();
+    for (int m = 0; m < MESSAGES; m++) if (m != stim.filler_msg) finish_message(m);
+  endtask
+
+  // OVERFLOW: full buckets, the posted overflow queue and a full unexpected bucket (TC-OV-01 to TC-OV-05)
+  task automatic test_overflow();
+    key_t a[5];
+    key_t x;
+    key_t k;
+    int mx;
+    int m;
+    int t0;
+    int taken;
+    set_seed(8'h11);
+
+    // TC-OV-01 (DR-05): bucket 17 full; a post of another bucket pulls past the waiting one
+    for (int i = 0; i < 5; i++) a[i] = stim.key_in_bucket(17);
+    for (int i = 0; i < 4; i++) stim.post(a[i], stim.random_addr());
+    mx = stim.alloc_msg();
+    x = stim.key_in_bucket(40);
+    stim.key_of[mx] = x;
+    stim.send(stim.make_header(mx, CLS_FIRST, 0, 64, 64, x));
+    drain();
+    stim.post(a[4], stim.random_addr());
+    stim.post(x, stim.random_addr());
+    drain();
+    if (ref_model.waiting.size() != 1) fail("bench: bucket 17 post is not waiting");
+    finish_message(mx);
+    for (int i = 0; i < 5; i++) begin
+      m = stim.alloc_msg();
+      stim.key_of[m] = a[i];
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, a[i]));
+      drain();
+      wait_cycles(ref_model.race_cycles + 8);
+    end
+
+    // TC-OV-02 (DR-05): five posts with one key, a header, a sixth post; posting order holds
+    k = stim.key_in_bucket(90);
+    for (int i = 0; i < 5; i++) stim.post(k, stim.random_addr());
+    drain();
+    m = stim.alloc_msg();
+    stim.key_of[m] = k;
+    t0 = cyc + 6;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 96, 96, k), t0, 1);
+    stim.post(k, stim.random_addr(), t0 + 2, 1);
+    drain();
+    wait_cycles(ref_model.race_cycles + 8);
+    for (int i = 0; i < 5; i++) begin
+      m = stim.alloc_msg();
+      stim.key_of[m] = k;
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 96, 96, k));
+      drain();
+      wait_cycles(ref_model.race_cycles + 8);
+    end
+
+    // TC-OV-03 (REQ-MT-06): a waiting receive pulls a header stored in its bucket
+    for (int i = 0; i < 4; i++) a[i] = stim.key_in_bucket(120);
+    for (int i = 0; i < 4; i++) stim.post(a[i], stim.random_addr());
+    k = stim.key_in_bucket(120);
+    stim.post(k, stim.random_addr());
+    drain();
+    m = stim.alloc_msg();
+    stim.key_of[m] = k;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 4096 + 100, 4096 + 100, k));
+    drain();
+    wait_cycles(ref_model.race_cycles + 8);
+    finish_message(m);
+    for (int i = 0; i < 4; i++) begin
+      m = stim.alloc_msg();
+      stim.key_of[m] = a[i];
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, a[i]));
+      drain();
+      wait_cycles(ref_model.race_cycles + 8);
+    end
+
+    // TC-OV-04 (REQ-MT-04, REQ-MT-07, REQ-RS-06): a full unexpected bucket refuses; the retry with a new gen matches
+    begin
+      int ms[3];
+      key_t xs[3];
+      for (int i = 0; i < 3; i++) begin
+        ms[i] = stim.alloc_msg();
+        xs[i] = stim.key_in_bucket(200);
+        stim.key_of[ms[i]] = xs[i];
+        stim.send(stim.make_header(ms[i], CLS_FIRST, 0, 4096, 3 * 4096, xs[i]));
+      end
+      drain();
+      stim.send(stim.make_header(ms[2], CLS_CONT, 1, 4096, 3 * 4096, xs[2]));
+      stim.send(stim.make_header(ms[2], CLS_FIRST, 0, 4096, 3 * 4096, xs[2]));
+      drain();
+      stim.post(xs[2], stim.random_addr());
+      drain();
+      stim.gen_of[ms[2]] = (stim.gen_of[ms[2]] + 1) % 16;
+      for (int p = 0; p < 3; p++) stim.send(stim.make_header(ms[2], p == 0 ? CLS_FIRST : CLS_CONT, p, 4096, 3 * 4096, xs[2]));
+      drain();
+      stim.post(xs[0], stim.random_addr());
+      stim.post(xs[1], stim.random_addr());
+      drain();
+      finish_message(ms[0]);
+      finish_message(ms[1]);
+    end
+
+    // TC-OV-06 (REQ-MT-06): waiting receives of four buckets interleaved, admitted per bucket in posting order
+    begin
+      int obs[4];
+      key_t oks[4];
+      int order[8] = '{0, 1, 0, 2, 1, 3, 0, 2};
+      int frees[12] = '{2, 0, 1, 0, 3, 2, 1, 0, 2, 3, 1, 0};
+      for (int i = 0; i < 4; i++) begin
+        obs[i] = 100 + 9 * i;
+        oks[i] = stim.key_in_bucket(obs[i]);
+        for (int j = 0; j < 4; j++) stim.post(oks[i], stim.random_addr());
+      end
+      drain();
+      foreach (order[i]) stim.post(oks[order[i]], stim.random_addr());
+      drain();
+      foreach (frees[i]) begin
+        m = stim.alloc_msg();
+        stim.key_of[m] = oks[frees[i]];
+        stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, oks[frees[i]]));
+        drain();
+        wait_cycles(ref_model.meet_window + 4);
+        // receives posted into slots that admissions freed
+        if (i == 5) for (int j = 0; j < 3; j++) stim.post(oks[j], stim.random_addr());
+        drain();
+      end
+      for (int i = 0; i < 4; i++) begin
+        while (ref_model.find_posted(obs[i], oks[i].src, oks[i].tag) >= 0) begin
+          m = stim.alloc_msg();
+          stim.key_of[m] = oks[i];
+          stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, oks[i]));
+          drain();
+          wait_cycles(ref_model.meet_window + 4);
+        end
+      end
+    end
+
+    // TC-OV-05 (REQ-PI-01): eight waiting receives fill the queue; the skid buffer takes two more, then post_ready falls
+    for (int i = 0; i < 4; i++) stim.post(stim.key_in_bucket(230), stim.random_addr());
+    k = stim.key_in_bucket(230);
+    for (int i = 0; i < 8; i++) stim.post(k, stim.random_addr());
+    drain();
+    if (ref_model.waiting.size() != OVERFLOW_DEPTH) fail("bench: overflow queue not full");
+    mx = stim.alloc_msg();
+    x = stim.key_in_bucket(77);
+    stim.key_of[mx] = x;
+    stim.send(stim.make_header(mx, CLS_FIRST, 0, 32, 32, x));
+    drain();
+    taken = posts_taken;
+    stim.post(x, stim.random_addr());
+    for (int i = 0; i < 3; i++) stim.post(stim.random_key(), stim.random_addr());
+    wait_cycles(60);
+    if (posts_taken - taken > 2) fail("REQ-PI-01: more than two receives accepted with the overflow queue full");
+    if (post_ready !== 1'b0) fail("REQ-PI-01: post_ready high with the overflow queue and the skid buffer full");
+    for (int i = 0; i < 4; i++) begin
+      m = stim.alloc_msg();
+      stim.key_of[m].src = ref_model.ptab[230][0].src;
+      stim.key_of[m].tag = ref_model.ptab[230][0].tag;
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, stim.key_of[m]));
+      drain();
+      wait_cycles(ref_model.race_cycles + 8);
+    end
+    finish_message(mx);
+    for (int i = 0; i < 8; i++) begin
+      m = stim.alloc_msg();
+      stim.key_of[m] = k;
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+      drain();
+      wait_cycles(ref_model.race_cycles + 8);
+    end
+  endtask
+
+  // MESSAGES: states, generations, window, duplicates, protocol errors (TC-RS-01 to TC-RS-07)
+  int window_steps[12] = '{31, 32, -1, 1, 2, 2, 0, 30, 31, 33, 3, 0};
+
+  int gen_steps[7] = '{15, 13, 8, 7, 8, 7, 0};
+  int gen_classes[7] = '{CLS_FIRST, CLS_CONT, CLS_FIRST, CLS_CONT, CLS_CONT, CLS_FIRST, CLS_PULLED};
+
+  task automatic test_messages();
+    key_t k;
+    int m;
+    int m2;
+    int mlen;
+    int t0;
+    header_t h;
+    set_seed(8'h5E);
+
+    // TC-RS-01: unexpected header, late originals, pull, pulled data, done, duplicates after done
+    m = stim.alloc_msg();
+    k = stim.random_key();
+    stim.key_of[m] = k;
+    mlen = 3 * 4096 + 100;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 4096, mlen, k));
+    drain();
+    stim.send(stim.make_header(m, CLS_CONT, 1, 4096, mlen, k));
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 4096, mlen, k));
+    stim.send(stim.make_header(m, CLS_PULLED, 0, 4096, mlen, k));
+    drain();
+    stim.post(k, stim.random_addr());
+    drain();
+    stim.send(stim.make_header(m, CLS_CONT, 2, 4096, mlen, k));
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 4096, mlen, k));
+    for (int p = 0; p < 4; p++) stim.send(stim.make_header(m, CLS_PULLED, p, p == 3 ? 100 : 4096, mlen, k));
+    drain();
+    stim.send(stim.make_header(m, CLS_PULLED, 1, 4096, mlen, k));
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 4096, mlen, k));
+    stim.send(stim.make_header(m, CLS_CONT, 3, 100, mlen, k));
+    drain();
+    stim.gen_of[m] = (stim.gen_of[m] + 1) % 16;
+    stim.send(stim.make_header(m, CLS_CONT, 1, 4096, mlen, k));
+    stim.send(stim.make_header(m, CLS_PULLED, 0, 4096, mlen, k));
+    drain();
+    // the pulled slot is used again, eagerly, with the next generation
+    k = stim.random_key();
+    stim.key_of[m] = k;
+    stim.post(k, stim.random_addr());
+    drain();
+    for (int p = 0; p < 3; p++) stim.send(stim.make_header(m, p == 0 ? CLS_FIRST : CLS_CONT, p, p == 2 ? 77 : 4096, 2 * 4096 + 77, k));
+    drain();
+
+    // TC-RS-02: out-of-state packets in every state
+    m2 = stim.alloc_msg();
+    stim.send(stim.make_header(m2, CLS_CONT, 0, 32, 64, k));
+    stim.send(stim.make_header(m2, CLS_PULLED, 0, 32, 64, k));
+    drain();
+    placing_message(m2);
+    stim.send(stim.make_header(m2, CLS_PULLED, 1, 32, 1 << 20, stim.key_of[m2]));
+    stim.gen_of[m2] = (stim.gen_of[m2] + 1) % 16;
+    stim.send(stim.make_header(m2, CLS_CONT, 1, 32, 1 << 20, stim.key_of[m2]));
+    stim.send(stim.make_header(m2, CLS_FIRST, 0, 32, 1 << 20, stim.key_of[m2]));
+    stim.gen_of[m2] = (stim.gen_of[m2] + 15) % 16;
+    drain();
+    m = stim.alloc_msg();
+    k = stim.random_key();
+    stim.key_of[m] = k;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 64, k));
+    drain();
+    stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 64, k));
+    stim.gen_of[m] = (stim.gen_of[m] + 1) % 16;
+    stim.send(stim.make_header(m, CLS_CONT, 0, 32, 64, k));
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 64, k));
+    stim.gen_of[m] = (stim.gen_of[m] + 15) % 16;
+    drain();
+    stim.post(k, stim.random_addr());
+    drain();
+    stim.gen_of[m] = (stim.gen_of[m] + 1) % 16;
+    stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 64, k));
+    stim.gen_of[m] = (stim.gen_of[m] + 15) % 16;
+    stim.send(stim.make_header(m, CLS_PULLED, 1, 32, 64, k));
+    stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 64, k));
+    drain();
+
+    // TC-RS-03: window edges on a 1 MB message
+    h = stim.make_header(m2, CLS_CONT, 0, 32, 1 << 20, stim.key_of[m2]);
+    foreach (window_steps[i]) begin
+      h.psn = ref_model.msgs[m2].base + window_steps[i];
+      if (h.psn < 0) h.psn = 0;
+      stim.send(h);
+      drain();
+    end
+    for (int p = ref_model.msgs[m2].base; p < ref_model.msgs[m2].base + WINDOW; p++) begin
+      if (ref_model.msgs[m2].bitmap[p - ref_model.msgs[m2].base]) continue;
+      h.psn = p;
+      h.len = stim.rand_range(1, 64);
+      stim.send(h);
+    end
+    drain();
+    h.len = 32;
+    h.psn = ref_model.msgs[m2].base + WINDOW - 1;
+    stim.send(h);
+    drain();
+    h.psn = ref_model.msgs[m2].base + WINDOW;
+    stim.send(h);
+    drain();
+    h.psn = ref_model.msgs[m2].base - 1;
+    stim.send(h);
+    drain();
+
+    // TC-RS-04: duplicates while the original is in flight, and racing its end
+    h.psn = ref_model.msgs[m2].base;
+    h.len = 4096;
+    stim.send(h, 0, 0, 0, 0, 40);
+    h.len = 32;
+    stim.send(h);
+    drain();
+    stim.send(h);
+    drain();
+    for (int offset = 1; offset <= 14; offset++) begin
+      h.psn = ref_model.msgs[m2].base;
+      h.len = 32;
+      t0 = cyc + 6;
+      stim.send(h, t0, 1);
+      stim.send(h, t0 + offset, 1);
+      drain();
+    end
+
+    // TC-RS-05: protocol errors, on an idle message and on a placing one
+    m = stim.alloc_msg();
+    k = stim.random_key();
+    h = stim.make_header(m, CLS_RESERVED, 0, 32, 64, k);
+    stim.send(h);
+    h = stim.make_header(m, CLS_FIRST, 0, 0, 64, k);
+    stim.send(h, 0, 0, 1, 0, 0, 1);
+    h = stim.make_header(m, CLS_FIRST, 0, 4097, 8192, k);
+    stim.send(h);
+    h = stim.make_header(m, CLS_FIRST, 2, 100, 5000, k);
+    stim.send(h);
+    h = stim.make_header(m2, CLS_CONT, 70, 100, 5000, stim.key_of[m2]);
+    stim.send(h);
+    drain();
+
+    // TC-RS-06: first packet retransmitted while placing; eager continuation of a pulling message
+    placing_message(m, 4096);
+    h = stim.make_header(m, CLS_FIRST, 0, 4096, 1 << 20, stim.key_of[m]);
+    stim.send(h);
+    h.cls = CLS_CONT;
+    h.psn = 1;
+    stim.send(h, 0, 0, 0, 0, 30);
+    h.cls = CLS_FIRST;
+    h.psn = 0;
+    stim.send(h);
+    drain();
+
+    // TC-RS-07: one-packet messages that complete and are reused with the next generation
+    for (int i = 0; i < 30; i++) begin
+      eager_message(stim.rand_range(1, 200), 0, m);
+      if (i % 3 == 0) begin
+        drain();
+        stim.send(stim.make_header(m, CLS_FIRST, 0, 10, 10, stim.key_of[m]));
+      end
+    end
+    drain();
+
+    // TC-RS-08 (REQ-RS-14): generations older and newer than a done or refused message's
+    eager_message(40, 0, m);
+    drain();
+    k = stim.key_of[m];
+    foreach (gen_steps[i]) begin
+      stim.gen_of[m] = (ref_model.msgs[m].gen + gen_steps[i]) % 16;
+      stim.send(stim.make_header(m, gen_classes[i], 0, 40, 40, k));
+      drain();
+    end
+    begin
+      int ms[3];
+      key_t xs[3];
+      for (int i = 0; i < 3; i++) begin
+        ms[i] = stim.alloc_msg();
+        xs[i] = stim.key_in_bucket(150);
+        stim.key_of[ms[i]] = xs[i];
+        stim.send(stim.make_header(ms[i], CLS_FIRST, 0, 64, 64, xs[i]));
+      end
+      drain();
+      foreach (gen_steps[i]) begin
+        stim.gen_of[ms[2]] = (ref_model.msgs[ms[2]].gen + gen_steps[i]) % 16;
+        if (gen_steps[i] != 7 || gen_classes[i] != CLS_FIRST) stim.send(stim.make_header(ms[2], gen_classes[i], 0, 64, 64, xs[2]));
+        drain();
+      end
+      for (int i = 0; i < 2; i++) finish_message(ms[i]);
+    end
+  endtask
+
+  // STAGING: drops between forwards under back-pressure, bad ends (TC-ST-01 to TC-ST-06)
+  int stage_msg;
+  int stage_psn;
+
+  task automatic stage_forward(int beats, int delay = 0, bit err = 0, int send_beats = 0);
+    header_t h;
+    if (stage_psn > 200 || ref_model.msgs[stage_msg].state != ST_PLACING) begin
+      drain();
+      placing_message(stage_msg);
+      stage_psn = 1;
+    end
+    h = stim.make_header(stage_msg, CLS_CONT, stage_psn, 32 * beats, 1 << 20, stim.key_of[stage_msg]);
+    stim.send(h, 0, 0, send_beats, err, delay);
+    stage_psn++;
+  endtask
+
+  task automatic stage_drop(int beats);
+    header_t h;
+    h = stim.filler_header();
+    h.len = 32 * beats;
+    stim.send(h);
+  endtask
+
+  task automatic test_staging();
+    int sizes[3];
+    header_t h;
+    int mf;
+    key_t key;
+    set_seed(8'h2B);
+    sizes[0] = 1;
+    sizes[1] = 2;
+    sizes[2] = 32;
+    stage_msg = stim.alloc_msg();
+    stage_psn = 1000;
+    stage_forward(1);
+    drain();
+
+    // TC-ST-01 (DR-02): dma_tready low for 400 cycles with forward, drop, forward
+    foreach (sizes[i]) begin
+      dma_hold_until = cyc + 400;
+      stage_forward(sizes[i]);
+      stage_drop(sizes[i]);
+      stage_forward(sizes[i]);
+      drain();
+    end
+    dma_hold_until = cyc + 400;
+    stage_forward(8);
+    stage_drop(8);
+    stage_forward(8);
+    stage_forward(9);
+    stage_drop(7);
+    stage_forward(1);
+    drain();
+
+    // TC-ST-02 (DR-02): one-beat packets at full rate, every third dropped
+    for (int i = 0; i < 300; i++) begin
+      if (i % 3 == 2) stage_drop(1);
+      else stage_forward(1);
+    end
+    drain();
+    dma_ready_pct = 50;
+    for (int i = 0; i < 300; i++) begin
+      if (i % 3 == 2) stage_drop(1);
+      else stage_forward(1);
+    end
+    drain();
+    dma_ready_pct = 100;
+
+    // TC-ST-03 (DR-06): pl_err and an early pl_last at beat 64 of a 4 KB first packet, then the retransmission
+    for (int variant = 0; variant < 4; variant++) begin
+      mf = stim.alloc_msg();
+      key = stim.random_key();
+      stim.key_of[mf] = key;
+      stim.post(key, stim.random_addr());
+      drain();
+      if (variant >= 2) dma_hold_until = cyc + 300;
+      h = stim.make_header(mf, CLS_FIRST, 0, 4096, 2 * 4096, key);
+      stim.send(h, 0, 0, 65 - variant % 2, variant % 2 == 0);
+      if (variant >= 2) begin
+        // the discard waits for the pending commands, with pl_ready low (REQ-ST-04)
+        stage_forward(4);
+        while (stim.pl_q.size() > 1) @(negedge core_clk);
+        wait_cycles(8);
+        while (cyc + 2 < dma_hold_until) begin
+          @(negedge core_clk);
+          if (pl_ready === 1'b1 && ref_model.dma_exp.size() > 0)
+            fail("REQ-ST-04: pl_ready high while a discarded tail waits for pending DMA commands");
+        end
+      end
+      wait_dma_quiet();
+      drain();
+      stim.send(h);
+      drain();
+      // TC-ST-04 (DR-06): the same for a continuation packet
+      h.cls = CLS_CONT;
+      h.psn = 1;
+      stim.send(h, 0, 0, 65 - variant % 2, variant % 2 == 1);
+      wait_dma_quiet();
+      drain();
+      stim.send(h);
+      drain();
+    end
+
+    // TC-ST-05: short bad ends, nothing or part committed
+    stage_forward(1, 0, 1);
+    wait_dma_quiet();
+    stage_forward(20, 0, 0, 17);
+    wait_dma_quiet();
+    stage_forward(9, 0, 1);
+    wait_dma_quiet();
+    drain();
+
+    // TC-ST-07: decisions 8 to 16 packets ahead of their payloads
+    for (int lead = 8; lead <= 16; lead += 4) begin
+      stage_forward(40, 90);
+      for (int i = 0; i < lead; i++) begin
+        if (i % 3 == 1) stage_drop(stim.rand_range(1, 3));
+        else stage_forward(stim.rand_range(1, 3));
+      end
+      drain();
+    end
+
+    // TC-ST-06: the ring fills while the DMA port is held; payload after its decision
+    dma_hold_until = cyc + 600;
+    for (int i = 0; i < 3; i++) stage_forward(128);
+    wait_cycles(300);
+    if (pl_ready === 1'b1) fail("REQ-PL-03: pl_ready high with the ring full");
+    drain();
+    for (int i = 0; i < 20; i++) stage_forward(stim.rand_range(1, 20), stim.rand_range(0, 12));
+    drain();
+  endtask
+
+  // RANDOM TRAFFIC: senders and a host that follow the protocol (TC-RD-01)
+  task automatic random_traffic(int cycles, bit live_counters = 0);
+    int start;
+    int next_snapshot;
+    start = cyc;
+    next_snapshot = cyc + cycles / 3;
+    while (cyc < start + cycles) begin
+      @(negedge core_clk);
+      if (stim.hdr_q.size() < 6 && stim.post_q.size() < 3) stim.random_action();
+      if (live_counters && cyc >= next_snapshot) begin
+        check_counters_live();
+        next_snapshot = cyc + cycles / 3;
+      end
+    end
+  endtask
+
+  // Every message back to idle work: restarted ones pulled, placing and pulling ones completed
+  task automatic random_settle();
+    drain();
+    for (int round = 0; round < 6; round++) begin
+      for (int m = 0; m < RANDOM_MSGS; m++) begin
+        stim.msg_busy[m] = 0;
+        if (ref_model.msgs[m].state == ST_RESTARTED || ref_model.msgs[m].state == ST_PLACING ||
+            ref_model.msgs[m].state == ST_PULLING) begin
+          for (int i = 0; i < 4; i++) begin
+            while (!stim.msg_quiet(m)) @(negedge core_clk);
+            if (ref_model.msgs[m].state == ST_RESTARTED || ref_model.msgs[m].state == ST_PLACING ||
+                ref_model.msgs[m].state == ST_PULLING) begin
+              stim.bucket_busy[stim.bucket_of_key(stim.key_of[m])] = 0;
+              stim.advance_message(m);
+              drain();
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    set_seed(stim.rand32());
+    stim.random_setup();
+    dma_ready_pct = 85;
+    rsp_ready_pct = 85;
+    pl_gap_pct = 5;
+    random_traffic(40000);
+    dma_ready_pct = 100;
+    rsp_ready_pct = 100;
+    pl_gap_pct = 0;
+    random_settle();
+  endtask
+
+  // BACK-PRESSURE: every output held, AHB reads during traffic (TC-BP-01 to TC-BP-03)
+  task automatic test_backpressure();
+    set_seed(8'h6D);
+    stim.random_setup();
+    // TC-BP-01: random ready on both outputs, gaps in the payload
+    dma_ready_pct = 40;
+    rsp_ready_pct = 30;
+    pl_gap_pct = 20;
+    random_traffic(12000, 1);
+    // TC-BP-02: responses held for 300 cycles; the header lane stalls and nothing is lost
+    rsp_hold_until = cyc + 300;
+    dma_ready_pct = 70;
+    random_traffic(2000);
+    // TC-BP-03: DMA held for 500 cycles while headers and payload keep coming
+    dma_hold_until = cyc + 500;
+    rsp_ready_pct = 100;
+    random_traffic(3000);
+    dma_ready_pct = 100;
+    pl_gap_pct = 0;
+    random_settle();
+
+    // TC-BP-04: the header lane held by a full restart queue while packets of a placing message end
+    for (int round = 0; round < 6; round++) begin
+      int mp;
+      int ms;
+      int me;
+      header_t h;
+      placing_message(mp);
+      me = stim.alloc_msg();
+      stim.key_of[me] = stim.random_key();
+      stim.post(stim.key_of[me], stim.random_addr());
+      drain();
+      rsp_hold_until = cyc + 150;
+      h = stim.make_header(mp, CLS_CONT, 1, 32 * (round + 1), 1 << 20, stim.key_of[mp]);
+      stim.send(h);
+      for (int i = 0; i < 8; i++) begin
+        ms = stim.alloc_msg();
+        stim.key_of[ms] = stim.random_key();
+        stim.send(stim.make_header(ms, CLS_FIRST, 0, 32, 32, stim.key_of[ms]));
+        if (i == round) begin
+          for (int p = 2; p < 5; p++) begin
+            h.psn = p;
+            stim.send(h);
+          end
+          stim.send(stim.make_header(me, CLS_FIRST, 0, 64, 64, stim.key_of[me]));
+        end
+      end
+      h.psn = 1;
+      stim.send(h);
+      h.psn = 5;
+      stim.send(h);
+      drain();
+      for (int m = 0; m < MESSAGES; m++) if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
+    end
+
+    // TC-BP-05: the post lane held by a full pull queue while other receives insert
+    begin
+      int ms[8];
+      key_t fresh[8];
+      for (int i = 0; i < 8; i++) begin
+        ms[i] = stim.alloc_msg();
+        stim.key_of[ms[i]] = stim.random_key();
+        stim.send(stim.make_header(ms[i], CLS_FIRST, 0, 32, 32, stim.key_of[ms[i]]));
+      end
+      drain();
+      rsp_hold_until = cyc + 200;
+      for (int i = 0; i < 8; i++) begin
+        fresh[i] = stim.random_key();
+        stim.post(stim.key_of[ms[i]], stim.random_addr());
+        stim.post(fresh[i], stim.random_addr());
+      end
+      wait_cycles(250);
+      drain();
+      for (int i = 0; i < 8; i++) begin
+        finish_message(ms[i]);
+        ms[i] = stim.alloc_msg();
+        stim.key_of[ms[i]] = fresh[i];
+        stim.send(stim.make_header(ms[i], CLS_FIRST, 0, 32, 32, fresh[i]));
+      end
+      drain();
+    end
+  endtask
+
+  // RESETS AND REGISTERS (TC-RG-01 to TC-RG-09)
+  task automatic test_resets();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int values[COUNTERS];
+    int taken;
+    int m;
+    int t0;
+    header_t h;
+    key_t keys[12];
+    int placing;
+
+    // TC-RG-01: identification, narrow and unaligned accesses, unmapped addresses
+    reg_read(REG_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %h", value));
+    ahb_access(0, REG_ID, 0, 3'd0, value, error, aborted);
+    if (!error) fail("REQ-RG: a byte read did not end with ERROR");
+    ahb_access(1, REG_CTRL, 32'h1, 3'd1, value, error, aborted);
+    if (!error) fail("REQ-RG: a halfword write did not end with ERROR");
+    ahb_access(0, 12'h002, 0, 3'd2, value, error, aborted);
+    if (!error) fail("REQ-RG: an unaligned read did not end with ERROR");
+    reg_read(12'h100, value);
+    if (value !== 32'h0) fail($sformatf("unmapped address reads %h", value));
+    reg_read(REG_CTRL, value);
+    if (value[0] !== 1'b1) fail("CTRL.ENABLE does not reset to 1");
+    reg_read(REG_STATUS, value);
+    if (value[1:0] !== 2'b00) fail($sformatf("STATUS reads %h with the core running and no handshake", value));
+    set_seed(8'h5A);
+
+    // traffic state kept across the fabric resets: posts waiting in known buckets
+    for (int i = 0; i < 12; i++) begin
+      keys[i] = stim.key_in_bucket(50 + i / 3);
+      stim.post(keys[i], stim.random_addr());
+    end
+    placing_message(placing);
+    drain();
+
+    // TC-RG-02 (REQ-RG-04): CTRL.ENABLE = 0 holds both request ports
+    reg_write(REG_CTRL, 32'h0);
+    wait_cycles(4);
+    taken = headers_taken + posts_taken;
+    for (int i = 0; i < 10; i++) stim.send(stim.filler_header());
+    stim.post(stim.random_key(), stim.random_addr());
+    wait_cycles(200);
+    if (headers_taken + posts_taken != taken) fail("REQ-RG-04: a transfer was accepted with CTRL.ENABLE = 0");
+    reg_write(REG_CTRL, 32'h1);
+    drain();
+
+    // TC-RG-03 (DR-07): fabric reset alone during a configuration write, in mid-traffic
+    for (int i = 0; i < 200; i++) stim.mixed_packet(placing, i);
+    fork
+      begin
+        ahb_access(1, REG_CTRL, 32'h1, 3'd2, value, error, aborted);
+      end
+      begin
+        repeat (3) @(posedge fab_clk);
+        fab_reset(6);
+      end
+    join
+    // access in the first cycle after the fabric reset ends
+    @(posedge fab_clk);
+    reg_read(REG_ID, value);
+    if (value !== ID_VALUE) fail("ID read in the first cycle after the fabric reset");
+    set_seed(8'h5A);
+    drain();
+    // the receives stored before the reset are still found under the same hash
+    for (int i = 0; i < 6; i++) begin
+      m = stim.alloc_msg();
+      stim.key_of[m] = keys[i];
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, keys[i]));
+    end
+    drain();
+
+    // TC-RG-04 (DR-07): fabric reset alone during a counter snapshot
+    for (int i = 0; i < 100; i++) stim.mixed_packet(placing, i);
+    fork
+      begin
+        ahb_access(1, REG_SNAPSHOT, 32'h1, 3'd2, value, error, aborted);
+      end
+      begin
+        repeat (2) @(posedge fab_clk);
+        fab_reset(4);
+      end
+    join
+    @(posedge fab_clk);
+    ahb_access(1, REG_SNAPSHOT, 32'h1, 3'd2, value, error, aborted);
+    if (error || aborted) fail("SNAPSHOT in the first cycle after the fabric reset failed");
+    set_seed(8'h5A);
+    drain();
+    check_counters("after the fabric resets");
+
+    // every counter counts before the core reset clears them
+    every_counter();
+
+    // TC-RG-05 (DR-07): AHB accesses while the core is held in reset
+    fork
+      core_reset(300);
+      begin
+        wait_cycles(40);
+        ahb_access(1, REG_CTRL, 32'h1, 3'd2, value, error, aborted);
+        if (!error) fail("REQ-CD-02: CTRL write during core reset did not end with ERROR");
+        ahb_access(1, REG_SNAPSHOT, 32'h1, 3'd2, value, error, aborted);
+        if (!error) fail("REQ-CD-02: SNAPSHOT during core reset did not end with ERROR");
+        reg_read(REG_ID, value);
+        if (value !== ID_VALUE) fail("REQ-CD-02: ID not served during core reset");
+        reg_read(REG_STATUS, value);
+        if (value[0] !== 1'b1) fail($sformatf("STATUS.CORE_RESET reads %b during a core reset", value[0]));
+      end
+    join
+    // access in the first cycle after the core reset ends: a header (DR-08) and a snapshot
+    core_first_cycle_checks();
+
+    // TC-RG-06 (DR-08): core reset during placement, then a continuation in the first cycle
+    placing_message(placing);
+    for (int i = 0; i < 12; i++) begin
+      keys[i] = stim.key_in_bucket(60 + i / 3);
+      stim.post(keys[i], stim.random_addr());
+    end
+    h = stim.make_header(placing, CLS_CONT, 1, 4096, 1 << 20, stim.key_of[placing]);
+    stim.send(h);
+    for (int i = 0; i < 40; i++) stim.mixed_packet(placing, i + 2);
+    while (pl_beat_index < 40) @(negedge core_clk);
+    after_reset_header = h;
+    after_reset_given = 1;
+    core_reset(20);
+    core_first_cycle_checks();
+    // the posted table is empty after the reset: a first packet of a key posted before misses
+    m = stim.alloc_msg();
+    stim.key_of[m] = keys[0];
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, keys[0]));
+    drain();
+    finish_message(m);
+
+    // TC-RG-07 (DR-07): core reset alone during a configuration write and during a snapshot
+    placing_message(placing);
+    for (int i = 0; i < 60; i++) stim.mixed_packet(placing, i + 1);
+    fork
+      begin
+        ahb_access(1, REG_HASH_SEED, 32'h5A, 3'd2, value, error, aborted);
+        if (aborted) fail("configuration write aborted without a fabric reset");
+      end
+      begin
+        repeat (2) @(posedge fab_clk);
+        core_reset(15);
+      end
+    join
+    core_first_cycle_checks();
+    placing_message(placing);
+    for (int i = 0; i < 60; i++) stim.mixed_packet(placing, i + 1);
+    fork
+      begin
+        ahb_access(1, REG_SNAPSHOT, 32'h1, 3'd2, value, error, aborted);
+        if (aborted) fail("snapshot aborted without a fabric reset");
+      end
+      begin
+        repeat (1) @(posedge fab_clk);
+        core_reset(15);
+      end
+    join
+    core_first_cycle_checks();
+
+    // TC-RG-08: both resets together, then traffic
+    fork
+      core_reset(30);
+      fab_reset(12);
+    join
+    @(posedge fab_clk);
+    reg_read(REG_ID, value);
+    core_first_cycle_checks();
+    placing_message(placing);
+    for (int i = 0; i < 100; i++) stim.mixed_packet(placing, i + 1);
+    drain();
+
+    // TC-RG-09: after a core reset the hash seed is 0 on both sides; a CTRL write carries ENABLE alone
+    core_reset(20);
+    core_first_cycle_checks(0);
+    for (int i = 0; i < 6; i++) begin
+      keys[i] = stim.random_key();
+      stim.post(keys[i], stim.random_addr());
+    end
+    drain();
+    reg_write(REG_CTRL, 32'h1);
+    reg_read(REG_HASH_SEED, value);
+    if (value !== 32'h0) fail($sformatf("HASH_SEED reads %h after a core reset", value));
+    for (int i = 0; i < 6; i++) begin
+      m = stim.alloc_msg();
+      stim.key_of[m] = keys[i];
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, keys[i]));
+    end
+    drain();
+  endtask
+
+  // Traffic that moves every counter
+  task automatic every_counter();
+    int m;
+    int pm;
+    key_t k;
+    header_t h;
+    m = stim.alloc_msg();
+    stim.key_of[m] = stim.random_key();
+    stim.post(stim.key_of[m], stim.random_addr());
+    drain();
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, stim.key_of[m]));
+    drain();
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, stim.key_of[m]));
+    placing_message(pm);
+    h = stim.make_header(pm, CLS_CONT, ref_model.msgs[pm].base + 40, 32, 1 << 20, stim.key_of[pm]);
+    stim.send(h);
+    h.psn = ref_model.msgs[pm].base;
+    stim.send(h, 0, 0, 0, 1);
+    stim.send(stim.filler_header());
+    h = stim.filler_header();
+    h.cls = CLS_RESERVED;
+    stim.send(h);
+    drain();
+    m = stim.alloc_msg();
+    k = stim.random_key();
+    stim.key_of[m] = k;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+    drain();
+    stim.send(stim.make_header(m, CLS_CONT, 0, 32, 32, k));
+    stim.post(k, stim.random_addr());
+    drain();
+    finish_message(m);
+    for (int i = 0; i < 3; i++) begin
+      m = stim.alloc_msg();
+      stim.key_of[m] = stim.key_in_bucket(201);
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, stim.key_of[m]));
+    end
+    for (int i = 0; i < 5; i++) stim.post(stim.key_in_bucket(202), stim.random_addr());
+    drain();
+    check_counters("before a core reset");
+    for (int i = 0; i < COUNTERS; i++) if (ref_model.cnt[i] == 0) fail({"bench: counter ", counter_name(i), " not moved before the reset"});
+  endtask
+
+  // After a core reset: the header offered from its end, and a snapshot as soon as the fabric side allows
+  task automatic core_first_cycle_checks(bit rewrite_seed = 1);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    ahb_access(1, REG_SNAPSHOT, 32'h1, 3'd2, value, error, aborted);
+    if (error || aborted) fail("SNAPSHOT right after the core reset ended did not complete normally");
+    drain();
+    if (first_header_at < 0) fail("header offered at the end of the core reset was not accepted");
+    if (rewrite_seed) set_seed(8'h5A);
+    check_counters("after a core reset");
+  endtask
