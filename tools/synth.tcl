@@ -23,9 +23,9 @@ flow_source $platform/setRC.tcl
 
 # CELLS
 # Every flop must have a scan twin (SDFH, SDFL): no DFFHQx4, no set or clear flops, no latches.
-# Scan flops and clock gates are placed later or by the RTL only; the smallest cells hinder pin access.
+# Scan flops are placed later; the smallest cells hinder pin access.
 # The full adder cell is slow at SS (over 200 ps from its sum pin) and has one size only.
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG* FAx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* FAx1_* *x1p*_ASAP7* *xp*_ASAP7*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # SOURCES
@@ -54,12 +54,19 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# CLOCK GATES
+# One kit gate per enable group of 16 bits or more (fewer gates, less area than 4 or 8); its test enable is
+# tied low here and moved to scan_en in the scan swap
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD
 synthesize -effort medium
 write_netlist -flat -paths $out_dir/1_synth.v
+# Hints of the clock gates for the equivalence check (tools/equiv.mk)
+write_hints $out_dir/1_synth_hints
 
 # REPORTS
 report_results > $out_dir/reports/1_synth_results.txt

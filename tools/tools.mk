@@ -11,6 +11,8 @@ SIGNOFF := signoff
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # Layout stages: OpenROAD Tcl scripts; LOG names the stage's log
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(LOG)
+# Own checks in the place-and-route tool's timer
+PNR_SCRIPT = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 # Pictures only
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash
 

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Copy a flat netlist for the equivalence job.
+
+equiv_netlist.py IN.v OUT.v --top TOP [--remove-port PORT].. [--tie-open CELL:PIN]..
+
+--remove-port: an output of the top that the reference lacks (scan outputs). It
+leaves the port list, its declaration becomes a wire, and its connections stay.
+A port that is missing or not an output stops the copy.
+--tie-open: where an instance of a cell that matches CELL (glob) leaves PIN open,
+the pin is tied low (scan inputs before stitching, which the check refuses as
+undriven; with the scan enable held low no flop reads them). The count is printed.
+"""
+import argparse
+import fnmatch
+import re
+import sys
+
+INSTANCE = re.compile(r"^(\s*)([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.S | re.M)
+
+
+def remove_ports(text, top, ports):
+    header = re.compile(r"^(\s*module\s+" + re.escape(top) + r"\s*\()(.*?)(\)\s*;)", re.S | re.M)
+    match = header.search(text)
+    if not match:
+        sys.exit(f"equiv_netlist: no module {top}")
+    names = [name.strip() for name in match.group(2).split(",")]
+    for port in ports:
+        if port not in names:
+            sys.exit(f"equiv_netlist: {port} is no port of {top}")
+    kept = [name for name in names if name not in ports]
+    text = text[:match.start(2)] + ",\n    ".join(kept) + text[match.end(2):]
+    body_start = match.start(2)
+    for port in ports:
+        declaration = re.compile(r"^(\s*)output(\s+wire)?(\s*\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;", re.M)
+        found = declaration.search(text, body_start)
+        if not found:
+            sys.exit(f"equiv_netlist: {port} is not declared as an output of {top}")
+        wire = f"{found.group(1)}wire{found.group(3) or ''} {port};"
+        text = text[:found.start()] + wire + text[found.end():]
+    return text
+
+
+def tie_open(text, rules):
+    counts = {rule: 0 for rule in rules}
+
+    def tie(match):
+        cell, connections = match.group(2), match.group(4)
+        tied = False
+        for rule in rules:
+            pattern, pin = rule.split(":")
+            if not fnmatch.fnmatchcase(cell, pattern):
+                continue
+            empty = re.search(r"\.\s*" + re.escape(pin) + r"\s*\(\s*\)", connections)
+            if empty:
+                connections = connections[:empty.start()] + f".{pin}(1'b0)" + connections[empty.end():]
+            elif not re.search(r"\.\s*" + re.escape(pin) + r"\s*\(", connections):
+                connections = f".{pin}(1'b0),\n    " + connections.lstrip()
+            else:
+                continue
+            counts[rule] += 1
+            tied = True
+        if not tied:
+            return match.group(0)
+        return f"{match.group(1)}{cell} {match.group(3).rstrip()} ({connections});"
+
+    text = INSTANCE.sub(tie, text)
+    for rule, count in counts.items():
+        print(f"equiv_netlist: {count} open {rule} pins tied low")
+    return text
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--tie-open", action="append", default=[])
+    options = parser.parse_args(argv)
+    with open(options.source) as handle:
+        text = handle.read()
+    if options.remove_port:
+        text = remove_ports(text, options.top, options.remove_port)
+    if options.tie_open:
+        text = tie_open(text, options.tie_open)
+    with open(options.target, "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
