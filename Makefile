@@ -1,4 +1,4 @@
-# Flow of tme from RTL through detailed placement. Tools are named in tools/tools.mk.
+# Flow of tme from RTL to GDS and sign-off. Tools are named in tools/tools.mk.
 include tools/tools.mk
 
 THREADS ?= 8
@@ -8,15 +8,22 @@ FUNC_SDC := constraints/tme_func.sdc
 SHIFT_SDC := constraints/tme_shift.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
 PLACED_DEF := $(BUILD)/6_place.def
+FINAL_DEF := $(BUILD)/final.def
+FINAL_GDS := $(BUILD)/final.gds
+PYTHON_EXE ?= python3
 PICTURE := doc/images/tme_placed.png
-# The project's own layout checks, each on the placed DEF
-LAYOUT_CHECKS ?= check_floorplan check_m7_tracks check_padding check_slvt check_utilization
+ROUTED_PICTURE := doc/images/tme_routed.png
+# The project's own layout checks: the placed DEF against the floorplan targets, the routed one against the rules
+PLACED_CHECKS ?= check_floorplan check_m7_tracks check_padding check_slvt check_utilization
+ROUTED_CHECKS ?= check_m7_tracks check_padding check_slvt check_clock_trunks
+# Where sign-off leaves its report and parasitics
+SIGNOFF_OUT := build/signoff/tme
 
 export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch place early picture checks clean FORCE
+.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route gds signoff signoff_timing early picture placed_checks checks skew clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -24,6 +31,10 @@ scan_swap: $(BUILD)/3_scan_swap.odb
 global_place: $(BUILD)/4_global_place.odb
 scan_stitch: $(BUILD)/5_scan_stitch.odb
 place: $(BUILD)/6_place.odb
+cts: $(BUILD)/7_cts.odb
+global_route: $(BUILD)/8_global_route.odb
+route: $(BUILD)/9_route.odb
+gds: $(FINAL_GDS)
 
 # STAGES
 # Each runs when the content of its inputs changed (flow/stamp.py), whatever the file dates say
@@ -60,20 +71,72 @@ $(BUILD)/6_place.odb: LOG = $(BUILD)/logs/6_place.log
 
 $(PLACED_DEF): $(BUILD)/6_place.odb
 
+$(BUILD)/7_cts.odb: $(BUILD)/6_place.odb FORCE
+	@$(STAMP) $(BUILD)/7_cts.stamp --in flow/7_cts.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SDC_HELPER) $< \
+	    --word "$(PNR_VERSION)" --out $@ -- $(PNR_RUN) flow/7_cts.tcl
+$(BUILD)/7_cts.odb: LOG = $(BUILD)/logs/7_cts.log
+
+$(BUILD)/8_global_route.odb: $(BUILD)/7_cts.odb FORCE
+	@$(STAMP) $(BUILD)/8_global_route.stamp --in flow/8_global_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SDC_HELPER) $< \
+	    --word "$(PNR_VERSION)" --out $@ -- $(PNR_RUN) flow/8_global_route.tcl
+$(BUILD)/8_global_route.odb: LOG = $(BUILD)/logs/8_global_route.log
+
+$(BUILD)/9_route.odb: $(BUILD)/8_global_route.odb FORCE
+	@$(STAMP) $(BUILD)/9_route.stamp --in flow/9_detail_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SDC_HELPER) $< \
+	    --word "$(PNR_VERSION)" --out $@ $(FINAL_DEF) -- $(PNR_RUN) flow/9_detail_route.tcl
+$(BUILD)/9_route.odb: LOG = $(BUILD)/logs/9_route.log
+
+$(FINAL_DEF): $(BUILD)/9_route.odb
+
+$(FINAL_GDS): $(FINAL_DEF) FORCE
+	@$(STAMP) $(BUILD)/10_gds.stamp --in flow/10_gds.py $< --out $@ -- \
+	    "$(PYTHON_EXE) flow/10_gds.py $< $@ 2>&1 | tee $(BUILD)/logs/10_gds.log"
+
 # CHECKS AND VIEWS
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/tme.toml --early $(PLACED_DEF)
 
-picture: $(PLACED_DEF)
+# Placed and routed pictures, cut to 800 pixels and 64 colours so that the committed files stay small
+picture: $(PLACED_DEF) $(FINAL_DEF)
 	@mkdir -p $(dir $(PICTURE))
-	$(VIEWER_RUN) flow/picture.tcl
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/tme_placed.png $(VIEWER_RUN) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/tme_routed.png $(VIEWER_RUN) flow/picture.tcl
+	convert $(BUILD)/tme_placed.png -resize 800x -colors 64 PNG8:$(PICTURE)
+	convert $(BUILD)/tme_routed.png -resize 800x -colors 64 PNG8:$(ROUTED_PICTURE)
 
-checks: $(PLACED_DEF)
-	@status=0; for check in $(LAYOUT_CHECKS); do \
+placed_checks: $(PLACED_DEF)
+	@status=0; for check in $(PLACED_CHECKS); do \
 	    python3 scripts/$$check.py $(PLACED_DEF) || status=1; \
 	done; exit $$status
+
+checks: $(FINAL_DEF)
+	@status=0; for check in $(ROUTED_CHECKS); do \
+	    python3 scripts/$$check.py $(FINAL_DEF) || status=1; \
+	done; exit $$status
+
+# Skew and insertion delay at both corners, on sign-off's parasitics when they are there
+skew: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF_SLOW=$(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef) \
+	    CHECK_SPEF_FAST=$(wildcard $(SIGNOFF_OUT)/parasitics/FF.spef) $(PNR_SCRIPT) scripts/check_clock_skew.tcl
+
+# Timing and electrical sign-off between layouts
+signoff_timing: $(FINAL_GDS)
+	$(SIGNOFF) run signoff/tme.toml --only slack,electrical --out build/signoff_timing
+
+# The whole sign-off, recorded, then the own checks; IR is fed at the landings of this layout
+signoff: $(FINAL_GDS)
+	python3 flow/power_sources.py $(FINAL_DEF) --toml signoff/tme.toml
+	@status=0; \
+	$(SIGNOFF) run signoff/tme.toml --record || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) skew || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Equivalence with the RTL, and CI
+include tools/equiv.mk
+include tools/ci.mk

@@ -49,9 +49,11 @@ if {$placed_count != $macro_count || [llength $unexpected_ways] != 2 || [llength
     error "floorplan: found $placed_count of $macro_count macros by role"
 }
 set ram_master [[lindex $posted_ways 0] getMaster]
+set ram_master_name [$ram_master getName]
 set ram_width [microns [$ram_master getWidth]]
 set ram_height [microns [$ram_master getHeight]]
 set regfile_master [[lindex $staging_macros 0] getMaster]
+set regfile_master_name [$regfile_master getName]
 set regfile_width [microns [$regfile_master getWidth]]
 set regfile_height [microns [$regfile_master getHeight]]
 
@@ -119,10 +121,32 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 # MACRO PLACEMENT
+# A macro pin is a 24 nm square on the macro's edge, so the router reaches it only if an M5 track crosses it:
+# the macro moves east a site at a time until one does. Returns the x where it stands.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+lassign [lrange [$m5_grid getGridX] 0 1] m5_first m5_second
+set m5_pitch [expr {$m5_second - $m5_first}]
+proc pins_on_track {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set track [expr {$::m5_first + int(ceil(double([$box xMin] - $::m5_first) / $::m5_pitch)) * $::m5_pitch}]
+        return [expr {$track <= [$box xMax]}]
+    }
+    return 1
+}
 proc place_at {inst x y orient} {
     $inst setOrient $orient
-    $inst setLocation [dbu $x] [dbu $y]
+    for {set step 0} {$step < 32} {incr step} {
+        $inst setLocation [dbu $x] [dbu $y]
+        if {[pins_on_track $inst]} break
+        set x [expr {$x + $::site_width}]
+    }
+    if {![pins_on_track $inst]} {
+        error "floorplan: no place near x = $x um puts the pins of [$inst getName] on M5 tracks"
+    }
     $inst setPlacementStatus FIRM
+    return $x
 }
 proc site_up {x} { expr {$::core_x0 + [snap_up [expr {$x - $::core_x0}] $::site_width]} }
 
@@ -136,10 +160,10 @@ lappend north_pairs $unexpected_ways
 set x $core_x0
 foreach pair $north_pairs {
     lassign $pair west east
-    place_at $west $x $north_y MY
+    set x [place_at $west $x $north_y MY]
     set x [site_up [expr {$x + $ram_width + $ram_channel}]]
     if {$east eq ""} continue
-    place_at $east $x $north_y R0
+    set x [place_at $east $x $north_y R0]
     set x [site_up [expr {$x + $ram_width + $ram_pair_gap}]]
 }
 set north_row_end $x
@@ -148,18 +172,28 @@ set north_row_end $x
 set column_x [site_up [expr {$north_row_end + $column_gap}]]
 set resume_y [expr {$core_y0 + [snap_down [expr {$core_y1 - $regfile_height - $core_y0}] $grid_step]}]
 set x $column_x
-place_at [lindex $resume_macros 0] $x $resume_y MY
+set x [place_at [lindex $resume_macros 0] $x $resume_y MY]
 set x [site_up [expr {$x + $regfile_width + $regfile_channel}]]
 place_at [lindex $resume_macros 1] $x $resume_y R0
 set x $column_x
 foreach {west east} $staging_macros {
-    place_at $west $x $core_y0 MY
+    set x [place_at $west $x $core_y0 MY]
     set x [site_up [expr {$x + $regfile_width + $regfile_channel}]]
-    place_at $east $x $core_y0 R0
+    set x [place_at $east $x $core_y0 R0]
     set x [site_up [expr {$x + $regfile_width + $regfile_pair_gap}]]
 }
 if {$x > $core_x1} {
     error "floorplan: the east column ends at $x um, past the core's edge at $core_x1 um"
+}
+
+# PIN CHANNELS
+# The channel between two facing register-file macros carries the wires of both pin edges; filled with logic it
+# left the router no way into the pins, so the placer keeps logic out (repair buffers may still stand there)
+foreach {west east} [concat $resume_macros $staging_macros] {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set channel [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+    $channel setSoft
 }
 
 # Every macro inside the core, on the site and row grid, with its pins on M4 tracks, and apart from the others
@@ -236,7 +270,8 @@ for {set chain 0} {$chain < $core_chains + $fab_chains} {incr chain} {
     lappend scan_ports scan_in\[$chain\] scan_out\[$chain\]
 }
 set_io_pin_constraint -region bottom:[interval [expr {0.55 * $south_x1}] $south_x1] -group -order -pin_names $scan_ports
-set clock_x [snap_down [expr {0.5 * $south_x1}] 0.048]
+# Clock pins on M5 tracks
+set clock_x [expr {[microns $m5_first] + [snap_down [expr {0.5 * $south_x1 - [microns $m5_first]}] [microns $m5_pitch]]}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0.0] -pin_size {0.024 0.240}
 place_pin -pin_name fab_clk -layer M5 -location [list [expr {$clock_x - 4.8}] 0.0] -pin_size {0.024 0.240}
 set_io_pin_constraint -region bottom:[interval [expr {$clock_x - 12.0}] [expr {$clock_x - 6.0}]] \
@@ -261,8 +296,16 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_spacing 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells $ram_master_name -halo $halo
+add_pdn_connect -grid rams -layers {M4 M5}
+# A register file draws about 6 mW on 8.4 um, where one pair of core straps dropped over 4%: it gets straps of
+# its own, clear of both edges, so that its pin edge keeps its M5 tracks
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_master_name -halo $halo
+add_pdn_stripe -grid regfiles -layer M5 -width $m5_strap_width -spacing $regfile_strap_spacing \
+    -pitch $regfile_strap_pitch -offset $regfile_strap_offset -number_of_straps $regfile_strap_count
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 pdngen -dont_add_pins
 
 # SUPPLY LANDINGS

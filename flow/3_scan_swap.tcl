@@ -1,4 +1,5 @@
-# Scan swap: every flop becomes its kit scan twin, with its scan enable on scan_en; scan inputs stay open until stitching.
+# Scan swap: every flop becomes its kit scan twin, with its scan enable on scan_en, and every clock gate's test enable
+# goes to scan_en; scan inputs stay open until stitching.
 # Inputs: $build_dir/2_floorplan.odb, flow/settings.tcl, flow/common.tcl. Outputs: reports/3_scan_swap.txt.
 # Checkpoint: $build_dir/3_scan_swap.odb
 source flow/settings.tcl
@@ -42,6 +43,42 @@ foreach inst [$block getInsts] {
 if {[llength $missing]} {
     error "scan swap: no scan twin for [lsort -unique $missing]"
 }
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of its own clock gates low; scan_en must open them in shift
+set moved 0
+set freed {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$net ne "NULL"} { lappend freed $net }
+    incr moved
+}
+# Tie cells that now drive nothing go
+foreach net [lsort -unique $freed] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    odb::dbNet_destroy $net
+    foreach driver $drivers { odb::dbInst_destroy $driver }
+}
+set open_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+        lappend open_gates [$inst getName]
+    }
+}
+if {[llength $open_gates]} {
+    error "scan swap: [llength $open_gates] clock gates without scan_en on SE, such as [lrange $open_gates 0 4]"
+}
+puts "scan swap: $moved clock gate test enables moved to scan_en"
 global_connect
 
 # Every flop and latch must now be a scan flop

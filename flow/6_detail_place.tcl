@@ -1,4 +1,4 @@
-# Detailed placement: timing repair of the stitched design, then legalisation with the padding rule.
+# Detailed placement: port buffers and timing repair of the stitched design, then legalisation with the padding rule.
 # Inputs: $build_dir/5_scan_stitch.odb, flow/settings.tcl, flow/common.tcl.
 # Outputs: $build_dir/6_place.def, reports/6_place.txt, reports/6_place_paths.txt, reports/6_congestion.rpt.
 # Checkpoint: $build_dir/6_place.odb
@@ -8,6 +8,10 @@ source flow/common.tcl
 load_stage $build_dir/5_scan_stitch.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_padding
+
+# PORT BUFFERS
+# A buffer at every port that switches; the scan ports are stitched by now, and scan_en is buffered by case below
+buffer_ports
 
 # REPAIR
 estimate_parasitics -placement

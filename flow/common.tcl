@@ -18,10 +18,36 @@ proc load_stage {odb} {
     read_constraints
 }
 
+# From the clock tree on: slow and fast corners, since hold is signed off at both. The macros have one view.
+proc read_corner_views {} {
+    define_corners slow fast
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat [lmap lib $::slow_libs { string map {_SS_ _FF_} $lib }] $::macro_libs] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# Propagated clocks, and port budgets from the registers' mean clock arrival
+proc read_clocked_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+proc load_clocked_stage {odb} {
+    read_corner_views
+    read_db $odb
+    read_clocked_constraints
+}
+
 # A constraint that matches nothing stops the stage
 proc read_constraints {} {
     with_output_to_variable messages { read_sdc $::func_sdc }
     puts -nonewline $messages
+    # STA-1122 is the kit's: its fast RVT view lacks some arcs of the slow one, reported once the SDC links them
+    regsub -all -line {^.*STA-1122.*$} $messages {} messages
     if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages line]} {
         error "constraints: $::func_sdc does not read cleanly: $line"
     }
@@ -42,6 +68,14 @@ proc check_constraints {open_scan_inputs} {
         set name [string trim $line]
         if {$name eq "" || $heading eq ""} continue
         if {[string match "*unconstrained endpoints*" $heading]} {
+            # An input bit that nothing reads ends no path; behind the tree check_setup lists it as an end
+            if {[string first / $name] < 0} {
+                set port [[ord::get_db_block] findBTerm $name]
+                if {$port ne "NULL" && [$port getIoType] eq "INPUT"
+                    && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} continue
+                lappend faults "$heading: $name"
+                continue
+            }
             set pin [get_pins [string map {[ \\[ ] \\]} $name]]
             if {$open_scan_inputs && [string match */SI $name] && [$pin net] eq "NULL"} continue
             # check_setup also lists ends that only a set_max_delay from an asynchronous input bounds
@@ -60,6 +94,77 @@ proc check_supply {args} {
     foreach net {VDD VSS} {
         check_power_grid -net $net {*}$args
     }
+}
+
+# SCAN ENABLE
+# Under the mode's case analysis scan_en is a constant, so the timer gives its net no slew and repairs pass it
+# by; sign-off holds its pins to the slew limit all the same. The command runs with scan_en free.
+proc with_scan_enable_free {args} {
+    unset_case_analysis [get_ports scan_en]
+    set result [uplevel 1 $args]
+    set_case_analysis 0 [get_ports scan_en]
+    return $result
+}
+
+# CLOCK TRUNKS
+# Nets from a clock port through buffers and inverters that lead to a clock gate's clock pin
+proc is_repeater {master} {
+    regexp {^(BUF|INV|CKINV|HB)[^_]*_ASAP7} [$master getName]
+}
+
+proc clock_trunk_nets {} {
+    set block [ord::get_db_block]
+    set order {}
+    set children [dict create]
+    set gated [dict create]
+    set stack {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [$block findBTerm [get_name $source]]
+            if {$port ne "NULL" && [$port getNet] ne "NULL"} { lappend stack [$port getNet] }
+        }
+    }
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $children $net]} continue
+        dict set children $net {}
+        lappend order $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                dict set gated $net 1
+                continue
+            }
+            if {![is_repeater $master]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    dict lappend children $net [$output getNet]
+                    lappend stack [$output getNet]
+                }
+            }
+        }
+    }
+    set trunk [dict create]
+    foreach net [lreverse $order] {
+        if {[dict exists $gated $net]} {
+            dict set trunk $net 1
+            continue
+        }
+        foreach child [dict get $children $net] {
+            if {[dict exists $trunk $child]} { dict set trunk $net 1 }
+        }
+    }
+    dict keys $trunk
+}
+
+# Trunks keep to the clock layers; ways into pins may leave them
+proc route_clock_trunks {} {
+    set nets [clock_trunk_nets]
+    set_net_routing -layers $::clock_layers [lmap net $nets { get_nets [string map {[ \\[ ] \\]} [$net getName]] }]
+    puts "clock trunks: [llength $nets] nets on $::clock_layers"
+    return $nets
 }
 
 # SCAN CELLS

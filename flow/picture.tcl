@@ -1,4 +1,4 @@
-# Picture of a placed layout from its DEF, since the router's database can't be read here.
+# Picture of a placed or routed layout from its DEF, since the router's database can't be read here.
 # Inputs: PICTURE_DEF (default $build_dir/6_place.def). Output: PICTURE_PNG (default doc/images/tme_placed.png).
 source flow/settings.tcl
 set def_file [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build_dir/6_place.def"}]
@@ -10,10 +10,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $def_file
 
-# Cells, macros, pins and the supply straps; the rails and lowest layers would cover the cells
-set height [expr {double([[[ord::get_db_block] getBBox] getDY]) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+# About 800 pixels wide
+set width [expr {double([[[ord::get_db_block] getBBox] getDX]) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+# Cells, macros, pins, straps and upper wires; the rails and lowest layers would cover the cells
 set hidden {}
 foreach layer {M1 M2 M3 V1 V2 V3} {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution [expr {$height / 900}] {*}$hidden $png_file
+save_image -resolution [expr {$width / 800}] {*}$hidden $png_file

@@ -17,7 +17,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set buffer_master BUFx4_ASAP7_75t_R
 set tie_low {TIELOx1_ASAP7_75t_R L}
 
-# Cells that repair may not add: flops without a scan twin, clock gates (the RTL's only), the slow full adder
+# Cells that repair may not add: flops without a scan twin, clock gates (synthesis places them), the slow full adder
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG* FAx1_* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # DESIGN
@@ -36,14 +36,16 @@ set grid_step 2.16
 set ram_channel 12.96
 set ram_pair_gap 0.0
 set regfile_channel 8.64
-set regfile_pair_gap 0.0
+# A register file is not a whole number of sites wide, so the pairs stand two sites apart rather than 10 nm
+set regfile_pair_gap 0.108
 # Logic strip between the north row and the east column
 set column_gap 8.64
 set macro_halo 1.08
 
 # ROUTING
 set signal_layers M2-M7
-set clock_layers M4-M7
+# Clock trunks, from the root to the clock gates, on M6 and M7 only
+set clock_layers M6-M7
 # Every third M7 track stays empty for the chip's spine
 set reserved_layer M7
 set reserved_period 3
@@ -59,8 +61,14 @@ set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
+# Register-file straps, from the macro's origin: seven pairs end 0.94 um and 1.06 um inside its edges
+set regfile_strap_pitch 0.96
+set regfile_strap_spacing 0.36
+set regfile_strap_offset 1.0
+set regfile_strap_count 7
 set landing_length 1.728
-set landing_pitch 10.8
+# Four landings in each 10.8 um: at one in 10.8 um, those beside the register files carried 7.5 mA each
+set landing_pitch 2.7
 set landing_cut_pitch 0.08
 
 # PLACEMENT
@@ -71,3 +79,20 @@ set padding_sites 1
 # SCAN
 set core_chains 23
 set fab_chains 1
+
+# CLOCK TREE
+# LVT buffers: less insertion delay, so less of it under the derates
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+# Sign-off allows 60 ps at the typical corner; this is the slow corner's
+set clock_sink_slew 75
+set hold_margin 10
+# Sign-off's extraction read hold about 3 ps worse than the router's
+set routed_hold_margin 8
+# Slew kept in hand by the repairs after the tree
+set slew_margin 10
+
+# FILL
+# One set for each threshold flavour, since their implants differ
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
