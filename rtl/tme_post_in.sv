@@ -73,8 +73,8 @@ module tme_post_in
   logic [QUEUE_DEPTH-1:0]   slot_valid_q;
   logic [QUEUE_DEPTH-1:0]   slot_trig_q;
   logic [QUEUE_DEPTH-1:0]   slot_busy_q;      // rechecking in the post lane
-  post_op_t                 slot_op_q [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0]   slot_older_q [QUEUE_DEPTH];   // [i][j]: i older than j
+  post_op_t [QUEUE_DEPTH-1:0]                 slot_op_q;
+  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   slot_older_q;   // [i][j]: i older than j
   logic [LANE_BITS-1:0]     lane_new_q;       // new receives between P0 and P4
   logic [LANE_BITS-1:0]     queue_count;
 

@@ -115,7 +115,7 @@ module tme_ptab
   end
 
   // VALID BITS
-  logic [PT_WAYS-1:0] valid_q [BUCKETS];
+  logic [BUCKETS-1:0][PT_WAYS-1:0] valid_q;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BUCKETS; b++) begin
@@ -135,7 +135,7 @@ module tme_ptab
   end
 
   // POSTING ORDER: bit pair(i, j) set when way i is older than way j
-  logic [PAIRS-1:0] order_q [BUCKETS];
+  logic [BUCKETS-1:0][PAIRS-1:0] order_q;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BUCKETS; b++) begin

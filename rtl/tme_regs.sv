@@ -65,7 +65,7 @@ module tme_regs (
   logic        hold_write_seed;
   logic        hold_enable;
   logic [7:0]  hold_seed;
-  logic [31:0] snapshot_hold [COUNTERS];
+  logic [COUNTERS-1:0][31:0] snapshot_hold;
 
   tme_sync u_sync_config_request (
     .clk(core_clk),
@@ -271,7 +271,7 @@ module tme_regs (
 
   // COUNTER SHADOW
   logic        shadow_clk;
-  logic [31:0] counter_shadow [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter_shadow;
 
   tme_icg u_icg_shadow (
     .clk        (fab_clk),
@@ -345,7 +345,7 @@ module tme_regs (
   end
 
   // COUNTERS
-  logic [31:0] counter [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter;
   logic        hold_clk;
 
   always_ff @(posedge core_clk) begin

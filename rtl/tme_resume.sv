@@ -101,8 +101,8 @@ module tme_resume
   endfunction
 
   // MESSAGE STATE IN FLOPS
-  logic [2:0]          state_q [MESSAGES];
-  logic [3:0]          gen_q   [MESSAGES];
+  logic [MESSAGES-1:0][2:0]          state_q;
+  logic [MESSAGES-1:0][3:0]          gen_q;
   logic [MESSAGES-1:0] fresh_q;            // record not written since the match
 
   // IN-FLIGHT PACKET ENTRIES

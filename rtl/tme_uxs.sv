@@ -127,8 +127,8 @@ module tme_uxs
   );
 
   // VALID BITS AND ARRIVAL ORDER
-  logic [UX_WAYS-1:0] valid_q [BUCKETS];
-  logic               way1_older_q [BUCKETS];   // way 1 older than way 0
+  logic [BUCKETS-1:0][UX_WAYS-1:0] valid_q;
+  logic [BUCKETS-1:0] way1_older_q;   // way 1 older than way 0
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BUCKETS; b++) begin
