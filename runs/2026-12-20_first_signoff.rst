@@ -47,7 +47,10 @@ ir
     of both edges, joined to M4 and M6. The next layout read VDD 2.10% and
     VSS 4.25%; its worst VSS landings, on the strap at y = 16.2 um beside
     the staging files, carried 7.5 and 7.2 mA against about 0.9 mA
-    elsewhere. The landings are now four in each 10.8 um.
+    elsewhere. The landings are now four in each 10.8 um (588 for each
+    net). The layout after that (``dense_landings``) read VDD 1.08% and
+    VSS 1.97% (13.8 mV at ``u_stage.u_ps_2.u_mem``), which passes with
+    little to spare.
 
 mutants
     19 of 30 and 13 of 20 caught. The survivors lie in the table logic of
@@ -65,19 +68,37 @@ rtl
 
    * - Figure
      - routed_padding (whole run)
-     - regfile_straps (slack, electrical, power, ir)
+     - regfile_straps
+     - dense_landings
    * - setup slack (ns)
      - 0.0216
      - 0.0460
+     - 0.0498
    * - hold slack (ns)
      - 0.0119
      - 0.0091
+     - 0.0050
    * - electrical
      - 11 of 13
+     - 13 of 13
      - 13 of 13
    * - IR drop VDD / VSS (%)
      - 4.12 / 6.11
      - 2.10 / 4.25
+     - 1.08 / 1.97
    * - power (mW)
      - 90.3
      - 90.3
+     - 90.0
+
+The last two layouts were signed off for slack, electrical, power and ir
+only (``--only slack,electrical,power,ir``, 28 to 31 minutes each); no
+whole run has been made on ``dense_landings`` yet, so its other checks,
+drc and lvs among them, are not known. Its hold slack (+5.0 ps at the
+fast corner, ``post_data[27]`` to ``u_post_in.skid_q[1][111]``) is the
+smallest margin so far.
+
+The RTL then changed (commit 9d3188f, packed arrays). The same flow on it
+(``rtl_9d3188f``) routed with no marker, 82,485 cells and 13,811.6 um2,
+and passed slack and electrical (setup +39.1 ps, hold +11.4 ps); its power
+and IR were not run, and its landings are the same 588 for each net.
