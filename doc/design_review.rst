@@ -29,8 +29,8 @@ First review of the plan
      - Every C4 update of both tables is forwarded to C2 and C3 of both
        lanes; an in-flight key equal to a following one enters its select as
        the youngest candidate.
-     - TC-MT-02
-     - open
+     - TC-MT-02, TC-MT-08
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - DR-02
      - A drop rewound the staging write pointer to the commit pointer and
        threw away a later forwarded packet's beats under DMA back-pressure.
@@ -38,7 +38,7 @@ First review of the plan
      - Packet ranges paired in order with decisions; a drop frees only its
        own range; 16 DMA commands.
      - TC-ST-01, TC-ST-02
-     - open
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - DR-03
      - A header miss wrote the single-port unexpected macro in C4 while a
        posted receive read it in C2.
@@ -46,81 +46,74 @@ First review of the plan
      - Two-entry write buffer, written in a cycle whose post lane reads
        nothing; posts compare with the buffered entries.
      - TC-MT-03
-     - open
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - DR-04
      - A posted receive that hits a stored header took a header slot:
        0.75 headers a cycle with such a post every fourth cycle.
      - medium
      - Post lane beside the header lane; only inserts take a header slot.
-     - TC-WL-01 (``headers_per_cycle``)
-     - open
+     - TC-WL-03 (``headers_per_cycle``)
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - DR-05
      - A post to a full bucket could not be held past the port, and stalling
        ``post_ready`` blocked posts of other buckets into a deadlock.
      - high
      - Fullness decided before entry; overflow queue in posting order; other
        buckets pass.
-     - TC-MT-05
-     - open
+     - TC-OV-01, TC-OV-02
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - DR-06
      - Bitmap, bytes placed and ACK written at the decision: an errored 4 KB
        packet was acknowledged with 2 KB missing.
      - high
      - Bitmap, bytes and ACK only after a good end; packets in flight in
        flops.
-     - TC-RS-03
-     - open
+     - TC-ST-03, TC-ST-04
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - DR-07
      - ``fab_rst_n`` alone tore a configuration word; ``core_rst_n`` alone
        stalled the fabric.
      - high
      - Cross-synchronised resets; handshakes return to idle; held data loads
        at request start; ERROR response during core reset.
-     - TC-RG-02
-     - open
+     - TC-RG-03, TC-RG-04, TC-RG-07
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - DR-08
      - Resume records in macros without reset: a continuation after a core
        reset wrote into a reclaimed buffer.
      - high
      - Message state in flops with reset; an idle message ignores the macro.
-     - TC-RG-03
-     - open
+     - TC-RG-06, TC-RD-02
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - DR-09
      - Staging macros under the posted row left 7.4 um for the select logic
        and blocked M4.
      - high
      - Staging and resume macros in an east column; southern strip holds
        logic only.
-     - floorplan picture; placement density
-     - open
+     - floorplan and placement (``make place``), detailed route
+     - pass: macros in the east column, 0 global-route overflow, 0 router markers (``runs/2026-12-20_pin_channels.rst``)
    * - DR-10
      - With every third M7 track reserved, M7 supply straps carried sideways
        current through minimum-width wire.
      - medium
      - M6 straps under the top's M8 straps; M7 only as landings; IR fed at
        the landings.
-     - sign-off ``ir``; reserved-track check
-     - open
+     - sign-off ``ir`` fed at the landings; ``scripts/check_m7_tracks.py``
+     - M7 check passes; IR 4.1% and 6.1% in the run of 19:43, 1.08% and 1.97% after register-file straps and denser landings (``runs/2026-12-20_first_signoff.rst``)
    * - DR-11
      - The outline was sized before scan: a 52% start became 58%.
      - medium
      - Utilization counts the scan-mapped netlist.
-     - floorplan report
-     - open
+     - floorplan report, ``scripts/check_utilization.py``
+     - pass: 52.0% scan-mapped at the floorplan, density with padding reported beside it
    * - DR-12
      - No port gave the parser the decision.
      - high
      - ``hdr_dec_valid`` and ``hdr_dec_drop``; ``decision_cycles`` at the
        ports.
      - every bench run
-     - open
-
-Second review of the plan
--------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 34 8 26 16 10
+     - pass (whole sign-off run of 19:43): ``decision_cycles`` 4 uncontended, at most 7 over all runs
 
    * - ID
      - Failing case
@@ -136,8 +129,8 @@ Second review of the plan
      - From the receive's lookup until its insert is final, every stored
        header key is compared with it; on a match the insert is cancelled
        and the lookup repeated (REQ-MT-08).
-     - TC-MT-08
-     - open
+     - TC-MT-05
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - SR-2
      - No state ended a message. A retransmission after a lost ACK either
        matched a second receive or was dropped with no ACK, and the message
@@ -146,8 +139,8 @@ Second review of the plan
      - Done state that acknowledges duplicates again; a generation in the
        header and the message state; only a first packet of a new generation
        is matched (REQ-RS-01, REQ-RS-05).
-     - TC-RS-05
-     - open
+     - TC-RS-01, TC-RS-07, TC-RS-08
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - SR-3
      - Completions read-modify-wrote ``u_rs_lo`` with no read port of their
        own, so two completions lost a bit, and a duplicate racing its
@@ -156,8 +149,8 @@ Second review of the plan
      - The low record of a message with packets in flight is held in flops,
        updated by completions and checked in C3, and written back when its
        last packet ends.
-     - TC-RS-06
-     - open
+     - TC-RS-04, TC-RS-09, TC-BP-04
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - SR-4
      - A message refused by a full unexpected bucket had no state: either the
        retry was dropped as a late original or late originals were placed.
@@ -165,24 +158,24 @@ Second review of the plan
      - Retry state with the refused generation; only a first packet of a new
        generation is matched; older packets are dropped (REQ-MT-04,
        REQ-RS-06).
-     - TC-MT-07
-     - open
+     - TC-OV-04
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - SR-5
      - A receive waiting in the overflow queue never met a header that
        arrived while it waited, and the connection hung.
      - high
      - A header stored in a bucket with waiting receives makes them repeat
        their unexpected lookup in posting order (REQ-MT-06).
-     - TC-MT-06
-     - open
+     - TC-OV-03, TC-OV-06
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
    * - SR-6
      - Eager packets of a message being pulled were placed, and the pulled
        copies were then dropped as duplicates.
      - medium
      - In pulling, only pulled-data packets are placed; eager ones are late
        originals (REQ-RS-03, REQ-RS-04).
-     - TC-RS-04
-     - open
+     - TC-RS-01, TC-RS-10
+     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
 
 Raised and settled by the design
 --------------------------------
@@ -194,17 +187,22 @@ Raised and settled by the design
      - Resolution
    * - A beat written and committed into an empty staging ring in the same
        cycle could be read stale from the register file.
-     - The read side bypasses the write data on a read of the address being
-       written (REQ-ST-03); TC-ST-03.
+     - A chunk's command enters the DMA queue no earlier than the edge that
+       writes its last beat, and the DMA side reads only what that queue
+       names, so a beat is read two edges after its write at the earliest
+       (REQ-ST-03). An assertion in ``tme_stage`` checks that no read meets
+       a write; TC-ST-01, TC-ST-02 and TC-WL-02 run back-to-back beats into
+       an empty ring.
    * - The depth of the resume-state forward depends on the clock edge at
        which the read address is captured.
      - The record of every message with packets in flight is held in flops
        and checked in C3, so the macro is read only for messages without
-       packets in flight (REQ-RS-08); TC-RS-06.
+       packets in flight (REQ-RS-08); TC-RS-04, TC-RS-09.
    * - A copy of the first packet of a restarted or pulling message could be
        stored a second time.
      - Only a first packet of an idle message, or of a done or retry message
-       with a new generation, is matched (REQ-RS-01); TC-RS-04.
+       with a newer generation, is matched (REQ-RS-01, REQ-RS-14); TC-RS-01,
+       TC-RS-08.
 
 Findings of the project
 -----------------------
@@ -214,5 +212,52 @@ Findings of the project
 
    * - Finding
      - Resolution
-   * - None yet.
-     -
+   * - Model check of the message protocol (``model/murphi/messages.m``,
+       2 messages of 3 packets): an older-generation first packet of a done
+       message matched the next message's receive and placed its bytes in
+       the wrong buffer.
+     - Done and retry match only a newer generation (REQ-RS-14); model test
+       ``test_req_rs_14_stale_first_packet_after_retry``, TC-RS-08.
+   * - Same model: a lost RESTART-RETRY or PULL left the sender waiting
+       forever.
+     - A first packet of the current generation repeats the response of its
+       state (REQ-RS-04, REQ-RS-06); model tests
+       ``test_req_rs_06_lost_restart_retry_is_repeated`` and
+       ``test_req_rs_04_lost_wait_and_pull_are_repeated``, TC-RS-01.
+   * - Model check of the pipeline (``model/murphi/pipeline.m``): a cancelled
+       insert lost its turn to a receive posted 2 cycles later; a younger
+       receive's own lookup took a header that an older waiting receive
+       should get; overlapping queue lookups let the younger one pull.
+     - The oldest cancelled insert pulls at the store (REQ-MT-08); a receive
+       whose lookup ends while receives of its bucket wait joins the queue,
+       and the queue looks up one receive at a time (REQ-MT-06); model tests
+       ``test_req_mt_08_meeting_receive_keeps_its_turn`` and
+       ``test_req_mt_06_*``, TC-MT-05, TC-OV-06.
+   * - Random table stress of the match complex (unit bench, 80 seeds): a
+       header compared against stale table data when two inserts fell
+       between its read and C3.
+     - The insert overlay covers every insert since the read; TC-MT-08 runs
+       inserts beside clears in every bucket.
+   * - Bench run ``backpressure``: a header held in the lane saw a later
+       payload end of its message.
+     - Payload ends are queued until every earlier header has decided
+       (REQ-RS-13); TC-BP-04.
+   * - Whole sign-off of 19:43, check ``rtl``: the reader's Yosys was killed
+       for memory (over 15 GB), since per-bucket arrays with a write port for
+       each bucket and way became memories of up to 3,072 write ports.
+     - The per-bucket, per-message and counter arrays are packed (commit
+       9d3188f); the reader takes 0.7 GB and 34 s.
+   * - Same run, check ``electrical``: 13 ``scan_en`` pins at 0.348 ns
+       against 0.32 ns, since the net is constant under case analysis and no
+       repair saw its slew.
+     - Repairs after the tree run with ``scan_en`` free; ``slack`` and
+       ``electrical`` pass on the layouts that followed.
+   * - Same run, check ``ir``: 4.1% VDD and 6.1% VSS at the register files,
+       each fed through one pair of core M5 straps.
+     - The register files get M5 straps of their own and the M7 landings are
+       four in each 10.8 um: 1.08% and 1.97% on layout ``dense_landings``.
+   * - First detailed routes: 459 and then 609 markers at the pins of the
+       staging register files (no M5 track across their pins, then a channel
+       filled with logic).
+     - Macros move until an M5 track crosses their pins; soft placement
+       blockages keep logic out of the register-file channels; 0 markers.

@@ -403,8 +403,7 @@ Configuration and events
    * - 12
      - ``PULLS``
      - match (receives that hit a stored header; a PULL repeated for a late
-       first packet is not counted) (receives that hit a stored header; a PULL queued again by
-       REQ-RS-04 is not counted)
+       first packet is not counted)
    * - 13
      - ``BAD_ENDS``
      - stage (forwarded packets that ended badly)

@@ -187,7 +187,9 @@ Header interface (west)
    * - REQ-HI-03
      - Without contention the decision is given 4 cycles after the accepting
        cycle at the ports (the C4 register drives ``hdr_dec_valid`` and
-       ``hdr_dec_drop``), and never more than 8 (FIGURE ``decision_cycles``).
+       ``hdr_dec_drop``), and never more than 8 without contention (FIGURE
+       ``decision_cycles``). A held header lane (REQ-MT-09) or a full
+       response queue can delay it further.
    * - REQ-HI-04
      - A header with ``cls`` = 3, ``len`` = 0, ``len`` > 4096, or
        ``psn*4096 >= mlen`` is dropped and counted as a protocol error. Its
@@ -610,10 +612,23 @@ ignore writes. The map is in ``doc/interface.rst``.
 Size and sizing parameter
 -------------------------
 
-``PT_WAYS`` (3 to 6) is the only sizing parameter. It sets the number of
-posted-table macros and nothing else of the interfaces. Its value is chosen
-from the first synthesis to come nearest 50,000 placed instances; the
-figure and the run that gave it are in the README.
+``PT_WAYS`` (3 to 6, 4 planned) is the only sizing parameter. It sets the
+number of posted-table macros and nothing else of the interfaces.
+
+The plan estimated about 50,000 placed instances. The functions specified
+here hold 20,380 registers (valid bits and posting order of the posted table
+1,536 and 1,024, message states and generations 896, in-flight records, the
+overflow queue, the staging and DMA queues, the counters and their two
+copies). Synthesis with inferred clock gates maps them to 66,249 cells, and
+placement, the clock trees and hold repair bring the block to about 82,700
+placed instances (whole sign-off run of 2026-12-20 19:43). With
+``PT_WAYS`` = 3 the same synthesis gives 59,298 cells and 19,225 registers
+against 65,947 and 20,380 with 4 (synthesis of commit 9d3188f, run
+``tools/synth.tcl`` with the parameter set), still about 45% above the
+estimate, and the block would lose one of the 12 macros that the
+requirements name. ``PT_WAYS`` therefore stays at 4, and the planned size of
+the block is about 83,000 placed instances, under the locked ceiling of
+100,000.
 
 Physical plan
 -------------
