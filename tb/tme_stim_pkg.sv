@@ -124,8 +124,10 @@ package tme_stim_pkg;
 
     function key_t key_in_bucket(int bucket);
       key_t key;
+      logic [31:0] high;
       key.src = rand32();
-      key.tag = {rand32(), rand32()};
+      high = rand32();
+      key.tag = {high, rand32()};
       key.tag[7:0] ^= bucket_of(key.src, key.tag, ref_model.seed) ^ bucket[7:0];
       return key;
     endfunction
@@ -154,7 +156,14 @@ package tme_stim_pkg;
     endfunction
 
     function logic [47:0] random_addr();
-      return {rand32(), rand32()} & 48'hFFFF_FFFF_FFE0;
+      logic [31:0] high;
+      high = rand32();
+      return {high, rand32()} & 48'hFFFF_FFFF_FFE0;
+    endfunction
+
+    // A receive for key at a new random buffer address (arguments are evaluated in no fixed order)
+    function void post_key(key_t key, int at = 0, bit exact = 0);
+      post(key, random_addr(), at, exact);
     endfunction
 
     // HEADERS AND POSTS

@@ -1,4 +1,4 @@
-// Runs of the testbench, included in module tme_tb. Identifiers are listed in tb/README.rst.
+// Runs of the testbench, included in module tme_tb (identifiers in tb/README.rst).
 
   // WORKLOAD: sustained traffic, throughput figures (TC-WL-01 to TC-WL-04)
   task automatic test_workload();
@@ -333,7 +333,7 @@
 
     // TC-MT-05 (REQ-MT-08): stores racing lookups while posts stream every cycle
     t0 = cyc + 8;
-    for (int i = 0; i < 14; i++) stim.post(stim.random_key(), stim.random_addr(), t0 + i);
+    for (int i = 0; i < 14; i++) stim.post_key(stim.random_key(), t0 + i);
     for (int i = 0; i < 3; i++) begin
       msgs[i] = stim.alloc_msg();
       keys[i] = stim.key_in_bucket(stim.next_bucket());
@@ -348,7 +348,7 @@
     for (int d = 1; d <= 3; d++) begin
       // the post follows its header's store at distance d while other posts insert
       t0 = cyc + 8;
-      for (int i = 0; i < 6; i++) stim.post(stim.random_key(), stim.random_addr(), t0 + i);
+      for (int i = 0; i < 6; i++) stim.post_key(stim.random_key(), t0 + i);
       msgs[0] = stim.alloc_msg();
       keys[0] = stim.key_in_bucket(stim.next_bucket());
       stim.key_of[msgs[0]] = keys[0];
@@ -359,9 +359,10 @@
     end
 
     // TC-MT-08: every bucket in turn: valid bits, posting order over reused ways, a clear and an insert in one
-    // cycle, stores, a refusal, pulls
+    // cycle in one bucket and in two, stores, a refusal, pulls
     for (int batch = 0; batch < BUCKETS / 8; batch++) begin
       key_t kk[8];
+      key_t kq[8];
       key_t kx[8];
       key_t ky[8];
       key_t kz[8];
@@ -374,32 +375,37 @@
       drain();
       for (int j = 0; j < 8; j++) sweep_hits(kk[j], 2);
       drain();
-      // a receive whose insert meets the clear of a hit in its bucket, and follows the clear of the bucket before
+      // a receive of another key whose insert meets the clear of a hit in its bucket
       t0 = cyc + 8;
       for (int n = 0; n < 8; n++) begin
         int j;
         int m;
         j = (n + 1) % 8;
-        stim.post(kk[j], stim.random_addr(), t0 + 10 * n, 1);
+        kq[j] = stim.other_key(kk[j]);
+        stim.post_key(kq[j], t0 + 10 * n, 1);
         m = stim.alloc_msg();
         stim.key_of[m] = kk[j];
         stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, kk[j]), t0 + 10 * n + 2, 1);
         stim.post(kk[j], stim.random_addr(), t0 + 10 * n + 4, 1);
       end
       drain();
-      for (int j = 0; j < 8; j++) sweep_hits(kk[j], 3);
+      for (int j = 0; j < 8; j++) begin
+        sweep_hits(kk[j], 2);
+        sweep_hits(kq[j], 1);
+      end
       for (int j = 0; j < 8; j++) begin
         kx[j] = stim.other_key(kk[j]);
-        ky[j] = stim.other_key(kk[j]);
+        ky[j] = kx[j];
         kz[j] = stim.other_key(kk[j]);
         mx[j] = sweep_first(kx[j]);
         my[j] = sweep_first(ky[j]);
         void'(sweep_first(kz[j]));
       end
       drain();
+      // the older stored header of the key is pulled first, after stores in the next buckets
       for (int j = 0; j < 8; j++) begin
-        stim.post(ky[j], stim.random_addr());
-        stim.post(kx[j], stim.random_addr());
+        stim.post_key(kx[j]);
+        stim.post_key(kx[j]);
       end
       drain();
       for (int j = 0; j < 8; j++) begin
@@ -407,10 +413,35 @@
         stim.advance_message(my[j]);
       end
       drain();
+      // an insert into one bucket in the cycle of a clear in another: buckets 0-3 take inserts first, 4-7 then
+      begin
+        key_t ka[8][5];
+        for (int j = 0; j < 8; j++) for (int w = 0; w < 5; w++) ka[j][w] = stim.key_in_bucket(8 * batch + j);
+        for (int j = 0; j < 8; j++) for (int w = 0; w < (j < 4 ? 3 : 4); w++) stim.post_key(ka[j][w]);
+        drain();
+        for (int round = 0; round < 2; round++) begin
+          t0 = cyc + 8;
+          for (int n = 0; n < 4; n++) begin
+            int insert_bucket;
+            int clear_bucket;
+            int m;
+            insert_bucket = round == 0 ? n : n + 4;
+            clear_bucket = round == 0 ? n + 4 : n;
+            stim.post_key(ka[insert_bucket][round == 0 ? 3 : 4], t0 + 10 * n, 1);
+            m = sweep_first(ka[clear_bucket][round == 0 ? 1 : 2]);
+            stim.hdr_q[stim.hdr_q.size() - 1].at = t0 + 10 * n + 2;
+            stim.hdr_q[stim.hdr_q.size() - 1].exact = 1;
+          end
+          drain();
+        end
+        for (int j = 0; j < 8; j++) for (int w = 0; w < 5; w++)
+          if (ref_model.find_posted(8 * batch + j, ka[j][w].src, ka[j][w].tag) >= 0) void'(sweep_first(ka[j][w]));
+        drain();
+      end
     end
 
     // TC-MT-06: a header every cycle across many buckets, hits and misses mixed
-    for (int i = 0; i < 40; i++) stim.post(stim.random_key(), stim.random_addr());
+    for (int i = 0; i < 40; i++) stim.post_key(stim.random_key());
     drain();
     for (int i = 0; i < 20; i++) begin
       msgs[0] = stim.alloc_msg();
@@ -554,7 +585,7 @@
     end
 
     // TC-OV-05 (REQ-PI-01): eight waiting receives fill the queue; the skid buffer takes two more, then post_ready falls
-    for (int i = 0; i < 4; i++) stim.post(stim.key_in_bucket(230), stim.random_addr());
+    for (int i = 0; i < 4; i++) stim.post_key(stim.key_in_bucket(230));
     k = stim.key_in_bucket(230);
     for (int i = 0; i < 8; i++) stim.post(k, stim.random_addr());
     drain();
@@ -566,7 +597,7 @@
     drain();
     taken = posts_taken;
     stim.post(x, stim.random_addr());
-    for (int i = 0; i < 3; i++) stim.post(stim.random_key(), stim.random_addr());
+    for (int i = 0; i < 3; i++) stim.post_key(stim.random_key());
     wait_cycles(60);
     if (posts_taken - taken > 2) fail("REQ-PI-01: more than two receives accepted with the overflow queue full");
     if (post_ready !== 1'b0) fail("REQ-PI-01: post_ready high with the overflow queue and the skid buffer full");
@@ -590,6 +621,7 @@
 
   // MESSAGES: states, generations, window, duplicates, protocol errors (TC-RS-01 to TC-RS-07)
   int window_steps[12] = '{31, 32, -1, 1, 2, 2, 0, 30, 31, 33, 3, 0};
+  int jumps[6] = '{3, 8, 9, 16, 24, 31};
 
   int gen_steps[7] = '{15, 13, 8, 7, 8, 7, 0};
   int gen_classes[7] = '{CLS_FIRST, CLS_CONT, CLS_FIRST, CLS_CONT, CLS_CONT, CLS_FIRST, CLS_PULLED};
@@ -693,6 +725,28 @@
     h.psn = ref_model.msgs[m2].base - 1;
     stim.send(h);
     drain();
+    // the base jumps over packets that ended ahead of it
+    foreach (jumps[i]) begin
+      int base;
+      base = ref_model.msgs[m2].base;
+      if (base + 2 * WINDOW > 255) break;
+      for (int p = 1; p < jumps[i]; p++) begin
+        h.psn = base + p;
+        stim.send(h);
+      end
+      drain();
+      h.psn = base;
+      stim.send(h);
+      drain();
+      h.psn = base + jumps[i] + WINDOW - 1;
+      stim.send(h);
+      h.psn = base + jumps[i] + WINDOW;
+      stim.send(h);
+      drain();
+      h.psn = base + jumps[i];
+      stim.send(h);
+      drain();
+    end
 
     // TC-RS-04: duplicates while the original is in flight, and racing its end
     h.psn = ref_model.msgs[m2].base;
@@ -774,6 +828,36 @@
         drain();
       end
       for (int i = 0; i < 2; i++) finish_message(ms[i]);
+    end
+
+    // TC-RS-09: one message's one-beat packets back to back, so that each end meets the next headers
+    for (int gap = 0; gap < 4; gap++) begin
+      placing_message(m);
+      h = stim.make_header(m, CLS_CONT, 1, 32, 1 << 20, stim.key_of[m]);
+      t0 = cyc + 8;
+      for (int p = 1; p < 60; p++) begin
+        h.psn = p;
+        h.len = stim.rand_range(1, 32);
+        stim.send(h, t0 + (gap + 1) * p, 1);
+      end
+      drain();
+      h.psn = ref_model.msgs[m].base + WINDOW - 1;
+      stim.send(h);
+      drain();
+    end
+
+    // TC-RS-10: pulled data offered around its message's pull (REQ-MT-01)
+    for (int d = -3; d <= 4; d++) begin
+      m = stim.alloc_msg();
+      k = stim.random_key();
+      stim.key_of[m] = k;
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+      drain();
+      t0 = cyc + 8;
+      stim.post(k, stim.random_addr(), t0, 1);
+      stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 32, k), t0 + d, 1);
+      drain();
+      finish_message(m);
     end
   endtask
 
@@ -890,9 +974,9 @@
     drain();
 
     // TC-ST-07: decisions 8 to 16 packets ahead of their payloads
-    for (int lead = 8; lead <= 16; lead += 4) begin
+    for (int ahead = 8; ahead <= 16; ahead += 4) begin
       stage_forward(40, 90);
-      for (int i = 0; i < lead; i++) begin
+      for (int i = 0; i < ahead; i++) begin
         if (i % 3 == 1) stage_drop(stim.rand_range(1, 3));
         else stage_forward(stim.rand_range(1, 3));
       end
@@ -905,7 +989,11 @@
     wait_cycles(300);
     if (pl_ready === 1'b1) fail("REQ-PL-03: pl_ready high with the ring full");
     drain();
-    for (int i = 0; i < 20; i++) stage_forward(stim.rand_range(1, 20), stim.rand_range(0, 12));
+    for (int i = 0; i < 20; i++) begin
+      int beats;
+      beats = stim.rand_range(1, 20);
+      stage_forward(beats, stim.rand_range(0, 12));
+    end
     drain();
   endtask
 
@@ -1086,7 +1174,7 @@
     wait_cycles(4);
     taken = headers_taken + posts_taken;
     for (int i = 0; i < 10; i++) stim.send(stim.filler_header());
-    stim.post(stim.random_key(), stim.random_addr());
+    stim.post_key(stim.random_key());
     wait_cycles(200);
     if (headers_taken + posts_taken != taken) fail("REQ-RG-04: a transfer was accepted with CTRL.ENABLE = 0");
     reg_write(REG_CTRL, 32'h1);
@@ -1273,7 +1361,7 @@
       stim.key_of[m] = stim.key_in_bucket(201);
       stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, stim.key_of[m]));
     end
-    for (int i = 0; i < 5; i++) stim.post(stim.key_in_bucket(202), stim.random_addr());
+    for (int i = 0; i < 5; i++) stim.post_key(stim.key_in_bucket(202));
     drain();
     check_counters("before a core reset");
     for (int i = 0; i < COUNTERS; i++) if (ref_model.cnt[i] == 0) fail({"bench: counter ", counter_name(i), " not moved before the reset"});
