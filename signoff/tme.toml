@@ -403,3 +403,88 @@ sources.VSS = [
     ["M7", 219.728, 145.800], ["M7", 222.544, 145.800], ["M7", 225.232, 145.800], ["M7", 227.920, 145.800],
 ]
 # END power sources
+
+# Faults planted in a copy of the project: each must make one of the project's own checks fail
+[[fault]]
+name = "padding_neighbour"
+build = "python3 tests/faults/padding_neighbour.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_padding.py build/tme/6_place.def"
+says = "east gap 0.000 um"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "m7_reserved_wire"
+build = "python3 tests/faults/m7_reserved_wire.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_m7_tracks.py build/tme/6_place.def"
+says = "on reserved track"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "m7_tracks_restored"
+build = "python3 tests/faults/m7_tracks_restored.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_m7_tracks.py build/tme/6_place.def"
+says = "are not a third"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "macro_orientation"
+build = "python3 tests/faults/macro_orientation.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "pins do not face each other"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "macro_keepout"
+build = "python3 tests/faults/macro_keepout.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "cells in macro keep-outs"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "pin_side"
+build = "python3 tests/faults/pin_side.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "is on the east edge, not west"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "m8_wire"
+build = "python3 tests/faults/m8_wire.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "shapes on M8"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "scan_unbalanced"
+build = "python3 tests/faults/scan_unbalanced.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "chains are not balanced"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "scan_sync_end"
+build = "python3 tests/faults/scan_sync_end.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "ends on a synchroniser's first stage"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "utilization_extra_cells"
+build = "python3 tests/faults/utilization_extra_cells.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_utilization.py build/tme/6_place.def --min-util 51 --max-util 58"
+says = "above 58"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "slvt_netlist"
+build = "python3 tests/faults/slvt_netlist.py build/tme/1_synth.v build/tme/1_synth.v"
+command = "python3 scripts/check_slvt.py build/tme/1_synth.v"
+says = "SLVT share"
+needs = ["build/tme/1_synth.v"]
+
+[[fault]]
+name = "clock_trunk_low"
+build = "python3 tests/faults/clock_trunk_low.py build/tme/final.def build/tme/final.def"
+command = "python3 scripts/check_clock_trunks.py build/tme/final.def"
+says = "trunk wires below M6"
+needs = ["build/tme/final.def"]
