@@ -10,3 +10,4 @@ routed_padding,e67b3d8+,9_detail_route,32.4,0.0,9.4,0,0,13781.0,padding in the r
 regfile_straps,e67b3d8+,9_detail_route,43.3,0.0,10.5,0,0,13797.4,own M5 grid over the register files; sign-off setup +46.0 ps hold +9.1 ps; IR VDD 2.10% VSS 4.25%
 dense_landings,e67b3d8+,9_detail_route,39.5,0.0,11.2,0,0,13733.3,four M7 landings in each 10.8 um; sign-off setup +49.8 ps hold +5.0 ps; IR VDD 1.08% VSS 1.97%; electrical passes
 rtl_9d3188f,9d3188f,9_detail_route,30.7,0.0,12.9,0,0,13811.6,same flow on the RTL with packed arrays; sign-off slack and electrical pass (setup +39.1 ps hold +11.4 ps); IR not run
+second_signoff,e1f8cfd+9d3188f,signoff,39.1,0.0,11.4,0,0,13811.6,whole sign-off: slack electrical ir drc lvs rtl pass; bench messages fails (TC-RS-09)
