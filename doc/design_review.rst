@@ -30,7 +30,7 @@ First review of the plan
        lanes; an in-flight key equal to a following one enters its select as
        the youngest candidate.
      - TC-MT-02, TC-MT-08
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - DR-02
      - A drop rewound the staging write pointer to the commit pointer and
        threw away a later forwarded packet's beats under DMA back-pressure.
@@ -38,7 +38,7 @@ First review of the plan
      - Packet ranges paired in order with decisions; a drop frees only its
        own range; 16 DMA commands.
      - TC-ST-01, TC-ST-02
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - DR-03
      - A header miss wrote the single-port unexpected macro in C4 while a
        posted receive read it in C2.
@@ -46,14 +46,14 @@ First review of the plan
      - Two-entry write buffer, written in a cycle whose post lane reads
        nothing; posts compare with the buffered entries.
      - TC-MT-03
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - DR-04
      - A posted receive that hits a stored header took a header slot:
        0.75 headers a cycle with such a post every fourth cycle.
      - medium
      - Post lane beside the header lane; only inserts take a header slot.
      - TC-WL-03 (``headers_per_cycle``)
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - DR-05
      - A post to a full bucket could not be held past the port, and stalling
        ``post_ready`` blocked posts of other buckets into a deadlock.
@@ -61,7 +61,7 @@ First review of the plan
      - Fullness decided before entry; overflow queue in posting order; other
        buckets pass.
      - TC-OV-01, TC-OV-02
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - DR-06
      - Bitmap, bytes placed and ACK written at the decision: an errored 4 KB
        packet was acknowledged with 2 KB missing.
@@ -69,7 +69,7 @@ First review of the plan
      - Bitmap, bytes and ACK only after a good end; packets in flight in
        flops.
      - TC-ST-03, TC-ST-04
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - DR-07
      - ``fab_rst_n`` alone tore a configuration word; ``core_rst_n`` alone
        stalled the fabric.
@@ -77,14 +77,14 @@ First review of the plan
      - Cross-synchronised resets; handshakes return to idle; held data loads
        at request start; ERROR response during core reset.
      - TC-RG-03, TC-RG-04, TC-RG-07
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - DR-08
      - Resume records in macros without reset: a continuation after a core
        reset wrote into a reclaimed buffer.
      - high
      - Message state in flops with reset; an idle message ignores the macro.
      - TC-RG-06, TC-RD-02
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - DR-09
      - Staging macros under the posted row left 7.4 um for the select logic
        and blocked M4.
@@ -100,7 +100,7 @@ First review of the plan
      - M6 straps under the top's M8 straps; M7 only as landings; IR fed at
        the landings.
      - sign-off ``ir`` fed at the landings; ``scripts/check_m7_tracks.py``
-     - M7 check passes; IR 4.1% and 6.1% in the run of 19:43, 1.08% and 1.97% after register-file straps and denser landings (``runs/2026-12-20_first_signoff.rst``)
+     - M7 check passes; IR 4.1% and 6.1% in the run of 19:43; 1.08% and 1.97% in the run of 20:49, after register-file straps and denser landings (``runs/2026-12-20_first_signoff.rst``)
    * - DR-11
      - The outline was sized before scan: a 52% start became 58%.
      - medium
@@ -113,7 +113,7 @@ First review of the plan
      - ``hdr_dec_valid`` and ``hdr_dec_drop``; ``decision_cycles`` at the
        ports.
      - every bench run
-     - pass (whole sign-off run of 19:43): ``decision_cycles`` 4 uncontended, at most 7 over all runs
+     - pass (whole sign-off run of 20:49): ``decision_cycles`` 4 uncontended, 5 at most
 
    * - ID
      - Failing case
@@ -130,7 +130,7 @@ First review of the plan
        header key is compared with it; on a match the insert is cancelled
        and the lookup repeated (REQ-MT-08).
      - TC-MT-05
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - SR-2
      - No state ended a message. A retransmission after a lost ACK either
        matched a second receive or was dropped with no ACK, and the message
@@ -140,7 +140,7 @@ First review of the plan
        header and the message state; only a first packet of a new generation
        is matched (REQ-RS-01, REQ-RS-05).
      - TC-RS-01, TC-RS-07, TC-RS-08
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - SR-3
      - Completions read-modify-wrote ``u_rs_lo`` with no read port of their
        own, so two completions lost a bit, and a duplicate racing its
@@ -150,7 +150,7 @@ First review of the plan
        updated by completions and checked in C3, and written back when its
        last packet ends.
      - TC-RS-04, TC-RS-09, TC-BP-04
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - open: TC-RS-04 passes; TC-RS-09 fails in the run of 20:49 (a message's window base lags when its packets end on consecutive cycles), listed in ``signoff/pending``
    * - SR-4
      - A message refused by a full unexpected bucket had no state: either the
        retry was dropped as a late original or late originals were placed.
@@ -159,7 +159,7 @@ First review of the plan
        generation is matched; older packets are dropped (REQ-MT-04,
        REQ-RS-06).
      - TC-OV-04
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - SR-5
      - A receive waiting in the overflow queue never met a header that
        arrived while it waited, and the connection hung.
@@ -167,7 +167,7 @@ First review of the plan
      - A header stored in a bucket with waiting receives makes them repeat
        their unexpected lookup in posting order (REQ-MT-06).
      - TC-OV-03, TC-OV-06
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
+     - pass (whole sign-off run of 20:49)
    * - SR-6
      - Eager packets of a message being pulled were placed, and the pulled
        copies were then dropped as duplicates.
@@ -175,13 +175,7 @@ First review of the plan
      - In pulling, only pulled-data packets are placed; eager ones are late
        originals (REQ-RS-03, REQ-RS-04).
      - TC-RS-01, TC-RS-10
-     - pass (whole sign-off run of 19:43, bench 11 of 11 runs)
-
-Raised and settled by the design
---------------------------------
-
-.. list-table::
-   :header-rows: 1
+     - pass for TC-RS-01 (run of 20:49); TC-RS-10, pulled data accepted in the cycle of its pull, is not reached in that run and fails in a separate build, listed
 
    * - Finding
      - Resolution
@@ -261,3 +255,15 @@ Findings of the project
        filled with logic).
      - Macros move until an M5 track crosses their pins; soft placement
        blockages keep logic out of the register-file channels; 0 markers.
+   * - Whole sign-off of 20:49, bench run ``messages`` (TC-RS-09): message
+       40's one-beat continuations psn 1 to 59 are accepted on consecutive
+       cycles and end well, so its base is 60, but psn 91 (base+31,
+       accepted at cycle 7225) is dropped at cycle 7229, as is psn 90; the
+       same packets 2 to 4 cycles apart pass. The gate-level runs fail alike.
+     - Open: a fault of the payload-end path of ``tme_resume``, not fixed
+       yet; listed in ``signoff/pending``.
+   * - Separate build of the same run (TC-RS-10): pulled data accepted in the
+       cycle in which its receive is accepted and pulls the stored header is
+       dropped as out-of-state, where acceptance order (REQ-MT-01) places it.
+     - Open: listed in ``signoff/pending``; the fix is in the RTL or an
+       exception in REQ-MT-01, since a sender waits for the PULL.
