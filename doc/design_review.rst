@@ -115,6 +115,13 @@ First review of the plan
      - every bench run
      - pass (whole sign-off run of 20:49): ``decision_cycles`` 4 uncontended, 5 at most
 
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
    * - ID
      - Failing case
      - Severity
@@ -176,6 +183,12 @@ First review of the plan
        originals (REQ-RS-03, REQ-RS-04).
      - TC-RS-01, TC-RS-10
      - pass for TC-RS-01 (run of 20:49); TC-RS-10, pulled data accepted in the cycle of its pull, is not reached in that run and fails in a separate build, listed
+
+Raised and settled by the design
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
 
    * - Finding
      - Resolution
