@@ -23,7 +23,10 @@ Results
 
 Passed: lock, size, placement, structure, design, grid, macros, crossings,
 equiv, electrical (13 of 13), parasitics, slack (36 of 36), corners, lvs,
-drc, routing, power, ir. The ``rtl`` check proved its seven comparison items
+drc, routing, power, ir, exceptions, clocks, constrained, sdc and goals
+(verdict: ``SIGNOFF FAIL tme (not signed off): 23 passed; failed: bench,
+coverage, mutants, gatesim, rtl``, 51 minutes). The own checks after it
+(``make checks``, ``make skew``) passed. The ``rtl`` check proved its seven comparison items
 and failed only on the stale open-items row ``tme:rtl:run``, which has since
 been removed. Failed: bench, gatesim (the run ``messages``),
 coverage and mutants (which rerun the bench and stop at that run).
