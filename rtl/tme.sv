@@ -2,7 +2,7 @@
 module tme
   import tme_pkg::*;
 #(
-  parameter int PT_WAYS = 4       // posted-table ways, 3 to 6
+  parameter int PT_WAYS = 3       // posted-table ways, 3 to 6
 ) (
   // HEADER INTERFACE (west)
   input  logic         hdr_valid,

@@ -2,7 +2,7 @@
 module tme_ptab
   import tme_pkg::*;
 #(
-  parameter int PT_WAYS = 4
+  parameter int PT_WAYS = 3
 ) (
   // CLOCK AND RESET
   input  logic                          clk,
