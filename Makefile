@@ -140,3 +140,6 @@ FORCE:
 # Equivalence with the RTL, and CI
 include tools/equiv.mk
 include tools/ci.mk
+
+# Own simulations of the final netlist
+-include tools/netsim.mk
