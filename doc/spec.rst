@@ -634,9 +634,121 @@ Physical plan
 -------------
 
 The block is one flat level. The outline is about 1.6:1 with the long edges
-north and south, sized for 52% utilization from the first synthesis. The top's
+north and south, sized for 52% utilization of the scan-mapped netlist (every
+flop at its scan cell's area, over the core less the macros). The top's
 power grid is drawn on M8 and M9 and is not the block's. The top's M8 straps
 run east to west; VDD straps are centred at y = 5.4 um + 21.6 um k and VSS
 straps at y = 16.2 um + 21.6 um k from the block's origin. The block's M6
 straps lie directly under them, and its supply pins are minimum-width M7
 landings on unreserved M7 tracks over each M6 strap.
+
+Macros
+~~~~~~
+
+Every macro has its pins on its west edge in M4, so its orientation decides
+which side its logic stands on. ``MY`` turns the pins east. The macros are
+placed by role, found by the instance that holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Place
+     - Pins face
+     - Feeds
+   * - ``u_pt_way0``
+     - 16.72 x 84.0
+     - north row, first from the west
+     - east (``MY``), channel A
+     - way 0 compare of the header lane
+   * - ``u_pt_way1``
+     - 16.72 x 84.0
+     - north row, second
+     - west (``R0``), channel A
+     - way 1 compare of the header lane
+   * - ``u_pt_way2``
+     - 16.72 x 84.0
+     - north row, third
+     - west (``R0``), channel B against the back of ``u_pt_way1``
+     - way 2 compare of the header lane
+   * - ``u_ux_way0``
+     - 16.72 x 84.0
+     - north row, back to back with ``u_pt_way2``
+     - east (``MY``), channel C
+     - post-lane compare
+   * - ``u_ux_way1``
+     - 16.72 x 84.0
+     - north row, fifth
+     - west (``R0``), channel C
+     - post-lane compare
+   * - ``u_rs_lo``, ``u_rs_hi``
+     - 8.36 x 33.6
+     - north-east corner, flush with the east edge, facing pair
+     - into their channel
+     - resume record read and write-back
+   * - ``u_ps_0`` to ``u_ps_3``
+     - 8.36 x 33.6
+     - south-east corner, flush with the east and south edges, two facing
+       pairs
+     - into their channels
+     - staging ring, then the DMA output registers
+
+The three posted ways feed the header lane's C3 compare, whose hit vector
+goes to the first-hit select and back as the forwarded invalidation to the
+next header's compare in one cycle. That loop decides the north row. The
+three posted ways stand together at the west end of the row, nearest the
+header ingress, with their compare logic in two channels of 12.96 um:
+channel A between ways 0 and 1, and channel B between the back of way 1 and
+the pins of way 2. The lone way therefore faces the same logic as the pair,
+one macro width (16.72 um) from channel A, and the first-hit select stands
+below channels A and B. Way 2 facing east would put its compare past its own
+back, 30 um further from the select. The unexpected pair stands back to back
+with way 2 (no channel between the backs), with the post-lane compare in
+channel C between its two ways, under the ``post_*`` pins.
+
+The resume pair and the staging pairs stand flush with the east edge. The
+DMA output registers and the response generator stand between them, at the
+east edge, with the ``dma_*`` and ``rsp_*`` pins on the east edge between the
+two macro groups. Staging read data leaves the staging channels northward
+into those registers, and no logic stands between a macro group and the east
+edge. The logic between the north row and the east column holds the
+resume unit and the decision, and the strip south of the north row holds
+the ingress, the select and the registered payload path, so M4 there stays
+free for the east-west 256-bit buses.
+
+Channels between two facing register files are kept free of logic by soft
+placement blockages, because the router needs their tracks to reach the pins
+of both edges. Every macro has a halo of 1.08 um and stands on the row, site
+and M4 track grids, with an M5 track crossing its pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``hdr_*`` below the north row, ``pl_*`` south of them
+   * - North
+     - ``post_*``, over channel C
+   * - East
+     - ``rsp_*`` and ``dma_*``, between the resume pair and the staging pairs
+   * - South
+     - ``ahb_*``, ``core_clk``, ``fab_clk``, resets, ``scan_*``
+
+Estimates for the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The north row is 5 x 16.72 um of macros and three 12.96 um channels, about
+123 um with halos. The east column is two facing register-file pairs, about
+51 um. The core at 52% is estimated from the four-way synthesis (about
+12,200 um2 of scan-mapped cells, 66,000 cells) scaled by the three-way cell
+count (59,300), about 11,000 um2, plus 8,700 um2 of macros: about
+29,800 um2, or 218 x 137 um at 1.6:1. The north row and the east column
+together need about 180 um of the 218, which leaves about 38 um between them
+for the resume unit and the decision logic. The floorplan stage computes the
+outline from the netlist it reads, so these figures are checked by its
+report.
