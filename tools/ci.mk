@@ -1,18 +1,5 @@
-# Continuous integration: make ci THREADS=8 (.ci/run). Included by the Makefile, after tools/equiv.mk.
-# Steps, each timed into $(CI_DIR)/steps.txt:
-#   signoff     sign-off's lock, design and bench checks (add mutants once the bench passes)
-#   model       the reference model's tests
-#   flow        the flow through global placement; its stages stop on an unconstrained endpoint, a constraint
-#               that matches nothing or an illegal macro, and flow/check_supply_nets.tcl on a supply pin
-#               off VDD or VSS
-#   equiv       equivalence of the netlist of global placement with the RTL
-#   early       sign-off's early checks on the DEF of global placement
-#   floorplan   floorplan and scan targets on the DEF of detailed placement: chains exist from the scan
-#               stitch on, but only legalisation moves cells out of the macros' keep-outs, which the
-#               check counts (CI_FLOORPLAN_STAGE=5_scan_stitch checks the stitched DEF)
-# signoff and model run whatever the others give; the flow's steps stop at the first that fails, and those
-# that follow are listed as not run. Any step that fails or does not run fails CI.
-
+# A flow step that fails stops the flow steps after it, which then count as failed; the sign-off and model
+# steps run whatever happens
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 CI_DIR = build/ci
 CI_STEPS := signoff model flow equiv early floorplan
@@ -59,7 +46,6 @@ ci-floorplan: $(BUILD)/$(CI_FLOORPLAN_STAGE).def
 	python3 scripts/check_floorplan.py $<
 
 # DEF OF CHECKPOINTS
-# Detailed placement writes its own
 CI_DEF_STAGES := 4_global_place 5_scan_stitch
 $(CI_DEF_STAGES:%=$(BUILD)/%.def): $(BUILD)/%.def: $(BUILD)/%.odb FORCE
 	@$(STAMP) $(BUILD)/$*.def.stamp --in flow/write_view.tcl flow/settings.tcl $< \

@@ -1,19 +1,12 @@
-# Equivalence of the netlists with the RTL by eqcheck. Included by the Makefile, after its variables.
-#   make equiv-synth   RTL against $(BUILD)/1_synth.v
-#   make equiv-place   RTL against the netlist of the last placement stage that ran (EQUIV_STAGE), in two
-#                      jobs: RTL against the netlist of synthesis, then that netlist against the placed one,
-#                      register by register. Both must pass.
-# Only exit 0 passes: 1 is a difference, 2 no answer, 3 to 5 a refused input or a tool that could not run.
-
 EQUIV_TOP := tme
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
-# Job folders: eqcheck refuses paths through a symbolic link (build/ is one) and inputs in its working
-# folder, so each job runs in the resolved folder with its inputs in in/
+# eqcheck refuses a path through a symbolic link (build/ is one) and inputs in its working folder, so each
+# job runs in the resolved folder with its inputs in in/
 EQUIV_DIR = $(BUILD)/equiv
 
 # LIBRARIES
-# Those of synthesis (RVT first, for the units; the macros last), so the macros are boxes compared at their pins
+# Macros last, so they stay boxes compared at their pins
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS = $(sort $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_*.lib*)) \
     $(sort $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*)) \
@@ -31,16 +24,15 @@ EQUIV_OPEN_PINS := SDF*:SI
 EQUIV_COPY = python3 tools/equiv_netlist.py
 
 # PLACED NETLIST
-# The placement stage whose checkpoint was written last when make starts, unless named (CI names
-# 4_global_place); fixed then, so that stages rebuilt on the way do not change it
+# The newest placement checkpoint when make starts, unless named, so that stages rebuilt on the way do not
+# change it
 EQUIV_PLACE_STAGES := 4_global_place 5_scan_stitch 6_place
 ifndef EQUIV_STAGE
 EQUIV_STAGE := $(or $(basename $(notdir $(firstword $(shell ls -t $(EQUIV_PLACE_STAGES:%=$(BUILD)/%.odb) 2>/dev/null)))),6_place)
 endif
 
 # JOBS
-# Two clocks: control_rule off, so glitches on clocks and resets and the crossings between core_clk and fab_clk
-# are not checked by these jobs (the crossings are sign-off's clock-domain check).
+# control_rule is off because of the two clocks, so these jobs leave glitches and the crossings unchecked
 define EQUIV_COMMON_KEYS
 verilog_design1_top: '$(EQUIV_TOP)'
 verilog_design2_top: '$(EQUIV_TOP)'
@@ -54,8 +46,7 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
-# RTL against the netlist of synthesis, as gatesyn's reference (help ref), with its hints; the clock gates
-# of synthesis stand for the enables of their flops
+# RTL against synthesis
 define EQUIV_RTL_JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -68,17 +59,16 @@ hints: ['in/hints']
 $(EQUIV_COMMON_KEYS)
 endef
 
-# Netlist of synthesis against a placed netlist, register by register
+# Synthesis against placement
 define EQUIV_NETLIST_JOB
 input_paths: ['in/golden.v', 'in/net.v']
 registers: paired
 $(EQUIV_COMMON_KEYS)
 endef
 
-# The recipes write the jobs from the environment
 export EQUIV_RTL_JOB EQUIV_NETLIST_JOB
 
-# Runs the job in folder $(1), prints its verdict and keeps eqcheck's exit code
+# Only exit 0 passes: 2 is no answer
 define equiv_run
 cd -P $(1) && { $(EQUIV) --config job.yaml > run.out 2>&1; status=$$?; \
     grep -h 'Verdict' eqcheck.log run.out 2>/dev/null | tail -1; \

@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist for the equivalence job.
-
-equiv_netlist.py IN.v OUT.v --top TOP [--remove-port PORT].. [--tie-open CELL:PIN]..
-
---remove-port: an output of the top that the reference lacks (scan outputs). It
-leaves the port list, its declaration becomes a wire, and its connections stay.
-A port that is missing or not an output stops the copy.
---tie-open: where an instance of a cell that matches CELL (glob) leaves PIN open,
-the pin is tied low (scan inputs before stitching, which the check refuses as
-undriven; with the scan enable held low no flop reads them). The count is printed.
-"""
 import argparse
 import fnmatch
 import re
@@ -70,12 +59,12 @@ def tie_open(text, rules):
 
 
 def main(argv):
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--remove-port", action="append", default=[])
-    parser.add_argument("--tie-open", action="append", default=[])
+    parser.add_argument("--remove-port", action="append", default=[], help="output of the top that the reference lacks")
+    parser.add_argument("--tie-open", action="append", default=[], help="CELL:PIN left open, tied low")
     options = parser.parse_args(argv)
     with open(options.source) as handle:
         text = handle.read()

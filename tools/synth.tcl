@@ -1,4 +1,3 @@
-# Synthesis of tme by gatesyn. Words: FILELIST SDC OUT_DIR THREADS [TOP]
 lassign $argv file_list sdc_file out_dir threads top
 if {$top eq ""} { set top tme }
 set platform $env(FLOW_HOME)/platforms/asap7
@@ -7,7 +6,7 @@ set_thread_count $threads
 file mkdir $out_dir/reports
 
 # LIBRARIES
-# Slow corner, RVT first so that it sets the units; the macros' views come last
+# RVT first, since the first library sets the units
 foreach vt {RVT LVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
 }
@@ -22,14 +21,12 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 flow_source $platform/setRC.tcl
 
 # CELLS
-# Every flop must have a scan twin (SDFH, SDFL): no DFFHQx4, no set or clear flops, no latches.
-# Scan flops are placed later; the smallest cells hinder pin access.
-# The full adder cell is slow at SS (over 200 ps from its sum pin) and has one size only.
+# Only flops with a scan twin, since the scan swap replaces every flop. The full adder is barred because it
+# takes over 200 ps from its sum pin at SS and comes in one size.
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* FAx1_* *x1p*_ASAP7* *xp*_ASAP7*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # SOURCES
-# The list holds one file a line, relative to the repository, with // or # comments and +incdir+
 set sources {}
 set includes {}
 set channel [open $file_list]
@@ -49,7 +46,7 @@ foreach folder $includes { lappend include_words -include $folder }
 read_rtl -top $top {*}$include_words $sources
 
 # REGISTERS
-# Registers pair one to one with the source, in their own polarity, for the equivalence and RTL checks
+# Keep every register under its own name and polarity, or sign-off's RTL check cannot pair them
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -65,7 +62,6 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # BUILD
 synthesize -effort medium
 write_netlist -flat -paths $out_dir/1_synth.v
-# Hints of the clock gates for the equivalence check (tools/equiv.mk)
 write_hints $out_dir/1_synth_hints
 
 # REPORTS
