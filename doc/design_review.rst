@@ -184,6 +184,71 @@ Second review of the plan
      - TC-RS-01, TC-RS-10
      - pass for TC-RS-01 (run of 20:49); TC-RS-10, pulled data accepted in the cycle of its pull, is not reached in that run and fails in a separate build, listed
 
+Review of the first full pass
+-----------------------------
+
+Findings on the project as it stood after its second whole sign-off
+(commit 3fd1480).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R-01
+     - Four posted ways gave 65,947 cells after synthesis against the
+       requirements' estimate of about 50,000; three ways gave 59,298, the
+       value nearest the estimate within the accepted 3 to 6.
+     - medium
+     - ``PT_WAYS`` = 3 (11 macros); floorplan for five 256x128 macros on
+       the north row, reviewed below (R3-xx); bench and model at three
+       ways, one short run at 4 and 6 ways.
+     - synthesis and layout of the frozen RTL; ``make ways``
+     - open
+   * - R-02
+     - The resume and staging column stood about 30 um west of the east
+       edge, while the DMA and response pins are on that edge.
+     - low
+     - Staging pairs flush with the east and south edges, the DMA output
+       registers between them and the east pins.
+     - floorplan check ``regfile_off_edge`` fault; routed picture
+     - open
+   * - R-03
+     - The first whole sign-off read ``core_clk`` insertion from 177 to
+       286 ps at SS, with no cause given.
+     - medium
+     - Cause found and reported by clock and corner, with the hold buffers
+       it costs.
+     - ``make skew`` on the routed layout
+     - open
+   * - R-04
+     - VSS IR 1.97% of 2%, and hold +5 ps at FF on one layout: no margin
+       left for the next change.
+     - medium
+     - Margin on both on the new layout.
+     - sign-off ``ir`` and ``slack``
+     - open
+   * - R-05
+     - The ``[[fault]]`` entries had not run in a whole sign-off.
+     - low
+     - Run in the next whole sign-off.
+     - sign-off ``faults``
+     - open
+   * - R-06
+     - Flow scripts, the CI make include and the Python checks opened with
+       headers of inputs, outputs and steps; the verification plan named a
+       list of misses that does not exist.
+     - low
+     - Headers and summaries removed; misses are listed in
+       ``signoff/pending``.
+     - reading
+     - open
+
 Raised and settled by the design
 --------------------------------
 
