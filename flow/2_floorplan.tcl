@@ -1,6 +1,3 @@
-# Floorplan: outline, macros, rows, taps, tracks, pins and power grid.
-# Inputs: $build_dir/1_synth.v, constraints/tme_func.sdc, flow/settings.tcl, flow/common.tcl.
-# Outputs: reports/2_floorplan.txt. Checkpoint: $build_dir/2_floorplan.odb
 source flow/settings.tcl
 source flow/common.tcl
 
@@ -122,7 +119,7 @@ close $channel
 
 # MACRO PLACEMENT
 # A macro pin is a 24 nm square on the macro's edge, so the router reaches it only if an M5 track crosses it:
-# the macro moves east a site at a time until one does. Returns the x where it stands.
+# the macro moves a site at a time (east, or west with a negative step) until one does
 set m5_grid [$block findTrackGrid [$tech findLayer M5]]
 lassign [lrange [$m5_grid getGridX] 0 1] m5_first m5_second
 set m5_pitch [expr {$m5_second - $m5_first}]
@@ -135,12 +132,12 @@ proc pins_on_track {inst} {
     }
     return 1
 }
-proc place_at {inst x y orient} {
+proc place_at {inst x y orient {direction 1}} {
     $inst setOrient $orient
     for {set step 0} {$step < 32} {incr step} {
         $inst setLocation [dbu $x] [dbu $y]
         if {[pins_on_track $inst]} break
-        set x [expr {$x + $::site_width}]
+        set x [expr {$x + $direction * $::site_width}]
     }
     if {![pins_on_track $inst]} {
         error "floorplan: no place near x = $x um puts the pins of [$inst getName] on M5 tracks"
@@ -149,42 +146,54 @@ proc place_at {inst x y orient} {
     return $x
 }
 proc site_up {x} { expr {$::core_x0 + [snap_up [expr {$x - $::core_x0}] $::site_width]} }
+proc site_down {x} { expr {$::core_x0 + [snap_down [expr {$x - $::core_x0}] $::site_width]} }
 
-# North row: facing pairs from the west edge, posted ways first; a macro's pins face its pair's channel
-set north_y [expr {$core_y0 + $north_offset}]
-set north_pairs {}
-for {set index 0} {$index < [llength $posted_ways]} {incr index 2} {
-    lappend north_pairs [lrange $posted_ways $index [expr {$index + 1}]]
+# North row from the west edge: posted ways in facing pairs, then the unexpected pair back to back with the
+# last way. A lone last way faces west across a channel against the back of the pair before it, so that its
+# compare stands beside the pair's, next to the first-hit select. Each entry: macro, orientation, space before.
+set north_row {}
+foreach {west east} $posted_ways {
+    if {$east eq ""} {
+        lappend north_row [list $west R0 $ram_channel]
+        continue
+    }
+    lappend north_row [list $west MY $ram_pair_gap] [list $east R0 $ram_channel]
 }
-lappend north_pairs $unexpected_ways
+lassign $unexpected_ways unexpected_west unexpected_east
+lappend north_row [list $unexpected_west MY $ram_pair_gap] [list $unexpected_east R0 $ram_channel]
+
+set north_y [expr {$core_y0 + $north_offset}]
 set x $core_x0
-foreach pair $north_pairs {
-    lassign $pair west east
-    set x [place_at $west $x $north_y MY]
-    set x [site_up [expr {$x + $ram_width + $ram_channel}]]
-    if {$east eq ""} continue
-    set x [place_at $east $x $north_y R0]
-    set x [site_up [expr {$x + $ram_width + $ram_pair_gap}]]
+foreach entry $north_row {
+    lassign $entry inst orient space
+    if {$x > $core_x0} { set x [site_up [expr {$x + $space}]] }
+    set x [place_at $inst $x $north_y $orient]
+    set x [site_up [expr {$x + $ram_width}]]
 }
 set north_row_end $x
 
-# East column: the resume pair at the top, the staging pairs flush with the south edge
-set column_x [site_up [expr {$north_row_end + $column_gap}]]
+# East column, flush with the east edge: the resume pair at the top, the staging pairs at the bottom.
+# Pairs are laid from the east edge westwards; each returns the x of its west edge.
+proc place_pairs_from_east {macros y} {
+    set x [site_down [expr {$::core_x1 - $::regfile_width}]]
+    foreach {east west} [lreverse $macros] {
+        set x [place_at $east $x $y R0 -1]
+        set x [site_down [expr {$x - $::regfile_channel - $::regfile_width}]]
+        set x [place_at $west $x $y MY -1]
+        set column_west $x
+        set x [site_down [expr {$x - $::regfile_pair_gap - $::regfile_width}]]
+    }
+    return $column_west
+}
 set resume_y [expr {$core_y0 + [snap_down [expr {$core_y1 - $regfile_height - $core_y0}] $grid_step]}]
-set x $column_x
-set x [place_at [lindex $resume_macros 0] $x $resume_y MY]
-set x [site_up [expr {$x + $regfile_width + $regfile_channel}]]
-place_at [lindex $resume_macros 1] $x $resume_y R0
-set x $column_x
-foreach {west east} $staging_macros {
-    set x [place_at $west $x $core_y0 MY]
-    set x [site_up [expr {$x + $regfile_width + $regfile_channel}]]
-    set x [place_at $east $x $core_y0 R0]
-    set x [site_up [expr {$x + $regfile_width + $regfile_pair_gap}]]
+set resume_x [place_pairs_from_east $resume_macros $resume_y]
+set staging_x [place_pairs_from_east $staging_macros $core_y0]
+set column_x [expr {min($resume_x, $staging_x)}]
+if {$column_x - $north_row_end < $column_gap} {
+    error "floorplan: the east column at $column_x um leaves less than $column_gap um after the north row ($north_row_end um)"
 }
-if {$x > $core_x1} {
-    error "floorplan: the east column ends at $x um, past the core's edge at $core_x1 um"
-}
+puts [format "floorplan: north row ends at %.2f um, east column starts at %.2f um, core edge %.2f um" \
+    $north_row_end $column_x $core_x1]
 
 # PIN CHANNELS
 # The channel between two facing register-file macros carries the wires of both pin edges; filled with logic it
@@ -234,7 +243,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# West below the north row, east from the north, posted descriptors over the unexpected pair,
+# West below the north row, east between the resume and staging macros, posted descriptors over channel C,
 # the rest on the south edge away from the staging macros; clocks at fixed places on the south edge
 proc ports_like {patterns} {
     set found {}
@@ -252,15 +261,24 @@ set_io_pin_constraint -region left:[interval [expr {$west_split + 0.5}] $north_b
     -group -order -pin_names [ports_like {hdr_valid hdr_ready hdr_dec_* hdr_data*}]
 set_io_pin_constraint -region left:[interval [expr {$core_y0 + 1.0}] [expr {$west_split - 0.5}]] \
     -group -order -pin_names [ports_like {pl_valid pl_ready pl_last pl_err pl_keep* pl_data*}]
-set east_split [expr {$core_y1 - 0.3 * $core_height}]
-set_io_pin_constraint -region right:[interval $east_split [expr {$core_y1 - 1.0}]] \
-    -group -order -pin_names [ports_like {rsp_valid rsp_ready rsp_data*}]
-set_io_pin_constraint -region right:[interval [expr {$core_y0 + 1.0}] [expr {$east_split - 1.0}]] \
-    -group -order -pin_names [ports_like {dma_tvalid dma_tready dma_tlast dma_tkeep* dma_tuser* dma_tdata*}]
-set unexpected_x0 [microns [[[lindex $unexpected_ways 0] getBBox] xMin]]
-set unexpected_x1 [microns [[[lindex $unexpected_ways 1] getBBox] xMax]]
-set_io_pin_constraint -region top:[interval $unexpected_x0 $unexpected_x1] \
+
+# Responses under the resume pair, DMA above the staging pairs, each with its share of the edge
+set response_ports [ports_like {rsp_valid rsp_ready rsp_data*}]
+set dma_ports [ports_like {dma_tvalid dma_tready dma_tlast dma_tkeep* dma_tuser* dma_tdata*}]
+set east_low [expr {$core_y0 + $regfile_height + $macro_halo + 1.0}]
+set east_high [expr {$resume_y - $macro_halo - 1.0}]
+set east_split [expr {$east_low + ($east_high - $east_low) * [llength $dma_ports] \
+    / ([llength $dma_ports] + [llength $response_ports])}]
+set_io_pin_constraint -region right:[interval [expr {$east_split + 0.5}] $east_high] \
+    -group -order -pin_names $response_ports
+set_io_pin_constraint -region right:[interval $east_low [expr {$east_split - 0.5}]] \
+    -group -order -pin_names $dma_ports
+
+set channel_c_x0 [microns [[[lindex $unexpected_ways 0] getBBox] xMax]]
+set channel_c_x1 [microns [[[lindex $unexpected_ways 1] getBBox] xMin]]
+set_io_pin_constraint -region top:[interval [expr {$channel_c_x0 + 0.5}] [expr {$channel_c_x1 - 0.5}]] \
     -group -order -pin_names [ports_like {post_valid post_ready post_data*}]
+
 set south_x1 [expr {$column_x - 2.0}]
 set_io_pin_constraint -region bottom:[interval [expr {$core_x0 + 2.0}] [expr {0.45 * $south_x1}]] \
     -group -order -pin_names [ports_like {ahb_*}]
@@ -302,7 +320,7 @@ add_pdn_connect -grid rams -layers {M4 M5}
 # A register file draws about 6 mW on 8.4 um, where one pair of core straps dropped over 4%: it gets straps of
 # its own, clear of both edges, so that its pin edge keeps its M5 tracks
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_master_name -halo $halo
-add_pdn_stripe -grid regfiles -layer M5 -width $m5_strap_width -spacing $regfile_strap_spacing \
+add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing $regfile_strap_spacing \
     -pitch $regfile_strap_pitch -offset $regfile_strap_offset -number_of_straps $regfile_strap_count
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
@@ -347,7 +365,8 @@ foreach net_name {VDD VSS} {
         if {abs($steps - round($steps)) > 1e-6} {
             error "floorplan: $net_name strap on M6 at y = $y um is not under the top's M8 strap"
         }
-        for {set x [expr {$x_low + $landing_pitch / 2.0}]} {$x < $x_high - 1.0} {set x [expr {$x + $landing_pitch}]} {
+        for {set x [expr {$x_low + $landing_pitch / 2.0}]} {$x < $x_high - 1.0} {set x [expr {$x + $pitch}]} {
+            set pitch [expr {$x < $column_x - $landing_pitch ? $landing_pitch : $column_landing_pitch}]
             set track [landing_x $x]
             set x1 [dbu [expr {$track - $landing_width / 2.0}]]
             set x2 [dbu [expr {$track + $landing_width / 2.0}]]

@@ -38,7 +38,7 @@ set ram_pair_gap 0.0
 set regfile_channel 8.64
 # A register file is not a whole number of sites wide, so the pairs stand two sites apart rather than 10 nm
 set regfile_pair_gap 0.108
-# Logic strip between the north row and the east column
+# Least logic strip between the north row and the east column
 set column_gap 8.64
 set macro_halo 1.08
 
@@ -61,14 +61,19 @@ set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
-# Register-file straps, from the macro's origin: seven pairs end 0.94 um and 1.06 um inside its edges
+# Register-file straps, from the macro's origin: seven pairs end 0.952 um inside both edges. They are nearly twice
+# the core straps' width because one VSS strap on M6 crosses each register file, and the drop to its far end
+# along these straps set the VSS figure.
+set regfile_strap_width 0.216
 set regfile_strap_pitch 0.96
-set regfile_strap_spacing 0.36
-set regfile_strap_offset 1.0
+set regfile_strap_spacing 0.264
+set regfile_strap_offset 1.06
 set regfile_strap_count 7
 set landing_length 1.728
 # Four landings in each 10.8 um: at one in 10.8 um, those beside the register files carried 7.5 mA each
 set landing_pitch 2.7
+# Twice as dense over the register-file column, which stands at the east edge where the straps end
+set column_landing_pitch 1.35
 set landing_cut_pitch 0.08
 
 # PLACEMENT
@@ -87,9 +92,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 # Sign-off allows 60 ps at the typical corner; this is the slow corner's
 set clock_sink_slew 75
-set hold_margin 10
-# Sign-off's extraction read hold about 3 ps worse than the router's
-set routed_hold_margin 8
+set hold_margin 15
+# Sign-off's extraction read hold up to 6 ps worse than the router's, and sign-off should keep 10 ps
+set routed_hold_margin 16
 # Slew kept in hand by the repairs after the tree
 set slew_margin 10
 
