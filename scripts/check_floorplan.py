@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of the placed block and of the flow's settings.
-
-Macros are told apart by master and, where their names allow, by unit
-(pt_way, ux_way, u_rs_, u_ps_); otherwise they are paired by position. A
-macro's pin side is taken from its LEF pins after orientation. The scan chains
-are traced through the DEF's nets from every scan_in port, through buffers and
-inverters, to the scan_out ports, and each flop's clock back to its port.
-"""
-
 import argparse
 import fnmatch
 import os
@@ -129,8 +120,7 @@ def classify(components, keys):
     return groups, rest
 
 
-def check_pairs(name, members, boxes, sides, arguments, report, units):
-    """Members sorted west to east pair up; each pair's pins face each other across a channel."""
+def check_pairs(name, members, boxes, sides, arguments, report, units, lone_side=None):
     members = sorted(members, key=lambda component: boxes[component.name][0])
     pairs = 0
     for index in range(0, len(members) - 1, 2):
@@ -146,7 +136,12 @@ def check_pairs(name, members, boxes, sides, arguments, report, units):
             report.fail(f"{name} pair {west.name} and {east.name}: channel {channel:.2f} um below "
                         f"{arguments.min_channel} um")
     if len(members) % 2:
-        report.note(f"{name}: {members[-1].name} has no partner ({len(members)} macros)")
+        lone = members[-1]
+        report.note(f"{name}: {lone.name} {lone.orient} pins {sides[lone.name]} has no partner "
+                    f"({len(members)} macros)")
+        if lone_side and sides[lone.name] != lone_side:
+            report.fail(f"{name}: the lone macro {lone.name} ({lone.orient}) has its pins {sides[lone.name]}, "
+                        f"not {lone_side} towards the pair before it")
     return pairs
 
 
@@ -235,11 +230,19 @@ def check_macros(lef, layout, arguments, report):
                     "paired by position")
         check_pairs("RAM", rams, boxes, sides, arguments, report, units)
     else:
-        check_pairs("posted", groups["pt_way"], boxes, sides, arguments, report, units)
+        check_pairs("posted", groups["pt_way"], boxes, sides, arguments, report, units, lone_side="west")
         check_pairs("unexpected", groups["ux_way"], boxes, sides, arguments, report, units)
         if groups["pt_way"] and groups["ux_way"]:
-            if max(boxes[c.name][2] for c in groups["pt_way"]) > min(boxes[c.name][0] for c in groups["ux_way"]):
+            last_way = max(groups["pt_way"], key=lambda component: boxes[component.name][2])
+            first_unexpected = min(groups["ux_way"], key=lambda component: boxes[component.name][0])
+            gap = (boxes[first_unexpected.name][0] - boxes[last_way.name][2]) / units
+            report.note(f"back to back: {last_way.name} pins {sides[last_way.name]} | {gap:.2f} um | "
+                        f"{first_unexpected.name} pins {sides[first_unexpected.name]}")
+            if max(boxes[c.name][2] for c in groups["pt_way"]) > boxes[first_unexpected.name][0]:
                 report.fail("the posted ways are not all west of the unexpected ways")
+            elif gap >= arguments.min_channel:
+                report.fail(f"{gap:.2f} um between the last posted way {last_way.name} and the unexpected pair, "
+                            "which stand back to back")
         if len(groups["ux_way"]) != 2:
             report.fail(f"{len(groups['ux_way'])} unexpected-store RAMs, the plan has 2")
 
@@ -263,6 +266,14 @@ def check_macros(lef, layout, arguments, report):
         gap = boxes[component.name][1] - core[1]
         if gap > tolerance:
             report.fail(f"staging macro {component.name} bottom edge {gap / units:.2f} um above the core's south edge")
+    for key, title in (("u_rs_", "resume"), ("u_ps_", "staging")):
+        if not groups[key]:
+            continue
+        gap = core[2] - max(boxes[component.name][2] for component in groups[key])
+        figure(f"{title}_east_gap_um", gap / units)
+        if gap > tolerance:
+            report.fail(f"the {title} macros stand {gap / units:.2f} um west of the core's east edge, "
+                        "not flush with it")
     check_pairs("resume", groups["u_rs_"], boxes, sides, arguments, report, units)
     check_pairs("staging", groups["u_ps_"], boxes, sides, arguments, report, units)
 
@@ -301,7 +312,41 @@ def parse_pin_rules(text):
     return rules
 
 
-def check_pins(layout, arguments, report):
+def check_pin_spans(lef, layout, report):
+    units = layout.units
+    boxes = {unescape(component.name).lower(): layout.component_box(component, lef)
+             for component in layout.components.values()
+             if lef.macro(component.master).kind == "block" and component.placed}
+    staging = [box for name, box in boxes.items() if "u_ps_" in name]
+    resume = [box for name, box in boxes.items() if "u_rs_" in name]
+    unexpected = sorted((box for name, box in boxes.items() if "ux_way" in name), key=lambda box: box[0])
+    spans = []
+    if staging and resume:
+        spans.append((("dma_*", "rsp_*"), 1, max(box[3] for box in staging), min(box[1] for box in resume),
+                      "between the staging and resume macros"))
+    else:
+        report.fail("no staging or resume macros to bound the east pins by")
+    if len(unexpected) == 2:
+        spans.append((("post_*",), 0, unexpected[0][2], unexpected[1][0], "over channel C"))
+    else:
+        report.fail(f"{len(unexpected)} unexpected-store RAMs, so channel C is not known")
+    for patterns, axis, low, high, where in spans:
+        outside = []
+        for pin in layout.pins.values():
+            if pin.is_supply or not any(fnmatch.fnmatchcase(pin.name, pattern) for pattern in patterns):
+                continue
+            shapes = pin.absolute_shapes()
+            if not shapes:
+                continue
+            if min(rect[axis] for _, rect in shapes) < low or max(rect[axis + 2] for _, rect in shapes) > high:
+                outside.append(pin.name)
+        figure(f"pins_outside_span_{patterns[0].rstrip('_*')}", len(outside))
+        if outside:
+            report.fail(f"{len(outside)} pins of {', '.join(patterns)} not {where} ({low / units:.2f} to "
+                        f"{high / units:.2f} um), e.g. {sorted(outside)[:5]}")
+
+
+def check_pins(lef, layout, arguments, report):
     units = layout.units
     die = layout.die
     rules = parse_pin_rules(arguments.pin_sides)
@@ -345,6 +390,7 @@ def check_pins(layout, arguments, report):
         report.note(f"  {text}")
     if wrong:
         report.fail(f"{len(wrong)} pins not on their edge")
+    check_pin_spans(lef, layout, report)
 
 
 # ROUTING LAYERS
@@ -574,7 +620,7 @@ def check_settings(lef, arguments, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed (or routed) DEF of the block")
     add_lef_arguments(parser)
     parser.add_argument("--aspect-min", type=float, default=1.5)
@@ -612,7 +658,7 @@ def main():
         ("outline", lambda: check_outline(layout, arguments, report)),
         ("utilization", lambda: check_utilization(lef, layout, arguments, report)),
         ("macros", lambda: check_macros(lef, layout, arguments, report)),
-        ("pins", lambda: check_pins(layout, arguments, report)),
+        ("pins", lambda: check_pins(lef, layout, arguments, report)),
         ("layers", lambda: check_layers(lef, layout, report)),
         ("scan", lambda: check_scan(lef, layout, arguments, report)),
         ("settings", lambda: check_settings(lef, arguments, report)),

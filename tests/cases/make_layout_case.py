@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Write a placed DEF in the block's floorplan that every layout check passes.
-
-The case has the plan's outline, its twelve macros, pins on their edges,
-24 stitched scan chains, padded scan flops at 52% utilization, the reserved
-M7 tracks left out, M6 straps with M7 supply landings and a few routed M7
-wires on free tracks. It is the known-good input of the checks' self-test
-(tests/cases/run_cases.py) and of the fault builders' self-test.
-
-Usage: make_layout_case.py OUTPUT.def
-"""
-
 import sys
 
 UNITS = 1000
@@ -27,6 +16,7 @@ REGFILE = (8360, 33600)
 HALO = 1080
 RAM_CHANNEL = 12960
 REGFILE_CHANNEL = 8640
+REGFILE_PAIR_GAP = 108
 COLUMN_GAP = 8640
 
 FLOP = 1350
@@ -44,28 +34,27 @@ RESERVED_INDEX = 2
 
 
 def macros():
-    """(name, master, x, y, orient) as the plan places them."""
     result = []
     top = CORE[3]
     x = CORE[0] + 2160
-    for names in (("u_ptab/u_pt_way0/u_ram", "u_ptab/u_pt_way1/u_ram"),
-                  ("u_ptab/u_pt_way2/u_ram", "u_ptab/u_pt_way3/u_ram"),
-                  ("u_uxs/u_ux_way0/u_ram", "u_uxs/u_ux_way1/u_ram")):
-        result.append((names[0], "fakeram_256x128", x, top - RAM[1], "FN"))
-        x += RAM[0] + RAM_CHANNEL
-        result.append((names[1], "fakeram_256x128", x, top - RAM[1], "N"))
+    north_row = (("u_ptab/u_pt_way0/u_ram", "FN", 0), ("u_ptab/u_pt_way1/u_ram", "N", RAM_CHANNEL),
+                 ("u_ptab/u_pt_way2/u_ram", "N", RAM_CHANNEL), ("u_uxs/u_ux_way0/u_ram", "FN", 0),
+                 ("u_uxs/u_ux_way1/u_ram", "N", RAM_CHANNEL))
+    for name, orient, space in north_row:
+        x += space
+        result.append((name, "fakeram_256x128", x, top - RAM[1], orient))
         x += RAM[0]
-    column = x + COLUMN_GAP
-    result.append(("u_resume/u_rs_lo/u_rf", "fakeregfile_128x64", column, top - REGFILE[1], "FN"))
-    result.append(("u_resume/u_rs_hi/u_rf", "fakeregfile_128x64", column + REGFILE[0] + REGFILE_CHANNEL,
-                   top - REGFILE[1], "N"))
-    x = column
-    for index in range(0, 4, 2):
-        result.append((f"u_stage/u_ps_{index}/u_rf", "fakeregfile_128x64", x, CORE[1], "FN"))
-        x += REGFILE[0] + REGFILE_CHANNEL
-        result.append((f"u_stage/u_ps_{index + 1}/u_rf", "fakeregfile_128x64", x, CORE[1], "N"))
-        x += REGFILE[0]
-    assert x <= CORE[2], "east column does not fit"
+    row_end = x
+    east = CORE[0] + (CORE[2] - CORE[0] - REGFILE[0]) // SITE * SITE
+    for names, y in ((("u_resume/u_rs_lo/u_rf", "u_resume/u_rs_hi/u_rf"), top - REGFILE[1]),
+                     (("u_stage/u_ps_0/u_rf", "u_stage/u_ps_1/u_rf", "u_stage/u_ps_2/u_rf", "u_stage/u_ps_3/u_rf"),
+                      CORE[1])):
+        x = east
+        for index, name in enumerate(reversed(names)):
+            result.append((name, "fakeregfile_128x64", x, y, "N" if index % 2 == 0 else "FN"))
+            space = REGFILE_CHANNEL if index % 2 == 0 else REGFILE_PAIR_GAP
+            x = x - space - REGFILE[0]
+        assert x + REGFILE[0] + REGFILE_PAIR_GAP >= row_end + COLUMN_GAP, "east column does not fit"
     return result
 
 
@@ -95,12 +84,19 @@ def ports():
     outputs = ("hdr_ready", "hdr_dec_valid", "hdr_dec_drop", "pl_ready", "dma_tvalid", "dma_tlast", "dma_tdata",
                "dma_tkeep", "dma_tuser", "rsp_valid", "rsp_data", "post_ready", "ahb_hreadyout", "ahb_hresp",
                "ahb_hrdata", "scan_out")
+    placed = {name: (x, y) for name, _, x, y, _ in macros()}
+    spans = {
+        "west": (10000, HEIGHT - 10000),
+        "south": (10000, WIDTH - 10000),
+        "east": (CORE[1] + REGFILE[1] + 2000, CORE[3] - REGFILE[1] - 2000),
+        "north": (placed["u_uxs/u_ux_way0/u_ram"][0] + RAM[0] + 500, placed["u_uxs/u_ux_way1/u_ram"][0] - 500),
+    }
     result = []
     for side, names in groups.items():
-        length = WIDTH if side in ("north", "south") else HEIGHT
-        step = (length - 20000) // len(names)
+        start, end = spans[side]
+        step = (end - start) // len(names)
         for index, name in enumerate(names):
-            offset = 10000 + index * step
+            offset = start + index * step
             direction = "OUTPUT" if name.split("[")[0] in outputs else "INPUT"
             if side == "west":
                 result.append((name, direction, "M4", (0, 12 + (offset // 48) * 48), "E"))
@@ -139,7 +135,7 @@ def place_cells(boxes, count):
 
 def main():
     if len(sys.argv) != 2:
-        print(__doc__)
+        print("usage: make_layout_case.py OUTPUT.def")
         return 1
     placed = macros()
     boxes = keepouts(placed)

@@ -1,18 +1,10 @@
 #!/usr/bin/env python3
-"""Self-test of the layout checks: each passes on a good layout and fails on each fault.
-
-Usage: run_cases.py [DEF]   (default: the generated case in build/checks/cases/good.def)
-
-With a DEF (e.g. build/tme/6_place.def), the faults are built from that DEF.
-Exit 1 when a check fails on the good layout or passes on a fault.
-"""
-
 import os
 import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-WORK = os.path.join("build", "checks", "cases")
+WORK = os.path.join("build", "flow", "cases")
 
 # fault builder, check and its options, text the check prints
 FAULTS = (
@@ -27,6 +19,9 @@ FAULTS = (
     ("scan_sync_end", ["check_floorplan.py"], "ends on a synchroniser's first stage"),
     ("utilization_extra_cells", ["check_utilization.py", "--max-util", "58"], "above 58"),
     ("slvt_netlist", ["check_slvt.py"], "SLVT share"),
+    ("lone_way_orientation", ["check_floorplan.py"], "has its pins east, not west"),
+    ("regfile_off_edge", ["check_floorplan.py"], "not flush with it"),
+    ("pin_span", ["check_floorplan.py"], "not over channel C"),
 )
 
 # hand-written cases: file, check and its options, expected exit status, text the check prints
