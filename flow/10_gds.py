@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""GDS of tme: the final DEF streamed with the kit's layer map, and the kit's cell layouts merged in.
-
-10_gds.py FINAL_DEF OUT_GDS
-
-Inputs: the final DEF, the kit's technology and cell LEFs, its KLayout technology and cell GDS (from
-FLOW_HOME, the same files as flow/settings.tcl names). Output: the GDS. The macros (fakeram,
-fakeregfile) have no layout in the kit and stay empty cells; any other empty cell stops the stage.
-"""
 import os
 import re
 import sys
@@ -76,5 +68,5 @@ def main(def_file, gds_file):
 
 if __name__ == "__main__":
     if len(sys.argv) != 3:
-        sys.exit(__doc__)
+        sys.exit("usage: 10_gds.py FINAL_DEF OUT_GDS")
     main(sys.argv[1], sys.argv[2])

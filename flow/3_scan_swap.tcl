@@ -1,7 +1,3 @@
-# Scan swap: every flop becomes its kit scan twin, with its scan enable on scan_en, and every clock gate's test enable
-# goes to scan_en; scan inputs stay open until stitching.
-# Inputs: $build_dir/2_floorplan.odb, flow/settings.tcl, flow/common.tcl. Outputs: reports/3_scan_swap.txt.
-# Checkpoint: $build_dir/3_scan_swap.odb
 source flow/settings.tcl
 source flow/common.tcl
 

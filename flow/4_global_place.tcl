@@ -1,6 +1,3 @@
-# Global placement, timing- and routability-driven, then design and timing repair under ideal clocks.
-# Inputs: $build_dir/3_scan_swap.odb, flow/settings.tcl, flow/common.tcl. Outputs: reports/4_global_place.txt.
-# Checkpoint: $build_dir/4_global_place.odb
 source flow/settings.tcl
 source flow/common.tcl
 

@@ -1,7 +1,3 @@
-# Scan stitch by location: 23 chains on core_clk and one on fab_clk, balanced within each clock, each from
-# scan_in[i] to scan_out[i]; scan_en gets a buffer tree.
-# Inputs: $build_dir/4_global_place.odb, flow/settings.tcl, flow/common.tcl.
-# Outputs: reports/5_scan_stitch.txt, reports/5_scan_chains.txt. Checkpoint: $build_dir/5_scan_stitch.odb
 source flow/settings.tcl
 source flow/common.tcl
 

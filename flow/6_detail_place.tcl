@@ -1,7 +1,3 @@
-# Detailed placement: port buffers and timing repair of the stitched design, then legalisation with the padding rule.
-# Inputs: $build_dir/5_scan_stitch.odb, flow/settings.tcl, flow/common.tcl.
-# Outputs: $build_dir/6_place.def, reports/6_place.txt, reports/6_place_paths.txt, reports/6_congestion.rpt.
-# Checkpoint: $build_dir/6_place.odb
 source flow/settings.tcl
 source flow/common.tcl
 

@@ -1,7 +1,3 @@
-# Clock trees of core_clk and fab_clk, with the macros on the register tree, then setup and hold repair at both corners.
-# Inputs: $build_dir/6_place.odb, flow/settings.tcl, flow/common.tcl.
-# Outputs: reports/7_cts.txt, reports/7_cts_paths.txt, reports/7_cts_hold.txt, reports/7_clock.txt.
-# Checkpoint: $build_dir/7_cts.odb
 source flow/settings.tcl
 source flow/common.tcl
 

@@ -1,8 +1,3 @@
-# Global route (signals on M2 to M7, clock trunks on M6 and M7), timing repair on the routes, antenna repair.
-# Inputs: $build_dir/7_cts.odb, flow/settings.tcl, flow/common.tcl.
-# Outputs: reports/8_global_route.txt, reports/8_congestion.rpt, reports/8_paths.txt, reports/8_hold.txt,
-# reports/8_antennas.txt.
-# Checkpoint: $build_dir/8_global_route.odb
 source flow/settings.tcl
 source flow/common.tcl
 

@@ -1,7 +1,3 @@
-# Detailed route on M2 to M7 to zero violations, then filler cells; the final DEF for sign-off and the GDS.
-# Inputs: $build_dir/8_global_route.odb, flow/settings.tcl, flow/common.tcl.
-# Outputs: $build_dir/final.def, reports/9_route.txt, reports/9_route_drc.rpt, reports/9_paths.txt, reports/9_hold.txt.
-# Checkpoint: $build_dir/9_route.odb
 source flow/settings.tcl
 source flow/common.tcl
 

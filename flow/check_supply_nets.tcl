@@ -1,6 +1,3 @@
-# Supply nets of a checkpoint: every power pin of every cell and macro on VDD, every ground pin on VSS.
-# The grid check of the stages (check_power_grid) passes over a pin that has no net at all.
-# Inputs: the checkpoint CHECKPOINT (such as $build_dir/4_global_place.odb). Outputs: none; stops on a fault.
 source flow/settings.tcl
 
 read_db $::env(CHECKPOINT)

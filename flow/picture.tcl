@@ -1,5 +1,3 @@
-# Picture of a placed or routed layout from its DEF, since the router's database can't be read here.
-# Inputs: PICTURE_DEF (default $build_dir/6_place.def). Output: PICTURE_PNG (default doc/images/tme_placed.png).
 source flow/settings.tcl
 set def_file [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build_dir/6_place.def"}]
 set png_file [file normalize [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "doc/images/tme_placed.png"}]]

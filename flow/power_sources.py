@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Supply feed points for sign-off's IR analysis: every M7 landing of VDD and VSS in a DEF.
-
-power_sources.py DEF [--toml signoff/tme.toml]
-
-The landings are the block's supply pins, where the top's M8 straps drop their vias, so IR is fed there
-and nowhere else. Without --toml the [power] sources lines are printed; with it they replace the lines
-between the BEGIN and END markers in that file, which says that this script generated them.
-"""
 import argparse
 import re
 import sys
@@ -56,7 +48,7 @@ def toml_lines(found):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--toml", help="configuration whose marked lines are replaced")
     arguments = parser.parse_args()

@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Run a flow stage only when the content of its inputs has changed.
-
-stamp.py STAMP [--list FILELIST].. [--word TEXT].. --in FILE.. --out FILE.. -- COMMAND..
-
-The stamp holds the SHA-256 of every input file, of the files that each file
-list names, and of the given words (not of the command, so that a thread count
-changes nothing). The command runs, through bash with pipefail, when
-the stamp is missing or differs, or when an output is missing; the stamp is
-written only after the command succeeds.
-"""
 import hashlib
 import os
 import subprocess
@@ -36,7 +26,7 @@ def file_digest(path):
 
 def main(argv):
     if "--" not in argv or len(argv) < 2:
-        sys.exit(__doc__)
+        sys.exit("usage: stamp.py STAMP [--list FILELIST].. [--word TEXT].. --in FILE.. --out FILE.. -- COMMAND..")
     split = argv.index("--")
     stamp, options, command = argv[0], argv[1:split], " ".join(argv[split + 1:])
     inputs, outputs, words = [], [], []

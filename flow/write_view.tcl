@@ -1,6 +1,3 @@
-# View of a checkpoint: its netlist (.v) or its placed layout (.def), by the extension of VIEW.
-# Inputs: the checkpoint beside VIEW ($build_dir/STAGE.odb for $build_dir/STAGE.v or .def).
-# Outputs: VIEW. Checkpoint: none; the stage's own is read, never written.
 source flow/settings.tcl
 
 set view $::env(VIEW)

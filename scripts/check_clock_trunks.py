@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Wire length by layer of every clock trunk net; no trunk wire below M6.
-
-A trunk net lies on the way from a clock port to a clock gate: the net is
-found forwards from the port through buffers and inverters, and it is a trunk
-when a clock gate's clock input is on it or on a net after it. The nets after
-the clock gates (to the registers) are not trunks. Vias are not counted as
-wire, and neither are wires below M6 that stay within the pin-access distance
-of a cell or port on the net (the way up from a pin to the trunk).
-"""
-
 import argparse
 import os
 import sys
@@ -61,7 +51,7 @@ def trunk_nets(connectivity, layout, clock, gate_pin="CLK", upper_tree=False):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="routed DEF")
     add_lef_arguments(parser)
     parser.add_argument("--clock", action="append", default=[],

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Run every layout check of the project on one DEF; fail if any fails.
-
-A placed DEF gets utilization, SLVT share, padding, reserved M7 tracks and the
-floorplan and scan targets. With --routed the clock-trunk check runs too.
-"""
-
 import argparse
 import os
 import subprocess
@@ -18,7 +12,7 @@ UTILIZATION_MAX = 58.0
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed or routed DEF of the block")
     parser.add_argument("--lef", action="append", default=[], help="LEF file (repeat); default the kit's")
     parser.add_argument("--netlist", help="Verilog netlist for the SLVT count (default the DEF)")

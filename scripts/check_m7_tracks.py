@@ -1,17 +1,4 @@
 #!/usr/bin/env python3
-"""No M7 shape on a reserved M7 track, and a third of the M7 tracks reserved.
-
-The kit's M7 grid is read from the kit's track set-up and the technology LEF
-(pitch 0.064 um, offset 0.016 um from the die's west edge). Every third track
-of that grid is reserved; the phase (0, 1 or 2: the index modulo 3 of the
-reserved tracks) is taken from --phase, else from the flow's settings
-(reserved_index in flow/settings.tcl), else from the tracks that the DEF
-leaves out. A reserved track is the band of the track's centre line plus and
-minus half the M7 width over the whole block. Every M7 shape is checked: net
-and special-net wires, vias landing on M7, rectangles, block pins, and M7
-geometry inside the placed masters.
-"""
-
 import argparse
 import os
 import re
@@ -55,7 +42,7 @@ def kit_grid(lef, layer, track_file):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed or routed DEF")
     add_lef_arguments(parser)
     parser.add_argument("--layer", default="M7")

@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""One free site on each side of every cell with five or more signal pins.
-
-Signal pins are the master's pins that are not USE POWER or GROUND in the LEF,
-and the site width is the row's SITE width in the LEF. Every other placed cell,
-tap and macro in the same row counts as a neighbour. Fill and decap cells are
-inserted after placement and routing, so they are not neighbours: the rule
-holds for the placement, and fill may abut a padded cell. The edge of a row is
-not a neighbour.
-"""
-
 import argparse
 import bisect
 import os
@@ -23,7 +13,7 @@ LISTED = 20
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed or routed DEF")
     add_lef_arguments(parser)
     parser.add_argument("--pins", type=int, default=PADDED_PIN_COUNT,
@@ -53,6 +43,7 @@ def main():
     for component in layout.components.values():
         macro = lef.macro(component.master)
         kind = macro.kind
+        # Fill goes in after routing and may abut a padded cell
         if kind in ("fill", "decap"):
             ignored += 1
             continue

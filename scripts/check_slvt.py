@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Share of cells by threshold-voltage flavour in a DEF or a Verilog netlist.
-
-The flavour is the suffix of the ASAP7 master (_SL, _L, _R). Fill, tap and
-decap cells are not counted; masters without a flavour (macros) are counted
-apart. The check fails above the SLVT limit.
-"""
-
 import argparse
 import gzip
 import os
@@ -52,7 +45,7 @@ def masters_of_def(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("design", help="DEF (.def) or Verilog netlist (.v, .sv, .v.gz)")
     parser.add_argument("--max-slvt", type=float, default=SLVT_LIMIT_PCT,
                         help="largest SLVT share in percent (default %(default)s)")

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Utilization, placed density with padding and placed instance count of a DEF.
-
-Utilization is the standard-cell area of the scan-mapped netlist (no fill, tap
-or decap cells, and a flop not yet swapped counted at its scan twin's area)
-over the core area less the macro area. The placed density
-with padding adds taps and one site on each side of every cell with five or
-more signal pins. The core is the bounding box of the rows and the macros.
-"""
-
 import argparse
 import os
 import re
@@ -115,7 +106,7 @@ def measure(lef, layout, padded_pins=PADDED_PIN_COUNT, padding_sites=PADDING_SIT
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed or routed DEF")
     add_lef_arguments(parser)
     parser.add_argument("--max-util", type=float, help="fail above this utilization (percent)")

@@ -1,10 +1,3 @@
-"""DEF and LEF reader for the project's layout checks.
-
-Every check imports this module. Anything that it can't parse raises
-LayoutError, and the calling check then exits 1: a layout that can't be read
-never passes.
-"""
-
 import os
 import re
 import signal

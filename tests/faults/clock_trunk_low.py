@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Copy the longest M6 or M7 wire of a clock trunk onto M4 (clock trunk layer fault).
-
-Usage: clock_trunk_low.py [ROUTED.def [OUTPUT.def [CLOCK ...]]]  (default build/tme/final.def, core_clk fab_clk)
-"""
-
 import sys
 
 import def_edit

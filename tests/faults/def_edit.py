@@ -1,12 +1,3 @@
-"""Text edits on a copy of a DEF, common to the fault builders.
-
-Every builder takes [INPUT [OUTPUT]], makes one deliberate fault in INPUT
-(default build/tme/6_place.def) and writes OUTPUT (default
-build/faults/NAME.def). Sign-off's fault runs give the same path twice, so the
-built file of its copy of the project is damaged in place. Paths are relative
-to the repository root, which is the working directory.
-"""
-
 import os
 import re
 import sys

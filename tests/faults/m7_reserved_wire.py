@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Add an M7 wire on a reserved M7 track to a signal net (reserved-track fault)."""
-
 import def_edit
 
 source, target = def_edit.paths("m7_reserved_wire")

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Give M7 every track of the kit's grid again, so that no track is reserved."""
-
 import re
 
 import def_edit

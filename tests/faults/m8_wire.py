@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Add an M8 wire to a signal net (the block draws nothing on M8 or M9)."""
-
 import def_edit
 
 source, target = def_edit.paths("m8_wire")

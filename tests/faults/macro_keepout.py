@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Move a standard cell into the middle of a RAM (macro keep-out fault)."""
-
 import def_edit
 
 source, target = def_edit.paths("macro_keepout")

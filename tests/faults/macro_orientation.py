@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Mirror one RAM of the north row, so that its pins face away from its partner."""
-
 import def_edit
 
 source, target = def_edit.paths("macro_orientation")

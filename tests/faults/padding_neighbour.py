@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Move a cell so that it abuts a cell with five or more signal pins (padding fault)."""
-
 import def_edit
 
 source, target = def_edit.paths("padding_neighbour")

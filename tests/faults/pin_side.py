@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Move a header input pin from the west edge to the east edge."""
-
 import re
 
 import def_edit

@@ -1,5 +1,3 @@
-"""Scan chains of a DEF, traced as the floorplan check traces them (for the scan fault builders)."""
-
 import def_edit  # noqa: F401  (puts scripts/ on the path)
 from check_floorplan import clock_root, next_in_chain
 from layout_reader import Connectivity

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Rename the last flop of a core_clk chain as a synchroniser's first stage (chain end fault)."""
-
 import def_edit
 import scan_chains
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Move one flop from the shortest core_clk chain into the longest (chain balance fault)."""
-
 import def_edit
 import scan_chains
 

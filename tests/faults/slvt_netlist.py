@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Copy the synthesized netlist with every RVT cell renamed to its SLVT twin."""
-
 import re
 
 import def_edit

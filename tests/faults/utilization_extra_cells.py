@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Add copies of a fifth of the standard cells, raising utilization past its bound."""
-
 import def_edit
 
 source, target = def_edit.paths("utilization_extra_cells")
