@@ -2,7 +2,7 @@
 package tme_tb_pkg;
 
   // SIZES
-  localparam int PT_WAYS = 4;                   // default of the design
+  localparam int PT_WAYS = 3;                   // ways of the design's posted table
   localparam int UX_WAYS = 2;
   localparam int BUCKETS = 256;
   localparam int MESSAGES = 128;

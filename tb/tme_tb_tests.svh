@@ -228,40 +228,40 @@
 
   task automatic test_tables();
     key_t key;
-    key_t keys[4];
-    int msgs[6];
+    key_t keys[PT_WAYS];
+    int msgs[PT_WAYS + 2];
     int t0;
     int b;
     set_seed(8'hA7);
     stim.fresh_bucket = 3;
 
-    // TC-MT-01: same-bucket back-to-back hits, one key and four keys
+    // TC-MT-01: same-bucket back-to-back hits, one key and one key a way, then a header that misses
     key = stim.key_in_bucket(stim.next_bucket());
-    for (int i = 0; i < 4; i++) stim.post(key, stim.random_addr());
+    for (int i = 0; i < PT_WAYS; i++) stim.post(key, stim.random_addr());
     drain();
     t0 = cyc + 6;
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i <= PT_WAYS; i++) begin
       msgs[i] = stim.alloc_msg();
       stim.key_of[msgs[i]] = key;
       stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 32, 32, key), t0 + i, 1);
     end
     drain();
-    finish_message(msgs[4]);
+    finish_message(msgs[PT_WAYS]);
     keys[0] = stim.key_in_bucket(stim.next_bucket());
-    for (int i = 1; i < 4; i++) keys[i] = stim.other_key(keys[0]);
-    for (int i = 0; i < 4; i++) stim.post(keys[i], stim.random_addr());
+    for (int i = 1; i < PT_WAYS; i++) keys[i] = stim.other_key(keys[0]);
+    for (int i = 0; i < PT_WAYS; i++) stim.post(keys[i], stim.random_addr());
     drain();
     t0 = cyc + 6;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < PT_WAYS; i++) begin
       msgs[i] = stim.alloc_msg();
-      stim.key_of[msgs[i]] = keys[3 - i];
-      stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 64, 64, keys[3 - i]), t0 + i, 1);
+      stim.key_of[msgs[i]] = keys[PT_WAYS - 1 - i];
+      stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 64, 64, keys[PT_WAYS - 1 - i]), t0 + i, 1);
     end
-    msgs[4] = stim.alloc_msg();
-    stim.key_of[msgs[4]] = keys[1];
-    stim.send(stim.make_header(msgs[4], CLS_FIRST, 0, 64, 64, keys[1]), t0 + 4, 1);
+    msgs[PT_WAYS] = stim.alloc_msg();
+    stim.key_of[msgs[PT_WAYS]] = keys[1];
+    stim.send(stim.make_header(msgs[PT_WAYS], CLS_FIRST, 0, 64, 64, keys[1]), t0 + PT_WAYS, 1);
     drain();
-    finish_message(msgs[4]);
+    finish_message(msgs[PT_WAYS]);
 
     // TC-MT-02 (DR-01): every pair of table updates, one key and one bucket, distances 0 to 3
     for (int pair = PAIR_POST_HDR; pair <= PAIR_HIT_HIT; pair++)
@@ -274,13 +274,13 @@
 
     // TC-MT-04: post then post into a bucket with one free way
     key = stim.key_in_bucket(stim.next_bucket());
-    for (int i = 0; i < 3; i++) stim.post(key, stim.random_addr());
+    for (int i = 0; i < PT_WAYS - 1; i++) stim.post(key, stim.random_addr());
     drain();
     t0 = cyc + 6;
     stim.post(key, stim.random_addr(), t0, 1);
     stim.post(key, stim.random_addr(), t0 + 1, 1);
     drain();
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i <= PT_WAYS; i++) begin
       msgs[i] = stim.alloc_msg();
       stim.key_of[msgs[i]] = key;
       stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 32, 32, key));
@@ -291,7 +291,7 @@
     // TC-MT-07: a hit frees a way of a full bucket; a post 1 to 3 cycles later is inserted, not queued
     for (int d = 1; d <= 3; d++) begin
       b = stim.next_bucket();
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < PT_WAYS; i++) begin
         keys[i] = stim.key_in_bucket(b);
         stim.post(keys[i], stim.random_addr());
       end
@@ -304,7 +304,7 @@
       stim.post(key, stim.random_addr(), t0 + d, 1);
       drain();
       keys[0] = key;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < PT_WAYS; i++) begin
         msgs[i] = stim.alloc_msg();
         stim.key_of[msgs[i]] = keys[i];
         stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 32, 32, keys[i]));
@@ -359,7 +359,7 @@
     end
 
     // TC-MT-08: every bucket in turn: valid bits, posting order over reused ways, a clear and an insert in one
-    // cycle in one bucket and in two, stores, a refusal, pulls
+    // cycle in one bucket and in two, stores, a refusal, pulls; every bucket is filled to all its ways
     for (int batch = 0; batch < BUCKETS / 8; batch++) begin
       key_t kk[8];
       key_t kq[8];
@@ -370,7 +370,7 @@
       int my[8];
       for (int j = 0; j < 8; j++) begin
         kk[j] = stim.key_in_bucket(8 * batch + j);
-        for (int i = 0; i < 4; i++) stim.post(kk[j], stim.random_addr());
+        for (int i = 0; i < PT_WAYS; i++) stim.post(kk[j], stim.random_addr());
       end
       drain();
       for (int j = 0; j < 8; j++) sweep_hits(kk[j], 2);
@@ -390,7 +390,7 @@
       end
       drain();
       for (int j = 0; j < 8; j++) begin
-        sweep_hits(kk[j], 2);
+        sweep_hits(kk[j], PT_WAYS - 2);
         sweep_hits(kq[j], 1);
       end
       for (int j = 0; j < 8; j++) begin
@@ -415,9 +415,9 @@
       drain();
       // an insert into one bucket in the cycle of a clear in another: buckets 0-3 take inserts first, 4-7 then
       begin
-        key_t ka[8][5];
-        for (int j = 0; j < 8; j++) for (int w = 0; w < 5; w++) ka[j][w] = stim.key_in_bucket(8 * batch + j);
-        for (int j = 0; j < 8; j++) for (int w = 0; w < (j < 4 ? 3 : 4); w++) stim.post_key(ka[j][w]);
+        key_t ka[8][PT_WAYS + 1];
+        for (int j = 0; j < 8; j++) for (int w = 0; w <= PT_WAYS; w++) ka[j][w] = stim.key_in_bucket(8 * batch + j);
+        for (int j = 0; j < 8; j++) for (int w = 0; w < (j < 4 ? PT_WAYS - 1 : PT_WAYS); w++) stim.post_key(ka[j][w]);
         drain();
         for (int round = 0; round < 2; round++) begin
           t0 = cyc + 8;
@@ -427,14 +427,14 @@
             int m;
             insert_bucket = round == 0 ? n : n + 4;
             clear_bucket = round == 0 ? n + 4 : n;
-            stim.post_key(ka[insert_bucket][round == 0 ? 3 : 4], t0 + 10 * n, 1);
+            stim.post_key(ka[insert_bucket][round == 0 ? PT_WAYS - 1 : PT_WAYS], t0 + 10 * n, 1);
             m = sweep_first(ka[clear_bucket][round == 0 ? 1 : 2]);
             stim.hdr_q[stim.hdr_q.size() - 1].at = t0 + 10 * n + 2;
             stim.hdr_q[stim.hdr_q.size() - 1].exact = 1;
           end
           drain();
         end
-        for (int j = 0; j < 8; j++) for (int w = 0; w < 5; w++)
+        for (int j = 0; j < 8; j++) for (int w = 0; w <= PT_WAYS; w++)
           if (ref_model.find_posted(8 * batch + j, ka[j][w].src, ka[j][w].tag) >= 0) void'(sweep_first(ka[j][w]));
         drain();
       end
@@ -454,7 +454,7 @@
 
   // OVERFLOW: full buckets, the posted overflow queue and a full unexpected bucket (TC-OV-01 to TC-OV-05)
   task automatic test_overflow();
-    key_t a[5];
+    key_t a[PT_WAYS + 1];
     key_t x;
     key_t k;
     int mx;
@@ -464,19 +464,19 @@
     set_seed(8'h11);
 
     // TC-OV-01 (DR-05): bucket 17 full; a post of another bucket pulls past the waiting one
-    for (int i = 0; i < 5; i++) a[i] = stim.key_in_bucket(17);
-    for (int i = 0; i < 4; i++) stim.post(a[i], stim.random_addr());
+    for (int i = 0; i <= PT_WAYS; i++) a[i] = stim.key_in_bucket(17);
+    for (int i = 0; i < PT_WAYS; i++) stim.post(a[i], stim.random_addr());
     mx = stim.alloc_msg();
     x = stim.key_in_bucket(40);
     stim.key_of[mx] = x;
     stim.send(stim.make_header(mx, CLS_FIRST, 0, 64, 64, x));
     drain();
-    stim.post(a[4], stim.random_addr());
+    stim.post(a[PT_WAYS], stim.random_addr());
     stim.post(x, stim.random_addr());
     drain();
     if (ref_model.waiting.size() != 1) fail("bench: bucket 17 post is not waiting");
     finish_message(mx);
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i <= PT_WAYS; i++) begin
       m = stim.alloc_msg();
       stim.key_of[m] = a[i];
       stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, a[i]));
@@ -484,9 +484,9 @@
       wait_cycles(ref_model.race_cycles + 8);
     end
 
-    // TC-OV-02 (DR-05): five posts with one key, a header, a sixth post; posting order holds
+    // TC-OV-02 (DR-05): one post with one key more than the ways, a header, another post; posting order holds
     k = stim.key_in_bucket(90);
-    for (int i = 0; i < 5; i++) stim.post(k, stim.random_addr());
+    for (int i = 0; i <= PT_WAYS; i++) stim.post(k, stim.random_addr());
     drain();
     m = stim.alloc_msg();
     stim.key_of[m] = k;
@@ -495,7 +495,7 @@
     stim.post(k, stim.random_addr(), t0 + 2, 1);
     drain();
     wait_cycles(ref_model.race_cycles + 8);
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i <= PT_WAYS; i++) begin
       m = stim.alloc_msg();
       stim.key_of[m] = k;
       stim.send(stim.make_header(m, CLS_FIRST, 0, 96, 96, k));
@@ -504,8 +504,8 @@
     end
 
     // TC-OV-03 (REQ-MT-06): a waiting receive pulls a header stored in its bucket
-    for (int i = 0; i < 4; i++) a[i] = stim.key_in_bucket(120);
-    for (int i = 0; i < 4; i++) stim.post(a[i], stim.random_addr());
+    for (int i = 0; i < PT_WAYS; i++) a[i] = stim.key_in_bucket(120);
+    for (int i = 0; i < PT_WAYS; i++) stim.post(a[i], stim.random_addr());
     k = stim.key_in_bucket(120);
     stim.post(k, stim.random_addr());
     drain();
@@ -515,7 +515,7 @@
     drain();
     wait_cycles(ref_model.race_cycles + 8);
     finish_message(m);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < PT_WAYS; i++) begin
       m = stim.alloc_msg();
       stim.key_of[m] = a[i];
       stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, a[i]));
@@ -558,7 +558,7 @@
       for (int i = 0; i < 4; i++) begin
         obs[i] = 100 + 9 * i;
         oks[i] = stim.key_in_bucket(obs[i]);
-        for (int j = 0; j < 4; j++) stim.post(oks[i], stim.random_addr());
+        for (int j = 0; j < PT_WAYS; j++) stim.post(oks[i], stim.random_addr());
       end
       drain();
       foreach (order[i]) stim.post(oks[order[i]], stim.random_addr());
@@ -585,7 +585,7 @@
     end
 
     // TC-OV-05 (REQ-PI-01): eight waiting receives fill the queue; the skid buffer takes two more, then post_ready falls
-    for (int i = 0; i < 4; i++) stim.post_key(stim.key_in_bucket(230));
+    for (int i = 0; i < PT_WAYS; i++) stim.post_key(stim.key_in_bucket(230));
     k = stim.key_in_bucket(230);
     for (int i = 0; i < 8; i++) stim.post(k, stim.random_addr());
     drain();
@@ -601,7 +601,7 @@
     wait_cycles(60);
     if (posts_taken - taken > 2) fail("REQ-PI-01: more than two receives accepted with the overflow queue full");
     if (post_ready !== 1'b0) fail("REQ-PI-01: post_ready high with the overflow queue and the skid buffer full");
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < PT_WAYS; i++) begin
       m = stim.alloc_msg();
       stim.key_of[m].src = ref_model.ptab[230][0].src;
       stim.key_of[m].tag = ref_model.ptab[230][0].tag;
@@ -1361,7 +1361,7 @@
       stim.key_of[m] = stim.key_in_bucket(201);
       stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, stim.key_of[m]));
     end
-    for (int i = 0; i < 5; i++) stim.post_key(stim.key_in_bucket(202));
+    for (int i = 0; i <= PT_WAYS; i++) stim.post_key(stim.key_in_bucket(202));
     drain();
     check_counters("before a core reset");
     for (int i = 0; i < COUNTERS; i++) if (ref_model.cnt[i] == 0) fail({"bench: counter ", counter_name(i), " not moved before the reset"});
