@@ -152,8 +152,16 @@ module tme_dma_out (
     if (move_a) begin
       dma_tdata <= rd_data;
       dma_tkeep <= keep;
-      dma_tlast <= a_last;
       dma_tuser <= a_addr;
+    end
+  end
+
+  // Control output, so it is reset like dma_tvalid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dma_tlast <= 1'b0;
+    end else if (move_a) begin
+      dma_tlast <= a_last;
     end
   end
 
