@@ -702,8 +702,8 @@ header ingress, with their compare logic in two channels of 12.96 um:
 channel A between ways 0 and 1, and channel B between the back of way 1 and
 the pins of way 2. The lone way therefore faces the same logic as the pair,
 one macro width (16.72 um) from channel A, and the first-hit select stands
-below channels A and B. Way 2 facing east would put its compare past its own
-back, 30 um further from the select. The unexpected pair stands back to back
+below channels A and B. Way 2 facing east would put its compare channel past
+its own back, one macro width (16.7 um) further from the select. The unexpected pair stands back to back
 with way 2 (no channel between the backs), with the post-lane compare in
 channel C between its two ways, under the ``post_*`` pins.
 
@@ -719,8 +719,11 @@ free for the east-west 256-bit buses.
 
 Channels between two facing register files are kept free of logic by soft
 placement blockages, because the router needs their tracks to reach the pins
-of both edges. Every macro has a halo of 1.08 um and stands on the row, site
-and M4 track grids, with an M5 track crossing its pins.
+of both edges. Every macro has a halo of 1.08 um, and its origin lies on the
+row and site grids and on a multiple of 0.048 um. Its 24 nm pins then lie
+9 nm off the M4 tracks, so the router reaches each pin from the M5 track
+that crosses it, and the floorplan moves a macro east by sites until one
+does.
 
 Pins
 ~~~~
