@@ -721,7 +721,7 @@ Channels between two facing register files are kept free of logic by soft
 placement blockages, because the router needs their tracks to reach the pins
 of both edges. Every macro has a halo of 1.08 um, and its origin lies on the
 row and site grids and on a multiple of 0.048 um. Its 24 nm pins then lie
-9 nm off the M4 tracks, so the router reaches each pin from the M5 track
+a few nanometres off the M4 tracks, so the router reaches each pin from the M5 track
 that crosses it, and the floorplan moves a macro east by sites until one
 does.
 
