@@ -1,4 +1,3 @@
-# Flow of tme from RTL to GDS and sign-off. Tools are named in tools/tools.mk.
 include tools/tools.mk
 
 THREADS ?= 8
@@ -17,13 +16,13 @@ ROUTED_PICTURE := doc/images/tme_routed.png
 PLACED_CHECKS ?= check_floorplan check_m7_tracks check_padding check_slvt check_utilization
 ROUTED_CHECKS ?= check_m7_tracks check_padding check_slvt check_clock_trunks
 # Where sign-off leaves its report and parasitics
-SIGNOFF_OUT := build/signoff/tme
+SIGNOFF_OUT ?= build/signoff/tme
 
 export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route gds signoff signoff_timing early picture placed_checks checks skew clean FORCE
+.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route gds signoff signoff_timing early picture placed_checks checks skew instances clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -119,9 +118,14 @@ skew: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF_SLOW=$(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef) \
 	    CHECK_SPEF_FAST=$(wildcard $(SIGNOFF_OUT)/parasitics/FF.spef) $(PNR_SCRIPT) scripts/check_clock_skew.tcl
 
+# Placed instances by kind, and cells and registers by unit
+instances: $(FINAL_DEF)
+	python3 scripts/instance_counts.py $(FINAL_DEF) --netlist $(BUILD)/1_synth.v > $(BUILD)/reports/instances.txt
+	@cat $(BUILD)/reports/instances.txt
+
 # Timing and electrical sign-off between layouts
 signoff_timing: $(FINAL_GDS)
-	$(SIGNOFF) run signoff/tme.toml --only slack,electrical --out build/signoff_timing
+	$(SIGNOFF) run signoff/tme.toml --only slack,electrical --out build/flow/signoff_timing
 
 # The whole sign-off, recorded, then the own checks; IR is fed at the landings of this layout
 signoff: $(FINAL_GDS)
