@@ -53,6 +53,7 @@ proc read_constraints {} {
     }
     source $::platform/setRC.tcl
     set_dont_use $::dont_use_cells
+    unset_dont_use $::hold_delay_cells
 }
 
 # CHECKS

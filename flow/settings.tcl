@@ -19,6 +19,8 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 
 # Cells that repair may not add: flops without a scan twin, clock gates (synthesis places them), the slow full adder
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG* FAx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+# The delay cells are freed from the xp bar for hold repair: one stands for two to three buffers
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # DESIGN
 set top tme
@@ -89,7 +91,9 @@ set fab_chains 1
 # LVT buffers: less insertion delay, so less of it under the derates
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+# A BUFx4 took 72 ps into a macro's 25 fF clock pin, against about 35 ps for a stage of the tree, so the macros
+# were clocked late and hold into their inputs cost several buffers a pin
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # Sign-off allows 60 ps at the typical corner; this is the slow corner's
 set clock_sink_slew 75
 set hold_margin 15
