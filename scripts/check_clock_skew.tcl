@@ -1,16 +1,3 @@
-# Clock skew and insertion delay of every clock at every corner of a DEF with a clock tree
-#
-# Environment:
-#   CHECK_DEF          DEF with the clock tree (required)
-#   CHECK_SDC          constraints (default constraints/tme_func.sdc)
-#   CHECK_SPEF_SLOW    parasitics of the slow corner; CHECK_SPEF_FAST likewise
-#                      (without them, parasitics are estimated from placement)
-#   CHECK_LEFS         LEF files (default the flow's settings)
-#   CHECK_LIBS_SLOW    Liberty files of the slow corner (default the flow's settings)
-#   CHECK_LIBS_FAST    Liberty files of the fast corner (default the slow ones at FF)
-#   CHECK_MAX_SKEW_PS  fail above this setup or hold skew (optional)
-# Prints FIGURE lines and "PASS check_clock_skew" or "FAIL check_clock_skew"; exits 1 on a failure.
-
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
@@ -163,6 +150,36 @@ foreach corner $corners {
         if {$high <= 0} {
             puts "FAIL $clock has no clock tree at $corner (insertion delay $high ps)"
             set failed 1
+        }
+    }
+}
+
+# INSERTION BY SINK KIND
+# Latest arrival at the slow corner and earliest at the fast one, at the clock pins of registers, clock gates and
+# macros apart, since the gates stand a level above the registers and skew the clock's own range
+foreach clock $clocks {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set master [get_property [get_property $pin instance] ref_name]
+        if {[string match ICG* $master]} {
+            set kind gate
+        } elseif {[string match fake* $master]} {
+            set kind macro
+        } else {
+            set kind register
+        }
+        foreach {bound property} {slow_max arrival_max_rise fast_min arrival_min_rise} {
+            set value [get_property $pin $property]
+            if {$value eq "" || $value eq "INF" || $value eq "-INF"} continue
+            dict lappend arrivals $kind,$bound $value
+        }
+    }
+    foreach kind {register gate macro} {
+        foreach bound {slow_max fast_min} {
+            if {![dict exists $arrivals $kind,$bound]} continue
+            set values [lsort -real [dict get $arrivals $kind,$bound]]
+            puts [format "FIGURE clock_arrival_%s_%s_%s_ps %.1f %.1f (%d pins)" $kind $clock $bound \
+                [lindex $values 0] [lindex $values end] [llength $values]]
         }
     }
 }
