@@ -118,8 +118,9 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 # MACRO PLACEMENT
-# A macro pin is a 24 nm square on the macro's edge, so the router reaches it only if an M5 track crosses it:
-# the macro moves a site at a time (east, or west with a negative step) until one does
+# A macro pin is a 24 nm square on the macro's edge, so the router reaches it only from an M5 track that crosses
+# it near its middle: a track on the pin's edge left hundreds of spacing markers there. The macro moves a site
+# at a time (east, or west with a negative step) until a track passes within a quarter pin of the centre.
 set m5_grid [$block findTrackGrid [$tech findLayer M5]]
 lassign [lrange [$m5_grid getGridX] 0 1] m5_first m5_second
 set m5_pitch [expr {$m5_second - $m5_first}]
@@ -127,8 +128,9 @@ proc pins_on_track {inst} {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set box [$iterm getBBox]
-        set track [expr {$::m5_first + int(ceil(double([$box xMin] - $::m5_first) / $::m5_pitch)) * $::m5_pitch}]
-        return [expr {$track <= [$box xMax]}]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set track [expr {$::m5_first + round(($centre - $::m5_first) / $::m5_pitch) * $::m5_pitch}]
+        return [expr {abs($track - $centre) <= ([$box xMax] - [$box xMin]) / 4.0}]
     }
     return 1
 }
