@@ -277,6 +277,8 @@ def check_macros(lef, layout, arguments, report):
     check_pairs("resume", groups["u_rs_"], boxes, sides, arguments, report, units)
     check_pairs("staging", groups["u_ps_"], boxes, sides, arguments, report, units)
 
+    check_pin_tracks(lef, layout, placed, report)
+
     # PIN CHANNEL OF EVERY MACRO
     for component in placed:
         box = boxes[component.name]
@@ -297,6 +299,33 @@ def check_macros(lef, layout, arguments, report):
         if free / units < arguments.min_channel:
             report.fail(f"macro {component.name}: pin channel {free / units:.2f} um on its {sides[component.name]} "
                         f"side, below {arguments.min_channel} um")
+
+
+def check_pin_tracks(lef, layout, blocks, report):
+    units = layout.units
+    grids = [track for track in layout.tracks if track["axis"] == "X" and "M5" in track["layers"]]
+    if not grids:
+        report.fail("no M5 tracks in the DEF, so macro pin access is not known")
+        return
+    start, step = grids[0]["start"], grids[0]["step"]
+    worst = 0.0
+    for component in blocks:
+        macro = lef.macro(component.master)
+        offsets = []
+        for pin in macro.signal_pins():
+            for _, rect in pin.shapes:
+                local = transform_rect(component.orient, rect, macro.width, macro.height)
+                centre = component.x + (local[0] + local[2]) / 2 * units
+                track = start + round((centre - start) / step) * step
+                offsets.append((abs(track - centre), (local[2] - local[0]) * units))
+        if not offsets:
+            continue
+        offset, width = max(offsets)
+        worst = max(worst, offset / units * 1000)
+        if offset > width / 4 + 0.5:
+            report.fail(f"macro {component.name}: the nearest M5 track passes {offset / units * 1000:.0f} nm from "
+                        f"the centre of a pin {width / units * 1000:.0f} nm wide, more than a quarter of its width")
+    figure("macro_pin_track_offset_nm", worst)
 
 
 # PINS

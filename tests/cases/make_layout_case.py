@@ -28,9 +28,21 @@ UTILIZATION = 0.52
 FAB_FLOPS = 240
 CORE_CHAINS = 23
 
+M5_OFFSET = 12
+M5_PITCH = 48
 M7_OFFSET = 16
 M7_PITCH = 64
 RESERVED_INDEX = 2
+
+
+def on_track(x, orient, width, direction=1):
+    """x moved by sites until an M5 track passes within 6 nm of the pins' centre."""
+    while True:
+        centre = x + (width - 12 if orient == "FN" else 12)
+        offset = (centre - M5_OFFSET) % M5_PITCH
+        if min(offset, M5_PITCH - offset) <= 6:
+            return x
+        x += direction * SITE
 
 
 def macros():
@@ -41,7 +53,7 @@ def macros():
                  ("u_ptab/u_pt_way2/u_ram", "N", RAM_CHANNEL), ("u_uxs/u_ux_way0/u_ram", "FN", 0),
                  ("u_uxs/u_ux_way1/u_ram", "N", RAM_CHANNEL))
     for name, orient, space in north_row:
-        x += space
+        x = on_track(x + space, orient, RAM[0])
         result.append((name, "fakeram_256x128", x, top - RAM[1], orient))
         x += RAM[0]
     row_end = x
@@ -51,7 +63,9 @@ def macros():
                       CORE[1])):
         x = east
         for index, name in enumerate(reversed(names)):
-            result.append((name, "fakeregfile_128x64", x, y, "N" if index % 2 == 0 else "FN"))
+            orient = "N" if index % 2 == 0 else "FN"
+            x = on_track(x, orient, REGFILE[0], -1)
+            result.append((name, "fakeregfile_128x64", x, y, orient))
             space = REGFILE_CHANNEL if index % 2 == 0 else REGFILE_PAIR_GAP
             x = x - space - REGFILE[0]
         assert x + REGFILE[0] + REGFILE_PAIR_GAP >= row_end + COLUMN_GAP, "east column does not fit"
@@ -188,6 +202,7 @@ def main():
         lines.append(f"TRACKS X {M7_OFFSET + phase * M7_PITCH} DO {tracks} STEP {3 * M7_PITCH} LAYER M7 ;")
     lines.append(f"TRACKS Y {M7_OFFSET} DO {(HEIGHT - 16) // M7_PITCH} STEP {M7_PITCH} LAYER M7 ;")
     lines.append(f"TRACKS X 12 DO {(WIDTH - 12) // 48} STEP 48 LAYER M6 ;")
+    lines.append(f"TRACKS X {M5_OFFSET} DO {(WIDTH - M5_OFFSET) // M5_PITCH} STEP {M5_PITCH} LAYER M5 ;")
 
     # COMPONENTS
     components = []
