@@ -118,19 +118,23 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 # MACRO PLACEMENT
-# A macro pin is a 24 nm square on the macro's edge, so the router reaches it only from an M5 track that crosses
-# it near its middle: a track on the pin's edge left hundreds of spacing markers there. The macro moves a site
-# at a time (east, or west with a negative step) until a track passes within a quarter pin of the centre.
+# A macro pin is a 24 nm square on the macro's edge, 24 nm from the ends of the macro's M4 supply stripes. The
+# router reaches it cleanly only from an M5 track 2 to 8 nm inward of its centre: a track on the pin's inner
+# edge (12 nm) left 494 markers, and one 6 nm outward 1055, all at the end-of-line keep-out of those stripes.
+# The macro moves a site at a time (east, or west with a negative step), 6 nm against the tracks, until it fits.
 set m5_grid [$block findTrackGrid [$tech findLayer M5]]
 lassign [lrange [$m5_grid getGridX] 0 1] m5_first m5_second
 set m5_pitch [expr {$m5_second - $m5_first}]
 proc pins_on_track {inst} {
+    set body [$inst getBBox]
+    set middle [expr {([$body xMin] + [$body xMax]) / 2.0}]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set box [$iterm getBBox]
         set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
         set track [expr {$::m5_first + round(($centre - $::m5_first) / $::m5_pitch) * $::m5_pitch}]
-        return [expr {abs($track - $centre) <= ([$box xMax] - [$box xMin]) / 4.0}]
+        set inward [expr {$centre < $middle ? $track - $centre : $centre - $track}]
+        return [expr {$inward >= [dbu 0.002] && $inward <= [dbu 0.008]}]
     }
     return 1
 }

@@ -22,6 +22,8 @@ PIN_SIDES = (
     ("south", ("ahb_*", "core_clk", "fab_clk", "core_rst_n", "fab_rst_n", "scan_*")),
 )
 CHAINS = "core_clk:23,fab_clk:1"
+# Where the router reached the register-file pins without markers
+PIN_TRACK_INWARD_NM = (2, 8)
 LISTED = 10
 
 
@@ -308,24 +310,24 @@ def check_pin_tracks(lef, layout, blocks, report):
         report.fail("no M5 tracks in the DEF, so macro pin access is not known")
         return
     start, step = grids[0]["start"], grids[0]["step"]
-    worst = 0.0
     for component in blocks:
         macro = lef.macro(component.master)
-        offsets = []
+        box = layout.component_box(component, lef)
+        middle = (box[0] + box[2]) / 2
+        offsets = set()
         for pin in macro.signal_pins():
             for _, rect in pin.shapes:
                 local = transform_rect(component.orient, rect, macro.width, macro.height)
                 centre = component.x + (local[0] + local[2]) / 2 * units
                 track = start + round((centre - start) / step) * step
-                offsets.append((abs(track - centre), (local[2] - local[0]) * units))
+                offsets.add(round((track - centre if centre < middle else centre - track) / units * 1000))
         if not offsets:
             continue
-        offset, width = max(offsets)
-        worst = max(worst, offset / units * 1000)
-        if offset > width / 4 + 0.5:
-            report.fail(f"macro {component.name}: the nearest M5 track passes {offset / units * 1000:.0f} nm from "
-                        f"the centre of a pin {width / units * 1000:.0f} nm wide, more than a quarter of its width")
-    figure("macro_pin_track_offset_nm", worst)
+        figure(f"macro_pin_track_inward_nm_{unescape(component.name)}", max(offsets, key=abs))
+        outside = sorted(offset for offset in offsets if not PIN_TRACK_INWARD_NM[0] <= offset <= PIN_TRACK_INWARD_NM[1])
+        if outside:
+            report.fail(f"macro {component.name}: the nearest M5 track passes {outside[0]:+d} nm inward of a pin's "
+                        f"centre, outside {PIN_TRACK_INWARD_NM[0]} to {PIN_TRACK_INWARD_NM[1]} nm")
 
 
 # PINS

@@ -36,11 +36,11 @@ RESERVED_INDEX = 2
 
 
 def on_track(x, orient, width, direction=1):
-    """x moved by sites until an M5 track passes within 6 nm of the pins' centre."""
     while True:
         centre = x + (width - 12 if orient == "FN" else 12)
-        offset = (centre - M5_OFFSET) % M5_PITCH
-        if min(offset, M5_PITCH - offset) <= 6:
+        track = M5_OFFSET + round((centre - M5_OFFSET) / M5_PITCH) * M5_PITCH
+        inward = centre - track if orient == "FN" else track - centre
+        if 2 <= inward <= 8:
             return x
         x += direction * SITE
 

@@ -22,7 +22,7 @@ FAULTS = (
     ("lone_way_orientation", ["check_floorplan.py"], "has its pins east, not west"),
     ("regfile_off_edge", ["check_floorplan.py"], "not flush with it"),
     ("pin_span", ["check_floorplan.py"], "not over channel C"),
-    ("macro_pin_offtrack", ["check_floorplan.py"], "more than a quarter of its width"),
+    ("macro_pin_offtrack", ["check_floorplan.py"], "inward of a pin's centre, outside 2 to 8 nm"),
 )
 
 # hand-written cases: file, check and its options, expected exit status, text the check prints
