@@ -101,8 +101,8 @@ def directed():
     post(tag, base + 0x300000)
     header(tag, 6, 2, CLS_FIRST, 0, 32, 32)
 
-    # waiting receive, store recheck, posting order (REQ-MT-06, DR-05)
-    for index in range(4):
+    # waiting receive, store recheck, posting order (REQ-MT-06, DR-05); every way of the bucket is filled
+    for index in range(trace.pt_ways):
         post(tag_in(5, index, src), base + 0x400000 + index * 0x10000)
     tag = tag_in(5, 9, src)
     post(tag, base + 0x480000)

@@ -10,12 +10,13 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tme_model import (  # noqa: E402
-    CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, FREE_WINDOW, PACKET_BYTES, Trace, bucket_of,
+    CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, FREE_WINDOW, PACKET_BYTES, PT_WAYS_DEFAULT, Trace, bucket_of,
     decode_header, encode_header, key_in_bucket)
 
 SRC = 0x0A0B
 GAP = 20
 ADDR = 0x1000_0000
+WAYS = PT_WAYS_DEFAULT
 
 
 def tag_in(bucket, index, src=SRC):
@@ -25,7 +26,7 @@ def tag_in(bucket, index, src=SRC):
 class Scenario:
     """Trace with a cycle cursor; every call moves the cursor GAP cycles on."""
 
-    def __init__(self, pt_ways=4):
+    def __init__(self, pt_ways=WAYS):
         self.trace = Trace(pt_ways=pt_ways)
         self.cycle = 0
 
@@ -127,21 +128,34 @@ class HeaderRules(ModelCase):
         self.assertEqual(bucket_of(0x0102, tag, 0x15A), 0x0B ^ 0x5A)
         for bucket in (0, 17, 255):
             self.assertEqual(bucket_of(SRC, tag_in(bucket, 7), 0), bucket)
-        # five receives of one bucket: the fifth waits; another bucket does not
+        # one receive more than the ways of a bucket waits; one of another bucket does not
         scenario = Scenario()
-        for index in range(5):
+        for index in range(WAYS + 1):
             scenario.post(tag_in(40, index), ADDR + index * 0x100000)
         scenario.post(tag_in(41, 0), ADDR)
         result = scenario.run()
         self.assertEqual(self.counter(result, "POSTS_QUEUED"), 1)
 
-    def test_req_hi_01_sixteen_packets_without_payload_end(self):
-        for count, errors in ((16, []), (17, ["more than 16 headers without payload end (REQ-HI-01)"])):
+    def test_req_hi_01_hold_at_ten_decided_packets(self):
+        # a header a cycle with no payload ending: the tenth decision (cycle 113) holds the port from 114 on
+        for count, errors in ((14, 0), (15, 1)):
             trace = Trace()
             for index in range(count):
                 trace.header(100 + index, SRC, tag_in(index, 0), index, 1, CLS_FIRST, 0, 32, 32, payload_cycle=1000)
             result = trace.run()
-            self.assertEqual([error["error"] for error in result["errors"]], errors, count)
+            self.assertEqual(len(result["errors"]), errors, count)
+        self.assertIn("while hdr_ready is low (REQ-HI-01)", result["errors"][0]["error"])
+        self.assertEqual(result["errors"][0]["cycle"], 114)
+
+    def test_req_hi_01_release_two_cycles_after_last_beat(self):
+        # ten decided packets; the oldest one's last beat at cycle 200 resolves it in 202, so 203 may accept
+        for cycle, errors in ((202, 1), (203, 0)):
+            trace = Trace()
+            for index in range(10):
+                trace.header(100 + index, SRC, tag_in(index, 0), index, 1, CLS_FIRST, 0, 32, 32, payload_cycle=200)
+            trace.header(cycle, SRC, tag_in(20, 0), 20, 1, CLS_FIRST, 0, 32, 32)
+            result = trace.run()
+            self.assertEqual(len(result["errors"]), errors, cycle)
 
     def test_req_hi_01_one_header_a_cycle(self):
         trace = Trace()
@@ -161,59 +175,62 @@ class HeaderRules(ModelCase):
 
 class PostedRules(ModelCase):
     def fill_queue(self, trace):
-        """Four receives fill bucket 60, eight more wait in the overflow queue; returns the next cycle."""
-        for index in range(12):
+        """Receives fill bucket 60, eight more wait in the overflow queue; returns the next cycle."""
+        for index in range(WAYS + 8):
             trace.post(20 * index, SRC, tag_in(60, index), ADDR + index * 0x100000)
-        return 20 * 12
+        return 20 * (WAYS + 8)
 
     def test_req_pi_01_full_queue_holds_receives_in_skid_buffer(self):
         # earlier REQ-PI-01: post_ready fell with the overflow queue full, so the ninth waiting
         # receive was an error; now it and one more wait in the skid buffer, the next is refused
         for extra, errors in ((2, 0), (3, 1)):
             scenario = Scenario()
-            for index in range(4 + 8 + extra):
+            for index in range(WAYS + 8 + extra):
                 scenario.post(tag_in(60, index), ADDR + index * 0x100000)
             result = scenario.run()
             self.assertEqual(len(result["errors"]), errors, extra)
             self.assertEqual(self.counter(result, "POSTS_QUEUED"), 8)
-            self.assertEqual(self.counter(result, "POSTS_ACCEPTED"), 4 + 8 + extra)
+            self.assertEqual(self.counter(result, "POSTS_ACCEPTED"), WAYS + 8 + extra)
         self.assertIn("skid buffer full (REQ-PI-01)", result["errors"][0]["error"])
 
-    def test_req_pi_01_held_receive_enters_when_queue_has_room(self):
-        # the receive enters the post lane at the decision of the header whose store lets a
-        # waiting receive leave the queue; headers with its key see it 8 cycles after that
-        for distance, free in ((7, True), (8, False)):
+    def test_req_mt_08_receive_held_for_room_counts_from_leaving(self):
+        # the held receive leaves the skid buffer 4 to 8 cycles after the decision of the header whose store
+        # lets a waiting receive leave the queue (cycle 4 in the model): a header with its key in that cycle
+        # meets it, one up to 7 cycles after the latest leaving cycle is free, later ones hit the entry
+        waiting = tag_in(60, WAYS)
+        for distance, reason, free in ((4, "stored_insert_cancelled", []), (5, "match", ["REQ-MT-08"]),
+                                       (11, "match", ["REQ-MT-08"]), (12, "match", ["REQ-MT-08"]),
+                                       (15, "match", ["REQ-MT-08"]), (16, "match", [])):
             trace = Trace()
             held = self.fill_queue(trace)
             tag = tag_in(61, 0)
             trace.post(held, SRC, tag, ADDR + 0xF00000)
             freeing = held + 30
-            trace.header(freeing, SRC, tag_in(60, 4), 1, 1, CLS_FIRST, 0, 32, 32)
+            trace.header(freeing, SRC, waiting, 1, 1, CLS_FIRST, 0, 32, 32)
             trace.header(freeing + 4 + distance, SRC, tag, 2, 1, CLS_FIRST, 0, 32, 32)
             result = trace.run()
             self.assertEqual(result["errors"], [])
-            self.assertEqual(reasons(result), ["stored", "match"])
-            self.assertEqual(addresses(result)[1], hexaddr(ADDR + 0xF00000))
-            self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [1])
+            self.assertEqual(reasons(result), ["stored", reason], distance)
             self.assertEqual(self.counter(result, "POSTS_QUEUED"), 8)
-            self.assertEqual([item["rule"] for item in result["free"]], ["REQ-PI-01", "REQ-MT-08"] if free else [], distance)
+            self.assertEqual([item["rule"] for item in result["free"] if item["rule"] != "REQ-RP-01"], free, distance)
 
-    def test_req_pi_01_header_during_hold_is_free(self):
-        # a header with the key of a receive held in the skid buffer does not see it; acceptance
-        # order would have the receive first, so the outcome is listed as free
-        for distance in (0, 5, 20):
+    def test_req_mt_08_header_during_skid_hold_meets_receive(self):
+        # earlier, free: a header with the key of a receive held in the skid buffer does not see it; it is
+        # stored, and the receive pulls it when it leaves the skid buffer
+        for distance in (0, 5, 20, 29):
             trace = Trace()
             held = self.fill_queue(trace)
             tag = tag_in(61, 0)
             trace.post(held, SRC, tag, ADDR + 0xF00000)
             trace.header(held + distance, SRC, tag, 9, 1, CLS_FIRST, 0, 32, 32)
             freeing = held + 30
-            trace.header(freeing, SRC, tag_in(60, 4), 1, 1, CLS_FIRST, 0, 32, 32)
+            trace.header(freeing, SRC, tag_in(60, WAYS), 1, 1, CLS_FIRST, 0, 32, 32)
             result = trace.run()
             self.assertEqual(result["errors"], [])
+            self.assertEqual([item["rule"] for item in result["free"] if item["rule"] != "REQ-RP-01"], [])
             self.assertEqual(reasons(result), ["stored", "stored"])
-            self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [1, 9])
-            self.assertIn("REQ-PI-01", [item["rule"] for item in result["free"]], distance)
+            self.assertEqual(sorted(pull["msg"] for pull in result["responses"]["pull"]), [1, 9])
+            self.assertEqual(self.counter(result, "PULLS"), 2)
 
     def test_req_pi_01_inserted_receives_hold_the_post_lane(self):
         for step, refused in ((1, True), (2, False)):
@@ -382,7 +399,7 @@ class MatchRules(ModelCase):
 
     def test_req_mt_06_waiting_receive_rechecked_on_store(self):
         scenario = Scenario()
-        for index in range(4):
+        for index in range(WAYS):
             scenario.post(tag_in(50, index), ADDR + index * 0x100000)
         waiting = tag_in(50, 9)
         scenario.post(waiting, ADDR + 0x900000)
@@ -397,7 +414,7 @@ class MatchRules(ModelCase):
 
     def test_req_mt_06_stored_header_goes_to_oldest_waiting_receive(self):
         scenario = Scenario()
-        for index in range(4):
+        for index in range(WAYS):
             scenario.post(tag_in(50, index), ADDR + index * 0x100000)
         waiting = tag_in(50, 9)
         scenario.post(waiting, ADDR + 0x900000)
@@ -413,7 +430,7 @@ class MatchRules(ModelCase):
 
     def test_req_mt_06_freed_way_admits_oldest(self):
         scenario = Scenario()
-        for index in range(4):
+        for index in range(WAYS):
             scenario.post(tag_in(50, index), ADDR + index * 0x100000)
         waiting = tag_in(50, 9)
         scenario.post(waiting, ADDR + 0x900000)
@@ -430,7 +447,7 @@ class MatchRules(ModelCase):
     def test_req_mt_06_readmitted_receive_window(self):
         for distance, free in ((1, True), (7, True), (8, False)):
             trace = Trace()
-            for index in range(4):
+            for index in range(WAYS):
                 trace.post(index * 2, SRC, tag_in(50, index), ADDR + index * 0x100000)
             waiting = tag_in(50, 9)
             trace.post(10, SRC, waiting, ADDR + 0x900000)
@@ -454,14 +471,14 @@ class MatchRules(ModelCase):
             trace.header(100 + 20 * index, SRC, tag, 60 + index, 1, CLS_PULLED, 0, 32, 32)
         result = trace.run()
         self.assertEqual(result["errors"], [])
-        self.assertEqual(result["counters"]["POSTS_QUEUED"], 2)
+        self.assertEqual(result["counters"]["POSTS_QUEUED"], 6 - WAYS)
         placed = [decision["addr"] for decision in result["decisions"] if decision["addr"] is not None]
         self.assertEqual(placed, [hexaddr(ADDR + index * 0x100000) for index in range(6)])
         self.assertEqual({item["rule"] for item in result["free"]}, {"REQ-MT-06"})
 
     def test_req_mt_06_hit_while_receives_wait_joins_the_queue(self):
         scenario = Scenario()
-        for index in range(4):
+        for index in range(WAYS):
             scenario.post(tag_in(50, index), ADDR + index * 0x100000)
         scenario.post(tag_in(50, 9), ADDR + 0x900000)
         stored = tag_in(50, 8)
@@ -566,6 +583,34 @@ class MatchRules(ModelCase):
         self.assertEqual(reasons(result), ["match", "match"])
         self.assertEqual(addresses(result), [hexaddr(ADDR), hexaddr(ADDR + 0x100000)])
         self.assertEqual([item["rule"] for item in result["free"]], ["REQ-MT-08"])
+
+    def test_req_rg_06_receive_meeting_a_header_counts_as_pull(self):
+        # a receive on its way into the overflow queue (its bucket full, none waiting) meets a header with its
+        # key accepted in its cycle: it pulls the header and never enters the queue
+        tag = tag_in(90, 9)
+        for distance, queued, free in ((0, 0, []), (1, 1, ["REQ-MT-08"]), (7, 1, ["REQ-MT-08"]), (8, 1, [])):
+            trace = Trace()
+            for index in range(WAYS):
+                trace.post(2 * index, SRC, tag_in(90, index), ADDR + index * 0x100000)
+            trace.post(40, SRC, tag, ADDR + 0x900000)
+            trace.header(40 + distance, SRC, tag, 5, 1, CLS_FIRST, 0, 32, 32)
+            trace.header(100, SRC, tag, 5, 1, CLS_PULLED, 0, 32, 32)
+            result = trace.run()
+            self.assertEqual(result["errors"], [])
+            self.assertEqual([item["rule"] for item in result["free"]], free, distance)
+            self.assertEqual(addresses(result)[1], hexaddr(ADDR + 0x900000))
+            self.assertEqual([self.counter(result, name) for name in ("POSTS_QUEUED", "PULLS", "UX_STORED")],
+                             [queued, 1, 1], distance)
+        # a receive on its way to a free way: the insert is cancelled, the same counts
+        trace = Trace()
+        for index in range(WAYS - 1):
+            trace.post(2 * index, SRC, tag_in(90, index), ADDR + index * 0x100000)
+        trace.post(40, SRC, tag, ADDR + 0x900000)
+        trace.header(40, SRC, tag, 5, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["stored_insert_cancelled"])
+        self.assertEqual([self.counter(result, name) for name in ("POSTS_QUEUED", "PULLS", "UX_STORED")], [0, 1, 1])
 
     def held_lane_trace(self, delay):
         trace = Trace()
@@ -1272,7 +1317,7 @@ class ReviewCases(ModelCase):
 
     def test_dr_05_full_bucket_does_not_block_other_buckets(self):
         scenario = Scenario()
-        for index in range(4):
+        for index in range(WAYS):
             scenario.post(tag_in(17, index), ADDR + index * 0x100000)
         scenario.post(tag_in(17, 9), ADDR + 0x900000)
         scenario.header(tag_in(18, 0), msg=40, length=32, mlen=32)
@@ -1286,15 +1331,15 @@ class ReviewCases(ModelCase):
     def test_dr_05_posting_order_through_the_queue(self):
         scenario = Scenario()
         tag = tag_in(17, 0)
-        for index in range(5):
+        for index in range(WAYS + 1):
             scenario.post(tag, ADDR + index * 0x100000)
         scenario.header(tag, msg=1, length=32, mlen=32)
-        scenario.post(tag, ADDR + 5 * 0x100000)
-        for index in range(5):
+        scenario.post(tag, ADDR + (WAYS + 1) * 0x100000)
+        for index in range(WAYS + 1):
             scenario.header(tag, msg=2 + index, length=32, mlen=32)
         result = scenario.run()
         self.assertClean(result)
-        self.assertEqual(addresses(result), [hexaddr(ADDR + index * 0x100000) for index in range(6)])
+        self.assertEqual(addresses(result), [hexaddr(ADDR + index * 0x100000) for index in range(WAYS + 2)])
         self.assertEqual(result["counters"]["POSTS_QUEUED"], 2)
 
     def test_dr_06_errored_and_early_end_at_beat_64(self):

@@ -9,8 +9,9 @@ effect when it enters the post lane (REQ-PI-01): at its acceptance unless the
 lane is held (one more cycle after the lookup of a receive that is inserted
 or queued, a repeated PULL) or the overflow queue lacks room; its lookup ends
 POST_LOOKUP_DELAY moving cycles later. Outcomes that the specification leaves
-free (races inside FREE_WINDOW cycles, receives held in the skid buffer) are
-listed under "free" with the rule that allows them.
+free (races inside FREE_WINDOW cycles, the leaving cycle of a receive held for
+room in the overflow queue) are listed under "free" with the rule that allows
+them.
 
 Usage: python3 model/tme_model.py TRACE.json
 
@@ -36,11 +37,11 @@ import sys
 BUCKETS = 256
 MESSAGES = 128
 UX_WAYS = 2
-PT_WAYS_DEFAULT = 4
+PT_WAYS_DEFAULT = 3
 OVERFLOW_DEPTH = 8
 SKID_DEPTH = 2
 INFLIGHT_MAX = 16
-OUTSTANDING_MAX = 16
+HOLD_ENTRIES = 10
 WINDOW_PACKETS = 32
 PACKET_BYTES = 4096
 BEAT_BYTES = 32
@@ -54,6 +55,8 @@ DECISION_DELAY = 4
 POST_LOOKUP_DELAY = 3
 FREE_WINDOW = 8
 QUEUE_LOOKUP_CYCLES = 4
+ROOM_EARLY = 4
+ROOM_LATE = 8
 
 # HEADER CLASSES
 CLS_FIRST = 0
@@ -376,10 +379,11 @@ class Engine:
             kept.append(receive)
         self.queue = kept
         if len(kept) < before:
-            # receives held for room enter no earlier than the trigger's decision
+            # receives held for room leave the skid buffer 4 to 8 cycles after the trigger's decision
             for receive in self.skid:
                 if receive.pop("blocked", False):
-                    receive["room_at"] = max(receive.get("room_at", cause), cause)
+                    receive["room_at"] = max(receive.get("room_at", cause + ROOM_EARLY), cause + ROOM_EARLY)
+                    receive["room_hold"] = True
 
     def waiting(self, bucket):
         return any(receive["bucket"] == bucket for receive in self.queue)
@@ -450,9 +454,10 @@ class Engine:
             while held in self.lane_held:
                 held += 1
             self.lane_held.add(held)
-        if entry > receive["accepted"]:
-            self.holds.append({"bucket": receive["bucket"], "accepted": receive["accepted"], "entry": entry})
-        self.holds = [hold for hold in self.holds if hold["entry"] + FREE_WINDOW > entry]
+        if receive.get("room_hold"):
+            self.holds.append({"bucket": receive["bucket"], "entry": entry,
+                               "latest": entry + ROOM_LATE - ROOM_EARLY})
+        self.holds = [hold for hold in self.holds if hold["latest"] + FREE_WINDOW > entry]
 
     def lookup(self, cycle, end, receive):
         """Lookup of a receive in the post lane (REQ-MT-05, REQ-MT-06)."""
@@ -470,6 +475,8 @@ class Engine:
             if len(self.queue) >= OVERFLOW_DEPTH:
                 self.errors.append({"cycle": cycle, "error": "receive entered the post lane without room in the overflow queue (REQ-PI-01)"})
                 return "lost"
+            receive["queued_at"] = cycle
+            receive["own_lookup"] = not waiting
             self.queue.append(receive)
             self.count("POSTS_QUEUED")
             return "queue"
@@ -477,14 +484,18 @@ class Engine:
         return "insert"
 
     def note_held_receives(self, packet, bucket):
-        """A first packet of a bucket whose receive waits or waited in the skid buffer (REQ-PI-01)."""
+        """A first packet of a bucket whose receive was held for room in the overflow queue (REQ-MT-08).
+
+        Such a receive leaves the skid buffer 4 to 8 cycles after the decision that made room; the model takes
+        4, so headers up to 7 cycles after the latest leaving cycle are free as well.
+        """
         cycle = packet["accepted"]
-        held = [receive["accepted"] for receive in self.skid if receive["bucket"] == bucket]
-        held += [hold["accepted"] for hold in self.holds
-                 if hold["bucket"] == bucket and hold["accepted"] <= cycle < hold["entry"] + FREE_WINDOW]
+        held = [hold["entry"] for hold in self.holds
+                if hold["bucket"] == bucket and hold["entry"] + FREE_WINDOW <= cycle < hold["latest"] + FREE_WINDOW]
         if held:
-            self.free.append({"rule": "REQ-PI-01", "header": packet["header"]["index"], "cycle": cycle,
-                              "note": "a receive of the bucket accepted at %d waited in the skid buffer" % min(held)})
+            self.free.append({"rule": "REQ-MT-08", "header": packet["header"]["index"], "cycle": cycle,
+                              "note": "a receive of the bucket held for room left the skid buffer at %d to %d" % (
+                                  min(held), min(held) + ROOM_LATE - ROOM_EARLY)})
 
     # HEADER
 
@@ -505,11 +516,12 @@ class Engine:
         packet = {"header": header, "drop": True, "reason": None, "addr": None,
                   "psn": header["psn"], "len": header["len"], "mlen": header["mlen"],
                   "msg": header["msg"], "accepted": cycle, "decided": decide, "payload": payload}
+        unresolved = self.unresolved(cycle)
+        if unresolved >= HOLD_ENTRIES:
+            self.errors.append({"cycle": cycle, "error": "header accepted with %d decided packets unresolved, while "
+                                "hdr_ready is low (REQ-HI-01)" % unresolved})
+        packet["resolved"] = self.resolve_cycle(packet)
         self.packets.append(packet)
-        outstanding = sum(1 for other in self.packets
-                          if other["payload"] is None or other["payload"][1] is None or other["payload"][1] >= cycle)
-        if outstanding > OUTSTANDING_MAX:
-            self.errors.append({"cycle": cycle, "error": "more than 16 headers without payload end (REQ-HI-01)"})
 
         if protocol_error(header):
             self.finish_decision(packet, cycle, "protocol_error")
@@ -545,6 +557,33 @@ class Engine:
             self.finish_decision(packet, cycle, "out_of_state")
             self.count("OUT_OF_STATE")
         return packet
+
+    def resolve_cycle(self, packet):
+        """Earliest cycle in which a decided packet leaves the decision queue (REQ-HI-01).
+
+        One leaves a cycle, in decision order, no earlier than the cycle after its decision and the second cycle
+        after its last beat; a forwarded packet may wait longer for room in the command queue.
+        """
+        end = packet["payload"][1] if packet["payload"] else None
+        if end is None:
+            return None
+        cycle = max(packet["decided"] + 1, end + 2)
+        if self.packets:
+            previous = self.packets[-1]["resolved"]
+            if previous is None:
+                return None
+            cycle = max(cycle, previous + 1)
+        return cycle
+
+    def unresolved(self, cycle):
+        """Packets decided before this cycle and not yet resolved in it (REQ-HI-01)."""
+        count = 0
+        for other in reversed(self.packets):
+            if other["resolved"] is not None and other["resolved"] < cycle:
+                break
+            if other["decided"] < cycle:
+                count += 1
+        return count
 
     def repeat_response(self, packet, decide):
         """A repeated first packet repeats its restart or pull (REQ-RS-04, REQ-RS-06)."""
@@ -639,8 +678,30 @@ class Engine:
             if not self.pull(bucket, racing, decide, "insert_cancel"):
                 self.insert(bucket, racing, cycle, False)
             packet["reason"] = "stored_insert_cancelled"
+        self.note_queue_meeting(packet, bucket, key, cycle)
         if self.waiting(bucket):
             self.recheck(bucket, cycle, decide, "store")
+
+    def note_queue_meeting(self, packet, bucket, key, cycle):
+        """A receive on its way into the overflow queue meets the header stored now (REQ-MT-08, REQ-RG-06).
+
+        It pulls the header from the queue's recheck either way; one that meets it never entered the queue, so it
+        leaves POSTS_QUEUED.
+        """
+        for receive in self.queue:
+            if receive["bucket"] != bucket:
+                continue
+            if receive.get("own_lookup") and receive["key"] == key:
+                distance = cycle - receive["queued_at"]
+                if distance == 0:
+                    self.count("POSTS_QUEUED", -1)
+                    receive["own_lookup"] = False
+                    packet["reason"] = "stored_queue_entry_cancelled"
+                elif 0 < distance < FREE_WINDOW:
+                    self.free.append({"rule": "REQ-MT-08", "header": packet["header"]["index"], "cycle": cycle,
+                                      "note": "a receive queued %d cycles before may instead meet it (POSTS_QUEUED)" %
+                                      distance})
+            return
 
     # FREE ORDER
 
