@@ -176,10 +176,19 @@ Header interface (west)
      - Rule
    * - REQ-HI-01
      - The engine accepts one header a cycle while ``hdr_ready`` is high.
-       ``hdr_ready`` falls when the skid buffer is full, when the decision
-       queue of the staging unit is nearly full (16 decided packets whose
-       payload has not ended or whose chunks wait for room in the command
-       queue), or while the core is in reset.
+       ``hdr_ready`` is low in cycle t when 10 or more packets decided before
+       t are not yet resolved before t. The other 6 of the 16 decision
+       entries take the headers that may already be accepted. Packets are
+       resolved one a cycle in decision order, each no earlier than the cycle
+       after its decision and the second cycle after its last beat: a
+       dropped packet in the first cycle so allowed, a forwarded one in the
+       first such cycle in which its last chunk has room in the command queue
+       (REQ-ST-02) or its bad tail is discarded (REQ-ST-04). With no payload
+       ending, headers offered every cycle from cycle 0 are taken in cycles
+       0 to 13. ``hdr_ready`` is also low while the header skid buffer holds
+       two headers that the header lane has not taken (REQ-MT-09, REQ-RS-12),
+       after ``CTRL.ENABLE`` is written 0 (REQ-RG-04) and while the core is in
+       reset (REQ-CK-04).
    * - REQ-HI-02
      - Every accepted header gets exactly one decision, in acceptance order:
        ``hdr_dec_valid`` high for one cycle with ``hdr_dec_drop`` = 1 for a
@@ -254,13 +263,19 @@ Posted receive interface (north)
    * - REQ-PI-01
      - ``post_ready`` falls when the posted skid buffer (2 receives) is
        full, and while the core is in reset. A receive leaves the skid
-       buffer for the post lane only while the posted overflow queue
-       (8 entries) has room for it and for every new receive in the post
-       lane, and while the post lane moves. The post lane is held by a full
-       pull queue (REQ-RP-02), by a repeated PULL (REQ-RS-04), by a drain
-       of the full write buffer, and by an insert that waits for its
-       header-lane slot; a receive that is inserted or queued holds it for
-       one more cycle.
+       buffer for the post lane in the cycle after its acceptance, or later
+       when it is held: only while the posted overflow queue (8 entries) has
+       room for it and for every new receive in the post lane, and while the
+       post lane moves. The post lane is held by a full pull queue
+       (REQ-RP-02), by a repeated PULL (REQ-RS-04), by a drain of the full
+       write buffer, and by an insert that waits for its header-lane slot; a
+       receive that is inserted or queued holds it for one more cycle. A
+       receive held for room in the overflow queue leaves the skid buffer 4
+       to 8 cycles after the decision of the header whose store or freed way
+       lets a waiting receive leave the queue, unless another hold keeps it
+       longer. A receive held in the post lane by a full pull queue moves on
+       in the cycle in which a PULL leaves the response port. A held receive
+       is not seen by headers (REQ-MT-08).
    * - REQ-PI-02
      - The receive buffer is taken to hold the whole message; its length is
        not checked.
@@ -350,7 +365,7 @@ scheduler.
 Match rules
 -----------
 
-Posted table: 256 buckets by ``PT_WAYS`` ways (3 to 6, default 4) of the
+Posted table: 256 buckets by ``PT_WAYS`` ways (3 to 6, default 3) of the
 128-bit posted descriptor, valid bits and a per-bucket posting order in flops.
 Unexpected store: 256 buckets by 2 ways of a 128-bit header record
 (``tag``, ``src``, ``msg``, ``gen``, ``mlen``), valid bits and arrival order in
@@ -416,14 +431,21 @@ flops, behind a two-entry write buffer.
        allows.
    * - REQ-MT-08
      - A posted receive whose unexpected-store lookup missed, and a header with
-       the same key that is stored before the receive's insert is final, meet:
-       the insert is cancelled and the receive pulls that header at once, ahead
-       of any later receive. When several inserts of the key are on their way,
-       the oldest one meets the header. A header accepted in the receive's
-       cycle always meets it so; one accepted 1 to 7 cycles later either meets
-       it so or hits the inserted entry; one accepted 8 or more cycles later
-       hits the entry. A header that hits an older entry, or that is refused by
-       a full unexpected bucket (REQ-MT-04), leaves the insert as it is.
+       the same key that is stored before the receive's insert, or its entry
+       into the overflow queue, is final, meet: the insert or entry is
+       cancelled and the receive pulls that header at once, ahead of any later
+       receive. When several receives of the key are on their way, the oldest
+       one meets the header. A header accepted in the receive's cycle always
+       meets it so; one accepted 1 to 7 cycles later either meets it so or
+       hits the inserted entry (or finds the receive in the queue, which then
+       pulls it, REQ-MT-06); one accepted 8 or more cycles later hits the
+       entry. For a receive that REQ-PI-01 holds, the receive's cycle is the
+       cycle in which the hold ends: the cycle in which it leaves the skid
+       buffer, or in which a PULL frees the pull queue. A header with its key
+       accepted while the receive is held always meets it, so the message is
+       pulled, not placed eagerly. A header that hits an older entry, or that
+       is refused by a full unexpected bucket (REQ-MT-04), leaves the receive
+       as it is.
    * - REQ-MT-09
      - The header lane stalls as a whole, with its header held in C3, while
        the write buffer has no room for one more header or while the
@@ -608,6 +630,15 @@ ignore writes. The map is in ``doc/interface.rst``.
        the current transfers; traffic already accepted completes.
    * - REQ-RG-05
      - ``HASH_SEED`` may be changed only while both tables are empty.
+   * - REQ-RG-06
+     - ``PULLS`` counts every posted receive that takes a stored header: by
+       its own lookup (REQ-MT-05), by meeting a header (REQ-MT-08) or from the
+       overflow queue (REQ-MT-06). A PULL sent again (REQ-RS-04) is not
+       counted. ``POSTS_QUEUED`` counts every receive that enters the overflow
+       queue, also one that joins waiting receives of its bucket after its
+       lookup hit. A receive that meets a header never enters the queue, even
+       when its bucket is full, so it counts in ``PULLS`` alone, and the
+       header it meets counts in ``UX_STORED`` and sends its RESTART-WAIT.
 
 Size and sizing parameter
 -------------------------
