@@ -12,7 +12,15 @@ package tme_ref_pkg;
     int t_acc;
     int visible_kind;   // 0 final, 1 own insert, 2 admitted by a freed way
     int t_ref;          // acceptance of the receive, or of the header that freed the way
+    int t_ref_hi;       // latest cycle in which a held receive may end its hold
+    bit held;           // in the skid buffer for room in the overflow queue
+    bit own_lookup;     // queued by its own lookup, with no receive of its bucket waiting
   } post_t;
+
+  localparam int HOLD_OPEN = 32'h3FFF_FFFF;
+  localparam int ROOM_EARLY = 4;      // REQ-PI-01: a receive held for room leaves 4 to 8 cycles after the decision
+  localparam int ROOM_LATE = 8;
+  localparam int LANE_SETTLE = 8;     // a receive held in the post lane ends its lookup this soon after the hold
 
   localparam int VISIBLE_FINAL = 0;
   localparam int VISIBLE_INSERT = 1;
@@ -136,6 +144,14 @@ package tme_ref_pkg;
     int ux_freed_at[BUCKETS];   // a waiting receive pulled a stored header
     int ux_pulled_at[BUCKETS];  // a posted receive pulled a stored header
 
+    // HOLDS OF THE POST LANE
+    int held_uid[$];            // receives held for room, oldest first
+    int held_bucket[$];
+    int lane_hold_hi[int];      // receives that a long hold of the post lane may have kept, by uid
+    int recent_uid[$];
+    int recent_at[$];
+    bit lane_hold_now;
+
     // OPERATIONS IN FLIGHT
     op_c ops[$];
     packet_c undecided[$];
@@ -203,6 +219,12 @@ package tme_ref_pkg;
         ack_float[m].delete();
       end
       waiting.delete();
+      held_uid.delete();
+      held_bucket.delete();
+      lane_hold_hi.delete();
+      recent_uid.delete();
+      recent_at.delete();
+      lane_hold_now = 0;
       ops.delete();
       undecided.delete();
       payload_wait.delete();
@@ -233,7 +255,13 @@ package tme_ref_pkg;
       p.t_acc = t;
       p.visible_kind = VISIBLE_INSERT;
       p.t_ref = t;
+      p.t_ref_hi = t;
+      p.held = 0;
+      p.own_lookup = 0;
       cnt[CNT_POSTS_ACCEPTED]++;
+      recent_uid.push_back(p.uid);
+      recent_at.push_back(t);
+      if (lane_hold_now) lane_hold_hi[p.uid] = HOLD_OPEN;
       op = new();
       op.is_post = 1;
       op.post = p;
@@ -318,6 +346,27 @@ package tme_ref_pkg;
       endcase
     endfunction
 
+    // A long hold of the post lane (a full pull queue behind held responses, REQ-PI-01) may keep any receive
+    // accepted shortly before or during it; such receives end their lookups soon after the hold
+    function void lane_hold(int t, bit hold);
+      while (recent_at.size() > 0 && recent_at[0] < t - 16) begin
+        void'(recent_at.pop_front());
+        void'(recent_uid.pop_front());
+      end
+      if (hold && !lane_hold_now) foreach (recent_uid[i]) lane_hold_hi[recent_uid[i]] = HOLD_OPEN;
+      if (!hold && lane_hold_now)
+        foreach (lane_hold_hi[uid]) if (lane_hold_hi[uid] == HOLD_OPEN) lane_hold_hi[uid] = t + LANE_SETTLE;
+      lane_hold_now = hold;
+    endfunction
+
+    // Latest cycle from which a receive's lookup may count
+    function int visible_hi(post_t p);
+      int hi;
+      hi = p.t_ref_hi;
+      if (lane_hold_hi.exists(p.uid) && lane_hold_hi[p.uid] > hi) hi = lane_hold_hi[p.uid];
+      return hi;
+    endfunction
+
     // Once a cycle, after the port events
     function void tick(int t, bit dma_valid);
       int limit;
@@ -369,6 +418,16 @@ package tme_ref_pkg;
       int s;
       b = p.bucket;
       if (!seed_known) fail("bench: posted receive while the hash seed of the core is not known");
+      // REQ-PI-01: no room in the overflow queue for it, so it waits in the skid buffer
+      if (waiting.size() >= OVERFLOW_DEPTH) begin
+        p.held = 1;
+        p.t_ref = HOLD_OPEN;
+        p.t_ref_hi = HOLD_OPEN;
+        held_uid.push_back(p.uid);
+        held_bucket.push_back(b);
+        hit("PI-01 receive held for room in the overflow queue");
+        if (trace) $display("TRACE %0d: post %0d held in the skid buffer for room in the overflow queue", now, p.uid);
+      end
       if (has_waiting(b)) begin
         // REQ-MT-06: joins the waiting receives of its bucket and is looked up from there
         cnt[CNT_POSTS_QUEUED]++;
@@ -395,13 +454,13 @@ package tme_ref_pkg;
       end
       else if (ptab[b].size() >= PT_WAYS) begin
         hit("MT-06 post to full bucket");
+        p.own_lookup = 1;
         waiting.push_back(p);
         cnt[CNT_POSTS_QUEUED]++;
       end
       else begin
         hit("MT-05 post inserted");
         p.visible_kind = VISIBLE_INSERT;
-        p.t_ref = p.t_acc;
         ptab[b].push_back(p);
       end
     endfunction
@@ -424,8 +483,38 @@ package tme_ref_pkg;
       compare_pull();
     endfunction
 
-    // Waiting receives of bucket b repeat their lookup in posting order; t is the trigger header's acceptance
-    function void reenter(int b, int t);
+    // Held receives whose older waiting receives now leave them room (REQ-PI-01); t_dec is the decision that
+    // made the room
+    function void release_held(int t_dec);
+      while (held_uid.size() > 0) begin
+        int older;
+        older = 0;
+        foreach (waiting[i]) if (waiting[i].uid < held_uid[0]) older++;
+        if (older >= OVERFLOW_DEPTH) break;
+        set_hold_end(held_bucket[0], held_uid[0], t_dec + ROOM_EARLY, t_dec + ROOM_LATE);
+        if (trace) $display("TRACE %0d: post %0d leaves the skid buffer %0d to %0d", now, held_uid[0], t_dec + ROOM_EARLY,
+                            t_dec + ROOM_LATE);
+        void'(held_uid.pop_front());
+        void'(held_bucket.pop_front());
+      end
+    endfunction
+
+    function void set_hold_end(int b, int uid, int lo, int hi);
+      foreach (ptab[b][i]) if (ptab[b][i].uid == uid) begin
+        ptab[b][i].t_ref = lo;
+        ptab[b][i].t_ref_hi = hi;
+        ptab[b][i].held = 0;
+      end
+      foreach (waiting[i]) if (waiting[i].uid == uid) begin
+        waiting[i].t_ref = lo;
+        waiting[i].t_ref_hi = hi;
+        waiting[i].held = 0;
+      end
+    endfunction
+
+    // Waiting receives of bucket b repeat their lookup in posting order; t is the trigger header's acceptance,
+    // t_dec its decision
+    function void reenter(int b, int t, int t_dec);
       int i;
       int s;
       i = 0;
@@ -448,12 +537,14 @@ package tme_ref_pkg;
             hit("MT-06 waiting receive admitted");
             waiting[j].visible_kind = VISIBLE_ADMITTED;
             waiting[j].t_ref = t;
+            if (waiting[j].t_ref_hi < t) waiting[j].t_ref_hi = t;
             ptab[b].push_back(waiting[j]);
             waiting.delete(j);
           end
           break;
         end
       end
+      release_held(t_dec);
     endfunction
 
     // Generation g newer than G: 1 to 7 steps ahead
@@ -756,13 +847,16 @@ package tme_ref_pkg;
       e = find_posted(b, h.src, h.tag);
       meet = 0;
       if (e >= 0) begin
-        // REQ-MT-08, REQ-MT-06: an insert on its way may meet the header instead
+        // REQ-MT-08, REQ-MT-06: an insert on its way, or a receive still held, may meet the header instead
         entry = ptab[b][e];
-        distance = k.t_acc - entry.t_ref;
-        if (entry.visible_kind == VISIBLE_INSERT && distance <= 0) begin
+        distance = k.t_acc - visible_hi(entry);
+        if (entry.visible_kind == VISIBLE_INSERT && k.t_acc <= entry.t_ref) begin
           meet = 1;
-          if (!k.drop_seen) fail($sformatf("REQ-MT-08: %s accepted in the cycle of receive %0d must meet it, not hit it", k.text(),
-                                           entry.uid));
+          if (!k.drop_seen)
+            fail($sformatf("REQ-MT-08: %s accepted %s receive %0d must meet it, not hit it", k.text(),
+                           entry.t_ref == HOLD_OPEN || entry.t_ref > entry.t_acc ? "while a hold kept" : "in the cycle of",
+                           entry.uid));
+          if (entry.t_ref != entry.t_acc) hit("MT-08 header meets a held receive");
         end
         else if (entry.visible_kind != VISIBLE_FINAL && distance <= meet_window && k.drop_seen) meet = 1;
       end
@@ -773,7 +867,7 @@ package tme_ref_pkg;
         ptab[b].delete(e);
         k.rule = "MT-02 hit";
         forward(k, msgs[m].addr);
-        if (has_waiting(b)) reenter(b, k.t_acc);
+        if (has_waiting(b)) reenter(b, k.t_acc, k.t_dec);
         return;
       end
       cnt[CNT_HDR_DROPPED]++;
@@ -784,12 +878,13 @@ package tme_ref_pkg;
           race($sformatf("%s stored or refused in bucket %0d, pulled by a receive of the same cycle (REQ-MT-04)", k.text(), b));
         cnt[CNT_UX_STORED]++;
         emit_restart(KIND_WAIT, h);
+        queue_meeting(k, b);
         if (meet) begin
           hit("MT-08 header met by an insert on its way");
           k.rule = "MT-08 stored and pulled by an insert on its way";
           ptab[b].delete(e);
           start_pull('{src: h.src, tag: h.tag, msg: m, gen: h.gen, mlen: h.mlen}, entry.addr, 1);
-          if (has_waiting(b)) reenter(b, k.t_acc);
+          if (has_waiting(b)) reenter(b, k.t_acc, k.t_dec);
         end
         else begin
           hit("MT-03 miss, stored");
@@ -797,7 +892,7 @@ package tme_ref_pkg;
           ux[b].push_back('{src: h.src, tag: h.tag, msg: m, gen: h.gen, mlen: h.mlen});
           msgs[m] = '{state: ST_RESTARTED, gen: h.gen, base: 0, bitmap: '0, bytes: 0, mlen: mlen_bytes(h.mlen), inflight: '0,
                       addr: '0};
-          if (has_waiting(b)) reenter(b, k.t_acc);
+          if (has_waiting(b)) reenter(b, k.t_acc, k.t_dec);
         end
       end
       else begin
@@ -807,6 +902,25 @@ package tme_ref_pkg;
         k.rule = "MT-04 miss, unexpected bucket full";
         hit(k.rule);
         emit_restart(KIND_RETRY, h);
+      end
+    endfunction
+
+    // REQ-MT-08, REQ-RG-06: a receive on its way into the overflow queue that meets the header being stored never
+    // enters the queue; it pulls the header from the recheck that follows either way
+    function void queue_meeting(packet_c k, int b);
+      foreach (waiting[i]) begin
+        if (waiting[i].bucket != b) continue;
+        if (waiting[i].own_lookup && waiting[i].src == k.h.src && waiting[i].tag == k.h.tag) begin
+          if (k.t_acc <= waiting[i].t_ref) begin
+            hit("MT-08 receive on its way into the overflow queue meets a header");
+            cnt[CNT_POSTS_QUEUED]--;
+            waiting[i].own_lookup = 0;
+          end
+          else if (k.t_acc - visible_hi(waiting[i]) <= meet_window)
+            race($sformatf("%s stored %0d cycles after receive %0d headed for the overflow queue (REQ-MT-08, REQ-RG-06)",
+                           k.text(), k.t_acc - waiting[i].t_ref, waiting[i].uid));
+        end
+        return;
       end
     endfunction
 

@@ -149,6 +149,15 @@ module tme_tb;
   int last_progress;
   int cnt_hist[16][COUNTERS];
 
+  // REQ-HI-01: decision and last-beat cycles of the packets since the last core reset, in order
+  int hold_dec[$];
+  int hold_last[$];
+  int hold_resolved[$];         // earliest cycle of leaving the decision queue, -1 while unknown
+  int hold_head;                // packets before it are resolved
+  bit hold_exact;               // every packet is dropped or forwarded with room: the count is exact
+  int hold_exact_cycles;
+  int rsp_stall_run;
+
   // Previous-cycle values for the stability checks
   bit dma_stall_q;
   logic [255:0] dma_tdata_q;
@@ -174,10 +183,14 @@ module tme_tb;
     stim.now = cyc;
 
     // Reset window: events right after the pin falls are lost with the reset
-    if (core_pin_low && cyc == core_reset_edge + 3) ref_model.reset_all();
+    if (core_pin_low && cyc == core_reset_edge + 3) begin
+      ref_model.reset_all();
+      hold_clear();
+    end
     core_live = !(core_pin_low && cyc <= core_reset_edge + 3);
     check_reset_outputs();
     check_unknown();
+    if (core_live) check_header_hold();
 
     busy = 0;
     if (core_live) begin
@@ -203,17 +216,22 @@ module tme_tb;
         void'(stim.hdr_q.pop_front());
         stim.pl_start.push_back(cyc);
         headers_taken++;
+        hold_dec.push_back(-1);
+        hold_last.push_back(-1);
+        hold_resolved.push_back(-1);
       end
       if (pl_valid && pl_ready) begin
         ref_model.payload_beat(cyc, pl_data, pl_keep, pl_last, pl_err);
         pl_beat_index++;
         if (pl_last) begin
+          hold_note_last(cyc);
           void'(stim.pl_q.pop_front());
           void'(stim.pl_start.pop_front());
           pl_beat_index = 0;
         end
       end
       if (hdr_dec_valid === 1'b1) begin
+        hold_note_decision(cyc);
         k = ref_model.decision(cyc, hdr_dec_drop);
         latency = k.t_dec - k.t_acc;
         if (last_busy < k.t_acc - 16) begin
@@ -238,6 +256,9 @@ module tme_tb;
         if (rsp_data[3:0] != 4'(KIND_ACK)) busy = 1;
       end
       check_stability();
+      if (rsp_valid === 1'b1 && !rsp_ready) rsp_stall_run++;
+      else rsp_stall_run = 0;
+      ref_model.lane_hold(cyc, rsp_stall_run >= 8 || ref_model.pull_exp.size() >= 4);
       ref_model.tick(cyc, dma_tvalid === 1'b1);
       check_valid_waits();
       if ((dma_tvalid && !dma_tready) || (rsp_valid && !rsp_ready) || (hdr_valid && !hdr_ready) || !hdr_ready ||
@@ -346,6 +367,62 @@ module tme_tb;
       fail($sformatf("dma_tvalid low for 64 cycles with %0d committed beats to send, first of header #%0d at %h (REQ-DM-02, AXI4-Stream)",
                      ref_model.dma_exp.size(), ref_model.dma_exp[0].pkt, ref_model.dma_exp[0].user));
     if (rsp_due_cycles > 64) fail($sformatf("rsp_valid low for 64 cycles with responses to send;%s", ref_model.leftovers()));
+  endfunction
+
+  // REQ-HI-01: hdr_ready is low in a cycle when 10 or more packets decided before it are not resolved before it.
+  // Packets leave one a cycle in order, no earlier than the cycle after the decision and the second cycle after
+  // the last beat; a forwarded one may wait for command room, so outside hold_exact the count is a lower bound.
+  function automatic void hold_note_decision(int t);
+    for (int i = hold_head; i < hold_dec.size(); i++) if (hold_dec[i] < 0) begin
+      hold_dec[i] = t;
+      hold_resolve(i);
+      return;
+    end
+  endfunction
+
+  function automatic void hold_note_last(int t);
+    for (int i = hold_head; i < hold_last.size(); i++) if (hold_last[i] < 0) begin
+      hold_last[i] = t;
+      hold_resolve(i);
+      return;
+    end
+  endfunction
+
+  function automatic void hold_resolve(int first);
+    for (int i = first; i < hold_dec.size(); i++) begin
+      int earliest;
+      if (hold_resolved[i] >= 0) continue;
+      if (hold_dec[i] < 0 || hold_last[i] < 0) return;
+      if (i > 0 && hold_resolved[i - 1] < 0) return;
+      earliest = hold_dec[i] + 1;
+      if (hold_last[i] + 2 > earliest) earliest = hold_last[i] + 2;
+      if (i > 0 && hold_resolved[i - 1] + 1 > earliest) earliest = hold_resolved[i - 1] + 1;
+      hold_resolved[i] = earliest;
+    end
+  endfunction
+
+  function automatic void check_header_hold();
+    int unresolved;
+    bit expect_ready;
+    unresolved = 0;
+    while (hold_head < hold_dec.size() && hold_resolved[hold_head] >= 0 && hold_resolved[hold_head] < cyc - 64) hold_head++;
+    for (int i = hold_head; i < hold_dec.size(); i++)
+      if (hold_dec[i] >= 0 && hold_dec[i] < cyc && (hold_resolved[i] < 0 || hold_resolved[i] >= cyc)) unresolved++;
+    if (unresolved >= 10 && hdr_ready === 1'b1)
+      fail($sformatf("REQ-HI-01: hdr_ready high with %0d decided packets unresolved", unresolved));
+    if (hold_exact) begin
+      expect_ready = unresolved < 10;
+      if (hdr_ready !== expect_ready)
+        fail($sformatf("REQ-HI-01: hdr_ready %b with %0d decided packets unresolved", hdr_ready, unresolved));
+      if (!expect_ready) hold_exact_cycles++;
+    end
+  endfunction
+
+  function automatic void hold_clear();
+    hold_dec.delete();
+    hold_last.delete();
+    hold_resolved.delete();
+    hold_head = 0;
   endfunction
 
   // REQ-CK-04: nothing accepted or offered while the core is in reset
@@ -584,6 +661,7 @@ module tme_tb;
     fab_pin_low = 0;
     core_release_edge = cyc;
     ref_model.reset_all();
+    hold_clear();
     wait_cycles(8);
   endtask
 
@@ -747,6 +825,10 @@ module tme_tb;
     dma_due_cycles = 0;
     rsp_due_cycles = 0;
     last_rsp_stall = -1000;
+    rsp_stall_run = 0;
+    hold_head = 0;
+    hold_exact = 0;
+    hold_exact_cycles = 0;
     for (int i = 0; i < 16; i++) for (int j = 0; j < COUNTERS; j++) cnt_hist[i][j] = 0;
     max_latency = 0;
     latency_count = 0;

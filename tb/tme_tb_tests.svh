@@ -226,6 +226,37 @@
     for (int i = 0; i < count; i++) void'(sweep_first(key));
   endfunction
 
+  // A receive and a first packet of its key, distance cycles apart, in a full bucket or in one with a free way
+  task automatic meeting_counts(bit full, int distance, int queued, int pulls);
+    key_t keys[PT_WAYS];
+    key_t key;
+    int earlier[COUNTERS];
+    int m;
+    int t0;
+    int b;
+    b = stim.next_bucket();
+    for (int i = 0; i < (full ? PT_WAYS : PT_WAYS - 1); i++) begin
+      keys[i] = stim.key_in_bucket(b);
+      stim.post(keys[i], stim.random_addr());
+    end
+    drain();
+    foreach (earlier[i]) earlier[i] = ref_model.cnt[i];
+    key = stim.key_in_bucket(b);
+    m = stim.alloc_msg();
+    stim.key_of[m] = key;
+    t0 = cyc + 8;
+    stim.post(key, stim.random_addr(), t0, 1);
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, key), t0 + distance, 1);
+    drain();
+    if (ref_model.cnt[CNT_POSTS_QUEUED] - earlier[CNT_POSTS_QUEUED] != queued ||
+        ref_model.cnt[CNT_PULLS] - earlier[CNT_PULLS] != pulls || ref_model.cnt[CNT_UX_STORED] - earlier[CNT_UX_STORED] != 1)
+      fail("bench: reference counts of a meeting receive differ from REQ-RG-06");
+    check_counters($sformatf("after a receive met a header %0d cycles later", distance));
+    finish_message(m);
+    for (int i = 0; i < (full ? PT_WAYS : PT_WAYS - 1); i++) void'(sweep_first(keys[i]));
+    drain();
+  endtask
+
   task automatic test_tables();
     key_t key;
     key_t keys[PT_WAYS];
@@ -440,6 +471,12 @@
       end
     end
 
+    // TC-MT-09 (REQ-MT-08, REQ-RG-06): receives on their way into the overflow queue and to a free way meet a
+    // header with their key accepted in their cycle; each counts as a pull and not as queued
+    meeting_counts(1, 0, 0, 1);
+    meeting_counts(1, 12, 1, 1);
+    meeting_counts(0, 0, 0, 1);
+
     // TC-MT-06: a header every cycle across many buckets, hits and misses mixed
     for (int i = 0; i < 40; i++) stim.post_key(stim.random_key());
     drain();
@@ -614,6 +651,59 @@
       m = stim.alloc_msg();
       stim.key_of[m] = k;
       stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+      drain();
+      wait_cycles(ref_model.race_cycles + 8);
+    end
+
+    // TC-OV-07 (REQ-PI-01, REQ-MT-08): a receive held in the skid buffer for room in the overflow queue is not
+    // seen by headers; one of its key accepted while it is held, or 4 cycles after the decision that makes room,
+    // meets it, and one 40 cycles after that decision hits its entry
+    held_receives();
+  endtask
+
+  task automatic held_receives();
+    key_t full[PT_WAYS];
+    key_t waiting_key;
+    key_t held;
+    int m;
+    int mh;
+    int t0;
+    int f;
+    for (int i = 0; i < PT_WAYS; i++) begin
+      full[i] = stim.key_in_bucket(240);
+      stim.post(full[i], stim.random_addr());
+    end
+    waiting_key = stim.key_in_bucket(240);
+    for (int i = 0; i < OVERFLOW_DEPTH; i++) stim.post(waiting_key, stim.random_addr());
+    drain();
+    if (ref_model.waiting.size() != OVERFLOW_DEPTH) fail("bench: overflow queue not full");
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        stim.post(waiting_key, stim.random_addr());
+        drain();
+      end
+      held = stim.key_in_bucket(241 + round);
+      mh = stim.alloc_msg();
+      stim.key_of[mh] = held;
+      t0 = cyc + 8;
+      stim.post(held, stim.random_addr(), t0, 1);
+      f = t0 + 40;
+      m = stim.alloc_msg();
+      stim.key_of[m] = full[round];
+      if (round == 0) stim.send(stim.make_header(mh, CLS_FIRST, 0, 32, 32, held), t0 + 20, 1);
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, full[round]), f, 1);
+      if (round > 0) stim.send(stim.make_header(mh, CLS_FIRST, 0, 32, 32, held), f + (round == 1 ? 4 + ROOM_EARLY : 40), 1);
+      drain();
+      if (ref_model.msgs[mh].state != (round < 2 ? ST_PULLING : ST_DONE))
+        fail("bench: header of a held receive not judged as REQ-MT-08 gives");
+      finish_message(mh);
+      wait_cycles(ref_model.race_cycles + 8);
+    end
+    while (ref_model.waiting.size() > 0 || ref_model.ptab[240].size() > 0) begin
+      m = stim.alloc_msg();
+      stim.key_of[m].src = ref_model.ptab[240][0].src;
+      stim.key_of[m].tag = ref_model.ptab[240][0].tag;
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, stim.key_of[m]));
       drain();
       wait_cycles(ref_model.race_cycles + 8);
     end
@@ -995,6 +1085,23 @@
       stage_forward(beats, stim.rand_range(0, 12));
     end
     drain();
+
+    // TC-ST-08 (REQ-HI-01): a header offered every cycle, payloads 40 cycles after their headers; hdr_ready
+    // follows the count of unresolved decisions exactly, falling at 10
+    hold_exact = 1;
+    hold_exact_cycles = 0;
+    for (int i = 0; i < 60; i++) begin
+      if (i % 3 == 1) stage_forward(stim.rand_range(1, 2), 40);
+      else begin
+        header_t h;
+        h = stim.filler_header();
+        h.len = 32;
+        stim.send(h, 0, 0, 0, 0, 40);
+      end
+    end
+    drain();
+    hold_exact = 0;
+    if (hold_exact_cycles == 0) fail("bench: hdr_ready never fell in TC-ST-08");
   endtask
 
   // RANDOM TRAFFIC: senders and a host that follow the protocol (TC-RD-01)
