@@ -9,6 +9,16 @@ apply_padding
 # A buffer at every port that switches; the scan ports are stitched by now, and scan_en is buffered by case below
 buffer_ports
 
+# Later repairs took five input buffers out and left their ports on logic, which sign-off refuses, so the nets
+# between the ports and their buffers are kept as they are (scan_en aside, whose tree is built by case below)
+set port_nets {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[get_name $port] eq "scan_en"} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net ne ""} { lappend port_nets $net }
+}
+set_dont_touch $port_nets
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -case_ports
