@@ -147,3 +147,4 @@ include tools/ci.mk
 
 # Own simulations of the final netlist
 -include tools/netsim.mk
+-include tools/ways.mk
