@@ -540,7 +540,8 @@
       wait_cycles(ref_model.race_cycles + 8);
     end
 
-    // TC-OV-03 (REQ-MT-06): a waiting receive pulls a header stored in its bucket
+    // TC-OV-03 (REQ-MT-06): a waiting receive pulls a header stored in its bucket; a receive whose own lookup
+    // hits a stored header while a receive of its bucket waits joins the queue and pulls from there
     for (int i = 0; i < PT_WAYS; i++) a[i] = stim.key_in_bucket(120);
     for (int i = 0; i < PT_WAYS; i++) stim.post(a[i], stim.random_addr());
     k = stim.key_in_bucket(120);
@@ -552,6 +553,21 @@
     drain();
     wait_cycles(ref_model.race_cycles + 8);
     finish_message(m);
+    x = stim.key_in_bucket(120);
+    stim.post(x, stim.random_addr());
+    k = stim.key_in_bucket(120);
+    m = stim.alloc_msg();
+    stim.key_of[m] = k;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, k));
+    drain();
+    wait_cycles(ref_model.race_cycles + 8);
+    taken = ref_model.cnt[CNT_POSTS_QUEUED];
+    stim.post(k, stim.random_addr());
+    drain();
+    if (ref_model.cnt[CNT_POSTS_QUEUED] != taken + 1 || ref_model.msgs[m].state != ST_PULLING)
+      fail("bench: the receive behind a waiting one did not join the queue and pull");
+    wait_cycles(ref_model.race_cycles + 8);
+    finish_message(m);
     for (int i = 0; i < PT_WAYS; i++) begin
       m = stim.alloc_msg();
       stim.key_of[m] = a[i];
@@ -559,6 +575,11 @@
       drain();
       wait_cycles(ref_model.race_cycles + 8);
     end
+    m = stim.alloc_msg();
+    stim.key_of[m] = x;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, x));
+    drain();
+    wait_cycles(ref_model.race_cycles + 8);
 
     // TC-OV-04 (REQ-MT-04, REQ-MT-07, REQ-RS-06): a full unexpected bucket refuses; the retry with a new gen matches
     begin
