@@ -159,7 +159,14 @@ foreach corner $corners {
 # macros apart, since the gates stand a level above the registers and skew the clock's own range
 foreach clock $clocks {
     set arrivals [dict create]
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        set pin [get_pins -of_objects $cell -filter "name == CLK"]
+        if {[lsearch -exact [lmap found [get_property $pin clocks] { get_name $found }] $clock] >= 0} {
+            lappend pins $pin
+        }
+    }
+    foreach pin $pins {
         set master [get_property [get_property $pin instance] ref_name]
         if {[string match ICG* $master]} {
             set kind gate
