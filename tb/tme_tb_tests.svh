@@ -399,6 +399,7 @@
       key_t kz[8];
       int mx[8];
       int my[8];
+      int extra;
       for (int j = 0; j < 8; j++) begin
         kk[j] = stim.key_in_bucket(8 * batch + j);
         for (int i = 0; i < PT_WAYS; i++) stim.post(kk[j], stim.random_addr());
@@ -433,16 +434,21 @@
         void'(sweep_first(kz[j]));
       end
       drain();
-      // the older stored header of the key is pulled first, after stores in the next buckets
+      // the older stored header of the key is pulled first, after stores in the next buckets and one into way 0
+      // of a bucket of the next batch, which must leave the arrival order of these buckets alone
+      extra = sweep_first(stim.key_in_bucket((8 * batch + 8) % BUCKETS));
+      drain();
       for (int j = 0; j < 8; j++) begin
         stim.post_key(kx[j]);
         stim.post_key(kx[j]);
       end
+      stim.advance_message(extra);
       drain();
       for (int j = 0; j < 8; j++) begin
         stim.advance_message(mx[j]);
         stim.advance_message(my[j]);
       end
+      stim.advance_message(extra);
       drain();
       // an insert into one bucket in the cycle of a clear in another: buckets 0-3 take inserts first, 4-7 then
       begin
@@ -995,7 +1001,13 @@
     stim.send(h);
   endtask
 
+  // Until every queued header is taken and decided
+  task automatic drain_headers();
+    while (stim.hdr_q.size() > 0 || ref_model.undecided.size() > 0) @(negedge core_clk);
+  endtask
+
   task automatic test_staging();
+    int t0;
     int sizes[3];
     header_t h;
     int mf;
@@ -1123,6 +1135,29 @@
     drain();
     hold_exact = 0;
     if (hold_exact_cycles == 0) fail("bench: hdr_ready never fell in TC-ST-08");
+
+    // TC-ST-09 (REQ-ST-05, REQ-PL-03): with the DMA port held behind one committed chunk, 40 dropped packets of 8
+    // beats, each decided 2 cycles before its payload, pass without taking ring room, so pl_ready stays high
+    placing_message(stage_msg);
+    stage_psn = 1;
+    dma_hold_until = cyc + 3000;
+    stage_forward(8);
+    drain_headers();
+    t0 = cyc + 8;
+    for (int i = 0; i < 40; i++) begin
+      header_t h;
+      h = stim.filler_header();
+      h.len = 256;
+      stim.send(h, t0 + 10 * i, 1, 0, 0, 6);
+    end
+    while (stim.pl_q.size() > 0) begin
+      @(negedge core_clk);
+      if (pl_ready !== 1'b1 && ref_model.payload_wait.size() > 0)
+        fail("REQ-ST-05, REQ-PL-03: pl_ready low while only dropped beats came after one committed chunk");
+    end
+    if (ref_model.dma_exp.size() != CHUNK_BEATS) fail("bench: the chunk of TC-ST-09 did not wait for the DMA port");
+    dma_hold_until = cyc;
+    drain();
   endtask
 
   // RANDOM TRAFFIC: senders and a host that follow the protocol (TC-RD-01)
