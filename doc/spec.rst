@@ -601,7 +601,9 @@ ranges is paired in order with the decisions.
        that holds the last beat of a bad end is part of the tail and is never
        committed, even when it has 8 beats.
    * - REQ-ST-05
-     - A dropped packet's beats never reach the DMA stream.
+     - A dropped packet's beats never reach the DMA stream. A beat of a
+       packet already decided as dropped when the beat is taken is not
+       written to the ring and takes no room in it (REQ-PL-03).
 
 Registers (south, AHB-Lite on ``fab_clk``)
 ------------------------------------------
