@@ -738,7 +738,7 @@
 
   // MESSAGES: states, generations, window, duplicates, protocol errors (TC-RS-01 to TC-RS-07)
   int window_steps[12] = '{31, 32, -1, 1, 2, 2, 0, 30, 31, 33, 3, 0};
-  int jumps[6] = '{3, 8, 9, 16, 24, 31};
+  int jumps[7] = '{3, 8, 9, 16, 24, 31, 32};
 
   int gen_steps[7] = '{15, 13, 8, 7, 8, 7, 0};
   int gen_classes[7] = '{CLS_FIRST, CLS_CONT, CLS_FIRST, CLS_CONT, CLS_CONT, CLS_FIRST, CLS_PULLED};
