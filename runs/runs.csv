@@ -11,3 +11,9 @@ regfile_straps,e67b3d8+,9_detail_route,43.3,0.0,10.5,0,0,13797.4,own M5 grid ove
 dense_landings,e67b3d8+,9_detail_route,39.5,0.0,11.2,0,0,13733.3,four M7 landings in each 10.8 um; sign-off setup +49.8 ps hold +5.0 ps; IR VDD 1.08% VSS 1.97%; electrical passes
 rtl_9d3188f,9d3188f,9_detail_route,30.7,0.0,12.9,0,0,13811.6,same flow on the RTL with packed arrays; sign-off slack and electrical pass (setup +39.1 ps hold +11.4 ps); IR not run
 second_signoff,e1f8cfd+9d3188f,signoff,39.1,0.0,11.4,0,0,13811.6,whole sign-off: slack electrical ir drc lvs rtl pass; bench messages fails (TC-RS-09)
+three_ways_floorplan,8e809de@a1d25a7,8_global_route,26.1,0.0,15.0,0,,12722.1,three-way plan; judged at global route: macros clocked about 30 ps after the registers through BUFx4 leaf buffers (72 ps into a 25 fF pin); 7552 hold buffers (5402 at scan inputs and 898 at macro inputs)
+macro_leaf_x12,ca34351@a1d25a7,9_detail_route,36.4,0.0,17.0,0,0,12714.3,BUFx12f macro leaf buffers and delay cells for hold; routed clean; replaced by a rebuild from the next RTL before sign-off read it
+pin_track_edge,84fe086@817da12,9_detail_route,25.9,0.0,,0,494,12543.7,register-file pins 12 nm inside the nearest M5 track; detailed route stopped at 494 markers on the west-facing register files (WNS at global route)
+pin_track_centre,4e824c2@817da12,9_detail_route,63.3,0.0,,0,1055,12572.9,tracks within 6 nm of the pin centre; 1055 markers at the end-of-line keep-out of the register files' M4 supply stripes (WNS at global route)
+pin_track_inward,772acfa@817da12,9_detail_route,19.7,0.0,16.9,0,0,12759.5,tracks 2 to 8 nm inward of the pin centre; routed clean; sign-off setup +28.3 ps hold +14.3 ps; electrical fails on 5 input ports left on logic by repair
+port_nets_kept,7a4fa69@817da12,gds,25.5,0.0,17.1,0,0,12739.7,port nets kept from repair; sign-off setup +35.5 ps hold +14.8 ps; electrical 13 of 13; IR VDD 1.04% VSS 1.76% at a macro clock buffer in the top row; 83.4 mW; 9533 hold buffers
