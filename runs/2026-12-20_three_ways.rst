@@ -25,14 +25,16 @@ channel C. The floorplan of the last run reads::
     floorplan: north row ends at 125.98 um, east column starts at 170.42 um, core edge 221.67 um
 
 That leaves 44 um between the north row and the east column, against 38 um
-in the estimate. Global routing had no overflow in any run; its tightest
-area was the pin edge of ``u_ps_0`` at 121%, as at four ways.
+in the estimate. Global routing had no overflow in any run. Its tightest
+area in the last run is at the top of the north row (34.2, 135.7 um, 119%
+of what detailed routing can fill, 2.5% of the die above 100%), as at four
+ways (119%, 1.8%).
 
 Pin access at the register files
 --------------------------------
 
-The first layout routed clean, but the next two stopped in detailed
-routing, with all markers on the pin edges of the three west-facing
+The second layout (``macro_leaf_x12``) routed clean, but the next two
+stopped in detailed routing, with all markers on the pin edges of the three west-facing
 register files (``u_rs_hi``, ``u_ps_1``, ``u_ps_3``)::
 
     pin_track_edge:   494 violations left  (Metal Spacing 198, EOL spacing 145, Short 91, EOL keep-out 66)
@@ -43,8 +45,8 @@ supply stripes begin 24 nm inside it. Moving the east column by sites moves
 the pins against the M5 tracks in steps of 6 nm. With the nearest track
 12 nm inward of the pin centre (the old test accepted any track inside the
 pin) and then 6 nm outward, the wire ends at the pins fell into the
-end-of-line keep-out of those stripes. The four-way layout, which routed
-clean, had its register-file pins 6 and 8 nm inward of a track. The
+end-of-line keep-out of those stripes. In the four-way layout, which routed
+clean, the tracks passed 6 and 8 nm inward of the register-file pin centres. The
 floorplan now moves each macro until a track passes 2 to 8 nm inward of its
 pin centre, and ``check_floorplan.py`` holds every macro to that. The next
 run routed with no marker.
@@ -159,8 +161,9 @@ Hold buffers
      - 9533
 
 The macro clock fix took the macro-input hold buffers from 1336 to 242.
-The higher hold margin costs about 3,400 buffers at the scan inputs, where
-a scan flop's output meets the next flop's scan input with no logic between.
+The scan inputs took about 3,400 more, with 6% fewer registers: a scan
+flop's output meets the next flop's scan input with no logic between, so
+nearly every such link falls under the higher hold margin.
 
 Results
 -------
@@ -196,7 +199,7 @@ Results
      - 52% / 58.9%
      - 52.0% / 58.9%
    * - die (um)
-     - 232 x 150
+     - 236.2 x 149.0
      - 223.8 x 142.6
    * - global route overflow, route markers
      - 0, 0
