@@ -128,12 +128,15 @@ signoff_timing: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/tme.toml --only slack,electrical --out build/flow/signoff_timing
 
 # The whole sign-off, recorded, then the own checks; IR is fed at the landings of this layout
+# The netlist simulations' netlist is written before the run, because the fault runs edit a copy of it
 signoff: $(FINAL_GDS)
 	python3 flow/power_sources.py $(FINAL_DEF) --toml signoff/tme.toml
+	$(MAKE) netsim-netlist
 	@status=0; \
 	$(SIGNOFF) run signoff/tme.toml --record || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) skew || status=1; \
+	$(MAKE) netsim || status=1; \
 	exit $$status
 
 clean:

@@ -515,3 +515,45 @@ build = "python3 tests/faults/clock_trunk_low.py build/tme/final.def build/tme/f
 command = "python3 scripts/check_clock_trunks.py build/tme/final.def"
 says = "trunk wires below M6"
 needs = ["build/tme/final.def"]
+
+[[fault]]
+name = "lone_way_orientation"
+build = "python3 tests/faults/lone_way_orientation.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "has its pins east, not west"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "regfile_off_edge"
+build = "python3 tests/faults/regfile_off_edge.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "not flush with it"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "pin_span"
+build = "python3 tests/faults/pin_span.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "not over channel C"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "macro_pin_offtrack"
+build = "python3 tests/faults/macro_pin_offtrack.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "inward of a pin's centre, outside 2 to 8 nm"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "scan_chain_break"
+build = "python3 tests/faults/scan_chain_break.py build/netsim/tme/final.v build/netsim/tme/final.v"
+command = "make netsim-scan"
+says = "chains FAIL"
+needs = ["build/netsim/tme/final.v", "build/tme/final.def"]
+
+[[fault]]
+name = "unreset_control"
+build = "python3 tests/faults/unreset_control.py build/netsim/tme/final.v build/netsim/tme/final.v"
+command = "make netsim-reset"
+says = "rsp_valid unknown"
+needs = ["build/netsim/tme/final.v", "build/tme/final.def"]
