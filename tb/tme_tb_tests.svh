@@ -1266,6 +1266,12 @@
       for (int m = 0; m < MESSAGES; m++) if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
     end
 
+    // TC-BP-06: records of the messages in C2 and C3 written while the header lane is held; the placing
+    // message's packet in flight ends around the acceptance of its next header
+    for (int misses = 5; misses <= 7; misses++)
+      for (int pulled_first = 0; pulled_first < 2; pulled_first++)
+        for (int offset = -3; offset <= 0; offset++) lane_hold_writes(misses, pulled_first, misses + offset);
+
     // TC-BP-05: the post lane held by a full pull queue while other receives insert
     begin
       int ms[8];
@@ -1292,6 +1298,45 @@
       end
       drain();
     end
+  endtask
+
+  // Header lane held by a full restart queue, with the headers of a placing message and of a message being pulled
+  // in C2 and C3 while their records are written: the placing one's last packet in flight ends, the other's
+  // receive pulls its stored header
+  task automatic lane_hold_writes(int misses, bit pulled_first, int end_delay);
+    int mp;
+    int mq;
+    int ms;
+    int t0;
+    key_t kq;
+    header_t h;
+    header_t hq;
+    placing_message(mp);
+    mq = stim.alloc_msg();
+    kq = stim.random_key();
+    stim.key_of[mq] = kq;
+    stim.send(stim.make_header(mq, CLS_FIRST, 0, 32, 32, kq));
+    drain();
+    rsp_hold_until = cyc + 160;
+    t0 = cyc + 8;
+    h = stim.make_header(mp, CLS_CONT, 1, 32, 1 << 20, stim.key_of[mp]);
+    stim.send(h, t0, 1, 0, 0, end_delay);
+    for (int i = 0; i < misses; i++) begin
+      ms = stim.alloc_msg();
+      stim.key_of[ms] = stim.random_key();
+      stim.send(stim.make_header(ms, CLS_FIRST, 0, 32, 32, stim.key_of[ms]), t0 + 1 + i);
+    end
+    hq = stim.make_header(mq, CLS_PULLED, 0, 32, 32, kq);
+    h.psn = 2;
+    stim.post(kq, stim.random_addr(), t0 + 1 + misses, 1);
+    if (pulled_first) stim.send(hq, t0 + 1 + misses);
+    stim.send(h, t0 + 2 + misses);
+    h.psn = 3;
+    stim.send(h, t0 + 3 + misses);
+    if (!pulled_first) stim.send(hq, t0 + 4 + misses);
+    drain();
+    for (int m = 0; m < MESSAGES; m++)
+      if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
   endtask
 
   // RESETS AND REGISTERS (TC-RG-01 to TC-RG-09)
