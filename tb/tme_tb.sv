@@ -716,14 +716,16 @@ module tme_tb;
 
   // MESSAGE HELPERS
 
-  // A one-packet message matched eagerly: post, first packet, done after its end
+  // A one-packet message matched eagerly: post, first packet, done after its end. The first packet follows the
+  // receive's acceptance by more than the race window of REQ-MT-08, which would have it stored and pulled.
   task automatic eager_message(int len, int at = 0, output int msg);
     key_t key;
     msg = stim.alloc_msg();
     key = stim.random_key();
     stim.key_of[msg] = key;
     stim.post(key, stim.random_addr(), at);
-    stim.send(stim.make_header(msg, CLS_FIRST, 0, len, len, key), at);
+    while (stim.post_q.size() > 0) @(negedge core_clk);
+    stim.send(stim.make_header(msg, CLS_FIRST, 0, len, len, key), cyc + ref_model.meet_window + 2);
   endtask
 
   // A message placing with a 1 MB length, ready for continuation packets
