@@ -218,6 +218,63 @@ for ``PT_WAYS`` above 3, ``u_match/u_ptab/g_way3/u_pt_way3`` and so on. The
 unexpected-store macros are ``u_match/u_uxs/u_ux_way0`` and ``u_ux_way1``, the
 resume-state macros ``u_resume/u_rs_lo`` and ``u_resume/u_rs_hi``.
 
+Resume state
+------------
+
+``u_resume`` gives the packet rule of the header in C3. The state and
+generation of every message are in flops. The record (bytes placed, window
+base, bitmap) comes from ``u_rs_lo``, read in C1 and corrected by the last
+write, unless the message has packets in flight. Such a message keeps its
+record in one of 16 in-flight records (slots) in flops, with a count of its
+packets in flight, and the slot is written back to ``u_rs_lo`` when the
+last of them ends. The header in C3 sees the slot record as it was
+written at the end of the cycle before.
+
+Payload ends
+~~~~~~~~~~~~
+
+An end from staging waits in a 16-entry queue until every header accepted
+before it has left C3 (or less long when the in-flight entries run short),
+and then goes through three stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Work
+   * - end
+     - ``end_id_q``, ``end_good_q``, ``end_slot_q``
+     - reads the in-flight entry and picks the record of its slot, which
+       was looked up at the release
+   * - place
+     - ``place_rec_in``
+     - sets the packet's bit (psn mod 32) and adds its bytes, on a good end
+   * - completion
+     - ``comp_rec_in``, ``comp_turned``
+     - advances the base over the run of set bits and clears them, writes
+       the slot record and count, queues the ACK, and writes ``u_rs_lo``
+       and frees the slot after the last packet in flight
+
+The end stage takes the record of its slot from the place stage when the
+end just ahead is of the same slot, else from the completion stage, else
+from the slot. A record taken from the place stage has not had the advance
+that the completion stage makes in the same cycle for the end two ahead.
+When both stages hold the slot, the end stage therefore takes the placed
+record with that advance merged in, which is the completion stage's new
+base and the placed bitmap less the bits that the base moved over. Ends of
+one slot on consecutive cycles thus always place onto a current base.
+Without the merge they would keep the base of the first of them, and a
+packet 32 psns past that base would land on a bit still set for an earlier
+packet, so the base would stop short.
+
+The merge puts one AND on the completion stage's path into
+``place_rec_in``, which that stage already drives when it alone holds the
+slot. The place stage and the advance (a five-level prefix AND, a rotation
+and an 8-bit add) are unchanged. An end is placed at least four cycles
+after its header left C3, and its record then holds every advance up to
+the cycle before, which covers every advance that the header saw.
+
 Match complex to staging
 ------------------------
 

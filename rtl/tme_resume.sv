@@ -70,15 +70,10 @@ module tme_resume
     return twice[{1'b0, turn} +: WINDOW];
   endfunction
 
-  function automatic rs_rec_t advance(input rs_rec_t rec,
-                                      input logic [WINDOW-1:0] turned);
-    rs_rec_t                 result;
-    logic [WINDOW-1:0]       run;         // bit i: psn base to base + i all placed
-    logic [WINDOW-1:0]       prefix;
-    logic [2*WINDOW-1:0]     run_twice;
-    logic [WINDOW-1:0]       clear;
-    logic [TRAIL_BITS-1:0]   trail;
-    // prefix AND in five levels
+  // bit i: psn base to base + i all placed (prefix AND in five levels)
+  function automatic logic [WINDOW-1:0] leading_run(input logic [WINDOW-1:0] turned);
+    logic [WINDOW-1:0] run;
+    logic [WINDOW-1:0] prefix;
     run = turned;
     for (int step = 1; step < WINDOW; step = step * 2) begin
       prefix = run;
@@ -86,18 +81,26 @@ module tme_resume
         run[i] = prefix[i] & prefix[i - step];
       end
     end
+    return run;
+  endfunction
+
+  function automatic logic [TRAIL_BITS-1:0] run_length(input logic [WINDOW-1:0] run);
+    logic [TRAIL_BITS-1:0] trail;
     trail = run[WINDOW-1] ? TRAIL_BITS'(WINDOW) : '0;
     for (int i = 0; i < WINDOW; i++) begin
       if (~run[i] & ((i == 0) | run[(i == 0) ? 0 : i - 1])) begin
         trail = trail | TRAIL_BITS'(i);
       end
     end
-    run_twice     = {run, run};
-    clear         = run_twice[6'(WINDOW) - {1'b0, rec.base[4:0]} +: WINDOW];
-    result        = rec;
-    result.bitmap = rec.bitmap & ~clear;
-    result.base   = rec.base + 8'(trail);
-    return result;
+    return trail;
+  endfunction
+
+  // the run turned back to ring bits
+  function automatic logic [WINDOW-1:0] to_ring(input logic [WINDOW-1:0] run,
+                                                input logic [4:0]        turn);
+    logic [2*WINDOW-1:0] twice;
+    twice = {run, run};
+    return twice[6'(WINDOW) - {1'b0, turn} +: WINDOW];
   endfunction
 
   // MESSAGE STATE IN FLOPS
@@ -209,10 +212,18 @@ module tme_resume
   // its bit is placed; then the base advances and the record is written.
   // This keeps ends off the C3 path. A record still on its way is passed on
   // to the next end of the same slot.
+  // A record passed on from the place stage has not had the advance that
+  // the completion stage makes in the same cycle for the end ahead of it.
+  // When both stages hold the slot, that advance (new base, cleared bits) is
+  // merged into the record passed on, so that ends of one slot on
+  // consecutive cycles never place a bit onto one still set for the packet
+  // 32 psns earlier. The merge adds one AND to the completion stage's
+  // existing path into place_rec_in; the slot of the end is looked up at its
+  // release to keep the choice of record short.
   logic                  end_valid_q;
   logic                  end_good_q;
   logic [ENTRY_BITS-1:0] end_id_q;
-  logic [SLOT_BITS-1:0]  end_slot;
+  logic [SLOT_BITS-1:0]  end_slot_q;
   logic                  place_valid;
   logic                  place_good;
   logic [ENTRY_BITS-1:0] place_id;
@@ -223,6 +234,7 @@ module tme_resume
   logic [COUNT_BITS-1:0] place_mlen;
   rs_rec_t               place_rec_in;
   rs_rec_t               place_rec;
+  rs_rec_t               place_rec_merged;  // place_rec with the completion stage's advance
   logic                  comp_valid;
   logic                  comp_good;
   logic [ENTRY_BITS-1:0] comp_id;
@@ -230,6 +242,8 @@ module tme_resume
   logic [SLOT_BITS-1:0]  comp_slot;
   rs_rec_t               comp_rec_in;
   logic [WINDOW-1:0]     comp_turned;       // its bitmap from the base on
+  logic [WINDOW-1:0]     comp_run;
+  logic [WINDOW-1:0]     comp_clear;        // ring bits the base moves over
   rs_rec_t               comp_rec;          // record after this end
   logic                  comp_done_q;
   logic                  comp_done;
@@ -250,27 +264,40 @@ module tme_resume
     end
   end
 
-  assign end_slot  = ent_slot_q[end_id_q];
+  // place stage
   assign place_rec = place_good ? place(place_rec_in, place_psn, place_len) : place_rec_in;
-  assign comp_rec  = advance(comp_rec_in, comp_turned);
-  assign comp_done = comp_valid & comp_done_q;
+
+  // completion stage: base advance
+  assign comp_run        = leading_run(comp_turned);
+  assign comp_clear      = to_ring(comp_run, comp_rec_in.base[4:0]);
+  assign comp_rec.bitmap = comp_rec_in.bitmap & ~comp_clear;
+  assign comp_rec.base   = comp_rec_in.base + 8'(run_length(comp_run));
+  assign comp_rec.bytes  = comp_rec_in.bytes;
+  assign comp_done       = comp_valid & comp_done_q;
+
+  assign place_rec_merged.bitmap = place_rec.bitmap & ~comp_clear;
+  assign place_rec_merged.base   = comp_rec.base;
+  assign place_rec_merged.bytes  = place_rec.bytes;
 
   always_ff @(posedge clk) begin
     end_good_q   <= endq_good_q[endq_head_q];
     end_id_q     <= endq_id_q[endq_head_q];
+    end_slot_q   <= ent_slot_q[endq_id_q[endq_head_q]];
     place_good   <= end_good_q;
     place_id     <= end_id_q;
     place_msg    <= ent_msg_q[end_id_q];
-    place_slot   <= end_slot;
+    place_slot   <= end_slot_q;
     place_psn    <= ent_psn_q[end_id_q][4:0];
     place_len    <= ent_len_q[end_id_q];
     place_mlen   <= ent_mlen_q[end_id_q];
-    if (place_valid & (place_slot == end_slot)) begin
+    if (place_valid & (place_slot == end_slot_q) & comp_valid & (comp_slot == end_slot_q)) begin
+      place_rec_in <= place_rec_merged;
+    end else if (place_valid & (place_slot == end_slot_q)) begin
       place_rec_in <= place_rec;
-    end else if (comp_valid & (comp_slot == end_slot)) begin
+    end else if (comp_valid & (comp_slot == end_slot_q)) begin
       place_rec_in <= comp_rec;
     end else begin
-      place_rec_in <= slot_rec_q[end_slot];
+      place_rec_in <= slot_rec_q[end_slot_q];
     end
     comp_good    <= place_good;
     comp_id      <= place_id;
