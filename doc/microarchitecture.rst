@@ -177,11 +177,17 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
      - ``u_match``
      - ``u_resume``
      - header lane moves C2 to C3 to C4; the headers in C2 and C3
+   * - ``lane_post_wait``
+     - ``u_match``
+     - ``u_resume``
+     - a new receive of the C3 header's bucket, accepted no later than the
+       header, may still pull (from registers, see Resume state)
    * - ``rs_view`` (``rs_view_t``)
      - ``u_resume``
      - ``u_match``
      - packet rule of the header in C3, response it repeats, buffer
-       address, repeated ACK count, free in-flight entry
+       address, repeated ACK count, free in-flight entry, hold in C3 and
+       whether the hold waits for a pull
    * - ``match_outcome[1:0]``, ``match_addr[47:0]``
      - ``u_match``
      - ``u_resume``
@@ -274,6 +280,38 @@ slot. The place stage and the advance (a five-level prefix AND, a rotation
 and an 8-bit add) are unchanged. An end is placed at least four cycles
 after its header left C3, and its record then holds every advance up to
 the cycle before, which covers every advance that the header saw.
+
+Pulls and the header lane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The post lane looks a receive up in P3 and writes its pull in P4, two
+cycles after a header accepted in the same cycle is in C3. ``u_match``
+therefore sets ``lane_post_wait`` while a new receive of the C3 header's
+bucket that was accepted no later than the header is in P0 to P3, or in P4
+with a pull not yet made. The flag is formed from registers for the header
+that will be in C3 in the next cycle, with its own copy of that header's
+bucket, order and class, so that it adds no compare to the lane's advance.
+``u_resume`` holds the header in C3 on the flag when a pull would change
+its rule, which is pulled data or a first packet of a restarted message
+with the message's generation (``rs_view.pull_wait``). The header then sees
+the pull through its C3 state registers in the cycle after the pull is
+written.
+
+A receive that missed can be in P4 ahead of the one that pulls, and its
+insert normally needs the header lane to move. While a header waits for a
+pull, we let such an insert go in the held lane instead. A header waiting
+for a pull is never matched, so only the header in C2 limits these inserts.
+A header allows for two inserts between its read and C3 and the moving
+lane gives it at most one, so the header in C2 can take one more. The wait
+is given up, and the header decided without the pull, where the insert
+still can't go:
+
+* a second insert while a header stands in C2,
+* a receive from the overflow queue in P4,
+* a receive of the bucket of a first packet in C3, whose insert may wait
+  for that header.
+
+Receives rechecked from the overflow queue are never waited for.
 
 Match complex to staging
 ------------------------

@@ -118,6 +118,7 @@ module tme
   logic [MSG_BITS-1:0]    lane_c2_msg;
   logic                   lane_c3_valid;
   hdr_op_t                lane_c3_op;
+  logic                   lane_post_wait;
   rs_view_t               rs_view;
   logic [1:0]             match_outcome;
   logic [ADDR_BITS-1:0]   match_addr;
@@ -265,6 +266,7 @@ module tme
     .lane_c2_msg       (lane_c2_msg),
     .lane_c3_valid     (lane_c3_valid),
     .lane_c3_op        (lane_c3_op),
+    .lane_post_wait    (lane_post_wait),
     .rs_view           (rs_view),
     .match_outcome     (match_outcome),
     .match_addr        (match_addr),
@@ -324,6 +326,7 @@ module tme
     .lane_c2_msg      (lane_c2_msg),
     .lane_c3_valid    (lane_c3_valid),
     .lane_c3_op       (lane_c3_op),
+    .lane_post_wait   (lane_post_wait),
     .rs_view          (rs_view),
     .match_outcome    (match_outcome),
     .match_addr       (match_addr),

@@ -37,6 +37,7 @@ module tme_match
   output logic [MSG_BITS-1:0]    lane_c2_msg,
   output logic                   lane_c3_valid,
   output hdr_op_t                lane_c3_op,
+  output logic                   lane_post_wait,
   input  rs_view_t               rs_view,
   output logic [1:0]             match_outcome,
   output logic [ADDR_BITS-1:0]   match_addr,
@@ -681,9 +682,29 @@ module tme_match
     end
   end
 
-  // only while the lane moves and never in two cycles running, so that a
-  // header between its read and C3 meets at most two inserts
-  assign insert_go = adv & p4_inserting & ~p4_older_same_key & ~p4_c3_same_key & p4_slot_ok;
+  // An insert goes while the lane moves, or while the header in C3 waits
+  // for a pull, since the receive that pulls may be behind it. Never in two
+  // cycles running, and at most once while the lane stands with a header in
+  // C2, so that a header between its read and C3 meets at most two inserts.
+  // A header waiting for a pull is never matched, so C3 needs no such limit.
+  logic insert_used_q;    // an insert since the header in C2 was read
+  logic insert_full;
+  logic insert_slot;
+
+  assign insert_full = insert_used_q & c2_valid_q;
+  assign insert_slot = adv | (rs_view.pull_wait & ~insert_full);
+  assign insert_go   = insert_slot & p4_inserting & ~p4_older_same_key & ~p4_c3_same_key & p4_slot_ok;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_used_q <= 1'b0;
+    end else if (adv) begin
+      insert_used_q <= insert_go;
+    end else begin
+      insert_used_q <= insert_used_q | insert_go;
+    end
+  end
+
   // a new receive whose bucket has receives waiting joins them, even on a hit
   assign p4_join   = p4_valid_q & ~p4_op_q.probe & post_query_waiting & ~p4_taken;
   assign pull_go   = p4_pull & ~pull_again_valid_q & pull_ready;
@@ -778,6 +799,85 @@ module tme_match
                          ? RES_RECHECK : RES_APPEND));
     post_res_op   <= p4_op_q;
   end
+
+  // ---------------------------------------------------------------------------
+  // RECEIVES AHEAD OF THE HEADER IN C3
+  // ---------------------------------------------------------------------------
+  // The post lane looks a receive up one stage after the header lane decides
+  // a header of the same acceptance cycle. A header therefore learns here of
+  // any new receive of its bucket, accepted no later than it, that has not
+  // pulled yet, and u_resume holds it in C3 when a pull would change its
+  // rule. The flag is registered for the header in C3 next cycle. It is
+  // dropped while P4 holds a receive that missed and can't insert in the
+  // held lane (a second insert with a header in C2, a rechecking receive,
+  // or one that may wait for a first packet of its bucket in C3). Every term
+  // comes from registers, and the header in C3 has its own copy of bucket,
+  // order and class, to keep this off the lane's advance.
+  localparam int POST_STAGES = 5;
+
+  logic                                    p4_pull_ahead;
+  logic [POST_STAGES-1:0]                  ahead_valid;
+  logic [POST_STAGES-1:0][BUCKET_BITS-1:0] ahead_bucket;
+  logic [POST_STAGES-1:0][SEQ_BITS-1:0]    ahead_hseq;
+  logic [BUCKET_BITS-1:0]                  wait_bucket_q;
+  logic [SEQ_BITS-1:0]                     wait_seq_q;
+  logic                                    wait_first_q;
+  logic                                    post_ahead_c2;
+  logic                                    post_ahead_c3;
+  logic                                    post_wait_q;
+  logic [BUCKET_BITS-1:0]                  p4_next_bucket;
+  logic                                    first_bucket_q;   // P4 is of the bucket of a first packet in C3
+
+  assign p4_pull_ahead = p4_valid_q & p4_hit_q & ~p4_resolve;
+
+  assign ahead_valid  = {p4_pull_ahead & ~p4_op_q.probe, p3_valid_q & ~p3_op_q.probe,
+                         p2_valid_q & ~p2_op_q.probe, p1_valid_q & ~p1_op_q.probe,
+                         post_p0_valid & ~post_p0_op.probe};
+  assign ahead_bucket = {p4_op_q.bucket, p3_op_q.bucket, p2_op_q.bucket, p1_op_q.bucket,
+                         post_p0_op.bucket};
+  assign ahead_hseq   = {p4_op_q.hseq, p3_op_q.hseq, p2_op_q.hseq, p1_op_q.hseq,
+                         post_p0_op.hseq};
+
+  always_comb begin
+    post_ahead_c2 = 1'b0;
+    post_ahead_c3 = 1'b0;
+    for (int s = 0; s < POST_STAGES; s++) begin
+      if (ahead_valid[s] & (ahead_bucket[s] == c2_op_q.bucket)
+          & post_older(ahead_hseq[s], c2_op_q.seq)) begin
+        post_ahead_c2 = 1'b1;
+      end
+      if (ahead_valid[s] & (ahead_bucket[s] == wait_bucket_q)
+          & post_older(ahead_hseq[s], wait_seq_q)) begin
+        post_ahead_c3 = 1'b1;
+      end
+    end
+  end
+
+  assign p4_next_bucket = p_adv ? p3_op_q.bucket : p4_op_q.bucket;
+
+  always_ff @(posedge clk) begin
+    if (adv) begin
+      wait_bucket_q <= c2_op_q.bucket;
+      wait_seq_q    <= c2_op_q.seq;
+      wait_first_q  <= c2_op_q.cls == CLS_FIRST;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      post_wait_q    <= 1'b0;
+      first_bucket_q <= 1'b0;
+    end else if (adv) begin
+      post_wait_q    <= c2_valid_q & post_ahead_c2;
+      first_bucket_q <= (c2_op_q.cls == CLS_FIRST) & (p4_next_bucket == c2_op_q.bucket);
+    end else begin
+      post_wait_q    <= c3_valid_q & post_ahead_c3;
+      first_bucket_q <= wait_first_q & (p4_next_bucket == wait_bucket_q);
+    end
+  end
+
+  assign lane_post_wait = post_wait_q
+                        & ~(p4_valid_q & ~p4_hit_q & (insert_full | p4_op_q.probe | first_bucket_q));
 
   // ---------------------------------------------------------------------------
   // TABLE INSTANCES

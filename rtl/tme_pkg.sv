@@ -121,7 +121,8 @@ package tme_pkg;
 
   // RESUME VIEW OF THE HEADER IN C3
   typedef struct packed {
-    logic                  hold;         // wait in C3 for an earlier payload end
+    logic                  hold;         // wait in C3 for an earlier payload end or pull
+    logic                  pull_wait;    // the wait is for a pull
     logic [2:0]            rule;
     logic [1:0]            again;        // response a late first packet repeats
     logic [ADDR_BITS-1:0]  addr;         // buffer address for a forward

@@ -28,6 +28,7 @@ module tme_resume
   input  logic                   lane_c2_valid,
   input  logic [MSG_BITS-1:0]    lane_c2_msg,
   input  logic                   lane_c3_valid,
+  input  logic                   lane_post_wait,
   /* verilator lint_off UNUSEDSIGNAL */
   input  hdr_op_t                lane_c3_op,        // key and order unused here
   /* verilator lint_on UNUSEDSIGNAL */
@@ -568,8 +569,8 @@ module tme_resume
       view_gen   = c4_gen_q;
       view_fresh = view_fresh | c4_hit;
     end
-    // a pull in this cycle changes no rule here: its pulled data cannot be
-    // in C3 yet, and restarted and pulling treat eager packets alike
+    // a pull in this cycle reaches the rule in the next one; a header whose
+    // rule it changes is held meanwhile (view_pull_matters)
     c3_state_next = view_state;
     c3_gen_next   = view_gen;
     c3_fresh_next = view_fresh;
@@ -684,6 +685,13 @@ module tme_resume
     end
   end
 
+  // pulled data and a first packet of a restarted message take another rule
+  // once a receive pulls the message
+  logic view_pull_matters;
+
+  assign view_pull_matters = (view_state == ST_RESTARTED) & c3_same_gen & (c3_pulled | c3_first)
+                           & ~lane_c3_op.proto_err;
+
   // generations: newer when g - G is 1 to 7 modulo 16, older when 8 to 15
   logic [3:0] c3_gen_distance;
   logic       c3_newer;
@@ -696,9 +704,12 @@ module tme_resume
     rs_view.addr  = view_addr;
     rs_view.count = view_rec.bytes;
     rs_view.entry = view_entry;
-    // an end that was due before this header was accepted is still on its way
-    rs_view.hold  = lane_c3_valid & stamp_valid_q[c3_stamp]
-                  & (c3_ends_open != '0) & ~c3_ends_open[END_COUNT_BITS-1];
+    // an end that was due before this header was accepted is still on its
+    // way, or a receive accepted no later than it may still pull its message
+    rs_view.pull_wait = lane_c3_valid & lane_post_wait & view_pull_matters;
+    rs_view.hold      = (lane_c3_valid & stamp_valid_q[c3_stamp]
+                         & (c3_ends_open != '0) & ~c3_ends_open[END_COUNT_BITS-1])
+                      | rs_view.pull_wait;
     rs_view.again = AGAIN_NONE;
     if (lane_c3_op.proto_err) begin
       rs_view.rule = RULE_PROTOCOL;
