@@ -645,23 +645,92 @@ ignore writes. The map is in ``doc/interface.rst``.
 Size and sizing parameter
 -------------------------
 
-``PT_WAYS`` (3 to 6, 4 planned) is the only sizing parameter. It sets the
-number of posted-table macros and nothing else of the interfaces.
+``PT_WAYS`` (3 to 6) is the only sizing parameter. It sets the number of
+posted-table macros and nothing else of the interfaces. It is set to 3, the
+accepted value nearest the requirements' estimate of about 50,000 placed
+instances, so the block has 11 macros: three posted ways, two unexpected
+ways, two resume and four staging register files. The RTL and one short
+bench run still pass at 4 and 6 ways (``make ways``).
 
-The plan estimated about 50,000 placed instances. The functions specified
-here hold 20,380 registers (valid bits and posting order of the posted table
-1,536 and 1,024, message states and generations 896, in-flight records, the
-overflow queue, the staging and DMA queues, the counters and their two
-copies). Synthesis with inferred clock gates maps them to 66,249 cells, and
-placement, the clock trees and hold repair bring the block to about 82,700
-placed instances (whole sign-off run of 2026-12-20 19:43). With
-``PT_WAYS`` = 3 the same synthesis gives 59,298 cells and 19,225 registers
-against 65,947 and 20,380 with 4 (synthesis of commit 9d3188f, run
-``tools/synth.tcl`` with the parameter set), still about 45% above the
-estimate, and the block would lose one of the 12 macros that the
-requirements name. ``PT_WAYS`` therefore stays at 4, and the planned size of
-the block is about 83,000 placed instances, under the locked ceiling of
-100,000.
+The planned size is the measured one. The functions specified here hold
+19,249 registers, which synthesis maps to 60,175 cells (synthesis of commit
+f530fc4, flow of commit e74c831, ``build/tme/logs/1_synth.log``). Four ways
+gave 65,947 cells and 20,380 registers. The table gives cells and registers
+by unit of the same netlist (``make instances``). A logic cell counts in the
+unit of the registers that read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - ``u_resume``
+     - 17,512
+     - 5,025
+   * - ``u_match`` (without its tables)
+     - 12,063
+     - 2,850
+   * - ``u_match.u_ptab``
+     - 6,354
+     - 1,536
+   * - ``u_regs``
+     - 4,148
+     - 1,592
+   * - ``u_dma_out``
+     - 4,029
+     - 1,836
+   * - ``u_match.u_uxs``
+     - 3,971
+     - 1,134
+   * - ``u_stage``
+     - 3,875
+     - 2,173
+   * - ``u_rsp``
+     - 3,257
+     - 1,166
+   * - ``u_post_in``
+     - 2,730
+     - 1,487
+   * - ``u_hdr_in``
+     - 1,107
+     - 442
+   * - top level
+     - 1,118
+     - 8
+
+The layout of the same commits places 78,857 standard cells. The excess
+over the estimate comes from the registers (19,249 flops, each with its
+share of enables and muxes) and from the hold buffers, most of which delay
+the scan input of the next flop in a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed instances by kind
+     - Count
+   * - logic from synthesis
+     - 38,511
+   * - registers from synthesis
+     - 19,249
+   * - logic rebuilt by setup repair
+     - 2,158
+   * - clock gates
+     - 865
+   * - clock buffers
+     - 1,577
+   * - repair buffers (setup, slew)
+     - 5,687
+   * - port buffers
+     - 858
+   * - hold buffers
+     - 9,952
+   * - standard cells in all
+     - 78,857
+   * - taps and end caps (not counted above)
+     - 4,777
+   * - fill (not counted above)
+     - 280,202
 
 Physical plan
 -------------
