@@ -823,9 +823,13 @@ Channels between two facing register files are kept free of logic by soft
 placement blockages, because the router needs their tracks to reach the pins
 of both edges. Every macro has a halo of 1.08 um, and its origin lies on the
 row and site grids and on a multiple of 0.048 um. Its 24 nm pins then lie
-a few nanometres off the M4 tracks, so the router reaches each pin from the M5 track
-that crosses it, and the floorplan moves a macro east by sites until one
-does.
+a few nanometres off the M4 tracks, so the router reaches each pin from an
+M5 track. A track on the pin's inner edge, or a few nanometres outside its
+centre, left hundreds of routing markers at the end of the macro's M4 supply
+stripes, which start 24 nm inside each pin. The nearest M5 track must
+therefore pass 2 to 8 nm inward of every pin's centre, and the floorplan
+moves each macro by sites until it does (east in the north row, west in the
+east column).
 
 Pins
 ~~~~
@@ -857,3 +861,12 @@ together need about 180 um of the 218, which leaves about 38 um between them
 for the resume unit and the decision logic. The floorplan stage computes the
 outline from the netlist it reads, so these figures are checked by its
 report.
+
+As built (layout of commit f530fc4), the core is 220.43 x 138.24 um and the
+die 224.75 x 142.56 um (32,040 um2), at 52.0% utilization at the floorplan
+and 58.9% after routing. The north row ends at x = 126.0 um and the east
+column starts at x = 171.7 um, so 45.7 um are left between them. On the
+east edge the ``dma_*`` pins take y = 37.8 to 85.6 um and the ``rsp_*``
+pins y = 86.6 to 103.8 um. The register files have M5 straps of their own,
+0.216 um wide, and the M7 landings stand every 2.7 um, and every 1.35 um
+over the east column.
