@@ -866,7 +866,7 @@ As built (layout of commit f530fc4), the core is 220.43 x 138.24 um and the
 die 224.75 x 142.56 um (32,040 um2), at 52.0% utilization at the floorplan
 and 58.9% after routing. The north row ends at x = 126.0 um and the east
 column starts at x = 171.7 um, so 45.7 um are left between them. On the
-east edge the ``dma_*`` pins take y = 37.8 to 85.6 um and the ``rsp_*``
-pins y = 86.6 to 103.8 um. The register files have M5 straps of their own,
+east edge the ``dma_*`` pins stand at y = 39.9 to 56.9 um and the ``rsp_*``
+pins at y = 90.2 to 96.3 um. The register files have M5 straps of their own,
 0.216 um wide, and the M7 landings stand every 2.7 um, and every 1.35 um
 over the east column.
