@@ -1,6 +1,6 @@
 # A flow step that fails stops the flow steps after it, which then count as failed; the sign-off and model
 # steps run whatever happens
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR = build/ci
 CI_STEPS := signoff model flow equiv early floorplan
 CI_FLOW_STEPS := flow equiv early floorplan
