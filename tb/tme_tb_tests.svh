@@ -257,6 +257,28 @@
     drain();
   endtask
 
+  // Pulled data accepted with its receive, which follows an inserting receive in the post lane: the pulled data
+  // waits in C3 for the pull while that insert goes ahead, with a header behind it in C2. An insert some cycles
+  // earlier, with the lane moving since, must not count against the one allowed while it waits.
+  task automatic insert_during_pull_wait(int early);
+    key_t stored_key;
+    int ms;
+    int t0;
+    ms = stim.alloc_msg();
+    stored_key = stim.random_key();
+    stim.key_of[ms] = stored_key;
+    stim.send(stim.make_header(ms, CLS_FIRST, 0, 32, 32, stored_key));
+    drain();
+    t0 = cyc + 16;
+    stim.post_key(stim.key_in_bucket(stim.next_bucket()), t0 - early, 1);
+    stim.post_key(stim.key_in_bucket(stim.next_bucket()), t0, 1);
+    stim.post(stored_key, stim.random_addr(), t0 + 1, 1);
+    stim.send(stim.make_header(ms, CLS_PULLED, 0, 32, 32, stored_key), t0 + 1, 1);
+    stim.send(stim.filler_header(), t0 + 2, 1);
+    drain();
+    wait_cycles(ref_model.race_cycles);
+  endtask
+
   task automatic test_tables();
     key_t key;
     key_t keys[PT_WAYS];
@@ -482,6 +504,9 @@
     meeting_counts(1, 0, 0, 1);
     meeting_counts(1, 12, 1, 1);
     meeting_counts(0, 0, 0, 1);
+
+    // TC-MT-10: an insert while pulled data waits in C3 for the pull of a receive accepted with it
+    for (int early = 4; early <= 10; early += 2) insert_during_pull_wait(early);
 
     // TC-MT-06: a header every cycle across many buckets, hits and misses mixed
     for (int i = 0; i < 40; i++) stim.post_key(stim.random_key());
@@ -975,6 +1000,21 @@
       stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 32, k), t0 + d, 1);
       drain();
       finish_message(m);
+    end
+
+    // TC-RS-11: a first packet that hits, and its retransmission 1 to 14 cycles later, so that the record of
+    // the new message is first written while the retransmission is read
+    for (int d = 1; d <= 14; d++) begin
+      m = stim.alloc_msg();
+      k = stim.random_key();
+      stim.key_of[m] = k;
+      stim.post(k, stim.random_addr());
+      drain();
+      h = stim.make_header(m, CLS_FIRST, 0, 32, 1 << 20, k);
+      t0 = cyc + 8;
+      stim.send(h, t0, 1);
+      stim.send(h, t0 + d, 1);
+      drain();
     end
   endtask
 
