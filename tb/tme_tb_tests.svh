@@ -1002,6 +1002,24 @@
       finish_message(m);
     end
 
+    // TC-RS-10: the same with two inserting receives ahead of the pulling one in the post lane and a header
+    // behind the pulled data, accepted with its receive or 1 to 2 cycles after it
+    for (int d = 0; d <= 2; d++) begin
+      m = stim.alloc_msg();
+      k = stim.random_key();
+      stim.key_of[m] = k;
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+      drain();
+      t0 = cyc + 8;
+      stim.post_key(stim.key_in_bucket(stim.next_bucket()), t0, 1);
+      stim.post_key(stim.key_in_bucket(stim.next_bucket()), t0 + 1, 1);
+      stim.post(k, stim.random_addr(), t0 + 2, 1);
+      stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 32, k), t0 + 2 + d, 1);
+      stim.send(stim.filler_header(), t0 + 3 + d, 1);
+      drain();
+      finish_message(m);
+    end
+
     // TC-RS-11: a first packet that hits, and its retransmission 1 to 14 cycles later, so that the record of
     // the new message is first written while the retransmission is read
     for (int d = 1; d <= 14; d++) begin
