@@ -274,8 +274,8 @@ Posted receive interface (north)
        to 8 cycles after the decision of the header whose store or freed way
        lets a waiting receive leave the queue, unless another hold keeps it
        longer. A receive held in the post lane by a full pull queue moves on
-       in the cycle in which a PULL leaves the response port. A held receive
-       is not seen by headers (REQ-MT-08).
+       in the cycle in which a PULL leaves the response port. A header of
+       its key does not find a held receive in the posted table (REQ-MT-08).
    * - REQ-PI-02
      - The receive buffer is taken to hold the whole message; its length is
        not checked.

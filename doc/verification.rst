@@ -3,15 +3,22 @@ Verification plan
 
 Every requirement of ``doc/spec.rst`` is covered by a testbench test
 (TC-xx-nn, described in ``tb/README.rst``), by a test of the reference model
-(``model/test_tme_model.py``, each named after its requirement, ``test_req_xx_nn_*``), by a model check
-(``model/murphi``), by a sign-off check, or by one of the project's own
-scripts (``scripts/``). The testbench checks the RTL against a reference of the
-specification's rules. The reference model's tests fix the expected outcome of
-each rule, and the vectors that the model generates (``tb/vectors``) are the
-cross-check between the two.
+(``model/test_tme_model.py``, each named after its requirement,
+``test_req_xx_nn_*``), by a model check (``model/murphi``), by a sign-off
+check, or by one of the project's own scripts (``scripts/``). The testbench
+checks the RTL against a reference of the specification's rules, and the
+reference model's tests fix the expected outcome of each rule. The model also
+writes vectors (``tb/vectors``, by ``model/gen_vectors.py``); the testbench
+does not replay them yet, so they are no check of the RTL.
+
+The design and the testbench run at the default of three posted ways. The
+other way counts are covered by ``make ways`` (``tools/ways.mk``), which builds
+a copy of the bench with the dut instance and the bench's way constant at 4
+and at 6 ways and runs ``+test=tables`` on each, since sign-off may not set a
+parameter of the dut.
 
 Results are kept in the README with the run that gave them. A test that fails
-stays in and is listed in ``tb/pending``.
+stays in and is listed in ``signoff/pending``.
 
 Function
 --------
@@ -56,8 +63,10 @@ Function
      -
      - sign-off ``constrained``, ``exceptions`` (early and whole runs)
    * - REQ-HI-01
-     - TC-WL-01, TC-ST-06, TC-BP-01 to TC-BP-03
-     -
+     - TC-ST-08 (``hdr_ready`` against the count of unresolved decisions,
+       cycle by cycle), every run (``hdr_ready`` low at 10), TC-WL-01,
+       TC-ST-06, TC-BP-01 to TC-BP-03
+     - model ``test_req_hi_01_*``
    * - REQ-HI-02
      - every run (one decision per accepted header, in order)
      -
@@ -71,11 +80,11 @@ Function
      - every run (keys are chosen by bucket), TC-RG-03
      - model ``test_req_hi_05_bucket_hash``
    * - REQ-PL-01 to REQ-PL-03
-     - TC-ST-01 to TC-ST-06
+     - TC-ST-01 to TC-ST-06, TC-ST-09
      -
    * - REQ-PI-01
-     - TC-OV-05
-     -
+     - TC-OV-05, TC-OV-07, TC-BP-05
+     - model ``test_req_pi_01_*``
    * - REQ-PI-02
      - TC-WL-01 (addresses only)
      -
@@ -95,19 +104,19 @@ Function
      - TC-BP-02
      -
    * - REQ-MT-01 to REQ-MT-05
-     - TC-MT-01 to TC-MT-07, TC-RD-01
+     - TC-MT-01 to TC-MT-08, TC-RD-01
      - model tests of each; Murphi ``pipeline.m``
    * - REQ-MT-06
-     - TC-OV-01 to TC-OV-03
+     - TC-OV-01 to TC-OV-03, TC-OV-06
      - model ``test_req_mt_06_*``; Murphi ``pipeline.m``
    * - REQ-MT-07
      - TC-OV-04
      - model ``test_req_mt_07_*``
    * - REQ-MT-08
-     - TC-MT-05
+     - TC-MT-05, TC-MT-09, TC-OV-07
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
-     - TC-BP-02
+     - TC-BP-02, TC-BP-04, TC-BP-06
      -
    * - REQ-MT-10
      - TC-WL-02, TC-WL-03 (``FIGURE headers_per_cycle``)
@@ -122,10 +131,10 @@ Function
      - TC-RS-03, TC-RS-07
      -
    * - REQ-RS-12, REQ-RS-13
-     - TC-RS-04, TC-RS-06
+     - TC-RS-04, TC-RS-06, TC-BP-04, TC-BP-06
      - model ``test_req_rs_13_*``
    * - REQ-ST-01 to REQ-ST-05
-     - TC-ST-01 to TC-ST-06
+     - TC-ST-01 to TC-ST-07, TC-ST-09
      - model tests of each
    * - REQ-RG-01 to REQ-RG-03
      - TC-RG-01, TC-RG-03, TC-RG-04, every run (counters at the end)
@@ -136,9 +145,60 @@ Function
    * - REQ-RG-05
      - TC-RG-03 (the seed is written while the tables are empty)
      -
+   * - REQ-RG-06
+     - TC-MT-09, every run (counters at the end)
+     - model ``test_req_rg_06_*``
 
 Every run also checks that no control output is unknown once the reset has
 acted. The bench runs in four states in the simulator as well as in Verilator.
+
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutant checks rerun every bench run on the RTL. The
+figures below are those of the testbench of commit 09a2dbf on the RTL of
+commit f530fc4, the first on which every run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Result
+   * - coverage, lines
+     - 90%
+     - 99.5% (1245 of 1251)
+   * - coverage, branches
+     - 90%
+     - 99.7% (573 of 575)
+   * - mutants, all
+     - 26 of 30
+     - 30 of 30 (one more proved equivalent, one set aside as a clock-gate
+       test pin)
+   * - mutants, control
+     - 14 of 20
+     - 20 of 20
+
+Two branches of ``tme_resume`` are not reached. The default arm of the rule
+view's state case is unreachable, because the message state only ever holds
+the six codes of the message state table; it wants a coverage exclusion. The
+allocation of a new in-flight record in C4 while the header behind it, of the
+same message, is held in C3 needs a hold that starts in the cycle after a
+forward, which only a payload end due between the two acceptances gives; no
+run reaches it yet.
+
+Each mutant that survived an earlier draw has a test that catches it:
+TC-MT-08 (order bits of the unexpected store written for other buckets),
+TC-ST-09 (beats of dropped packets written to the ring), TC-MT-10 (inserts
+while pulled data waits in C3) and TC-RS-11 (a new record written while the
+retransmission of its first packet is read). TC-RS-03, TC-RS-07, TC-RS-08,
+TC-OV-03 and TC-BP-06 were extended or added for branches that no run
+reached.
+
+Since commit 3650493 the messages run fails on TC-RS-10 (pulled data
+accepted with its receive, with two receives inserting ahead of it), an RTL
+fault against REQ-MT-01, and the coverage and mutant checks stop at that run
+until it is fixed.
 
 Implementation
 --------------
