@@ -249,6 +249,53 @@ Findings on the project as it stood after its second whole sign-off
      - reading
      - open
 
+Review of the three-way floorplan
+---------------------------------
+
+The physical plan for three posted ways (the specification's "Physical
+plan") was reviewed against the requirements and the plan of record alone,
+by working sizes, pin counts, distances and straps through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R3-01
+     - With the resume pair flush with the east edge, the C3 window and
+       bitmap check starts at ``u_rs_lo`` read data about 160 um from the
+       first-hit select, and the C1 message index travels about 280 um from
+       the west ingress to the resume read address, in one cycle each.
+     - medium
+     - Kept flush east, for the DMA and response pins (R-02). The paths
+       were measured instead of moving the pair north of the select.
+     - sign-off ``slack`` on the three-way layout
+     - pass: the read data is registered beside the pair (+728 ps), those
+       registers reach the C4 decision with +563 ps, and writes into the
+       pair have +240 ps (router's timer at SS, layout of f530fc4)
+   * - R3-02
+     - The plan put way 2's alternative compare channel 30 um further from
+       the select; it is one macro width, 16.7 um.
+     - low
+     - Figure corrected.
+     - reading
+     - corrected
+   * - R3-03
+     - A macro on the row grid cannot have its 24 nm M4 pins on the M4
+       tracks, so "row, site and M4 track grids" cannot all hold.
+     - low
+     - The plan names the macro grid (row, site, 0.048 um) and reaches the
+       pins from an M5 track 2 to 8 nm inward of each pin's centre; the
+       floorplan check holds that window.
+     - floorplan check, fault ``macro_pin_offtrack``; detailed route with
+       0 markers
+     - pass (layout of f530fc4)
+
 Raised and settled by the design
 --------------------------------
 

@@ -2,10 +2,14 @@ include = "signoff/tme.limits.toml"
 design = "design.json"
 patience = 3
 
+# A trial layout in another build folder: -D layout=build/NAME
+[vars]
+layout = "build/tme"
+
 [files]
-synth = "build/tme/1_synth.v"
-def = "build/tme/final.def"
-gds = "build/tme/final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -120,16 +124,16 @@ sources.VDD = [
     ["M7", 133.520, 5.400], ["M7", 136.336, 5.400], ["M7", 139.024, 5.400], ["M7", 141.712, 5.400],
     ["M7", 144.400, 5.400], ["M7", 147.088, 5.400], ["M7", 149.776, 5.400], ["M7", 152.464, 5.400],
     ["M7", 155.152, 5.400], ["M7", 157.840, 5.400], ["M7", 160.528, 5.400], ["M7", 163.216, 5.400],
-    ["M7", 165.968, 5.400], ["M7", 168.656, 5.400], ["M7", 170.000, 5.400], ["M7", 171.344, 5.400],
-    ["M7", 172.688, 5.400], ["M7", 174.032, 5.400], ["M7", 175.376, 5.400], ["M7", 176.720, 5.400],
-    ["M7", 178.064, 5.400], ["M7", 179.536, 5.400], ["M7", 180.880, 5.400], ["M7", 182.224, 5.400],
-    ["M7", 183.568, 5.400], ["M7", 184.912, 5.400], ["M7", 186.256, 5.400], ["M7", 187.600, 5.400],
-    ["M7", 188.944, 5.400], ["M7", 190.288, 5.400], ["M7", 191.632, 5.400], ["M7", 192.976, 5.400],
-    ["M7", 194.320, 5.400], ["M7", 195.664, 5.400], ["M7", 197.008, 5.400], ["M7", 198.352, 5.400],
-    ["M7", 199.696, 5.400], ["M7", 201.040, 5.400], ["M7", 202.384, 5.400], ["M7", 203.728, 5.400],
-    ["M7", 205.072, 5.400], ["M7", 206.416, 5.400], ["M7", 207.760, 5.400], ["M7", 209.168, 5.400],
-    ["M7", 210.512, 5.400], ["M7", 211.856, 5.400], ["M7", 213.200, 5.400], ["M7", 214.544, 5.400],
-    ["M7", 215.888, 5.400], ["M7", 217.232, 5.400], ["M7", 218.576, 5.400], ["M7", 3.920, 27.000],
+    ["M7", 165.968, 5.400], ["M7", 168.656, 5.400], ["M7", 171.344, 5.400], ["M7", 172.688, 5.400],
+    ["M7", 174.032, 5.400], ["M7", 175.376, 5.400], ["M7", 176.720, 5.400], ["M7", 178.064, 5.400],
+    ["M7", 179.536, 5.400], ["M7", 180.880, 5.400], ["M7", 182.224, 5.400], ["M7", 183.568, 5.400],
+    ["M7", 184.912, 5.400], ["M7", 186.256, 5.400], ["M7", 187.600, 5.400], ["M7", 188.944, 5.400],
+    ["M7", 190.288, 5.400], ["M7", 191.632, 5.400], ["M7", 192.976, 5.400], ["M7", 194.320, 5.400],
+    ["M7", 195.664, 5.400], ["M7", 197.008, 5.400], ["M7", 198.352, 5.400], ["M7", 199.696, 5.400],
+    ["M7", 201.040, 5.400], ["M7", 202.384, 5.400], ["M7", 203.728, 5.400], ["M7", 205.072, 5.400],
+    ["M7", 206.416, 5.400], ["M7", 207.760, 5.400], ["M7", 209.168, 5.400], ["M7", 210.512, 5.400],
+    ["M7", 211.856, 5.400], ["M7", 213.200, 5.400], ["M7", 214.544, 5.400], ["M7", 215.888, 5.400],
+    ["M7", 217.232, 5.400], ["M7", 218.576, 5.400], ["M7", 219.920, 5.400], ["M7", 3.920, 27.000],
     ["M7", 6.736, 27.000], ["M7", 9.424, 27.000], ["M7", 12.112, 27.000], ["M7", 14.800, 27.000],
     ["M7", 17.488, 27.000], ["M7", 20.176, 27.000], ["M7", 22.864, 27.000], ["M7", 25.552, 27.000],
     ["M7", 28.240, 27.000], ["M7", 30.928, 27.000], ["M7", 33.616, 27.000], ["M7", 36.368, 27.000],
@@ -145,16 +149,16 @@ sources.VDD = [
     ["M7", 136.336, 27.000], ["M7", 139.024, 27.000], ["M7", 141.712, 27.000], ["M7", 144.400, 27.000],
     ["M7", 147.088, 27.000], ["M7", 149.776, 27.000], ["M7", 152.464, 27.000], ["M7", 155.152, 27.000],
     ["M7", 157.840, 27.000], ["M7", 160.528, 27.000], ["M7", 163.216, 27.000], ["M7", 165.968, 27.000],
-    ["M7", 168.656, 27.000], ["M7", 170.000, 27.000], ["M7", 171.344, 27.000], ["M7", 172.688, 27.000],
-    ["M7", 174.032, 27.000], ["M7", 175.376, 27.000], ["M7", 176.720, 27.000], ["M7", 178.064, 27.000],
-    ["M7", 179.536, 27.000], ["M7", 180.880, 27.000], ["M7", 182.224, 27.000], ["M7", 183.568, 27.000],
-    ["M7", 184.912, 27.000], ["M7", 186.256, 27.000], ["M7", 187.600, 27.000], ["M7", 188.944, 27.000],
-    ["M7", 190.288, 27.000], ["M7", 191.632, 27.000], ["M7", 192.976, 27.000], ["M7", 194.320, 27.000],
-    ["M7", 195.664, 27.000], ["M7", 197.008, 27.000], ["M7", 198.352, 27.000], ["M7", 199.696, 27.000],
-    ["M7", 201.040, 27.000], ["M7", 202.384, 27.000], ["M7", 203.728, 27.000], ["M7", 205.072, 27.000],
-    ["M7", 206.416, 27.000], ["M7", 207.760, 27.000], ["M7", 209.168, 27.000], ["M7", 210.512, 27.000],
-    ["M7", 211.856, 27.000], ["M7", 213.200, 27.000], ["M7", 214.544, 27.000], ["M7", 215.888, 27.000],
-    ["M7", 217.232, 27.000], ["M7", 218.576, 27.000], ["M7", 3.920, 48.600], ["M7", 6.736, 48.600],
+    ["M7", 168.656, 27.000], ["M7", 171.344, 27.000], ["M7", 172.688, 27.000], ["M7", 174.032, 27.000],
+    ["M7", 175.376, 27.000], ["M7", 176.720, 27.000], ["M7", 178.064, 27.000], ["M7", 179.536, 27.000],
+    ["M7", 180.880, 27.000], ["M7", 182.224, 27.000], ["M7", 183.568, 27.000], ["M7", 184.912, 27.000],
+    ["M7", 186.256, 27.000], ["M7", 187.600, 27.000], ["M7", 188.944, 27.000], ["M7", 190.288, 27.000],
+    ["M7", 191.632, 27.000], ["M7", 192.976, 27.000], ["M7", 194.320, 27.000], ["M7", 195.664, 27.000],
+    ["M7", 197.008, 27.000], ["M7", 198.352, 27.000], ["M7", 199.696, 27.000], ["M7", 201.040, 27.000],
+    ["M7", 202.384, 27.000], ["M7", 203.728, 27.000], ["M7", 205.072, 27.000], ["M7", 206.416, 27.000],
+    ["M7", 207.760, 27.000], ["M7", 209.168, 27.000], ["M7", 210.512, 27.000], ["M7", 211.856, 27.000],
+    ["M7", 213.200, 27.000], ["M7", 214.544, 27.000], ["M7", 215.888, 27.000], ["M7", 217.232, 27.000],
+    ["M7", 218.576, 27.000], ["M7", 219.920, 27.000], ["M7", 3.920, 48.600], ["M7", 6.736, 48.600],
     ["M7", 9.424, 48.600], ["M7", 12.112, 48.600], ["M7", 14.800, 48.600], ["M7", 17.488, 48.600],
     ["M7", 20.176, 48.600], ["M7", 22.864, 48.600], ["M7", 25.552, 48.600], ["M7", 28.240, 48.600],
     ["M7", 30.928, 48.600], ["M7", 33.616, 48.600], ["M7", 36.368, 48.600], ["M7", 39.056, 48.600],
@@ -170,80 +174,79 @@ sources.VDD = [
     ["M7", 139.024, 48.600], ["M7", 141.712, 48.600], ["M7", 144.400, 48.600], ["M7", 147.088, 48.600],
     ["M7", 149.776, 48.600], ["M7", 152.464, 48.600], ["M7", 155.152, 48.600], ["M7", 157.840, 48.600],
     ["M7", 160.528, 48.600], ["M7", 163.216, 48.600], ["M7", 165.968, 48.600], ["M7", 168.656, 48.600],
-    ["M7", 170.000, 48.600], ["M7", 171.344, 48.600], ["M7", 172.688, 48.600], ["M7", 174.032, 48.600],
-    ["M7", 175.376, 48.600], ["M7", 176.720, 48.600], ["M7", 178.064, 48.600], ["M7", 179.536, 48.600],
-    ["M7", 180.880, 48.600], ["M7", 182.224, 48.600], ["M7", 183.568, 48.600], ["M7", 184.912, 48.600],
-    ["M7", 186.256, 48.600], ["M7", 187.600, 48.600], ["M7", 188.944, 48.600], ["M7", 190.288, 48.600],
-    ["M7", 191.632, 48.600], ["M7", 192.976, 48.600], ["M7", 194.320, 48.600], ["M7", 195.664, 48.600],
-    ["M7", 197.008, 48.600], ["M7", 198.352, 48.600], ["M7", 199.696, 48.600], ["M7", 201.040, 48.600],
-    ["M7", 202.384, 48.600], ["M7", 203.728, 48.600], ["M7", 205.072, 48.600], ["M7", 206.416, 48.600],
-    ["M7", 207.760, 48.600], ["M7", 209.168, 48.600], ["M7", 210.512, 48.600], ["M7", 211.856, 48.600],
-    ["M7", 213.200, 48.600], ["M7", 214.544, 48.600], ["M7", 215.888, 48.600], ["M7", 217.232, 48.600],
-    ["M7", 3.920, 70.200], ["M7", 6.736, 70.200], ["M7", 9.424, 70.200], ["M7", 12.112, 70.200],
-    ["M7", 14.800, 70.200], ["M7", 17.488, 70.200], ["M7", 20.176, 70.200], ["M7", 22.864, 70.200],
-    ["M7", 25.552, 70.200], ["M7", 28.240, 70.200], ["M7", 30.928, 70.200], ["M7", 33.616, 70.200],
-    ["M7", 36.368, 70.200], ["M7", 39.056, 70.200], ["M7", 41.744, 70.200], ["M7", 44.432, 70.200],
-    ["M7", 47.120, 70.200], ["M7", 49.936, 70.200], ["M7", 52.624, 70.200], ["M7", 55.312, 70.200],
-    ["M7", 58.000, 70.200], ["M7", 60.688, 70.200], ["M7", 63.376, 70.200], ["M7", 66.064, 70.200],
-    ["M7", 68.752, 70.200], ["M7", 71.440, 70.200], ["M7", 74.128, 70.200], ["M7", 76.816, 70.200],
-    ["M7", 79.568, 70.200], ["M7", 82.256, 70.200], ["M7", 84.944, 70.200], ["M7", 87.632, 70.200],
-    ["M7", 90.320, 70.200], ["M7", 93.136, 70.200], ["M7", 95.824, 70.200], ["M7", 98.512, 70.200],
-    ["M7", 101.200, 70.200], ["M7", 103.888, 70.200], ["M7", 106.576, 70.200], ["M7", 109.264, 70.200],
-    ["M7", 111.952, 70.200], ["M7", 114.640, 70.200], ["M7", 117.328, 70.200], ["M7", 120.016, 70.200],
-    ["M7", 122.768, 70.200], ["M7", 125.456, 70.200], ["M7", 128.144, 70.200], ["M7", 130.832, 70.200],
-    ["M7", 133.520, 70.200], ["M7", 136.336, 70.200], ["M7", 139.024, 70.200], ["M7", 141.712, 70.200],
-    ["M7", 144.400, 70.200], ["M7", 147.088, 70.200], ["M7", 149.776, 70.200], ["M7", 152.464, 70.200],
-    ["M7", 155.152, 70.200], ["M7", 157.840, 70.200], ["M7", 160.528, 70.200], ["M7", 163.216, 70.200],
-    ["M7", 165.968, 70.200], ["M7", 168.656, 70.200], ["M7", 170.000, 70.200], ["M7", 171.344, 70.200],
-    ["M7", 172.688, 70.200], ["M7", 174.032, 70.200], ["M7", 175.376, 70.200], ["M7", 176.720, 70.200],
-    ["M7", 178.064, 70.200], ["M7", 179.536, 70.200], ["M7", 180.880, 70.200], ["M7", 182.224, 70.200],
-    ["M7", 183.568, 70.200], ["M7", 184.912, 70.200], ["M7", 186.256, 70.200], ["M7", 187.600, 70.200],
-    ["M7", 188.944, 70.200], ["M7", 190.288, 70.200], ["M7", 191.632, 70.200], ["M7", 192.976, 70.200],
-    ["M7", 194.320, 70.200], ["M7", 195.664, 70.200], ["M7", 197.008, 70.200], ["M7", 198.352, 70.200],
-    ["M7", 199.696, 70.200], ["M7", 201.040, 70.200], ["M7", 202.384, 70.200], ["M7", 203.728, 70.200],
-    ["M7", 205.072, 70.200], ["M7", 206.416, 70.200], ["M7", 207.760, 70.200], ["M7", 209.168, 70.200],
-    ["M7", 210.512, 70.200], ["M7", 211.856, 70.200], ["M7", 213.200, 70.200], ["M7", 214.544, 70.200],
-    ["M7", 215.888, 70.200], ["M7", 217.232, 70.200], ["M7", 3.920, 91.800], ["M7", 6.736, 91.800],
-    ["M7", 9.424, 91.800], ["M7", 12.112, 91.800], ["M7", 14.800, 91.800], ["M7", 17.488, 91.800],
-    ["M7", 20.176, 91.800], ["M7", 22.864, 91.800], ["M7", 25.552, 91.800], ["M7", 28.240, 91.800],
-    ["M7", 30.928, 91.800], ["M7", 33.616, 91.800], ["M7", 36.368, 91.800], ["M7", 39.056, 91.800],
-    ["M7", 41.744, 91.800], ["M7", 44.432, 91.800], ["M7", 47.120, 91.800], ["M7", 49.936, 91.800],
-    ["M7", 52.624, 91.800], ["M7", 55.312, 91.800], ["M7", 58.000, 91.800], ["M7", 60.688, 91.800],
-    ["M7", 63.376, 91.800], ["M7", 66.064, 91.800], ["M7", 68.752, 91.800], ["M7", 71.440, 91.800],
-    ["M7", 74.128, 91.800], ["M7", 76.816, 91.800], ["M7", 79.568, 91.800], ["M7", 82.256, 91.800],
-    ["M7", 84.944, 91.800], ["M7", 87.632, 91.800], ["M7", 90.320, 91.800], ["M7", 93.136, 91.800],
-    ["M7", 95.824, 91.800], ["M7", 98.512, 91.800], ["M7", 101.200, 91.800], ["M7", 103.888, 91.800],
-    ["M7", 106.576, 91.800], ["M7", 109.264, 91.800], ["M7", 111.952, 91.800], ["M7", 114.640, 91.800],
-    ["M7", 117.328, 91.800], ["M7", 120.016, 91.800], ["M7", 122.768, 91.800], ["M7", 125.456, 91.800],
-    ["M7", 128.144, 91.800], ["M7", 130.832, 91.800], ["M7", 133.520, 91.800], ["M7", 136.336, 91.800],
-    ["M7", 139.024, 91.800], ["M7", 141.712, 91.800], ["M7", 144.400, 91.800], ["M7", 147.088, 91.800],
-    ["M7", 149.776, 91.800], ["M7", 152.464, 91.800], ["M7", 155.152, 91.800], ["M7", 157.840, 91.800],
-    ["M7", 160.528, 91.800], ["M7", 163.216, 91.800], ["M7", 165.968, 91.800], ["M7", 168.656, 91.800],
-    ["M7", 170.000, 91.800], ["M7", 171.344, 91.800], ["M7", 172.688, 91.800], ["M7", 174.032, 91.800],
-    ["M7", 175.376, 91.800], ["M7", 176.720, 91.800], ["M7", 178.064, 91.800], ["M7", 179.536, 91.800],
-    ["M7", 180.880, 91.800], ["M7", 182.224, 91.800], ["M7", 183.568, 91.800], ["M7", 184.912, 91.800],
-    ["M7", 186.256, 91.800], ["M7", 187.600, 91.800], ["M7", 188.944, 91.800], ["M7", 190.288, 91.800],
-    ["M7", 191.632, 91.800], ["M7", 192.976, 91.800], ["M7", 194.320, 91.800], ["M7", 195.664, 91.800],
-    ["M7", 197.008, 91.800], ["M7", 198.352, 91.800], ["M7", 199.696, 91.800], ["M7", 201.040, 91.800],
-    ["M7", 202.384, 91.800], ["M7", 203.728, 91.800], ["M7", 205.072, 91.800], ["M7", 206.416, 91.800],
-    ["M7", 207.760, 91.800], ["M7", 209.168, 91.800], ["M7", 210.512, 91.800], ["M7", 211.856, 91.800],
-    ["M7", 213.200, 91.800], ["M7", 214.544, 91.800], ["M7", 215.888, 91.800], ["M7", 217.232, 91.800],
-    ["M7", 3.920, 113.400], ["M7", 6.736, 113.400], ["M7", 9.424, 113.400], ["M7", 12.112, 113.400],
-    ["M7", 14.800, 113.400], ["M7", 17.488, 113.400], ["M7", 20.176, 113.400], ["M7", 22.864, 113.400],
-    ["M7", 25.552, 113.400], ["M7", 28.240, 113.400], ["M7", 30.928, 113.400], ["M7", 33.616, 113.400],
-    ["M7", 36.368, 113.400], ["M7", 39.056, 113.400], ["M7", 41.744, 113.400], ["M7", 44.432, 113.400],
-    ["M7", 47.120, 113.400], ["M7", 49.936, 113.400], ["M7", 52.624, 113.400], ["M7", 55.312, 113.400],
-    ["M7", 58.000, 113.400], ["M7", 60.688, 113.400], ["M7", 63.376, 113.400], ["M7", 66.064, 113.400],
-    ["M7", 68.752, 113.400], ["M7", 71.440, 113.400], ["M7", 74.128, 113.400], ["M7", 76.816, 113.400],
-    ["M7", 79.568, 113.400], ["M7", 82.256, 113.400], ["M7", 84.944, 113.400], ["M7", 87.632, 113.400],
-    ["M7", 90.320, 113.400], ["M7", 93.136, 113.400], ["M7", 95.824, 113.400], ["M7", 98.512, 113.400],
-    ["M7", 101.200, 113.400], ["M7", 103.888, 113.400], ["M7", 106.576, 113.400], ["M7", 109.264, 113.400],
-    ["M7", 111.952, 113.400], ["M7", 114.640, 113.400], ["M7", 117.328, 113.400], ["M7", 120.016, 113.400],
-    ["M7", 122.768, 113.400], ["M7", 125.456, 113.400], ["M7", 128.144, 113.400], ["M7", 130.832, 113.400],
-    ["M7", 133.520, 113.400], ["M7", 136.336, 113.400], ["M7", 139.024, 113.400], ["M7", 141.712, 113.400],
-    ["M7", 144.400, 113.400], ["M7", 147.088, 113.400], ["M7", 149.776, 113.400], ["M7", 152.464, 113.400],
-    ["M7", 155.152, 113.400], ["M7", 157.840, 113.400], ["M7", 160.528, 113.400], ["M7", 163.216, 113.400],
-    ["M7", 165.968, 113.400], ["M7", 168.656, 113.400], ["M7", 170.000, 113.400], ["M7", 171.344, 113.400],
+    ["M7", 171.344, 48.600], ["M7", 172.688, 48.600], ["M7", 174.032, 48.600], ["M7", 175.376, 48.600],
+    ["M7", 176.720, 48.600], ["M7", 178.064, 48.600], ["M7", 179.536, 48.600], ["M7", 180.880, 48.600],
+    ["M7", 182.224, 48.600], ["M7", 183.568, 48.600], ["M7", 184.912, 48.600], ["M7", 186.256, 48.600],
+    ["M7", 187.600, 48.600], ["M7", 188.944, 48.600], ["M7", 190.288, 48.600], ["M7", 191.632, 48.600],
+    ["M7", 192.976, 48.600], ["M7", 194.320, 48.600], ["M7", 195.664, 48.600], ["M7", 197.008, 48.600],
+    ["M7", 198.352, 48.600], ["M7", 199.696, 48.600], ["M7", 201.040, 48.600], ["M7", 202.384, 48.600],
+    ["M7", 203.728, 48.600], ["M7", 205.072, 48.600], ["M7", 206.416, 48.600], ["M7", 207.760, 48.600],
+    ["M7", 209.168, 48.600], ["M7", 210.512, 48.600], ["M7", 211.856, 48.600], ["M7", 213.200, 48.600],
+    ["M7", 214.544, 48.600], ["M7", 215.888, 48.600], ["M7", 217.232, 48.600], ["M7", 3.920, 70.200],
+    ["M7", 6.736, 70.200], ["M7", 9.424, 70.200], ["M7", 12.112, 70.200], ["M7", 14.800, 70.200],
+    ["M7", 17.488, 70.200], ["M7", 20.176, 70.200], ["M7", 22.864, 70.200], ["M7", 25.552, 70.200],
+    ["M7", 28.240, 70.200], ["M7", 30.928, 70.200], ["M7", 33.616, 70.200], ["M7", 36.368, 70.200],
+    ["M7", 39.056, 70.200], ["M7", 41.744, 70.200], ["M7", 44.432, 70.200], ["M7", 47.120, 70.200],
+    ["M7", 49.936, 70.200], ["M7", 52.624, 70.200], ["M7", 55.312, 70.200], ["M7", 58.000, 70.200],
+    ["M7", 60.688, 70.200], ["M7", 63.376, 70.200], ["M7", 66.064, 70.200], ["M7", 68.752, 70.200],
+    ["M7", 71.440, 70.200], ["M7", 74.128, 70.200], ["M7", 76.816, 70.200], ["M7", 79.568, 70.200],
+    ["M7", 82.256, 70.200], ["M7", 84.944, 70.200], ["M7", 87.632, 70.200], ["M7", 90.320, 70.200],
+    ["M7", 93.136, 70.200], ["M7", 95.824, 70.200], ["M7", 98.512, 70.200], ["M7", 101.200, 70.200],
+    ["M7", 103.888, 70.200], ["M7", 106.576, 70.200], ["M7", 109.264, 70.200], ["M7", 111.952, 70.200],
+    ["M7", 114.640, 70.200], ["M7", 117.328, 70.200], ["M7", 120.016, 70.200], ["M7", 122.768, 70.200],
+    ["M7", 125.456, 70.200], ["M7", 128.144, 70.200], ["M7", 130.832, 70.200], ["M7", 133.520, 70.200],
+    ["M7", 136.336, 70.200], ["M7", 139.024, 70.200], ["M7", 141.712, 70.200], ["M7", 144.400, 70.200],
+    ["M7", 147.088, 70.200], ["M7", 149.776, 70.200], ["M7", 152.464, 70.200], ["M7", 155.152, 70.200],
+    ["M7", 157.840, 70.200], ["M7", 160.528, 70.200], ["M7", 163.216, 70.200], ["M7", 165.968, 70.200],
+    ["M7", 168.656, 70.200], ["M7", 171.344, 70.200], ["M7", 172.688, 70.200], ["M7", 174.032, 70.200],
+    ["M7", 175.376, 70.200], ["M7", 176.720, 70.200], ["M7", 178.064, 70.200], ["M7", 179.536, 70.200],
+    ["M7", 180.880, 70.200], ["M7", 182.224, 70.200], ["M7", 183.568, 70.200], ["M7", 184.912, 70.200],
+    ["M7", 186.256, 70.200], ["M7", 187.600, 70.200], ["M7", 188.944, 70.200], ["M7", 190.288, 70.200],
+    ["M7", 191.632, 70.200], ["M7", 192.976, 70.200], ["M7", 194.320, 70.200], ["M7", 195.664, 70.200],
+    ["M7", 197.008, 70.200], ["M7", 198.352, 70.200], ["M7", 199.696, 70.200], ["M7", 201.040, 70.200],
+    ["M7", 202.384, 70.200], ["M7", 203.728, 70.200], ["M7", 205.072, 70.200], ["M7", 206.416, 70.200],
+    ["M7", 207.760, 70.200], ["M7", 209.168, 70.200], ["M7", 210.512, 70.200], ["M7", 211.856, 70.200],
+    ["M7", 213.200, 70.200], ["M7", 214.544, 70.200], ["M7", 215.888, 70.200], ["M7", 217.232, 70.200],
+    ["M7", 3.920, 91.800], ["M7", 6.736, 91.800], ["M7", 9.424, 91.800], ["M7", 12.112, 91.800],
+    ["M7", 14.800, 91.800], ["M7", 17.488, 91.800], ["M7", 20.176, 91.800], ["M7", 22.864, 91.800],
+    ["M7", 25.552, 91.800], ["M7", 28.240, 91.800], ["M7", 30.928, 91.800], ["M7", 33.616, 91.800],
+    ["M7", 36.368, 91.800], ["M7", 39.056, 91.800], ["M7", 41.744, 91.800], ["M7", 44.432, 91.800],
+    ["M7", 47.120, 91.800], ["M7", 49.936, 91.800], ["M7", 52.624, 91.800], ["M7", 55.312, 91.800],
+    ["M7", 58.000, 91.800], ["M7", 60.688, 91.800], ["M7", 63.376, 91.800], ["M7", 66.064, 91.800],
+    ["M7", 68.752, 91.800], ["M7", 71.440, 91.800], ["M7", 74.128, 91.800], ["M7", 76.816, 91.800],
+    ["M7", 79.568, 91.800], ["M7", 82.256, 91.800], ["M7", 84.944, 91.800], ["M7", 87.632, 91.800],
+    ["M7", 90.320, 91.800], ["M7", 93.136, 91.800], ["M7", 95.824, 91.800], ["M7", 98.512, 91.800],
+    ["M7", 101.200, 91.800], ["M7", 103.888, 91.800], ["M7", 106.576, 91.800], ["M7", 109.264, 91.800],
+    ["M7", 111.952, 91.800], ["M7", 114.640, 91.800], ["M7", 117.328, 91.800], ["M7", 120.016, 91.800],
+    ["M7", 122.768, 91.800], ["M7", 125.456, 91.800], ["M7", 128.144, 91.800], ["M7", 130.832, 91.800],
+    ["M7", 133.520, 91.800], ["M7", 136.336, 91.800], ["M7", 139.024, 91.800], ["M7", 141.712, 91.800],
+    ["M7", 144.400, 91.800], ["M7", 147.088, 91.800], ["M7", 149.776, 91.800], ["M7", 152.464, 91.800],
+    ["M7", 155.152, 91.800], ["M7", 157.840, 91.800], ["M7", 160.528, 91.800], ["M7", 163.216, 91.800],
+    ["M7", 165.968, 91.800], ["M7", 168.656, 91.800], ["M7", 171.344, 91.800], ["M7", 172.688, 91.800],
+    ["M7", 174.032, 91.800], ["M7", 175.376, 91.800], ["M7", 176.720, 91.800], ["M7", 178.064, 91.800],
+    ["M7", 179.536, 91.800], ["M7", 180.880, 91.800], ["M7", 182.224, 91.800], ["M7", 183.568, 91.800],
+    ["M7", 184.912, 91.800], ["M7", 186.256, 91.800], ["M7", 187.600, 91.800], ["M7", 188.944, 91.800],
+    ["M7", 190.288, 91.800], ["M7", 191.632, 91.800], ["M7", 192.976, 91.800], ["M7", 194.320, 91.800],
+    ["M7", 195.664, 91.800], ["M7", 197.008, 91.800], ["M7", 198.352, 91.800], ["M7", 199.696, 91.800],
+    ["M7", 201.040, 91.800], ["M7", 202.384, 91.800], ["M7", 203.728, 91.800], ["M7", 205.072, 91.800],
+    ["M7", 206.416, 91.800], ["M7", 207.760, 91.800], ["M7", 209.168, 91.800], ["M7", 210.512, 91.800],
+    ["M7", 211.856, 91.800], ["M7", 213.200, 91.800], ["M7", 214.544, 91.800], ["M7", 215.888, 91.800],
+    ["M7", 217.232, 91.800], ["M7", 3.920, 113.400], ["M7", 6.736, 113.400], ["M7", 9.424, 113.400],
+    ["M7", 12.112, 113.400], ["M7", 14.800, 113.400], ["M7", 17.488, 113.400], ["M7", 20.176, 113.400],
+    ["M7", 22.864, 113.400], ["M7", 25.552, 113.400], ["M7", 28.240, 113.400], ["M7", 30.928, 113.400],
+    ["M7", 33.616, 113.400], ["M7", 36.368, 113.400], ["M7", 39.056, 113.400], ["M7", 41.744, 113.400],
+    ["M7", 44.432, 113.400], ["M7", 47.120, 113.400], ["M7", 49.936, 113.400], ["M7", 52.624, 113.400],
+    ["M7", 55.312, 113.400], ["M7", 58.000, 113.400], ["M7", 60.688, 113.400], ["M7", 63.376, 113.400],
+    ["M7", 66.064, 113.400], ["M7", 68.752, 113.400], ["M7", 71.440, 113.400], ["M7", 74.128, 113.400],
+    ["M7", 76.816, 113.400], ["M7", 79.568, 113.400], ["M7", 82.256, 113.400], ["M7", 84.944, 113.400],
+    ["M7", 87.632, 113.400], ["M7", 90.320, 113.400], ["M7", 93.136, 113.400], ["M7", 95.824, 113.400],
+    ["M7", 98.512, 113.400], ["M7", 101.200, 113.400], ["M7", 103.888, 113.400], ["M7", 106.576, 113.400],
+    ["M7", 109.264, 113.400], ["M7", 111.952, 113.400], ["M7", 114.640, 113.400], ["M7", 117.328, 113.400],
+    ["M7", 120.016, 113.400], ["M7", 122.768, 113.400], ["M7", 125.456, 113.400], ["M7", 128.144, 113.400],
+    ["M7", 130.832, 113.400], ["M7", 133.520, 113.400], ["M7", 136.336, 113.400], ["M7", 139.024, 113.400],
+    ["M7", 141.712, 113.400], ["M7", 144.400, 113.400], ["M7", 147.088, 113.400], ["M7", 149.776, 113.400],
+    ["M7", 152.464, 113.400], ["M7", 155.152, 113.400], ["M7", 157.840, 113.400], ["M7", 160.528, 113.400],
+    ["M7", 163.216, 113.400], ["M7", 165.968, 113.400], ["M7", 168.656, 113.400], ["M7", 171.344, 113.400],
     ["M7", 172.688, 113.400], ["M7", 174.032, 113.400], ["M7", 175.376, 113.400], ["M7", 176.720, 113.400],
     ["M7", 178.064, 113.400], ["M7", 179.536, 113.400], ["M7", 180.880, 113.400], ["M7", 182.224, 113.400],
     ["M7", 183.568, 113.400], ["M7", 184.912, 113.400], ["M7", 186.256, 113.400], ["M7", 187.600, 113.400],
@@ -252,23 +255,23 @@ sources.VDD = [
     ["M7", 199.696, 113.400], ["M7", 201.040, 113.400], ["M7", 202.384, 113.400], ["M7", 203.728, 113.400],
     ["M7", 205.072, 113.400], ["M7", 206.416, 113.400], ["M7", 207.760, 113.400], ["M7", 209.168, 113.400],
     ["M7", 210.512, 113.400], ["M7", 211.856, 113.400], ["M7", 213.200, 113.400], ["M7", 214.544, 113.400],
-    ["M7", 215.888, 113.400], ["M7", 217.232, 113.400], ["M7", 218.576, 113.400], ["M7", 3.920, 135.000],
-    ["M7", 6.736, 135.000], ["M7", 9.424, 135.000], ["M7", 12.112, 135.000], ["M7", 14.800, 135.000],
-    ["M7", 17.488, 135.000], ["M7", 20.176, 135.000], ["M7", 22.864, 135.000], ["M7", 25.552, 135.000],
-    ["M7", 28.240, 135.000], ["M7", 30.928, 135.000], ["M7", 33.616, 135.000], ["M7", 36.368, 135.000],
-    ["M7", 39.056, 135.000], ["M7", 41.744, 135.000], ["M7", 44.432, 135.000], ["M7", 47.120, 135.000],
-    ["M7", 49.936, 135.000], ["M7", 52.624, 135.000], ["M7", 55.312, 135.000], ["M7", 58.000, 135.000],
-    ["M7", 60.688, 135.000], ["M7", 63.376, 135.000], ["M7", 66.064, 135.000], ["M7", 68.752, 135.000],
-    ["M7", 71.440, 135.000], ["M7", 74.128, 135.000], ["M7", 76.816, 135.000], ["M7", 79.568, 135.000],
-    ["M7", 82.256, 135.000], ["M7", 84.944, 135.000], ["M7", 87.632, 135.000], ["M7", 90.320, 135.000],
-    ["M7", 93.136, 135.000], ["M7", 95.824, 135.000], ["M7", 98.512, 135.000], ["M7", 101.200, 135.000],
-    ["M7", 103.888, 135.000], ["M7", 106.576, 135.000], ["M7", 109.264, 135.000], ["M7", 111.952, 135.000],
-    ["M7", 114.640, 135.000], ["M7", 117.328, 135.000], ["M7", 120.016, 135.000], ["M7", 122.768, 135.000],
-    ["M7", 125.456, 135.000], ["M7", 128.144, 135.000], ["M7", 130.832, 135.000], ["M7", 133.520, 135.000],
-    ["M7", 136.336, 135.000], ["M7", 139.024, 135.000], ["M7", 141.712, 135.000], ["M7", 144.400, 135.000],
-    ["M7", 147.088, 135.000], ["M7", 149.776, 135.000], ["M7", 152.464, 135.000], ["M7", 155.152, 135.000],
-    ["M7", 157.840, 135.000], ["M7", 160.528, 135.000], ["M7", 163.216, 135.000], ["M7", 165.968, 135.000],
-    ["M7", 168.656, 135.000], ["M7", 170.000, 135.000], ["M7", 171.344, 135.000], ["M7", 172.688, 135.000],
+    ["M7", 215.888, 113.400], ["M7", 217.232, 113.400], ["M7", 218.576, 113.400], ["M7", 219.920, 113.400],
+    ["M7", 3.920, 135.000], ["M7", 6.736, 135.000], ["M7", 9.424, 135.000], ["M7", 12.112, 135.000],
+    ["M7", 14.800, 135.000], ["M7", 17.488, 135.000], ["M7", 20.176, 135.000], ["M7", 22.864, 135.000],
+    ["M7", 25.552, 135.000], ["M7", 28.240, 135.000], ["M7", 30.928, 135.000], ["M7", 33.616, 135.000],
+    ["M7", 36.368, 135.000], ["M7", 39.056, 135.000], ["M7", 41.744, 135.000], ["M7", 44.432, 135.000],
+    ["M7", 47.120, 135.000], ["M7", 49.936, 135.000], ["M7", 52.624, 135.000], ["M7", 55.312, 135.000],
+    ["M7", 58.000, 135.000], ["M7", 60.688, 135.000], ["M7", 63.376, 135.000], ["M7", 66.064, 135.000],
+    ["M7", 68.752, 135.000], ["M7", 71.440, 135.000], ["M7", 74.128, 135.000], ["M7", 76.816, 135.000],
+    ["M7", 79.568, 135.000], ["M7", 82.256, 135.000], ["M7", 84.944, 135.000], ["M7", 87.632, 135.000],
+    ["M7", 90.320, 135.000], ["M7", 93.136, 135.000], ["M7", 95.824, 135.000], ["M7", 98.512, 135.000],
+    ["M7", 101.200, 135.000], ["M7", 103.888, 135.000], ["M7", 106.576, 135.000], ["M7", 109.264, 135.000],
+    ["M7", 111.952, 135.000], ["M7", 114.640, 135.000], ["M7", 117.328, 135.000], ["M7", 120.016, 135.000],
+    ["M7", 122.768, 135.000], ["M7", 125.456, 135.000], ["M7", 128.144, 135.000], ["M7", 130.832, 135.000],
+    ["M7", 133.520, 135.000], ["M7", 136.336, 135.000], ["M7", 139.024, 135.000], ["M7", 141.712, 135.000],
+    ["M7", 144.400, 135.000], ["M7", 147.088, 135.000], ["M7", 149.776, 135.000], ["M7", 152.464, 135.000],
+    ["M7", 155.152, 135.000], ["M7", 157.840, 135.000], ["M7", 160.528, 135.000], ["M7", 163.216, 135.000],
+    ["M7", 165.968, 135.000], ["M7", 168.656, 135.000], ["M7", 171.344, 135.000], ["M7", 172.688, 135.000],
     ["M7", 174.032, 135.000], ["M7", 175.376, 135.000], ["M7", 176.720, 135.000], ["M7", 178.064, 135.000],
     ["M7", 179.536, 135.000], ["M7", 180.880, 135.000], ["M7", 182.224, 135.000], ["M7", 183.568, 135.000],
     ["M7", 184.912, 135.000], ["M7", 186.256, 135.000], ["M7", 187.600, 135.000], ["M7", 188.944, 135.000],
@@ -277,7 +280,7 @@ sources.VDD = [
     ["M7", 201.040, 135.000], ["M7", 202.384, 135.000], ["M7", 203.728, 135.000], ["M7", 205.072, 135.000],
     ["M7", 206.416, 135.000], ["M7", 207.760, 135.000], ["M7", 209.168, 135.000], ["M7", 210.512, 135.000],
     ["M7", 211.856, 135.000], ["M7", 213.200, 135.000], ["M7", 214.544, 135.000], ["M7", 215.888, 135.000],
-    ["M7", 217.232, 135.000], ["M7", 218.576, 135.000],
+    ["M7", 217.232, 135.000], ["M7", 218.576, 135.000], ["M7", 219.920, 135.000],
 ]
 sources.VSS = [
     ["M7", 3.728, 16.200], ["M7", 6.544, 16.200], ["M7", 9.232, 16.200], ["M7", 11.920, 16.200],
@@ -295,16 +298,16 @@ sources.VSS = [
     ["M7", 133.328, 16.200], ["M7", 136.144, 16.200], ["M7", 138.832, 16.200], ["M7", 141.520, 16.200],
     ["M7", 144.208, 16.200], ["M7", 146.896, 16.200], ["M7", 149.584, 16.200], ["M7", 152.272, 16.200],
     ["M7", 154.960, 16.200], ["M7", 157.648, 16.200], ["M7", 160.336, 16.200], ["M7", 163.024, 16.200],
-    ["M7", 165.776, 16.200], ["M7", 168.464, 16.200], ["M7", 169.808, 16.200], ["M7", 171.152, 16.200],
-    ["M7", 172.496, 16.200], ["M7", 173.840, 16.200], ["M7", 175.184, 16.200], ["M7", 176.528, 16.200],
-    ["M7", 177.872, 16.200], ["M7", 179.344, 16.200], ["M7", 180.688, 16.200], ["M7", 182.032, 16.200],
-    ["M7", 183.376, 16.200], ["M7", 184.720, 16.200], ["M7", 186.064, 16.200], ["M7", 187.408, 16.200],
-    ["M7", 188.752, 16.200], ["M7", 190.096, 16.200], ["M7", 191.440, 16.200], ["M7", 192.784, 16.200],
-    ["M7", 194.128, 16.200], ["M7", 195.472, 16.200], ["M7", 196.816, 16.200], ["M7", 198.160, 16.200],
-    ["M7", 199.504, 16.200], ["M7", 200.848, 16.200], ["M7", 202.192, 16.200], ["M7", 203.536, 16.200],
-    ["M7", 204.880, 16.200], ["M7", 206.224, 16.200], ["M7", 207.568, 16.200], ["M7", 208.976, 16.200],
-    ["M7", 210.320, 16.200], ["M7", 211.664, 16.200], ["M7", 213.008, 16.200], ["M7", 214.352, 16.200],
-    ["M7", 215.696, 16.200], ["M7", 217.040, 16.200], ["M7", 218.384, 16.200], ["M7", 3.728, 37.800],
+    ["M7", 165.776, 16.200], ["M7", 168.464, 16.200], ["M7", 171.152, 16.200], ["M7", 172.496, 16.200],
+    ["M7", 173.840, 16.200], ["M7", 175.184, 16.200], ["M7", 176.528, 16.200], ["M7", 177.872, 16.200],
+    ["M7", 179.344, 16.200], ["M7", 180.688, 16.200], ["M7", 182.032, 16.200], ["M7", 183.376, 16.200],
+    ["M7", 184.720, 16.200], ["M7", 186.064, 16.200], ["M7", 187.408, 16.200], ["M7", 188.752, 16.200],
+    ["M7", 190.096, 16.200], ["M7", 191.440, 16.200], ["M7", 192.784, 16.200], ["M7", 194.128, 16.200],
+    ["M7", 195.472, 16.200], ["M7", 196.816, 16.200], ["M7", 198.160, 16.200], ["M7", 199.504, 16.200],
+    ["M7", 200.848, 16.200], ["M7", 202.192, 16.200], ["M7", 203.536, 16.200], ["M7", 204.880, 16.200],
+    ["M7", 206.224, 16.200], ["M7", 207.568, 16.200], ["M7", 208.976, 16.200], ["M7", 210.320, 16.200],
+    ["M7", 211.664, 16.200], ["M7", 213.008, 16.200], ["M7", 214.352, 16.200], ["M7", 215.696, 16.200],
+    ["M7", 217.040, 16.200], ["M7", 218.384, 16.200], ["M7", 219.728, 16.200], ["M7", 3.728, 37.800],
     ["M7", 6.544, 37.800], ["M7", 9.232, 37.800], ["M7", 11.920, 37.800], ["M7", 14.608, 37.800],
     ["M7", 17.296, 37.800], ["M7", 19.984, 37.800], ["M7", 22.672, 37.800], ["M7", 25.360, 37.800],
     ["M7", 28.048, 37.800], ["M7", 30.736, 37.800], ["M7", 33.424, 37.800], ["M7", 36.176, 37.800],
@@ -320,80 +323,79 @@ sources.VSS = [
     ["M7", 136.144, 37.800], ["M7", 138.832, 37.800], ["M7", 141.520, 37.800], ["M7", 144.208, 37.800],
     ["M7", 146.896, 37.800], ["M7", 149.584, 37.800], ["M7", 152.272, 37.800], ["M7", 154.960, 37.800],
     ["M7", 157.648, 37.800], ["M7", 160.336, 37.800], ["M7", 163.024, 37.800], ["M7", 165.776, 37.800],
-    ["M7", 168.464, 37.800], ["M7", 169.808, 37.800], ["M7", 171.152, 37.800], ["M7", 172.496, 37.800],
-    ["M7", 173.840, 37.800], ["M7", 175.184, 37.800], ["M7", 176.528, 37.800], ["M7", 177.872, 37.800],
-    ["M7", 179.344, 37.800], ["M7", 180.688, 37.800], ["M7", 182.032, 37.800], ["M7", 183.376, 37.800],
-    ["M7", 184.720, 37.800], ["M7", 186.064, 37.800], ["M7", 187.408, 37.800], ["M7", 188.752, 37.800],
-    ["M7", 190.096, 37.800], ["M7", 191.440, 37.800], ["M7", 192.784, 37.800], ["M7", 194.128, 37.800],
-    ["M7", 195.472, 37.800], ["M7", 196.816, 37.800], ["M7", 198.160, 37.800], ["M7", 199.504, 37.800],
-    ["M7", 200.848, 37.800], ["M7", 202.192, 37.800], ["M7", 203.536, 37.800], ["M7", 204.880, 37.800],
-    ["M7", 206.224, 37.800], ["M7", 207.568, 37.800], ["M7", 208.976, 37.800], ["M7", 210.320, 37.800],
-    ["M7", 211.664, 37.800], ["M7", 213.008, 37.800], ["M7", 214.352, 37.800], ["M7", 215.696, 37.800],
-    ["M7", 217.040, 37.800], ["M7", 3.728, 59.400], ["M7", 6.544, 59.400], ["M7", 9.232, 59.400],
-    ["M7", 11.920, 59.400], ["M7", 14.608, 59.400], ["M7", 17.296, 59.400], ["M7", 19.984, 59.400],
-    ["M7", 22.672, 59.400], ["M7", 25.360, 59.400], ["M7", 28.048, 59.400], ["M7", 30.736, 59.400],
-    ["M7", 33.424, 59.400], ["M7", 36.176, 59.400], ["M7", 38.864, 59.400], ["M7", 41.552, 59.400],
-    ["M7", 44.240, 59.400], ["M7", 46.928, 59.400], ["M7", 49.744, 59.400], ["M7", 52.432, 59.400],
-    ["M7", 55.120, 59.400], ["M7", 57.808, 59.400], ["M7", 60.496, 59.400], ["M7", 63.184, 59.400],
-    ["M7", 65.872, 59.400], ["M7", 68.560, 59.400], ["M7", 71.248, 59.400], ["M7", 73.936, 59.400],
-    ["M7", 76.624, 59.400], ["M7", 79.376, 59.400], ["M7", 82.064, 59.400], ["M7", 84.752, 59.400],
-    ["M7", 87.440, 59.400], ["M7", 90.128, 59.400], ["M7", 92.944, 59.400], ["M7", 95.632, 59.400],
-    ["M7", 98.320, 59.400], ["M7", 101.008, 59.400], ["M7", 103.696, 59.400], ["M7", 106.384, 59.400],
-    ["M7", 109.072, 59.400], ["M7", 111.760, 59.400], ["M7", 114.448, 59.400], ["M7", 117.136, 59.400],
-    ["M7", 119.824, 59.400], ["M7", 122.576, 59.400], ["M7", 125.264, 59.400], ["M7", 127.952, 59.400],
-    ["M7", 130.640, 59.400], ["M7", 133.328, 59.400], ["M7", 136.144, 59.400], ["M7", 138.832, 59.400],
-    ["M7", 141.520, 59.400], ["M7", 144.208, 59.400], ["M7", 146.896, 59.400], ["M7", 149.584, 59.400],
-    ["M7", 152.272, 59.400], ["M7", 154.960, 59.400], ["M7", 157.648, 59.400], ["M7", 160.336, 59.400],
-    ["M7", 163.024, 59.400], ["M7", 165.776, 59.400], ["M7", 168.464, 59.400], ["M7", 169.808, 59.400],
-    ["M7", 171.152, 59.400], ["M7", 172.496, 59.400], ["M7", 173.840, 59.400], ["M7", 175.184, 59.400],
-    ["M7", 176.528, 59.400], ["M7", 177.872, 59.400], ["M7", 179.344, 59.400], ["M7", 180.688, 59.400],
-    ["M7", 182.032, 59.400], ["M7", 183.376, 59.400], ["M7", 184.720, 59.400], ["M7", 186.064, 59.400],
-    ["M7", 187.408, 59.400], ["M7", 188.752, 59.400], ["M7", 190.096, 59.400], ["M7", 191.440, 59.400],
-    ["M7", 192.784, 59.400], ["M7", 194.128, 59.400], ["M7", 195.472, 59.400], ["M7", 196.816, 59.400],
-    ["M7", 198.160, 59.400], ["M7", 199.504, 59.400], ["M7", 200.848, 59.400], ["M7", 202.192, 59.400],
-    ["M7", 203.536, 59.400], ["M7", 204.880, 59.400], ["M7", 206.224, 59.400], ["M7", 207.568, 59.400],
-    ["M7", 208.976, 59.400], ["M7", 210.320, 59.400], ["M7", 211.664, 59.400], ["M7", 213.008, 59.400],
-    ["M7", 214.352, 59.400], ["M7", 215.696, 59.400], ["M7", 217.040, 59.400], ["M7", 3.728, 81.000],
-    ["M7", 6.544, 81.000], ["M7", 9.232, 81.000], ["M7", 11.920, 81.000], ["M7", 14.608, 81.000],
-    ["M7", 17.296, 81.000], ["M7", 19.984, 81.000], ["M7", 22.672, 81.000], ["M7", 25.360, 81.000],
-    ["M7", 28.048, 81.000], ["M7", 30.736, 81.000], ["M7", 33.424, 81.000], ["M7", 36.176, 81.000],
-    ["M7", 38.864, 81.000], ["M7", 41.552, 81.000], ["M7", 44.240, 81.000], ["M7", 46.928, 81.000],
-    ["M7", 49.744, 81.000], ["M7", 52.432, 81.000], ["M7", 55.120, 81.000], ["M7", 57.808, 81.000],
-    ["M7", 60.496, 81.000], ["M7", 63.184, 81.000], ["M7", 65.872, 81.000], ["M7", 68.560, 81.000],
-    ["M7", 71.248, 81.000], ["M7", 73.936, 81.000], ["M7", 76.624, 81.000], ["M7", 79.376, 81.000],
-    ["M7", 82.064, 81.000], ["M7", 84.752, 81.000], ["M7", 87.440, 81.000], ["M7", 90.128, 81.000],
-    ["M7", 92.944, 81.000], ["M7", 95.632, 81.000], ["M7", 98.320, 81.000], ["M7", 101.008, 81.000],
-    ["M7", 103.696, 81.000], ["M7", 106.384, 81.000], ["M7", 109.072, 81.000], ["M7", 111.760, 81.000],
-    ["M7", 114.448, 81.000], ["M7", 117.136, 81.000], ["M7", 119.824, 81.000], ["M7", 122.576, 81.000],
-    ["M7", 125.264, 81.000], ["M7", 127.952, 81.000], ["M7", 130.640, 81.000], ["M7", 133.328, 81.000],
-    ["M7", 136.144, 81.000], ["M7", 138.832, 81.000], ["M7", 141.520, 81.000], ["M7", 144.208, 81.000],
-    ["M7", 146.896, 81.000], ["M7", 149.584, 81.000], ["M7", 152.272, 81.000], ["M7", 154.960, 81.000],
-    ["M7", 157.648, 81.000], ["M7", 160.336, 81.000], ["M7", 163.024, 81.000], ["M7", 165.776, 81.000],
-    ["M7", 168.464, 81.000], ["M7", 169.808, 81.000], ["M7", 171.152, 81.000], ["M7", 172.496, 81.000],
-    ["M7", 173.840, 81.000], ["M7", 175.184, 81.000], ["M7", 176.528, 81.000], ["M7", 177.872, 81.000],
-    ["M7", 179.344, 81.000], ["M7", 180.688, 81.000], ["M7", 182.032, 81.000], ["M7", 183.376, 81.000],
-    ["M7", 184.720, 81.000], ["M7", 186.064, 81.000], ["M7", 187.408, 81.000], ["M7", 188.752, 81.000],
-    ["M7", 190.096, 81.000], ["M7", 191.440, 81.000], ["M7", 192.784, 81.000], ["M7", 194.128, 81.000],
-    ["M7", 195.472, 81.000], ["M7", 196.816, 81.000], ["M7", 198.160, 81.000], ["M7", 199.504, 81.000],
-    ["M7", 200.848, 81.000], ["M7", 202.192, 81.000], ["M7", 203.536, 81.000], ["M7", 204.880, 81.000],
-    ["M7", 206.224, 81.000], ["M7", 207.568, 81.000], ["M7", 208.976, 81.000], ["M7", 210.320, 81.000],
-    ["M7", 211.664, 81.000], ["M7", 213.008, 81.000], ["M7", 214.352, 81.000], ["M7", 215.696, 81.000],
-    ["M7", 217.040, 81.000], ["M7", 3.728, 102.600], ["M7", 6.544, 102.600], ["M7", 9.232, 102.600],
-    ["M7", 11.920, 102.600], ["M7", 14.608, 102.600], ["M7", 17.296, 102.600], ["M7", 19.984, 102.600],
-    ["M7", 22.672, 102.600], ["M7", 25.360, 102.600], ["M7", 28.048, 102.600], ["M7", 30.736, 102.600],
-    ["M7", 33.424, 102.600], ["M7", 36.176, 102.600], ["M7", 38.864, 102.600], ["M7", 41.552, 102.600],
-    ["M7", 44.240, 102.600], ["M7", 46.928, 102.600], ["M7", 49.744, 102.600], ["M7", 52.432, 102.600],
-    ["M7", 55.120, 102.600], ["M7", 57.808, 102.600], ["M7", 60.496, 102.600], ["M7", 63.184, 102.600],
-    ["M7", 65.872, 102.600], ["M7", 68.560, 102.600], ["M7", 71.248, 102.600], ["M7", 73.936, 102.600],
-    ["M7", 76.624, 102.600], ["M7", 79.376, 102.600], ["M7", 82.064, 102.600], ["M7", 84.752, 102.600],
-    ["M7", 87.440, 102.600], ["M7", 90.128, 102.600], ["M7", 92.944, 102.600], ["M7", 95.632, 102.600],
-    ["M7", 98.320, 102.600], ["M7", 101.008, 102.600], ["M7", 103.696, 102.600], ["M7", 106.384, 102.600],
-    ["M7", 109.072, 102.600], ["M7", 111.760, 102.600], ["M7", 114.448, 102.600], ["M7", 117.136, 102.600],
-    ["M7", 119.824, 102.600], ["M7", 122.576, 102.600], ["M7", 125.264, 102.600], ["M7", 127.952, 102.600],
-    ["M7", 130.640, 102.600], ["M7", 133.328, 102.600], ["M7", 136.144, 102.600], ["M7", 138.832, 102.600],
-    ["M7", 141.520, 102.600], ["M7", 144.208, 102.600], ["M7", 146.896, 102.600], ["M7", 149.584, 102.600],
-    ["M7", 152.272, 102.600], ["M7", 154.960, 102.600], ["M7", 157.648, 102.600], ["M7", 160.336, 102.600],
-    ["M7", 163.024, 102.600], ["M7", 165.776, 102.600], ["M7", 168.464, 102.600], ["M7", 169.808, 102.600],
+    ["M7", 168.464, 37.800], ["M7", 171.152, 37.800], ["M7", 172.496, 37.800], ["M7", 173.840, 37.800],
+    ["M7", 175.184, 37.800], ["M7", 176.528, 37.800], ["M7", 177.872, 37.800], ["M7", 179.344, 37.800],
+    ["M7", 180.688, 37.800], ["M7", 182.032, 37.800], ["M7", 183.376, 37.800], ["M7", 184.720, 37.800],
+    ["M7", 186.064, 37.800], ["M7", 187.408, 37.800], ["M7", 188.752, 37.800], ["M7", 190.096, 37.800],
+    ["M7", 191.440, 37.800], ["M7", 192.784, 37.800], ["M7", 194.128, 37.800], ["M7", 195.472, 37.800],
+    ["M7", 196.816, 37.800], ["M7", 198.160, 37.800], ["M7", 199.504, 37.800], ["M7", 200.848, 37.800],
+    ["M7", 202.192, 37.800], ["M7", 203.536, 37.800], ["M7", 204.880, 37.800], ["M7", 206.224, 37.800],
+    ["M7", 207.568, 37.800], ["M7", 208.976, 37.800], ["M7", 210.320, 37.800], ["M7", 211.664, 37.800],
+    ["M7", 213.008, 37.800], ["M7", 214.352, 37.800], ["M7", 215.696, 37.800], ["M7", 217.040, 37.800],
+    ["M7", 3.728, 59.400], ["M7", 6.544, 59.400], ["M7", 9.232, 59.400], ["M7", 11.920, 59.400],
+    ["M7", 14.608, 59.400], ["M7", 17.296, 59.400], ["M7", 19.984, 59.400], ["M7", 22.672, 59.400],
+    ["M7", 25.360, 59.400], ["M7", 28.048, 59.400], ["M7", 30.736, 59.400], ["M7", 33.424, 59.400],
+    ["M7", 36.176, 59.400], ["M7", 38.864, 59.400], ["M7", 41.552, 59.400], ["M7", 44.240, 59.400],
+    ["M7", 46.928, 59.400], ["M7", 49.744, 59.400], ["M7", 52.432, 59.400], ["M7", 55.120, 59.400],
+    ["M7", 57.808, 59.400], ["M7", 60.496, 59.400], ["M7", 63.184, 59.400], ["M7", 65.872, 59.400],
+    ["M7", 68.560, 59.400], ["M7", 71.248, 59.400], ["M7", 73.936, 59.400], ["M7", 76.624, 59.400],
+    ["M7", 79.376, 59.400], ["M7", 82.064, 59.400], ["M7", 84.752, 59.400], ["M7", 87.440, 59.400],
+    ["M7", 90.128, 59.400], ["M7", 92.944, 59.400], ["M7", 95.632, 59.400], ["M7", 98.320, 59.400],
+    ["M7", 101.008, 59.400], ["M7", 103.696, 59.400], ["M7", 106.384, 59.400], ["M7", 109.072, 59.400],
+    ["M7", 111.760, 59.400], ["M7", 114.448, 59.400], ["M7", 117.136, 59.400], ["M7", 119.824, 59.400],
+    ["M7", 122.576, 59.400], ["M7", 125.264, 59.400], ["M7", 127.952, 59.400], ["M7", 130.640, 59.400],
+    ["M7", 133.328, 59.400], ["M7", 136.144, 59.400], ["M7", 138.832, 59.400], ["M7", 141.520, 59.400],
+    ["M7", 144.208, 59.400], ["M7", 146.896, 59.400], ["M7", 149.584, 59.400], ["M7", 152.272, 59.400],
+    ["M7", 154.960, 59.400], ["M7", 157.648, 59.400], ["M7", 160.336, 59.400], ["M7", 163.024, 59.400],
+    ["M7", 165.776, 59.400], ["M7", 168.464, 59.400], ["M7", 171.152, 59.400], ["M7", 172.496, 59.400],
+    ["M7", 173.840, 59.400], ["M7", 175.184, 59.400], ["M7", 176.528, 59.400], ["M7", 177.872, 59.400],
+    ["M7", 179.344, 59.400], ["M7", 180.688, 59.400], ["M7", 182.032, 59.400], ["M7", 183.376, 59.400],
+    ["M7", 184.720, 59.400], ["M7", 186.064, 59.400], ["M7", 187.408, 59.400], ["M7", 188.752, 59.400],
+    ["M7", 190.096, 59.400], ["M7", 191.440, 59.400], ["M7", 192.784, 59.400], ["M7", 194.128, 59.400],
+    ["M7", 195.472, 59.400], ["M7", 196.816, 59.400], ["M7", 198.160, 59.400], ["M7", 199.504, 59.400],
+    ["M7", 200.848, 59.400], ["M7", 202.192, 59.400], ["M7", 203.536, 59.400], ["M7", 204.880, 59.400],
+    ["M7", 206.224, 59.400], ["M7", 207.568, 59.400], ["M7", 208.976, 59.400], ["M7", 210.320, 59.400],
+    ["M7", 211.664, 59.400], ["M7", 213.008, 59.400], ["M7", 214.352, 59.400], ["M7", 215.696, 59.400],
+    ["M7", 217.040, 59.400], ["M7", 3.728, 81.000], ["M7", 6.544, 81.000], ["M7", 9.232, 81.000],
+    ["M7", 11.920, 81.000], ["M7", 14.608, 81.000], ["M7", 17.296, 81.000], ["M7", 19.984, 81.000],
+    ["M7", 22.672, 81.000], ["M7", 25.360, 81.000], ["M7", 28.048, 81.000], ["M7", 30.736, 81.000],
+    ["M7", 33.424, 81.000], ["M7", 36.176, 81.000], ["M7", 38.864, 81.000], ["M7", 41.552, 81.000],
+    ["M7", 44.240, 81.000], ["M7", 46.928, 81.000], ["M7", 49.744, 81.000], ["M7", 52.432, 81.000],
+    ["M7", 55.120, 81.000], ["M7", 57.808, 81.000], ["M7", 60.496, 81.000], ["M7", 63.184, 81.000],
+    ["M7", 65.872, 81.000], ["M7", 68.560, 81.000], ["M7", 71.248, 81.000], ["M7", 73.936, 81.000],
+    ["M7", 76.624, 81.000], ["M7", 79.376, 81.000], ["M7", 82.064, 81.000], ["M7", 84.752, 81.000],
+    ["M7", 87.440, 81.000], ["M7", 90.128, 81.000], ["M7", 92.944, 81.000], ["M7", 95.632, 81.000],
+    ["M7", 98.320, 81.000], ["M7", 101.008, 81.000], ["M7", 103.696, 81.000], ["M7", 106.384, 81.000],
+    ["M7", 109.072, 81.000], ["M7", 111.760, 81.000], ["M7", 114.448, 81.000], ["M7", 117.136, 81.000],
+    ["M7", 119.824, 81.000], ["M7", 122.576, 81.000], ["M7", 125.264, 81.000], ["M7", 127.952, 81.000],
+    ["M7", 130.640, 81.000], ["M7", 133.328, 81.000], ["M7", 136.144, 81.000], ["M7", 138.832, 81.000],
+    ["M7", 141.520, 81.000], ["M7", 144.208, 81.000], ["M7", 146.896, 81.000], ["M7", 149.584, 81.000],
+    ["M7", 152.272, 81.000], ["M7", 154.960, 81.000], ["M7", 157.648, 81.000], ["M7", 160.336, 81.000],
+    ["M7", 163.024, 81.000], ["M7", 165.776, 81.000], ["M7", 168.464, 81.000], ["M7", 171.152, 81.000],
+    ["M7", 172.496, 81.000], ["M7", 173.840, 81.000], ["M7", 175.184, 81.000], ["M7", 176.528, 81.000],
+    ["M7", 177.872, 81.000], ["M7", 179.344, 81.000], ["M7", 180.688, 81.000], ["M7", 182.032, 81.000],
+    ["M7", 183.376, 81.000], ["M7", 184.720, 81.000], ["M7", 186.064, 81.000], ["M7", 187.408, 81.000],
+    ["M7", 188.752, 81.000], ["M7", 190.096, 81.000], ["M7", 191.440, 81.000], ["M7", 192.784, 81.000],
+    ["M7", 194.128, 81.000], ["M7", 195.472, 81.000], ["M7", 196.816, 81.000], ["M7", 198.160, 81.000],
+    ["M7", 199.504, 81.000], ["M7", 200.848, 81.000], ["M7", 202.192, 81.000], ["M7", 203.536, 81.000],
+    ["M7", 204.880, 81.000], ["M7", 206.224, 81.000], ["M7", 207.568, 81.000], ["M7", 208.976, 81.000],
+    ["M7", 210.320, 81.000], ["M7", 211.664, 81.000], ["M7", 213.008, 81.000], ["M7", 214.352, 81.000],
+    ["M7", 215.696, 81.000], ["M7", 217.040, 81.000], ["M7", 3.728, 102.600], ["M7", 6.544, 102.600],
+    ["M7", 9.232, 102.600], ["M7", 11.920, 102.600], ["M7", 14.608, 102.600], ["M7", 17.296, 102.600],
+    ["M7", 19.984, 102.600], ["M7", 22.672, 102.600], ["M7", 25.360, 102.600], ["M7", 28.048, 102.600],
+    ["M7", 30.736, 102.600], ["M7", 33.424, 102.600], ["M7", 36.176, 102.600], ["M7", 38.864, 102.600],
+    ["M7", 41.552, 102.600], ["M7", 44.240, 102.600], ["M7", 46.928, 102.600], ["M7", 49.744, 102.600],
+    ["M7", 52.432, 102.600], ["M7", 55.120, 102.600], ["M7", 57.808, 102.600], ["M7", 60.496, 102.600],
+    ["M7", 63.184, 102.600], ["M7", 65.872, 102.600], ["M7", 68.560, 102.600], ["M7", 71.248, 102.600],
+    ["M7", 73.936, 102.600], ["M7", 76.624, 102.600], ["M7", 79.376, 102.600], ["M7", 82.064, 102.600],
+    ["M7", 84.752, 102.600], ["M7", 87.440, 102.600], ["M7", 90.128, 102.600], ["M7", 92.944, 102.600],
+    ["M7", 95.632, 102.600], ["M7", 98.320, 102.600], ["M7", 101.008, 102.600], ["M7", 103.696, 102.600],
+    ["M7", 106.384, 102.600], ["M7", 109.072, 102.600], ["M7", 111.760, 102.600], ["M7", 114.448, 102.600],
+    ["M7", 117.136, 102.600], ["M7", 119.824, 102.600], ["M7", 122.576, 102.600], ["M7", 125.264, 102.600],
+    ["M7", 127.952, 102.600], ["M7", 130.640, 102.600], ["M7", 133.328, 102.600], ["M7", 136.144, 102.600],
+    ["M7", 138.832, 102.600], ["M7", 141.520, 102.600], ["M7", 144.208, 102.600], ["M7", 146.896, 102.600],
+    ["M7", 149.584, 102.600], ["M7", 152.272, 102.600], ["M7", 154.960, 102.600], ["M7", 157.648, 102.600],
+    ["M7", 160.336, 102.600], ["M7", 163.024, 102.600], ["M7", 165.776, 102.600], ["M7", 168.464, 102.600],
     ["M7", 171.152, 102.600], ["M7", 172.496, 102.600], ["M7", 173.840, 102.600], ["M7", 175.184, 102.600],
     ["M7", 176.528, 102.600], ["M7", 177.872, 102.600], ["M7", 179.344, 102.600], ["M7", 180.688, 102.600],
     ["M7", 182.032, 102.600], ["M7", 183.376, 102.600], ["M7", 184.720, 102.600], ["M7", 186.064, 102.600],
@@ -418,16 +420,16 @@ sources.VSS = [
     ["M7", 136.144, 124.200], ["M7", 138.832, 124.200], ["M7", 141.520, 124.200], ["M7", 144.208, 124.200],
     ["M7", 146.896, 124.200], ["M7", 149.584, 124.200], ["M7", 152.272, 124.200], ["M7", 154.960, 124.200],
     ["M7", 157.648, 124.200], ["M7", 160.336, 124.200], ["M7", 163.024, 124.200], ["M7", 165.776, 124.200],
-    ["M7", 168.464, 124.200], ["M7", 169.808, 124.200], ["M7", 171.152, 124.200], ["M7", 172.496, 124.200],
-    ["M7", 173.840, 124.200], ["M7", 175.184, 124.200], ["M7", 176.528, 124.200], ["M7", 177.872, 124.200],
-    ["M7", 179.344, 124.200], ["M7", 180.688, 124.200], ["M7", 182.032, 124.200], ["M7", 183.376, 124.200],
-    ["M7", 184.720, 124.200], ["M7", 186.064, 124.200], ["M7", 187.408, 124.200], ["M7", 188.752, 124.200],
-    ["M7", 190.096, 124.200], ["M7", 191.440, 124.200], ["M7", 192.784, 124.200], ["M7", 194.128, 124.200],
-    ["M7", 195.472, 124.200], ["M7", 196.816, 124.200], ["M7", 198.160, 124.200], ["M7", 199.504, 124.200],
-    ["M7", 200.848, 124.200], ["M7", 202.192, 124.200], ["M7", 203.536, 124.200], ["M7", 204.880, 124.200],
-    ["M7", 206.224, 124.200], ["M7", 207.568, 124.200], ["M7", 208.976, 124.200], ["M7", 210.320, 124.200],
-    ["M7", 211.664, 124.200], ["M7", 213.008, 124.200], ["M7", 214.352, 124.200], ["M7", 215.696, 124.200],
-    ["M7", 217.040, 124.200], ["M7", 218.384, 124.200],
+    ["M7", 168.464, 124.200], ["M7", 171.152, 124.200], ["M7", 172.496, 124.200], ["M7", 173.840, 124.200],
+    ["M7", 175.184, 124.200], ["M7", 176.528, 124.200], ["M7", 177.872, 124.200], ["M7", 179.344, 124.200],
+    ["M7", 180.688, 124.200], ["M7", 182.032, 124.200], ["M7", 183.376, 124.200], ["M7", 184.720, 124.200],
+    ["M7", 186.064, 124.200], ["M7", 187.408, 124.200], ["M7", 188.752, 124.200], ["M7", 190.096, 124.200],
+    ["M7", 191.440, 124.200], ["M7", 192.784, 124.200], ["M7", 194.128, 124.200], ["M7", 195.472, 124.200],
+    ["M7", 196.816, 124.200], ["M7", 198.160, 124.200], ["M7", 199.504, 124.200], ["M7", 200.848, 124.200],
+    ["M7", 202.192, 124.200], ["M7", 203.536, 124.200], ["M7", 204.880, 124.200], ["M7", 206.224, 124.200],
+    ["M7", 207.568, 124.200], ["M7", 208.976, 124.200], ["M7", 210.320, 124.200], ["M7", 211.664, 124.200],
+    ["M7", 213.008, 124.200], ["M7", 214.352, 124.200], ["M7", 215.696, 124.200], ["M7", 217.040, 124.200],
+    ["M7", 218.384, 124.200], ["M7", 219.728, 124.200],
 ]
 # END power sources
 
