@@ -157,7 +157,7 @@ Second review of the plan
        updated by completions and checked in C3, and written back when its
        last packet ends.
      - TC-RS-04, TC-RS-09, TC-BP-04
-     - open: TC-RS-04 passes; TC-RS-09 fails in the run of 20:49 (a message's window base lags when its packets end on consecutive cycles), listed in ``signoff/pending``
+     - pass: TC-RS-04, TC-RS-09 and TC-BP-04 (whole sign-off run of 2026-12-21 01:26)
    * - SR-4
      - A message refused by a full unexpected bucket had no state: either the
        retry was dropped as a late original or late originals were placed.
@@ -182,7 +182,7 @@ Second review of the plan
      - In pulling, only pulled-data packets are placed; eager ones are late
        originals (REQ-RS-03, REQ-RS-04).
      - TC-RS-01, TC-RS-10
-     - pass for TC-RS-01 (run of 20:49); TC-RS-10, pulled data accepted in the cycle of its pull, is not reached in that run and fails in a separate build, listed
+     - open: TC-RS-01 passes; TC-RS-10 passes its first cases (run of 01:26), and its newest case (two inserting receives ahead) fails, listed in ``signoff/pending``
 
 Review of the first full pass
 -----------------------------
@@ -208,37 +208,48 @@ Findings on the project as it stood after its second whole sign-off
      - ``PT_WAYS`` = 3 (11 macros); floorplan for five 256x128 macros on
        the north row, reviewed below (R3-xx); bench and model at three
        ways, one short run at 4 and 6 ways.
-     - synthesis and layout of the frozen RTL; ``make ways``
-     - open
+     - synthesis and layout of f530fc4; ``make ways``
+     - done: 60,175 cells and 19,249 registers after synthesis, 78,857
+       placed (whole sign-off run of 2026-12-21 01:26); ``make ways``
+       passes at 4 and 6 ways
    * - R-02
      - The resume and staging column stood about 30 um west of the east
        edge, while the DMA and response pins are on that edge.
      - low
      - Staging pairs flush with the east and south edges, the DMA output
        registers between them and the east pins.
-     - floorplan check ``regfile_off_edge`` fault; routed picture
-     - open
+     - floorplan check and its fault ``regfile_off_edge``
+     - pass: both register-file groups 0.28 um from the east edge, the
+       east pins between them; faults 18 of 18 in the run of 01:26
    * - R-03
      - The first whole sign-off read ``core_clk`` insertion from 177 to
        286 ps at SS, with no cause given.
      - medium
-     - Cause found and reported by clock and corner, with the hold buffers
-       it costs.
-     - ``make skew`` on the routed layout
-     - open
+     - The macros' late end came from BUFx4 leaf buffers (72 ps into a
+       25 fF clock pin); they are BUFx12f now. The early end of the reported
+       range is the clock gates' own clock pins, one stage above the
+       registers. Tree depth (5 to 7 buffers) and the south entry spread
+       the registers by under 40 ps.
+     - ``make skew`` on layout ``ground_strap_leaves`` with sign-off's
+       parasitics
+     - done: ``core_clk`` at SS, registers 256 to 292 ps, macros 274 to
+       288 ps, clock gates 125 to 221 ps; at FF registers 125 to 147 ps.
+       ``fab_clk`` registers 173 to 178 ps at SS. 10,082 hold buffers,
+       most on scan inputs (8,204 of 9,533 in run ``port_nets_kept``)
    * - R-04
      - VSS IR 1.97% of 2%, and hold +5 ps at FF on one layout: no margin
        left for the next change.
      - medium
-     - Margin on both on the new layout.
-     - sign-off ``ir`` and ``slack``
-     - open
+     - Hold margin of 15 ps in the flow; macro leaf buffers on the ground
+       strap below their pins.
+     - sign-off ``ir`` and ``slack`` on layout ``ground_strap_leaves``
+     - pass: VDD 1.36%, VSS 1.32%, hold +14.5 ps at FF
    * - R-05
      - The ``[[fault]]`` entries had not run in a whole sign-off.
      - low
-     - Run in the next whole sign-off.
+     - Run in the next whole sign-off, with the faults of the new checks.
      - sign-off ``faults``
-     - open
+     - pass: 18 of 18 caught (run of 01:26)
    * - R-06
      - Flow scripts, the CI make include and the Python checks opened with
        headers of inputs, outputs and steps; the verification plan named a
@@ -247,7 +258,7 @@ Findings on the project as it stood after its second whole sign-off
      - Headers and summaries removed; misses are listed in
        ``signoff/pending``.
      - reading
-     - open
+     - done
 
 Review of the three-way floorplan
 ---------------------------------
@@ -385,10 +396,13 @@ Findings of the project
        cycles and end well, so its base is 60, but psn 91 (base+31,
        accepted at cycle 7225) is dropped at cycle 7229, as is psn 90; the
        same packets 2 to 4 cycles apart pass. The gate-level runs fail alike.
-     - Open: a fault of the payload-end path of ``tme_resume``, not fixed
-       yet; listed in ``signoff/pending``.
+     - Fixed in commit 6a036f9: an end that finds the next end of its
+       record in the place stage takes that record with the base advance and
+       cleared bits of the completion stage merged in.
    * - Separate build of the same run (TC-RS-10): pulled data accepted in the
        cycle in which its receive is accepted and pulls the stored header is
        dropped as out-of-state, where acceptance order (REQ-MT-01) places it.
-     - Open: listed in ``signoff/pending``; the fix is in the RTL or an
-       exception in REQ-MT-01, since a sender waits for the PULL.
+     - Fixed in commit f530fc4 for a header whose bucket has a receive
+       accepted no later than it that has not pulled: the header waits in
+       C3 for the pull. Still open where two receives ahead of the pulling
+       one insert (the wait is given up), listed in ``signoff/pending``.

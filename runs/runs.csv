@@ -17,3 +17,5 @@ pin_track_edge,84fe086@817da12,9_detail_route,25.9,0.0,,0,494,12543.7,register-f
 pin_track_centre,4e824c2@817da12,9_detail_route,63.3,0.0,,0,1055,12572.9,tracks within 6 nm of the pin centre; 1055 markers at the end-of-line keep-out of the register files' M4 supply stripes (WNS at global route)
 pin_track_inward,772acfa@817da12,9_detail_route,19.7,0.0,16.9,0,0,12759.5,tracks 2 to 8 nm inward of the pin centre; routed clean; sign-off setup +28.3 ps hold +14.3 ps; electrical fails on 5 input ports left on logic by repair
 port_nets_kept,7a4fa69@817da12,gds,25.5,0.0,17.1,0,0,12739.7,port nets kept from repair; sign-off setup +35.5 ps hold +14.8 ps; electrical 13 of 13; IR VDD 1.04% VSS 1.76% at a macro clock buffer in the top row; 83.4 mW; 9533 hold buffers
+third_signoff,e74c831@f530fc4,signoff,39.7,0.0,12.1,0,0,12840.8,whole sign-off on the RTL with both resume fixes: 28 checks pass with faults 18 of 18; ir fails at VSS 2.02% (14.1 mV) at the macro leaf buffers of the resume pair in the top row; bench of 45fada1
+ground_strap_leaves,e34cc2c@f530fc4,gds,61.5,0.0,14.5,0,0,12840.2,macro leaf buffers on the ground strap below their pins; sign-off slack electrical power ir pass (--only): IR VDD 1.36% VSS 1.32%; 83.0 mW; layout identical at 4 and 8 threads
