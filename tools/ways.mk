@@ -1,4 +1,3 @@
-# Bench runs with the posted table at other way counts: make ways (WAYS_COUNTS, WAYS_RUN, WAYS_BENCH)
 # Sign-off builds the bench against the design's default of three ways and may not override parameters, so a
 # copy of the bench is built for each count with the dut instance and the bench's way constant set to it.
 WAYS_COUNTS ?= 4 6
