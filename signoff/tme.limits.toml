@@ -131,3 +131,9 @@ min = 0.998
 [[goal]]
 figure = "bench_max_decision_cycles"
 max = 8
+
+# Outline: 52% starting utilization of the scan-mapped netlist at three posted ways gives a die of
+# 224.75 x 142.56 um (32,040 um2, 1.58:1). The bound leaves room for one more placement row.
+[[goal]]
+figure = "die_area_um2"
+max = 32100
