@@ -12,6 +12,9 @@ FINAL_GDS := $(BUILD)/final.gds
 PYTHON_EXE ?= python3
 PICTURE := doc/images/tme_placed.png
 ROUTED_PICTURE := doc/images/tme_routed.png
+UNIT_PICTURE := doc/images/tme_units.png
+CONGESTION_PICTURE := doc/images/tme_congestion.png
+CONGESTION_GRID := $(BUILD)/reports/8_congestion_grid.txt
 # The project's own layout checks: the placed DEF against the floorplan targets, the routed one against the rules
 PLACED_CHECKS ?= check_floorplan check_m7_tracks check_padding check_slvt check_utilization
 ROUTED_CHECKS ?= check_m7_tracks check_padding check_slvt check_clock_trunks
@@ -95,13 +98,19 @@ $(FINAL_GDS): $(FINAL_DEF) FORCE
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/tme.toml --early $(PLACED_DEF)
 
-# Placed and routed pictures, cut to 800 pixels and 64 colours so that the committed files stay small
-picture: $(PLACED_DEF) $(FINAL_DEF)
-	@mkdir -p $(dir $(PICTURE))
+# Placed and routed pictures, cells by unit and global-route congestion, cut to 800 pixels and 64 colours so
+# that the committed files stay small
+picture: $(PLACED_DEF) $(FINAL_DEF) $(BUILD)/8_global_route.odb
+	@mkdir -p $(dir $(PICTURE)) $(BUILD)/reports
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/tme_placed.png $(VIEWER_RUN) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/tme_routed.png $(VIEWER_RUN) flow/picture.tcl
+	$(PYTHON_EXE) flow/picture_map.py units $(FINAL_DEF) $(BUILD)/tme_units.png
+	CONGESTION_GRID=$(CONGESTION_GRID) $(PNR_SCRIPT) flow/congestion.tcl
+	$(PYTHON_EXE) flow/picture_map.py congestion $(CONGESTION_GRID) $(BUILD)/tme_congestion.png
 	convert $(BUILD)/tme_placed.png -resize 800x -colors 64 PNG8:$(PICTURE)
 	convert $(BUILD)/tme_routed.png -resize 800x -colors 64 PNG8:$(ROUTED_PICTURE)
+	convert $(BUILD)/tme_units.png -resize 800x -colors 64 PNG8:$(UNIT_PICTURE)
+	convert $(BUILD)/tme_congestion.png -resize 800x -colors 64 PNG8:$(CONGESTION_PICTURE)
 
 placed_checks: $(PLACED_DEF)
 	@status=0; for check in $(PLACED_CHECKS); do \
