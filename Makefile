@@ -122,10 +122,25 @@ checks: $(FINAL_DEF)
 	    python3 scripts/$$check.py $(FINAL_DEF) || status=1; \
 	done; exit $$status
 
-# Skew and insertion delay at both corners, on sign-off's parasitics when they are there
+# Skew, insertion delay and hold buffers by clock, mode, corner and sink group, on sign-off's parasitics when
+# they are there; the tables for the specification go to $(CLOCK_TABLE)
+SKEW_MODES := func shift
+SKEW_RECORDS := $(foreach mode,$(SKEW_MODES),$(foreach corner,slow fast,$(BUILD)/reports/clock_$(mode)_$(corner).txt))
+CLOCK_TABLE := $(BUILD)/reports/clock_tree.rst
+
 skew: $(FINAL_DEF)
-	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF_SLOW=$(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef) \
-	    CHECK_SPEF_FAST=$(wildcard $(SIGNOFF_OUT)/parasitics/FF.spef) $(PNR_SCRIPT) scripts/check_clock_skew.tcl
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@status=0; for mode in $(SKEW_MODES); do for corner in slow fast; do \
+	    echo "check_clock_skew: $$mode at $$corner"; \
+	    CHECK_DEF=$(FINAL_DEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_SPEF_SLOW=$(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef) \
+	    CHECK_SPEF_FAST=$(wildcard $(SIGNOFF_OUT)/parasitics/FF.spef) \
+	    CHECK_RECORD=$(BUILD)/reports/clock_$${mode}_$${corner}.txt \
+	        $(PNR_SCRIPT) scripts/check_clock_skew.tcl > $(BUILD)/logs/skew_$${mode}_$${corner}.log 2>&1 || status=1; \
+	    grep -E '^(FIGURE|FAIL|PASS|NOTE)' $(BUILD)/logs/skew_$${mode}_$${corner}.log; \
+	done; done; \
+	python3 scripts/clock_tree_table.py $(SKEW_RECORDS) > $(CLOCK_TABLE) || status=1; \
+	cat $(CLOCK_TABLE); exit $$status
 
 # Placed instances by kind, and cells and registers by unit
 instances: $(FINAL_DEF)
