@@ -118,6 +118,217 @@ load only when a request starts.
        -ignore_clock_latency`` of at most 1.111 ns with ``set_false_path
        -hold``.
 
+Clock tree figures
+~~~~~~~~~~~~~~~~~~
+
+The figures below are of layout ``ground_strap_leaves`` (flow of commit
+e34cc2c, RTL of commit f530fc4). ``make skew`` times its final DEF once for
+each mode and corner, with that mode's constraints (``scan_en`` is 0 in
+``func`` and 1 in ``shift``). No sign-off SPEF of this layout was at hand,
+so the wires are laypnr's extraction of the routed DEF with the kit's rules,
+the same at both corners. Sign-off's parasitics of the same layout gave
+register, gate and macro ranges within 4 ps of these (review item R-03).
+
+A sink's insertion is its late clock arrival at the slow corner and its
+early arrival at the fast corner, derates included. The spread is the
+latest less the earliest arrival within one group. The second table gives
+report_clock_skew's worst skew between a launch and a capture joined by a
+timing path, with uncertainty and CRPR. Hold buffers are counted along each
+chain of the hold repair's cells (``hold1``, ``hold2``, ...) that ends at an
+input of a sink, by the clock of that sink.
+
+.. Tables written by make skew (scripts/check_clock_skew.tcl, scripts/clock_tree_table.py).
+
+Figures of ``build/tme/final.def`` (sha256 02854f5fd582) in modes func and shift, with parasitics from laypnr extraction of the routed DEF (kit rules rcx_patterns.rules).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Clock pins
+     - Mode
+     - Corner
+     - Insertion (ps)
+     - Spread (ps)
+   * - ``core_clk``
+     - registers
+     - 18,692
+     - func, shift
+     - slow
+     - 254.1 to 291.4
+     - 37.3
+   * - ``core_clk``
+     - registers
+     - 18,692
+     - func, shift
+     - fast
+     - 124.0 to 145.4
+     - 21.4
+   * - ``core_clk``
+     - clock gates
+     - 864
+     - func, shift
+     - slow
+     - 123.3 to 219.0
+     - 95.7
+   * - ``core_clk``
+     - clock gates
+     - 864
+     - func, shift
+     - fast
+     - 64.6 to 113.7
+     - 49.1
+   * - ``core_clk``
+     - macros
+     - 17
+     - func, shift
+     - slow
+     - 270.3 to 286.4
+     - 16.1
+   * - ``core_clk``
+     - macros
+     - 17
+     - func, shift
+     - fast
+     - 141.7 to 148.3
+     - 6.6
+   * - ``fab_clk``
+     - registers
+     - 557
+     - func, shift
+     - slow
+     - 171.9 to 176.3
+     - 4.4
+   * - ``fab_clk``
+     - registers
+     - 557
+     - func, shift
+     - fast
+     - 76.7 to 87.6
+     - 10.9
+   * - ``fab_clk``
+     - clock gates
+     - 1
+     - func, shift
+     - slow
+     - 50.0 to 50.0
+     - 0.0
+   * - ``fab_clk``
+     - clock gates
+     - 1
+     - func, shift
+     - fast
+     - 22.0 to 22.0
+     - 0.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Corner
+     - Earliest early to latest late arrival (ps)
+     - Setup skew (ps)
+     - Hold skew (ps)
+   * - ``core_clk``
+     - func, shift
+     - slow
+     - 211.8 to 291.4
+     - 179.9
+     - 102.3
+   * - ``core_clk``
+     - func, shift
+     - fast
+     - 124.0 to 173.5
+     - 119.4
+     - 57.8
+   * - ``fab_clk``
+     - func, shift
+     - slow
+     - 141.1 to 176.2
+     - 200.6
+     - 101.7
+   * - ``fab_clk``
+     - func, shift
+     - fast
+     - 76.7 to 100.0
+     - 149.3
+     - 57.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Input
+     - Inputs with hold buffers
+     - Hold buffers
+   * - ``core_clk``
+     - registers
+     - data (D)
+     - 718
+     - 828
+   * - ``core_clk``
+     - registers
+     - scan input (SI)
+     - 7,219
+     - 8,393
+   * - ``core_clk``
+     - clock gates
+     - any
+     - 0
+     - 0
+   * - ``core_clk``
+     - macros
+     - inputs
+     - 578
+     - 687
+   * - ``fab_clk``
+     - registers
+     - data (D)
+     - 6
+     - 7
+   * - ``fab_clk``
+     - registers
+     - scan input (SI)
+     - 15
+     - 15
+   * - ``fab_clk``
+     - clock gates
+     - any
+     - 0
+     - 0
+   * - any
+     - inside logic, not ending at a sink
+     -
+     -
+     - 152
+   * - all
+     -
+     -
+     -
+     - 10,082
+
+We read the tables as follows:
+
+* Both modes give the same figures, because ``scan_en`` only sets constants
+  in data paths and in the clock gates' test enables.
+* The clock gates stand one level above the registers, so they set the
+  early end of each clock. At the slow corner the worst path skews are those
+  of enable paths into a gate (``u_regs.u_icg_hold`` on ``core_clk``,
+  ``u_regs.u_icg_shadow`` on ``fab_clk``), whose clock pin is reached
+  earlier than a register's.
+* The macros lie inside the registers' range at the slow corner. At the fast
+  corner their latest clock pin is 2.9 ps after the latest register.
+* Most hold buffers (8,408 of 10,082) delay a scan input. The link from one
+  flop's output to the next flop's scan input has no logic, so wherever the
+  next flop is clocked later, hold is met by buffers alone. None stands on a
+  clock-gate enable.
+
+To refresh the tables, run ``make skew`` and replace them with
+``build/tme/reports/clock_tree.rst``.
+
 Header interface (west)
 -----------------------
 
@@ -870,3 +1081,45 @@ east edge the ``dma_*`` pins stand at y = 39.9 to 56.9 um and the ``rsp_*``
 pins at y = 90.2 to 96.3 um. The register files have M5 straps of their own,
 0.216 um wide, and the M7 landings stand every 2.7 um, and every 1.35 um
 over the east column.
+
+Layout pictures
+~~~~~~~~~~~~~~~
+
+.. image:: images/tme_units.png
+   :width: 800
+
+Standard cells of layout ``ground_strap_leaves`` (flow of commit e34cc2c,
+RTL of commit f530fc4), coloured by unit, from its final DEF. A register or
+macro takes the unit of its name, and a logic cell the unit of the registers
+that read it, the nearest first. The cells that the flow adds after
+synthesis are grey. ``make picture`` draws it with ``flow/picture_map.py``.
+
+The picture shows the floorplan as planned in most places. The resume unit
+fills the area between the north row and the east column, the DMA output
+registers stand between the two register-file groups beside the ``dma_*``
+pins, and the response generator stands north of them by the ``rsp_*``
+pins. Channels A, B and C hold the header lane's compare (``u_match``) and
+the post lane (``u_post_in``). The posted table's valid bits and their logic
+(``u_match.u_ptab``, about 6,000 cells) stand in the south-west, below the
+three posted ways.
+
+.. list-table::
+   :widths: 50 50
+
+   * - .. image:: images/tme_routed.png
+          :width: 400
+     - .. image:: images/tme_congestion.png
+          :width: 400
+
+The routed layout ``ground_strap_leaves`` beside its global-route
+congestion. The map is drawn from the gcell grid that the router keeps in
+``8_global_route.odb`` (``flow/congestion.tcl``, then
+``flow/picture_map.py``). Each gcell shows the share of its tracks that
+routes, straps and pin access take in the busier direction. Over a macro
+the layers that it blocks (M1 to M4) are left out, so the map shows the
+routes over it. The peak is 100% in one gcell at the west edge of
+``u_ps_0``, (171, 5) um, 0.7% of the gcells are at 90% or more, and no
+gcell is over its capacity. Over the top ends of ``u_pt_way1``,
+``u_pt_way2`` and ``u_ux_way0`` the M6 routes take 83 to 87% of the
+tracks. The router's log of the stage names the top of ``u_pt_way1`` as
+its tightest area.
