@@ -1099,7 +1099,7 @@ fills the area between the north row and the east column, the DMA output
 registers stand between the two register-file groups beside the ``dma_*``
 pins, and the response generator stands north of them by the ``rsp_*``
 pins. Channels A, B and C hold the header lane's compare (``u_match``) and
-the post lane (``u_post_in``). The posted table's valid bits and their logic
+the post lane (``u_post_in``). The posted table's own registers and their logic
 (``u_match.u_ptab``, about 6,000 cells) stand in the south-west, below the
 three posted ways.
 

@@ -74,8 +74,8 @@ def list_table(header, rows, widths=None):
         lines.append("   :widths: " + " ".join(str(width) for width in widths))
     lines.append("")
     for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
+        lines.append(f"   * - {row[0]}".rstrip())
+        lines += [f"     - {cell}".rstrip() for cell in row[1:]]
     return "\n".join(lines)
 
 
