@@ -279,6 +279,28 @@
     wait_cycles(ref_model.race_cycles);
   endtask
 
+  // Take the receives that earlier cases left in the posted table, one a bucket and round, before TC-MT-08 fills
+  // every bucket. A leftover sends one of its receives to the overflow queue, and that receive's pull on re-entry
+  // frees an unexpected way in a cycle the specification leaves open, which the stores that follow would race.
+  task automatic empty_posted_table();
+    bit found;
+    do begin
+      found = 0;
+      for (int b = 0; b < BUCKETS; b++) if (ref_model.ptab[b].size() > 0) begin
+        key_t key;
+        key.src = ref_model.ptab[b][0].src;
+        key.tag = ref_model.ptab[b][0].tag;
+        void'(sweep_first(key));
+        found = 1;
+      end
+      drain();
+      wait_cycles(ref_model.race_cycles);
+    end while (found);
+    if (ref_model.waiting.size() > 0) fail("bench: receives still wait in the overflow queue with the posted table empty");
+    for (int b = 0; b < BUCKETS; b++)
+      if (ref_model.ux[b].size() > 0) fail($sformatf("bench: bucket %0d holds a stored header before TC-MT-08", b));
+  endtask
+
   task automatic test_tables();
     key_t key;
     key_t keys[PT_WAYS];
@@ -410,6 +432,8 @@
       drain();
       finish_message(msgs[0]);
     end
+
+    empty_posted_table();
 
     // TC-MT-08: every bucket in turn: valid bits, posting order over reused ways, a clear and an insert in one
     // cycle in one bucket and in two, stores, a refusal, pulls; every bucket is filled to all its ways
