@@ -20,6 +20,7 @@ File layout, one $readmemh word per line, first line a comment:
   SET_dma.hex      {3'b0, tlast, tuser[63:0], tkeep[31:0], tdata[255:0]}
   SET_ack.hex, SET_restart.hex, SET_pull.hex    response words, in order
   SET_counters.hex the 16 counters at the end, index order
+  SET_setup.hex    posted ways, then the hash seed
 A cycle is the first cycle of the offer; the bench holds an offer until its
 port accepts it and offers one transfer a cycle per port.
 """
@@ -434,6 +435,7 @@ def words(trace, result):
     for queue in ("ack", "restart", "pull"):
         files[queue] = [response["word"] for response in result["responses"][queue]]
     files["counters"] = ["%08x" % result["counters"][name] for name in COUNTERS]
+    files["setup"] = ["%08x" % trace.pt_ways, "%08x" % trace.hash_seed]
     files["count"] = ["%08x" % len(files[name]) for name in ("hdr", "post", "pl", "ctrl", "dec", "dma", "ack",
                                                              "restart", "pull")]
     return files
@@ -451,6 +453,7 @@ LAYOUT = {
     "restart": "RESTART-WAIT and RESTART-RETRY response words in order",
     "pull": "PULL response words in order",
     "counters": "counters 0 to 15 at the end",
+    "setup": "posted ways, then the hash seed",
 }
 
 
