@@ -55,7 +55,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 6,
     "plusargs": [
       "+test=workload",
@@ -68,7 +70,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +verilator+rand+reset+2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=vectors"
     ]
   },
   "spec": "doc/spec.rst",

@@ -117,6 +117,7 @@ module tme_tb;
   int max_cycles;
   tme_ref ref_model;
   tme_stim stim;
+  bit vector_replay;            // payload beats come from the model's vectors
 
   // Core reset as the bench sees it
   bit core_live;                // monitors feed the reference
@@ -317,6 +318,7 @@ module tme_tb;
     // sinks
     next_dma_tready = (cyc + 1 >= dma_hold_until) && stim.drive_chance(dma_ready_pct);
     next_rsp_ready = (cyc + 1 >= rsp_hold_until) && stim.drive_chance(rsp_ready_pct);
+    if (vector_replay) vector_payload();
   endfunction
 
   always @(negedge core_clk) begin
@@ -761,12 +763,14 @@ module tme_tb;
   endtask
 
   `include "tme_tb_tests.svh"
+  `include "tme_tb_vectors.svh"
 
   // MAIN
   initial begin
     int mode;
     ref_model = new();
     cyc = 0;
+    vector_replay = 0;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     core_pin_low = 1;
@@ -857,6 +861,7 @@ module tme_tb;
       "backpressure": test_backpressure();
       "resets": test_resets();
       "random": test_random();
+      "vectors": test_vectors();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
