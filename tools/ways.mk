@@ -19,7 +19,7 @@ ways: $(WAYS_COUNTS:%=ways-%)
 # WAYS_BENCH sets the bench's way constant apart from the design's, to see the run fail when they differ
 $(WAYS_COUNTS:%=ways-%): ways-%:
 	@rm -rf $(WAYS_DIR)/ways_$* && mkdir -p $(WAYS_DIR)/ways_$*
-	@cp $(addprefix tb/,$(WAYS_BENCH_FILES) tme_tb_tests.svh) $(WAYS_DIR)/ways_$*/
+	@cp $(addprefix tb/,$(WAYS_BENCH_FILES)) tb/*.svh $(WAYS_DIR)/ways_$*/
 	@sed -i 's/^\(  localparam int PT_WAYS = \)[0-9]*;/\1$(or $(WAYS_BENCH),$*);/' $(WAYS_DIR)/ways_$*/tme_tb_pkg.sv
 	@sed -i 's/^  tme dut (/  tme #(.PT_WAYS($*)) dut (/' $(WAYS_DIR)/ways_$*/tme_tb.sv
 	@grep -q '^  localparam int PT_WAYS = $(or $(WAYS_BENCH),$*);' $(WAYS_DIR)/ways_$*/tme_tb_pkg.sv || \
