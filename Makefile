@@ -151,3 +151,4 @@ include tools/ci.mk
 # Own simulations of the final netlist
 -include tools/netsim.mk
 -include tools/ways.mk
+-include tools/regress.mk
