@@ -8,8 +8,9 @@ Every requirement of ``doc/spec.rst`` is covered by a testbench test
 check, or by one of the project's own scripts (``scripts/``). The testbench
 checks the RTL against a reference of the specification's rules, and the
 reference model's tests fix the expected outcome of each rule. The model also
-writes vectors (``tb/vectors``, by ``model/gen_vectors.py``); the testbench
-does not replay them yet, so they are no check of the RTL.
+writes vectors (``tb/vectors``, by ``model/gen_vectors.py``), which the bench
+run ``+test=vectors`` replays at the ports, so the model and the RTL are
+compared output by output as well.
 
 The design and the testbench run at the default of three posted ways. The
 other way counts are covered by ``make ways`` (``tools/ways.mk``), which builds
@@ -19,6 +20,38 @@ parameter of the dut.
 
 Results are kept in the README with the run that gave them. A test that fails
 stays in and is listed in ``signoff/pending``.
+
+Model vectors
+-------------
+
+The vectors hold two sets, ``directed`` (58 headers, 27 receives, one core
+reset) and ``random`` (237 headers, 94 receives), with the model's
+decisions, DMA beats, responses and counters. ``+test=vectors`` (TC-VC-01,
+TC-VC-02) drives their inputs and fails at the first output that differs,
+naming its kind and index. On the RTL of commit f530fc4 every decision
+(295), DMA beat (532), ACK (195), restart (54), PULL (41) and both counter
+sets equal the model's, so the model and the RTL did not disagree anywhere.
+
+The comparison was seen to fail on a changed vector. We copied the vectors
+and raised the count of one expected ACK from 96 to 97 (line 8 of
+``directed_ack.hex``, ACK 5), then pointed the run at the copy::
+
+    cp -r tb/vectors build/vectors_changed
+    sed -i '8s/00006000/00006100/' build/vectors_changed/directed_ack.hex
+    build/tb/obj/bench +test=vectors +vectors=build/vectors_changed
+
+The run fails at cycle 797 with ``vectors build/vectors_changed/directed:
+ACK 5: model ... count=97 ..., RTL ... count=96 ...``. A folder without the
+vectors fails at the first file it reads.
+
+Regression over seeds
+---------------------
+
+Sign-off runs each bench run at the seed that ``design.json`` gives.
+``make regress`` (``tools/regress.mk``) runs every one at seeds 1 to 6, and
+the result is kept in ``runs/2026-12-21_regression.rst``. At more seeds,
+``+test=tables`` failed as a stimulus race at seeds 2 to 6 until TC-MT-08 was
+given an empty posted table to start from.
 
 Function
 --------
