@@ -33,10 +33,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tme_model import (  # noqa: E402
-    CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, COUNTERS, FREE_WINDOW, PACKET_BYTES, Engine, Trace,
-    encode_header, encode_post, key_in_bucket, parse_int)
+    CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, COUNTERS, FREE_WINDOW, OVERFLOW_DEPTH, PACKET_BYTES,
+    QUEUE_LOOKUP_CYCLES, Engine, Trace, encode_header, encode_post, key_in_bucket, parse_int)
 
 RESET_CYCLES = 8
+QUEUE_REACH = QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH
 QUIET_CYCLES = 40
 SIZE_LIMIT = 200 * 1024
 
@@ -66,8 +67,8 @@ def directed():
         cycle = max(cycle, trace.payload_free) + step
         return cycle
 
-    def header(tag, msg, gen, cls, psn, length, mlen, **extra):
-        return trace.header(later(), src, tag, msg, gen, cls, psn, length, mlen, **extra)
+    def header(tag, msg, gen, cls, psn, length, mlen, step=30, **extra):
+        return trace.header(later(step), src, tag, msg, gen, cls, psn, length, mlen, **extra)
 
     def post(tag, addr):
         trace.post(later(), src, tag, addr)
@@ -109,7 +110,8 @@ def directed():
     post(tag, base + 0x480000)
     post(tag, base + 0x490000)
     header(tag, 7, 1, CLS_FIRST, 0, 96, 96)
-    header(tag, 7, 1, CLS_PULLED, 0, 96, 96)
+    # the pulled data waits until the queue's pull has surely ended
+    header(tag, 7, 1, CLS_PULLED, 0, 96, 96, step=QUEUE_REACH + FREE_WINDOW)
     header(tag_in(5, 0, src), 8, 1, CLS_FIRST, 0, 96, 96)
     header(tag, 9, 1, CLS_FIRST, 0, 96, 96)
 

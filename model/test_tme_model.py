@@ -10,13 +10,14 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tme_model import (  # noqa: E402
-    CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, FREE_WINDOW, PACKET_BYTES, PT_WAYS_DEFAULT, Trace, bucket_of,
-    decode_header, encode_header, key_in_bucket)
+    CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, FREE_WINDOW, OVERFLOW_DEPTH, PACKET_BYTES, PT_WAYS_DEFAULT,
+    QUEUE_LOOKUP_CYCLES, Trace, bucket_of, decode_header, encode_header, key_in_bucket)
 
 SRC = 0x0A0B
 GAP = 20
 ADDR = 0x1000_0000
 WAYS = PT_WAYS_DEFAULT
+QUEUE_REACH = QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH   # a pull from the overflow queue ends within this
 
 
 def tag_in(bucket, index, src=SRC):
@@ -404,6 +405,7 @@ class MatchRules(ModelCase):
         waiting = tag_in(50, 9)
         scenario.post(waiting, ADDR + 0x900000)
         scenario.header(waiting, msg=20, length=64, mlen=64)
+        scenario.wait(QUEUE_REACH)
         scenario.header(waiting, msg=20, cls=CLS_PULLED, length=64, mlen=64)
         result = scenario.run()
         self.assertClean(result)
@@ -420,8 +422,10 @@ class MatchRules(ModelCase):
         scenario.post(waiting, ADDR + 0x900000)
         scenario.post(waiting, ADDR + 0xA00000)
         scenario.header(waiting, msg=20, length=64, mlen=64)
+        scenario.wait(QUEUE_REACH)
         scenario.header(waiting, msg=20, cls=CLS_PULLED, length=64, mlen=64)
         scenario.header(waiting, msg=21, length=64, mlen=64)
+        scenario.wait(QUEUE_REACH)
         scenario.header(waiting, msg=21, cls=CLS_PULLED, length=64, mlen=64)
         result = scenario.run()
         self.assertClean(result)
@@ -457,6 +461,37 @@ class MatchRules(ModelCase):
             self.assertEqual(reasons(result), ["match", "match"])
             self.assertEqual([item["rule"] for item in result["free"]], ["REQ-MT-06"] if free else [])
 
+    def test_req_mt_06_reentry_pull_leaves_store_or_refusal_free(self):
+        # a waiting receive pulls the header stored in its bucket; a first packet that then finds one unexpected
+        # way taken is stored or refused, depending on when the queue's lookup ended
+        for distance, free in ((10, True), (32, True), (33, False)):
+            trace = Trace()
+            for index in range(WAYS):
+                trace.post(index * 2, SRC, tag_in(52, index), ADDR + index * 0x100000)
+            waiting = tag_in(52, 9)
+            trace.post(10, SRC, waiting, ADDR + 0x900000)
+            trace.header(40, SRC, waiting, 20, 1, CLS_FIRST, 0, 32, 32)
+            trace.header(42, SRC, tag_in(52, 10), 21, 1, CLS_FIRST, 0, 32, 32)
+            trace.header(40 + distance, SRC, tag_in(52, 11), 22, 1, CLS_FIRST, 0, 32, 32)
+            result = trace.run()
+            self.assertEqual(reasons(result), ["stored", "stored", "stored"])
+            self.assertEqual([item["rule"] for item in result["free"] if item["rule"] != "REQ-RP-01"],
+                             ["REQ-MT-06"] if free else [], distance)
+
+    def test_req_mt_06_pulled_data_before_the_queue_pull_ends_is_free(self):
+        for distance, free in ((20, True), (QUEUE_REACH + 8, False)):
+            trace = Trace()
+            for index in range(WAYS):
+                trace.post(index * 2, SRC, tag_in(53, index), ADDR + index * 0x100000)
+            waiting = tag_in(53, 9)
+            trace.post(10, SRC, waiting, ADDR + 0x900000)
+            trace.header(40, SRC, waiting, 20, 1, CLS_FIRST, 0, 64, 64)
+            trace.header(40 + distance, SRC, waiting, 20, 1, CLS_PULLED, 0, 64, 64)
+            result = trace.run()
+            self.assertEqual(reasons(result), ["stored", "forward"])
+            self.assertEqual([item["rule"] for item in result["free"] if item["rule"] != "REQ-RP-01"],
+                             ["REQ-MT-06"] if free else [], distance)
+
     def test_req_mt_06_queue_keeps_posting_order(self):
         # pipeline model, earlier REQ-MT-06: with receives waiting, a header stored while the
         # oldest one's lookup ran was pulled by a younger receive (its own lookup, or a
@@ -484,6 +519,7 @@ class MatchRules(ModelCase):
         stored = tag_in(50, 8)
         scenario.header(stored, msg=20, length=64, mlen=64)
         scenario.post(stored, ADDR + 0x800000)
+        scenario.wait(QUEUE_REACH)
         scenario.header(stored, msg=20, cls=CLS_PULLED, length=64, mlen=64)
         result = scenario.run()
         self.assertClean(result)
@@ -1164,6 +1200,18 @@ class StagingRules(ModelCase):
             result = scenario.run()
             self.assertEqual([chunk["beats"] for chunk in result["chunks"]], chunks, beats)
             self.assertEqual(result["counters"]["DMA_BEATS"], 8 * len(chunks), beats)
+
+    def test_req_st_04_payload_after_a_bad_end_may_wait(self):
+        # pl_ready is low while the discarded tail waits for the DMA commands ahead of it
+        for gap, free in ((0, True), (60, False)):
+            trace = Trace()
+            trace.post(10, SRC, tag_in(1, 0), ADDR)
+            trace.post(12, SRC, tag_in(2, 0), ADDR + 0x100000)
+            trace.header(40, SRC, tag_in(1, 0), 1, 1, CLS_FIRST, 0, 20 * 32, 8192, err=True)
+            trace.header(41 + gap, SRC, tag_in(2, 0), 2, 1, CLS_FIRST, 0, 64, 64)
+            result = trace.run()
+            self.assertEqual(result["errors"], [])
+            self.assertEqual([item["rule"] for item in result["free"]], ["REQ-ST-04"] if free else [], gap)
 
     def test_req_dm_01_beat_addresses(self):
         scenario = Scenario()

@@ -309,6 +309,10 @@ class Engine:
         self.packets = []
         self.pending_ends = []
         self.pulled_at = set()
+        self.freed_at = {}
+        self.queue_pulls = {}
+        self.dma_free = 0
+        self.tail_holds = []
         self.skid = []
         self.lane = []
         self.lane_held = set()
@@ -349,6 +353,10 @@ class Engine:
                 self.gen[msg] = stored["gen"]
                 self.record[msg] = Record(receive["addr"])
                 self.history[msg].append(("pull", cause))
+                if source in ("queue", "store", "way_freed"):
+                    self.queue_pulls[msg] = cause
+                else:
+                    self.queue_pulls.pop(msg, None)
                 self.count("PULLS")
                 self.respond("pull", KIND_PULL, cause, source,
                              gen=stored["gen"], msg=msg, src=stored["src"],
@@ -371,6 +379,7 @@ class Engine:
                 kept.append(receive)
                 continue
             if self.pull(bucket, receive, cause, source):
+                self.freed_at[bucket] = cycle
                 continue
             if len(self.posted[bucket]) < self.pt_ways and not any(
                     other["bucket"] == bucket for other in kept):
@@ -532,6 +541,7 @@ class Engine:
         in_flight = self.flight_of(msg)
         outcome = classify(header, self.state[msg], self.gen[msg], self.record[msg], in_flight)
         self.check_end_race(packet, outcome)
+        self.check_queue_pull(packet, outcome, in_flight)
 
         if outcome == "match":
             self.match(packet, cycle)
@@ -652,6 +662,13 @@ class Engine:
         if len(self.stored[bucket]) + 1 >= UX_WAYS and (bucket, cycle) in self.pulled_at:
             self.free.append({"rule": "REQ-MT-04", "header": header["index"], "cycle": cycle,
                               "note": "a receive accepted in the same cycle pulled from the bucket; stored or refused"})
+        # the queue looks up its receives one at a time, so a pull on re-entry frees its way at no fixed cycle
+        freed = self.freed_at.get(bucket)
+        if (freed is not None and cycle - freed <= QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH
+                and len(self.stored[bucket]) + 1 >= UX_WAYS):
+            self.free.append({"rule": "REQ-MT-06", "header": header["index"], "cycle": cycle,
+                              "note": "a waiting receive pulled from the bucket %d cycles before; stored or refused" %
+                              (cycle - freed)})
         if len(self.stored[bucket]) >= UX_WAYS:
             self.state[msg] = RETRY
             self.gen[msg] = header["gen"]
@@ -712,6 +729,21 @@ class Engine:
             self.free.append({"rule": rule, "header": packet["header"]["index"], "cycle": cycle,
                               "note": "hit a receive whose insert is %d cycles old; it may instead be stored and pulled" % distance})
 
+    def check_queue_pull(self, packet, outcome, in_flight):
+        """A header of a message that the overflow queue pulled, before that lookup surely ended (REQ-MT-06).
+
+        The queue looks up its receives one at a time, so the message may still be restarted.
+        """
+        header = packet["header"]
+        msg = header["msg"]
+        pulled = self.queue_pulls.get(msg)
+        if pulled is None or self.state[msg] != PULLING or header["accepted"] - pulled > QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH:
+            return
+        other = classify(header, RESTARTED, self.gen[msg], Record(), in_flight)
+        if other != outcome:
+            self.free.append({"rule": "REQ-MT-06", "header": header["index"], "cycle": header["accepted"],
+                              "note": "%s here, %s if the queue's pull at %d has not ended" % (outcome, other, pulled)})
+
     def check_end_race(self, packet, outcome):
         """A payload end of the same message near this header (REQ-RS-13)."""
         header = packet["header"]
@@ -758,6 +790,7 @@ class Engine:
         if ended:
             byte_count = sum(popcount(beat["keep"]) for beat in beats)
             good = (not beats[-1]["err"]) and byte_count == packet["len"]
+        self.note_tail_holds(packet, beats)
         if packet["drop"]:
             return None
         for start in range(0, len(beats), CHUNK_BEATS):
@@ -773,6 +806,7 @@ class Engine:
             if cut is not None and chunk[-1]["cycle"] >= cut - 2 * FREE_WINDOW:
                 self.free.append({"rule": "REQ-CK-03", "header": packet["header"]["index"], "cycle": cut,
                                   "note": "chunk at %d committed next to a core reset may be lost" % len(self.dma)})
+            self.dma_free = max(self.dma_free, max(chunk[-1]["cycle"], packet["decided"]) + 2) + len(chunk)
             for offset, beat in enumerate(chunk):
                 self.dma.append({"data": beat["data"], "keep": beat["keep"],
                                  "last": 1 if offset == len(chunk) - 1 else 0,
@@ -781,9 +815,23 @@ class Engine:
         if not ended:
             return None
         time = max(end_cycle, packet["decided"])
+        if not good:
+            # REQ-ST-04: pl_ready stays low until no DMA command is pending; the DMA side is taken as always ready
+            self.tail_holds.append({"from": end_cycle, "to": max(time, self.dma_free) + FREE_WINDOW,
+                                    "header": packet["header"]["index"]})
         event = {"time": time, "packet": packet, "good": good, "msg": packet["msg"]}
         self.pending_ends.append(event)
         return event
+
+    def note_tail_holds(self, packet, beats):
+        """Beats offered while a bad end's discarded tail may hold the payload port (REQ-ST-04, REQ-PL-03)."""
+        for hold in self.tail_holds:
+            held = [beat["cycle"] for beat in beats if hold["from"] < beat["cycle"] <= hold["to"]]
+            if held:
+                self.free.append({"rule": "REQ-ST-04", "header": packet["header"]["index"], "cycle": held[0],
+                                  "note": "payload offered while the tail of header %d may hold pl_ready up to %d" %
+                                  (hold["header"], hold["to"])})
+        self.tail_holds = [hold for hold in self.tail_holds if not beats or hold["to"] >= beats[-1]["cycle"]]
 
     def end(self, event):
         packet = event["packet"]
