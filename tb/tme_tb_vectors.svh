@@ -35,6 +35,8 @@
   int vec_hdr_taken;            // counted by the monitor, apart from the driver's counts
   int vec_post_taken;
   int vec_mon_packet;
+  int vec_mon_beat;
+  int vec_late_ends;
   int vec_mon_cycle;            // the monitor's own count of edges, equal to cyc once the main block has run
   int vec_seen[VEC_FILES];      // outputs compared so far, by file
   int vec_late_headers;
@@ -201,7 +203,13 @@
       end
       if (pl_valid && pl_ready) begin
         if (vec_mon_packet >= vec_hdr_taken) vector_fail($sformatf("payload of header %0d taken before its header", vec_mon_packet));
+        if (pl_last && vec_mon_cycle != vec_base + int'(vec_pl[vec_mon_beat][323:292])) begin
+          $display("VECTORS %s: payload of header %0d ends at cycle %0d, not %0d", vector_set, vec_mon_packet, vec_mon_cycle,
+                   vec_base + int'(vec_pl[vec_mon_beat][323:292]));
+          vec_late_ends++;
+        end
         if (pl_last) vec_mon_packet++;
+        vec_mon_beat++;
       end
 
       if (hdr_dec_valid === 1'b1) begin
@@ -265,6 +273,8 @@
     vec_hdr_taken = 0;
     vec_post_taken = 0;
     vec_mon_packet = 0;
+    vec_mon_beat = 0;
+    vec_late_ends = 0;
     vec_late_headers = 0;
     vec_late_posts = 0;
     wait_cycles(4);
@@ -292,7 +302,8 @@
     $display("VECTORS %s: %0d headers, %0d posts, %0d payload beats, %0d resets; %0d decisions, %0d DMA beats, %0d ACKs, %0d restarts, %0d PULLs and %0d counters equal the model's",
              name, vec_count[VEC_HDR], vec_count[VEC_POST], vec_count[VEC_PL], vec_count[VEC_CTRL], vec_seen[VEC_DEC],
              vec_seen[VEC_DMA], vec_seen[VEC_ACK], vec_seen[VEC_RESTART], vec_seen[VEC_PULL], COUNTERS);
-    $display("VECTORS %s: %0d headers and %0d posts taken after their vector cycle", name, vec_late_headers, vec_late_posts);
+    $display("VECTORS %s: %0d headers, %0d posts and %0d payload ends taken after their vector cycle", name, vec_late_headers,
+             vec_late_posts, vec_late_ends);
   endtask
 
   initial vec_mon_cycle = 0;
