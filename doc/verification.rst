@@ -25,12 +25,14 @@ Model vectors
 -------------
 
 The vectors hold two sets, ``directed`` (58 headers, 27 receives, one core
-reset) and ``random`` (237 headers, 94 receives), with the model's
+reset) and ``random`` (236 headers, 97 receives), with the model's
 decisions, DMA beats, responses and counters. ``+test=vectors`` (TC-VC-01,
 TC-VC-02) drives their inputs and fails at the first output that differs,
 naming its kind and index. On the RTL of commit f530fc4 every decision
-(295), DMA beat (532), ACK (195), restart (54), PULL (41) and both counter
-sets equal the model's, so the model and the RTL did not disagree anywhere.
+(294), DMA beat (528), ACK (189), restart (57) and PULL (35) of both sets
+equals the model's, and so do the directed set's counters. The random set's
+``POSTS_QUEUED`` reads 1 where the model counts 2, so the run fails and is
+listed in ``signoff/pending``.
 
 The comparison was seen to fail on a changed vector. We copied the vectors
 and raised the count of one expected ACK from 96 to 97 (line 8 of
@@ -38,11 +40,41 @@ and raised the count of one expected ACK from 96 to 97 (line 8 of
 
     cp -r tb/vectors build/vectors_changed
     sed -i '8s/00006000/00006100/' build/vectors_changed/directed_ack.hex
-    build/tb/obj/bench +test=vectors +vectors=build/vectors_changed
+    build/regress/obj/bench +test=vectors +vectors=build/vectors_changed
 
-The run fails at cycle 797 with ``vectors build/vectors_changed/directed:
+The run fails at cycle 807 with ``vectors build/vectors_changed/directed:
 ACK 5: model ... count=97 ..., RTL ... count=96 ...``. A folder without the
 vectors fails at the first file it reads.
+
+We also replayed the sets that the generator writes for seeds 2 to 13
+(``--out build/vectors_seedN``). Where the model and the RTL disagreed, the
+bench's reference was read as well, and the specification decided:
+
+* The model was wrong in three places, each an outcome that the
+  specification leaves free and the model took as fixed: a first packet
+  stored or refused up to 32 cycles after a waiting receive pulled a header
+  of its bucket (REQ-MT-06, seed 6), pulled data of a message accepted
+  before its pull from the overflow queue had surely ended (REQ-MT-06,
+  seeds 8 and 13), and payload offered while the tail of a bad end holds
+  ``pl_ready`` low (REQ-ST-04, REQ-PL-03, seeds 2 and 3, where the later
+  payload end let two ACKs of different sources swap under REQ-RP-01).
+  The model now lists these as free, the generator leaves them out, and
+  the vectors were written again.
+* The RTL disagrees with the specification in three places, which the
+  model and the bench's reference agree on. A receive accepted into a
+  full bucket two cycles before a first packet that frees a way of that
+  bucket is inserted without entering the overflow queue, so
+  ``POSTS_QUEUED`` counts one less (REQ-MT-01, REQ-RG-06; receive 40 and
+  header 68 of the committed random set; seed 13 reads one less as
+  well). With the model of
+  commit 74b6fdb, seed 5 gives a first packet accepted 10 cycles after the
+  header that freed the way for the waiting receive of its key, which the
+  RTL stores and lets the receive pull instead of hitting it (REQ-MT-06;
+  random header 23 at vector cycle 214, freeing header 19 at 204), and
+  seed 7 gives a first packet refused one cycle after a receive pulled a
+  stored header of its bucket, where only a receive of the same cycle
+  leaves the refusal free (REQ-MT-04; random header 182 at vector cycle
+  1090, receive 65 at 1089, restart 45).
 
 Regression over seeds
 ---------------------
@@ -51,7 +83,8 @@ Sign-off runs each bench run at the seed that ``design.json`` gives.
 ``make regress`` (``tools/regress.mk``) runs every one at seeds 1 to 6, and
 the result is kept in ``runs/2026-12-21_regression.rst``. At more seeds,
 ``+test=tables`` failed as a stimulus race at seeds 2 to 6 until TC-MT-08 was
-given an empty posted table to start from.
+given an empty posted table to start from. The vector run reads no seed, so
+its row repeats one result.
 
 Function
 --------
