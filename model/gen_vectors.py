@@ -20,6 +20,7 @@ File layout, one $readmemh word per line, first line a comment:
   SET_dma.hex      {3'b0, tlast, tuser[63:0], tkeep[31:0], tdata[255:0]}
   SET_ack.hex, SET_restart.hex, SET_pull.hex    response words, in order
   SET_counters.hex the 16 counters at the end, index order
+  SET_setup.hex    posted ways, then the hash seed
 A cycle is the first cycle of the offer; the bench holds an offer until its
 port accepts it and offers one transfer a cycle per port.
 """
@@ -32,10 +33,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tme_model import (  # noqa: E402
-    CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, COUNTERS, FREE_WINDOW, PACKET_BYTES, Engine, Trace,
-    encode_header, encode_post, key_in_bucket, parse_int)
+    CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, COUNTERS, FREE_WINDOW, OVERFLOW_DEPTH, PACKET_BYTES,
+    QUEUE_LOOKUP_CYCLES, Engine, Trace, encode_header, encode_post, key_in_bucket, parse_int)
 
 RESET_CYCLES = 8
+QUEUE_REACH = QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH
 QUIET_CYCLES = 40
 SIZE_LIMIT = 200 * 1024
 
@@ -65,8 +67,8 @@ def directed():
         cycle = max(cycle, trace.payload_free) + step
         return cycle
 
-    def header(tag, msg, gen, cls, psn, length, mlen, **extra):
-        return trace.header(later(), src, tag, msg, gen, cls, psn, length, mlen, **extra)
+    def header(tag, msg, gen, cls, psn, length, mlen, step=30, **extra):
+        return trace.header(later(step), src, tag, msg, gen, cls, psn, length, mlen, **extra)
 
     def post(tag, addr):
         trace.post(later(), src, tag, addr)
@@ -108,7 +110,8 @@ def directed():
     post(tag, base + 0x480000)
     post(tag, base + 0x490000)
     header(tag, 7, 1, CLS_FIRST, 0, 96, 96)
-    header(tag, 7, 1, CLS_PULLED, 0, 96, 96)
+    # the pulled data waits until the queue's pull has surely ended
+    header(tag, 7, 1, CLS_PULLED, 0, 96, 96, step=QUEUE_REACH + FREE_WINDOW)
     header(tag_in(5, 0, src), 8, 1, CLS_FIRST, 0, 96, 96)
     header(tag, 9, 1, CLS_FIRST, 0, 96, 96)
 
@@ -434,6 +437,7 @@ def words(trace, result):
     for queue in ("ack", "restart", "pull"):
         files[queue] = [response["word"] for response in result["responses"][queue]]
     files["counters"] = ["%08x" % result["counters"][name] for name in COUNTERS]
+    files["setup"] = ["%08x" % trace.pt_ways, "%08x" % trace.hash_seed]
     files["count"] = ["%08x" % len(files[name]) for name in ("hdr", "post", "pl", "ctrl", "dec", "dma", "ack",
                                                              "restart", "pull")]
     return files
@@ -451,6 +455,7 @@ LAYOUT = {
     "restart": "RESTART-WAIT and RESTART-RETRY response words in order",
     "pull": "PULL response words in order",
     "counters": "counters 0 to 15 at the end",
+    "setup": "posted ways, then the hash seed",
 }
 
 
