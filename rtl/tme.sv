@@ -102,6 +102,9 @@ module tme
   logic                   post_p0_valid;
   post_op_t               post_p0_op;
   logic                   post_p0_take;
+  logic [1:0]             post_skid_valid;
+  logic [1:0][BUCKET_BITS-1:0] post_skid_bucket;
+  logic [1:0][SEQ_BITS-1:0]    post_skid_hseq;
   logic [BUCKET_BITS-1:0] post_query_bucket;
   logic                   post_query_probe;
   logic [QUEUE_BITS-1:0]  post_query_slot;
@@ -223,6 +226,9 @@ module tme
     .post_p0_valid     (post_p0_valid),
     .post_p0_op        (post_p0_op),
     .post_p0_take      (post_p0_take),
+    .post_skid_valid   (post_skid_valid),
+    .post_skid_bucket  (post_skid_bucket),
+    .post_skid_hseq    (post_skid_hseq),
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),
     .post_query_slot   (post_query_slot),
@@ -250,6 +256,9 @@ module tme
     .post_p0_valid     (post_p0_valid),
     .post_p0_op        (post_p0_op),
     .post_p0_take      (post_p0_take),
+    .post_skid_valid   (post_skid_valid),
+    .post_skid_bucket  (post_skid_bucket),
+    .post_skid_hseq    (post_skid_hseq),
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),
     .post_query_slot   (post_query_slot),

@@ -19,6 +19,9 @@ module tme_match
   input  logic                   post_p0_valid,
   input  post_op_t               post_p0_op,
   output logic                   post_p0_take,
+  input  logic [1:0]             post_skid_valid,
+  input  logic [1:0][BUCKET_BITS-1:0] post_skid_bucket,
+  input  logic [1:0][SEQ_BITS-1:0]    post_skid_hseq,
   output logic [BUCKET_BITS-1:0] post_query_bucket,
   output logic                   post_query_probe,
   output logic [QUEUE_BITS-1:0]  post_query_slot,
@@ -103,6 +106,7 @@ module tme_match
   // TABLES
   // ---------------------------------------------------------------------------
   logic                                pt_rd_en;
+  logic [BUCKET_BITS-1:0]              pt_rd_bucket;
   logic [PT_WAYS-1:0][WORD_BITS-1:0]   pt_rd_data;
   logic                                pt_ins_valid;
   logic [BUCKET_BITS-1:0]              pt_ins_bucket;
@@ -200,6 +204,7 @@ module tme_match
   logic                                pull_again_valid_q;   // PULL repeated by a late first packet
   logic                                in_flight_hold;
   logic                                insert_go;
+  logic                                reread_q;             // C2 header reads its bucket again
   logic [ENTRY_BITS+1:0]               in_flight_sum;
 
   // the C3 header moves only when every resource of its C4 has room
@@ -214,10 +219,11 @@ module tme_match
                         + (ENTRY_BITS + 2)'(c3_valid_q) + (ENTRY_BITS + 2)'(c4_valid_q);
   assign in_flight_hold = in_flight_sum >= (ENTRY_BITS + 2)'(IN_FLIGHT_MAX);
 
-  assign hdr_c1_take = hdr_c1_valid & adv & ~in_flight_hold & ~fi_write_q;
-  assign pt_rd_en    = hdr_c1_take;
-  assign rs_rd_en    = hdr_c1_take;
-  assign rs_rd_msg   = hdr_c1_op.msg;
+  assign hdr_c1_take  = hdr_c1_valid & adv & ~in_flight_hold & ~fi_write_q & ~reread_q;
+  assign pt_rd_en     = hdr_c1_take | reread_q;
+  assign pt_rd_bucket = reread_q ? c2_op_q.bucket : hdr_c1_op.bucket;
+  assign rs_rd_en     = hdr_c1_take;
+  assign rs_rd_msg    = hdr_c1_op.msg;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -670,7 +676,7 @@ module tme_match
   assign p4_c3_same_key    = c3_first_key;
 
   // an insert goes behind every older header waiting in the skid buffer
-  assign p4_slot_ok = ~(hdr_c0_valid & ~post_older(p4_op_q.hseq, hdr_c0_seq)) & ~fi_write_q;
+  assign p4_slot_ok = ~(hdr_c0_valid & ~post_older(p4_op_q.hseq, hdr_c0_seq));
 
   always_comb begin
     p4_free_way = '0;
@@ -684,21 +690,39 @@ module tme_match
 
   // An insert goes while the lane moves, or while the header in C3 waits
   // for a pull, since the receive that pulls may be behind it. Never in two
-  // cycles running, and at most once while the lane stands with a header in
-  // C2, so that a header between its read and C3 meets at most two inserts.
-  // A header waiting for a pull is never matched, so C3 needs no such limit.
+  // cycles running, and at most once after the read of the header in C2
+  // while the lane stands, so that a header between its read and C3 meets at
+  // most two inserts. A header waiting for a pull is never matched, so C3
+  // needs no such limit.
   logic insert_used_q;    // an insert since the header in C2 was read
   logic insert_full;
-  logic insert_slot;
+  logic insert_order;
 
-  assign insert_full = insert_used_q & c2_valid_q;
-  assign insert_slot = adv | (rs_view.pull_wait & ~insert_full);
-  assign insert_go   = insert_slot & p4_inserting & ~p4_older_same_key & ~p4_c3_same_key & p4_slot_ok;
+  // The order checks are skipped while the header in C3 waits for a pull, so
+  // that no insert holds the pulling receive. Every header behind it is
+  // younger than a new receive ahead of that receive, and was accepted after
+  // the header that freed the way a rechecking receive takes, so it may hit
+  // the new entry.
+  assign insert_full  = insert_used_q & c2_valid_q & ~reread_q;
+  assign insert_order = ~p4_older_same_key & ~p4_c3_same_key & p4_slot_ok;
+  assign insert_go    = p4_inserting & ~fi_write_q
+                      & ((adv & insert_order) | (rs_view.pull_wait & ~insert_full));
+
+  // When the limit holds an insert during a pull wait, the header in C2
+  // reads its bucket again in the next cycle, which has no read or write of
+  // its own, and the count starts over from that read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reread_q <= 1'b0;
+    end else begin
+      reread_q <= rs_view.pull_wait & insert_full & p4_inserting;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       insert_used_q <= 1'b0;
-    end else if (adv) begin
+    end else if (adv | reread_q) begin
       insert_used_q <= insert_go;
     end else begin
       insert_used_q <= insert_used_q | insert_go;
@@ -806,14 +830,11 @@ module tme_match
   // The post lane looks a receive up one stage after the header lane decides
   // a header of the same acceptance cycle. A header therefore learns here of
   // any new receive of its bucket, accepted no later than it, that has not
-  // pulled yet, and u_resume holds it in C3 when a pull would change its
-  // rule. The flag is registered for the header in C3 next cycle. It is
-  // dropped while P4 holds a receive that missed and can't insert in the
-  // held lane (a second insert with a header in C2, a rechecking receive,
-  // or one that may wait for a first packet of its bucket in C3). Every term
-  // comes from registers, and the header in C3 has its own copy of bucket,
-  // order and class, to keep this off the lane's advance.
-  localparam int POST_STAGES = 5;
+  // pulled yet, from the skid buffer to P4, and u_resume holds it in C3 when
+  // a pull would change its rule. The flag is registered for the header in
+  // C3 next cycle. Every term comes from registers, and the header in C3 has
+  // its own copy of bucket and order, to keep this off the lane's advance.
+  localparam int POST_STAGES = 7;
 
   logic                                    p4_pull_ahead;
   logic [POST_STAGES-1:0]                  ahead_valid;
@@ -821,21 +842,21 @@ module tme_match
   logic [POST_STAGES-1:0][SEQ_BITS-1:0]    ahead_hseq;
   logic [BUCKET_BITS-1:0]                  wait_bucket_q;
   logic [SEQ_BITS-1:0]                     wait_seq_q;
-  logic                                    wait_first_q;
   logic                                    post_ahead_c2;
   logic                                    post_ahead_c3;
   logic                                    post_wait_q;
-  logic [BUCKET_BITS-1:0]                  p4_next_bucket;
-  logic                                    first_bucket_q;   // P4 is of the bucket of a first packet in C3
 
   assign p4_pull_ahead = p4_valid_q & p4_hit_q & ~p4_resolve;
 
-  assign ahead_valid  = {p4_pull_ahead & ~p4_op_q.probe, p3_valid_q & ~p3_op_q.probe,
+  assign ahead_valid  = {post_skid_valid,
+                         p4_pull_ahead & ~p4_op_q.probe, p3_valid_q & ~p3_op_q.probe,
                          p2_valid_q & ~p2_op_q.probe, p1_valid_q & ~p1_op_q.probe,
                          post_p0_valid & ~post_p0_op.probe};
-  assign ahead_bucket = {p4_op_q.bucket, p3_op_q.bucket, p2_op_q.bucket, p1_op_q.bucket,
+  assign ahead_bucket = {post_skid_bucket,
+                         p4_op_q.bucket, p3_op_q.bucket, p2_op_q.bucket, p1_op_q.bucket,
                          post_p0_op.bucket};
-  assign ahead_hseq   = {p4_op_q.hseq, p3_op_q.hseq, p2_op_q.hseq, p1_op_q.hseq,
+  assign ahead_hseq   = {post_skid_hseq,
+                         p4_op_q.hseq, p3_op_q.hseq, p2_op_q.hseq, p1_op_q.hseq,
                          post_p0_op.hseq};
 
   always_comb begin
@@ -853,31 +874,24 @@ module tme_match
     end
   end
 
-  assign p4_next_bucket = p_adv ? p3_op_q.bucket : p4_op_q.bucket;
-
   always_ff @(posedge clk) begin
     if (adv) begin
       wait_bucket_q <= c2_op_q.bucket;
       wait_seq_q    <= c2_op_q.seq;
-      wait_first_q  <= c2_op_q.cls == CLS_FIRST;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      post_wait_q    <= 1'b0;
-      first_bucket_q <= 1'b0;
+      post_wait_q <= 1'b0;
     end else if (adv) begin
-      post_wait_q    <= c2_valid_q & post_ahead_c2;
-      first_bucket_q <= (c2_op_q.cls == CLS_FIRST) & (p4_next_bucket == c2_op_q.bucket);
+      post_wait_q <= c2_valid_q & post_ahead_c2;
     end else begin
-      post_wait_q    <= c3_valid_q & post_ahead_c3;
-      first_bucket_q <= wait_first_q & (p4_next_bucket == wait_bucket_q);
+      post_wait_q <= c3_valid_q & post_ahead_c3;
     end
   end
 
-  assign lane_post_wait = post_wait_q
-                        & ~(p4_valid_q & ~p4_hit_q & (insert_full | p4_op_q.probe | first_bucket_q));
+  assign lane_post_wait = post_wait_q;
 
   // ---------------------------------------------------------------------------
   // TABLE INSTANCES
@@ -888,7 +902,7 @@ module tme_match
     .clk        (clk),
     .rst        (rst),
     .rd_en      (pt_rd_en),
-    .rd_bucket  (hdr_c1_op.bucket),
+    .rd_bucket  (pt_rd_bucket),
     .rd_data    (pt_rd_data),
     .ins_valid  (pt_ins_valid),
     .ins_bucket (pt_ins_bucket),

@@ -20,6 +20,9 @@ module tme_post_in
   output logic                   post_p0_valid,
   output post_op_t               post_p0_op,
   input  logic                   post_p0_take,
+  output logic [1:0]             post_skid_valid,
+  output logic [1:0][BUCKET_BITS-1:0] post_skid_bucket,
+  output logic [1:0][SEQ_BITS-1:0]    post_skid_hseq,
 
   // WAITING RECEIVES OF THE BUCKET IN P4
   input  logic [BUCKET_BITS-1:0] post_query_bucket,
@@ -200,6 +203,17 @@ module tme_post_in
       ready_q           <= cfg_enable & ((skid_count_q + {1'b0, accept} - {1'b0, skid_pop}) < 2'(SKID_DEPTH));
       lane_new_q        <= lane_new_q + LANE_BITS'(new_take) - LANE_BITS'(new_resolved);
       ev_posts_accepted <= accept;
+    end
+  end
+
+  // Entries seen by the header lane's pull wait. One held for room in the
+  // overflow queue is left out, because only a decision can release it.
+  always_comb begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      post_skid_valid[i]  = admit & ((skid_count_q == 2'(SKID_DEPTH))
+                                     | ((skid_count_q != 2'd0) & (skid_rd_q == 1'(i))));
+      post_skid_bucket[i] = skid_q[i].bucket;
+      post_skid_hseq[i]   = skid_q[i].hseq;
     end
   end
 
