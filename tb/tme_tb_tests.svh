@@ -1034,6 +1034,106 @@
       stim.send(h, t0 + d, 1);
       drain();
     end
+
+    // TC-RS-12: pulled data behind a receive that follows a rechecking receive, which a freed way admits
+    for (int offset = 2; offset <= 7; offset++) begin
+      for (int d = 0; d <= 1; d++) pull_behind_recheck(offset, d);
+    end
+
+    // TC-RS-13: a first packet sent again behind its receive, with a receive of another key of its bucket
+    // inserting ahead of that receive
+    for (int d = 0; d <= 2; d++) begin
+      key_t neighbour;
+      m = stim.alloc_msg();
+      k = stim.random_key();
+      neighbour = stim.other_key(k);
+      stim.key_of[m] = k;
+      h = stim.make_header(m, CLS_FIRST, 0, 32, 32, k);
+      stim.send(h);
+      drain();
+      t0 = cyc + 8;
+      stim.post_key(neighbour, t0, 1);
+      stim.post(k, stim.random_addr(), t0 + 1, 1);
+      stim.send(h, t0 + 1 + d, 1);
+      stim.send(stim.filler_header(), t0 + 2 + d, 1);
+      drain();
+      finish_message(m);
+      clear_key(neighbour);
+    end
+
+    // TC-RS-14: pulled data behind its receive, which waits in the skid buffer while a full pull queue holds
+    // the post lane
+    for (int inserts = 3; inserts <= 4; inserts++) begin
+      for (int d = 0; d <= 1; d++) pull_behind_skid(inserts, d);
+    end
+  endtask
+
+  // Six receives pull stored headers while responses are held, so that the sixth waits in P4 for room in the
+  // pull queue; inserting receives fill the post lane behind it, then a receive pulling message m is accepted
+  // into the skid buffer, and its pulled data d cycles later
+  task automatic pull_behind_skid(int inserts, int d);
+    int pulled[6];
+    key_t k;
+    int m;
+    m = stim.alloc_msg();
+    k = stim.random_key();
+    stim.key_of[m] = k;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+    foreach (pulled[i]) begin
+      pulled[i] = stim.alloc_msg();
+      stim.key_of[pulled[i]] = stim.random_key();
+      stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+    end
+    drain();
+    rsp_hold_until = cyc + 60;
+    foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr());
+    for (int i = 0; i < inserts; i++) stim.post_key(stim.key_in_bucket(stim.next_bucket()));
+    stim.post(k, stim.random_addr());
+    while (stim.post_q.size() > 0) @(negedge core_clk);
+    wait_cycles(d);
+    stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 32, k));
+    stim.send(stim.filler_header());
+    drain();
+    finish_message(m);
+    foreach (pulled[i]) finish_message(pulled[i]);
+  endtask
+
+  // Hit the oldest receive of a key with a one-packet message
+  task automatic clear_key(key_t key);
+    int m;
+    m = stim.alloc_msg();
+    stim.key_of[m] = key;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, key));
+    drain();
+  endtask
+
+  // A full bucket with one more receive waiting; a first packet frees a way at t0, the waiting receive
+  // rechecks and inserts, and a receive pulling a stored header of another bucket, with its pulled data and
+  // two headers behind, are accepted offset cycles after t0
+  task automatic pull_behind_recheck(int offset, int d);
+    key_t full[PT_WAYS + 1];
+    key_t k;
+    int bucket;
+    int m;
+    int t0;
+    bucket = stim.next_bucket();
+    for (int i = 0; i <= PT_WAYS; i++) full[i] = stim.key_in_bucket(bucket);
+    for (int i = 0; i <= PT_WAYS; i++) stim.post(full[i], stim.random_addr());
+    drain();
+    m = stim.alloc_msg();
+    do k = stim.random_key(); while (stim.bucket_of_key(k) == bucket);
+    stim.key_of[m] = k;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+    drain();
+    t0 = cyc + 8;
+    stim.send(stim.make_header(stim.alloc_msg(), CLS_FIRST, 0, 64, 64, full[0]), t0, 1);
+    stim.post(k, stim.random_addr(), t0 + offset, 1);
+    stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 32, k), t0 + offset + d, 1);
+    stim.send(stim.filler_header(), t0 + offset + d + 1);
+    stim.send(stim.filler_header(), t0 + offset + d + 2);
+    drain();
+    finish_message(m);
+    for (int i = 1; i <= PT_WAYS; i++) clear_key(full[i]);
   endtask
 
   // STAGING: drops between forwards under back-pressure, bad ends (TC-ST-01 to TC-ST-06)
