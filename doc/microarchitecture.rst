@@ -147,6 +147,11 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
      - ``u_match``
      - ``u_post_in``
      - the post lane takes it in this cycle
+   * - ``post_skid_valid[1:0]``, ``post_skid_bucket``, ``post_skid_hseq``
+     - ``u_post_in``
+     - ``u_match``
+     - receives in the skid buffer, except those held for room in the
+       overflow queue
    * - ``post_query_bucket[7:0]``, ``post_query_probe``,
        ``post_query_slot[2:0]``
      - ``u_match``
@@ -287,10 +292,14 @@ Pulls and the header lane
 The post lane looks a receive up in P3 and writes its pull in P4, two
 cycles after a header accepted in the same cycle is in C3. ``u_match``
 therefore sets ``lane_post_wait`` while a new receive of the C3 header's
-bucket that was accepted no later than the header is in P0 to P3, or in P4
-with a pull not yet made. The flag is formed from registers for the header
+bucket that was accepted no later than the header is in the skid buffer,
+in P0 to P3, or in P4 with a pull not yet made. ``u_post_in`` shows both
+skid entries (``post_skid_*``), because a receive can sit behind another
+in the skid buffer while the post lane is held. An entry held for room in
+the overflow queue is left out. Only a decision can release it, so a wait
+for it would never end. The flag is formed from registers for the header
 that will be in C3 in the next cycle, with its own copy of that header's
-bucket, order and class, so that it adds no compare to the lane's advance.
+bucket and order, so that it adds no compare to the lane's advance.
 ``u_resume`` holds the header in C3 on the flag when a pull would change
 its rule, which is pulled data or a first packet of a restarted message
 with the message's generation (``rs_view.pull_wait``). The header then sees
@@ -299,20 +308,26 @@ written.
 
 A receive that missed can be in P4 ahead of the one that pulls, and its
 insert normally needs the header lane to move. While a header waits for a
-pull, we let such an insert go in the held lane instead. A header waiting
-for a pull is never matched, so only the header in C2 limits these inserts.
-A header allows for two inserts between its read and C3 and the moving
-lane gives it at most one, so the header in C2 can take one more. The wait
-is given up, and the header decided without the pull, where the insert
-still can't go:
+pull, we let such an insert go in the held lane instead, so the wait always
+ends. Two rules make that safe:
 
-* a second insert while a header stands in C2,
-* a receive from the overflow queue in P4,
-* a receive of the bucket of a first packet in C3, whose insert may wait
-  for that header.
+* A header waiting for a pull is never matched, so only the header in C2
+  limits these inserts. A header allows for two inserts between its read
+  and C3 and the moving lane gives it at most one. When a second one comes
+  during the wait, ``reread_q`` reads the C2 header's bucket again in the
+  next cycle and the insert goes in that cycle. The C1 header takes no
+  read in that cycle, and it has no write because the insert was held in
+  the cycle before. The count then starts over from the new read.
+* The order checks of the moving lane are skipped. Every header behind the
+  waiting one is younger than a new receive ahead of the pulling receive.
+  A rechecking receive takes a way freed by a header that has already been
+  decided, so every header still in the lane was accepted after that
+  header and may hit the new entry (REQ-MT-06).
 
 Receives rechecked from the overflow queue are never waited for.
 
+Match complex to staging
+------------------------
 Match complex to staging
 ------------------------
 

@@ -268,14 +268,19 @@ Posted receive interface (north)
        room for it and for every new receive in the post lane, and while the
        post lane moves. The post lane is held by a full pull queue
        (REQ-RP-02), by a repeated PULL (REQ-RS-04), by a drain of the full
-       write buffer, and by an insert that waits for its header-lane slot; a
-       receive that is inserted or queued holds it for one more cycle. A
-       receive held for room in the overflow queue leaves the skid buffer 4
-       to 8 cycles after the decision of the header whose store or freed way
-       lets a waiting receive leave the queue, unless another hold keeps it
-       longer. A receive held in the post lane by a full pull queue moves on
-       in the cycle in which a PULL leaves the response port. A header of
-       its key does not find a held receive in the posted table (REQ-MT-08).
+       write buffer, and by an insert that waits for its header-lane slot. An
+       insert takes a slot in a cycle in which the header lane moves, or in
+       which the header in C3 waits for a pull (REQ-MT-09), and never in two
+       cycles running. During such a wait, a second insert after the read
+       of the header in C2 waits one more cycle, in which that header reads
+       its bucket again. A receive that is inserted or queued holds the post
+       lane for one more cycle. A receive held for room in the overflow
+       queue leaves the skid buffer 4 to 8 cycles after the decision of the
+       header whose store or freed way lets a waiting receive leave the
+       queue, unless another hold keeps it longer. A receive held in the
+       post lane by a full pull queue moves on in the cycle in which a PULL
+       leaves the response port. A header of its key does not find a held
+       receive in the posted table (REQ-MT-08).
    * - REQ-PI-02
      - The receive buffer is taken to hold the whole message; its length is
        not checked.
@@ -450,8 +455,13 @@ flops, behind a two-entry write buffer.
      - The header lane stalls as a whole, with its header held in C3, while
        the write buffer has no room for one more header or while the
        repeated-ACK or restart request of the previous decision is still
-       waiting for its queue. Stalls cost throughput only; outcomes stay
-       those of REQ-MT-01.
+       waiting for its queue. It also stalls while the header in C3 waits
+       for a pull: the header is pulled data, or a first packet of a
+       restarted message with the message's generation, and a posted receive
+       of its bucket, accepted no later than it, may still pull. Such a
+       receive may be in the post lane or in the skid buffer, but not held
+       there for room in the overflow queue. Stalls cost throughput only;
+       outcomes stay those of REQ-MT-01.
    * - REQ-MT-10
      - A header of a full bucket-free workload runs at one per cycle; only
        inserts take a header-lane slot. A receive that hits a stored header

@@ -83,7 +83,8 @@ Function
      - TC-ST-01 to TC-ST-06, TC-ST-09
      -
    * - REQ-PI-01
-     - TC-OV-05, TC-OV-07, TC-BP-05
+     - TC-OV-05, TC-OV-07, TC-BP-05, TC-MT-10, TC-RS-10, TC-RS-12 to
+       TC-RS-14
      - model ``test_req_pi_01_*``
    * - REQ-PI-02
      - TC-WL-01 (addresses only)
@@ -104,7 +105,7 @@ Function
      - TC-BP-02
      -
    * - REQ-MT-01 to REQ-MT-05
-     - TC-MT-01 to TC-MT-08, TC-RD-01
+     - TC-MT-01 to TC-MT-08, TC-RS-10, TC-RS-12 to TC-RS-14, TC-RD-01
      - model tests of each; Murphi ``pipeline.m``
    * - REQ-MT-06
      - TC-OV-01 to TC-OV-03, TC-OV-06
@@ -116,7 +117,7 @@ Function
      - TC-MT-05, TC-MT-09, TC-OV-07
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
-     - TC-BP-02, TC-BP-04, TC-BP-06
+     - TC-BP-02, TC-BP-04, TC-BP-06, TC-RS-10, TC-RS-12 to TC-RS-14
      -
    * - REQ-MT-10
      - TC-WL-02, TC-WL-03 (``FIGURE headers_per_cycle``)
