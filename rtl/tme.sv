@@ -253,6 +253,7 @@ module tme
     .hdr_c1_valid      (hdr_c1_valid),
     .hdr_c1_op         (hdr_c1_op),
     .hdr_c1_take       (hdr_c1_take),
+    .hdr_seq           (hdr_seq),
     .post_p0_valid     (post_p0_valid),
     .post_p0_op        (post_p0_op),
     .post_p0_take      (post_p0_take),

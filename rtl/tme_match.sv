@@ -16,6 +16,7 @@ module tme_match
   output logic                   hdr_c1_take,
 
   // POST LANE FROM INGRESS
+  input  logic [SEQ_BITS-1:0]    hdr_seq,
   input  logic                   post_p0_valid,
   input  post_op_t               post_p0_op,
   output logic                   post_p0_take,
@@ -544,13 +545,20 @@ module tme_match
     end
   end
 
+  // A held receive keeps its order against headers accepted long after it,
+  // as in the skid buffer.
   always_ff @(posedge clk) begin
     if (post_p0_take) begin
       p1_op_q <= post_p0_op;
+    end else begin
+      p1_op_q.hseq <= clamp_seq(p1_op_q.hseq, hdr_seq);
     end
     if (p_adv) begin
       p2_op_q <= p1_op_q;
       p3_op_q <= p2_op_q;
+    end else begin
+      p2_op_q.hseq <= clamp_seq(p2_op_q.hseq, hdr_seq);
+      p3_op_q.hseq <= clamp_seq(p3_op_q.hseq, hdr_seq);
     end
   end
 
@@ -751,10 +759,13 @@ module tme_match
       p4_hit_q <= p3_any_hit;
       p4_way_q  <= p3_sel_way;
       p4_recs_q <= p3_view;
-    end else if (p4_convert) begin
-      p4_hit_q  <= 1'b1;
-      p4_way_q  <= c4_ux_way_q;
-      p4_recs_q <= {ux_store_rec, ux_store_rec};
+    end else begin
+      p4_op_q.hseq <= clamp_seq(p4_op_q.hseq, hdr_seq);
+      if (p4_convert) begin
+        p4_hit_q  <= 1'b1;
+        p4_way_q  <= c4_ux_way_q;
+        p4_recs_q <= {ux_store_rec, ux_store_rec};
+      end
     end
   end
 

@@ -152,4 +152,16 @@ package tme_pkg;
     return ~distance[SEQ_BITS-1];
   endfunction
 
+  // A receive older than every header still before C4 keeps that order when
+  // its count is pulled up to this distance from the current count, so that
+  // a receive held longer than half the count's range stays older.
+  localparam logic [SEQ_BITS-1:0] SEQ_CLAMP = 8'd64;
+
+  function automatic logic [SEQ_BITS-1:0] clamp_seq(input logic [SEQ_BITS-1:0] hseq,
+                                                    input logic [SEQ_BITS-1:0] now);
+    logic [SEQ_BITS-1:0] distance;
+    distance = now - hseq;
+    return (distance >= SEQ_CLAMP) ? (now - SEQ_CLAMP) : hseq;
+  endfunction
+
 endpackage

@@ -44,9 +44,6 @@ module tme_post_in
 
   localparam int SKID_DEPTH = 2;
   localparam int LANE_BITS  = QUEUE_BITS + 1;
-  // a receive older than every header still before C4 keeps that order when
-  // its count is pulled up to this distance from the current count
-  localparam logic [SEQ_BITS-1:0] SEQ_CLAMP = 8'd64;
 
   // PORT DECODE
   post_op_t port_op;
@@ -64,13 +61,6 @@ module tme_post_in
     port_op.bucket = bucket_hash(port_op.src, port_op.tag, cfg_hash_seed);
     port_op.hseq   = hdr_seq;
   end
-
-  function automatic logic [SEQ_BITS-1:0] clamp_seq(input logic [SEQ_BITS-1:0] hseq,
-                                                    input logic [SEQ_BITS-1:0] now);
-    logic [SEQ_BITS-1:0] distance;
-    distance = now - hseq;
-    return (distance >= SEQ_CLAMP) ? (now - SEQ_CLAMP) : hseq;
-  endfunction
 
   // OVERFLOW QUEUE STATE
   logic [QUEUE_DEPTH-1:0]   slot_valid_q;
