@@ -326,6 +326,14 @@ ends. Two rules make that safe:
 
 Receives rechecked from the overflow queue are never waited for.
 
+Order between receives and headers rests on ``hseq``, the 8-bit count of
+headers accepted before a receive, compared modulo 256. A receive held in
+the skid buffer or in P1 to P4 has its count pulled up each cycle to at
+most 64 below the current count, so that it stays older than every header
+in the lane however long it is held. Without that, a receive held in P4
+behind a full pull queue while 128 headers passed would look younger than
+its own pulled data, which would then not wait for it.
+
 Match complex to staging
 ------------------------
 Match complex to staging

@@ -769,6 +769,7 @@
   int gen_classes[7] = '{CLS_FIRST, CLS_CONT, CLS_FIRST, CLS_CONT, CLS_CONT, CLS_FIRST, CLS_PULLED};
 
   task automatic test_messages();
+    int long_waits[4] = '{120, 127, 140, 260};
     key_t k;
     int m;
     int m2;
@@ -1020,6 +1021,27 @@
       finish_message(m);
     end
 
+    // TC-RS-10: the same with first packets of the inserting receives' keys behind the pulled data, which must
+    // hit the entries inserted while the pulled data waits
+    for (int d = 0; d <= 2; d++) begin
+      key_t ahead[2];
+      m = stim.alloc_msg();
+      k = stim.random_key();
+      stim.key_of[m] = k;
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+      drain();
+      t0 = cyc + 8;
+      foreach (ahead[i]) begin
+        ahead[i] = stim.key_in_bucket(stim.next_bucket());
+        stim.post_key(ahead[i], t0 + i, 1);
+      end
+      stim.post(k, stim.random_addr(), t0 + 2, 1);
+      stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 32, k), t0 + 2 + d, 1);
+      foreach (ahead[i]) stim.send(stim.make_header(stim.alloc_msg(), CLS_FIRST, 0, 64, 64, ahead[i]), t0 + 3 + d + i, 1);
+      drain();
+      finish_message(m);
+    end
+
     // TC-RS-11: a first packet that hits, and its retransmission 1 to 14 cycles later, so that the record of
     // the new message is first written while the retransmission is read
     for (int d = 1; d <= 14; d++) begin
@@ -1066,6 +1088,10 @@
     for (int inserts = 3; inserts <= 4; inserts++) begin
       for (int d = 0; d <= 1; d++) pull_behind_skid(inserts, d);
     end
+
+    // TC-RS-15: pulled data accepted 120 to 260 headers after its receive, which waits in P4 for room in the
+    // pull queue all that time
+    foreach (long_waits[i]) pull_after_long_wait(long_waits[i]);
   endtask
 
   // Six receives pull stored headers while responses are held, so that the sixth waits in P4 for room in the
@@ -1095,6 +1121,26 @@
     stim.send(stim.filler_header());
     drain();
     finish_message(m);
+    foreach (pulled[i]) finish_message(pulled[i]);
+  endtask
+
+  // Responses are held while six receives pull stored headers, the last of them message m's, which waits in
+  // P4; filler headers pass, then m's pulled data is accepted
+  task automatic pull_after_long_wait(int fillers);
+    int pulled[6];
+    for (int i = 0; i < 6; i++) begin
+      pulled[i] = stim.alloc_msg();
+      stim.key_of[pulled[i]] = stim.random_key();
+      stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+    end
+    drain();
+    rsp_hold_until = cyc + fillers + 80;
+    foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr());
+    while (stim.post_q.size() > 0) @(negedge core_clk);
+    wait_cycles(8);
+    for (int i = 0; i < fillers; i++) stim.send(stim.filler_header());
+    stim.send(stim.make_header(pulled[5], CLS_PULLED, 0, 32, 32, stim.key_of[pulled[5]]));
+    drain();
     foreach (pulled[i]) finish_message(pulled[i]);
   endtask
 
