@@ -795,9 +795,44 @@ module tme_match
     end
   end
 
+  // A new receive pulls only once every older header of its bucket has
+  // passed C3, since those headers read the message state later. The flag
+  // is registered for the receive that will be in P4 next cycle and counts
+  // any older header in the skid buffer, to keep it off the lane's advance.
+  // Rechecking receives are not held.
+  logic pull_hold_q;      // an older header of the P4 bucket before C4
+
+  function automatic logic older_header(input post_op_t op,
+                                        input logic c0_valid,
+                                        input logic [SEQ_BITS-1:0] c0_seq,
+                                        input logic c1_valid,
+                                        input hdr_op_t c1_op,
+                                        input logic c2_valid,
+                                        input hdr_op_t c2_op,
+                                        input logic c3_valid,
+                                        input hdr_op_t c3_op);
+    return (c0_valid & ~post_older(op.hseq, c0_seq))
+         | (c1_valid & (c1_op.bucket == op.bucket) & ~post_older(op.hseq, c1_op.seq))
+         | (c2_valid & (c2_op.bucket == op.bucket) & ~post_older(op.hseq, c2_op.seq))
+         | (c3_valid & (c3_op.bucket == op.bucket) & ~post_older(op.hseq, c3_op.seq));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pull_hold_q <= 1'b0;
+    end else if (p_adv) begin
+      pull_hold_q <= older_header(p3_op_q, hdr_c0_valid, hdr_c0_seq, hdr_c1_valid, hdr_c1_op,
+                                  c2_valid_q, c2_op_q, c3_valid_q, c3_op_q);
+    end else begin
+      pull_hold_q <= older_header(p4_op_q, hdr_c0_valid, hdr_c0_seq, hdr_c1_valid, hdr_c1_op,
+                                  c2_valid_q, c2_op_q, c3_valid_q, c3_op_q);
+    end
+  end
+
   // pull: a repeated PULL goes first; the buffer-address write of a receive
   // waits for a first-packet hit's write
-  assign p4_pull        = p4_valid_q & p4_hit_q & ~p4_join & ~c4_first_hit;
+  assign p4_pull        = p4_valid_q & p4_hit_q & ~p4_join & ~c4_first_hit
+                        & ~(pull_hold_q & ~p4_op_q.probe);
   assign pull_valid     = pull_again_valid_q | p4_pull;
   assign pull_src       = pull_again_valid_q ? pull_again_src  : p4_rec_q.src;
   assign pull_msg       = pull_again_valid_q ? pull_again_msg  : p4_rec_q.msg;
