@@ -1092,6 +1092,11 @@
     // TC-RS-15: pulled data accepted 120 to 260 headers after its receive, which waits in P4 for room in the
     // pull queue all that time
     foreach (long_waits[i]) pull_after_long_wait(long_waits[i]);
+
+    // TC-RS-16: pulled data accepted 1 to 4 cycles before its receive, held in the header lane behind a full
+    // restart queue while the receive pulls
+    for (int misses = 5; misses <= 7; misses++)
+      for (int early = 1; early <= 4; early++) pull_behind_held_header(misses, early);
   endtask
 
   // Six receives pull stored headers while responses are held, so that the sixth waits in P4 for room in the
@@ -1142,6 +1147,33 @@
     stim.send(stim.make_header(pulled[5], CLS_PULLED, 0, 32, 32, stim.key_of[pulled[5]]));
     drain();
     foreach (pulled[i]) finish_message(pulled[i]);
+  endtask
+
+  // Responses are held while first packets that miss fill the restart queue, so that the header lane stands
+  // with message mq's pulled data behind them; mq's receive is accepted early cycles after that header
+  task automatic pull_behind_held_header(int misses, int early);
+    int mq;
+    int ms;
+    int t0;
+    key_t kq;
+    mq = stim.alloc_msg();
+    kq = stim.random_key();
+    stim.key_of[mq] = kq;
+    stim.send(stim.make_header(mq, CLS_FIRST, 0, 32, 32, kq));
+    drain();
+    rsp_hold_until = cyc + 160;
+    t0 = cyc + 8;
+    for (int i = 0; i < misses; i++) begin
+      ms = stim.alloc_msg();
+      stim.key_of[ms] = stim.random_key();
+      stim.send(stim.make_header(ms, CLS_FIRST, 0, 32, 32, stim.key_of[ms]), t0 + i);
+    end
+    stim.send(stim.make_header(mq, CLS_PULLED, 0, 32, 32, kq), t0 + misses);
+    stim.send(stim.filler_header(), t0 + misses + 1);
+    stim.post(kq, stim.random_addr(), t0 + misses + early);
+    drain();
+    for (int m = 0; m < MESSAGES; m++)
+      if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
   endtask
 
   // Hit the oldest receive of a key with a one-packet message
