@@ -326,6 +326,15 @@ ends. Two rules make that safe:
 
 Receives rechecked from the overflow queue are never waited for.
 
+The opposite case needs a hold in the post lane. A header that stands in
+C1 to C3 behind a held header lane reads the message state late, so a
+younger receive that pulled meanwhile would change its rule. A new
+receive in P4 therefore makes its pull only once no header of its bucket
+accepted before it is left in C1 to C3, and no header accepted before it
+waits in the header skid buffer (``pull_hold_q``). The flag is registered
+for the receive that will be in P4, from the headers in place now. A
+header that enters the lane later is younger than that receive.
+
 Order between receives and headers rests on ``hseq``, the 8-bit count of
 headers accepted before a receive, compared modulo 256. A receive held in
 the skid buffer or in P1 to P4 has its count pulled up each cycle to at

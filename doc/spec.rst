@@ -268,12 +268,14 @@ Posted receive interface (north)
        room for it and for every new receive in the post lane, and while the
        post lane moves. The post lane is held by a full pull queue
        (REQ-RP-02), by a repeated PULL (REQ-RS-04), by a drain of the full
-       write buffer, and by an insert that waits for its header-lane slot. An
-       insert takes a slot in a cycle in which the header lane moves, or in
-       which the header in C3 waits for a pull (REQ-MT-09), and never in two
-       cycles running. During such a wait, a second insert after the read
-       of the header in C2 waits one more cycle, in which that header reads
-       its bucket again. A receive that is inserted or queued holds the post
+       write buffer, by a new receive that hits a stored header while a
+       header accepted before it, of its bucket or still in the header skid
+       buffer, is not yet decided, and by an insert that waits for its
+       header-lane slot. An insert takes a slot in a cycle in which the
+       header lane moves, or in which the header in C3 waits for a pull
+       (REQ-MT-09), and never in two cycles running. During such a wait, a
+       second insert after the read of the header in C2 waits one more
+       cycle, in which that header reads its bucket again. A receive that is inserted or queued holds the post
        lane for one more cycle. A receive held for room in the overflow
        queue leaves the skid buffer 4 to 8 cycles after the decision of the
        header whose store or freed way lets a waiting receive leave the
