@@ -84,7 +84,7 @@ Function
      -
    * - REQ-PI-01
      - TC-OV-05, TC-OV-07, TC-BP-05, TC-MT-10, TC-RS-10, TC-RS-12 to
-       TC-RS-14
+       TC-RS-16
      - model ``test_req_pi_01_*``
    * - REQ-PI-02
      - TC-WL-01 (addresses only)
@@ -105,7 +105,7 @@ Function
      - TC-BP-02
      -
    * - REQ-MT-01 to REQ-MT-05
-     - TC-MT-01 to TC-MT-08, TC-RS-10, TC-RS-12 to TC-RS-14, TC-RD-01
+     - TC-MT-01 to TC-MT-08, TC-RS-10, TC-RS-12 to TC-RS-16, TC-RD-01
      - model tests of each; Murphi ``pipeline.m``
    * - REQ-MT-06
      - TC-OV-01 to TC-OV-03, TC-OV-06
@@ -117,7 +117,7 @@ Function
      - TC-MT-05, TC-MT-09, TC-OV-07
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
-     - TC-BP-02, TC-BP-04, TC-BP-06, TC-RS-10, TC-RS-12 to TC-RS-14
+     - TC-BP-02, TC-BP-04, TC-BP-06, TC-RS-10, TC-RS-12 to TC-RS-16
      -
    * - REQ-MT-10
      - TC-WL-02, TC-WL-03 (``FIGURE headers_per_cycle``)
@@ -157,8 +157,7 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks rerun every bench run on the RTL. The
-figures below are those of the testbench of commit 09a2dbf on the RTL of
-commit f530fc4, the first on which every run passed.
+figures below are those of the testbench and RTL of commit 6b25678.
 
 .. list-table::
    :header-rows: 1
@@ -168,13 +167,13 @@ commit f530fc4, the first on which every run passed.
      - Result
    * - coverage, lines
      - 90%
-     - 99.5% (1245 of 1251)
+     - 99.5% (1266 of 1272)
    * - coverage, branches
      - 90%
-     - 99.7% (573 of 575)
+     - 99.7% (577 of 579)
    * - mutants, all
      - 26 of 30
-     - 30 of 30 (one more proved equivalent, one set aside as a clock-gate
+     - 29 of 30 (one more proved equivalent, one set aside as a clock-gate
        test pin)
    * - mutants, control
      - 14 of 20
@@ -191,15 +190,18 @@ run reaches it yet.
 Each mutant that survived an earlier draw has a test that catches it:
 TC-MT-08 (order bits of the unexpected store written for other buckets),
 TC-ST-09 (beats of dropped packets written to the ring), TC-MT-10 (inserts
-while pulled data waits in C3) and TC-RS-11 (a new record written while the
-retransmission of its first packet is read). TC-RS-03, TC-RS-07, TC-RS-08,
-TC-OV-03 and TC-BP-06 were extended or added for branches that no run
-reached.
+while pulled data waits in C3), TC-RS-11 (a new record written while the
+retransmission of its first packet is read) and the last TC-RS-10 loop (the
+insert count during a pull wait). TC-RS-03, TC-RS-07, TC-RS-08, TC-OV-03 and
+TC-BP-06 were extended or added for branches that no run reached.
 
-Since commit 3650493 the messages run fails on TC-RS-10 (pulled data
-accepted with its receive, with two receives inserting ahead of it), an RTL
-fault against REQ-MT-01, and the coverage and mutant checks stop at that run
-until it is fixed.
+One mutant survives: bit 2 of the C2 header's order count stuck at 1 in the
+compare that starts the pull wait. Older receives stay older, because a
+held receive's count is at most 64 below the current one. A receive
+accepted up to four headers after the header is taken as older, which holds
+the header in C3 for one cycle before the C3 compare releases it. That
+receive can't pull while the header is before C4, so only the cycle of the
+decision moves, and no run checks that cycle for pulled data.
 
 Implementation
 --------------
