@@ -793,6 +793,7 @@
   int gen_classes[7] = '{CLS_FIRST, CLS_CONT, CLS_FIRST, CLS_CONT, CLS_CONT, CLS_FIRST, CLS_PULLED};
 
   task automatic test_messages();
+    int long_waits[4] = '{120, 127, 140, 260};
     key_t k;
     int m;
     int m2;
@@ -1044,6 +1045,27 @@
       finish_message(m);
     end
 
+    // TC-RS-10: the same with first packets of the inserting receives' keys behind the pulled data, which must
+    // hit the entries inserted while the pulled data waits
+    for (int d = 0; d <= 2; d++) begin
+      key_t ahead[2];
+      m = stim.alloc_msg();
+      k = stim.random_key();
+      stim.key_of[m] = k;
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+      drain();
+      t0 = cyc + 8;
+      foreach (ahead[i]) begin
+        ahead[i] = stim.key_in_bucket(stim.next_bucket());
+        stim.post_key(ahead[i], t0 + i, 1);
+      end
+      stim.post(k, stim.random_addr(), t0 + 2, 1);
+      stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 32, k), t0 + 2 + d, 1);
+      foreach (ahead[i]) stim.send(stim.make_header(stim.alloc_msg(), CLS_FIRST, 0, 64, 64, ahead[i]), t0 + 3 + d + i, 1);
+      drain();
+      finish_message(m);
+    end
+
     // TC-RS-11: a first packet that hits, and its retransmission 1 to 14 cycles later, so that the record of
     // the new message is first written while the retransmission is read
     for (int d = 1; d <= 14; d++) begin
@@ -1058,6 +1080,162 @@
       stim.send(h, t0 + d, 1);
       drain();
     end
+
+    // TC-RS-12: pulled data behind a receive that follows a rechecking receive, which a freed way admits
+    for (int offset = 2; offset <= 7; offset++) begin
+      for (int d = 0; d <= 1; d++) pull_behind_recheck(offset, d);
+    end
+
+    // TC-RS-13: a first packet sent again behind its receive, with a receive of another key of its bucket
+    // inserting ahead of that receive
+    for (int d = 0; d <= 2; d++) begin
+      key_t neighbour;
+      m = stim.alloc_msg();
+      k = stim.random_key();
+      neighbour = stim.other_key(k);
+      stim.key_of[m] = k;
+      h = stim.make_header(m, CLS_FIRST, 0, 32, 32, k);
+      stim.send(h);
+      drain();
+      t0 = cyc + 8;
+      stim.post_key(neighbour, t0, 1);
+      stim.post(k, stim.random_addr(), t0 + 1, 1);
+      stim.send(h, t0 + 1 + d, 1);
+      stim.send(stim.filler_header(), t0 + 2 + d, 1);
+      drain();
+      finish_message(m);
+      clear_key(neighbour);
+    end
+
+    // TC-RS-14: pulled data behind its receive, which waits in the skid buffer while a full pull queue holds
+    // the post lane
+    for (int inserts = 3; inserts <= 4; inserts++) begin
+      for (int d = 0; d <= 1; d++) pull_behind_skid(inserts, d);
+    end
+
+    // TC-RS-15: pulled data accepted 120 to 260 headers after its receive, which waits in P4 for room in the
+    // pull queue all that time
+    foreach (long_waits[i]) pull_after_long_wait(long_waits[i]);
+
+    // TC-RS-16: pulled data accepted 1 to 4 cycles before its receive, held in the header lane behind a full
+    // restart queue while the receive pulls
+    for (int misses = 5; misses <= 7; misses++)
+      for (int early = 1; early <= 4; early++) pull_behind_held_header(misses, early);
+  endtask
+
+  // Six receives pull stored headers while responses are held, so that the sixth waits in P4 for room in the
+  // pull queue; inserting receives fill the post lane behind it, then a receive pulling message m is accepted
+  // into the skid buffer, and its pulled data d cycles later
+  task automatic pull_behind_skid(int inserts, int d);
+    int pulled[6];
+    key_t k;
+    int m;
+    m = stim.alloc_msg();
+    k = stim.random_key();
+    stim.key_of[m] = k;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+    foreach (pulled[i]) begin
+      pulled[i] = stim.alloc_msg();
+      stim.key_of[pulled[i]] = stim.random_key();
+      stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+    end
+    drain();
+    rsp_hold_until = cyc + 60;
+    foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr());
+    for (int i = 0; i < inserts; i++) stim.post_key(stim.key_in_bucket(stim.next_bucket()));
+    stim.post(k, stim.random_addr());
+    while (stim.post_q.size() > 0) @(negedge core_clk);
+    wait_cycles(d);
+    stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 32, k));
+    stim.send(stim.filler_header());
+    drain();
+    finish_message(m);
+    foreach (pulled[i]) finish_message(pulled[i]);
+  endtask
+
+  // Responses are held while six receives pull stored headers, the last of them message m's, which waits in
+  // P4; filler headers pass, then m's pulled data is accepted
+  task automatic pull_after_long_wait(int fillers);
+    int pulled[6];
+    for (int i = 0; i < 6; i++) begin
+      pulled[i] = stim.alloc_msg();
+      stim.key_of[pulled[i]] = stim.random_key();
+      stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+    end
+    drain();
+    rsp_hold_until = cyc + fillers + 80;
+    foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr());
+    while (stim.post_q.size() > 0) @(negedge core_clk);
+    wait_cycles(8);
+    for (int i = 0; i < fillers; i++) stim.send(stim.filler_header());
+    stim.send(stim.make_header(pulled[5], CLS_PULLED, 0, 32, 32, stim.key_of[pulled[5]]));
+    drain();
+    foreach (pulled[i]) finish_message(pulled[i]);
+  endtask
+
+  // Responses are held while first packets that miss fill the restart queue, so that the header lane stands
+  // with message mq's pulled data behind them; mq's receive is accepted early cycles after that header
+  task automatic pull_behind_held_header(int misses, int early);
+    int mq;
+    int ms;
+    int t0;
+    key_t kq;
+    mq = stim.alloc_msg();
+    kq = stim.random_key();
+    stim.key_of[mq] = kq;
+    stim.send(stim.make_header(mq, CLS_FIRST, 0, 32, 32, kq));
+    drain();
+    rsp_hold_until = cyc + 160;
+    t0 = cyc + 8;
+    for (int i = 0; i < misses; i++) begin
+      ms = stim.alloc_msg();
+      stim.key_of[ms] = stim.random_key();
+      stim.send(stim.make_header(ms, CLS_FIRST, 0, 32, 32, stim.key_of[ms]), t0 + i);
+    end
+    stim.send(stim.make_header(mq, CLS_PULLED, 0, 32, 32, kq), t0 + misses);
+    stim.send(stim.filler_header(), t0 + misses + 1);
+    stim.post(kq, stim.random_addr(), t0 + misses + early);
+    drain();
+    for (int m = 0; m < MESSAGES; m++)
+      if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
+  endtask
+
+  // Hit the oldest receive of a key with a one-packet message
+  task automatic clear_key(key_t key);
+    int m;
+    m = stim.alloc_msg();
+    stim.key_of[m] = key;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, key));
+    drain();
+  endtask
+
+  // A full bucket with one more receive waiting; a first packet frees a way at t0, the waiting receive
+  // rechecks and inserts, and a receive pulling a stored header of another bucket, with its pulled data and
+  // two headers behind, are accepted offset cycles after t0
+  task automatic pull_behind_recheck(int offset, int d);
+    key_t full[PT_WAYS + 1];
+    key_t k;
+    int bucket;
+    int m;
+    int t0;
+    bucket = stim.next_bucket();
+    for (int i = 0; i <= PT_WAYS; i++) full[i] = stim.key_in_bucket(bucket);
+    for (int i = 0; i <= PT_WAYS; i++) stim.post(full[i], stim.random_addr());
+    drain();
+    m = stim.alloc_msg();
+    do k = stim.random_key(); while (stim.bucket_of_key(k) == bucket);
+    stim.key_of[m] = k;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+    drain();
+    t0 = cyc + 8;
+    stim.send(stim.make_header(stim.alloc_msg(), CLS_FIRST, 0, 64, 64, full[0]), t0, 1);
+    stim.post(k, stim.random_addr(), t0 + offset, 1);
+    stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 32, k), t0 + offset + d, 1);
+    stim.send(stim.filler_header(), t0 + offset + d + 1);
+    stim.send(stim.filler_header(), t0 + offset + d + 2);
+    drain();
+    finish_message(m);
+    for (int i = 1; i <= PT_WAYS; i++) clear_key(full[i]);
   endtask
 
   // STAGING: drops between forwards under back-pressure, bad ends (TC-ST-01 to TC-ST-06)
