@@ -30,33 +30,109 @@ if {$counted != $scan_flops} {
     error "scan stitch: $counted of $scan_flops scan flops have one clock"
 }
 
+# CLOCK GROUPS
+# Chain neighbours under two clock gates differ by up to 30 ps in clock arrival behind the tree, and most such
+# links took a hold buffer or two. A chain therefore keeps the flops of one gate together, and ungated flops
+# together by square of the placement, much as the tree clusters its leaves.
+set square [expr {round($clock_group_square * $dbu)}]
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    lassign [$inst getLocation] x y
+    return "square [expr {$x / $::square}] [expr {$y / $::square}]"
+}
+
+# Groups as {name count x y flops}, at the mean location of their flops
+proc clock_groups {flops} {
+    set members [dict create]
+    foreach flop $flops {
+        dict lappend members [clock_group [lindex $flop 0]] $flop
+    }
+    set groups {}
+    dict for {name group} $members {
+        set x 0.0
+        set y 0.0
+        foreach flop $group {
+            set x [expr {$x + [lindex $flop 1]}]
+            set y [expr {$y + [lindex $flop 2]}]
+        }
+        set count [llength $group]
+        lappend groups [list $name $count [expr {$x / $count}] [expr {$y / $count}] $group]
+    }
+    return $groups
+}
+
 # CHAIN ORDER
-# A domain is cut into as many vertical stripes of equal count as it has chains, in the order of the
-# chains' ports along the south edge. A chain runs up the west half of its stripe and down the east half,
-# so both its ends lie near its ports.
+# Whole groups are dealt to the chains from west to east, in the order of the chains' ports along the south
+# edge, and a group is split only where a chain is full, so lengths differ by one flop at most. A chain runs up
+# through the groups of its west half and down through those of its east half, so both its ends lie near its
+# ports.
 proc port_x {name} {
     set box [lindex [[$::block findBTerm $name] getBPins] 0]
     [$box getBBox] xMin
 }
-proc stripes {flops count} {
-    set flops [lsort -integer -index 1 $flops]
-    set stripes {}
-    set total [llength $flops]
+proc deal {flops count} {
+    set ordered {}
+    foreach group [lsort -real -index 2 [clock_groups $flops]] {
+        lappend ordered {*}[lsort -integer -index 2 [lindex $group 4]]
+    }
+    set chains {}
+    set total [llength $ordered]
     set start 0
     for {set index 0} {$index < $count} {incr index} {
         set end [expr {($index + 1) * $total / $count}]
-        lappend stripes [lrange $flops $start [expr {$end - 1}]]
+        lappend chains [lrange $ordered $start [expr {$end - 1}]]
         set start $end
     }
-    return $stripes
+    return $chains
+}
+# Within a group each step goes to the nearest flop left, from where the chain stands
+proc nearest_first {flops x y} {
+    set path {}
+    while {[llength $flops]} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach flop $flops {
+            set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set flop [lindex $flops $best]
+        lappend path $flop
+        lassign $flop inst x y
+        set flops [lreplace $flops $best $best]
+    }
+    return $path
 }
 proc serpentine {flops} {
-    set flops [lsort -integer -index 1 $flops]
+    set groups [lsort -real -index 2 [clock_groups $flops]]
     set half [expr {[llength $flops] / 2}]
-    set up [lsort -integer -index 2 [lrange $flops 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $flops $half end]]
-    concat $up $down
+    set west {}
+    set east {}
+    set counted 0
+    foreach group $groups {
+        if {$counted < $half} { lappend west $group } else { lappend east $group }
+        incr counted [lindex $group 1]
+    }
+    set chain {}
+    set x [lindex [lsort -real -index 1 $flops] 0 1]
+    set y 0
+    foreach group [concat [lsort -real -index 3 $west] [lsort -real -decreasing -index 3 $east]] {
+        set path [nearest_first [lindex $group 4] $x $y]
+        lappend chain {*}$path
+        lassign [lindex $path end] inst x y
+    }
+    return $chain
 }
+
 # A chain never ends on a synchroniser's first stage, which would make scan_out a crossing
 proc first_stage {inst} { string match *u_sync_*stage1_q* [$inst getName] }
 proc safe_end {chain} {
@@ -74,8 +150,8 @@ foreach {clock first count} [list core_clk 0 $core_chains fab_clk $core_chains $
         lappend indexes [list $chain [port_x scan_in\[$chain\]]]
     }
     set indexes [lsort -integer -index 1 $indexes]
-    foreach stripe [stripes [dict get $domain_flops $clock] $count] entry $indexes {
-        lappend chains [list [lindex $entry 0] $clock [safe_end [serpentine $stripe]]]
+    foreach flops [deal [dict get $domain_flops $clock] $count] entry $indexes {
+        lappend chains [list [lindex $entry 0] $clock [safe_end [serpentine $flops]]]
     }
 }
 

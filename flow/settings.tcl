@@ -86,6 +86,8 @@ set padding_sites 1
 # SCAN
 set core_chains 23
 set fab_chains 1
+# Ungated flops are chained by squares of this side, about the reach of one leaf buffer
+set clock_group_square 10.8
 
 # CLOCK TREE
 # LVT buffers: less insertion delay, so less of it under the derates
