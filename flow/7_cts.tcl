@@ -118,7 +118,9 @@ route_clock_trunks
 estimate_parasitics -placement
 with_scan_enable_free repair_design -slew_margin $slew_margin
 repair_timing -setup -max_passes 4
-repair_timing -hold -hold_margin $hold_margin
+# Ends that meet the margin get no padding beyond it: by default the repair pads them too, which at the route
+# stage took 1,500 buffers for 55 ends that missed
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # LEGALISATION
 # The macros' leaf buffers stand off the row grid until here

@@ -17,7 +17,7 @@ report_worst_slack -min
 global_route -start_incremental
 with_scan_enable_free repair_design -slew_margin $slew_margin
 repair_timing -setup -max_passes 4
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/8_congestion.rpt

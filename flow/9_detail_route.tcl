@@ -13,7 +13,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # REPAIR ON EXTRACTED WIRES
 # Hold at ports and scan inputs moved by some ps from the global routes; these rounds reroute what they change
-with_scan_enable_free repair_routed_timing -hold_margin $routed_hold_margin \
+with_scan_enable_free repair_routed_timing -hold_margin $routed_hold_margin -hold_args -hold_missed_only \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -design_args [list -slew_margin $slew_margin]
 set violations [finish_route]
 if {$violations} {

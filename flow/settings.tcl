@@ -98,9 +98,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # Sign-off allows 60 ps at the typical corner; this is the slow corner's
 set clock_sink_slew 75
-set hold_margin 15
-# Sign-off's extraction read hold up to 6 ps worse than the router's, and sign-off should keep 10 ps
-set routed_hold_margin 16
+# Hold slack aimed for on extracted routes: sign-off should keep 10 ps, and its hold read up to 6.6 ps under the
+# router's at the same ends (input ports to flops; 4.3 ps at macro inputs, 3.2 ps at scan inputs)
+set routed_hold_margin 17
+# Before routing, 1.5 ps more: from the global routes' estimate to the extracted routes, hold fell by up to 1.4 ps
+# at 95% of the scan inputs
+set hold_margin 18.5
 # Slew kept in hand by the repairs after the tree
 set slew_margin 10
 
