@@ -22,7 +22,7 @@ export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route gds signoff signoff_timing early picture placed_checks checks skew instances clean FORCE
+.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route gds signoff signoff_timing early picture placed_checks checks skew instances scan_links clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -122,6 +122,12 @@ skew: $(FINAL_DEF)
 instances: $(FINAL_DEF)
 	python3 scripts/instance_counts.py $(FINAL_DEF) --netlist $(BUILD)/1_synth.v > $(BUILD)/reports/instances.txt
 	@cat $(BUILD)/reports/instances.txt
+
+# Shift-mode hold into every scan input of the routed layout, by kind of chain link
+scan_links: $(FINAL_DEF)
+	SCAN_LINKS_ODB=$(BUILD)/9_route.odb SCAN_LINKS_JSON=$(BUILD)/reports/scan_links.json $(PNR_SCRIPT) scripts/scan_links.tcl
+	python3 scripts/scan_links.py $(BUILD)/reports/scan_links.json > $(BUILD)/reports/scan_links.txt; \
+	    status=$$?; cat $(BUILD)/reports/scan_links.txt; exit $$status
 
 # Timing and electrical sign-off between layouts
 signoff_timing: $(FINAL_GDS)
