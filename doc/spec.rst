@@ -82,7 +82,8 @@ Clocks, resets and modes
    * - REQ-CK-06
      - Mode ``func``: both clocks at speed, ``scan_en`` = 0. Mode ``shift``:
        both clocks at 100 MHz, ``scan_en`` = 1. Every flop is a scan flop;
-       23 chains on ``core_clk`` and one on ``fab_clk``, stitched by location.
+       23 chains on ``core_clk`` and one on ``fab_clk``, stitched by clock
+       gate and location.
        The RTL carries ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]``
        with the outputs tied low until the chains are stitched.
    * - REQ-CK-07
