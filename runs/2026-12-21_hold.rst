@@ -288,9 +288,11 @@ Failed attempts
 Not checked
 -----------
 
-- The whole sign-off, and ``ir``, ``faults``, ``drc`` and ``lvs`` on the new
-  layouts. IR passed on ``ground_strap_leaves``, whose grid and macro leaf
-  buffers are unchanged.
+- The whole sign-off, and ``faults``, ``drc`` and ``lvs`` on the new
+  layouts. ``--only ir`` passed on ``measured_hold_margins`` with VDD 1.76%
+  (12.3 mV at ``clkbuf_macro_10``) and VSS 1.34%, against 1.36% and 1.32%
+  on ``ground_strap_leaves``. We did not look into the rise on VDD, which
+  leaves 0.24% of the limit.
 - Hold buffers on flop data inputs rose from 835 to 979. The rise is on
   ``u_regs.counter`` into ``u_regs.snapshot_hold`` (533 buffers on these
   paths, against 277), whose clocks the rebuilt tree puts 24.5 ps apart at

@@ -21,5 +21,5 @@ third_signoff,e74c831@f530fc4,signoff,39.7,0.0,12.1,0,0,12840.8,whole sign-off o
 ground_strap_leaves,e34cc2c@f530fc4,gds,61.5,0.0,14.5,0,0,12840.2,macro leaf buffers on the ground strap below their pins; sign-off slack electrical power ir pass (--only): IR VDD 1.36% VSS 1.32%; 83.0 mW; layout identical at 4 and 8 threads
 gate_group_rows,a683d89+@f530fc4,8_global_route,14.7,0.0,,0,,12347.4,chains kept by clock gate with each group's flops in row order; scan wire 97.7 mm against 38.9; 1924 hold buffers at global route; replaced by nearest-flop order
 gate_group_chains,3da01ac@f530fc4,gds,47.6,0.0,19.0,0,0,12479.2,chains kept by clock gate (ungated flops by 10.8 um square); router figures on extracted wires; 4206 hold buffers (1489 on scan inputs); routed repair padded ends that met the margin (1535 buffers for 61 failing ends)
-measured_hold_margins,3cb0acf@f530fc4,gds,46.1,0.0,12.9,0,0,12381.6,hold repair without padding; margins 18.5 and 17 ps from measured gaps; sign-off slack electrical pass (--only); 2490 hold buffers (799 on scan inputs); 71340 standard cells; netsim 24 of 24 chains
+measured_hold_margins,3cb0acf@f530fc4,gds,46.1,0.0,12.9,0,0,12381.6,hold repair without padding; margins 18.5 and 17 ps from measured gaps; sign-off slack electrical ir pass (--only): IR VDD 1.76% VSS 1.34%; 2490 hold buffers (799 on scan inputs); 71340 standard cells; netsim 24 of 24 chains
 post_tree_order,72cd8a2+@f530fc4,gds,16.0,0.0,17.1,0,0,12385.4,chains restitched behind the tree by clock buffer and arrival in windows of four groups; 2280 hold buffers (564 on scan inputs); router setup fell on a u_resume path; not kept
