@@ -105,6 +105,8 @@ module tme
   logic [1:0]             post_skid_valid;
   logic [1:0][BUCKET_BITS-1:0] post_skid_bucket;
   logic [1:0][SEQ_BITS-1:0]    post_skid_hseq;
+  logic [1:0][PT_WAYS-1:0]     post_skid_freed;
+  logic [PT_WAYS-1:0]          post_p0_freed;
   logic [BUCKET_BITS-1:0] post_query_bucket;
   logic                   post_query_probe;
   logic [QUEUE_BITS-1:0]  post_query_slot;
@@ -112,6 +114,7 @@ module tme
   logic                   post_res_valid;
   logic [1:0]             post_res_kind;
   post_op_t               post_res_op;
+  logic                   post_res_queued;
   logic                   post_trig_valid;
   logic [BUCKET_BITS-1:0] post_trig_bucket;
   logic                   rs_rd_en;
@@ -214,7 +217,9 @@ module tme
   );
 
   // POSTED INGRESS
-  tme_post_in u_post_in (
+  tme_post_in #(
+    .PT_WAYS(PT_WAYS)
+  ) u_post_in (
     .clk               (core_clk),
     .rst               (core_rst),
     .post_valid        (post_valid),
@@ -229,6 +234,8 @@ module tme
     .post_skid_valid   (post_skid_valid),
     .post_skid_bucket  (post_skid_bucket),
     .post_skid_hseq    (post_skid_hseq),
+    .post_skid_freed   (post_skid_freed),
+    .post_p0_freed     (post_p0_freed),
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),
     .post_query_slot   (post_query_slot),
@@ -236,6 +243,7 @@ module tme
     .post_res_valid    (post_res_valid),
     .post_res_kind     (post_res_kind),
     .post_res_op       (post_res_op),
+    .post_res_queued   (post_res_queued),
     .post_trig_valid   (post_trig_valid),
     .post_trig_bucket  (post_trig_bucket),
     .ev_posts_accepted (ev_posts_accepted),
@@ -260,6 +268,8 @@ module tme
     .post_skid_valid   (post_skid_valid),
     .post_skid_bucket  (post_skid_bucket),
     .post_skid_hseq    (post_skid_hseq),
+    .post_skid_freed   (post_skid_freed),
+    .post_p0_freed     (post_p0_freed),
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),
     .post_query_slot   (post_query_slot),
@@ -267,6 +277,7 @@ module tme
     .post_res_valid    (post_res_valid),
     .post_res_kind     (post_res_kind),
     .post_res_op       (post_res_op),
+    .post_res_queued   (post_res_queued),
     .post_trig_valid   (post_trig_valid),
     .post_trig_bucket  (post_trig_bucket),
     .rs_rd_en          (rs_rd_en),

@@ -23,6 +23,8 @@ module tme_match
   input  logic [1:0]             post_skid_valid,
   input  logic [1:0][BUCKET_BITS-1:0] post_skid_bucket,
   input  logic [1:0][SEQ_BITS-1:0]    post_skid_hseq,
+  output logic [1:0][PT_WAYS-1:0]     post_skid_freed,
+  input  logic [PT_WAYS-1:0]          post_p0_freed,
   output logic [BUCKET_BITS-1:0] post_query_bucket,
   output logic                   post_query_probe,
   output logic [QUEUE_BITS-1:0]  post_query_slot,
@@ -30,6 +32,7 @@ module tme_match
   output logic                   post_res_valid,
   output logic [1:0]             post_res_kind,
   output post_op_t               post_res_op,
+  output logic                   post_res_queued,
   output logic                   post_trig_valid,
   output logic [BUCKET_BITS-1:0] post_trig_bucket,
 
@@ -149,7 +152,7 @@ module tme_match
 
   logic                                c4_valid_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  hdr_op_t                             c4_op_q;         // class and order are spent in C3
+  hdr_op_t                             c4_op_q;         // class is spent in C3
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]                          c4_rule_q;
   logic [1:0]                          c4_outcome_q;
@@ -868,6 +871,84 @@ module tme_match
                       : ((p4_hit_q | (post_trig_valid & (post_trig_bucket == p4_op_q.bucket)))
                          ? RES_RECHECK : RES_APPEND));
     post_res_op   <= p4_op_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // WAYS FREED BY LATER HEADERS
+  // ---------------------------------------------------------------------------
+  // A new receive is full when its bucket is full in its acceptance order, so
+  // each stage from the skid buffer to P4 keeps the ways of its bucket that a
+  // header accepted after it has freed. Such a receive still takes the way at
+  // once, as the queue would admit it, and is counted as queued.
+  function automatic logic [PT_WAYS-1:0] freed_later(input logic [BUCKET_BITS-1:0] bucket,
+                                                     input logic [SEQ_BITS-1:0] hseq,
+                                                     input logic clear,
+                                                     input logic [BUCKET_BITS-1:0] clear_bucket,
+                                                     input logic [SEQ_BITS-1:0] clear_seq,
+                                                     input logic [PT_WAYS-1:0] clear_way);
+    return (clear & (clear_bucket == bucket) & post_older(hseq, clear_seq)) ? clear_way : '0;
+  endfunction
+
+  logic [PT_WAYS-1:0] p1_freed_q;
+  logic [PT_WAYS-1:0] p2_freed_q;
+  logic [PT_WAYS-1:0] p3_freed_q;
+  logic [PT_WAYS-1:0] p4_freed_q;
+  logic [PT_WAYS-1:0] p0_freed_now;
+  logic [PT_WAYS-1:0] p1_freed_now;
+  logic [PT_WAYS-1:0] p2_freed_now;
+  logic [PT_WAYS-1:0] p3_freed_now;
+  logic [PT_WAYS-1:0] p4_freed_now;
+  logic [PT_WAYS-1:0] p4_freed_before;  // freed now by an older header
+  logic [PT_WAYS-1:0] p4_order_valid;
+  logic               p4_order_full;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      post_skid_freed[i] = freed_later(post_skid_bucket[i], post_skid_hseq[i], c4_pt_clear, c4_op_q.bucket,
+                                       c4_op_q.seq, c4_pt_way_q);
+    end
+  end
+
+  assign p0_freed_now = freed_later(post_p0_op.bucket, post_p0_op.hseq, c4_pt_clear, c4_op_q.bucket,
+                                    c4_op_q.seq, c4_pt_way_q);
+  assign p1_freed_now = freed_later(p1_op_q.bucket, p1_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
+                                    c4_op_q.seq, c4_pt_way_q);
+  assign p2_freed_now = freed_later(p2_op_q.bucket, p2_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
+                                    c4_op_q.seq, c4_pt_way_q);
+  assign p3_freed_now = freed_later(p3_op_q.bucket, p3_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
+                                    c4_op_q.seq, c4_pt_way_q);
+  assign p4_freed_now = freed_later(p4_op_q.bucket, p4_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
+                                    c4_op_q.seq, c4_pt_way_q);
+
+  always_ff @(posedge clk) begin
+    if (post_p0_take) begin
+      p1_freed_q <= post_p0_freed | p0_freed_now;
+    end else begin
+      p1_freed_q <= p1_freed_q | p1_freed_now;
+    end
+    if (p_adv) begin
+      p2_freed_q <= p1_freed_q | p1_freed_now;
+      p3_freed_q <= p2_freed_q | p2_freed_now;
+      p4_freed_q <= p3_freed_q | p3_freed_now;
+    end else begin
+      p2_freed_q <= p2_freed_q | p2_freed_now;
+      p3_freed_q <= p3_freed_q | p3_freed_now;
+      p4_freed_q <= p4_freed_q | p4_freed_now;
+    end
+  end
+
+  assign p4_freed_before = ((c4_pt_clear & (c4_op_q.bucket == p4_op_q.bucket)) ? c4_pt_way_q : '0)
+                         & ~p4_freed_now;
+  assign p4_order_valid  = (pt_post_valid & ~p4_freed_before) | p4_freed_q;
+  assign p4_order_full   = &p4_order_valid;
+
+  // counted with the resolution, one cycle after P4
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      post_res_queued <= 1'b0;
+    end else begin
+      post_res_queued <= insert_go & ~p4_op_q.probe & p4_order_full;
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -1,7 +1,9 @@
 // Posted ingress: skid buffer, decode and hash of posted receives, and the posted overflow queue.
 module tme_post_in
   import tme_pkg::*;
-(
+#(
+  parameter int PT_WAYS = 3
+) (
   // CLOCK AND RESET
   input  logic                   clk,
   input  logic                   rst,
@@ -23,6 +25,8 @@ module tme_post_in
   output logic [1:0]             post_skid_valid,
   output logic [1:0][BUCKET_BITS-1:0] post_skid_bucket,
   output logic [1:0][SEQ_BITS-1:0]    post_skid_hseq,
+  input  logic [1:0][PT_WAYS-1:0]     post_skid_freed,
+  output logic [PT_WAYS-1:0]          post_p0_freed,
 
   // WAITING RECEIVES OF THE BUCKET IN P4
   input  logic [BUCKET_BITS-1:0] post_query_bucket,
@@ -34,6 +38,7 @@ module tme_post_in
   input  logic                   post_res_valid,
   input  logic [1:0]             post_res_kind,
   input  post_op_t               post_res_op,
+  input  logic                   post_res_queued,
   input  logic                   post_trig_valid,
   input  logic [BUCKET_BITS-1:0] post_trig_bucket,
 
@@ -148,6 +153,7 @@ module tme_post_in
   // Every receive passes the skid buffer, so that the port reaches only its
   // write enables; a waiting receive keeps its order count.
   post_op_t   skid_q [SKID_DEPTH];
+  logic [PT_WAYS-1:0] skid_freed_q [SKID_DEPTH];   // ways of its bucket freed by later headers
   logic [1:0] skid_count_q;
   logic       skid_wr_q;
   logic       skid_rd_q;
@@ -211,12 +217,16 @@ module tme_post_in
     for (int i = 0; i < SKID_DEPTH; i++) begin
       // a free entry takes the port every cycle; accept only moves the pointer
       if ((skid_count_q != 2'(SKID_DEPTH)) & (skid_wr_q == 1'(i))) begin
-        skid_q[i] <= port_op;
+        skid_q[i]       <= port_op;
+        skid_freed_q[i] <= '0;
       end else begin
-        skid_q[i].hseq <= clamp_seq(skid_q[i].hseq, hdr_seq);
+        skid_q[i].hseq  <= clamp_seq(skid_q[i].hseq, hdr_seq);
+        skid_freed_q[i] <= skid_freed_q[i] | post_skid_freed[i];
       end
     end
   end
+
+  assign post_p0_freed = skid_freed_q[skid_rd_q];
 
   // WAITING QUERY
   logic leaving;          // a waiting receive that pulled or was inserted
@@ -300,7 +310,7 @@ module tme_post_in
     if (rst) begin
       ev_posts_queued <= 1'b0;
     end else begin
-      ev_posts_queued <= append;
+      ev_posts_queued <= append | post_res_queued;
     end
   end
 
