@@ -143,10 +143,13 @@ package tme_ref_pkg;
     message_t msgs[MESSAGES];
     int ux_freed_at[BUCKETS];   // a waiting receive pulled a stored header
     int ux_pulled_at[BUCKETS];  // a posted receive pulled a stored header
+    int ux_claimed[BUCKETS];    // stored headers taken by a held receive, still in their ways
 
     // HOLDS OF THE POST LANE
     int held_uid[$];            // receives held for room, oldest first
     int held_bucket[$];
+    post_t deferred[$];         // held receives whose key hits a stored header, pulled when the hold ends
+    stored_t deferred_entry[$];
     int lane_hold_hi[int];      // receives that a long hold of the post lane may have kept, by uid
     int recent_uid[$];
     int recent_at[$];
@@ -210,6 +213,7 @@ package tme_ref_pkg;
         ux[b].delete();
         ux_freed_at[b] = -1000;
         ux_pulled_at[b] = -1000;
+        ux_claimed[b] = 0;
       end
       for (int m = 0; m < MESSAGES; m++) begin
         msgs[m] = '{state: ST_IDLE, gen: 0, base: 0, bitmap: '0, bytes: 0, mlen: 0, inflight: '0, addr: '0};
@@ -221,6 +225,8 @@ package tme_ref_pkg;
       waiting.delete();
       held_uid.delete();
       held_bucket.delete();
+      deferred.delete();
+      deferred_entry.delete();
       lane_hold_hi.delete();
       recent_uid.delete();
       recent_at.delete();
@@ -378,6 +384,7 @@ package tme_ref_pkg;
         if (ops[i].pkt.t_acc < limit) limit = ops[i].pkt.t_acc;
         break;
       end
+      apply_deferred(limit);
       while (comps.size() > 0 && comps[0].t_end + end_window < limit && !failed) apply_completion(comps[0]);
     endfunction
 
@@ -427,6 +434,17 @@ package tme_ref_pkg;
         held_bucket.push_back(b);
         hit("PI-01 receive held for room in the overflow queue");
         if (trace) $display("TRACE %0d: post %0d held in the skid buffer for room in the overflow queue", now, p.uid);
+      end
+      s = find_stored(b, p.src, p.tag);
+      if (p.held && s >= 0) begin
+        // REQ-PI-01, REQ-MT-08: the lookup of a held receive comes when its hold ends; the header stays in its way
+        // until then, so no later receive takes it
+        hit("PI-01 held receive pulls when its hold ends");
+        deferred.push_back(p);
+        deferred_entry.push_back(ux[b][s]);
+        ux[b].delete(s);
+        ux_claimed[b]++;
+        return;
       end
       if (has_waiting(b)) begin
         // REQ-MT-06: joins the waiting receives of its bucket and is looked up from there
@@ -509,6 +527,43 @@ package tme_ref_pkg;
         waiting[i].t_ref = lo;
         waiting[i].t_ref_hi = hi;
         waiting[i].held = 0;
+      end
+      foreach (deferred[i]) if (deferred[i].uid == uid) begin
+        deferred[i].t_ref = lo;
+        deferred[i].t_ref_hi = hi;
+        deferred[i].held = 0;
+      end
+    endfunction
+
+    // Held receives whose hold surely ended before cycle t pull the header they hit, in posting order
+    function void apply_deferred(int t);
+      while (deferred.size() > 0 && !deferred[0].held && visible_hi(deferred[0]) < t) begin
+        post_t p;
+        stored_t e;
+        p = deferred.pop_front();
+        e = deferred_entry.pop_front();
+        ux_claimed[p.bucket]--;
+        ux_freed_at[p.bucket] = visible_hi(p);
+        if (has_waiting(p.bucket)) begin
+          hit("MT-06 held receive behind waiting receives pulls");
+          cnt[CNT_POSTS_QUEUED]++;
+        end
+        else hit("MT-05 held receive pulls");
+        if (trace) $display("TRACE %0d: held post %0d pulls msg %0d", now, p.uid, e.msg);
+        start_pull(e, p.addr, 1);
+      end
+    endfunction
+
+    // A header between the end of a hold and the latest cycle of that receive's lookup (REQ-PI-01, REQ-MT-08): one of
+    // the pulled message, or a first packet refused or stored by the bucket that the pull frees
+    function void deferred_race(packet_c k, int b);
+      foreach (deferred[i]) begin
+        if (deferred[i].held || k.t_acc < deferred[i].t_ref) continue;
+        if (b < 0 && deferred_entry[i].msg == k.h.msg)
+          race($sformatf("%s of the message that held receive %0d pulls when its hold ends", k.text(), deferred[i].uid));
+        if (deferred[i].bucket == b && ux[b].size() + ux_claimed[b] >= UX_WAYS)
+          race($sformatf("%s stored or refused in bucket %0d as held receive %0d pulls from it", k.text(), b,
+                         deferred[i].uid));
       end
     endfunction
 
@@ -707,6 +762,8 @@ package tme_ref_pkg;
       h = k.h;
       m = h.msg;
       k.processed = 1;
+      apply_deferred(k.t_acc);
+      deferred_race(k, -1);
       if (h.cls == CLS_RESERVED || h.len == 0 || h.len > PACKET_BYTES || h.psn * PACKET_BYTES >= mlen_bytes(h.mlen)) begin
         o = '{action: ACT_DROP, counter: CNT_PROTOCOL_ERRORS, ack: 0, count: 0, resp: 0, rule: "HI-04 protocol error"};
         branch.push_back(o);
@@ -871,10 +928,11 @@ package tme_ref_pkg;
         return;
       end
       cnt[CNT_HDR_DROPPED]++;
-      if (ux[b].size() < UX_WAYS) begin
+      deferred_race(k, b);
+      if (ux[b].size() + ux_claimed[b] < UX_WAYS) begin
         if (k.t_acc - ux_freed_at[b] <= race_cycles)
           race($sformatf("%s stored in bucket %0d while a waiting receive frees an unexpected way", k.text(), b));
-        if (k.t_acc == ux_pulled_at[b] && ux[b].size() == UX_WAYS - 1)
+        if (k.t_acc == ux_pulled_at[b] && ux[b].size() + ux_claimed[b] == UX_WAYS - 1)
           race($sformatf("%s stored or refused in bucket %0d, pulled by a receive of the same cycle (REQ-MT-04)", k.text(), b));
         cnt[CNT_UX_STORED]++;
         emit_restart(KIND_WAIT, h);

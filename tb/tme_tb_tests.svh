@@ -775,6 +775,30 @@
       finish_message(mh);
       wait_cycles(ref_model.race_cycles + 8);
     end
+
+    // TC-OV-08 (REQ-PI-01, REQ-MT-08, REQ-MT-09): a held receive whose key hits a stored header pulls it only when
+    // its hold ends; pulled data of that message accepted during the hold finds the message restarted
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    held = stim.key_in_bucket(244);
+    mh = stim.alloc_msg();
+    stim.key_of[mh] = held;
+    stim.send(stim.make_header(mh, CLS_FIRST, 0, 32, 32, held));
+    drain();
+    if (ref_model.msgs[mh].state != ST_RESTARTED) fail("bench: first packet of bucket 244 not stored");
+    t0 = cyc + 8;
+    stim.post(held, stim.random_addr(), t0, 1);
+    stim.send(stim.make_header(mh, CLS_PULLED, 0, 32, 32, held), t0 + 20, 1);
+    f = t0 + 40;
+    m = stim.alloc_msg();
+    stim.key_of[m].src = ref_model.ptab[240][0].src;
+    stim.key_of[m].tag = ref_model.ptab[240][0].tag;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, stim.key_of[m]), f, 1);
+    drain();
+    if (ref_model.msgs[mh].state != ST_PULLING) fail("bench: held receive did not pull when its hold ended");
+    finish_message(mh);
+    wait_cycles(ref_model.race_cycles + 8);
+
     while (ref_model.waiting.size() > 0 || ref_model.ptab[240].size() > 0) begin
       m = stim.alloc_msg();
       stim.key_of[m].src = ref_model.ptab[240][0].src;
@@ -1121,6 +1145,35 @@
     // restart queue while the receive pulls
     for (int misses = 5; misses <= 7; misses++)
       for (int early = 1; early <= 4; early++) pull_behind_held_header(misses, early);
+
+    // TC-RS-17: pulled data accepted one cycle before its receive, at eight successive header counts; the receive
+    // is younger, so the header lane does not wait for its pull and the decision comes 4 cycles after acceptance
+    for (int count = 0; count < 8; count++) pulled_before_receive(count);
+  endtask
+
+  task automatic pulled_before_receive(int count);
+    key_t k;
+    int m;
+    int t0;
+    packet_c pulled;
+    m = stim.alloc_msg();
+    k = stim.random_key();
+    stim.key_of[m] = k;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
+    drain();
+    repeat ((count - ref_model.cnt[CNT_HDR_ACCEPTED] % 8 + 8) % 8) stim.send(stim.filler_header());
+    drain();
+    t0 = cyc + 8;
+    stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 32, k), t0 - 1, 1);
+    stim.post(k, stim.random_addr(), t0, 1);
+    while (cyc <= t0) @(negedge core_clk);
+    if (ref_model.undecided.size() != 1) fail("bench: pulled data of TC-RS-17 not alone in the header lane");
+    pulled = ref_model.undecided[0];
+    drain();
+    if (pulled.t_dec - pulled.t_acc != 4)
+      fail($sformatf("REQ-MT-09, REQ-HI-03: %s waited for a receive accepted after it, decided after %0d cycles",
+                     pulled.text(), pulled.t_dec - pulled.t_acc));
+    finish_message(m);
   endtask
 
   // Six receives pull stored headers while responses are held, so that the sixth waits in P4 for room in the
