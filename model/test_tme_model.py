@@ -233,6 +233,26 @@ class PostedRules(ModelCase):
             self.assertEqual(sorted(pull["msg"] for pull in result["responses"]["pull"]), [1, 9])
             self.assertEqual(self.counter(result, "PULLS"), 2)
 
+    def test_req_mt_08_held_receive_pulls_when_it_leaves(self):
+        # a receive held for room whose key hits a stored header pulls it when it leaves the skid buffer: pulled
+        # data accepted during the hold is out of state, within the leaving window free, later placed
+        tag = tag_in(61, 0)
+        for distance, reason, free in ((-10, "out_of_state", []), (0, "forward", ["REQ-MT-08"]),
+                                       (4, "forward", ["REQ-MT-08"]), (5, "forward", [])):
+            trace = Trace()
+            held = self.fill_queue(trace)
+            trace.header(held, SRC, tag, 2, 1, CLS_FIRST, 0, 32, 32)
+            trace.post(held + 20, SRC, tag, ADDR + 0xF00000)
+            freeing = held + 60
+            trace.header(freeing, SRC, tag_in(60, WAYS), 1, 1, CLS_FIRST, 0, 32, 32)
+            trace.header(freeing + 8 + distance, SRC, tag, 2, 1, CLS_PULLED, 0, 32, 32)
+            result = trace.run()
+            self.assertEqual(result["errors"], [])
+            self.assertEqual([item["reason"] for item in result["decisions"] if item["msg"] == 2], ["stored", reason],
+                             distance)
+            self.assertEqual([item["rule"] for item in result["free"] if item["rule"] != "REQ-RP-01"], free, distance)
+            self.assertEqual(self.counter(result, "PULLS"), 2)
+
     def test_req_pi_01_inserted_receives_hold_the_post_lane(self):
         for step, refused in ((1, True), (2, False)):
             trace = Trace()

@@ -311,6 +311,7 @@ class Engine:
         self.pulled_at = set()
         self.freed_at = {}
         self.queue_pulls = {}
+        self.held_pulls = {}
         self.dma_free = 0
         self.tail_holds = []
         self.skid = []
@@ -349,6 +350,7 @@ class Engine:
             if stored["key"] == key:
                 del ways[position]
                 msg = stored["msg"]
+                receive["pulled_msg"] = msg
                 self.state[msg] = PULLING
                 self.gen[msg] = stored["gen"]
                 self.record[msg] = Record(receive["addr"])
@@ -475,6 +477,8 @@ class Engine:
         source = "queue" if waiting else "post"
         if self.pull(bucket, receive, end, source):
             self.pulled_at.add((bucket, cycle))
+            if receive.get("room_hold"):
+                self.held_pulls[receive["pulled_msg"]] = cycle
             if waiting:
                 # joins the waiting receives of its bucket and is looked up from there
                 self.count("POSTS_QUEUED")
@@ -542,6 +546,7 @@ class Engine:
         outcome = classify(header, self.state[msg], self.gen[msg], self.record[msg], in_flight)
         self.check_end_race(packet, outcome)
         self.check_queue_pull(packet, outcome, in_flight)
+        self.check_held_pull(packet, outcome, in_flight)
 
         if outcome == "match":
             self.match(packet, cycle)
@@ -743,6 +748,22 @@ class Engine:
         if other != outcome:
             self.free.append({"rule": "REQ-MT-06", "header": header["index"], "cycle": header["accepted"],
                               "note": "%s here, %s if the queue's pull at %d has not ended" % (outcome, other, pulled)})
+
+    def check_held_pull(self, packet, outcome, in_flight):
+        """A header of a message that a receive held for room pulled, before it surely left the skid buffer (REQ-MT-08).
+
+        The model lets the receive leave at the earliest cycle; until the latest one the message may still be restarted.
+        """
+        header = packet["header"]
+        msg = header["msg"]
+        entry = self.held_pulls.get(msg)
+        if entry is None or self.state[msg] != PULLING or header["accepted"] > entry + ROOM_LATE - ROOM_EARLY:
+            return
+        other = classify(header, RESTARTED, self.gen[msg], Record(), in_flight)
+        if other != outcome:
+            self.free.append({"rule": "REQ-MT-08", "header": header["index"], "cycle": header["accepted"],
+                              "note": "%s here, %s if the held receive leaves the skid buffer after %d" %
+                              (outcome, other, entry)})
 
     def check_end_race(self, packet, outcome):
         """A payload end of the same message near this header (REQ-RS-13)."""
