@@ -152,6 +152,16 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
      - ``u_match``
      - receives in the skid buffer, except those held for room in the
        overflow queue
+   * - ``post_skid_freed[1:0]``
+     - ``u_match``
+     - ``u_post_in``
+     - ways of each skid entry's bucket that the header in C4 frees, when
+       that header was accepted after the receive
+   * - ``post_p0_freed``
+     - ``u_post_in``
+     - ``u_match``
+     - ways of the P0 receive's bucket freed by later headers while it was
+       in the skid buffer
    * - ``post_query_bucket[7:0]``, ``post_query_probe``,
        ``post_query_slot[2:0]``
      - ``u_match``
@@ -169,6 +179,11 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
        overflow queue (1), stay waiting (2), or append and look up again (3,
        a new receive that hit while receives of its bucket wait, or that met
        a header stored in its bucket)
+   * - ``post_res_queued``
+     - ``u_match``
+     - ``u_post_in``
+     - registered; the receive inserted in P4 was full in its acceptance
+       order and counts in ``POSTS_QUEUED``
    * - ``post_trig_valid``, ``post_trig_bucket[7:0]``
      - ``u_match``
      - ``u_post_in``
@@ -343,8 +358,23 @@ in the lane however long it is held. Without that, a receive held in P4
 behind a full pull queue while 128 headers passed would look younger than
 its own pulled data, which would then not wait for it.
 
-Match complex to staging
-------------------------
+Fullness in acceptance order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new receive decides in P4 between insert and queue, from the valid flops
+of its bucket, the insert being written and the way that the header in C4
+frees. That is at least four cycles after its acceptance, so the flops can
+already show a way freed by a header accepted after the receive. The
+insert may take such a way, since the queue would admit the receive at
+once, but ``POSTS_QUEUED`` must count the receive (REQ-RG-06). Each stage
+from the skid buffer to P4 therefore keeps a mask of the ways of its bucket
+that a later header freed (``skid_freed_q``, ``p1_freed_q`` to
+``p4_freed_q``), from the C4 clear and the C4 header's order. In P4 the
+mask is added back to the valid bits and a way freed now by an older
+header is taken out. An insert whose bucket is full in that view sets
+``post_res_queued``. Rechecking receives keep the plain view, because the
+way that frees them is the point of the recheck.
+
 Match complex to staging
 ------------------------
 
@@ -526,7 +556,8 @@ Configuration and events
      - posted ingress
    * - 11
      - ``POSTS_QUEUED``
-     - posted ingress (entered the overflow queue)
+     - posted ingress (entered the overflow queue, or inserted in P4 while
+       full in acceptance order)
    * - 12
      - ``PULLS``
      - match (receives that hit a stored header; a PULL repeated for a late

@@ -493,7 +493,10 @@ Posted receive interface (north)
        queue, unless another hold keeps it longer. A receive held in the
        post lane by a full pull queue moves on in the cycle in which a PULL
        leaves the response port. A header of its key does not find a held
-       receive in the posted table (REQ-MT-08).
+       receive in the posted table (REQ-MT-08). A receive held for room
+       looks up the unexpected store only when it leaves the skid buffer,
+       and the header lane never waits for it (REQ-MT-09), because only a
+       decision ends that hold.
    * - REQ-PI-02
      - The receive buffer is taken to hold the whole message; its length is
        not checked.
@@ -661,9 +664,20 @@ flops, behind a two-entry write buffer.
        cycle in which the hold ends: the cycle in which it leaves the skid
        buffer, or in which a PULL frees the pull queue. A header with its key
        accepted while the receive is held always meets it, so the message is
-       pulled, not placed eagerly. A header that hits an older entry, or that
-       is refused by a full unexpected bucket (REQ-MT-04), leaves the receive
-       as it is.
+       pulled, not placed eagerly, unless a header of its key is already
+       stored. A header that hits an older entry, or that is refused by a
+       full unexpected bucket (REQ-MT-04), leaves the receive as it is.
+
+       A receive held for room in the overflow queue whose key hits a stored
+       header pulls that header when its hold ends, and the header stays in
+       its way until then. A header of the stored message accepted while
+       the receive is held finds the message restarted, so pulled data is
+       dropped as out of state and a first packet sent again repeats its
+       RESTART-WAIT (REQ-RS-04). A first packet of another message with the
+       key is stored behind it, or refused when both unexpected ways are
+       valid. A header of the stored message accepted 4 to 8 cycles after
+       the decision that ends the hold, or later while another hold keeps
+       the receive, may find the message restarted or pulling.
    * - REQ-MT-09
      - The header lane stalls as a whole, with its header held in C3, while
        the write buffer has no room for one more header or while the
@@ -861,7 +875,10 @@ ignore writes. The map is in ``doc/interface.rst``.
        overflow queue (REQ-MT-06). A PULL sent again (REQ-RS-04) is not
        counted. ``POSTS_QUEUED`` counts every receive that enters the overflow
        queue, also one that joins waiting receives of its bucket after its
-       lookup hit. A receive that meets a header never enters the queue, even
+       lookup hit. Fullness is that of the bucket in acceptance order: a
+       receive whose bucket is full counts even when a way freed by a header
+       accepted in its cycle or later takes it at once, as the queue would
+       (REQ-MT-06). A receive that meets a header never enters the queue, even
        when its bucket is full, so it counts in ``PULLS`` alone, and the
        header it meets counts in ``UX_STORED`` and sends its RESTART-WAIT.
 
