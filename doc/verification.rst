@@ -28,11 +28,9 @@ The vectors hold two sets, ``directed`` (58 headers, 27 receives, one core
 reset) and ``random`` (236 headers, 97 receives), with the model's
 decisions, DMA beats, responses and counters. ``+test=vectors`` (TC-VC-01,
 TC-VC-02) drives their inputs and fails at the first output that differs,
-naming its kind and index. On the RTL of commit f530fc4 every decision
+naming its kind and index. On the RTL of commit 1e0eed2 every decision
 (294), DMA beat (528), ACK (189), restart (57) and PULL (35) of both sets
-equals the model's, and so do the directed set's counters. The random set's
-``POSTS_QUEUED`` reads 1 where the model counts 2, so the run fails and is
-listed in ``signoff/pending``.
+equals the model's, and so do the 16 counters of each set.
 
 The comparison was seen to fail on a changed vector. We copied the vectors
 and raised the count of one expected ACK from 96 to 97 (line 8 of
@@ -60,13 +58,18 @@ bench's reference was read as well, and the specification decided:
   payload end let two ACKs of different sources swap under REQ-RP-01).
   The model now lists these as free, the generator leaves them out, and
   the vectors were written again.
-* The RTL disagrees with the specification in three places, which the
+* The RTL disagreed with the specification in three places, which the
   model and the bench's reference agree on. A receive accepted into a
   full bucket two cycles before a first packet that frees a way of that
-  bucket is inserted without entering the overflow queue, so
-  ``POSTS_QUEUED`` counts one less (REQ-MT-01, REQ-RG-06; receive 40 and
-  header 68 of the committed random set; seed 13 reads one less as
-  well). With the model of
+  bucket was inserted without entering the overflow queue, so
+  ``POSTS_QUEUED`` counted one less (REQ-MT-01, REQ-RG-06; receive 40 and
+  header 68 of the committed random set, and receive 16 with header 18
+  of the same cycle at seed 13). The receive judged its bucket in P4,
+  where the C4 clear of the later header (receive 40) or the valid flops
+  it had already cleared (seed 13) showed a free way. Commit 1e0eed2
+  counts a receive whose bucket is full in acceptance order and lets it
+  take the freed way, as the queue would admit it at once, and both sets
+  now pass. With the model of
   commit 74b6fdb, seed 5 gives a first packet accepted 10 cycles after the
   header that freed the way for the waiting receive of its key, which the
   RTL stores and lets the receive pull instead of hitting it (REQ-MT-06;
@@ -75,6 +78,9 @@ bench's reference was read as well, and the specification decided:
   stored header of its bucket, where only a receive of the same cycle
   leaves the refusal free (REQ-MT-04; random header 182 at vector cycle
   1090, receive 65 at 1089, restart 45).
+  The sets that the present generator writes for seeds 5, 7 and 13 pass on
+  the RTL of commit 1e0eed2; the cases of seeds 5 and 7 above are not in
+  them, and those two disagreements were not traced further.
 
 Regression over seeds
 ---------------------
@@ -137,7 +143,7 @@ Function
      - every run (one decision per accepted header, in order)
      -
    * - REQ-HI-03
-     - every run (``FIGURE decision_cycles``)
+     - every run (``FIGURE decision_cycles``), TC-RS-17
      - sign-off goal ``bench_max_decision_cycles``
    * - REQ-HI-04
      - TC-RS-05
@@ -149,8 +155,8 @@ Function
      - TC-ST-01 to TC-ST-06, TC-ST-09
      -
    * - REQ-PI-01
-     - TC-OV-05, TC-OV-07, TC-BP-05, TC-MT-10, TC-RS-10, TC-RS-12 to
-       TC-RS-16
+     - TC-OV-05, TC-OV-07, TC-OV-08, TC-BP-05, TC-MT-10, TC-RS-10,
+       TC-RS-12 to TC-RS-16
      - model ``test_req_pi_01_*``
    * - REQ-PI-02
      - TC-WL-01 (addresses only)
@@ -180,10 +186,10 @@ Function
      - TC-OV-04
      - model ``test_req_mt_07_*``
    * - REQ-MT-08
-     - TC-MT-05, TC-MT-09, TC-OV-07
+     - TC-MT-05, TC-MT-09, TC-OV-07, TC-OV-08
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
-     - TC-BP-02, TC-BP-04, TC-BP-06, TC-RS-10, TC-RS-12 to TC-RS-16
+     - TC-BP-02, TC-BP-04, TC-BP-06, TC-RS-10, TC-RS-12 to TC-RS-17
      -
    * - REQ-MT-10
      - TC-WL-02, TC-WL-03 (``FIGURE headers_per_cycle``)
@@ -213,7 +219,7 @@ Function
      - TC-RG-03 (the seed is written while the tables are empty)
      -
    * - REQ-RG-06
-     - TC-MT-09, every run (counters at the end)
+     - TC-MT-09, TC-VC-02, every run (counters at the end)
      - model ``test_req_rg_06_*``
 
 Every run also checks that no control output is unknown once the reset has
@@ -223,7 +229,8 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks rerun every bench run on the RTL. The
-figures below are those of the testbench and RTL of commit 6b25678.
+figures below are those of the RTL of commit 1e0eed2 and the testbench of
+commit a90b7cb.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +240,13 @@ figures below are those of the testbench and RTL of commit 6b25678.
      - Result
    * - coverage, lines
      - 90%
-     - 99.5% (1266 of 1272)
+     - 99.5% (1292 of 1298)
    * - coverage, branches
      - 90%
-     - 99.7% (577 of 579)
+     - 99.7% (585 of 587)
    * - mutants, all
      - 26 of 30
-     - 29 of 30 (one more proved equivalent, one set aside as a clock-gate
+     - 30 of 30 (one more proved equivalent, one set aside as a clock-gate
        test pin)
    * - mutants, control
      - 14 of 20
@@ -261,13 +268,19 @@ retransmission of its first packet is read) and the last TC-RS-10 loop (the
 insert count during a pull wait). TC-RS-03, TC-RS-07, TC-RS-08, TC-OV-03 and
 TC-BP-06 were extended or added for branches that no run reached.
 
-One mutant survives: bit 2 of the C2 header's order count stuck at 1 in the
-compare that starts the pull wait. Older receives stay older, because a
-held receive's count is at most 64 below the current one. A receive
-accepted up to four headers after the header is taken as older, which holds
-the header in C3 for one cycle before the C3 compare releases it. That
-receive can't pull while the header is before C4, so only the cycle of the
-decision moves, and no run checks that cycle for pulled data.
+The last survivor was bit 2 of the C2 header's order count stuck at 1 in
+the compare that starts the pull wait, against the first skid entry. A
+receive accepted up to four headers after the header is then taken as
+older, and the header waits in C3 for one cycle before the C3 compare
+releases it. That receive can't pull while the header is before C4, so
+every outcome stays the same and only the decision comes a cycle late. The
+cycle is not free. REQ-MT-09 lets the header lane wait only for a receive
+accepted no later than the header, and REQ-HI-03 then fixes the decision 4
+cycles after acceptance. TC-RS-17 offers pulled data one cycle before a
+receive of its message, at eight successive header counts so that both skid
+entries meet a count with bit 2 clear, and requires that decision cycle. It
+fails on the mutant, built by hand in a copy of the RTL, in ``+test=messages``
+(``decided after 5 cycles``), and sign-off's mutant run now catches it.
 
 Implementation
 --------------
