@@ -317,6 +317,9 @@ set m6_offset [expr {$vdd_strap_offset - $core_y0}]
 set m6_spacing [expr {$vss_strap_offset - $vdd_strap_offset - $m6_strap_width}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_spacing -pitch $strap_pitch \
     -offset $m6_offset -starts_with POWER
+set edge_strap_y [expr {$core_y1 - $edge_strap_inset}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $strap_pitch -nets VSS \
+    -offset [expr {$edge_strap_y - $core_y0}] -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -369,6 +372,7 @@ foreach net_name {VDD VSS} {
         set y [expr {($y_low + $y_high) / 2.0}]
         set steps [expr {($y - $strap_offset) / $strap_pitch}]
         if {abs($steps - round($steps)) > 1e-6} {
+            if {$net_name eq "VSS" && abs($y - $edge_strap_y) < 1e-3} continue
             error "floorplan: $net_name strap on M6 at y = $y um is not under the top's M8 strap"
         }
         for {set x [expr {$x_low + $landing_pitch / 2.0}]} {$x < $x_high - 1.0} {set x [expr {$x + $pitch}]} {

@@ -59,6 +59,9 @@ set strap_pitch 21.6
 set vdd_strap_offset 5.4
 set vss_strap_offset 16.2
 set m6_strap_width 0.544
+# The top's next VSS strap (145.8 um) lies beyond the die, so the rows above the last one are fed from below
+# alone. A VSS strap along the top edge of the core ties the M5 straps there and gets no supply pin.
+set edge_strap_inset 0.81
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
