@@ -9,6 +9,9 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 PLACED_DEF := $(BUILD)/6_place.def
 FINAL_DEF := $(BUILD)/final.def
 FINAL_GDS := $(BUILD)/final.gds
+# The ECO stage's fix list is written from the routed stage's report, or from sign-off's report.json when given
+ECO_REPORT ?= $(BUILD)/reports/9_route_violations.txt
+ECO_FIXES := $(BUILD)/10_eco_fixes.txt
 PYTHON_EXE ?= python3
 PICTURE := doc/images/tme_placed.png
 ROUTED_PICTURE := doc/images/tme_routed.png
@@ -22,7 +25,7 @@ export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route gds signoff signoff_timing early picture placed_checks checks skew instances clean FORCE
+.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks skew instances clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -33,6 +36,7 @@ place: $(BUILD)/6_place.odb
 cts: $(BUILD)/7_cts.odb
 global_route: $(BUILD)/8_global_route.odb
 route: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
 gds: $(FINAL_GDS)
 
 # STAGES
@@ -82,14 +86,25 @@ $(BUILD)/8_global_route.odb: LOG = $(BUILD)/logs/8_global_route.log
 
 $(BUILD)/9_route.odb: $(BUILD)/8_global_route.odb FORCE
 	@$(STAMP) $(BUILD)/9_route.stamp --in flow/9_detail_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SDC_HELPER) $< \
-	    --word "$(PNR_VERSION)" --out $@ $(FINAL_DEF) -- $(PNR_RUN) flow/9_detail_route.tcl
+	    --word "$(PNR_VERSION)" --out $@ $(BUILD)/9_route.def $(BUILD)/reports/9_route_violations.txt \
+	    -- $(PNR_RUN) flow/9_detail_route.tcl
 $(BUILD)/9_route.odb: LOG = $(BUILD)/logs/9_route.log
 
-$(FINAL_DEF): $(BUILD)/9_route.odb
+# Runs after every route; with an empty fix list the routed layout passes through unchanged
+$(ECO_FIXES): $(BUILD)/9_route.odb FORCE
+	@$(STAMP) $(BUILD)/10_eco_fixes.stamp --in scripts/eco_fixes.py flow/settings.tcl $(ECO_REPORT) --out $@ -- \
+	    "python3 scripts/eco_fixes.py $(ECO_REPORT) -o $@"
+
+$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(ECO_FIXES) FORCE
+	@$(STAMP) $(BUILD)/10_eco.stamp --in flow/10_eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SDC_HELPER) $< $(ECO_FIXES) \
+	    --word "$(PNR_VERSION)" --out $@ $(FINAL_DEF) -- ECO_FIXES=$(ECO_FIXES) $(PNR_RUN) flow/10_eco.tcl
+$(BUILD)/10_eco.odb: LOG = $(BUILD)/logs/10_eco.log
+
+$(FINAL_DEF): $(BUILD)/10_eco.odb
 
 $(FINAL_GDS): $(FINAL_DEF) FORCE
-	@$(STAMP) $(BUILD)/10_gds.stamp --in flow/10_gds.py $< --out $@ -- \
-	    "$(PYTHON_EXE) flow/10_gds.py $< $@ 2>&1 | tee $(BUILD)/logs/10_gds.log"
+	@$(STAMP) $(BUILD)/11_gds.stamp --in flow/11_gds.py $< --out $@ -- \
+	    "$(PYTHON_EXE) flow/11_gds.py $< $@ 2>&1 | tee $(BUILD)/logs/11_gds.log"
 
 # CHECKS AND VIEWS
 early: $(PLACED_DEF)

@@ -35,7 +35,7 @@ if {$antennas} {
 
 # The database and DEF are written before extraction, which drops the router's patches
 write_db $build_dir/9_route.odb
-write_def $build_dir/final.def
+write_def $build_dir/9_route.def
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -43,3 +43,4 @@ write_stage_report 9_route
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/9_paths.txt
 report_checks -path_delay min -group_path_count 10 -scenes fast -digits 1 > $report_dir/9_hold.txt
 report_worst_slack -min
+write_fix_report $report_dir/9_route_violations.txt 0.0 $routed_hold_margin

@@ -330,3 +330,56 @@ proc write_stage_report {stage} {
     close $out
     puts [exec cat $::report_dir/$stage.txt]
 }
+
+# FIX REPORT
+# Setup and hold endpoints below their margins, slew and load over their limits, one line each, with the driver
+# of the net; the ECO stage's fix list is written from it, so the report ends with its counts.
+proc net_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return "" }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] { return $driver }
+    return ""
+}
+
+proc driver_fields {pin} {
+    set driver [net_driver $pin]
+    if {$driver eq ""} { return "- -" }
+    set cell [get_cells -of_objects $driver]
+    return "[get_full_name $cell] [get_property $cell ref_name]"
+}
+
+proc write_fix_report {file setup_margin hold_margin} {
+    set out [open $file w]
+    puts $out "margins setup $setup_margin hold $hold_margin"
+    set counts [dict create setup 0 hold 0 slew 0 cap 0]
+    foreach {kind delay margin} [list setup max $setup_margin hold min $hold_margin] {
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+                          -slack_max $margin -sort_by_slack] {
+            set end [get_property $path endpoint]
+            puts $out [format "%s %s %.1f %s" $kind [get_full_name $end] [get_property $path slack] [driver_fields $end]]
+            dict incr counts $kind
+        }
+    }
+
+    # The timer's limit table is read line by line; a line of another form stops the report
+    with_output_to_variable text {
+        with_scan_enable_free report_check_types -max_slew -max_capacitance -violators -digits 2
+    }
+    set kind ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*$|^-+$|^\s*Pin\s+Limit\s} $line]} continue
+        if {$line eq "max slew"} { set kind slew; continue }
+        if {$line eq "max capacitance"} { set kind cap; continue }
+        if {$kind ne "" && [regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> name limit value]} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq ""} { set pin [get_ports [string map {[ \\[ ] \\]} $name]] }
+            puts $out "$kind $name $value $limit [driver_fields $pin]"
+            dict incr counts $kind
+            continue
+        }
+        close $out
+        error "fix report: unread line in the limit report: $line"
+    }
+    puts $out "end setup [dict get $counts setup] hold [dict get $counts hold] slew [dict get $counts slew] cap [dict get $counts cap]"
+    close $out
+}

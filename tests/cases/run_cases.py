@@ -34,6 +34,9 @@ CASES = (
     ("trunk_pass.def", ["check_clock_trunks.py", "--clock", "core_clk"], 0, "clock_trunk_below_M6_um 0"),
     ("trunk_fail.def", ["check_clock_trunks.py", "--clock", "core_clk"], 1, "VIOLATION root_net M4"),
     ("truncated.def", ["check_utilization.py"], 1, "ERROR"),
+    ("eco_report_planted.txt", ["eco_fixes.py", "-o", "build/flow/cases/eco_fixes.txt"], 0, "3 fixes written"),
+    ("eco_report_unparsed.txt", ["eco_fixes.py", "-o", "build/flow/cases/eco_fixes.txt"], 1, "unparsed line"),
+    ("eco_report_cut.txt", ["eco_fixes.py", "-o", "build/flow/cases/eco_fixes.txt"], 1, "no end line"),
 )
 
 

@@ -68,5 +68,5 @@ def main(def_file, gds_file):
 
 if __name__ == "__main__":
     if len(sys.argv) != 3:
-        sys.exit("usage: 10_gds.py FINAL_DEF OUT_GDS")
+        sys.exit("usage: 11_gds.py FINAL_DEF OUT_GDS")
     main(sys.argv[1], sys.argv[2])
