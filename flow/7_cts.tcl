@@ -64,17 +64,6 @@ proc leaf_driver {net} {
     return ""
 }
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-
-# A leaf buffer draws the largest switching current of its rows. On the macros' clock pins the top rows held
-# them 14 um from the last ground strap (VSS drop 2.02% at sign-off), so each stands on the ground strap
-# nearest below its pin instead.
-proc ground_strap_below {y} {
-    set strap [expr {floor((double($y) / $::dbu - $::vss_strap_offset) / $::strap_pitch)}]
-    if {$strap < 0} { return $y }
-    expr {round(($::vss_strap_offset + $strap * $::strap_pitch) * $::dbu)}
-}
-
 set index 0
 foreach entry $macro_clocks {
     lassign $entry iterm former
@@ -97,7 +86,7 @@ foreach entry $macro_clocks {
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
     incr index
-    $buffer setLocation $pin_x [ground_strap_below $pin_y]
+    $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     foreach pin [$buffer getITerms] {
         if {[$pin isInputSignal]} { $pin connect $feed }
@@ -121,7 +110,7 @@ repair_timing -setup -max_passes 4
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALISATION
-# The macros' leaf buffers stand off the row grid until here
+# The macros' leaf buffers stand on their pins until here
 detailed_placement
 check_placement -verbose
 
