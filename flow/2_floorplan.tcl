@@ -328,7 +328,8 @@ define_pdn_grid -name rams -voltage_domains CORE -macro -cells $ram_master_name 
 add_pdn_connect -grid rams -layers {M4 M5}
 # A register file draws about 6 mW on 8.4 um, where one pair of core straps dropped over 4%: it gets straps of
 # its own, clear of both edges, so that its pin edge keeps its M5 tracks
-define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_master_name -halo $halo
+set regfile_halo [lrepeat 4 $regfile_grid_halo]
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_master_name -halo $regfile_halo
 add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing $regfile_strap_spacing \
     -pitch $regfile_strap_pitch -offset $regfile_strap_offset -number_of_straps $regfile_strap_count
 add_pdn_connect -grid regfiles -layers {M4 M5}

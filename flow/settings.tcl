@@ -74,6 +74,9 @@ set regfile_strap_pitch 0.96
 set regfile_strap_spacing 0.264
 set regfile_strap_offset 1.06
 set regfile_strap_count 7
+# The core's straps stop at this distance from a register file, a little inside its row halo, so that the
+# ground strap nearest each pin edge still runs through the pin channel beside the macros' leaf buffers
+set regfile_grid_halo 1.0
 set landing_length 1.728
 # Four landings in each 10.8 um: at one in 10.8 um, those beside the register files carried 7.5 mA each
 set landing_pitch 2.7
