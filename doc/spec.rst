@@ -744,6 +744,29 @@ straps at y = 16.2 um + 21.6 um k from the block's origin. The block's M6
 straps lie directly under them, and its supply pins are minimum-width M7
 landings on unreserved M7 tracks over each M6 strap.
 
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails follow the rows, and M5 straps (0.12 um, a VDD and VSS pair
+every 5.4 um) join them to the M6 straps. The last VSS strap of the top over
+the block is at y = 124.2 um, and the next one (145.8 um) lies beyond the die,
+so the top 16 um of rows reach ground only down the M5 straps. The top rows'
+VDD comes from the strap at 135.0 um. We therefore add:
+
+* a VSS strap on M6 along the top edge of the core (y = 139.59 um), fed by
+  every M5 ground strap that crosses it. It has no M7 landing and is no
+  supply pin, because no strap of the top lies over it.
+* a ground strap through every register-file pin channel, 1.16 um from
+  its east pin edge. The core's M5 straps stop 1.0 um from a register file
+  (its rows stop at 1.08 um), so this strap is kept. Without it the macros'
+  leaf buffers at the east pin edge of the resume channel reached ground
+  over 4.9 um of M2 rail to the channel's only ground strap, and VSS
+  dropped 2.17% there.
+
+With this grid the drop limit holds with every macro's clock leaf buffer on
+its own clock pin, which puts those of the north row and the resume pair in
+the top rows. Later cells in the top rows therefore need no placement rule.
+
 Macros
 ~~~~~~
 
@@ -847,6 +870,39 @@ Pins
      - ``rsp_*`` and ``dma_*``, between the resume pair and the staging pairs
    * - South
      - ``ahb_*``, ``core_clk``, ``fab_clk``, resets, ``scan_*``
+
+Layout flow
+~~~~~~~~~~~
+
+One script a stage in ``flow/``, run by make, each from the checkpoint of the
+stage before: floorplan with the power grid, scan swap, global placement,
+scan stitch, detailed placement, clock trees, global route, detailed route
+with fill, the ECO stage and GDS. A stage reruns only when the content of
+its inputs changes.
+
+The ECO stage (``flow/10_eco.tcl``) runs after every route, on the routed
+database. ``scripts/eco_fixes.py`` turns a report into its fix list. By
+default that is the routed stage's ``9_route_violations.txt``, which lists
+setup endpoints below 0 ps, hold endpoints below the routed hold margin
+(16 ps) and pins over their slew or load limit; ``ECO_REPORT`` names another
+report in that form. The parser stops on any line that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report line
+     - Fix
+   * - setup endpoint, or slew or load over the limit
+     - the net's driver one drive step up, or at the largest drive the same
+       cell in LVT
+   * - hold endpoint
+     - an ``HB1xp67`` delay cell in front of the endpoint's pin
+
+The stage resizes and inserts the cells, legalises them with every other
+cell locked, removes the wires of each net on an edited cell and routes
+them again incrementally, then fills and writes ``10_eco.odb`` and
+``final.def``. With an empty fix list it writes the routed database again
+and stops if ``final.def`` differs from ``9_route.def``.
 
 Estimates for the first layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

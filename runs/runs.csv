@@ -19,3 +19,6 @@ pin_track_inward,772acfa@817da12,9_detail_route,19.7,0.0,16.9,0,0,12759.5,tracks
 port_nets_kept,7a4fa69@817da12,gds,25.5,0.0,17.1,0,0,12739.7,port nets kept from repair; sign-off setup +35.5 ps hold +14.8 ps; electrical 13 of 13; IR VDD 1.04% VSS 1.76% at a macro clock buffer in the top row; 83.4 mW; 9533 hold buffers
 third_signoff,e74c831@f530fc4,signoff,39.7,0.0,12.1,0,0,12840.8,whole sign-off on the RTL with both resume fixes: 28 checks pass with faults 18 of 18; ir fails at VSS 2.02% (14.1 mV) at the macro leaf buffers of the resume pair in the top row; bench of 45fada1
 ground_strap_leaves,e34cc2c@f530fc4,gds,61.5,0.0,14.5,0,0,12840.2,macro leaf buffers on the ground strap below their pins; sign-off slack electrical power ir pass (--only): IR VDD 1.36% VSS 1.32%; 83.0 mW; layout identical at 4 and 8 threads
+top_edge_strap,6d4dd7d+@f530fc4,gds,29.1,0.0,16.2,0,0,12772.7,VSS strap on M6 along the top edge (no pin); leaf buffers back on their pins; sign-off ir fails VSS 2.17% (15.2 mV) at clkbuf_macro_5 in the resume pin channel; VDD 1.09%; 83.1 mW
+eco_planted,0b054bf+@f530fc4,10_eco,26.6,0.0,16.4,0,0,12772.8,ECO stage on top_edge_strap from a planted report (setup margin 36 ps, hold 16.4 ps): two cells resized and one HB1xp67; 9 nets rerouted clean; make checks pass; counter[62] +33.7 -> +48.1 ps; counter[63] +29.1 -> +26.6 ps; c4_rule_q[1]/SI hold +16.2 -> +31.3 ps
+channel_ground_strap,60924da@f530fc4,gds,43.1,0.0,17.1,0,0,12882.6,core straps stop 1.0 um from the register files so a ground strap runs through each pin channel; empty ECO list (final.def equal to 9_route.def); sign-off ir power slack electrical pass: VDD 1.21% VSS 1.70% (at a core clock buffer); setup +42.3 ps hold +16.2 ps; 83.2 mW; lvs passes
