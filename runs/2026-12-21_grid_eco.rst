@@ -129,9 +129,11 @@ Not checked
 -----------
 
 * The whole sign-off, on any of these layouts.
-* DRC of the final GDS (``--only drc,lvs --out build/so_drc``): LVS passed
-  7 of 7, and DRC had not finished when this record was written. The
-  routers' own checks found no marker after the route and after the ECO.
+* DRC of the final GDS (``--only drc,lvs --out build/so_drc``, one core):
+  LVS passed 7 of 7, and DRC was stopped after 27 of its 69 windows, so it
+  gave no verdict. Those windows hold 5,486 raw V5.M6.AUX.2 markers, which
+  were not compared with the stock block's classes. The router's own
+  checks found no marker after the route and after the ECO.
 * Sign-off slack and electrical of ``top_edge_strap`` and of the ECO
   layout; the latter was judged by the flow's extracted timing only.
 * ``scripts/eco_fixes.py`` reads the routed stage's report only. Sign-off's
