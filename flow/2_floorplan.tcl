@@ -317,6 +317,9 @@ set m6_offset [expr {$vdd_strap_offset - $core_y0}]
 set m6_spacing [expr {$vss_strap_offset - $vdd_strap_offset - $m6_strap_width}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_spacing -pitch $strap_pitch \
     -offset $m6_offset -starts_with POWER
+set edge_strap_y [expr {$core_y1 - $edge_strap_inset}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $strap_pitch -nets VSS \
+    -offset [expr {$edge_strap_y - $core_y0}] -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -325,7 +328,8 @@ define_pdn_grid -name rams -voltage_domains CORE -macro -cells $ram_master_name 
 add_pdn_connect -grid rams -layers {M4 M5}
 # A register file draws about 6 mW on 8.4 um, where one pair of core straps dropped over 4%: it gets straps of
 # its own, clear of both edges, so that its pin edge keeps its M5 tracks
-define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_master_name -halo $halo
+set regfile_halo [lrepeat 4 $regfile_grid_halo]
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_master_name -halo $regfile_halo
 add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing $regfile_strap_spacing \
     -pitch $regfile_strap_pitch -offset $regfile_strap_offset -number_of_straps $regfile_strap_count
 add_pdn_connect -grid regfiles -layers {M4 M5}
@@ -369,6 +373,7 @@ foreach net_name {VDD VSS} {
         set y [expr {($y_low + $y_high) / 2.0}]
         set steps [expr {($y - $strap_offset) / $strap_pitch}]
         if {abs($steps - round($steps)) > 1e-6} {
+            if {$net_name eq "VSS" && abs($y - $edge_strap_y) < 1e-3} continue
             error "floorplan: $net_name strap on M6 at y = $y um is not under the top's M8 strap"
         }
         for {set x [expr {$x_low + $landing_pitch / 2.0}]} {$x < $x_high - 1.0} {set x [expr {$x + $pitch}]} {

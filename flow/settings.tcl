@@ -59,6 +59,9 @@ set strap_pitch 21.6
 set vdd_strap_offset 5.4
 set vss_strap_offset 16.2
 set m6_strap_width 0.544
+# The top's next VSS strap (145.8 um) lies beyond the die, so the rows above the last one are fed from below
+# alone. A VSS strap along the top edge of the core ties the M5 straps there and gets no supply pin.
+set edge_strap_inset 0.81
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
@@ -71,6 +74,9 @@ set regfile_strap_pitch 0.96
 set regfile_strap_spacing 0.264
 set regfile_strap_offset 1.06
 set regfile_strap_count 7
+# The core's straps stop at this distance from a register file, a little inside its row halo, so that the
+# ground strap nearest each pin edge still runs through the pin channel beside the macros' leaf buffers
+set regfile_grid_halo 1.0
 set landing_length 1.728
 # Four landings in each 10.8 um: at one in 10.8 um, those beside the register files carried 7.5 mA each
 set landing_pitch 2.7

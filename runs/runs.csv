@@ -23,3 +23,6 @@ gate_group_rows,a683d89+@f530fc4,8_global_route,14.7,0.0,,0,,12347.4,chains kept
 gate_group_chains,3da01ac@f530fc4,gds,47.6,0.0,19.0,0,0,12479.2,chains kept by clock gate (ungated flops by 10.8 um square); router figures on extracted wires; 4206 hold buffers (1489 on scan inputs); routed repair padded ends that met the margin (1535 buffers for 61 failing ends)
 measured_hold_margins,3cb0acf@f530fc4,gds,46.1,0.0,12.9,0,0,12381.6,hold repair without padding; margins 18.5 and 17 ps from measured gaps; sign-off slack electrical ir pass (--only): IR VDD 1.76% VSS 1.34%; 2490 hold buffers (799 on scan inputs); 71340 standard cells; netsim 24 of 24 chains
 post_tree_order,72cd8a2+@f530fc4,gds,16.0,0.0,17.1,0,0,12385.4,chains restitched behind the tree by clock buffer and arrival in windows of four groups; 2280 hold buffers (564 on scan inputs); router setup fell on a u_resume path; not kept
+top_edge_strap,6d4dd7d+@f530fc4,gds,29.1,0.0,16.2,0,0,12772.7,VSS strap on M6 along the top edge (no pin); leaf buffers back on their pins; sign-off ir fails VSS 2.17% (15.2 mV) at clkbuf_macro_5 in the resume pin channel; VDD 1.09%; 83.1 mW
+eco_planted,0b054bf+@f530fc4,10_eco,26.6,0.0,16.4,0,0,12772.8,ECO stage on top_edge_strap from a planted report (setup margin 36 ps, hold 16.4 ps): two cells resized and one HB1xp67; 9 nets rerouted clean; make checks pass; counter[62] +33.7 -> +48.1 ps; counter[63] +29.1 -> +26.6 ps; c4_rule_q[1]/SI hold +16.2 -> +31.3 ps
+channel_ground_strap,60924da@f530fc4,gds,43.1,0.0,17.1,0,0,12882.6,core straps stop 1.0 um from the register files so a ground strap runs through each pin channel; empty ECO list (final.def equal to 9_route.def); sign-off ir power slack electrical pass: VDD 1.21% VSS 1.70% (at a core clock buffer); setup +42.3 ps hold +16.2 ps; 83.2 mW; lvs passes
