@@ -30,7 +30,7 @@ First review of the plan
        lanes; an in-flight key equal to a following one enters its select as
        the youngest candidate.
      - TC-MT-02, TC-MT-08
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - DR-02
      - A drop rewound the staging write pointer to the commit pointer and
        threw away a later forwarded packet's beats under DMA back-pressure.
@@ -38,7 +38,7 @@ First review of the plan
      - Packet ranges paired in order with decisions; a drop frees only its
        own range; 16 DMA commands.
      - TC-ST-01, TC-ST-02
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - DR-03
      - A header miss wrote the single-port unexpected macro in C4 while a
        posted receive read it in C2.
@@ -46,14 +46,14 @@ First review of the plan
      - Two-entry write buffer, written in a cycle whose post lane reads
        nothing; posts compare with the buffered entries.
      - TC-MT-03
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - DR-04
      - A posted receive that hits a stored header took a header slot:
        0.75 headers a cycle with such a post every fourth cycle.
      - medium
      - Post lane beside the header lane; only inserts take a header slot.
      - TC-WL-03 (``headers_per_cycle``)
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - DR-05
      - A post to a full bucket could not be held past the port, and stalling
        ``post_ready`` blocked posts of other buckets into a deadlock.
@@ -61,7 +61,7 @@ First review of the plan
      - Fullness decided before entry; overflow queue in posting order; other
        buckets pass.
      - TC-OV-01, TC-OV-02
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - DR-06
      - Bitmap, bytes placed and ACK written at the decision: an errored 4 KB
        packet was acknowledged with 2 KB missing.
@@ -69,7 +69,7 @@ First review of the plan
      - Bitmap, bytes and ACK only after a good end; packets in flight in
        flops.
      - TC-ST-03, TC-ST-04
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - DR-07
      - ``fab_rst_n`` alone tore a configuration word; ``core_rst_n`` alone
        stalled the fabric.
@@ -77,14 +77,14 @@ First review of the plan
      - Cross-synchronised resets; handshakes return to idle; held data loads
        at request start; ERROR response during core reset.
      - TC-RG-03, TC-RG-04, TC-RG-07
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - DR-08
      - Resume records in macros without reset: a continuation after a core
        reset wrote into a reclaimed buffer.
      - high
      - Message state in flops with reset; an idle message ignores the macro.
      - TC-RG-06, TC-RD-02
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - DR-09
      - Staging macros under the posted row left 7.4 um for the select logic
        and blocked M4.
@@ -100,7 +100,7 @@ First review of the plan
      - M6 straps under the top's M8 straps; M7 only as landings; IR fed at
        the landings.
      - sign-off ``ir`` fed at the landings; ``scripts/check_m7_tracks.py``
-     - M7 check passes; IR 4.1% and 6.1% in the run of 19:43; 1.08% and 1.97% in the run of 20:49, after register-file straps and denser landings (``runs/2026-12-20_first_signoff.rst``)
+     - M7 check passes; IR 4.1% and 6.1% in the first whole sign-off (``runs/2026-12-20_first_signoff.rst``); 1.08% and 1.97% in ``second_signoff``, after register-file straps and denser landings; 1.20% and 1.24% in ``fourth_signoff``
    * - DR-11
      - The outline was sized before scan: a 52% start became 58%.
      - medium
@@ -113,7 +113,7 @@ First review of the plan
      - ``hdr_dec_valid`` and ``hdr_dec_drop``; ``decision_cycles`` at the
        ports.
      - every bench run
-     - pass (whole sign-off run of 20:49): ``decision_cycles`` 4 uncontended, 5 at most
+     - pass (``fourth_signoff``; first in ``second_signoff``): ``decision_cycles`` 4 uncontended
 
 Second review of the plan
 -------------------------
@@ -137,7 +137,7 @@ Second review of the plan
        header key is compared with it; on a match the insert is cancelled
        and the lookup repeated (REQ-MT-08).
      - TC-MT-05
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - SR-2
      - No state ended a message. A retransmission after a lost ACK either
        matched a second receive or was dropped with no ACK, and the message
@@ -147,7 +147,7 @@ Second review of the plan
        header and the message state; only a first packet of a new generation
        is matched (REQ-RS-01, REQ-RS-05).
      - TC-RS-01, TC-RS-07, TC-RS-08
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - SR-3
      - Completions read-modify-wrote ``u_rs_lo`` with no read port of their
        own, so two completions lost a bit, and a duplicate racing its
@@ -157,7 +157,7 @@ Second review of the plan
        updated by completions and checked in C3, and written back when its
        last packet ends.
      - TC-RS-04, TC-RS-09, TC-BP-04
-     - pass: TC-RS-04, TC-RS-09 and TC-BP-04 (whole sign-off run of 2026-12-21 01:26)
+     - pass: TC-RS-04, TC-RS-09 and TC-BP-04 (``third_signoff``, ``fourth_signoff``)
    * - SR-4
      - A message refused by a full unexpected bucket had no state: either the
        retry was dropped as a late original or late originals were placed.
@@ -166,7 +166,7 @@ Second review of the plan
        generation is matched; older packets are dropped (REQ-MT-04,
        REQ-RS-06).
      - TC-OV-04
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - SR-5
      - A receive waiting in the overflow queue never met a header that
        arrived while it waited, and the connection hung.
@@ -174,7 +174,7 @@ Second review of the plan
      - A header stored in a bucket with waiting receives makes them repeat
        their unexpected lookup in posting order (REQ-MT-06).
      - TC-OV-03, TC-OV-06
-     - pass (whole sign-off run of 20:49)
+     - pass (``fourth_signoff``; first in ``second_signoff``)
    * - SR-6
      - Eager packets of a message being pulled were placed, and the pulled
        copies were then dropped as duplicates.
@@ -182,7 +182,7 @@ Second review of the plan
      - In pulling, only pulled-data packets are placed; eager ones are late
        originals (REQ-RS-03, REQ-RS-04).
      - TC-RS-01, TC-RS-10
-     - open: TC-RS-01 passes; TC-RS-10 passes its first cases (run of 01:26), and its newest case (two inserting receives ahead) fails, listed in ``signoff/pending``
+     - pass: TC-RS-01 and every TC-RS-10 case (``fourth_signoff``); the newest case failed in ``third_signoff`` and was fixed by C-01
 
 Review of the first full pass
 -----------------------------
@@ -210,7 +210,7 @@ Findings on the project as it stood after its second whole sign-off
        ways, one short run at 4 and 6 ways.
      - synthesis and layout of f530fc4; ``make ways``
      - done: 60,175 cells and 19,249 registers after synthesis, 78,857
-       placed (whole sign-off run of 2026-12-21 01:26); ``make ways``
+       placed (``third_signoff``); ``make ways``
        passes at 4 and 6 ways
    * - R-02
      - The resume and staging column stood about 30 um west of the east
@@ -220,7 +220,7 @@ Findings on the project as it stood after its second whole sign-off
        registers between them and the east pins.
      - floorplan check and its fault ``regfile_off_edge``
      - pass: both register-file groups 0.28 um from the east edge, the
-       east pins between them; faults 18 of 18 in the run of 01:26
+       east pins between them; faults 18 of 18 in ``third_signoff``
    * - R-03
      - The first whole sign-off read ``core_clk`` insertion from 177 to
        286 ps at SS, with no cause given.
@@ -249,7 +249,7 @@ Findings on the project as it stood after its second whole sign-off
      - low
      - Run in the next whole sign-off, with the faults of the new checks.
      - sign-off ``faults``
-     - pass: 18 of 18 caught (run of 01:26)
+     - pass: 18 of 18 caught (``third_signoff``)
    * - R-06
      - Flow scripts, the CI make include and the Python checks opened with
        headers of inputs, outputs and steps; the verification plan named a
@@ -372,7 +372,7 @@ Findings of the project
        payload end of its message.
      - Payload ends are queued until every earlier header has decided
        (REQ-RS-13); TC-BP-04.
-   * - Whole sign-off of 19:43, check ``rtl``: the reader's Yosys was killed
+   * - First whole sign-off (``runs/2026-12-20_first_signoff.rst``), check ``rtl``: the reader's Yosys was killed
        for memory (over 15 GB), since per-bucket arrays with a write port for
        each bucket and way became memories of up to 3,072 write ports.
      - The per-bucket, per-message and counter arrays are packed (commit
@@ -391,7 +391,7 @@ Findings of the project
        filled with logic).
      - Macros move until an M5 track crosses their pins; soft placement
        blockages keep logic out of the register-file channels; 0 markers.
-   * - Whole sign-off of 20:49, bench run ``messages`` (TC-RS-09): message
+   * - Whole sign-off ``second_signoff``, bench run ``messages`` (TC-RS-09): message
        40's one-beat continuations psn 1 to 59 are accepted on consecutive
        cycles and end well, so its base is 60, but psn 91 (base+31,
        accepted at cycle 7225) is dropped at cycle 7229, as is psn 90; the
@@ -406,3 +406,117 @@ Findings of the project
        accepted no later than it that has not pulled: the header waits in
        C3 for the pull. Still open where two receives ahead of the pulling
        one insert (the wait is given up), listed in ``signoff/pending``.
+
+Review of the second full pass
+------------------------------
+
+Findings on the project as it stood after its third whole sign-off
+(commit e430d46). Runs named ``fourth_signoff`` are the whole sign-off
+of ``runs/2026-12-21_fourth_signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - C-01
+     - Pulled data accepted with its receive, or one cycle after, while two
+       receives ahead of that receive insert, was dropped as out-of-state
+       (newest TC-RS-10 case, cycle 9420). The header waiting in C3 for the
+       pull gave the wait up, since the second insert was held by the limit
+       of two inserts that a header in C2 can see.
+     - high
+     - Commit 2d6b860: the header in C2 reads its bucket again in a cycle
+       with no C1 read and no write, the held insert goes in that cycle and
+       the insert count starts again from the new read. The wait is never
+       given up. The select of the read address is registered.
+     - TC-RS-10 in ``messages``
+     - pass (``fourth_signoff``, RTL, synthesised and final netlists)
+   * - C-02
+     - Three more places where the pull wait was given up or missed: a
+       rechecking receive in P4, a receive that may wait for a first packet
+       of its bucket, and the second skid-buffer entry. The new tests found
+       two more of the same kind: the order count of a receive held in P4
+       wrapped after 128 headers, and a receive accepted after pulled data
+       held behind a full restart queue pulled first.
+     - high
+     - Commits 2d6b860, e7dfb3a, cc17598: rechecking inserts skip the order
+       checks during a wait, the wait is kept for a first-packet bucket,
+       ``u_post_in`` shows both skid entries to the wait, the held post
+       stages clamp their order count, and a new receive pulls only after
+       every older header of its bucket is decided. REQ-PI-01 and REQ-MT-09
+       say so. Each test failed on the RTL without its part of the fix.
+     - TC-RS-12 to TC-RS-16 in ``messages``
+     - pass (``fourth_signoff``)
+   * - C-03
+     - ``tables`` failed as a bench stimulus race at seeds 2 to 6. TC-MT-08
+       assumed empty buckets, but receives left by TC-MT-02 and TC-MT-05
+       sent some of its receives to the overflow queue, whose pull raced
+       the stores that followed.
+     - medium
+     - TC-MT-08 first takes the left receives with first packets of their
+       keys and checks that the table is empty. ``make regress`` runs every
+       bench run at seeds 1 to 6.
+     - ``make regress`` (``runs/2026-12-21_regression.rst``)
+     - pass: 60 of 60 runs on the RTL of 1e0eed2 and bench of a90b7cb
+   * - C-04
+     - The model's vectors were never replayed, so the model was compared
+       with the RTL nowhere.
+     - medium
+     - Bench run ``vectors`` replays both vector sets through the ports and
+       compares every decision, DMA beat, response and counter; it failed
+       once on a changed ACK count. Its first runs found three outcomes that
+       the model fixed where the specification leaves them free (model
+       corrected), and one RTL fault: a receive whose bucket was full in
+       acceptance order was not counted in ``POSTS_QUEUED`` when a later
+       header freed the way first (commit 1e0eed2, REQ-RG-06). A receive
+       held for room now has its specified outcome (REQ-MT-08, TC-OV-08).
+     - TC-VC-01, TC-VC-02 (``vectors``), TC-OV-08
+     - pass (``fourth_signoff``)
+   * - C-05
+     - 9,952 to 10,082 hold buffers, 12.6% of the placed cells, most on scan
+       inputs. 11,615 of 19,249 chain links crossed from one clock gate to
+       another (median skew +8.8 ps at FF), and hold repair padded ends that
+       already met its margin.
+     - medium
+     - Chains keep the flops of one clock gate together and step to the
+       nearest flop within a group (commit 3da01ac); repair fixes only
+       missed ends, with margins of 17 ps (routed) and 18.5 ps (earlier)
+       from measured gaps (commit 3cb0acf).
+     - ``make instances``, ``make scan_links``, sign-off ``slack``
+       (``runs/2026-12-21_hold.rst``)
+     - pass: 2,490 hold buffers on layout ``measured_hold_margins``, hold
+       +12.9 ps at FF; see ``fourth_signoff`` for the final layout
+   * - C-06
+     - The top 13.5 um of rows lay above the last VSS strap (124.2 um), and
+       the IR pass rested on where the macro leaf buffers stood.
+     - medium
+     - A VSS strap on M6 along the top edge of the core, fed by the M5
+       ground straps (no supply pin, as the top has no strap there), and
+       core straps that stop 1.0 um from a register file, so that a ground
+       strap runs through each register-file pin channel. The leaf buffers
+       stand at their pins again.
+     - sign-off ``ir`` (``runs/2026-12-21_grid_eco.rst``)
+     - pass: VDD 1.21%, VSS 1.70% on layout ``channel_ground_strap``; see
+       ``fourth_signoff``
+   * - C-07
+     - Skew and insertion were not recorded by clock, mode and corner with
+       registers, gates and macros apart.
+     - low
+     - ``make skew`` runs once per mode and corner and writes the
+       specification's "Clock tree figures" with the hold buffers on each
+       group's inputs.
+     - ``make skew`` in ``make signoff``
+     - done: figures of the final layout in the specification
+   * - C-08
+     - The placed picture showed macros and grid but no cells.
+     - low
+     - ``make picture`` draws the cells coloured by unit and the
+       global-route congestion map beside the routed picture.
+     - ``make picture``
+     - done: ``doc/images/tme_units.png``, ``doc/images/tme_congestion.png``

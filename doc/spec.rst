@@ -122,13 +122,11 @@ load only when a request starts.
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
-The figures below are of layout ``ground_strap_leaves`` (flow of commit
-e34cc2c, RTL of commit f530fc4). ``make skew`` times its final DEF once for
-each mode and corner, with that mode's constraints (``scan_en`` is 0 in
-``func`` and 1 in ``shift``). No sign-off SPEF of this layout was at hand,
-so the wires are laypnr's extraction of the routed DEF with the kit's rules,
-the same at both corners. Sign-off's parasitics of the same layout gave
-register, gate and macro ranges within 4 ps of these (review item R-03).
+The figures below are of layout ``fourth_signoff`` (flow of commit 59a9a7b,
+RTL of commit 1e0eed2). ``make skew`` times its final DEF once for each mode
+and corner, with that mode's constraints (``scan_en`` is 0 in ``func`` and
+1 in ``shift``), on sign-off's parasitics of the same layout (``make
+signoff`` runs it after the sign-off run).
 
 A sink's insertion is its late clock arrival at the slow corner and its
 early arrival at the fast corner, derates included. The spread is the
@@ -140,7 +138,8 @@ input of a sink, by the clock of that sink.
 
 .. Tables written by make skew (scripts/check_clock_skew.tcl, scripts/clock_tree_table.py).
 
-Figures of ``build/tme/final.def`` (sha256 02854f5fd582) in modes func and shift, with parasitics from laypnr extraction of the routed DEF (kit rules rcx_patterns.rules).
+Figures of ``build/tme/final.def`` (sha256 cead33ab368d) in modes func and shift, with sign-off's parasitics
+(``parasitics/SS.spef`` and ``parasitics/FF.spef``).
 
 .. list-table::
    :header-rows: 1
@@ -154,73 +153,73 @@ Figures of ``build/tme/final.def`` (sha256 02854f5fd582) in modes func and shift
      - Spread (ps)
    * - ``core_clk``
      - registers
-     - 18,692
+     - 18,719
      - func, shift
      - slow
-     - 254.1 to 291.4
-     - 37.3
+     - 250.8 to 284.7
+     - 33.9
    * - ``core_clk``
      - registers
-     - 18,692
+     - 18,719
      - func, shift
      - fast
-     - 124.0 to 145.4
-     - 21.4
+     - 121.1 to 147.6
+     - 26.5
    * - ``core_clk``
      - clock gates
-     - 864
+     - 863
      - func, shift
      - slow
-     - 123.3 to 219.0
-     - 95.7
+     - 119.5 to 204.2
+     - 84.7
    * - ``core_clk``
      - clock gates
-     - 864
+     - 863
      - func, shift
      - fast
-     - 64.6 to 113.7
-     - 49.1
+     - 61.2 to 105.3
+     - 44.1
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 270.3 to 286.4
-     - 16.1
+     - 265.9 to 280.5
+     - 14.6
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 141.7 to 148.3
-     - 6.6
+     - 135.2 to 145.5
+     - 10.3
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - slow
-     - 171.9 to 176.3
-     - 4.4
+     - 185.7 to 190.7
+     - 5.0
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - fast
-     - 76.7 to 87.6
-     - 10.9
+     - 83.0 to 94.3
+     - 11.3
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - slow
-     - 50.0 to 50.0
+     - 62.2 to 62.2
      - 0.0
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - fast
-     - 22.0 to 22.0
+     - 27.3 to 27.3
      - 0.0
 
 .. list-table::
@@ -235,27 +234,27 @@ Figures of ``build/tme/final.def`` (sha256 02854f5fd582) in modes func and shift
    * - ``core_clk``
      - func, shift
      - slow
-     - 211.8 to 291.4
-     - 179.9
-     - 102.3
+     - 207.7 to 284.7
+     - 183.7
+     - 108.1
    * - ``core_clk``
      - func, shift
      - fast
-     - 124.0 to 173.5
-     - 119.4
-     - 57.8
+     - 121.1 to 174.0
+     - 121.9
+     - 60.4
    * - ``fab_clk``
      - func, shift
      - slow
-     - 141.1 to 176.2
-     - 200.6
-     - 101.7
+     - 154.9 to 190.7
+     - 203.6
+     - 102.7
    * - ``fab_clk``
      - func, shift
      - fast
-     - 76.7 to 100.0
-     - 149.3
-     - 57.1
+     - 83.0 to 107.9
+     - 151.2
+     - 58.2
 
 .. list-table::
    :header-rows: 1
@@ -268,13 +267,13 @@ Figures of ``build/tme/final.def`` (sha256 02854f5fd582) in modes func and shift
    * - ``core_clk``
      - registers
      - data (D)
-     - 718
-     - 828
+     - 487
+     - 489
    * - ``core_clk``
      - registers
      - scan input (SI)
-     - 7,219
-     - 8,393
+     - 800
+     - 811
    * - ``core_clk``
      - clock gates
      - any
@@ -283,18 +282,18 @@ Figures of ``build/tme/final.def`` (sha256 02854f5fd582) in modes func and shift
    * - ``core_clk``
      - macros
      - inputs
-     - 578
-     - 687
+     - 348
+     - 374
    * - ``fab_clk``
      - registers
      - data (D)
-     - 6
-     - 7
+     - 11
+     - 11
    * - ``fab_clk``
      - registers
      - scan input (SI)
-     - 15
-     - 15
+     - 41
+     - 41
    * - ``fab_clk``
      - clock gates
      - any
@@ -304,12 +303,12 @@ Figures of ``build/tme/final.def`` (sha256 02854f5fd582) in modes func and shift
      - inside logic, not ending at a sink
      -
      -
-     - 152
+     - 52
    * - all
      -
      -
      -
-     - 10,082
+     - 1,778
 
 We read the tables as follows:
 
@@ -320,12 +319,12 @@ We read the tables as follows:
   of enable paths into a gate (``u_regs.u_icg_hold`` on ``core_clk``,
   ``u_regs.u_icg_shadow`` on ``fab_clk``), whose clock pin is reached
   earlier than a register's.
-* The macros lie inside the registers' range at the slow corner. At the fast
-  corner their latest clock pin is 2.9 ps after the latest register.
-* Most hold buffers (8,408 of 10,082) delay a scan input. The link from one
-  flop's output to the next flop's scan input has no logic, so wherever the
-  next flop is clocked later, hold is met by buffers alone. None stands on a
-  clock-gate enable.
+* The macros lie inside the registers' range at both corners.
+* Of the 1,778 hold buffers, 852 delay a scan input, 500 a register's data
+  input and 374 a macro input. The scan chains keep the flops of one clock
+  gate together (REQ-CK-06), so most chain links join flops on one branch
+  of the tree, and the buffers that remain stand mainly where a chain steps
+  from one gate's group to the next. None stands on a clock-gate enable.
 
 To refresh the tables, run ``make skew`` and replace them with
 ``build/tme/reports/clock_tree.rst``.
@@ -894,10 +893,10 @@ ways, two resume and four staging register files. The RTL and one short
 bench run still pass at 4 and 6 ways (``make ways``).
 
 The planned size is the measured one. The functions specified here hold
-19,249 registers, which synthesis maps to 60,175 cells (synthesis of commit
-f530fc4, flow of commit e74c831, ``build/tme/logs/1_synth.log``). Four ways
-gave 65,947 cells and 20,380 registers. The table gives cells and registers
-by unit of the same netlist (``make instances``). A logic cell counts in the
+19,276 registers, which synthesis maps to 60,819 cells (synthesis of the RTL
+of commit 1e0eed2, ``build/tme/reports/1_synth_results.txt``). Four ways gave
+65,947 cells and 20,380 registers. The table gives cells and registers by
+unit of the same netlist (``make instances``). A logic cell counts in the
 unit of the registers that read it.
 
 .. list-table::
@@ -907,43 +906,45 @@ unit of the registers that read it.
      - Cells
      - Registers
    * - ``u_resume``
-     - 17,512
+     - 17,160
      - 5,025
    * - ``u_match`` (without its tables)
-     - 12,063
-     - 2,850
+     - 12,719
+     - 2,871
    * - ``u_match.u_ptab``
-     - 6,354
+     - 6,465
      - 1,536
    * - ``u_regs``
-     - 4,148
+     - 4,200
      - 1,592
    * - ``u_dma_out``
-     - 4,029
+     - 4,021
      - 1,836
    * - ``u_match.u_uxs``
-     - 3,971
+     - 4,011
      - 1,134
    * - ``u_stage``
-     - 3,875
+     - 3,920
      - 2,173
    * - ``u_rsp``
-     - 3,257
+     - 3,249
      - 1,166
    * - ``u_post_in``
-     - 2,730
-     - 1,487
+     - 2,812
+     - 1,493
    * - ``u_hdr_in``
      - 1,107
      - 442
    * - top level
-     - 1,118
+     - 1,144
      - 8
 
-The layout of the same commits places 78,857 standard cells. The excess
-over the estimate comes from the registers (19,249 flops, each with its
-share of enables and muxes) and from the hold buffers, most of which delay
-the scan input of the next flop in a chain.
+The layout of the same RTL (flow of commit 59a9a7b, the layout of the whole
+sign-off ``fourth_signoff``) places 71,216 standard cells. The excess over
+the estimate comes from the registers (19,276 flops, each with its share of
+enables and muxes) and from the repair and hold buffers. Hold buffers fell
+from 9,952 to 1,778 once the scan chains kept the flops of one clock gate
+together and hold repair fixed only missed ends (``runs/2026-12-21_hold.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -951,27 +952,27 @@ the scan input of the next flop in a chain.
    * - Placed instances by kind
      - Count
    * - logic from synthesis
-     - 38,511
+     - 39,986
    * - registers from synthesis
-     - 19,249
+     - 19,276
    * - logic rebuilt by setup repair
-     - 2,158
+     - 936
    * - clock gates
-     - 865
+     - 864
    * - clock buffers
-     - 1,577
+     - 1,553
    * - repair buffers (setup, slew)
-     - 5,687
+     - 5,819
    * - port buffers
-     - 858
+     - 1,004
    * - hold buffers
-     - 9,952
+     - 1,778
    * - standard cells in all
-     - 78,857
+     - 71,216
    * - taps and end caps (not counted above)
      - 4,777
    * - fill (not counted above)
-     - 280,202
+     - 295,082
 
 Physical plan
 -------------
@@ -1159,14 +1160,14 @@ for the resume unit and the decision logic. The floorplan stage computes the
 outline from the netlist it reads, so these figures are checked by its
 report.
 
-As built (layout of commit f530fc4), the core is 220.43 x 138.24 um and the
-die 224.75 x 142.56 um (32,040 um2), at 52.0% utilization at the floorplan
-and 58.9% after routing. The north row ends at x = 126.0 um and the east
-column starts at x = 171.7 um, so 45.7 um are left between them. On the
-east edge the ``dma_*`` pins stand at y = 39.9 to 56.9 um and the ``rsp_*``
-pins at y = 90.2 to 96.3 um. The register files have M5 straps of their own,
-0.216 um wide, and the M7 landings stand every 2.7 um, and every 1.35 um
-over the east column.
+As built (RTL of commit 1e0eed2, layout ``fourth_signoff``), the core is
+221.02 x 138.24 um and the die 225.34 x 142.56 um (32,124.8 um2), at 52.0%
+utilization at the floorplan and 56.9% after routing. The north row ends at
+x = 126.0 um and the east column starts at x = 172.2 um, so 46.2 um are left
+between them. On the east edge the ``dma_*`` pins stand at y = 39.8 to
+56.8 um and the ``rsp_*`` pins at y = 86.6 to 92.8 um. The register files
+have M5 straps of their own, 0.216 um wide, and the M7 landings stand every
+2.7 um, and every 1.35 um over the east column.
 
 Layout pictures
 ~~~~~~~~~~~~~~~
@@ -1174,8 +1175,8 @@ Layout pictures
 .. image:: images/tme_units.png
    :width: 800
 
-Standard cells of layout ``ground_strap_leaves`` (flow of commit e34cc2c,
-RTL of commit f530fc4), coloured by unit, from its final DEF. A register or
+Standard cells of layout ``fourth_signoff`` (flow of commit 59a9a7b, RTL of
+commit 1e0eed2), coloured by unit, from its final DEF. A register or
 macro takes the unit of its name, and a logic cell the unit of the registers
 that read it, the nearest first. The cells that the flow adds after
 synthesis are grey. ``make picture`` draws it with ``flow/picture_map.py``.
@@ -1186,8 +1187,8 @@ registers stand between the two register-file groups beside the ``dma_*``
 pins, and the response generator stands north of them by the ``rsp_*``
 pins. Channels A, B and C hold the header lane's compare (``u_match``) and
 the post lane (``u_post_in``). The posted table's own registers and their logic
-(``u_match.u_ptab``, about 6,000 cells) stand in the south-west, below the
-three posted ways.
+(``u_match.u_ptab``, about 6,400 cells) stand in the south-west, below the
+first two posted ways.
 
 .. list-table::
    :widths: 50 50
@@ -1197,15 +1198,16 @@ three posted ways.
      - .. image:: images/tme_congestion.png
           :width: 400
 
-The routed layout ``ground_strap_leaves`` beside its global-route
-congestion. The map is drawn from the gcell grid that the router keeps in
+The routed layout ``fourth_signoff`` beside its global-route congestion.
+The map is drawn from the gcell grid that the router keeps in
 ``8_global_route.odb`` (``flow/congestion.tcl``, then
 ``flow/picture_map.py``). Each gcell shows the share of its tracks that
 routes, straps and pin access take in the busier direction. Over a macro
 the layers that it blocks (M1 to M4) are left out, so the map shows the
 routes over it. The peak is 100% in one gcell at the west edge of
-``u_ps_0``, (171, 5) um, 0.7% of the gcells are at 90% or more, and no
-gcell is over its capacity. Over the top ends of ``u_pt_way1``,
-``u_pt_way2`` and ``u_ux_way0`` the M6 routes take 83 to 87% of the
-tracks. The router's log of the stage names the top of ``u_pt_way1`` as
-its tightest area.
+``u_ps_0``, (171.6, 5.1) um, 0.6% of the gcells are at 90% or more, and no
+gcell is over its capacity. The busiest areas are the top ends of
+``u_pt_way1``, ``u_pt_way2``, ``u_ux_way0`` and ``u_ux_way1``, where the
+routes between the north row and the resume unit cross over the macros,
+and a band of rows about 10 um above the south edge (up to about 90%). We
+have not traced which nets fill that band.
