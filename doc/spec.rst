@@ -1126,7 +1126,7 @@ The ECO stage (``flow/10_eco.tcl``) runs after every route, on the routed
 database. ``scripts/eco_fixes.py`` turns a report into its fix list. By
 default that is the routed stage's ``9_route_violations.txt``, which lists
 setup endpoints below 0 ps, hold endpoints below the routed hold margin
-(16 ps) and pins over their slew or load limit; ``ECO_REPORT`` names another
+(17 ps) and pins over their slew or load limit; ``ECO_REPORT`` names another
 report in that form. The parser stops on any line that it cannot read.
 
 .. list-table::
