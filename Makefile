@@ -28,7 +28,7 @@ export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks skew instances scan_links clean FORCE
+.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances scan_links clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -131,6 +131,10 @@ placed_checks: $(PLACED_DEF)
 	@status=0; for check in $(PLACED_CHECKS); do \
 	    python3 scripts/$$check.py $(PLACED_DEF) || status=1; \
 	done; exit $$status
+
+# Each own check against its passing and failing cases
+cases:
+	python3 tests/cases/run_cases.py
 
 checks: $(FINAL_DEF)
 	@status=0; for check in $(ROUTED_CHECKS); do \
