@@ -1,30 +1,4 @@
 #!/usr/bin/env python3
-"""Cross-check vectors for the testbench, from the reference model.
-
-Writes two sets into tb/vectors/: "directed" (the rule cases in sequence, a
-core reset, the first header after it) and "random" (senders and a host
-with losses, retries, duplicates, bad ends; seeded). Outputs are taken to be
-always ready, and the model takes every decision 4 cycles after its header
-(no hold of REQ-MT-09). No operation is placed where the specification
-leaves the outcome free, and none that the model refuses (two transfers of
-one port in a cycle, a posted receive offered while the skid buffer is full,
-REQ-PI-01), so every expected value is exact.
-
-File layout, one $readmemh word per line, first line a comment:
-  SET_count.hex    entries of hdr, post, pl, ctrl, dec, dma, ack, restart, pull
-  SET_hdr.hex      {cycle[31:0], header[255:0]}
-  SET_post.hex     {cycle[31:0], descriptor[127:0]}
-  SET_pl.hex       {cycle[31:0], 2'b0, err, last, keep[31:0], data[255:0]}
-  SET_ctrl.hex     {cycle[31:0], length[31:0]}: core_rst_n low from cycle for length
-  SET_dec.hex      {3'b0, drop}, in header order
-  SET_dma.hex      {3'b0, tlast, tuser[63:0], tkeep[31:0], tdata[255:0]}
-  SET_ack.hex, SET_restart.hex, SET_pull.hex    response words, in order
-  SET_counters.hex the 16 counters at the end, index order
-  SET_setup.hex    posted ways, then the hash seed
-A cycle is the first cycle of the offer; the bench holds an offer until its
-port accepts it and offers one transfer a cycle per port.
-"""
-
 import argparse
 import os
 import random
@@ -35,6 +9,31 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from tme_model import (  # noqa: E402
     CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, COUNTERS, FREE_WINDOW, OVERFLOW_DEPTH, PACKET_BYTES,
     QUEUE_LOOKUP_CYCLES, Engine, Trace, encode_header, encode_post, key_in_bucket, parse_int)
+
+# VECTOR SETS
+# Writes two sets into tb/vectors/: "directed" (the rule cases in sequence, a
+# core reset, the first header after it) and "random" (senders and a host
+# with losses, retries, duplicates, bad ends; seeded). Outputs are taken to be
+# always ready, and the model takes every decision 4 cycles after its header
+# (no hold of REQ-MT-09). No operation is placed where the specification
+# leaves the outcome free, and none that the model refuses (two transfers of
+# one port in a cycle, a posted receive offered while the skid buffer is full,
+# REQ-PI-01), so every expected value is exact.
+
+# VECTOR FILES
+# File layout, one $readmemh word per line, first line a comment:
+#   SET_count.hex    entries of hdr, post, pl, ctrl, dec, dma, ack, restart, pull
+#   SET_hdr.hex      {cycle[31:0], header[255:0]}
+#   SET_post.hex     {cycle[31:0], descriptor[127:0]}
+#   SET_pl.hex       {cycle[31:0], 2'b0, err, last, keep[31:0], data[255:0]}
+#   SET_ctrl.hex     {cycle[31:0], length[31:0]}: core_rst_n low from cycle for length
+#   SET_dec.hex      {3'b0, drop}, in header order
+#   SET_dma.hex      {3'b0, tlast, tuser[63:0], tkeep[31:0], tdata[255:0]}
+#   SET_ack.hex, SET_restart.hex, SET_pull.hex    response words, in order
+#   SET_counters.hex the 16 counters at the end, index order
+#   SET_setup.hex    posted ways, then the hash seed
+# A cycle is the first cycle of the offer; the bench holds an offer until its
+# port accepts it and offers one transfer a cycle per port.
 
 RESET_CYCLES = 8
 QUEUE_REACH = QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH

@@ -1,5 +1,3 @@
-"""Directed tests of the reference model, one or more per rule of the specification."""
-
 import json
 import os
 import subprocess

@@ -1,37 +1,36 @@
 #!/usr/bin/env python3
-"""Reference model of the tagged-send match engine.
-
-Operations are executed one at a time in acceptance order (posted receive
-before header in one cycle). A payload end is a derived event placed after
-the operations of cycle T, the later of its last beat and its decision
-(REQ-RS-13). A posted receive passes the two-entry skid buffer and takes
-effect when it enters the post lane (REQ-PI-01): at its acceptance unless the
-lane is held (one more cycle after the lookup of a receive that is inserted
-or queued, a repeated PULL) or the overflow queue lacks room; its lookup ends
-POST_LOOKUP_DELAY moving cycles later. Outcomes that the specification leaves
-free (races inside FREE_WINDOW cycles, the leaving cycle of a receive held for
-room in the overflow queue) are listed under "free" with the rule that allows
-them.
-
-Usage: python3 model/tme_model.py TRACE.json
-
-A trace is {"pt_ways": 4, "hash_seed": 0, "events": [...]}, each event with
-"type" and "cycle" (the cycle its port accepted it):
-  hdr    tag, src, msg, gen, cls, psn, len, mlen, or data (256-bit word);
-         optional decided: the cycle of its decision when the header lane
-         was held (REQ-MT-09), else acceptance + 4
-  post   tag, src, addr, or data (128-bit word)
-  beat   data, keep (hex), last, err
-  reset  a core reset; events after it start afresh
-  seed   value: HASH_SEED, only while both tables are empty
-The k-th payload after a reset belongs to the k-th header after it.
-"""
-
 import argparse
 import copy
 import heapq
 import json
 import sys
+
+# EVENT ORDER
+# Operations are executed one at a time in acceptance order (posted receive
+# before header in one cycle). A payload end is a derived event placed after
+# the operations of cycle T, the later of its last beat and its decision
+# (REQ-RS-13). A posted receive passes the two-entry skid buffer and takes
+# effect when it enters the post lane (REQ-PI-01): at its acceptance unless the
+# lane is held (one more cycle after the lookup of a receive that is inserted
+# or queued, a repeated PULL) or the overflow queue lacks room; its lookup ends
+# POST_LOOKUP_DELAY moving cycles later. Outcomes that the specification leaves
+# free (races inside FREE_WINDOW cycles, the leaving cycle of a receive held for
+# room in the overflow queue) are listed under "free" with the rule that allows
+# them.
+
+# TRACE FORMAT
+# Usage: python3 model/tme_model.py TRACE.json
+#
+# A trace is {"pt_ways": 4, "hash_seed": 0, "events": [...]}, each event with
+# "type" and "cycle" (the cycle its port accepted it):
+#   hdr    tag, src, msg, gen, cls, psn, len, mlen, or data (256-bit word);
+#          optional decided: the cycle of its decision when the header lane
+#          was held (REQ-MT-09), else acceptance + 4
+#   post   tag, src, addr, or data (128-bit word)
+#   beat   data, keep (hex), last, err
+#   reset  a core reset; events after it start afresh
+#   seed   value: HASH_SEED, only while both tables are empty
+# The k-th payload after a reset belongs to the k-th header after it.
 
 # SIZES
 BUCKETS = 256
