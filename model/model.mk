@@ -1,5 +1,3 @@
-# Reference model, its tests, the testbench vectors and the Murphi models (outside CI)
-
 MODEL_THREADS ?= 4
 
 .PHONY: model model-test model-vectors

@@ -1,5 +1,3 @@
-# Every bench run of design.json at more seeds than sign-off takes, from one build of the bench. Sign-off keeps
-# the seeds that design.json gives.
 REGRESS_SEEDS ?= 1 2 3 4 5 6
 REGRESS_JOBS ?= 4
 REGRESS_DIR := build/regress

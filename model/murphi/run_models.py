@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Checks both Murphi models with rumur, then each earlier rule, which must fail.
-
-Usage: python3 model/murphi/run_models.py [--threads N] [--build DIR] [--only NAME]
-"""
-
 import argparse
 import os
 import re
