@@ -30,11 +30,25 @@ nothing left to excuse. The die area goal stays open::
             fail die_area_um2: 32125 (at most 32100) [open: ...]
     SIGNOFF FAIL tme (not signed off): 27 passed; failed: gatesim; open: goals
 
-The two rows were removed and the sign-off was run whole again
-(``fifth_signoff``, below).
+The two rows were removed and the sign-off was run whole again on commit
+2c9467f, the same layout (``fifth_signoff``, ``make signoff`` from 06:55,
+67 minutes, 51 of them in the timing audit). Every check passed but the die
+area goal, and ``make checks``, ``make skew`` and ``make netsim`` (24 of 24
+chains, four-state resets of the final and synthesised netlists) passed
+after it::
+
+    PASS  gatesim      24 of 24 items passed, 1770 s
+    PASS  ir           2 of 2 items passed, 2059 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 109 s
+    SIGNOFF OPEN tme (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures equal the fourth run's (``runs/signoff.csv``).
 
 Worst paths
 -----------
+
+Both runs, the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -50,10 +64,31 @@ Worst paths
      - ``u_match.u_uxs.entry_rec_q[0][81]`` into ``u_ux_way1.u_mem``
    * - shift, SS, setup
      - +703.1
-     - ``u_regs.hold_write_seed`` to ``u_regs.cfg_hash_seed[2]``
+     - ``u_regs.hold_write_seed`` (``fab_clk``) to ``u_regs.cfg_hash_seed[2]``
+       (``core_clk``), the crossing's ``set_max_delay`` of 1.111 ns
    * - shift, FF, hold
      - +14.1
      - the same macro input as in func
+
+The same paths in the repeat run's reports (``timing/func/SS/setup.rpt``,
+``timing/func/FF/hold.rpt``), trimmed::
+
+    Startpoint: u_regs.counter[416]$_SDFF_PP0_
+    Endpoint: u_regs.counter[447]$_SDFF_PP0_
+                                            1.2309   data arrival time
+                                  0.0104    1.3119   clock reconvergence pessimism
+                                 -0.0317    1.2802   library setup time
+                                            0.0493   slack (MET)
+
+    Startpoint: u_match.u_uxs.entry_rec_q[0][81]$_DFFE_PP_
+    Endpoint: u_match.u_uxs.u_ux_way1.u_mem
+                                            0.2374   data arrival time
+                                 -0.0052    0.1733   clock reconvergence pessimism
+                                  0.0500    0.2233   library hold time
+                                            0.0141   slack (MET)
+
+The worst hold path ends at a macro input, whose 50 ps hold time the
+repair meets with 14 ps to spare, and it is the same in both modes.
 
 Before and after
 ----------------

@@ -27,3 +27,4 @@ top_edge_strap,6d4dd7d+@f530fc4,gds,29.1,0.0,16.2,0,0,12772.7,VSS strap on M6 al
 eco_planted,0b054bf+@f530fc4,10_eco,26.6,0.0,16.4,0,0,12772.8,ECO stage on top_edge_strap from a planted report (setup margin 36 ps, hold 16.4 ps): two cells resized and one HB1xp67; 9 nets rerouted clean; make checks pass; counter[62] +33.7 -> +48.1 ps; counter[63] +29.1 -> +26.6 ps; c4_rule_q[1]/SI hold +16.2 -> +31.3 ps
 channel_ground_strap,60924da@f530fc4,gds,43.1,0.0,17.1,0,0,12882.6,core straps stop 1.0 um from the register files so a ground strap runs through each pin channel; empty ECO list (final.def equal to 9_route.def); sign-off ir power slack electrical pass: VDD 1.21% VSS 1.70% (at a core clock buffer); setup +42.3 ps hold +16.2 ps; 83.2 mW; lvs passes
 fourth_signoff,59a9a7b@1e0eed2,signoff,49.3,0.0,14.1,0,0,12428.5,whole sign-off on the frozen RTL with clock-gate chains measured hold margins top-edge and channel ground straps and the ECO stage (no fix): 27 checks pass with faults 18 of 18; gatesim failed only on two stale open rows (every run passes); goals open on die area 32125 um2 (at most 32100); IR VDD 1.20% VSS 1.24%; 83.2 mW; 1778 hold buffers; 71216 cells
+fifth_signoff,59a9a7b@1e0eed2,signoff,49.3,0.0,14.1,0,0,12428.5,whole sign-off repeated on the same layout without the stale gatesim rows: SIGNOFF OPEN with 28 checks passed; only the die area goal open (32125 um2 against at most 32100); make checks skew netsim pass
