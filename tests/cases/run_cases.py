@@ -37,6 +37,9 @@ CASES = (
     ("eco_report_planted.txt", ["eco_fixes.py", "-o", "build/flow/cases/eco_fixes.txt"], 0, "3 fixes written"),
     ("eco_report_unparsed.txt", ["eco_fixes.py", "-o", "build/flow/cases/eco_fixes.txt"], 1, "unparsed line"),
     ("eco_report_cut.txt", ["eco_fixes.py", "-o", "build/flow/cases/eco_fixes.txt"], 1, "no end line"),
+    ("integration_landing_off.def", ["integration_tables.py", "--clock-table", "build/flow/cases/clock_tree.rst",
+                                     "--signoff-report", "build/flow/cases/report.json", "--run", "case",
+                                     "-o", "build/flow/cases/integration"], 1, "not under the top's M8 strap"),
 )
 
 
