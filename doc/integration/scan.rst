@@ -1,0 +1,25 @@
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 cead33ab368d), layout fifth_signoff
+
+.. list-table:: Scan chains of layout ``fifth_signoff``
+   :header-rows: 1
+
+   * - Clock
+     - Chains
+     - Flops per chain
+     - scan_out against scan_in
+   * - ``core_clk``
+     - 0, 7, 15
+     - 813
+     - inverted
+   * - ``core_clk``
+     - 1 to 6, 8 to 14, 16 to 22
+     - 814
+     - true
+   * - ``fab_clk``
+     - 23
+     - 557
+     - inverted
+   * - all
+     - 24 chains
+     - 19,276 of 19,276 scan flops
+     -
