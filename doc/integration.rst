@@ -1,75 +1,321 @@
 Integration notes
 =================
 
-These notes give what the top needs from ``tme`` beyond its ports
-(``doc/interface.rst``). The figures are of layout ``fourth_signoff``
-(flow of commit 59a9a7b, RTL of commit 1e0eed2), on sign-off's parasitics.
+``tme`` is one flat block with 11 macros, clocked by ``core_clk`` (900 MHz)
+and ``fab_clk`` (400 MHz, asynchronous). The chip top places four of them.
+These notes give what the top needs from it beyond the ports of
+``doc/interface.rst``.
+
+The tables under ``doc/integration/`` are written by
+``scripts/integration_tables.py`` from the final DEF, from ``make skew``'s
+clock tables and from the report of the whole sign-off of the same layout.
+The generator refuses a clock table or a report made from another DEF. The
+tables now are of layout ``fifth_signoff`` (flow of commit 59a9a7b, RTL of
+commit 1e0eed2), and any figure in the text names its layout.
 
 Outline and pins
 ----------------
 
-The die is 225.34 x 142.56 um with the long edges north and south. The
-pins stand on the edges given in the specification's "Pins" table: on M4
-and M6 at the east and west edges, on M5 at the north and south edges.
-``core_clk`` and ``fab_clk`` enter on M5 at the south edge.
+Every position is in um from the lower-left corner of the die, with the
+block in R0, the only orientation in which we built and checked it. The
+long edges face north and south.
+
+.. include:: integration/outline.rst
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges, each bus in bit order on the routing tracks. ``core_clk`` and
+``fab_clk`` stand at fixed places on the south edge with longer M5 pins.
+The block routes signals on M2 to M7 and has no shape on M8 or M9 (sign-off
+``routing`` of layout ``fifth_signoff``), so the top may route over it on M8
+and M9 and on the reserved M7 tracks.
+
+.. include:: integration/pins.rst
+
+Reserved M7 tracks
+------------------
+
+We leave every third track of the kit's M7 grid empty across the whole
+block for the chip's spine. ``flow/settings.tcl`` names the phase
+(``reserved_index`` 2 of ``reserved_period`` 3). The floorplan leaves these
+tracks out of the DEF's track set and lays a routing blockage along each of
+them from the south to the north edge, so that neither routes nor supply
+landings use them. The top must place each ``tme`` at an x that puts these
+tracks on its own spine tracks.
+
+.. include:: integration/m7_tracks.rst
 
 Supplies
 --------
 
-The block's supply pins are minimum-width M7 landings over its M6 straps.
-The M6 straps lie under the top's M8 straps, VDD at y = 5.4 um + 21.6 um k
-and VSS at y = 16.2 um + 21.6 um k from the block's origin, so the top's
-grid must keep that pitch and offset over the block. The VSS strap along
-the block's top edge (y = 139.59 um) has no landing and is fed from inside
-the block. The static drop inside the block is 1.20% on VDD and 1.24% on
-VSS, with ideal supplies at the landings. The top's own drop comes on top.
+The top's power grid is on M8 and M9. Its M8 straps run east to west at a
+pitch of 21.6 um, with VDD at y = 5.4 um + 21.6 um k and VSS at
+y = 16.2 um + 21.6 um k from the block's origin. The block's M6 straps lie
+directly under them, and its supply pins are short minimum-width M7
+landings over each M6 strap, on unreserved tracks, about every 2.7 um and
+every 1.35 um over the register-file column at the east edge. The top drops
+its M8 to M7 vias on these landings, and it must place each ``tme`` at a y
+that keeps its strap pattern over the block.
+
+The VSS strap along the top edge of the core has no landing and is no
+supply pin, because no strap of the top lies over it. It ties together the
+M5 ground straps above the last full VSS strap, where the rows reach ground
+only down those M5 straps (the specification's "Power grid").
+
+.. include:: integration/supplies.rst
 
 Clocks
 ------
 
-Port budgets in the SDC count from the mean clock arrival at the
-registers, so the top balances its clock to that arrival.
+The port budgets count from the mean clock arrival at the block's
+registers (``/opt/signoff/sdc.tcl``, ``at_mean_arrival``), so the top
+balances the registers on its side of each port to that arrival. The
+third table gives it by corner, with the port register farthest from it.
+Sign-off allows 5% of the period there.
 
-.. list-table::
-   :header-rows: 1
+For the top's own clock tree we give the insertion delay by sink group.
+Registers, clock gates and macros are kept apart because the top may
+balance against any of them. A sink's insertion is its late arrival at the
+slow corner and its early arrival at the fast corner, derates included, on
+sign-off's SS and FF parasitics. The skew table gives the worst skew
+between a launch and a capture joined by a timing path, with uncertainty
+and CRPR. Modes ``func`` and ``shift`` give the same figures, because
+``scan_en`` only sets constants in data paths and in the clock gates' test
+enables. The specification's "Clock tree figures" gives the hold buffers by
+sink group.
 
-   * - Clock
-     - Sinks
-     - Slow corner (ps)
-     - Fast corner (ps)
-   * - ``core_clk``
-     - registers (18,719 pins)
-     - 250.8 to 284.7
-     - 121.1 to 147.6
-   * - ``core_clk``
-     - clock gates (863)
-     - 119.5 to 204.2
-     - 61.2 to 105.3
-   * - ``core_clk``
-     - macros (17 clock pins)
-     - 265.9 to 280.5
-     - 135.2 to 145.5
-   * - ``fab_clk``
-     - registers (557 pins)
-     - 185.7 to 190.7
-     - 83.0 to 94.3
+.. include:: integration/clocks.rst
 
-Func and shift give the same figures. The tree and its skew cost 1,778 hold
-buffers: 852 on scan inputs, 500 on register data inputs, 374 on macro
-inputs and 52 inside logic (the specification's "Clock tree figures").
+Clock crossing and resets
+-------------------------
+
+Only the register block crosses between the clocks. Every ``ahb_*`` port and
+scan chain 23 are on ``fab_clk``, and every other signal port but the
+resets and ``scan_en`` is on ``core_clk``. The top treats the two clocks as
+asynchronous and adds no crossing of its own. Inside the block:
+
+* Writes of ``CTRL`` and ``HASH_SEED`` move from ``fab_clk`` to
+  ``core_clk``, and counter snapshots move back, each by a four-phase
+  request and acknowledge through two-flop synchronisers
+  (``u_regs.u_sync_config_request``, ``u_sync_snapshot_request``,
+  ``u_sync_config_ack``, ``u_sync_snapshot_ack``). The held data
+  (``hold_write_ctrl``, ``hold_write_seed``, ``hold_enable``,
+  ``hold_seed`` and ``snapshot_hold``) stay stable from request to
+  acknowledge. The specification's "Crossings" gives the rules.
+* Both SDCs bound every crossing path with ``set_max_delay
+  -ignore_clock_latency`` of 1.111 ns and cut its hold check (REQ-CD-03).
+* A write to ``CTRL`` or ``HASH_SEED`` completes on the AHB bus only when
+  the core has taken it, after about four wait states (REQ-RG-01).
+
+``core_rst_n`` and ``fab_rst_n`` are active low and may be asserted alone or
+together (REQ-CK-02). Each passes a two-flop synchroniser in its own domain
+and another in the other domain. The flops have no asynchronous reset, so a
+reset takes effect two edges of its clock after the pin falls. Both clocks
+must therefore run while a reset is asserted, and each reset is held low for
+at least four ``fab_clk`` cycles (``doc/interface.rst``, "Resets seen at
+the register port").
+
+No release order is needed for correct operation, because each handshake
+waits until both resets have ended (REQ-CD-01). We release them as follows:
+
+#. Start both clocks, assert both resets and hold them for at least four
+   ``fab_clk`` cycles.
+#. Release both, in either order.
+#. Wait until ``STATUS.CORE_RESET`` reads 0. The fabric sees the end of a
+   core reset two or three ``fab_clk`` cycles after ``core_rst_n`` rises.
+#. Write ``HASH_SEED`` before the parser and the queue engine offer any
+   traffic. ``CTRL.ENABLE`` leaves reset at 1, and the seed may change only
+   while both tables are empty (REQ-RG-05).
+
+A reset of one domain alone does the following:
+
+* A core reset clears every message state, both tables' valid bits, the
+  overflow queue, the in-flight records, the staging ring, all queues, the
+  counters and the core's configuration (REQ-CK-03, REQ-RG-03). Macro
+  contents are kept. ``hdr_ready``, ``pl_ready`` and ``post_ready`` stay low
+  in reset and for one cycle after, and ``dma_tvalid``, ``rsp_valid`` and
+  ``hdr_dec_valid`` stay low in reset (REQ-CK-04), so the traffic in flight
+  is lost. On the AHB side, a write to ``CTRL`` or ``HASH_SEED`` and a write
+  of 1 to ``SNAPSHOT`` end with an ERROR response after three wait states
+  (REQ-CD-02). Reads are served, and ``STATUS.CORE_RESET`` reads 1. The seed
+  must then be written again as in step 4.
+* A fabric reset returns the AHB slave to idle, holds ``ahb_hreadyout`` low
+  until two ``fab_clk`` cycles after ``fab_rst_n`` rises, and sets the
+  fabric-side copies of ``CTRL`` and ``HASH_SEED`` and the counter shadow to
+  their reset values. The core keeps its tables, traffic and configuration
+  (REQ-CK-05). Reads of ``CTRL`` and ``HASH_SEED`` then no longer show what
+  the core uses, so software writes both again. A configuration write cut
+  by the reset is applied whole or not at all (REQ-CD-01).
 
 Scan
 ----
 
-``scan_en`` selects shift. There are 23 chains on ``core_clk`` (813 or 814
-flops each) and one on ``fab_clk`` (557 flops), stitched by clock gate and
-location. ``SDFHx1`` has only an inverted output, so a chain's output is
-true or inverted by the parity of its length. ``make netsim`` lists each
-chain's length and polarity.
+``scan_en`` = 1 selects shift. Every flop is a scan flop, on 24 chains from
+``scan_in[n]`` to ``scan_out[n]``: chains 0 to 22 on ``core_clk`` and chain
+23 on ``fab_clk``, stitched by clock gate and location (REQ-CK-06). The
+clock gates take ``scan_en`` as their test enable (REQ-CK-07), so every
+gated clock runs in shift. The flops are ``SDFH`` cells, which take data on
+the rising edge and have only an inverted output, so a chain's ``scan_out``
+is true or inverted by the parity of its length. The generator traces each
+chain through the final DEF.
+
+.. include:: integration/scan.rst
+
+Mode ``shift`` (``constraints/tme_shift.sdc``) runs both clocks at 100 MHz
+(10 ns) with ``scan_en`` held at 1, and gives every port 3,000 ps in and
+out from the mean register arrival, with the same uncertainty and derates
+as ``func``. ``scan_en`` is a constant in both modes, so its own transitions
+are not timed and no capture mode is signed off. The tester changes it only
+while both clocks are stopped. The resets may stay asserted during shift,
+because the scan multiplexers override them. ``make netsim`` shifted all 24
+chains of layout ``fifth_signoff`` at 10 ns this way. In ``func``,
+``scan_en`` must be 0.
+
+Port budgets
+------------
+
+The budgets are those of ``constraints/tme_func.sdc`` and
+``signoff/tme.limits.toml``, in ps from the mean clock arrival at the
+block's registers (see Clocks). An input budget is the time the top may
+take from that arrival until the data reaches the pin. An output budget is
+the time the top needs from the pin to its capturing register, setup
+included. Every minimum is 0, so inputs may change from the mean arrival
+on, and outputs hold until it.
+
+.. list-table:: Port budgets in mode ``func``
+   :header-rows: 1
+
+   * - Interface (edge)
+     - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - Header (west)
+     - ``hdr_*``
+     - ``core_clk``
+     - 445
+     - 445
+   * - Payload (west)
+     - ``pl_*``
+     - ``core_clk``
+     - 500
+     - 500
+   * - Posted receives (north)
+     - ``post_*``
+     - ``core_clk``
+     - 555
+     - 555
+   * - DMA (east)
+     - ``dma_*``
+     - ``core_clk``
+     - 610
+     - 610
+   * - Responses (east)
+     - ``rsp_*``
+     - ``core_clk``
+     - 500
+     - 500
+   * - AHB-Lite (south)
+     - ``ahb_*``
+     - ``fab_clk``
+     - 1,100
+     - 1,100
+   * - Scan chains 0 to 22 (south)
+     - ``scan_in[22:0]``, ``scan_out[22:0]``
+     - ``core_clk``
+     - 555
+     - 555
+   * - Scan chain 23 (south)
+     - ``scan_in[23]``, ``scan_out[23]``
+     - ``fab_clk``
+     - 1,250
+     - 1,250
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loads
+10 fF, in both modes. ``core_rst_n`` and ``fab_rst_n`` reach only the reset
+synchronisers and are bounded by ``set_max_delay -ignore_clock_latency`` of
+1.111 ns without a hold check. Both SDCs take a setup uncertainty of 33 ps
+on ``core_clk`` and 75 ps on ``fab_clk``, 8 ps for hold, and derates of 5%
+on cells and nets and of 10% on the macros.
+
+Power and IR drop
+-----------------
+
+Sign-off measures power on the bench run ``workload`` with activity from a
+simulation without cell delays, so glitch power is left out. The macros
+have typical Liberty views only, and sign-off adds to each macro's own
+figure the power that ``signoff/tme.limits.toml`` assumes for IR: 2 mW per
+``fakeram_256x128`` and 1 mW per ``fakeregfile_128x64``. The IR run of
+layout ``fifth_signoff`` therefore loaded each 256x128 macro with about
+4.55 mW and each register file with about 6.0 mW. Power and IR drop are
+estimates.
+
+.. include:: integration/power.rst
+
+The drop is static, with ideal supplies at every M7 landing, so it is the
+block's share alone. The top's own drop down to the landings adds to it,
+and the 2% limit per rail holds for the sum, which leaves the top the last
+column. Inside the block we keep each rail at 1.8% or less.
+
+Rules for a later ECO
+---------------------
+
+The block was built under the rules below, and an ECO on it must keep them.
+``make checks`` runs the first four checks on ``build/tme/final.def``, and
+they passed on layout ``fifth_signoff``. IR is sign-off's own check
+(``signoff run signoff/tme.toml --only ir,power --out build/so_ir``, about
+30 minutes), fed at the landings that ``flow/power_sources.py`` lists in
+``signoff/tme.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What the ECO keeps
+     - Check
+   * - Cell padding
+     - one free site on each side of every cell with five or more signal
+       pins (fill may abut it)
+     - ``scripts/check_padding.py``
+   * - Reserved M7 tracks
+     - no wire, via or pin on any reserved track, and the tracks left out of
+       the DEF
+     - ``scripts/check_m7_tracks.py``
+   * - Clock trunks
+     - M6 and M7 only from each clock port to the clock pins of the clock
+       gates, lower layers only within 1 um of a cell or port on the net
+     - ``scripts/check_clock_trunks.py``
+   * - Threshold voltage
+     - SLVT at most 35% of the cells
+     - ``scripts/check_slvt.py``
+   * - Static IR drop
+     - at most 1.8% per rail on the final layout
+     - sign-off ``ir``
+
+The rows above the last full VSS strap (the supplies table) reach ground
+only through the M5 straps and the edge strap. With this grid the drop
+limit holds with the macros' clock leaf buffers there, so cells placed in
+those rows need no rule of their own. An ECO must keep the edge strap, the
+M5 straps that feed it and the ground straps in the register-file pin
+channels, and any ECO that adds cells or drive in the top rows is followed
+by the IR check.
 
 Views
 -----
 
-The hand-off views (LEF, Liberty by corner, SPEF, SDC by mode) are not
-built yet. The GDS, the final DEF and the netlist are in ``build/tme``
-after ``make gds``.
+Placeholder: this section will list the hand-off views (LEF abstract with
+the reserved M7 tracks open, Liberty by corner, SPEF, netlists, SDC by mode)
+when they are built.
+
+Refreshing the tables
+---------------------
+
+After a new layout and its whole sign-off (``make signoff``, which also
+runs ``make skew``), one command writes every table again::
+
+    python3 scripts/integration_tables.py build/tme/final.def \
+        --clock-table build/tme/reports/clock_tree.rst \
+        --signoff-report build/signoff/tme/report.json \
+        --run NAME -o doc/integration
+
+``NAME`` is the layout's run in ``runs/runs.csv``. The figures in the text
+that name layout ``fifth_signoff`` are checked by hand.
