@@ -82,12 +82,12 @@ for {set steps 0} {$steps < 200} {incr steps} {
 }
 set core_height $best
 set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
-set core_x0 $core_margin
-set core_y0 $core_margin
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $core_margin}]
-set die_y1 [expr {$core_y1 + $core_margin}]
+set die_x1 [expr {$core_x1 + $core_margin_x}]
+set die_y1 [expr {$core_y1 + $core_margin_y}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 puts [format "floorplan: cells %.1f um2 (scan-mapped), macros %.1f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]

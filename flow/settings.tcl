@@ -31,8 +31,11 @@ set func_sdc constraints/tme_func.sdc
 # FLOORPLAN
 set utilization 0.52
 set aspect_ratio 1.6
-# Core inset and macro grid: 2.16 um is the least step on both the row (0.27) and the M4 track (0.048) grids
-set core_margin 2.16
+# Core inset. In y, 2.16 um is the least step on both the row (0.27) and the M4 track (0.048) grids; in x,
+# 1.728 um is the least on the site (0.054) and the vertical tracks of M1 to M7 (0.036, 0.048, 0.064)
+set core_margin_x 1.728
+set core_margin_y 2.16
+# Macro grid, from the core's origin
 set grid_step 2.16
 # Channel between two facing macros of one pair, and the gap between the pairs of the north row
 set ram_channel 12.96
