@@ -28,12 +28,16 @@ set_timing_derate -late -cell_delay 1.10 $macro_cells
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set fab_reference [at_mean_arrival fab_clk]
+# The flow sets flow_input_hold_lead to repair hold at the inputs against an earlier launch than sign-off's. With
+# both corners loaded it takes the reference register nearest the mean over both, and that register's fast arrival
+# can stand several ps after the one that sign-off takes with the fast corner alone. Sign-off leaves it unset.
+set input_hold [expr {[info exists ::flow_input_hold_lead] ? -$::flow_input_hold_lead : 0}]
 
 # header (west)
 set header_in [get_ports {hdr_valid hdr_data[*]}]
 set header_out [get_ports {hdr_ready hdr_dec_valid hdr_dec_drop}]
 set_input_delay {*}$core_reference -max 445 $header_in
-set_input_delay {*}$core_reference -min 0 $header_in
+set_input_delay {*}$core_reference -min $input_hold $header_in
 set_output_delay {*}$core_reference -max 445 $header_out
 set_output_delay {*}$core_reference -min 0 $header_out
 
@@ -41,7 +45,7 @@ set_output_delay {*}$core_reference -min 0 $header_out
 set payload_in [get_ports {pl_valid pl_data[*] pl_keep[*] pl_last pl_err}]
 set payload_out [get_ports pl_ready]
 set_input_delay {*}$core_reference -max 500 $payload_in
-set_input_delay {*}$core_reference -min 0 $payload_in
+set_input_delay {*}$core_reference -min $input_hold $payload_in
 set_output_delay {*}$core_reference -max 500 $payload_out
 set_output_delay {*}$core_reference -min 0 $payload_out
 
@@ -49,7 +53,7 @@ set_output_delay {*}$core_reference -min 0 $payload_out
 set posted_in [get_ports {post_valid post_data[*]}]
 set posted_out [get_ports post_ready]
 set_input_delay {*}$core_reference -max 555 $posted_in
-set_input_delay {*}$core_reference -min 0 $posted_in
+set_input_delay {*}$core_reference -min $input_hold $posted_in
 set_output_delay {*}$core_reference -max 555 $posted_out
 set_output_delay {*}$core_reference -min 0 $posted_out
 
@@ -57,7 +61,7 @@ set_output_delay {*}$core_reference -min 0 $posted_out
 set dma_in [get_ports dma_tready]
 set dma_out [get_ports {dma_tvalid dma_tdata[*] dma_tkeep[*] dma_tlast dma_tuser[*]}]
 set_input_delay {*}$core_reference -max 610 $dma_in
-set_input_delay {*}$core_reference -min 0 $dma_in
+set_input_delay {*}$core_reference -min $input_hold $dma_in
 set_output_delay {*}$core_reference -max 610 $dma_out
 set_output_delay {*}$core_reference -min 0 $dma_out
 
@@ -65,7 +69,7 @@ set_output_delay {*}$core_reference -min 0 $dma_out
 set response_in [get_ports rsp_ready]
 set response_out [get_ports {rsp_valid rsp_data[*]}]
 set_input_delay {*}$core_reference -max 500 $response_in
-set_input_delay {*}$core_reference -min 0 $response_in
+set_input_delay {*}$core_reference -min $input_hold $response_in
 set_output_delay {*}$core_reference -max 500 $response_out
 set_output_delay {*}$core_reference -min 0 $response_out
 
@@ -73,7 +77,7 @@ set_output_delay {*}$core_reference -min 0 $response_out
 set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 set_input_delay {*}$fab_reference -max 1100 $ahb_in
-set_input_delay {*}$fab_reference -min 0 $ahb_in
+set_input_delay {*}$fab_reference -min $input_hold $ahb_in
 set_output_delay {*}$fab_reference -max 1100 $ahb_out
 set_output_delay {*}$fab_reference -min 0 $ahb_out
 
@@ -85,11 +89,11 @@ set scan_core_out [get_ports [lmap bit $core_scan_bits { string cat scan_out \[ 
 set scan_fab_in [get_ports {scan_in[23]}]
 set scan_fab_out [get_ports {scan_out[23]}]
 set_input_delay {*}$core_reference -max 555 $scan_core_in
-set_input_delay {*}$core_reference -min 0 $scan_core_in
+set_input_delay {*}$core_reference -min $input_hold $scan_core_in
 set_output_delay {*}$core_reference -max 555 $scan_core_out
 set_output_delay {*}$core_reference -min 0 $scan_core_out
 set_input_delay {*}$fab_reference -max 1250 $scan_fab_in
-set_input_delay {*}$fab_reference -min 0 $scan_fab_in
+set_input_delay {*}$fab_reference -min $input_hold $scan_fab_in
 set_output_delay {*}$fab_reference -max 1250 $scan_fab_out
 set_output_delay {*}$fab_reference -min 0 $scan_fab_out
 

@@ -113,6 +113,9 @@ set routed_hold_margin 17
 # Before routing, 1.5 ps more: from the global routes' estimate to the extracted routes, hold fell by up to 1.4 ps
 # at 95% of the scan inputs
 set hold_margin 18.5
+# Input ports are repaired against a launch this much earlier (the func SDC reads it): on layout margin_x the
+# flow's reference register stood 8.6 ps after sign-off's at the fast corner, and four inputs kept under 10 ps
+set flow_input_hold_lead 8
 # Slew kept in hand by the repairs after the tree
 set slew_margin 10
 
