@@ -31,8 +31,11 @@ set func_sdc constraints/tme_func.sdc
 # FLOORPLAN
 set utilization 0.52
 set aspect_ratio 1.6
-# Core inset and macro grid: 2.16 um is the least step on both the row (0.27) and the M4 track (0.048) grids
-set core_margin 2.16
+# Core inset. In y, 2.16 um is the least step on both the row (0.27) and the M4 track (0.048) grids; in x,
+# 1.728 um is the least on the site (0.054) and the vertical tracks of M1 to M7 (0.036, 0.048, 0.064)
+set core_margin_x 1.728
+set core_margin_y 2.16
+# Macro grid, from the core's origin
 set grid_step 2.16
 # Channel between two facing macros of one pair, and the gap between the pairs of the north row
 set ram_channel 12.96
@@ -110,6 +113,9 @@ set routed_hold_margin 17
 # Before routing, 1.5 ps more: from the global routes' estimate to the extracted routes, hold fell by up to 1.4 ps
 # at 95% of the scan inputs
 set hold_margin 18.5
+# Input ports are repaired against a launch this much earlier (the func SDC reads it): on layout margin_x the
+# flow's reference register stood 8.6 ps after sign-off's at the fast corner, and four inputs kept under 10 ps
+set flow_input_hold_lead 8
 # Slew kept in hand by the repairs after the tree
 set slew_margin 10
 
