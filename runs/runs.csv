@@ -28,3 +28,5 @@ eco_planted,0b054bf+@f530fc4,10_eco,26.6,0.0,16.4,0,0,12772.8,ECO stage on top_e
 channel_ground_strap,60924da@f530fc4,gds,43.1,0.0,17.1,0,0,12882.6,core straps stop 1.0 um from the register files so a ground strap runs through each pin channel; empty ECO list (final.def equal to 9_route.def); sign-off ir power slack electrical pass: VDD 1.21% VSS 1.70% (at a core clock buffer); setup +42.3 ps hold +16.2 ps; 83.2 mW; lvs passes
 fourth_signoff,59a9a7b@1e0eed2,signoff,49.3,0.0,14.1,0,0,12428.5,whole sign-off on the frozen RTL with clock-gate chains measured hold margins top-edge and channel ground straps and the ECO stage (no fix): 27 checks pass with faults 18 of 18; gatesim failed only on two stale open rows (every run passes); goals open on die area 32125 um2 (at most 32100); IR VDD 1.20% VSS 1.24%; 83.2 mW; 1778 hold buffers; 71216 cells
 fifth_signoff,59a9a7b@1e0eed2,signoff,49.3,0.0,14.1,0,0,12428.5,whole sign-off repeated on the same layout without the stale gatesim rows: SIGNOFF OPEN with 28 checks passed; only the die area goal open (32125 um2 against at most 32100); make checks skew netsim pass
+margin_x,9539558@1e0eed2,gds,20.0,0.0,8.4,0,0,12412.7,core inset 1.728 um in x (2.16 in y): die 224.48 x 142.56 um = 32001.6 um2; sign-off slack electrical pass but hold at FF +8.4 ps at hdr_data[62] (six inputs under 10 ps); 71673 cells
+margin_x_hold,52b3f66@1e0eed2,gds,24.0,0.0,15.2,0,0,12446.1,input hold repaired against a launch 8 ps earlier (flow_input_hold_lead): sign-off slack electrical pass; hold at FF +15.2 ps (macro input); 2288 hold buffers; 71876 cells
