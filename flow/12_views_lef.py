@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+
+from layout_reader import (LayoutError, flow_settings_path, kit_track_file, read_def, read_lefs,  # noqa: E402
+                           read_tcl_settings, run_check)
+from check_m7_tracks import kit_grid  # noqa: E402
+
+GENERATOR = "flow/12_views_lef.py"
+OBSTRUCTED_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6")
+TOP_LAYER = "M7"
+
+
+def microns(value, units):
+    text = f"{value / units:.4f}".rstrip("0").rstrip(".")
+    return "0" if text == "-0" else text
+
+
+# RECTANGLE ARITHMETIC
+# A region is a list of rectangles (x0, y0, x1, y1) in DEF units
+
+
+def subtract(base, holes):
+    """The base rectangle less every hole, as horizontal bands merged upwards."""
+    holes = [hole for hole in holes if hole[0] < base[2] and base[0] < hole[2] and hole[1] < base[3] and base[1] < hole[3]]
+    levels = sorted({base[1], base[3]} | {min(max(value, base[1]), base[3]) for hole in holes for value in (hole[1], hole[3])})
+    result = []
+    open_rects = {}
+    for low, high in zip(levels, levels[1:]):
+        cuts = sorted((max(hole[0], base[0]), min(hole[2], base[2])) for hole in holes if hole[1] < high and low < hole[3])
+        spans = []
+        x = base[0]
+        for start, end in cuts:
+            if start > x:
+                spans.append((x, start))
+            x = max(x, end)
+        if x < base[2]:
+            spans.append((x, base[2]))
+        still_open = {}
+        for span in spans:
+            if span in open_rects:
+                still_open[span] = open_rects.pop(span)
+            else:
+                still_open[span] = low
+        for span, start in open_rects.items():
+            result.append((span[0], start, span[1], low))
+        open_rects = still_open
+    for span, start in open_rects.items():
+        result.append((span[0], start, span[1], base[3]))
+    return sorted(result, key=lambda rect: (rect[0], rect[1]))
+
+
+def grown(rect, margin, die):
+    return (max(rect[0] - margin, die[0]), max(rect[1] - margin, die[1]),
+            min(rect[2] + margin, die[2]), min(rect[3] + margin, die[3]))
+
+
+# RESERVED TRACKS
+
+
+def reserved_tracks(lef, layout, settings, track_file):
+    layer = settings["reserved_layer"]
+    period = int(settings["reserved_period"])
+    index = int(settings["reserved_index"])
+    info = lef.layers[layer]
+    if info.direction != "VERTICAL":
+        raise LayoutError(f"reserved layer {layer} is not vertical")
+    offset, pitch = kit_grid(lef, layer, track_file)
+    units = layout.units
+    base = layout.die[0] + round(offset * units)
+    step = round(pitch * units)
+    half_width = round(info.width * units) // 2
+    count = (layout.die[2] - half_width - base) // step + 1
+    centres = [base + track * step for track in range(count) if track % period == index]
+    if not centres:
+        raise LayoutError(f"no reserved {layer} track across the die")
+    return layer, centres, half_width, step - 2 * half_width
+
+
+def block_strips(layout, centres, half_width, spacing):
+    """Full-height strips over the tracks between reserved tracks, a spacing clear of each"""
+    die = layout.die
+    edges = [die[0]] + [edge for centre in centres for edge in (centre - half_width - spacing, centre + half_width + spacing)] + [die[2]]
+    strips = []
+    for low, high in zip(edges[0::2], edges[1::2]):
+        if high > low:
+            strips.append((low, die[1], high, die[3]))
+    return strips
+
+
+# ABSTRACT
+
+
+def pin_shapes(pin, layout):
+    shapes = pin.absolute_shapes()
+    if not shapes:
+        raise LayoutError(f"pin {pin.name} has no placed shape in {layout.path}")
+    return shapes
+
+
+def write_lef(lef, layout, settings, track_file, handle):
+    units = layout.units
+    die = layout.die
+    if die[:2] != (0, 0):
+        raise LayoutError(f"the die starts at {die[0] / units}, {die[1] / units}, not at the origin")
+    sites = sorted({row["site"] for row in layout.rows})
+    if len(sites) != 1:
+        raise LayoutError(f"rows of {len(sites)} sites ({', '.join(sites)}), one expected")
+
+    reserved_layer, centres, half_width, spacing = reserved_tracks(lef, layout, settings, track_file)
+    if reserved_layer != TOP_LAYER:
+        raise LayoutError(f"tracks are reserved on {reserved_layer}, and the abstract expects {TOP_LAYER}")
+
+    signals = [pin for pin in layout.pins.values() if not pin.is_supply]
+    supplies = [pin for pin in layout.pins.values() if pin.is_supply]
+    holes = {layer: [] for layer in OBSTRUCTED_LAYERS + (TOP_LAYER,)}
+    for pin in signals + supplies:
+        for layer, rect in pin_shapes(pin, layout):
+            if layer not in holes:
+                raise LayoutError(f"pin {pin.name} has a shape on {layer}, which the abstract does not carry")
+            info = lef.layers[layer]
+            holes[layer].append(grown(rect, round((info.pitch - info.width) * units), die))
+
+    write = handle.write
+    write(f"# Generated by {GENERATOR} from the final DEF of {layout.design}\n")
+    write("VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n\n")
+    write(f"MACRO {layout.design}\n")
+    write("  CLASS BLOCK ;\n")
+    write("  ORIGIN 0 0 ;\n")
+    write(f"  FOREIGN {layout.design} 0 0 ;\n")
+    write(f"  SIZE {microns(die[2], units)} BY {microns(die[3], units)} ;\n")
+    write(f"  SITE {sites[0]} ;\n")
+
+    for pin in signals + supplies:
+        write(f"  PIN {pin.name}\n")
+        write(f"    DIRECTION {pin.direction} ;\n")
+        write(f"    USE {pin.use} ;\n")
+        write("    PORT\n")
+        by_layer = {}
+        for layer, rect in pin_shapes(pin, layout):
+            by_layer.setdefault(layer, []).append(rect)
+        for layer in sorted(by_layer, key=lef.layer_index):
+            write(f"      LAYER {layer} ;\n")
+            for rect in sorted(by_layer[layer]):
+                write(f"        RECT {' '.join(microns(value, units) for value in rect)} ;\n")
+        write("    END\n")
+        write(f"  END {pin.name}\n")
+
+    # OBSTRUCTIONS
+    # M1 to M6 are the block's over the whole die, and M7 over every track but the reserved ones; each pin keeps
+    # a spacing of open metal around it on its own layer, so that a router reaches it
+    write("  OBS\n")
+    for layer in OBSTRUCTED_LAYERS + (TOP_LAYER,):
+        bases = [die] if layer != TOP_LAYER else block_strips(layout, centres, half_width, spacing)
+        write(f"    LAYER {layer} ;\n")
+        for base in bases:
+            for rect in subtract(base, holes[layer]):
+                write(f"      RECT {' '.join(microns(value, units) for value in rect)} ;\n")
+    write("  END\n")
+    write(f"END {layout.design}\n\nEND LIBRARY\n")
+    return len(signals), len(centres)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("lef_file")
+    parser.add_argument("--lef", action="append", default=[], help="technology LEF (default the kit's)")
+    parser.add_argument("--settings", default=flow_settings_path())
+    parser.add_argument("--tracks", default=None, help="kit track set-up (default the kit's make_tracks.tcl)")
+    arguments = parser.parse_args()
+
+    lef = read_lefs(arguments)
+    layout = read_def(arguments.def_file, sections={"PINS"})
+    settings = read_tcl_settings(arguments.settings)
+    for name in ("reserved_layer", "reserved_period", "reserved_index"):
+        if name not in settings:
+            raise LayoutError(f"{arguments.settings} does not set {name}")
+    temporary = arguments.lef_file + ".part"
+    with open(temporary, "w", encoding="utf-8") as handle:
+        pins, tracks = write_lef(lef, layout, settings, arguments.tracks or kit_track_file(), handle)
+    os.replace(temporary, arguments.lef_file)
+    print(f"lef: {arguments.lef_file} with {pins} signal pins, {tracks} reserved {TOP_LAYER} tracks left open")
+    return 0
+
+
+if __name__ == "__main__":
+    run_check(main)
