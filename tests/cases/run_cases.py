@@ -25,6 +25,10 @@ FAULTS = (
     ("macro_pin_offtrack", ["check_floorplan.py"], "inward of a pin's centre, outside 2 to 8 nm"),
 )
 
+# A cut of the slow model and the own timing of its ports
+LIBERTY_COMPARE = ["compare_liberty.py", "--func", "tests/cases/liberty_func.txt", "--shift", "tests/cases/liberty_shift.txt",
+                   "--sdc", "constraints/tme_func.sdc"]
+
 # hand-written cases: file, check and its options, expected exit status, text the check prints
 CASES = (
     ("padding_pass.def", ["check_padding.py"], 0, "padding_violations 0"),
@@ -37,6 +41,13 @@ CASES = (
     ("eco_report_planted.txt", ["eco_fixes.py", "-o", "build/flow/cases/eco_fixes.txt"], 0, "3 fixes written"),
     ("eco_report_unparsed.txt", ["eco_fixes.py", "-o", "build/flow/cases/eco_fixes.txt"], 1, "unparsed line"),
     ("eco_report_cut.txt", ["eco_fixes.py", "-o", "build/flow/cases/eco_fixes.txt"], 1, "no end line"),
+    ("abstract_pass.lef", ["check_abstract.py", "tests/cases/abstract.def"], 0, "PASS check_abstract"),
+    ("abstract_reserved.lef", ["check_abstract.py", "tests/cases/abstract.def"], 1,
+     "1 of 56 reserved M7 tracks are not open"),
+    ("abstract_edge.lef", ["check_abstract.py", "tests/cases/abstract.def"], 1, "hdr_valid is on the east edge, not west"),
+    ("abstract_m8.lef", ["check_abstract.py", "tests/cases/abstract.def"], 1, "1 shapes on M8"),
+    ("liberty_pass.lib", LIBERTY_COMPARE, 0, "PASS compare_liberty"),
+    ("liberty_moved.lib", LIBERTY_COMPARE, 1, "OVER setup ahb_hready fab_clk rise"),
 )
 
 
