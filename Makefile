@@ -28,7 +28,7 @@ export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances scan_links clean FORCE
+.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances scan_links view_files view_checks views views_update clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -172,18 +172,113 @@ scan_links: $(FINAL_DEF)
 	python3 scripts/scan_links.py $(BUILD)/reports/scan_links.json > $(BUILD)/reports/scan_links.txt; \
 	    status=$$?; cat $(BUILD)/reports/scan_links.txt; exit $$status
 
+# VIEWS
+# Hand-off views of the final database, each kind redone only when its inputs change. The Liberty models are
+# written one corner a session, in func and in shift mode, and merged into one model a corner.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_NETLIST := $(VIEWS)/tme.v
+VIEW_LEF := $(VIEWS)/tme.lef
+VIEW_SPEF := $(VIEW_CORNERS:%=$(VIEWS)/tme_%.spef)
+VIEW_SDC := $(VIEW_MODES:%=$(VIEWS)/tme_%.sdc)
+lower = $(shell echo $(1) | tr A-Z a-z)
+VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tme_$(call lower,$(corner)).lib)
+# Own timing of the scan ports in shift mode, of every port in func mode
+VIEW_TIMING_PORTS_func := *
+VIEW_TIMING_PORTS_shift := scan_*
+COMMITTED_VIEWS := $(VIEW_LEF) $(VIEW_LIBERTY)
+VIEW_STAGES := $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_LEF) $(VIEW_LIBERTY) \
+    $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/lib/tme_$(corner)_$(mode).lib \
+    $(VIEWS)/timing/tme_$(corner)_$(mode).txt))
+# Views run beside other work, so at 4 threads
+$(VIEW_STAGES): THREADS = 4
+
+$(VIEW_NETLIST): $(BUILD)/10_eco.odb FORCE
+	@mkdir -p $(VIEWS)/logs
+	@$(STAMP) $(VIEWS)/netlist.stamp --in flow/12_views_netlist.tcl flow/settings.tcl $< \
+	    --word "$(PNR_VERSION)" --out $@ $(VIEWS)/tme_physical.v $(VIEWS)/tme.def -- $(PNR_RUN) flow/12_views_netlist.tcl
+$(VIEW_NETLIST): LOG = $(VIEWS)/logs/netlist.log
+
+$(VIEWS)/tme_SS.spef: $(BUILD)/10_eco.odb FORCE
+	@mkdir -p $(VIEWS)/logs
+	@$(STAMP) $(VIEWS)/spef.stamp --in flow/12_views_spef.tcl $(FLOW_COMMON) $< \
+	    --word "$(PNR_VERSION)" --out $(VIEW_SPEF) -- $(PNR_RUN) flow/12_views_spef.tcl
+$(VIEWS)/tme_SS.spef: LOG = $(VIEWS)/logs/spef.log
+$(filter-out $(VIEWS)/tme_SS.spef,$(VIEW_SPEF)): $(VIEWS)/tme_SS.spef
+
+$(VIEW_SDC): $(VIEWS)/tme_%.sdc: constraints/tme_%.sdc $(VIEW_NETLIST) $(VIEWS)/tme_SS.spef FORCE
+	@$(STAMP) $(VIEWS)/sdc_$*.stamp --in flow/12_views_sdc.tcl $(FLOW_COMMON) $< $(SDC_HELPER) $(VIEW_NETLIST) \
+	    $(VIEWS)/tme_SS.spef --word "$(PNR_VERSION)" --out $@ -- VIEW_MODE=$* $(PNR_RUN) flow/12_views_sdc.tcl
+$(VIEW_SDC): LOG = $(VIEWS)/logs/sdc_$*.log
+
+# One model a corner and mode, with the run-time copy of the mode's SDC beside it
+define view_model
+$(VIEWS)/lib/tme_$(1)_$(2).lib: constraints/tme_$(2).sdc $(VIEW_NETLIST) $(VIEWS)/tme_$(1).spef FORCE
+	@mkdir -p $(VIEWS)/lib
+	@$$(STAMP) $(VIEWS)/lib/tme_$(1)_$(2).stamp --in flow/12_views_lib.tcl flow/settings.tcl constraints/tme_$(2).sdc \
+	    $(SDC_HELPER) $(VIEW_NETLIST) $(VIEWS)/tme_$(1).spef --word "$$(PNR_VERSION)" --out $$@ \
+	    -- VIEW_CORNER=$(1) VIEW_MODE=$(2) $$(PNR_RUN) flow/12_views_lib.tcl
+$(VIEWS)/lib/tme_$(1)_$(2).lib: LOG = $(VIEWS)/logs/lib_$(1)_$(2).log
+
+$(VIEWS)/timing/tme_$(1)_$(2).txt: $(VIEWS)/lib/tme_$(1)_$(2).lib FORCE
+	@mkdir -p $(VIEWS)/timing
+	@$$(STAMP) $(VIEWS)/timing/tme_$(1)_$(2).stamp --in scripts/views_timing.tcl flow/settings.tcl \
+	    $(VIEWS)/lib/tme_$(2)_$(call lower,$(1)).sdc $(SDC_HELPER) $(VIEW_NETLIST) $(VIEWS)/tme_$(1).spef \
+	    --word "$$(PNR_VERSION)" --word "$(VIEW_TIMING_PORTS_$(2))" --out $$@ \
+	    -- "TIMING_CORNER=$(1) TIMING_MODE=$(2) TIMING_PORTS='$(VIEW_TIMING_PORTS_$(2))' \
+	    TIMING_SDC=$(VIEWS)/lib/tme_$(2)_$(call lower,$(1)).sdc TIMING_OUT=$$@ $$(PNR_RUN) scripts/views_timing.tcl > /dev/null"
+$(VIEWS)/timing/tme_$(1)_$(2).txt: LOG = $(VIEWS)/logs/timing_$(1)_$(2).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_model,$(corner),$(mode)))))
+
+define view_liberty
+$(VIEWS)/tme_$(call lower,$(1)).lib: $(VIEWS)/lib/tme_$(1)_func.lib $(VIEWS)/lib/tme_$(1)_shift.lib FORCE
+	@$$(STAMP) $(VIEWS)/liberty_$(1).stamp --in flow/12_views_lib.py scripts/compare_liberty.py \
+	    $(VIEWS)/lib/tme_$(1)_func.lib $(VIEWS)/lib/tme_$(1)_shift.lib --out $$@ \
+	    -- python3 flow/12_views_lib.py $(VIEWS)/lib/tme_$(1)_func.lib $(VIEWS)/lib/tme_$(1)_shift.lib $$@ --corner $(1)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(corner))))
+
+$(VIEW_LEF): $(FINAL_DEF) FORCE
+	@mkdir -p $(VIEWS)
+	@$(STAMP) $(VIEWS)/lef.stamp --in flow/12_views_lef.py scripts/layout_reader.py scripts/check_m7_tracks.py \
+	    flow/settings.tcl $< --out $@ -- python3 flow/12_views_lef.py $< $@
+
+view_files: $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_LEF) $(VIEW_LIBERTY)
+
+# The abstract against the final DEF, and each model against the own timing of its corner
+view_checks: view_files $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/timing/tme_$(corner)_$(mode).txt))
+	@status=0; \
+	python3 scripts/check_abstract.py $(VIEW_LEF) $(FINAL_DEF) > $(VIEWS)/logs/check_abstract.txt || status=1; \
+	grep -E '^(FIGURE|FAIL|PASS|ERROR|  )' $(VIEWS)/logs/check_abstract.txt; \
+	for corner in $(VIEW_CORNERS); do lower=$$(echo $$corner | tr A-Z a-z); \
+	    python3 scripts/compare_liberty.py $(VIEWS)/tme_$$lower.lib --func $(VIEWS)/timing/tme_$${corner}_func.txt \
+	        --shift $(VIEWS)/timing/tme_$${corner}_shift.txt --sdc $(FUNC_SDC) || status=1; \
+	done; exit $$status
+
+views: view_checks
+
+# The committed views: LEF and Liberty
+views_update: views
+	@mkdir -p views
+	cp $(COMMITTED_VIEWS) views/
+
 # Timing and electrical sign-off between layouts
 signoff_timing: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/tme.toml --only slack,electrical --out build/flow/signoff_timing
 
-# The whole sign-off, recorded, then the own checks; IR is fed at the landings of this layout
+# The whole sign-off, recorded, then the own checks; IR is fed at the landings of this layout, and the views are
+# built first, so that the rebuilt check compares them with the committed ones
 # The netlist simulations' netlist is written before the run, because the fault runs edit a copy of it
 signoff: $(FINAL_GDS)
 	python3 flow/power_sources.py $(FINAL_DEF) --toml signoff/tme.toml
 	$(MAKE) netsim-netlist
+	$(MAKE) view_files
 	@status=0; \
 	$(SIGNOFF) run signoff/tme.toml --record || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) view_checks || status=1; \
 	$(MAKE) skew || status=1; \
 	$(MAKE) netsim || status=1; \
 	exit $$status

@@ -40,6 +40,16 @@ modes = ["func"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
 
+# HAND-OFF VIEWS
+# Built by make views from the final layout, committed by make views_update
+[[rebuilt]]
+committed = "views/tme.lef"
+built = "$layout/views/tme.lef"
+
+[[rebuilt]]
+committed = "views/tme_*.lib"
+built = "$layout/views/tme_*.lib"
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
