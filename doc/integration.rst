@@ -70,6 +70,147 @@ chain's length and polarity.
 Views
 -----
 
-The hand-off views (LEF, Liberty by corner, SPEF, SDC by mode) are not
-built yet. The GDS, the final DEF and the netlist are in ``build/tme``
-after ``make gds``.
+``make views`` writes the hand-off views of the final database into
+``build/tme/views`` and checks them, and ``make views_update`` copies the
+LEF and the Liberty models into ``views/``. Every view is found by query
+from the database, the DEF and ``flow/settings.tcl``, so a new outline
+needs no edit. The figures below are of layout ``fourth_signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Generator
+     - Committed
+   * - ``tme.lef``
+     - abstract: die, pins, supply landings, obstructions
+     - ``flow/12_views_lef.py``
+     - ``views/tme.lef``
+   * - ``tme_ss.lib``, ``tme_tt.lib``, ``tme_ff.lib``
+     - timing model of mode func by corner, scan ports from mode shift
+     - ``flow/12_views_lib.tcl``, ``flow/12_views_lib.py``
+     - ``views/``
+   * - ``tme_SS.spef``, ``tme_TT.spef``, ``tme_FF.spef``
+     - parasitics of the final routing
+     - ``flow/12_views_spef.tcl``
+     - no
+   * - ``tme.v``, ``tme_physical.v``
+     - final netlist, without and with taps and fillers (the latter with
+       supply pins)
+     - ``flow/12_views_netlist.tcl``
+     - no
+   * - ``tme.def``
+     - final layout
+     - ``flow/12_views_netlist.tcl``
+     - no
+   * - ``tme_func.sdc``, ``tme_shift.sdc``
+     - constraints by mode, with propagated clocks and the port budgets'
+       reference pins written out (4,262 lines each)
+     - ``flow/12_views_sdc.tcl``
+     - no
+   * - ``build/tme/final.gds``
+     - layout for the top's GDS merge
+     - ``flow/11_gds.py``
+     - no
+
+Abstract
+~~~~~~~~
+
+The abstract is written from the final DEF. Its size is the die with the
+origin at 0 0, on site ``asap7sc7p5t``. The signal pins are the DEF's
+shapes on their own layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+   * - west
+     - ``hdr_*``, ``pl_*`` (M4)
+     - 552
+   * - east
+     - ``dma_*``, ``rsp_*`` (M4)
+     - 485
+   * - north
+     - ``post_*`` (M5)
+     - 130
+   * - south
+     - ``ahb_*``, clocks, resets, ``scan_*`` (M5)
+     - 139
+
+``VDD`` (687 shapes) and ``VSS`` (586) are the M7 landings over the M6
+straps. M1 to M6 are obstructed over the whole die. M7 is obstructed over
+the two tracks of every three that belong to the block, and the 1,173
+reserved tracks (x = 0.144 um + 0.192 um k) stay open over the whole
+height, one spacing clear on each side, for the chip's spine. Each pin
+keeps one spacing of open metal around it on its layer, so that it can be
+reached. Nothing is drawn on M8 or M9.
+
+``scripts/check_abstract.py`` checks the abstract against the DEF: size
+and site, every signal pin's shapes, layer and edge, the landings on M7
+only, OBS over at least 95% of the die on M1 to M6 and over none of the
+pins, the reserved tracks open, nothing above M7, and every M7 wire of the
+block (25,566 shapes) under OBS.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from the final netlist and its SPEF, one corner a
+session, because with several corners loaded the fast model takes the
+slow clock-to-output. The SDC is a run-time copy of the mode's SDC without
+``set_driving_cell``, which would otherwise be counted into every arc,
+with propagated clocks. The func model then takes the pins ``scan_in*``,
+``scan_out*`` and ``scan_en`` from the shift model of the same corner.
+The cell libraries are the kit's R and L flavours at the corner. The SRAM
+macros have a typical view only, at every corner, as the library comment
+says.
+
+Note the following when the top reads the models:
+
+* Setup and hold arcs include the block's derates and leave out its clock
+  uncertainty, which the top adds.
+* Clock-to-output arcs carry no derate, so the top derates them as its own
+  cells (1.05 late, 0.95 early).
+* Output tables count the port's own capacitance (its ``capacitance``
+  attribute) into the load.
+* ``scan_en`` is held constant in both modes, so it has a capacitance and
+  no arc.
+* The clocks' ``minimum_period`` leaves out the exceptions that end inside
+  the block (crossings and held data), so it can read tighter than the
+  block's own timing.
+
+``scripts/compare_liberty.py`` compares each model with our own timing of
+the same netlist, SPEF and SDC copy (``scripts/views_timing.tcl``, one
+session a corner and mode). It reads every arc at zero input and clock slew
+and at the SDC's 10 fF load plus the port's capacitance, and fails past
+2 ps or on an arc that only one side has. Every one of the 4,628 arcs of
+each corner (setup 1,226, hold 1,218, late and early clock-to-output
+1,092 each, rise and fall counted apart) is matched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference
+     - Port
+     - Largest setup or hold difference
+   * - SS
+     - +1.36 ps
+     - ``ahb_hrdata[10]``, late rise
+     - +0.49 ps, ``ahb_haddr[4]``
+   * - TT
+     - +0.83 ps
+     - ``ahb_hrdata[7]``, late rise
+     - +0.35 ps, ``ahb_haddr[4]``
+   * - FF
+     - +0.67 ps
+     - ``ahb_hrdata[3]``, late rise
+     - +0.27 ps, ``ahb_haddr[5]``
+
+The kit's extraction rules hold one model, so the three SPEF files are
+the same extraction, with the via resistances of the kit's ``setRC.tcl``.
+A second ``make views`` from the same database writes the same LEF and
+Liberty, and sign-off's ``rebuilt`` check compares them with the committed
+ones.
