@@ -150,8 +150,8 @@ def write_lef(lef, layout, settings, track_file, handle):
         write(f"  END {pin.name}\n")
 
     # OBSTRUCTIONS
-    # M1 to M6 are the block's over the whole die, and M7 over every track but the reserved ones; each pin keeps
-    # a spacing of open metal around it on its own layer, so that a router reaches it
+    # M1 to M6 are the block's over the whole die, and M7 over every track but the reserved ones. Each pin keeps
+    # a spacing of open metal around it on its own layer, so that a router reaches it.
     write("  OBS\n")
     for layer in OBSTRUCTED_LAYERS + (TOP_LAYER,):
         bases = [die] if layer != TOP_LAYER else block_strips(layout, centres, half_width, spacing)

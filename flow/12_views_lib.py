@@ -60,8 +60,8 @@ def merge(func_text, shift_text, corner):
     cell = re.search(r"^[ \t]*cell\s*\(", merged, re.MULTILINE)
     merged = merged[:cell.start()] + added + merged[cell.start():]
 
-    comment = (f"tme at {corner}, func mode; the scan ports ({', '.join(SCAN_PORTS)}) carry their shift-mode arcs. "
-               "The SRAM macros have typical timing only, at every corner.")
+    comment = (f"tme at {corner} in func mode. The scan ports ({', '.join(SCAN_PORTS)}) carry their shift-mode arcs, "
+               "and the SRAM macros have typical timing only.")
     merged, count = re.subn(r'^(\s*comment\s*:\s*)"[^"]*"\s*;', lambda match: f'{match.group(1)}"{comment}";',
                             merged, count=1, flags=re.MULTILINE)
     if not count:

@@ -7,7 +7,7 @@ set model_dir $views_dir/lib
 file mkdir $model_dir
 
 # CORNER
-# One corner a session: with several loaded, the fast model took the slow clock-to-output
+# One corner a session, because with several loaded the fast model took the slow clock-to-output
 foreach lib $slow_libs {
     read_liberty [string map [list _SS_ _${corner}_] $lib]
 }

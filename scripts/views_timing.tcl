@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
-# A port's constraint is its own: the top adds its uncertainty
+# The top adds its own clock uncertainty, so the port constraints are taken without it
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
@@ -40,8 +40,8 @@ foreach port [get_ports *] {
 set figures {}
 
 # INPUTS
-# Setup is the period less the latest arrival at the port that still meets the capture edge, and hold the
-# earliest arrival that still holds; both count from the clock's edge at its port
+# Setup is the period less the latest arrival at the port that still meets the capture edge, and hold is the
+# earliest arrival that still holds. Both count from the clock's edge at its port.
 proc measure_inputs {port clock} {
     set name [get_full_name $port]
     set period [get_property $clock period]
