@@ -1,4 +1,6 @@
 source flow/settings.tcl
+# The SDC as sign-off reads it, without the flow's input hold lead
+unset -nocomplain flow_input_hold_lead
 
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)

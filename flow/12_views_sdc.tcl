@@ -1,4 +1,6 @@
 source flow/settings.tcl
+# The SDC as sign-off reads it, without the flow's input hold lead
+unset -nocomplain flow_input_hold_lead
 source flow/common.tcl
 
 set mode $::env(VIEW_MODE)
