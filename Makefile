@@ -28,7 +28,7 @@ export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances scan_links view_files view_checks views views_update clean FORCE
+.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances scan_links view_files view_checks views views_update record release clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -268,20 +268,28 @@ views_update: views
 signoff_timing: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/tme.toml --only slack,electrical --out build/flow/signoff_timing
 
-# The whole sign-off, recorded, then the own checks; IR is fed at the landings of this layout, and the views are
-# built first, so that the rebuilt check compares them with the committed ones
+# The whole sign-off, then the own checks; IR is fed at the landings of this layout, and the views are built
+# first, so that the rebuilt check compares them with the committed ones. Its record check compares the figures
+# with runs/signoff.csv: make record renews that file instead, and make release judges the release bars too.
 # The netlist simulations' netlist is written before the run, because the fault runs edit a copy of it
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS)
 	python3 flow/power_sources.py $(FINAL_DEF) --toml signoff/tme.toml
 	$(MAKE) netsim-netlist
 	$(MAKE) view_files
 	@status=0; \
-	$(SIGNOFF) run signoff/tme.toml --record || status=1; \
+	$(SIGNOFF) run signoff/tme.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) view_checks || status=1; \
 	$(MAKE) skew || status=1; \
 	$(MAKE) netsim || status=1; \
 	exit $$status
+
+record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf $(BUILD)
