@@ -520,3 +520,44 @@ of ``runs/2026-12-21_fourth_signoff.rst``.
        global-route congestion map beside the routed picture.
      - ``make picture``
      - done: ``doc/images/tme_units.png``, ``doc/images/tme_congestion.png``
+
+Changes for release 1.0
+-----------------------
+
+Two changes after the frozen RTL's whole sign-offs, both in the flow. The
+RTL is unchanged. The runs are recorded in
+``runs/2026-12-21_die_margin.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R-01
+     - The die area goal was missed by 24.8 um2: 225.34 x 142.56 um at 52%
+       starting utilization, against at most 32,100 um2. The core stood
+       2.16 um inside the die in x as well as in y, although 2.16 um is a
+       step of the y grids alone.
+     - low
+     - Core inset of 1.728 um in x, the least step on the site and the
+       vertical tracks of M1 to M7. The core and the utilization are
+       unchanged. The die is 224.48 x 142.56 um = 32,001.6 um2.
+     - sign-off ``goals`` and ``placement``, ``make placed_checks``
+     - pass (``margin_x``; whole sign-off ``sixth_signoff``)
+   * - R-02
+     - With the new placement, hold at FF fell to +8.4 ps at
+       ``hdr_data[62]`` (six inputs under 10 ps). The flow's reference
+       register for the port budgets, chosen over both corners, stood about
+       9 ps after sign-off's at FF, so the flow saw input hold as better.
+     - medium
+     - The flow repairs input hold against a launch 8 ps earlier
+       (``flow_input_hold_lead``, read by the func SDC and left unset at
+       sign-off), for 510 more hold buffers.
+     - sign-off ``slack``
+     - pass: +15.2 ps at FF (``margin_x_hold``; whole sign-off
+       ``sixth_signoff``)

@@ -306,7 +306,7 @@ Views
 ``build/tme/views`` and checks them, and ``make views_update`` copies the
 LEF and the Liberty models into ``views/``. Every view is found by query
 from the database, the DEF and ``flow/settings.tcl``, so a new outline
-needs no edit. The figures below are of layout ``fourth_signoff``.
+needs no edit. The figures below are of layout ``margin_x_hold``.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +338,7 @@ needs no edit. The figures below are of layout ``fourth_signoff``.
      - no
    * - ``tme_func.sdc``, ``tme_shift.sdc``
      - constraints by mode, with propagated clocks and the port budgets'
-       reference pins written out (4,262 lines each)
+       reference pins written out (5,026 lines each)
      - ``flow/12_views_sdc.tcl``
      - no
    * - ``build/tme/final.gds``
@@ -374,7 +374,7 @@ shapes on their own layers:
 
 ``VDD`` (687 shapes) and ``VSS`` (586) are the M7 landings over the M6
 straps. M1 to M6 are obstructed over the whole die. M7 is obstructed over
-the two tracks of every three that belong to the block, and the 1,173
+the two tracks of every three that belong to the block, and the 1,169
 reserved tracks (x = 0.144 um + 0.192 um k) stay open over the whole
 height, one spacing clear on each side, for the chip's spine. Each pin
 keeps one spacing of open metal around it on its layer, so that it can be
@@ -384,7 +384,7 @@ reached. Nothing is drawn on M8 or M9.
 and site, every signal pin's shapes, layer and edge, the landings on M7
 only, OBS over at least 95% of the die on M1 to M6 and over none of the
 pins, the reserved tracks open, nothing above M7, and every M7 wire of the
-block (25,566 shapes) under OBS.
+block (27,312 shapes) under OBS.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -429,23 +429,24 @@ each corner (setup 1,226, hold 1,218, late and early clock-to-output
      - Port
      - Largest setup or hold difference
    * - SS
-     - +1.36 ps
-     - ``ahb_hrdata[10]``, late rise
-     - +0.49 ps, ``ahb_haddr[4]``
+     - +1.37 ps
+     - ``ahb_hrdata[24]``, late rise
+     - +0.57 ps, ``ahb_haddr[2]``
    * - TT
-     - +0.83 ps
-     - ``ahb_hrdata[7]``, late rise
-     - +0.35 ps, ``ahb_haddr[4]``
+     - +0.60 ps
+     - ``ahb_hreadyout``, late fall
+     - +0.41 ps, ``post_data[29]``
    * - FF
-     - +0.67 ps
-     - ``ahb_hrdata[3]``, late rise
-     - +0.27 ps, ``ahb_haddr[5]``
+     - +0.51 ps
+     - ``hdr_dec_valid``, late fall
+     - +0.33 ps, ``ahb_haddr[3]``
 
 The kit's extraction rules hold one model, so the three SPEF files are
 the same extraction, with the via resistances of the kit's ``setRC.tcl``.
 A second ``make views`` from the same database writes the same LEF and
 Liberty, and sign-off's ``rebuilt`` check compares them with the committed
 ones.
+
 Refreshing the tables
 ---------------------
 
