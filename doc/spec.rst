@@ -122,7 +122,7 @@ load only when a request starts.
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
-The figures below are of layout ``fourth_signoff`` (flow of commit 59a9a7b,
+The figures below are of layout ``margin_x_hold`` (flow of commit 52b3f66,
 RTL of commit 1e0eed2). ``make skew`` times its final DEF once for each mode
 and corner, with that mode's constraints (``scan_en`` is 0 in ``func`` and
 1 in ``shift``), on sign-off's parasitics of the same layout (``make
@@ -939,12 +939,14 @@ unit of the registers that read it.
      - 1,144
      - 8
 
-The layout of the same RTL (flow of commit 59a9a7b, the layout of the whole
-sign-off ``fourth_signoff``) places 71,216 standard cells. The excess over
-the estimate comes from the registers (19,276 flops, each with its share of
+The layout of the same RTL (layout ``margin_x_hold``, of the whole sign-off
+``sixth_signoff``) places 71,876 standard cells. The excess over the
+estimate comes from the registers (19,276 flops, each with its share of
 enables and muxes) and from the repair and hold buffers. Hold buffers fell
 from 9,952 to 1,778 once the scan chains kept the flops of one clock gate
 together and hold repair fixed only missed ends (``runs/2026-12-21_hold.rst``).
+They rose to 2,288 when input hold was repaired against an earlier launch
+(``runs/2026-12-21_die_margin.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -952,27 +954,27 @@ together and hold repair fixed only missed ends (``runs/2026-12-21_hold.rst``).
    * - Placed instances by kind
      - Count
    * - logic from synthesis
-     - 39,986
+     - 40,349
    * - registers from synthesis
      - 19,276
    * - logic rebuilt by setup repair
-     - 936
+     - 539
    * - clock gates
      - 864
    * - clock buffers
-     - 1,553
-   * - repair buffers (setup, slew)
-     - 5,819
+     - 1,715
+   * - repair buffers (setup, slew, ports)
+     - 5,895
    * - port buffers
-     - 1,004
+     - 950
    * - hold buffers
-     - 1,778
+     - 2,288
    * - standard cells in all
-     - 71,216
+     - 71,876
    * - taps and end caps (not counted above)
      - 4,777
    * - fill (not counted above)
-     - 295,082
+     - 294,741
 
 Physical plan
 -------------
@@ -1160,14 +1162,17 @@ for the resume unit and the decision logic. The floorplan stage computes the
 outline from the netlist it reads, so these figures are checked by its
 report.
 
-As built (RTL of commit 1e0eed2, layout ``fourth_signoff``), the core is
-221.02 x 138.24 um and the die 225.34 x 142.56 um (32,124.8 um2), at 52.0%
-utilization at the floorplan and 56.9% after routing. The north row ends at
-x = 126.0 um and the east column starts at x = 172.2 um, so 46.2 um are left
-between them. On the east edge the ``dma_*`` pins stand at y = 39.8 to
-56.8 um and the ``rsp_*`` pins at y = 86.6 to 92.8 um. The register files
-have M5 straps of their own, 0.216 um wide, and the M7 landings stand every
-2.7 um, and every 1.35 um over the east column.
+As built (RTL of commit 1e0eed2, layout ``margin_x_hold``), the core is
+221.02 x 138.24 um, at 52.0% utilization at the floorplan and 57.0% after
+routing. The core stands 1.728 um inside the die in x, the least step on
+the site and the vertical tracks of M1 to M7, and 2.16 um in y, the least
+step on the row and M4 track grids, so the die is 224.48 x 142.56 um
+(32,001.6 um2). The north row ends at x = 125.55 um and the east column
+starts at x = 171.72 um, so 46.2 um are left between them. On the east edge
+the ``dma_*`` pins stand at y = 39.8 to 56.7 um and the ``rsp_*`` pins at
+y = 86.6 to 92.8 um. The register files have M5 straps of their own,
+0.216 um wide, and the M7 landings stand every 2.7 um, and every 1.35 um
+over the east column.
 
 Layout pictures
 ~~~~~~~~~~~~~~~
@@ -1175,7 +1180,7 @@ Layout pictures
 .. image:: images/tme_units.png
    :width: 800
 
-Standard cells of layout ``fourth_signoff`` (flow of commit 59a9a7b, RTL of
+Standard cells of layout ``margin_x_hold`` (flow of commit 52b3f66, RTL of
 commit 1e0eed2), coloured by unit, from its final DEF. A register or
 macro takes the unit of its name, and a logic cell the unit of the registers
 that read it, the nearest first. The cells that the flow adds after
@@ -1198,14 +1203,14 @@ first two posted ways.
      - .. image:: images/tme_congestion.png
           :width: 400
 
-The routed layout ``fourth_signoff`` beside its global-route congestion.
+The routed layout ``margin_x_hold`` beside its global-route congestion.
 The map is drawn from the gcell grid that the router keeps in
 ``8_global_route.odb`` (``flow/congestion.tcl``, then
 ``flow/picture_map.py``). Each gcell shows the share of its tracks that
 routes, straps and pin access take in the busier direction. Over a macro
 the layers that it blocks (M1 to M4) are left out, so the map shows the
 routes over it. The peak is 100% in one gcell at the west edge of
-``u_ps_0``, (171.6, 5.1) um, 0.6% of the gcells are at 90% or more, and no
+``u_ps_0``, (171.0, 5.1) um, 1.0% of the gcells are at 90% or more, and no
 gcell is over its capacity. The busiest areas are the top ends of
 ``u_pt_way1``, ``u_pt_way2``, ``u_ux_way0`` and ``u_ux_way1``, where the
 routes between the north row and the resume unit cross over the macros,
