@@ -10,7 +10,7 @@ The tables under ``doc/integration/`` are written by
 ``scripts/integration_tables.py`` from the final DEF, from ``make skew``'s
 clock tables and from the report of the whole sign-off of the same layout.
 The generator refuses a clock table or a report made from another DEF. The
-tables now are of layout ``fifth_signoff`` (flow of commit 59a9a7b, RTL of
+tables now are of layout ``margin_x_hold`` (flow of commit 52b3f66, RTL of
 commit 1e0eed2), and any figure in the text names its layout.
 
 Outline and pins
@@ -26,7 +26,7 @@ Signal pins are on M4 on the west and east edges and on M5 on the north and
 south edges, each bus in bit order on the routing tracks. ``core_clk`` and
 ``fab_clk`` stand at fixed places on the south edge with longer M5 pins.
 The block routes signals on M2 to M7 and has no shape on M8 or M9 (sign-off
-``routing`` of layout ``fifth_signoff``), so the top may route over it on M8
+``routing`` of layout ``margin_x_hold``), so the top may route over it on M8
 and M9 and on the reserved M7 tracks.
 
 .. include:: integration/pins.rst
@@ -167,7 +167,7 @@ as ``func``. ``scan_en`` is a constant in both modes, so its own transitions
 are not timed and no capture mode is signed off. The tester changes it only
 while both clocks are stopped. The resets may stay asserted during shift,
 because the scan multiplexers override them. ``make netsim`` shifted all 24
-chains of layout ``fifth_signoff`` at 10 ns this way. In ``func``,
+chains of layout ``margin_x_hold`` at 10 ns this way. In ``func``,
 ``scan_en`` must be 0.
 
 Port budgets
@@ -245,8 +245,9 @@ simulation without cell delays, so glitch power is left out. The macros
 have typical Liberty views only, and sign-off adds to each macro's own
 figure the power that ``signoff/tme.limits.toml`` assumes for IR: 2 mW per
 ``fakeram_256x128`` and 1 mW per ``fakeregfile_128x64``. The IR run of
-layout ``fifth_signoff`` therefore loaded each 256x128 macro with about
-4.55 mW and each register file with about 6.0 mW. Power and IR drop are
+layout ``margin_x_hold`` therefore loaded each 256x128 macro with about
+4.55 mW and each register file with about 6.0 mW (whole sign-off
+``sixth_signoff``). Power and IR drop are
 estimates.
 
 .. include:: integration/power.rst
@@ -261,7 +262,7 @@ Rules for a later ECO
 
 The block was built under the rules below, and an ECO on it must keep them.
 ``make checks`` runs the first four checks on ``build/tme/final.def``, and
-they passed on layout ``fifth_signoff``. IR is sign-off's own check
+they passed on layout ``margin_x_hold``. IR is sign-off's own check
 (``signoff run signoff/tme.toml --only ir,power --out build/so_ir``, about
 30 minutes), fed at the landings that ``flow/power_sources.py`` lists in
 ``signoff/tme.toml``.
@@ -459,4 +460,4 @@ runs ``make skew``), one command writes every table again::
         --run NAME -o doc/integration
 
 ``NAME`` is the layout's run in ``runs/runs.csv``. The figures in the text
-that name layout ``fifth_signoff`` are checked by hand.
+that name layout ``margin_x_hold`` are checked by hand.

@@ -138,8 +138,8 @@ input of a sink, by the clock of that sink.
 
 .. Tables written by make skew (scripts/check_clock_skew.tcl, scripts/clock_tree_table.py).
 
-Figures of ``build/tme/final.def`` (sha256 cead33ab368d) in modes func and shift, with sign-off's parasitics
-(``parasitics/SS.spef`` and ``parasitics/FF.spef``).
+Figures of ``build/tme/final.def`` (sha256 82893730dc8e) in modes func and shift, with sign-off's parasitics
+(``parasitics/SS.spef`` and ``parasitics/FF.spef``) of ``sixth_signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -156,70 +156,70 @@ Figures of ``build/tme/final.def`` (sha256 cead33ab368d) in modes func and shift
      - 18,719
      - func, shift
      - slow
-     - 250.8 to 284.7
-     - 33.9
+     - 254.6 to 292.1
+     - 37.5
    * - ``core_clk``
      - registers
      - 18,719
      - func, shift
      - fast
-     - 121.1 to 147.6
-     - 26.5
+     - 121.3 to 147.0
+     - 25.7
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - slow
-     - 119.5 to 204.2
-     - 84.7
+     - 144.6 to 207.9
+     - 63.3
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - fast
-     - 61.2 to 105.3
-     - 44.1
+     - 73.6 to 105.5
+     - 31.9
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 265.9 to 280.5
-     - 14.6
+     - 269.7 to 288.2
+     - 18.5
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 135.2 to 145.5
-     - 10.3
+     - 135.6 to 147.4
+     - 11.8
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - slow
-     - 185.7 to 190.7
-     - 5.0
+     - 181.3 to 187.6
+     - 6.3
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - fast
-     - 83.0 to 94.3
-     - 11.3
+     - 80.5 to 92.2
+     - 11.7
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - slow
-     - 62.2 to 62.2
+     - 59.0 to 59.0
      - 0.0
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - fast
-     - 27.3 to 27.3
+     - 25.5 to 25.5
      - 0.0
 
 .. list-table::
@@ -234,27 +234,27 @@ Figures of ``build/tme/final.def`` (sha256 cead33ab368d) in modes func and shift
    * - ``core_clk``
      - func, shift
      - slow
-     - 207.7 to 284.7
-     - 183.7
-     - 108.1
+     - 211.7 to 292.1
+     - 181.5
+     - 96.4
    * - ``core_clk``
      - func, shift
      - fast
-     - 121.1 to 174.0
-     - 121.9
-     - 60.4
+     - 121.3 to 173.6
+     - 123.9
+     - 55.4
    * - ``fab_clk``
      - func, shift
      - slow
-     - 154.9 to 190.7
-     - 203.6
-     - 102.7
+     - 151.2 to 187.6
+     - 203.0
+     - 102.2
    * - ``fab_clk``
      - func, shift
      - fast
-     - 83.0 to 107.9
-     - 151.2
-     - 58.2
+     - 80.5 to 105.8
+     - 151.4
+     - 58.4
 
 .. list-table::
    :header-rows: 1
@@ -267,13 +267,13 @@ Figures of ``build/tme/final.def`` (sha256 cead33ab368d) in modes func and shift
    * - ``core_clk``
      - registers
      - data (D)
-     - 487
-     - 489
+     - 864
+     - 943
    * - ``core_clk``
      - registers
      - scan input (SI)
-     - 800
-     - 811
+     - 913
+     - 924
    * - ``core_clk``
      - clock gates
      - any
@@ -282,18 +282,18 @@ Figures of ``build/tme/final.def`` (sha256 cead33ab368d) in modes func and shift
    * - ``core_clk``
      - macros
      - inputs
-     - 348
-     - 374
+     - 323
+     - 335
    * - ``fab_clk``
      - registers
      - data (D)
-     - 11
-     - 11
+     - 16
+     - 16
    * - ``fab_clk``
      - registers
      - scan input (SI)
-     - 41
-     - 41
+     - 42
+     - 42
    * - ``fab_clk``
      - clock gates
      - any
@@ -303,28 +303,30 @@ Figures of ``build/tme/final.def`` (sha256 cead33ab368d) in modes func and shift
      - inside logic, not ending at a sink
      -
      -
-     - 52
+     - 28
    * - all
      -
      -
      -
-     - 1,778
+     - 2,288
 
 We read the tables as follows:
 
 * Both modes give the same figures, because ``scan_en`` only sets constants
   in data paths and in the clock gates' test enables.
 * The clock gates stand one level above the registers, so they set the
-  early end of each clock. At the slow corner the worst path skews are those
-  of enable paths into a gate (``u_regs.u_icg_hold`` on ``core_clk``,
-  ``u_regs.u_icg_shadow`` on ``fab_clk``), whose clock pin is reached
-  earlier than a register's.
-* The macros lie inside the registers' range at both corners.
-* Of the 1,778 hold buffers, 852 delay a scan input, 500 a register's data
-  input and 374 a macro input. The scan chains keep the flops of one clock
-  gate together (REQ-CK-06), so most chain links join flops on one branch
-  of the tree, and the buffers that remain stand mainly where a chain steps
-  from one gate's group to the next. None stands on a clock-gate enable.
+  early end of each clock. At the slow corner the worst path skews are
+  those of enable paths into a gate, whose clock pin is reached earlier
+  than a register's.
+* The macros lie inside the registers' range at the slow corner, and at
+  the fast corner the latest stands 0.4 ps after the latest register.
+* Of the 2,288 hold buffers, 966 delay a scan input, 959 a register's data
+  input and 335 a macro input. About 500 of the data-input buffers were
+  added by the flow's input hold lead (``runs/2026-12-21_die_margin.rst``).
+  The scan chains keep the flops of one clock gate together (REQ-CK-06),
+  so most chain links join flops on one branch of the tree, and the
+  buffers that remain stand mainly where a chain steps from one gate's
+  group to the next. None stands on a clock-gate enable.
 
 To refresh the tables, run ``make skew`` and replace them with
 ``build/tme/reports/clock_tree.rst``.

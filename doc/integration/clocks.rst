@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 cead33ab368d), layout fifth_signoff; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 82893730dc8e), layout margin_x_hold; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
 
-.. list-table:: Insertion delay by sink group, layout ``fifth_signoff``
+.. list-table:: Insertion delay by sink group, layout ``margin_x_hold``
    :header-rows: 1
 
    * - Clock
@@ -15,73 +15,73 @@
      - 18,719
      - func, shift
      - slow
-     - 250.8 to 284.7
-     - 33.9
+     - 254.6 to 292.1
+     - 37.5
    * - ``core_clk``
      - registers
      - 18,719
      - func, shift
      - fast
-     - 121.1 to 147.6
-     - 26.5
+     - 121.3 to 147.0
+     - 25.7
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - slow
-     - 119.5 to 204.2
-     - 84.7
+     - 144.6 to 207.9
+     - 63.3
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - fast
-     - 61.2 to 105.3
-     - 44.1
+     - 73.6 to 105.5
+     - 31.9
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 265.9 to 280.5
-     - 14.6
+     - 269.7 to 288.2
+     - 18.5
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 135.2 to 145.5
-     - 10.3
+     - 135.6 to 147.4
+     - 11.8
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - slow
-     - 185.7 to 190.7
-     - 5.0
+     - 181.3 to 187.6
+     - 6.3
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - fast
-     - 83.0 to 94.3
-     - 11.3
+     - 80.5 to 92.2
+     - 11.7
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - slow
-     - 62.2 to 62.2
+     - 59.0 to 59.0
      - 0.0
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - fast
-     - 27.3 to 27.3
+     - 25.5 to 25.5
      - 0.0
 
-.. list-table:: Skew between launch and capture, layout ``fifth_signoff``
+.. list-table:: Skew between launch and capture, layout ``margin_x_hold``
    :header-rows: 1
 
    * - Clock
@@ -93,29 +93,29 @@
    * - ``core_clk``
      - func, shift
      - slow
-     - 207.7 to 284.7
-     - 183.7
-     - 108.1
+     - 211.7 to 292.1
+     - 181.5
+     - 96.4
    * - ``core_clk``
      - func, shift
      - fast
-     - 121.1 to 174.0
-     - 121.9
-     - 60.4
+     - 121.3 to 173.6
+     - 123.9
+     - 55.4
    * - ``fab_clk``
      - func, shift
      - slow
-     - 154.9 to 190.7
-     - 203.6
-     - 102.7
+     - 151.2 to 187.6
+     - 203.0
+     - 102.2
    * - ``fab_clk``
      - func, shift
      - fast
-     - 83.0 to 107.9
-     - 151.2
-     - 58.2
+     - 80.5 to 105.8
+     - 151.4
+     - 58.4
 
-.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``fifth_signoff``
+.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``margin_x_hold``
    :header-rows: 1
 
    * - Clock
@@ -127,36 +127,36 @@
    * - ``core_clk``
      - func, shift
      - SS
-     - 240.7
-     - 15.6
+     - 243.7
+     - 16.6
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - TT
-     - 176.8
-     - 10.2
+     - 178.9
+     - 14.4
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - FF
-     - 141.4
-     - 9.8
+     - 143.0
+     - 13.6
      - 55.6 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - SS
-     - 172.7
-     - 4.9
+     - 169.5
+     - 5.7
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - TT
-     - 121.6
-     - 7.0
+     - 119.1
+     - 7.5
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - FF
-     - 93.2
+     - 91.1
      - 7.9
      - 125.0 (func), 500.0 (shift)

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 cead33ab368d), layout fifth_signoff
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 82893730dc8e), layout margin_x_hold
 
-.. list-table:: Reserved M7 tracks of layout ``fifth_signoff``
+.. list-table:: Reserved M7 tracks of layout ``margin_x_hold``
    :header-rows: 1
    :widths: 35 65
 
@@ -9,8 +9,8 @@
    * - Kit's M7 tracks (vertical)
      - x = 0.016 + 0.064 n um
    * - Reserved tracks
-     - every third, n = 2 modulo 3: x = 0.144 + 0.192 k um, k = 0 to 1172 (last at x = 225.168 um)
+     - every third, n = 2 modulo 3: x = 0.144 + 0.192 k um, k = 0 to 1168 (last at x = 224.400 um)
    * - Reserved tracks left out of the DEF's tracks
-     - 1,173 of 1,173
+     - 1,169 of 1,169
    * - Routing blockage on M7 over the whole die height
-     - 1,173 of 1,173 reserved tracks, each 0.032 um wide
+     - 1,169 of 1,169 reserved tracks, each 0.032 um wide

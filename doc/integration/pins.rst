@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 cead33ab368d), layout fifth_signoff
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 82893730dc8e), layout margin_x_hold
 
-.. list-table:: Pins on the west edge of layout ``fifth_signoff``, by y from the origin
+.. list-table:: Pins on the west edge of layout ``margin_x_hold``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -13,37 +13,37 @@
    * - ``pl_data[255:0]``
      - input
      - M4
-     - 7.596
-     - 19.836
+     - 7.548
+     - 19.788
      - 0.048
    * - ``pl_err``
      - input
      - M4
-     - 19.884
+     - 19.836
      -
      -
    * - ``pl_keep[31:0]``
      - input
      - M4
-     - 19.932
-     - 21.420
+     - 19.884
+     - 21.372
      - 0.048
    * - ``pl_last``
      - input
      - M4
-     - 21.468
+     - 21.420
      -
      -
    * - ``pl_ready``
      - output
      - M4
-     - 21.516
+     - 21.468
      -
      -
    * - ``pl_valid``
      - input
      - M4
-     - 21.564
+     - 21.516
      -
      -
    * - ``hdr_data[255:0]``
@@ -77,7 +77,7 @@
      -
      -
 
-.. list-table:: Pins on the north edge of layout ``fifth_signoff``, by x from the origin
+.. list-table:: Pins on the north edge of layout ``margin_x_hold``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -90,23 +90,23 @@
    * - ``post_data[127:0]``
      - input
      - M5
-     - 96.396
-     - 102.492
+     - 95.964
+     - 102.060
      - 0.048
    * - ``post_ready``
      - output
      - M5
-     - 102.540
+     - 102.108
      -
      -
    * - ``post_valid``
      - input
      - M5
-     - 102.588
+     - 102.156
      -
      -
 
-.. list-table:: Pins on the east edge of layout ``fifth_signoff``, by y from the origin
+.. list-table:: Pins on the east edge of layout ``margin_x_hold``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -119,37 +119,37 @@
    * - ``dma_tdata[255:0]``
      - output
      - M4
-     - 39.804
-     - 52.044
+     - 39.756
+     - 51.996
      - 0.048
    * - ``dma_tkeep[31:0]``
      - output
      - M4
-     - 52.092
-     - 53.580
+     - 52.044
+     - 53.532
      - 0.048
    * - ``dma_tlast``
      - output
      - M4
-     - 53.628
+     - 53.580
      -
      -
    * - ``dma_tready``
      - input
      - M4
-     - 53.676
+     - 53.628
      -
      -
    * - ``dma_tuser[63:0]``
      - output
      - M4
-     - 53.724
-     - 56.748
+     - 53.676
+     - 56.700
      - 0.048
    * - ``dma_tvalid``
      - output
      - M4
-     - 56.796
+     - 56.748
      -
      -
    * - ``rsp_data[127:0]``
@@ -171,7 +171,7 @@
      -
      -
 
-.. list-table:: Pins on the south edge of layout ``fifth_signoff``, by x from the origin
+.. list-table:: Pins on the south edge of layout ``margin_x_hold``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -184,102 +184,102 @@
    * - ``ahb_haddr[11:0]``
      - input
      - M5
-     - 72.444
-     - 72.972
+     - 72.252
+     - 72.780
      - 0.048
    * - ``ahb_hrdata[31:0]``
      - output
      - M5
-     - 73.020
-     - 74.508
+     - 72.828
+     - 74.316
      - 0.048
    * - ``ahb_hready``
      - input
      - M5
-     - 74.556
+     - 74.364
      -
      -
    * - ``ahb_hreadyout``
      - output
      - M5
-     - 74.604
+     - 74.412
      -
      -
    * - ``ahb_hresp``
      - output
      - M5
-     - 74.652
+     - 74.460
      -
      -
    * - ``ahb_hsel``
      - input
      - M5
-     - 74.700
+     - 74.508
      -
      -
    * - ``ahb_hsize[2:0]``
      - input
      - M5
-     - 74.748
-     - 74.844
+     - 74.556
+     - 74.652
      - 0.048
    * - ``ahb_htrans[1:0]``
      - input
      - M5
-     - 74.892
-     - 74.940
+     - 74.700
+     - 74.748
      - 0.048
    * - ``ahb_hwdata[31:0]``
      - input
      - M5
-     - 74.988
-     - 76.476
+     - 74.796
+     - 76.284
      - 0.048
    * - ``ahb_hwrite``
      - input
      - M5
-     - 76.524
+     - 76.332
      -
      -
    * - ``core_rst_n``
      - input
      - M5
-     - 76.572
+     - 76.380
      -
      -
    * - ``fab_rst_n``
      - input
      - M5
-     - 77.868
+     - 77.292
      -
      -
    * - ``fab_clk``
      - input
      - M5
-     - 80.268
+     - 80.028
      -
      -
    * - ``core_clk``
      - input
      - M5
-     - 85.068
+     - 84.828
      -
      -
    * - ``scan_en``
      - input
      - M5
-     - 124.332
+     - 123.564
      -
      -
    * - ``scan_in[23:0]``
      - input
      - M5
-     - 124.380
-     - 126.588
+     - 123.612
+     - 125.820
      - 0.096
    * - ``scan_out[23:0]``
      - output
      - M5
-     - 124.428
-     - 126.636
+     - 123.660
+     - 125.868
      - 0.096

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 cead33ab368d), layout fifth_signoff
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 82893730dc8e), layout margin_x_hold
 
-.. list-table:: Scan chains of layout ``fifth_signoff``
+.. list-table:: Scan chains of layout ``margin_x_hold``
    :header-rows: 1
 
    * - Clock

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 cead33ab368d), layout fifth_signoff
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 82893730dc8e), layout margin_x_hold
 
-.. list-table:: Supply straps and M7 landings of layout ``fifth_signoff``
+.. list-table:: Supply straps and M7 landings of layout ``margin_x_hold``
    :header-rows: 1
 
    * - Net
@@ -12,85 +12,85 @@
    * - VDD
      - 5.400
      - 5.4 + 21.6 x 0
-     - 2.592 to 222.058
+     - 2.160 to 221.626
      - 99
-     - 3.920 to 219.920
+     - 3.536 to 219.536
    * - VDD
      - 27.000
      - 5.4 + 21.6 x 1
-     - 2.592 to 222.058
+     - 2.160 to 221.626
      - 99
-     - 3.920 to 219.920
+     - 3.536 to 219.536
    * - VDD
      - 48.600
      - 5.4 + 21.6 x 2
-     - 2.592 to 218.712
+     - 2.160 to 218.280
      - 97
-     - 3.920 to 217.232
+     - 3.536 to 216.784
    * - VDD
      - 70.200
      - 5.4 + 21.6 x 3
-     - 2.592 to 218.712
+     - 2.160 to 218.280
      - 97
-     - 3.920 to 217.232
+     - 3.536 to 216.784
    * - VDD
      - 91.800
      - 5.4 + 21.6 x 4
-     - 2.592 to 218.712
+     - 2.160 to 218.280
      - 97
-     - 3.920 to 217.232
+     - 3.536 to 216.784
    * - VDD
      - 113.400
      - 5.4 + 21.6 x 5
-     - 2.592 to 222.058
+     - 2.160 to 221.626
      - 99
-     - 3.920 to 219.920
+     - 3.536 to 219.536
    * - VDD
      - 135.000
      - 5.4 + 21.6 x 6
-     - 2.592 to 222.058
+     - 2.160 to 221.626
      - 99
-     - 3.920 to 219.920
+     - 3.536 to 219.536
    * - VSS
      - 16.200
      - 16.2 + 21.6 x 0
-     - 2.400 to 221.578
+     - 1.968 to 221.146
      - 99
-     - 3.728 to 219.728
+     - 3.344 to 219.344
    * - VSS
      - 37.800
      - 16.2 + 21.6 x 1
-     - 2.400 to 218.520
+     - 1.968 to 218.088
      - 97
-     - 3.728 to 217.040
+     - 3.344 to 216.592
    * - VSS
      - 59.400
      - 16.2 + 21.6 x 2
-     - 2.400 to 218.520
+     - 1.968 to 218.088
      - 97
-     - 3.728 to 217.040
+     - 3.344 to 216.592
    * - VSS
      - 81.000
      - 16.2 + 21.6 x 3
-     - 2.400 to 218.520
+     - 1.968 to 218.088
      - 97
-     - 3.728 to 217.040
+     - 3.344 to 216.592
    * - VSS
      - 102.600
      - 16.2 + 21.6 x 4
-     - 2.400 to 218.520
+     - 1.968 to 218.088
      - 97
-     - 3.728 to 217.040
+     - 3.344 to 216.592
    * - VSS
      - 124.200
      - 16.2 + 21.6 x 5
-     - 2.400 to 221.578
+     - 1.968 to 221.146
      - 99
-     - 3.728 to 219.728
+     - 3.344 to 219.344
    * - VSS
      - 139.590
      - none
-     - 2.400 to 221.578
+     - 1.968 to 221.146
      - 0
      - no landing
    * - VDD
