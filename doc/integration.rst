@@ -400,6 +400,11 @@ The cell libraries are the kit's R and L flavours at the corner. The SRAM
 macros have a typical view only, at every corner, as the library comment
 says.
 
+The models, the SDC views and our own timing read the func SDC as sign-off
+does. The flow alone repairs input hold against a launch 8 ps earlier
+(``flow_input_hold_lead`` in ``flow/settings.tcl``), so every minimum input
+delay in the views is 0.
+
 Note the following when the top reads the models:
 
 * Setup and hold arcs include the block's derates and leave out its clock
