@@ -6,8 +6,10 @@ Release 1.0 of ``tme``
 
 Release 1.0 is the block as handed to chip integration: the RTL frozen at
 commit 1e0eed2, the flow that builds it to GDS on ASAP7, the hand-off views
-and the sign-off configuration. The release commit and the verdict of its
-``make release`` run are given in ``README.rst``.
+and the sign-off configuration. The release commit is b16f67a. ``make
+release`` on a clean clone of it gave SIGNOFF PASS with 31 checks, the
+committed views and the recorded figures among them
+(``runs/2026-12-21_release.rst``).
 
 Contents
 ~~~~~~~~

@@ -105,3 +105,38 @@ What was not checked
 The check notes of the README hold for this run as well. DRC ran on 69 of
 the die's 345 windows, and ``rtl`` leaves 145 compare points to random
 cycles.
+
+The release run
+---------------
+
+``make release THREADS=8`` ran on a clean clone of commit b16f67a, the
+release commit, standing beside the project so that the lock was
+compared, with ``build/`` empty. It is ``make signoff`` with ``signoff run
+signoff/tme.toml --release``, and it rebuilt the whole layout, the views
+and every check from the committed files. It started at 10:38 and ended at
+11:53, in 75 minutes 46 seconds: 4 minutes to the GDS, then the views, the
+sign-off run (69 minutes) and the own checks::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 9 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 169 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tme: 31 passed; not applicable: frozen, antenna, levels
+
+``report.json`` gives the verdict PASS with ``release`` true and no check
+left out. ``make checks``, the abstract check and the three Liberty
+comparisons, ``make skew`` and ``make netsim`` (24 of 24 chains, the
+resets of the final and synthesised netlists) passed after it, and the
+clone's files were unchanged at the end.
+
+The final DEF of the clean build is byte-identical to the one that
+``sixth_signoff`` judged (sha256 82893730dc8e), and the record check found
+all 18 figures as recorded. The GDS differs only in its bytes, at the same
+size, because the stream carries its date. The committed LEF and Liberty
+equalled the fresh ones (``rebuilt``), as did a rebuild of the views in the
+project's own build folder.
+
+A first release run, in a clone away from the project's parent folder,
+showed ``lock`` as not applicable (no lock to compare) and was stopped
+21 minutes in. The run above replaced it.

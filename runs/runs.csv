@@ -31,3 +31,4 @@ fifth_signoff,59a9a7b@1e0eed2,signoff,49.3,0.0,14.1,0,0,12428.5,whole sign-off r
 margin_x,9539558@1e0eed2,gds,20.0,0.0,8.4,0,0,12412.7,core inset 1.728 um in x (2.16 in y): die 224.48 x 142.56 um = 32001.6 um2; sign-off slack electrical pass but hold at FF +8.4 ps at hdr_data[62] (six inputs under 10 ps); 71673 cells
 margin_x_hold,52b3f66@1e0eed2,gds,24.0,0.0,15.2,0,0,12446.1,input hold repaired against a launch 8 ps earlier (flow_input_hold_lead): sign-off slack electrical pass; hold at FF +15.2 ps (macro input); 2288 hold buffers; 71876 cells
 sixth_signoff,52b3f66@1e0eed2,signoff,24.0,0.0,15.2,0,0,12446.1,whole sign-off of layout margin_x_hold on commit 59d8efa: SIGNOFF PASS with 29 checks; die 32001.6 um2; IR VDD 1.07% VSS 1.23%; 83.26 mW; 2288 hold buffers; 71876 cells; make checks skew netsim pass
+release_run,52b3f66@1e0eed2,signoff,24.0,0.0,15.2,0,0,12446.1,make release on a clean clone of b16f67a with build/ empty: SIGNOFF PASS with 31 checks (lock rebuilt record included); final DEF byte-identical to sixth_signoff; 75 min 46 s
