@@ -375,6 +375,22 @@ header is taken out. An insert whose bucket is full in that view sets
 ``post_res_queued``. Rechecking receives keep the plain view, because the
 way that frees them is the point of the recheck.
 
+The opposite case is a way freed by a header accepted before the receive.
+That header normally reaches C4 before the receive reaches P4, but a held
+header lane (a full restart queue, or pulled data waiting in C3 for a pull)
+can keep it in C1 to C3 while the post lane moves on. A new receive whose
+bucket shows no free way, and whose bucket has no receives waiting, therefore
+goes to the queue only once ``pull_hold_q`` is low, the same flag that holds
+a pull (``queue_hold``). Until then it waits in P4 and holds the post lane.
+When the older header frees its way in C4, the receive sees the way free
+and is inserted, and ``post_res_queued`` stays low because the freeing
+header is older. When the older header frees nothing, the receive is queued
+and counted in the cycle after it passes C3. The wait cannot deadlock, as
+the header lane waits only for receives accepted no later than its header,
+and those are ahead of the waiting receive in the post lane. Rechecking
+receives and receives that join waiting receives of their bucket are not
+held.
+
 Match complex to staging
 ------------------------
 

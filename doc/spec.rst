@@ -483,7 +483,9 @@ Posted receive interface (north)
        (REQ-RP-02), by a repeated PULL (REQ-RS-04), by a drain of the full
        write buffer, by a new receive that hits a stored header while a
        header accepted before it, of its bucket or still in the header skid
-       buffer, is not yet decided, and by an insert that waits for its
+       buffer, is not yet decided, by a new receive that misses in a full
+       bucket with no receives waiting while such a header is not yet
+       decided (REQ-RG-06), and by an insert that waits for its
        header-lane slot. An insert takes a slot in a cycle in which the
        header lane moves, or in which the header in C3 waits for a pull
        (REQ-MT-09), and never in two cycles running. During such a wait, a
@@ -880,7 +882,10 @@ ignore writes. The map is in ``doc/interface.rst``.
        lookup hit. Fullness is that of the bucket in acceptance order: a
        receive whose bucket is full counts even when a way freed by a header
        accepted in its cycle or later takes it at once, as the queue would
-       (REQ-MT-06). A receive that meets a header never enters the queue, even
+       (REQ-MT-06). A receive whose bucket has a way freed by a header
+       accepted before it is not full, so it is inserted and not counted,
+       also while that header still stands in the header lane (a full
+       restart queue, or pulled data ahead of it waiting for a pull). A receive that meets a header never enters the queue, even
        when its bucket is full, so it counts in ``PULLS`` alone, and the
        header it meets counts in ``UX_STORED`` and sends its RESTART-WAIT.
 
