@@ -14,7 +14,7 @@ ECO_FIX_LIST := $(ECO)/10_eco_fixes.txt
 ECO_MODES := func shift
 ECO_RUN = BUILD_DIR=$(ECO) $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(LOG)
 
-.PHONY: eco_base eco_synth eco_cones eco_place eco_route eco_fix eco_layout eco_checks
+.PHONY: eco_base eco_synth eco_cones eco_place eco_route eco_fix eco_layout eco_checks eco_cases
 
 eco_synth: $(ECO)/1_synth.v
 eco_cones: $(ECO)/3_cones.odb
@@ -132,3 +132,7 @@ eco_checks: $(ECO_FINAL_DEF)
 	@status=0; for check in $(ROUTED_CHECKS); do \
 	    python3 scripts/$$check.py $(ECO_FINAL_DEF) || status=1; \
 	done; exit $$status
+
+# The ECO's own checks against inputs that must fail them
+eco_cases:
+	python3 eco/cases/run.py
