@@ -72,6 +72,7 @@ foreach line [split [read $channel] \n] {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} { error "cones: no endpoint instance $name" }
             set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} { error "cones: $name ([[$inst getMaster] getName]) has no pin $pin" }
             set net [$iterm getNet]
             if {$net ne "NULL"} {
                 lappend former $net

@@ -51,6 +51,11 @@ set violations [finish_route]
 if {$violations} {
     error "route: $violations violations left, listed in $report_dir/5_route_drc.rpt"
 }
+# A touched net that the incremental router left without guides shows here as an open
+set faults [check_wiring]
+if {$faults} {
+    error "route: check_wiring finds $faults opens, dead ends or rings"
+}
 
 # FILL
 filler_placement $filler_cells

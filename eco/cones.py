@@ -85,8 +85,7 @@ class Library:
             for name in names:
                 if name not in self.inputs(master):
                     raise LayoutError(f"{master}/{pin}: function '{text}' reads {name}, no input of the cell")
-            body = text.replace("!", "~").replace("*", "&").replace("+", "|").replace("^", "^")
-            body = re.sub(r"\b0\b", "0", re.sub(r"\b1\b", "-1", body))
+            body = re.sub(r"\b1\b", "-1", text.replace("!", "~").replace("*", "&").replace("+", "|"))
             arguments = ", ".join(self.inputs(master))
             self.compiled[key] = eval(f"lambda {arguments}: {body}")  # noqa: S307
         return self.compiled[key]
@@ -407,8 +406,10 @@ class Patch:
             net = stack.pop()
             if net in self.nets or net in self.reused:
                 continue
-            if end[1] in ("CLK", "SE", "SI") or self.library.kind(self.new.cells.get(end[0], ("",))[0] or "") == "gate" and end[1] == "CLK":
-                raise LayoutError(f"{end[0]}/{end[1]} changes, and this ECO rewires no clock or scan pin")
+            if end[0] == "port":
+                raise LayoutError(f"output port {end[1]} changes, and this flow moves no port")
+            if end[1] in ("CLK", "SE", "SI", "clk", "rclk", "wclk"):
+                raise LayoutError(f"{end[0]}/{end[1]} changes, and this flow rewires no clock or scan pin")
             match = self._old_match(net)
             if match is not None:
                 self.reused[net] = match
@@ -459,7 +460,6 @@ class Patch:
     def patched_netlist(self, path):
         """The old netlist with the patch applied, in the old netlist's own names."""
         cells = {name: (master, dict(pins)) for name, (master, pins) in self.old.cells.items()}
-        names = {net: f"eco_cone_net_{index}" for index, net in enumerate(sorted(self.nets, key=self.nets.get))}
         names = dict(self.nets)
 
         def net_name(net):
@@ -469,8 +469,6 @@ class Patch:
             master, pins = self.new.cells[cell]
             cells[name] = (master, {pin: net_name(net) for pin, net in pins.items()})
         for end, before, net in self.changed:
-            if end[0] == "port":
-                raise LayoutError(f"output port {end[1]} changes; the patched netlist writes no port moves")
             cells[end[0]][1][end[1]] = net_name(net)
         ports = set(self.old.inputs) | set(self.old.outputs)
 

@@ -71,6 +71,8 @@ def main():
 
     added = cones["cells added"][1]
     sizing_buffers = len(placed) - len(added)
+    masters = dict(cell.split() for cell in added)
+    sized = sum(1 for row in placed if row[0] in masters and masters[row[0]] != row[1])
     lines = ["Thrush-TME ECO on release 1.0", "=============================", ""]
     lines += ["The fix of eco/tme_eco.patch changes the next state of these registers, found by random values on",
               "both netlists and proved by eqcheck on the old netlist with the patch applied against the new one.", ""]
@@ -79,6 +81,7 @@ def main():
               f"| endpoints changed | {cones['endpoints moved'][0]} |",
               f"| cells added (cones) | {len(added)} |",
               f"| cells added (buffers of the placed repair) | {sizing_buffers} |",
+              f"| new cells sized by the placed repair | {sized} |",
               f"| cells removed (swept) | {cones['cells removed'][0]} |",
               f"| cells of the database resized | {sum(fix.startswith('size ') for fix in fixes)} |",
               f"| buffers added by the fix stage | {sum(fix.startswith('buffer ') for fix in fixes)} |",
