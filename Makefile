@@ -304,4 +304,5 @@ include tools/ci.mk
 -include tools/netsim.mk
 -include tools/ways.mk
 -include tools/regress.mk
+-include tools/eco.mk
 -include tools/eco_trace.mk
