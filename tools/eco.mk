@@ -1,6 +1,3 @@
-# ECO LAYOUT
-# The functional fix of eco/tme_eco.patch, laid into the signed-off routed database of build/tme. Outputs:
-# build/eco/final.def, build/eco/10_eco.odb, build/eco/final.gds and build/eco/reports/eco_summary.txt.
 ECO := build/eco
 ECO_PATCH := eco/tme_eco.patch
 ECO_SRC := $(ECO)/src
