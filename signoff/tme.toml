@@ -33,7 +33,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
-# Scan ports have no function in func; they are held to the tightest core input budget there
+# Scan ports have no function in func; they are held to the tightest core input budget there, apart from chain
+# 23, which shifts on fab_clk and has the AHB side's budget of 1.25 ns, as the func SDC gives it
+[[timing.port]]
+name = "scan_in[23]"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "scan_out[23]"
+modes = ["func"]
+output_ns = [0.0, 1.25]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
