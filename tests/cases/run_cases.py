@@ -23,6 +23,7 @@ FAULTS = (
     ("regfile_off_edge", ["check_floorplan.py"], "not flush with it"),
     ("pin_span", ["check_floorplan.py"], "not over channel C"),
     ("macro_pin_offtrack", ["check_floorplan.py"], "inward of a pin's centre, outside 2 to 8 nm"),
+    ("scan_chain_cut", ["scan_chain_report.py", os.path.join(WORK, "5_scan_chains.txt")], "is broken after"),
 )
 
 # A cut of the slow model and the own timing of its ports
@@ -76,6 +77,12 @@ def main():
     if status:
         print(output)
         misses.append("check_layout on the good layout")
+
+    status, output = run(["scripts/scan_chain_report.py", good, os.path.join(WORK, "5_scan_chains.txt")])
+    print(f"{'ok  ' if status == 0 else 'MISS'} scan_chain_report passes on {good}")
+    if status:
+        print(output)
+        misses.append("scan_chain_report on the good layout")
 
     for name, check, says in FAULTS:
         suffix = ".def"
