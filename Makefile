@@ -304,3 +304,4 @@ include tools/ci.mk
 -include tools/netsim.mk
 -include tools/ways.mk
 -include tools/regress.mk
+-include tools/eco_checks.mk
