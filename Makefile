@@ -306,3 +306,4 @@ include tools/ci.mk
 -include tools/regress.mk
 -include tools/eco.mk
 -include tools/eco_trace.mk
+-include tools/eco_checks.mk
