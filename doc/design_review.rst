@@ -561,3 +561,40 @@ RTL is unchanged. The runs are recorded in
      - sign-off ``slack``
      - pass: +15.2 ps at FF (``margin_x_hold``; whole sign-off
        ``sixth_signoff``)
+
+Changes for release 1.1
+-----------------------
+
+One functional change, made as an ECO on the routed database of release 1.0.
+The frozen RTL, bench and flow scripts are unchanged. The fix and its tests
+are the patch ``eco/tme_eco.patch``, and the trace is recorded in
+``runs/2026-12-21_posts_queued_trace.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R-03
+     - A first packet that frees a way of a full bucket stands in C1 to C3
+       of a held header lane (a full restart queue, or pulled data waiting
+       in C3 for its pull), and a receive of the bucket accepted 1 to 3
+       cycles after it reaches P4 first. P4 sends the receive to the
+       overflow queue at once and counts it in ``POSTS_QUEUED``, although
+       in acceptance order the bucket has room (REQ-RG-06). The receive is
+       inserted from the queue once the header frees its way, so only the
+       counter is wrong. 25 of 49 directed cases fail on the RTL of commit
+       1e0eed2.
+     - medium
+     - A new receive of a full bucket with no receives waiting goes to the
+       queue only once ``pull_hold_q`` is low (``queue_hold``), so that it
+       sees the older header's freed way and is inserted. REQ-PI-01 and
+       REQ-RG-06 give the hold.
+     - TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10 (``tables``,
+       ``overflow``), ``make eco_trace``
+     - pass: 49 of 49 cases on the patched RTL, 25 fail on the frozen RTL

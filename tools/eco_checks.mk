@@ -1,7 +1,5 @@
-# ECO LAYOUT CHECKS
-# The own checks and hand-off views of the ECO layout in $(ECO_BUILD). The layout files there have rules of
-# their own, and the stage rules of the Makefile would rebuild them from the release sources. No target below
-# therefore names a layout file as a prerequisite: each reads the files as they are and fails if one is missing.
+# No target below names an ECO layout file as a prerequisite, because the Makefile's stage rules would rebuild
+# such a file from the release sources; each reads the files as they are and fails if one is missing
 ECO_BUILD ?= build/eco
 ECO_REPORT_DIR := $(ECO_BUILD)/reports
 ECO_LOG_DIR := $(ECO_BUILD)/logs
@@ -22,7 +20,7 @@ ECO_PNR_SCRIPT = BUILD_DIR=$(ECO_BUILD) $(PNR_SCRIPT)
 
 eco_need = @for file in $(1); do test -f $$file || { echo "eco: $$file is missing, so $@ can't run"; exit 1; }; done
 
-.PHONY: eco_scan_chains eco_final_checks eco_skew eco_scan_links eco_instances eco_power_sources eco_netsim \
+.PHONY: eco_netsim_netlist eco_netsim_scan eco_netsim_reset eco_scan_chains eco_final_checks eco_skew eco_scan_links eco_instances eco_power_sources eco_netsim \
     eco_picture eco_view_files eco_view_checks eco_views
 
 # SCAN CHAINS
@@ -100,6 +98,13 @@ eco_power_sources:
 # build/netsim/eco, take the chains from the ECO chain report and the synthesis netlist from the ECO folder.
 ECO_NETSIM_FLAGS = --no-print-directory -f tools/tools.mk -f tools/netsim.mk --eval=FORCE: BUILD=$(ECO_BUILD) \
     FINAL_DEF=$(ECO_DEF) STAMP="$(STAMP)"
+
+# One simulation, or the netlist and chains alone, for the fault runs that damage a copy of them
+eco_netsim_netlist: $(ECO_CHAINS)
+	BUILD_DIR=$(ECO_BUILD) $(MAKE) $(ECO_NETSIM_FLAGS) netsim-netlist
+
+eco_netsim_scan eco_netsim_reset: eco_netsim_%: $(ECO_CHAINS)
+	BUILD_DIR=$(ECO_BUILD) $(MAKE) $(ECO_NETSIM_FLAGS) netsim-$*
 
 eco_netsim: $(ECO_CHAINS)
 	@status=0; \
