@@ -26,11 +26,21 @@ def main():
             shutil.copy2(name, os.path.join(arguments.folder, name))
 
     # PATCH
-    # git apply takes the patch whole or not at all, and never with fuzz
+    # git apply takes the patch whole or not at all, and never with fuzz. Inside a work tree it skips, with exit
+    # 0, every file outside the current folder, so the search for a repository stops at the copy's parent.
     patch = os.path.abspath(arguments.patch)
-    result = subprocess.run(["git", "apply", "--verbose", patch], cwd=arguments.folder)
+    environment = dict(os.environ, GIT_CEILING_DIRECTORIES=os.path.dirname(os.path.abspath(arguments.folder)))
+    result = subprocess.run(["git", "apply", "--verbose", patch], cwd=arguments.folder, env=environment)
     if result.returncode != 0:
         print(f"sources: {arguments.patch} does not apply to the copy in {arguments.folder}", file=sys.stderr)
+        return 1
+    with open(patch) as handle:
+        patched = sorted({line[6:].strip() for line in handle if line.startswith("+++ b/")})
+    unchanged = [name for name in patched
+                 if open(name, "rb").read() == open(os.path.join(arguments.folder, name), "rb").read()]
+    if not patched or unchanged:
+        print(f"sources: the copy in {arguments.folder} is unchanged in {', '.join(unchanged) or 'every file'}",
+              file=sys.stderr)
         return 1
 
     # FILE LIST OF THE COPY
