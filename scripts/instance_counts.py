@@ -17,6 +17,7 @@ ADDED = (
     ("repair buffers (setup, slew, ports)", re.compile(r"^(rebuffer|split|wire|max_cap|max_length|load_slew)\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("logic rebuilt by setup repair", re.compile(r"^remap\d+$")),
+    ("logic of the ECO's new cones", re.compile(r"^eco_cone_\d+$")),
 )
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
@@ -130,7 +131,8 @@ def main():
     counts, unknown = layout_kinds(lef, layout)
     if unknown:
         raise LayoutError(f"{len(unknown)} instances with names of no known kind, such as {unknown[:5]}")
-    order = ["logic from synthesis", "registers from synthesis", "logic rebuilt by setup repair", "clock gates",
+    order = ["logic from synthesis", "registers from synthesis", "logic rebuilt by setup repair",
+             "logic of the ECO's new cones", "clock gates",
              "clock buffers", "repair buffers (setup, slew, ports)", "port buffers", "hold buffers"]
     placed = sum(counts[label] for label in order)
     print(f"placed instances of {arguments.def_file} by kind")
