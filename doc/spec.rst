@@ -946,7 +946,7 @@ unit of the registers that read it.
      - 1,144
      - 8
 
-The layout of the same RTL (layout ``margin_x_hold``, of the whole sign-off
+The layout of release 1.0 (layout ``margin_x_hold``, of the whole sign-off
 ``sixth_signoff``) places 71,876 standard cells. The excess over the
 estimate comes from the registers (19,276 flops, each with its share of
 enables and muxes) and from the repair and hold buffers. Hold buffers fell
@@ -955,33 +955,42 @@ together and hold repair fixed only missed ends (``runs/2026-12-21_hold.rst``).
 They rose to 2,288 when input hold was repaired against an earlier launch
 (``runs/2026-12-21_die_margin.rst``).
 
+Release 1.1 is the ECO layout ``eco_queue_hold`` on that database
+(``runs/2026-12-21_eco_layout.rst``). Synthesis of the patched RTL gives
+60,695 cells and the same 19,276 registers, and the ECO brings the new
+cones of four registers into the 1.0 layout: 137 cells are added and 12 are
+swept, so the layout places 72,001 standard cells. The table counts that
+layout (``make eco_instances``).
+
 .. list-table::
    :header-rows: 1
 
    * - Placed instances by kind
      - Count
    * - logic from synthesis
-     - 40,349
+     - 40,338
    * - registers from synthesis
      - 19,276
    * - logic rebuilt by setup repair
      - 539
+   * - logic of the ECO's new cones
+     - 137
    * - clock gates
      - 864
    * - clock buffers
      - 1,715
    * - repair buffers (setup, slew, ports)
-     - 5,895
+     - 5,894
    * - port buffers
      - 950
    * - hold buffers
      - 2,288
    * - standard cells in all
-     - 71,876
+     - 72,001
    * - taps and end caps (not counted above)
      - 4,777
    * - fill (not counted above)
-     - 294,741
+     - 294,335
 
 Physical plan
 -------------
@@ -1169,7 +1178,7 @@ for the resume unit and the decision logic. The floorplan stage computes the
 outline from the netlist it reads, so these figures are checked by its
 report.
 
-As built (RTL of commit 1e0eed2, layout ``margin_x_hold``), the core is
+As built (RTL of commit 1e0eed2, layout ``margin_x_hold``, and its ECO layout ``eco_queue_hold``), the core is
 221.02 x 138.24 um, at 52.0% utilization at the floorplan and 57.0% after
 routing. The core stands 1.728 um inside the die in x, the least step on
 the site and the vertical tracks of M1 to M7, and 2.16 um in y, the least
@@ -1187,11 +1196,14 @@ Layout pictures
 .. image:: images/tme_units.png
    :width: 800
 
-Standard cells of layout ``margin_x_hold`` (flow of commit 52b3f66, RTL of
-commit 1e0eed2), coloured by unit, from its final DEF. A register or
-macro takes the unit of its name, and a logic cell the unit of the registers
-that read it, the nearest first. The cells that the flow adds after
-synthesis are grey. ``make picture`` draws it with ``flow/picture_map.py``.
+Standard cells of the ECO layout ``eco_queue_hold`` of release 1.1, coloured
+by unit, from its final DEF. A register or macro takes the unit of its
+name, and a logic cell the unit of the registers that read it, the nearest
+first. The cells that the flow adds after synthesis are grey, and the
+ECO's 137 new cells (``eco_cone_*``, each placed at the centroid of its pins)
+count as top level. ``make eco_picture`` draws it with
+``flow/picture_map.py``, as ``make picture`` draws layout ``margin_x_hold``
+of release 1.0, which looks the same at this scale.
 
 The picture shows the floorplan as planned in most places. The resume unit
 fills the area between the north row and the east column, the DMA output
@@ -1210,7 +1222,9 @@ first two posted ways.
      - .. image:: images/tme_congestion.png
           :width: 400
 
-The routed layout ``margin_x_hold`` beside its global-route congestion.
+The routed ECO layout ``eco_queue_hold`` beside the global-route congestion
+of layout ``margin_x_hold``, on which the ECO was laid (the ECO routes its
+nets incrementally and keeps no congestion map of its own).
 The map is drawn from the gcell grid that the router keeps in
 ``8_global_route.odb`` (``flow/congestion.tcl``, then
 ``flow/picture_map.py``). Each gcell shows the share of its tracks that

@@ -155,8 +155,8 @@ Function
      - TC-ST-01 to TC-ST-06, TC-ST-09
      -
    * - REQ-PI-01
-     - TC-OV-05, TC-OV-07, TC-OV-08, TC-BP-05, TC-MT-10, TC-RS-10,
-       TC-RS-12 to TC-RS-16
+     - TC-OV-05, TC-OV-07 to TC-OV-10, TC-BP-05, TC-MT-10 to TC-MT-12,
+       TC-RS-10, TC-RS-12 to TC-RS-16
      - model ``test_req_pi_01_*``
    * - REQ-PI-02
      - TC-WL-01 (addresses only)
@@ -180,7 +180,7 @@ Function
      - TC-MT-01 to TC-MT-08, TC-RS-10, TC-RS-12 to TC-RS-16, TC-RD-01
      - model tests of each; Murphi ``pipeline.m``
    * - REQ-MT-06
-     - TC-OV-01 to TC-OV-03, TC-OV-06
+     - TC-OV-01 to TC-OV-03, TC-OV-06, TC-MT-11
      - model ``test_req_mt_06_*``; Murphi ``pipeline.m``
    * - REQ-MT-07
      - TC-OV-04
@@ -189,7 +189,8 @@ Function
      - TC-MT-05, TC-MT-09, TC-OV-07, TC-OV-08
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
-     - TC-BP-02, TC-BP-04, TC-BP-06, TC-RS-10, TC-RS-12 to TC-RS-17
+     - TC-BP-02, TC-BP-04, TC-BP-06, TC-MT-12, TC-RS-10, TC-RS-12 to
+       TC-RS-17
      -
    * - REQ-MT-10
      - TC-WL-02, TC-WL-03 (``FIGURE headers_per_cycle``)
@@ -219,11 +220,30 @@ Function
      - TC-RG-03 (the seed is written while the tables are empty)
      -
    * - REQ-RG-06
-     - TC-MT-09, TC-VC-02, every run (counters at the end)
+     - TC-MT-09, TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10, TC-VC-02, every
+       run (counters at the end)
      - model ``test_req_rg_06_*``
 
 Every run also checks that no control output is unknown once the reset has
 acted. The bench runs in four states in the simulator as well as in Verilator.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the design by an ECO, so its RTL and bench are the
+frozen ones with ``eco/tme_eco.patch`` applied, in a copy that ``make
+eco_layout`` (or ``python3 eco/sources.py``) writes to ``build/eco/src``.
+The patch adds TC-MT-11 to TC-MT-13, TC-OV-09 and TC-OV-10 to the runs
+``tables`` and ``overflow``, each with a reach check that fails the run when
+its case is not reached (``tb/README.rst`` of the patched copy). Sign-off
+runs the patched bench through ``signoff/tme_eco.toml``, and CI does too.
+
+``make eco_trace`` builds the patched bench with a case selector and a
+signal dump on the frozen and on the patched RTL and runs every case of the
+new tests on both, one a run. On the frozen RTL 25 of the 49 cases fail,
+each with ``POSTS_QUEUED`` one too high, and on the patched RTL all pass
+(``runs/2026-12-21_posts_queued_trace.rst``). The same tests in the
+committed runs fail ``tables`` and ``overflow`` on the frozen RTL.
 
 Coverage and mutants
 --------------------
