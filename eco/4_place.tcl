@@ -81,8 +81,9 @@ set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells [lmap inst $added { $inst getName }]]
 unset_dont_touch [get_nets [lmap name [dict keys $free_nets] { string map {[ \\[ ] \\]} $name }]]
-# 20 ps in hand for the step from the placement's estimate to the extracted routes
-repair_timing -setup -setup_margin 20 -sequence {size vt_swap} -skip_last_gasp
+# 60 ps in hand for the step from the placement's estimate to the extracted routes, which cost the new
+# cones up to 48 ps on their longer nets
+repair_timing -setup -setup_margin 60 -sequence {size vt_swap} -skip_last_gasp
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set resized {}

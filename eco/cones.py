@@ -346,9 +346,10 @@ def tcl_word(text):
 class Patch:
     """New cells of the changed cones, and the old signals at which they meet the database."""
 
-    def __init__(self, old, new, library, old_signals, new_signals, database):
+    def __init__(self, old, new, library, old_signals, new_signals, database, base, base_signals):
         self.old, self.new, self.library = old, new, library
         self.database = database
+        self.base, self.base_signals = base, base_signals
         self.old_signals, self.new_signals = old_signals, new_signals
         self.by_value = {}
         for net in old_signals.order:
@@ -434,8 +435,14 @@ class Patch:
             cell, pin = source
             base = base_function(self.old.cells[cell][0])
             # Only cells that the database still holds with the same function; repair removed or rebuilt some
-            if base_function(self.database.get(cell, "")) == base:
-                references.append([base, cell, pin])
+            if base_function(self.database.get(cell, "")) != base:
+                continue
+            # Repair reuses inverters in pairs, so a kept cell can carry the complement of its synthesised
+            # signal: the database's own netlist must give the same values there
+            layout_net = self.base.cells.get(cell, (None, {}))[1].get(pin)
+            if layout_net is None or self.base_signals.value[layout_net] != self.old_signals.value[candidate]:
+                continue
+            references.append([base, cell, pin])
         return references
 
     def reference(self, net):
@@ -556,6 +563,7 @@ def main():
     parser.add_argument("-o", "--output", help="cone patch for the layout")
     parser.add_argument("--proof", help="folder of the equivalence run on the patched netlist")
     parser.add_argument("--database", help="instances and masters of the layout, one a line")
+    parser.add_argument("--database-netlist", help="logical netlist of the layout")
     parser.add_argument("--lef", action="append", default=[])
     arguments = parser.parse_args()
 
@@ -571,8 +579,9 @@ def main():
             raise LayoutError("cones needs --output and --proof")
         # Signals that agree on random values are taken as equal until eqcheck refutes them; each
         # counterexample it gives is added to the values and the patch is drawn again
-        if not arguments.database:
-            raise LayoutError("cones needs --database, the cell list of the layout")
+        if not arguments.database or not arguments.database_netlist:
+            raise LayoutError("cones needs --database and --database-netlist, the cell list and netlist of the layout")
+        base = Netlist(arguments.database_netlist, library)
         database = {}
         with open(arguments.database) as handle:
             for line in handle:
@@ -584,7 +593,8 @@ def main():
         for attempt in range(1, PROOF_ATTEMPTS + 1):
             old_signals = Signals(old, library, witnesses)
             new_signals = Signals(new, library, witnesses)
-            patch = Patch(old, new, library, old_signals, new_signals, database)
+            base_signals = Signals(base, library, witnesses)
+            patch = Patch(old, new, library, old_signals, new_signals, database, base, base_signals)
             if not patch.changed:
                 raise LayoutError("no endpoint changes under the patched RTL, so there is nothing to lay out")
             print(f"cones: attempt {attempt}: {len(patch.changed)} endpoints changed, {len(patch.cells)} new cells")

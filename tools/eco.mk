@@ -43,14 +43,15 @@ $(ECO)/1_synth.v: $(ECO_SRC)/files.f FORCE
 
 # CONES
 $(ECO)/3_base_cells.txt: eco_base FORCE
-	@$(STAMP) $(ECO)/3_base_cells.stamp --in eco/3_base_cells.tcl $(ECO_BASE_ODB) --word "$(PNR_VERSION)" --out $@ -- \
-	    ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_CELLS=$@ $(ECO_RUN) eco/3_base_cells.tcl
+	@$(STAMP) $(ECO)/3_base_cells.stamp --in eco/3_base_cells.tcl flow/settings.tcl $(ECO_BASE_ODB) --word "$(PNR_VERSION)" \
+	    --out $@ $(ECO)/3_base.v -- \
+	    ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_CELLS=$@ ECO_BASE_NETLIST=$(ECO)/3_base.v $(ECO_RUN) eco/3_base_cells.tcl
 $(ECO)/3_base_cells.txt: LOG = $(ECO)/logs/3_base_cells.log
 
 $(ECO)/3_cones_patch.tcl: $(ECO)/1_synth.v $(ECO)/3_base_cells.txt FORCE
-	@$(STAMP) $(ECO)/3_cones_patch.stamp --in eco/cones.py scripts/layout_reader.py $(BUILD)/1_synth.v $(ECO)/1_synth.v $(ECO)/3_base_cells.txt \
+	@$(STAMP) $(ECO)/3_cones_patch.stamp --in eco/cones.py scripts/layout_reader.py $(BUILD)/1_synth.v $(ECO)/1_synth.v $(ECO)/3_base_cells.txt $(ECO)/3_base.v \
 	    --word "$(shell eqcheck --version 2>/dev/null | head -1)" --out $@ -- \
-	    "rm -rf $(ECO)/proof && python3 eco/cones.py cones $(BUILD)/1_synth.v $< --database $(ECO)/3_base_cells.txt \
+	    "rm -rf $(ECO)/proof && python3 eco/cones.py cones $(BUILD)/1_synth.v $< --database $(ECO)/3_base_cells.txt --database-netlist $(ECO)/3_base.v \
 	    --proof $(ECO)/proof -o $@ 2>&1 | tee $(ECO)/logs/3_cones_patch.log"
 
 $(ECO)/3_cones.odb: $(ECO)/3_cones_patch.tcl FORCE
