@@ -15,3 +15,19 @@ tme,setup_slack_ns,0.023964
 tme,synth_cells,60808
 tme,timed_endpoints,81640
 tme,wire_length_um,647806
+tme-eco,bench_decision_cycles,4
+tme-eco,bench_headers_per_cycle,1
+tme-eco,bench_payload_gbps,230.42
+tme-eco,cell_area_um2,12459.7
+tme-eco,core_area_um2,30554.1
+tme-eco,die_area_um2,32001.6
+tme-eco,excepted_endpoints,2116
+tme-eco,exceptions,22
+tme-eco,hold_slack_ns,0.015074
+tme-eco,max_delays_ns,1.111
+tme-eco,period_ns,1.111
+tme-eco,power_mw,83.3004
+tme-eco,setup_slack_ns,0.023607
+tme-eco,synth_cells,60684
+tme-eco,timed_endpoints,81640
+tme-eco,wire_length_um,651259
