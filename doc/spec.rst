@@ -958,8 +958,8 @@ They rose to 2,288 when input hold was repaired against an earlier launch
 Release 1.1 is the ECO layout ``eco_queue_hold`` on that database
 (``runs/2026-12-21_eco_layout.rst``). Synthesis of the patched RTL gives
 60,695 cells and the same 19,276 registers, and the ECO brings the new
-cones of four registers into the 1.0 layout: 137 cells are added and 12 are
-swept, so the layout places 72,001 standard cells. The table counts that
+cones of four registers into the 1.0 layout: 152 cells are added and 12 are
+swept, so the layout places 72,016 standard cells. The table counts that
 layout (``make eco_instances``).
 
 .. list-table::
@@ -974,7 +974,7 @@ layout (``make eco_instances``).
    * - logic rebuilt by setup repair
      - 539
    * - logic of the ECO's new cones
-     - 137
+     - 152
    * - clock gates
      - 864
    * - clock buffers
@@ -986,11 +986,11 @@ layout (``make eco_instances``).
    * - hold buffers
      - 2,288
    * - standard cells in all
-     - 72,001
+     - 72,016
    * - taps and end caps (not counted above)
      - 4,777
    * - fill (not counted above)
-     - 294,335
+     - 294,312
 
 Physical plan
 -------------
@@ -1200,7 +1200,7 @@ Standard cells of the ECO layout ``eco_queue_hold`` of release 1.1, coloured
 by unit, from its final DEF. A register or macro takes the unit of its
 name, and a logic cell the unit of the registers that read it, the nearest
 first. The cells that the flow adds after synthesis are grey, and the
-ECO's 137 new cells (``eco_cone_*``, each placed at the centroid of its pins)
+ECO's 152 new cells (``eco_cone_*``, each placed at the centroid of its pins)
 count as top level. ``make eco_picture`` draws it with
 ``flow/picture_map.py``, as ``make picture`` draws layout ``margin_x_hold``
 of release 1.0, which looks the same at this scale.

@@ -20,7 +20,7 @@ ECO_PNR_SCRIPT = BUILD_DIR=$(ECO_BUILD) $(PNR_SCRIPT)
 
 eco_need = @for file in $(1); do test -f $$file || { echo "eco: $$file is missing, so $@ can't run"; exit 1; }; done
 
-.PHONY: eco_netsim_netlist eco_netsim_scan eco_netsim_reset eco_scan_chains eco_final_checks eco_skew eco_scan_links eco_instances eco_power_sources eco_netsim \
+.PHONY: eco_changed_paths eco_netsim_netlist eco_netsim_scan eco_netsim_reset eco_scan_chains eco_final_checks eco_skew eco_scan_links eco_instances eco_power_sources eco_netsim \
     eco_picture eco_view_files eco_view_checks eco_views
 
 # SCAN CHAINS
@@ -202,3 +202,16 @@ eco_view_checks: eco_view_files $(ECO_VIEW_TIMING)
 	done; exit $$status
 
 eco_views: eco_view_checks
+
+# CHANGED PATHS
+# Setup at SS and hold at FF into the endpoints of the new cones, on sign-off's parasitics of the ECO layout
+eco_changed_paths:
+	$(call eco_need,$(ECO_ODB) $(ECO_REPORT_DIR)/3_cones.txt $(ECO_SIGNOFF_OUT)/parasitics/SS.spef $(ECO_SIGNOFF_OUT)/parasitics/FF.spef)
+	@for corner in slow fast; do \
+	    PATHS_CORNER=$$corner PATHS_ODB=$(ECO_ODB) PATHS_CONES=$(ECO_REPORT_DIR)/3_cones.txt \
+	    PATHS_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$$(echo $$corner | sed 's/slow/SS/; s/fast/FF/').spef \
+	    PATHS_OUT=$(ECO_REPORT_DIR)/changed_paths_$$corner.txt \
+	        $(ECO_PNR_SCRIPT) eco/changed_paths.tcl > $(ECO_LOG_DIR)/changed_paths_$$corner.log 2>&1 || \
+	        { tail -5 $(ECO_LOG_DIR)/changed_paths_$$corner.log; exit 1; }; \
+	    cat $(ECO_REPORT_DIR)/changed_paths_$$corner.txt; \
+	done
