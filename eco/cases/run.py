@@ -15,6 +15,8 @@ CASES = (
      "still lists 3 violations"),
     (["python3", "eco/fix_report.py", "tests/cases/eco_report_cut.txt", "-o", f"{WORK}/cut.txt"], 1, "no end line"),
     (["make", "--no-print-directory", "eco_base", "ECO_BASE_SHA256=" + "0" * 64], 2, "is not the release 1.0 database"),
+    (["python3", "eco/sources.py", "eco/tme_eco.patch", f"{WORK}/sources"], 0, "applied to"),
+    (["python3", "eco/sources.py", "eco/cases/unchanged.patch", f"{WORK}/unchanged"], 1, "is unchanged in tb/README.rst"),
 )
 
 
