@@ -598,3 +598,81 @@ are the patch ``eco/tme_eco.patch``, and the trace is recorded in
      - TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10 (``tables``,
        ``overflow``), ``make eco_trace``
      - pass: 49 of 49 cases on the patched RTL, 25 fail on the frozen RTL
+
+Review of the ECO plan
+----------------------
+
+The plan for release 1.1 (trace the case, and if it fails mend it by an ECO
+on the 1.0 database) was reviewed as the other plans were. Each finding has
+a row, with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - ER-01
+     - A reach check on signals inside the design breaks the bench rules
+       and cannot run on the netlists, and a new bench run would exceed
+       the twelve allowed.
+     - medium
+     - The cases go into the runs ``tables`` and ``overflow``. A case is
+       reached when its receive is accepted while the header ahead of it
+       is accepted and undecided, as the ports and the bench's reference
+       show it. Cycles and signals come from ``make eco_trace``, an RTL
+       simulation outside the bench.
+     - ``REACHED`` lines of both runs, sign-off ``bench`` and ``gatesim``
+     - pass: 44 and 5 cases reached in ``tables`` and ``overflow``; every run passes on both netlists (``eco_signoff``)
+   * - ER-02
+     - Committing the fix into ``rtl/`` makes every stage run again on the
+       fixed RTL, so no 1.0 database exists under the ECO and a clean
+       clone builds a new layout.
+     - high
+     - ``rtl/``, ``tb/`` and the flow scripts of 1.0 stay as they are. The
+       fix and its tests are ``eco/tme_eco.patch``, applied to a copy in
+       ``build/eco/src``. The ECO build first checks that the rebuilt
+       1.0 final DEF has the sha256 of ``sixth_signoff``'s.
+     - base hash check of ``make eco_layout``, ``make release`` on a clean
+       clone
+     - pass: hash checked by ``make eco_layout`` in ``eco_signoff``; the release run of ``runs/2026-12-21_release_1_1.rst``
+   * - ER-03
+     - Signing the ECO off with the 1.0 configuration compares it with the
+       unfixed RTL and the 1.0 synthesis, and an own placement comparison
+       would copy sign-off's ``frozen`` check.
+     - high
+     - ``signoff/tme_eco.toml`` has the same limits, the patched copy as
+       its design, the synthesis of the patched RTL as ``files.synth`` and
+       a ``[frozen]`` table from the 1.0 routed database (ports, pins, pin
+       order, outline, placement; the 12 swept cells named). A planted
+       fault moves one start cell. The project compares no placement of
+       its own.
+     - whole sign-off of ``tme-eco``; fault ``frozen_moved_cell``
+     - pass: SIGNOFF PASS ``tme-eco`` with 31 checks (``eco_signoff``); ``frozen_moved_cell`` caught by ``frozen:placement``
+   * - ER-04
+     - New flops of a functional patch are non-scan, the scan swap and
+       stitch stages do not run in an ECO, and the chain report and the
+       shift simulation read stale chains.
+     - medium
+     - The ECO stops on any new register (this patch adds none). The chain
+       report is traced again from the ECO layout
+       (``scripts/scan_chain_report.py``) and read by the scan check and
+       ``make eco_netsim``.
+     - ``make eco_netsim``, ``make eco_final_checks``
+     - pass: chain report equal to that of 1.0; 24 of 24 chains shift (``eco_signoff``)
+   * - ER-05
+     - New registers on ``core_clk`` would sit on the trunk, about 300 ps
+       early, and nothing would repair hold on the new short paths at FF,
+       where 1.0 keeps only +15.2 ps.
+     - medium
+     - No register or clock sink is added. The new cones are timed and
+       repaired from the ECO database's own extraction in func and shift
+       at SS and FF, by the release's fix-list stage. ``make
+       eco_scan_links`` reads the ECO database.
+     - ``make eco_final_checks`` (trunks), ``make eco_skew``, sign-off
+       ``slack`` on the ECO layout
+     - pass: trunks, skew and scan links pass; +28.8 ps setup and +28.3 ps hold into the changed registers (``eco_signoff``)

@@ -10,8 +10,12 @@ The tables under ``doc/integration/`` are written by
 ``scripts/integration_tables.py`` from the final DEF, from ``make skew``'s
 clock tables and from the report of the whole sign-off of the same layout.
 The generator refuses a clock table or a report made from another DEF. The
-tables now are of layout ``margin_x_hold`` (flow of commit 52b3f66, RTL of
-commit 1e0eed2), and any figure in the text names its layout.
+tables now are of the ECO layout ``eco_queue_hold`` of release 1.1 (layout
+``margin_x_hold`` of 1.0 with the ECO of ``eco/tme_eco.patch``), and any
+figure in the text names its layout. The ECO changed no pin, supply
+landing, reserved track, clock sink or scan chain, so the LEF is the one of
+1.0 and the tables of pins, tracks, supplies and scan are unchanged apart
+from their layout's name.
 
 Outline and pins
 ----------------
@@ -166,8 +170,8 @@ out from the mean register arrival, with the same uncertainty and derates
 as ``func``. ``scan_en`` is a constant in both modes, so its own transitions
 are not timed and no capture mode is signed off. The tester changes it only
 while both clocks are stopped. The resets may stay asserted during shift,
-because the scan multiplexers override them. ``make netsim`` shifted all 24
-chains of layout ``margin_x_hold`` at 10 ns this way. In ``func``,
+because the scan multiplexers override them. ``make eco_netsim`` shifted all 24
+chains of layout ``eco_queue_hold`` at 10 ns this way. In ``func``,
 ``scan_en`` must be 0.
 
 Port budgets
@@ -262,7 +266,11 @@ Rules for a later ECO
 
 The block was built under the rules below, and an ECO on it must keep them.
 ``make checks`` runs the first four checks on ``build/tme/final.def``, and
-they passed on layout ``margin_x_hold``. IR is sign-off's own check
+they passed on layout ``margin_x_hold``. ``make eco_final_checks`` runs them
+on ``build/eco/final.def``, and they passed on layout ``eco_queue_hold``,
+the ECO of release 1.1, which kept every rule below (``[frozen]`` of
+``signoff/tme_eco.toml``: no start cell moved or resized, pins, pin order
+and outline unchanged). IR is sign-off's own check
 (``signoff run signoff/tme.toml --only ir,power --out build/so_ir``, about
 30 minutes), fed at the landings that ``flow/power_sources.py`` lists in
 ``signoff/tme.toml``.
@@ -307,7 +315,8 @@ Views
 ``build/tme/views`` and checks them, and ``make views_update`` copies the
 LEF and the Liberty models into ``views/``. Every view is found by query
 from the database, the DEF and ``flow/settings.tcl``, so a new outline
-needs no edit. The figures below are of layout ``margin_x_hold``.
+needs no edit. ``make eco_views`` does the same for the ECO database in
+``build/eco/views``. The figures below are of layout ``eco_queue_hold``.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +452,7 @@ each corner (setup 1,226, hold 1,218, late and early clock-to-output
      - ``ahb_hreadyout``, late fall
      - +0.41 ps, ``post_data[29]``
    * - FF
-     - +0.51 ps
+     - +0.52 ps
      - ``hdr_dec_valid``, late fall
      - +0.33 ps, ``ahb_haddr[3]``
 
@@ -457,12 +466,12 @@ Refreshing the tables
 ---------------------
 
 After a new layout and its whole sign-off (``make signoff``, which also
-runs ``make skew``), one command writes every table again::
+runs ``make eco_skew``), one command writes every table again::
 
-    python3 scripts/integration_tables.py build/tme/final.def \
-        --clock-table build/tme/reports/clock_tree.rst \
-        --signoff-report build/signoff/tme/report.json \
+    python3 scripts/integration_tables.py build/eco/final.def \
+        --clock-table build/eco/reports/clock_tree.rst \
+        --signoff-report build/signoff/tme-eco/report.json \
         --run NAME -o doc/integration
 
 ``NAME`` is the layout's run in ``runs/runs.csv``. The figures in the text
-that name layout ``margin_x_hold`` are checked by hand.
+that name a layout are checked by hand.

@@ -1,6 +1,128 @@
 Release notes
 =============
 
+Release 1.1 of ``tme``
+----------------------
+
+Release 1.1 mends the one suspected fault that release 1.0 listed as not
+traced, by an ECO on the signed-off database of 1.0. A receive accepted
+after a first packet that frees a way of its full bucket was sent to the
+overflow queue and counted in ``POSTS_QUEUED`` while that header still stood
+in a held header lane, although in acceptance order the bucket had room
+(REQ-RG-06). The receive was inserted from the queue a few cycles later, so
+only the counter was wrong. 25 of 49 directed cases fail on the frozen RTL
+(``runs/2026-12-21_posts_queued_trace.rst``, review row R-03).
+
+The release commit is tagged ``v1.1``. Its release run is recorded in ``runs/2026-12-21_release_1_1.rst``.
+
+Change
+~~~~~~
+
+* A new receive of a full bucket with no receives waiting goes to the queue
+  only once no header of its bucket accepted before it is in C1 to C3 or in
+  the header skid buffer (``queue_hold``, from the existing
+  ``pull_hold_q``). It waits in P4 meanwhile, sees the older header's freed
+  way and is inserted. REQ-PI-01 and REQ-RG-06 now say so.
+* The frozen RTL, bench and flow scripts of 1.0 are unchanged, and make
+  still rebuilds the 1.0 database byte-identical (sha256 82893730dc8e). The
+  fix and the new tests TC-MT-11 to TC-MT-13, TC-OV-09 and TC-OV-10 are the
+  patch ``eco/tme_eco.patch``, applied to a copy in ``build/eco/src``.
+* The ECO (``make eco_layout``, ``runs/2026-12-21_eco_layout.rst``) brings
+  the new cones of the four registers whose next state changed
+  (``u_match.p4_valid_q``, ``post_res_valid``, ``post_res_kind[1:0]``) into
+  the 1.0 database: 152 cells added, 12 swept, no start cell moved or
+  resized, 434 nets routed again, no register added, scan
+  chains unchanged. The cones read only signals that the layout itself
+  carries, because the 1.0 repair left ten kept inverters carrying their
+  complement (``runs/2026-12-21_eco_layout.rst``).
+* The sign-off configuration of the shipped design is
+  ``signoff/tme_eco.toml`` (``tme-eco``), with the locked limits, the
+  patched copy as its design, the ECO layout's files, a ``[frozen]`` table
+  from the 1.0 routed database and targets of its own. ``make signoff``
+  runs it, and ``make signoff_base`` keeps the 1.0 sign-off.
+* Chain 23's scan ports have their own port budget of 1.25 ns in func, on
+  ``fab_clk`` as the SDC gives it, in both configurations.
+* The Liberty models in ``views/`` are written again from the ECO database.
+  The LEF abstract is unchanged.
+
+Figures
+~~~~~~~
+
+Release 1.0 from the whole sign-off ``sixth_signoff`` (layout
+``margin_x_hold``), release 1.1 from the whole sign-off ``eco_signoff``
+(layout ``eco_queue_hold``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Setup, worst (func, SS)
+     - +24.0 ps
+     - +23.6 ps
+   * - Hold, worst (FF)
+     - +15.2 ps
+     - +15.1 ps
+   * - Setup, shift (SS)
+     - +709 ps
+     - +709 ps
+   * - Static IR drop, VDD and VSS
+     - 1.07%, 1.23%
+     - 1.07%, 1.23%
+   * - Power on the workload (TT)
+     - 83.26 mW
+     - 83.30 mW
+   * - Standard cells
+     - 71,876
+     - 72,016
+   * - Hold buffers
+     - 2,288
+     - 2,288
+   * - Die
+     - 32,001.6 um2
+     - 32,001.6 um2
+   * - Wire length
+     - 647,806 um
+     - 651,260 um
+   * - Throughput on the workload
+     - 230.42 Gb/s, 1.000 headers a cycle
+     - 230.42 Gb/s, 1.000 headers a cycle
+   * - Coverage, lines and branches
+     - 99.5%, 99.7%
+     - 99.5%, 99.7%
+   * - Mutants
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Planted faults
+     - 18 of 18
+     - 19 of 19 (the moved start cell added)
+
+Known weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The weaknesses of 1.0 below still hold, apart from the untraced
+``POSTS_QUEUED`` case, which 1.1 mends, and the scan port budget of chain
+23, which now has its own row. These come with 1.1:
+
+* A receive that joins waiting receives of its bucket is not held for an
+  older header. If that header frees a way and the waiting receive then
+  pulls a stored header instead of taking it, the joining receive is
+  counted although the bucket had room in acceptance order. No test reaches
+  the case.
+* No case put the freeing header in the header skid buffer when the
+  receive decides. The hold covers that position by the same flag.
+* The ECO's cones reuse layout signals that agree with the synthesised ones
+  on 12,288 random patterns. Sign-off's ``equiv`` and ``rtl`` prove the
+  result, but the stage itself proves only the netlist patch.
+* The ECO runs one fix round. A second would need its own folder, and a
+  round that leaves a violation stops the build.
+* The 152 new cells are named ``eco_cone_*`` without a unit, so the unit
+  picture and ``make eco_instances`` count them apart from ``u_match``.
+* The placed and congestion pictures are those of layout ``margin_x_hold``,
+  since the ECO keeps no global route of its own.
+
+
 Release 1.0 of ``tme``
 ----------------------
 

@@ -32,3 +32,6 @@ margin_x,9539558@1e0eed2,gds,20.0,0.0,8.4,0,0,12412.7,core inset 1.728 um in x (
 margin_x_hold,52b3f66@1e0eed2,gds,24.0,0.0,15.2,0,0,12446.1,input hold repaired against a launch 8 ps earlier (flow_input_hold_lead): sign-off slack electrical pass; hold at FF +15.2 ps (macro input); 2288 hold buffers; 71876 cells
 sixth_signoff,52b3f66@1e0eed2,signoff,24.0,0.0,15.2,0,0,12446.1,whole sign-off of layout margin_x_hold on commit 59d8efa: SIGNOFF PASS with 29 checks; die 32001.6 um2; IR VDD 1.07% VSS 1.23%; 83.26 mW; 2288 hold buffers; 71876 cells; make checks skew netsim pass
 release_run,52b3f66@1e0eed2,signoff,24.0,0.0,15.2,0,0,12446.1,make release on a clean clone of b16f67a with build/ empty: SIGNOFF PASS with 31 checks (lock rebuilt record included); final DEF byte-identical to sixth_signoff; 75 min 46 s
+eco_first,c0c4e00@1e0eed2+eco,signoff,,,,0,0,,first ECO layout (137 cells): whole sign-off stopped after ir; equiv rtl gatesim fail on the four changed registers because ten reused inverters carry their complement after the 1.0 repair
+eco_queue_hold,f51f740@1e0eed2+eco,gds,15.4,0.0,17.1,0,0,12460.0,ECO on the 1.0 database: 152 cells added 12 swept 0 moved 404 nets touched; cones checked against the layout's own netlist; own extraction setup +15.4 ps hold +17.1 ps; 72016 cells
+eco_signoff,cb7c361@1e0eed2+eco,signoff,23.6,0.0,15.1,0,0,12460.1,whole sign-off of tme-eco (make record from 15:42): SIGNOFF PASS with 31 checks; frozen 152 added 12 removed 0 moved 434 nets; IR VDD 1.07% VSS 1.23%; 83.30 mW; changed paths setup +28.8 hold +28.3 ps; own checks pass

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 82893730dc8e), layout margin_x_hold; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/eco/final.def (sha256 c7d5c7d8b007), layout eco_queue_hold; build/eco/reports/clock_tree.rst and build/signoff/tme-eco/report.json
 
-.. list-table:: Insertion delay by sink group, layout ``margin_x_hold``
+.. list-table:: Insertion delay by sink group, layout ``eco_queue_hold``
    :header-rows: 1
 
    * - Clock
@@ -15,43 +15,43 @@
      - 18,719
      - func, shift
      - slow
-     - 254.6 to 292.1
-     - 37.5
+     - 254.8 to 292.2
+     - 37.4
    * - ``core_clk``
      - registers
      - 18,719
      - func, shift
      - fast
-     - 121.3 to 147.0
+     - 121.4 to 147.1
      - 25.7
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - slow
-     - 144.6 to 207.9
-     - 63.3
+     - 144.7 to 208.4
+     - 63.7
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - fast
-     - 73.6 to 105.5
-     - 31.9
+     - 73.7 to 105.7
+     - 32.0
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 269.7 to 288.2
-     - 18.5
+     - 270.0 to 288.4
+     - 18.4
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 135.6 to 147.4
-     - 11.8
+     - 135.8 to 147.5
+     - 11.7
    * - ``fab_clk``
      - registers
      - 557
@@ -81,7 +81,7 @@
      - 25.5 to 25.5
      - 0.0
 
-.. list-table:: Skew between launch and capture, layout ``margin_x_hold``
+.. list-table:: Skew between launch and capture, layout ``eco_queue_hold``
    :header-rows: 1
 
    * - Clock
@@ -93,14 +93,14 @@
    * - ``core_clk``
      - func, shift
      - slow
-     - 211.7 to 292.1
+     - 212.0 to 292.2
      - 181.5
      - 96.4
    * - ``core_clk``
      - func, shift
      - fast
-     - 121.3 to 173.6
-     - 123.9
+     - 121.4 to 173.7
+     - 124.0
      - 55.4
    * - ``fab_clk``
      - func, shift
@@ -115,7 +115,7 @@
      - 151.4
      - 58.4
 
-.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``margin_x_hold``
+.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``eco_queue_hold``
    :header-rows: 1
 
    * - Clock
@@ -127,20 +127,20 @@
    * - ``core_clk``
      - func, shift
      - SS
-     - 243.7
-     - 16.6
+     - 243.9
+     - 16.5
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - TT
-     - 178.9
-     - 14.4
+     - 179.1
+     - 14.3
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - FF
-     - 143.0
-     - 13.6
+     - 143.2
+     - 13.5
      - 55.6 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift

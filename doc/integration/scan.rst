@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 82893730dc8e), layout margin_x_hold
+.. Written by scripts/integration_tables.py from build/eco/final.def (sha256 c7d5c7d8b007), layout eco_queue_hold
 
-.. list-table:: Scan chains of layout ``margin_x_hold``
+.. list-table:: Scan chains of layout ``eco_queue_hold``
    :header-rows: 1
 
    * - Clock
