@@ -639,7 +639,7 @@ a row, with the test or run that covers it.
        1.0 final DEF has the sha256 of ``sixth_signoff``'s.
      - base hash check of ``make eco_layout``, ``make release`` on a clean
        clone
-     - pass: hash checked by ``make eco_layout`` in ``eco_signoff``; the release run of ``runs/2026-12-21_release_1_1.rst``
+     - pass: hash checked by ``make eco_layout`` in ``eco_signoff`` and in the release run on a clean clone of dc0e1ad, whose ECO DEF equals that of ``eco_signoff``
    * - ER-03
      - Signing the ECO off with the 1.0 configuration compares it with the
        unfixed RTL and the 1.0 synthesis, and an own placement comparison

@@ -13,7 +13,10 @@ in a held header lane, although in acceptance order the bucket had room
 only the counter was wrong. 25 of 49 directed cases fail on the frozen RTL
 (``runs/2026-12-21_posts_queued_trace.rst``, review row R-03).
 
-The release commit is tagged ``v1.1``. Its release run is recorded in ``runs/2026-12-21_release_1_1.rst``.
+The release commit is dc0e1ad (tag ``v1.1``). ``make release`` on a clean
+clone of it gave SIGNOFF PASS ``tme-eco`` with 32 checks, the committed
+views and the recorded figures among them, in 78 minutes
+(``runs/2026-12-21_release_1_1.rst``).
 
 Change
 ~~~~~~

@@ -149,6 +149,27 @@ path.
 The release run
 ---------------
 
-``make release THREADS=8`` runs on a clean clone of the release commit
-(tag ``v1.1``), beside the project so that the lock is compared, with
-``build/`` empty.
+``make release THREADS=8`` ran on a clean clone of commit dc0e1ad, the
+release commit (tag ``v1.1``), standing beside the project so that the lock
+was compared, with ``build/`` an empty folder inside the clone. It rebuilt
+the 1.0 database (its final DEF has the release hash), laid the ECO into it,
+built the views and ran ``signoff run signoff/tme_eco.toml --release`` and
+the own checks, from 16:53 to 18:11, in 78 minutes 7 seconds::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 6 s
+    PASS  frozen       6 of 6 items passed, 570 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       19 of 19 items passed, 442 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tme-eco: 32 passed; not applicable: antenna, levels
+
+Its ECO final DEF is byte-identical to that of ``eco_signoff`` (sha256
+c7d5c7d8b007), and its figures are the recorded ones. The own checks passed
+after it: the routed and floorplan checks, the abstract and the three
+Liberty comparisons, the four skew runs, scan links (worst +17.3 ps) and
+``make eco_netsim`` (24 of 24 chains, both reset runs).
+
+CI (``make ci`` on another clean clone of dc0e1ad, with an empty home
+folder) passed beside it in 686.7 seconds: sign-off checks 266 s, model
+1 s, flow 52 s, equivalence 58 s, early checks 273 s, floorplan check 36 s.

@@ -35,3 +35,4 @@ release_run,52b3f66@1e0eed2,signoff,24.0,0.0,15.2,0,0,12446.1,make release on a 
 eco_first,c0c4e00@1e0eed2+eco,signoff,,,,0,0,,first ECO layout (137 cells): whole sign-off stopped after ir; equiv rtl gatesim fail on the four changed registers because ten reused inverters carry their complement after the 1.0 repair
 eco_queue_hold,f51f740@1e0eed2+eco,gds,15.4,0.0,17.1,0,0,12460.0,ECO on the 1.0 database: 152 cells added 12 swept 0 moved 404 nets touched; cones checked against the layout's own netlist; own extraction setup +15.4 ps hold +17.1 ps; 72016 cells
 eco_signoff,cb7c361@1e0eed2+eco,signoff,23.6,0.0,15.1,0,0,12460.1,whole sign-off of tme-eco (make record from 15:42): SIGNOFF PASS with 31 checks; frozen 152 added 12 removed 0 moved 434 nets; IR VDD 1.07% VSS 1.23%; 83.30 mW; changed paths setup +28.8 hold +28.3 ps; own checks pass
+release_run_1_1,dc0e1ad@1e0eed2+eco,signoff,23.6,0.0,15.1,0,0,12460.1,make release on a clean clone of dc0e1ad with build/ empty: SIGNOFF PASS tme-eco with 32 checks (rebuilt record included); ECO final DEF byte-identical to eco_signoff; 78 min 7 s; CI 686.7 s beside it
