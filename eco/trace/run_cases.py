@@ -8,10 +8,20 @@ from concurrent.futures import ThreadPoolExecutor
 
 SIGNALS = ("hdr_c0_valid,hdr_c1_valid,c2_valid_q,c3_valid_q,adv,rst_valid,rst_ready,c4_pt_clear,"
            "p4_valid_q,p4_hit_q,p4_pt_full,pull_hold_q,p4_append,insert_go,post_res_queued,hdr_dec_valid")
+# The join trace dumps both units; skid_hold_q exists only in the fix
+JOIN_SIGNALS = ("u_match.hdr_c0_valid,u_match.hdr_c1_valid,u_match.c2_valid_q,u_match.c3_valid_q,u_match.adv,"
+                "u_match.c4_pt_clear,u_match.c4_store,u_post_in.skid_count_q,u_post_in.skid_hold_q,"
+                "u_post_in.probe_any,u_post_in.post_p0_valid,u_match.p4_valid_q,u_match.post_query_waiting,"
+                "u_match.p4_join,u_match.p4_append,u_match.insert_go,u_match.pull_go,u_post_in.ev_posts_queued")
+JOIN_OPTIONAL = "u_post_in.skid_hold_q"
+LABELS = {"frozen": "frozen RTL", "patched": "patched RTL", "base": "1.1 design", "fix": "fix"}
 
-parser = argparse.ArgumentParser(description="Trace cases on the frozen and the patched RTL")
-parser.add_argument("--frozen", required=True, help="bench built from the frozen RTL")
-parser.add_argument("--patched", required=True, help="bench built from the patched RTL")
+parser = argparse.ArgumentParser(description="Trace cases, one a run, on two designs")
+parser.add_argument("--frozen", help="bench built from the frozen RTL (release 1.1 trace)")
+parser.add_argument("--patched", help="bench built from the patched RTL (release 1.1 trace)")
+parser.add_argument("--design", action="append", default=[], metavar="NAME=BENCH",
+                    help="a bench by design (base, fix); the last one must pass every case")
+parser.add_argument("--test", default="behind", help="run of the trace bench")
 parser.add_argument("--out", required=True)
 parser.add_argument("--trace", type=int, nargs="*", default=[], help="cases whose signals go into tables")
 parser.add_argument("--jobs", type=int, default=4)
@@ -19,14 +29,24 @@ parser.add_argument("--period", default="1.111")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
+designs = [entry.split("=", 1) for entry in args.design]
+if args.frozen or args.patched:
+    designs = [["frozen", args.frozen], ["patched", args.patched]]
+if len(designs) != 2 or not all(bench for _, bench in designs):
+    sys.exit("run_cases: give two benches, --frozen and --patched or two --design NAME=BENCH")
+join = args.test != "behind"
+
 
 def run(bench, case, folder, vcd=False):
     os.makedirs(folder, exist_ok=True)
-    command = [os.path.abspath(bench), "+test=behind", f"+case={case}", f"+period_ns={args.period}"]
+    command = [os.path.abspath(bench), f"+test={args.test}", f"+case={case}", f"+period_ns={args.period}"]
     if vcd:
         command.append("+vcd")
-    result = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=300)
-    text = result.stdout.decode(errors="replace")
+    try:
+        result = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=300)
+        text = result.stdout.decode(errors="replace")
+    except subprocess.TimeoutExpired:
+        text = "BENCH FAIL: run_cases: time-out after 300 s\n"
     with open(os.path.join(folder, f"case{case}.log"), "w") as handle:
         handle.write(text)
     return text
@@ -42,8 +62,16 @@ def verdict(text):
     return "no verdict"
 
 
+def queued(text):
+    # POSTS_QUEUED read and expected at the case's own counter check
+    match = re.search(r"^POSTS_QUEUED .*(?:joins waiting|hold before|blocked recheck|beside a waiting|behind a held).*: "
+                      r"read (\d+), expected (\d+)", text, re.M)
+    return f"{match.group(1)} (expected {match.group(2)})" if match else "-"
+
+
 # CASE COUNT
-text = run(args.frozen, -1, os.path.join(args.out, "count"))
+first_kind, first_bench = designs[0]
+text = run(first_bench, -1, os.path.join(args.out, "count"))
 match = re.search(r"^CASES (\d+)", text, re.M)
 if not match:
     sys.exit("run_cases: the trace bench printed no case count")
@@ -53,42 +81,75 @@ count = int(match.group(1))
 rows = {}
 with ThreadPoolExecutor(args.jobs) as pool:
     futures = {(kind, case): pool.submit(run, bench, case, os.path.join(args.out, kind))
-               for kind, bench in (("frozen", args.frozen), ("patched", args.patched)) for case in range(count)}
+               for kind, bench in designs for case in range(count)}
     for (kind, case), future in futures.items():
         rows.setdefault(case, {})[kind] = future.result()
 
 status = 0
-table = ["| case | reached | frozen RTL | patched RTL |", "|---|---|---|---|"]
-for case in range(count):
-    frozen, patched = rows[case]["frozen"], rows[case]["patched"]
-    line = re.search(r"^CASE (.*?): receive accepted at cycle (\d+) .* accepted cycle (\d+)\), decided at cycle (\d+)",
-                     frozen, re.M)
-    if not line:
-        table.append(f"| {case} | not reached | {verdict(frozen)} | {verdict(patched)} |")
-        status = 1
-        continue
-    name, receive, header, decision = line.groups()
-    reached = f"{name}: receive {receive}, header {header} to {decision}"
-    table.append(f"| {case} | {reached} | {verdict(frozen)} | {verdict(patched)} |")
-    if verdict(patched) != "pass":
-        status = 1
+last_kind = designs[-1][0]
+if not join:
+    table = ["| case | reached | frozen RTL | patched RTL |", "|---|---|---|---|"]
+    for case in range(count):
+        frozen, patched = rows[case]["frozen"], rows[case]["patched"]
+        line = re.search(r"^CASE (.*?): receive accepted at cycle (\d+) .* accepted cycle (\d+)\), decided at cycle (\d+)",
+                         frozen, re.M)
+        if not line:
+            table.append(f"| {case} | not reached | {verdict(frozen)} | {verdict(patched)} |")
+            status = 1
+            continue
+        name, receive, header, decision = line.groups()
+        reached = f"{name}: receive {receive}, header {header} to {decision}"
+        table.append(f"| {case} | {reached} | {verdict(frozen)} | {verdict(patched)} |")
+        if verdict(patched) != "pass":
+            status = 1
+else:
+    header = "| case | test | " + " | ".join(f"{LABELS.get(kind, kind)}: reached | {LABELS.get(kind, kind)}: POSTS_QUEUED"
+                                           f" | {LABELS.get(kind, kind)}: result" for kind, _ in designs) + " |"
+    table = [header, "|---|---|" + "---|---|---|" * len(designs)]
+    for case in range(count):
+        cells = []
+        name = None
+        for kind, _ in designs:
+            text = rows[case][kind]
+            line = re.search(r"^CASE (.*?): (.*)$", text, re.M)
+            if line:
+                name = name or line.group(1)
+                cells.append(re.sub(r"header #\d+ \(msg (\d+) [^)]*accepted cycle (\d+)\)", r"msg \1 accepted \2",
+                                    line.group(2)))
+            else:
+                cells.append("not reached")
+                status = 1
+            cells.append(queued(text))
+            cells.append(verdict(text))
+        if verdict(rows[case][last_kind]) != "pass":
+            status = 1
+        table.append(f"| {case} | {name or '-'} | " + " | ".join(cells) + " |")
 with open(os.path.join(args.out, "cases.md"), "w") as handle:
     handle.write("\n".join(table) + "\n")
 print("\n".join(table))
 
 # SIGNALS OF THE TRACED CASES
 for case in args.trace:
-    for kind, bench in (("frozen", args.frozen), ("patched", args.patched)):
+    for kind, bench in designs:
         folder = os.path.join(args.out, f"{kind}_vcd{case}")
         text = run(bench, case, folder, vcd=True)
         line = re.search(r"receive accepted at cycle (\d+) .*decided at cycle (\d+)", text)
+        if not line and join:
+            print(f"run_cases: case {case} printed no CASE line on the {LABELS.get(kind, kind)}, so it has no table")
+            status = 1
+            continue
         if not line:
-            sys.exit(f"run_cases: case {case} printed no CASE line on the {kind} RTL")
+            sys.exit(f"run_cases: case {case} printed no CASE line on the {LABELS.get(kind, kind)}")
         receive, decision = int(line.group(1)), int(line.group(2))
         table_file = os.path.join(args.out, f"case{case}_{kind}.md")
+        command = [sys.executable, os.path.join(os.path.dirname(__file__), "vcd_table.py"),
+                   os.path.join(folder, "trace.vcd"), "--first", str(receive), "--last", str(decision + 12 if join else decision + 8)]
+        if join:
+            command += ["--scope", "tme_tb.dut", "--clock", "u_match.clk", "--signals", JOIN_SIGNALS,
+                        "--optional", JOIN_OPTIONAL]
+        else:
+            command += ["--signals", SIGNALS]
         with open(table_file, "w") as handle:
-            subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "vcd_table.py"),
-                            os.path.join(folder, "trace.vcd"), "--signals", SIGNALS,
-                            "--first", str(receive), "--last", str(decision + 8)], stdout=handle, check=True)
+            subprocess.run(command, stdout=handle, check=True)
         print(f"wrote {table_file}")
 sys.exit(status)

@@ -2,14 +2,17 @@
 import argparse
 import sys
 
-parser = argparse.ArgumentParser(description="Signals of one scope, a row per clock cycle, from a VCD file")
+parser = argparse.ArgumentParser(description="Signals below one scope, a row per clock cycle, from a VCD file")
 parser.add_argument("vcd")
 parser.add_argument("--scope", default="tme_tb.dut.u_match")
-parser.add_argument("--signals", required=True, help="comma-separated names in the scope")
+parser.add_argument("--signals", required=True, help="comma-separated names below the scope (unit.name for a unit)")
+parser.add_argument("--optional", default="", help="comma-separated names shown as '-' when the design lacks them")
+parser.add_argument("--clock", default="clk", help="clock below the scope")
 parser.add_argument("--first", type=int, required=True, help="first cycle, counted as the bench counts them")
 parser.add_argument("--last", type=int, required=True)
 args = parser.parse_args()
 names = args.signals.split(",")
+optional = set(name for name in args.optional.split(",") if name)
 
 # SIGNAL IDS
 ids = {}
@@ -24,16 +27,19 @@ for line in handle:
         scope.append(words[2])
     elif words[0] == "$upscope":
         scope.pop()
-    elif words[0] == "$var" and ".".join(scope) == args.scope:
-        if words[4] == "clk":
+    elif words[0] == "$var":
+        path = ".".join(scope + [words[4]])
+        if path == f"{args.scope}.{args.clock}":
             clock_id = words[3]
-        if words[4] in names:
-            ids.setdefault(words[3], words[4])
+        for name in names:
+            if path == f"{args.scope}.{name}":
+                ids.setdefault(words[3], []).append(name)
     elif words[0] == "$enddefinitions":
         break
-missing = sorted(set(names) - set(ids.values()))
+found = set(name for found_names in ids.values() for name in found_names)
+missing = sorted(set(names) - found - optional)
 if clock_id is None or missing:
-    sys.exit(f"vcd_table: not in scope {args.scope}: {', '.join(missing + ([] if clock_id else ['clk']))}")
+    sys.exit(f"vcd_table: not in scope {args.scope}: {', '.join(missing + ([] if clock_id else [args.clock]))}")
 
 # VALUES AT EACH FALLING EDGE
 # The bench counts a cycle at each rising edge, so the values after edge N are those of cycle N + 1
@@ -55,12 +61,12 @@ for line in handle:
         elif value == "0" and clock == "1" and args.first <= cycle + 1 <= args.last:
             rows.append((cycle + 1, dict(values)))
         clock = value
-    if code in ids:
-        values[ids[code]] = value
+    for name in ids.get(code, []):
+        values[name] = value
 if not rows:
     sys.exit(f"vcd_table: no cycle from {args.first} to {args.last} in {args.vcd}")
 
 print("| cycle | " + " | ".join(names) + " |")
 print("|---|" + "---|" * len(names))
 for cycle, seen in rows:
-    print(f"| {cycle} | " + " | ".join(seen.get(name, "x") for name in names) + " |")
+    print(f"| {cycle} | " + " | ".join(seen.get(name, "-" if name not in found else "x") for name in names) + " |")
