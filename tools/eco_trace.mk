@@ -31,37 +31,36 @@ eco_trace: $(TRACE_DIR)/frozen/obj/bench $(TRACE_DIR)/patched/obj/bench
 # The 1.1 design is the tree with the 1.1 patch, the fix that copy with the 1.2 patch as well. Both benches are built
 # from the fix's bench, so the 1.1 design runs the new tests unchanged. On a tree that already holds a patch, empty
 # its list; ECO_1_2_FIX_RTL points the fix at another RTL folder.
-ECO_1_2 := build/eco_1_2
+JOIN_TRACE_DIR := build/eco_1_2/trace
 ECO_1_2_BASE_PATCHES ?= eco/tme_eco.patch
 ECO_1_2_PATCHES ?= eco/tme_eco_1_2.patch
-ECO_1_2_FIX_RTL ?= $(ECO_1_2)/src/fix/rtl
-JOIN_TRACE_DIR := $(ECO_1_2)/trace
+ECO_1_2_FIX_RTL ?= $(JOIN_TRACE_DIR)/src/fix/rtl
 JOIN_TRACE_CASES ?= 0 6 22 59
 
 .PHONY: eco_1_2_sources eco_1_2_trace
 
 eco_1_2_sources:
-	@rm -rf $(ECO_1_2)/src && mkdir -p $(ECO_1_2)/src/base
-	@cp -r rtl tb $(ECO_1_2)/src/base/
+	@rm -rf $(JOIN_TRACE_DIR)/src && mkdir -p $(JOIN_TRACE_DIR)/src/base
+	@cp -r rtl tb $(JOIN_TRACE_DIR)/src/base/
 	@for patch in $(ECO_1_2_BASE_PATCHES); do \
-	    patch -s -p1 -d $(ECO_1_2)/src/base < $$patch || { echo "eco_1_2_trace: $$patch does not apply"; exit 1; }; \
+	    patch -s -p1 -d $(JOIN_TRACE_DIR)/src/base < $$patch || { echo "eco_1_2_trace: $$patch does not apply"; exit 1; }; \
 	done
-	@cp -r $(ECO_1_2)/src/base $(ECO_1_2)/src/fix
+	@cp -r $(JOIN_TRACE_DIR)/src/base $(JOIN_TRACE_DIR)/src/fix
 	@for patch in $(ECO_1_2_PATCHES); do \
-	    patch -s -p1 -d $(ECO_1_2)/src/fix < $$patch || { echo "eco_1_2_trace: $$patch does not apply"; exit 1; }; \
+	    patch -s -p1 -d $(JOIN_TRACE_DIR)/src/fix < $$patch || { echo "eco_1_2_trace: $$patch does not apply"; exit 1; }; \
 	done
 	@test -f $(ECO_1_2_FIX_RTL)/tme_match.sv || { echo "eco_1_2_trace: no RTL in $(ECO_1_2_FIX_RTL)"; exit 1; }
 
 define join_bench
 $(JOIN_TRACE_DIR)/$(1)/obj/bench: eco/trace/join_bench.patch eco_1_2_sources FORCE
 	@rm -rf $(JOIN_TRACE_DIR)/$(1) && mkdir -p $(JOIN_TRACE_DIR)/$(1)
-	@cp -r $(ECO_1_2)/src/fix/tb $(JOIN_TRACE_DIR)/$(1)/tb
+	@cp -r $(JOIN_TRACE_DIR)/src/fix/tb $(JOIN_TRACE_DIR)/$(1)/tb
 	@patch -s -p1 -d $(JOIN_TRACE_DIR)/$(1) < eco/trace/join_bench.patch
 	$(TRACE_VERILATOR) --Mdir $(JOIN_TRACE_DIR)/$(1)/obj -I$(JOIN_TRACE_DIR)/$(1)/tb -I$(2) $(TRACE_MODELS) \
 	    $$(addprefix $(2)/,$$(notdir $$(shell cat rtl/files.f))) $(addprefix $(JOIN_TRACE_DIR)/$(1)/tb/,$(TRACE_BENCH_FILES)) \
 	    > $(JOIN_TRACE_DIR)/$(1)/build.log 2>&1 || { tail -20 $(JOIN_TRACE_DIR)/$(1)/build.log; exit 1; }
 endef
-$(eval $(call join_bench,base,$(ECO_1_2)/src/base/rtl))
+$(eval $(call join_bench,base,$(JOIN_TRACE_DIR)/src/base/rtl))
 $(eval $(call join_bench,fix,$(ECO_1_2_FIX_RTL)))
 
 # Every case on both designs, one a run; a case failing on the 1.1 design does not stop the others, and the target
