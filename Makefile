@@ -317,6 +317,10 @@ FORCE:
 include tools/equiv.mk
 include tools/ci.mk
 
+# Murphi models and the Python reference model. Without this include, make
+# takes the model folder for the target and reports nothing to do.
+include model/model.mk
+
 # Own simulations of the final netlist
 -include tools/netsim.mk
 -include tools/ways.mk
