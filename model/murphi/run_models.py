@@ -18,6 +18,11 @@ EARLIER_RULES = [
     ("pipeline", "MEET_AT_STORE", "receive matched before an older receive"),
     ("pipeline", "JOIN_QUEUE", "receive matched before an older receive"),
     ("pipeline", "QUEUE_IN_ORDER", "receive matched before an older receive"),
+    ("pipeline", "QUEUE_HOLD", "POSTS_QUEUED as in acceptance order"),
+    ("pipeline", "JOIN_HOLD", "POSTS_QUEUED as in acceptance order"),
+    ("pipeline", "HOLD_SEES_LANE", "POSTS_QUEUED as in acceptance order"),
+    ("pipeline", "HOLD_BEFORE_LANE", "the pipeline settles"),
+    ("pipeline", "WAIT_FOR_OLDER", "the pipeline settles"),
 ]
 
 
@@ -39,8 +44,8 @@ def check(source, name, build, threads):
     with open(log, "w") as handle:
         handle.write(run.stdout + run.stderr)
     states = re.search(r"(\d+) states, (\d+) rules fired", run.stdout)
-    error = re.search(r"(Assertion failed: .*|liveness property .* violated|.*read of undefined.*|"
-                      r"cover \".*\" not hit)", run.stdout)
+    error = re.search(r"(Assertion failed: .*|invariant \".*\" failed|liveness property .* violated|"
+                      r".*read of undefined.*|cover \".*\" not hit)", run.stdout)
     status = "pass" if "No error found." in run.stdout and run.returncode == 0 else "error"
     return status, int(states.group(1)) if states else 0, seconds, error.group(1).strip() if error else ""
 
