@@ -25,6 +25,8 @@ const
   HOLD_BEFORE_LANE: true; -- that hold is in the skid buffer, not in P4
   HOLD_SEES_LANE: true;  -- that hold also counts new receives ahead of it in the post lane
   WAIT_FOR_OLDER: true;  -- the pull wait in C3 waits only for receives no younger than its header
+  LATE_PULL: true;       -- a receive counts when a waiting receive pulled a header accepted after it
+  LATE_WAY: true;        -- the same when a waiting receive took a way freed by a header accepted after it
 
 type
   hid_t: 0..HEADERS-1;
@@ -60,6 +62,7 @@ type
     result: post_result_t;
     target: hid_t;
     freed: way_t;        -- ways freed by headers accepted after the receive
+    late: boolean;       -- a waiting receive left by a header accepted after the receive
   end;
 
   buffer_entry_t: record
@@ -84,6 +87,7 @@ var
   hdr_skid_count: hdr_skid_t;                  -- the newest headers, not yet in C2
   skid_count: skid_t;                          -- the newest receives, not yet in the post lane
   skid_freed: array [0..SKID_DEPTH-1] of way_t;
+  skid_late: array [0..SKID_DEPTH-1] of boolean;
   h2: header_op_t;
   h3: header_op_t;
   h4: header_op_t;
@@ -118,6 +122,7 @@ var
   order_own: array [rid_t] of boolean;         -- queued by its own lookup, so it may meet a header
   order_placed: array [rid_t] of boolean;      -- inserted by its own lookup
   order_joined: array [rid_t] of boolean;      -- joined waiting receives
+  order_ahead: array [rid_t] of array [rid_t] of boolean; -- receives waiting when it joined
   order_outcome: array [hid_t] of outcome_t;   -- outcome of each header in acceptance order
   order_exact: boolean;                        -- no free outcome has made the orders differ
 
@@ -255,6 +260,7 @@ begin
   undefine op.result;
   undefine op.target;
   undefine op.freed;
+  undefine op.late;
 end;
 
 -- first unmatched receive and first unmatched, unrefused header of the key, in order
@@ -529,6 +535,11 @@ procedure order_post(r: rid_t);
 begin
   if order_queue_count > 0 then
     order_joined[r] := true;
+    for i := 0 to POSTS - 1 do
+      if i < order_queue_count then
+        order_ahead[r][order_queue[i]] := true;
+      endif;
+    endfor;
     if !order_take_stored(post_key[r]) then
       order_queue[order_queue_count] := r;
       order_queue_count := order_queue_count + 1;
@@ -614,17 +625,24 @@ begin
   endif;
 end;
 
+-- a receive waiting when it joined still counts as queued
+function order_join_stands(r: rid_t): boolean;
+begin
+  return exists q: rid_t do order_ahead[r][q] & (order_own[q] | order_joined[q]) endexists;
+end;
+
 -- REQ-MT-08: a receive that meets a header accepted after it, or pulls one,
--- never entered the queue. Receives that found its way taken when acceptance
--- order inserts it are then decided differently, so the count is no longer
--- compared. The same holds for a meet on the way to the posted table, which
--- leaves the way that acceptance order gave the receive to a later one
--- (REQ-MT-06).
+-- never entered the queue by its own lookup. It still joined the receives
+-- waiting at its acceptance while one of them counts as queued (REQ-RG-06).
+-- Receives that found its way taken when acceptance order inserts it are then
+-- decided differently, so the count is no longer compared. The same holds for
+-- a meet on the way to the posted table, which leaves the way that acceptance
+-- order gave the receive to a later one (REQ-MT-06).
 procedure order_met(r: rid_t; h: hid_t; own_lookup: boolean);
 begin
   if own_lookup & h >= post_seq[r] & (order_own[r] | order_joined[r]) then
     order_own[r] := false;
-    order_joined[r] := false;
+    order_joined[r] := order_joined[r] & order_join_stands(r);
   elsif (order_placed[r] & h >= post_seq[r]) | !own_lookup then
     order_exact := false;
   endif;
@@ -670,6 +688,9 @@ begin
   if !found & p4.valid then
     if !p4.queued & p4.result = MISS & queue_count = 0 & post_key[p4.rid] = k then
       r := p4.rid;
+      if p4.late then
+        counted[r] := true;
+      endif;
       clear_post_op(p4);
       order_met(r, h, true);
       found := true;
@@ -729,6 +750,48 @@ begin
   endif;
   if p4.valid & !p4.queued then
     if post_seq[p4.rid] <= h & p4.freed < PT_WAYS then p4.freed := p4.freed + 1; endif;
+  endif;
+end;
+
+-- a waiting receive pulls header h
+procedure note_late(h: hid_t);
+begin
+  if LATE_PULL then
+    for i := 0 to SKID_DEPTH - 1 do
+      if i < skid_count then
+        if post_seq[posts_in - skid_count + i] <= h then
+          skid_late[i] := true;
+        endif;
+      endif;
+    endfor;
+    if p2.valid & !p2.queued then
+      if post_seq[p2.rid] <= h then p2.late := true; endif;
+    endif;
+    if p3.valid & !p3.queued then
+      if post_seq[p3.rid] <= h then p3.late := true; endif;
+    endif;
+  endif;
+end;
+
+-- a waiting receive takes the free way
+-- With one way, a receive with a freed way in its mask sees that way taken, since
+-- headers free ways in acceptance order. Several ways would need a mask per way.
+procedure note_late_way();
+begin
+  if LATE_WAY then
+    for i := 0 to SKID_DEPTH - 1 do
+      if i < skid_count then
+        if skid_freed[i] > 0 then
+          skid_late[i] := true;
+        endif;
+      endif;
+    endfor;
+    if p2.valid & !p2.queued then
+      if p2.freed > 0 then p2.late := true; endif;
+    endif;
+    if p3.valid & !p3.queued then
+      if p3.freed > 0 then p3.late := true; endif;
+    endif;
   endif;
 end;
 
@@ -811,6 +874,7 @@ begin
         check_pair(p4.target, p4.rid);
         order_outcome_is(p4.target, PULLED);
         remove_queue(p4.rid);
+        note_late(p4.target);
       elsif header_stored & stored_key = post_key[p4.rid] then
         -- REQ-MT-08: the header stored beside this miss is looked up again
         for i := 0 to QUEUE_DEPTH - 1 do
@@ -824,6 +888,7 @@ begin
       elsif posted_count + inserts_in_flight() < PT_WAYS & queue[0] = p4.rid then
         remove_queue(p4.rid);
         append_insert(p4.rid);
+        note_late_way();
       else
         for i := 0 to QUEUE_DEPTH - 1 do
           if i < queue_count then
@@ -849,13 +914,16 @@ begin
         check_pair(p4.target, p4.rid);
         order_outcome_is(p4.target, PULLED);
         order_met(p4.rid, p4.target, true);
+        if p4.late then
+          counted[p4.rid] := true;
+        endif;
       endif;
     elsif header_stored & stored_key = post_key[p4.rid] then
       append_relook(p4.rid);
     else
       full := posted_count + inserts_in_flight() >= PT_WAYS;
       if !full then
-        if posted_count + inserts_in_flight() + p4.freed >= PT_WAYS then
+        if posted_count + inserts_in_flight() + p4.freed >= PT_WAYS | p4.late then
           counted[p4.rid] := true;
         endif;
         append_insert(p4.rid);
@@ -987,6 +1055,7 @@ begin
       p2.rid := relook[0];
       p2.queued := false;
       p2.freed := 0;
+      p2.late := false;
       for i := 0 to POSTS - 2 do
         if i + 1 < relook_count then
           relook[i] := relook[i + 1];
@@ -1005,6 +1074,7 @@ begin
             p2.rid := queue[i];
             p2.queued := true;
             p2.freed := 0;
+            p2.late := false;
             pick := true;
           endif;
         endif;
@@ -1017,13 +1087,16 @@ begin
         p2.rid := r;
         p2.queued := false;
         p2.freed := skid_freed[0];
+        p2.late := skid_late[0];
         for i := 0 to SKID_DEPTH - 2 do
           if i + 1 < skid_count then
             skid_freed[i] := skid_freed[i + 1];
+            skid_late[i] := skid_late[i + 1];
           endif;
         endfor;
         skid_count := skid_count - 1;
         undefine skid_freed[skid_count];
+        undefine skid_late[skid_count];
         pick := true;
       endif;
     endif;
@@ -1034,6 +1107,7 @@ begin
     post_key[posts_in] := post_with;
     post_seq[posts_in] := headers_in;
     skid_freed[skid_count] := 0;
+    skid_late[skid_count] := false;
     skid_count := skid_count + 1;
     order_post(posts_in);
     posts_in := posts_in + 1;
@@ -1083,6 +1157,7 @@ begin
   hdr_skid_count := 0;
   skid_count := 0;
   undefine skid_freed;
+  undefine skid_late;
   clear_header_op(h2);
   clear_header_op(h3);
   clear_header_op(h4);
@@ -1111,6 +1186,9 @@ begin
     order_own[r] := false;
     order_placed[r] := false;
     order_joined[r] := false;
+    for q: rid_t do
+      order_ahead[r][q] := false;
+    endfor;
   endfor;
   undefine order_posted;
   order_posted_count := 0;
@@ -1132,12 +1210,10 @@ invariant "a stored header and a waiting receive of its key never rest apart"
      exists i: queue_t do i < queue_count & post_key[queue[i]] = k endexists)
   endexists;
 
--- A receive that joins receives waiting in acceptance order may find them
--- gone when its lookup ends (REQ-MT-06), so only its count is checked one way.
 invariant "POSTS_QUEUED as in acceptance order"
   settled() & skid_count = 0 & order_exact ->
   forall r: rid_t do
-    r < posts_in -> (counted[r] -> order_own[r] | order_joined[r]) & (order_own[r] -> counted[r])
+    r < posts_in -> (counted[r] = (order_own[r] | order_joined[r]))
   endforall;
 
 liveness "the pipeline settles"
@@ -1157,6 +1233,7 @@ cover "a new receive waits in P4 for an older header" p4.valid & !p4.queued & ol
 cover "a receive that would join waits in the skid buffer"
   skid_count > 0 & waiting_ahead() & (older_header(posts_in - skid_count) | recheck_due());
 cover "a receive is held for room in the queue" skid_count > 0 & !admit();
+cover "a new receive counts for a waiting receive that left" p4.valid & !p4.queued & p4.late;
 cover "a settled count with receives queued" settled() & skid_count = 0 & order_exact &
                                           exists r: rid_t do counted[r] endexists;
 cover "both keys matched" exists r: rid_t do matched_post[r] & post_key[r] = 0 endexists &

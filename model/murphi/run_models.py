@@ -16,11 +16,14 @@ EARLIER_RULES = [
     ("messages", "NEWER_GEN", "packet placed into another message's buffer"),
     ("messages", "REPEAT_RESPONSE", "every message is delivered"),
     ("pipeline", "MEET_AT_STORE", "receive matched before an older receive"),
-    ("pipeline", "JOIN_QUEUE", "receive matched before an older receive"),
+    # breaks order and count, and with several threads either may be found first
+    ("pipeline", "JOIN_QUEUE", ("receive matched before an older receive", "POSTS_QUEUED as in acceptance order")),
     ("pipeline", "QUEUE_IN_ORDER", "receive matched before an older receive"),
     ("pipeline", "QUEUE_HOLD", "POSTS_QUEUED as in acceptance order"),
     ("pipeline", "JOIN_HOLD", "POSTS_QUEUED as in acceptance order"),
     ("pipeline", "HOLD_SEES_LANE", "POSTS_QUEUED as in acceptance order"),
+    ("pipeline", "LATE_PULL", "POSTS_QUEUED as in acceptance order"),
+    ("pipeline", "LATE_WAY", "POSTS_QUEUED as in acceptance order"),
     ("pipeline", "HOLD_BEFORE_LANE", "the pipeline settles"),
     ("pipeline", "WAIT_FOR_OLDER", "the pipeline settles"),
 ]
@@ -88,7 +91,8 @@ def main(argv=None):
         with open(source, "w") as handle:
             handle.write(variant)
         status, states, seconds, error = check(source, "%s_%s" % (name, constant.lower()), args.build, args.threads)
-        ok = status == "error" and expected in error
+        accepted = expected if isinstance(expected, tuple) else (expected,)
+        ok = status == "error" and any(text in error for text in accepted)
         checks += 1
         failures += not ok
         print("%s %-9s %-22s %10d states %7.1f s %s" % ("PASS" if ok else "FAIL", name, constant + "=false", states,
