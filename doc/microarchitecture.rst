@@ -388,8 +388,27 @@ header is older. When the older header frees nothing, the receive is queued
 and counted in the cycle after it passes C3. The wait cannot deadlock, as
 the header lane waits only for receives accepted no later than its header,
 and those are ahead of the waiting receive in the post lane. Rechecking
-receives and receives that join waiting receives of their bucket are not
-held.
+receives are not held.
+
+A new receive whose bucket has receives waiting joins them in P4, and the
+same older header can make that wrong. When it stores a first packet of a
+waiting receive's key or frees a way, the waiting receive leaves by its
+recheck, and in acceptance order the new receive then finds nothing waiting
+and room in the bucket. The recheck runs in the post lane itself, so a hold
+in P4 would keep it out, and the new receive is held in the skid buffer
+instead, where rechecks take P0 first. ``skid_hold_q`` holds an entry while
+its bucket has receives waiting and a header accepted before it, of its
+bucket or in the header skid buffer, is undecided (``post_skid_older``, from
+the header lane's C1 to C3 and the skid buffer's order count), or while a
+recheck of its bucket is due (a waiting slot with its trigger set, a trigger
+now, or an append with a recheck now). The flag is registered for each
+entry and selected by the read pointer, so it enters ``post_p0_valid`` at
+the last gate and leaves the operation's select alone. An entry written in
+the current cycle is held for one cycle while any receive waits, since its
+bucket is not yet stored. A held entry still counts for the header lane's
+pull wait (REQ-MT-09). The hold cannot deadlock: every header it waits for
+is older than the held receive and waits only for older receives, which
+are ahead of it, and the rechecks it waits for pass it at P0.
 
 Match complex to staging
 ------------------------

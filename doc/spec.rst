@@ -479,7 +479,12 @@ Posted receive interface (north)
        buffer for the post lane in the cycle after its acceptance, or later
        when it is held: only while the posted overflow queue (8 entries) has
        room for it and for every new receive in the post lane, and while the
-       post lane moves. The post lane is held by a full pull queue
+       post lane moves. While receives of its bucket wait in the overflow
+       queue, it also stays in the skid buffer until every header accepted
+       before it, of its bucket or still in the header skid buffer, is
+       decided, and until every recheck due in its bucket has entered the
+       post lane (REQ-RG-06). While any receive waits, a receive leaves the
+       skid buffer two cycles after its acceptance at the earliest. The post lane is held by a full pull queue
        (REQ-RP-02), by a repeated PULL (REQ-RS-04), by a drain of the full
        write buffer, by a new receive that hits a stored header while a
        header accepted before it, of its bucket or still in the header skid
@@ -690,8 +695,9 @@ flops, behind a two-entry write buffer.
        for a pull: the header is pulled data, or a first packet of a
        restarted message with the message's generation, and a posted receive
        of its bucket, accepted no later than it, may still pull. Such a
-       receive may be in the post lane or in the skid buffer, but not held
-       there for room in the overflow queue. Stalls cost throughput only;
+       receive may be in the post lane or in the skid buffer, also held
+       there for older headers (REQ-PI-01), but not held there for room in
+       the overflow queue. Stalls cost throughput only;
        outcomes stay those of REQ-MT-01.
    * - REQ-MT-10
      - A header of a full bucket-free workload runs at one per cycle; only
@@ -885,7 +891,11 @@ ignore writes. The map is in ``doc/interface.rst``.
        (REQ-MT-06). A receive whose bucket has a way freed by a header
        accepted before it is not full, so it is inserted and not counted,
        also while that header still stands in the header lane (a full
-       restart queue, or pulled data ahead of it waiting for a pull). A receive that meets a header never enters the queue, even
+       restart queue, or pulled data ahead of it waiting for a pull). The
+       same holds for a receive whose bucket has receives waiting: it joins
+       them, and counts, only when they still wait once every header
+       accepted before it has decided, and is inserted and not counted when
+       those headers let the waiting receives leave and free a way. A receive that meets a header never enters the queue, even
        when its bucket is full, so it counts in ``PULLS`` alone, and the
        header it meets counts in ``UX_STORED`` and sends its RESTART-WAIT.
 
