@@ -397,18 +397,34 @@ recheck, and in acceptance order the new receive then finds nothing waiting
 and room in the bucket. The recheck runs in the post lane itself, so a hold
 in P4 would keep it out, and the new receive is held in the skid buffer
 instead, where rechecks take P0 first. ``skid_hold_q`` holds an entry while
-its bucket has receives waiting and a header accepted before it, of its
-bucket or in the header skid buffer, is undecided (``post_skid_older``, from
-the header lane's C1 to C3 and the skid buffer's order count), or while a
-recheck of its bucket is due (a waiting slot with its trigger set, a trigger
-now, or an append with a recheck now). The flag is registered for each
-entry and selected by the read pointer, so it enters ``post_p0_valid`` at
-the last gate and leaves the operation's select alone. An entry written in
-the current cycle is held for one cycle while any receive waits, since its
-bucket is not yet stored. A held entry still counts for the header lane's
-pull wait (REQ-MT-09). The hold cannot deadlock: every header it waits for
-is older than the held receive and waits only for older receives, which
-are ahead of it, and the rechecks it waits for pass it at P0.
+its bucket has receives waiting, or new receives ahead of it in P1 to P4 or
+at the head of the skid buffer (``post_skid_ahead``), which may yet be
+queued, and either a header accepted before it, of its bucket or in the
+header skid buffer, is undecided (``post_skid_older``) or a recheck of its
+bucket is due (a waiting slot with its trigger set, a trigger now, or an
+append with a recheck now). The flag is registered for each entry and
+selected by the read pointer, so it enters ``post_p0_valid`` at the last
+gate and leaves the operation's select alone. The bucket of an entry
+written in the current cycle is not yet stored, so that entry is held for
+one cycle while any receive waits and a header is before C4 or a recheck is
+due, and while a new receive ahead of it has a header of its own bucket
+before C4 (``post_lane_hazard``). A held entry still counts for the header
+lane's pull wait (REQ-MT-09). The hold cannot deadlock: every header it
+waits for is older than the held receive and waits only for older
+receives, which are ahead of it, and the rechecks it waits for pass it at
+P0.
+
+The recheck that the hold lets ahead sees every header decided by the time
+it looks up, so it can pull a first packet accepted after the new receive.
+In acceptance order the waiting receive then still waited when the new
+receive came, and the new receive joined it and counts (REQ-RG-06). Each
+stage from the skid buffer to P3 therefore keeps the unexpected ways of its
+bucket that a later header stored (``skid_stored_q``, ``p1_stored_q`` to
+``p3_stored_q``), from the C4 store and its header's order, and a flag set
+when a recheck pulls from one of them (``skid_late_q``, ``p1_late_q`` to
+``p4_late_q``). A new receive with the flag sets ``post_res_queued`` when it
+is inserted or pulls at once, since the waiting receive has left and the
+queue would let it through.
 
 Match complex to staging
 ------------------------

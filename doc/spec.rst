@@ -480,11 +480,14 @@ Posted receive interface (north)
        when it is held: only while the posted overflow queue (8 entries) has
        room for it and for every new receive in the post lane, and while the
        post lane moves. While receives of its bucket wait in the overflow
-       queue, it also stays in the skid buffer until every header accepted
+       queue, or new receives of its bucket are ahead of it in the post
+       lane, it also stays in the skid buffer until every header accepted
        before it, of its bucket or still in the header skid buffer, is
        decided, and until every recheck due in its bucket has entered the
-       post lane (REQ-RG-06). While any receive waits, a receive leaves the
-       skid buffer two cycles after its acceptance at the earliest. The post lane is held by a full pull queue
+       post lane (REQ-RG-06). It leaves two cycles after its acceptance at
+       the earliest while a receive waits and a header is before C4 or a
+       recheck is due, and while a new receive ahead of it has a header of
+       its bucket before C4. The post lane is held by a full pull queue
        (REQ-RP-02), by a repeated PULL (REQ-RS-04), by a drain of the full
        write buffer, by a new receive that hits a stored header while a
        header accepted before it, of its bucket or still in the header skid
@@ -895,7 +898,11 @@ ignore writes. The map is in ``doc/interface.rst``.
        same holds for a receive whose bucket has receives waiting: it joins
        them, and counts, only when they still wait once every header
        accepted before it has decided, and is inserted and not counted when
-       those headers let the waiting receives leave and free a way. A receive that meets a header never enters the queue, even
+       those headers let the waiting receives leave and free a way. A
+       waiting receive that leaves by pulling a first packet accepted after
+       the new receive still waited when the new receive came, so the new
+       receive counts, also when it is then inserted or pulls at once. A
+       receive that meets a header never enters the queue, even
        when its bucket is full, so it counts in ``PULLS`` alone, and the
        header it meets counts in ``UX_STORED`` and sends its RESTART-WAIT.
 
