@@ -47,6 +47,7 @@ proc patch_net {kind value} {
 
 # PATCH
 set touched [dict create]
+set kept [dict create]
 set added {}
 set moved {}
 set former {}
@@ -56,6 +57,8 @@ foreach line [split [read $channel] \n] {
     switch [lindex $line 0] {
         cell {
             lassign $line - name master_name
+            # The database holds brackets in names escaped, as read_verilog wrote them
+            set name [string map {[ \\[ ] \\]} $name]
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} { error "cones: no master $master_name" }
             if {[$block findInst $name] ne "NULL"} { error "cones: $name is in the database already" }
@@ -66,6 +69,11 @@ foreach line [split [read $channel] \n] {
             set iterm [[$block findInst $name] findITerm $pin]
             if {$iterm eq "NULL"} { error "cones: $name has no pin $pin" }
             $iterm connect [patch_net $kind $value]
+        }
+        keep {
+            lassign $line - name
+            if {[$block findInst $name] eq "NULL"} { error "cones: kept cell $name is not in the database" }
+            dict set kept $name 1
         }
         endpoint {
             lassign $line - name pin kind value
@@ -129,6 +137,9 @@ while {[llength $queue]} {
             set other [$iterm getNet]
             if {$other eq "NULL" || [$other isSpecial]} continue
             if {[$iterm isOutputSignal]} { lappend outputs $other } else { lappend inputs $other }
+        }
+        if {[dict exists $kept [$inst getName]]} {
+            error "cones: the sweep would remove [$inst getName] of an earlier ECO, whose cone the patch keeps"
         }
         lappend removed "[$inst getName] [[$inst getMaster] getName]"
         odb::dbInst_destroy $inst

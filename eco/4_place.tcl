@@ -82,8 +82,10 @@ set_dont_touch [get_nets *]
 unset_dont_touch [get_cells [lmap inst $added { $inst getName }]]
 unset_dont_touch [get_nets [lmap name [dict keys $free_nets] { string map {[ \\[ ] \\]} $name }]]
 # 60 ps in hand for the step from the placement's estimate to the extracted routes, which cost the new
-# cones up to 48 ps on their longer nets
-repair_timing -setup -setup_margin 60 -sequence {size vt_swap} -skip_last_gasp
+# cones up to 48 ps on their longer nets. An ECO may free more kinds of move for its new cells than sizing.
+set moves {size vt_swap}
+if {[info exists ::env(ECO_REPAIR_MOVES)]} { set moves $::env(ECO_REPAIR_MOVES) }
+repair_timing -setup -setup_margin 60 -sequence $moves -skip_last_gasp
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set resized {}

@@ -1,14 +1,16 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-load_clocked_stage $build_dir/4_place.odb
+# The placed database, or the stitched one where new flops were stitched into the chains
+set placed $::env(ECO_ROUTE_FROM)
+load_clocked_stage $build_dir/$placed.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_padding
 route_clock_trunks
 set block [ord::get_db_block]
 
 set touched {}
-set channel [open $build_dir/4_place_nets.txt]
+set channel [open $build_dir/${placed}_nets.txt]
 foreach name [split [string trim [read $channel]] \n] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "route: touched net $name is not in the database" }

@@ -318,22 +318,128 @@ def load(arguments):
 
 
 # REGISTERS
-def check_registers(old, new, library):
+def register_name(cell):
+    """A register's RTL name, without the suffix that synthesis gives its flop."""
+    return cell.split("$", 1)[0]
+
+
+def check_registers(old, new, library, expected=()):
+    """Register names of both netlists; the new one may add exactly the registers that the patch names."""
     before, after = old.registers(library), new.registers(library)
     added, removed = sorted(after - before), sorted(before - after)
-    for name in sorted(after & before):
-        if library.kind(new.cells[name][0]) != library.kind(old.cells[name][0]):
-            added.append(name)
-    if added:
-        print(f"cones: the new netlist has {len(added)} registers that the old lacks, such as {added[:5]}; "
-              "new flops would need scan stitching, which this ECO does not do", file=sys.stderr)
+    changed = [name for name in sorted(after & before)
+               if library.kind(new.cells[name][0]) != library.kind(old.cells[name][0])]
+    wanted = set(expected)
+    unexpected = [name for name in added if register_name(name) not in wanted] + changed
+    missing = sorted(wanted - {register_name(name) for name in added})
+    if unexpected:
+        print(f"cones: the new netlist has {len(unexpected)} registers that the old lacks, such as {unexpected[:5]}; "
+              "the ECO adds only the registers that it names", file=sys.stderr)
+    if missing:
+        print(f"cones: the patch is to add {missing}, which the new netlist lacks", file=sys.stderr)
     if removed:
         print(f"cones: the new netlist lacks {len(removed)} registers of the old, such as {removed[:5]}",
               file=sys.stderr)
-    if added or removed:
+    if unexpected or missing or removed:
         return 1
-    print(f"cones: {len(after)} registers, the same names in both netlists")
+    if added:
+        print(f"cones: {len(after)} registers, the names of the old netlist and {len(added)} that the patch adds: "
+              f"{', '.join(added)}")
+    else:
+        print(f"cones: {len(after)} registers, the same names in both netlists")
     return 0
+
+
+def new_registers(old, new, library):
+    return sorted(new.registers(library) - old.registers(library))
+
+
+def scan_twin(master):
+    """The kit's scan flop of the same drive and edge, as the layout's scan swap gives every flop."""
+    match = re.fullmatch(r"DFF([HL])QNx(\d+)_(ASAP7_75t_[A-Z]+)", master)
+    if not match:
+        raise LayoutError(f"{master} has no scan twin in the kit")
+    return f"SDF{match.group(1)}x{match.group(2)}_{match.group(3)}"
+
+
+# NAMES
+def unit_of(name):
+    """The chain of u_ levels that begins a flattened name, as flow/common.tcl reads it."""
+    unit = []
+    for level in plain(name).split(".")[:-1]:
+        if not level.startswith("u_") or level.startswith(("u_sync_", "u_icg_")):
+            break
+        unit.append(level)
+    return unit
+
+
+def common_unit(units):
+    units = list(units)
+    if not units:
+        return ""
+    shared = units[0]
+    for unit in units[1:]:
+        length = 0
+        while length < min(len(shared), len(unit)) and shared[length] == unit[length]:
+            length += 1
+        shared = shared[:length]
+    return ".".join(shared)
+
+
+# LAYOUT
+# Endpoints whose function the layout does not carry from synthesis: clocks, scan pins and scan outputs
+LAYOUT_PINS = ("CLK", "SE", "SI", "clk", "rclk", "wclk")
+
+
+def check_layout(old, base, library, old_signals, base_signals):
+    """Every endpoint of the old netlist has the same values in the layout's own netlist."""
+    old_ends, base_ends = old.endpoints(library), base.endpoints(library)
+    missing, differ = [], []
+    for end, net in sorted(old_ends.items()):
+        if net is None or end[1] in LAYOUT_PINS or (end[0] == "port" and end[1].startswith("scan_out")):
+            continue
+        layout_net = base_ends.get(end)
+        if layout_net is None:
+            missing.append(end)
+        elif old_signals.value[net] != base_signals.value[layout_net]:
+            differ.append(end)
+    if missing:
+        raise LayoutError(f"the layout lacks {len(missing)} endpoints of the old netlist, such as {missing[:3]}")
+    if differ:
+        raise LayoutError(f"the old netlist and the layout's own netlist differ at {len(differ)} endpoints, "
+                          f"such as {differ[:3]}")
+    return len(old_ends)
+
+
+# CLOCK ENABLES
+def clock_gates(netlist, library):
+    """Each clock gate with the set of flops that it clocks."""
+    gates = {}
+    for name, (master, pins) in netlist.cells.items():
+        if library.kind(master) == "flop":
+            source = netlist.driver.get(pins.get("CLK"))
+            if source and source[0] != "port" and library.kind(netlist.cells[source[0]][0]) == "gate":
+                gates.setdefault(source[0], set()).add(name)
+    return {gate: frozenset(flops) for gate, flops in gates.items()}
+
+
+def enable(netlist, signals, library, flop):
+    """Values of the enable of a flop's clock gate, or all ones for a flop on a free clock."""
+    clock = netlist.cells[flop][1].get("CLK")
+    source = netlist.driver.get(clock)
+    if source is None or source[0] == "port":
+        return signals.mask
+    master, pins = netlist.cells[source[0]]
+    if library.kind(master) != "gate":
+        return signals.mask
+    return (signals.value[pins["ENA"]] | signals.value[pins["SE"]]) & signals.mask
+
+
+def next_state(netlist, signals, flop, data, enabled):
+    """What a flop stores after the clock: D where its gate opens, else its own state (the complement of QN)."""
+    output = netlist.cells[flop][1]["QN"]
+    state = ~signals.value[output] & signals.mask
+    return (enabled & signals.value[data]) | (~enabled & state & signals.mask)
 
 
 # PATCH
@@ -346,11 +452,13 @@ def tcl_word(text):
 class Patch:
     """New cells of the changed cones, and the old signals at which they meet the database."""
 
-    def __init__(self, old, new, library, old_signals, new_signals, database, base, base_signals):
+    def __init__(self, old, new, library, old_signals, new_signals, database, base, base_signals,
+                 stem="eco_cone", unit_names=False, flops=()):
         self.old, self.new, self.library = old, new, library
         self.database = database
         self.base, self.base_signals = base, base_signals
         self.old_signals, self.new_signals = old_signals, new_signals
+        self.flops = sorted(flops)      # registers that the patch adds, under their own names
         self.by_value = {}
         for net in old_signals.order:
             self.by_value.setdefault(old_signals.value[net], []).append(net)
@@ -358,18 +466,109 @@ class Patch:
         for net in old_signals.order:
             self.by_key.setdefault(old_signals.key[net], []).append(net)
         old_ends, new_ends = old.endpoints(library), new.endpoints(library)
+        old_gates, new_gates = clock_gates(old, library), clock_gates(new, library)
+        # Synthesis may deal its clock gates to other enable groups after a change elsewhere, so a new gate
+        # stands for the old one that clocks the same registers
+        self.old_gates = old_gates
+        by_flops = {flops: gate for gate, flops in old_gates.items()}
+        paired = {gate: by_flops[flops] for gate, flops in new_gates.items() if flops in by_flops}
+        old_gate_of = {flop: gate for gate, flops in old_gates.items() for flop in flops}
+        new_gate_of = {flop: gate for gate, flops in new_gates.items() for flop in flops}
         self.changed = []
+        self.regated = []
         for end, net in sorted(new_ends.items()):
+            if end[0] in self.flops:
+                continue
+            kind = library.kind(new.cells[end[0]][0]) if end[0] != "port" else "port"
+            if kind == "flop" and end[1] == "CLK":
+                continue
+            if kind == "gate":
+                # A gate's enable is a data input; its clock and test enable are the layout's
+                if end[1] != "ENA":
+                    continue
+                if end[0] not in paired:
+                    continue
+                end = (paired[end[0]], "ENA")
             before = old_ends.get(end)
             if (before is None) != (net is None):
                 raise LayoutError(f"endpoint {end} is open in one netlist only")
-            if net is not None and old_signals.value[before] != new_signals.value[net]:
+            if net is None:
+                continue
+            if kind == "flop" and end[1] == "D":
+                gate = new_gate_of.get(end[0])
+                if old_gate_of.get(end[0]) != (paired.get(gate, ("unpaired", gate)) if gate else None):
+                    old_enable = enable(old, old_signals, library, end[0])
+                    new_enable = enable(new, new_signals, library, end[0])
+                    if next_state(old, old_signals, end[0], before, old_enable) == \
+                            next_state(new, new_signals, end[0], net, new_enable):
+                        self.regated.append(end[0])
+                        continue
+                    raise LayoutError(f"the patch changes the next state of {end[0]}, which synthesis puts behind "
+                                      "another clock gate; this flow moves no register to another gate")
+            if old_signals.value[before] != new_signals.value[net]:
                 self.changed.append((end, before, net))
         self.cells = {}                 # new cell -> eco name
         self.nets = {}                  # new net -> eco name
         self.reused = {}                # new net -> old net
         for end, before, net in self.changed:
             self._cover(end, net)
+        for flop in self.flops:
+            self._add_flop(flop)
+        self._name(stem, unit_names)
+
+    # NEW FLOPS
+    # A new register comes in as the scan twin of its synthesised flop, with its D cone; the stitch stage
+    # gives it SI, SE and a leaf of the clock tree, so its clock must be core_clk without a gate
+    def _add_flop(self, flop):
+        master, pins = self.new.cells[flop]
+        scan_twin(master)
+        clock = pins.get("CLK")
+        if self.new.driver.get(clock) != ("port", "core_clk") or clock not in self.old.driver:
+            raise LayoutError(f"new register {flop} is clocked by {clock}, not by the core_clk port itself; only an "
+                              "ungated core_clk flop can be hung on a leaf of the clock tree")
+        self.reused[clock] = clock
+        self._cover((flop, "D"), pins["D"])
+        output = [net for pin, net in pins.items() if pin in self.library.outputs(master)]
+        if not output or output[0] not in self.nets:
+            raise LayoutError(f"new register {flop} drives nothing that the changed cones read")
+
+    def _name(self, stem, unit_names):
+        """Cells and nets in the order found. With unit names, each takes the unit of the registers that its
+        cone serves (their common u_ levels), so that u_post_in.eco_1_2_cone_3 feeds only u_post_in."""
+        cell_order = list(self.cells)
+        net_order = list(self.nets)
+        units = {cell: [] for cell in cell_order}
+        ends = [(end, net) for end, _, net in self.changed] + [((flop, "D"), self.new.cells[flop][1]["D"])
+                                                                for flop in self.flops]
+        for end, root in ends:
+            # A clock gate's enable serves the registers behind the gate
+            if end[0] in self.old_gates:
+                end_unit = common_unit(unit_of(flop) for flop in self.old_gates[end[0]]).split(".")
+            else:
+                end_unit = unit_of(end[0])
+            stack, seen = [root], set()
+            while stack:
+                net = stack.pop()
+                if net in seen or net not in self.nets:
+                    continue
+                seen.add(net)
+                cell = self.new.driver[net][0]
+                if cell in self.flops:
+                    continue
+                units[cell].append([level for level in end_unit if level])
+                master, pins = self.new.cells[cell]
+                stack.extend(pins[pin] for pin in self.library.inputs(master))
+        unit = {cell: common_unit(units[cell]) if unit_names else "" for cell in cell_order}
+        for flop in self.flops:
+            unit[flop] = ".".join(unit_of(flop)) if unit_names else ""
+
+        def prefixed(owner, name):
+            return f"{unit[owner]}.{name}" if unit[owner] else name
+
+        for index, cell in enumerate(cell_order):
+            self.cells[cell] = cell if cell in self.flops else prefixed(cell, f"{stem}_{index}")
+        for index, net in enumerate(net_order):
+            self.nets[net] = prefixed(self.new.driver[net][0], f"{stem}_net_{index}")
 
     def _old_match(self, net):
         leaf = self.new_signals.leaf(net)
@@ -377,6 +576,8 @@ class Patch:
             cell = leaf[1] if leaf[0] != "port" else None
             if leaf[0] == "port":
                 return leaf[1] if leaf[1] in self.old.driver else None
+            if cell in self.flops:
+                return None
             if cell not in self.old.cells:
                 raise LayoutError(f"the new cone reads {cell}, which the old netlist lacks")
             net = self._old_output(cell, leaf[2])
@@ -417,10 +618,13 @@ class Patch:
                 continue
             cell, pin = self.new.driver[net]
             master, pins = self.new.cells[cell]
+            # Names are given once every cone is covered; the values keep the order found
+            self.nets[net] = None
+            if cell in self.flops:
+                continue
             if self.library.kind(master) not in ("logic", "tie"):
                 raise LayoutError(f"the new cone of {end} needs {cell} ({master}), which is no logic cell")
-            self.cells.setdefault(cell, f"eco_cone_{len(self.cells)}")
-            self.nets[net] = f"eco_cone_net_{len(self.nets)}"
+            self.cells.setdefault(cell, None)
             for input_pin in self.library.inputs(master):
                 stack.append(pins[input_pin])
 
@@ -453,8 +657,47 @@ class Patch:
                          for reference in self.old_reference(old_net))
         return "old {" + words + "}"
 
-    def write(self, path):
+    # EARLIER ECOS
+    def earlier_cells(self, stems):
+        """Cells of earlier ECOs in the layout, and those of them whose every load leads to a changed endpoint:
+        only those may be swept. The others must keep their place and pins."""
+        pattern = re.compile(r"^(?:u_[\w.]*\.)?(?:" + "|".join(re.escape(stem) for stem in stems) + r")_\d+$")
+        changed = {end for end, _, _ in self.changed}
+        outputs = set(self.base.outputs)
+        kept, free = [], []
+        for cell in sorted(self.base.cells):
+            if not pattern.match(cell):
+                continue
+            master, pins = self.base.cells[cell]
+            stack = [pins[pin] for pin in self.library.outputs(master) if pin in pins]
+            seen, ends = set(), set()
+            while stack:
+                net = stack.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                if net in outputs:
+                    ends.add(("port", net))
+                for load, pin in self.base.loads.get(net, []):
+                    load_master, load_pins = self.base.cells[load]
+                    if self.library.kind(load_master) in ("logic", "tie"):
+                        stack.extend(load_pins[output] for output in self.library.outputs(load_master)
+                                     if output in load_pins)
+                    else:
+                        ends.add((load, pin))
+            (free if ends and ends <= changed else kept).append(cell)
+        return kept, free
+
+    def write(self, path, keep=()):
         with open(path, "w") as handle:
+            for flop in self.flops:
+                master, pins = self.new.cells[flop]
+                handle.write(f"cell {tcl_word(flop)} {tcl_word(scan_twin(master))}\n")
+                for pin, net in sorted(pins.items()):
+                    if pin != "CLK":
+                        handle.write(f"connect {tcl_word(flop)} {tcl_word(pin)} {self.reference(net)}\n")
+            for cell in keep:
+                handle.write(f"keep {tcl_word(cell)}\n")
             for cell, name in sorted(self.cells.items(), key=lambda item: int(item[1].rsplit("_", 1)[1])):
                 master, pins = self.new.cells[cell]
                 handle.write(f"cell {tcl_word(name)} {tcl_word(master)}\n")
@@ -475,6 +718,9 @@ class Patch:
         for cell, name in self.cells.items():
             master, pins = self.new.cells[cell]
             cells[name] = (master, {pin: net_name(net) for pin, net in pins.items()})
+        for flop in self.flops:
+            master, pins = self.new.cells[flop]
+            cells[flop] = (master, {pin: net_name(net) for pin, net in pins.items()})
         for end, before, net in self.changed:
             cells[end[0]][1][end[1]] = net_name(net)
         ports = set(self.old.inputs) | set(self.old.outputs)
@@ -514,8 +760,9 @@ class Patch:
 
 
 # PROOF
-def prove(patched_path, new_path, folder):
-    """Counterexamples of eqcheck against the patched old netlist, none once it equals the new one."""
+def prove(patched_path, new_path, folder, gates_as_enables=False):
+    """Counterexamples of eqcheck against the patched old netlist, none once it equals the new one. Where
+    synthesis moved registers to other clock gates, a gate may stand for an enable."""
     folder = os.path.realpath(folder)
     inputs = os.path.join(folder, "in")
     os.makedirs(inputs, exist_ok=True)
@@ -531,6 +778,8 @@ def prove(patched_path, new_path, folder):
         handle.write("verilog_design1_top: tme\nverilog_design2_top: tme\n")
         handle.write("liberty_files: [" + ", ".join(f'"{path}"' for path in libraries) + "]\n")
         handle.write("registers: paired\nclock: [core_clk, fab_clk]\ncontrol_rule: off\n")
+        if gates_as_enables:
+            handle.write("clock_gates: as_enables\n")
         handle.write("report_json: report.json\nlog_file: eqcheck.log\nthreads: 8\nbudget_wall_s: 1200\n")
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, capture_output=True, text=True)
     with open(os.path.join(folder, "eqcheck.out"), "w") as handle:
@@ -558,12 +807,18 @@ def prove(patched_path, new_path, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=("registers", "cones"))
-    parser.add_argument("old", help="synthesised netlist of the database")
+    parser.add_argument("old", help="netlist of the database: synthesis, or the patched netlist of an earlier ECO")
     parser.add_argument("new", help="synthesised netlist of the patched RTL")
     parser.add_argument("-o", "--output", help="cone patch for the layout")
     parser.add_argument("--proof", help="folder of the equivalence run on the patched netlist")
     parser.add_argument("--database", help="instances and masters of the layout, one a line")
     parser.add_argument("--database-netlist", help="logical netlist of the layout")
+    parser.add_argument("--new-register", action="append", default=[],
+                        help="RTL name of a register that the patch adds (u_post_in.skid_hold_q[0])")
+    parser.add_argument("--stem", default="eco_cone", help="name stem of the new cells and nets")
+    parser.add_argument("--unit-names", action="store_true", help="prefix each new name with its unit")
+    parser.add_argument("--earlier", action="append", default=[],
+                        help="name stem of an earlier ECO's cells, which are kept unless their cones change")
     parser.add_argument("--lef", action="append", default=[])
     arguments = parser.parse_args()
 
@@ -571,7 +826,7 @@ def main():
         library = load(arguments)
         old = Netlist(arguments.old, library)
         new = Netlist(arguments.new, library)
-        if check_registers(old, new, library):
+        if check_registers(old, new, library, arguments.new_register):
             return 1
         if arguments.action == "registers":
             return 0
@@ -587,6 +842,7 @@ def main():
             for line in handle:
                 name, master = line.split()
                 database[name.replace("\\", "")] = master
+        flops = new_registers(old, new, library)
         witnesses = []
         patched = os.path.join(arguments.proof, "patched.v")
         os.makedirs(arguments.proof, exist_ok=True)
@@ -594,20 +850,36 @@ def main():
             old_signals = Signals(old, library, witnesses)
             new_signals = Signals(new, library, witnesses)
             base_signals = Signals(base, library, witnesses)
-            patch = Patch(old, new, library, old_signals, new_signals, database, base, base_signals)
+            if attempt == 1:
+                count = check_layout(old, base, library, old_signals, base_signals)
+                print(f"cones: the {count} endpoints of {arguments.old} have the values of the layout's own netlist")
+            patch = Patch(old, new, library, old_signals, new_signals, database, base, base_signals,
+                          arguments.stem, arguments.unit_names, flops)
             if not patch.changed:
                 raise LayoutError("no endpoint changes under the patched RTL, so there is nothing to lay out")
-            print(f"cones: attempt {attempt}: {len(patch.changed)} endpoints changed, {len(patch.cells)} new cells")
+            print(f"cones: attempt {attempt}: {len(patch.changed)} endpoints changed, {len(patch.cells)} new cells"
+                  + (f", {len(flops)} new flops" if flops else ""))
+            if patch.regated:
+                print(f"cones: {len(patch.regated)} registers whose next state is unchanged sit behind other clock "
+                      f"gates in the new netlist, such as {patch.regated[:3]}; the layout keeps its own gates")
             patch.patched_netlist(patched)
-            found = prove(patched, arguments.new, os.path.join(arguments.proof, f"attempt_{attempt}"))
+            found = prove(patched, arguments.new, os.path.join(arguments.proof, f"attempt_{attempt}"),
+                          bool(patch.regated))
             if not found:
                 break
             witnesses += found
         else:
             raise LayoutError(f"the patched netlist still differs from the new one after {PROOF_ATTEMPTS} attempts")
-        patch.write(arguments.output)
+        kept = []
+        if arguments.earlier:
+            kept, free = patch.earlier_cells(arguments.earlier)
+            print(f"cones: {len(kept) + len(free)} cells of earlier ECOs, {len(free)} of them only in changed cones "
+                  f"{free[:5]}; the other {len(kept)} are kept")
+        patch.write(arguments.output, kept)
         for end, before, net in patch.changed:
             print(f"cones: changed endpoint {end[0]}/{end[1]}")
+        for flop in flops:
+            print(f"cones: new flop {flop} ({scan_twin(new.cells[flop][0])})")
         print(f"cones: {len(patch.changed)} endpoints changed, {len(patch.cells)} new cells, "
               f"{len(patch.reused)} old signals read; patch in {arguments.output}")
     except (LayoutError, OSError) as error:

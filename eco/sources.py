@@ -8,9 +8,16 @@ import sys
 COPIED = ("rtl", "tb", "design.json")
 
 
+def read_bytes(path):
+    if not os.path.exists(path):
+        return None
+    with open(path, "rb") as handle:
+        return handle.read()
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("patch", help="the ECO patch, applied in full to the copy")
+    parser.add_argument("patches", nargs="+", help="the ECO patches, each applied in full to the copy, in order")
     parser.add_argument("folder", help="folder of the patched copy")
     parser.add_argument("--list", default="rtl/files.f", help="RTL file list inside the copy")
     arguments = parser.parse_args()
@@ -25,23 +32,25 @@ def main():
         else:
             shutil.copy2(name, os.path.join(arguments.folder, name))
 
-    # PATCH
-    # git apply takes the patch whole or not at all, and never with fuzz. Inside a work tree it skips, with exit
+    # PATCHES
+    # git apply takes a patch whole or not at all, and never with fuzz. Inside a work tree it skips, with exit
     # 0, every file outside the current folder, so the search for a repository stops at the copy's parent.
-    patch = os.path.abspath(arguments.patch)
+    # Each patch must change the copy as the patches before it left it.
     environment = dict(os.environ, GIT_CEILING_DIRECTORIES=os.path.dirname(os.path.abspath(arguments.folder)))
-    result = subprocess.run(["git", "apply", "--verbose", patch], cwd=arguments.folder, env=environment)
-    if result.returncode != 0:
-        print(f"sources: {arguments.patch} does not apply to the copy in {arguments.folder}", file=sys.stderr)
-        return 1
-    with open(patch) as handle:
-        patched = sorted({line[6:].strip() for line in handle if line.startswith("+++ b/")})
-    unchanged = [name for name in patched
-                 if open(name, "rb").read() == open(os.path.join(arguments.folder, name), "rb").read()]
-    if not patched or unchanged:
-        print(f"sources: the copy in {arguments.folder} is unchanged in {', '.join(unchanged) or 'every file'}",
-              file=sys.stderr)
-        return 1
+    for name in arguments.patches:
+        patch = os.path.abspath(name)
+        with open(patch) as handle:
+            patched = sorted({line[6:].strip() for line in handle if line.startswith("+++ b/")})
+        before = {path: read_bytes(os.path.join(arguments.folder, path)) for path in patched}
+        result = subprocess.run(["git", "apply", "--verbose", patch], cwd=arguments.folder, env=environment)
+        if result.returncode != 0:
+            print(f"sources: {name} does not apply to the copy in {arguments.folder}", file=sys.stderr)
+            return 1
+        unchanged = [path for path in patched if before[path] == read_bytes(os.path.join(arguments.folder, path))]
+        if not patched or unchanged:
+            print(f"sources: {name} leaves the copy in {arguments.folder} unchanged in "
+                  f"{', '.join(unchanged) or 'every file'}", file=sys.stderr)
+            return 1
 
     # FILE LIST OF THE COPY
     # Entries stay relative to the work tree, as synthesis runs from there
@@ -63,7 +72,8 @@ def main():
                 return 1
             target.write(path + "\n")
             count += 1
-    print(f"sources: {arguments.patch} applied to {arguments.folder}, {count} RTL files listed in {written}")
+    print(f"sources: {' then '.join(arguments.patches)} applied to {arguments.folder}, {count} RTL files listed "
+          f"in {written}")
     return 0
 
 

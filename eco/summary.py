@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-STAGES = (("base", "release 1.0 (10_eco.odb), extracted"), ("3_cones", "cones, new cells unplaced"),
+STAGES = (("base", "{base} (10_eco.odb), extracted"), ("3_cones", "cones, new cells unplaced"),
           ("4_place", "placed, placement estimate"), ("9_route", "routed, extracted"),
           ("10_eco", "fixed, extracted"))
 COLUMNS = (("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"))
@@ -52,6 +52,9 @@ def slacks(folder, stage):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="the ECO build folder")
+    parser.add_argument("--base", default="release 1.0", help="the release that the ECO is laid into")
+    parser.add_argument("--patches", nargs="+", default=["eco/tme_eco.patch"], help="the ECO's patches in order")
+    parser.add_argument("--earlier", help="name stem of an earlier ECO's cells (eco_cone)")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
     folder = arguments.folder
@@ -65,6 +68,8 @@ def main():
         drc = read_lines(os.path.join(folder, "reports", "5_route_drc.rpt"))
         antennas = read_lines(os.path.join(folder, "reports", "5_antennas.txt"))
         figures = {stage: slacks(folder, stage) for stage, _ in STAGES if stage != "3_cones"}
+        stitch_path = os.path.join(folder, "reports", "4_stitch.txt")
+        stitched = read_lines(stitch_path) if os.path.exists(stitch_path) else []
     except SummaryError as error:
         print(f"summary: {error}", file=sys.stderr)
         return 1
@@ -73,8 +78,12 @@ def main():
     sizing_buffers = len(placed) - len(added)
     masters = dict(cell.split() for cell in added)
     sized = sum(1 for row in placed if row[0] in masters and masters[row[0]] != row[1])
-    lines = ["Thrush-TME ECO on release 1.0", "=============================", ""]
-    lines += ["The fix of eco/tme_eco.patch changes the next state of these registers, found by random values on",
+    title = f"Thrush-TME ECO on {arguments.base}"
+    fix = arguments.patches[-1]
+    if len(arguments.patches) > 1:
+        fix += f" (after {', '.join(arguments.patches[:-1])})"
+    lines = [title, "=" * len(title), ""]
+    lines += [f"The fix of {fix} changes the next state of these registers, found by random values on",
               "both netlists and proved by eqcheck on the old netlist with the patch applied against the new one.", ""]
     lines += ["| Endpoint |", "| --- |"] + [f"| {pin} |" for pin in cones["endpoints moved"][1]] + [""]
     lines += ["| Figure | Count |", "| --- | --- |",
@@ -86,14 +95,33 @@ def main():
               f"| cells of the database resized | {sum(fix.startswith('size ') for fix in fixes)} |",
               f"| buffers added by the fix stage | {sum(fix.startswith('buffer ') for fix in fixes)} |",
               "| cells of the database moved | 0 (locked during legalisation) |",
+
               f"| nets rerouted | {rerouted} |",
               f"| router violations after the route | {len(drc)} |",
               f"| antenna violations after the route | {len(antennas)} |", ""]
+    if arguments.earlier:
+        pattern = re.compile(rf"^(u_[\w.]*\.)?{re.escape(arguments.earlier)}_\d+$")
+        earlier = [cell.split()[0] for cell in cones["cells removed"][1] if pattern.match(cell.split()[0])]
+        lines.insert(lines.index("| cells of the database moved | 0 (locked during legalisation) |") + 1,
+                     f"| cells of earlier ECOs ({arguments.earlier}_*) removed | {len(earlier)} |")
+    flops = [line.split() for line in stitched if line.startswith("flop ")]
+    if flops:
+        lines += ["New flops, each stitched after the nearest flop of a shortest core_clk chain and clocked",
+                  "from that neighbour's leaf clock net.", "",
+                  "| Flop | Chain | Position | Length | Neighbour | Distance (um) | Leaf clock net |",
+                  "| --- | --- | --- | --- | --- | --- | --- |"]
+        for words in flops:
+            fields = dict(zip(words[2::2], words[3::2]))
+            lines.append(f"| {words[1]} | {fields['chain']} | {fields['position']} | {fields['length']} | "
+                         f"{fields['neighbour']} | {fields['distance']} | {fields['clock']} |")
+        lines += ["", "Rewired pins of kept cells:", ""]
+        lines += [f"* {' '.join(line.split()[1:])}" for line in stitched if line.startswith("rewired ")] + [""]
     lines += ["Worst setup and hold slack in ps after each stage (SS is the slow corner, FF the fast one).", ""]
     header = "| Stage | " + " | ".join(f"{mode} {'SS' if corner == 'slow' else 'FF'} setup / hold"
                                        for mode, corner in COLUMNS) + " |"
     lines += [header, "| --- " * (len(COLUMNS) + 1) + "|"]
     for stage, label in STAGES:
+        label = label.format(base=arguments.base)
         if stage not in figures:
             lines.append(f"| {label} | " + " | ".join("not timed" for _ in COLUMNS) + " |")
             continue

@@ -1,134 +1,206 @@
-ECO := build/eco
-ECO_PATCH := eco/tme_eco.patch
+# ECOS
+# Each ECO is laid into the routed database of the one before it. It is described by its folder, its patches
+# in the order applied, its base (the make target that builds it, its database, its final DEF with that DEF's
+# sha256, and a name), its old netlist, the name stem of its new cells and the registers that its patches add.
+ECOS := eco eco_1_2
+
+eco_folder := build/eco
+eco_patches := eco/tme_eco.patch
+eco_base_target := gds
+eco_base_odb := $(BUILD)/10_eco.odb
+eco_base_def := $(FINAL_DEF)
+eco_base_sha256 := 82893730dc8ecbab99d54595eccd8c72640b4fd95f0cedea8c0a08b28fe1abee
+eco_base_name := release 1.0
+eco_old_netlist := $(BUILD)/1_synth.v
+eco_stem := eco_cone
+eco_cone_flags :=
+eco_new_registers :=
+
+# The old netlist of 1.2 is that of the 1.1 cones stage, whose eco_cone_* cells the 1.1 layout holds, so that
+# they are reused and not built again. Its new cells are named by unit (u_post_in.eco_1_2_cone_7).
+eco_1_2_folder := build/eco_1_2
+eco_1_2_patches := eco/tme_eco.patch eco/tme_eco_1_2.patch
+eco_1_2_base_target := eco_layout
+eco_1_2_base_odb := build/eco/10_eco.odb
+eco_1_2_base_def := build/eco/final.def
+eco_1_2_base_sha256 := c7d5c7d8b00717fcd9da683786cf52ad6c3fba2ea281491b33d9ce9980e1c8dc
+eco_1_2_base_name := release 1.1
+eco_1_2_old_netlist := build/eco/proof/patched.v
+eco_1_2_stem := eco_1_2_cone
+eco_1_2_earlier := eco_cone
+eco_1_2_cone_flags := --unit-names --earlier $(eco_1_2_earlier)
+eco_1_2_new_registers := u_post_in.skid_hold_q[0] u_post_in.skid_hold_q[1]
+# A new flop follows a flop of a shortest chain at most this far away (um, Manhattan, centre to centre). The
+# three shortest chains of the 1.1 layout come no nearer than 41 to 49 um to u_post_in's skid registers.
+eco_1_2_stitch_reach := 60
+# The placed repair may also buffer, swap pins and rebuild the new cones, as sizing alone left the routed
+# p1_freed_q paths 58 ps short
+eco_1_2_repair_moves := size vt_swap buffer swap remap
+
+# The names that the rest of the flow and CI give the 1.1 ECO
+ECO := $(eco_folder)
+ECO_PATCH := $(eco_patches)
 ECO_SRC := $(ECO)/src
-ECO_REPORTS := $(ECO)/reports
-ECO_BASE_ODB := $(BUILD)/10_eco.odb
-ECO_BASE_SHA256 := 82893730dc8ecbab99d54595eccd8c72640b4fd95f0cedea8c0a08b28fe1abee
 ECO_TREE := $(shell find rtl tb -type f 2>/dev/null | sort) design.json
-ECO_FINAL_DEF := $(ECO)/final.def
-ECO_FINAL_GDS := $(ECO)/final.gds
-ECO_FIX_LIST := $(ECO)/10_eco_fixes.txt
 ECO_MODES := func shift
-ECO_RUN = BUILD_DIR=$(ECO) $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(LOG)
 
-.PHONY: eco_base eco_synth eco_cones eco_place eco_route eco_fix eco_layout eco_checks eco_cases
+# STAGES OF ONE ECO
+# $(1) is the ECO's name: its targets are $(1)_layout and the like, its files in $($(1)_folder)
+define eco_rules
+$(1)_run = BUILD_DIR=$($(1)_folder) $$(PNR) -exit -no_init -no_splash -threads $$(THREADS) -log $$(LOG)
 
-eco_synth: $(ECO)/1_synth.v
-eco_cones: $(ECO)/3_cones.odb
-eco_place: $(ECO)/4_place.odb
-eco_route: $(ECO)/9_route.odb
-eco_fix: $(ECO)/10_eco.odb
-eco_layout: $(ECO_FINAL_GDS) $(ECO_REPORTS)/eco_summary.txt
+.PHONY: $(1)_base $(1)_synth $(1)_cones $(1)_place $(1)_stitch $(1)_route $(1)_fix $(1)_layout
+
+$(1)_synth: $($(1)_folder)/1_synth.v
+$(1)_cones: $($(1)_folder)/3_cones.odb
+$(1)_place: $($(1)_folder)/4_place.odb
+$(1)_stitch: $($(1)_folder)/4_stitch.odb
+$(1)_route: $($(1)_folder)/9_route.odb
+$(1)_fix: $($(1)_folder)/10_eco.odb
+$(1)_layout: $($(1)_folder)/final.gds $($(1)_folder)/reports/eco_summary.txt
 
 # BASE
-# The release database must come back byte for byte before anything is laid into it
-eco_base:
-	$(MAKE) gds
-	@echo "$(ECO_BASE_SHA256)  $(FINAL_DEF)" | sha256sum --check --status || \
-	    { echo "eco: $(FINAL_DEF) is not the release 1.0 database (sha256 differs), so no ECO is laid into it" >&2; exit 1; }
-	@echo "eco: $(FINAL_DEF) is the release 1.0 database"
+# The base database must come back byte for byte before anything is laid into it
+$(1)_base:
+	$$(MAKE) $($(1)_base_target)
+	@echo "$($(1)_base_sha256)  $($(1)_base_def)" | sha256sum --check --status || \
+	    { echo "eco: $($(1)_base_def) is not the $($(1)_base_name) database (sha256 differs), so no ECO is laid into it" >&2; exit 1; }
+	@echo "eco: $($(1)_base_def) is the $($(1)_base_name) database"
 
 # SOURCES AND SYNTHESIS
-# Synthesis as stage 1 of the release, on a patched copy; a register that the old netlist lacks stops it
-$(ECO_SRC)/files.f: eco_base FORCE
-	@mkdir -p $(ECO)/logs $(ECO_REPORTS)
-	@$(STAMP) $(ECO)/0_sources.stamp --in eco/sources.py $(ECO_PATCH) $(ECO_TREE) --out $@ -- \
-	    "python3 eco/sources.py $(ECO_PATCH) $(ECO_SRC)"
+# Synthesis as stage 1 of the release, on a patched copy; a register that the old netlist lacks stops it,
+# unless the ECO names it
+$($(1)_folder)/src/files.f: $(1)_base FORCE
+	@mkdir -p $($(1)_folder)/logs $($(1)_folder)/reports
+	@$$(STAMP) $($(1)_folder)/0_sources.stamp --in eco/sources.py $($(1)_patches) $$(ECO_TREE) --out $$@ -- \
+	    "python3 eco/sources.py $($(1)_patches) $($(1)_folder)/src"
 
-$(ECO)/1_synth.v: $(ECO_SRC)/files.f FORCE
-	@$(STAMP) $(ECO)/1_synth.stamp --list $< --in tools/synth.tcl $(FUNC_SDC) $(SDC_HELPER) eco/cones.py \
-	    $(BUILD)/1_synth.v --word "$(SYNTH_VERSION)" --out $@ -- \
-	    "$(SYNTH_RUN) $< $(FUNC_SDC) $(ECO) $(THREADS) 2>&1 | tee $(ECO)/logs/1_synth.log && \
-	    python3 eco/cones.py registers $(BUILD)/1_synth.v $@"
+$($(1)_folder)/1_synth.v: $($(1)_folder)/src/files.f FORCE
+	@$$(STAMP) $($(1)_folder)/1_synth.stamp --list $$< --in tools/synth.tcl $$(FUNC_SDC) $$(SDC_HELPER) eco/cones.py \
+	    $($(1)_old_netlist) --word "$$(SYNTH_VERSION)" $(if $($(1)_new_registers),--word "$($(1)_registers)") --out $$@ -- \
+	    "$$(SYNTH_RUN) $$< $$(FUNC_SDC) $($(1)_folder) $$(THREADS) 2>&1 | tee $($(1)_folder)/logs/1_synth.log && \
+	    python3 eco/cones.py registers $($(1)_old_netlist) $$@ $($(1)_registers)"
 
 # CONES
-$(ECO)/3_base_cells.txt: eco_base FORCE
-	@$(STAMP) $(ECO)/3_base_cells.stamp --in eco/3_base_cells.tcl flow/settings.tcl $(ECO_BASE_ODB) --word "$(PNR_VERSION)" \
-	    --out $@ $(ECO)/3_base.v -- \
-	    ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_CELLS=$@ ECO_BASE_NETLIST=$(ECO)/3_base.v $(ECO_RUN) eco/3_base_cells.tcl
-$(ECO)/3_base_cells.txt: LOG = $(ECO)/logs/3_base_cells.log
+# The layout's own netlist is written from the base database, and the old netlist is checked against it
+$($(1)_folder)/3_base_cells.txt: $(1)_base FORCE
+	@$$(STAMP) $($(1)_folder)/3_base_cells.stamp --in eco/3_base_cells.tcl flow/settings.tcl $($(1)_base_odb) \
+	    --word "$$(PNR_VERSION)" --out $$@ $($(1)_folder)/3_base.v -- \
+	    ECO_BASE_ODB=$($(1)_base_odb) ECO_BASE_CELLS=$$@ ECO_BASE_NETLIST=$($(1)_folder)/3_base.v $$($(1)_run) \
+	    eco/3_base_cells.tcl
+$($(1)_folder)/3_base_cells.txt: LOG = $($(1)_folder)/logs/3_base_cells.log
 
-$(ECO)/3_cones_patch.tcl: $(ECO)/1_synth.v $(ECO)/3_base_cells.txt FORCE
-	@$(STAMP) $(ECO)/3_cones_patch.stamp --in eco/cones.py scripts/layout_reader.py $(BUILD)/1_synth.v $(ECO)/1_synth.v $(ECO)/3_base_cells.txt $(ECO)/3_base.v \
-	    --word "$(shell eqcheck --version 2>/dev/null | head -1)" --out $@ -- \
-	    "rm -rf $(ECO)/proof && python3 eco/cones.py cones $(BUILD)/1_synth.v $< --database $(ECO)/3_base_cells.txt --database-netlist $(ECO)/3_base.v \
-	    --proof $(ECO)/proof -o $@ 2>&1 | tee $(ECO)/logs/3_cones_patch.log"
+# The patched netlist of the proof is a product of this stage, the old netlist of the next ECO
+$($(1)_folder)/3_cones_patch.tcl: $($(1)_folder)/1_synth.v $($(1)_folder)/3_base_cells.txt FORCE
+	@$$(STAMP) $($(1)_folder)/3_cones_patch.stamp --in eco/cones.py scripts/layout_reader.py $($(1)_old_netlist) \
+	    $($(1)_folder)/1_synth.v $($(1)_folder)/3_base_cells.txt $($(1)_folder)/3_base.v \
+	    --word "$$(shell eqcheck --version 2>/dev/null | head -1)" \
+	    $(if $($(1)_cone_flags)$($(1)_registers),--word "$($(1)_stem) $($(1)_cone_flags) $($(1)_registers)") \
+	    --out $$@ $($(1)_folder)/proof/patched.v -- \
+	    "rm -rf $($(1)_folder)/proof && python3 eco/cones.py cones $($(1)_old_netlist) $$< \
+	    --database $($(1)_folder)/3_base_cells.txt --database-netlist $($(1)_folder)/3_base.v \
+	    $(if $($(1)_cone_flags),--stem $($(1)_stem) $($(1)_cone_flags)) $($(1)_registers) \
+	    --proof $($(1)_folder)/proof -o $$@ 2>&1 | tee $($(1)_folder)/logs/3_cones_patch.log"
+$($(1)_folder)/proof/patched.v: $($(1)_folder)/3_cones_patch.tcl
 
-$(ECO)/3_cones.odb: $(ECO)/3_cones_patch.tcl FORCE
-	@$(STAMP) $(ECO)/3_cones.stamp --in eco/3_cones.tcl $(FLOW_COMMON) $(ECO_BASE_ODB) $< --word "$(PNR_VERSION)" \
-	    --out $@ $(ECO)/3_cones_nets.txt $(ECO_REPORTS)/3_cones.txt -- \
-	    ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_PATCH=$< $(ECO_RUN) eco/3_cones.tcl
-$(ECO)/3_cones.odb: LOG = $(ECO)/logs/3_cones.log
+$($(1)_folder)/3_cones.odb: $($(1)_folder)/3_cones_patch.tcl FORCE
+	@$$(STAMP) $($(1)_folder)/3_cones.stamp --in eco/3_cones.tcl $$(FLOW_COMMON) $($(1)_base_odb) $$< \
+	    --word "$$(PNR_VERSION)" --out $$@ $($(1)_folder)/3_cones_nets.txt $($(1)_folder)/reports/3_cones.txt -- \
+	    ECO_BASE_ODB=$($(1)_base_odb) ECO_PATCH=$$< $$($(1)_run) eco/3_cones.tcl
+$($(1)_folder)/3_cones.odb: LOG = $($(1)_folder)/logs/3_cones.log
 
-# PLACE AND ROUTE
-$(ECO)/4_place.odb: $(ECO)/3_cones.odb FORCE
-	@$(STAMP) $(ECO)/4_place.stamp --in eco/4_place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SDC_HELPER) $< $(ECO)/3_cones_nets.txt \
-	    --word "$(PNR_VERSION)" --out $@ $(ECO)/4_place_nets.txt -- $(ECO_RUN) eco/4_place.tcl
-$(ECO)/4_place.odb: LOG = $(ECO)/logs/4_place.log
+# PLACE, STITCH AND ROUTE
+$($(1)_folder)/4_place.odb: $($(1)_folder)/3_cones.odb FORCE
+	@$$(STAMP) $($(1)_folder)/4_place.stamp --in eco/4_place.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$(SDC_HELPER) $$< \
+	    $($(1)_folder)/3_cones_nets.txt --word "$$(PNR_VERSION)" $(if $($(1)_repair_moves),--word "$($(1)_repair_moves)") \
+	    --out $$@ $($(1)_folder)/4_place_nets.txt -- \
+	    $(if $($(1)_repair_moves),"ECO_REPAIR_MOVES='$($(1)_repair_moves)'") $$($(1)_run) eco/4_place.tcl
+$($(1)_folder)/4_place.odb: LOG = $($(1)_folder)/logs/4_place.log
+
+# New scan flops go into core_clk chains beside a placed neighbour; the rewired pins are listed in
+# reports/4_stitch.txt and the chains as they must be traced in reports/4_stitch_chains.txt
+$($(1)_folder)/4_stitch.odb: $($(1)_folder)/4_place.odb FORCE
+	@$$(STAMP) $($(1)_folder)/4_stitch.stamp --in eco/4_stitch.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$(SDC_HELPER) $$< \
+	    $($(1)_folder)/4_place_nets.txt --word "$$(PNR_VERSION)" --word "reach $($(1)_stitch_reach)" \
+	    --out $$@ $($(1)_folder)/4_stitch_nets.txt $($(1)_folder)/reports/4_stitch.txt \
+	    $($(1)_folder)/reports/4_stitch_chains.txt -- \
+	    ECO_STITCH_REACH=$($(1)_stitch_reach) $$($(1)_run) eco/4_stitch.tcl
+$($(1)_folder)/4_stitch.odb: LOG = $($(1)_folder)/logs/4_stitch.log
 
 # The route takes the routed stage's names, so that flow/10_eco.tcl reads it unchanged
-$(ECO)/9_route.odb: $(ECO)/4_place.odb FORCE
-	@$(STAMP) $(ECO)/9_route.stamp --in eco/5_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SDC_HELPER) $< $(ECO)/4_place_nets.txt \
-	    --word "$(PNR_VERSION)" --out $@ $(ECO)/9_route.def -- $(ECO_RUN) eco/5_route.tcl
-$(ECO)/9_route.odb: LOG = $(ECO)/logs/5_route.log
+$($(1)_folder)/9_route.odb: $($(1)_folder)/$($(1)_route_from).odb FORCE
+	@$$(STAMP) $($(1)_folder)/9_route.stamp --in eco/5_route.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$(SDC_HELPER) $$< \
+	    $($(1)_folder)/$($(1)_route_from)_nets.txt --word "$$(PNR_VERSION)" --out $$@ $($(1)_folder)/9_route.def -- \
+	    ECO_ROUTE_FROM=$($(1)_route_from) $$($(1)_run) eco/5_route.tcl
+$($(1)_folder)/9_route.odb: LOG = $($(1)_folder)/logs/5_route.log
 
-# TIMING
-# Each mode in a session of its own, both corners at once; a placed stage on the placement's estimate
-define eco_timing
-$(ECO_REPORTS)/$(1)_timing_$(2).txt: $(ECO)/$(1).odb FORCE
-	@$$(STAMP) $(ECO)/$(1)_timing_$(2).stamp --in eco/6_timing.tcl $$(FLOW_COMMON) constraints/tme_$(2).sdc $$(SDC_HELPER) $$< \
-	    --word "$$(PNR_VERSION)" --out $$@ $(ECO_REPORTS)/$(1)_slack_$(2).txt -- \
-	    ECO_TIMING_MODE=$(2) ECO_TIMING_ODB=$$< ECO_TIMING_ESTIMATE=$(3) ECO_TIMING_SLACK=$(ECO_REPORTS)/$(1)_slack_$(2).txt \
-	    ECO_TIMING_REPORT=$$@ $$(ECO_RUN) eco/6_timing.tcl
-$(ECO_REPORTS)/$(1)_timing_$(2).txt: LOG = $(ECO)/logs/$(1)_timing_$(2).log
-endef
-$(foreach mode,$(ECO_MODES),$(eval $(call eco_timing,4_place,$(mode),placement)))
-$(foreach mode,$(ECO_MODES),$(eval $(call eco_timing,9_route,$(mode),extracted)))
-$(foreach mode,$(ECO_MODES),$(eval $(call eco_timing,10_eco,$(mode),extracted)))
-
-$(ECO_REPORTS)/base_slack_%.txt: $(ECO_BASE_ODB) FORCE
-	@mkdir -p $(ECO_REPORTS) $(ECO)/logs
-	@$(STAMP) $(ECO)/base_timing_$*.stamp --in eco/6_timing.tcl $(FLOW_COMMON) constraints/tme_$*.sdc $(SDC_HELPER) $< \
-	    --word "$(PNR_VERSION)" --out $@ -- \
-	    ECO_TIMING_MODE=$* ECO_TIMING_ODB=$< ECO_TIMING_SLACK=$@ $(ECO_RUN) eco/6_timing.tcl
-$(ECO_REPORTS)/base_slack_%.txt: LOG = $(ECO)/logs/base_timing_$*.log
+$($(1)_folder)/reports/base_slack_%.txt: $($(1)_base_odb) FORCE
+	@mkdir -p $($(1)_folder)/reports $($(1)_folder)/logs
+	@$$(STAMP) $($(1)_folder)/base_timing_$$*.stamp --in eco/6_timing.tcl $$(FLOW_COMMON) constraints/tme_$$*.sdc \
+	    $$(SDC_HELPER) $$< --word "$$(PNR_VERSION)" --out $$@ -- \
+	    ECO_TIMING_MODE=$$* ECO_TIMING_ODB=$$< ECO_TIMING_SLACK=$$@ $$($(1)_run) eco/6_timing.tcl
+$($(1)_folder)/reports/base_slack_%.txt: LOG = $($(1)_folder)/logs/base_timing_$$*.log
 
 # FIX
 # The routed ECO's violations in both modes become a fix list for the release's own fix stage, which then
 # runs on the ECO folder; with an empty list it passes the routed database through unchanged
-$(ECO_REPORTS)/9_route_violations.txt: $(ECO_MODES:%=$(ECO_REPORTS)/9_route_timing_%.txt)
-	python3 eco/fix_report.py $^ -o $@
+$($(1)_folder)/reports/9_route_violations.txt: $(ECO_MODES:%=$($(1)_folder)/reports/9_route_timing_%.txt)
+	python3 eco/fix_report.py $$^ -o $$@
 
-$(ECO_FIX_LIST): $(ECO_REPORTS)/9_route_violations.txt FORCE
-	@$(STAMP) $(ECO)/10_eco_fixes.stamp --in scripts/eco_fixes.py flow/settings.tcl $< --out $@ -- \
-	    "python3 scripts/eco_fixes.py $< -o $@"
+$($(1)_folder)/10_eco_fixes.txt: $($(1)_folder)/reports/9_route_violations.txt FORCE
+	@$$(STAMP) $($(1)_folder)/10_eco_fixes.stamp --in scripts/eco_fixes.py flow/settings.tcl $$< --out $$@ -- \
+	    "python3 scripts/eco_fixes.py $$< -o $$@"
 
-$(ECO)/10_eco.odb: $(ECO)/9_route.odb $(ECO_FIX_LIST) FORCE
-	@$(STAMP) $(ECO)/10_eco.stamp --in flow/10_eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SDC_HELPER) $< $(ECO_FIX_LIST) \
-	    --word "$(PNR_VERSION)" --out $@ $(ECO_FINAL_DEF) -- ECO_FIXES=$(ECO_FIX_LIST) $(ECO_RUN) flow/10_eco.tcl
-$(ECO)/10_eco.odb: LOG = $(ECO)/logs/10_eco.log
+$($(1)_folder)/10_eco.odb: $($(1)_folder)/9_route.odb $($(1)_folder)/10_eco_fixes.txt FORCE
+	@$$(STAMP) $($(1)_folder)/10_eco.stamp --in flow/10_eco.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$(SDC_HELPER) $$< \
+	    $($(1)_folder)/10_eco_fixes.txt --word "$$(PNR_VERSION)" --out $$@ $($(1)_folder)/final.def -- \
+	    ECO_FIXES=$($(1)_folder)/10_eco_fixes.txt $$($(1)_run) flow/10_eco.tcl
+$($(1)_folder)/10_eco.odb: LOG = $($(1)_folder)/logs/10_eco.log
 
-$(ECO_FINAL_DEF): $(ECO)/10_eco.odb
+$($(1)_folder)/final.def: $($(1)_folder)/10_eco.odb
 
 # One fix round is run; what it leaves stops the build
-$(ECO_REPORTS)/10_eco_left.txt: $(ECO_MODES:%=$(ECO_REPORTS)/10_eco_timing_%.txt)
-	python3 eco/fix_report.py $^ -o $@ --empty
+$($(1)_folder)/reports/10_eco_left.txt: $(ECO_MODES:%=$($(1)_folder)/reports/10_eco_timing_%.txt)
+	python3 eco/fix_report.py $$^ -o $$@ --empty
 
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) $(ECO_REPORTS)/10_eco_left.txt FORCE
-	@$(STAMP) $(ECO)/11_gds.stamp --in flow/11_gds.py $< --out $@ -- \
-	    "$(PYTHON_EXE) flow/11_gds.py $< $@ 2>&1 | tee $(ECO)/logs/11_gds.log"
+$($(1)_folder)/final.gds: $($(1)_folder)/final.def $($(1)_folder)/reports/10_eco_left.txt FORCE
+	@$$(STAMP) $($(1)_folder)/11_gds.stamp --in flow/11_gds.py $$< --out $$@ -- \
+	    "$$(PYTHON_EXE) flow/11_gds.py $$< $$@ 2>&1 | tee $($(1)_folder)/logs/11_gds.log"
 
 # SUMMARY
-ECO_SLACKS := $(foreach stage,base 4_place 9_route 10_eco,$(ECO_MODES:%=$(ECO_REPORTS)/$(stage)_slack_%.txt))
-$(ECO_REPORTS)/4_place_slack_%.txt $(ECO_REPORTS)/9_route_slack_%.txt $(ECO_REPORTS)/10_eco_slack_%.txt: ;
-$(ECO_REPORTS)/eco_summary.txt: $(ECO_FINAL_GDS) $(ECO_SLACKS) $(ECO_MODES:%=$(ECO_REPORTS)/4_place_timing_%.txt) \
-    $(ECO_REPORTS)/10_eco_left.txt eco/summary.py FORCE
-	python3 eco/summary.py $(ECO) -o $@
+$(foreach stage,4_place 9_route 10_eco,$(ECO_MODES:%=$($(1)_folder)/reports/$(stage)_slack_%.txt)): ;
+$($(1)_folder)/reports/eco_summary.txt: $($(1)_folder)/final.gds \
+    $(foreach stage,base 4_place 9_route 10_eco,$(ECO_MODES:%=$($(1)_folder)/reports/$(stage)_slack_%.txt)) \
+    $(ECO_MODES:%=$($(1)_folder)/reports/4_place_timing_%.txt) $($(1)_folder)/reports/10_eco_left.txt eco/summary.py FORCE
+	python3 eco/summary.py $($(1)_folder) --base "$($(1)_base_name)" --patches $($(1)_patches) \
+	    $(if $($(1)_earlier),--earlier $($(1)_earlier)) -o $$@
+endef
+
+# TIMING
+# Each mode in a session of its own, both corners at once; a placed stage on the placement's estimate
+define eco_timing
+$($(1)_folder)/reports/$(2)_timing_$(3).txt: $($(1)_folder)/$(2).odb FORCE
+	@$$(STAMP) $($(1)_folder)/$(2)_timing_$(3).stamp --in eco/6_timing.tcl $$(FLOW_COMMON) constraints/tme_$(3).sdc \
+	    $$(SDC_HELPER) $$< --word "$$(PNR_VERSION)" --out $$@ $($(1)_folder)/reports/$(2)_slack_$(3).txt -- \
+	    ECO_TIMING_MODE=$(3) ECO_TIMING_ODB=$$< ECO_TIMING_ESTIMATE=$(4) \
+	    ECO_TIMING_SLACK=$($(1)_folder)/reports/$(2)_slack_$(3).txt ECO_TIMING_REPORT=$$@ $$($(1)_run) eco/6_timing.tcl
+$($(1)_folder)/reports/$(2)_timing_$(3).txt: LOG = $($(1)_folder)/logs/$(2)_timing_$(3).log
+endef
+
+# Where new flops are stitched the route starts from the stitched database
+$(foreach id,$(ECOS),$(eval $(id)_route_from := $(if $($(id)_new_registers),4_stitch,4_place)))
+$(foreach id,$(ECOS),$(eval $(id)_registers := $(foreach name,$($(id)_new_registers),--new-register '$(name)')))
+$(foreach id,$(ECOS),$(eval $(call eco_rules,$(id))))
+$(foreach id,$(ECOS),$(foreach mode,$(ECO_MODES),$(eval $(call eco_timing,$(id),4_place,$(mode),placement))))
+$(foreach id,$(ECOS),$(foreach mode,$(ECO_MODES),$(eval $(call eco_timing,$(id),9_route,$(mode),extracted))))
+$(foreach id,$(ECOS),$(foreach mode,$(ECO_MODES),$(eval $(call eco_timing,$(id),10_eco,$(mode),extracted))))
+
+.PHONY: eco_checks eco_cases
 
 # The release's routed checks on the ECO layout
-eco_checks: $(ECO_FINAL_DEF)
+eco_checks: $(ECO)/final.def
 	@status=0; for check in $(ROUTED_CHECKS); do \
-	    python3 scripts/$$check.py $(ECO_FINAL_DEF) || status=1; \
+	    python3 scripts/$$check.py $(ECO)/final.def || status=1; \
 	done; exit $$status
 
 # The ECO's own checks against inputs that must fail them
