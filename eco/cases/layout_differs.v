@@ -1,0 +1,15 @@
+module tme(a, clk, y);
+  input a;
+  input clk;
+  output y;
+  wire n1;
+  DFFHQNx1_ASAP7_75t_R \u_match.held_q$_DFF_P_  (
+    .QN(n1),
+    .CLK(clk),
+    .D(a)
+  );
+  BUFx2_ASAP7_75t_R _000001_ (
+    .Y(y),
+    .A(n1)
+  );
+endmodule
