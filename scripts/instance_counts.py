@@ -17,7 +17,9 @@ ADDED = (
     ("repair buffers (setup, slew, ports)", re.compile(r"^(rebuffer|split|wire|max_cap|max_length|load_slew)\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("logic rebuilt by setup repair", re.compile(r"^remap\d+$")),
-    ("logic of the ECO's new cones", re.compile(r"^eco_cone_\d+$")),
+    ("buffers of the fix stage", re.compile(r"^eco_buffer_\d+$")),
+    # eco_cone_7 of release 1.1; unit-prefixed names of later ECOs (u_post_in.eco_1_2_cone_7)
+    ("logic of the ECO's new cones", re.compile(r"^(u_[\w.]*\.)?eco_(\d+_\d+_)?cone_\d+$")),
 )
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
@@ -123,7 +125,8 @@ def netlist_units(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="routed DEF")
-    parser.add_argument("--netlist", required=True, help="netlist of synthesis, for the counts by unit")
+    parser.add_argument("--netlist", required=True,
+                        help="netlist of synthesis, or an ECO's patched netlist with its new cells, for the counts by unit")
     add_lef_arguments(parser)
     arguments = parser.parse_args()
 
@@ -133,7 +136,8 @@ def main():
         raise LayoutError(f"{len(unknown)} instances with names of no known kind, such as {unknown[:5]}")
     order = ["logic from synthesis", "registers from synthesis", "logic rebuilt by setup repair",
              "logic of the ECO's new cones", "clock gates",
-             "clock buffers", "repair buffers (setup, slew, ports)", "port buffers", "hold buffers"]
+             "clock buffers", "repair buffers (setup, slew, ports)", "port buffers", "hold buffers",
+             "buffers of the fix stage"]
     placed = sum(counts[label] for label in order)
     print(f"placed instances of {arguments.def_file} by kind")
     for label in order:

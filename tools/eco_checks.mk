@@ -7,6 +7,10 @@ ECO_DEF := $(ECO_BUILD)/final.def
 ECO_ODB := $(ECO_BUILD)/10_eco.odb
 ECO_SYNTH := $(ECO_BUILD)/1_synth.v
 ECO_CHAINS := $(ECO_REPORT_DIR)/5_scan_chains.txt
+# The chains that the traced report must give: the release's, or those that an ECO's stitch stage wrote
+ECO_CHAINS_REFERENCE ?= $(BUILD)/reports/5_scan_chains.txt
+# Counts by unit from the ECO's patched netlist, which holds its new cells
+ECO_UNIT_NETLIST ?= $(ECO_BUILD)/proof/patched.v
 # The ECO is laid into the release floorplan
 ECO_FLOORPLAN_DEF ?= $(BUILD)/2_floorplan.def
 # The fix stage may buffer scan links, so they are timed on the final database
@@ -32,10 +36,10 @@ $(ECO_CHAINS): FORCE
 	    scripts/layout_reader.py $(ECO_DEF) --out $@ -- python3 scripts/scan_chain_report.py $(ECO_DEF) $@
 
 eco_scan_chains: $(ECO_CHAINS)
-	@if [ ! -f $(BUILD)/reports/5_scan_chains.txt ]; then echo "eco: no release chain report to compare with"; \
-	elif cmp -s $(ECO_CHAINS) $(BUILD)/reports/5_scan_chains.txt; then \
-	    echo "eco: $(ECO_CHAINS) is the same as $(BUILD)/reports/5_scan_chains.txt"; \
-	else echo "eco: chains that differ from the release"; diff $(BUILD)/reports/5_scan_chains.txt $(ECO_CHAINS) || true; fi
+	@if [ ! -f $(ECO_CHAINS_REFERENCE) ]; then echo "eco: no chain report $(ECO_CHAINS_REFERENCE) to compare with"; exit 1; \
+	elif cmp -s $(ECO_CHAINS) $(ECO_CHAINS_REFERENCE); then \
+	    echo "eco: $(ECO_CHAINS) is the same as $(ECO_CHAINS_REFERENCE)"; \
+	else echo "eco: chains that differ from $(ECO_CHAINS_REFERENCE)"; diff $(ECO_CHAINS_REFERENCE) $(ECO_CHAINS); exit 1; fi
 
 # LAYOUT CHECKS
 # check_floorplan reads the routed DEF as it reads a placed one, and its utilization then counts the tree and
@@ -81,9 +85,9 @@ eco_scan_links:
 
 # INSTANCES
 eco_instances:
-	$(call eco_need,$(ECO_DEF) $(ECO_SYNTH))
+	$(call eco_need,$(ECO_DEF) $(ECO_UNIT_NETLIST))
 	@mkdir -p $(ECO_REPORT_DIR)
-	python3 scripts/instance_counts.py $(ECO_DEF) --netlist $(ECO_SYNTH) > $(ECO_REPORT_DIR)/instances.txt
+	python3 scripts/instance_counts.py $(ECO_DEF) --netlist $(ECO_UNIT_NETLIST) > $(ECO_REPORT_DIR)/instances.txt
 	@cat $(ECO_REPORT_DIR)/instances.txt
 
 # IR SOURCES
@@ -215,3 +219,24 @@ eco_changed_paths:
 	        { tail -5 $(ECO_LOG_DIR)/changed_paths_$$corner.log; exit 1; }; \
 	    cat $(ECO_REPORT_DIR)/changed_paths_$$corner.txt; \
 	done
+
+# RELEASE 1.2
+# The same checks on the 1.2 ECO layout, each in a make of its own with the 1.2 folder, configuration, sign-off
+# output and the stitch stage's chains as the reference
+ECO_CHECK_TARGETS := scan_chains final_checks skew scan_links instances power_sources netsim netsim_netlist \
+    netsim_scan netsim_reset picture view_files view_checks views changed_paths
+ECO_1_2_FLAGS := ECO_BUILD=build/eco_1_2 ECO_TOML=signoff/tme_eco_1_2.toml ECO_SIGNOFF_OUT=build/signoff/tme-eco-1-2 \
+    ECO_CHAINS_REFERENCE=build/eco_1_2/reports/4_stitch_chains.txt
+
+.PHONY: $(ECO_CHECK_TARGETS:%=eco_1_2_%)
+$(ECO_CHECK_TARGETS:%=eco_1_2_%): eco_1_2_%:
+	@$(MAKE) --no-print-directory eco_$* $(ECO_1_2_FLAGS)
+
+# FROZEN EXCEPTIONS
+# Every kept cell that the 1.2 ECO removed, rewired or resized, each with its reason. The 1.1 block of
+# signoff/tme_eco.toml is written by make signoff, from the swept cells alone.
+.PHONY: eco_1_2_frozen_except
+eco_1_2_frozen_except:
+	$(call eco_need,build/eco_1_2/reports/3_cones.txt build/eco_1_2/10_eco_fixes.txt build/eco_1_2/reports/4_stitch.txt)
+	python3 eco/frozen_except.py build/eco_1_2/reports/3_cones.txt --fixes build/eco_1_2/10_eco_fixes.txt \
+	    --stitch build/eco_1_2/reports/4_stitch.txt --target "make eco_1_2_frozen_except" --toml signoff/tme_eco_1_2.toml
