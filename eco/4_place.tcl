@@ -64,6 +64,16 @@ foreach inst $added {
     if {![dict exists $placed $inst]} { error "place: [$inst getName] meets no placed pin" }
 }
 
+# LOCKS
+# Every other cell is locked from here to the end of legalisation, since a repair that buffers legalises as
+# it goes and would push kept cells aside
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+
 # SIZING
 # The new cells come at synthesis's drive, which counts on the layout's repair. Repair may size and buffer
 # them alone: every other cell is held by dont_touch, which is lifted again before the database is written.
@@ -100,13 +110,7 @@ foreach inst [$block getInsts] {
 if {[llength $resized]} { error "place: repair resized [llength $resized] cells of the database, such as [lrange $resized 0 4]" }
 
 # LEGALISATION
-# Only the new cells may move: the others are locked while the placer legalises
-set locked {}
-foreach inst [$block getInsts] {
-    if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
+# Only the new cells may move
 detailed_placement -report_file_name $report_dir/4_place_failed.txt
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose

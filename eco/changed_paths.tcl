@@ -31,6 +31,10 @@ set section ""
 foreach line [split [read $channel] \n] {
     if {[regexp {^(\S.*) \d+$} $line -> section]} continue
     if {$section eq "endpoints moved" && [regexp {^\s+(\S+)$} $line -> pin]} { lappend endpoints $pin }
+    # A new flop's D is an endpoint of the changed cones too
+    if {$section eq "cells added" && [regexp {^\s+(\S+) SDF} $line -> flop]} {
+        lappend endpoints [string map {\\[ [ \\] ]} $flop]/D
+    }
 }
 close $channel
 if {![llength $endpoints]} { error "changed paths: $::env(PATHS_CONES) lists no endpoint" }
