@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 load_clocked_stage $build_dir/4_place.odb
+apply_padding
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set reach [expr {round($::env(ECO_STITCH_REACH) * $dbu)}]
@@ -182,6 +183,74 @@ foreach flop $new_flops {
 }
 close $out
 
+# REPAIR
+# The new flops are timed only now that they have a clock, so their cones are repaired again as in the
+# placement stage: the new cells alone, with the same margin, every kept cell locked
+set added {}
+set channel [open $report_dir/4_place.txt]
+foreach line [split [string trim [read $channel]] \n] {
+    set inst [$block findInst [lindex $line 0]]
+    if {$inst eq "NULL"} { error "stitch: [lindex $line 0] of 4_place.txt is not in the database" }
+    lappend added $inst
+}
+close $channel
+set locked {}
+set before [dict create]
+set new_names [dict create]
+foreach inst $added { dict set new_names [$inst getName] 1 }
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[dict exists $new_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+estimate_parasitics -placement
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells [lmap inst $added { $inst getName }]]
+set free_nets [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { dict set free_nets [$net getName] 1 }
+    }
+}
+unset_dont_touch [get_nets [dict keys $free_nets]]
+# The clock and scan enable nets of the new flops stay as they are
+foreach flop $new_flops {
+    foreach pin {CLK SE} { set_dont_touch [get_nets [[[$flop findITerm $pin] getNet] getName]] }
+}
+set moves {size vt_swap}
+if {[info exists ::env(ECO_REPAIR_MOVES)]} { set moves $::env(ECO_REPAIR_MOVES) }
+repair_timing -setup -setup_margin 60 -sequence $moves -skip_last_gasp
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+# Repair may remove new cells as it rebuilds a cone, so they are found again by name
+set added {}
+set out [open $report_dir/4_stitch.txt a]
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend added $inst
+        puts $out "cell $name [[$inst getMaster] getName]"
+    } elseif {[dict exists $new_names $name]} {
+        lappend added $inst
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend resized $name
+    }
+}
+close $out
+if {[llength $resized]} { error "stitch: repair resized [llength $resized] cells of the database, such as [lrange $resized 0 4]" }
+detailed_placement -report_file_name $report_dir/4_stitch_failed.txt
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+
 # CHAIN REPORT
 # In the form of the release's stitch stage, for the chain report traced from the final DEF; the database
 # gives names as the DEF writes them
@@ -199,8 +268,11 @@ close $out
 set channel [open $build_dir/4_place_nets.txt]
 foreach name [split [string trim [read $channel]] \n] { dict set touched $name 1 }
 close $channel
+# Nets that the repair took away are left out
 set out [open $build_dir/4_stitch_nets.txt w]
-foreach name [lsort [dict keys $touched]] { puts $out $name }
+foreach name [lsort [dict keys $touched]] {
+    if {[$block findNet $name] ne "NULL"} { puts $out $name }
+}
 close $out
 
 check_placement -verbose

@@ -99,6 +99,10 @@ def main():
               f"| nets rerouted | {rerouted} |",
               f"| router violations after the route | {len(drc)} |",
               f"| antenna violations after the route | {len(antennas)} |", ""]
+    if stitched:
+        lines.insert(lines.index(f"| cells added (buffers of the placed repair) | {sizing_buffers} |") + 1,
+                     f"| cells added (buffers of the stitch stage's repair) | "
+                     f"{sum(line.startswith('cell ') for line in stitched)} |")
     if arguments.earlier:
         pattern = re.compile(rf"^(u_[\w.]*\.)?{re.escape(arguments.earlier)}_\d+$")
         earlier = [cell.split()[0] for cell in cones["cells removed"][1] if pattern.match(cell.split()[0])]

@@ -34,7 +34,7 @@ eco_1_2_new_registers := u_post_in.skid_hold_q[0] u_post_in.skid_hold_q[1]
 # three shortest chains of the 1.1 layout come no nearer than 41 to 49 um to u_post_in's skid registers.
 eco_1_2_stitch_reach := 60
 # The placed repair may also buffer, swap pins and rebuild the new cones, as sizing alone left the routed
-# p1_freed_q paths 58 ps short
+# p1_freed_q paths 58 ps short on a first stand-in of the patch
 eco_1_2_repair_moves := size vt_swap buffer swap remap
 
 # The names that the rest of the flow and CI give the 1.1 ECO
@@ -117,14 +117,17 @@ $($(1)_folder)/4_place.odb: $($(1)_folder)/3_cones.odb FORCE
 	    $(if $($(1)_repair_moves),"ECO_REPAIR_MOVES='$($(1)_repair_moves)'") $$($(1)_run) eco/4_place.tcl
 $($(1)_folder)/4_place.odb: LOG = $($(1)_folder)/logs/4_place.log
 
-# New scan flops go into core_clk chains beside a placed neighbour; the rewired pins are listed in
-# reports/4_stitch.txt and the chains as they must be traced in reports/4_stitch_chains.txt
+# New scan flops go into core_clk chains beside a placed neighbour, and the cones are repaired once the
+# flops have a clock; the rewired pins and the repair's cells are listed in reports/4_stitch.txt and the
+# chains as they must be traced in reports/4_stitch_chains.txt
 $($(1)_folder)/4_stitch.odb: $($(1)_folder)/4_place.odb FORCE
 	@$$(STAMP) $($(1)_folder)/4_stitch.stamp --in eco/4_stitch.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$(SDC_HELPER) $$< \
-	    $($(1)_folder)/4_place_nets.txt --word "$$(PNR_VERSION)" --word "reach $($(1)_stitch_reach)" \
+	    $($(1)_folder)/4_place_nets.txt $($(1)_folder)/reports/4_place.txt --word "$$(PNR_VERSION)" \
+	    --word "reach $($(1)_stitch_reach)" $(if $($(1)_repair_moves),--word "$($(1)_repair_moves)") \
 	    --out $$@ $($(1)_folder)/4_stitch_nets.txt $($(1)_folder)/reports/4_stitch.txt \
 	    $($(1)_folder)/reports/4_stitch_chains.txt -- \
-	    ECO_STITCH_REACH=$($(1)_stitch_reach) $$($(1)_run) eco/4_stitch.tcl
+	    ECO_STITCH_REACH=$($(1)_stitch_reach) $(if $($(1)_repair_moves),"ECO_REPAIR_MOVES='$($(1)_repair_moves)'") \
+	    $$($(1)_run) eco/4_stitch.tcl
 $($(1)_folder)/4_stitch.odb: LOG = $($(1)_folder)/logs/4_stitch.log
 
 # The route takes the routed stage's names, so that flow/10_eco.tcl reads it unchanged
