@@ -284,11 +284,27 @@ signoff_base: $(FINAL_GDS)
 	$(MAKE) netsim || status=1; \
 	exit $$status
 
-# The whole sign-off of the design as shipped: the 1.0 database rebuilt and checked against its hash, the ECO laid
-# into it, then the ECO's configuration and the own checks on the ECO layout. The frozen exceptions and the IR
-# sources are written from this ECO layout first. Its record check compares the figures with runs/signoff.csv:
-# make record renews that file instead, and make release judges the release bars too
-signoff: eco_layout
+# The whole sign-off of the design as shipped: the 1.0 database rebuilt and checked against its hash, the 1.1 ECO
+# laid into it and checked against its hash, the 1.2 ECO laid into that, then the 1.2 configuration and the own
+# checks on the 1.2 layout. The frozen exceptions and the IR sources are written from this layout first. Its
+# record check compares the figures with runs/signoff.csv: make record renews that file instead, and make
+# release judges the release bars too
+signoff: eco_1_2_layout
+	$(MAKE) eco_1_2_frozen_except
+	$(MAKE) eco_1_2_power_sources
+	$(MAKE) eco_1_2_netsim_netlist
+	$(MAKE) eco_1_2_view_files
+	@status=0; \
+	$(SIGNOFF) run signoff/tme_eco_1_2.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco_1_2_final_checks || status=1; \
+	$(MAKE) eco_1_2_view_checks || status=1; \
+	$(MAKE) eco_1_2_skew || status=1; \
+	$(MAKE) eco_1_2_scan_links || status=1; \
+	$(MAKE) eco_1_2_netsim || status=1; \
+	exit $$status
+
+# The whole sign-off of release 1.1 as shipped, on the 1.1 ECO layout with its own configuration
+signoff_1_1: eco_layout
 	python3 eco/frozen_except.py $(ECO)/reports/3_cones.txt --toml signoff/tme_eco.toml
 	$(MAKE) eco_power_sources
 	$(MAKE) eco_netsim_netlist

@@ -108,44 +108,129 @@ proc ungated_leaf {net} {
 proc first_stage {inst} { string match *u_sync_*stage1_q* [$inst getName] }
 
 # STITCH
-proc earlier {key other} {
-    foreach value $key reference $other {
-        if {$value != $reference} { return [expr {$value < $reference}] }
+# The core_clk chains must stay within one flop of each other once every new flop is in, so each chain may
+# take flops up to the longer of the two final lengths, and a chain below the shorter one must take the
+# difference. That leaves a slot or two in nearly every chain, some of them far from the new flops, so the
+# slots are given out to keep the longest scan link short: the smallest reach at which every flop and every
+# needed slot can be matched. Each flop follows the nearest flop of its chain on an ungated leaf; the
+# neighbour's own scan link is kept.
+set total [llength $new_flops]
+for {set index 0} {$index < $core_chains} {incr index} {
+    incr total [llength [dict get $chains $index]]
+}
+set short_length [expr {$total / $core_chains}]
+set long_length [expr {$total % $core_chains ? $short_length + 1 : $short_length}]
+set slots {}
+for {set index 0} {$index < $core_chains} {incr index} {
+    set length [llength [dict get $chains $index]]
+    for {set count $length} {$count < $long_length} {incr count} {
+        lappend slots [list $index [expr {$count < $short_length}]]
     }
-    return 0
 }
 
-# Each new flop goes into a shortest core_clk chain, so that the chains stay within one flop of each other,
-# and follows the nearest flop of such a chain that lies within reach on an ungated leaf; the neighbour's
-# own scan link is kept
-set touched [dict create]
-set out [open $report_dir/4_stitch.txt w]
+# Nearest neighbour of each new flop in each chain
+set nearest [dict create]
+set distances {}
 foreach flop $new_flops {
     lassign [centre $flop] x y
-    set shortest ""
     for {set index 0} {$index < $core_chains} {incr index} {
-        set length [llength [dict get $chains $index]]
-        if {$shortest eq "" || $length < $shortest} { set shortest $length }
-    }
-    set best {}
-    for {set index 0} {$index < $core_chains} {incr index} {
-        set flops [dict get $chains $index]
-        if {[llength $flops] != $shortest} continue
-        foreach neighbour $flops {
+        set best {}
+        foreach neighbour [dict get $chains $index] {
             if {[string match *u_sync_* [$neighbour getName]]} continue
             lassign [centre $neighbour] nx ny
             set distance [expr {abs($nx - $x) + abs($ny - $y)}]
             if {$distance > $reach} continue
+            if {[llength $best] && $distance >= [lindex $best 0]} continue
             if {![ungated_leaf [[$neighbour findITerm CLK] getNet]]} continue
-            set key [list [llength $flops] $distance $index]
-            if {![llength $best] || [earlier $key [lindex $best 0]]} { set best [list $key $neighbour] }
+            set best [list $distance $neighbour]
+        }
+        if {[llength $best]} {
+            dict set nearest [$flop getName] $index $best
+            lappend distances [lindex $best 0]
         }
     }
-    if {![llength $best]} {
-        error "stitch: no flop of a shortest core_clk chain ($shortest flops) lies within $::env(ECO_STITCH_REACH) um of [$flop getName] on an ungated leaf clock net"
+}
+
+# Matching of flops to slots within a reach: needed slots first, then every flop; an augmenting path keeps
+# matched vertices matched, so needed slots stay filled
+proc flop_path {name} {
+    foreach slot [dict get $::flop_edges $name] {
+        if {[dict exists $::visited slot $slot]} continue
+        dict set ::visited slot $slot 1
+        if {![dict exists $::slot_owner $slot] || [flop_path [dict get $::slot_owner $slot]]} {
+            dict set ::slot_owner $slot $name
+            dict set ::flop_slot $name $slot
+            return 1
+        }
     }
-    lassign $best key neighbour
-    lassign $key length distance index
+    return 0
+}
+proc slot_path {slot} {
+    foreach name [dict get $::slot_edges $slot] {
+        if {[dict exists $::visited flop $name]} continue
+        dict set ::visited flop $name 1
+        if {![dict exists $::flop_slot $name] || [slot_path [dict get $::flop_slot $name]]} {
+            dict set ::slot_owner $slot $name
+            dict set ::flop_slot $name $slot
+            return 1
+        }
+    }
+    return 0
+}
+proc matching {limit} {
+    set ::slot_owner [dict create]
+    set ::flop_slot [dict create]
+    set ::flop_edges [dict create]
+    set ::slot_edges [dict create]
+    for {set slot 0} {$slot < [llength $::slots]} {incr slot} { dict set ::slot_edges $slot {} }
+    foreach flop $::new_flops {
+        set name [$flop getName]
+        dict set ::flop_edges $name {}
+        for {set slot 0} {$slot < [llength $::slots]} {incr slot} {
+            set index [lindex $::slots $slot 0]
+            if {[dict exists $::nearest $name $index] && [lindex [dict get $::nearest $name $index] 0] <= $limit} {
+                dict lappend ::flop_edges $name $slot
+                dict lappend ::slot_edges $slot $name
+            }
+        }
+    }
+    for {set slot 0} {$slot < [llength $::slots]} {incr slot} {
+        if {![lindex $::slots $slot 1]} continue
+        set ::visited [dict create]
+        if {![slot_path $slot]} { return 0 }
+    }
+    foreach flop $::new_flops {
+        if {[dict exists $::flop_slot [$flop getName]]} continue
+        set ::visited [dict create]
+        if {![flop_path [$flop getName]]} { return 0 }
+    }
+    return 1
+}
+
+set limits [lsort -integer -unique $distances]
+set low 0
+set high [expr {[llength $limits] - 1}]
+if {$high < 0 || ![matching [lindex $limits $high]]} {
+    error "stitch: the [llength $new_flops] new flops cannot fill the chains' slots with neighbours within $::env(ECO_STITCH_REACH) um on ungated leaf clock nets"
+}
+while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    if {[matching [lindex $limits $middle]]} { set high $middle } else { set low [expr {$middle + 1}] }
+}
+matching [lindex $limits $low]
+set choices {}
+foreach flop $new_flops {
+    set index [lindex $slots [dict get $flop_slot [$flop getName]] 0]
+    lassign [dict get $nearest [$flop getName] $index] distance neighbour
+    lappend choices [list $distance $flop $index $neighbour]
+}
+set choices [lsort -integer -index 0 $choices]
+
+set touched [dict create]
+set out [open $report_dir/4_stitch.txt w]
+foreach choice $choices {
+    lassign $choice distance flop index neighbour
+    set length [llength [dict get $chains $index]]
 
     lassign [dict get $after [$neighbour getName]] kind stop feed
     set output [[$flop findITerm QN] getNet]
@@ -204,7 +289,77 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+
+# CLOCK DELAY
+# A flop named in ECO_CLOCK_DELAY (name and picoseconds, in pairs), new or kept, takes its clock through
+# buffers until it comes that much later at the slow corner. Such a flop's D cone is deep and starts at
+# registers behind clock gates, while paths from it have time to spare.
 estimate_parasitics -placement
+set delays [expr {[info exists ::env(ECO_CLOCK_DELAY)] ? $::env(ECO_CLOCK_DELAY) : {}}]
+set delayed {}
+set out [open $report_dir/4_stitch.txt a]
+foreach {register delay} $delays {
+    set flop ""
+    foreach candidate [$block getInsts] {
+        if {[string first "$register\$" [string map {\\ {}} [$candidate getName]]] == 0} { set flop $candidate }
+    }
+    if {$flop eq "" || [$flop findITerm CLK] eq "NULL"} { error "stitch: ECO_CLOCK_DELAY names $register, which is no flop" }
+    lappend delayed $flop
+    set pin [get_pins "[$flop getName]/CLK"]
+    set start [get_property $pin arrival_max_rise]
+    lassign [centre $flop] x y
+    set count 0
+    while {[get_property $pin arrival_max_rise] < $start + $delay} {
+        if {[incr count] > 12} { error "stitch: twelve buffers delay the clock of $register by less than $delay ps" }
+        set unit [join [lrange [split $register .] 0 end-1] .]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name "$unit.eco_1_2_clock_delay" -net_name "$unit.eco_1_2_clock_delay_net"
+        estimate_parasitics -placement
+    }
+    puts $out [format "clock_delay %s buffers %d arrival %.1f ps to %.1f ps" $register $count $start \
+        [get_property $pin arrival_max_rise]]
+    puts "stitch: $register clocked [format %.1f [expr {[get_property $pin arrival_max_rise] - $start}]] ps later through $count buffers"
+}
+
+# A delayed flop's short paths can then miss hold, at the slow corner too, since the delay is longest there.
+# Repair would pad the D pin, which the
+# long paths cross too, so each short path into D gets its delay cell at its input pin with the most setup
+# slack (at least 100 ps), and with hold slack to spare for the sizing and wires that follow. A scan input has one path and is padded
+# at the pin. This runs again after the repair, whose sizing speeds some short paths up.
+proc pad_branches {flops targets out} {
+    foreach flop $flops {
+        foreach {name target} $targets {
+            set end [get_pins "[$flop getName]/$name"]
+            for {set round 0} {$round < 16} {incr round} {
+                set shortest [lindex [find_timing_paths -path_delay min -to $end] 0]
+                if {$shortest eq "" || [get_property $shortest slack] >= $target} break
+                set load $end
+                if {$name eq "D"} {
+                    set load ""
+                    set best 100
+                    foreach point [get_property $shortest points] {
+                        set pin [get_property $point pin]
+                        if {[get_property $pin direction] ne "input" || $pin eq $end} continue
+                        set spare [get_property $pin slack_max]
+                        if {$spare > $best} {
+                            set best $spare
+                            set load $pin
+                        }
+                    }
+                    if {$load eq ""} break
+                }
+                insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $load -buffer_name "eco_1_2_branch_hold" \
+                    -net_name "eco_1_2_branch_hold_net"
+                estimate_parasitics -placement
+                puts $out "branch_hold [get_full_name $load] slack [format %.1f [get_property $shortest slack]] ps"
+            }
+        }
+    }
+}
+pad_branches $delayed {D 80 SI 30} $out
+close $out
+
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells [lmap inst $added { $inst getName }]]
@@ -225,6 +380,9 @@ if {[info exists ::env(ECO_REPAIR_MOVES)]} { set moves $::env(ECO_REPAIR_MOVES) 
 repair_timing -setup -setup_margin 60 -sequence $moves -skip_last_gasp
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+set out [open $report_dir/4_stitch.txt a]
+pad_branches $delayed {D 45 SI 30} $out
+close $out
 # Repair may remove new cells as it rebuilds a cone, so they are found again by name
 set added {}
 set out [open $report_dir/4_stitch.txt a]

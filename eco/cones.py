@@ -453,12 +453,13 @@ class Patch:
     """New cells of the changed cones, and the old signals at which they meet the database."""
 
     def __init__(self, old, new, library, old_signals, new_signals, database, base, base_signals,
-                 stem="eco_cone", unit_names=False, flops=()):
+                 stem="eco_cone", unit_names=False, flops=(), own_repeaters=False):
         self.old, self.new, self.library = old, new, library
         self.database = database
         self.base, self.base_signals = base, base_signals
         self.old_signals, self.new_signals = old_signals, new_signals
         self.flops = sorted(flops)      # registers that the patch adds, under their own names
+        self.own_repeaters = own_repeaters
         self.by_value = {}
         for net in old_signals.order:
             self.by_value.setdefault(old_signals.value[net], []).append(net)
@@ -596,6 +597,12 @@ class Patch:
         fitting.sort(key=lambda candidate: self.old_signals.key[candidate] != key)
         return fitting[0] if fitting else None
 
+    def _repeated(self, net):
+        source = self.old.driver.get(net)
+        if source is None or source[0] == "port":
+            return False
+        return base_function(self.old.cells[source[0]][0]) in ("INV", "BUF")
+
     def _old_output(self, cell, pin):
         net = self.old.cells[cell][1].get(pin)
         if net is None:
@@ -613,6 +620,12 @@ class Patch:
             if end[1] in ("CLK", "SE", "SI", "clk", "rclk", "wclk"):
                 raise LayoutError(f"{end[0]}/{end[1]} changes, and this flow rewires no clock or scan pin")
             match = self._old_match(net)
+            cell, pin = self.new.driver.get(net, (None, None))
+            # An old inverter or buffer already drives its own loads, and a kept cell can't be resized for the
+            # new ones, so the new cone gets its own copy from the signal before it
+            if match is not None and self.own_repeaters and self._repeated(match) and cell in self.new.cells and \
+                    base_function(self.new.cells[cell][0]) in ("INV", "BUF"):
+                match = None
             if match is not None:
                 self.reused[net] = match
                 continue
@@ -817,6 +830,8 @@ def main():
                         help="RTL name of a register that the patch adds (u_post_in.skid_hold_q[0])")
     parser.add_argument("--stem", default="eco_cone", help="name stem of the new cells and nets")
     parser.add_argument("--unit-names", action="store_true", help="prefix each new name with its unit")
+    parser.add_argument("--own-repeaters", action="store_true",
+                        help="copy an old inverter or buffer into the new cone instead of loading it further")
     parser.add_argument("--earlier", action="append", default=[],
                         help="name stem of an earlier ECO's cells, which are kept unless their cones change")
     parser.add_argument("--lef", action="append", default=[])
@@ -854,7 +869,7 @@ def main():
                 count = check_layout(old, base, library, old_signals, base_signals)
                 print(f"cones: the {count} endpoints of {arguments.old} have the values of the layout's own netlist")
             patch = Patch(old, new, library, old_signals, new_signals, database, base, base_signals,
-                          arguments.stem, arguments.unit_names, flops)
+                          arguments.stem, arguments.unit_names, flops, arguments.own_repeaters)
             if not patch.changed:
                 raise LayoutError("no endpoint changes under the patched RTL, so there is nothing to lay out")
             print(f"cones: attempt {attempt}: {len(patch.changed)} endpoints changed, {len(patch.cells)} new cells"

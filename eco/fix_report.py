@@ -14,6 +14,8 @@ def main():
     parser.add_argument("reports", nargs="+", help="fix reports of write_fix_report, one a mode")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--empty", action="store_true", help="fail unless every report lists nothing")
+    parser.add_argument("--hold-floor", type=float,
+                        help="with --empty, hold lines at or above this slack (ps) are listed but do not fail")
     arguments = parser.parse_args()
 
     # One report for scripts/eco_fixes.py: the modes' lines in turn, an endpoint once
@@ -44,8 +46,14 @@ def main():
             handle.write(line + "\n")
         handle.write("end " + " ".join(f"{kind} {counts[kind]}" for kind in KINDS) + "\n")
     print(f"fix report: {len(lines)} lines from {len(arguments.reports)} modes in {arguments.output}")
-    if arguments.empty and lines:
-        print(f"fix report: {arguments.output} still lists {len(lines)} violations after the fix stage",
+    failing = lines
+    if arguments.hold_floor is not None:
+        failing = [line for line in lines if line.split()[0] != "hold" or float(line.split()[2]) < arguments.hold_floor]
+        for line in lines:
+            if line not in failing:
+                print(f"fix report: under the margin but above the floor of {arguments.hold_floor} ps: {line}")
+    if arguments.empty and failing:
+        print(f"fix report: {arguments.output} still lists {len(failing)} violations after the fix stage",
               file=sys.stderr)
         return 1
     return 0

@@ -28,11 +28,31 @@ eco_1_2_base_name := release 1.1
 eco_1_2_old_netlist := build/eco/proof/patched.v
 eco_1_2_stem := eco_1_2_cone
 eco_1_2_earlier := eco_cone
-eco_1_2_cone_flags := --unit-names --earlier $(eco_1_2_earlier)
-eco_1_2_new_registers := u_post_in.skid_hold_q[0] u_post_in.skid_hold_q[1]
-# A new flop follows a flop of a shortest chain at most this far away (um, Manhattan, centre to centre). The
-# three shortest chains of the 1.1 layout come no nearer than 41 to 49 um to u_post_in's skid registers.
-eco_1_2_stitch_reach := 60
+# The 1.2 cones read many bits of the skid entries, whose kept inverters are x1 cells already loaded (the
+# routed skid_hold_q[0] path lost 310 ps before the new cone began), so they take their own copies
+eco_1_2_cone_flags := --unit-names --own-repeaters --earlier $(eco_1_2_earlier)
+eco_1_2_new_registers := u_post_in.skid_hold_q[0] u_post_in.skid_hold_q[1] \
+    u_post_in.skid_stored_q[0][0] u_post_in.skid_stored_q[0][1] u_post_in.skid_stored_q[1][0] \
+    u_post_in.skid_stored_q[1][1] u_post_in.skid_late_q[0] u_post_in.skid_late_q[1] \
+    u_match.p1_stored_q[0] u_match.p1_stored_q[1] u_match.p2_stored_q[0] u_match.p2_stored_q[1] \
+    u_match.p3_stored_q[0] u_match.p3_stored_q[1] u_match.p1_late_q u_match.p2_late_q u_match.p3_late_q \
+    u_match.p4_late_q
+# A new flop follows a flop of its chain at most this far away (um, Manhattan, centre to centre). The 18 new
+# flops must go into 15 of the 16 core chains to keep them within one flop, and the farthest of those chains
+# comes no nearer than 79 um to the new flops of u_match.
+eco_1_2_stitch_reach := 90
+# Flops clocked later (register and ps), new ones and kept ones whose D cone the patch changed or whose paths
+# the new cells lengthened. Routed without it, the new cones into skid_hold_q missed by 85 ps and the others
+# by up to 26 ps, while paths from these flops kept 190 ps or more (probe_valid_q 49 ps, whose ends in p1 are
+# delayed too, and p4_valid_q 54 ps).
+eco_1_2_clock_delay := u_post_in.skid_hold_q[0] 200 u_post_in.skid_hold_q[1] 220 u_match.p1_late_q 80 \
+    u_match.p1_stored_q[0] 60 u_match.p1_stored_q[1] 60 u_match.p1_freed_q[0] 60 u_match.p1_freed_q[1] 60 \
+    u_match.p1_freed_q[2] 60 u_post_in.probe_valid_q 50 u_match.post_wait_q 30 u_match.post_res_queued 50 \
+    u_match.p4_valid_q 20 u_regs.counter[511] 25
+# The fix stage's own hold margin is 17 ps, and one fix round can leave a kept path a little under it (a fix
+# beside u_post_in.skid_q[1][130] left it at 16.9 ps). 1.2 passes such a path down to 15 ps, the hold that
+# release 1.1 signed off at FF, and lists it; sign-off judges hold at 0.
+eco_1_2_hold_floor := 15
 # The placed repair may also buffer, swap pins and rebuild the new cones, as sizing alone left the routed
 # p1_freed_q paths 58 ps short on a first stand-in of the patch
 eco_1_2_repair_moves := size vt_swap buffer swap remap
@@ -78,7 +98,7 @@ $($(1)_folder)/src/files.f: $(1)_base FORCE
 $($(1)_folder)/1_synth.v: $($(1)_folder)/src/files.f FORCE
 	@$$(STAMP) $($(1)_folder)/1_synth.stamp --list $$< --in tools/synth.tcl $$(FUNC_SDC) $$(SDC_HELPER) eco/cones.py \
 	    $($(1)_old_netlist) --word "$$(SYNTH_VERSION)" $(if $($(1)_new_registers),--word "$($(1)_registers)") --out $$@ -- \
-	    "$$(SYNTH_RUN) $$< $$(FUNC_SDC) $($(1)_folder) $$(THREADS) 2>&1 | tee $($(1)_folder)/logs/1_synth.log && \
+	    "$(if $($(1)_new_registers),SYNTH_UNGATED='$($(1)_ungated)') $$(SYNTH_RUN) $$< $$(FUNC_SDC) $($(1)_folder) $$(THREADS) 2>&1 | tee $($(1)_folder)/logs/1_synth.log && \
 	    python3 eco/cones.py registers $($(1)_old_netlist) $$@ $($(1)_registers)"
 
 # CONES
@@ -124,9 +144,10 @@ $($(1)_folder)/4_stitch.odb: $($(1)_folder)/4_place.odb FORCE
 	@$$(STAMP) $($(1)_folder)/4_stitch.stamp --in eco/4_stitch.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$(SDC_HELPER) $$< \
 	    $($(1)_folder)/4_place_nets.txt $($(1)_folder)/reports/4_place.txt --word "$$(PNR_VERSION)" \
 	    --word "reach $($(1)_stitch_reach)" $(if $($(1)_repair_moves),--word "$($(1)_repair_moves)") \
+	    $(if $($(1)_clock_delay),--word "clock delay $($(1)_clock_delay)") \
 	    --out $$@ $($(1)_folder)/4_stitch_nets.txt $($(1)_folder)/reports/4_stitch.txt \
 	    $($(1)_folder)/reports/4_stitch_chains.txt -- \
-	    ECO_STITCH_REACH=$($(1)_stitch_reach) $(if $($(1)_repair_moves),"ECO_REPAIR_MOVES='$($(1)_repair_moves)'") \
+	    ECO_STITCH_REACH=$($(1)_stitch_reach) $(if $($(1)_clock_delay),"ECO_CLOCK_DELAY='$($(1)_clock_delay)'") $(if $($(1)_repair_moves),"ECO_REPAIR_MOVES='$($(1)_repair_moves)'") \
 	    $$($(1)_run) eco/4_stitch.tcl
 $($(1)_folder)/4_stitch.odb: LOG = $($(1)_folder)/logs/4_stitch.log
 
@@ -164,7 +185,7 @@ $($(1)_folder)/final.def: $($(1)_folder)/10_eco.odb
 
 # One fix round is run; what it leaves stops the build
 $($(1)_folder)/reports/10_eco_left.txt: $(ECO_MODES:%=$($(1)_folder)/reports/10_eco_timing_%.txt)
-	python3 eco/fix_report.py $$^ -o $$@ --empty
+	python3 eco/fix_report.py $$^ -o $$@ --empty $(if $($(1)_hold_floor),--hold-floor $($(1)_hold_floor))
 
 $($(1)_folder)/final.gds: $($(1)_folder)/final.def $($(1)_folder)/reports/10_eco_left.txt FORCE
 	@$$(STAMP) $($(1)_folder)/11_gds.stamp --in flow/11_gds.py $$< --out $$@ -- \
@@ -192,6 +213,7 @@ endef
 
 # Where new flops are stitched the route starts from the stitched database
 $(foreach id,$(ECOS),$(eval $(id)_route_from := $(if $($(id)_new_registers),4_stitch,4_place)))
+$(foreach id,$(ECOS),$(eval $(id)_ungated := $(sort $(foreach name,$($(id)_new_registers),$(firstword $(subst [, ,$(name)))))))
 $(foreach id,$(ECOS),$(eval $(id)_registers := $(foreach name,$($(id)_new_registers),--new-register '$(name)')))
 $(foreach id,$(ECOS),$(eval $(call eco_rules,$(id))))
 $(foreach id,$(ECOS),$(foreach mode,$(ECO_MODES),$(eval $(call eco_timing,$(id),4_place,$(mode),placement))))

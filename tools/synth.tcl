@@ -54,7 +54,13 @@ set_design_rules -same_polarity
 # CLOCK GATES
 # One kit gate per enable group of 16 bits or more (fewer gates, less area than 4 or 8); its test enable is
 # tied low here and moved to scan_en in the scan swap
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+# An ECO's new registers keep their enable as a multiplexer, since the ECO hangs a new flop on an ungated
+# leaf of the built tree and adds no gate
+if {[info exists env(SYNTH_UNGATED)] && [llength $env(SYNTH_UNGATED)]} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except $env(SYNTH_UNGATED)
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file

@@ -41,14 +41,16 @@ CASES = (
       f"ln -s $PWD/build/eco_1_2/4_place.odb {STITCH}/4_place.odb && cp build/eco_1_2/4_place_nets.txt {STITCH}/ && "
       f"BUILD_DIR={STITCH} ECO_STITCH_REACH=0.2 laypnr -exit -no_init -no_splash -threads 4 "
       f"-log {STITCH}/stitch.log eco/4_stitch.tcl"], 1, "lies within 0.2 um of"),
-    # The 1.2 cone patch on the 1.1 database, told to keep a cell that its sweep removes
+    # The 1.2 cone patch on the 1.1 database, told to keep the first cell that its sweep removes
     (["bash", "-c", f"rm -rf {SWEEP} && mkdir -p {SWEEP}/reports && "
-      f"(echo 'keep rebuffer7161'; cat build/eco_1_2/3_cones_patch.tcl) > {SWEEP}/patch.tcl && "
+      "swept=$(awk '/^cells removed/ {on = 1; next} on {print $1; exit}' build/eco_1_2/reports/3_cones.txt) && "
+      f"(echo \"keep $swept\"; cat build/eco_1_2/3_cones_patch.tcl) > {SWEEP}/patch.tcl && "
       f"BUILD_DIR={SWEEP} ECO_BASE_ODB=build/eco/10_eco.odb ECO_PATCH={SWEEP}/patch.tcl "
       f"laypnr -exit -no_init -no_splash -threads 4 -log {SWEEP}/cones.log eco/3_cones.tcl"], 1,
-     "would remove rebuffer7161 of an earlier ECO"),
+     "of an earlier ECO, whose cone the patch keeps"),
     # The chains of the 1.2 layout against those of the release, which lack its two new flops
-    (["make", "--no-print-directory", "eco_scan_chains", "ECO_BUILD=build/eco_1_2"], 2, "chains that differ"),
+    (["make", "--no-print-directory", "eco_scan_chains", "ECO_BUILD=build/eco_1_2", "ECO_DEF=build/eco_1_2/9_route.def"], 2,
+     "chains that differ"),
 )
 
 
