@@ -64,6 +64,16 @@ foreach inst $added {
     if {![dict exists $placed $inst]} { error "place: [$inst getName] meets no placed pin" }
 }
 
+# LOCKS
+# Every other cell is locked from here to the end of legalisation, since a repair that buffers legalises as
+# it goes and would push kept cells aside
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+
 # SIZING
 # The new cells come at synthesis's drive, which counts on the layout's repair. Repair may size and buffer
 # them alone: every other cell is held by dont_touch, which is lifted again before the database is written.
@@ -82,8 +92,10 @@ set_dont_touch [get_nets *]
 unset_dont_touch [get_cells [lmap inst $added { $inst getName }]]
 unset_dont_touch [get_nets [lmap name [dict keys $free_nets] { string map {[ \\[ ] \\]} $name }]]
 # 60 ps in hand for the step from the placement's estimate to the extracted routes, which cost the new
-# cones up to 48 ps on their longer nets
-repair_timing -setup -setup_margin 60 -sequence {size vt_swap} -skip_last_gasp
+# cones up to 48 ps on their longer nets. An ECO may free more kinds of move for its new cells than sizing.
+set moves {size vt_swap}
+if {[info exists ::env(ECO_REPAIR_MOVES)]} { set moves $::env(ECO_REPAIR_MOVES) }
+repair_timing -setup -setup_margin 60 -sequence $moves -skip_last_gasp
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set resized {}
@@ -98,13 +110,7 @@ foreach inst [$block getInsts] {
 if {[llength $resized]} { error "place: repair resized [llength $resized] cells of the database, such as [lrange $resized 0 4]" }
 
 # LEGALISATION
-# Only the new cells may move: the others are locked while the placer legalises
-set locked {}
-foreach inst [$block getInsts] {
-    if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
+# Only the new cells may move
 detailed_placement -report_file_name $report_dir/4_place_failed.txt
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
