@@ -515,6 +515,8 @@ class Patch:
             self._cover(end, net)
         for flop in self.flops:
             self._add_flop(flop)
+        for flop in self.flops:
+            self._check_flop_loads(flop)
         self._name(stem, unit_names)
 
     # NEW FLOPS
@@ -529,6 +531,10 @@ class Patch:
                               "ungated core_clk flop can be hung on a leaf of the clock tree")
         self.reused[clock] = clock
         self._cover((flop, "D"), pins["D"])
+
+    def _check_flop_loads(self, flop):
+        # Only once every cone is covered, since one new flop may feed only another's D cone
+        master, pins = self.new.cells[flop]
         output = [net for pin, net in pins.items() if pin in self.library.outputs(master)]
         if not output or output[0] not in self.nets:
             raise LayoutError(f"new register {flop} drives nothing that the changed cones read")

@@ -112,7 +112,11 @@ def fixes_for(entries, library):
         if entry["driver"] in sized:
             continue
         sized.add(entry["driver"])
-        fixes.append(f"size {entry['driver']} {library.next_drive(entry['master'])}")
+        # A driver at its largest drive and fastest flavour is left as it is, for the check after the fix stage
+        try:
+            fixes.append(f"size {entry['driver']} {library.next_drive(entry['master'])}")
+        except LayoutError as error:
+            print(f"eco_fixes: {entry['kind']} at {entry['target']} left: {error}", file=sys.stderr)
     return fixes
 
 

@@ -19,7 +19,7 @@ ADDED = (
     ("logic rebuilt by setup repair", re.compile(r"^remap\d+$")),
     ("buffers of the fix stage", re.compile(r"^eco_buffer_\d+$")),
     # eco_cone_7 of release 1.1; unit-prefixed names of later ECOs (u_post_in.eco_1_2_cone_7)
-    ("logic of the ECO's new cones", re.compile(r"^(u_[\w.]*\.)?eco_(\d+_\d+_)?cone_\d+$")),
+    ("logic of the ECO's new cones", re.compile(r"^(u_[\w.]*\.)?eco_(\d+_\d+b?_)?cone_\d+$")),
 )
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}

@@ -2,7 +2,7 @@
 # Each ECO is laid into the routed database of the one before it. It is described by its folder, its patches
 # in the order applied, its base (the make target that builds it, its database, its final DEF with that DEF's
 # sha256, and a name), its old netlist, the name stem of its new cells and the registers that its patches add.
-ECOS := eco eco_1_2
+ECOS := eco eco_1_2 eco_1_2b
 
 eco_folder := build/eco
 eco_patches := eco/tme_eco.patch
@@ -57,6 +57,27 @@ eco_1_2_hold_floor := 15
 # p1_freed_q paths 58 ps short on a first stand-in of the patch
 eco_1_2_repair_moves := size vt_swap buffer swap remap
 
+# The late flag by insert (eco/tme_eco_1_2b.patch) as a step on the routed 1.2 layout. It is not part of release
+# 1.2: the layout of this step, like those of both patches at once, does not close yet, as the reroute around
+# its cones lengthens paths of the 1.2 cones
+eco_1_2b_folder := build/eco_1_2b
+eco_1_2b_patches := eco/tme_eco.patch eco/tme_eco_1_2.patch eco/tme_eco_1_2b.patch
+eco_1_2b_base_target := eco_1_2_layout
+eco_1_2b_base_odb := build/eco_1_2/10_eco.odb
+eco_1_2b_base_def := build/eco_1_2/final.def
+eco_1_2b_base_sha256 := 8ca9a73640a7c46c7feeaad9eea3ab5398e5546a59166bd69da3ea5db9dcf94d
+eco_1_2b_base_name := first step of release 1.2
+eco_1_2b_old_netlist := build/eco_1_2/proof/patched.v
+eco_1_2b_stem := eco_1_2b_cone
+eco_1_2b_cone_flags := --unit-names --own-repeaters --earlier eco_cone --earlier eco_1_2_cone
+eco_1_2b_new_registers := u_match.insert_probe_q u_match.insert_free_q[0] u_match.insert_free_q[1] \
+    u_match.insert_free_q[2]
+# The registers that 1.2 added stay without a clock gate, as the layout has them
+eco_1_2b_earlier_registers := $(eco_1_2_new_registers)
+eco_1_2b_stitch_reach := 400
+eco_1_2b_hold_floor := 15
+eco_1_2b_repair_moves := size vt_swap buffer swap remap
+
 # The names that the rest of the flow and CI give the 1.1 ECO
 ECO := $(eco_folder)
 ECO_PATCH := $(eco_patches)
@@ -97,7 +118,8 @@ $($(1)_folder)/src/files.f: $(1)_base FORCE
 
 $($(1)_folder)/1_synth.v: $($(1)_folder)/src/files.f FORCE
 	@$$(STAMP) $($(1)_folder)/1_synth.stamp --list $$< --in tools/synth.tcl $$(FUNC_SDC) $$(SDC_HELPER) eco/cones.py \
-	    $($(1)_old_netlist) --word "$$(SYNTH_VERSION)" $(if $($(1)_new_registers),--word "$($(1)_registers)") --out $$@ -- \
+	    $($(1)_old_netlist) --word "$$(SYNTH_VERSION)" $(if $($(1)_new_registers),--word "$($(1)_registers)") \
+	    $(if $($(1)_earlier_registers),--word "ungated $($(1)_ungated)") --out $$@ -- \
 	    "$(if $($(1)_new_registers),SYNTH_UNGATED='$($(1)_ungated)') $$(SYNTH_RUN) $$< $$(FUNC_SDC) $($(1)_folder) $$(THREADS) 2>&1 | tee $($(1)_folder)/logs/1_synth.log && \
 	    python3 eco/cones.py registers $($(1)_old_netlist) $$@ $($(1)_registers)"
 
@@ -213,7 +235,7 @@ endef
 
 # Where new flops are stitched the route starts from the stitched database
 $(foreach id,$(ECOS),$(eval $(id)_route_from := $(if $($(id)_new_registers),4_stitch,4_place)))
-$(foreach id,$(ECOS),$(eval $(id)_ungated := $(sort $(foreach name,$($(id)_new_registers),$(firstword $(subst [, ,$(name)))))))
+$(foreach id,$(ECOS),$(eval $(id)_ungated := $(sort $(foreach name,$($(id)_new_registers) $($(id)_earlier_registers),$(firstword $(subst [, ,$(name)))))))
 $(foreach id,$(ECOS),$(eval $(id)_registers := $(foreach name,$($(id)_new_registers),--new-register '$(name)')))
 $(foreach id,$(ECOS),$(eval $(call eco_rules,$(id))))
 $(foreach id,$(ECOS),$(foreach mode,$(ECO_MODES),$(eval $(call eco_timing,$(id),4_place,$(mode),placement))))
