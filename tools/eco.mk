@@ -77,6 +77,9 @@ eco_1_2b_earlier_registers := $(eco_1_2_new_registers)
 eco_1_2b_stitch_reach := 400
 eco_1_2b_hold_floor := 15
 eco_1_2b_repair_moves := size vt_swap buffer swap remap
+# Useful skew from the routed timing (ps): the setup slack a late flop's D is brought to, what paths from it
+# keep, and the most delay
+eco_1_2b_routed_skew := 15 40 200
 
 # The names that the rest of the flow and CI give the 1.1 ECO
 ECO := $(eco_folder)
@@ -193,9 +196,29 @@ $($(1)_folder)/reports/base_slack_%.txt: LOG = $($(1)_folder)/logs/base_timing_$
 $($(1)_folder)/reports/9_route_violations.txt: $(ECO_MODES:%=$($(1)_folder)/reports/9_route_timing_%.txt)
 	python3 eco/fix_report.py $$^ -o $$@
 
+ifeq ($($(1)_routed_skew),)
 $($(1)_folder)/10_eco_fixes.txt: $($(1)_folder)/reports/9_route_violations.txt FORCE
 	@$$(STAMP) $($(1)_folder)/10_eco_fixes.stamp --in scripts/eco_fixes.py flow/settings.tcl $$< --out $$@ -- \
 	    "python3 scripts/eco_fixes.py $$< -o $$@"
+else
+# Flops that miss setup after the route are clocked later, from the routed timing, and their short paths padded;
+# those fixes go first in the list, and scripts/eco_fixes.py takes the rest of the report
+$($(1)_folder)/9_skew_fixes.txt: $($(1)_folder)/9_route.odb $($(1)_folder)/reports/9_route_violations.txt FORCE
+	@$$(STAMP) $($(1)_folder)/9_skew.stamp --in eco/9_skew.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$(SDC_HELPER) \
+	    $($(1)_folder)/9_route.odb $($(1)_folder)/reports/9_route_violations.txt \
+	    --word "$$(PNR_VERSION)" --word "skew $($(1)_routed_skew)" --out $$@ $($(1)_folder)/reports/9_skew_violations.txt \
+	    $($(1)_folder)/reports/9_skew.txt -- \
+	    ECO_SKEW_MARGIN=$(word 1,$($(1)_routed_skew)) ECO_SKEW_KEEP=$(word 2,$($(1)_routed_skew)) \
+	    ECO_SKEW_MAX=$(word 3,$($(1)_routed_skew)) $$($(1)_run) eco/9_skew.tcl
+$($(1)_folder)/9_skew_fixes.txt: LOG = $($(1)_folder)/logs/9_skew.log
+
+$($(1)_folder)/10_eco_fixes.txt: $($(1)_folder)/9_skew_fixes.txt FORCE
+	@$$(STAMP) $($(1)_folder)/10_eco_fixes.stamp --in scripts/eco_fixes.py flow/settings.tcl $$< \
+	    $($(1)_folder)/reports/9_skew_violations.txt --out $$@ -- \
+	    "python3 scripts/eco_fixes.py $($(1)_folder)/reports/9_skew_violations.txt -o $$@.rest && \
+	    { echo '# Clock delays and hold cells of eco/9_skew.tcl, then scripts/eco_fixes.py'; cat $$<; \
+	    grep -v '^#' $$@.rest; } > $$@ && rm $$@.rest"
+endif
 
 $($(1)_folder)/10_eco.odb: $($(1)_folder)/9_route.odb $($(1)_folder)/10_eco_fixes.txt FORCE
 	@$$(STAMP) $($(1)_folder)/10_eco.stamp --in flow/10_eco.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$(SDC_HELPER) $$< \
