@@ -289,7 +289,7 @@ signoff_base: $(FINAL_GDS)
 # checks on the 1.2 layout. The frozen exceptions and the IR sources are written from this layout first. Its
 # record check compares the figures with runs/signoff.csv: make record renews that file instead, and make
 # release judges the release bars too
-signoff: eco_1_2_layout
+signoff: eco_1_2b_layout
 	$(MAKE) eco_1_2_frozen_except
 	$(MAKE) eco_1_2_power_sources
 	$(MAKE) eco_1_2_netsim_netlist

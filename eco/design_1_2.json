@@ -1,23 +1,23 @@
 {
   "top": "tme",
   "files": [
-    "build/eco_1_2/src/rtl/tme_pkg.sv",
-    "build/eco_1_2/src/rtl/tme_sync.sv",
-    "build/eco_1_2/src/rtl/tme_reset_sync.sv",
-    "build/eco_1_2/src/rtl/tme_icg.sv",
-    "build/eco_1_2/src/rtl/tme_sram_sp256x128.sv",
-    "build/eco_1_2/src/rtl/tme_sram_rf128x64.sv",
-    "build/eco_1_2/src/rtl/tme_hdr_in.sv",
-    "build/eco_1_2/src/rtl/tme_post_in.sv",
-    "build/eco_1_2/src/rtl/tme_ptab.sv",
-    "build/eco_1_2/src/rtl/tme_uxs.sv",
-    "build/eco_1_2/src/rtl/tme_resume.sv",
-    "build/eco_1_2/src/rtl/tme_match.sv",
-    "build/eco_1_2/src/rtl/tme_stage.sv",
-    "build/eco_1_2/src/rtl/tme_dma_out.sv",
-    "build/eco_1_2/src/rtl/tme_rsp.sv",
-    "build/eco_1_2/src/rtl/tme_regs.sv",
-    "build/eco_1_2/src/rtl/tme.sv"
+    "build/eco_1_2b/src/rtl/tme_pkg.sv",
+    "build/eco_1_2b/src/rtl/tme_sync.sv",
+    "build/eco_1_2b/src/rtl/tme_reset_sync.sv",
+    "build/eco_1_2b/src/rtl/tme_icg.sv",
+    "build/eco_1_2b/src/rtl/tme_sram_sp256x128.sv",
+    "build/eco_1_2b/src/rtl/tme_sram_rf128x64.sv",
+    "build/eco_1_2b/src/rtl/tme_hdr_in.sv",
+    "build/eco_1_2b/src/rtl/tme_post_in.sv",
+    "build/eco_1_2b/src/rtl/tme_ptab.sv",
+    "build/eco_1_2b/src/rtl/tme_uxs.sv",
+    "build/eco_1_2b/src/rtl/tme_resume.sv",
+    "build/eco_1_2b/src/rtl/tme_match.sv",
+    "build/eco_1_2b/src/rtl/tme_stage.sv",
+    "build/eco_1_2b/src/rtl/tme_dma_out.sv",
+    "build/eco_1_2b/src/rtl/tme_rsp.sv",
+    "build/eco_1_2b/src/rtl/tme_regs.sv",
+    "build/eco_1_2b/src/rtl/tme.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,16 +47,16 @@
   "bench": {
     "top": "tme_tb",
     "files": [
-      "build/eco_1_2/src/tb/tme_tb_pkg.sv",
-      "build/eco_1_2/src/tb/tme_ref_pkg.sv",
-      "build/eco_1_2/src/tb/tme_stim_pkg.sv",
-      "build/eco_1_2/src/tb/tme_tb.sv"
+      "build/eco_1_2b/src/tb/tme_tb_pkg.sv",
+      "build/eco_1_2b/src/tb/tme_ref_pkg.sv",
+      "build/eco_1_2b/src/tb/tme_stim_pkg.sv",
+      "build/eco_1_2b/src/tb/tme_tb.sv"
     ],
     "inc": [
-      "build/eco_1_2/src/tb"
+      "build/eco_1_2b/src/tb"
     ],
     "data": [
-      "build/eco_1_2/src/tb/vectors"
+      "build/eco_1_2b/src/tb/vectors"
     ],
     "seconds": 6,
     "plusargs": [

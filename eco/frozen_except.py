@@ -12,6 +12,9 @@ parser.add_argument("--fixes", action="append", default=[],
                     help="a fix stage's list (10_eco_fixes.txt), for kept cells it resized; once a step")
 parser.add_argument("--stitch", action="append", default=[],
                     help="a stitch stage's reports/4_stitch.txt, for kept pins it rewired; once a step")
+parser.add_argument("--start-def", help="the start DEF of [frozen], with --final-def: a resized cell in its place "
+                                         "changes no kept item and is left out")
+parser.add_argument("--final-def", help="the ECO's final DEF")
 parser.add_argument("--target", default="make signoff", help="the make target named in the block's first line")
 args = parser.parse_args()
 
@@ -78,6 +81,25 @@ for path in args.stitch:
             words = line.split()
             if words[:2] == ["rewired", "pin"] and words[2].replace("\\", "") not in added:
                 rewired.setdefault(words[2], f"{words[3]} takes the scan output of a new flop")
+# Under the kept items a resize is a change only where the cell also moved
+def placements(path, names):
+    found = {}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match and match.group(1) in names:
+                found[match.group(1)] = match.group(2, 3, 4)
+    return found
+
+
+resized = [name for name, reason in exceptions.items() if reason.startswith("resized")]
+if resized and args.start_def and args.final_def:
+    before = placements(args.start_def, set(resized))
+    after = placements(args.final_def, set(resized))
+    for name in resized:
+        if name in before and before.get(name) == after.get(name):
+            del exceptions[name]
 if not exceptions:
     sys.exit(f"frozen_except: {', '.join(args.cones)} list no removed cell")
 

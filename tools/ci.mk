@@ -27,7 +27,7 @@ ci:
 
 # The shipped design is the copy with both patches, so its bench runs on the patched RTL
 ci-signoff:
-	python3 eco/sources.py $(eco_1_2_patches) build/eco_1_2/src
+	python3 eco/sources.py $(eco_1_2b_patches) build/eco_1_2b/src
 	$(SIGNOFF) run signoff/tme_eco_1_2.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci
 
 ci-model:

@@ -57,9 +57,10 @@ eco_1_2_hold_floor := 15
 # p1_freed_q paths 58 ps short on a first stand-in of the patch
 eco_1_2_repair_moves := size vt_swap buffer swap remap
 
-# The late flag by insert (eco/tme_eco_1_2b.patch) as a step on the routed 1.2 layout. It is not part of release
-# 1.2: the layout of this step, like those of both patches at once, does not close yet, as the reroute around
-# its cones lengthens paths of the 1.2 cones
+# Release 1.2 is laid in two steps. The second brings the late flag by insert (eco/tme_eco_1_2b.patch) into the
+# routed layout of the first, whose hash it checks. Layouts of both patches at once did not close, as the
+# reroute around their larger cones moved misses from run to run; this step's misses are mended from the
+# routed timing.
 eco_1_2b_folder := build/eco_1_2b
 eco_1_2b_patches := eco/tme_eco.patch eco/tme_eco_1_2.patch eco/tme_eco_1_2b.patch
 eco_1_2b_base_target := eco_1_2_layout

@@ -225,8 +225,9 @@ eco_changed_paths:
 # output and the stitch stage's chains as the reference
 ECO_CHECK_TARGETS := scan_chains final_checks skew scan_links instances power_sources netsim netsim_netlist \
     netsim_scan netsim_reset picture view_files view_checks views changed_paths
-ECO_1_2_FLAGS := ECO_BUILD=build/eco_1_2 ECO_TOML=signoff/tme_eco_1_2.toml ECO_SIGNOFF_OUT=build/signoff/tme-eco-1-2 \
-    ECO_CHAINS_REFERENCE=build/eco_1_2/reports/4_stitch_chains.txt
+# Release 1.2 is the layout of its second step, eco_1_2b
+ECO_1_2_FLAGS := ECO_BUILD=build/eco_1_2b ECO_TOML=signoff/tme_eco_1_2.toml ECO_SIGNOFF_OUT=build/signoff/tme-eco-1-2 \
+    ECO_CHAINS_REFERENCE=build/eco_1_2b/reports/4_stitch_chains.txt
 
 .PHONY: $(ECO_CHECK_TARGETS:%=eco_1_2_%)
 $(ECO_CHECK_TARGETS:%=eco_1_2_%): eco_1_2_%:
@@ -237,6 +238,9 @@ $(ECO_CHECK_TARGETS:%=eco_1_2_%): eco_1_2_%:
 # signoff/tme_eco.toml is written by make signoff, from the swept cells alone.
 .PHONY: eco_1_2_frozen_except
 eco_1_2_frozen_except:
-	$(call eco_need,build/eco_1_2/reports/3_cones.txt build/eco_1_2/10_eco_fixes.txt build/eco_1_2/reports/4_stitch.txt)
-	python3 eco/frozen_except.py build/eco_1_2/reports/3_cones.txt --fixes build/eco_1_2/10_eco_fixes.txt \
-	    --stitch build/eco_1_2/reports/4_stitch.txt --target "make eco_1_2_frozen_except" --toml signoff/tme_eco_1_2.toml
+	$(call eco_need,$(foreach step,eco_1_2 eco_1_2b,build/$(step)/reports/3_cones.txt build/$(step)/10_eco_fixes.txt \
+	    build/$(step)/reports/4_stitch.txt))
+	python3 eco/frozen_except.py build/eco_1_2/reports/3_cones.txt build/eco_1_2b/reports/3_cones.txt \
+	    $(foreach step,eco_1_2 eco_1_2b,--fixes build/$(step)/10_eco_fixes.txt --stitch build/$(step)/reports/4_stitch.txt) \
+	    --start-def build/eco/final.def --final-def build/eco_1_2b/final.def \
+	    --target "make eco_1_2_frozen_except" --toml signoff/tme_eco_1_2.toml

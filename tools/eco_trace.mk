@@ -33,7 +33,7 @@ eco_trace: $(TRACE_DIR)/frozen/obj/bench $(TRACE_DIR)/patched/obj/bench
 # its list; ECO_1_2_FIX_RTL points the fix at another RTL folder.
 JOIN_TRACE_DIR := build/eco_1_2/trace
 ECO_1_2_BASE_PATCHES ?= eco/tme_eco.patch
-ECO_1_2_PATCHES ?= eco/tme_eco_1_2.patch
+ECO_1_2_PATCHES ?= eco/tme_eco_1_2.patch eco/tme_eco_1_2b.patch
 ECO_1_2_FIX_RTL ?= $(JOIN_TRACE_DIR)/src/fix/rtl
 JOIN_TRACE_CASES ?= 0 6 22 59
 
