@@ -104,6 +104,27 @@ proc ungated_leaf {net} {
     return 0
 }
 
+# With ECO_CLOCK_NEAREST a new flop takes the leaf clock net of the nearest kept flop on an ungated leaf, not
+# that of its scan neighbour, which may stand far off when only distant chains have room: a leaf net stretched
+# 150 um broke the clock slew limit
+proc nearest_leaf {flop} {
+    lassign [centre $flop] x y
+    set best {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {$inst eq $flop || ![is_scan_flop [[$inst getMaster] getName]]} continue
+        if {[string match *u_sync_* [$inst getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        lassign [centre $inst] nx ny
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {[llength $best] && $distance >= [lindex $best 0]} continue
+        if {![ungated_leaf $net]} continue
+        set best [list $distance $net]
+    }
+    if {![llength $best]} { error "stitch: no kept flop on an ungated leaf for [$flop getName]" }
+    return [lindex $best 1]
+}
+
 # A chain never ends on a synchroniser's first stage, which would make scan_out a crossing
 proc first_stage {inst} { string match *u_sync_*stage1_q* [$inst getName] }
 
@@ -239,6 +260,9 @@ foreach choice $choices {
         [$flop findITerm QN] connect $output
     }
     set clock [[$neighbour findITerm CLK] getNet]
+    if {[info exists ::env(ECO_CLOCK_NEAREST)]} {
+        set clock [nearest_leaf $flop]
+    }
     set enable [[$neighbour findITerm SE] getNet]
     [$flop findITerm SI] connect $feed
     [$flop findITerm SE] connect $enable

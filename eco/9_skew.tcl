@@ -9,17 +9,19 @@ set keep $::env(ECO_SKEW_KEEP)
 set most $::env(ECO_SKEW_MAX)
 
 # SETUP ENDS OF THE ROUTED LAYOUT
-# Flops whose D misses setup; anything else is left to the fix list
+# Flops whose D misses setup or keeps less than the margin, since the fix stage's own edits and reroute take
+# some picoseconds off paths that it does not fix; anything else is left to the fix list
 set report $build_dir/reports/9_route_violations.txt
 set channel [open $report]
 set lines [split [string trim [read $channel]] \n]
 close $channel
 set late {}
-foreach line $lines {
-    if {[lindex $line 0] ne "setup" || ![regexp {^(.+)/D$} [lindex $line 1] -> name]} continue
-    set pins [get_pins -quiet [string map {[ \\[ ] \\]} "$name/CLK"]]
-    if {$pins eq ""} continue
-    lappend late [list $name [lindex $line 2]]
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {![regexp {^(.+)/D$} $end -> name]} continue
+    if {[get_pins -quiet [string map {[ \\[ ] \\]} "$name/CLK"]] eq ""} continue
+    lappend late [list $name [get_property $path slack]]
 }
 
 # CLOCK DELAY
@@ -38,6 +40,39 @@ foreach end $late {
     set spare [expr {$own eq "" ? $most : [get_property $own slack] - $keep}]
     set delay [expr {min($margin - $slack, $spare, $most)}]
     if {$delay < 5} {
+        # A flop whose own paths have no time to give keeps its clock; if it keeps less than half the margin, the
+        # last three cells of its worst path take the strongest drive of their kind
+        if {$slack < $margin / 2.0} {
+            set worst [lindex [find_timing_paths -path_delay max -to [get_pins [string map {[ \\[ ] \\]} "$name/D"]] \
+                                   -scenes slow] 0]
+            set drivers {}
+            foreach point [lreverse [get_property $worst points]] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set cell [get_cells -of_objects $pin]
+                if {[get_property $cell is_sequential] || [get_property $cell is_macro]} break
+                lappend drivers $cell
+                if {[llength $drivers] == 3} break
+            }
+            foreach driver $drivers {
+                set master [get_property $driver ref_name]
+                set kind [regsub {x[0-9p]+f?_} $master {x*_}]
+                set strongest ""
+                set drive 0
+                foreach cell [get_lib_cells -quiet */$kind] {
+                    set cell_name [get_property $cell name]
+                    if {![regexp {x([0-9]+)f?_} $cell_name -> size] || [string match *xp* $cell_name]} continue
+                    if {$size > $drive} {
+                        set drive $size
+                        set strongest $cell_name
+                    }
+                }
+                if {$strongest ne "" && $strongest ne $master} {
+                    lappend fixes "size [get_full_name $driver] $strongest"
+                }
+            }
+            lappend handled $name
+        }
         puts $out [format "kept %s setup %.1f spare %.1f" $name $slack $spare]
         continue
     }
@@ -104,6 +139,7 @@ foreach line [lrange $lines 1 end-1] {
     if {[regexp {^(.+)/(D|SI)$} $pin -> name] && $name in $delayed && ($kind eq "hold" || [string match */D $pin])} {
         continue
     }
+    if {$kind eq "setup" && [regexp {^(.+)/D$} $pin -> name] && $name in $handled} continue
     lappend kept $line
     dict incr counts $kind
 }

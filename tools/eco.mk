@@ -76,11 +76,13 @@ eco_1_2b_new_registers := u_match.insert_probe_q u_match.insert_free_q[0] u_matc
 # The registers that 1.2 added stay without a clock gate, as the layout has them
 eco_1_2b_earlier_registers := $(eco_1_2_new_registers)
 eco_1_2b_stitch_reach := 400
+# Its flops go into chains that stand up to 154 um away, so each takes the leaf clock of the nearest kept flop
+eco_1_2b_clock_nearest := yes
 eco_1_2b_hold_floor := 15
 eco_1_2b_repair_moves := size vt_swap buffer swap remap
-# Useful skew from the routed timing (ps): the setup slack a late flop's D is brought to, what paths from it
-# keep, and the most delay
-eco_1_2b_routed_skew := 15 40 200
+# Useful skew from the routed timing (ps): the setup slack a flop's D is brought to (flops under it are taken),
+# what paths from it keep, and the most delay
+eco_1_2b_routed_skew := 30 40 200
 
 # The names that the rest of the flow and CI give the 1.1 ECO
 ECO := $(eco_folder)
@@ -169,11 +171,11 @@ $($(1)_folder)/4_place.odb: LOG = $($(1)_folder)/logs/4_place.log
 $($(1)_folder)/4_stitch.odb: $($(1)_folder)/4_place.odb FORCE
 	@$$(STAMP) $($(1)_folder)/4_stitch.stamp --in eco/4_stitch.tcl $$(FLOW_COMMON) $$(FUNC_SDC) $$(SDC_HELPER) $$< \
 	    $($(1)_folder)/4_place_nets.txt $($(1)_folder)/reports/4_place.txt --word "$$(PNR_VERSION)" \
-	    --word "reach $($(1)_stitch_reach)" $(if $($(1)_repair_moves),--word "$($(1)_repair_moves)") \
+	    --word "reach $($(1)_stitch_reach) $($(1)_clock_nearest)" $(if $($(1)_repair_moves),--word "$($(1)_repair_moves)") \
 	    $(if $($(1)_clock_delay),--word "clock delay $($(1)_clock_delay)") \
 	    --out $$@ $($(1)_folder)/4_stitch_nets.txt $($(1)_folder)/reports/4_stitch.txt \
 	    $($(1)_folder)/reports/4_stitch_chains.txt -- \
-	    ECO_STITCH_REACH=$($(1)_stitch_reach) $(if $($(1)_clock_delay),"ECO_CLOCK_DELAY='$($(1)_clock_delay)'") $(if $($(1)_repair_moves),"ECO_REPAIR_MOVES='$($(1)_repair_moves)'") \
+	    ECO_STITCH_REACH=$($(1)_stitch_reach) $(if $($(1)_clock_nearest),ECO_CLOCK_NEAREST=1) $(if $($(1)_clock_delay),"ECO_CLOCK_DELAY='$($(1)_clock_delay)'") $(if $($(1)_repair_moves),"ECO_REPAIR_MOVES='$($(1)_repair_moves)'") \
 	    $$($(1)_run) eco/4_stitch.tcl
 $($(1)_folder)/4_stitch.odb: LOG = $($(1)_folder)/logs/4_stitch.log
 

@@ -40,7 +40,7 @@ CASES = (
     (["bash", "-c", f"rm -rf {STITCH} && mkdir -p {STITCH}/reports && "
       f"ln -s $PWD/build/eco_1_2/4_place.odb {STITCH}/4_place.odb && cp build/eco_1_2/4_place_nets.txt {STITCH}/ && "
       f"BUILD_DIR={STITCH} ECO_STITCH_REACH=0.2 laypnr -exit -no_init -no_splash -threads 4 "
-      f"-log {STITCH}/stitch.log eco/4_stitch.tcl"], 1, "lies within 0.2 um of"),
+      f"-log {STITCH}/stitch.log eco/4_stitch.tcl"], 1, "cannot fill the chains' slots with neighbours within 0.2 um"),
     # The 1.2 cone patch on the 1.1 database, told to keep the first cell that its sweep removes
     (["bash", "-c", f"rm -rf {SWEEP} && mkdir -p {SWEEP}/reports && "
       "swept=$(awk '/^cells removed/ {on = 1; next} on {print $1; exit}' build/eco_1_2/reports/3_cones.txt) && "
