@@ -676,3 +676,148 @@ a row, with the test or run that covers it.
      - ``make eco_final_checks`` (trunks), ``make eco_skew``, sign-off
        ``slack`` on the ECO layout
      - pass: trunks, skew and scan links pass; +28.8 ps setup and +28.3 ps hold into the changed registers (``eco_signoff``)
+
+Changes for release 1.2
+-----------------------
+
+Two functional changes to one counter, made as ECOs on the routed database
+of release 1.1. The sources of 1.0 and the 1.1 patch are unchanged. The
+fixes and their tests are the patches ``eco/tme_eco_1_2.patch`` and
+``eco/tme_eco_1_2b.patch``, applied after ``eco/tme_eco.patch``. The trace is recorded in
+``runs/2026-12-21_join_trace.rst`` and the layout in
+``runs/2026-12-21_eco_1_2_flow.rst``. R-05 was found by the pipeline
+model while the fix was checked, and its fix is a second patch,
+``eco/tme_eco_1_2b.patch``, laid as a second step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R-04
+     - A receive R2 whose bucket has a receive R1 waiting in the overflow
+       queue joins it at once and is counted in ``POSTS_QUEUED``, while a
+       first packet S of R1's key and a header H that frees a way, both
+       accepted before R2, are still held in the header lane. In
+       acceptance order R1 pulls S, H frees a way, and R2 finds nothing
+       waiting and room in the bucket, so it is inserted and not counted
+       (REQ-RG-06, REQ-MT-06). 41 of 64 directed cases fail on the 1.1
+       design, all with ``POSTS_QUEUED`` too high.
+     - medium
+     - A new receive stays in the post skid buffer (``skid_hold_q``) while
+       a receive of its bucket waits or is being appended, or a new
+       receive of its bucket is ahead in the post lane, until every older
+       header of its bucket has decided. Each receive carries the ways of
+       its bucket that later headers stored and freed, and a late flag set
+       when a waiting receive left by such a header. A receive with the
+       flag counts. REQ-PI-01, REQ-RG-06 and REQ-MT-09 say so.
+     - TC-MT-14 to TC-MT-21, TC-OV-11 to TC-OV-15 (``tables``,
+       ``overflow``), ``make eco_1_2_trace``
+     - pass: 64 of 64 cases on the fix, 41 fail on 1.1 as expected
+   * - R-05
+     - Found by the pipeline model while checking the R-04 fix. R1 waits,
+       R2 of another key of the bucket finds a stored first packet of its
+       key, and a header H1 accepted after R2 frees a way. In the pipeline
+       R1's queue lookup takes the freed way before R2 decides, so R2 finds
+       nothing waiting and pulls at once without being counted, although
+       in acceptance order it joined R1 (REQ-RG-06).
+     - medium
+     - The late flag is also set when a waiting receive of the bucket is
+       inserted while every free way of the bucket was freed by a header
+       accepted after the new receive. The insert is registered and sets
+       the flag one cycle later, which keeps the P4 decision off the flag
+       registers. It is ``eco/tme_eco_1_2b.patch``, laid as a second ECO
+       step on the first (``runs/2026-12-21_eco_1_2_flow.rst``).
+     - TC-OV-16 (``overflow``), ``make model`` (``LATE_WAY``)
+     - pass: TC-OV-16 fails on the first step's RTL (``POSTS_QUEUED`` 102,
+       expected 103) and passes on 1.2; the model's count check fails with
+       ``LATE_WAY`` false and passes with it
+
+Review of the plan for release 1.2
+----------------------------------
+
+The plan for release 1.2 (trace the case of a receive that joins waiting
+receives, and if it fails mend it by a second ECO on the 1.1 database) was
+reviewed as the other plans were. Each finding has a row, with the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - ER-06
+     - Holding the joining receive R2 in P4 until older headers decide
+       cannot mend the count. The waiting receive R1's recheck enters the
+       post lane behind R2 and needs P4, so R1 cannot look up while R2 is
+       held, and holding longer deadlocks.
+     - high
+     - R2 is held in the post skid buffer (``skid_hold_q``), before the
+       lane, where queue rechecks take the lane first. A header in C3 waits
+       only for receives accepted no later than itself (REQ-MT-09).
+     - TC-OV-13, TC-OV-14 (deadlock shapes); ``make model`` with
+       ``HOLD_BEFORE_LANE`` and ``WAIT_FOR_OLDER`` false
+     - pass: both shapes complete with the reference's outcome; the model's
+       liveness check fails with either constant false and holds with both
+       true
+   * - ER-07
+     - The trace case as worded passes without reaching the fault, and a
+       trace target that stops at the first failing case ends on the
+       expected failure of 1.1.
+     - high
+     - Cases put S ahead of H, held together, with S well after R1's meet
+       window. A case is reached only when S is still undecided four cycles
+       after R2's acceptance and R1's PULL of S follows S's decision. The
+       trace bench runs every case on both designs, one a run.
+     - ``make eco_1_2_trace``, ``REACHED`` lines of ``tables`` and
+       ``overflow``
+     - pass: 64 of 64 cases reached on both designs; 41 fail on 1.1 and
+       none on 1.2
+   * - ER-08
+     - The pipeline model has one bucket and one key, no counter, and only
+       the write buffer and response stalls, so it shows neither this case,
+       the count nor the pull wait.
+     - medium
+     - The model has a second key, both skid buffers, the C3 pull wait, both
+       holds and a ghost ``POSTS_QUEUED`` in acceptance order, compared
+       exactly when the pipeline settles, at a size that runs in about a
+       minute a run.
+     - ``make model``, each new check seen to fail on its constant
+     - pass: 14 of 14 runs; the count check fails with ``QUEUE_HOLD``,
+       ``JOIN_HOLD``, ``HOLD_SEES_LANE``, ``LATE_PULL`` or ``LATE_WAY``
+       false; ``LATE_WAY`` is R-05
+   * - ER-09
+     - The 1.1 ECO stages stop on any new register, on any change to a
+       clock, scan enable or scan input pin, and on ``eco_cone_`` names in
+       the database; the make include hard-wires one patch, base and hash.
+     - high
+     - ``tools/eco.mk`` describes each ECO by folder, patches in order, base
+       and hash, old netlist, name stem and new registers. New flops are
+       scan flops placed into chain slots that keep the core chains within
+       one flop, on a neighbour's leaf clock net. Rewired pins are listed
+       beside the ``[frozen]`` exceptions.
+     - 1.1 DEF hash in every 1.2 build; ``make eco_cases``; ``make
+       eco_1_2_netsim``; ``make eco_1_2_scan_chains``
+     - see the release figures
+   * - ER-10
+     - The 1.1 database has no synthesised netlist of its own. With either
+       synthesis as the old netlist the stage would rebuild 1.1's 152 cells
+       and re-lay the ``p4_valid_q`` path, while kept cells may not be
+       resized.
+     - high
+     - The old netlist is 1.1's patched netlist, checked against the 1.1
+       layout's own netlist. Goals come from the cones the stage reports. A
+       resized kept cell would be a named ``[frozen]`` exception.
+     - ``frozen`` and ``goals`` in the whole sign-off; changed paths at SS
+       and FF
+     - see the release figures

@@ -10,12 +10,12 @@ The tables under ``doc/integration/`` are written by
 ``scripts/integration_tables.py`` from the final DEF, from ``make skew``'s
 clock tables and from the report of the whole sign-off of the same layout.
 The generator refuses a clock table or a report made from another DEF. The
-tables now are of the ECO layout ``eco_queue_hold`` of release 1.1 (layout
-``margin_x_hold`` of 1.0 with the ECO of ``eco/tme_eco.patch``), and any
-figure in the text names its layout. The ECO changed no pin, supply
-landing, reserved track, clock sink or scan chain, so the LEF is the one of
-1.0 and the tables of pins, tracks, supplies and scan are unchanged apart
-from their layout's name.
+tables now are of layout ``eco12b_closed`` of release 1.2 (the 1.1 layout
+``eco_queue_hold`` with the two ECO steps of 1.2), and any figure in the
+text names its layout. The ECOs changed no pin, supply landing or reserved
+track, so the LEF is the one of 1.0. Release 1.2 added 22 scan flops to the
+core chains, and 75 flops take their clock through short buffer chains
+after their leaf clock buffer.
 
 Outline and pins
 ----------------
@@ -170,8 +170,8 @@ out from the mean register arrival, with the same uncertainty and derates
 as ``func``. ``scan_en`` is a constant in both modes, so its own transitions
 are not timed and no capture mode is signed off. The tester changes it only
 while both clocks are stopped. The resets may stay asserted during shift,
-because the scan multiplexers override them. ``make eco_netsim`` shifted all 24
-chains of layout ``eco_queue_hold`` at 10 ns this way. In ``func``,
+because the scan multiplexers override them. ``make eco_1_2_netsim`` shifted all
+24 chains of layout ``eco12b_closed`` at 10 ns this way. In ``func``,
 ``scan_en`` must be 0.
 
 Port budgets
@@ -468,9 +468,9 @@ Refreshing the tables
 After a new layout and its whole sign-off (``make signoff``, which also
 runs ``make eco_skew``), one command writes every table again::
 
-    python3 scripts/integration_tables.py build/eco/final.def \
-        --clock-table build/eco/reports/clock_tree.rst \
-        --signoff-report build/signoff/tme-eco/report.json \
+    python3 scripts/integration_tables.py build/eco_1_2b/final.def \
+        --clock-table build/eco_1_2b/reports/clock_tree.rst \
+        --signoff-report build/signoff/tme-eco-1-2/report.json \
         --run NAME -o doc/integration
 
 ``NAME`` is the layout's run in ``runs/runs.csv``. The figures in the text

@@ -1,6 +1,161 @@
 Release notes
 =============
 
+Release 1.2 of ``tme``
+----------------------
+
+Release 1.2 mends the suspected fault that release 1.1 listed, and a
+second fault of the same counter that the pipeline model found while the
+first fix was checked. Both are laid as ECOs into the signed-off database
+of 1.1.
+
+* A receive R2 whose bucket had a receive R1 waiting in the overflow queue
+  joined it at once and was counted in ``POSTS_QUEUED``, while a first
+  packet of R1's key and a header that frees a way, both accepted before
+  R2, were still held in the header lane. In acceptance order R1 pulls the
+  packet, the header frees a way, and R2 finds nothing waiting and is
+  inserted without being counted (REQ-RG-06, REQ-MT-06). 41 of 64 directed
+  cases fail on the 1.1 design, all with ``POSTS_QUEUED`` too high, and all
+  64 pass on 1.2 (``runs/2026-12-21_join_trace.rst``, review row R-04).
+* With the first fix alone, a receive R2 that found a stored first packet of
+  its key while R1 waited was not counted when R1's queue lookup took a way
+  freed by a header accepted after R2, although in acceptance order R2
+  joined R1 (review row R-05, TC-OV-16: ``POSTS_QUEUED`` 102, expected 103).
+
+Changes
+~~~~~~~
+
+* A new receive stays in the post skid buffer (``u_post_in.skid_hold_q``)
+  while a receive of its bucket waits or is being appended, or a new
+  receive of its bucket is ahead in the post lane, until every older header
+  of its bucket has decided. A fresh entry is held one cycle when the queue
+  is busy and the lane may still change its bucket's fullness. Queue
+  rechecks take the lane first, so the hold cannot lock the queue (review
+  row ER-06).
+* Each new receive carries the ways of its bucket that headers accepted
+  after it stored and freed (``skid_stored_q``, ``p1_stored_q`` to
+  ``p3_stored_q``, with the existing freed masks), and a late flag
+  (``skid_late_q``, ``p1_late_q`` to ``p4_late_q``). The flag is set when a
+  waiting receive pulls such a header, or is inserted while every free way
+  of the bucket was freed by such a header (from a registered insert event,
+  ``u_match.insert_probe_q`` and ``insert_free_q``, one cycle later). A
+  receive with the flag is counted when it is inserted or pulls at once.
+* REQ-PI-01, REQ-RG-06 and REQ-MT-09 and the microarchitecture's "Fullness
+  in acceptance order" say so.
+* The sources of 1.0 and the 1.1 patch are unchanged. make still rebuilds
+  the 1.0 database (sha256 82893730dc8e) and the 1.1 database
+  (c7d5c7d8b007) byte for byte, then lays the first 1.2 step and checks its
+  final DEF (8ca9a73640a7) before the second. The fixes and the new tests
+  TC-MT-14 to TC-MT-21, TC-OV-11 to TC-OV-16 are the patches
+  ``eco/tme_eco_1_2.patch`` and ``eco/tme_eco_1_2b.patch``, applied after
+  ``eco/tme_eco.patch`` to a copy in ``build/eco_1_2b/src``.
+* 22 registers are added, each a scan flop stitched into a core chain
+  beside a neighbour on its leaf clock net. The 23 core chains stay within
+  one flop of each other (814 or 815 flops).
+* 75 flops of the two steps, new and kept, take their clock through short
+  chains of ``BUFx2`` cells (useful skew), and their short paths carry
+  delay cells (``runs/2026-12-21_eco_1_2_flow.rst``).
+* The sign-off configuration of the shipped design is
+  ``signoff/tme_eco_1_2.toml`` (``tme-eco-1-2``), with the locked limits,
+  the patched copy as its design, a ``[frozen]`` table from the 1.1 routed
+  database and targets of its own. ``make signoff`` runs it. ``make
+  signoff_1_1`` runs the 1.1 configuration on the 1.1 layout.
+* The Liberty models in ``views/`` are written again from the 1.2 database.
+  The LEF abstract is unchanged.
+
+Figures
+~~~~~~~
+
+Release 1.1 from the whole sign-off ``eco_signoff`` (layout
+``eco_queue_hold``), release 1.2 from the whole sign-off
+``eco12b_signoff_2`` (layout ``eco12b_closed``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Setup, worst (func, SS)
+     - +23.6 ps
+     - +16.7 ps
+   * - Hold, worst (FF)
+     - +15.1 ps
+     - +13.7 ps
+   * - Setup, shift (SS)
+     - +709 ps
+     - +709 ps
+   * - Static IR drop, worse rail
+     - 1.23%
+     - 1.23%
+   * - Power on the workload (TT)
+     - 83.30 mW
+     - 83.78 mW
+   * - Placed cells
+     - 72,016
+     - 73,865
+   * - Registers
+     - 19,276
+     - 19,298
+   * - Die
+     - 32,001.6 um2
+     - 32,001.6 um2
+   * - Wire length
+     - 651,260 um
+     - 684,680 um
+   * - Throughput on the workload
+     - 230.42 Gb/s, 1.000 headers a cycle
+     - 230.42 Gb/s, 1.000 headers a cycle
+   * - Coverage, lines and branches
+     - 99.5%, 99.7%
+     - 99.6%, 99.7%
+   * - Mutants, all and control
+     - 100%, 100%
+     - 100%, 100%
+   * - Planted faults
+     - 19 of 19
+     - 18 of 19 in the whole run, 19 of 19 after the fault was mended
+       (see the README)
+
+Known weaknesses of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The weaknesses of 1.0 and 1.1 below still hold, apart from the
+``POSTS_QUEUED`` case of a receive that joins waiting receives, which 1.2
+mends, and the freeing header in the header skid buffer, which TC-MT-20
+now puts there. These come with 1.2:
+
+* A waiting receive can also leave as a new receive's join or by a later
+  header's meet in P4. Neither sets the late flag. No test builds such a
+  case and the pipeline model passes with the flag as it stands, so the
+  count there is not shown right at the design's size.
+* The model's ``LATE_WAY`` is exact for one posted way. With three ways the
+  RTL sets the flag only when every free way was freed later; TC-OV-16's
+  earlier cases check the other side.
+* The reference model of the bench was changed for the join cases: a store
+  is a race only when the bucket is full without its recently freed ways,
+  and a PULL matches in order before a floating one of the same message.
+  Both follow the specification's text, but the new race rule, the PULL part
+  of the reach rule and the ``REACHED`` counts of the join tests were not
+  seen to fail on a bad input.
+* A fresh skid entry is held one cycle while the queue is busy and the
+  lane may still change its bucket's fullness, which lowers the post rate
+  in that case. The workload's rate is unchanged.
+* 75 flops take their clock later through ``BUFx2`` chains, so the clock
+  tree is no longer balanced for them, and their short paths rest on delay
+  cells. The flow's kept hold floor of 15 ps passes ``skid_hold_q[1]`` at
+  15.2 ps in our own timing; sign-off's worst hold is +13.7 ps at FF.
+* Four flops of the second step sit in chains whose nearest flop is up to
+  154 um away, so their scan links are long and buffered.
+* The ECO route reroutes about 3,700 nets. The region around ``u_post_in``
+  and the P1 stage is close to full, and a further ECO there will move
+  paths as these did.
+* The ``[frozen]`` targets of ``tme-eco-1-2`` were set from a spot run of
+  this layout, not from a plan.
+* ``make eco_cases`` has no case for the stages of the second step, and the
+  slot matching, the clock delay, the branch padding and the routed skew
+  were not seen to fail on a bad input.
+
 Release 1.1 of ``tme``
 ----------------------
 

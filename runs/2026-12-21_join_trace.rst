@@ -231,6 +231,19 @@ both designs, the 1.1 design fails the same 41 cases, and the fix passes all
 64, including the nine TC-MT-18 cases with S after R2 (``POSTS_QUEUED`` 2,
 expected 2) and TC-OV-15 with four receives.
 
+Released patches
+----------------
+
+The released RTL is the second fix with the skid-buffer hold extended to
+new receives ahead in the post lane, a one-cycle hold of a fresh entry
+while the lane can still change its bucket's fullness, the late flag by a
+waiting receive's insert (review row R-05, ``eco/tme_eco_1_2b.patch``), and
+TC-MT-21. On ``make eco_1_2_trace`` with both released patches
+(``runs/2026-12-21_join_trace_release.log``) every case is reached on both
+designs, the 1.1 design fails the same 41 cases, and 1.2 passes all 64.
+``make regress`` passes 60 of 60 and ``make ways`` passes at 4 and 6 ways
+on the released RTL.
+
 Bench runs
 ----------
 

@@ -36,3 +36,21 @@ eco_first,c0c4e00@1e0eed2+eco,signoff,,,,0,0,,first ECO layout (137 cells): whol
 eco_queue_hold,f51f740@1e0eed2+eco,gds,15.4,0.0,17.1,0,0,12460.0,ECO on the 1.0 database: 152 cells added 12 swept 0 moved 404 nets touched; cones checked against the layout's own netlist; own extraction setup +15.4 ps hold +17.1 ps; 72016 cells
 eco_signoff,cb7c361@1e0eed2+eco,signoff,23.6,0.0,15.1,0,0,12460.1,whole sign-off of tme-eco (make record from 15:42): SIGNOFF PASS with 31 checks; frozen 152 added 12 removed 0 moved 434 nets; IR VDD 1.07% VSS 1.23%; 83.30 mW; changed paths setup +28.8 hold +28.3 ps; own checks pass
 release_run_1_1,dc0e1ad@1e0eed2+eco,signoff,23.6,0.0,15.1,0,0,12460.1,make release on a clean clone of dc0e1ad with build/ empty: SIGNOFF PASS tme-eco with 32 checks (rebuilt record included); ECO final DEF byte-identical to eco_signoff; 78 min 7 s; CI 686.7 s beside it
+eco12_gated,48fa9e7@9587f94+eco_1_2,3_cones,,,,,,,second ECO on the 1.1 database with the RTL patch of 18 registers: cones stopped on u_match.p4_late_q behind a clock gate; synthesis now leaves new registers ungated
+eco12_chains,48fa9e7@9587f94+eco_1_2,4_stitch,,,,,,,stitch stopped: no flop of a shortest core chain within 60 um of u_match.p1_stored_q[1] (greedy nearest first reached 98.4 um); slots matched for the shortest longest link (79.3 um)
+eco12_routed,48fa9e7@9587f94+eco_1_2,9_route,-138.0,,,,0,,routed: skid_hold_q[0] cone began 310 ps after the clock behind a kept INVx1 (14 loads) and a kept HB1xp67
+eco12_own_repeaters,48fa9e7@9587f94+eco_1_2,9_route,-84.6,,,,0,,own copies of kept inverters and buffers; skid_hold_q[0] and [1] still 85 and 82 ps short
+eco12_taps,48fa9e7@9587f94+eco_1_2,9_route,-59.3,,1.9,,0,,every shared old signal through one new buffer: worse setup and FF hold; taken out
+eco12_clock_delay,48fa9e7@9587f94+eco_1_2,9_route,-45.7,,,,0,,five new flops clocked 60 to 140 ps later; repair's hold cell at skid_hold_q[1]/D
+eco12_branch_hold,48fa9e7@9587f94+eco_1_2,10_eco,-37.4,,,,0,,kept flops delayed too and short paths padded off the longest one; the repair still padded D pins
+eco12_slack_pin,48fa9e7@9587f94+eco_1_2,9_route,-19.4,,,,0,,pads at the pin with the most setup slack at both corners
+eco12_closed,48fa9e7@9587f94+eco_1_2,gds,7.3,0.0,16.9,0,0,,first step of 1.2 closed: 13 flops clocked later, kept hold floor 15 ps; final DEF 8ca9a73640a7; 1096 cone cells 18 flops 87 swept
+eco12_spot_signoff,bb4e53b@9587f94+eco_1_2,signoff,,,,0,0,,whole sign-off of eco12_closed: 29 passed; frozen failed on a stitch-stage cell the fix stage sized (hold17251) and goals on nets_rerouted 3111 (at most 2000)
+eco12_insert_comb,f99dce3@9587f94+eco_1_2,10_eco,-81.2,,,,0,,late flag by insert from the P4 decision in the same cycle: p1_late_q 81 ps short; event registered in the RTL after this
+eco12_insert_both,2f0dd79@9587f94+eco_1_2,10_eco,-115.4,,,,0,,both patches in one ECO (1211 cone cells 22 flops); useful skew from placement timing closed the new cones in some runs but the reroute moved misses to kept paths (best after the fix stage -24.1)
+eco12b_step,0fb3235@9587f94+eco_1_2b,10_eco,-78.6,,16.3,,0,,late flag by insert as a step on eco12_closed: 175 cells 4 flops (links up to 154 um); the reroute took 1.2 cone paths to -91.3 ps; 11 ends left after the fix stage
+eco12b_skew,93065f2@9587f94+eco_1_2b,gds,0.6,0.0,16.7,0,0,,second step closed: 11 flops clocked later from routed timing (19 buffers) and 11 delay cells on their short paths as fix-list lines; final DEF ba0073fd53f6
+eco12b_signoff,5731da2@9587f94+eco_1_2b,signoff,,,,0,0,,whole sign-off of eco12b_skew stopped after goals: 28 checks passed; clocks failed on clock slew 109.66 ps at u_match.insert_free_q[1]/CLK (at most 60 at TT; 6 pins): the step's flops hung on their scan neighbours' leaf nets up to 154 um away
+eco12b_nearest,5731da2+@9587f94+eco_1_2b,10_eco,-13.1,,,0,0,,new flops of the step take the nearest kept flop's leaf clock; after the fix stage lane_new_q[3] -13.1 and p4_valid_q -0.2 (its own paths have no time to give)
+eco12b_margin,5731da2+@9587f94+eco_1_2b,10_eco,-0.1,,15.1,0,0,,routed skew takes every flop under 30 ps; p4_valid_q's driver at its strongest drive still -0.1 after the fix stage
+eco12b_closed,279d005@9587f94+eco_1_2b,gds,6.5,0.0,15.2,0,0,,release 1.2 layout: last three cells into p4_valid_q at their strongest drive; 62 flops clocked later; sign-off frozen 1936 added 87 removed 4 resized 3 moved 3706 nets

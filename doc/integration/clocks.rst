@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/eco/final.def (sha256 c7d5c7d8b007), layout eco_queue_hold; build/eco/reports/clock_tree.rst and build/signoff/tme-eco/report.json
+.. Written by scripts/integration_tables.py from build/eco_1_2b/final.def (sha256 a28423aedcd7), layout eco12b_closed; build/eco_1_2b/reports/clock_tree.rst and build/signoff/tme-eco-1-2/report.json
 
-.. list-table:: Insertion delay by sink group, layout ``eco_queue_hold``
+.. list-table:: Insertion delay by sink group, layout ``eco12b_closed``
    :header-rows: 1
 
    * - Clock
@@ -12,46 +12,46 @@
      - Spread (ps)
    * - ``core_clk``
      - registers
-     - 18,719
+     - 18,741
      - func, shift
      - slow
-     - 254.8 to 292.2
-     - 37.4
+     - 255.3 to 624.9
+     - 369.6
    * - ``core_clk``
      - registers
-     - 18,719
+     - 18,741
      - func, shift
      - fast
-     - 121.4 to 147.1
-     - 25.7
+     - 122.1 to 287.4
+     - 165.3
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - slow
-     - 144.7 to 208.4
-     - 63.7
+     - 145.3 to 214.8
+     - 69.5
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - fast
-     - 73.7 to 105.7
-     - 32.0
+     - 74.4 to 107.5
+     - 33.1
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 270.0 to 288.4
-     - 18.4
+     - 272.0 to 288.9
+     - 16.9
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 135.8 to 147.5
-     - 11.7
+     - 137.0 to 147.7
+     - 10.7
    * - ``fab_clk``
      - registers
      - 557
@@ -81,7 +81,7 @@
      - 25.5 to 25.5
      - 0.0
 
-.. list-table:: Skew between launch and capture, layout ``eco_queue_hold``
+.. list-table:: Skew between launch and capture, layout ``eco12b_closed``
    :header-rows: 1
 
    * - Clock
@@ -93,15 +93,15 @@
    * - ``core_clk``
      - func, shift
      - slow
-     - 212.0 to 292.2
-     - 181.5
-     - 96.4
+     - 213.1 to 624.9
+     - 514.8
+     - -405.8
    * - ``core_clk``
      - func, shift
      - fast
-     - 121.4 to 173.7
-     - 124.0
-     - 55.4
+     - 122.1 to 330.9
+     - 280.6
+     - 199.0
    * - ``fab_clk``
      - func, shift
      - slow
@@ -115,7 +115,7 @@
      - 151.4
      - 58.4
 
-.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``eco_queue_hold``
+.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``eco12b_closed``
    :header-rows: 1
 
    * - Clock
@@ -127,25 +127,25 @@
    * - ``core_clk``
      - func, shift
      - SS
-     - 243.9
-     - 16.5
+     - 245.5
+     - 26.4
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - TT
-     - 179.1
-     - 14.3
+     - 180.2
+     - 18.3
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - FF
-     - 143.2
-     - 13.5
+     - 144.0
+     - 13.9
      - 55.6 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - SS
-     - 169.5
+     - 169.6
      - 5.7
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/eco/final.def (sha256 c7d5c7d8b007), layout eco_queue_hold
+.. Written by scripts/integration_tables.py from build/eco_1_2b/final.def (sha256 a28423aedcd7), layout eco12b_closed
 
-.. list-table:: Outline of layout ``eco_queue_hold``
+.. list-table:: Outline of layout ``eco12b_closed``
    :header-rows: 1
    :widths: 30 70
 
@@ -21,4 +21,4 @@
    * - Macros
      - 5 ``fakeram_256x128``, 6 ``fakeregfile_128x64``
    * - Standard cells by threshold
-     - 72,016 cells without fill and taps: RVT 95.5%, LVT 4.5%, SLVT 0.0%
+     - 73,865 cells without fill and taps: RVT 95.1%, LVT 4.9%, SLVT 0.0%

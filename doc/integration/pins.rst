@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/eco/final.def (sha256 c7d5c7d8b007), layout eco_queue_hold
+.. Written by scripts/integration_tables.py from build/eco_1_2b/final.def (sha256 a28423aedcd7), layout eco12b_closed
 
-.. list-table:: Pins on the west edge of layout ``eco_queue_hold``, by y from the origin
+.. list-table:: Pins on the west edge of layout ``eco12b_closed``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -77,7 +77,7 @@
      -
      -
 
-.. list-table:: Pins on the north edge of layout ``eco_queue_hold``, by x from the origin
+.. list-table:: Pins on the north edge of layout ``eco12b_closed``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -106,7 +106,7 @@
      -
      -
 
-.. list-table:: Pins on the east edge of layout ``eco_queue_hold``, by y from the origin
+.. list-table:: Pins on the east edge of layout ``eco12b_closed``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -171,7 +171,7 @@
      -
      -
 
-.. list-table:: Pins on the south edge of layout ``eco_queue_hold``, by x from the origin
+.. list-table:: Pins on the south edge of layout ``eco12b_closed``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 

@@ -1,23 +1,23 @@
-.. Written by scripts/integration_tables.py from build/eco/final.def (sha256 c7d5c7d8b007), layout eco_queue_hold; build/signoff/tme-eco/report.json
+.. Written by scripts/integration_tables.py from build/eco_1_2b/final.def (sha256 a28423aedcd7), layout eco12b_closed; build/signoff/tme-eco-1-2/report.json
 
-.. list-table:: Power of layout ``eco_queue_hold`` on test=workload, mode func, corner TT
+.. list-table:: Power of layout ``eco12b_closed`` on test=workload, mode func, corner TT
    :header-rows: 1
    :widths: 25 75
 
    * - Group
      - Power (mW)
    * - all
-     - 83.30
+     - 83.78
    * - clock network
-     - 8.70
+     - 8.93
    * - registers
-     - 11.72
+     - 11.76
    * - logic
-     - 4.07
+     - 4.28
    * - macros
      - 58.81, of which 16.0 assumed: 5 x 2 mW (``fakeram_256x128``), 6 x 1 mW (``fakeregfile_128x64``)
 
-.. list-table:: Static IR drop of layout ``eco_queue_hold``, ideal supplies at the landings
+.. list-table:: Static IR drop of layout ``eco12b_closed``, ideal supplies at the landings
    :header-rows: 1
 
    * - Rail

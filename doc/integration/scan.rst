@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/eco/final.def (sha256 c7d5c7d8b007), layout eco_queue_hold
+.. Written by scripts/integration_tables.py from build/eco_1_2b/final.def (sha256 a28423aedcd7), layout eco12b_closed
 
-.. list-table:: Scan chains of layout ``eco_queue_hold``
+.. list-table:: Scan chains of layout ``eco12b_closed``
    :header-rows: 1
 
    * - Clock
@@ -8,11 +8,11 @@
      - Flops per chain
      - scan_out against scan_in
    * - ``core_clk``
-     - 0, 7, 15
-     - 813
+     - 0 to 18
+     - 815
      - inverted
    * - ``core_clk``
-     - 1 to 6, 8 to 14, 16 to 22
+     - 19 to 22
      - 814
      - true
    * - ``fab_clk``
@@ -21,5 +21,5 @@
      - inverted
    * - all
      - 24 chains
-     - 19,276 of 19,276 scan flops
+     - 19,298 of 19,298 scan flops
      -

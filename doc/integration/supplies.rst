@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/eco/final.def (sha256 c7d5c7d8b007), layout eco_queue_hold
+.. Written by scripts/integration_tables.py from build/eco_1_2b/final.def (sha256 a28423aedcd7), layout eco12b_closed
 
-.. list-table:: Supply straps and M7 landings of layout ``eco_queue_hold``
+.. list-table:: Supply straps and M7 landings of layout ``eco12b_closed``
    :header-rows: 1
 
    * - Net
