@@ -808,7 +808,9 @@ run that covers it.
        beside the ``[frozen]`` exceptions.
      - 1.1 DEF hash in every 1.2 build; ``make eco_cases``; ``make
        eco_1_2_netsim``; ``make eco_1_2_scan_chains``
-     - see the release figures
+     - pass: 1.0 and 1.1 DEFs byte for byte in every build; 17 of 17
+       cases; 24 of 24 chains shift and the chains traced from the final
+       DEF equal the stitch stage's (``eco12b_signoff_2``)
    * - ER-10
      - The 1.1 database has no synthesised netlist of its own. With either
        synthesis as the old netlist the stage would rebuild 1.1's 152 cells
@@ -820,4 +822,6 @@ run that covers it.
        resized kept cell would be a named ``[frozen]`` exception.
      - ``frozen`` and ``goals`` in the whole sign-off; changed paths at SS
        and FF
-     - see the release figures
+     - pass: ``frozen`` 6 of 6 and ``goals`` 10 of 10 (1,936 added, 87
+       removed, 3 moved and 4 resized, the moved ones named); changed paths
+       +40.1 ps at SS and +19.3 ps at FF (``eco12b_signoff_2``)
