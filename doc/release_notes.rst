@@ -22,6 +22,11 @@ of 1.1.
   freed by a header accepted after R2, although in acceptance order R2
   joined R1 (review row R-05, TC-OV-16: ``POSTS_QUEUED`` 102, expected 103).
 
+The release commit is e614a87 (tag ``v1.2``). ``make release`` on a clean
+clone of it gave SIGNOFF PASS ``tme-eco-1-2`` with 32 checks, the committed
+views and the recorded figures among them, in 43 minutes
+(``runs/2026-12-21_release_1_2.rst``).
+
 Changes
 ~~~~~~~
 
@@ -114,8 +119,7 @@ Release 1.1 from the whole sign-off ``eco_signoff`` (layout
      - 100%, 100%
    * - Planted faults
      - 19 of 19
-     - 18 of 19 in the whole run, 19 of 19 after the fault was mended
-       (see the README)
+     - 19 of 19 (release run)
 
 Known weaknesses of 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,4 +53,6 @@ eco12b_skew,93065f2@9587f94+eco_1_2b,gds,0.6,0.0,16.7,0,0,,second step closed: 1
 eco12b_signoff,5731da2@9587f94+eco_1_2b,signoff,,,,0,0,,whole sign-off of eco12b_skew stopped after goals: 28 checks passed; clocks failed on clock slew 109.66 ps at u_match.insert_free_q[1]/CLK (at most 60 at TT; 6 pins): the step's flops hung on their scan neighbours' leaf nets up to 154 um away
 eco12b_nearest,5731da2+@9587f94+eco_1_2b,10_eco,-13.1,,,0,0,,new flops of the step take the nearest kept flop's leaf clock; after the fix stage lane_new_q[3] -13.1 and p4_valid_q -0.2 (its own paths have no time to give)
 eco12b_margin,5731da2+@9587f94+eco_1_2b,10_eco,-0.1,,15.1,0,0,,routed skew takes every flop under 30 ps; p4_valid_q's driver at its strongest drive still -0.1 after the fix stage
-eco12b_closed,279d005@9587f94+eco_1_2b,gds,6.5,0.0,15.2,0,0,,release 1.2 layout: last three cells into p4_valid_q at their strongest drive; 62 flops clocked later; sign-off frozen 1936 added 87 removed 4 resized 3 moved 3706 nets
+eco12b_closed,279d005@9587f94+eco_1_2b,gds,6.5,0.0,15.2,0,0,,release 1.2 layout (final DEF a28423aedcd7): last three cells into p4_valid_q at their strongest drive; 62 flops clocked later; sign-off frozen 1936 added 87 removed 4 resized 3 moved 3706 nets
+eco12b_signoff_2,279d005@9587f94+eco_1_2b,signoff,16.7,0.0,13.7,0,0,12625.4,whole sign-off of eco12b_closed (make record from 00:39): 30 passed; faults failed on the planted move of eco_cone_0 which 1.2 moves on purpose; the fault now moves a kept 1.1 cell and signoff --only faults passed 19 of 19; IR 1.23%; 83.78 mW
+release_run_1_2,e614a87@9587f94+eco_1_2b,signoff,16.7,0.0,13.7,0,0,12625.4,make release on a clean clone of e614a87 with build/ empty: SIGNOFF PASS tme-eco-1-2 with 32 checks (rebuilt record faults included); final DEF byte-identical to eco12b_signoff_2 (a28423aedcd7); 42 min 53 s; CI 471 s beside it
