@@ -28,7 +28,7 @@ export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_base signoff_timing early picture placed_checks checks cases skew instances scan_links view_files view_checks views views_update record release clean FORCE
+.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances scan_links view_files view_checks views views_update record release clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -268,11 +268,13 @@ views_update: views
 signoff_timing: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/tme.toml --only slack,electrical --out build/flow/signoff_timing
 
-# The whole sign-off of the release 1.0 database, then the own checks; IR is fed at the landings of this layout,
-# and the views are built first, so that the rebuilt check compares them with the committed ones. The netlist
-# simulations' netlist is written before the run, because the fault runs edit a copy of it
+# The whole sign-off of the layout of rtl/, then the own checks. IR is fed at the landings of this layout, and
+# the views are built first, so that the rebuilt check compares them with the committed ones. The netlist
+# simulations' netlist is written before the run, because the fault runs edit a copy of it. The record check
+# compares the figures with runs/signoff.csv: make record renews that file instead, and make release judges
+# the release bars too
 SIGNOFF_FLAGS ?=
-signoff_base: $(FINAL_GDS)
+signoff: $(FINAL_GDS)
 	python3 flow/power_sources.py $(FINAL_DEF) --toml signoff/tme.toml
 	$(MAKE) netsim-netlist
 	$(MAKE) view_files
@@ -281,41 +283,8 @@ signoff_base: $(FINAL_GDS)
 	$(MAKE) checks || status=1; \
 	$(MAKE) view_checks || status=1; \
 	$(MAKE) skew || status=1; \
+	$(MAKE) scan_links || status=1; \
 	$(MAKE) netsim || status=1; \
-	exit $$status
-
-# The whole sign-off of the design as shipped: the 1.0 database rebuilt and checked against its hash, the 1.1 ECO
-# laid into it and checked against its hash, the 1.2 ECO laid into that, then the 1.2 configuration and the own
-# checks on the 1.2 layout. The frozen exceptions and the IR sources are written from this layout first. Its
-# record check compares the figures with runs/signoff.csv: make record renews that file instead, and make
-# release judges the release bars too
-signoff: eco_1_2b_layout
-	$(MAKE) eco_1_2_frozen_except
-	$(MAKE) eco_1_2_power_sources
-	$(MAKE) eco_1_2_netsim_netlist
-	$(MAKE) eco_1_2_view_files
-	@status=0; \
-	$(SIGNOFF) run signoff/tme_eco_1_2.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco_1_2_final_checks || status=1; \
-	$(MAKE) eco_1_2_view_checks || status=1; \
-	$(MAKE) eco_1_2_skew || status=1; \
-	$(MAKE) eco_1_2_scan_links || status=1; \
-	$(MAKE) eco_1_2_netsim || status=1; \
-	exit $$status
-
-# The whole sign-off of release 1.1 as shipped, on the 1.1 ECO layout with its own configuration
-signoff_1_1: eco_layout
-	python3 eco/frozen_except.py $(ECO)/reports/3_cones.txt --toml signoff/tme_eco.toml
-	$(MAKE) eco_power_sources
-	$(MAKE) eco_netsim_netlist
-	$(MAKE) eco_view_files
-	@status=0; \
-	$(SIGNOFF) run signoff/tme_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco_final_checks || status=1; \
-	$(MAKE) eco_view_checks || status=1; \
-	$(MAKE) eco_skew || status=1; \
-	$(MAKE) eco_scan_links || status=1; \
-	$(MAKE) eco_netsim || status=1; \
 	exit $$status
 
 record:
@@ -342,5 +311,3 @@ include model/model.mk
 -include tools/ways.mk
 -include tools/regress.mk
 -include tools/eco.mk
--include tools/eco_trace.mk
--include tools/eco_checks.mk

@@ -106,6 +106,18 @@ module tme
   logic [1:0][BUCKET_BITS-1:0] post_skid_bucket;
   logic [1:0][SEQ_BITS-1:0]    post_skid_hseq;
   logic [1:0][PT_WAYS-1:0]     post_skid_freed;
+  logic [1:0]                  post_skid_older;
+  logic                        post_lane_busy;
+  logic                        post_lane_hazard;
+  logic [1:0]                  post_skid_ahead;
+  logic [1:0][UX_WAYS-1:0]     post_skid_stored;
+  logic [UX_WAYS-1:0]          post_p0_stored;
+  logic                        post_p0_late;
+  logic                        post_probe_pull;
+  logic                        post_probe_pull_way;
+  logic                        post_probe_insert;
+  logic [BUCKET_BITS-1:0]      post_probe_insert_bucket;
+  logic [PT_WAYS-1:0]          post_probe_insert_free;
   logic [PT_WAYS-1:0]          post_p0_freed;
   logic [BUCKET_BITS-1:0] post_query_bucket;
   logic                   post_query_probe;
@@ -235,6 +247,18 @@ module tme
     .post_skid_bucket  (post_skid_bucket),
     .post_skid_hseq    (post_skid_hseq),
     .post_skid_freed   (post_skid_freed),
+    .post_skid_older   (post_skid_older),
+    .post_lane_busy    (post_lane_busy),
+    .post_lane_hazard  (post_lane_hazard),
+    .post_skid_ahead   (post_skid_ahead),
+    .post_skid_stored  (post_skid_stored),
+    .post_p0_stored    (post_p0_stored),
+    .post_p0_late      (post_p0_late),
+    .post_probe_pull   (post_probe_pull),
+    .post_probe_pull_way (post_probe_pull_way),
+    .post_probe_insert (post_probe_insert),
+    .post_probe_insert_bucket (post_probe_insert_bucket),
+    .post_probe_insert_free (post_probe_insert_free),
     .post_p0_freed     (post_p0_freed),
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),
@@ -269,6 +293,18 @@ module tme
     .post_skid_bucket  (post_skid_bucket),
     .post_skid_hseq    (post_skid_hseq),
     .post_skid_freed   (post_skid_freed),
+    .post_skid_older   (post_skid_older),
+    .post_lane_busy    (post_lane_busy),
+    .post_lane_hazard  (post_lane_hazard),
+    .post_skid_ahead   (post_skid_ahead),
+    .post_skid_stored  (post_skid_stored),
+    .post_p0_stored    (post_p0_stored),
+    .post_p0_late      (post_p0_late),
+    .post_probe_pull   (post_probe_pull),
+    .post_probe_pull_way (post_probe_pull_way),
+    .post_probe_insert (post_probe_insert),
+    .post_probe_insert_bucket (post_probe_insert_bucket),
+    .post_probe_insert_free (post_probe_insert_free),
     .post_p0_freed     (post_p0_freed),
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),

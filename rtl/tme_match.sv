@@ -24,6 +24,18 @@ module tme_match
   input  logic [1:0][BUCKET_BITS-1:0] post_skid_bucket,
   input  logic [1:0][SEQ_BITS-1:0]    post_skid_hseq,
   output logic [1:0][PT_WAYS-1:0]     post_skid_freed,
+  output logic [1:0]             post_skid_older,
+  output logic                   post_lane_busy,
+  output logic                   post_lane_hazard,
+  output logic [1:0]             post_skid_ahead,
+  output logic [1:0][UX_WAYS-1:0] post_skid_stored,
+  input  logic [UX_WAYS-1:0]     post_p0_stored,
+  input  logic                   post_p0_late,
+  output logic                   post_probe_pull,
+  output logic                   post_probe_pull_way,
+  output logic                   post_probe_insert,
+  output logic [BUCKET_BITS-1:0] post_probe_insert_bucket,
+  output logic [PT_WAYS-1:0]     post_probe_insert_free,
   input  logic [PT_WAYS-1:0]          post_p0_freed,
   output logic [BUCKET_BITS-1:0] post_query_bucket,
   output logic                   post_query_probe,
@@ -741,9 +753,10 @@ module tme_match
   end
 
   // a new receive whose bucket has receives waiting joins them, even on a hit
+  logic queue_hold;
   assign p4_join   = p4_valid_q & ~p4_op_q.probe & post_query_waiting & ~p4_taken;
   assign pull_go   = p4_pull & ~pull_again_valid_q & pull_ready;
-  assign p4_append = p4_join | (p4_valid_q & ~p4_hit_q & ~p4_convert & ~p4_taken & p4_queue);
+  assign p4_append = p4_join | (p4_valid_q & ~p4_hit_q & ~p4_convert & ~p4_taken & p4_queue & ~queue_hold);
   assign p4_resolve = p4_taken | p4_append | insert_go | pull_go;
 
   always_ff @(posedge clk) begin
@@ -829,6 +842,46 @@ module tme_match
     end else begin
       pull_hold_q <= older_header(p4_op_q, hdr_c0_valid, hdr_c0_seq, hdr_c1_valid, hdr_c1_op,
                                   c2_valid_q, c2_op_q, c3_valid_q, c3_op_q);
+    end
+  end
+
+  // A new receive of a full bucket goes to the queue only once every older
+  // header of its bucket has passed C3, because such a header may still free
+  // a way, and in acceptance order the receive then finds room.
+  assign queue_hold = pull_hold_q & ~p4_op_q.probe;
+
+  assign post_lane_busy = hdr_c0_valid | hdr_c1_valid | c2_valid_q | c3_valid_q;
+
+  // a new receive ahead, from the skid buffer to P4, with a header of its bucket before C4
+  function automatic logic bucket_header(input logic [BUCKET_BITS-1:0] bucket);
+    return hdr_c0_valid
+         | (hdr_c1_valid & (hdr_c1_op.bucket == bucket))
+         | (c2_valid_q & (c2_op_q.bucket == bucket))
+         | (c3_valid_q & (c3_op_q.bucket == bucket));
+  endfunction
+
+  assign post_lane_hazard = (post_skid_valid[0] & bucket_header(post_skid_bucket[0]))
+                          | (post_skid_valid[1] & bucket_header(post_skid_bucket[1]))
+                          | (p1_valid_q & ~p1_op_q.probe & bucket_header(p1_op_q.bucket))
+                          | (p2_valid_q & ~p2_op_q.probe & bucket_header(p2_op_q.bucket))
+                          | (p3_valid_q & ~p3_op_q.probe & bucket_header(p3_op_q.bucket))
+                          | (p4_valid_q & ~p4_op_q.probe & bucket_header(p4_op_q.bucket));
+
+  // Older headers of each skid entry's bucket, and new receives of that
+  // bucket ahead in the post lane, which may yet wait, for the skid buffer's
+  // hold of a receive that would join waiting receives.
+  always_comb begin
+    post_op_t skid_op;
+    for (int i = 0; i < 2; i++) begin
+      post_skid_ahead[i] = (p1_valid_q & ~p1_op_q.probe & (p1_op_q.bucket == post_skid_bucket[i]))
+                         | (p2_valid_q & ~p2_op_q.probe & (p2_op_q.bucket == post_skid_bucket[i]))
+                         | (p3_valid_q & ~p3_op_q.probe & (p3_op_q.bucket == post_skid_bucket[i]))
+                         | (p4_valid_q & ~p4_op_q.probe & (p4_op_q.bucket == post_skid_bucket[i]));
+      skid_op            = '0;
+      skid_op.bucket     = post_skid_bucket[i];
+      skid_op.hseq       = post_skid_hseq[i];
+      post_skid_older[i] = older_header(skid_op, hdr_c0_valid, hdr_c0_seq, hdr_c1_valid, hdr_c1_op,
+                                        c2_valid_q, c2_op_q, c3_valid_q, c3_op_q);
     end
   end
 
@@ -942,12 +995,146 @@ module tme_match
   assign p4_order_valid  = (pt_post_valid & ~p4_freed_before) | p4_freed_q;
   assign p4_order_full   = &p4_order_valid;
 
+  // ---------------------------------------------------------------------------
+  // WAITING RECEIVES THAT LEAVE BY LATER HEADERS
+  // ---------------------------------------------------------------------------
+  // A waiting receive's recheck sees every header decided by then, so it can
+  // pull a first packet accepted after a new receive of its bucket. In
+  // acceptance order that receive still waited when the new one came, so the
+  // new receive joined it and counts. Each stage from the skid buffer to P3
+  // keeps the unexpected ways of its bucket that a later header stored, and
+  // a flag set when a waiting receive pulls from one of them. The flag is
+  // also set when a waiting receive is inserted while every free way of the
+  // bucket was freed by a later header, since that receive too still waited
+  // in acceptance order. A free way that no later header freed was free when
+  // the new receive came, so the waiting receive had left by then. A new
+  // receive with the flag counts when it is inserted or pulls at once, as the
+  // queue would let it. The insert is registered and sets the flag one cycle
+  // later, from registers only, to keep P4's insert decision off the flags.
+  function automatic logic [UX_WAYS-1:0] stored_later(input logic [BUCKET_BITS-1:0] bucket,
+                                                      input logic [SEQ_BITS-1:0] hseq,
+                                                      input logic store,
+                                                      input logic [BUCKET_BITS-1:0] store_bucket,
+                                                      input logic [SEQ_BITS-1:0] store_seq,
+                                                      input logic store_way);
+    return (store & (store_bucket == bucket) & post_older(hseq, store_seq)) ? (UX_WAYS'(1) << store_way) : '0;
+  endfunction
+
+  function automatic logic pulled_later(input logic [BUCKET_BITS-1:0] bucket,
+                                        input logic [UX_WAYS-1:0] stored,
+                                        input logic pull,
+                                        input logic [BUCKET_BITS-1:0] pull_bucket,
+                                        input logic pull_way);
+    return pull & (pull_bucket == bucket) & stored[pull_way];
+  endfunction
+
+  function automatic logic inserted_later(input logic [BUCKET_BITS-1:0] bucket,
+                                          input logic [PT_WAYS-1:0] freed,
+                                          input logic insert,
+                                          input logic [BUCKET_BITS-1:0] insert_bucket,
+                                          input logic [PT_WAYS-1:0] insert_free);
+    return insert & (insert_bucket == bucket) & ~(|(insert_free & ~freed));
+  endfunction
+
+  logic [UX_WAYS-1:0] p1_stored_q;
+  logic [UX_WAYS-1:0] p2_stored_q;
+  logic [UX_WAYS-1:0] p3_stored_q;
+  logic               p1_late_q;
+  logic               p2_late_q;
+  logic               p3_late_q;
+  logic               p4_late_q;
+  logic [UX_WAYS-1:0] p0_stored_now;
+  logic [UX_WAYS-1:0] p1_stored_now;
+  logic [UX_WAYS-1:0] p2_stored_now;
+  logic [UX_WAYS-1:0] p3_stored_now;
+  logic               p0_late_now;
+  logic               p1_late_now;
+  logic               p2_late_now;
+  logic               p3_late_now;
+  logic               insert_probe_q;       // a waiting receive was inserted
+  logic [PT_WAYS-1:0] insert_free_q;        // free ways of the P4 bucket
+
+  assign post_probe_pull     = pull_go & p4_op_q.probe;
+  assign post_probe_pull_way = p4_way_q;
+
+  // LATE FLAG BY INSERT
+  // The freed ways of an entry one cycle after the insert hold those freed
+  // in the insert's own cycle. An entry written in that cycle has none, so
+  // a receive accepted with the insert never takes the flag.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_probe_q <= 1'b0;
+    end else begin
+      insert_probe_q <= insert_go & p4_op_q.probe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    insert_free_q <= ~p4_pt_valid;
+  end
+
+  assign post_probe_insert        = insert_probe_q;
+  assign post_probe_insert_bucket = fi_bucket_q;
+  assign post_probe_insert_free   = insert_free_q;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      post_skid_stored[i] = stored_later(post_skid_bucket[i], post_skid_hseq[i], c4_store, c4_op_q.bucket,
+                                         c4_op_q.seq, c4_ux_way_q);
+    end
+  end
+
+  assign p0_stored_now = stored_later(post_p0_op.bucket, post_p0_op.hseq, c4_store, c4_op_q.bucket,
+                                      c4_op_q.seq, c4_ux_way_q);
+  assign p1_stored_now = stored_later(p1_op_q.bucket, p1_op_q.hseq, c4_store, c4_op_q.bucket,
+                                      c4_op_q.seq, c4_ux_way_q);
+  assign p2_stored_now = stored_later(p2_op_q.bucket, p2_op_q.hseq, c4_store, c4_op_q.bucket,
+                                      c4_op_q.seq, c4_ux_way_q);
+  assign p3_stored_now = stored_later(p3_op_q.bucket, p3_op_q.hseq, c4_store, c4_op_q.bucket,
+                                      c4_op_q.seq, c4_ux_way_q);
+  assign p0_late_now   = pulled_later(post_p0_op.bucket, post_p0_stored, post_probe_pull, p4_op_q.bucket, p4_way_q)
+                       | inserted_later(post_p0_op.bucket, post_p0_freed, post_probe_insert,
+                                        post_probe_insert_bucket, post_probe_insert_free);
+  assign p1_late_now   = pulled_later(p1_op_q.bucket, p1_stored_q, post_probe_pull, p4_op_q.bucket, p4_way_q)
+                       | inserted_later(p1_op_q.bucket, p1_freed_q, post_probe_insert,
+                                        post_probe_insert_bucket, post_probe_insert_free);
+  assign p2_late_now   = pulled_later(p2_op_q.bucket, p2_stored_q, post_probe_pull, p4_op_q.bucket, p4_way_q)
+                       | inserted_later(p2_op_q.bucket, p2_freed_q, post_probe_insert,
+                                        post_probe_insert_bucket, post_probe_insert_free);
+  assign p3_late_now   = pulled_later(p3_op_q.bucket, p3_stored_q, post_probe_pull, p4_op_q.bucket, p4_way_q)
+                       | inserted_later(p3_op_q.bucket, p3_freed_q, post_probe_insert,
+                                        post_probe_insert_bucket, post_probe_insert_free);
+
+  // P4 keeps the flag alone: no waiting receive pulls while a new receive
+  // stands there, and P4 is empty in the cycle after an insert
+  always_ff @(posedge clk) begin
+    if (post_p0_take) begin
+      p1_stored_q <= post_p0_stored | p0_stored_now;
+      p1_late_q   <= post_p0_late | p0_late_now;
+    end else begin
+      p1_stored_q <= p1_stored_q | p1_stored_now;
+      p1_late_q   <= p1_late_q | p1_late_now;
+    end
+    if (p_adv) begin
+      p2_stored_q <= p1_stored_q | p1_stored_now;
+      p3_stored_q <= p2_stored_q | p2_stored_now;
+      p2_late_q   <= p1_late_q | p1_late_now;
+      p3_late_q   <= p2_late_q | p2_late_now;
+      p4_late_q   <= p3_late_q | p3_late_now;
+    end else begin
+      p2_stored_q <= p2_stored_q | p2_stored_now;
+      p3_stored_q <= p3_stored_q | p3_stored_now;
+      p2_late_q   <= p2_late_q | p2_late_now;
+      p3_late_q   <= p3_late_q | p3_late_now;
+    end
+  end
+
   // counted with the resolution, one cycle after P4
   always_ff @(posedge clk) begin
     if (rst) begin
       post_res_queued <= 1'b0;
     end else begin
-      post_res_queued <= insert_go & ~p4_op_q.probe & p4_order_full;
+      post_res_queued <= ~p4_op_q.probe & ((insert_go & (p4_order_full | p4_late_q)) | (pull_go & p4_late_q));
     end
   end
 

@@ -26,6 +26,18 @@ module tme_post_in
   output logic [1:0][BUCKET_BITS-1:0] post_skid_bucket,
   output logic [1:0][SEQ_BITS-1:0]    post_skid_hseq,
   input  logic [1:0][PT_WAYS-1:0]     post_skid_freed,
+  input  logic [1:0]                  post_skid_older,
+  input  logic                        post_lane_busy,
+  input  logic                        post_lane_hazard,
+  input  logic [1:0]                  post_skid_ahead,
+  input  logic [1:0][UX_WAYS-1:0]     post_skid_stored,
+  output logic [UX_WAYS-1:0]          post_p0_stored,
+  output logic                        post_p0_late,
+  input  logic                        post_probe_pull,
+  input  logic                        post_probe_pull_way,
+  input  logic                        post_probe_insert,
+  input  logic [BUCKET_BITS-1:0]      post_probe_insert_bucket,
+  input  logic [PT_WAYS-1:0]          post_probe_insert_free,
   output logic [PT_WAYS-1:0]          post_p0_freed,
 
   // WAITING RECEIVES OF THE BUCKET IN P4
@@ -154,6 +166,8 @@ module tme_post_in
   // write enables; a waiting receive keeps its order count.
   post_op_t   skid_q [SKID_DEPTH];
   logic [PT_WAYS-1:0] skid_freed_q [SKID_DEPTH];   // ways of its bucket freed by later headers
+  logic [UX_WAYS-1:0] skid_stored_q [SKID_DEPTH];  // unexpected ways of its bucket stored by later headers
+  logic               skid_late_q [SKID_DEPTH];    // a waiting receive pulled from one of them or took a freed way
   logic [1:0] skid_count_q;
   logic       skid_wr_q;
   logic       skid_rd_q;
@@ -162,6 +176,7 @@ module tme_post_in
   logic       new_resolved;
   logic       probe_take;
   logic       skid_pop;
+  logic [SKID_DEPTH-1:0] skid_hold_q;   // entry held for older headers
 
   assign admit        = (queue_count + lane_new_q) < LANE_BITS'(QUEUE_DEPTH);
   assign probe_take   = post_p0_take & probe_any;
@@ -179,7 +194,8 @@ module tme_post_in
       post_p0_op.probe = 1'b1;
       post_p0_op.slot  = probe_slot;
     end else if (admit & (skid_count_q != 2'd0)) begin
-      post_p0_valid    = 1'b1;
+      // a held entry is offered but not valid, to keep the hold off the operation's select
+      post_p0_valid    = ~skid_hold_q[skid_rd_q];
       post_p0_op       = skid_q[skid_rd_q];
     end
   end
@@ -217,16 +233,25 @@ module tme_post_in
     for (int i = 0; i < SKID_DEPTH; i++) begin
       // a free entry takes the port every cycle; accept only moves the pointer
       if ((skid_count_q != 2'(SKID_DEPTH)) & (skid_wr_q == 1'(i))) begin
-        skid_q[i]       <= port_op;
-        skid_freed_q[i] <= '0;
+        skid_q[i]        <= port_op;
+        skid_freed_q[i]  <= '0;
+        skid_stored_q[i] <= '0;
+        skid_late_q[i]   <= 1'b0;
       end else begin
-        skid_q[i].hseq  <= clamp_seq(skid_q[i].hseq, hdr_seq);
-        skid_freed_q[i] <= skid_freed_q[i] | post_skid_freed[i];
+        skid_q[i].hseq   <= clamp_seq(skid_q[i].hseq, hdr_seq);
+        skid_freed_q[i]  <= skid_freed_q[i] | post_skid_freed[i];
+        skid_stored_q[i] <= skid_stored_q[i] | post_skid_stored[i];
+        skid_late_q[i]   <= skid_late_q[i] | (post_probe_pull & (post_query_bucket == skid_q[i].bucket)
+                                              & skid_stored_q[i][post_probe_pull_way])
+                                           | (post_probe_insert & (post_probe_insert_bucket == skid_q[i].bucket)
+                                              & ~(|(post_probe_insert_free & ~skid_freed_q[i])));
       end
     end
   end
 
-  assign post_p0_freed = skid_freed_q[skid_rd_q];
+  assign post_p0_freed  = skid_freed_q[skid_rd_q];
+  assign post_p0_stored = skid_stored_q[skid_rd_q];
+  assign post_p0_late   = skid_late_q[skid_rd_q];
 
   // WAITING QUERY
   logic leaving;          // a waiting receive that pulled or was inserted
@@ -303,6 +328,58 @@ module tme_post_in
           slot_older_q[i][j] <= 1'b0;
         end
       end
+    end
+  end
+
+  // HOLD FOR OLDER HEADERS
+  // A new receive whose bucket has receives waiting, or new receives ahead of
+  // it that may yet wait, stays in the skid buffer until every header
+  // accepted before it, of its bucket or still in the header skid buffer, has
+  // decided, and until every recheck due in its bucket has entered the post
+  // lane. Such a header may let a waiting receive leave, and the recheck
+  // then goes ahead of the new receive, which finds the queue as acceptance
+  // order leaves it. The hold is registered for each entry. The bucket of an
+  // entry is known only once it is stored, so an entry written now is held
+  // for one cycle while any receive waits and a header stands before C4 or a
+  // recheck is due, and while a new receive ahead of it has a header of its
+  // bucket before C4.
+  logic [SKID_DEPTH-1:0] skid_hold_next;
+  logic                  queue_busy;
+  logic                  fresh_hold;
+
+  assign queue_busy = (|slot_valid_q) | append;
+  assign fresh_hold = (queue_busy & (post_lane_busy | post_trig_valid | (|(slot_valid_q & slot_trig_q))
+                                     | (append & (post_res_kind == RES_RECHECK))))
+                    | post_lane_hazard;
+
+  always_comb begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      logic waiting;
+      logic recheck_due;
+      waiting     = (append & (post_res_op.bucket == skid_q[i].bucket)) | post_skid_ahead[i]
+                  | ((skid_count_q == 2'(SKID_DEPTH)) & (skid_rd_q != 1'(i))
+                     & (skid_q[skid_rd_q].bucket == skid_q[i].bucket));
+      recheck_due = (post_trig_valid & (post_trig_bucket == skid_q[i].bucket))
+                  | (append & (post_res_kind == RES_RECHECK) & (post_res_op.bucket == skid_q[i].bucket));
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (slot_valid_q[j] & (slot_op_q[j].bucket == skid_q[i].bucket)) begin
+          waiting     = 1'b1;
+          recheck_due = recheck_due | slot_trig_q[j];
+        end
+      end
+      if ((skid_count_q != 2'(SKID_DEPTH)) & (skid_wr_q == 1'(i))) begin
+        skid_hold_next[i] = fresh_hold;
+      end else begin
+        skid_hold_next[i] = waiting & (post_skid_older[i] | recheck_due);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_hold_q <= '0;
+    end else begin
+      skid_hold_q <= skid_hold_next;
     end
   end
 

@@ -137,6 +137,7 @@ module tme_tb;
   int dma_hold_until;
   int rsp_ready_pct;
   int rsp_hold_until;
+  int pull_sent_at[MESSAGES];   // last cycle a PULL of the message left the response port
   int pl_gap_pct;
 
   // Measurement
@@ -253,6 +254,7 @@ module tme_tb;
       end
       if (rsp_valid === 1'b1 && rsp_ready) begin
         ref_model.response(rsp_data);
+        if (rsp_data[3:0] == 4'(KIND_PULL)) pull_sent_at[rsp_data[14:8]] = cyc;
         last_progress = cyc;
         if (rsp_data[3:0] != 4'(KIND_ACK)) busy = 1;
       end

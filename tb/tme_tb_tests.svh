@@ -279,6 +279,792 @@
     wait_cycles(ref_model.race_cycles);
   endtask
 
+  // RECEIVES BEHIND A HELD HEADER
+  localparam int BEHIND_HIT = 0;        // a first packet that hits the bucket's oldest receive
+  localparam int BEHIND_PULL_WAIT = 1;  // the same, behind pulled data that waits in C3 for a pull
+  localparam int BEHIND_LATER = 2;      // a later packet of a placing message of the bucket
+  localparam int BEHIND_SKID = 3;       // as BEHIND_HIT, the receive behind a full pull queue in the skid buffer
+  localparam int BEHIND_ROOM = 4;       // as BEHIND_HIT, the receive held for room behind eight waiting receives
+
+  int behind_reached;
+
+  // A bucket is filled, then responses are held from t0 to t0 + hold_cycles while misses fill the restart queue, so
+  // that the header lane stands with the bucket's header behind them; a receive of another key of the bucket is
+  // accepted d cycles after that header, and a first packet of the receive's key late cycles after the receive.
+  // The case is reached when the receive is accepted while the header is undecided.
+  task automatic receive_behind_held_header(string name, int kind, int misses, int hold_cycles, int d, int late = 0);
+    key_t keys[PT_WAYS];
+    key_t waiting_keys[PT_WAYS];
+    key_t key;
+    key_t placing_key;
+    key_t pulled_key;
+    key_t waiting_key;
+    int pulled[6];
+    int placing;
+    int stored;
+    int freeing;
+    int meeting;
+    int miss;
+    int bucket;
+    int waiting_bucket;
+    int t0;
+    int t_header;
+    int t_receive;
+    packet_c held;
+    bucket = stim.next_bucket();
+    if (kind == BEHIND_LATER) begin
+      placing = stim.alloc_msg();
+      placing_key = stim.key_in_bucket(bucket);
+      stim.key_of[placing] = placing_key;
+      stim.post(placing_key, stim.random_addr());
+      drain();
+      stim.send(stim.make_header(placing, CLS_FIRST, 0, 32, 1 << 20, placing_key));
+      drain();
+    end
+    for (int i = 0; i < PT_WAYS; i++) begin
+      keys[i] = stim.key_in_bucket(bucket);
+      stim.post(keys[i], stim.random_addr());
+    end
+    if (kind == BEHIND_PULL_WAIT) begin
+      stored = stim.alloc_msg();
+      pulled_key = stim.key_in_bucket(stim.next_bucket());
+      stim.key_of[stored] = pulled_key;
+      stim.send(stim.make_header(stored, CLS_FIRST, 0, 32, 32, pulled_key));
+    end
+    if (kind == BEHIND_SKID) foreach (pulled[i]) begin
+      pulled[i] = stim.alloc_msg();
+      stim.key_of[pulled[i]] = stim.key_in_bucket(stim.next_bucket());
+      stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+    end
+    if (kind == BEHIND_ROOM) begin
+      waiting_bucket = stim.next_bucket();
+      for (int i = 0; i < PT_WAYS; i++) begin
+        waiting_keys[i] = stim.key_in_bucket(waiting_bucket);
+        stim.post(waiting_keys[i], stim.random_addr());
+      end
+      waiting_key = stim.key_in_bucket(waiting_bucket);
+      for (int i = 0; i < OVERFLOW_DEPTH; i++) stim.post(waiting_key, stim.random_addr());
+    end
+    drain();
+    if (kind == BEHIND_ROOM && ref_model.waiting.size() != OVERFLOW_DEPTH) fail("bench: overflow queue not full");
+
+    // HELD HEADER LANE
+    t0 = cyc + 8;
+    rsp_hold_until = t0 + hold_cycles;
+    for (int i = 0; i < misses; i++) begin
+      miss = stim.alloc_msg();
+      stim.key_of[miss] = stim.key_in_bucket(stim.next_bucket());
+      stim.send(stim.make_header(miss, CLS_FIRST, 0, 32, 32, stim.key_of[miss]), t0 + i, 1);
+    end
+    if (kind == BEHIND_SKID) foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i, 1);
+    t_header = t0 + misses;
+    if (kind == BEHIND_PULL_WAIT) begin
+      stim.post(pulled_key, stim.random_addr(), t_header, 1);
+      stim.send(stim.make_header(stored, CLS_PULLED, 0, 32, 32, pulled_key), t_header, 1);
+      t_header++;
+    end
+    if (kind == BEHIND_LATER) begin
+      freeing = placing;
+      stim.send(stim.make_header(placing, CLS_CONT, 1, 32, 1 << 20, placing_key), t_header, 1);
+    end
+    else begin
+      freeing = stim.alloc_msg();
+      stim.key_of[freeing] = keys[0];
+      stim.send(stim.make_header(freeing, CLS_FIRST, 0, 32, 32, keys[0]), t_header, misses < 9);
+    end
+    // With nine misses or more the header goes to the header skid buffer, which takes it one cycle late
+    if (misses >= 9) t_header++;
+    t_receive = t_header + d;
+    key = stim.key_in_bucket(bucket);
+    stim.post(key, stim.random_addr(), t_receive, 1);
+    if (late > 0) begin
+      meeting = stim.alloc_msg();
+      stim.key_of[meeting] = key;
+      stim.send(stim.make_header(meeting, CLS_FIRST, 0, 32, 32, key), t_receive + late);
+    end
+    if (kind == BEHIND_ROOM) begin
+      miss = stim.alloc_msg();
+      stim.key_of[miss] = waiting_keys[0];
+      stim.send(stim.make_header(miss, CLS_FIRST, 0, 32, 32, waiting_keys[0]), t_receive + 1);
+    end
+
+    // CASE REACHED
+    while (cyc < t_receive) @(negedge core_clk);
+    held = null;
+    foreach (ref_model.undecided[i])
+      if (ref_model.undecided[i].h.msg == freeing && ref_model.undecided[i].t_acc < t_receive) held = ref_model.undecided[i];
+    if (held == null)
+      fail($sformatf("bench: %s: the receive of cycle %0d found no undecided header of bucket %0d ahead of it", name,
+                     t_receive, bucket));
+    if (held.t_acc != t_header)
+      fail($sformatf("bench: %s: the header was accepted in cycle %0d, not %0d", name, held.t_acc, t_header));
+    behind_reached++;
+    drain();
+    $display("CASE %s: receive accepted at cycle %0d into bucket %0d behind %s, decided at cycle %0d", name, t_receive,
+             bucket, held.text(), held.t_dec);
+    check_counters({name, " after a receive behind a held header"});
+
+    // CLEAN-UP
+    if (kind == BEHIND_ROOM)
+      while (ref_model.waiting.size() > 0 || ref_model.ptab[waiting_bucket].size() > 0) begin
+        miss = stim.alloc_msg();
+        stim.key_of[miss].src = ref_model.ptab[waiting_bucket][0].src;
+        stim.key_of[miss].tag = ref_model.ptab[waiting_bucket][0].tag;
+        stim.send(stim.make_header(miss, CLS_FIRST, 0, 32, 32, stim.key_of[miss]));
+        drain();
+        wait_cycles(ref_model.race_cycles + 8);
+      end
+    while (ref_model.waiting.size() > 0 || ref_model.ptab[bucket].size() > 0) begin
+      miss = stim.alloc_msg();
+      stim.key_of[miss].src = ref_model.ptab[bucket][0].src;
+      stim.key_of[miss].tag = ref_model.ptab[bucket][0].tag;
+      stim.send(stim.make_header(miss, CLS_FIRST, 0, 32, 32, stim.key_of[miss]));
+      drain();
+      wait_cycles(ref_model.race_cycles + 8);
+    end
+    for (int m = 0; m < MESSAGES; m++)
+      if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
+  endtask
+
+  // RECEIVES THAT JOIN WAITING RECEIVES
+  localparam int JOIN_RESTART = 0;      // misses fill the restart queue while responses are held
+  localparam int JOIN_PULL_WAIT = 1;    // pulled data waits in C3 for its receive, which stands behind a full pull queue
+  localparam int JOIN_ACK = 2;          // duplicates fill the ACK queue while responses are held
+  localparam int JOIN_PULL_AGAIN = 3;   // a PULL repeated by a first packet waits for room in a full pull queue
+
+  localparam int ORDER_PLAIN = 0;       // first packet of the waiting key, then a header that frees a way
+  localparam int ORDER_AFTER = 1;       // the freeing header, then the first packet
+  localparam int ORDER_LATER = 2;       // the header after the first packet is a later packet, which frees no way
+  localparam int ORDER_TWO_BOTH = 3;    // two receives wait, and a first packet of each key is ahead of the header
+  localparam int ORDER_TWO_ONE = 4;     // two receives wait, and only the older one's key has a first packet ahead
+  localparam int ORDER_QUEUE_FULL = 5;  // seven receives of another bucket wait as well, so the queue is full
+  localparam int ORDER_AFTER_RECEIVE = 6;  // the freeing header, the receive, then the first packet
+
+  int join_reached;
+
+  // The next bucket with nothing posted, stored or waiting, since earlier cases may leave entries in a bucket
+  function automatic int empty_bucket();
+    int b;
+    for (int tries = 0; tries < BUCKETS; tries++) begin
+      b = stim.next_bucket();
+      if (ref_model.ptab[b].size() == 0 && ref_model.ux[b].size() == 0 && !ref_model.has_waiting(b)) return b;
+    end
+    fail("bench: no empty bucket");
+    return 0;
+  endfunction
+
+  // A full bucket has one or two receives waiting in the overflow queue. The header lane is held, and behind the
+  // hold stand a first packet of a waiting receive's key and a header that frees a way of the bucket (in the
+  // order given). A receive of another key of the bucket is accepted d cycles after the last header ahead of it,
+  // and a first packet of its key late cycles after it. The case is reached when the first packet is still undecided four
+  // cycles after the receive and the waiting receive's PULL of it follows its decision.
+  task automatic receive_joining_waiting(string name, int hold, int order, int depth, int d, int late = 0);
+    key_t keys[PT_WAYS];
+    key_t waiting_keys[2];
+    key_t full_keys[PT_WAYS];
+    key_t full_key;
+    key_t key;
+    key_t placing_key;
+    key_t pulled_key;
+    key_t done_key;
+    int pulled[6];
+    int firsts[2];
+    int first_count;
+    int waiting_count;
+    int placing;
+    int stored;
+    int done;
+    int freeing;
+    int meeting;
+    int miss;
+    int bucket;
+    int full_bucket;
+    int hold_cycles;
+    int t0;
+    int t;
+    int t_last;
+    int t_receive;
+    int held;
+    int slip;
+    packet_c first;
+    packet_c last;
+    bucket = empty_bucket();
+    waiting_count = (order == ORDER_TWO_BOTH || order == ORDER_TWO_ONE) ? 2 : 1;
+    first_count = (order == ORDER_TWO_BOTH) ? 2 : 1;
+
+    // FULL BUCKET WITH WAITING RECEIVES
+    if (order == ORDER_LATER) begin
+      placing = stim.alloc_msg();
+      placing_key = stim.key_in_bucket(bucket);
+      stim.key_of[placing] = placing_key;
+      stim.post(placing_key, stim.random_addr());
+      drain();
+      stim.send(stim.make_header(placing, CLS_FIRST, 0, 32, 1 << 20, placing_key));
+      drain();
+    end
+    for (int i = 0; i < PT_WAYS; i++) begin
+      keys[i] = stim.key_in_bucket(bucket);
+      stim.post(keys[i], stim.random_addr());
+    end
+    if (order == ORDER_QUEUE_FULL) begin
+      full_bucket = empty_bucket();
+      for (int i = 0; i < PT_WAYS; i++) begin
+        full_keys[i] = stim.key_in_bucket(full_bucket);
+        stim.post(full_keys[i], stim.random_addr());
+      end
+      full_key = stim.key_in_bucket(full_bucket);
+      for (int i = 0; i < OVERFLOW_DEPTH - 1; i++) stim.post(full_key, stim.random_addr());
+    end
+    drain();
+    for (int i = 0; i < waiting_count; i++) begin
+      waiting_keys[i] = stim.key_in_bucket(bucket);
+      stim.post(waiting_keys[i], stim.random_addr());
+    end
+    drain();
+    if (ref_model.waiting.size() != waiting_count + (order == ORDER_QUEUE_FULL ? OVERFLOW_DEPTH - 1 : 0))
+      fail($sformatf("bench: %s: %0d receives wait, not %0d", name, ref_model.waiting.size(), waiting_count));
+    for (int i = 0; i < first_count; i++) begin
+      firsts[i] = stim.alloc_msg();
+      stim.key_of[firsts[i]] = waiting_keys[i];
+      pull_sent_at[firsts[i]] = -1;
+    end
+
+    // STORED HEADERS AND DONE MESSAGES FOR THE HOLD
+    if (hold == JOIN_PULL_WAIT) begin
+      stored = stim.alloc_msg();
+      pulled_key = stim.key_in_bucket(stim.next_bucket());
+      stim.key_of[stored] = pulled_key;
+      stim.send(stim.make_header(stored, CLS_FIRST, 0, 32, 32, pulled_key));
+    end
+    if (hold == JOIN_PULL_WAIT || hold == JOIN_PULL_AGAIN)
+      for (int i = 0; i < 6; i++) begin
+        pulled[i] = stim.alloc_msg();
+        stim.key_of[pulled[i]] = stim.key_in_bucket(stim.next_bucket());
+        stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+      end
+    if (hold == JOIN_ACK) begin
+      done = stim.alloc_msg();
+      done_key = stim.key_in_bucket(stim.next_bucket());
+      stim.key_of[done] = done_key;
+      stim.post(done_key, stim.random_addr());
+      drain();
+      stim.send(stim.make_header(done, CLS_FIRST, 0, 32, 32, done_key));
+    end
+    drain();
+    if (hold == JOIN_ACK && ref_model.msgs[done].state != ST_DONE) fail("bench: the duplicated message is not done");
+
+    // HELD HEADER LANE
+    t0 = cyc + 8;
+    t = t0;
+    held = 0;
+    hold_cycles = (hold == JOIN_PULL_WAIT || hold == JOIN_PULL_AGAIN) ? 60 : 100;
+    rsp_hold_until = t0 + hold_cycles;
+    case (hold)
+      JOIN_RESTART:
+        for (int i = 0; i < depth; i++) begin
+          miss = stim.alloc_msg();
+          stim.key_of[miss] = stim.key_in_bucket(stim.next_bucket());
+          stim.send(stim.make_header(miss, CLS_FIRST, 0, 32, 32, stim.key_of[miss]), t++, 1);
+          held++;
+        end
+      JOIN_PULL_WAIT: begin
+        for (int i = 0; i < 6; i++) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i);
+        t = t0 + 6;
+        stim.post(pulled_key, stim.random_addr(), t, 1);
+        stim.send(stim.make_header(stored, CLS_PULLED, 0, 32, 32, pulled_key), t++, 1);
+      end
+      JOIN_ACK:
+        for (int i = 0; i < depth; i++) begin
+          stim.send(stim.make_header(done, CLS_FIRST, 0, 32, 32, done_key), t++, 1);
+          held++;
+        end
+      JOIN_PULL_AGAIN: begin
+        for (int i = 0; i < 6; i++) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i);
+        t = t0 + 12;
+        for (int i = 0; i < depth; i++)
+          stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]), t++, 1);
+      end
+      default: fail("bench: unknown hold");
+    endcase
+    // The tenth header behind a full restart queue goes to the header skid buffer, which takes it one cycle late
+    if (order != ORDER_AFTER && order != ORDER_AFTER_RECEIVE)
+      for (int i = 0; i < first_count; i++) begin
+        stim.send(stim.make_header(firsts[i], CLS_FIRST, 0, 32, 32, waiting_keys[i]), t++, 1);
+        held++;
+      end
+    slip = (hold == JOIN_RESTART && held >= 9) ? 1 : 0;
+    if (order == ORDER_LATER) begin
+      freeing = placing;
+      stim.send(stim.make_header(placing, CLS_CONT, 1, 32, 1 << 20, placing_key), t++, !slip);
+    end
+    else begin
+      freeing = stim.alloc_msg();
+      stim.key_of[freeing] = keys[0];
+      stim.send(stim.make_header(freeing, CLS_FIRST, 0, 32, 32, keys[0]), t++, !slip);
+    end
+    held++;
+    if (order == ORDER_AFTER) begin
+      slip = (hold == JOIN_RESTART && held >= 9) ? 1 : 0;
+      held++;
+      stim.send(stim.make_header(firsts[0], CLS_FIRST, 0, 32, 32, waiting_keys[0]), t++, !slip);
+    end
+    t_last = t - 1 + slip;
+    t_receive = t_last + d;
+    key = stim.key_in_bucket(bucket);
+    stim.post(key, stim.random_addr(), t_receive, 1);
+    if (order == ORDER_AFTER_RECEIVE)
+      stim.send(stim.make_header(firsts[0], CLS_FIRST, 0, 32, 32, waiting_keys[0]), t_receive + 1, hold != JOIN_RESTART || held < 9);
+    if (late > 0) begin
+      meeting = stim.alloc_msg();
+      stim.key_of[meeting] = key;
+      stim.send(stim.make_header(meeting, CLS_FIRST, 0, 32, 32, key), t_receive + late);
+    end
+
+    // CASE REACHED
+    while (cyc < t_receive + 4) @(negedge core_clk);
+    first = null;
+    last = null;
+    foreach (ref_model.undecided[i]) begin
+      if (ref_model.undecided[i].h.msg == firsts[0]) first = ref_model.undecided[i];
+      if (ref_model.undecided[i].t_acc < t_receive) last = ref_model.undecided[i];
+    end
+    if (first == null)
+      fail($sformatf("bench: %s: the first packet of the waiting key was decided within 4 cycles of the receive of cycle %0d",
+                     name, t_receive));
+    if (last == null || last.t_acc != t_last)
+      fail($sformatf("bench: %s: the last header ahead of the receive was accepted in cycle %0d, not %0d", name,
+                     last == null ? -1 : last.t_acc, t_last));
+    drain();
+    if (order != ORDER_AFTER_RECEIVE && pull_sent_at[firsts[0]] <= first.t_dec)
+      fail($sformatf("bench: %s: no PULL of message %0d after its decision in cycle %0d", name, firsts[0], first.t_dec));
+    join_reached++;
+    $display("CASE %s: receive accepted at cycle %0d into bucket %0d, %s decided at cycle %0d, PULL at cycle %0d", name,
+             t_receive, bucket, first.text(), first.t_dec, pull_sent_at[firsts[0]]);
+    check_counters({name, " after a receive that joins waiting receives"});
+
+    // LATER MATCH OF THE RECEIVE
+    meeting = stim.alloc_msg();
+    stim.key_of[meeting] = key;
+    stim.send(stim.make_header(meeting, CLS_FIRST, 0, 32, 32, key));
+    drain();
+    wait_cycles(ref_model.race_cycles);
+
+    // CLEAN-UP
+    if (order == ORDER_QUEUE_FULL) clear_bucket(full_bucket);
+    clear_bucket(bucket);
+    for (int i = 0; i < first_count; i++) finish_message(firsts[i]);
+    if (hold == JOIN_PULL_WAIT) finish_message(stored);
+    if (hold == JOIN_PULL_WAIT || hold == JOIN_PULL_AGAIN) for (int i = 0; i < 6; i++) finish_message(pulled[i]);
+    for (int m = 0; m < MESSAGES; m++)
+      if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
+  endtask
+
+  // First packets take the bucket's receives in posting order, and the waiting ones as ways free
+  task automatic clear_bucket(int bucket);
+    int m;
+    while (ref_model.has_waiting(bucket) || ref_model.ptab[bucket].size() > 0) begin
+      if (ref_model.ptab[bucket].size() == 0) fail($sformatf("bench: receives wait with bucket %0d empty", bucket));
+      m = stim.alloc_msg();
+      stim.key_of[m].src = ref_model.ptab[bucket][0].src;
+      stim.key_of[m].tag = ref_model.ptab[bucket][0].tag;
+      stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, stim.key_of[m]));
+      drain();
+      wait_cycles(ref_model.race_cycles + 8);
+    end
+  endtask
+
+  // Receives of other buckets back to back while a receive waits in the overflow queue: each hits a stored header
+  // and pulls, the pull queue has room, and every receive must be accepted in its planned cycle (REQ-PI-01)
+  task automatic receives_beside_waiting(string name, int count);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    int pulled[8];
+    int bucket;
+    int t0;
+    bucket = empty_bucket();
+    for (int i = 0; i < PT_WAYS; i++) begin
+      keys[i] = stim.key_in_bucket(bucket);
+      stim.post(keys[i], stim.random_addr());
+    end
+    drain();
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    for (int i = 0; i < count; i++) begin
+      pulled[i] = stim.alloc_msg();
+      stim.key_of[pulled[i]] = stim.key_in_bucket(stim.next_bucket());
+      stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+    end
+    drain();
+    if (!ref_model.has_waiting(bucket)) fail($sformatf("bench: %s: no receive waits in bucket %0d", name, bucket));
+    t0 = cyc + 8;
+    for (int i = 0; i < count; i++) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i, 1);
+    drain();
+    $display("CASE %s: %0d receives accepted in cycles %0d to %0d beside a waiting receive of bucket %0d", name, count, t0,
+             t0 + count - 1, bucket);
+    check_counters({name, " after receives beside a waiting receive"});
+    for (int i = 0; i < count; i++) finish_message(pulled[i]);
+    clear_bucket(bucket);
+  endtask
+
+  // A receive joins a waiting receive of its bucket. Responses are held, so the header lane stands behind misses
+  // that fill the restart queue, with a first packet of the bucket accepted before the receive in C3, a miss in C2
+  // and a first packet of the bucket accepted after the receive in C1. One response then lets the older packet
+  // decide, the lane moves one stage, and the younger packet waits in C2. Receives of two other buckets follow and
+  // must be taken in their planned cycles (REQ-PI-01), so the joining receive must not wait for the younger packet.
+  // Filler headers first set bit 4 of the younger packet's count to upper, because the design orders by counts
+  // modulo 256, and a spare receive sets the parity of the receive count, which picks the receive's skid buffer
+  // entry.
+  task automatic join_before_younger_header(string name, bit upper, bit entry, int d);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    key_t key;
+    key_t other_keys[2];
+    int other_buckets[2];
+    int bucket;
+    int older;
+    int middle;
+    int younger;
+    int miss;
+    int count;
+    int posts;
+    int spare;
+    int t0;
+    int t;
+    int t_receive;
+    int t_release;
+    int t_others[2];
+    bit pending;
+    bucket = empty_bucket();
+
+    // FULL BUCKET WITH A WAITING RECEIVE
+    for (int i = 0; i < PT_WAYS; i++) begin
+      keys[i] = stim.key_in_bucket(bucket);
+      stim.post(keys[i], stim.random_addr());
+    end
+    drain();
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    if (!ref_model.has_waiting(bucket)) fail($sformatf("bench: %s: no receive waits in bucket %0d", name, bucket));
+    for (int i = 0; i < 2; i++) begin
+      other_buckets[i] = empty_bucket();
+      other_keys[i] = stim.key_in_bucket(other_buckets[i]);
+    end
+    if (other_buckets[0] == other_buckets[1]) fail($sformatf("bench: %s: one bucket for both other receives", name));
+
+    // RECEIVE AND HEADER COUNTS
+    spare = -1;
+    posts = ref_model.cnt[CNT_POSTS_ACCEPTED];
+    if (posts[0] != entry) begin
+      spare = empty_bucket();
+      stim.post(stim.key_in_bucket(spare), stim.random_addr());
+      posts++;
+    end
+    count = ref_model.cnt[CNT_HDR_ACCEPTED] + 8;
+    while (count[4] != upper) begin
+      stim.send(stim.filler_header());
+      count++;
+    end
+    drain();
+
+    // HELD HEADER LANE
+    t0 = cyc + 8;
+    t = t0;
+    rsp_hold_until = t0 + 200;
+    for (int i = 0; i < 6; i++) begin
+      miss = stim.alloc_msg();
+      stim.key_of[miss] = stim.key_in_bucket(stim.next_bucket());
+      stim.send(stim.make_header(miss, CLS_FIRST, 0, 32, 32, stim.key_of[miss]), t++, 1);
+    end
+    older = stim.alloc_msg();
+    stim.key_of[older] = stim.key_in_bucket(bucket);
+    stim.send(stim.make_header(older, CLS_FIRST, 0, 32, 32, stim.key_of[older]), t++, 1);
+    t_receive = t - 1 + d;
+    key = stim.key_in_bucket(bucket);
+    stim.post(key, stim.random_addr(), t_receive, 1);
+    middle = stim.alloc_msg();
+    stim.key_of[middle] = stim.key_in_bucket(stim.next_bucket());
+    stim.send(stim.make_header(middle, CLS_FIRST, 0, 32, 32, stim.key_of[middle]), t_receive + 1, 1);
+    younger = stim.alloc_msg();
+    stim.key_of[younger] = keys[0];
+    stim.send(stim.make_header(younger, CLS_FIRST, 0, 32, 32, keys[0]), t_receive + 2, 1);
+
+    // ONE RESPONSE
+    // The ready is driven a cycle ahead, so the hold is renewed right after the rising edge before the released
+    // cycle, and one response goes.
+    t_release = t_receive + 30;
+    for (int i = 0; i < 2; i++) begin
+      t_others[i] = t_release + 12 + 4 * i;
+      stim.post(other_keys[i], stim.random_addr(), t_others[i], 1);
+    end
+    while (cyc < t_release - 4) @(negedge core_clk);
+    rsp_hold_until = t_release;
+    wait (cyc == t_release - 1);
+    rsp_hold_until = t0 + 200;
+
+    // CASE REACHED
+    while (cyc <= t_others[1]) @(negedge core_clk);
+    pending = 0;
+    foreach (ref_model.undecided[i]) begin
+      if (ref_model.undecided[i].h.msg == older)
+        fail($sformatf("bench: %s: the first packet ahead of the receive is undecided after one response", name));
+      if (ref_model.undecided[i].h.msg == middle) pending = 1;
+    end
+    if (!pending) fail($sformatf("bench: %s: the miss behind the receive was decided with one response", name));
+    drain();
+    join_reached++;
+    $display("CASE %s: receive %0d accepted at cycle %0d into bucket %0d, header of count %0d in C2 from cycle %0d, others at cycles %0d and %0d",
+             name, posts, t_receive, bucket, count % 256, t_release + 1, t_others[0], t_others[1]);
+    check_counters({name, " after a receive that joins beside a younger header"});
+
+    // CLEAN-UP
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    foreach (other_buckets[i]) clear_bucket(other_buckets[i]);
+    if (spare >= 0) clear_bucket(spare);
+    for (int m = 0; m < MESSAGES; m++)
+      if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
+  endtask
+
+  // A joining receive held for older headers, with pulled data behind those headers accepted with a receive of
+  // its message: the held receive itself, or the next receive behind it. The pulled data waits in C3 for that
+  // receive's pull, so the hold must not wait for the pulled data.
+  task automatic hold_before_pull_wait(string name, bit behind, int d);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    key_t stored_key;
+    key_t key;
+    int stored;
+    int first_msg;
+    int freeing;
+    int miss;
+    int bucket;
+    int t0;
+    int t_header;
+    int t_receive;
+    int t_pull;
+    packet_c first;
+    packet_c data;
+    bucket = empty_bucket();
+    for (int i = 0; i < PT_WAYS; i++) begin
+      keys[i] = stim.key_in_bucket(bucket);
+      stim.post(keys[i], stim.random_addr());
+    end
+    drain();
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    stored = stim.alloc_msg();
+    stored_key = stim.key_in_bucket(bucket);
+    stim.key_of[stored] = stored_key;
+    stim.send(stim.make_header(stored, CLS_FIRST, 0, 32, 32, stored_key));
+    drain();
+    wait_cycles(ref_model.race_cycles);
+    if (ref_model.ux[bucket].size() != 1 || !ref_model.has_waiting(bucket))
+      fail($sformatf("bench: %s: bucket %0d does not hold one stored header with a receive waiting", name, bucket));
+    first_msg = stim.alloc_msg();
+    stim.key_of[first_msg] = waiting_key;
+    pull_sent_at[first_msg] = -1;
+
+    // HELD HEADER LANE
+    t0 = cyc + 8;
+    rsp_hold_until = t0 + 100;
+    for (int i = 0; i < 6; i++) begin
+      miss = stim.alloc_msg();
+      stim.key_of[miss] = stim.key_in_bucket(stim.next_bucket());
+      stim.send(stim.make_header(miss, CLS_FIRST, 0, 32, 32, stim.key_of[miss]), t0 + i, 1);
+    end
+    stim.send(stim.make_header(first_msg, CLS_FIRST, 0, 32, 32, waiting_key), t0 + 6, 1);
+    freeing = stim.alloc_msg();
+    stim.key_of[freeing] = keys[0];
+    t_header = t0 + 7;
+    stim.send(stim.make_header(freeing, CLS_FIRST, 0, 32, 32, keys[0]), t_header, 1);
+    t_receive = t_header + d;
+    if (behind) begin
+      key = stim.key_in_bucket(bucket);
+      stim.post(key, stim.random_addr(), t_receive, 1);
+      t_pull = t_receive + 1;
+    end
+    else t_pull = t_receive;
+    stim.post(stored_key, stim.random_addr(), t_pull, 1);
+    stim.send(stim.make_header(stored, CLS_PULLED, 0, 32, 32, stored_key), t_pull, 1);
+
+    // CASE REACHED
+    while (cyc < t_pull + 4) @(negedge core_clk);
+    first = null;
+    data = null;
+    foreach (ref_model.undecided[i]) begin
+      if (ref_model.undecided[i].h.msg == first_msg) first = ref_model.undecided[i];
+      if (ref_model.undecided[i].h.msg == stored) data = ref_model.undecided[i];
+    end
+    if (first == null || data == null)
+      fail($sformatf("bench: %s: the first packet or the pulled data was decided within 4 cycles of the receive of cycle %0d",
+                     name, t_pull));
+    drain();
+    join_reached++;
+    $display("CASE %s: receive accepted at cycle %0d into bucket %0d, %s decided at cycle %0d, %s decided at cycle %0d",
+             name, t_receive, bucket, first.text(), first.t_dec, data.text(), data.t_dec);
+    check_counters({name, " after a hold before pulled data"});
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    finish_message(first_msg);
+    finish_message(stored);
+  endtask
+
+  // A joining receive held while a recheck of its bucket is due, with the post lane behind a full pull queue, so
+  // that the recheck enters the lane only after the responses go
+  task automatic hold_for_blocked_recheck(string name, int pulls, int d);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    key_t key;
+    int pulled[8];
+    int first_msg;
+    int freeing;
+    int bucket;
+    int t0;
+    int t_header;
+    int t_receive;
+    packet_c first;
+    bucket = empty_bucket();
+    for (int i = 0; i < PT_WAYS; i++) begin
+      keys[i] = stim.key_in_bucket(bucket);
+      stim.post(keys[i], stim.random_addr());
+    end
+    drain();
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    for (int i = 0; i < pulls; i++) begin
+      pulled[i] = stim.alloc_msg();
+      stim.key_of[pulled[i]] = stim.key_in_bucket(stim.next_bucket());
+      stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+    end
+    drain();
+    first_msg = stim.alloc_msg();
+    stim.key_of[first_msg] = waiting_key;
+    pull_sent_at[first_msg] = -1;
+
+    // POST LANE BEHIND A FULL PULL QUEUE
+    t0 = cyc + 8;
+    rsp_hold_until = t0 + 60;
+    for (int i = 0; i < pulls; i++) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i);
+    stim.send(stim.make_header(first_msg, CLS_FIRST, 0, 32, 32, waiting_key), t0 + pulls, 1);
+    freeing = stim.alloc_msg();
+    stim.key_of[freeing] = keys[0];
+    t_header = t0 + pulls + 1;
+    stim.send(stim.make_header(freeing, CLS_FIRST, 0, 32, 32, keys[0]), t_header, 1);
+    t_receive = t_header + d;
+    key = stim.key_in_bucket(bucket);
+    stim.post(key, stim.random_addr(), t_receive, 1);
+
+    // CASE REACHED
+    while (cyc <= t0 + pulls) @(negedge core_clk);
+    first = null;
+    foreach (ref_model.undecided[i]) if (ref_model.undecided[i].h.msg == first_msg) first = ref_model.undecided[i];
+    drain();
+    if (first == null || first.t_dec >= rsp_hold_until - 8 || pull_sent_at[first_msg] < rsp_hold_until)
+      fail($sformatf("bench: %s: the first packet was not decided while the post lane stood", name));
+    join_reached++;
+    $display("CASE %s: receive accepted at cycle %0d into bucket %0d, %s decided at cycle %0d, PULL at cycle %0d", name,
+             t_receive, bucket, first.text(), first.t_dec, pull_sent_at[first_msg]);
+    check_counters({name, " after a hold for a blocked recheck"});
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    finish_message(first_msg);
+    for (int i = 0; i < pulls; i++) finish_message(pulled[i]);
+  endtask
+
+  // A full bucket has a receive waiting and a stored first packet of another key. Ten receives of other buckets pull
+  // while responses are held, which fills the pull queue and the lane, and a receive of the stored key is accepted
+  // as the second entry of the skid buffer. A header accepted d cycles after it frees a way while the lane stands.
+  // The waiting receive's recheck enters the lane first and is inserted into that way, so the receive finds no
+  // receive waiting when it pulls the stored header. In acceptance order it joined the waiting receive. With
+  // earlier set, a first packet that hits the bucket's last receive is accepted one cycle before the receive and
+  // admits the waiting receive in acceptance order, so the receive does not join, although the recheck is still
+  // inserted into the lower way, the one freed later.
+  int late_way_reached;
+
+  task automatic late_way_recheck(string name, int d, bit earlier = 0);
+    key_t keys[PT_WAYS];
+    key_t key;
+    int pulled[10];
+    int stored;
+    int freeing;
+    int admitting;
+    int bucket;
+    int t0;
+    int t_receive;
+    int t_header;
+    int t_ready;
+    packet_c header;
+
+    // FULL BUCKET, WAITING RECEIVE, STORED HEADER
+    bucket = empty_bucket();
+    for (int i = 0; i < PT_WAYS; i++) begin
+      keys[i] = stim.key_in_bucket(bucket);
+      stim.post(keys[i], stim.random_addr());
+    end
+    drain();
+    stim.post(keys[0], stim.random_addr());
+    stored = stim.alloc_msg();
+    key = stim.key_in_bucket(bucket);
+    stim.key_of[stored] = key;
+    stim.send(stim.make_header(stored, CLS_FIRST, 0, 32, 32, key));
+    foreach (pulled[i]) begin
+      pulled[i] = stim.alloc_msg();
+      stim.key_of[pulled[i]] = stim.key_in_bucket(stim.next_bucket());
+      stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+    end
+    drain();
+    if (!ref_model.has_waiting(bucket) || ref_model.ux[bucket].size() != 1)
+      fail($sformatf("bench: %s: bucket %0d has no waiting receive and stored header", name, bucket));
+    pull_sent_at[stored] = -1;
+
+    // POST LANE BEHIND A FULL PULL QUEUE
+    t0 = cyc + 8;
+    rsp_hold_until = t0 + 60;
+    foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i);
+    t_receive = t0 + $size(pulled);
+    stim.post(key, stim.random_addr(), t_receive, 1);
+    if (earlier) begin
+      admitting = stim.alloc_msg();
+      stim.key_of[admitting] = keys[PT_WAYS-1];
+      stim.send(stim.make_header(admitting, CLS_FIRST, 0, 32, 32, keys[PT_WAYS-1]), t_receive - 1, 1);
+    end
+    freeing = stim.alloc_msg();
+    stim.key_of[freeing] = keys[0];
+    t_header = t_receive + d;
+    stim.send(stim.make_header(freeing, CLS_FIRST, 0, 32, 32, keys[0]), t_header, 1);
+
+    // CASE REACHED
+    // post_ready stays low while the receive is the second entry of the skid buffer
+    header = null;
+    t_ready = -1;
+    while (cyc <= t_header + 12) begin
+      @(negedge core_clk);
+      if (cyc == t_header + 1)
+        foreach (ref_model.undecided[i]) if (ref_model.undecided[i].h.msg == freeing) header = ref_model.undecided[i];
+      if (cyc > t_receive && post_ready && t_ready < 0) t_ready = cyc;
+    end
+    drain();
+    if (header == null || !header.decided || header.t_dec > t_header + 12 || t_ready >= 0)
+      fail($sformatf("bench: %s: the header was not decided while the receive of cycle %0d stood in the skid buffer (post_ready in cycle %0d)",
+                     name, t_receive, t_ready));
+    if (pull_sent_at[stored] < rsp_hold_until)
+      fail($sformatf("bench: %s: no PULL of message %0d after the post lane moved", name, stored));
+    if (ref_model.has_waiting(bucket) || ref_model.find_posted(bucket, keys[0].src, keys[0].tag) < 0)
+      fail($sformatf("bench: %s: the waiting receive did not take the freed way", name));
+    late_way_reached++;
+    $display("CASE %s: receive accepted at cycle %0d into bucket %0d, %s decided at cycle %0d, PULL at cycle %0d", name,
+             t_receive, bucket, header.text(), header.t_dec, pull_sent_at[stored]);
+    check_counters({name, " after a waiting receive took a later freed way"});
+
+    // LATER MATCH ORDER
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    finish_message(stored);
+    foreach (pulled[i]) finish_message(pulled[i]);
+  endtask
+
   // Take the receives that earlier cases left in the posted table, one a bucket and round, before TC-MT-08 fills
   // every bucket. A leftover sends one of its receives to the overflow queue, and that receive's pull on re-entry
   // frees an unexpected way in a cycle the specification leaves open, which the stores that follow would race.
@@ -532,6 +1318,92 @@
     // TC-MT-10: an insert while pulled data waits in C3 for the pull of a receive accepted with it
     for (int early = 4; early <= 10; early += 2) insert_during_pull_wait(early);
 
+    // TC-MT-11 (REQ-RG-06, REQ-MT-06): a first packet that frees a way of a full bucket stands in the header lane
+    // behind misses that fill the restart queue; a receive of the bucket accepted 1 to 3 cycles later is inserted
+    // and not counted, with the header held in C3, C2 or C1, for one cycle or for many
+    for (int misses = 4; misses <= 8; misses++)
+      for (int d = 1; d <= 3; d++) begin
+        receive_behind_held_header("TC-MT-11", BEHIND_HIT, misses, 100, d);
+        receive_behind_held_header("TC-MT-11", BEHIND_HIT, misses, misses + 2 + d, d);
+      end
+
+    // TC-MT-11: a first packet of the receive's key accepted 8 to 10 cycles after it, while the header that frees
+    // the way still stands, hits the receive's entry
+    for (int late = 8; late <= 10; late++) receive_behind_held_header("TC-MT-11", BEHIND_HIT, 6, 100, 1, late);
+
+    // TC-MT-12 (REQ-MT-09): the header that frees the way waits behind pulled data that waits in C3 for the pull
+    // of a receive accepted with it
+    for (int misses = 0; misses <= 5; misses += 5)
+      for (int d = 1; d <= 4; d++) receive_behind_held_header("TC-MT-12", BEHIND_PULL_WAIT, misses, 100, d);
+
+    // TC-MT-13: the header ahead is a later packet of a placing message of the bucket, which frees no way; the
+    // receive is queued and counted
+    for (int d = 1; d <= 3; d++) receive_behind_held_header("TC-MT-13", BEHIND_LATER, 5, 100, d);
+    $display("REACHED TC-MT-11 to TC-MT-13: %0d receives accepted behind an undecided header of their bucket",
+             behind_reached);
+    if (behind_reached != 44) fail("bench: TC-MT-11 to TC-MT-13 did not reach all 44 cases");
+
+    // TC-MT-14 (REQ-RG-06, REQ-MT-06): a receive waits for room; a first packet of its key and then a header that
+    // frees a way stand behind misses that fill the restart queue, and a receive of another key accepted 1 to 3
+    // cycles after the header finds nothing waiting and room in acceptance order, so it is inserted and not counted
+    join_reached = 0;
+    for (int misses = 6; misses <= 8; misses++)
+      for (int d = 1; d <= 3; d++)
+        receive_joining_waiting($sformatf("TC-MT-14 misses=%0d d=%0d", misses, d), JOIN_RESTART, ORDER_PLAIN, misses, d);
+
+    // TC-MT-14: a first packet of the receive's key 30 to 70 cycles after it, while the two headers still stand, hits
+    // the receive's entry or meets it. It comes later than the stimulus race of the waiting receive's pull.
+    for (int late = 30; late <= 70; late += 20)
+      receive_joining_waiting($sformatf("TC-MT-14 misses=6 d=1 late=%0d", late), JOIN_RESTART, ORDER_PLAIN, 6, 1, late);
+
+    // TC-MT-15 (REQ-MT-09): the two headers behind pulled data that waits in C3 for its receive, which stands
+    // behind a full pull queue
+    for (int d = 1; d <= 3; d++)
+      receive_joining_waiting($sformatf("TC-MT-15 d=%0d", d), JOIN_PULL_WAIT, ORDER_PLAIN, 0, d);
+
+    // TC-MT-16: the two headers behind duplicates that fill the ACK queue
+    for (int d = 1; d <= 3; d++)
+      receive_joining_waiting($sformatf("TC-MT-16 duplicates=10 d=%0d", d), JOIN_ACK, ORDER_PLAIN, 10, d);
+
+    // TC-MT-17 (REQ-RS-04): the two headers behind a first packet of a pulling message whose repeated PULL waits for
+    // room in a full pull queue
+    for (int d = 1; d <= 3; d++)
+      receive_joining_waiting($sformatf("TC-MT-17 d=%0d", d), JOIN_PULL_AGAIN, ORDER_PLAIN, 1, d);
+
+    // TC-MT-18: the header that frees the way is ahead of the first packet, so the waiting receive takes the way.
+    // With the first packet ahead of the receive it takes that receive's entry, and the receive is inserted and not
+    // counted; with the first packet behind the receive, the receive is queued and counted
+    for (int misses = 6; misses <= 8; misses++)
+      for (int d = 1; d <= 3; d++) begin
+        receive_joining_waiting($sformatf("TC-MT-18 misses=%0d d=%0d", misses, d), JOIN_RESTART, ORDER_AFTER, misses, d);
+        receive_joining_waiting($sformatf("TC-MT-18 misses=%0d d=%0d first packet after the receive", misses, d),
+                                JOIN_RESTART, ORDER_AFTER_RECEIVE, misses, d);
+      end
+
+    // TC-MT-19: the header behind the first packet is a later packet of a placing message of the bucket, which frees
+    // no way, so the receive is queued and counted
+    for (int misses = 6; misses <= 8; misses++)
+      receive_joining_waiting($sformatf("TC-MT-19 misses=%0d d=1", misses), JOIN_RESTART, ORDER_LATER, misses, 1);
+    $display("REACHED TC-MT-14 to TC-MT-19: %0d receives behind an undecided first packet of a waiting key", join_reached);
+    if (join_reached != 42) fail("bench: TC-MT-14 to TC-MT-19 did not reach all 42 cases");
+
+    // TC-MT-20 (REQ-RG-06): as TC-MT-11 with nine misses, so that the header that frees the way is in the header
+    // skid buffer when the receive decides
+    behind_reached = 0;
+    for (int d = 1; d <= 3; d++) receive_behind_held_header($sformatf("TC-MT-20 misses=9 d=%0d", d), BEHIND_HIT, 9, 100, d);
+    $display("REACHED TC-MT-20: %0d receives accepted behind an undecided header of their bucket", behind_reached);
+    if (behind_reached != 3) fail("bench: TC-MT-20 did not reach all 3 cases");
+
+    // TC-MT-21 (REQ-PI-01, REQ-RG-06): a receive joins a waiting receive while a younger header of its bucket stands
+    // in C2, from both skid buffer entries and at both values of bit 4 of that header's count; receives of other
+    // buckets behind it keep their cycles
+    join_reached = 0;
+    for (int entry = 0; entry <= 1; entry++)
+      for (int upper = 0; upper <= 1; upper++)
+        join_before_younger_header($sformatf("TC-MT-21 entry=%0d bit4=%0d", entry, upper), upper, entry, 1);
+    $display("REACHED TC-MT-21: %0d receives joining beside a younger header of their bucket", join_reached);
+    if (join_reached != 4) fail("bench: TC-MT-21 did not reach all 4 cases");
+
     // TC-MT-06: a header every cycle across many buckets, hits and misses mixed
     for (int i = 0; i < 40; i++) stim.post_key(stim.random_key());
     drain();
@@ -735,6 +1607,57 @@
     // seen by headers; one of its key accepted while it is held, or 4 cycles after the decision that makes room,
     // meets it, and one 40 cycles after that decision hits its entry
     held_receives();
+
+    // TC-OV-09 (REQ-RG-06, REQ-PI-01): the receive behind a header that frees a way waits in the skid buffer while
+    // six pulls fill the pull queue behind held responses
+    for (int d = 1; d <= 3; d++) receive_behind_held_header("TC-OV-09", BEHIND_SKID, 6, 60, d);
+
+    // TC-OV-10 (REQ-RG-06, REQ-MT-08): the receive is held for room behind eight waiting receives of another
+    // bucket, which a header behind the held one admits
+    for (int d = 1; d <= 2; d++) receive_behind_held_header("TC-OV-10", BEHIND_ROOM, 5, 100, d);
+    $display("REACHED TC-OV-09 and TC-OV-10: %0d receives accepted behind an undecided header of their bucket",
+             behind_reached);
+    if (behind_reached != 5) fail("bench: TC-OV-09 and TC-OV-10 did not reach all 5 cases");
+
+    // TC-OV-11 (REQ-RG-06, REQ-MT-06): two receives wait. With a first packet of each key ahead of the header that
+    // frees a way, both pull and the receive is inserted and not counted; with one of the older key only, the
+    // younger waiting receive takes the way and the receive is queued and counted
+    join_reached = 0;
+    for (int d = 1; d <= 3; d++)
+      receive_joining_waiting($sformatf("TC-OV-11 both d=%0d", d), JOIN_RESTART, ORDER_TWO_BOTH, 6, d);
+    for (int d = 1; d <= 3; d++)
+      receive_joining_waiting($sformatf("TC-OV-11 one d=%0d", d), JOIN_RESTART, ORDER_TWO_ONE, 6, d);
+
+    // TC-OV-12 (REQ-PI-01): seven receives of another bucket wait as well, so the receive is held for room until the
+    // waiting receive pulls
+    for (int d = 1; d <= 3; d++)
+      receive_joining_waiting($sformatf("TC-OV-12 d=%0d", d), JOIN_RESTART, ORDER_QUEUE_FULL, 6, d);
+
+    // TC-OV-13 (REQ-MT-09): pulled data behind the two headers, accepted with a receive of its message that is the
+    // joining receive itself or the next one; the pulled data waits for that pull and is placed
+    for (int d = 1; d <= 2; d++) begin
+      hold_before_pull_wait($sformatf("TC-OV-13 itself d=%0d", d), 0, d);
+      hold_before_pull_wait($sformatf("TC-OV-13 behind d=%0d", d), 1, d);
+    end
+
+    // TC-OV-14 (REQ-MT-06, REQ-PI-01): the two headers decide while the post lane stands behind a full pull queue,
+    // so the waiting receive's recheck enters the lane only when the responses go, ahead of the receive
+    for (int pulls = 6; pulls <= 8; pulls += 2)
+      for (int d = 1; d <= 2; d++) hold_for_blocked_recheck($sformatf("TC-OV-14 pulls=%0d d=%0d", pulls, d), pulls, d);
+    $display("REACHED TC-OV-11 to TC-OV-14: %0d receives behind an undecided first packet of a waiting key", join_reached);
+    if (join_reached != 17) fail("bench: TC-OV-11 to TC-OV-14 did not reach all 17 cases");
+
+    // TC-OV-15 (REQ-PI-01): two and four receives of other buckets back to back while a receive waits
+    receives_beside_waiting("TC-OV-15 receives=2", 2);
+    receives_beside_waiting("TC-OV-15 receives=4", 4);
+
+    // TC-OV-16 (REQ-RG-06, REQ-MT-06): a header accepted 1 to 3 cycles after a joining receive frees the way that
+    // the waiting receive's recheck takes before that receive pulls a stored header of its key
+    late_way_reached = 0;
+    for (int d = 1; d <= 3; d++) late_way_recheck($sformatf("TC-OV-16 d=%0d", d), d);
+    for (int d = 1; d <= 3; d++) late_way_recheck($sformatf("TC-OV-16 earlier d=%0d", d), d, 1);
+    $display("REACHED TC-OV-16: %0d receives that pull after a later header let the waiting receive in", late_way_reached);
+    if (late_way_reached != 6) fail("bench: TC-OV-16 did not reach all 6 cases");
   endtask
 
   task automatic held_receives();

@@ -25,10 +25,8 @@ ci:
 	done; \
 	cat $(CI_DIR)/steps.txt; exit $$status
 
-# The shipped design is the copy with both patches, so its bench runs on the patched RTL
 ci-signoff:
-	python3 eco/sources.py $(eco_1_2b_patches) build/eco_1_2b/src
-	$(SIGNOFF) run signoff/tme_eco_1_2.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci
+	$(SIGNOFF) run signoff/tme.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci
 
 ci-model:
 	python3 -m unittest discover -s model -t .

@@ -9,8 +9,8 @@ WORK = os.path.join("build", "eco", "cases")
 # command, expected exit status, text it prints
 CONES = ["python3", "eco/cones.py", "cones"]
 CASE_LAYOUT = ["--database", "eco/cases/old_cells.txt", "--proof", f"{WORK}/proof", "-o", f"{WORK}/patch.tcl"]
-STITCH = f"{WORK}/stitch"
-SWEEP = f"{WORK}/sweep"
+# Cases on a 1.x database or on 1.x sources (base hash checks, patches applied to rtl/, the stitch and sweep
+# stages, the chain comparison) left with the fold into rtl/; they come back on the 2.0 database.
 CASES = (
     (["python3", "eco/cones.py", "registers", "eco/cases/old.v", "eco/cases/old.v"], 0, "the same names"),
     (["python3", "eco/cones.py", "registers", "eco/cases/old.v", "eco/cases/extra_flop.v"], 1,
@@ -26,31 +26,7 @@ CASES = (
     (["python3", "eco/fix_report.py", "tests/cases/eco_report_planted.txt", "-o", f"{WORK}/planted.txt", "--empty"], 1,
      "still lists 3 violations"),
     (["python3", "eco/fix_report.py", "tests/cases/eco_report_cut.txt", "-o", f"{WORK}/cut.txt"], 1, "no end line"),
-    (["make", "--no-print-directory", "eco_base", "eco_base_sha256=" + "0" * 64], 2,
-     "is not the release 1.0 database"),
-    (["make", "--no-print-directory", "eco_1_2_base", "eco_1_2_base_sha256=" + "0" * 64], 2,
-     "is not the release 1.1 database"),
-    (["python3", "eco/sources.py", "eco/tme_eco.patch", f"{WORK}/sources"], 0, "applied to"),
-    (["python3", "eco/sources.py", "eco/tme_eco.patch", "eco/tme_eco_1_2.patch", f"{WORK}/sources_1_2"], 0,
-     "eco/tme_eco.patch then eco/tme_eco_1_2.patch applied"),
     (["python3", "eco/sources.py", "eco/cases/unchanged.patch", f"{WORK}/unchanged"], 1, "unchanged in tb/README.rst"),
-    (["python3", "eco/sources.py", "eco/tme_eco.patch", "eco/cases/unchanged.patch", f"{WORK}/unchanged_second"], 1,
-     "eco/cases/unchanged.patch leaves the copy"),
-    # The stitch stage on the placed 1.2 database with no room to look for a neighbour
-    (["bash", "-c", f"rm -rf {STITCH} && mkdir -p {STITCH}/reports && "
-      f"ln -s $PWD/build/eco_1_2/4_place.odb {STITCH}/4_place.odb && cp build/eco_1_2/4_place_nets.txt {STITCH}/ && "
-      f"BUILD_DIR={STITCH} ECO_STITCH_REACH=0.2 laypnr -exit -no_init -no_splash -threads 4 "
-      f"-log {STITCH}/stitch.log eco/4_stitch.tcl"], 1, "cannot fill the chains' slots with neighbours within 0.2 um"),
-    # The 1.2 cone patch on the 1.1 database, told to keep the first cell that its sweep removes
-    (["bash", "-c", f"rm -rf {SWEEP} && mkdir -p {SWEEP}/reports && "
-      "swept=$(awk '/^cells removed/ {on = 1; next} on {print $1; exit}' build/eco_1_2/reports/3_cones.txt) && "
-      f"(echo \"keep $swept\"; cat build/eco_1_2/3_cones_patch.tcl) > {SWEEP}/patch.tcl && "
-      f"BUILD_DIR={SWEEP} ECO_BASE_ODB=build/eco/10_eco.odb ECO_PATCH={SWEEP}/patch.tcl "
-      f"laypnr -exit -no_init -no_splash -threads 4 -log {SWEEP}/cones.log eco/3_cones.tcl"], 1,
-     "of an earlier ECO, whose cone the patch keeps"),
-    # The chains of the 1.2 layout against those of the release, which lack its two new flops
-    (["make", "--no-print-directory", "eco_scan_chains", "ECO_BUILD=build/eco_1_2", "ECO_DEF=build/eco_1_2/9_route.def"], 2,
-     "chains that differ"),
 )
 
 
