@@ -28,7 +28,7 @@ export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances scan_links view_files view_checks views views_update record release clean FORCE
+.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances power_kinds scan_links view_files view_checks views views_update record release clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -165,6 +165,13 @@ skew: $(FINAL_DEF)
 instances: $(FINAL_DEF)
 	python3 scripts/instance_counts.py $(FINAL_DEF) --netlist $(BUILD)/1_synth.v > $(BUILD)/reports/instances.txt
 	@cat $(BUILD)/reports/instances.txt
+
+# Workload power at TT by kind, from the instance table of the last sign-off run in $(SIGNOFF_OUT)
+POWER_RUN ?= $(notdir $(SIGNOFF_OUT))
+power_kinds:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_by_kind.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json --run $(POWER_RUN) \
+	    > $(BUILD)/reports/power_kinds.txt; status=$$?; cat $(BUILD)/reports/power_kinds.txt; exit $$status
 
 # Shift-mode hold into every scan input of the routed layout, by kind of chain link
 scan_links: $(FINAL_DEF)

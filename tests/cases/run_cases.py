@@ -52,6 +52,10 @@ CASES = (
     ("abstract_m8.lef", ["check_abstract.py", "tests/cases/abstract.def"], 1, "1 shapes on M8"),
     ("liberty_pass.lib", LIBERTY_COMPARE, 0, "PASS compare_liberty"),
     ("liberty_moved.lib", LIBERTY_COMPARE, 1, "OVER setup ahb_hready fab_clk rise"),
+    ("power_instances.tsv", ["power_by_kind.py", "tests/cases/power_report.json", "--run", "case"], 0,
+     "hold buffers                    1     0.000"),
+    ("power_instances_cut.tsv", ["power_by_kind.py", "tests/cases/power_report.json", "--run", "case"], 1,
+     "unparsed power on line 3"),
 )
 
 
