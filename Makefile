@@ -318,3 +318,4 @@ include model/model.mk
 -include tools/ways.mk
 -include tools/regress.mk
 -include tools/eco.mk
+-include tools/refcheck.mk
