@@ -28,12 +28,13 @@ export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan_swap global_place scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances scan_links view_files view_checks views views_update record release clean FORCE
+.PHONY: synth floorplan scan_swap global_place spares scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances scan_links view_files view_checks views views_update record release clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan_swap: $(BUILD)/3_scan_swap.odb
 global_place: $(BUILD)/4_global_place.odb
+spares: $(BUILD)/4_spares.odb
 scan_stitch: $(BUILD)/5_scan_stitch.odb
 place: $(BUILD)/6_place.odb
 cts: $(BUILD)/7_cts.odb
@@ -65,7 +66,12 @@ $(BUILD)/4_global_place.odb: $(BUILD)/3_scan_swap.odb FORCE
 	    --word "$(PNR_VERSION)" --out $@ -- $(PNR_RUN) flow/4_global_place.tcl
 $(BUILD)/4_global_place.odb: LOG = $(BUILD)/logs/4_global_place.log
 
-$(BUILD)/5_scan_stitch.odb: $(BUILD)/4_global_place.odb FORCE
+$(BUILD)/4_spares.odb: $(BUILD)/4_global_place.odb FORCE
+	@$(STAMP) $(BUILD)/4_spares.stamp --in flow/4_spares.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SDC_HELPER) $< \
+	    --word "$(PNR_VERSION)" --out $@ $(BUILD)/reports/4_spares_map.txt -- $(PNR_RUN) flow/4_spares.tcl
+$(BUILD)/4_spares.odb: LOG = $(BUILD)/logs/4_spares.log
+
+$(BUILD)/5_scan_stitch.odb: $(BUILD)/4_spares.odb FORCE
 	@$(STAMP) $(BUILD)/5_scan_stitch.stamp --in flow/5_scan_stitch.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SDC_HELPER) $< \
 	    --word "$(PNR_VERSION)" --out $@ -- $(PNR_RUN) flow/5_scan_stitch.tcl
 $(BUILD)/5_scan_stitch.odb: LOG = $(BUILD)/logs/5_scan_stitch.log

@@ -261,6 +261,115 @@ block's share alone. The top's own drop down to the landings adds to it,
 and the 2% limit per rail holds for the sum, which leaves the top the last
 column. Inside the block we keep each rail at 1.8% or less.
 
+Spare cells
+-----------
+
+For a metal-only ECO the block carries 24 islands of spare cells, one at
+each point of a 6 x 4 grid over the core (``spare_columns``, ``spare_rows``
+and ``spare_island`` in ``flow/settings.tcl``). The grid points stand at the
+centres of equal parts of the core, 37.3 um apart in x and 34.6 um in y on
+layout ``spare_islands``. ``flow/4_spares.tcl`` adds the islands after global
+placement, and the detailed placement legalises them with the other cells.
+Each island takes the spot nearest its grid point that keeps 2.16 um from
+every macro and from the register-file channels, so that the macros' pin
+channels and the mouths of those channels stay free for their wires. Four
+grid points fall on macros, and their islands stand beside them: ``x5_y0``
+19.8 um north of the staging column, ``x5_y3`` 12.0 um west of the resume
+pair, and ``x2_y2`` and ``x2_y3`` 5 um east in channel C. The other islands
+stand within 3 um of their grid points. The floorplan counts the islands'
+area (91.0 um2 with the tie cells) in the 52% utilization, from the same
+plan.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Each island
+     - In all
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 4
+     - 96
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 4
+     - 96
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 4
+     - 96
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 4
+     - 96
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 2
+     - 48
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 2
+     - 48
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 2
+     - 48
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 2
+     - 48
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - 48
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 3
+     - 72
+   * - spare cells
+     -
+     - 29
+     - 696
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 24
+
+The kit has no two-input mux, so an ``ao22`` with an ``inv`` of the same
+island on the select stands for one. Every cell is named by its island and
+kind, ``spare_x<column>_y<row>_<kind>_<index>``, with the columns counted
+from the west and the rows from the south. ``spare_x3_y2_nand2_0`` is thus
+the first NAND2 of the island in the fourth column and the third row. The
+kind is the cell's name up to its drive.
+
+* Every gate input and the D input of every spare flop are on the island's
+  tie-low net ``spare_x<column>_y<row>_low``, driven by the island's
+  ``tielo`` cell. The gate outputs are open.
+* The gates, the tie cells and the tie nets are dont_touch, so that no
+  repair sizes, moves or removes them.
+* The spare flops are scan flops clocked by ``core_clk``, with ``scan_en``
+  on SE. They are placed before the scan stitch, which chains them with the
+  other flops of their square. On layout ``spare_islands`` 14 of the 23
+  core chains carry 1 to 12 of them. They are free of dont_touch, because
+  the tree builder stops on a dont_touch flop (ODB-0370), and the tree
+  clocks them like every other flop.
+
+An ECO cuts each input that it uses from the tie net before it wires it. A
+spare flop taken into use keeps its scan input, scan enable and its link
+to the next scan input, since every flop must stay a scan flop on a chain
+for the floorplan check, ``make netsim`` and the tester.
+
+The flow writes the map of the islands to
+``build/tme/reports/4_spares_map.txt``: each island's grid point, its box
+and its move from the grid point after global placement, and the count by
+kind. Detailed placement moves the cells a little. On layout
+``spare_islands`` no cell stood more than 3.8 um from the centre of its
+island in x or y. ``scripts/check_floorplan.py`` holds every placed layout
+to the plan: each island has the plan's kinds and counts, its cells lie
+within 10 um of its centre, and its centre lies within one grid pitch of
+its grid point.
+
 Rules for a later ECO
 ---------------------
 

@@ -1014,7 +1014,9 @@ Physical plan
 
 The block is one flat level. The outline is about 1.6:1 with the long edges
 north and south, sized for 52% utilization of the scan-mapped netlist (every
-flop at its scan cell's area, over the core less the macros). The top's
+flop at its scan cell's area) and the planned spare cells, over the core less
+the macros. The spare cells are placed after the floorplan, so the floorplan
+counts their area from the plan in ``flow/settings.tcl``. The top's
 power grid is drawn on M8 and M9 and is not the block's. The top's M8 straps
 run east to west; VDD straps are centred at y = 5.4 um + 21.6 um k and VSS
 straps at y = 16.2 um + 21.6 um k from the block's origin. The block's M6
@@ -1153,9 +1155,9 @@ Layout flow
 
 One script a stage in ``flow/``, run by make, each from the checkpoint of the
 stage before: floorplan with the power grid, scan swap, global placement,
-scan stitch, detailed placement, clock trees, global route, detailed route
-with fill, the ECO stage and GDS. A stage reruns only when the content of
-its inputs changes.
+spare cells, scan stitch, detailed placement, clock trees, global route,
+detailed route with fill, the ECO stage and GDS. A stage reruns only when
+the content of its inputs changes.
 
 The ECO stage (``flow/10_eco.tcl``) runs after every route, on the routed
 database. ``scripts/eco_fixes.py`` turns a report into its fix list. By

@@ -55,7 +55,8 @@ set regfile_width [microns [$regfile_master getWidth]]
 set regfile_height [microns [$regfile_master getHeight]]
 
 # OUTLINE
-# Utilization counts every flop at its scan twin's area, over the core less the macros
+# Utilization counts every flop at its scan twin's area, and the spare islands of the plan, over the core less the
+# macros. The spares are placed after global placement, so their area is counted here from the plan.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -68,7 +69,8 @@ foreach inst [$block getInsts] {
     if {$twin ne ""} { set master [$db findMaster $twin] }
     set cell_area [expr {$cell_area + [micron_area $master]}]
 }
-set core_area [expr {$cell_area / $utilization + $macro_area}]
+set spare_area [spare_plan_area]
+set core_area [expr {($cell_area + $spare_area) / $utilization + $macro_area}]
 
 # The north row ends flush with the core's top edge, within one row, with its origin on the macro grid
 set target_height [expr {sqrt($core_area / $aspect_ratio)}]
@@ -89,8 +91,8 @@ set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_margin_x}]
 set die_y1 [expr {$core_y1 + $core_margin_y}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-puts [format "floorplan: cells %.1f um2 (scan-mapped), macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2 (scan-mapped), spares %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+    $cell_area $spare_area $macro_area $core_width $core_height]
 
 # TRACKS
 # The kit's tracks, but every third M7 track is left out

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-load_stage $build_dir/4_global_place.odb
+load_stage $build_dir/4_spares.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_padding
 set block [ord::get_db_block]

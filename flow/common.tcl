@@ -184,6 +184,25 @@ proc is_scan_flop {master_name} {
     return [regexp {^SDF[HL]x[0-9]+_ASAP7} $master_name]
 }
 
+# SPARE CELLS
+# Kind of a spare from its master (NAND2x1_ASAP7_75t_R: nand2), and the area of every island with its tie cell
+proc spare_kind {master_name} {
+    if {![regexp {^([A-Z0-9]+?)x[0-9]} $master_name -> family]} {
+        error "spares: no kind for master $master_name"
+    }
+    string tolower $family
+}
+
+proc spare_plan_area {} {
+    set area [micron_area [[ord::get_db] findMaster [lindex $::tie_low 0]]]
+    foreach {master_name count} $::spare_island {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} { error "spares: no master $master_name" }
+        set area [expr {$area + $count * [micron_area $master]}]
+    }
+    expr {$area * $::spare_columns * $::spare_rows}
+}
+
 # PADDING
 # One site each side of every standard cell with five or more signal pins, from the LEF as read
 proc padded_master {master} {

@@ -92,6 +92,15 @@ set place_density 0.62
 set padding_pin_count 5
 set padding_sites 1
 
+# SPARE CELLS
+# One island at each point of a grid over the core, with a tie-low cell for its inputs. The kit has no two-input
+# mux, so AO22 stands for it, with an inverter of the island on the select.
+set spare_columns 6
+set spare_rows 4
+set spare_island {INVx2_ASAP7_75t_R 4 BUFx4_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 \
+    AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 \
+    AO22x1_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_R 3}
+
 # SCAN
 set core_chains 23
 set fab_chains 1

@@ -56,3 +56,5 @@ eco12b_margin,5731da2+@9587f94+eco_1_2b,10_eco,-0.1,,15.1,0,0,,routed skew takes
 eco12b_closed,279d005@9587f94+eco_1_2b,gds,6.5,0.0,15.2,0,0,,release 1.2 layout (final DEF a28423aedcd7): last three cells into p4_valid_q at their strongest drive; 62 flops clocked later; sign-off frozen 1936 added 87 removed 4 resized 3 moved 3706 nets
 eco12b_signoff_2,279d005@9587f94+eco_1_2b,signoff,16.7,0.0,13.7,0,0,12625.4,whole sign-off of eco12b_closed (make record from 00:39): 30 passed; faults failed on the planted move of eco_cone_0 which 1.2 moves on purpose; the fault now moves a kept 1.1 cell and signoff --only faults passed 19 of 19; IR 1.23%; 83.78 mW
 release_run_1_2,e614a87@9587f94+eco_1_2b,signoff,16.7,0.0,13.7,0,0,12625.4,make release on a clean clone of e614a87 with build/ empty: SIGNOFF PASS tme-eco-1-2 with 32 checks (rebuilt record faults included); final DEF byte-identical to eco12b_signoff_2 (a28423aedcd7); 42 min 53 s; CI 471 s beside it
+fold_no_spares,2884936,gds,23.9,0.0,14.7,0,0,12514.8,flow of 2884936 on the folded 1.2 RTL before the spares: sign-off slack electrical pass; die 225.77 x 142.56 um = 32186.3 um2; 2056 hold buffers; 72294 cells
+spare_islands,2884936+,gds,51.3,0.0,15.3,0,0,12640.5,24 spare islands of 29 cells and a tie cell on a 6 x 4 grid (696 spares); outline at 52% with them: die 227.07 x 142.56 um = 32371.1 um2; sign-off slack electrical equiv structure placement routing pass; 2405 hold buffers; 73756 cells

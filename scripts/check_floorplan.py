@@ -6,10 +6,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from layout_reader import (Connectivity, LayoutError, add_lef_arguments, attach_lef, def_units,  # noqa: E402
-                           figure, finish_rows, flow_settings_path, is_clock_gate, is_scan_flop, is_sequential,
-                           load, net_shapes, overlap, read_def, read_tcl_settings, run_check, transform_rect,
-                           unescape)
+from layout_reader import (SPARE_NAME, Connectivity, LayoutError, add_lef_arguments, attach_lef,  # noqa: E402
+                           def_units, figure, finish_rows, flow_settings_path, is_clock_gate, is_scan_flop,
+                           is_sequential, load, net_shapes, overlap, read_def, read_tcl_settings, run_check,
+                           spare_kind, spare_plan, transform_rect, unescape)
 from check_utilization import measure  # noqa: E402
 
 RAM_MASTER = "fakeram_256x128"
@@ -25,6 +25,8 @@ CHAINS = "core_clk:23,fab_clk:1"
 # Where the router reached the register-file pins without markers
 PIN_TRACK_INWARD_NM = (2, 8)
 LISTED = 10
+# Legalisation moves spares a few um; an island's cells stay within this distance of its centre in x and y
+SPARE_SPREAD_UM = 10.0
 
 
 class Report:
@@ -73,11 +75,15 @@ def check_utilization(lef, layout, arguments, report):
         floorplan_layout = read_def_with_rows(floorplan, lef)
         if floorplan_layout.die != layout.die:
             report.fail(f"{floorplan} has another die than the placed DEF, so it is from another run")
+        # The spares are placed after the floorplan, which sizes the core with their planned area
         figures = measure(lef, floorplan_layout)
-        figure("floorplan_utilization_pct", figures["utilization_pct"])
-        if abs(figures["utilization_pct"] - arguments.util) > arguments.util_floorplan_tol:
-            report.fail(f"utilization at floorplan ({floorplan}) {figures['utilization_pct']:.2f}%, not within "
-                        f"{arguments.util_floorplan_tol} of {arguments.util}%")
+        planned = max(0.0, planned_spare_area(lef, arguments) - figures["spare_area_um2"])
+        utilization = 100.0 * (figures["std_cell_area_um2"] + planned) / figures["available_area_um2"]
+        figure("floorplan_spare_area_planned_um2", planned)
+        figure("floorplan_utilization_pct", utilization)
+        if abs(utilization - arguments.util) > arguments.util_floorplan_tol:
+            report.fail(f"utilization at floorplan ({floorplan}) {utilization:.2f}% with the planned spares, not "
+                        f"within {arguments.util_floorplan_tol} of {arguments.util}%")
     else:
         report.note("no floorplan DEF beside the placed one: only the placed utilization is checked")
     figures = measure(lef, layout)
@@ -604,6 +610,86 @@ def check_scan(lef, layout, arguments, report):
             report.fail(f"{len(by_clock[clock])} chains on unexpected clock {clock}")
 
 
+# SPARE CELLS
+
+
+def planned_spare_area(lef, arguments):
+    columns, rows, island = spare_plan(read_tcl_settings(arguments.settings))
+    area = sum(count * lef.macro(master).width * lef.macro(master).height for master, count in island.values())
+    return columns * rows * area
+
+
+def check_spares(lef, layout, arguments, report):
+    """Every island of the plan on its grid point, with the plan's kinds and counts, its cells close together."""
+    columns, rows, island = spare_plan(read_tcl_settings(arguments.settings))
+    units = layout.units
+    core = layout.core_box()
+    pitch_x = (core[2] - core[0]) / columns
+    pitch_y = (core[3] - core[1]) / rows
+    islands = {}
+    differences = []
+    for component in layout.components.values():
+        match = SPARE_NAME.match(unescape(component.name))
+        if not match:
+            continue
+        column, row, kind = int(match.group(1)), int(match.group(2)), match.group(3)
+        if column >= columns or row >= rows or kind not in island:
+            differences.append(f"{component.name} belongs to no island or kind of the plan")
+            continue
+        if spare_kind(component.master) != kind:
+            differences.append(f"{component.name} is a {component.master}, not a {kind}")
+        if not component.placed:
+            differences.append(f"{component.name} is not placed")
+        islands.setdefault((column, row), {}).setdefault(kind, []).append(component)
+    figure("spare_cells", sum(len(members) for kinds in islands.values() for members in kinds.values()))
+    figure("spare_islands", len(islands))
+
+    spread = []
+    offset = []
+    largest_spread = 0.0
+    largest_offset = 0.0
+    for row in range(rows):
+        for column in range(columns):
+            name = f"x{column}_y{row}"
+            kinds = islands.get((column, row), {})
+            for kind, (master, count) in island.items():
+                found = len(kinds.get(kind, []))
+                if found != count:
+                    differences.append(f"island {name} holds {found} {kind} ({master}), the plan {count}")
+            centres = []
+            for members in kinds.values():
+                for component in members:
+                    if component.placed:
+                        box = layout.component_box(component, lef)
+                        centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            if not centres:
+                continue
+            centre_x = sum(x for x, _ in centres) / len(centres)
+            centre_y = sum(y for _, y in centres) / len(centres)
+            reach = max(max(abs(x - centre_x), abs(y - centre_y)) for x, y in centres) / units
+            largest_spread = max(largest_spread, reach)
+            if reach > SPARE_SPREAD_UM:
+                spread.append(f"island {name}: a cell stands {reach:.1f} um from its centre")
+            point_x = core[0] + (column + 0.5) * pitch_x
+            point_y = core[1] + (row + 0.5) * pitch_y
+            away_x = abs(centre_x - point_x)
+            away_y = abs(centre_y - point_y)
+            largest_offset = max(largest_offset, max(away_x, away_y) / units)
+            if away_x > pitch_x or away_y > pitch_y:
+                offset.append(f"island {name}: centre {away_x / units:.1f} um and {away_y / units:.1f} um from its "
+                              f"grid point")
+    figure("spare_island_spread_um_max", largest_spread)
+    figure("spare_island_offset_um_max", largest_offset)
+    for text in (differences + spread + offset)[:LISTED]:
+        report.note(f"  {text}")
+    if differences:
+        report.fail(f"{len(differences)} differences from the spare plan of {columns} x {rows} islands")
+    if spread:
+        report.fail(f"{len(spread)} spare islands spread over {SPARE_SPREAD_UM} um")
+    if offset:
+        report.fail(f"{len(offset)} spare islands stand more than a grid pitch from their grid point")
+
+
 # FLOW SETTINGS
 
 
@@ -679,7 +765,8 @@ def main():
     parser.add_argument("--settings", default=flow_settings_path(),
                         help="flow settings file (default %(default)s)")
     parser.add_argument("--skip", action="append", default=[],
-                        choices=("outline", "utilization", "macros", "pins", "layers", "scan", "settings"),
+                        choices=("outline", "utilization", "macros", "pins", "layers", "scan", "spares",
+                                 "settings"),
                         help="leave a part out (reported as not checked)")
     arguments = parser.parse_args()
 
@@ -692,6 +779,7 @@ def main():
         ("pins", lambda: check_pins(lef, layout, arguments, report)),
         ("layers", lambda: check_layers(lef, layout, report)),
         ("scan", lambda: check_scan(lef, layout, arguments, report)),
+        ("spares", lambda: check_spares(lef, layout, arguments, report)),
         ("settings", lambda: check_settings(lef, arguments, report)),
     )
     for name, part in parts:

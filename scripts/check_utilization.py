@@ -6,7 +6,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from layout_reader import LayoutError, add_lef_arguments, figure, load, run_check  # noqa: E402
+from layout_reader import (SPARE_NAME, LayoutError, add_lef_arguments, figure, load, run_check,  # noqa: E402
+                           unescape)
 
 PADDED_PIN_COUNT = 5
 PADDING_SITES = 1
@@ -56,6 +57,8 @@ def measure(lef, layout, padded_pins=PADDED_PIN_COUNT, padding_sites=PADDING_SIT
     tap_area = 0.0
     padded = 0
     scan_mapped = 0
+    spares = 0
+    spare_area = 0.0
     placed_cells = 0
     unplaced = 0
     for component in layout.components.values():
@@ -71,6 +74,9 @@ def measure(lef, layout, padded_pins=PADDED_PIN_COUNT, padding_sites=PADDING_SIT
                 area = macro.width * macro.height
                 scan_mapped += 1
             cell_area += area
+            if SPARE_NAME.match(unescape(component.name)):
+                spares += 1
+                spare_area += area
             if component.placed:
                 placed_cells += 1
             else:
@@ -90,6 +96,8 @@ def measure(lef, layout, padded_pins=PADDED_PIN_COUNT, padding_sites=PADDING_SIT
         "macro_area_um2": macro_area / units / units,
         "available_area_um2": available,
         "std_cell_area_um2": cell_area,
+        "spare_cells": spares,
+        "spare_area_um2": spare_area,
         "tap_area_um2": tap_area,
         "padding_area_um2": padding_area,
         "utilization_pct": 100.0 * cell_area / available,
@@ -118,8 +126,9 @@ def main():
     lef, layout = load(arguments.def_file, arguments, sections={"COMPONENTS"})
     figures = measure(lef, layout)
     for name in ("utilization_pct", "density_padded_pct", "placed_instances", "unplaced_instances",
-                 "std_cell_area_um2", "core_area_um2", "macro_area_um2", "padding_area_um2",
-                 "padded_cells", "flops_counted_as_scan", "tap_cells", "fill_cells", "decap_cells", "macros"):
+                 "std_cell_area_um2", "spare_cells", "spare_area_um2", "core_area_um2", "macro_area_um2",
+                 "padding_area_um2", "padded_cells", "flops_counted_as_scan", "tap_cells", "fill_cells",
+                 "decap_cells", "macros"):
         figure(name, figures[name])
 
     failed = False

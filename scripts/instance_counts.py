@@ -20,6 +20,7 @@ ADDED = (
     ("buffers of the fix stage", re.compile(r"^eco_buffer_\d+$")),
     # eco_cone_7 of release 1.1; unit-prefixed names of later ECOs (u_post_in.eco_1_2_cone_7)
     ("logic of the ECO's new cones", re.compile(r"^(u_[\w.]*\.)?eco_(\d+_\d+b?_)?cone_\d+$")),
+    ("spare cells and their tie cells", re.compile(r"^spare_x\d+_y\d+_[a-z0-9]+_\d+$")),
 )
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
@@ -137,7 +138,7 @@ def main():
     order = ["logic from synthesis", "registers from synthesis", "logic rebuilt by setup repair",
              "logic of the ECO's new cones", "clock gates",
              "clock buffers", "repair buffers (setup, slew, ports)", "port buffers", "hold buffers",
-             "buffers of the fix stage"]
+             "buffers of the fix stage", "spare cells and their tie cells"]
     placed = sum(counts[label] for label in order)
     print(f"placed instances of {arguments.def_file} by kind")
     for label in order:

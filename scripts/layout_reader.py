@@ -1331,10 +1331,10 @@ def is_scan_flop(master_name):
 
 
 def read_tcl_settings(path):
-    """Plain 'set name value' lines of a Tcl settings file."""
+    """Plain 'set name value' lines of a Tcl settings file, continued lines joined."""
     values = {}
     with open(path, encoding="utf-8") as handle:
-        for line in handle:
+        for line in handle.read().replace("\\\n", " ").splitlines():
             match = re.match(r"^\s*set\s+(\w+)\s+(.+?)\s*$", line)
             if not match:
                 continue
@@ -1345,6 +1345,36 @@ def read_tcl_settings(path):
                 value = value[1:-1]
             values[match.group(1)] = value
     return values
+
+
+# SPARE CELLS
+# Named by island and kind, as flow/4_spares.tcl makes them: spare_x3_y2_nand2_0
+SPARE_NAME = re.compile(r"^spare_x(\d+)_y(\d+)_([a-z0-9]+)_(\d+)$")
+
+
+def spare_kind(master_name):
+    """Kind of a spare from its master, as the flow names it (NAND2x1_ASAP7_75t_R: nand2), or None."""
+    match = re.match(r"^([A-Z0-9]+?)x\d", master_name)
+    return match.group(1).lower() if match else None
+
+
+def spare_plan(settings):
+    """(columns, rows, {kind: (master, count)}) of the spare islands in the flow settings, tie cell included."""
+    try:
+        columns = int(settings["spare_columns"])
+        rows = int(settings["spare_rows"])
+        words = settings["spare_island"].split()
+        tie = settings["tie_low"].split()[0]
+    except (KeyError, IndexError, ValueError) as error:
+        raise LayoutError(f"the flow settings give no spare plan ({type(error).__name__}: {error})") from error
+    if len(words) % 2:
+        raise LayoutError(f"spare_island is not a list of masters and counts: {words}")
+    island = {spare_kind(tie): (tie, 1)}
+    for master, count in zip(words[::2], words[1::2]):
+        if spare_kind(master) is None or spare_kind(master) in island:
+            raise LayoutError(f"spare_island: {master} gives no kind of its own")
+        island[spare_kind(master)] = (master, int(count))
+    return columns, rows, island
 
 
 def repository_root():

@@ -526,6 +526,20 @@ says = "above 58"
 needs = ["build/tme/6_place.def"]
 
 [[fault]]
+name = "spare_missing"
+build = "python3 tests/faults/spare_missing.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "differences from the spare plan"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
+name = "spare_scattered"
+build = "python3 tests/faults/spare_scattered.py build/tme/6_place.def build/tme/6_place.def"
+command = "python3 scripts/check_floorplan.py build/tme/6_place.def"
+says = "spare islands spread over"
+needs = ["build/tme/6_place.def"]
+
+[[fault]]
 name = "slvt_netlist"
 build = "python3 tests/faults/slvt_netlist.py build/tme/1_synth.v build/tme/1_synth.v"
 command = "python3 scripts/check_slvt.py build/tme/1_synth.v"

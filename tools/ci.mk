@@ -4,7 +4,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR = build/ci
 CI_STEPS := signoff model flow equiv early floorplan
 CI_FLOW_STEPS := flow equiv early floorplan
-CI_PLACED_STAGE := 4_global_place
+CI_PLACED_STAGE := 4_spares
 CI_FLOORPLAN_STAGE ?= 6_place
 
 .PHONY: ci $(CI_STEPS:%=ci-%)
@@ -32,7 +32,7 @@ ci-model:
 	python3 -m unittest discover -s model -t .
 
 ci-flow:
-	$(MAKE) --no-print-directory global_place
+	$(MAKE) --no-print-directory spares
 	CHECKPOINT=$(BUILD)/$(CI_PLACED_STAGE).odb $(PNR_RUN) flow/check_supply_nets.tcl
 ci-flow: LOG = $(BUILD)/logs/$(CI_PLACED_STAGE)_supply.log
 
@@ -46,7 +46,7 @@ ci-floorplan: $(BUILD)/$(CI_FLOORPLAN_STAGE).def
 	python3 scripts/check_floorplan.py $<
 
 # DEF OF CHECKPOINTS
-CI_DEF_STAGES := 4_global_place 5_scan_stitch
+CI_DEF_STAGES := 4_global_place 4_spares 5_scan_stitch
 $(CI_DEF_STAGES:%=$(BUILD)/%.def): $(BUILD)/%.def: $(BUILD)/%.odb FORCE
 	@$(STAMP) $(BUILD)/$*.def.stamp --in flow/write_view.tcl flow/settings.tcl $< \
 	    --word "$(PNR_VERSION)" --out $@ -- VIEW=$@ $(PNR_RUN) flow/write_view.tcl

@@ -23,10 +23,15 @@ EQUIV_SCAN_ENABLE := scan_en
 EQUIV_OPEN_PINS := SDF*:SI
 EQUIV_COPY = python3 tools/equiv_netlist.py
 
+# SPARE CELLS
+# The spare flops have no partner in synthesis, and the paired check stops on any flop whose scan input rests on
+# one, although scan_en is held low. The copy drops every spare cell and ties low the scan inputs that they drove.
+EQUIV_SPARES := spare_x*
+
 # PLACED NETLIST
 # The newest placement checkpoint when make starts, unless named, so that stages rebuilt on the way do not
 # change it
-EQUIV_PLACE_STAGES := 4_global_place 5_scan_stitch 6_place
+EQUIV_PLACE_STAGES := 4_global_place 4_spares 5_scan_stitch 6_place
 ifndef EQUIV_STAGE
 EQUIV_STAGE := $(or $(basename $(notdir $(firstword $(shell ls -t $(EQUIV_PLACE_STAGES:%=$(BUILD)/%.odb) 2>/dev/null)))),6_place)
 endif
@@ -94,7 +99,7 @@ equiv-place: equiv-synth $(BUILD)/$(EQUIV_STAGE).v
 	@rm -rf $(EQUIV_DIR)/place && mkdir -p $(EQUIV_DIR)/place/in
 	@cp $(EQUIV_DIR)/synth/in/net.v $(EQUIV_DIR)/place/in/golden.v
 	$(EQUIV_COPY) $(BUILD)/$(EQUIV_STAGE).v $(EQUIV_DIR)/place/in/net.v --top $(EQUIV_TOP) \
-	    $(EQUIV_SCAN_OUTPUTS:%=--remove-port %) --tie-open '$(EQUIV_OPEN_PINS)'
+	    $(EQUIV_SCAN_OUTPUTS:%=--remove-port %) --tie-open '$(EQUIV_OPEN_PINS)' --remove-instances '$(EQUIV_SPARES)'
 	@printf '%s\n' "$$EQUIV_NETLIST_JOB" > $(EQUIV_DIR)/place/job.yaml
 	@$(call equiv_run,$(EQUIV_DIR)/place)
 

@@ -4,6 +4,7 @@ import fnmatch
 import re
 import sys
 
+OUTPUT_PINS = {"Y", "Q", "QN", "L", "H", "GCLK", "CON", "SN"}
 INSTANCE = re.compile(r"^(\s*)([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.S | re.M)
 
 
@@ -58,6 +59,37 @@ def tie_open(text, rules):
     return text
 
 
+def remove_instances(text, patterns):
+    """Drop the instances that match a pattern, and tie low every pin that their outputs drove."""
+    removed = 0
+    driven = set()
+
+    def drop(match):
+        nonlocal removed
+        name, connections = match.group(3).strip().lstrip("\\"), match.group(4)
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            return match.group(0)
+        for pin, net in re.findall(r"\.\s*(\w+)\s*\(\s*([^()]*?)\s*\)", connections):
+            if pin in OUTPUT_PINS and net:
+                driven.add(net)
+        removed += 1
+        return ""
+
+    text = INSTANCE.sub(drop, text)
+    tied = 0
+
+    def tie(match):
+        nonlocal tied
+        if match.group(2) not in driven:
+            return match.group(0)
+        tied += 1
+        return f"{match.group(1)}(1'b0)"
+
+    text = re.sub(r"(\.\s*\w+\s*)\(\s*([^()]*?)\s*\)", tie, text)
+    print(f"equiv_netlist: {removed} instances like {' '.join(patterns)} removed, {tied} pins that they drove tied low")
+    return text
+
+
 def main(argv):
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -65,11 +97,15 @@ def main(argv):
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[], help="output of the top that the reference lacks")
     parser.add_argument("--tie-open", action="append", default=[], help="CELL:PIN left open, tied low")
+    parser.add_argument("--remove-instances", action="append", default=[],
+                        help="instance name pattern; its outputs' loads are tied low")
     options = parser.parse_args(argv)
     with open(options.source) as handle:
         text = handle.read()
     if options.remove_port:
         text = remove_ports(text, options.top, options.remove_port)
+    if options.remove_instances:
+        text = remove_instances(text, options.remove_instances)
     if options.tie_open:
         text = tie_open(text, options.tie_open)
     with open(options.target, "w") as handle:

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
+import os
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))), "scripts"))
+
+import layout_reader  # noqa: E402
 
 UNITS = 1000
 SITE = 54
@@ -27,6 +32,7 @@ GATE = 972
 UTILIZATION = 0.52
 FAB_FLOPS = 240
 CORE_CHAINS = 23
+ISLAND_SITES = 80
 
 M5_OFFSET = 12
 M5_PITCH = 48
@@ -78,6 +84,57 @@ def keepouts(placed):
         width, height = RAM if master == "fakeram_256x128" else REGFILE
         boxes.append((x - HALO, y - HALO, x + width + HALO, y + height + HALO))
     return boxes
+
+
+class Arguments:
+    lef = []
+
+
+def spare_islands(boxes):
+    """Cells of the flow's spare plan, an island at each grid point, at the nearest place clear of the keep-outs."""
+    settings = layout_reader.read_tcl_settings(layout_reader.flow_settings_path())
+    columns, rows, island = layout_reader.spare_plan(settings)
+    lef = layout_reader.read_lefs(Arguments)
+    slots = []
+    x = y = 0
+    for kind, (master, count) in island.items():
+        macro = lef.macro(master)
+        pad = SITE if len(macro.signal_pins()) >= 5 else 0
+        width = round(macro.width * UNITS)
+        for index in range(count):
+            if x + width + 2 * pad > ISLAND_SITES * SITE:
+                x, y = 0, y + ROW
+            slots.append((kind, index, master, x + pad, y))
+            x += width + 2 * pad
+    size = (ISLAND_SITES * SITE, y + ROW)
+    steps = sorted(((dx, dy) for dx in range(-40, 41) for dy in range(-40, 41)),
+                   key=lambda step: (step[0] * 20 * SITE) ** 2 + (step[1] * 4 * ROW) ** 2)
+    cells = []
+    islands = []
+    for row in range(rows):
+        for column in range(columns):
+            point_x = CORE[0] + (2 * column + 1) * (CORE[2] - CORE[0]) // (2 * columns)
+            point_y = CORE[1] + (2 * row + 1) * (CORE[3] - CORE[1]) // (2 * rows)
+            for dx, dy in steps:
+                x0 = CORE[0] + (point_x - size[0] // 2 - CORE[0]) // SITE * SITE + dx * 20 * SITE
+                y0 = CORE[1] + (point_y - size[1] // 2 - CORE[1]) // ROW * ROW + dy * 4 * ROW
+                box = (x0 - SITE, y0, x0 + size[0] + SITE, y0 + size[1])
+                if CORE[0] + TAP + SITE <= box[0] and box[2] <= CORE[2] and CORE[1] <= y0 \
+                        and box[3] <= CORE[3] and not any(overlap(box, keepout) for keepout in boxes):
+                    break
+            else:
+                raise SystemExit(f"no place for spare island x{column}_y{row}")
+            islands.append(box)
+            for kind, index, master, x, y in slots:
+                orient = "N" if (y0 + y - CORE[1]) // ROW % 2 == 0 else "FS"
+                cells.append((f"spare_x{column}_y{row}_{kind}_{index}", master, x0 + x, y0 + y, orient))
+    area = sum(count * lef.macro(master).width * lef.macro(master).height * UNITS * UNITS
+               for master, count in island.values()) * columns * rows
+    return cells, islands, area
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 def ports():
@@ -157,9 +214,10 @@ def main():
     for _, master, _, _, _ in placed:
         width, height = RAM if master == "fakeram_256x128" else REGFILE
         available -= width * height
-    # two buffers and a clock gate beside the flops
-    count = int(UTILIZATION * available / (FLOP * ROW)) - 3
-    taps, positions = place_cells(boxes, count + 3)
+    # the spare islands, and two buffers and a clock gate beside the flops
+    spares, islands, spare_area = spare_islands(boxes)
+    count = int((UTILIZATION * available - spare_area) / (FLOP * ROW)) - 3
+    taps, positions = place_cells(boxes + islands, count + 3)
     spare = positions[count:]
     positions = positions[:count]
 
@@ -170,7 +228,9 @@ def main():
         flavour = flavours[index % len(flavours)]
         flops.append([f"u_core/q_reg_{index}", f"SDFHx1_ASAP7_75t_{flavour}", x, y, orient])
     fab = flops[-FAB_FLOPS:]
-    core = flops[:-FAB_FLOPS]
+    spare_flops = [[name, master, x, y, orient] for name, master, x, y, orient in spares
+                   if layout_reader.is_scan_flop(master)]
+    core = flops[:-FAB_FLOPS] + spare_flops
     for index, flop in enumerate(fab):
         flop[0] = f"u_regs/q_reg_{index}"
     fab[FAB_FLOPS // 2][0] = "u_regs/u_sync_cfg/stage1_q_reg"
@@ -212,7 +272,7 @@ def main():
         components.append(f"    - {name} {master} + FIXED ( {x} {y} ) {orient} ;")
     for name, master, x, y, orient in flops:
         components.append(f"    - {name} {master} + PLACED ( {x} {y} ) {orient} ;")
-    for name, master, x, y, orient in extra_cells:
+    for name, master, x, y, orient in extra_cells + spares:
         components.append(f"    - {name} {master} + PLACED ( {x} {y} ) {orient} ;")
     lines.append(f"COMPONENTS {len(components)} ;")
     lines.extend(components)
@@ -268,7 +328,7 @@ def main():
     nets.append(("clk_gated", ["( u_clk/u_gate GCLK )"] + [f"( {name} CLK )" for name in clock_gated[100:]], None))
     nets.append(("fab_clk", ["( PIN fab_clk )"] + [f"( {flop[0]} CLK )" for flop in fab], None))
     nets.append(("scan_en", ["( PIN scan_en )", "( u_clk/u_gate SE )"]
-                 + [f"( {flop[0]} SE )" for flop in flops], None))
+                 + [f"( {flop[0]} SE )" for flop in flops + spare_flops], None))
     for chain_index, chain in enumerate(chains):
         port_in = f"scan_in[{chain_index}]"
         port_out = f"scan_out[{chain_index}]"
@@ -299,7 +359,8 @@ def main():
     lines.append("END DESIGN")
     with open(sys.argv[1], "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"wrote {sys.argv[1]}: {len(flops)} flops in {len(chains)} chains, {len(placed)} macros, {len(pins)} pins")
+    print(f"wrote {sys.argv[1]}: {len(flops)} flops in {len(chains)} chains, {len(placed)} macros, {len(pins)} pins, "
+          f"{len(spares)} spare cells")
     return 0
 
 

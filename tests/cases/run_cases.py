@@ -24,6 +24,8 @@ FAULTS = (
     ("pin_span", ["check_floorplan.py"], "not over channel C"),
     ("macro_pin_offtrack", ["check_floorplan.py"], "inward of a pin's centre, outside 2 to 8 nm"),
     ("scan_chain_cut", ["scan_chain_report.py", os.path.join(WORK, "5_scan_chains.txt")], "is broken after"),
+    ("spare_missing", ["check_floorplan.py"], "differences from the spare plan"),
+    ("spare_scattered", ["check_floorplan.py"], "spare islands spread over"),
 )
 
 # A cut of the slow model and the own timing of its ports
