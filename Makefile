@@ -311,3 +311,4 @@ include model/model.mk
 -include tools/ways.mk
 -include tools/regress.mk
 -include tools/eco.mk
+-include tools/trace.mk

@@ -825,3 +825,47 @@ run that covers it.
      - pass: ``frozen`` 6 of 6 and ``goals`` 10 of 10 (1,936 added, 87
        removed, 3 moved and 4 resized, the moved ones named); changed paths
        +40.1 ps at SS and +19.3 ps at FF (``eco12b_signoff_2``)
+
+Changes for release 2.0
+-----------------------
+
+One functional change to the same counter, in ``rtl/`` itself. The trace is
+recorded in ``runs/2026-12-22_queue_trace.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R-07
+     - A waiting receive R1 can leave the overflow queue in ways that the
+       1.2 late flag does not judge. With three ways, R1's recheck takes a
+       way freed after a new receive R2 while a way freed before R2 is
+       free, so R2 misses into that way and is not counted, although in
+       acceptance order R1 held it and the bucket was full. A first packet
+       of R1's key that takes R1 in P4 sets no flag: with the way freed
+       after R2, R2 pulls uncounted although it joined R1, and with the way
+       freed before, R2 misses into it uncounted although R1 held it
+       (REQ-RG-06). Three of 22 directed cases fail on the folded 1.2 RTL,
+       each with ``POSTS_QUEUED`` one too low.
+     - medium
+     - P4 registers every exit of a waiting receive (pull, insert, or taken
+       by a header) with the free ways of its bucket, the pulled way and the
+       taking header's order (``exit_q`` and six more registers). Each stage
+       from the skid buffer to P4 judges the exit against its receive. A
+       cause later than the receive sets the late flag when every free way
+       was freed later, and otherwise adds the lowest earlier-free way to
+       the stage's freed mask. This replaces the 1.2 rules for a pull and
+       an insert. Holding R2 until such exits have passed was weighed and
+       not taken. It adds a hold to the post lane and still misses the way
+       that R1 held in acceptance order. Letting the recheck take the way
+       freed first needs the freeing order of every way of 256 buckets.
+     - TC-OV-17 to TC-OV-21 (``overflow``), ``make queue_trace``, ``make
+       regress``
+     - pass: 22 of 22 cases reached on both designs; 3 fail on the folded
+       1.2 RTL and none on the fix; 60 of 60 regression runs

@@ -160,8 +160,17 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
    * - ``post_p0_freed``
      - ``u_post_in``
      - ``u_match``
-     - ways of the P0 receive's bucket freed by later headers while it was
-       in the skid buffer
+     - ways of the P0 receive's bucket full at its acceptance and freed
+       while it was in the skid buffer
+   * - ``post_exit_valid``, ``post_exit_bucket[7:0]``, ``post_exit_free``,
+       ``post_exit_pull``, ``post_exit_way``, ``post_exit_taken``,
+       ``post_exit_seq[7:0]``
+     - ``u_match``
+     - ``u_post_in``
+     - registered; a waiting receive left the queue in P4 in the cycle
+       before, with its bucket's free ways, the way of the header it pulled,
+       or the order of the header that took it (Fullness in acceptance
+       order)
    * - ``post_query_bucket[7:0]``, ``post_query_probe``,
        ``post_query_slot[2:0]``
      - ``u_match``
@@ -368,12 +377,14 @@ already show a way freed by a header accepted after the receive. The
 insert may take such a way, since the queue would admit the receive at
 once, but ``POSTS_QUEUED`` must count the receive (REQ-RG-06). Each stage
 from the skid buffer to P4 therefore keeps a mask of the ways of its bucket
-that a later header freed (``skid_freed_q``, ``p1_freed_q`` to
-``p4_freed_q``), from the C4 clear and the C4 header's order. In P4 the
-mask is added back to the valid bits and a way freed now by an older
-header is taken out. An insert whose bucket is full in that view sets
-``post_res_queued``. Rechecking receives keep the plain view, because the
-way that frees them is the point of the recheck.
+that were full at its acceptance and may be free now (``skid_freed_q``,
+``p1_freed_q`` to ``p4_freed_q``). A way enters the mask when a later header
+frees it, from the C4 clear and the C4 header's order, or when a waiting
+receive that held it leaves the queue (below). In P4 the mask is added back
+to the valid bits and a way freed now by an older header is taken out. An
+insert whose bucket is full in that view sets ``post_res_queued``.
+Rechecking receives keep the plain view, because the way that frees them is
+the point of the recheck.
 
 The opposite case is a way freed by a header accepted before the receive.
 That header normally reaches C4 before the receive reaches P4, but a held
@@ -414,17 +425,56 @@ waits for is older than the held receive and waits only for older
 receives, which are ahead of it, and the rechecks it waits for pass it at
 P0.
 
-The recheck that the hold lets ahead sees every header decided by the time
-it looks up, so it can pull a first packet accepted after the new receive.
-In acceptance order the waiting receive then still waited when the new
-receive came, and the new receive joined it and counts (REQ-RG-06). Each
-stage from the skid buffer to P3 therefore keeps the unexpected ways of its
-bucket that a later header stored (``skid_stored_q``, ``p1_stored_q`` to
-``p3_stored_q``), from the C4 store and its header's order, and a flag set
-when a recheck pulls from one of them (``skid_late_q``, ``p1_late_q`` to
-``p4_late_q``). A new receive with the flag sets ``post_res_queued`` when it
-is inserted or pulls at once, since the waiting receive has left and the
-queue would let it through.
+The holds let every header accepted before a new receive decide before the
+receive does, and the rechecks that those headers start pass it at P0. A
+waiting receive that has left the queue by then left by such a header, as
+in acceptance order, or by a later one, because a recheck sees every header
+decided by the time it looks up. P4 registers every exit of a waiting
+receive with what caused it, and each stage judges an exit of its own
+bucket against its receive in the next cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Contents
+   * - ``exit_q``
+     - a rechecking receive left the queue in P4: it pulled, was inserted or
+       was taken by a header on its way in (``p4_taken``)
+   * - ``exit_bucket_q``
+     - its bucket
+   * - ``exit_free_q``
+     - the free ways of the bucket in that cycle, the inserted one among
+       them
+   * - ``exit_pull_q``, ``exit_way_q``
+     - it pulled, and the unexpected way of the header it pulled
+   * - ``exit_taken_q``, ``exit_seq_q``
+     - a header took it, and that header's order
+
+The exit's cause is later than the stage's receive when the pulled way is
+one that a later header stored (``skid_stored_q``, ``p1_stored_q`` to
+``p4_stored_q``, from the C4 store and its header's order), when the taking
+header is younger than the receive, and always for an insert, since the
+inserted receive holds a way from then on. An exit caused by an older
+header changes nothing, since the leaving receive had left when the new one
+came. For a later cause the free ways decide:
+
+* Every free way is in the stage's mask. No way was free at the receive's
+  acceptance, so the leaving receive still waited then, and the stage sets
+  its late flag (``skid_late_q``, ``p1_late_q`` to ``p4_late_q``). A new
+  receive with the flag sets ``post_res_queued`` when it is inserted or
+  pulls at once, since the queue would let it through.
+* A free way is outside the mask. It was free before the receive's
+  acceptance, so in acceptance order the leaving receive took it then and
+  held it when the receive came, whichever way it takes now. The stage adds
+  the lowest such way to its mask, and the receive sees its bucket full.
+
+The exit is registered so that the P4 decision stays off the stage flags.
+P4 also takes the exit of the cycle before, since its receive can follow a
+leaving receive in from P3, and ``post_res_queued`` uses the flag and mask
+with that exit included. The skid buffer judges exits in ``u_post_in``
+from the same registers (``post_exit_*``). An entry written in the exit's
+cycle is left out, as every header that caused the exit is older than it.
 
 Match complex to staging
 ------------------------

@@ -898,10 +898,21 @@ ignore writes. The map is in ``doc/interface.rst``.
        same holds for a receive whose bucket has receives waiting: it joins
        them, and counts, only when they still wait once every header
        accepted before it has decided, and is inserted and not counted when
-       those headers let the waiting receives leave and free a way. A
-       waiting receive that leaves by pulling a first packet accepted after
-       the new receive still waited when the new receive came, so the new
-       receive counts, also when it is then inserted or pulls at once. A
+       those headers let the waiting receives leave and free a way. In
+       acceptance order a waiting receive leaves the queue at the first
+       header that lets it: a stored first packet of its key, which it
+       pulls, or a way of its bucket freed while it is the oldest receive
+       waiting, which it then holds until a header hits it. The new receive
+       counts when a waiting receive of its bucket still waited at its
+       acceptance in this order, even when that receive has left by the
+       time the new receive decides: when it leaves, by pulling a first
+       packet accepted after the new receive or by a way of its bucket,
+       while every way then free was freed after the new receive. A waiting
+       receive that took a way freed before the new receive, and that no
+       header accepted before the new receive hit, held that way at the new
+       receive's acceptance, whichever way it is given, so the bucket was
+       full and the new receive counts when it misses. Both hold also when
+       the new receive is then inserted or pulls at once. A
        receive that meets a header never enters the queue, even
        when its bucket is full, so it counts in ``PULLS`` alone, and the
        header it meets counts in ``UX_STORED`` and sends its RESTART-WAIT.

@@ -113,11 +113,13 @@ module tme
   logic [1:0][UX_WAYS-1:0]     post_skid_stored;
   logic [UX_WAYS-1:0]          post_p0_stored;
   logic                        post_p0_late;
-  logic                        post_probe_pull;
-  logic                        post_probe_pull_way;
-  logic                        post_probe_insert;
-  logic [BUCKET_BITS-1:0]      post_probe_insert_bucket;
-  logic [PT_WAYS-1:0]          post_probe_insert_free;
+  logic                        post_exit_valid;
+  logic [BUCKET_BITS-1:0]      post_exit_bucket;
+  logic [PT_WAYS-1:0]          post_exit_free;
+  logic                        post_exit_pull;
+  logic                        post_exit_way;
+  logic                        post_exit_taken;
+  logic [SEQ_BITS-1:0]         post_exit_seq;
   logic [PT_WAYS-1:0]          post_p0_freed;
   logic [BUCKET_BITS-1:0] post_query_bucket;
   logic                   post_query_probe;
@@ -254,11 +256,13 @@ module tme
     .post_skid_stored  (post_skid_stored),
     .post_p0_stored    (post_p0_stored),
     .post_p0_late      (post_p0_late),
-    .post_probe_pull   (post_probe_pull),
-    .post_probe_pull_way (post_probe_pull_way),
-    .post_probe_insert (post_probe_insert),
-    .post_probe_insert_bucket (post_probe_insert_bucket),
-    .post_probe_insert_free (post_probe_insert_free),
+    .post_exit_valid   (post_exit_valid),
+    .post_exit_bucket  (post_exit_bucket),
+    .post_exit_free    (post_exit_free),
+    .post_exit_pull    (post_exit_pull),
+    .post_exit_way     (post_exit_way),
+    .post_exit_taken   (post_exit_taken),
+    .post_exit_seq     (post_exit_seq),
     .post_p0_freed     (post_p0_freed),
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),
@@ -300,11 +304,13 @@ module tme
     .post_skid_stored  (post_skid_stored),
     .post_p0_stored    (post_p0_stored),
     .post_p0_late      (post_p0_late),
-    .post_probe_pull   (post_probe_pull),
-    .post_probe_pull_way (post_probe_pull_way),
-    .post_probe_insert (post_probe_insert),
-    .post_probe_insert_bucket (post_probe_insert_bucket),
-    .post_probe_insert_free (post_probe_insert_free),
+    .post_exit_valid   (post_exit_valid),
+    .post_exit_bucket  (post_exit_bucket),
+    .post_exit_free    (post_exit_free),
+    .post_exit_pull    (post_exit_pull),
+    .post_exit_way     (post_exit_way),
+    .post_exit_taken   (post_exit_taken),
+    .post_exit_seq     (post_exit_seq),
     .post_p0_freed     (post_p0_freed),
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),

@@ -31,11 +31,13 @@ module tme_match
   output logic [1:0][UX_WAYS-1:0] post_skid_stored,
   input  logic [UX_WAYS-1:0]     post_p0_stored,
   input  logic                   post_p0_late,
-  output logic                   post_probe_pull,
-  output logic                   post_probe_pull_way,
-  output logic                   post_probe_insert,
-  output logic [BUCKET_BITS-1:0] post_probe_insert_bucket,
-  output logic [PT_WAYS-1:0]     post_probe_insert_free,
+  output logic                   post_exit_valid,
+  output logic [BUCKET_BITS-1:0] post_exit_bucket,
+  output logic [PT_WAYS-1:0]     post_exit_free,
+  output logic                   post_exit_pull,
+  output logic                   post_exit_way,
+  output logic                   post_exit_taken,
+  output logic [SEQ_BITS-1:0]    post_exit_seq,
   input  logic [PT_WAYS-1:0]          post_p0_freed,
   output logic [BUCKET_BITS-1:0] post_query_bucket,
   output logic                   post_query_probe,
@@ -930,9 +932,11 @@ module tme_match
   // WAYS FREED BY LATER HEADERS
   // ---------------------------------------------------------------------------
   // A new receive is full when its bucket is full in its acceptance order, so
-  // each stage from the skid buffer to P4 keeps the ways of its bucket that a
-  // header accepted after it has freed. Such a receive still takes the way at
-  // once, as the queue would admit it, and is counted as queued.
+  // each stage from the skid buffer to P4 keeps the ways of its bucket that
+  // were full at its acceptance and may be free now: those that a header
+  // accepted after it has freed, and those that a waiting receive held then
+  // and left by a later header (below). Such a receive still takes a free way
+  // at once, as the queue would admit it, and is counted as queued.
   function automatic logic [PT_WAYS-1:0] freed_later(input logic [BUCKET_BITS-1:0] bucket,
                                                      input logic [SEQ_BITS-1:0] hseq,
                                                      input logic clear,
@@ -952,6 +956,12 @@ module tme_match
   logic [PT_WAYS-1:0] p3_freed_now;
   logic [PT_WAYS-1:0] p4_freed_now;
   logic [PT_WAYS-1:0] p4_freed_before;  // freed now by an older header
+  logic [PT_WAYS-1:0] p0_exit_way;      // held by a waiting receive that left by a later header
+  logic [PT_WAYS-1:0] p1_exit_way;
+  logic [PT_WAYS-1:0] p2_exit_way;
+  logic [PT_WAYS-1:0] p3_exit_way;
+  logic [PT_WAYS-1:0] p4_exit_way;
+  logic               p4_late;
   logic [PT_WAYS-1:0] p4_order_valid;
   logic               p4_order_full;
 
@@ -975,42 +985,43 @@ module tme_match
 
   always_ff @(posedge clk) begin
     if (post_p0_take) begin
-      p1_freed_q <= post_p0_freed | p0_freed_now;
+      p1_freed_q <= post_p0_freed | p0_freed_now | p0_exit_way;
     end else begin
-      p1_freed_q <= p1_freed_q | p1_freed_now;
+      p1_freed_q <= p1_freed_q | p1_freed_now | p1_exit_way;
     end
     if (p_adv) begin
-      p2_freed_q <= p1_freed_q | p1_freed_now;
-      p3_freed_q <= p2_freed_q | p2_freed_now;
-      p4_freed_q <= p3_freed_q | p3_freed_now;
+      p2_freed_q <= p1_freed_q | p1_freed_now | p1_exit_way;
+      p3_freed_q <= p2_freed_q | p2_freed_now | p2_exit_way;
+      p4_freed_q <= p3_freed_q | p3_freed_now | p3_exit_way;
     end else begin
-      p2_freed_q <= p2_freed_q | p2_freed_now;
-      p3_freed_q <= p3_freed_q | p3_freed_now;
-      p4_freed_q <= p4_freed_q | p4_freed_now;
+      p2_freed_q <= p2_freed_q | p2_freed_now | p2_exit_way;
+      p3_freed_q <= p3_freed_q | p3_freed_now | p3_exit_way;
+      p4_freed_q <= p4_freed_q | p4_freed_now | p4_exit_way;
     end
   end
 
   assign p4_freed_before = ((c4_pt_clear & (c4_op_q.bucket == p4_op_q.bucket)) ? c4_pt_way_q : '0)
                          & ~p4_freed_now;
-  assign p4_order_valid  = (pt_post_valid & ~p4_freed_before) | p4_freed_q;
+  assign p4_order_valid  = (pt_post_valid & ~p4_freed_before) | p4_freed_q | p4_exit_way;
   assign p4_order_full   = &p4_order_valid;
 
   // ---------------------------------------------------------------------------
-  // WAITING RECEIVES THAT LEAVE BY LATER HEADERS
+  // WAITING RECEIVES THAT LEAVE THE QUEUE
   // ---------------------------------------------------------------------------
-  // A waiting receive's recheck sees every header decided by then, so it can
-  // pull a first packet accepted after a new receive of its bucket. In
-  // acceptance order that receive still waited when the new one came, so the
-  // new receive joined it and counts. Each stage from the skid buffer to P3
-  // keeps the unexpected ways of its bucket that a later header stored, and
-  // a flag set when a waiting receive pulls from one of them. The flag is
-  // also set when a waiting receive is inserted while every free way of the
-  // bucket was freed by a later header, since that receive too still waited
-  // in acceptance order. A free way that no later header freed was free when
-  // the new receive came, so the waiting receive had left by then. A new
-  // receive with the flag counts when it is inserted or pulls at once, as the
-  // queue would let it. The insert is registered and sets the flag one cycle
-  // later, from registers only, to keep P4's insert decision off the flags.
+  // A new receive counts when, in acceptance order, its bucket was full or
+  // still had a receive waiting when it came. The holds let every header
+  // accepted before it decide first, so a waiting receive that has left by
+  // the time it decides left by such a header or by a later one. Each exit
+  // of a waiting receive from P4 is registered with its cause: the
+  // unexpected way it pulled, the free ways of its bucket, and the order of
+  // a header that took it on its way in. The cause is later than a stage's
+  // receive when the pulled way is in the stage's stored mask, when the
+  // taking header is younger, and for an insert. With a later cause, a free
+  // way outside the stage's freed mask was free at the receive's acceptance,
+  // so the waiting receive held it then: that way goes into the mask, and
+  // the receive sees its bucket full. With every free way in the mask the
+  // waiting receive still waited then, so the stage's late flag is set and
+  // the receive counts when it is inserted or pulls at once.
   function automatic logic [UX_WAYS-1:0] stored_later(input logic [BUCKET_BITS-1:0] bucket,
                                                       input logic [SEQ_BITS-1:0] hseq,
                                                       input logic store,
@@ -1020,25 +1031,77 @@ module tme_match
     return (store & (store_bucket == bucket) & post_older(hseq, store_seq)) ? (UX_WAYS'(1) << store_way) : '0;
   endfunction
 
-  function automatic logic pulled_later(input logic [BUCKET_BITS-1:0] bucket,
-                                        input logic [UX_WAYS-1:0] stored,
-                                        input logic pull,
-                                        input logic [BUCKET_BITS-1:0] pull_bucket,
-                                        input logic pull_way);
-    return pull & (pull_bucket == bucket) & stored[pull_way];
+  logic                   exit_q;         // a waiting receive left the queue in P4
+  logic [BUCKET_BITS-1:0] exit_bucket_q;
+  logic [PT_WAYS-1:0]     exit_free_q;    // free ways of its bucket when it left
+  logic                   exit_pull_q;    // it pulled a stored header
+  logic                   exit_way_q;     // unexpected way of that header
+  logic                   exit_taken_q;   // a header took it on its way into a free way
+  logic [SEQ_BITS-1:0]    exit_seq_q;     // order of that header
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      exit_q <= 1'b0;
+    end else begin
+      exit_q <= p4_op_q.probe & (pull_go | insert_go | p4_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    exit_bucket_q <= p4_op_q.bucket;
+    exit_free_q   <= ~p4_pt_valid;
+    exit_pull_q   <= pull_go;
+    exit_way_q    <= p4_way_q;
+    exit_taken_q  <= p4_taken;
+    exit_seq_q    <= c4_op_q.seq;
+  end
+
+  assign post_exit_valid  = exit_q;
+  assign post_exit_bucket = exit_bucket_q;
+  assign post_exit_free   = exit_free_q;
+  assign post_exit_pull   = exit_pull_q;
+  assign post_exit_way    = exit_way_q;
+  assign post_exit_taken  = exit_taken_q;
+  assign post_exit_seq    = exit_seq_q;
+
+  typedef struct packed {
+    logic                   valid;
+    logic [BUCKET_BITS-1:0] bucket;
+    logic [PT_WAYS-1:0]     free;
+    logic                   pull;
+    logic                   way;
+    logic                   taken;
+    logic [SEQ_BITS-1:0]    seq;
+  } exit_t;
+
+  exit_t exit_now;
+
+  assign exit_now = {exit_q, exit_bucket_q, exit_free_q, exit_pull_q, exit_way_q, exit_taken_q, exit_seq_q};
+
+  function automatic logic exit_later(input exit_t exit_event,
+                                      input logic [BUCKET_BITS-1:0] bucket,
+                                      input logic [SEQ_BITS-1:0] hseq,
+                                      input logic [UX_WAYS-1:0] stored);
+    return exit_event.valid & (exit_event.bucket == bucket)
+         & (exit_event.pull ? stored[exit_event.way] : (~exit_event.taken | post_older(hseq, exit_event.seq)));
   endfunction
 
-  function automatic logic inserted_later(input logic [BUCKET_BITS-1:0] bucket,
-                                          input logic [PT_WAYS-1:0] freed,
-                                          input logic insert,
-                                          input logic [BUCKET_BITS-1:0] insert_bucket,
-                                          input logic [PT_WAYS-1:0] insert_free);
-    return insert & (insert_bucket == bucket) & ~(|(insert_free & ~freed));
+  function automatic logic exit_late(input exit_t exit_event, input logic later, input logic [PT_WAYS-1:0] freed);
+    return later & ~(|(exit_event.free & ~freed));
+  endfunction
+
+  // the lowest free way outside the mask, as the one the waiting receive held
+  function automatic logic [PT_WAYS-1:0] exit_way(input exit_t exit_event, input logic later,
+                                                  input logic [PT_WAYS-1:0] freed);
+    logic [PT_WAYS-1:0] earlier_free;
+    earlier_free = exit_event.free & ~freed;
+    return later ? (earlier_free & ~(earlier_free - PT_WAYS'(1))) : '0;
   endfunction
 
   logic [UX_WAYS-1:0] p1_stored_q;
   logic [UX_WAYS-1:0] p2_stored_q;
   logic [UX_WAYS-1:0] p3_stored_q;
+  logic [UX_WAYS-1:0] p4_stored_q;
   logic               p1_late_q;
   logic               p2_late_q;
   logic               p3_late_q;
@@ -1047,35 +1110,12 @@ module tme_match
   logic [UX_WAYS-1:0] p1_stored_now;
   logic [UX_WAYS-1:0] p2_stored_now;
   logic [UX_WAYS-1:0] p3_stored_now;
-  logic               p0_late_now;
-  logic               p1_late_now;
-  logic               p2_late_now;
-  logic               p3_late_now;
-  logic               insert_probe_q;       // a waiting receive was inserted
-  logic [PT_WAYS-1:0] insert_free_q;        // free ways of the P4 bucket
-
-  assign post_probe_pull     = pull_go & p4_op_q.probe;
-  assign post_probe_pull_way = p4_way_q;
-
-  // LATE FLAG BY INSERT
-  // The freed ways of an entry one cycle after the insert hold those freed
-  // in the insert's own cycle. An entry written in that cycle has none, so
-  // a receive accepted with the insert never takes the flag.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      insert_probe_q <= 1'b0;
-    end else begin
-      insert_probe_q <= insert_go & p4_op_q.probe;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    insert_free_q <= ~p4_pt_valid;
-  end
-
-  assign post_probe_insert        = insert_probe_q;
-  assign post_probe_insert_bucket = fi_bucket_q;
-  assign post_probe_insert_free   = insert_free_q;
+  logic [UX_WAYS-1:0] p4_stored_now;
+  logic               p0_later;
+  logic               p1_later;
+  logic               p2_later;
+  logic               p3_later;
+  logic               p4_later;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -1092,40 +1132,46 @@ module tme_match
                                       c4_op_q.seq, c4_ux_way_q);
   assign p3_stored_now = stored_later(p3_op_q.bucket, p3_op_q.hseq, c4_store, c4_op_q.bucket,
                                       c4_op_q.seq, c4_ux_way_q);
-  assign p0_late_now   = pulled_later(post_p0_op.bucket, post_p0_stored, post_probe_pull, p4_op_q.bucket, p4_way_q)
-                       | inserted_later(post_p0_op.bucket, post_p0_freed, post_probe_insert,
-                                        post_probe_insert_bucket, post_probe_insert_free);
-  assign p1_late_now   = pulled_later(p1_op_q.bucket, p1_stored_q, post_probe_pull, p4_op_q.bucket, p4_way_q)
-                       | inserted_later(p1_op_q.bucket, p1_freed_q, post_probe_insert,
-                                        post_probe_insert_bucket, post_probe_insert_free);
-  assign p2_late_now   = pulled_later(p2_op_q.bucket, p2_stored_q, post_probe_pull, p4_op_q.bucket, p4_way_q)
-                       | inserted_later(p2_op_q.bucket, p2_freed_q, post_probe_insert,
-                                        post_probe_insert_bucket, post_probe_insert_free);
-  assign p3_late_now   = pulled_later(p3_op_q.bucket, p3_stored_q, post_probe_pull, p4_op_q.bucket, p4_way_q)
-                       | inserted_later(p3_op_q.bucket, p3_freed_q, post_probe_insert,
-                                        post_probe_insert_bucket, post_probe_insert_free);
+  assign p4_stored_now = stored_later(p4_op_q.bucket, p4_op_q.hseq, c4_store, c4_op_q.bucket,
+                                      c4_op_q.seq, c4_ux_way_q);
 
-  // P4 keeps the flag alone: no waiting receive pulls while a new receive
-  // stands there, and P4 is empty in the cycle after an insert
+  assign p0_later = exit_later(exit_now, post_p0_op.bucket, post_p0_op.hseq, post_p0_stored);
+  assign p1_later = exit_later(exit_now, p1_op_q.bucket, p1_op_q.hseq, p1_stored_q);
+  assign p2_later = exit_later(exit_now, p2_op_q.bucket, p2_op_q.hseq, p2_stored_q);
+  assign p3_later = exit_later(exit_now, p3_op_q.bucket, p3_op_q.hseq, p3_stored_q);
+  assign p4_later = exit_later(exit_now, p4_op_q.bucket, p4_op_q.hseq, p4_stored_q);
+
+  assign p0_exit_way = exit_way(exit_now, p0_later, post_p0_freed);
+  assign p1_exit_way = exit_way(exit_now, p1_later, p1_freed_q);
+  assign p2_exit_way = exit_way(exit_now, p2_later, p2_freed_q);
+  assign p3_exit_way = exit_way(exit_now, p3_later, p3_freed_q);
+  assign p4_exit_way = exit_way(exit_now, p4_later, p4_freed_q);
+  assign p4_late     = p4_late_q | exit_late(exit_now, p4_later, p4_freed_q);
+
+  // P4 takes an exit of the cycle before, which its receive may have
+  // followed in from P3
   always_ff @(posedge clk) begin
     if (post_p0_take) begin
       p1_stored_q <= post_p0_stored | p0_stored_now;
-      p1_late_q   <= post_p0_late | p0_late_now;
+      p1_late_q   <= post_p0_late | exit_late(exit_now, p0_later, post_p0_freed);
     end else begin
       p1_stored_q <= p1_stored_q | p1_stored_now;
-      p1_late_q   <= p1_late_q | p1_late_now;
+      p1_late_q   <= p1_late_q | exit_late(exit_now, p1_later, p1_freed_q);
     end
     if (p_adv) begin
       p2_stored_q <= p1_stored_q | p1_stored_now;
       p3_stored_q <= p2_stored_q | p2_stored_now;
-      p2_late_q   <= p1_late_q | p1_late_now;
-      p3_late_q   <= p2_late_q | p2_late_now;
-      p4_late_q   <= p3_late_q | p3_late_now;
+      p4_stored_q <= p3_stored_q | p3_stored_now;
+      p2_late_q   <= p1_late_q | exit_late(exit_now, p1_later, p1_freed_q);
+      p3_late_q   <= p2_late_q | exit_late(exit_now, p2_later, p2_freed_q);
+      p4_late_q   <= p3_late_q | exit_late(exit_now, p3_later, p3_freed_q);
     end else begin
       p2_stored_q <= p2_stored_q | p2_stored_now;
       p3_stored_q <= p3_stored_q | p3_stored_now;
-      p2_late_q   <= p2_late_q | p2_late_now;
-      p3_late_q   <= p3_late_q | p3_late_now;
+      p4_stored_q <= p4_stored_q | p4_stored_now;
+      p2_late_q   <= p2_late_q | exit_late(exit_now, p2_later, p2_freed_q);
+      p3_late_q   <= p3_late_q | exit_late(exit_now, p3_later, p3_freed_q);
+      p4_late_q   <= p4_late;
     end
   end
 
@@ -1134,7 +1180,7 @@ module tme_match
     if (rst) begin
       post_res_queued <= 1'b0;
     end else begin
-      post_res_queued <= ~p4_op_q.probe & ((insert_go & (p4_order_full | p4_late_q)) | (pull_go & p4_late_q));
+      post_res_queued <= ~p4_op_q.probe & ((insert_go & (p4_order_full | p4_late)) | (pull_go & p4_late));
     end
   end
 

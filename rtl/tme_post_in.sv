@@ -33,11 +33,13 @@ module tme_post_in
   input  logic [1:0][UX_WAYS-1:0]     post_skid_stored,
   output logic [UX_WAYS-1:0]          post_p0_stored,
   output logic                        post_p0_late,
-  input  logic                        post_probe_pull,
-  input  logic                        post_probe_pull_way,
-  input  logic                        post_probe_insert,
-  input  logic [BUCKET_BITS-1:0]      post_probe_insert_bucket,
-  input  logic [PT_WAYS-1:0]          post_probe_insert_free,
+  input  logic                        post_exit_valid,
+  input  logic [BUCKET_BITS-1:0]      post_exit_bucket,
+  input  logic [PT_WAYS-1:0]          post_exit_free,
+  input  logic                        post_exit_pull,
+  input  logic                        post_exit_way,
+  input  logic                        post_exit_taken,
+  input  logic [SEQ_BITS-1:0]         post_exit_seq,
   output logic [PT_WAYS-1:0]          post_p0_freed,
 
   // WAITING RECEIVES OF THE BUCKET IN P4
@@ -165,9 +167,9 @@ module tme_post_in
   // Every receive passes the skid buffer, so that the port reaches only its
   // write enables; a waiting receive keeps its order count.
   post_op_t   skid_q [SKID_DEPTH];
-  logic [PT_WAYS-1:0] skid_freed_q [SKID_DEPTH];   // ways of its bucket freed by later headers
+  logic [PT_WAYS-1:0] skid_freed_q [SKID_DEPTH];   // ways of its bucket full at its acceptance, freed since
   logic [UX_WAYS-1:0] skid_stored_q [SKID_DEPTH];  // unexpected ways of its bucket stored by later headers
-  logic               skid_late_q [SKID_DEPTH];    // a waiting receive pulled from one of them or took a freed way
+  logic               skid_late_q [SKID_DEPTH];    // a waiting receive left by a later header
   logic [1:0] skid_count_q;
   logic       skid_wr_q;
   logic       skid_rd_q;
@@ -229,6 +231,26 @@ module tme_post_in
     end
   end
 
+  // WAITING RECEIVES THAT LEAVE THE QUEUE
+  // A waiting receive that leaves by a header accepted after an entry either
+  // still waited when the entry was accepted, which makes the entry late, or
+  // held a free way then, which the entry keeps as full (see tme_match).
+  logic [SKID_DEPTH-1:0]              skid_exit_late;
+  logic [SKID_DEPTH-1:0][PT_WAYS-1:0] skid_exit_way;
+
+  always_comb begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      logic               later;
+      logic [PT_WAYS-1:0] earlier_free;
+      later = post_exit_valid & (post_exit_bucket == skid_q[i].bucket)
+            & (post_exit_pull ? skid_stored_q[i][post_exit_way]
+                              : (~post_exit_taken | post_older(skid_q[i].hseq, post_exit_seq)));
+      earlier_free      = post_exit_free & ~skid_freed_q[i];
+      skid_exit_late[i] = later & ~(|earlier_free);
+      skid_exit_way[i]  = later ? (earlier_free & ~(earlier_free - PT_WAYS'(1))) : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
       // a free entry takes the port every cycle; accept only moves the pointer
@@ -239,12 +261,9 @@ module tme_post_in
         skid_late_q[i]   <= 1'b0;
       end else begin
         skid_q[i].hseq   <= clamp_seq(skid_q[i].hseq, hdr_seq);
-        skid_freed_q[i]  <= skid_freed_q[i] | post_skid_freed[i];
+        skid_freed_q[i]  <= skid_freed_q[i] | post_skid_freed[i] | skid_exit_way[i];
         skid_stored_q[i] <= skid_stored_q[i] | post_skid_stored[i];
-        skid_late_q[i]   <= skid_late_q[i] | (post_probe_pull & (post_query_bucket == skid_q[i].bucket)
-                                              & skid_stored_q[i][post_probe_pull_way])
-                                           | (post_probe_insert & (post_probe_insert_bucket == skid_q[i].bucket)
-                                              & ~(|(post_probe_insert_free & ~skid_freed_q[i])));
+        skid_late_q[i]   <= skid_late_q[i] | skid_exit_late[i];
       end
     end
   end

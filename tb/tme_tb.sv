@@ -864,6 +864,8 @@ module tme_tb;
       "resets": test_resets();
       "random": test_random();
       "vectors": test_vectors();
+      "queue": test_queue();
+      "post_rate": test_post_rate();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -1065,6 +1065,315 @@
     foreach (pulled[i]) finish_message(pulled[i]);
   endtask
 
+  // WAITING RECEIVE LEAVING BESIDE A NEW RECEIVE
+  localparam int LEAVE_PULL = 0;     // the waiting receive's recheck pulls a first packet of its key
+  localparam int LEAVE_INSERT = 1;   // its recheck takes a way that a first packet freed
+  localparam int LEAVE_JOIN = 2;     // a receive that joined it after a hit leaves by the recheck of its join
+  localparam int LEAVE_MEET = 3;     // a first packet of its key takes it in P4 on its way into a freed way
+  localparam int LEAVE_WAYS = 4;     // first packets free the bucket's lowest and highest ways
+
+  int queue_reached;
+
+  function automatic string leave_text(int leave);
+    case (leave)
+      LEAVE_PULL: return "recheck pulls";
+      LEAVE_INSERT: return "recheck inserts";
+      LEAVE_JOIN: return "join";
+      LEAVE_MEET: return "taken in P4";
+      default: return "recheck inserts, three ways";
+    endcase
+  endfunction
+
+  // A full bucket has one receive waiting, and a new receive of the bucket hits a stored header of its key or
+  // misses. The headers by which the waiting receive leaves the queue are accepted before the new receive, behind
+  // misses that fill the restart queue while responses are held, or d cycles after it, while the post lane stands
+  // behind pulls that fill the pull queue with the new receive in the skid buffer (after: bit 0 for the header that
+  // frees the lowest way or for the only event, bit 1 for the header that frees the highest way; a mixed case holds
+  // the header lane). For a receive taken in P4, a first packet of the waiting key follows the freeing header's
+  // decision, or the end of the pull hold, by meet cycles, so that it stands in C3 while the recheck waits in P4 to
+  // be inserted. The case is reached when every such header is still undecided four cycles after the new receive's
+  // acceptance.
+  task automatic queue_leave(string name, int leave, int after, bit hits, int d, int meet = 0);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    key_t hit_key;
+    key_t joined_key;
+    key_t key;
+    int pulled[$];
+    int hit_msg;
+    int joined_msg;
+    int first_msg;
+    int events[$];
+    int event_after[$];
+    bit post_hold;
+    int miss;
+    int bucket;
+    int t0;
+    int t;
+    int t_receive;
+    int held;
+    int values[COUNTERS];
+    packet_c watched[$];
+    packet_c freeing;
+    string seen;
+    bucket = empty_bucket();
+    post_hold = leave == LEAVE_WAYS ? after == 3 : after != 0;
+
+    // STORED HEADERS AND A FULL BUCKET WITH ONE RECEIVE WAITING
+    hit_msg = -1;
+    joined_msg = -1;
+    if (hits) begin
+      hit_msg = stim.alloc_msg();
+      hit_key = stim.key_in_bucket(bucket);
+      stim.key_of[hit_msg] = hit_key;
+      stim.send(stim.make_header(hit_msg, CLS_FIRST, 0, 32, 32, hit_key));
+    end
+    if (leave == LEAVE_JOIN) begin
+      joined_msg = stim.alloc_msg();
+      joined_key = stim.key_in_bucket(bucket);
+      stim.key_of[joined_msg] = joined_key;
+      stim.send(stim.make_header(joined_msg, CLS_FIRST, 0, 32, 32, joined_key));
+    end
+    // the new receive is the second entry of the skid buffer, behind the joining receive if there is one
+    if (post_hold)
+      for (int i = 0; i < (leave == LEAVE_JOIN ? 9 : 10); i++) begin
+        pulled.push_back(stim.alloc_msg());
+        stim.key_of[pulled[i]] = stim.key_in_bucket(stim.next_bucket());
+        stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+      end
+    drain();
+    for (int i = 0; i < PT_WAYS; i++) begin
+      keys[i] = stim.key_in_bucket(bucket);
+      stim.post(keys[i], stim.random_addr());
+    end
+    drain();
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    if (!ref_model.has_waiting(bucket) || ref_model.waiting.size() != 1)
+      fail($sformatf("bench: %s: %0d receives wait, not one of bucket %0d", name, ref_model.waiting.size(), bucket));
+    first_msg = stim.alloc_msg();
+    stim.key_of[first_msg] = waiting_key;
+
+    // HEADERS THAT LET THE WAITING RECEIVE LEAVE
+    case (leave)
+      LEAVE_PULL: begin
+        events.push_back(first_msg);
+        event_after.push_back(after & 1);
+      end
+      LEAVE_WAYS: begin
+        events.push_back(stim.alloc_msg());
+        stim.key_of[events[0]] = keys[0];
+        event_after.push_back(after & 1);
+        events.push_back(stim.alloc_msg());
+        stim.key_of[events[1]] = keys[PT_WAYS-1];
+        event_after.push_back((after >> 1) & 1);
+      end
+      default: begin
+        events.push_back(stim.alloc_msg());
+        stim.key_of[events[0]] = keys[0];
+        event_after.push_back(after & 1);
+      end
+    endcase
+
+    // HELD HEADER LANE OR HELD POST LANE
+    t0 = cyc + 8;
+    t = t0;
+    held = 0;
+    if (post_hold) begin
+      rsp_hold_until = t0 + 60;
+      foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i);
+      t = t0 + pulled.size();
+      if (leave == LEAVE_JOIN) stim.post(joined_key, stim.random_addr(), t++);
+    end
+    else begin
+      rsp_hold_until = t0 + 100;
+      for (int i = 0; i < 6; i++) begin
+        miss = stim.alloc_msg();
+        stim.key_of[miss] = stim.key_in_bucket(stim.next_bucket());
+        stim.send(stim.make_header(miss, CLS_FIRST, 0, 32, 32, stim.key_of[miss]), t++, 1);
+        held++;
+      end
+      if (leave == LEAVE_JOIN) stim.post(joined_key, stim.random_addr(), t++, 1);
+      foreach (events[i]) if (!event_after[i]) begin
+        stim.send(stim.make_header(events[i], CLS_FIRST, 0, 32, 32, stim.key_of[events[i]]), t++, 1);
+        held++;
+      end
+    end
+    t_receive = t - 1 + d;
+    key = hits ? hit_key : stim.key_in_bucket(bucket);
+    stim.post(key, stim.random_addr(), t_receive, 1);
+    t = t_receive + d;
+    // the tenth header of a held header lane goes to the header skid buffer, which takes it one cycle late
+    foreach (events[i]) if (event_after[i]) begin
+      stim.send(stim.make_header(events[i], CLS_FIRST, 0, 32, 32, stim.key_of[events[i]]), t++, held < 9);
+      held++;
+    end
+    if (leave == LEAVE_MEET && post_hold)
+      stim.send(stim.make_header(first_msg, CLS_FIRST, 0, 32, 32, waiting_key), rsp_hold_until + meet);
+
+    // CASE REACHED
+    while (cyc < t_receive + 4) @(negedge core_clk);
+    foreach (events[i]) begin
+      packet_c found;
+      found = null;
+      foreach (ref_model.undecided[j]) if (ref_model.undecided[j].h.msg == events[i]) found = ref_model.undecided[j];
+      if (found == null)
+        fail($sformatf("bench: %s: message %0d was decided within 4 cycles of the receive of cycle %0d", name, events[i],
+                       t_receive));
+      watched.push_back(found);
+    end
+    freeing = watched[0];
+    if (leave == LEAVE_MEET && !post_hold) begin
+      while (!freeing.decided) @(negedge core_clk);
+      stim.send(stim.make_header(first_msg, CLS_FIRST, 0, 32, 32, waiting_key), freeing.t_dec + meet);
+    end
+    drain();
+    if (ref_model.has_waiting(bucket))
+      fail($sformatf("bench: %s: a receive still waits in bucket %0d", name, bucket));
+    queue_reached++;
+    seen = "";
+    foreach (watched[i]) seen = {seen, $sformatf(", msg %0d accepted %0d decided %0d", watched[i].h.msg, watched[i].t_acc,
+                                                watched[i].t_dec)};
+    $display("CASE %s: leave %s, receive accepted at cycle %0d into bucket %0d%s", name, leave_text(leave), t_receive,
+             bucket, seen);
+    read_counters(values);
+    $display("POSTS_QUEUED %s after a waiting receive leaves the queue: read %0d, expected %0d", name,
+             values[CNT_POSTS_QUEUED], ref_model.cnt[CNT_POSTS_QUEUED]);
+    check_counters({name, " after a waiting receive leaves the queue"});
+
+  // CLEAN-UP
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    finish_message(first_msg);
+    if (hit_msg >= 0) finish_message(hit_msg);
+    if (joined_msg >= 0) finish_message(joined_msg);
+    foreach (events[i]) if (events[i] != first_msg) finish_message(events[i]);
+    if (post_hold) foreach (pulled[i]) finish_message(pulled[i]);
+    for (int m = 0; m < MESSAGES; m++)
+      if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
+  endtask
+
+  function automatic string side_text(int after);
+    if (after != 0) return "after";
+    return "before";
+  endfunction
+
+  function automatic string hit_text(bit hits);
+    if (hits) return "hit";
+    return "miss";
+  endfunction
+
+  function automatic string later_text(int after);
+    case (after)
+      0: return "none";
+      1: return "lowest";
+      2: return "highest";
+      default: return "both";
+    endcase
+  endfunction
+
+  function automatic bit queue_pick(int wanted, int n);
+    return wanted == -1 || wanted == n;
+  endfunction
+
+  // Cases of TC-OV-17 to TC-OV-21: every one (wanted -1), one by number, or none (-2); returns their number
+  task automatic queue_cases(int wanted, output int n);
+    n = 0;
+    // TC-OV-17: the recheck pulls a first packet of the waiting key
+    for (int after = 0; after <= 1; after++)
+      for (int d = 1; d <= 2; d++)
+        if (queue_pick(wanted, n++))
+          queue_leave($sformatf("TC-OV-17 %s d=%0d", side_text(after), d), LEAVE_PULL, after, 1, d);
+    // TC-OV-18: the recheck takes the way freed by a first packet
+    for (int after = 0; after <= 1; after++)
+      for (int d = 1; d <= 2; d++)
+        if (queue_pick(wanted, n++))
+          queue_leave($sformatf("TC-OV-18 %s d=%0d", side_text(after), d), LEAVE_INSERT, after, 1, d);
+    // TC-OV-19: the lowest and highest ways freed by first packets before and after the receive
+    for (int after = 0; after <= 3; after++)
+      for (int hits = 0; hits <= 1; hits++)
+        if (queue_pick(wanted, n++))
+          queue_leave($sformatf("TC-OV-19 later=%s %s", later_text(after), hit_text(hits)), LEAVE_WAYS, after,
+                      hits, 1);
+    // TC-OV-20: a receive that joined after a hit leaves by its recheck
+    for (int after = 0; after <= 1; after++)
+      if (queue_pick(wanted, n++)) queue_leave($sformatf("TC-OV-20 %s", side_text(after)), LEAVE_JOIN, after, 1, 1);
+    // TC-OV-21: a first packet of the waiting key takes the recheck in P4 on its way into the freed way
+    for (int after = 0; after <= 1; after++)
+      for (int hits = 0; hits <= 1; hits++)
+        if (queue_pick(wanted, n++))
+          queue_leave($sformatf("TC-OV-21 %s %s", side_text(after), hit_text(hits)), LEAVE_MEET, after, hits, 1,
+                      after ? 4 : 3);
+  endtask
+
+  // One case of TC-OV-17 to TC-OV-21 a run (+case=N); +case=-1 prints the count
+  task automatic test_queue();
+    int wanted;
+    int count;
+    set_seed(8'h11);
+    if (!$value$plusargs("case=%d", wanted)) wanted = 0;
+    queue_cases(-2, count);
+    if (wanted < 0) begin
+      $display("CASES %0d", count);
+      return;
+    end
+    if (wanted >= count) fail($sformatf("bench: no queue case %0d", wanted));
+    queue_reached = 0;
+    queue_cases(wanted, count);
+    if (queue_reached != 1) fail($sformatf("bench: queue case %0d was not reached", wanted));
+  endtask
+
+  // Receives that pull stored headers of other buckets, offered back to back beside filler headers, with one
+  // receive waiting or none; prints the cycles from the first acceptance to the last
+  task automatic post_rate(bit waiting, int count);
+    key_t keys[PT_WAYS];
+    int msgs[$];
+    int bucket;
+    int first;
+    int start;
+    string state;
+    bucket = empty_bucket();
+    if (waiting) begin
+      for (int i = 0; i < PT_WAYS; i++) begin
+        keys[i] = stim.key_in_bucket(bucket);
+        stim.post(keys[i], stim.random_addr());
+      end
+      drain();
+      stim.post(stim.key_in_bucket(bucket), stim.random_addr());
+      drain();
+      if (!ref_model.has_waiting(bucket)) fail("bench: post rate: no receive waits");
+    end
+    for (int i = 0; i < count; i++) begin
+      msgs.push_back(stim.alloc_msg());
+      stim.key_of[msgs[i]] = stim.key_in_bucket(stim.next_bucket());
+      stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 32, 32, stim.key_of[msgs[i]]));
+    end
+    drain();
+    for (int i = 0; i < count + 16; i++) stim.send(stim.filler_header());
+    wait_cycles(4);
+    foreach (msgs[i]) stim.post(stim.key_of[msgs[i]], stim.random_addr());
+    start = posts_taken;
+    first = -1;
+    while (posts_taken < start + count) begin
+      @(negedge core_clk);
+      if (first < 0 && posts_taken > start) first = cyc;
+    end
+    state = "queue empty";
+    if (waiting) state = "one receive waiting";
+    $display("RATE %s: %0d receives accepted in %0d cycles (%0.3f a cycle)", state, count, cyc - first + 1,
+             real'(count) / real'(cyc - first + 1));
+    drain();
+  endtask
+
+  // Post rate with the queue empty and with a receive waiting (+case=0, 1)
+  task automatic test_post_rate();
+    int wanted;
+    set_seed(8'h11);
+    if (!$value$plusargs("case=%d", wanted)) wanted = 0;
+    post_rate(wanted != 0, 32);
+  endtask
+
   // Take the receives that earlier cases left in the posted table, one a bucket and round, before TC-MT-08 fills
   // every bucket. A leftover sends one of its receives to the overflow queue, and that receive's pull on re-entry
   // frees an unexpected way in a cycle the specification leaves open, which the stores that follow would race.
@@ -1418,6 +1727,7 @@
 
   // OVERFLOW: full buckets, the posted overflow queue and a full unexpected bucket (TC-OV-01 to TC-OV-05)
   task automatic test_overflow();
+    int queue_count;
     key_t a[PT_WAYS + 1];
     key_t x;
     key_t k;
@@ -1658,6 +1968,15 @@
     for (int d = 1; d <= 3; d++) late_way_recheck($sformatf("TC-OV-16 earlier d=%0d", d), d, 1);
     $display("REACHED TC-OV-16: %0d receives that pull after a later header let the waiting receive in", late_way_reached);
     if (late_way_reached != 6) fail("bench: TC-OV-16 did not reach all 6 cases");
+
+    // TC-OV-17 to TC-OV-21 (REQ-RG-06, REQ-MT-06): a waiting receive leaves the queue by a header accepted before or
+    // after a new receive of its bucket: its recheck pulls or is inserted, with one or two freed ways, a receive
+    // that joined after a hit leaves by its recheck, or a first packet takes the recheck in P4
+    queue_reached = 0;
+    queue_cases(-1, queue_count);
+    $display("REACHED TC-OV-17 to TC-OV-21: %0d receives beside a waiting receive that leaves the queue", queue_reached);
+    if (queue_reached != queue_count)
+      fail($sformatf("bench: TC-OV-17 to TC-OV-21 reached %0d of %0d cases", queue_reached, queue_count));
   endtask
 
   task automatic held_receives();

@@ -14,6 +14,12 @@ JOIN_SIGNALS = ("u_match.hdr_c0_valid,u_match.hdr_c1_valid,u_match.c2_valid_q,u_
                 "u_post_in.probe_any,u_post_in.post_p0_valid,u_match.p4_valid_q,u_match.post_query_waiting,"
                 "u_match.p4_join,u_match.p4_append,u_match.insert_go,u_match.pull_go,u_post_in.ev_posts_queued")
 JOIN_OPTIONAL = "u_post_in.skid_hold_q"
+# The queue trace adds the P4 exits; exit_q exists only in the fix
+QUEUE_SIGNALS = ("u_match.c4_pt_clear,u_match.c4_store,u_match.c4_took_post_q,u_post_in.skid_hold_q,u_post_in.probe_any,"
+                 "u_match.p4_valid_q,u_match.post_query_waiting,u_match.p4_taken,u_match.p4_convert,u_match.p4_join,"
+                 "u_match.p4_append,u_match.insert_go,u_match.pull_go,u_match.exit_q,u_match.p4_late_q,"
+                 "u_match.p4_freed_q,u_match.p4_order_full,u_post_in.ev_posts_queued")
+QUEUE_OPTIONAL = "u_match.exit_q"
 LABELS = {"frozen": "frozen RTL", "patched": "patched RTL", "base": "1.1 design", "fix": "fix"}
 
 parser = argparse.ArgumentParser(description="Trace cases, one a run, on two designs")
@@ -26,6 +32,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--trace", type=int, nargs="*", default=[], help="cases whose signals go into tables")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--period", default="1.111")
+parser.add_argument("--rate", help="run of the bench whose cases 0 and 1 print RATE lines, on both designs")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
@@ -35,11 +42,14 @@ if args.frozen or args.patched:
 if len(designs) != 2 or not all(bench for _, bench in designs):
     sys.exit("run_cases: give two benches, --frozen and --patched or two --design NAME=BENCH")
 join = args.test != "behind"
+queue = args.test == "queue"
+if queue:
+    LABELS["base"] = "folded 1.2"
 
 
-def run(bench, case, folder, vcd=False):
+def run(bench, case, folder, vcd=False, test=None):
     os.makedirs(folder, exist_ok=True)
-    command = [os.path.abspath(bench), f"+test={args.test}", f"+case={case}", f"+period_ns={args.period}"]
+    command = [os.path.abspath(bench), f"+test={test or args.test}", f"+case={case}", f"+period_ns={args.period}"]
     if vcd:
         command.append("+vcd")
     try:
@@ -47,7 +57,7 @@ def run(bench, case, folder, vcd=False):
         text = result.stdout.decode(errors="replace")
     except subprocess.TimeoutExpired:
         text = "BENCH FAIL: run_cases: time-out after 300 s\n"
-    with open(os.path.join(folder, f"case{case}.log"), "w") as handle:
+    with open(os.path.join(folder, f"{test or 'case'}{case}.log"), "w") as handle:
         handle.write(text)
     return text
 
@@ -64,7 +74,8 @@ def verdict(text):
 
 def queued(text):
     # POSTS_QUEUED read and expected at the case's own counter check
-    match = re.search(r"^POSTS_QUEUED .*(?:joins waiting|hold before|blocked recheck|beside a waiting|behind a held).*: "
+    match = re.search(r"^POSTS_QUEUED .*(?:joins waiting|hold before|blocked recheck|beside a waiting|behind a held|"
+                      r"leaves the queue).*: "
                       r"read (\d+), expected (\d+)", text, re.M)
     return f"{match.group(1)} (expected {match.group(2)})" if match else "-"
 
@@ -102,6 +113,29 @@ if not join:
         table.append(f"| {case} | {reached} | {verdict(frozen)} | {verdict(patched)} |")
         if verdict(patched) != "pass":
             status = 1
+elif queue:
+    header = "| case | test | leave | reached | " + " | ".join(f"{LABELS.get(kind, kind)}: POSTS_QUEUED | "
+                                                               f"{LABELS.get(kind, kind)}: result" for kind, _ in designs) + " |"
+    table = [header, "|---|---|---|---|" + "---|---|" * len(designs)]
+    for case in range(count):
+        cells = []
+        name = leave = None
+        reached = []
+        for kind, _ in designs:
+            text = rows[case][kind]
+            line = re.search(r"^CASE (.*?): leave (.*?), receive accepted at cycle (\d+) into bucket \d+(.*)$", text, re.M)
+            if line:
+                name, leave = name or line.group(1), leave or line.group(2)
+                events = re.sub(r", msg \d+ accepted (\d+) decided (\d+)", r", \1 to \2", line.group(4))
+                reached.append(f"{LABELS.get(kind, kind)}: receive {line.group(3)}, headers{events.lstrip(',')}")
+            else:
+                reached.append(f"{LABELS.get(kind, kind)}: not reached")
+                status = 1
+            cells.append(queued(text))
+            cells.append(verdict(text))
+        if verdict(rows[case][last_kind]) != "pass":
+            status = 1
+        table.append(f"| {case} | {name or '-'} | {leave or '-'} | {'; '.join(reached)} | " + " | ".join(cells) + " |")
 else:
     header = "| case | test | " + " | ".join(f"{LABELS.get(kind, kind)}: reached | {LABELS.get(kind, kind)}: POSTS_QUEUED"
                                            f" | {LABELS.get(kind, kind)}: result" for kind, _ in designs) + " |"
@@ -128,12 +162,28 @@ with open(os.path.join(args.out, "cases.md"), "w") as handle:
     handle.write("\n".join(table) + "\n")
 print("\n".join(table))
 
+# POST RATE
+if args.rate:
+    table = ["", "| design | queue | receives | cycles | receives a cycle |", "|---|---|---|---|---|"]
+    for kind, bench in designs:
+        for case in (0, 1):
+            text = run(bench, case, os.path.join(args.out, f"{kind}_rate"), test=args.rate)
+            line = re.search(r"^RATE (.*?): (\d+) receives accepted in (\d+) cycles \(([\d.]+) a cycle\)", text, re.M)
+            if not line or verdict(text) != "pass":
+                print(f"run_cases: {args.rate} case {case} on the {LABELS.get(kind, kind)}: {verdict(text)}, no RATE line")
+                status = 1
+                continue
+            table.append(f"| {LABELS.get(kind, kind)} | {line.group(1)} | {line.group(2)} | {line.group(3)} | {line.group(4)} |")
+    with open(os.path.join(args.out, "cases.md"), "a") as handle:
+        handle.write("\n".join(table) + "\n")
+    print("\n".join(table))
+
 # SIGNALS OF THE TRACED CASES
 for case in args.trace:
     for kind, bench in designs:
         folder = os.path.join(args.out, f"{kind}_vcd{case}")
         text = run(bench, case, folder, vcd=True)
-        line = re.search(r"receive accepted at cycle (\d+) .*decided at cycle (\d+)", text)
+        line = re.search(r"receive accepted at cycle (\d+) .*decided (?:at cycle )?(\d+)", text)
         if not line and join:
             print(f"run_cases: case {case} printed no CASE line on the {LABELS.get(kind, kind)}, so it has no table")
             status = 1
@@ -143,8 +193,11 @@ for case in args.trace:
         receive, decision = int(line.group(1)), int(line.group(2))
         table_file = os.path.join(args.out, f"case{case}_{kind}.md")
         command = [sys.executable, os.path.join(os.path.dirname(__file__), "vcd_table.py"),
-                   os.path.join(folder, "trace.vcd"), "--first", str(receive), "--last", str(decision + 12 if join else decision + 8)]
-        if join:
+                   os.path.join(folder, "trace.vcd"), "--first", str(receive), "--last", str(decision + (24 if queue else 12 if join else 8))]
+        if queue:
+            command += ["--scope", "tme_tb.dut", "--clock", "u_match.clk", "--signals", QUEUE_SIGNALS,
+                        "--optional", QUEUE_OPTIONAL]
+        elif join:
             command += ["--scope", "tme_tb.dut", "--clock", "u_match.clk", "--signals", JOIN_SIGNALS,
                         "--optional", JOIN_OPTIONAL]
         else:

@@ -1,0 +1,38 @@
+# QUEUE TRACE
+TRACE_DIR := build/trace
+TRACE_PATCH := eco/trace/queue_fix.patch
+TRACE_JOBS ?= 4
+TRACE_CASES ?= 10 18 21
+TRACE_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+TRACE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TRACE_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# Two builds side by side, two threads each
+TRACE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique --top-module tme_tb -o bench -j 2 -O0 -CFLAGS -O0 --trace
+
+.PHONY: queue_trace queue_trace_benches
+
+queue_trace_benches: $(TRACE_DIR)/base/obj/bench $(TRACE_DIR)/fix/obj/bench
+
+define trace_bench
+$(TRACE_DIR)/$(1)/obj/bench: FORCE
+	@rm -rf $(TRACE_DIR)/$(1)/src && mkdir -p $(TRACE_DIR)/$(1)/src
+	@cp -r rtl $(TRACE_DIR)/$(1)/src/rtl
+	$(2)
+	@echo "queue_trace: building the $(1) bench"
+	@$$(TRACE_VERILATOR) --Mdir $(TRACE_DIR)/$(1)/obj -Itb -I$(TRACE_DIR)/$(1)/src/rtl $(TRACE_MODELS) \
+	    $$(addprefix $(TRACE_DIR)/$(1)/src/,$$(TRACE_RTL)) $$(TRACE_BENCH) eco/trace/trace_dump.sv \
+	    > $(TRACE_DIR)/$(1)/build.log 2>&1 || { tail -20 $(TRACE_DIR)/$(1)/build.log; echo "queue_trace: $(1) build failed"; exit 1; }
+endef
+# The base is the folded 1.2 RTL: rtl/ with the generated eco/trace/queue_fix.patch reversed. The check stops the
+# build when the patch no longer matches rtl/, which would give a base that is not 1.2.
+$(eval $(call trace_bench,base,@python3 eco/trace/queue_patch.py --check $(TRACE_PATCH) && patch -s -R -p1 -d $(TRACE_DIR)/base/src < $(TRACE_PATCH)))
+$(eval $(call trace_bench,fix,@true))
+
+# Every case once on each design, the signals of the cases in TRACE_CASES, and the post rate on each design
+queue_trace:
+	@$(MAKE) --no-print-directory -j 2 queue_trace_benches
+	python3 eco/trace/run_cases.py --test queue --design base=$(TRACE_DIR)/base/obj/bench \
+	    --design fix=$(TRACE_DIR)/fix/obj/bench --out $(TRACE_DIR)/runs --jobs $(TRACE_JOBS) --trace $(TRACE_CASES) \
+	    --rate post_rate
