@@ -325,3 +325,4 @@ include model/model.mk
 -include tools/regress.mk
 -include tools/eco.mk
 -include tools/refcheck.mk
+-include tools/trace.mk
