@@ -1,9 +1,3 @@
--- Match pipeline for one bucket and two keys, cycle by cycle: both skid
--- buffers, the header lane (C2 to C4), the post lane, the posted table, the
--- unexpected store behind its write buffer, the overflow queue, the insert
--- cancel of REQ-MT-08, the pull wait in C3 and the holds of a new receive for
--- older headers.
-
 const
   HEADERS: 3;            -- headers offered, first packets of either key or pulled data
   POSTS: 3;              -- posted receives offered, of either key
@@ -25,16 +19,25 @@ const
   HOLD_BEFORE_LANE: true; -- that hold is in the skid buffer, not in P4
   HOLD_SEES_LANE: true;  -- that hold also counts new receives ahead of it in the post lane
   WAIT_FOR_OLDER: true;  -- the pull wait in C3 waits only for receives no younger than its header
-  LATE_PULL: true;       -- a receive counts when a waiting receive pulled a header accepted after it
-  LATE_WAY: true;        -- the same when a waiting receive took a way freed by a header accepted after it
+  LATE_PULL: true;       -- 1.2 count: a waiting receive pulled a header accepted after the receive
+  LATE_WAY: true;        -- 1.2 count: a waiting receive took a way when every free way was freed later
+  MEET_OLDEST_FIRST: true; -- a lookup from the queue meets a header stored beside it unless an older receive waits for it
+  TAKEN_FREES_WAY: true; -- a header that takes a waiting receive's insert in P4 frees a way for the queue (release 2.0)
+  SETTLED_COUNT: true;   -- the count from the exits in acceptance order, once older headers decided (release 2.0)
+
+  -- compare only receives that saw exactly this leave way (1 pull, 2 insert, 3 join, 4 meet, 5 take), 0 all
+  LEAVE_CHECK: 0;
+  MISSED_ONLY: false;    -- compare only receives that acceptance order counts
 
 type
   hid_t: 0..HEADERS-1;
   rid_t: 0..POSTS-1;
   hcount_t: 0..HEADERS;
   rcount_t: 0..POSTS;
-  key_t: 0..KEYS-1;
-  way_t: 0..PT_WAYS;
+  key_t: scalarset(KEYS);
+  way_t: 0..PT_WAYS-1;
+  way_count_t: 0..PT_WAYS;
+  order_t: 0..HEADERS;   -- acceptance order, as the number of headers accepted before
   ux_t: 0..UX_WAYS;
   wb_t: 0..WB_DEPTH;
   queue_t: 0..QUEUE_DEPTH;
@@ -45,12 +48,13 @@ type
   lane_kind_t: enum { EMPTY, HEADER, INSERT };
   header_result_t: enum { HIT, STORE, REFUSE, PLACE, PASS };
   post_result_t: enum { PULL, MISS };
-  outcome_t: enum { OPEN, HIT_ENTRY, PULLED, REFUSED };
+  leave_t: enum { LEFT_PULL, LEFT_INSERT, LEFT_JOIN, LEFT_MEET, LEFT_TAKEN };
 
   header_op_t: record
     kind: lane_kind_t;
     hid: hid_t;
     rid: rid_t;
+    way: way_t;
     result: header_result_t;
     target: rid_t;
   end;
@@ -61,8 +65,6 @@ type
     queued: boolean;     -- a lookup of a receive waiting in the queue
     result: post_result_t;
     target: hid_t;
-    freed: way_t;        -- ways freed by headers accepted after the receive
-    late: boolean;       -- a waiting receive left by a header accepted after the receive
   end;
 
   buffer_entry_t: record
@@ -73,7 +75,8 @@ type
 var
   -- TABLES
   posted: array [0..PT_WAYS-1] of rid_t;       -- posting order, oldest first
-  posted_count: way_t;
+  posted_way: array [0..PT_WAYS-1] of way_t;
+  posted_count: way_count_t;
   stored: array [0..UX_WAYS-1] of hid_t;       -- written to the macro, oldest first
   stored_count: ux_t;
   buffer: array [0..WB_DEPTH-1] of buffer_entry_t;
@@ -86,19 +89,31 @@ var
   -- SKID BUFFERS AND LANES
   hdr_skid_count: hdr_skid_t;                  -- the newest headers, not yet in C2
   skid_count: skid_t;                          -- the newest receives, not yet in the post lane
-  skid_freed: array [0..SKID_DEPTH-1] of way_t;
-  skid_late: array [0..SKID_DEPTH-1] of boolean;
   h2: header_op_t;
   h3: header_op_t;
   h4: header_op_t;
   p2: post_op_t;
   p3: post_op_t;
   p4: post_op_t;
-  inserts: array [0..POSTS-1] of rid_t;        -- inserts waiting for a header-lane slot
-  insert_count: rcount_t;
+  insert_valid: boolean;                       -- an insert in P4 waiting for its header-lane slot
+  insert_rid: rid_t;
+  insert_way: way_t;
+  insert_queued: boolean;
   relook: array [0..POSTS-1] of rid_t;         -- cancelled inserts repeating their lookup
   relook_count: rcount_t;
+
+  -- COUNT
   counted: array [rid_t] of boolean;           -- counted in POSTS_QUEUED
+  open: array [rid_t] of boolean;              -- a new receive not yet resolved
+  freed_later: array [rid_t] of array [way_t] of boolean; -- 1.2: ways freed by headers accepted after it
+  late: array [rid_t] of boolean;              -- 1.2: a waiting receive left by a later header
+  free_since: array [way_t] of order_t;        -- when a free way became free in acceptance order
+  waited: array [rid_t] of boolean;            -- was in the queue in acceptance order
+  left_at: array [rid_t] of order_t;           -- when it left the queue in acceptance order
+  settling: array [rid_t] of boolean;          -- resolved, its count waits for older headers
+  settle_view: array [rid_t] of array [way_t] of boolean; -- ways taken in acceptance order at its acceptance
+  settle_left: array [rid_t] of order_t;
+  settle_pull: array [rid_t] of hid_t;
 
   -- PORTS
   headers_in: hcount_t;
@@ -113,18 +128,10 @@ var
   matched_header: array [hid_t] of boolean;
   refused_header: array [hid_t] of boolean;
   matched_post: array [rid_t] of boolean;
-  order_posted: array [0..PT_WAYS-1] of rid_t; -- tables in acceptance order
-  order_posted_count: way_t;
-  order_stored: array [0..UX_WAYS-1] of hid_t;
-  order_stored_count: ux_t;
-  order_queue: array [0..POSTS-1] of rid_t;
-  order_queue_count: rcount_t;
-  order_own: array [rid_t] of boolean;         -- queued by its own lookup, so it may meet a header
-  order_placed: array [rid_t] of boolean;      -- inserted by its own lookup
-  order_joined: array [rid_t] of boolean;      -- joined waiting receives
-  order_ahead: array [rid_t] of array [rid_t] of boolean; -- receives waiting when it joined
-  order_outcome: array [hid_t] of outcome_t;   -- outcome of each header in acceptance order
-  order_exact: boolean;                        -- no free outcome has made the orders differ
+  partner: array [hid_t] of rid_t;             -- receive matched to the header
+  met: array [rid_t] of boolean;               -- a new receive took a later header without a way or the queue
+  order_exact: boolean;                        -- no cancelled insert has looked up again
+  seen: array [rid_t] of array [leave_t] of boolean; -- leave ways while the receive was unresolved
 
 -- FUNCTIONS
 
@@ -145,7 +152,8 @@ end;
 function inserts_in_flight(): rcount_t;
 var total: rcount_t;
 begin
-  total := insert_count;
+  total := 0;
+  if insert_valid then total := total + 1; endif;
   if h2.kind = INSERT then total := total + 1; endif;
   if h3.kind = INSERT then total := total + 1; endif;
   if h4.kind = INSERT then total := total + 1; endif;
@@ -168,6 +176,35 @@ begin
   return unresolved_posts() < QUEUE_DEPTH;
 end;
 
+function way_free(w: way_t): boolean;
+begin
+  if insert_valid then
+    if insert_way = w then return false; endif;
+  endif;
+  if h2.kind = INSERT then
+    if h2.way = w then return false; endif;
+  endif;
+  if h3.kind = INSERT then
+    if h3.way = w then return false; endif;
+  endif;
+  if h4.kind = INSERT then
+    if h4.way = w then return false; endif;
+  endif;
+  return !exists i: way_t do i < posted_count & posted_way[i] = w endexists;
+end;
+
+-- the insert takes the lowest free way
+function lowest_free(var w: way_t): boolean;
+begin
+  undefine w;
+  for i := PT_WAYS - 1 to 0 by -1 do
+    if way_free(i) then
+      w := i;
+    endif;
+  endfor;
+  return !isundefined(w);
+end;
+
 -- receives of the bucket wait, or a new receive ahead in the post lane may still join them
 function waiting_ahead(): boolean;
 begin
@@ -175,7 +212,7 @@ begin
     return true;
   endif;
   return HOLD_SEES_LANE & (relook_count > 0 | (p2.valid & !p2.queued) | (p3.valid & !p3.queued) |
-                           (p4.valid & !p4.queued));
+                           (p4.valid & !p4.queued) | (insert_valid & !insert_queued));
 end;
 
 function recheck_due(): boolean;
@@ -239,7 +276,7 @@ end;
 function settled(): boolean;
 begin
   return h2.kind = EMPTY & h3.kind = EMPTY & h4.kind = EMPTY & !p2.valid & !p3.valid & !p4.valid &
-         insert_count = 0 & relook_count = 0 & hdr_skid_count = 0 & (skid_count = 0 | !admit()) &
+         !insert_valid & relook_count = 0 & hdr_skid_count = 0 & (skid_count = 0 | !admit()) &
          forall i: queue_t do i < queue_count -> (!queue_want[i] & !queue_busy[i]) endforall;
 end;
 
@@ -248,6 +285,7 @@ begin
   op.kind := EMPTY;
   undefine op.hid;
   undefine op.rid;
+  undefine op.way;
   undefine op.result;
   undefine op.target;
 end;
@@ -259,8 +297,14 @@ begin
   undefine op.queued;
   undefine op.result;
   undefine op.target;
-  undefine op.freed;
-  undefine op.late;
+end;
+
+procedure clear_insert();
+begin
+  insert_valid := false;
+  undefine insert_rid;
+  undefine insert_way;
+  undefine insert_queued;
 end;
 
 -- first unmatched receive and first unmatched, unrefused header of the key, in order
@@ -282,9 +326,10 @@ begin
   endfor;
   matched_header[h] := true;
   matched_post[r] := true;
+  partner[h] := r;
 end;
 
-procedure remove_posted(r: rid_t);
+procedure remove_posted(r: rid_t; var w: way_t);
 var found: boolean;
 begin
   found := false;
@@ -292,13 +337,16 @@ begin
     if i < posted_count & !found then
       if posted[i] = r then
         found := true;
+        w := posted_way[i];
       endif;
     endif;
     if found & i < posted_count then
       if i + 1 < posted_count then
         posted[i] := posted[i + 1];
+        posted_way[i] := posted_way[i + 1];
       else
         undefine posted[i];
+        undefine posted_way[i];
       endif;
     endif;
   endfor;
@@ -447,218 +495,354 @@ begin
   relook_count := relook_count + 1;
 end;
 
-procedure append_insert(r: rid_t);
-begin
-  inserts[insert_count] := r;
-  insert_count := insert_count + 1;
-end;
-
-procedure pop_insert(var r: rid_t);
-begin
-  r := inserts[0];
-  for i := 0 to POSTS - 2 do
-    if i + 1 < insert_count then
-      inserts[i] := inserts[i + 1];
-    endif;
-  endfor;
-  insert_count := insert_count - 1;
-  undefine inserts[insert_count];
-end;
-
-procedure place(r: rid_t);
+procedure place(r: rid_t; w: way_t);
 begin
   assert posted_count < PT_WAYS "insert into a full bucket";
   posted[posted_count] := r;
+  posted_way[posted_count] := w;
   posted_count := posted_count + 1;
 end;
 
--- ACCEPTANCE ORDER
+-- LEAVE WAYS SEEN, for LEAVE_CHECK only
 
-procedure order_remove_queue(i: rcount_t);
+procedure note_leave(q: rid_t; kind: leave_t);
 begin
-  for j := 0 to POSTS - 2 do
-    if j >= i & j + 1 < order_queue_count then
-      order_queue[j] := order_queue[j + 1];
-    endif;
-  endfor;
-  order_queue_count := order_queue_count - 1;
-  undefine order_queue[order_queue_count];
-end;
-
-procedure order_remove_stored(i: ux_t);
-begin
-  for j := 0 to UX_WAYS - 2 do
-    if j >= i & j + 1 < order_stored_count then
-      order_stored[j] := order_stored[j + 1];
-    endif;
-  endfor;
-  order_stored_count := order_stored_count - 1;
-  undefine order_stored[order_stored_count];
-end;
-
--- oldest stored header of the key, taken by a receive
-function order_take_stored(k: key_t): boolean;
-var found: boolean;
-begin
-  found := false;
-  for i := 0 to UX_WAYS - 1 do
-    if !found & i < order_stored_count then
-      if header_key[order_stored[i]] = k then
-        found := true;
-        order_outcome[order_stored[i]] := PULLED;
-        order_remove_stored(i);
-      endif;
-    endif;
-  endfor;
-  return found;
-end;
-
--- waiting receives look up again in posting order; the oldest miss takes a free way
-procedure order_recheck();
-var i: 0..POSTS;
-begin
-  i := 0;
-  while i < order_queue_count do
-    if order_take_stored(post_key[order_queue[i]]) then
-      order_remove_queue(i);
-    elsif order_posted_count < PT_WAYS then
-      order_posted[order_posted_count] := order_queue[i];
-      order_posted_count := order_posted_count + 1;
-      order_remove_queue(i);
-    else
-      i := i + 1;
-    endif;
-  endwhile;
-end;
-
-procedure order_post(r: rid_t);
-begin
-  if order_queue_count > 0 then
-    order_joined[r] := true;
-    for i := 0 to POSTS - 1 do
-      if i < order_queue_count then
-        order_ahead[r][order_queue[i]] := true;
+  if LEAVE_CHECK != 0 then
+    for r: rid_t do
+      if q < r & r < posts_in & (open[r] | settling[r]) then
+        seen[r][kind] := true;
       endif;
     endfor;
-    if !order_take_stored(post_key[r]) then
-      order_queue[order_queue_count] := r;
-      order_queue_count := order_queue_count + 1;
-    endif;
-  elsif order_take_stored(post_key[r]) then
-  elsif order_posted_count = PT_WAYS then
-    order_own[r] := true;
-    order_queue[order_queue_count] := r;
-    order_queue_count := order_queue_count + 1;
-  else
-    order_placed[r] := true;
-    order_posted[order_posted_count] := r;
-    order_posted_count := order_posted_count + 1;
   endif;
 end;
 
-procedure order_header(h: hid_t);
-var found: boolean;
+-- RELEASE 1.2 COUNT
+-- A new receive counts when it enters the queue, when its bucket is full with
+-- the ways freed by later headers added back, or when it has the late flag: a
+-- waiting receive pulled a header accepted after the new receive, or took a
+-- way while every free way had been freed after it.
+
+procedure late_freed(h: hid_t; w: way_t);
 begin
-  if !header_data[h] then
-    found := false;
-    for i := 0 to PT_WAYS - 1 do
-      if !found & i < order_posted_count then
-        if post_key[order_posted[i]] = header_key[h] then
-          found := true;
-          for j := 0 to PT_WAYS - 1 do
-            if j >= i & j + 1 < order_posted_count then
-              order_posted[j] := order_posted[j + 1];
-            endif;
-          endfor;
-          order_posted_count := order_posted_count - 1;
-          undefine order_posted[order_posted_count];
+  for r: rid_t do
+    if r < posts_in & open[r] & post_seq[r] <= h then
+      freed_later[r][w] := true;
+    endif;
+  endfor;
+end;
+
+procedure late_pull(h: hid_t);
+begin
+  if LATE_PULL then
+    for r: rid_t do
+      if r < posts_in & open[r] & post_seq[r] <= h then
+        late[r] := true;
+      endif;
+    endfor;
+  endif;
+end;
+
+procedure late_way(w: way_t);
+begin
+  if LATE_WAY then
+    for r: rid_t do
+      if r < posts_in & open[r] then
+        if forall v: way_t do (v = w | way_free(v)) -> freed_later[r][v] endforall then
+          late[r] := true;
         endif;
       endif;
     endfor;
-    if found then
-      order_outcome[h] := HIT_ENTRY;
-      order_recheck();
-    elsif order_stored_count < UX_WAYS then
-      order_stored[order_stored_count] := h;
-      order_stored_count := order_stored_count + 1;
-      order_recheck();
-    else
-      order_outcome[h] := REFUSED;
-    endif;
   endif;
 end;
 
--- REQ-MT-04 leaves a refusal free beside a pull, so the order follows the pipeline
-procedure order_refused(h: hid_t);
-var found: boolean;
+-- SETTLED COUNT
+-- Every exit of a receive from the queue in acceptance order carries the order
+-- of the event that caused it: a freed way, a stored header, or a new receive
+-- itself. A new receive counts when, at its own acceptance, a receive still
+-- waited or every way was taken, and the count is taken once every header
+-- accepted before the receive has decided. Orders are kept as the number of
+-- headers accepted before the event, so that a stamp s lies after receive r
+-- exactly when post_seq[r] < s.
+
+-- the free way that became free first, with the way of the insert being taken
+function first_free(own: way_t; with_own: boolean; var v: way_t): boolean;
 begin
-  found := false;
-  for i := 0 to UX_WAYS - 1 do
-    if !found & i < order_stored_count then
-      if order_stored[i] = h then
-        found := true;
-        order_remove_stored(i);
+  undefine v;
+  for w: way_t do
+    if way_free(w) | (with_own & w = own) then
+      if isundefined(v) then
+        v := w;
+      elsif free_since[w] < free_since[v] then
+        v := w;
       endif;
     endif;
   endfor;
-  if found then
-    order_outcome[h] := REFUSED;
-  elsif order_outcome[h] != REFUSED then
-    order_exact := false;
+  return !isundefined(v);
+end;
+
+-- In acceptance order a receive takes the way that freed first, whichever way
+-- the insert writes, so the stamps of the two are swapped.
+procedure take_way_in_order(w: way_t; var at: order_t);
+var v: way_t;
+begin
+  if first_free(w, true, v) then
+    at := free_since[v];
+    if v != w then
+      free_since[v] := free_since[w];
+    endif;
+  endif;
+  undefine free_since[w];
+end;
+
+-- A receive that pulls header h left at h, or earlier by a way freed before h,
+-- which it then held until h hit it.
+procedure pull_in_order(h: hid_t; var at: order_t);
+var v: way_t;
+begin
+  at := h + 1;
+  if first_free(0, false, v) then
+    if free_since[v] < at then
+      at := free_since[v];
+      free_since[v] := h + 1;
+    endif;
   endif;
 end;
 
-procedure order_stored_header(h: hid_t);
+function waiting_at(r: rid_t): boolean;
 begin
-  if order_outcome[h] = REFUSED then
-    order_exact := false;
+  return exists q: rid_t do
+    q < r & waited[q] & (isundefined(left_at[q]) | post_seq[r] < left_at[q])
+  endexists;
+end;
+
+procedure leave_queue(q: rid_t; at: order_t);
+begin
+  if at < post_seq[q] then
+    left_at[q] := post_seq[q];
+  else
+    left_at[q] := at;
   endif;
 end;
 
--- the count is compared only while every header has met the same kind of
--- outcome as in acceptance order; the free orders of REQ-MT-06 and REQ-MT-08
--- may turn a hit into a pull and the reverse
-procedure order_outcome_is(h: hid_t; outcome: outcome_t);
+-- counts settle in posting order, each once its older headers have decided
+procedure settle_counts();
+var at: order_t;
+    blocked: boolean;
 begin
-  if order_outcome[h] != outcome then
-    order_exact := false;
+  blocked := false;
+  for r: rid_t do
+    if r < posts_in then
+      if open[r] & !settling[r] then
+        blocked := true;
+      elsif settling[r] & !blocked & !older_header(r) then
+        if isundefined(settle_pull[r]) then
+          counted[r] := waiting_at(r) | forall w: way_t do settle_view[r][w] endforall;
+          at := settle_left[r];
+        else
+          counted[r] := waiting_at(r);
+          if counted[r] then
+            pull_in_order(settle_pull[r], at);
+          endif;
+        endif;
+        waited[r] := counted[r];
+        if counted[r] then
+          leave_queue(r, at);
+          note_leave(r, LEFT_JOIN);
+        endif;
+        settling[r] := false;
+        open[r] := false;
+        undefine settle_view[r];
+        undefine settle_left[r];
+        undefine settle_pull[r];
+      elsif settling[r] then
+        blocked := true;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- COUNT EVENTS
+-- Every event that can change POSTS_QUEUED comes through here, where the rule
+-- of each release is kept apart.
+
+procedure close_new(r: rid_t);
+begin
+  open[r] := false;
+  if !SETTLED_COUNT then
+    undefine freed_later[r];
+    undefine late[r];
   endif;
 end;
 
--- a receive waiting when it joined still counts as queued
-function order_join_stands(r: rid_t): boolean;
+-- a new receive is accepted, or looks up again after a cancelled insert
+procedure count_accepted(r: rid_t);
 begin
-  return exists q: rid_t do order_ahead[r][q] & (order_own[q] | order_joined[q]) endexists;
+  open[r] := true;
+  if !SETTLED_COUNT then
+    late[r] := false;
+    for v: way_t do
+      freed_later[r][v] := false;
+    endfor;
+  endif;
 end;
 
--- REQ-MT-08: a receive that meets a header accepted after it, or pulls one,
--- never entered the queue by its own lookup. It still joined the receives
--- waiting at its acceptance while one of them counts as queued (REQ-RG-06).
--- Receives that found its way taken when acceptance order inserts it are then
--- decided differently, so the count is no longer compared. The same holds for
--- a meet on the way to the posted table, which leaves the way that acceptance
--- order gave the receive to a later one (REQ-MT-06).
-procedure order_met(r: rid_t; h: hid_t; own_lookup: boolean);
+procedure count_headers_decided();
 begin
-  if own_lookup & h >= post_seq[r] & (order_own[r] | order_joined[r]) then
-    order_own[r] := false;
-    order_joined[r] := order_joined[r] & order_join_stands(r);
-  elsif (order_placed[r] & h >= post_seq[r]) | !own_lookup then
-    order_exact := false;
+  if SETTLED_COUNT then
+    settle_counts();
+  endif;
+end;
+
+-- header h hit the entry in way w, or the insert on its way there
+procedure count_way_freed(h: hid_t; w: way_t);
+begin
+  if SETTLED_COUNT then
+    free_since[w] := h + 1;
+    for r: rid_t do
+      if settling[r] & h < post_seq[r] then
+        settle_view[r][w] := false;
+      endif;
+    endfor;
+  else
+    late_freed(h, w);
+  endif;
+end;
+
+-- a waiting receive pulls header h, found by its lookup or stored beside it
+procedure count_recheck_pull(q: rid_t; h: hid_t; kind: leave_t);
+var at: order_t;
+begin
+  if SETTLED_COUNT then
+    pull_in_order(h, at);
+    leave_queue(q, at);
+  else
+    late_pull(h);
+  endif;
+  note_leave(q, kind);
+end;
+
+-- a waiting receive leaves the queue for an insert into way w
+procedure count_recheck_insert(q: rid_t; w: way_t);
+var at: order_t;
+begin
+  if SETTLED_COUNT then
+    take_way_in_order(w, at);
+    leave_queue(q, at);
+  endif;
+end;
+
+-- its insert takes the header-lane slot
+procedure count_recheck_slot(q: rid_t; w: way_t);
+begin
+  if !SETTLED_COUNT then
+    late_way(w);
+  endif;
+  note_leave(q, LEFT_INSERT);
+end;
+
+-- header h takes it in P4 instead, and hit it in acceptance order
+procedure count_recheck_taken(q: rid_t; w: way_t; h: hid_t);
+begin
+  if SETTLED_COUNT then
+    free_since[w] := h + 1;
+  endif;
+  note_leave(q, LEFT_TAKEN);
+end;
+
+-- REQ-MT-08 without MEET_AT_STORE: the insert into way w is cancelled by the store of h
+procedure count_insert_cancelled(w: way_t; h: hid_t);
+begin
+  if SETTLED_COUNT then
+    free_since[w] := h + 1;
+  endif;
+end;
+
+-- a new receive enters the queue by its own lookup or by joining
+procedure count_queued(r: rid_t);
+begin
+  counted[r] := true;
+  if SETTLED_COUNT then
+    waited[r] := true;
+  endif;
+  close_new(r);
+end;
+
+-- a new receive's insert into way w takes its header-lane slot
+procedure count_insert(r: rid_t; w: way_t);
+var at: order_t;
+begin
+  if SETTLED_COUNT then
+    for v: way_t do
+      settle_view[r][v] := !(v = w | way_free(v));
+    endfor;
+    take_way_in_order(w, at);
+    for v: way_t do
+      if v = w | way_free(v) then
+        settle_view[r][v] := at > post_seq[r];
+      endif;
+    endfor;
+    settle_left[r] := at;
+    settling[r] := true;
+    settle_counts();
+  else
+    counted[r] := late[r] |
+                  forall v: way_t do (v != w & !way_free(v)) | freed_later[r][v] endforall;
+    if counted[r] then note_leave(r, LEFT_JOIN); endif;
+    close_new(r);
+  endif;
+end;
+
+-- a new receive takes header h at once, by its lookup or by meeting it
+procedure count_pull(r: rid_t; h: hid_t);
+begin
+  if SETTLED_COUNT then
+    settle_pull[r] := h;
+    settling[r] := true;
+    settle_counts();
+  else
+    counted[r] := late[r];
+    if counted[r] then note_leave(r, LEFT_JOIN); endif;
+    close_new(r);
+  endif;
+end;
+
+-- INSERTS
+
+procedure start_insert(r: rid_t; w: way_t; queued: boolean);
+begin
+  insert_valid := true;
+  insert_rid := r;
+  insert_way := w;
+  insert_queued := queued;
+  if queued then
+    count_recheck_insert(r, w);
+  endif;
+end;
+
+-- the insert in P4 takes its header-lane slot
+procedure insert_slot();
+begin
+  if insert_queued then
+    count_recheck_slot(insert_rid, insert_way);
+  else
+    count_insert(insert_rid, insert_way);
   endif;
 end;
 
 -- a header is stored: the oldest insert of its key on its way pulls it at once
-function meet_at_store(h: hid_t): boolean;
+function meet_at_store(h: hid_t; var freed: boolean): boolean;
 var r: rid_t;
+    w: way_t;
     found: boolean;
     k: key_t;
 begin
   k := header_key[h];
   found := false;
+  -- past their slot the inserts are entries in acceptance order, which the header hits
   if h3.kind = INSERT then
     if post_key[h3.rid] = k then
       r := h3.rid;
+      w := h3.way;
       clear_header_op(h3);
       found := true;
     endif;
@@ -666,62 +850,60 @@ begin
   if !found & h2.kind = INSERT then
     if post_key[h2.rid] = k then
       r := h2.rid;
+      w := h2.way;
       clear_header_op(h2);
       found := true;
     endif;
   endif;
-  for i := 0 to POSTS - 1 do
-    if !found & i < insert_count then
-      if post_key[inserts[i]] = k then
-        r := inserts[i];
-        for j := 0 to POSTS - 2 do
-          if j >= i & j + 1 < insert_count then
-            inserts[j] := inserts[j + 1];
-          endif;
-        endfor;
-        insert_count := insert_count - 1;
-        undefine inserts[insert_count];
-        found := true;
+  if found then
+    count_way_freed(h, w);
+    freed := true;
+  elsif insert_valid then
+    if post_key[insert_rid] = k then
+      r := insert_rid;
+      found := true;
+      if insert_queued then
+        count_recheck_taken(r, insert_way, h);
+        freed := freed | TAKEN_FREES_WAY;
+      else
+        met[r] := h >= post_seq[r];
+        count_pull(r, h);
       endif;
+      clear_insert();
     endif;
-  endfor;
+  endif;
   if !found & p4.valid then
     if !p4.queued & p4.result = MISS & queue_count = 0 & post_key[p4.rid] = k then
       r := p4.rid;
-      if p4.late then
-        counted[r] := true;
-      endif;
       clear_post_op(p4);
-      order_met(r, h, true);
+      met[r] := h >= post_seq[r];
+      count_pull(r, h);
       found := true;
     endif;
-  elsif found then
-    order_met(r, h, false);
   endif;
   if found then
     check_pair(h, r);
-    order_outcome_is(h, PULLED);
   endif;
   return found;
 end;
 
 -- a header is stored: every insert on its way is cancelled and looks up again
-procedure cancel_inserts();
+procedure cancel_inserts(h: hid_t);
 begin
-  for i := 0 to POSTS - 1 do
-    if i < insert_count then
-      append_relook(inserts[i]);
-      undefine inserts[i];
-    endif;
-  endfor;
-  insert_count := 0;
   if h3.kind = INSERT then
+    count_insert_cancelled(h3.way, h);
     append_relook(h3.rid);
     clear_header_op(h3);
   endif;
   if h2.kind = INSERT then
+    count_insert_cancelled(h2.way, h);
     append_relook(h2.rid);
     clear_header_op(h2);
+  endif;
+  if insert_valid then
+    count_insert_cancelled(insert_way, h);
+    append_relook(insert_rid);
+    clear_insert();
   endif;
 end;
 
@@ -732,81 +914,109 @@ begin
   buffer_count := buffer_count + 1;
 end;
 
--- a way freed by header h counts for every new receive accepted before it
-procedure note_freed(h: hid_t);
+-- REFERENCE IN ACCEPTANCE ORDER
+-- Operations one at a time in acceptance order, each header paired as in the
+-- pipeline. A new receive that took a later header without a way or the queue
+-- met it (REQ-MT-08), which is taken first: it neither waits nor holds a way,
+-- unless it joined waiting receives.
+
+function leave_check(r: rid_t): boolean;
 begin
-  for i := 0 to SKID_DEPTH - 1 do
-    if i < skid_count then
-      if post_seq[posts_in - skid_count + i] <= h & skid_freed[i] < PT_WAYS then
-        skid_freed[i] := skid_freed[i] + 1;
+  if LEAVE_CHECK = 0 then
+    return true;
+  endif;
+  return forall kind: leave_t do
+    seen[r][kind] = ((LEAVE_CHECK = 1 & kind = LEFT_PULL) | (LEAVE_CHECK = 2 & kind = LEFT_INSERT) |
+                     (LEAVE_CHECK = 3 & kind = LEFT_JOIN) | (LEAVE_CHECK = 4 & kind = LEFT_MEET) |
+                     (LEAVE_CHECK = 5 & kind = LEFT_TAKEN))
+  endforall;
+end;
+
+function count_in_order(): boolean;
+var
+  taken: array [rid_t] of boolean;
+  waiting: array [rid_t] of boolean;
+  held: array [hid_t] of boolean;
+  reference: array [rid_t] of boolean;
+  total: way_count_t;
+  joined: boolean;
+  pulled: boolean;
+  moved: boolean;
+begin
+  for r: rid_t do
+    taken[r] := false;
+    waiting[r] := false;
+    reference[r] := false;
+  endfor;
+  for h: hid_t do
+    held[h] := false;
+  endfor;
+  total := 0;
+  for step := 0 to HEADERS do
+    for r: rid_t do
+      if r < posts_in then
+        if post_seq[r] = step then
+          joined := exists q: rid_t do waiting[q] endexists;
+          pulled := false;
+          for h: hid_t do
+            if h < step & held[h] & matched_header[h] then
+              if partner[h] = r then
+                held[h] := false;
+                pulled := true;
+              endif;
+            endif;
+          endfor;
+          if joined then
+            reference[r] := true;
+            waiting[r] := !pulled;
+          elsif pulled | met[r] then
+          elsif total = PT_WAYS then
+            reference[r] := true;
+            waiting[r] := true;
+          else
+            taken[r] := true;
+            total := total + 1;
+          endif;
+        endif;
+      endif;
+    endfor;
+    if step < headers_in then
+      if header_data[step] | refused_header[step] then
+      elsif !matched_header[step] then
+        held[step] := true;
+      elsif partner[step] >= posts_in then
+        held[step] := true;
+      elsif post_seq[partner[step]] > step then
+        held[step] := true;
+      elsif taken[partner[step]] then
+        -- the oldest waiting receive takes the freed way
+        taken[partner[step]] := false;
+        moved := false;
+        for q: rid_t do
+          if waiting[q] & !moved then
+            waiting[q] := false;
+            taken[q] := true;
+            moved := true;
+          endif;
+        endfor;
+        if !moved then
+          total := total - 1;
+        endif;
+      elsif waiting[partner[step]] then
+        waiting[partner[step]] := false;
       endif;
     endif;
   endfor;
-  if p2.valid & !p2.queued then
-    if post_seq[p2.rid] <= h & p2.freed < PT_WAYS then p2.freed := p2.freed + 1; endif;
-  endif;
-  if p3.valid & !p3.queued then
-    if post_seq[p3.rid] <= h & p3.freed < PT_WAYS then p3.freed := p3.freed + 1; endif;
-  endif;
-  if p4.valid & !p4.queued then
-    if post_seq[p4.rid] <= h & p4.freed < PT_WAYS then p4.freed := p4.freed + 1; endif;
-  endif;
-end;
-
--- a waiting receive pulls header h
-procedure note_late(h: hid_t);
-begin
-  if LATE_PULL then
-    for i := 0 to SKID_DEPTH - 1 do
-      if i < skid_count then
-        if post_seq[posts_in - skid_count + i] <= h then
-          skid_late[i] := true;
-        endif;
-      endif;
-    endfor;
-    if p2.valid & !p2.queued then
-      if post_seq[p2.rid] <= h then p2.late := true; endif;
-    endif;
-    if p3.valid & !p3.queued then
-      if post_seq[p3.rid] <= h then p3.late := true; endif;
-    endif;
-  endif;
-end;
-
--- a waiting receive takes the free way
--- With one way, a receive with a freed way in its mask sees that way taken, since
--- headers free ways in acceptance order. Several ways would need a mask per way.
-procedure note_late_way();
-begin
-  if LATE_WAY then
-    for i := 0 to SKID_DEPTH - 1 do
-      if i < skid_count then
-        if skid_freed[i] > 0 then
-          skid_late[i] := true;
-        endif;
-      endif;
-    endfor;
-    if p2.valid & !p2.queued then
-      if p2.freed > 0 then p2.late := true; endif;
-    endif;
-    if p3.valid & !p3.queued then
-      if p3.freed > 0 then p3.late := true; endif;
-    endif;
-  endif;
+  return forall r: rid_t do
+    (r < posts_in & leave_check(r) & (reference[r] | !MISSED_ONLY)) -> counted[r] = reference[r]
+  endforall;
 end;
 
 -- CYCLE
 
-ruleset offer_header: offer_t; header_with: key_t; offer_post: boolean; post_with: key_t;
-        hold: boolean; foreign: foreign_t do
-rule "cycle"
-  (offer_header = NONE | headers_in < HEADERS) &
-  (offer_header = FIRST | header_with = 0) &
-  (!offer_post | posts_in < POSTS) &
-  (offer_post | post_with = 0) &
-  (!hold | h4.kind = HEADER) &
-  (foreign = QUIET | foreign_left > 0)
-==>
+-- header_with and post_with are read only with a first packet and a receive
+procedure cycle(offer_header: offer_t; header_with: key_t; offer_post: boolean; post_with: key_t;
+                hold: boolean; foreign: foreign_t);
 var
   stall: boolean;
   lane_stall: boolean;
@@ -815,16 +1025,20 @@ var
   way_freed: boolean;
   header_stored: boolean;
   stored_key: key_t;
+  h4_stored: hid_t;
+  converted: boolean;
   next_op: header_op_t;
   next_post: post_op_t;
-  full: boolean;
   pick: boolean;
   r: rid_t;
   h: hid_t;
+  w: way_t;
 begin
   way_freed := false;
   header_stored := false;
   undefine stored_key;
+  undefine h4_stored;
+  converted := false;
   post_stall := false;
   if foreign != QUIET then
     foreign_left := foreign_left - 1;
@@ -838,45 +1052,63 @@ begin
   if h4.kind != EMPTY & !stall then
     switch h4.result
     case HIT:
-      remove_posted(h4.target);
+      remove_posted(h4.target, w);
       check_pair(h4.hid, h4.target);
-      order_outcome_is(h4.hid, HIT_ENTRY);
-      note_freed(h4.hid);
+      count_way_freed(h4.hid, w);
       way_freed := true;
     case STORE:
       stored_key := header_key[h4.hid];
-      order_stored_header(h4.hid);
+      h4_stored := h4.hid;
       if MEET_AT_STORE then
-        if !meet_at_store(h4.hid) then
+        if !meet_at_store(h4.hid, way_freed) then
           write_buffer(h4.hid);
           header_stored := true;
         endif;
       else
         write_buffer(h4.hid);
         header_stored := true;
-        cancel_inserts();
+        cancel_inserts(h4.hid);
       endif;
     case REFUSE:
       refused_header[h4.hid] := true;
-      order_refused(h4.hid);
     case PLACE:
-      place(h4.rid);
+      place(h4.rid, h4.way);
     case PASS:
     endswitch;
     clear_header_op(h4);
   endif;
 
+  -- COUNTS SETTLED BY THIS DECISION
+  count_headers_decided();
+
   -- POST LANE C4
+  -- REQ-MT-08: a lookup from the queue that missed beside the store of its key
+  -- pulls that header, unless an older receive may take it
   if p4.valid then
+    if p4.queued & p4.result = MISS & header_stored then
+      if stored_key = post_key[p4.rid] & !(MEET_OLDEST_FIRST & older_waiting(p4.rid, stored_key)) then
+        p4.result := PULL;
+        p4.target := h4_stored;
+        converted := true;
+      endif;
+    endif;
+  endif;
+
+  -- an insert holds P4 until it has its header-lane slot
+  if p4.valid & insert_valid then
+    post_stall := true;
+  elsif p4.valid then
     if p4.queued then
       if p4.result = PULL then
         remove_stored(p4.target);
         check_pair(p4.target, p4.rid);
-        order_outcome_is(p4.target, PULLED);
         remove_queue(p4.rid);
-        note_late(p4.target);
+        if converted then
+          count_recheck_pull(p4.rid, p4.target, LEFT_MEET);
+        else
+          count_recheck_pull(p4.rid, p4.target, LEFT_PULL);
+        endif;
       elsif header_stored & stored_key = post_key[p4.rid] then
-        -- REQ-MT-08: the header stored beside this miss is looked up again
         for i := 0 to QUEUE_DEPTH - 1 do
           if i < queue_count then
             if queue[i] = p4.rid then
@@ -885,10 +1117,9 @@ begin
             endif;
           endif;
         endfor;
-      elsif posted_count + inserts_in_flight() < PT_WAYS & queue[0] = p4.rid then
+      elsif queue[0] = p4.rid & lowest_free(w) then
         remove_queue(p4.rid);
-        append_insert(p4.rid);
-        note_late_way();
+        start_insert(p4.rid, w, true);
       else
         for i := 0 to QUEUE_DEPTH - 1 do
           if i < queue_count then
@@ -904,7 +1135,7 @@ begin
       else
         -- waiting receives come first: this one waits behind them, whatever it found
         append_queue(p4.rid, p4.result = PULL | header_stored | way_freed);
-        counted[p4.rid] := true;
+        count_queued(p4.rid);
       endif;
     elsif p4.result = PULL then
       if older_header(p4.rid) then
@@ -912,27 +1143,19 @@ begin
       else
         remove_stored(p4.target);
         check_pair(p4.target, p4.rid);
-        order_outcome_is(p4.target, PULLED);
-        order_met(p4.rid, p4.target, true);
-        if p4.late then
-          counted[p4.rid] := true;
-        endif;
+        met[p4.rid] := p4.target >= post_seq[p4.rid];
+        count_pull(p4.rid, p4.target);
       endif;
     elsif header_stored & stored_key = post_key[p4.rid] then
       append_relook(p4.rid);
+      close_new(p4.rid);
+    elsif lowest_free(w) then
+      start_insert(p4.rid, w, false);
+    elsif QUEUE_HOLD & older_header(p4.rid) then
+      post_stall := true;
     else
-      full := posted_count + inserts_in_flight() >= PT_WAYS;
-      if !full then
-        if posted_count + inserts_in_flight() + p4.freed >= PT_WAYS | p4.late then
-          counted[p4.rid] := true;
-        endif;
-        append_insert(p4.rid);
-      elsif QUEUE_HOLD & older_header(p4.rid) then
-        post_stall := true;
-      else
-        append_queue(p4.rid, false);
-        counted[p4.rid] := true;
-      endif;
+      append_queue(p4.rid, false);
+      count_queued(p4.rid);
     endif;
     if !post_stall then
       clear_post_op(p4);
@@ -963,7 +1186,7 @@ begin
       clear_post_op(p2);
     endif;
   endif;
-  if header_stored then
+  if header_stored | way_freed then
     for i := 0 to QUEUE_DEPTH - 1 do
       if i < queue_count then
         if !queue_busy[i] then
@@ -971,11 +1194,6 @@ begin
         endif;
       endif;
     endfor;
-  endif;
-  if way_freed & queue_count > 0 then
-    if !queue_busy[0] then
-      queue_want[0] := true;
-    endif;
   endif;
 
   -- POST LANE C3 TO C4
@@ -1004,11 +1222,12 @@ begin
   if waiting_pull & !stall & h4.kind = EMPTY then
     -- REQ-PI-01: an insert goes in the held lane, so that the wait always ends
     if h2.kind = INSERT then
-      place(h2.rid);
+      place(h2.rid, h2.way);
       clear_header_op(h2);
-    elsif insert_count > 0 then
-      pop_insert(r);
-      place(r);
+    elsif insert_valid then
+      insert_slot();
+      place(insert_rid, insert_way);
+      clear_insert();
     endif;
   endif;
   if !lane_stall then
@@ -1033,9 +1252,12 @@ begin
     endif;
     h3 := h2;
     clear_header_op(h2);
-    if insert_count > 0 then
+    if insert_valid then
+      insert_slot();
       h2.kind := INSERT;
-      pop_insert(h2.rid);
+      h2.rid := insert_rid;
+      h2.way := insert_way;
+      clear_insert();
     elsif hdr_skid_count > 0 then
       h2.kind := HEADER;
       h2.hid := headers_in - hdr_skid_count;
@@ -1054,8 +1276,7 @@ begin
       p2.valid := true;
       p2.rid := relook[0];
       p2.queued := false;
-      p2.freed := 0;
-      p2.late := false;
+      count_accepted(relook[0]);
       for i := 0 to POSTS - 2 do
         if i + 1 < relook_count then
           relook[i] := relook[i + 1];
@@ -1073,8 +1294,6 @@ begin
             p2.valid := true;
             p2.rid := queue[i];
             p2.queued := true;
-            p2.freed := 0;
-            p2.late := false;
             pick := true;
           endif;
         endif;
@@ -1086,17 +1305,7 @@ begin
         p2.valid := true;
         p2.rid := r;
         p2.queued := false;
-        p2.freed := skid_freed[0];
-        p2.late := skid_late[0];
-        for i := 0 to SKID_DEPTH - 2 do
-          if i + 1 < skid_count then
-            skid_freed[i] := skid_freed[i + 1];
-            skid_late[i] := skid_late[i + 1];
-          endif;
-        endfor;
         skid_count := skid_count - 1;
-        undefine skid_freed[skid_count];
-        undefine skid_late[skid_count];
         pick := true;
       endif;
     endif;
@@ -1106,17 +1315,16 @@ begin
   if offer_post & skid_count < SKID_DEPTH then
     post_key[posts_in] := post_with;
     post_seq[posts_in] := headers_in;
-    skid_freed[skid_count] := 0;
-    skid_late[skid_count] := false;
+    count_accepted(posts_in);
     skid_count := skid_count + 1;
-    order_post(posts_in);
     posts_in := posts_in + 1;
   endif;
   if offer_header != NONE & hdr_skid_count < HDR_SKID_DEPTH then
     header_data[headers_in] := offer_header = DATA;
-    header_key[headers_in] := header_with;
+    if offer_header = FIRST then
+      header_key[headers_in] := header_with;
+    endif;
     hdr_skid_count := hdr_skid_count + 1;
-    order_header(headers_in);
     headers_in := headers_in + 1;
   endif;
 
@@ -1140,11 +1348,53 @@ begin
     buffer_count := buffer_count + 1;
   endif;
 end;
+
+function can_offer(offer_header: offer_t; offer_post: boolean; hold: boolean; foreign: foreign_t): boolean;
+begin
+  return (offer_header = NONE | headers_in < HEADERS) & (!offer_post | posts_in < POSTS) &
+         (!hold | h4.kind = HEADER) & (foreign = QUIET | foreign_left > 0);
+end;
+
+-- Each key choice is a ruleset parameter only where a key is offered, so
+-- that symmetric cycles are not fired twice.
+ruleset hold: boolean; foreign: foreign_t do
+  ruleset header_with: key_t; post_with: key_t do
+    rule "first packet and receive"
+      can_offer(FIRST, true, hold, foreign) ==>
+      begin
+        cycle(FIRST, header_with, true, post_with, hold, foreign);
+      end;
+  endruleset;
+
+  ruleset header_with: key_t do
+    rule "first packet"
+      can_offer(FIRST, false, hold, foreign) ==>
+      begin
+        cycle(FIRST, header_with, false, header_with, hold, foreign);
+      end;
+  endruleset;
+
+  ruleset offer_header: offer_t; post_with: key_t do
+    rule "receive"
+      offer_header != FIRST & can_offer(offer_header, true, hold, foreign) ==>
+      begin
+        cycle(offer_header, post_with, true, post_with, hold, foreign);
+      end;
+  endruleset;
+
+  ruleset offer_header: offer_t; any_key: key_t do
+    rule "no first packet or receive"
+      offer_header != FIRST & can_offer(offer_header, false, hold, foreign) ==>
+      begin
+        cycle(offer_header, any_key, false, any_key, hold, foreign);
+      end;
+  endruleset;
 endruleset;
 
 startstate
 begin
   undefine posted;
+  undefine posted_way;
   posted_count := 0;
   undefine stored;
   stored_count := 0;
@@ -1156,16 +1406,13 @@ begin
   queue_count := 0;
   hdr_skid_count := 0;
   skid_count := 0;
-  undefine skid_freed;
-  undefine skid_late;
   clear_header_op(h2);
   clear_header_op(h3);
   clear_header_op(h4);
   clear_post_op(p2);
   clear_post_op(p3);
   clear_post_op(p4);
-  undefine inserts;
-  insert_count := 0;
+  clear_insert();
   undefine relook;
   relook_count := 0;
   headers_in := 0;
@@ -1175,27 +1422,35 @@ begin
   undefine header_data;
   undefine post_key;
   undefine post_seq;
+  undefine partner;
+  undefine freed_later;
+  undefine late;
+  undefine left_at;
+  undefine settle_view;
+  undefine settle_left;
+  undefine settle_pull;
+  for w: way_t do
+    if SETTLED_COUNT then
+      free_since[w] := 0;
+    else
+      undefine free_since[w];
+    endif;
+  endfor;
   for h: hid_t do
     matched_header[h] := false;
     refused_header[h] := false;
-    order_outcome[h] := OPEN;
   endfor;
   for r: rid_t do
     matched_post[r] := false;
     counted[r] := false;
-    order_own[r] := false;
-    order_placed[r] := false;
-    order_joined[r] := false;
-    for q: rid_t do
-      order_ahead[r][q] := false;
+    open[r] := false;
+    waited[r] := false;
+    settling[r] := false;
+    met[r] := false;
+    for kind: leave_t do
+      seen[r][kind] := false;
     endfor;
   endfor;
-  undefine order_posted;
-  order_posted_count := 0;
-  undefine order_stored;
-  order_stored_count := 0;
-  undefine order_queue;
-  order_queue_count := 0;
   order_exact := true;
 end;
 
@@ -1206,15 +1461,12 @@ invariant "a stored header and a waiting receive of its key never rest apart"
   !exists k: key_t do
     (exists i: ux_t do i < stored_count & header_key[stored[i]] = k endexists |
      exists i: wb_t do i < buffer_count & buffer[i].ours & header_key[buffer[i].hid] = k endexists) &
-    (exists i: way_t do i < posted_count & post_key[posted[i]] = k endexists |
+    (exists i: way_count_t do i < posted_count & post_key[posted[i]] = k endexists |
      exists i: queue_t do i < queue_count & post_key[queue[i]] = k endexists)
   endexists;
 
 invariant "POSTS_QUEUED as in acceptance order"
-  settled() & skid_count = 0 & order_exact ->
-  forall r: rid_t do
-    r < posts_in -> (counted[r] = (order_own[r] | order_joined[r]))
-  endforall;
+  settled() & skid_count = 0 & order_exact -> count_in_order();
 
 liveness "the pipeline settles"
   settled() & buffer_count = 0;
@@ -1228,13 +1480,38 @@ cover "a header is refused" exists h: hid_t do refused_header[h] endexists;
 cover "the header lane stalls for the write buffer" h4.kind = HEADER & h4.result = STORE & buffer_count = WB_DEPTH;
 cover "a receive is looked up from the queue" p4.valid & p4.queued;
 cover "an insert is on its way to C4" h4.kind = INSERT;
+cover "an insert waits in P4 for its slot" p4.valid & insert_valid;
 cover "a header waits in C3 for a pull" h3.kind = HEADER & header_data[h3.hid] & pull_wait(h3.hid);
 cover "a new receive waits in P4 for an older header" p4.valid & !p4.queued & older_header(p4.rid);
 cover "a receive that would join waits in the skid buffer"
   skid_count > 0 & waiting_ahead() & (older_header(posts_in - skid_count) | recheck_due());
 cover "a receive is held for room in the queue" skid_count > 0 & !admit();
-cover "a new receive counts for a waiting receive that left" p4.valid & !p4.queued & p4.late;
 cover "a settled count with receives queued" settled() & skid_count = 0 & order_exact &
                                           exists r: rid_t do counted[r] endexists;
-cover "both keys matched" exists r: rid_t do matched_post[r] & post_key[r] = 0 endexists &
-                          exists r: rid_t do matched_post[r] & post_key[r] = 1 endexists;
+cover "both keys matched"
+  exists r: rid_t do exists q: rid_t do
+    matched_post[r] & matched_post[q] & post_key[r] != post_key[q]
+  endexists endexists;
+
+-- leave ways of a waiting receive while a later new receive is unresolved
+cover "a recheck pulls a header accepted after a new receive"
+  p4.valid & p4.queued & p4.result = PULL &
+  exists r: rid_t do r < posts_in & open[r] & post_seq[r] <= p4.target endexists;
+cover "a recheck inserts before a later new receive"
+  insert_valid & insert_queued & exists r: rid_t do r < posts_in & open[r] & insert_rid < r endexists;
+cover "a new receive that waited in acceptance order is inserted before a later new receive"
+  !SETTLED_COUNT | insert_valid & !insert_queued &
+  forall v: way_t do (v = insert_way | way_free(v)) -> free_since[v] > post_seq[insert_rid] endforall &
+  exists r: rid_t do r < posts_in & open[r] & insert_rid < r endexists;
+cover "a recheck meets a header stored beside it in P4"
+  p4.valid & p4.queued & p4.result = MISS & h4.kind = HEADER & h4.result = STORE &
+  header_key[h4.hid] = post_key[p4.rid] & exists r: rid_t do r < posts_in & open[r] endexists;
+cover "a recheck's insert meets a header in P4"
+  insert_valid & insert_queued & h4.kind = HEADER & h4.result = STORE &
+  header_key[h4.hid] = post_key[insert_rid] & exists r: rid_t do r < posts_in & open[r] endexists;
+cover "a new receive is counted after its older headers decided"
+  exists r: rid_t do settling[r] endexists;
+cover "a waiting receive left by an event accepted after an unresolved new receive"
+  exists q: rid_t do exists r: rid_t do
+    q < r & r < posts_in & open[r] & waited[q] & !isundefined(left_at[q]) & post_seq[r] < left_at[q]
+  endexists endexists;

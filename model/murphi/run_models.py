@@ -9,24 +9,54 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 LIMIT_SECONDS = 300
+COUNT = "POSTS_QUEUED as in acceptance order"
+ORDER = "receive matched before an older receive"
+SETTLES = "the pipeline settles"
 
-# model, constant set to false, what the earlier rule breaks
-MODELS = ["messages", "pipeline"]
-EARLIER_RULES = [
-    ("messages", "NEWER_GEN", "packet placed into another message's buffer"),
-    ("messages", "REPEAT_RESPONSE", "every message is delivered"),
-    ("pipeline", "MEET_AT_STORE", "receive matched before an older receive"),
-    # breaks order and count, and with several threads either may be found first
-    ("pipeline", "JOIN_QUEUE", ("receive matched before an older receive", "POSTS_QUEUED as in acceptance order")),
-    ("pipeline", "QUEUE_IN_ORDER", "receive matched before an older receive"),
-    ("pipeline", "QUEUE_HOLD", "POSTS_QUEUED as in acceptance order"),
-    ("pipeline", "JOIN_HOLD", "POSTS_QUEUED as in acceptance order"),
-    ("pipeline", "HOLD_SEES_LANE", "POSTS_QUEUED as in acceptance order"),
-    ("pipeline", "LATE_PULL", "POSTS_QUEUED as in acceptance order"),
-    ("pipeline", "LATE_WAY", "POSTS_QUEUED as in acceptance order"),
-    ("pipeline", "HOLD_BEFORE_LANE", "the pipeline settles"),
-    ("pipeline", "WAIT_FOR_OLDER", "the pipeline settles"),
+# configuration, model, constants set in the model
+CONFIGS = [
+    ("messages", "messages", {}),
+    ("pipeline", "pipeline", {}),
+    ("pipeline_keys", "pipeline", {"KEYS": "3"}),
+    ("pipeline_posts", "pipeline", {"POSTS": "4"}),
+    ("pipeline_ways", "pipeline", {"PT_WAYS": "2", "POSTS": "4"}),
 ]
+
+# configuration, constants of the earlier rule, what it breaks
+EARLIER_RULES = [
+    ("messages", {"NEWER_GEN": "false"}, "packet placed into another message's buffer"),
+    ("messages", {"REPEAT_RESPONSE": "false"}, "every message is delivered"),
+    ("pipeline", {"MEET_AT_STORE": "false"}, ORDER),
+    # breaks order and count, and with several threads either may be found first
+    ("pipeline", {"JOIN_QUEUE": "false"}, (ORDER, COUNT)),
+    # the meet of a lookup in P4 closes the gap at every size above; a foreign read reopens it
+    ("pipeline_keys", {"QUEUE_IN_ORDER": "false", "FOREIGN": "1"}, ORDER),
+    ("pipeline", {"QUEUE_HOLD": "false"}, COUNT),
+    ("pipeline", {"JOIN_HOLD": "false"}, COUNT),
+    ("pipeline", {"HOLD_SEES_LANE": "false"}, COUNT),
+    # each 1.2 flag on the leave way it mends, where the 1.2 count holds with it
+    ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "1", "MISSED_ONLY": "true", "LATE_PULL": "false"}, COUNT),
+    ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "2", "LATE_WAY": "false"}, COUNT),
+    ("pipeline", {"HOLD_BEFORE_LANE": "false"}, SETTLES),
+    ("pipeline", {"WAIT_FOR_OLDER": "false"}, SETTLES),
+    ("pipeline_keys", {"MEET_OLDEST_FIRST": "false"}, ORDER),
+    ("pipeline_posts", {"TAKEN_FREES_WAY": "false"}, COUNT),
+    ("pipeline", {"SETTLED_COUNT": "false"}, COUNT),
+    # the 1.2 count, one leave way of a waiting receive at a time
+    ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "1"}, COUNT),
+    ("pipeline_ways", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "2"}, COUNT),
+    ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "3"}, COUNT),
+    ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "4"}, COUNT),
+    ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "5"}, COUNT),
+]
+
+
+def configure(text, constants):
+    for constant, value in constants.items():
+        text, count = re.subn(r"^(  %s:) [^;]*;" % constant, r"\g<1> %s;" % value, text, flags=re.MULTILINE)
+        if count != 1:
+            return None
+    return text
 
 
 def check(source, name, build, threads):
@@ -57,7 +87,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the Murphi models of the match engine")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--build", default=os.path.join(HERE, "..", "..", "build", "model", "murphi"))
-    parser.add_argument("--only", choices=MODELS)
+    parser.add_argument("--only", choices=["messages", "pipeline"])
     args = parser.parse_args(argv)
     if not shutil.which("rumur") or not shutil.which("cc"):
         print("FAIL rumur or cc not installed (apt package rumur)")
@@ -65,38 +95,51 @@ def main(argv=None):
     os.makedirs(args.build, exist_ok=True)
     failures = 0
     checks = 0
+    configs = {name: (model, constants) for name, model, constants in CONFIGS}
 
-    for name in MODELS:
-        if args.only and name != args.only:
+    for name, model, constants in CONFIGS:
+        if args.only and model != args.only:
             continue
-        status, states, seconds, error = check(os.path.join(HERE, name + ".m"), name, args.build, args.threads)
-        ok = status == "pass"
+        with open(os.path.join(HERE, model + ".m")) as handle:
+            text = configure(handle.read(), constants)
         checks += 1
-        failures += not ok
-        print("%s %-9s %-22s %10d states %7.1f s %s" % ("PASS" if ok else "FAIL", name, "settled rules", states,
-                                                     seconds, error))
-
-    for name, constant, expected in EARLIER_RULES:
-        if args.only and name != args.only:
-            continue
-        with open(os.path.join(HERE, name + ".m")) as handle:
-            text = handle.read()
-        variant, count = re.subn(r"^(  %s:) true;" % constant, r"\1 false;", text, flags=re.MULTILINE)
-        if count != 1:
-            print("FAIL %-9s %-22s constant not found" % (name, constant))
-            checks += 1
+        if text is None:
+            print("FAIL %-14s %-64s constant not found" % (name, "settled rules"))
             failures += 1
             continue
-        source = os.path.join(args.build, "%s_%s.m" % (name, constant.lower()))
+        source = os.path.join(args.build, name + ".m")
         with open(source, "w") as handle:
-            handle.write(variant)
-        status, states, seconds, error = check(source, "%s_%s" % (name, constant.lower()), args.build, args.threads)
-        accepted = expected if isinstance(expected, tuple) else (expected,)
-        ok = status == "error" and any(text in error for text in accepted)
-        checks += 1
+            handle.write(text)
+        status, states, seconds, error = check(source, name, args.build, args.threads)
+        ok = status == "pass"
         failures += not ok
-        print("%s %-9s %-22s %10d states %7.1f s %s" % ("PASS" if ok else "FAIL", name, constant + "=false", states,
-                                                     seconds, error or "no counterexample"))
+        print("%s %-14s %-64s %10d states %7.1f s %s" % ("PASS" if ok else "FAIL", name, "settled rules", states,
+                                                        seconds, error))
+
+    for name, rule, expected in EARLIER_RULES:
+        model, constants = configs[name]
+        if args.only and model != args.only:
+            continue
+        label = " ".join("%s=%s" % item for item in rule.items())
+        with open(os.path.join(HERE, model + ".m")) as handle:
+            text = configure(handle.read(), dict(constants, **rule))
+        checks += 1
+        if text is None:
+            print("FAIL %-14s %-64s constant not found" % (name, label))
+            failures += 1
+            continue
+        # the covers belong to the settled runs; cut here, one could end a run before its liveness check
+        text = text[:text.index("\n-- REACHED") + 1]
+        variant = "%s_%s" % (name, "_".join("%s_%s" % (key.lower(), value) for key, value in rule.items()))
+        source = os.path.join(args.build, variant + ".m")
+        with open(source, "w") as handle:
+            handle.write(text)
+        status, states, seconds, error = check(source, variant, args.build, args.threads)
+        accepted = expected if isinstance(expected, tuple) else (expected,)
+        ok = status == "error" and any(message in error for message in accepted)
+        failures += not ok
+        print("%s %-14s %-64s %10d states %7.1f s %s" % ("PASS" if ok else "FAIL", name, label, states,
+                                                        seconds, error or "no counterexample"))
 
     print("%d passed, %d failed" % (checks - failures, failures))
     return 1 if failures else 0
