@@ -267,16 +267,17 @@ Spare cells
 For a metal-only ECO the block carries 24 islands of spare cells, one at
 each point of a 6 x 4 grid over the core (``spare_columns``, ``spare_rows``
 and ``spare_island`` in ``flow/settings.tcl``). The grid points stand at the
-centres of equal parts of the core, 37.3 um apart in x and 34.6 um in y on
-layout ``spare_islands``. ``flow/4_spares.tcl`` adds the islands after global
+centres of equal parts of the core, 36.88 um apart in x and 35.10 um in y
+on layout ``layout_2_0``. ``flow/4_spares.tcl`` adds the islands after global
 placement, and the detailed placement legalises them with the other cells.
 Each island takes the spot nearest its grid point that keeps 2.16 um from
 every macro and from the register-file channels, so that the macros' pin
-channels and the mouths of those channels stay free for their wires. Four
-grid points fall on macros, and their islands stand beside them: ``x5_y0``
-19.8 um north of the staging column, ``x5_y3`` 12.0 um west of the resume
-pair, and ``x2_y2`` and ``x2_y3`` 5 um east in channel C. The other islands
-stand within 3 um of their grid points. The floorplan counts the islands'
+channels and the mouths of those channels stay free for their wires. On layout
+``layout_2_0`` four grid points fall on macros or their clearance, and
+their islands stand beside them: ``x5_y0`` 20.6 um north of the staging
+column, ``x5_y3`` 12.0 um west of the resume pair, and ``x2_y2`` and
+``x2_y3`` 6.3 um east in channel C. ``x0_y2`` and ``x0_y3`` moved 3.4 um,
+and the other islands stand within 1.2 um of their grid points. The floorplan counts the islands'
 area (91.0 um2 with the tie cells) in the 52% utilization, from the same
 plan.
 
@@ -350,8 +351,7 @@ kind is the cell's name up to its drive.
   repair sizes, moves or removes them.
 * The spare flops are scan flops clocked by ``core_clk``, with ``scan_en``
   on SE. They are placed before the scan stitch, which chains them with the
-  other flops of their square. On layout ``spare_islands`` 14 of the 23
-  core chains carry 1 to 12 of them. They are free of dont_touch, because
+  other flops of their square, and the chains stay balanced. They are free of dont_touch, because
   the tree builder stops on a dont_touch flop (ODB-0370), and the tree
   clocks them like every other flop.
 
@@ -363,9 +363,7 @@ for the floorplan check, ``make netsim`` and the tester.
 The flow writes the map of the islands to
 ``build/tme/reports/4_spares_map.txt``: each island's grid point, its box
 and its move from the grid point after global placement, and the count by
-kind. Detailed placement moves the cells a little. On layout
-``spare_islands`` no cell stood more than 3.8 um from the centre of its
-island in x or y. ``scripts/check_floorplan.py`` holds every placed layout
+kind. Detailed placement moves the cells a little. ``scripts/check_floorplan.py`` holds every placed layout
 to the plan: each island has the plan's kinds and counts, its cells lie
 within 10 um of its centre, and its centre lies within one grid pitch of
 its grid point.

@@ -1,6 +1,101 @@
 Release notes
 =============
 
+Work toward release 2.0
+-----------------------
+
+2.0 is the next base: the fixes of 1.1 and 1.2 in the sources, the last open
+``POSTS_QUEUED`` cases traced and closed in the RTL, spare cells, and the
+block laid out again from the RTL under the same locked limits. It is not
+released. Its first layout, ``layout_2_0``, has had one whole sign-off
+(``signoff_2_0``, SIGNOFF OPEN, ``runs/2026-12-22_layout_2_0.rst``).
+
+Changes
+~~~~~~~
+
+* The three patches are folded into ``rtl/`` and ``tb/`` (commit 2884936,
+  byte for byte equal to the patched copy of 1.2,
+  ``runs/2026-12-22_fold.rst``), and every target builds and signs off
+  ``rtl/`` with ``signoff/tme.toml``. 1.0, 1.1 and 1.2 are built and signed
+  off from their tags.
+* ``POSTS_QUEUED`` judges every exit of a waiting receive from the overflow
+  queue (a recheck's pull or insert, or a header that takes it in P4)
+  against each new receive of its bucket, from one registered exit event
+  (``u_match.exit_q`` and its fields). A cause accepted after the new
+  receive sets its late flag when every free way was freed later, and
+  otherwise marks the way that the leaving receive held in acceptance
+  order as full. This replaces the 1.2 late flags by pull and by insert
+  (``insert_probe_q``, ``insert_free_q``). Three of 22 directed cases fail on
+  the folded 1.2 RTL and none on 2.0 (review row R-07,
+  ``runs/2026-12-22_queue_trace.rst``). REQ-RG-06 and the microarchitecture
+  say so. The holds of 1.1 and 1.2 stay.
+* The rules of the 1.2 bench's reference (store race, PULL order) and its
+  reach checks are each seen to fail on a bad input (``make refcheck``,
+  ``runs/2026-12-22_reference_checks.rst``).
+* The pipeline model has two posted ways and every leave way, and checks a
+  count settled in acceptance order (``model/murphi/README.rst``).
+* 696 spare cells in 24 islands, with 72 spare scan flops on the chains
+  (``doc/integration.rst``).
+* The outline is sized at 52% of the frozen RTL with the spares counted:
+  224.75 x 144.72 um. The tree is built by the tree stage alone, so no flop
+  takes its clock through hand-placed buffers any more.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (``eco12b_signoff_2``)
+     - 2.0 (``signoff_2_0``)
+   * - setup at SS, hold at FF
+     - +16.7 ps, +13.7 ps
+     - +30.3 ps, +15.2 ps
+   * - die
+     - 32,001.6 um2
+     - 32,525.5 um2 (goal 32,100, pending)
+   * - placed cells
+     - 73,865
+     - 73,251
+   * - IR drop, workload power at TT
+     - 1.23%, 83.78 mW
+     - 1.30%, 83.52 mW
+   * - post rate with one receive waiting
+     - 0.681 a cycle
+     - 0.681 a cycle
+   * - whole sign-off
+     - SIGNOFF PASS (release run)
+     - SIGNOFF OPEN: 29 passed, die area goal open
+
+Known weaknesses of the 2.0 work
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The lock's die goal (32,100 um2, the outline of the 1.0 freeze) is
+  exceeded by the 2.0 outline at the same 52% rule. It stays pending until
+  the goal is renewed.
+* The SS Liberty model's early clock-to-output of ``ahb_hrdata[18]`` is
+  5.98 ps below our own timing (``[19]`` 2.38 ps), over the 2 ps limit of
+  ``make view_checks``. Not traced.
+* A waiting receive that meets a first packet in P4 (``p4_convert``) after a
+  way freed before the new receive was not reached by any case. Every
+  stimulus tried put the packet more than 7 cycles after the freeing
+  header, where the reference requires the packet to hit the waiting
+  receive's new entry (REQ-MT-06), while both designs meet it. The window of
+  REQ-MT-06 is counted from the freeing header's acceptance and does not
+  allow for a held header lane or a full pull queue. This question about
+  REQ-MT-06 is open.
+* Not built as cases: several waiting receives leaving by one header, and
+  a new receive ahead of R2 taking the earlier-freed way.
+* The bench's race rule also records a free when a held receive's hold
+  ends, and no test stores into that bucket within the 24-cycle window, so
+  that part was not seen to fail. The window itself was not mutated.
+* The spare gates' tie nets drive 29 pins each and are left unbuffered by
+  repair (RSZ-9918). The kit has no mux cell, so a mux is an ``ao22`` with
+  an island inverter.
+* Eight ECO cases that need a 1.x database are not run at HEAD. They come
+  back on the 2.0 database.
+
 Release 1.2 of ``tme``
 ----------------------
 

@@ -1208,6 +1208,14 @@ for the resume unit and the decision logic. The floorplan stage computes the
 outline from the netlist it reads, so these figures are checked by its
 report.
 
+For 2.0 (RTL freeze 0d53924 with the spare islands, layout
+``layout_2_0``) the core is 221.29 x 140.40 um and the die 224.75 x
+144.72 um (32,525.5 um2), at 52.0% utilization at the floorplan with the
+planned spares counted and 56.6% after routing. The north row still ends
+flush with the core's top edge, which makes the core one macro-grid step
+taller than at 1.0. The paragraph below gives the 1.0 outline, on which
+the lock's die goal rests.
+
 As built (RTL of commit 1e0eed2, layout ``margin_x_hold``, and its ECO layout ``eco_queue_hold``), the core is
 221.02 x 138.24 um, at 52.0% utilization at the floorplan and 57.0% after
 routing. The core stands 1.728 um inside the die in x, the least step on

@@ -58,3 +58,5 @@ eco12b_signoff_2,279d005@9587f94+eco_1_2b,signoff,16.7,0.0,13.7,0,0,12625.4,whol
 release_run_1_2,e614a87@9587f94+eco_1_2b,signoff,16.7,0.0,13.7,0,0,12625.4,make release on a clean clone of e614a87 with build/ empty: SIGNOFF PASS tme-eco-1-2 with 32 checks (rebuilt record faults included); final DEF byte-identical to eco12b_signoff_2 (a28423aedcd7); 42 min 53 s; CI 471 s beside it
 fold_no_spares,2884936,gds,23.9,0.0,14.7,0,0,12514.8,flow of 2884936 on the folded 1.2 RTL before the spares: sign-off slack electrical pass; die 225.77 x 142.56 um = 32186.3 um2; 2056 hold buffers; 72294 cells
 spare_islands,2884936+,gds,51.3,0.0,15.3,0,0,12640.5,24 spare islands of 29 cells and a tie cell on a 6 x 4 grid (696 spares); outline at 52% with them: die 227.07 x 142.56 um = 32371.1 um2; sign-off slack electrical equiv structure placement routing pass; 2405 hold buffers; 73756 cells
+layout_2_0,dcf2987,gds,18.9,0.0,17.2,0,0,12647.0,2.0 RTL freeze 0d53924 with the spare islands at 8 threads: 73251 placed cells (720 spare and tie cells); die 224.75 x 144.72 um = 32525.5 um2; final DEF 47e4c67a8b13; flow figures after routing
+signoff_2_0,dcf2987,signoff,30.3,0.0,15.2,0,0,12647.0,whole sign-off of layout_2_0 (make record from 04:11): SIGNOFF OPEN with 29 checks passed; only goals open on die_area_um2 (pending); faults 20 of 20; IR 1.30%; 83.52 mW; own checks pass apart from the SS Liberty model's early clock-to-output of ahb_hrdata[18] (5.98 ps over our own timing)

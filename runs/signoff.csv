@@ -2,19 +2,19 @@ name,figure,value
 tme,bench_decision_cycles,4
 tme,bench_headers_per_cycle,1
 tme,bench_payload_gbps,230.42
-tme,cell_area_um2,12446.1
-tme,core_area_um2,30554.1
-tme,die_area_um2,32001.6
+tme,cell_area_um2,12647
+tme,core_area_um2,31069.4
+tme,die_area_um2,32525.5
 tme,excepted_endpoints,2116
 tme,exceptions,22
-tme,hold_slack_ns,0.015173
+tme,hold_slack_ns,0.015207
 tme,max_delays_ns,1.111
 tme,period_ns,1.111
-tme,power_mw,83.2634
-tme,setup_slack_ns,0.023964
-tme,synth_cells,60808
-tme,timed_endpoints,81640
-tme,wire_length_um,647806
+tme,power_mw,83.5161
+tme,setup_slack_ns,0.030336
+tme,synth_cells,62244
+tme,timed_endpoints,81952
+tme,wire_length_um,661720
 tme-eco,bench_decision_cycles,4
 tme-eco,bench_headers_per_cycle,1
 tme-eco,bench_payload_gbps,230.42

@@ -154,154 +154,155 @@ sources.VDD = [
     ["M7", 200.656, 5.400], ["M7", 202.000, 5.400], ["M7", 203.344, 5.400], ["M7", 204.688, 5.400],
     ["M7", 206.032, 5.400], ["M7", 207.376, 5.400], ["M7", 208.720, 5.400], ["M7", 210.064, 5.400],
     ["M7", 211.408, 5.400], ["M7", 212.752, 5.400], ["M7", 214.096, 5.400], ["M7", 215.440, 5.400],
-    ["M7", 216.784, 5.400], ["M7", 218.128, 5.400], ["M7", 219.536, 5.400], ["M7", 3.536, 27.000],
-    ["M7", 6.224, 27.000], ["M7", 8.912, 27.000], ["M7", 11.600, 27.000], ["M7", 14.288, 27.000],
-    ["M7", 17.104, 27.000], ["M7", 19.792, 27.000], ["M7", 22.480, 27.000], ["M7", 25.168, 27.000],
-    ["M7", 27.856, 27.000], ["M7", 30.544, 27.000], ["M7", 33.232, 27.000], ["M7", 35.920, 27.000],
-    ["M7", 38.608, 27.000], ["M7", 41.296, 27.000], ["M7", 43.984, 27.000], ["M7", 46.736, 27.000],
-    ["M7", 49.424, 27.000], ["M7", 52.112, 27.000], ["M7", 54.800, 27.000], ["M7", 57.488, 27.000],
-    ["M7", 60.304, 27.000], ["M7", 62.992, 27.000], ["M7", 65.680, 27.000], ["M7", 68.368, 27.000],
-    ["M7", 71.056, 27.000], ["M7", 73.744, 27.000], ["M7", 76.432, 27.000], ["M7", 79.120, 27.000],
-    ["M7", 81.808, 27.000], ["M7", 84.496, 27.000], ["M7", 87.184, 27.000], ["M7", 89.936, 27.000],
-    ["M7", 92.624, 27.000], ["M7", 95.312, 27.000], ["M7", 98.000, 27.000], ["M7", 100.688, 27.000],
-    ["M7", 103.504, 27.000], ["M7", 106.192, 27.000], ["M7", 108.880, 27.000], ["M7", 111.568, 27.000],
-    ["M7", 114.256, 27.000], ["M7", 116.944, 27.000], ["M7", 119.632, 27.000], ["M7", 122.320, 27.000],
-    ["M7", 125.008, 27.000], ["M7", 127.696, 27.000], ["M7", 130.384, 27.000], ["M7", 133.136, 27.000],
-    ["M7", 135.824, 27.000], ["M7", 138.512, 27.000], ["M7", 141.200, 27.000], ["M7", 143.888, 27.000],
-    ["M7", 146.704, 27.000], ["M7", 149.392, 27.000], ["M7", 152.080, 27.000], ["M7", 154.768, 27.000],
-    ["M7", 157.456, 27.000], ["M7", 160.144, 27.000], ["M7", 162.832, 27.000], ["M7", 165.520, 27.000],
-    ["M7", 168.208, 27.000], ["M7", 170.896, 27.000], ["M7", 172.240, 27.000], ["M7", 173.584, 27.000],
-    ["M7", 174.928, 27.000], ["M7", 176.336, 27.000], ["M7", 177.680, 27.000], ["M7", 179.024, 27.000],
-    ["M7", 180.368, 27.000], ["M7", 181.712, 27.000], ["M7", 183.056, 27.000], ["M7", 184.400, 27.000],
-    ["M7", 185.744, 27.000], ["M7", 187.088, 27.000], ["M7", 188.432, 27.000], ["M7", 189.904, 27.000],
-    ["M7", 191.248, 27.000], ["M7", 192.592, 27.000], ["M7", 193.936, 27.000], ["M7", 195.280, 27.000],
-    ["M7", 196.624, 27.000], ["M7", 197.968, 27.000], ["M7", 199.312, 27.000], ["M7", 200.656, 27.000],
-    ["M7", 202.000, 27.000], ["M7", 203.344, 27.000], ["M7", 204.688, 27.000], ["M7", 206.032, 27.000],
-    ["M7", 207.376, 27.000], ["M7", 208.720, 27.000], ["M7", 210.064, 27.000], ["M7", 211.408, 27.000],
-    ["M7", 212.752, 27.000], ["M7", 214.096, 27.000], ["M7", 215.440, 27.000], ["M7", 216.784, 27.000],
-    ["M7", 218.128, 27.000], ["M7", 219.536, 27.000], ["M7", 3.536, 48.600], ["M7", 6.224, 48.600],
-    ["M7", 8.912, 48.600], ["M7", 11.600, 48.600], ["M7", 14.288, 48.600], ["M7", 17.104, 48.600],
-    ["M7", 19.792, 48.600], ["M7", 22.480, 48.600], ["M7", 25.168, 48.600], ["M7", 27.856, 48.600],
-    ["M7", 30.544, 48.600], ["M7", 33.232, 48.600], ["M7", 35.920, 48.600], ["M7", 38.608, 48.600],
-    ["M7", 41.296, 48.600], ["M7", 43.984, 48.600], ["M7", 46.736, 48.600], ["M7", 49.424, 48.600],
-    ["M7", 52.112, 48.600], ["M7", 54.800, 48.600], ["M7", 57.488, 48.600], ["M7", 60.304, 48.600],
-    ["M7", 62.992, 48.600], ["M7", 65.680, 48.600], ["M7", 68.368, 48.600], ["M7", 71.056, 48.600],
-    ["M7", 73.744, 48.600], ["M7", 76.432, 48.600], ["M7", 79.120, 48.600], ["M7", 81.808, 48.600],
-    ["M7", 84.496, 48.600], ["M7", 87.184, 48.600], ["M7", 89.936, 48.600], ["M7", 92.624, 48.600],
-    ["M7", 95.312, 48.600], ["M7", 98.000, 48.600], ["M7", 100.688, 48.600], ["M7", 103.504, 48.600],
-    ["M7", 106.192, 48.600], ["M7", 108.880, 48.600], ["M7", 111.568, 48.600], ["M7", 114.256, 48.600],
-    ["M7", 116.944, 48.600], ["M7", 119.632, 48.600], ["M7", 122.320, 48.600], ["M7", 125.008, 48.600],
-    ["M7", 127.696, 48.600], ["M7", 130.384, 48.600], ["M7", 133.136, 48.600], ["M7", 135.824, 48.600],
-    ["M7", 138.512, 48.600], ["M7", 141.200, 48.600], ["M7", 143.888, 48.600], ["M7", 146.704, 48.600],
-    ["M7", 149.392, 48.600], ["M7", 152.080, 48.600], ["M7", 154.768, 48.600], ["M7", 157.456, 48.600],
-    ["M7", 160.144, 48.600], ["M7", 162.832, 48.600], ["M7", 165.520, 48.600], ["M7", 168.208, 48.600],
-    ["M7", 170.896, 48.600], ["M7", 172.240, 48.600], ["M7", 173.584, 48.600], ["M7", 174.928, 48.600],
-    ["M7", 176.336, 48.600], ["M7", 177.680, 48.600], ["M7", 179.024, 48.600], ["M7", 180.368, 48.600],
-    ["M7", 181.712, 48.600], ["M7", 183.056, 48.600], ["M7", 184.400, 48.600], ["M7", 185.744, 48.600],
-    ["M7", 187.088, 48.600], ["M7", 188.432, 48.600], ["M7", 189.904, 48.600], ["M7", 191.248, 48.600],
-    ["M7", 192.592, 48.600], ["M7", 193.936, 48.600], ["M7", 195.280, 48.600], ["M7", 196.624, 48.600],
-    ["M7", 197.968, 48.600], ["M7", 199.312, 48.600], ["M7", 200.656, 48.600], ["M7", 202.000, 48.600],
-    ["M7", 203.344, 48.600], ["M7", 204.688, 48.600], ["M7", 206.032, 48.600], ["M7", 207.376, 48.600],
-    ["M7", 208.720, 48.600], ["M7", 210.064, 48.600], ["M7", 211.408, 48.600], ["M7", 212.752, 48.600],
-    ["M7", 214.096, 48.600], ["M7", 215.440, 48.600], ["M7", 216.784, 48.600], ["M7", 3.536, 70.200],
-    ["M7", 6.224, 70.200], ["M7", 8.912, 70.200], ["M7", 11.600, 70.200], ["M7", 14.288, 70.200],
-    ["M7", 17.104, 70.200], ["M7", 19.792, 70.200], ["M7", 22.480, 70.200], ["M7", 25.168, 70.200],
-    ["M7", 27.856, 70.200], ["M7", 30.544, 70.200], ["M7", 33.232, 70.200], ["M7", 35.920, 70.200],
-    ["M7", 38.608, 70.200], ["M7", 41.296, 70.200], ["M7", 43.984, 70.200], ["M7", 46.736, 70.200],
-    ["M7", 49.424, 70.200], ["M7", 52.112, 70.200], ["M7", 54.800, 70.200], ["M7", 57.488, 70.200],
-    ["M7", 60.304, 70.200], ["M7", 62.992, 70.200], ["M7", 65.680, 70.200], ["M7", 68.368, 70.200],
-    ["M7", 71.056, 70.200], ["M7", 73.744, 70.200], ["M7", 76.432, 70.200], ["M7", 79.120, 70.200],
-    ["M7", 81.808, 70.200], ["M7", 84.496, 70.200], ["M7", 87.184, 70.200], ["M7", 89.936, 70.200],
-    ["M7", 92.624, 70.200], ["M7", 95.312, 70.200], ["M7", 98.000, 70.200], ["M7", 100.688, 70.200],
-    ["M7", 103.504, 70.200], ["M7", 106.192, 70.200], ["M7", 108.880, 70.200], ["M7", 111.568, 70.200],
-    ["M7", 114.256, 70.200], ["M7", 116.944, 70.200], ["M7", 119.632, 70.200], ["M7", 122.320, 70.200],
-    ["M7", 125.008, 70.200], ["M7", 127.696, 70.200], ["M7", 130.384, 70.200], ["M7", 133.136, 70.200],
-    ["M7", 135.824, 70.200], ["M7", 138.512, 70.200], ["M7", 141.200, 70.200], ["M7", 143.888, 70.200],
-    ["M7", 146.704, 70.200], ["M7", 149.392, 70.200], ["M7", 152.080, 70.200], ["M7", 154.768, 70.200],
-    ["M7", 157.456, 70.200], ["M7", 160.144, 70.200], ["M7", 162.832, 70.200], ["M7", 165.520, 70.200],
-    ["M7", 168.208, 70.200], ["M7", 170.896, 70.200], ["M7", 172.240, 70.200], ["M7", 173.584, 70.200],
-    ["M7", 174.928, 70.200], ["M7", 176.336, 70.200], ["M7", 177.680, 70.200], ["M7", 179.024, 70.200],
-    ["M7", 180.368, 70.200], ["M7", 181.712, 70.200], ["M7", 183.056, 70.200], ["M7", 184.400, 70.200],
-    ["M7", 185.744, 70.200], ["M7", 187.088, 70.200], ["M7", 188.432, 70.200], ["M7", 189.904, 70.200],
-    ["M7", 191.248, 70.200], ["M7", 192.592, 70.200], ["M7", 193.936, 70.200], ["M7", 195.280, 70.200],
-    ["M7", 196.624, 70.200], ["M7", 197.968, 70.200], ["M7", 199.312, 70.200], ["M7", 200.656, 70.200],
-    ["M7", 202.000, 70.200], ["M7", 203.344, 70.200], ["M7", 204.688, 70.200], ["M7", 206.032, 70.200],
-    ["M7", 207.376, 70.200], ["M7", 208.720, 70.200], ["M7", 210.064, 70.200], ["M7", 211.408, 70.200],
-    ["M7", 212.752, 70.200], ["M7", 214.096, 70.200], ["M7", 215.440, 70.200], ["M7", 216.784, 70.200],
-    ["M7", 3.536, 91.800], ["M7", 6.224, 91.800], ["M7", 8.912, 91.800], ["M7", 11.600, 91.800],
-    ["M7", 14.288, 91.800], ["M7", 17.104, 91.800], ["M7", 19.792, 91.800], ["M7", 22.480, 91.800],
-    ["M7", 25.168, 91.800], ["M7", 27.856, 91.800], ["M7", 30.544, 91.800], ["M7", 33.232, 91.800],
-    ["M7", 35.920, 91.800], ["M7", 38.608, 91.800], ["M7", 41.296, 91.800], ["M7", 43.984, 91.800],
-    ["M7", 46.736, 91.800], ["M7", 49.424, 91.800], ["M7", 52.112, 91.800], ["M7", 54.800, 91.800],
-    ["M7", 57.488, 91.800], ["M7", 60.304, 91.800], ["M7", 62.992, 91.800], ["M7", 65.680, 91.800],
-    ["M7", 68.368, 91.800], ["M7", 71.056, 91.800], ["M7", 73.744, 91.800], ["M7", 76.432, 91.800],
-    ["M7", 79.120, 91.800], ["M7", 81.808, 91.800], ["M7", 84.496, 91.800], ["M7", 87.184, 91.800],
-    ["M7", 89.936, 91.800], ["M7", 92.624, 91.800], ["M7", 95.312, 91.800], ["M7", 98.000, 91.800],
-    ["M7", 100.688, 91.800], ["M7", 103.504, 91.800], ["M7", 106.192, 91.800], ["M7", 108.880, 91.800],
-    ["M7", 111.568, 91.800], ["M7", 114.256, 91.800], ["M7", 116.944, 91.800], ["M7", 119.632, 91.800],
-    ["M7", 122.320, 91.800], ["M7", 125.008, 91.800], ["M7", 127.696, 91.800], ["M7", 130.384, 91.800],
-    ["M7", 133.136, 91.800], ["M7", 135.824, 91.800], ["M7", 138.512, 91.800], ["M7", 141.200, 91.800],
-    ["M7", 143.888, 91.800], ["M7", 146.704, 91.800], ["M7", 149.392, 91.800], ["M7", 152.080, 91.800],
-    ["M7", 154.768, 91.800], ["M7", 157.456, 91.800], ["M7", 160.144, 91.800], ["M7", 162.832, 91.800],
-    ["M7", 165.520, 91.800], ["M7", 168.208, 91.800], ["M7", 170.896, 91.800], ["M7", 172.240, 91.800],
-    ["M7", 173.584, 91.800], ["M7", 174.928, 91.800], ["M7", 176.336, 91.800], ["M7", 177.680, 91.800],
-    ["M7", 179.024, 91.800], ["M7", 180.368, 91.800], ["M7", 181.712, 91.800], ["M7", 183.056, 91.800],
-    ["M7", 184.400, 91.800], ["M7", 185.744, 91.800], ["M7", 187.088, 91.800], ["M7", 188.432, 91.800],
-    ["M7", 189.904, 91.800], ["M7", 191.248, 91.800], ["M7", 192.592, 91.800], ["M7", 193.936, 91.800],
-    ["M7", 195.280, 91.800], ["M7", 196.624, 91.800], ["M7", 197.968, 91.800], ["M7", 199.312, 91.800],
-    ["M7", 200.656, 91.800], ["M7", 202.000, 91.800], ["M7", 203.344, 91.800], ["M7", 204.688, 91.800],
-    ["M7", 206.032, 91.800], ["M7", 207.376, 91.800], ["M7", 208.720, 91.800], ["M7", 210.064, 91.800],
-    ["M7", 211.408, 91.800], ["M7", 212.752, 91.800], ["M7", 214.096, 91.800], ["M7", 215.440, 91.800],
-    ["M7", 216.784, 91.800], ["M7", 3.536, 113.400], ["M7", 6.224, 113.400], ["M7", 8.912, 113.400],
-    ["M7", 11.600, 113.400], ["M7", 14.288, 113.400], ["M7", 17.104, 113.400], ["M7", 19.792, 113.400],
-    ["M7", 22.480, 113.400], ["M7", 25.168, 113.400], ["M7", 27.856, 113.400], ["M7", 30.544, 113.400],
-    ["M7", 33.232, 113.400], ["M7", 35.920, 113.400], ["M7", 38.608, 113.400], ["M7", 41.296, 113.400],
-    ["M7", 43.984, 113.400], ["M7", 46.736, 113.400], ["M7", 49.424, 113.400], ["M7", 52.112, 113.400],
-    ["M7", 54.800, 113.400], ["M7", 57.488, 113.400], ["M7", 60.304, 113.400], ["M7", 62.992, 113.400],
-    ["M7", 65.680, 113.400], ["M7", 68.368, 113.400], ["M7", 71.056, 113.400], ["M7", 73.744, 113.400],
-    ["M7", 76.432, 113.400], ["M7", 79.120, 113.400], ["M7", 81.808, 113.400], ["M7", 84.496, 113.400],
-    ["M7", 87.184, 113.400], ["M7", 89.936, 113.400], ["M7", 92.624, 113.400], ["M7", 95.312, 113.400],
-    ["M7", 98.000, 113.400], ["M7", 100.688, 113.400], ["M7", 103.504, 113.400], ["M7", 106.192, 113.400],
-    ["M7", 108.880, 113.400], ["M7", 111.568, 113.400], ["M7", 114.256, 113.400], ["M7", 116.944, 113.400],
-    ["M7", 119.632, 113.400], ["M7", 122.320, 113.400], ["M7", 125.008, 113.400], ["M7", 127.696, 113.400],
-    ["M7", 130.384, 113.400], ["M7", 133.136, 113.400], ["M7", 135.824, 113.400], ["M7", 138.512, 113.400],
-    ["M7", 141.200, 113.400], ["M7", 143.888, 113.400], ["M7", 146.704, 113.400], ["M7", 149.392, 113.400],
-    ["M7", 152.080, 113.400], ["M7", 154.768, 113.400], ["M7", 157.456, 113.400], ["M7", 160.144, 113.400],
-    ["M7", 162.832, 113.400], ["M7", 165.520, 113.400], ["M7", 168.208, 113.400], ["M7", 170.896, 113.400],
-    ["M7", 172.240, 113.400], ["M7", 173.584, 113.400], ["M7", 174.928, 113.400], ["M7", 176.336, 113.400],
-    ["M7", 177.680, 113.400], ["M7", 179.024, 113.400], ["M7", 180.368, 113.400], ["M7", 181.712, 113.400],
-    ["M7", 183.056, 113.400], ["M7", 184.400, 113.400], ["M7", 185.744, 113.400], ["M7", 187.088, 113.400],
-    ["M7", 188.432, 113.400], ["M7", 189.904, 113.400], ["M7", 191.248, 113.400], ["M7", 192.592, 113.400],
-    ["M7", 193.936, 113.400], ["M7", 195.280, 113.400], ["M7", 196.624, 113.400], ["M7", 197.968, 113.400],
-    ["M7", 199.312, 113.400], ["M7", 200.656, 113.400], ["M7", 202.000, 113.400], ["M7", 203.344, 113.400],
-    ["M7", 204.688, 113.400], ["M7", 206.032, 113.400], ["M7", 207.376, 113.400], ["M7", 208.720, 113.400],
-    ["M7", 210.064, 113.400], ["M7", 211.408, 113.400], ["M7", 212.752, 113.400], ["M7", 214.096, 113.400],
-    ["M7", 215.440, 113.400], ["M7", 216.784, 113.400], ["M7", 218.128, 113.400], ["M7", 219.536, 113.400],
-    ["M7", 3.536, 135.000], ["M7", 6.224, 135.000], ["M7", 8.912, 135.000], ["M7", 11.600, 135.000],
-    ["M7", 14.288, 135.000], ["M7", 17.104, 135.000], ["M7", 19.792, 135.000], ["M7", 22.480, 135.000],
-    ["M7", 25.168, 135.000], ["M7", 27.856, 135.000], ["M7", 30.544, 135.000], ["M7", 33.232, 135.000],
-    ["M7", 35.920, 135.000], ["M7", 38.608, 135.000], ["M7", 41.296, 135.000], ["M7", 43.984, 135.000],
-    ["M7", 46.736, 135.000], ["M7", 49.424, 135.000], ["M7", 52.112, 135.000], ["M7", 54.800, 135.000],
-    ["M7", 57.488, 135.000], ["M7", 60.304, 135.000], ["M7", 62.992, 135.000], ["M7", 65.680, 135.000],
-    ["M7", 68.368, 135.000], ["M7", 71.056, 135.000], ["M7", 73.744, 135.000], ["M7", 76.432, 135.000],
-    ["M7", 79.120, 135.000], ["M7", 81.808, 135.000], ["M7", 84.496, 135.000], ["M7", 87.184, 135.000],
-    ["M7", 89.936, 135.000], ["M7", 92.624, 135.000], ["M7", 95.312, 135.000], ["M7", 98.000, 135.000],
-    ["M7", 100.688, 135.000], ["M7", 103.504, 135.000], ["M7", 106.192, 135.000], ["M7", 108.880, 135.000],
-    ["M7", 111.568, 135.000], ["M7", 114.256, 135.000], ["M7", 116.944, 135.000], ["M7", 119.632, 135.000],
-    ["M7", 122.320, 135.000], ["M7", 125.008, 135.000], ["M7", 127.696, 135.000], ["M7", 130.384, 135.000],
-    ["M7", 133.136, 135.000], ["M7", 135.824, 135.000], ["M7", 138.512, 135.000], ["M7", 141.200, 135.000],
-    ["M7", 143.888, 135.000], ["M7", 146.704, 135.000], ["M7", 149.392, 135.000], ["M7", 152.080, 135.000],
-    ["M7", 154.768, 135.000], ["M7", 157.456, 135.000], ["M7", 160.144, 135.000], ["M7", 162.832, 135.000],
-    ["M7", 165.520, 135.000], ["M7", 168.208, 135.000], ["M7", 170.896, 135.000], ["M7", 172.240, 135.000],
-    ["M7", 173.584, 135.000], ["M7", 174.928, 135.000], ["M7", 176.336, 135.000], ["M7", 177.680, 135.000],
-    ["M7", 179.024, 135.000], ["M7", 180.368, 135.000], ["M7", 181.712, 135.000], ["M7", 183.056, 135.000],
-    ["M7", 184.400, 135.000], ["M7", 185.744, 135.000], ["M7", 187.088, 135.000], ["M7", 188.432, 135.000],
-    ["M7", 189.904, 135.000], ["M7", 191.248, 135.000], ["M7", 192.592, 135.000], ["M7", 193.936, 135.000],
-    ["M7", 195.280, 135.000], ["M7", 196.624, 135.000], ["M7", 197.968, 135.000], ["M7", 199.312, 135.000],
-    ["M7", 200.656, 135.000], ["M7", 202.000, 135.000], ["M7", 203.344, 135.000], ["M7", 204.688, 135.000],
-    ["M7", 206.032, 135.000], ["M7", 207.376, 135.000], ["M7", 208.720, 135.000], ["M7", 210.064, 135.000],
-    ["M7", 211.408, 135.000], ["M7", 212.752, 135.000], ["M7", 214.096, 135.000], ["M7", 215.440, 135.000],
-    ["M7", 216.784, 135.000], ["M7", 218.128, 135.000], ["M7", 219.536, 135.000],
+    ["M7", 216.784, 5.400], ["M7", 218.128, 5.400], ["M7", 219.536, 5.400], ["M7", 220.880, 5.400],
+    ["M7", 3.536, 27.000], ["M7", 6.224, 27.000], ["M7", 8.912, 27.000], ["M7", 11.600, 27.000],
+    ["M7", 14.288, 27.000], ["M7", 17.104, 27.000], ["M7", 19.792, 27.000], ["M7", 22.480, 27.000],
+    ["M7", 25.168, 27.000], ["M7", 27.856, 27.000], ["M7", 30.544, 27.000], ["M7", 33.232, 27.000],
+    ["M7", 35.920, 27.000], ["M7", 38.608, 27.000], ["M7", 41.296, 27.000], ["M7", 43.984, 27.000],
+    ["M7", 46.736, 27.000], ["M7", 49.424, 27.000], ["M7", 52.112, 27.000], ["M7", 54.800, 27.000],
+    ["M7", 57.488, 27.000], ["M7", 60.304, 27.000], ["M7", 62.992, 27.000], ["M7", 65.680, 27.000],
+    ["M7", 68.368, 27.000], ["M7", 71.056, 27.000], ["M7", 73.744, 27.000], ["M7", 76.432, 27.000],
+    ["M7", 79.120, 27.000], ["M7", 81.808, 27.000], ["M7", 84.496, 27.000], ["M7", 87.184, 27.000],
+    ["M7", 89.936, 27.000], ["M7", 92.624, 27.000], ["M7", 95.312, 27.000], ["M7", 98.000, 27.000],
+    ["M7", 100.688, 27.000], ["M7", 103.504, 27.000], ["M7", 106.192, 27.000], ["M7", 108.880, 27.000],
+    ["M7", 111.568, 27.000], ["M7", 114.256, 27.000], ["M7", 116.944, 27.000], ["M7", 119.632, 27.000],
+    ["M7", 122.320, 27.000], ["M7", 125.008, 27.000], ["M7", 127.696, 27.000], ["M7", 130.384, 27.000],
+    ["M7", 133.136, 27.000], ["M7", 135.824, 27.000], ["M7", 138.512, 27.000], ["M7", 141.200, 27.000],
+    ["M7", 143.888, 27.000], ["M7", 146.704, 27.000], ["M7", 149.392, 27.000], ["M7", 152.080, 27.000],
+    ["M7", 154.768, 27.000], ["M7", 157.456, 27.000], ["M7", 160.144, 27.000], ["M7", 162.832, 27.000],
+    ["M7", 165.520, 27.000], ["M7", 168.208, 27.000], ["M7", 170.896, 27.000], ["M7", 172.240, 27.000],
+    ["M7", 173.584, 27.000], ["M7", 174.928, 27.000], ["M7", 176.336, 27.000], ["M7", 177.680, 27.000],
+    ["M7", 179.024, 27.000], ["M7", 180.368, 27.000], ["M7", 181.712, 27.000], ["M7", 183.056, 27.000],
+    ["M7", 184.400, 27.000], ["M7", 185.744, 27.000], ["M7", 187.088, 27.000], ["M7", 188.432, 27.000],
+    ["M7", 189.904, 27.000], ["M7", 191.248, 27.000], ["M7", 192.592, 27.000], ["M7", 193.936, 27.000],
+    ["M7", 195.280, 27.000], ["M7", 196.624, 27.000], ["M7", 197.968, 27.000], ["M7", 199.312, 27.000],
+    ["M7", 200.656, 27.000], ["M7", 202.000, 27.000], ["M7", 203.344, 27.000], ["M7", 204.688, 27.000],
+    ["M7", 206.032, 27.000], ["M7", 207.376, 27.000], ["M7", 208.720, 27.000], ["M7", 210.064, 27.000],
+    ["M7", 211.408, 27.000], ["M7", 212.752, 27.000], ["M7", 214.096, 27.000], ["M7", 215.440, 27.000],
+    ["M7", 216.784, 27.000], ["M7", 218.128, 27.000], ["M7", 219.536, 27.000], ["M7", 220.880, 27.000],
+    ["M7", 3.536, 48.600], ["M7", 6.224, 48.600], ["M7", 8.912, 48.600], ["M7", 11.600, 48.600],
+    ["M7", 14.288, 48.600], ["M7", 17.104, 48.600], ["M7", 19.792, 48.600], ["M7", 22.480, 48.600],
+    ["M7", 25.168, 48.600], ["M7", 27.856, 48.600], ["M7", 30.544, 48.600], ["M7", 33.232, 48.600],
+    ["M7", 35.920, 48.600], ["M7", 38.608, 48.600], ["M7", 41.296, 48.600], ["M7", 43.984, 48.600],
+    ["M7", 46.736, 48.600], ["M7", 49.424, 48.600], ["M7", 52.112, 48.600], ["M7", 54.800, 48.600],
+    ["M7", 57.488, 48.600], ["M7", 60.304, 48.600], ["M7", 62.992, 48.600], ["M7", 65.680, 48.600],
+    ["M7", 68.368, 48.600], ["M7", 71.056, 48.600], ["M7", 73.744, 48.600], ["M7", 76.432, 48.600],
+    ["M7", 79.120, 48.600], ["M7", 81.808, 48.600], ["M7", 84.496, 48.600], ["M7", 87.184, 48.600],
+    ["M7", 89.936, 48.600], ["M7", 92.624, 48.600], ["M7", 95.312, 48.600], ["M7", 98.000, 48.600],
+    ["M7", 100.688, 48.600], ["M7", 103.504, 48.600], ["M7", 106.192, 48.600], ["M7", 108.880, 48.600],
+    ["M7", 111.568, 48.600], ["M7", 114.256, 48.600], ["M7", 116.944, 48.600], ["M7", 119.632, 48.600],
+    ["M7", 122.320, 48.600], ["M7", 125.008, 48.600], ["M7", 127.696, 48.600], ["M7", 130.384, 48.600],
+    ["M7", 133.136, 48.600], ["M7", 135.824, 48.600], ["M7", 138.512, 48.600], ["M7", 141.200, 48.600],
+    ["M7", 143.888, 48.600], ["M7", 146.704, 48.600], ["M7", 149.392, 48.600], ["M7", 152.080, 48.600],
+    ["M7", 154.768, 48.600], ["M7", 157.456, 48.600], ["M7", 160.144, 48.600], ["M7", 162.832, 48.600],
+    ["M7", 165.520, 48.600], ["M7", 168.208, 48.600], ["M7", 170.896, 48.600], ["M7", 172.240, 48.600],
+    ["M7", 173.584, 48.600], ["M7", 174.928, 48.600], ["M7", 176.336, 48.600], ["M7", 177.680, 48.600],
+    ["M7", 179.024, 48.600], ["M7", 180.368, 48.600], ["M7", 181.712, 48.600], ["M7", 183.056, 48.600],
+    ["M7", 184.400, 48.600], ["M7", 185.744, 48.600], ["M7", 187.088, 48.600], ["M7", 188.432, 48.600],
+    ["M7", 189.904, 48.600], ["M7", 191.248, 48.600], ["M7", 192.592, 48.600], ["M7", 193.936, 48.600],
+    ["M7", 195.280, 48.600], ["M7", 196.624, 48.600], ["M7", 197.968, 48.600], ["M7", 199.312, 48.600],
+    ["M7", 200.656, 48.600], ["M7", 202.000, 48.600], ["M7", 203.344, 48.600], ["M7", 204.688, 48.600],
+    ["M7", 206.032, 48.600], ["M7", 207.376, 48.600], ["M7", 208.720, 48.600], ["M7", 210.064, 48.600],
+    ["M7", 211.408, 48.600], ["M7", 212.752, 48.600], ["M7", 214.096, 48.600], ["M7", 215.440, 48.600],
+    ["M7", 216.784, 48.600], ["M7", 3.536, 70.200], ["M7", 6.224, 70.200], ["M7", 8.912, 70.200],
+    ["M7", 11.600, 70.200], ["M7", 14.288, 70.200], ["M7", 17.104, 70.200], ["M7", 19.792, 70.200],
+    ["M7", 22.480, 70.200], ["M7", 25.168, 70.200], ["M7", 27.856, 70.200], ["M7", 30.544, 70.200],
+    ["M7", 33.232, 70.200], ["M7", 35.920, 70.200], ["M7", 38.608, 70.200], ["M7", 41.296, 70.200],
+    ["M7", 43.984, 70.200], ["M7", 46.736, 70.200], ["M7", 49.424, 70.200], ["M7", 52.112, 70.200],
+    ["M7", 54.800, 70.200], ["M7", 57.488, 70.200], ["M7", 60.304, 70.200], ["M7", 62.992, 70.200],
+    ["M7", 65.680, 70.200], ["M7", 68.368, 70.200], ["M7", 71.056, 70.200], ["M7", 73.744, 70.200],
+    ["M7", 76.432, 70.200], ["M7", 79.120, 70.200], ["M7", 81.808, 70.200], ["M7", 84.496, 70.200],
+    ["M7", 87.184, 70.200], ["M7", 89.936, 70.200], ["M7", 92.624, 70.200], ["M7", 95.312, 70.200],
+    ["M7", 98.000, 70.200], ["M7", 100.688, 70.200], ["M7", 103.504, 70.200], ["M7", 106.192, 70.200],
+    ["M7", 108.880, 70.200], ["M7", 111.568, 70.200], ["M7", 114.256, 70.200], ["M7", 116.944, 70.200],
+    ["M7", 119.632, 70.200], ["M7", 122.320, 70.200], ["M7", 125.008, 70.200], ["M7", 127.696, 70.200],
+    ["M7", 130.384, 70.200], ["M7", 133.136, 70.200], ["M7", 135.824, 70.200], ["M7", 138.512, 70.200],
+    ["M7", 141.200, 70.200], ["M7", 143.888, 70.200], ["M7", 146.704, 70.200], ["M7", 149.392, 70.200],
+    ["M7", 152.080, 70.200], ["M7", 154.768, 70.200], ["M7", 157.456, 70.200], ["M7", 160.144, 70.200],
+    ["M7", 162.832, 70.200], ["M7", 165.520, 70.200], ["M7", 168.208, 70.200], ["M7", 170.896, 70.200],
+    ["M7", 172.240, 70.200], ["M7", 173.584, 70.200], ["M7", 174.928, 70.200], ["M7", 176.336, 70.200],
+    ["M7", 177.680, 70.200], ["M7", 179.024, 70.200], ["M7", 180.368, 70.200], ["M7", 181.712, 70.200],
+    ["M7", 183.056, 70.200], ["M7", 184.400, 70.200], ["M7", 185.744, 70.200], ["M7", 187.088, 70.200],
+    ["M7", 188.432, 70.200], ["M7", 189.904, 70.200], ["M7", 191.248, 70.200], ["M7", 192.592, 70.200],
+    ["M7", 193.936, 70.200], ["M7", 195.280, 70.200], ["M7", 196.624, 70.200], ["M7", 197.968, 70.200],
+    ["M7", 199.312, 70.200], ["M7", 200.656, 70.200], ["M7", 202.000, 70.200], ["M7", 203.344, 70.200],
+    ["M7", 204.688, 70.200], ["M7", 206.032, 70.200], ["M7", 207.376, 70.200], ["M7", 208.720, 70.200],
+    ["M7", 210.064, 70.200], ["M7", 211.408, 70.200], ["M7", 212.752, 70.200], ["M7", 214.096, 70.200],
+    ["M7", 215.440, 70.200], ["M7", 216.784, 70.200], ["M7", 3.536, 91.800], ["M7", 6.224, 91.800],
+    ["M7", 8.912, 91.800], ["M7", 11.600, 91.800], ["M7", 14.288, 91.800], ["M7", 17.104, 91.800],
+    ["M7", 19.792, 91.800], ["M7", 22.480, 91.800], ["M7", 25.168, 91.800], ["M7", 27.856, 91.800],
+    ["M7", 30.544, 91.800], ["M7", 33.232, 91.800], ["M7", 35.920, 91.800], ["M7", 38.608, 91.800],
+    ["M7", 41.296, 91.800], ["M7", 43.984, 91.800], ["M7", 46.736, 91.800], ["M7", 49.424, 91.800],
+    ["M7", 52.112, 91.800], ["M7", 54.800, 91.800], ["M7", 57.488, 91.800], ["M7", 60.304, 91.800],
+    ["M7", 62.992, 91.800], ["M7", 65.680, 91.800], ["M7", 68.368, 91.800], ["M7", 71.056, 91.800],
+    ["M7", 73.744, 91.800], ["M7", 76.432, 91.800], ["M7", 79.120, 91.800], ["M7", 81.808, 91.800],
+    ["M7", 84.496, 91.800], ["M7", 87.184, 91.800], ["M7", 89.936, 91.800], ["M7", 92.624, 91.800],
+    ["M7", 95.312, 91.800], ["M7", 98.000, 91.800], ["M7", 100.688, 91.800], ["M7", 103.504, 91.800],
+    ["M7", 106.192, 91.800], ["M7", 108.880, 91.800], ["M7", 111.568, 91.800], ["M7", 114.256, 91.800],
+    ["M7", 116.944, 91.800], ["M7", 119.632, 91.800], ["M7", 122.320, 91.800], ["M7", 125.008, 91.800],
+    ["M7", 127.696, 91.800], ["M7", 130.384, 91.800], ["M7", 133.136, 91.800], ["M7", 135.824, 91.800],
+    ["M7", 138.512, 91.800], ["M7", 141.200, 91.800], ["M7", 143.888, 91.800], ["M7", 146.704, 91.800],
+    ["M7", 149.392, 91.800], ["M7", 152.080, 91.800], ["M7", 154.768, 91.800], ["M7", 157.456, 91.800],
+    ["M7", 160.144, 91.800], ["M7", 162.832, 91.800], ["M7", 165.520, 91.800], ["M7", 168.208, 91.800],
+    ["M7", 170.896, 91.800], ["M7", 172.240, 91.800], ["M7", 173.584, 91.800], ["M7", 174.928, 91.800],
+    ["M7", 176.336, 91.800], ["M7", 177.680, 91.800], ["M7", 179.024, 91.800], ["M7", 180.368, 91.800],
+    ["M7", 181.712, 91.800], ["M7", 183.056, 91.800], ["M7", 184.400, 91.800], ["M7", 185.744, 91.800],
+    ["M7", 187.088, 91.800], ["M7", 188.432, 91.800], ["M7", 189.904, 91.800], ["M7", 191.248, 91.800],
+    ["M7", 192.592, 91.800], ["M7", 193.936, 91.800], ["M7", 195.280, 91.800], ["M7", 196.624, 91.800],
+    ["M7", 197.968, 91.800], ["M7", 199.312, 91.800], ["M7", 200.656, 91.800], ["M7", 202.000, 91.800],
+    ["M7", 203.344, 91.800], ["M7", 204.688, 91.800], ["M7", 206.032, 91.800], ["M7", 207.376, 91.800],
+    ["M7", 208.720, 91.800], ["M7", 210.064, 91.800], ["M7", 211.408, 91.800], ["M7", 212.752, 91.800],
+    ["M7", 214.096, 91.800], ["M7", 215.440, 91.800], ["M7", 216.784, 91.800], ["M7", 3.536, 113.400],
+    ["M7", 6.224, 113.400], ["M7", 8.912, 113.400], ["M7", 11.600, 113.400], ["M7", 14.288, 113.400],
+    ["M7", 17.104, 113.400], ["M7", 19.792, 113.400], ["M7", 22.480, 113.400], ["M7", 25.168, 113.400],
+    ["M7", 27.856, 113.400], ["M7", 30.544, 113.400], ["M7", 33.232, 113.400], ["M7", 35.920, 113.400],
+    ["M7", 38.608, 113.400], ["M7", 41.296, 113.400], ["M7", 43.984, 113.400], ["M7", 46.736, 113.400],
+    ["M7", 49.424, 113.400], ["M7", 52.112, 113.400], ["M7", 54.800, 113.400], ["M7", 57.488, 113.400],
+    ["M7", 60.304, 113.400], ["M7", 62.992, 113.400], ["M7", 65.680, 113.400], ["M7", 68.368, 113.400],
+    ["M7", 71.056, 113.400], ["M7", 73.744, 113.400], ["M7", 76.432, 113.400], ["M7", 79.120, 113.400],
+    ["M7", 81.808, 113.400], ["M7", 84.496, 113.400], ["M7", 87.184, 113.400], ["M7", 89.936, 113.400],
+    ["M7", 92.624, 113.400], ["M7", 95.312, 113.400], ["M7", 98.000, 113.400], ["M7", 100.688, 113.400],
+    ["M7", 103.504, 113.400], ["M7", 106.192, 113.400], ["M7", 108.880, 113.400], ["M7", 111.568, 113.400],
+    ["M7", 114.256, 113.400], ["M7", 116.944, 113.400], ["M7", 119.632, 113.400], ["M7", 122.320, 113.400],
+    ["M7", 125.008, 113.400], ["M7", 127.696, 113.400], ["M7", 130.384, 113.400], ["M7", 133.136, 113.400],
+    ["M7", 135.824, 113.400], ["M7", 138.512, 113.400], ["M7", 141.200, 113.400], ["M7", 143.888, 113.400],
+    ["M7", 146.704, 113.400], ["M7", 149.392, 113.400], ["M7", 152.080, 113.400], ["M7", 154.768, 113.400],
+    ["M7", 157.456, 113.400], ["M7", 160.144, 113.400], ["M7", 162.832, 113.400], ["M7", 165.520, 113.400],
+    ["M7", 168.208, 113.400], ["M7", 170.896, 113.400], ["M7", 172.240, 113.400], ["M7", 173.584, 113.400],
+    ["M7", 174.928, 113.400], ["M7", 176.336, 113.400], ["M7", 177.680, 113.400], ["M7", 179.024, 113.400],
+    ["M7", 180.368, 113.400], ["M7", 181.712, 113.400], ["M7", 183.056, 113.400], ["M7", 184.400, 113.400],
+    ["M7", 185.744, 113.400], ["M7", 187.088, 113.400], ["M7", 188.432, 113.400], ["M7", 189.904, 113.400],
+    ["M7", 191.248, 113.400], ["M7", 192.592, 113.400], ["M7", 193.936, 113.400], ["M7", 195.280, 113.400],
+    ["M7", 196.624, 113.400], ["M7", 197.968, 113.400], ["M7", 199.312, 113.400], ["M7", 200.656, 113.400],
+    ["M7", 202.000, 113.400], ["M7", 203.344, 113.400], ["M7", 204.688, 113.400], ["M7", 206.032, 113.400],
+    ["M7", 207.376, 113.400], ["M7", 208.720, 113.400], ["M7", 210.064, 113.400], ["M7", 211.408, 113.400],
+    ["M7", 212.752, 113.400], ["M7", 214.096, 113.400], ["M7", 215.440, 113.400], ["M7", 216.784, 113.400],
+    ["M7", 218.128, 113.400], ["M7", 219.536, 113.400], ["M7", 220.880, 113.400], ["M7", 3.536, 135.000],
+    ["M7", 6.224, 135.000], ["M7", 8.912, 135.000], ["M7", 11.600, 135.000], ["M7", 14.288, 135.000],
+    ["M7", 17.104, 135.000], ["M7", 19.792, 135.000], ["M7", 22.480, 135.000], ["M7", 25.168, 135.000],
+    ["M7", 27.856, 135.000], ["M7", 30.544, 135.000], ["M7", 33.232, 135.000], ["M7", 35.920, 135.000],
+    ["M7", 38.608, 135.000], ["M7", 41.296, 135.000], ["M7", 43.984, 135.000], ["M7", 46.736, 135.000],
+    ["M7", 49.424, 135.000], ["M7", 52.112, 135.000], ["M7", 54.800, 135.000], ["M7", 57.488, 135.000],
+    ["M7", 60.304, 135.000], ["M7", 62.992, 135.000], ["M7", 65.680, 135.000], ["M7", 68.368, 135.000],
+    ["M7", 71.056, 135.000], ["M7", 73.744, 135.000], ["M7", 76.432, 135.000], ["M7", 79.120, 135.000],
+    ["M7", 81.808, 135.000], ["M7", 84.496, 135.000], ["M7", 87.184, 135.000], ["M7", 89.936, 135.000],
+    ["M7", 92.624, 135.000], ["M7", 95.312, 135.000], ["M7", 98.000, 135.000], ["M7", 100.688, 135.000],
+    ["M7", 103.504, 135.000], ["M7", 106.192, 135.000], ["M7", 108.880, 135.000], ["M7", 111.568, 135.000],
+    ["M7", 114.256, 135.000], ["M7", 116.944, 135.000], ["M7", 119.632, 135.000], ["M7", 122.320, 135.000],
+    ["M7", 125.008, 135.000], ["M7", 127.696, 135.000], ["M7", 130.384, 135.000], ["M7", 133.136, 135.000],
+    ["M7", 135.824, 135.000], ["M7", 138.512, 135.000], ["M7", 141.200, 135.000], ["M7", 143.888, 135.000],
+    ["M7", 146.704, 135.000], ["M7", 149.392, 135.000], ["M7", 152.080, 135.000], ["M7", 154.768, 135.000],
+    ["M7", 157.456, 135.000], ["M7", 160.144, 135.000], ["M7", 162.832, 135.000], ["M7", 165.520, 135.000],
+    ["M7", 168.208, 135.000], ["M7", 170.896, 135.000], ["M7", 172.240, 135.000], ["M7", 173.584, 135.000],
+    ["M7", 174.928, 135.000], ["M7", 176.336, 135.000], ["M7", 177.680, 135.000], ["M7", 179.024, 135.000],
+    ["M7", 180.368, 135.000], ["M7", 181.712, 135.000], ["M7", 183.056, 135.000], ["M7", 184.400, 135.000],
+    ["M7", 185.744, 135.000], ["M7", 187.088, 135.000], ["M7", 188.432, 135.000], ["M7", 189.904, 135.000],
+    ["M7", 191.248, 135.000], ["M7", 192.592, 135.000], ["M7", 193.936, 135.000], ["M7", 195.280, 135.000],
+    ["M7", 196.624, 135.000], ["M7", 197.968, 135.000], ["M7", 199.312, 135.000], ["M7", 200.656, 135.000],
+    ["M7", 202.000, 135.000], ["M7", 203.344, 135.000], ["M7", 204.688, 135.000], ["M7", 206.032, 135.000],
+    ["M7", 207.376, 135.000], ["M7", 208.720, 135.000], ["M7", 210.064, 135.000], ["M7", 211.408, 135.000],
+    ["M7", 212.752, 135.000], ["M7", 214.096, 135.000], ["M7", 215.440, 135.000], ["M7", 216.784, 135.000],
+    ["M7", 218.128, 135.000], ["M7", 219.536, 135.000], ["M7", 220.880, 135.000],
 ]
 sources.VSS = [
     ["M7", 3.344, 16.200], ["M7", 6.032, 16.200], ["M7", 8.720, 16.200], ["M7", 11.408, 16.200],

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/eco_1_2b/final.def (sha256 a28423aedcd7), layout eco12b_closed; build/eco_1_2b/reports/clock_tree.rst and build/signoff/tme-eco-1-2/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 47e4c67a8b13), layout layout_2_0; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
 
-.. list-table:: Insertion delay by sink group, layout ``eco12b_closed``
+.. list-table:: Insertion delay by sink group, layout ``layout_2_0``
    :header-rows: 1
 
    * - Clock
@@ -12,76 +12,76 @@
      - Spread (ps)
    * - ``core_clk``
      - registers
-     - 18,741
+     - 18,834
      - func, shift
      - slow
-     - 255.3 to 624.9
-     - 369.6
+     - 262.3 to 298.5
+     - 36.2
    * - ``core_clk``
      - registers
-     - 18,741
+     - 18,834
      - func, shift
      - fast
-     - 122.1 to 287.4
-     - 165.3
+     - 127.8 to 151.8
+     - 24.0
    * - ``core_clk``
      - clock gates
-     - 863
+     - 861
      - func, shift
      - slow
-     - 145.3 to 214.8
-     - 69.5
+     - 132.9 to 211.1
+     - 78.2
    * - ``core_clk``
      - clock gates
-     - 863
+     - 861
      - func, shift
      - fast
-     - 74.4 to 107.5
-     - 33.1
+     - 69.9 to 110.5
+     - 40.6
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 272.0 to 288.9
-     - 16.9
+     - 285.0 to 296.2
+     - 11.2
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 137.0 to 147.7
-     - 10.7
+     - 145.3 to 153.2
+     - 7.9
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - slow
-     - 181.3 to 187.6
-     - 6.3
+     - 185.9 to 188.8
+     - 2.9
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - fast
-     - 80.5 to 92.2
-     - 11.7
+     - 89.4 to 97.3
+     - 7.9
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - slow
-     - 59.0 to 59.0
+     - 61.4 to 61.4
      - 0.0
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - fast
-     - 25.5 to 25.5
+     - 31.4 to 31.4
      - 0.0
 
-.. list-table:: Skew between launch and capture, layout ``eco12b_closed``
+.. list-table:: Skew between launch and capture, layout ``layout_2_0``
    :header-rows: 1
 
    * - Clock
@@ -93,29 +93,29 @@
    * - ``core_clk``
      - func, shift
      - slow
-     - 213.1 to 624.9
-     - 514.8
-     - -405.8
+     - 219.5 to 298.5
+     - 178.7
+     - 109.2
    * - ``core_clk``
      - func, shift
      - fast
-     - 122.1 to 330.9
-     - 280.6
-     - 199.0
+     - 127.8 to 179.1
+     - 121.1
+     - 59.8
    * - ``fab_clk``
      - func, shift
      - slow
-     - 151.2 to 187.6
-     - 203.0
-     - 102.2
+     - 153.4 to 188.8
+     - 201.1
+     - 102.7
    * - ``fab_clk``
      - func, shift
      - fast
-     - 80.5 to 105.8
-     - 151.4
-     - 58.4
+     - 89.4 to 111.3
+     - 149.9
+     - 57.7
 
-.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``eco12b_closed``
+.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_0``
    :header-rows: 1
 
    * - Clock
@@ -127,36 +127,36 @@
    * - ``core_clk``
      - func, shift
      - SS
-     - 245.5
-     - 26.4
+     - 251.3
+     - 21.1
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - TT
-     - 180.2
-     - 18.3
+     - 185.4
+     - 17.8
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - FF
-     - 144.0
-     - 13.9
+     - 148.8
+     - 15.6
      - 55.6 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - SS
-     - 169.6
-     - 5.7
+     - 171.7
+     - 3.5
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - TT
-     - 119.1
-     - 7.5
+     - 125.3
+     - 4.5
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - FF
-     - 91.1
-     - 7.9
+     - 99.5
+     - 4.9
      - 125.0 (func), 500.0 (shift)

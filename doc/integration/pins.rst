@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/eco_1_2b/final.def (sha256 a28423aedcd7), layout eco12b_closed
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 47e4c67a8b13), layout layout_2_0
 
-.. list-table:: Pins on the west edge of layout ``eco12b_closed``, by y from the origin
+.. list-table:: Pins on the west edge of layout ``layout_2_0``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -13,71 +13,71 @@
    * - ``pl_data[255:0]``
      - input
      - M4
-     - 7.548
-     - 19.788
+     - 8.268
+     - 20.508
      - 0.048
    * - ``pl_err``
      - input
      - M4
-     - 19.836
+     - 20.556
      -
      -
    * - ``pl_keep[31:0]``
      - input
      - M4
-     - 19.884
-     - 21.372
+     - 20.604
+     - 22.092
      - 0.048
    * - ``pl_last``
      - input
      - M4
-     - 21.420
+     - 22.140
      -
      -
    * - ``pl_ready``
      - output
      - M4
-     - 21.468
+     - 22.188
      -
      -
    * - ``pl_valid``
      - input
      - M4
-     - 21.516
+     - 22.236
      -
      -
    * - ``hdr_data[255:0]``
      - input
      - M4
-     - 40.620
-     - 52.860
+     - 42.780
+     - 55.020
      - 0.048
    * - ``hdr_dec_drop``
      - output
      - M4
-     - 52.908
+     - 55.068
      -
      -
    * - ``hdr_dec_valid``
      - output
      - M4
-     - 52.956
+     - 55.116
      -
      -
    * - ``hdr_ready``
      - output
      - M4
-     - 53.004
+     - 55.164
      -
      -
    * - ``hdr_valid``
      - input
      - M4
-     - 53.052
+     - 55.212
      -
      -
 
-.. list-table:: Pins on the north edge of layout ``eco12b_closed``, by x from the origin
+.. list-table:: Pins on the north edge of layout ``layout_2_0``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -90,23 +90,23 @@
    * - ``post_data[127:0]``
      - input
      - M5
-     - 95.964
-     - 102.060
+     - 96.252
+     - 102.348
      - 0.048
    * - ``post_ready``
      - output
      - M5
-     - 102.108
+     - 102.396
      -
      -
    * - ``post_valid``
      - input
      - M5
-     - 102.156
+     - 102.444
      -
      -
 
-.. list-table:: Pins on the east edge of layout ``eco12b_closed``, by y from the origin
+.. list-table:: Pins on the east edge of layout ``layout_2_0``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -119,59 +119,59 @@
    * - ``dma_tdata[255:0]``
      - output
      - M4
-     - 39.756
-     - 51.996
+     - 40.044
+     - 52.284
      - 0.048
    * - ``dma_tkeep[31:0]``
      - output
      - M4
-     - 52.044
-     - 53.532
+     - 52.332
+     - 53.820
      - 0.048
    * - ``dma_tlast``
      - output
      - M4
-     - 53.580
+     - 53.868
      -
      -
    * - ``dma_tready``
      - input
      - M4
-     - 53.628
+     - 53.916
      -
      -
    * - ``dma_tuser[63:0]``
      - output
      - M4
-     - 53.676
-     - 56.700
+     - 53.964
+     - 56.988
      - 0.048
    * - ``dma_tvalid``
      - output
      - M4
-     - 56.748
+     - 57.036
      -
      -
    * - ``rsp_data[127:0]``
      - output
      - M4
-     - 86.604
-     - 92.700
+     - 88.188
+     - 94.284
      - 0.048
    * - ``rsp_ready``
      - input
      - M4
-     - 92.748
+     - 94.332
      -
      -
    * - ``rsp_valid``
      - output
      - M4
-     - 92.796
+     - 94.380
      -
      -
 
-.. list-table:: Pins on the south edge of layout ``eco12b_closed``, by x from the origin
+.. list-table:: Pins on the south edge of layout ``layout_2_0``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -184,102 +184,102 @@
    * - ``ahb_haddr[11:0]``
      - input
      - M5
-     - 72.252
-     - 72.780
+     - 72.444
+     - 72.972
      - 0.048
    * - ``ahb_hrdata[31:0]``
      - output
      - M5
-     - 72.828
-     - 74.316
+     - 73.020
+     - 74.508
      - 0.048
    * - ``ahb_hready``
      - input
      - M5
-     - 74.364
+     - 74.556
      -
      -
    * - ``ahb_hreadyout``
      - output
      - M5
-     - 74.412
+     - 74.604
      -
      -
    * - ``ahb_hresp``
      - output
      - M5
-     - 74.460
+     - 74.652
      -
      -
    * - ``ahb_hsel``
      - input
      - M5
-     - 74.508
+     - 74.700
      -
      -
    * - ``ahb_hsize[2:0]``
      - input
      - M5
-     - 74.556
-     - 74.652
+     - 74.748
+     - 74.844
      - 0.048
    * - ``ahb_htrans[1:0]``
      - input
      - M5
-     - 74.700
-     - 74.748
+     - 74.892
+     - 74.940
      - 0.048
    * - ``ahb_hwdata[31:0]``
      - input
      - M5
-     - 74.796
-     - 76.284
+     - 74.988
+     - 76.476
      - 0.048
    * - ``ahb_hwrite``
      - input
      - M5
-     - 76.332
-     -
-     -
-   * - ``core_rst_n``
-     - input
-     - M5
-     - 76.380
+     - 76.524
      -
      -
    * - ``fab_rst_n``
      - input
      - M5
-     - 77.292
+     - 78.972
+     -
+     -
+   * - ``core_rst_n``
+     - input
+     - M5
+     - 79.020
      -
      -
    * - ``fab_clk``
      - input
      - M5
-     - 80.028
+     - 80.268
      -
      -
    * - ``core_clk``
      - input
      - M5
-     - 84.828
+     - 85.068
      -
      -
    * - ``scan_en``
      - input
      - M5
-     - 123.564
+     - 128.508
      -
      -
    * - ``scan_in[23:0]``
      - input
      - M5
-     - 123.612
-     - 125.820
+     - 128.556
+     - 130.764
      - 0.096
    * - ``scan_out[23:0]``
      - output
      - M5
-     - 123.660
-     - 125.868
+     - 128.604
+     - 130.812
      - 0.096

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/eco_1_2b/final.def (sha256 a28423aedcd7), layout eco12b_closed
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 47e4c67a8b13), layout layout_2_0
 
-.. list-table:: Supply straps and M7 landings of layout ``eco12b_closed``
+.. list-table:: Supply straps and M7 landings of layout ``layout_2_0``
    :header-rows: 1
 
    * - Net
@@ -12,15 +12,15 @@
    * - VDD
      - 5.400
      - 5.4 + 21.6 x 0
-     - 2.160 to 221.626
-     - 99
-     - 3.536 to 219.536
+     - 2.160 to 222.058
+     - 100
+     - 3.536 to 220.880
    * - VDD
      - 27.000
      - 5.4 + 21.6 x 1
-     - 2.160 to 221.626
-     - 99
-     - 3.536 to 219.536
+     - 2.160 to 222.058
+     - 100
+     - 3.536 to 220.880
    * - VDD
      - 48.600
      - 5.4 + 21.6 x 2
@@ -42,19 +42,19 @@
    * - VDD
      - 113.400
      - 5.4 + 21.6 x 5
-     - 2.160 to 221.626
-     - 99
-     - 3.536 to 219.536
+     - 2.160 to 222.058
+     - 100
+     - 3.536 to 220.880
    * - VDD
      - 135.000
      - 5.4 + 21.6 x 6
-     - 2.160 to 221.626
-     - 99
-     - 3.536 to 219.536
+     - 2.160 to 222.058
+     - 100
+     - 3.536 to 220.880
    * - VSS
      - 16.200
      - 16.2 + 21.6 x 0
-     - 1.968 to 221.146
+     - 1.968 to 221.578
      - 99
      - 3.344 to 219.344
    * - VSS
@@ -84,20 +84,20 @@
    * - VSS
      - 124.200
      - 16.2 + 21.6 x 5
-     - 1.968 to 221.146
+     - 1.968 to 221.578
      - 99
      - 3.344 to 219.344
    * - VSS
-     - 139.590
+     - 141.750
      - none
-     - 1.968 to 221.146
+     - 1.968 to 221.578
      - 0
      - no landing
    * - VDD
      - all
      -
      - 0.544 um wide
-     - 687
+     - 691
      - 0.032 x 1.728 um on M7
    * - VSS
      - all

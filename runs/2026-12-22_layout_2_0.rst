@@ -1,0 +1,218 @@
+First layout of 2.0 and its whole sign-off
+==========================================
+
+Layout ``layout_2_0`` is the 2.0 RTL freeze (commit 0d53924: the fold of
+the 1.1 and 1.2 patches and the exit-event fix of ``POSTS_QUEUED``) laid out
+from synthesis by the flow of commit dcf2987 at 8 threads, with the spare
+islands. Floorplan, power grid, clocks, modes and SDC are those of 1.0 on
+the new outline. The clock tree is built by the tree stage alone, with no
+hand-added clock buffer, and no useful skew is planned. Hold is repaired at
+FF in both modes by the flow's own stages. ``make record`` ran from 04:11
+on commit dcf2987 with the views of the same layout committed first
+(``signoff_2_0``, 33 minutes to the verdict, then the own checks).
+
+Flow
+----
+
+The flow reached the GDS with no change to any stage script beyond the
+spare stage. Global routing started with 4,134 tracks of overflow and
+ended at none after three extra passes; detailed routing left no marker.
+A run of the same sources in another work tree, also at 8 threads, gave
+the same final DEF byte for byte (sha256 47e4c67a8b13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization (scan-mapped)
+     - core_clk setup WNS (own timing)
+   * - floorplan
+     - 62,244
+     - 51.6% (52.0% with the planned spares)
+     - -162.1 ps, ports only, before buffering
+   * - detailed placement
+     - 69,606
+     - 54.3%
+     - +51.9 ps
+   * - clock tree
+     - 72,933
+     - 56.4%
+     - +29.4 ps
+   * - global route
+     - 73,190
+     - 56.5%
+     - +12.4 ps
+   * - detailed route
+     - 73,251
+     - 56.6%
+     - +18.9 ps, hold +17.2 ps
+
+Sign-off
+--------
+
+Every check passed apart from the die area goal, which ``signoff/pending``
+lists::
+
+    PASS  equiv        6 of 6 items passed, 224 s
+    PASS  bench        16 of 16 items passed, 248 s
+    PASS  slack        36 of 36 items passed, 426 s
+    PASS  gatesim      24 of 24 items passed, 1058 s
+    PASS  ir           2 of 2 items passed, 1315 s
+    PASS  clocks       16 of 16 items passed, 1625 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 32526 (at most 32100) [open: ...]
+    PASS  faults       20 of 20 items passed, 77 s
+    SIGNOFF OPEN tme (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+The own checks after it: ``make checks`` passed (padding, reserved M7
+tracks, SLVT, clock trunks), ``make skew`` passed in both modes at SS and
+FF, ``make scan_links`` gave a worst scan input hold of +17.2 ps, and
+``make netsim`` shifted all 24 chains (19,391 flops with the 72 spare
+flops) and passed the four-state resets of the final and synthesised
+netlists. ``make view_checks`` failed on one model: the SS Liberty's early
+clock-to-output of ``ahb_hrdata[18]`` on the rising ``fab_clk`` is
+430.96 ps against 436.94 ps in our own timing (-5.98 ps), and that of
+``ahb_hrdata[19]`` is 2.38 ps early, over the 2 ps limit. The model is
+earlier than the netlist, so a hold check at the top is on the safe side,
+but the miss stays in ``signoff/pending`` until it is traced. The TT and FF
+models and the abstract passed.
+
+Worst setup path at SS (func), 30.3 ps of slack, a counter compare in the
+resume unit::
+
+    Startpoint: u_resume.place_good$_DFF_P_ (core_clk)
+    Endpoint:   u_resume.comp_done_q$_DFF_P_ (core_clk)
+      0.2873 ^ u_resume.place_good$_DFF_P_/CLK
+      0.4049 v u_resume.place_good$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+      ... 17 gates (OR3, AO21, XOR2, a chain of OA331 and AO221) ...
+      1.2748 ^ u_resume.comp_done_q$_DFF_P_/D
+      1.3051   data required time
+      0.0303   slack (MET)
+
+Worst hold path at FF (func and shift), 15.2 ps of slack, into a posted
+table macro::
+
+    Startpoint: u_match.fi_data_q[19]$_DFFE_PP_ (core_clk, behind clockgate$_478)
+    Endpoint:   u_match.u_ptab.u_pt_way1.u_mem/wd_in[19] (fakeram_256x128)
+      0.1307 ^ u_match.fi_data_q[19]$_DFFE_PP_/CLK
+      0.2034 v hold13834/Y (HB1xp67_ASAP7_75t_R)
+      0.2380 v u_match.u_ptab.u_pt_way1.u_mem/wd_in[19]
+      0.2228   data required time (clock at the macro 0.1738)
+      0.0152   slack (MET)
+
+Both paths touch no new logic. The macro path is an estimate, since the
+macro's timing view is typical only.
+
+Release 1.2 against 2.0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (``eco12b_signoff_2``)
+     - 2.0 (``signoff_2_0``)
+   * - synthesised cells, registers
+     - 61,607, 19,298
+     - 62,244, 19,319
+   * - placed standard cells
+     - 73,865
+     - 73,251 (720 spare and tie cells)
+   * - die
+     - 224.48 x 142.56 um, 32,001.6 um2
+     - 224.75 x 144.72 um, 32,525.5 um2
+   * - setup at SS, hold at FF
+     - +16.7 ps, +13.7 ps
+     - +30.3 ps, +15.2 ps
+   * - flops clocked through hand-placed buffers
+     - 75
+     - 0
+   * - hold buffers
+     - 2,487 (with the ECO's delay cells)
+     - 2,221
+   * - wire length
+     - 684,680 um
+     - 661,720 um
+   * - IR drop (worse rail)
+     - 1.23%
+     - 1.30%
+   * - workload power at TT
+     - 83.78 mW
+     - 83.52 mW
+
+Power by kind
+-------------
+
+Workload power at TT by kind, from sign-off's instance table of each run
+(``make power_kinds``; the 1.2 table was made by the same script from the
+instance table of ``eco12b_signoff_2``). Sign-off's own macro group is
+58.8 mW in both runs, 16.0 mW more than the macros' rows of the instance
+table; we have not traced the difference, so the table's total is below
+sign-off's figure. Clock tree counts the clock gates, the tree's buffers and
+the 1.2 ECO's clock delay buffers. This is the baseline for a later power
+recovery, not a goal of this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW)
+     - 1.2 cells
+     - 1.2
+     - 2.0 cells
+     - 2.0
+   * - macros
+     - 11
+     - 42.808
+     - 11
+     - 42.790
+   * - registers
+     - 19,298
+     - 11.761
+     - 19,319
+     - 11.917
+   * - clock tree
+     - 2,619
+     - 8.842
+     - 2,516
+     - 8.912
+   * - hold buffers
+     - 2,487
+     - 0.149
+     - 2,221
+     - 0.218
+   * - repair buffers (setup, slew, ports)
+     - 7,117
+     - 2.191
+     - 6,168
+     - 1.580
+   * - combinational logic
+     - 42,344
+     - 2.031
+     - 42,307
+     - 2.021
+   * - spare cells
+     - 0
+     - 0
+     - 720
+     - 0.079
+   * - instance table total
+     -
+     - 67.780
+     -
+     - 67.516
+   * - sign-off's total
+     -
+     - 83.780
+     -
+     - 83.516
+
+Not checked
+-----------
+
+* The SS Liberty miss above is not traced.
+* The whole sign-off ran once on this layout. ``make release`` was not
+  run, since the die area goal is open.
+* The power by kind rests on sign-off's instance table and the names that
+  the flow gives; a repair buffer renamed by a later tool would fall into
+  the logic row.
