@@ -10,12 +10,11 @@ The tables under ``doc/integration/`` are written by
 ``scripts/integration_tables.py`` from the final DEF, from ``make skew``'s
 clock tables and from the report of the whole sign-off of the same layout.
 The generator refuses a clock table or a report made from another DEF. The
-tables now are of layout ``eco12b_closed`` of release 1.2 (the 1.1 layout
-``eco_queue_hold`` with the two ECO steps of 1.2), and any figure in the
-text names its layout. The ECOs changed no pin, supply landing or reserved
-track, so the LEF is the one of 1.0. Release 1.2 added 22 scan flops to the
-core chains, and 75 flops take their clock through short buffer chains
-after their leaf clock buffer.
+tables now are of layout ``layout_2_0``, the first layout of 2.0, laid out
+from the RTL with its spare islands, and any figure in the text names its
+layout. The outline is 224.75 x 144.72 um, so every position on the east
+and north edges differs from 1.2. Pin order, edges and layers are those of
+1.0, and every flop takes its clock from the tree.
 
 Outline and pins
 ----------------
@@ -170,8 +169,8 @@ out from the mean register arrival, with the same uncertainty and derates
 as ``func``. ``scan_en`` is a constant in both modes, so its own transitions
 are not timed and no capture mode is signed off. The tester changes it only
 while both clocks are stopped. The resets may stay asserted during shift,
-because the scan multiplexers override them. ``make eco_1_2_netsim`` shifted all
-24 chains of layout ``eco12b_closed`` at 10 ns this way. In ``func``,
+because the scan multiplexers override them. ``make netsim`` shifted all
+24 chains of layout ``layout_2_0`` at 10 ns this way. In ``func``,
 ``scan_en`` must be 0.
 
 Port budgets
@@ -373,11 +372,8 @@ Rules for a later ECO
 
 The block was built under the rules below, and an ECO on it must keep them.
 ``make checks`` runs the first four checks on ``build/tme/final.def``, and
-they passed on layout ``margin_x_hold``. ``make eco_final_checks`` runs them
-on ``build/eco/final.def``, and they passed on layout ``eco_queue_hold``,
-the ECO of release 1.1, which kept every rule below (``[frozen]`` of
-``signoff/tme_eco.toml``: no start cell moved or resized, pins, pin order
-and outline unchanged). IR is sign-off's own check
+they passed on layout ``layout_2_0``. The ECOs of 1.1 and 1.2 kept every
+rule below (their ``[frozen]`` tables at ``v1.1`` and ``v1.2``). IR is sign-off's own check
 (``signoff run signoff/tme.toml --only ir,power --out build/so_ir``, about
 30 minutes), fed at the landings that ``flow/power_sources.py`` lists in
 ``signoff/tme.toml``.
@@ -422,8 +418,7 @@ Views
 ``build/tme/views`` and checks them, and ``make views_update`` copies the
 LEF and the Liberty models into ``views/``. Every view is found by query
 from the database, the DEF and ``flow/settings.tcl``, so a new outline
-needs no edit. ``make eco_views`` does the same for the ECO database in
-``build/eco/views``. The figures below are of layout ``eco_queue_hold``.
+needs no edit. The figures below are of layout ``layout_2_0``.
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +484,9 @@ shapes on their own layers:
      - ``ahb_*``, clocks, resets, ``scan_*`` (M5)
      - 139
 
-``VDD`` (687 shapes) and ``VSS`` (586) are the M7 landings over the M6
+``VDD`` (691 shapes) and ``VSS`` (586) are the M7 landings over the M6
 straps. M1 to M6 are obstructed over the whole die. M7 is obstructed over
-the two tracks of every three that belong to the block, and the 1,169
+the two tracks of every three that belong to the block, and the 1,170
 reserved tracks (x = 0.144 um + 0.192 um k) stay open over the whole
 height, one spacing clear on each side, for the chip's spine. Each pin
 keeps one spacing of open metal around it on its layer, so that it can be
@@ -501,7 +496,7 @@ reached. Nothing is drawn on M8 or M9.
 and site, every signal pin's shapes, layer and edge, the landings on M7
 only, OBS over at least 95% of the die on M1 to M6 and over none of the
 pins, the reserved tracks open, nothing above M7, and every M7 wire of the
-block (27,312 shapes) under OBS.
+block (25,571 shapes) under OBS.
 
 Timing models
 ~~~~~~~~~~~~~

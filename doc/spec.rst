@@ -1234,14 +1234,13 @@ Layout pictures
 .. image:: images/tme_units.png
    :width: 800
 
-Standard cells of the ECO layout ``eco_queue_hold`` of release 1.1, coloured
+Standard cells of layout ``layout_2_0``, the first layout of 2.0, coloured
 by unit, from its final DEF. A register or macro takes the unit of its
 name, and a logic cell the unit of the registers that read it, the nearest
-first. The cells that the flow adds after synthesis are grey, and the
-ECO's 152 new cells (``eco_cone_*``, each placed at the centroid of its pins)
-count as top level. ``make eco_picture`` draws it with
-``flow/picture_map.py``, as ``make picture`` draws layout ``margin_x_hold``
-of release 1.0, which looks the same at this scale.
+first. The cells that the flow adds after synthesis are grey, and the spare
+islands count as top level. ``make picture`` draws it with
+``flow/picture_map.py``. The layouts of 1.0 to 1.2 look the same at this
+scale.
 
 The picture shows the floorplan as planned in most places. The resume unit
 fills the area between the north row and the east column, the DMA output
@@ -1260,17 +1259,15 @@ first two posted ways.
      - .. image:: images/tme_congestion.png
           :width: 400
 
-The routed ECO layout ``eco_queue_hold`` beside the global-route congestion
-of layout ``margin_x_hold``, on which the ECO was laid (the ECO routes its
-nets incrementally and keeps no congestion map of its own).
+The routed layout ``layout_2_0`` beside its global-route congestion.
 The map is drawn from the gcell grid that the router keeps in
 ``8_global_route.odb`` (``flow/congestion.tcl``, then
 ``flow/picture_map.py``). Each gcell shows the share of its tracks that
 routes, straps and pin access take in the busier direction. Over a macro
 the layers that it blocks (M1 to M4) are left out, so the map shows the
 routes over it. The peak is 100% in one gcell at the west edge of
-``u_ps_0``, (171.0, 5.1) um, 1.0% of the gcells are at 90% or more, and no
-gcell is over its capacity. The busiest areas are the top ends of
+``u_ps_0``, (172, 5) um, 0.8% of the gcells are at 90% or more, and no
+gcell is over its capacity (1.0 had 1.0% at 90% or more). The busiest areas are the top ends of
 ``u_pt_way1``, ``u_pt_way2``, ``u_ux_way0`` and ``u_ux_way1``, where the
 routes between the north row and the resume unit cross over the macros,
 and a band of rows about 10 um above the south edge (up to about 90%). We
