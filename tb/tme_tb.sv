@@ -865,6 +865,7 @@ module tme_tb;
       "random": test_random();
       "vectors": test_vectors();
       "queue": test_queue();
+      "queue_open": test_queue_open();
       "post_rate": test_post_rate();
       default: fail({"unknown test ", test_name});
     endcase

@@ -1324,6 +1324,233 @@
     if (queue_reached != 1) fail($sformatf("bench: queue case %0d was not reached", wanted));
   endtask
 
+  // OPEN CASES OF THE PIPELINE MODEL
+  int open_reached;
+
+  // The header of message m once it is accepted, before it decides
+  task automatic watch_header(int m, int limit, output packet_c found);
+    int start;
+    start = cyc;
+    found = null;
+    while (found == null) begin
+      foreach (ref_model.undecided[i]) if (ref_model.undecided[i].h.msg == m) found = ref_model.undecided[i];
+      if (found != null) break;
+      if (cyc - start > limit) fail($sformatf("bench: message %0d was not accepted within %0d cycles", m, limit));
+      @(negedge core_clk);
+    end
+  endtask
+
+  // A full bucket has R1 waiting. A receive R3 of another key is accepted early cycles before a first packet H
+  // that hits the bucket's oldest receive, so R3 joins R1 in acceptance order, and H admits R1 into the freed way.
+  // A first packet S of R1's key follows H's decision by meet cycles and takes R1 on its way into the way, which
+  // frees it again, so R3 is admitted (REQ-MT-06). A receive R4 that hits a stored header of the bucket (outcome 0),
+  // or a first packet of R3's key (outcome 1), then finds no receive waiting. The case is reached when R3 joined
+  // R1, S was accepted 1 to 7 cycles after H and hit R1, so that it may have met R1 on its way into the way, and
+  // the reference admitted R3.
+  task automatic taken_frees_way(string name, int early, int meet, int outcome);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    key_t joined_key;
+    key_t stored_key;
+    int stored_msg;
+    int freeing_msg;
+    int taking_msg;
+    int joined_msg;
+    int bucket;
+    int t0;
+    int queued_before;
+    int values[COUNTERS];
+    packet_c freeing;
+    packet_c taking;
+    packet_c joined;
+    bucket = empty_bucket();
+
+    // STORED HEADER, FULL BUCKET, R1 WAITING
+    stored_msg = stim.alloc_msg();
+    stored_key = stim.key_in_bucket(bucket);
+    stim.key_of[stored_msg] = stored_key;
+    stim.send(stim.make_header(stored_msg, CLS_FIRST, 0, 32, 32, stored_key));
+    drain();
+    for (int i = 0; i < PT_WAYS; i++) begin
+      keys[i] = stim.key_in_bucket(bucket);
+      stim.post(keys[i], stim.random_addr());
+    end
+    drain();
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    if (!ref_model.has_waiting(bucket) || ref_model.waiting.size() != 1 || ref_model.ux[bucket].size() != 1)
+      fail($sformatf("bench: %s: bucket %0d has no waiting receive and stored header", name, bucket));
+
+    // R3 AND H
+    queued_before = ref_model.cnt[CNT_POSTS_QUEUED];
+    t0 = cyc + 8;
+    joined_key = stim.key_in_bucket(bucket);
+    stim.post(joined_key, stim.random_addr(), t0 - early, 1);
+    freeing_msg = stim.alloc_msg();
+    stim.key_of[freeing_msg] = keys[0];
+    stim.send(stim.make_header(freeing_msg, CLS_FIRST, 0, 32, 32, keys[0]), t0, 1);
+    watch_header(freeing_msg, 40, freeing);
+    while (!freeing.decided) @(negedge core_clk);
+
+    // S TAKES R1
+    taking_msg = stim.alloc_msg();
+    stim.key_of[taking_msg] = waiting_key;
+    stim.send(stim.make_header(taking_msg, CLS_FIRST, 0, 32, 32, waiting_key), freeing.t_dec + meet, 1);
+    watch_header(taking_msg, 40, taking);
+    drain();
+
+    // CASE REACHED
+    if (ref_model.cnt[CNT_POSTS_QUEUED] != queued_before + 1)
+      fail($sformatf("bench: %s: the receive of cycle %0d did not join the waiting receive", name, t0 - early));
+    if (taking.t_acc - freeing.t_acc < 1 || taking.t_acc - freeing.t_acc > ref_model.meet_window ||
+        taking.rule != "MT-02 hit")
+      fail($sformatf("bench: %s: %s did not hit the admitted receive 1 to 7 cycles after message %0d (%s)", name,
+                     taking.text(), freeing_msg, taking.rule));
+    if (ref_model.has_waiting(bucket) || ref_model.find_posted(bucket, joined_key.src, joined_key.tag) < 0)
+      fail($sformatf("bench: %s: the reference did not admit the joined receive", name));
+    if (ref_model.failed) return;
+    open_reached++;
+    $display("CASE %s: leave taken in P4, receive accepted at cycle %0d into bucket %0d, msg %0d accepted %0d decided %0d, msg %0d accepted %0d decided %0d",
+             name, t0 - early, bucket, freeing.h.msg, freeing.t_acc, freeing.t_dec, taking.h.msg, taking.t_acc,
+             taking.t_dec);
+
+    // R4 OR A FIRST PACKET OF R3'S KEY
+    wait_cycles(ref_model.race_cycles);
+    joined_msg = -1;
+    if (outcome == 0) begin
+      stim.post(stored_key, stim.random_addr());
+      drain();
+    end
+    else begin
+      joined_msg = stim.alloc_msg();
+      stim.key_of[joined_msg] = joined_key;
+      stim.send(stim.make_header(joined_msg, CLS_FIRST, 0, 32, 32, joined_key));
+      watch_header(joined_msg, 40, joined);
+      drain();
+      if (joined.rule != "MT-02 hit")
+        fail($sformatf("bench: %s: %s did not hit the joined receive in the reference (%s)", name, joined.text(),
+                       joined.rule));
+    end
+    read_counters(values);
+    $display("POSTS_QUEUED %s after a waiting receive leaves the queue: read %0d, expected %0d", name,
+             values[CNT_POSTS_QUEUED], ref_model.cnt[CNT_POSTS_QUEUED]);
+    check_counters({name, " after a waiting receive leaves the queue"});
+
+    // CLEAN-UP
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    finish_message(stored_msg);
+    finish_message(taking_msg);
+    if (joined_msg >= 0) finish_message(joined_msg);
+  endtask
+
+  // A full bucket has R1 and R2 of one key waiting. A first packet X of another key is stored in the bucket, and
+  // the waiting receives look up again from the oldest (REQ-MT-06). A first packet S of their key is accepted d
+  // cycles after X's decision and stored, so the lookups start again from R1, which pulls S. The pulled data must
+  // reach R1's buffer. The case is reached when X and S were stored while R1 and R2 both waited.
+  task automatic meet_oldest_first(string name, int d);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    key_t other_key;
+    int other_msg;
+    int first_msg;
+    int bucket;
+    int values[COUNTERS];
+    int waited;
+    int t_younger;
+    packet_c other;
+    packet_c first;
+    bucket = empty_bucket();
+
+    // FULL BUCKET, R1 AND R2 WAITING
+    for (int i = 0; i < PT_WAYS; i++) begin
+      keys[i] = stim.key_in_bucket(bucket);
+      stim.post(keys[i], stim.random_addr());
+    end
+    drain();
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    if (ref_model.waiting.size() != 2 || ref_model.waiting[0].bucket != bucket || ref_model.waiting[1].bucket != bucket)
+      fail($sformatf("bench: %s: %0d receives wait, not two of bucket %0d", name, ref_model.waiting.size(), bucket));
+    t_younger = ref_model.waiting[1].t_acc;
+
+    // X, THEN S
+    other_msg = stim.alloc_msg();
+    other_key = stim.key_in_bucket(bucket);
+    stim.key_of[other_msg] = other_key;
+    stim.send(stim.make_header(other_msg, CLS_FIRST, 0, 32, 32, other_key), cyc + 8, 1);
+    watch_header(other_msg, 40, other);
+    while (!other.decided) @(negedge core_clk);
+    first_msg = stim.alloc_msg();
+    stim.key_of[first_msg] = waiting_key;
+    stim.send(stim.make_header(first_msg, CLS_FIRST, 0, 32, 32, waiting_key), other.t_dec + d, 1);
+    watch_header(first_msg, 40, first);
+    // both receives of the key wait while the reference judges S
+    waited = 0;
+    while (!ref_model.failed && first.rule == "") begin
+      waited = ref_model.waiting.size();
+      @(negedge core_clk);
+    end
+    drain();
+
+    // CASE REACHED
+    if (other.rule != "MT-03 miss, stored" || first.rule != "MT-03 miss, stored" || waited != 2)
+      fail($sformatf("bench: %s: %s (%s) and %s (%s) were not both stored with two receives waiting", name,
+                     other.text(), other.rule, first.text(), first.rule));
+    if (ref_model.failed) return;
+    open_reached++;
+    $display("CASE %s: leave recheck pulls, receive accepted at cycle %0d into bucket %0d, msg %0d accepted %0d decided %0d, msg %0d accepted %0d decided %0d",
+             name, t_younger, bucket, other.h.msg, other.t_acc,
+             other.t_dec, first.h.msg, first.t_acc, first.t_dec);
+    read_counters(values);
+    $display("POSTS_QUEUED %s after a waiting receive leaves the queue: read %0d, expected %0d", name,
+             values[CNT_POSTS_QUEUED], ref_model.cnt[CNT_POSTS_QUEUED]);
+    check_counters({name, " after a waiting receive leaves the queue"});
+
+    // PULLED DATA INTO R1'S BUFFER
+    finish_message(first_msg);
+
+    // CLEAN-UP
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    finish_message(other_msg);
+  endtask
+
+  // Cases of TC-OV-22 and TC-OV-23, numbered as queue_cases numbers its own
+  task automatic open_cases(int wanted, output int n);
+    string outcome_text[2] = '{"count", "placement"};
+    n = 0;
+    // TC-OV-22: a first packet takes a waiting receive in P4 beside a receive that joined it
+    for (int outcome = 0; outcome <= 1; outcome++)
+      for (int early = 0; early <= 2; early++)
+        if (queue_pick(wanted, n++))
+          taken_frees_way($sformatf("TC-OV-22 %s early=%0d", outcome_text[outcome], early), early, 3, outcome);
+    // TC-OV-23: a first packet of two waiting receives' key stored while they look up again
+    for (int d = 2; d <= 11; d++)
+      if (queue_pick(wanted, n++)) meet_oldest_first($sformatf("TC-OV-23 d=%0d", d), d);
+  endtask
+
+  // One case of TC-OV-22 and TC-OV-23 a run (+case=N); +case=-1 prints the count
+  task automatic test_queue_open();
+    int wanted;
+    int count;
+    set_seed(8'h11);
+    if (!$value$plusargs("case=%d", wanted)) wanted = 0;
+    open_cases(-2, count);
+    if (wanted < 0) begin
+      $display("CASES %0d", count);
+      return;
+    end
+    if (wanted >= count) fail($sformatf("bench: no open queue case %0d", wanted));
+    open_reached = 0;
+    open_cases(wanted, count);
+    if (open_reached != 1) fail($sformatf("bench: open queue case %0d was not reached", wanted));
+  endtask
+
   // Receives that pull stored headers of other buckets, offered back to back beside filler headers, with one
   // receive waiting or none; prints the cycles from the first acceptance to the last
   task automatic post_rate(bit waiting, int count);

@@ -11,7 +11,7 @@ TRACE_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 TRACE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --top-module tme_tb -o bench -j 2 -O0 -CFLAGS -O0 --trace
 
-.PHONY: queue_trace queue_trace_benches
+.PHONY: queue_trace queue_trace_open queue_trace_benches
 
 queue_trace_benches: $(TRACE_DIR)/base/obj/bench $(TRACE_DIR)/fix/obj/bench
 
@@ -36,3 +36,16 @@ queue_trace:
 	python3 eco/trace/run_cases.py --test queue --design base=$(TRACE_DIR)/base/obj/bench \
 	    --design fix=$(TRACE_DIR)/fix/obj/bench --out $(TRACE_DIR)/runs --jobs $(TRACE_JOBS) --trace $(TRACE_CASES) \
 	    --rate post_rate
+
+# OPEN CASES OF THE PIPELINE MODEL
+# TC-OV-22 and TC-OV-23 (+test=queue_open) are kept out of queue_trace because rtl/ fails seven of them: TC-OV-22
+# count and placement at early=0 (cases 0 and 3) and TC-OV-23 d=5 to d=9 (cases 9 to 13). The target fails when a
+# recorded miss passes, another case fails, or a case is not reached.
+TRACE_OPEN_CASES ?= 0 9 13
+TRACE_OPEN_MISSES := 0 3 9 10 11 12 13
+
+queue_trace_open:
+	@$(MAKE) --no-print-directory -j 2 queue_trace_benches
+	python3 eco/trace/run_cases.py --test queue_open --design base=$(TRACE_DIR)/base/obj/bench \
+	    --design fix=$(TRACE_DIR)/fix/obj/bench --out $(TRACE_DIR)/open --jobs $(TRACE_JOBS) --trace $(TRACE_OPEN_CASES) \
+	    --misses $(TRACE_OPEN_MISSES)

@@ -20,19 +20,26 @@ QUEUE_SIGNALS = ("u_match.c4_pt_clear,u_match.c4_store,u_match.c4_took_post_q,u_
                  "u_match.p4_append,u_match.insert_go,u_match.pull_go,u_match.exit_q,u_match.p4_late_q,"
                  "u_match.p4_freed_q,u_match.p4_order_full,u_post_in.ev_posts_queued")
 QUEUE_OPTIONAL = "u_match.exit_q"
+# The open cases show the rechecks of the overflow queue and the P4 take and convert
+OPEN_SIGNALS = ("u_match.c4_pt_clear,u_match.c4_store,u_match.c4_took_post_q,u_match.post_trig_valid,u_post_in.probe_any,"
+                "u_post_in.probe_slot_q,u_match.p4_valid_q,u_match.p4_hit_q,u_match.post_query_waiting,u_match.p4_taken,"
+                "u_match.p4_convert,u_match.p4_join,u_match.p4_append,u_match.insert_go,u_match.pull_go,"
+                "u_post_in.slot_valid_q,u_post_in.slot_trig_q,u_post_in.ev_posts_queued")
 LABELS = {"frozen": "frozen RTL", "patched": "patched RTL", "base": "1.1 design", "fix": "fix"}
 
 parser = argparse.ArgumentParser(description="Trace cases, one a run, on two designs")
 parser.add_argument("--frozen", help="bench built from the frozen RTL (release 1.1 trace)")
 parser.add_argument("--patched", help="bench built from the patched RTL (release 1.1 trace)")
 parser.add_argument("--design", action="append", default=[], metavar="NAME=BENCH",
-                    help="a bench by design (base, fix); the last one must pass every case")
+                    help="a bench by design (base, fix); the last one must pass every case not given in --misses")
 parser.add_argument("--test", default="behind", help="run of the trace bench")
 parser.add_argument("--out", required=True)
 parser.add_argument("--trace", type=int, nargs="*", default=[], help="cases whose signals go into tables")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--period", default="1.111")
 parser.add_argument("--rate", help="run of the bench whose cases 0 and 1 print RATE lines, on both designs")
+parser.add_argument("--misses", type=int, nargs="*", default=[],
+                    help="cases recorded as misses of the last design, which must fail there and be reached")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
@@ -42,7 +49,8 @@ if args.frozen or args.patched:
 if len(designs) != 2 or not all(bench for _, bench in designs):
     sys.exit("run_cases: give two benches, --frozen and --patched or two --design NAME=BENCH")
 join = args.test != "behind"
-queue = args.test == "queue"
+queue = args.test in ("queue", "queue_open")
+is_open = args.test == "queue_open"
 if queue:
     LABELS["base"] = "folded 1.2"
 
@@ -114,6 +122,7 @@ if not join:
         if verdict(patched) != "pass":
             status = 1
 elif queue:
+    misses = []
     header = "| case | test | leave | reached | " + " | ".join(f"{LABELS.get(kind, kind)}: POSTS_QUEUED | "
                                                                f"{LABELS.get(kind, kind)}: result" for kind, _ in designs) + " |"
     table = [header, "|---|---|---|---|" + "---|---|" * len(designs)]
@@ -133,8 +142,11 @@ elif queue:
                 status = 1
             cells.append(queued(text))
             cells.append(verdict(text))
-        if verdict(rows[case][last_kind]) != "pass":
+        missed = verdict(rows[case][last_kind]) != "pass"
+        if missed != (case in args.misses):
             status = 1
+        if missed:
+            misses.append(f"{case} ({name or 'not reached'})")
         table.append(f"| {case} | {name or '-'} | {leave or '-'} | {'; '.join(reached)} | " + " | ".join(cells) + " |")
 else:
     header = "| case | test | " + " | ".join(f"{LABELS.get(kind, kind)}: reached | {LABELS.get(kind, kind)}: POSTS_QUEUED"
@@ -158,6 +170,17 @@ else:
         if verdict(rows[case][last_kind]) != "pass":
             status = 1
         table.append(f"| {case} | {name or '-'} | " + " | ".join(cells) + " |")
+# MISSES OF THE LAST DESIGN
+if queue:
+    label = LABELS.get(last_kind, last_kind)
+    table.append("")
+    table.append(f"Failing on the {label}: {', '.join(misses) if misses else 'none'}")
+    stale = sorted(set(args.misses) - set(int(item.split()[0]) for item in misses))
+    unlisted = [item for item in misses if int(item.split()[0]) not in args.misses]
+    if stale:
+        table.append(f"Recorded as misses but passing on the {label}: {', '.join(str(case) for case in stale)}")
+    if unlisted:
+        table.append(f"Failing on the {label} but not recorded as misses: {', '.join(unlisted)}")
 with open(os.path.join(args.out, "cases.md"), "w") as handle:
     handle.write("\n".join(table) + "\n")
 print("\n".join(table))
@@ -191,10 +214,16 @@ for case in args.trace:
         if not line:
             sys.exit(f"run_cases: case {case} printed no CASE line on the {LABELS.get(kind, kind)}")
         receive, decision = int(line.group(1)), int(line.group(2))
+        # an open case starts its table at its first header, since its receives wait long before
+        first_header = re.search(r", msg \d+ accepted (\d+)", text)
+        if is_open and first_header:
+            receive = int(first_header.group(1))
         table_file = os.path.join(args.out, f"case{case}_{kind}.md")
         command = [sys.executable, os.path.join(os.path.dirname(__file__), "vcd_table.py"),
                    os.path.join(folder, "trace.vcd"), "--first", str(receive), "--last", str(decision + (24 if queue else 12 if join else 8))]
-        if queue:
+        if is_open:
+            command += ["--scope", "tme_tb.dut", "--clock", "u_match.clk", "--signals", OPEN_SIGNALS]
+        elif queue:
             command += ["--scope", "tme_tb.dut", "--clock", "u_match.clk", "--signals", QUEUE_SIGNALS,
                         "--optional", QUEUE_OPTIONAL]
         elif join:
