@@ -25,7 +25,12 @@ const
   TAKEN_FREES_WAY: true; -- a header that takes a waiting receive's insert in P4 frees a way for the queue (release 2.0)
   SETTLED_COUNT: true;   -- the count from the exits in acceptance order, once older headers decided (release 2.0)
 
-  -- compare only receives that saw exactly this leave way (1 pull, 2 insert, 3 join, 4 meet, 5 take), 0 all
+  -- the count of the 2.0 RTL, in place of both counts above
+  EXIT_RULE: false;      -- late flag and freed ways from one registered exit of a waiting receive
+  STAMPS: SETTLED_COUNT & !EXIT_RULE; -- the settled count is in use
+
+  -- compare only receives that saw exactly this leave way (1 pull, 2 insert, 3 join, 4 meet, 5 take),
+  -- 6 those that saw no join, 0 all
   LEAVE_CHECK: 0;
   MISSED_ONLY: false;    -- compare only receives that acceptance order counts
 
@@ -49,6 +54,7 @@ type
   header_result_t: enum { HIT, STORE, REFUSE, PLACE, PASS };
   post_result_t: enum { PULL, MISS };
   leave_t: enum { LEFT_PULL, LEFT_INSERT, LEFT_JOIN, LEFT_MEET, LEFT_TAKEN };
+  exit_kind_t: enum { EXIT_PULL, EXIT_INSERT, EXIT_TAKEN };
 
   header_op_t: record
     kind: lane_kind_t;
@@ -114,6 +120,10 @@ var
   settle_view: array [rid_t] of array [way_t] of boolean; -- ways taken in acceptance order at its acceptance
   settle_left: array [rid_t] of order_t;
   settle_pull: array [rid_t] of hid_t;
+  exit_valid: boolean;                         -- RTL exit_q: a waiting receive left P4 in the cycle before
+  exit_kind: exit_kind_t;
+  exit_header: hid_t;                          -- header pulled or taking the insert
+  exit_free: array [way_t] of boolean;         -- free ways when it left, with the way of its insert
 
   -- PORTS
   headers_in: hcount_t;
@@ -555,6 +565,60 @@ begin
   endif;
 end;
 
+-- EXIT RULE
+-- The count of the 2.0 RTL keeps the freed masks and late flags of 1.2, but
+-- sets them from one exit event. A waiting receive that leaves P4 by a pull,
+-- an insert or a take of its insert is registered (exit_q), and in the next
+-- cycle every new receive still unresolved judges it against its own freed
+-- mask. The cause is later than the receive for every insert, for a pull of a
+-- way in its stored mask, and for a take by a header accepted after it. A
+-- later cause adds the lowest free way outside the freed mask, the way that
+-- the waiting receive held at the receive's acceptance, or sets the late flag
+-- when every free way is in the mask.
+
+procedure register_exit(kind: exit_kind_t; own: way_t; with_own: boolean);
+begin
+  assert !exit_valid "two exits of waiting receives in one cycle";
+  exit_valid := true;
+  exit_kind := kind;
+  undefine exit_header;
+  for w: way_t do
+    exit_free[w] := way_free(w) | (with_own & w = own);
+  endfor;
+end;
+
+-- The stored mask holds exactly the ways stored by headers accepted after the
+-- receive, because headers store in order, so a pull compares the order of
+-- its header instead.
+procedure judge_exit();
+var later: boolean;
+    held: boolean;
+begin
+  if exit_valid then
+    for r: rid_t do
+      if r < posts_in & open[r] then
+        later := exit_kind = EXIT_INSERT | post_seq[r] <= exit_header;
+        if later then
+          held := false;
+          for w: way_t do
+            if !held & exit_free[w] & !freed_later[r][w] then
+              freed_later[r][w] := true;
+              held := true;
+            endif;
+          endfor;
+          if !held then
+            late[r] := true;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endif;
+  exit_valid := false;
+  undefine exit_kind;
+  undefine exit_header;
+  undefine exit_free;
+end;
+
 -- SETTLED COUNT
 -- Every exit of a receive from the queue in acceptance order carries the order
 -- of the event that caused it: a freed way, a stored header, or a new receive
@@ -668,7 +732,7 @@ end;
 procedure close_new(r: rid_t);
 begin
   open[r] := false;
-  if !SETTLED_COUNT then
+  if !STAMPS then
     undefine freed_later[r];
     undefine late[r];
   endif;
@@ -678,7 +742,7 @@ end;
 procedure count_accepted(r: rid_t);
 begin
   open[r] := true;
-  if !SETTLED_COUNT then
+  if !STAMPS then
     late[r] := false;
     for v: way_t do
       freed_later[r][v] := false;
@@ -688,7 +752,7 @@ end;
 
 procedure count_headers_decided();
 begin
-  if SETTLED_COUNT then
+  if STAMPS then
     settle_counts();
   endif;
 end;
@@ -696,7 +760,7 @@ end;
 -- header h hit the entry in way w, or the insert on its way there
 procedure count_way_freed(h: hid_t; w: way_t);
 begin
-  if SETTLED_COUNT then
+  if STAMPS then
     free_since[w] := h + 1;
     for r: rid_t do
       if settling[r] & h < post_seq[r] then
@@ -712,9 +776,12 @@ end;
 procedure count_recheck_pull(q: rid_t; h: hid_t; kind: leave_t);
 var at: order_t;
 begin
-  if SETTLED_COUNT then
+  if STAMPS then
     pull_in_order(h, at);
     leave_queue(q, at);
+  elsif EXIT_RULE then
+    register_exit(EXIT_PULL, 0, false);
+    exit_header := h;
   else
     late_pull(h);
   endif;
@@ -725,7 +792,7 @@ end;
 procedure count_recheck_insert(q: rid_t; w: way_t);
 var at: order_t;
 begin
-  if SETTLED_COUNT then
+  if STAMPS then
     take_way_in_order(w, at);
     leave_queue(q, at);
   endif;
@@ -734,7 +801,9 @@ end;
 -- its insert takes the header-lane slot
 procedure count_recheck_slot(q: rid_t; w: way_t);
 begin
-  if !SETTLED_COUNT then
+  if EXIT_RULE then
+    register_exit(EXIT_INSERT, w, true);
+  elsif !STAMPS then
     late_way(w);
   endif;
   note_leave(q, LEFT_INSERT);
@@ -743,8 +812,11 @@ end;
 -- header h takes it in P4 instead, and hit it in acceptance order
 procedure count_recheck_taken(q: rid_t; w: way_t; h: hid_t);
 begin
-  if SETTLED_COUNT then
+  if STAMPS then
     free_since[w] := h + 1;
+  elsif EXIT_RULE then
+    register_exit(EXIT_TAKEN, w, true);
+    exit_header := h;
   endif;
   note_leave(q, LEFT_TAKEN);
 end;
@@ -752,7 +824,7 @@ end;
 -- REQ-MT-08 without MEET_AT_STORE: the insert into way w is cancelled by the store of h
 procedure count_insert_cancelled(w: way_t; h: hid_t);
 begin
-  if SETTLED_COUNT then
+  if STAMPS then
     free_since[w] := h + 1;
   endif;
 end;
@@ -761,7 +833,7 @@ end;
 procedure count_queued(r: rid_t);
 begin
   counted[r] := true;
-  if SETTLED_COUNT then
+  if STAMPS then
     waited[r] := true;
   endif;
   close_new(r);
@@ -771,7 +843,7 @@ end;
 procedure count_insert(r: rid_t; w: way_t);
 var at: order_t;
 begin
-  if SETTLED_COUNT then
+  if STAMPS then
     for v: way_t do
       settle_view[r][v] := !(v = w | way_free(v));
     endfor;
@@ -795,7 +867,7 @@ end;
 -- a new receive takes header h at once, by its lookup or by meeting it
 procedure count_pull(r: rid_t; h: hid_t);
 begin
-  if SETTLED_COUNT then
+  if STAMPS then
     settle_pull[r] := h;
     settling[r] := true;
     settle_counts();
@@ -803,6 +875,17 @@ begin
     counted[r] := late[r];
     if counted[r] then note_leave(r, LEFT_JOIN); endif;
     close_new(r);
+  endif;
+end;
+
+-- header h takes a new receive's insert in P4; the RTL counts no take (post_res_queued)
+procedure count_taken(r: rid_t; h: hid_t);
+begin
+  if EXIT_RULE then
+    counted[r] := false;
+    close_new(r);
+  else
+    count_pull(r, h);
   endif;
 end;
 
@@ -867,7 +950,7 @@ begin
         freed := freed | TAKEN_FREES_WAY;
       else
         met[r] := h >= post_seq[r];
-        count_pull(r, h);
+        count_taken(r, h);
       endif;
       clear_insert();
     endif;
@@ -924,6 +1007,8 @@ function leave_check(r: rid_t): boolean;
 begin
   if LEAVE_CHECK = 0 then
     return true;
+  elsif LEAVE_CHECK = 6 then
+    return !seen[r][LEFT_JOIN];
   endif;
   return forall kind: leave_t do
     seen[r][kind] = ((LEAVE_CHECK = 1 & kind = LEFT_PULL) | (LEAVE_CHECK = 2 & kind = LEFT_INSERT) |
@@ -1027,6 +1112,7 @@ var
   stored_key: key_t;
   h4_stored: hid_t;
   converted: boolean;
+  taken: boolean;
   next_op: header_op_t;
   next_post: post_op_t;
   pick: boolean;
@@ -1039,9 +1125,15 @@ begin
   undefine stored_key;
   undefine h4_stored;
   converted := false;
+  taken := false;
   post_stall := false;
   if foreign != QUIET then
     foreign_left := foreign_left - 1;
+  endif;
+
+  -- EXIT OF THE CYCLE BEFORE
+  if EXIT_RULE then
+    judge_exit();
   endif;
 
   -- HEADER LANE C4
@@ -1060,10 +1152,13 @@ begin
       stored_key := header_key[h4.hid];
       h4_stored := h4.hid;
       if MEET_AT_STORE then
+        -- a take of the insert in P4
+        taken := insert_valid;
         if !meet_at_store(h4.hid, way_freed) then
           write_buffer(h4.hid);
           header_stored := true;
         endif;
+        taken := taken & !insert_valid;
       else
         write_buffer(h4.hid);
         header_stored := true;
@@ -1095,7 +1190,9 @@ begin
   endif;
 
   -- an insert holds P4 until it has its header-lane slot
-  if p4.valid & insert_valid then
+  -- With EXIT_RULE a taken insert also holds P4 for its cycle, as in the RTL,
+  -- so that the next receive decides one cycle later and sees the take's exit.
+  if p4.valid & (insert_valid | (EXIT_RULE & taken)) then
     post_stall := true;
   elsif p4.valid then
     if p4.queued then
@@ -1429,8 +1526,12 @@ begin
   undefine settle_view;
   undefine settle_left;
   undefine settle_pull;
+  exit_valid := false;
+  undefine exit_kind;
+  undefine exit_header;
+  undefine exit_free;
   for w: way_t do
-    if SETTLED_COUNT then
+    if STAMPS then
       free_since[w] := 0;
     else
       undefine free_since[w];
@@ -1500,7 +1601,7 @@ cover "a recheck pulls a header accepted after a new receive"
 cover "a recheck inserts before a later new receive"
   insert_valid & insert_queued & exists r: rid_t do r < posts_in & open[r] & insert_rid < r endexists;
 cover "a new receive that waited in acceptance order is inserted before a later new receive"
-  !SETTLED_COUNT | insert_valid & !insert_queued &
+  !STAMPS | insert_valid & !insert_queued &
   forall v: way_t do (v = insert_way | way_free(v)) -> free_since[v] > post_seq[insert_rid] endforall &
   exists r: rid_t do r < posts_in & open[r] & insert_rid < r endexists;
 cover "a recheck meets a header stored beside it in P4"
@@ -1510,8 +1611,20 @@ cover "a recheck's insert meets a header in P4"
   insert_valid & insert_queued & h4.kind = HEADER & h4.result = STORE &
   header_key[h4.hid] = post_key[insert_rid] & exists r: rid_t do r < posts_in & open[r] endexists;
 cover "a new receive is counted after its older headers decided"
-  exists r: rid_t do settling[r] endexists;
+  !STAMPS | exists r: rid_t do settling[r] endexists;
 cover "a waiting receive left by an event accepted after an unresolved new receive"
-  exists q: rid_t do exists r: rid_t do
+  !STAMPS | exists q: rid_t do exists r: rid_t do
     q < r & r < posts_in & open[r] & waited[q] & !isundefined(left_at[q]) & post_seq[r] < left_at[q]
   endexists endexists;
+
+-- exits of the RTL's rule, judged by a new receive with a later cause
+cover "an exit marks the way a waiting receive held"
+  !EXIT_RULE | exit_valid & exists r: rid_t do
+    r < posts_in & open[r] & (exit_kind = EXIT_INSERT | post_seq[r] <= exit_header) &
+    exists w: way_t do exit_free[w] & !freed_later[r][w] endexists
+  endexists;
+cover "an exit sets the late flag"
+  !EXIT_RULE | exit_valid & exists r: rid_t do
+    r < posts_in & open[r] & (exit_kind = EXIT_INSERT | post_seq[r] <= exit_header) &
+    forall w: way_t do exit_free[w] -> freed_later[r][w] endforall
+  endexists;

@@ -41,6 +41,7 @@ EARLIER_RULES = [
     ("pipeline", {"WAIT_FOR_OLDER": "false"}, SETTLES),
     ("pipeline_keys", {"MEET_OLDEST_FIRST": "false"}, ORDER),
     ("pipeline_posts", {"TAKEN_FREES_WAY": "false"}, COUNT),
+    # also the RTL's count with EXIT_RULE false
     ("pipeline", {"SETTLED_COUNT": "false"}, COUNT),
     # the 1.2 count, one leave way of a waiting receive at a time
     ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "1"}, COUNT),
@@ -49,6 +50,11 @@ EARLIER_RULES = [
     ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "4"}, COUNT),
     ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "5"}, COUNT),
 ]
+
+# the 2.0 RTL's count at every size, with the model's trigger and with the RTL's; these must pass
+DESIGN_RULES = [(name, dict(EXIT_RULE="true", SETTLED_COUNT="false", **rule))
+                for name in ("pipeline", "pipeline_keys", "pipeline_posts", "pipeline_ways")
+                for rule in ({}, {"TAKEN_FREES_WAY": "false"})]
 
 
 def configure(text, constants):
@@ -140,6 +146,28 @@ def main(argv=None):
         failures += not ok
         print("%s %-14s %-64s %10d states %7.1f s %s" % ("PASS" if ok else "FAIL", name, label, states,
                                                         seconds, error or "no counterexample"))
+
+    for name, rule in DESIGN_RULES:
+        model, constants = configs[name]
+        if args.only and model != args.only:
+            continue
+        label = " ".join("%s=%s" % item for item in rule.items())
+        with open(os.path.join(HERE, model + ".m")) as handle:
+            text = configure(handle.read(), dict(constants, **rule))
+        checks += 1
+        if text is None:
+            print("FAIL %-14s %-64s constant not found" % (name, label))
+            failures += 1
+            continue
+        variant = "%s_%s" % (name, "_".join("%s_%s" % (key.lower(), value) for key, value in rule.items()))
+        source = os.path.join(args.build, variant + ".m")
+        with open(source, "w") as handle:
+            handle.write(text)
+        status, states, seconds, error = check(source, variant, args.build, args.threads)
+        ok = status == "pass"
+        failures += not ok
+        print("%s %-14s %-64s %10d states %7.1f s %s" % ("PASS" if ok else "FAIL", name, label, states,
+                                                        seconds, error))
 
     print("%d passed, %d failed" % (checks - failures, failures))
     return 1 if failures else 0
