@@ -867,5 +867,99 @@ recorded in ``runs/2026-12-22_queue_trace.rst``.
        freed first needs the freeing order of every way of 256 buckets.
      - TC-OV-17 to TC-OV-21 (``overflow``), ``make queue_trace``, ``make
        regress``
-     - pass: 22 of 22 cases reached on both designs; 3 fail on the folded
-       1.2 RTL and none on the fix; 60 of 60 regression runs
+     - partly open: 22 of 22 cases reached on both designs, 3 fail on the
+       folded 1.2 RTL and none on the fix, 60 of 60 regression runs; but
+       the pipeline model with this rule (``EXIT_RULE``) finds three more
+       cases one count too low (a new receive inserted and counted registers
+       no exit, a new receive takes the later-freed way, a take of a new
+       receive's insert never counts), not yet traced on the RTL
+
+Review of the plan for release 2.0
+----------------------------------
+
+The plan for release 2.0 (the patches folded into the sources, the last
+open ``POSTS_QUEUED`` cases traced and closed in the RTL, spare cells, and a
+layout from the RTL) was reviewed as the other plans were. Each finding has
+a row, with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - ER-11
+     - A fold commit that touches only ``rtl/`` and ``tb/`` stops CI and
+       every sign-off target: the patches no longer apply, and the 1.0
+       rebuild misses its DEF hash. The ECO cases need 1.x databases.
+     - high
+     - The fold's commit (2884936) also moves CI's sign-off step and
+       ``make signoff``, ``record`` and ``release`` to ``signoff/tme.toml``
+       on ``rtl/``. The 1.x chain targets and configurations leave HEAD, and
+       each 1.x release is built and signed off from its tag. ``make
+       eco_cases`` keeps the 9 cases that need no 1.x database, and the
+       README lists the 8 others as not run.
+     - CI's sign-off step on the fold's commit; CI on the landing; the
+       README's "Releases"
+     - pass: CI's sign-off step passed on 2884936 (lock, design, bench,
+       mutants, coverage, 5 min 10 s); ``make eco_cases`` 9 of 9; ``.ci/run``
+       on a clean clone of bafe00a with an empty home folder passed in
+       551 s
+   * - ER-12
+     - Spare flops with tied inputs left off the chains fail the floorplan
+       check on every CI run, and plain spare flops would let a later fix
+       add a non-scan flop.
+     - high
+     - Spare flops are scan flops placed after global placement and before
+       the stitch, chained and balanced by it, with only D tied and no
+       dont_touch. Spare gates have their inputs on a tie-low cell and are
+       dont_touch. The spares were tried with sign-off's ``equiv`` and the
+       scan checks on a placed database first.
+     - ``scripts/check_floorplan.py`` with the planted faults
+       ``spare_missing`` and ``spare_scattered``; ``make netsim``; sign-off
+       ``equiv``
+     - pass: on ``layout_2_0`` 696 spares in 24 islands, the 72 spare flops
+       on the core chains; ``check_floorplan`` passes and the two planted
+       faults are caught (sign-off ``faults`` 20 of 20); ``make netsim``
+       shifts 24 of 24 chains; sign-off ``equiv`` 6 of 6 on the placed
+       database first and in ``signoff_2_0``
+   * - ER-13
+     - A counter whose carry is split by a register reads 2^k too low for one
+       cycle after its lower part wraps, and a snapshot in that cycle
+       captures it.
+     - high
+     - No carry is split. ``rtl/tme_regs.sv`` is unchanged since 1.0, and the
+       fix adds no counter, so the snapshot test at the wrap is not needed.
+     - ``git log v1.0..HEAD -- rtl/tme_regs.sv`` (empty)
+     - pass: no counter changed
+   * - ER-14
+     - A 60-minute model run breaks the five-minute limit per run, and
+       ``make model`` already took 5 min 5 s at 4 threads.
+     - medium
+     - Every model run still stops at five minutes. The extended model is cut
+       down until it fits, and its notes say what it leaves out.
+     - ``make model``, each new check seen to fail on its constant
+     - runs within the limit: the longest run takes 138 s
+       (``pipeline_ways``), ``make model`` 16 min 2 s in all at 3 threads;
+       each new constant (``SETTLED_COUNT``, ``TAKEN_FREES_WAY``,
+       ``MEET_OLDEST_FIRST``, the 1.2 rules by leave way) fails when false.
+       The RTL's count rule (``EXIT_RULE``) fails the count check at every
+       size: 25 of 33 runs pass and the 8 ``EXIT_RULE`` runs are listed
+       misses (``model/murphi/README.rst``)
+   * - ER-15
+     - The die goal of at most 32,100 um2 is the outline of the 1.0 freeze.
+       At 52% the 2.0 RTL and the spares give a larger die, and holding the
+       old die raises the starting utilization above 52%.
+     - medium
+     - The outline is sized from the 2.0 RTL freeze at 52% with the planned
+       spares counted, and ``die_area_um2`` is listed in
+       ``signoff/pending`` with its figure. Spares, function and
+       utilization are left as they are.
+     - floorplan report of ``layout_2_0``; sign-off ``goals``
+     - open as planned: 11,533.2 um2 of scan-mapped cells and 91.0 um2 of
+       spares give a die of 224.75 x 144.72 um = 32,525.5 um2; sign-off
+       ``goals`` open on ``die_area_um2`` alone (``signoff_2_0``)
