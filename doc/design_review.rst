@@ -829,8 +829,9 @@ run that covers it.
 Changes for release 2.0
 -----------------------
 
-One functional change to the same counter, in ``rtl/`` itself. The trace is
-recorded in ``runs/2026-12-22_queue_trace.rst``.
+Three functional changes to the overflow queue, in ``rtl/`` itself. The
+trace of R-07 is recorded in ``runs/2026-12-22_queue_trace.rst``, and that
+of R-08 and R-09 in ``runs/2026-12-22_model_findings.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -869,3 +870,47 @@ recorded in ``runs/2026-12-22_queue_trace.rst``.
        regress``
      - pass: 22 of 22 cases reached on both designs; 3 fail on the folded
        1.2 RTL and none on the fix; 60 of 60 regression runs
+   * - R-08
+     - A first packet that takes a waiting receive R1 in P4 on its way into
+       a free way (``p4_taken``) leaves that way free but triggers no
+       recheck. A receive R3 of the bucket whose join resolved after the
+       trigger of the header that freed the way has its trigger bit clear,
+       so it waits beside the free way. A later first packet of R3's key is
+       then stored instead of hitting R3, and a new receive that joins R3
+       is counted in ``POSTS_QUEUED`` (REQ-MT-06, REQ-RG-06). Found by the
+       pipeline model (``TAKEN_FREES_WAY``).
+     - medium
+     - A take of a recheck in P4 is a third term of ``post_trig_valid``
+       (``p4_taken & p4_op_q.probe``), so it triggers the bucket as a
+       freed way does. The skid-buffer holds already follow that trigger.
+       Triggering on every take was weighed and not taken. A new receive
+       is inserted only when nothing of its bucket waits, so its take frees
+       nothing that a waiting receive could use.
+     - TC-OV-22 (``overflow``), ``make queue_trace_open``, ``make
+       regress``
+     - pass: 6 of 6 cases reached on both designs; count and placement at
+       early=0 fail on the folded 1.2 RTL and pass on the fix; 60 of 60
+       regression runs
+   * - R-09
+     - A recheck pulls a stored header without a check for older waiting
+       receives of its key. A younger recheck R2 that takes P0 in or after
+       the cycle in which a first packet of the waiting key is stored hits
+       it in P3, or converts beside its store in P4, before the restart
+       from the oldest that the store triggers can reach R1. The pulled data
+       goes to R2's buffer (REQ-MT-06). Found by the pipeline model
+       (``MEET_OLDEST_FIRST``).
+     - high
+     - Each stage from P1 to P4 keeps the unexpected ways of its bucket
+       stored since its P0 cycle, that cycle included (``p1_fresh_q`` to
+       ``p4_fresh_q``). A recheck with an older receive of its bucket
+       waiting (``post_query_waiting``) does not convert, and does not pull
+       a hit in such a way (``p4_yield``). It goes back to the queue as a
+       receive that stays, and the store's trigger has set its bit, so the
+       restart from the oldest decides. This is not an exit of the queue.
+       A key compare against the eight slots was weighed and not taken. It
+       adds 80-bit comparators to P4, and the bucket costs at most one more
+       recheck round.
+     - TC-OV-23 (``overflow``), ``make queue_trace_open``, ``make
+       regress``
+     - pass: 10 of 10 cases reached on both designs; d=5 to d=9 fail on the
+       folded 1.2 RTL and pass on the fix; 60 of 60 regression runs

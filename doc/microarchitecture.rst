@@ -196,7 +196,8 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
    * - ``post_trig_valid``, ``post_trig_bucket[7:0]``
      - ``u_match``
      - ``u_post_in``
-     - a header was stored in, or a posted way freed in, this bucket
+     - a header was stored in, or a posted way freed in, this bucket, or a
+       header took a rechecking receive in P4 on its way into a free way
    * - ``rs_rd_en``, ``rs_rd_msg[6:0]``
      - ``u_match``
      - ``u_resume``
@@ -366,6 +367,38 @@ most 64 below the current count, so that it stays older than every header
 in the lane however long it is held. Without that, a receive held in P4
 behind a full pull queue while 128 headers passed would look younger than
 its own pulled data, which would then not wait for it.
+
+Rechecks of waiting receives
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A waiting receive looks up again when its slot's trigger bit
+(``slot_trig_q``) is set. ``post_trig_valid`` sets the bit of every waiting
+receive of its bucket. It fires in C4 for three events:
+
+* a header frees a posted way (``c4_pt_clear``)
+* a header is stored in the unexpected store (``c4_store``)
+* a first packet takes a rechecking receive in P4 on its way into a free
+  way (``p4_taken`` with ``p4_op_q.probe``), which leaves that way free
+
+The queue chooses the oldest slot with its bit set one cycle ahead and
+sends the receives of one bucket down the post lane one at a time. A
+trigger of the chosen bucket cancels the registered choice, so the next
+choice starts again from the oldest. A new receive that joins in P4 in the
+cycle of a trigger of its bucket enters with its bit set.
+
+A trigger cancels only the choice after it, so a recheck can take P0 in
+the cycle of a store or while a store follows it down the lane. A header
+stored then belongs to the older receives of the bucket, which have not yet
+looked up since the store. Each stage from P1 to P4 therefore keeps the
+unexpected ways of its bucket stored from its P0 cycle on (``p1_fresh_q``
+to ``p4_fresh_q``, that cycle included). A recheck with an older receive
+of its bucket waiting (``post_query_waiting``) neither converts beside a
+store in P4 nor pulls a hit in such a way (``p4_yield``). It stays in the
+queue (``RES_STAY``) with the bit that the store set, and the restart from
+the oldest decides who takes the header (REQ-MT-06). A yield is not an
+exit of the queue (``exit_q`` stays low). The mask is kept by bucket, not by
+key, so a header of another key in the bucket costs at most one more round
+of rechecks.
 
 Fullness in acceptance order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -644,8 +644,10 @@ flops, behind a two-entry write buffer.
        order); receives of other buckets pass it. While it waits it is not
        visible to headers: a header with its key misses and is stored
        (REQ-MT-03). When a header is stored in a bucket with waiting receives,
-       and when a way of that bucket frees, the waiting receives of that bucket
-       repeat their unexpected-store lookup in posting order; the oldest one
+       when a way of that bucket frees, and when a header takes a waiting
+       receive on its way into a free way, which leaves that way free, the
+       waiting receives of that bucket repeat their unexpected-store lookup
+       in posting order; the oldest one
        that misses is inserted if a way is free. The queue looks up the
        receives of a bucket one at a time, and a header stored in the bucket
        restarts these lookups from the oldest. A receive whose own lookup ends

@@ -273,21 +273,34 @@ module tme_match
   // P4 PENDING INSERT AS SEEN BY THE HEADER LANE
   // ---------------------------------------------------------------------------
   logic [KEY_BITS-1:0]                 p4_key;
-  logic                                p4_convert;      // a header with its key is stored now
+  logic                                p4_meet;         // a header with its key is stored now
+  logic                                p4_convert;
   logic                                p4_taken;        // a header took it at the last edge
+  logic                                p4_behind;       // a recheck with an older receive waiting
+  logic                                p4_yield;
   logic                                p4_queue;
   logic                                p4_inserting;
   logic [PT_WAYS-1:0]                  p4_pt_valid;
   logic                                p4_pt_full;
 
   assign p4_key      = {p4_op_q.src, p4_op_q.tag};
-  assign p4_convert  = p4_valid_q & ~p4_hit_q & c4_store & ({c4_op_q.src, c4_op_q.tag} == p4_key);
+  assign p4_meet     = p4_valid_q & ~p4_hit_q & c4_store & ({c4_op_q.src, c4_op_q.tag} == p4_key);
   assign p4_taken    = p4_valid_q & ~p4_hit_q & c4_valid_q & c4_took_post_q;
   assign p4_pt_valid = pt_post_valid
                      & ~((c4_pt_clear & (c4_op_q.bucket == p4_op_q.bucket)) ? c4_pt_way_q : '0);
   assign p4_pt_full  = &p4_pt_valid;
   assign p4_queue    = post_query_waiting | p4_pt_full;
-  assign p4_inserting = p4_valid_q & ~p4_hit_q & ~p4_convert & ~p4_taken & ~p4_queue;
+  assign p4_inserting = p4_valid_q & ~p4_hit_q & ~p4_meet & ~p4_taken & ~p4_queue;
+
+  // A header stored in a recheck's bucket from the recheck's P0 cycle on
+  // belongs to the older receives of the bucket, whose restart from the
+  // oldest is still to come. A recheck behind an older waiting receive
+  // neither pulls nor converts such a header and goes back to the queue.
+  logic [UX_WAYS-1:0] p4_fresh_q;       // unexpected ways stored since P0
+
+  assign p4_behind  = p4_op_q.probe & post_query_waiting;
+  assign p4_convert = p4_meet & ~p4_behind;
+  assign p4_yield   = p4_valid_q & p4_hit_q & p4_behind & p4_fresh_q[p4_way_q];
 
   // ---------------------------------------------------------------------------
   // C3: POSTED-TABLE COMPARE AND OLDEST HIT
@@ -448,8 +461,9 @@ module tme_match
     ux_store_rec.mlen = c4_op_q.mlen;
   end
 
-  // waiting receives of the bucket recheck
-  assign post_trig_valid  = c4_pt_clear | c4_store;
+  // waiting receives of the bucket recheck; a recheck taken on its way into
+  // a free way leaves that way free
+  assign post_trig_valid  = c4_pt_clear | c4_store | (p4_taken & p4_op_q.probe);
   assign post_trig_bucket = c4_op_q.bucket;
 
   // ---------------------------------------------------------------------------
@@ -758,7 +772,8 @@ module tme_match
   logic queue_hold;
   assign p4_join   = p4_valid_q & ~p4_op_q.probe & post_query_waiting & ~p4_taken;
   assign pull_go   = p4_pull & ~pull_again_valid_q & pull_ready;
-  assign p4_append = p4_join | (p4_valid_q & ~p4_hit_q & ~p4_convert & ~p4_taken & p4_queue & ~queue_hold);
+  assign p4_append = p4_join | p4_yield
+                   | (p4_valid_q & ~p4_hit_q & ~p4_convert & ~p4_taken & p4_queue & ~queue_hold);
   assign p4_resolve = p4_taken | p4_append | insert_go | pull_go;
 
   always_ff @(posedge clk) begin
@@ -889,7 +904,7 @@ module tme_match
 
   // pull: a repeated PULL goes first; the buffer-address write of a receive
   // waits for a first-packet hit's write
-  assign p4_pull        = p4_valid_q & p4_hit_q & ~p4_join & ~c4_first_hit
+  assign p4_pull        = p4_valid_q & p4_hit_q & ~p4_join & ~p4_yield & ~c4_first_hit
                         & ~(pull_hold_q & ~p4_op_q.probe);
   assign pull_valid     = pull_again_valid_q | p4_pull;
   assign pull_src       = pull_again_valid_q ? pull_again_src  : p4_rec_q.src;
@@ -1172,6 +1187,46 @@ module tme_match
       p2_late_q   <= p2_late_q | exit_late(exit_now, p2_later, p2_freed_q);
       p3_late_q   <= p3_late_q | exit_late(exit_now, p3_later, p3_freed_q);
       p4_late_q   <= p4_late;
+    end
+  end
+
+  // UNEXPECTED WAYS STORED SINCE P0
+  // Kept for rechecks only, by bucket, counting the store in the P0 cycle,
+  // because the trigger of that store cancels only the next choice.
+  function automatic logic [UX_WAYS-1:0] stored_now(input logic [BUCKET_BITS-1:0] bucket,
+                                                    input logic store,
+                                                    input logic [BUCKET_BITS-1:0] store_bucket,
+                                                    input logic store_way);
+    return (store & (store_bucket == bucket)) ? (UX_WAYS'(1) << store_way) : '0;
+  endfunction
+
+  logic [UX_WAYS-1:0] p1_fresh_q;
+  logic [UX_WAYS-1:0] p2_fresh_q;
+  logic [UX_WAYS-1:0] p3_fresh_q;
+  logic [UX_WAYS-1:0] p1_fresh;
+  logic [UX_WAYS-1:0] p2_fresh;
+  logic [UX_WAYS-1:0] p3_fresh;
+  logic [UX_WAYS-1:0] p4_fresh;
+
+  assign p1_fresh = p1_fresh_q | stored_now(p1_op_q.bucket, c4_store, c4_op_q.bucket, c4_ux_way_q);
+  assign p2_fresh = p2_fresh_q | stored_now(p2_op_q.bucket, c4_store, c4_op_q.bucket, c4_ux_way_q);
+  assign p3_fresh = p3_fresh_q | stored_now(p3_op_q.bucket, c4_store, c4_op_q.bucket, c4_ux_way_q);
+  assign p4_fresh = p4_fresh_q | stored_now(p4_op_q.bucket, c4_store, c4_op_q.bucket, c4_ux_way_q);
+
+  always_ff @(posedge clk) begin
+    if (post_p0_take) begin
+      p1_fresh_q <= stored_now(post_p0_op.bucket, c4_store, c4_op_q.bucket, c4_ux_way_q);
+    end else begin
+      p1_fresh_q <= p1_fresh;
+    end
+    if (p_adv) begin
+      p2_fresh_q <= p1_fresh;
+      p3_fresh_q <= p2_fresh;
+      p4_fresh_q <= p3_fresh;
+    end else begin
+      p2_fresh_q <= p2_fresh;
+      p3_fresh_q <= p3_fresh;
+      p4_fresh_q <= p4_fresh;
     end
   end
 

@@ -17,9 +17,9 @@ and REQ-RG-06 (TC-OV-22 and TC-OV-23, ``+test=queue_open``) and ran them
 with ``make queue_trace_open`` on the folded 1.2 RTL (commit 2884936, as
 in ``make queue_trace``) and on ``rtl/``. Both findings are faults of the
 frozen RTL, and the folded 1.2 RTL has them as well, with the same
-signals cycle for cycle in the three traced cases. The cases are kept out of ``make queue_trace``
-and out of every run of ``design.json``. Their seven misses on ``rtl/``
-are listed in ``tools/trace.mk``.
+signals cycle for cycle in the three traced cases. Until the fix below,
+the cases were kept out of every run of ``design.json`` and their seven
+misses on ``rtl/`` were listed in ``tools/trace.mk``.
 
 A take in P4 leaves its way free (TAKEN_FREES_WAY)
 --------------------------------------------------
@@ -246,8 +246,8 @@ are kept for new receives, counting a store in the P0 cycle. Using the
 bucket instead of the key costs one more recheck round in rare cases and
 needs no key compare against the queue.
 
-Results
--------
+Results before the fix
+----------------------
 
 Each case is one run on each design (``build/trace/open/cases.md``, log
 in ``runs/2026-12-22_model_findings.log``). ``make queue_trace_open``
@@ -292,9 +292,131 @@ runs of ``design.json`` pass on the trace build of ``rtl/``, which holds
 the new tasks, and ``+test=overflow`` still reports 22 reached cases of
 TC-OV-17 to TC-OV-21.
 
+Fix
+---
+
+Both rules are now in ``rtl/tme_match.sv``. Nothing else in ``rtl/``
+changes.
+
+* ``post_trig_valid`` has a third term, ``p4_taken & p4_op_q.probe``. A
+  first packet that takes a recheck in P4 triggers the bucket as a freed
+  way does, so a receive that joined after the freeing header's trigger
+  looks up again and takes the way that the take left free.
+* P1 to P4 keep the unexpected ways of their bucket stored from the P0
+  cycle on (``p1_fresh_q`` to ``p4_fresh_q``), the store in the P0 cycle
+  included. A recheck with an older receive of its bucket waiting
+  (``p4_behind``, from ``post_query_waiting``) does not convert, and does
+  not pull a hit in such a way (``p4_yield``). It resolves as a receive
+  that stays in the queue, with the trigger bit that the store set, so the
+  restart from the oldest decides. The exit registers are not loaded,
+  because the receive is still waiting.
+
+With d=9 on the fix (``build/trace/open/case13_fix.md``), R2's recheck
+takes P0 in cycle 143 and is in P4 when S is stored in cycle 147. It stays
+(``p4_append``) instead of converting. Both trigger bits are set in 148,
+R1's recheck takes P0 in 150 and pulls S in 154, and R2 looks up again in
+157 and stays. With d=5 (``case9_fix.md``), S is stored in cycle 143,
+the cycle in which R2's recheck takes P0. R2 hits S in P3, and in P4 in
+cycle 147 it stays with ``p4_hit_q`` set and no pull. With TC-OV-22 early=0 (``case0_fix.md``), S takes R1 in
+cycle 154 with ``post_trig_valid`` high, R3 looks up in 157 and is
+inserted in 161.
+
+A per-key check against the eight slots was not taken, because it needs
+80-bit compares in P4. The bucket mask costs at most one more recheck round
+when a header of another key is stored in the bucket. The new terms come
+from registers and ``post_query_waiting``, which ``p4_join`` already
+uses.
+
+``make queue_trace_open`` now requires every case to pass on ``rtl/`` and
+the folded 1.2 RTL to fail exactly cases 0, 3 and 9 to 13
+(``--first-misses`` of ``eco/trace/run_cases.py``). TC-OV-22 and TC-OV-23
+also run in ``+test=overflow``, which prints ``REACHED TC-OV-22 and
+TC-OV-23: 16`` and fails on fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Folded 1.2
+     - ``rtl/`` before the fix
+     - ``rtl/`` with the fix
+   * - 0 and 3, TC-OV-22 early=0
+     - fail
+     - fail
+     - pass
+   * - 1, 2, 4 and 5, TC-OV-22 early=1 and 2
+     - pass
+     - pass
+     - pass
+   * - 6 to 8, 14 and 15, TC-OV-23 d=2 to 4, 10 and 11
+     - pass
+     - pass
+     - pass
+   * - 9 to 13, TC-OV-23 d=5 to 9
+     - fail
+     - fail
+     - pass
+   * - all, 16
+     - 9 pass, 7 fail
+     - 9 pass, 7 fail
+     - 16 pass
+
+Checks on the fix
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make queue_trace_open``
+     - pass; 16 of 16 cases reached on both designs, none failing on the
+       fix, 0, 3 and 9 to 13 failing on the folded 1.2 RTL
+   * - ``make queue_trace``
+     - pass; 22 of 22 cases reached and passing on the fix, 3 failing on
+       the folded 1.2 RTL as before; post rate 1.000 a cycle with the
+       queue empty and 0.681 with one receive waiting, on both designs
+   * - ``signoff run signoff/tme.toml --only lock,design,bench``
+     - pass, 16 of 16 bench items, twice; the runs take 5.14 and 6.25 s
+       together, and the ``overflow`` run 0.72 and 1.04 s;
+       ``bench_payload_gbps`` 230.42, ``bench_headers_per_cycle`` 1,
+       ``bench_decision_cycles`` 4
+   * - ``make regress``, seeds 1 to 6
+     - 60 of 60 pass; ``REACHED TC-OV-22 and TC-OV-23: 16`` at every seed
+   * - ``make ways`` (``tables`` at 4 and 6 ways), and ``overflow`` at 4 and
+       6 ways
+     - pass; ``overflow`` reaches all 16 open cases at both counts
+   * - ``signoff run signoff/tme.toml --only bench,mutants,coverage``
+     - pass; lines 99.57 % (1,402 of 1,408), branches 99.67 % (609 of
+       611), the misses in ``tme_resume`` as before; mutants 30 of 30 and
+       20 of 20 in control logic
+   * - synthesis (``tools/synth.tcl``, SS), ``rtl/`` before against after
+       the fix
+     - 62,255 against 62,053 cells, 19,319 against 19,327 registers (the
+       eight ``p*_fresh_q`` flops), 18,655.7 against 18,635.5 um2
+   * - worst setup slack of that synthesis, ideal clocks, into registers
+       the fix reaches
+     - ``probe_valid_q`` -25.4 against -27.2 ps, ``c4_took_post_q`` -31.6
+       against -26.1 ps, ``p4_valid_q`` -34.6 against +78.4 ps,
+       ``slot_trig_q`` +127.8 against +224.3 ps, ``p4_fresh_q`` +280.6 ps,
+       ``p1_fresh_q`` +60.9 ps
+
+The cell count falls although logic is added, so the area difference is
+within the run-to-run spread of synthesis. The two slacks below zero were
+below zero before the fix, by about as much, and come before any repair.
+
 Checks of the checks
 --------------------
 
+* On the fix, ``eco/trace/run_cases.py --first-misses`` exits 1 with a
+  wrong list of the folded 1.2 RTL's misses (without 13: ``Recorded as
+  misses of the folded 1.2: 0, 3, 9, 10, 11, 12, which differs``), and
+  with the folded 1.2 bench in place of the fix it exits 1 on the seven
+  unlisted misses.
+* The new bench, built on ``rtl/`` as it was before the fix, fails
+  ``+test=overflow`` at TC-OV-22: ``counter POSTS_QUEUED TC-OV-22 count
+  early=0 after a waiting receive leaves the queue: read 149, expected
+  148``.
 * ``eco/trace/run_cases.py --misses`` exits 1 with a wrong list (14 for
   13: ``Recorded as misses but passing on the fix: 14`` and ``Failing on
   the fix but not recorded as misses: 13 (TC-OV-23 d=9)``) and with no
@@ -313,12 +435,16 @@ Checks of the checks
 Not checked
 -----------
 
-* No fix was tried, because ``rtl/`` is frozen. The model passes with
-  both rules, but neither rule has been simulated on the RTL.
+* The pipeline model was not run against the fixed RTL's exact terms. It
+  has the two rules, but not the bucket mask in place of a key compare.
 * TC-OV-22 was run only with free-flowing lanes and one freed way. The
   held lanes of TC-OV-17 to TC-OV-21 and a take beside a second free way
   were not tried. TC-OV-23 was run with two waiting receives and a
   trigger by a store, not by a freed way.
-* ``make regress``, the sign-off bench build and coverage were not run.
-  The ``design.json`` runs above used the ``-O0`` trace build.
-* The random runs at seeds 1 to 4 pass, so they do not show either fault.
+* No directed case has a yield while the pull queue is full, or a header
+  of another key stored in the bucket beside a yield, which costs one more
+  recheck round by design.
+* Layout and timing after layout. The slacks of the fix are from synthesis
+  with ideal clocks and fan-out wires.
+* The random runs at seeds 1 to 4 pass on both designs, so they do not
+  show either fault.

@@ -1955,6 +1955,7 @@
   // OVERFLOW: full buckets, the posted overflow queue and a full unexpected bucket (TC-OV-01 to TC-OV-05)
   task automatic test_overflow();
     int queue_count;
+    int open_count;
     key_t a[PT_WAYS + 1];
     key_t x;
     key_t k;
@@ -2204,6 +2205,16 @@
     $display("REACHED TC-OV-17 to TC-OV-21: %0d receives beside a waiting receive that leaves the queue", queue_reached);
     if (queue_reached != queue_count)
       fail($sformatf("bench: TC-OV-17 to TC-OV-21 reached %0d of %0d cases", queue_reached, queue_count));
+
+    // TC-OV-22 and TC-OV-23 (REQ-MT-06, REQ-RG-06): a first packet takes a recheck in P4 beside a receive that
+    // joined after the freeing header's trigger, and a first packet of two waiting receives' key is stored while
+    // they look up again, which the oldest must pull
+    open_reached = 0;
+    open_cases(-1, open_count);
+    $display("REACHED TC-OV-22 and TC-OV-23: %0d waiting receives beside a take or a store in their bucket",
+             open_reached);
+    if (open_reached != open_count)
+      fail($sformatf("bench: TC-OV-22 and TC-OV-23 reached %0d of %0d cases", open_reached, open_count));
   endtask
 
   task automatic held_receives();

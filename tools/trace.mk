@@ -38,14 +38,15 @@ queue_trace:
 	    --rate post_rate
 
 # OPEN CASES OF THE PIPELINE MODEL
-# TC-OV-22 and TC-OV-23 (+test=queue_open) are kept out of queue_trace because rtl/ fails seven of them: TC-OV-22
-# count and placement at early=0 (cases 0 and 3) and TC-OV-23 d=5 to d=9 (cases 9 to 13). The target fails when a
-# recorded miss passes, another case fails, or a case is not reached.
+# TC-OV-22 and TC-OV-23 (+test=queue_open) also run in the bench's overflow run. Here the fix must pass every case,
+# and the folded 1.2 RTL must fail exactly TC-OV-22 count and placement at early=0 (cases 0 and 3) and TC-OV-23
+# d=5 to d=9 (cases 9 to 13). The target fails when a case is not reached or either list differs.
 TRACE_OPEN_CASES ?= 0 9 13
-TRACE_OPEN_MISSES := 0 3 9 10 11 12 13
+TRACE_OPEN_MISSES :=
+TRACE_OPEN_BASE_MISSES := 0 3 9 10 11 12 13
 
 queue_trace_open:
 	@$(MAKE) --no-print-directory -j 2 queue_trace_benches
 	python3 eco/trace/run_cases.py --test queue_open --design base=$(TRACE_DIR)/base/obj/bench \
 	    --design fix=$(TRACE_DIR)/fix/obj/bench --out $(TRACE_DIR)/open --jobs $(TRACE_JOBS) --trace $(TRACE_OPEN_CASES) \
-	    --misses $(TRACE_OPEN_MISSES)
+	    --misses $(TRACE_OPEN_MISSES) --first-misses $(TRACE_OPEN_BASE_MISSES)

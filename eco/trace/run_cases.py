@@ -40,6 +40,8 @@ parser.add_argument("--period", default="1.111")
 parser.add_argument("--rate", help="run of the bench whose cases 0 and 1 print RATE lines, on both designs")
 parser.add_argument("--misses", type=int, nargs="*", default=[],
                     help="cases recorded as misses of the last design, which must fail there and be reached")
+parser.add_argument("--first-misses", type=int, nargs="*", default=None,
+                    help="cases recorded as misses of the first design, which must fail there and no others")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
@@ -123,6 +125,7 @@ if not join:
             status = 1
 elif queue:
     misses = []
+    first_misses = []
     header = "| case | test | leave | reached | " + " | ".join(f"{LABELS.get(kind, kind)}: POSTS_QUEUED | "
                                                                f"{LABELS.get(kind, kind)}: result" for kind, _ in designs) + " |"
     table = [header, "|---|---|---|---|" + "---|---|" * len(designs)]
@@ -143,6 +146,8 @@ elif queue:
             cells.append(queued(text))
             cells.append(verdict(text))
         missed = verdict(rows[case][last_kind]) != "pass"
+        if verdict(rows[case][first_kind]) != "pass":
+            first_misses.append(case)
         if missed != (case in args.misses):
             status = 1
         if missed:
@@ -181,6 +186,13 @@ if queue:
         table.append(f"Recorded as misses but passing on the {label}: {', '.join(str(case) for case in stale)}")
     if unlisted:
         table.append(f"Failing on the {label} but not recorded as misses: {', '.join(unlisted)}")
+    if args.first_misses is not None:
+        label = LABELS.get(first_kind, first_kind)
+        table.append(f"Failing on the {label}: {', '.join(str(case) for case in first_misses) or 'none'}")
+        if first_misses != sorted(args.first_misses):
+            status = 1
+            table.append(f"Recorded as misses of the {label}: {', '.join(str(case) for case in sorted(args.first_misses))}"
+                         f", which differs")
 with open(os.path.join(args.out, "cases.md"), "w") as handle:
     handle.write("\n".join(table) + "\n")
 print("\n".join(table))
