@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 47e4c67a8b13), layout layout_2_0; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4d3091c336a3), layout layout_2_0b; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
 
-.. list-table:: Insertion delay by sink group, layout ``layout_2_0``
+.. list-table:: Insertion delay by sink group, layout ``layout_2_0b``
    :header-rows: 1
 
    * - Clock
@@ -12,76 +12,76 @@
      - Spread (ps)
    * - ``core_clk``
      - registers
-     - 18,834
+     - 18,842
      - func, shift
      - slow
-     - 262.3 to 298.5
-     - 36.2
+     - 256.5 to 302.5
+     - 46.0
    * - ``core_clk``
      - registers
-     - 18,834
+     - 18,842
      - func, shift
      - fast
-     - 127.8 to 151.8
-     - 24.0
+     - 124.2 to 151.4
+     - 27.2
    * - ``core_clk``
      - clock gates
-     - 861
+     - 865
      - func, shift
      - slow
-     - 132.9 to 211.1
-     - 78.2
+     - 147.6 to 202.8
+     - 55.2
    * - ``core_clk``
      - clock gates
-     - 861
+     - 865
      - func, shift
      - fast
-     - 69.9 to 110.5
-     - 40.6
+     - 75.9 to 104.9
+     - 29.0
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 285.0 to 296.2
-     - 11.2
+     - 265.6 to 299.0
+     - 33.4
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 145.3 to 153.2
-     - 7.9
+     - 136.1 to 151.7
+     - 15.6
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - slow
-     - 185.9 to 188.8
-     - 2.9
+     - 186.3 to 190.2
+     - 3.9
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - fast
-     - 89.4 to 97.3
-     - 7.9
+     - 89.7 to 99.1
+     - 9.4
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - slow
-     - 61.4 to 61.4
+     - 62.5 to 62.5
      - 0.0
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - fast
-     - 31.4 to 31.4
+     - 32.0 to 32.0
      - 0.0
 
-.. list-table:: Skew between launch and capture, layout ``layout_2_0``
+.. list-table:: Skew between launch and capture, layout ``layout_2_0b``
    :header-rows: 1
 
    * - Clock
@@ -93,29 +93,29 @@
    * - ``core_clk``
      - func, shift
      - slow
-     - 219.5 to 298.5
-     - 178.7
-     - 109.2
+     - 212.0 to 302.5
+     - 177.5
+     - 94.3
    * - ``core_clk``
      - func, shift
      - fast
-     - 127.8 to 179.1
-     - 121.1
-     - 59.8
+     - 124.2 to 179.5
+     - 116.9
+     - -54.9
    * - ``fab_clk``
      - func, shift
      - slow
-     - 153.4 to 188.8
-     - 201.1
-     - 102.7
+     - 153.9 to 190.2
+     - 200.4
+     - 101.0
    * - ``fab_clk``
      - func, shift
      - fast
-     - 89.4 to 111.3
-     - 149.9
-     - 57.7
+     - 89.7 to 113.9
+     - 151.2
+     - 58.8
 
-.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_0``
+.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_0b``
    :header-rows: 1
 
    * - Clock
@@ -127,36 +127,36 @@
    * - ``core_clk``
      - func, shift
      - SS
-     - 251.3
-     - 21.1
+     - 244.6
+     - 15.8
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - TT
-     - 185.4
-     - 17.8
+     - 179.9
+     - 10.4
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - FF
-     - 148.8
-     - 15.6
+     - 144.1
+     - 8.4
      - 55.6 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - SS
-     - 171.7
-     - 3.5
+     - 172.2
+     - 3.0
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - TT
-     - 125.3
-     - 4.5
+     - 126.1
+     - 5.5
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - FF
-     - 99.5
-     - 4.9
+     - 100.2
+     - 6.3
      - 125.0 (func), 500.0 (shift)

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 47e4c67a8b13), layout layout_2_0
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4d3091c336a3), layout layout_2_0b
 
-.. list-table:: Pins on the west edge of layout ``layout_2_0``, by y from the origin
+.. list-table:: Pins on the west edge of layout ``layout_2_0b``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -13,71 +13,71 @@
    * - ``pl_data[255:0]``
      - input
      - M4
-     - 8.268
-     - 20.508
+     - 8.124
+     - 20.364
      - 0.048
    * - ``pl_err``
      - input
      - M4
-     - 20.556
+     - 20.412
      -
      -
    * - ``pl_keep[31:0]``
      - input
      - M4
-     - 20.604
-     - 22.092
+     - 20.460
+     - 21.948
      - 0.048
    * - ``pl_last``
      - input
      - M4
-     - 22.140
+     - 21.996
      -
      -
    * - ``pl_ready``
      - output
      - M4
-     - 22.188
+     - 22.044
      -
      -
    * - ``pl_valid``
      - input
      - M4
-     - 22.236
+     - 22.092
      -
      -
    * - ``hdr_data[255:0]``
      - input
      - M4
-     - 42.780
-     - 55.020
+     - 40.620
+     - 52.860
      - 0.048
    * - ``hdr_dec_drop``
      - output
      - M4
-     - 55.068
+     - 52.908
      -
      -
    * - ``hdr_dec_valid``
      - output
      - M4
-     - 55.116
+     - 52.956
      -
      -
    * - ``hdr_ready``
      - output
      - M4
-     - 55.164
+     - 53.004
      -
      -
    * - ``hdr_valid``
      - input
      - M4
-     - 55.212
+     - 53.052
      -
      -
 
-.. list-table:: Pins on the north edge of layout ``layout_2_0``, by x from the origin
+.. list-table:: Pins on the north edge of layout ``layout_2_0b``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -90,23 +90,23 @@
    * - ``post_data[127:0]``
      - input
      - M5
-     - 96.252
-     - 102.348
+     - 95.964
+     - 102.060
      - 0.048
    * - ``post_ready``
      - output
      - M5
-     - 102.396
+     - 102.108
      -
      -
    * - ``post_valid``
      - input
      - M5
-     - 102.444
+     - 102.156
      -
      -
 
-.. list-table:: Pins on the east edge of layout ``layout_2_0``, by y from the origin
+.. list-table:: Pins on the east edge of layout ``layout_2_0b``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -118,60 +118,60 @@
      - Pitch (um)
    * - ``dma_tdata[255:0]``
      - output
-     - M4
-     - 40.044
-     - 52.284
-     - 0.048
+     - M6
+     - 37.840
+     - 54.160
+     - 0.064
    * - ``dma_tkeep[31:0]``
      - output
-     - M4
-     - 52.332
-     - 53.820
-     - 0.048
+     - M6
+     - 54.224
+     - 56.208
+     - 0.064
    * - ``dma_tlast``
      - output
-     - M4
-     - 53.868
+     - M6
+     - 56.272
      -
      -
    * - ``dma_tready``
      - input
-     - M4
-     - 53.916
+     - M6
+     - 56.336
      -
      -
    * - ``dma_tuser[63:0]``
      - output
-     - M4
-     - 53.964
-     - 56.988
-     - 0.048
+     - M6
+     - 56.400
+     - 60.432
+     - 0.064
    * - ``dma_tvalid``
      - output
-     - M4
-     - 57.036
+     - M6
+     - 60.496
      -
      -
    * - ``rsp_data[127:0]``
      - output
      - M4
-     - 88.188
-     - 94.284
+     - 86.748
+     - 92.844
      - 0.048
    * - ``rsp_ready``
      - input
      - M4
-     - 94.332
+     - 92.892
      -
      -
    * - ``rsp_valid``
      - output
      - M4
-     - 94.380
+     - 92.940
      -
      -
 
-.. list-table:: Pins on the south edge of layout ``layout_2_0``, by x from the origin
+.. list-table:: Pins on the south edge of layout ``layout_2_0b``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -184,102 +184,102 @@
    * - ``ahb_haddr[11:0]``
      - input
      - M5
-     - 72.444
-     - 72.972
+     - 73.836
+     - 74.364
      - 0.048
    * - ``ahb_hrdata[31:0]``
      - output
      - M5
-     - 73.020
-     - 74.508
+     - 74.412
+     - 75.900
      - 0.048
    * - ``ahb_hready``
      - input
      - M5
-     - 74.556
+     - 75.948
      -
      -
    * - ``ahb_hreadyout``
      - output
      - M5
-     - 74.604
+     - 75.996
      -
      -
    * - ``ahb_hresp``
      - output
      - M5
-     - 74.652
+     - 76.044
      -
      -
    * - ``ahb_hsel``
      - input
      - M5
-     - 74.700
+     - 76.092
      -
      -
    * - ``ahb_hsize[2:0]``
      - input
      - M5
-     - 74.748
-     - 74.844
+     - 76.140
+     - 76.236
      - 0.048
    * - ``ahb_htrans[1:0]``
      - input
      - M5
-     - 74.892
-     - 74.940
+     - 76.284
+     - 76.332
      - 0.048
    * - ``ahb_hwdata[31:0]``
      - input
      - M5
-     - 74.988
-     - 76.476
+     - 76.380
+     - 77.868
      - 0.048
    * - ``ahb_hwrite``
      - input
      - M5
-     - 76.524
-     -
-     -
-   * - ``fab_rst_n``
-     - input
-     - M5
-     - 78.972
+     - 77.916
      -
      -
    * - ``core_rst_n``
      - input
      - M5
-     - 79.020
+     - 77.964
+     -
+     -
+   * - ``fab_rst_n``
+     - input
+     - M5
+     - 78.012
      -
      -
    * - ``fab_clk``
      - input
      - M5
-     - 80.268
+     - 81.756
      -
      -
    * - ``core_clk``
      - input
      - M5
-     - 85.068
+     - 86.556
      -
      -
    * - ``scan_en``
      - input
      - M5
-     - 128.508
+     - 123.564
      -
      -
    * - ``scan_in[23:0]``
      - input
      - M5
-     - 128.556
-     - 130.764
+     - 123.612
+     - 125.820
      - 0.096
    * - ``scan_out[23:0]``
      - output
      - M5
-     - 128.604
-     - 130.812
+     - 123.660
+     - 125.868
      - 0.096

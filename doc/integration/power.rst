@@ -1,23 +1,23 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 47e4c67a8b13), layout layout_2_0; build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4d3091c336a3), layout layout_2_0b; build/signoff/tme/report.json
 
-.. list-table:: Power of layout ``layout_2_0`` on test=workload, mode func, corner TT
+.. list-table:: Power of layout ``layout_2_0b`` on test=workload, mode func, corner TT
    :header-rows: 1
    :widths: 25 75
 
    * - Group
      - Power (mW)
    * - all
-     - 83.52
+     - 83.26
    * - clock network
-     - 8.91
+     - 8.61
    * - registers
-     - 12.00
+     - 11.84
    * - logic
-     - 3.82
+     - 4.00
    * - macros
-     - 58.79, of which 16.0 assumed: 5 x 2 mW (``fakeram_256x128``), 6 x 1 mW (``fakeregfile_128x64``)
+     - 58.82, of which 16.0 assumed: 5 x 2 mW (``fakeram_256x128``), 6 x 1 mW (``fakeregfile_128x64``)
 
-.. list-table:: Static IR drop of layout ``layout_2_0``, ideal supplies at the landings
+.. list-table:: Static IR drop of layout ``layout_2_0b``, ideal supplies at the landings
    :header-rows: 1
 
    * - Rail
@@ -28,16 +28,16 @@
      - Limit (%)
      - Left for the top (%)
    * - VDD
-     - 1.06
-     - 7.41
-     - ``output9729`` at (222.777, 40.77) um
-     - 691
+     - 1.11
+     - 7.80
+     - ``clkbuf_2_0__f_core_clk`` at (59.292, 76.95) um
+     - 704
      - 2
-     - 0.94
+     - 0.89
    * - VSS
-     - 1.30
-     - 9.09
-     - ``u_stage.u_ps_3.u_mem`` at (218.83, 18.72) um
-     - 586
+     - 1.90
+     - 13.30
+     - ``clkbuf_macro_5`` at (216, 137.7) um
+     - 602
      - 2
-     - 0.70
+     - 0.10

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 47e4c67a8b13), layout layout_2_0
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4d3091c336a3), layout layout_2_0b
 
-.. list-table:: Scan chains of layout ``layout_2_0``
+.. list-table:: Scan chains of layout ``layout_2_0b``
    :header-rows: 1
 
    * - Clock
@@ -8,18 +8,18 @@
      - Flops per chain
      - scan_out against scan_in
    * - ``core_clk``
-     - 0, 7, 15
-     - 818
-     - true
-   * - ``core_clk``
-     - 1 to 6, 8 to 14, 16 to 22
+     - 0 to 3, 5 to 8, 10 to 12, 14 to 17, 19 to 21
      - 819
      - inverted
+   * - ``core_clk``
+     - 4, 9, 13, 18, 22
+     - 820
+     - true
    * - ``fab_clk``
      - 23
      - 557
      - inverted
    * - all
      - 24 chains
-     - 19,391 of 19,391 scan flops
+     - 19,399 of 19,399 scan flops
      -
