@@ -866,6 +866,7 @@ module tme_tb;
       "vectors": test_vectors();
       "queue": test_queue();
       "queue_open": test_queue_open();
+      "count_open": test_count_open();
       "post_rate": test_post_rate();
       default: fail({"unknown test ", test_name});
     endcase

@@ -3369,3 +3369,224 @@
     if (rewrite_seed) set_seed(8'h5A);
     check_counters("after a core reset");
   endtask
+
+  // COUNT CASES OF THE PIPELINE MODEL
+  int count_reached;
+
+  localparam int COUNT_PULL_BESIDE = 0;  // TC-OV-24: R2 pulls beside R1, which was inserted, not queued
+  localparam int COUNT_LATER_WAY = 1;    // TC-OV-25: R2 takes the way that was free before it
+  localparam int COUNT_TAKEN = 2;        // TC-OV-26: a first packet takes R2's insert in P4
+
+  function automatic string count_text(int kind);
+    case (kind)
+      COUNT_PULL_BESIDE: return "pull beside an insert";
+      COUNT_LATER_WAY: return "later-freed way";
+      default: return "taken insert";
+    endcase
+  endfunction
+
+  // Posts keys into an empty bucket and waits for them to settle
+  task automatic fill_bucket(int bucket, int count, output key_t keys[PT_WAYS]);
+    for (int i = 0; i < count; i++) begin
+      keys[i] = stim.key_in_bucket(bucket);
+      stim.post(keys[i], stim.random_addr());
+    end
+    drain();
+  endtask
+
+  // A first packet of key, planned for cycle at (0: as soon as possible)
+  task automatic send_first(key_t key, int at, output int m);
+    m = stim.alloc_msg();
+    stim.key_of[m] = key;
+    stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, key), at, at != 0);
+  endtask
+
+  function automatic string decided_text(packet_c k);
+    return $sformatf(", msg %0d accepted %0d decided %0d", k.h.msg, k.t_acc, k.t_dec);
+  endfunction
+
+  // The receives R1 and R2 of a full bucket, with R1 accepted first, must both be counted in acceptance order: R1
+  // finds the bucket full and waits, and R2 finds R1 waiting (TC-OV-24, TC-OV-26) or finds the way that a header
+  // freed between them taken by R1 (TC-OV-25). A first packet H1 of R1's key, accepted after R2, hits the oldest
+  // receive of that key and lets R1 in.
+  //   TC-OV-24: the bucket holds a stored header of R2's key, so R2 pulls it. H1 follows R2 by d cycles and R2
+  //   follows R1 by gap cycles.
+  //   TC-OV-25: a header HX frees way 1 gap cycles after R1, R2 follows HX by one cycle, and H1 follows R2 by d
+  //   cycles, so R1 may take way 0 and leave way 1 to R2.
+  //   TC-OV-26: R1 already waits. Ten receives that pull stored headers of other buckets stand in the post lane
+  //   while the responses are held, so R2 stands behind them. H0 frees R0's way gap cycles after R2, so R1
+  //   looks up again ahead of R2, and H1 follows H0 by d cycles and is pulled by R1. H2 comes late cycles after the
+  //   hold ends and hits R2, so it may take R2's insert.
+  // A case is reached when the reference counts both receives and matches the first packets as planned.
+  task automatic count_in_order(string name, int kind, int gap, int d, int late = 0);
+    key_t keys[PT_WAYS];
+    key_t first_key;
+    key_t second_key;
+    int stored_msg;
+    int other_msg;
+    int freeing_msg;
+    int taking_msg;
+    int bucket;
+    int t0;
+    int t_receive;
+    int queued_before;
+    int pulled[$];
+    int values[COUNTERS];
+    packet_c stored;
+    packet_c other;
+    packet_c freeing;
+    packet_c taking;
+    string seen;
+    bucket = empty_bucket();
+    stored_msg = -1;
+    other_msg = -1;
+    taking_msg = -1;
+
+    // STORED HEADERS OF OTHER BUCKETS
+    if (kind == COUNT_TAKEN)
+      for (int i = 0; i < 10; i++) begin
+        pulled.push_back(stim.alloc_msg());
+        stim.key_of[pulled[i]] = stim.key_in_bucket(stim.next_bucket());
+        stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+      end
+    drain();
+
+    // FULL BUCKET
+    // way 0 is freed and posted again, so that R0 is the entry of way 0 behind two older ones
+    fill_bucket(bucket, PT_WAYS, keys);
+    if (kind != COUNT_PULL_BESIDE) begin
+      send_first(keys[0], 0, other_msg);
+      drain();
+      finish_message(other_msg);
+      wait_cycles(ref_model.race_cycles);
+      keys[0] = stim.key_in_bucket(bucket);
+      stim.post(keys[0], stim.random_addr());
+      drain();
+      other_msg = -1;
+    end
+    first_key = keys[0];
+    if (kind == COUNT_PULL_BESIDE) begin
+      second_key = stim.key_in_bucket(bucket);
+      send_first(second_key, 0, stored_msg);
+      watch_header(stored_msg, 40, stored);
+      drain();
+      if (stored.rule != "MT-03 miss, stored")
+        fail($sformatf("bench: %s: %s was not stored (%s)", name, stored.text(), stored.rule));
+    end
+    else second_key = kind == COUNT_TAKEN ? first_key : stim.key_in_bucket(bucket);
+    if (kind == COUNT_TAKEN) begin
+      stim.post(first_key, stim.random_addr());
+      drain();
+      if (ref_model.waiting.size() != 1 || ref_model.waiting[0].bucket != bucket)
+        fail($sformatf("bench: %s: R1 does not wait in bucket %0d", name, bucket));
+    end
+    if (ref_model.ptab[bucket].size() != PT_WAYS || ref_model.find_posted(bucket, first_key.src, first_key.tag) < 0)
+      fail($sformatf("bench: %s: bucket %0d is not full with R0 in it", name, bucket));
+
+    // R1, R2 AND THE FIRST PACKETS
+    queued_before = ref_model.cnt[CNT_POSTS_QUEUED];
+    t0 = cyc + 8;
+    t_receive = t0;
+    case (kind)
+      COUNT_PULL_BESIDE: begin
+        stim.post(first_key, stim.random_addr(), t0, 1);
+        stim.post(second_key, stim.random_addr(), t0 + gap, 1);
+        send_first(first_key, t0 + gap + d, freeing_msg);
+      end
+      COUNT_LATER_WAY: begin
+        stim.post(first_key, stim.random_addr(), t0, 1);
+        send_first(keys[1], t0 + gap, other_msg);
+        stim.post(second_key, stim.random_addr(), t0 + gap + 1, 1);
+        send_first(first_key, t0 + gap + 1 + d, freeing_msg);
+      end
+      default: begin
+        rsp_hold_until = t0 + 60;
+        foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i);
+        t_receive = t0 + pulled.size();
+        stim.post(second_key, stim.random_addr(), t_receive, 1);
+        send_first(first_key, t_receive + gap, other_msg);
+        send_first(first_key, t_receive + gap + d, freeing_msg);
+        taking_msg = stim.alloc_msg();
+        stim.key_of[taking_msg] = first_key;
+        stim.send(stim.make_header(taking_msg, CLS_FIRST, 0, 32, 32, first_key), rsp_hold_until + late);
+      end
+    endcase
+    if (other_msg >= 0) watch_header(other_msg, 40, other);
+    watch_header(freeing_msg, 40, freeing);
+    if (taking_msg >= 0) watch_header(taking_msg, 120, taking);
+    drain();
+
+    // CASE REACHED
+    if (ref_model.cnt[CNT_POSTS_QUEUED] != queued_before + (kind == COUNT_TAKEN ? 1 : 2))
+      fail($sformatf("bench: %s: the reference counted R1 and R2 %0d times, not twice", name,
+                     ref_model.cnt[CNT_POSTS_QUEUED] - queued_before + (kind == COUNT_TAKEN ? 1 : 0)));
+    if (freeing.rule != "MT-02 hit" &&
+        !(kind == COUNT_TAKEN && freeing.rule == "MT-08 stored and pulled by an insert on its way"))
+      fail($sformatf("bench: %s: %s did not let R1 in (%s)", name, freeing.text(), freeing.rule));
+    if (other != null && other.rule != "MT-02 hit")
+      fail($sformatf("bench: %s: %s did not free a way (%s)", name, other.text(), other.rule));
+    if (taking != null && taking.rule != "MT-02 hit")
+      fail($sformatf("bench: %s: %s did not hit R2 (%s)", name, taking.text(), taking.rule));
+    if (kind == COUNT_PULL_BESIDE && ref_model.ux[bucket].size() != 0)
+      fail($sformatf("bench: %s: R2 did not pull %s", name, stored.text()));
+    if (ref_model.has_waiting(bucket)) fail($sformatf("bench: %s: a receive still waits in bucket %0d", name, bucket));
+    if (ref_model.failed) return;
+    count_reached++;
+    seen = "";
+    if (other != null) seen = {seen, decided_text(other)};
+    seen = {seen, decided_text(freeing)};
+    if (taking != null) seen = {seen, decided_text(taking)};
+    $display("CASE %s: leave %s, receive accepted at cycle %0d into bucket %0d%s", name, count_text(kind), t_receive,
+             bucket, seen);
+    read_counters(values);
+    $display("POSTS_QUEUED %s after a waiting receive leaves the queue: read %0d, expected %0d", name,
+             values[CNT_POSTS_QUEUED], ref_model.cnt[CNT_POSTS_QUEUED]);
+    check_counters({name, " after a waiting receive leaves the queue"});
+
+    // CLEAN-UP
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    if (stored_msg >= 0) finish_message(stored_msg);
+    if (other_msg >= 0) finish_message(other_msg);
+    finish_message(freeing_msg);
+    if (taking_msg >= 0) finish_message(taking_msg);
+    foreach (pulled[i]) finish_message(pulled[i]);
+  endtask
+
+  // Cases of TC-OV-24 to TC-OV-26, numbered as queue_cases numbers its own
+  task automatic count_cases(int wanted, output int n);
+    n = 0;
+    // TC-OV-24: R2 pulls a stored header beside R1, which took the freed way without waiting
+    for (int gap = 1; gap <= 2; gap++)
+      for (int d = 0; d <= 2; d++)
+        if (queue_pick(wanted, n++))
+          count_in_order($sformatf("TC-OV-24 gap=%0d d=%0d", gap, d), COUNT_PULL_BESIDE, gap, d);
+    // TC-OV-25: R1 takes the later-freed way and R2 the way freed before it
+    for (int gap = 0; gap <= 1; gap++)
+      for (int d = 0; d <= 1; d++)
+        if (queue_pick(wanted, n++))
+          count_in_order($sformatf("TC-OV-25 gap=%0d d=%0d", gap, d), COUNT_LATER_WAY, gap, d);
+    // TC-OV-26: a first packet takes R2's insert after R1 left the queue
+    // with H2 earlier than d + 4 cycles after the hold it is stored and met by R2, so those cases are left out
+    for (int d = 1; d <= 2; d++)
+      for (int late = d + 4; late <= d + 9; late++)
+        if (queue_pick(wanted, n++))
+          count_in_order($sformatf("TC-OV-26 d=%0d late=%0d", d, late), COUNT_TAKEN, 1, d, late);
+  endtask
+
+  // One case of TC-OV-24 to TC-OV-26 a run (+case=N); +case=-1 prints the count
+  task automatic test_count_open();
+    int wanted;
+    int count;
+    set_seed(8'h11);
+    if (!$value$plusargs("case=%d", wanted)) wanted = 0;
+    count_cases(-2, count);
+    if (wanted < 0) begin
+      $display("CASES %0d", count);
+      return;
+    end
+    if (wanted >= count) fail($sformatf("bench: no count case %0d", wanted));
+    count_reached = 0;
+    count_cases(wanted, count);
+    if (count_reached != 1) fail($sformatf("bench: count case %0d was not reached", wanted));
+  endtask

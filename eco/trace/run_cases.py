@@ -25,6 +25,11 @@ OPEN_SIGNALS = ("u_match.c4_pt_clear,u_match.c4_store,u_match.c4_took_post_q,u_m
                 "u_post_in.probe_slot_q,u_match.p4_valid_q,u_match.p4_hit_q,u_match.post_query_waiting,u_match.p4_taken,"
                 "u_match.p4_convert,u_match.p4_join,u_match.p4_append,u_match.insert_go,u_match.pull_go,"
                 "u_post_in.slot_valid_q,u_post_in.slot_trig_q,u_post_in.ev_posts_queued")
+# The count cases show the freed mask, the late flag and the exit event beside each P4 decision
+COUNT_SIGNALS = ("u_match.c4_pt_clear,u_match.c4_store,u_match.c4_took_post_q,u_post_in.probe_any,u_match.p4_valid_q,"
+                 "u_match.post_query_waiting,u_match.p4_pt_full,u_match.p4_taken,u_match.p4_convert,u_match.p4_join,"
+                 "u_match.p4_append,u_match.insert_go,u_match.pull_go,u_match.exit_q,u_match.p4_freed_q,"
+                 "u_match.p4_late_q,u_match.p4_order_full,u_match.post_res_queued,u_post_in.ev_posts_queued")
 LABELS = {"frozen": "frozen RTL", "patched": "patched RTL", "base": "1.1 design", "fix": "fix"}
 
 parser = argparse.ArgumentParser(description="Trace cases, one a run, on two designs")
@@ -49,7 +54,7 @@ if args.frozen or args.patched:
 if len(designs) != 2 or not all(bench for _, bench in designs):
     sys.exit("run_cases: give two benches, --frozen and --patched or two --design NAME=BENCH")
 join = args.test != "behind"
-queue = args.test in ("queue", "queue_open")
+queue = args.test in ("queue", "queue_open", "count_open")
 is_open = args.test == "queue_open"
 if queue:
     LABELS["base"] = "folded 1.2"
@@ -223,6 +228,9 @@ for case in args.trace:
                    os.path.join(folder, "trace.vcd"), "--first", str(receive), "--last", str(decision + (24 if queue else 12 if join else 8))]
         if is_open:
             command += ["--scope", "tme_tb.dut", "--clock", "u_match.clk", "--signals", OPEN_SIGNALS]
+        elif args.test == "count_open":
+            command += ["--scope", "tme_tb.dut", "--clock", "u_match.clk", "--signals", COUNT_SIGNALS,
+                        "--optional", QUEUE_OPTIONAL]
         elif queue:
             command += ["--scope", "tme_tb.dut", "--clock", "u_match.clk", "--signals", QUEUE_SIGNALS,
                         "--optional", QUEUE_OPTIONAL]
