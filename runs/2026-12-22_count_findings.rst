@@ -26,6 +26,10 @@ that key (R0) and lets R1 in. In acceptance order both R1 and R2 count.
 The bucket is filled before the case, so its three ways stand in for the
 one or two ways of the model.
 
+We ran the target again on the 2.0 RTL freeze (commit 4ccf1d1, with the
+queue fixes of R-08 and R-09). The same six cases fail with the same
+count, on both designs, and every case is reached.
+
 A counted insert registers no exit (TC-OV-24)
 ---------------------------------------------
 
