@@ -873,7 +873,10 @@ of R-08 and R-09 in ``runs/2026-12-22_model_findings.rst``.
        the pipeline model with this rule (``EXIT_RULE``) finds three more
        cases one count too low (a new receive inserted and counted registers
        no exit, a new receive takes the later-freed way, a take of a new
-       receive's insert never counts), not yet traced on the RTL
+       receive's insert never counts); the RTL shows all three in 6 of 22
+       directed cases (TC-OV-24 to TC-OV-26, ``make
+       queue_trace_count_open``, recorded misses); a count right by
+       construction remains to be built
    * - R-08
      - A first packet that takes a waiting receive R1 in P4 on its way into
        a free way (``p4_taken``) leaves that way free but triggers no
@@ -967,18 +970,20 @@ a row, with the test or run that covers it.
      - ``scripts/check_floorplan.py`` with the planted faults
        ``spare_missing`` and ``spare_scattered``; ``make netsim``; sign-off
        ``equiv``
-     - pass: on ``layout_2_0`` 696 spares in 24 islands, the 72 spare flops
-       on the core chains; ``check_floorplan`` passes and the two planted
-       faults are caught (sign-off ``faults`` 20 of 20); ``make netsim``
-       shifts 24 of 24 chains; sign-off ``equiv`` 6 of 6 on the placed
-       database first and in ``signoff_2_0``
+     - pass: on ``layout_2_0b`` 696 spares in 24 islands, the 72 spare
+       flops on the core chains; ``check_floorplan`` passes and the two
+       planted faults are caught (sign-off ``faults`` 20 of 20); ``make
+       netsim`` shifts 24 of 24 chains; sign-off ``equiv`` 6 of 6 on the
+       placed database first and in ``signoff_2_0`` and ``signoff_2_0b``
    * - ER-13
      - A counter whose carry is split by a register reads 2^k too low for one
        cycle after its lower part wraps, and a snapshot in that cycle
        captures it.
      - high
      - No carry is split. ``rtl/tme_regs.sv`` is unchanged since 1.0, and the
-       fix adds no counter, so the snapshot test at the wrap is not needed.
+       fixes add no counter, so the snapshot test at the wrap is not needed.
+       The worst setup path of ``signoff_2_0b`` is a counter's own carry
+       (+53.5 ps at SS).
      - ``git log v1.0..HEAD -- rtl/tme_regs.sv`` (empty)
      - pass: no counter changed
    * - ER-14
@@ -1004,7 +1009,8 @@ a row, with the test or run that covers it.
        spares counted, and ``die_area_um2`` is listed in
        ``signoff/pending`` with its figure. Spares, function and
        utilization are left as they are.
-     - floorplan report of ``layout_2_0``; sign-off ``goals``
-     - open as planned: 11,533.2 um2 of scan-mapped cells and 91.0 um2 of
-       spares give a die of 224.75 x 144.72 um = 32,525.5 um2; sign-off
-       ``goals`` open on ``die_area_um2`` alone (``signoff_2_0``)
+     - floorplan report of ``layout_2_0b``; sign-off ``goals``
+     - open as planned: at the freeze 4ccf1d1, 11,513.6 um2 of scan-mapped
+       cells and 91.0 um2 of spares give a die of 227.88 x 142.56 um =
+       32,486.6 um2; sign-off ``goals`` open on ``die_area_um2`` alone
+       (``signoff_2_0b``)

@@ -10,9 +10,9 @@ The tables under ``doc/integration/`` are written by
 ``scripts/integration_tables.py`` from the final DEF, from ``make skew``'s
 clock tables and from the report of the whole sign-off of the same layout.
 The generator refuses a clock table or a report made from another DEF. The
-tables now are of layout ``layout_2_0``, the first layout of 2.0, laid out
+tables now are of layout ``layout_2_0b``, the layout of the 2.0 RTL freeze, laid out
 from the RTL with its spare islands, and any figure in the text names its
-layout. The outline is 224.75 x 144.72 um, so every position on the east
+layout. The outline is 227.88 x 142.56 um, so every position on the east
 and north edges differs from 1.2. Pin order, edges and layers are those of
 1.0, and every flop takes its clock from the tree.
 
@@ -170,7 +170,7 @@ as ``func``. ``scan_en`` is a constant in both modes, so its own transitions
 are not timed and no capture mode is signed off. The tester changes it only
 while both clocks are stopped. The resets may stay asserted during shift,
 because the scan multiplexers override them. ``make netsim`` shifted all
-24 chains of layout ``layout_2_0`` at 10 ns this way. In ``func``,
+24 chains of layout ``layout_2_0b`` at 10 ns this way. In ``func``,
 ``scan_en`` must be 0.
 
 Port budgets
@@ -266,17 +266,17 @@ Spare cells
 For a metal-only ECO the block carries 24 islands of spare cells, one at
 each point of a 6 x 4 grid over the core (``spare_columns``, ``spare_rows``
 and ``spare_island`` in ``flow/settings.tcl``). The grid points stand at the
-centres of equal parts of the core, 36.88 um apart in x and 35.10 um in y
-on layout ``layout_2_0``. ``flow/4_spares.tcl`` adds the islands after global
+centres of equal parts of the core, 37.40 um apart in x and 34.56 um in y
+on layout ``layout_2_0b``. ``flow/4_spares.tcl`` adds the islands after global
 placement, and the detailed placement legalises them with the other cells.
 Each island takes the spot nearest its grid point that keeps 2.16 um from
 every macro and from the register-file channels, so that the macros' pin
 channels and the mouths of those channels stay free for their wires. On layout
-``layout_2_0`` four grid points fall on macros or their clearance, and
-their islands stand beside them: ``x5_y0`` 20.6 um north of the staging
-column, ``x5_y3`` 12.0 um west of the resume pair, and ``x2_y2`` and
-``x2_y3`` 6.3 um east in channel C. ``x0_y2`` and ``x0_y3`` moved 3.4 um,
-and the other islands stand within 1.2 um of their grid points. The floorplan counts the islands'
+``layout_2_0b`` four grid points fall on macros or their clearance, and
+their islands stand beside them: ``x5_y0`` 20.5 um north of the staging
+column, ``x5_y3`` 11.9 um west of the resume pair, and ``x2_y2`` and
+``x2_y3`` 5.3 um east in channel C. ``x0_y2`` and ``x0_y3`` moved 3.4 um,
+and the other islands stand within 1.6 um of their grid points. The floorplan counts the islands'
 area (91.0 um2 with the tie cells) in the 52% utilization, from the same
 plan.
 
@@ -372,7 +372,7 @@ Rules for a later ECO
 
 The block was built under the rules below, and an ECO on it must keep them.
 ``make checks`` runs the first four checks on ``build/tme/final.def``, and
-they passed on layout ``layout_2_0``. The ECOs of 1.1 and 1.2 kept every
+they passed on layout ``layout_2_0b``. The ECOs of 1.1 and 1.2 kept every
 rule below (their ``[frozen]`` tables at ``v1.1`` and ``v1.2``). IR is sign-off's own check
 (``signoff run signoff/tme.toml --only ir,power --out build/so_ir``, about
 30 minutes), fed at the landings that ``flow/power_sources.py`` lists in
@@ -418,7 +418,7 @@ Views
 ``build/tme/views`` and checks them, and ``make views_update`` copies the
 LEF and the Liberty models into ``views/``. Every view is found by query
 from the database, the DEF and ``flow/settings.tcl``, so a new outline
-needs no edit. The figures below are of layout ``layout_2_0``.
+needs no edit. The figures below are of layout ``layout_2_0b``.
 
 .. list-table::
    :header-rows: 1
@@ -484,9 +484,9 @@ shapes on their own layers:
      - ``ahb_*``, clocks, resets, ``scan_*`` (M5)
      - 139
 
-``VDD`` (691 shapes) and ``VSS`` (586) are the M7 landings over the M6
+``VDD`` (704 shapes) and ``VSS`` (602) are the M7 landings over the M6
 straps. M1 to M6 are obstructed over the whole die. M7 is obstructed over
-the two tracks of every three that belong to the block, and the 1,170
+the two tracks of every three that belong to the block, and the 1,187
 reserved tracks (x = 0.144 um + 0.192 um k) stay open over the whole
 height, one spacing clear on each side, for the chip's spine. Each pin
 keeps one spacing of open metal around it on its layer, so that it can be
@@ -496,7 +496,7 @@ reached. Nothing is drawn on M8 or M9.
 and site, every signal pin's shapes, layer and edge, the landings on M7
 only, OBS over at least 95% of the die on M1 to M6 and over none of the
 pins, the reserved tracks open, nothing above M7, and every M7 wire of the
-block (25,571 shapes) under OBS.
+block (24,091 shapes) under OBS.
 
 Timing models
 ~~~~~~~~~~~~~

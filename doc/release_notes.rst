@@ -7,8 +7,9 @@ Work toward release 2.0
 2.0 is the next base: the fixes of 1.1 and 1.2 in the sources, the last open
 ``POSTS_QUEUED`` cases traced and closed in the RTL, spare cells, and the
 block laid out again from the RTL under the same locked limits. It is not
-released. Its first layout, ``layout_2_0``, has had one whole sign-off
-(``signoff_2_0``, SIGNOFF OPEN, ``runs/2026-12-22_layout_2_0.rst``).
+released. The layout of its RTL freeze (4ccf1d1), ``layout_2_0b``, has had
+one whole sign-off (``signoff_2_0b``, SIGNOFF OPEN,
+``runs/2026-12-22_layout_2_0.rst``).
 
 Changes
 ~~~~~~~
@@ -24,20 +25,31 @@ Changes
   (``u_match.exit_q`` and its fields). A cause accepted after the new
   receive sets its late flag when every free way was freed later, and
   otherwise marks the way that the leaving receive held in acceptance
-  order as full. This replaces the 1.2 late flags by pull and by insert
-  (``insert_probe_q``, ``insert_free_q``). Three of 22 directed cases fail on
-  the folded 1.2 RTL and none on 2.0 (review row R-07,
-  ``runs/2026-12-22_queue_trace.rst``). REQ-RG-06 and the microarchitecture
-  say so. The holds of 1.1 and 1.2 stay.
+  order as full. This replaces the 1.2 late flags by pull and by insert.
+  Three of 22 directed cases fail on the folded 1.2 RTL and none on 2.0
+  (review row R-07, ``runs/2026-12-22_queue_trace.rst``).
+* A header that takes a recheck in P4 triggers the bucket's waiting
+  receives as a freed way does (R-08, TC-OV-22). Before, a receive that
+  joined after the last trigger waited beside the free way, so a first
+  packet of its key was stored instead of hitting it.
+* A recheck with an older waiting receive in its bucket leaves a header
+  stored in the bucket since its P0 cycle to the restart from the oldest
+  (``p1_fresh_q`` to ``p4_fresh_q``, R-09, TC-OV-23). Before, a younger
+  receive of a key could take the header, and the pulled data went to its
+  buffer (REQ-MT-06).
+* REQ-RG-06, REQ-MT-06 and the microarchitecture say so. The holds of 1.1
+  and 1.2 stay.
 * The rules of the 1.2 bench's reference (store race, PULL order) and its
   reach checks are each seen to fail on a bad input (``make refcheck``,
   ``runs/2026-12-22_reference_checks.rst``).
-* The pipeline model has two posted ways and every leave way, and checks a
-  count settled in acceptance order (``model/murphi/README.rst``).
+* The pipeline model has two posted ways and every leave way, and a count
+  settled in acceptance order (``SETTLED_COUNT``), which passes at four
+  sizes. It found R-08 and R-09, and it fails the RTL's count rule
+  (``EXIT_RULE``, ``model/murphi/README.rst``).
 * 696 spare cells in 24 islands, with 72 spare scan flops on the chains
   (``doc/integration.rst``).
 * The outline is sized at 52% of the frozen RTL with the spares counted:
-  224.75 x 144.72 um. The tree is built by the tree stage alone, so no flop
+  227.88 x 142.56 um. The tree is built by the tree stage alone, so no flop
   takes its clock through hand-placed buffers any more.
 
 Figures
@@ -48,19 +60,19 @@ Figures
 
    * - Figure
      - 1.2 (``eco12b_signoff_2``)
-     - 2.0 (``signoff_2_0``)
+     - 2.0 (``signoff_2_0b``)
    * - setup at SS, hold at FF
      - +16.7 ps, +13.7 ps
-     - +30.3 ps, +15.2 ps
+     - +53.5 ps, +14.7 ps
    * - die
      - 32,001.6 um2
-     - 32,525.5 um2 (goal 32,100, pending)
+     - 32,486.6 um2 (goal 32,100, pending)
    * - placed cells
      - 73,865
-     - 73,251
-   * - IR drop, workload power at TT
+     - 73,826
+   * - IR drop (worse rail), workload power at TT
      - 1.23%, 83.78 mW
-     - 1.30%, 83.52 mW
+     - 1.90%, 83.26 mW
    * - post rate with one receive waiting
      - 0.681 a cycle
      - 0.681 a cycle
@@ -71,22 +83,38 @@ Figures
 Known weaknesses of the 2.0 work
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* ``POSTS_QUEUED`` is still not exact. The RTL's exit rule misses three
+  kinds of case, each one count too low: a new receive that is inserted and
+  counted stands for a waiting receive but registers no exit, a new receive
+  takes the way freed later, and a header that takes a new receive's insert
+  in P4 is never counted. 6 of 22 directed cases fail (TC-OV-24 to
+  TC-OV-26, ``make queue_trace_count_open``, recorded misses outside the
+  sign-off runs), and the model's 8 ``EXIT_RULE`` runs fail. The 1.2 RTL
+  fails the same cases. A count right by construction (the ways taken and
+  receives waiting per bucket, in acceptance order) is the next design
+  task.
 * The lock's die goal (32,100 um2, the outline of the 1.0 freeze) is
   exceeded by the 2.0 outline at the same 52% rule. It stays pending until
   the goal is renewed.
-* The SS Liberty model's early clock-to-output of ``ahb_hrdata[18]`` is
-  5.98 ps below our own timing (``[19]`` 2.38 ps), over the 2 ps limit of
-  ``make view_checks``. Not traced.
+* The FF Liberty model's early clock-to-output of ``ahb_hrdata[12]`` is
+  2.13 ps below our own timing, over the 2 ps limit of ``make
+  view_checks`` (the first layout missed at SS on ``ahb_hrdata[18]`` by
+  5.98 ps). Not traced.
+* IR drop on VSS is 1.90% in the north-east corner, within the 2% limit
+  and over our 1.8% aim.
 * A waiting receive that meets a first packet in P4 (``p4_convert``) after a
-  way freed before the new receive was not reached by any case. Every
+  way freed before the new receive was not reached by any count case. Every
   stimulus tried put the packet more than 7 cycles after the freeing
   header, where the reference requires the packet to hit the waiting
   receive's new entry (REQ-MT-06), while both designs meet it. The window of
   REQ-MT-06 is counted from the freeing header's acceptance and does not
   allow for a held header lane or a full pull queue. This question about
   REQ-MT-06 is open.
-* Not built as cases: several waiting receives leaving by one header, and
-  a new receive ahead of R2 taking the earlier-freed way.
+* Not built as cases: several waiting receives leaving by one header, a
+  new receive ahead of R2 taking the earlier-freed way, a recheck that
+  yields (R-09) while the pull queue is full.
+* The model leaves out three posted ways, a queue deeper than two, other
+  buckets, and the register timing of the flags (``model/murphi/README.rst``).
 * The bench's race rule also records a free when a held receive's hold
   ends, and no test stores into that bucket within the 24-cycle window, so
   that part was not seen to fail. The window itself was not mutated.

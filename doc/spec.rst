@@ -1210,13 +1210,12 @@ for the resume unit and the decision logic. The floorplan stage computes the
 outline from the netlist it reads, so these figures are checked by its
 report.
 
-For 2.0 (RTL freeze 0d53924 with the spare islands, layout
-``layout_2_0``) the core is 221.29 x 140.40 um and the die 224.75 x
-144.72 um (32,525.5 um2), at 52.0% utilization at the floorplan with the
-planned spares counted and 56.6% after routing. The north row still ends
-flush with the core's top edge, which makes the core one macro-grid step
-taller than at 1.0. The paragraph below gives the 1.0 outline, on which
-the lock's die goal rests.
+For 2.0 (RTL freeze 4ccf1d1 with the spare islands, layout
+``layout_2_0b``) the core is 224.42 x 138.24 um and the die 227.88 x
+142.56 um (32,486.6 um2), at 52.0% utilization at the floorplan with the
+planned spares counted and 56.8% after routing. The core keeps the height
+of 1.0 and is 3.4 um wider. The paragraph below gives the 1.0 outline, on
+which the lock's die goal rests.
 
 As built (RTL of commit 1e0eed2, layout ``margin_x_hold``, and its ECO layout ``eco_queue_hold``), the core is
 221.02 x 138.24 um, at 52.0% utilization at the floorplan and 57.0% after
@@ -1236,7 +1235,7 @@ Layout pictures
 .. image:: images/tme_units.png
    :width: 800
 
-Standard cells of layout ``layout_2_0``, the first layout of 2.0, coloured
+Standard cells of layout ``layout_2_0b``, the layout of the 2.0 RTL freeze, coloured
 by unit, from its final DEF. A register or macro takes the unit of its
 name, and a logic cell the unit of the registers that read it, the nearest
 first. The cells that the flow adds after synthesis are grey, and the spare
@@ -1261,14 +1260,14 @@ first two posted ways.
      - .. image:: images/tme_congestion.png
           :width: 400
 
-The routed layout ``layout_2_0`` beside its global-route congestion.
+The routed layout ``layout_2_0b`` beside its global-route congestion.
 The map is drawn from the gcell grid that the router keeps in
 ``8_global_route.odb`` (``flow/congestion.tcl``, then
 ``flow/picture_map.py``). Each gcell shows the share of its tracks that
 routes, straps and pin access take in the busier direction. Over a macro
 the layers that it blocks (M1 to M4) are left out, so the map shows the
 routes over it. The peak is 100% in one gcell at the west edge of
-``u_ps_0``, (172, 5) um, 0.8% of the gcells are at 90% or more, and no
+``u_ps_0``, (174, 5) um, 0.8% of the gcells are at 90% or more, and no
 gcell is over its capacity (1.0 had 1.0% at 90% or more). The busiest areas are the top ends of
 ``u_pt_way1``, ``u_pt_way2``, ``u_ux_way0`` and ``u_ux_way1``, where the
 routes between the north row and the resume unit cross over the macros,

@@ -1,5 +1,12 @@
-First layout of 2.0 and its whole sign-off
-==========================================
+Layouts of 2.0 and their whole sign-offs
+========================================
+
+Two layouts of 2.0 were signed off whole. ``layout_2_0`` is the first RTL
+freeze (0d53924). The pipeline model then found two faults of the queue,
+which were traced on that RTL and fixed (review rows R-08 and R-09), and
+``layout_2_0b`` is the second freeze (4ccf1d1), the one that stands. The
+second layout is described at the end; the sections before it are of the
+first.
 
 Layout ``layout_2_0`` is the 2.0 RTL freeze (commit 0d53924: the fold of
 the 1.1 and 1.2 patches and the exit-event fix of ``POSTS_QUEUED``) laid out
@@ -207,12 +214,85 @@ recovery, not a goal of this layout.
      -
      - 83.516
 
+Second layout: layout_2_0b
+--------------------------
+
+Layout ``layout_2_0b`` is the RTL freeze 4ccf1d1 laid out by the same flow
+at 8 threads (final DEF 4d3091c336a3; a trial run in another work tree
+before a comment-only edit of the RTL gave the same DEF). Synthesis gave
+62,042 cells against 62,244, and the scan-mapped area fell to 11,513.6 um2,
+so the core came back to the height of 1.0 (138.24 um) at 224.42 um wide.
+``make record`` ran from 06:14 on commit a99c568 with the views of this
+layout committed first (``signoff_2_0b``)::
+
+    PASS  slack        36 of 36 items passed, 348 s
+    PASS  gatesim      24 of 24 items passed, 1186 s
+    PASS  ir           2 of 2 items passed, 1611 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 32487 (at most 32100) [open: ...]
+    PASS  faults       20 of 20 items passed, 76 s
+    SIGNOFF OPEN tme (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+The own checks passed (``make checks``, ``make skew``, ``make
+scan_links`` with +17.2 ps, ``make netsim`` with 24 of 24 chains) apart
+from ``make view_checks``: the FF model's early clock-to-output of
+``ahb_hrdata[12]`` on the falling ``fab_clk`` is 226.40 ps against 228.53 ps
+in our own timing (-2.13 ps). The SS model passed this time. Both misses
+lie on the AHB read data and on the safe side for the top's hold.
+
+IR drop on VSS rose to 1.90% at ``clkbuf_macro_5`` (216.0, 137.7) um, the
+clock leaf buffer of a resume register file in the north-east corner,
+within the 2% limit and over our 1.8% aim (``layout_2_0``: 1.30%). That
+corner lies above the last full VSS strap, and the wider core moved the
+register files 3.4 um east. We have not changed the grid for it.
+
+Worst setup path at SS, 53.5 ps of slack, the carry of a 32-bit event
+counter (``u_regs.counter[97]`` to ``counter[127]``, behind
+``clockgate$_10``). Worst hold path at FF, 14.7 ps of slack, from
+``u_match.u_uxs.entry_rec_q[0][29]`` into the write data of
+``u_ux_way1.u_mem``, an estimate since the macro's view is typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``layout_2_0`` (0d53924)
+     - ``layout_2_0b`` (4ccf1d1)
+   * - synthesised cells, registers
+     - 62,244, 19,319
+     - 62,042, 19,327
+   * - die
+     - 224.75 x 144.72 um, 32,525.5 um2
+     - 227.88 x 142.56 um, 32,486.6 um2
+   * - placed cells, hold buffers
+     - 73,251, 2,221
+     - 73,826, 2,468
+   * - setup at SS, hold at FF
+     - +30.3 ps, +15.2 ps
+     - +53.5 ps, +14.7 ps
+   * - wire length
+     - 661,720 um
+     - 653,509 um
+   * - IR drop VDD, VSS
+     - 1.30% (worse rail)
+     - 1.11%, 1.90%
+   * - workload power at TT
+     - 83.52 mW
+     - 83.26 mW
+
+Power by kind of ``signoff_2_0b`` (mW, cells): macros 42.818 (11),
+registers 11.757 (19,327), clock tree 8.607 (2,400), hold buffers 0.185
+(2,468), repair buffers 1.872 (6,989), combinational logic 1.940 (41,922),
+spare cells 0.078 (720); instance table 67.258, sign-off's total 83.258.
+
 Not checked
 -----------
 
-* The SS Liberty miss above is not traced.
-* The whole sign-off ran once on this layout. ``make release`` was not
+* The Liberty misses (SS of ``layout_2_0``, FF of ``layout_2_0b``) are
+  not traced.
+* The whole sign-off ran once on each layout. ``make release`` was not
   run, since the die area goal is open.
+* The VSS drop of ``layout_2_0b`` above the 1.8% aim is not mended.
 * The power by kind rests on sign-off's instance table and the names that
   the flow gives; a repair buffer renamed by a later tool would fall into
   the logic row.
