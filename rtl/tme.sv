@@ -105,26 +105,24 @@ module tme
   logic [1:0]             post_skid_valid;
   logic [1:0][BUCKET_BITS-1:0] post_skid_bucket;
   logic [1:0][SEQ_BITS-1:0]    post_skid_hseq;
-  logic [1:0][PT_WAYS-1:0]     post_skid_freed;
+  logic [1:0]                  post_skid_cleared;
   logic [1:0]                  post_skid_older;
   logic                        post_lane_busy;
   logic                        post_lane_hazard;
   logic [1:0]                  post_skid_ahead;
   logic [1:0][UX_WAYS-1:0]     post_skid_stored;
   logic [UX_WAYS-1:0]          post_p0_stored;
-  logic                        post_p0_late;
-  logic                        post_exit_valid;
-  logic [BUCKET_BITS-1:0]      post_exit_bucket;
-  logic [PT_WAYS-1:0]          post_exit_free;
-  logic                        post_exit_pull;
-  logic                        post_exit_way;
-  logic                        post_exit_taken;
-  logic [SEQ_BITS-1:0]         post_exit_seq;
-  logic [PT_WAYS-1:0]          post_p0_freed;
+  logic [LATER_BITS-1:0]       post_p0_later;
+  logic                        post_leave_valid;
+  logic [BUCKET_BITS-1:0]      post_leave_bucket;
+  logic                        post_leave_pull;
+  logic                        post_leave_way;
+  logic [SEQ_BITS-1:0]         post_leave_seq;
   logic [BUCKET_BITS-1:0] post_query_bucket;
   logic                   post_query_probe;
   logic [QUEUE_BITS-1:0]  post_query_slot;
   logic                   post_query_waiting;
+  logic [QUEUE_BITS:0]    post_query_count;
   logic                   post_res_valid;
   logic [1:0]             post_res_kind;
   post_op_t               post_res_op;
@@ -231,9 +229,7 @@ module tme
   );
 
   // POSTED INGRESS
-  tme_post_in #(
-    .PT_WAYS(PT_WAYS)
-  ) u_post_in (
+  tme_post_in u_post_in (
     .clk               (core_clk),
     .rst               (core_rst),
     .post_valid        (post_valid),
@@ -248,26 +244,24 @@ module tme
     .post_skid_valid   (post_skid_valid),
     .post_skid_bucket  (post_skid_bucket),
     .post_skid_hseq    (post_skid_hseq),
-    .post_skid_freed   (post_skid_freed),
+    .post_skid_cleared (post_skid_cleared),
     .post_skid_older   (post_skid_older),
     .post_lane_busy    (post_lane_busy),
     .post_lane_hazard  (post_lane_hazard),
     .post_skid_ahead   (post_skid_ahead),
     .post_skid_stored  (post_skid_stored),
     .post_p0_stored    (post_p0_stored),
-    .post_p0_late      (post_p0_late),
-    .post_exit_valid   (post_exit_valid),
-    .post_exit_bucket  (post_exit_bucket),
-    .post_exit_free    (post_exit_free),
-    .post_exit_pull    (post_exit_pull),
-    .post_exit_way     (post_exit_way),
-    .post_exit_taken   (post_exit_taken),
-    .post_exit_seq     (post_exit_seq),
-    .post_p0_freed     (post_p0_freed),
+    .post_p0_later     (post_p0_later),
+    .post_leave_valid  (post_leave_valid),
+    .post_leave_bucket (post_leave_bucket),
+    .post_leave_pull   (post_leave_pull),
+    .post_leave_way    (post_leave_way),
+    .post_leave_seq    (post_leave_seq),
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),
     .post_query_slot   (post_query_slot),
     .post_query_waiting(post_query_waiting),
+    .post_query_count  (post_query_count),
     .post_res_valid    (post_res_valid),
     .post_res_kind     (post_res_kind),
     .post_res_op       (post_res_op),
@@ -296,26 +290,24 @@ module tme
     .post_skid_valid   (post_skid_valid),
     .post_skid_bucket  (post_skid_bucket),
     .post_skid_hseq    (post_skid_hseq),
-    .post_skid_freed   (post_skid_freed),
+    .post_skid_cleared (post_skid_cleared),
     .post_skid_older   (post_skid_older),
     .post_lane_busy    (post_lane_busy),
     .post_lane_hazard  (post_lane_hazard),
     .post_skid_ahead   (post_skid_ahead),
     .post_skid_stored  (post_skid_stored),
     .post_p0_stored    (post_p0_stored),
-    .post_p0_late      (post_p0_late),
-    .post_exit_valid   (post_exit_valid),
-    .post_exit_bucket  (post_exit_bucket),
-    .post_exit_free    (post_exit_free),
-    .post_exit_pull    (post_exit_pull),
-    .post_exit_way     (post_exit_way),
-    .post_exit_taken   (post_exit_taken),
-    .post_exit_seq     (post_exit_seq),
-    .post_p0_freed     (post_p0_freed),
+    .post_p0_later     (post_p0_later),
+    .post_leave_valid  (post_leave_valid),
+    .post_leave_bucket (post_leave_bucket),
+    .post_leave_pull   (post_leave_pull),
+    .post_leave_way    (post_leave_way),
+    .post_leave_seq    (post_leave_seq),
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),
     .post_query_slot   (post_query_slot),
     .post_query_waiting(post_query_waiting),
+    .post_query_count  (post_query_count),
     .post_res_valid    (post_res_valid),
     .post_res_kind     (post_res_kind),
     .post_res_op       (post_res_op),

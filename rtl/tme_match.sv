@@ -23,26 +23,24 @@ module tme_match
   input  logic [1:0]             post_skid_valid,
   input  logic [1:0][BUCKET_BITS-1:0] post_skid_bucket,
   input  logic [1:0][SEQ_BITS-1:0]    post_skid_hseq,
-  output logic [1:0][PT_WAYS-1:0]     post_skid_freed,
+  output logic [1:0]             post_skid_cleared,
   output logic [1:0]             post_skid_older,
   output logic                   post_lane_busy,
   output logic                   post_lane_hazard,
   output logic [1:0]             post_skid_ahead,
   output logic [1:0][UX_WAYS-1:0] post_skid_stored,
   input  logic [UX_WAYS-1:0]     post_p0_stored,
-  input  logic                   post_p0_late,
-  output logic                   post_exit_valid,
-  output logic [BUCKET_BITS-1:0] post_exit_bucket,
-  output logic [PT_WAYS-1:0]     post_exit_free,
-  output logic                   post_exit_pull,
-  output logic                   post_exit_way,
-  output logic                   post_exit_taken,
-  output logic [SEQ_BITS-1:0]    post_exit_seq,
-  input  logic [PT_WAYS-1:0]          post_p0_freed,
+  input  logic [LATER_BITS-1:0]  post_p0_later,
+  output logic                   post_leave_valid,
+  output logic [BUCKET_BITS-1:0] post_leave_bucket,
+  output logic                   post_leave_pull,
+  output logic                   post_leave_way,
+  output logic [SEQ_BITS-1:0]    post_leave_seq,
   output logic [BUCKET_BITS-1:0] post_query_bucket,
   output logic                   post_query_probe,
   output logic [QUEUE_BITS-1:0]  post_query_slot,
   input  logic                   post_query_waiting,
+  input  logic [QUEUE_BITS:0]    post_query_count,
   output logic                   post_res_valid,
   output logic [1:0]             post_res_kind,
   output post_op_t               post_res_op,
@@ -944,99 +942,27 @@ module tme_match
   end
 
   // ---------------------------------------------------------------------------
-  // WAYS FREED BY LATER HEADERS
+  // OCCUPANCY IN ACCEPTANCE ORDER
   // ---------------------------------------------------------------------------
-  // A new receive is full when its bucket is full in its acceptance order, so
-  // each stage from the skid buffer to P4 keeps the ways of its bucket that
-  // were full at its acceptance and may be free now: those that a header
-  // accepted after it has freed, and those that a waiting receive held then
-  // and left by a later header (below). Such a receive still takes a free way
-  // at once, as the queue would admit it, and is counted as queued.
-  function automatic logic [PT_WAYS-1:0] freed_later(input logic [BUCKET_BITS-1:0] bucket,
-                                                     input logic [SEQ_BITS-1:0] hseq,
-                                                     input logic clear,
-                                                     input logic [BUCKET_BITS-1:0] clear_bucket,
-                                                     input logic [SEQ_BITS-1:0] clear_seq,
-                                                     input logic [PT_WAYS-1:0] clear_way);
-    return (clear & (clear_bucket == bucket) & post_older(hseq, clear_seq)) ? clear_way : '0;
+  // A new receive counts when, in acceptance order, its bucket held PT_WAYS
+  // entries and waiting receives together at its acceptance and it missed,
+  // or more than PT_WAYS, so that receives waited. The holds let every
+  // header accepted before the receive decide first, and every recheck that
+  // those headers start pass it at P0, so in P4 the table and the queue show
+  // acceptance order plus what later headers have done since. Each later
+  // header lowers the bucket's occupancy by at most one: it frees a way, or
+  // a lookup in P4 pulls it, or it takes an insert in P4. Each stage from the
+  // skid buffer to P4 counts those events of its bucket, and P4 adds the
+  // count back to the ways taken and the receives waiting. A waiting receive
+  // that takes a freed way changes neither sum, so it needs no event.
+  function automatic logic cleared_later(input logic [BUCKET_BITS-1:0] bucket,
+                                         input logic [SEQ_BITS-1:0] hseq,
+                                         input logic clear,
+                                         input logic [BUCKET_BITS-1:0] clear_bucket,
+                                         input logic [SEQ_BITS-1:0] clear_seq);
+    return clear & (clear_bucket == bucket) & post_older(hseq, clear_seq);
   endfunction
 
-  logic [PT_WAYS-1:0] p1_freed_q;
-  logic [PT_WAYS-1:0] p2_freed_q;
-  logic [PT_WAYS-1:0] p3_freed_q;
-  logic [PT_WAYS-1:0] p4_freed_q;
-  logic [PT_WAYS-1:0] p0_freed_now;
-  logic [PT_WAYS-1:0] p1_freed_now;
-  logic [PT_WAYS-1:0] p2_freed_now;
-  logic [PT_WAYS-1:0] p3_freed_now;
-  logic [PT_WAYS-1:0] p4_freed_now;
-  logic [PT_WAYS-1:0] p4_freed_before;  // freed now by an older header
-  logic [PT_WAYS-1:0] p0_exit_way;      // held by a waiting receive that left by a later header
-  logic [PT_WAYS-1:0] p1_exit_way;
-  logic [PT_WAYS-1:0] p2_exit_way;
-  logic [PT_WAYS-1:0] p3_exit_way;
-  logic [PT_WAYS-1:0] p4_exit_way;
-  logic               p4_late;
-  logic [PT_WAYS-1:0] p4_order_valid;
-  logic               p4_order_full;
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      post_skid_freed[i] = freed_later(post_skid_bucket[i], post_skid_hseq[i], c4_pt_clear, c4_op_q.bucket,
-                                       c4_op_q.seq, c4_pt_way_q);
-    end
-  end
-
-  assign p0_freed_now = freed_later(post_p0_op.bucket, post_p0_op.hseq, c4_pt_clear, c4_op_q.bucket,
-                                    c4_op_q.seq, c4_pt_way_q);
-  assign p1_freed_now = freed_later(p1_op_q.bucket, p1_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
-                                    c4_op_q.seq, c4_pt_way_q);
-  assign p2_freed_now = freed_later(p2_op_q.bucket, p2_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
-                                    c4_op_q.seq, c4_pt_way_q);
-  assign p3_freed_now = freed_later(p3_op_q.bucket, p3_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
-                                    c4_op_q.seq, c4_pt_way_q);
-  assign p4_freed_now = freed_later(p4_op_q.bucket, p4_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
-                                    c4_op_q.seq, c4_pt_way_q);
-
-  always_ff @(posedge clk) begin
-    if (post_p0_take) begin
-      p1_freed_q <= post_p0_freed | p0_freed_now | p0_exit_way;
-    end else begin
-      p1_freed_q <= p1_freed_q | p1_freed_now | p1_exit_way;
-    end
-    if (p_adv) begin
-      p2_freed_q <= p1_freed_q | p1_freed_now | p1_exit_way;
-      p3_freed_q <= p2_freed_q | p2_freed_now | p2_exit_way;
-      p4_freed_q <= p3_freed_q | p3_freed_now | p3_exit_way;
-    end else begin
-      p2_freed_q <= p2_freed_q | p2_freed_now | p2_exit_way;
-      p3_freed_q <= p3_freed_q | p3_freed_now | p3_exit_way;
-      p4_freed_q <= p4_freed_q | p4_freed_now | p4_exit_way;
-    end
-  end
-
-  assign p4_freed_before = ((c4_pt_clear & (c4_op_q.bucket == p4_op_q.bucket)) ? c4_pt_way_q : '0)
-                         & ~p4_freed_now;
-  assign p4_order_valid  = (pt_post_valid & ~p4_freed_before) | p4_freed_q | p4_exit_way;
-  assign p4_order_full   = &p4_order_valid;
-
-  // ---------------------------------------------------------------------------
-  // WAITING RECEIVES THAT LEAVE THE QUEUE
-  // ---------------------------------------------------------------------------
-  // A new receive counts when, in acceptance order, its bucket was full or
-  // still had a receive waiting when it came. The holds let every header
-  // accepted before it decide first, so a waiting receive that has left by
-  // the time it decides left by such a header or by a later one. Each exit
-  // of a waiting receive from P4 is registered with its cause: the
-  // unexpected way it pulled, the free ways of its bucket, and the order of
-  // a header that took it on its way in. The cause is later than a stage's
-  // receive when the pulled way is in the stage's stored mask, when the
-  // taking header is younger, and for an insert. With a later cause, a free
-  // way outside the stage's freed mask was free at the receive's acceptance,
-  // so the waiting receive held it then: that way goes into the mask, and
-  // the receive sees its bucket full. With every free way in the mask the
-  // waiting receive still waited then, so the stage's late flag is set and
-  // the receive counts when it is inserted or pulls at once.
   function automatic logic [UX_WAYS-1:0] stored_later(input logic [BUCKET_BITS-1:0] bucket,
                                                       input logic [SEQ_BITS-1:0] hseq,
                                                       input logic store,
@@ -1046,149 +972,159 @@ module tme_match
     return (store & (store_bucket == bucket) & post_older(hseq, store_seq)) ? (UX_WAYS'(1) << store_way) : '0;
   endfunction
 
-  logic                   exit_q;         // a waiting receive left the queue in P4
-  logic [BUCKET_BITS-1:0] exit_bucket_q;
-  logic [PT_WAYS-1:0]     exit_free_q;    // free ways of its bucket when it left
-  logic                   exit_pull_q;    // it pulled a stored header
-  logic                   exit_way_q;     // unexpected way of that header
-  logic                   exit_taken_q;   // a header took it on its way into a free way
-  logic [SEQ_BITS-1:0]    exit_seq_q;     // order of that header
+  // P4 PULLS AND TAKES
+  // Registered, to keep P4's decision off the stages' counts. The op behind
+  // a pull reaches P4 in the next cycle and reads the event there.
+  logic                   leave_q;        // a pull or a take in P4
+  logic [BUCKET_BITS-1:0] leave_bucket_q;
+  logic                   leave_pull_q;
+  logic                   leave_way_q;    // unexpected way pulled
+  logic [SEQ_BITS-1:0]    leave_seq_q;    // order of the taking header
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      exit_q <= 1'b0;
+      leave_q <= 1'b0;
     end else begin
-      exit_q <= p4_op_q.probe & (pull_go | insert_go | p4_taken);
+      leave_q <= pull_go | p4_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    exit_bucket_q <= p4_op_q.bucket;
-    exit_free_q   <= ~p4_pt_valid;
-    exit_pull_q   <= pull_go;
-    exit_way_q    <= p4_way_q;
-    exit_taken_q  <= p4_taken;
-    exit_seq_q    <= c4_op_q.seq;
+    leave_bucket_q <= p4_op_q.bucket;
+    leave_pull_q   <= pull_go;
+    leave_way_q    <= p4_way_q;
+    leave_seq_q    <= c4_op_q.seq;
   end
 
-  assign post_exit_valid  = exit_q;
-  assign post_exit_bucket = exit_bucket_q;
-  assign post_exit_free   = exit_free_q;
-  assign post_exit_pull   = exit_pull_q;
-  assign post_exit_way    = exit_way_q;
-  assign post_exit_taken  = exit_taken_q;
-  assign post_exit_seq    = exit_seq_q;
+  assign post_leave_valid  = leave_q;
+  assign post_leave_bucket = leave_bucket_q;
+  assign post_leave_pull   = leave_pull_q;
+  assign post_leave_way    = leave_way_q;
+  assign post_leave_seq    = leave_seq_q;
 
-  typedef struct packed {
-    logic                   valid;
-    logic [BUCKET_BITS-1:0] bucket;
-    logic [PT_WAYS-1:0]     free;
-    logic                   pull;
-    logic                   way;
-    logic                   taken;
-    logic [SEQ_BITS-1:0]    seq;
-  } exit_t;
-
-  exit_t exit_now;
-
-  assign exit_now = {exit_q, exit_bucket_q, exit_free_q, exit_pull_q, exit_way_q, exit_taken_q, exit_seq_q};
-
-  function automatic logic exit_later(input exit_t exit_event,
-                                      input logic [BUCKET_BITS-1:0] bucket,
-                                      input logic [SEQ_BITS-1:0] hseq,
-                                      input logic [UX_WAYS-1:0] stored);
-    return exit_event.valid & (exit_event.bucket == bucket)
-         & (exit_event.pull ? stored[exit_event.way] : (~exit_event.taken | post_older(hseq, exit_event.seq)));
+  // A pull is later when a later header stored the way it pulled. A way
+  // stored by a later header is only ever stored again by later ones.
+  function automatic logic leave_later(input logic [BUCKET_BITS-1:0] bucket,
+                                       input logic [SEQ_BITS-1:0] hseq,
+                                       input logic [UX_WAYS-1:0] stored,
+                                       input logic leave,
+                                       input logic [BUCKET_BITS-1:0] leave_bucket,
+                                       input logic leave_pull,
+                                       input logic leave_way,
+                                       input logic [SEQ_BITS-1:0] leave_seq);
+    return leave & (leave_bucket == bucket)
+         & (leave_pull ? stored[leave_way] : post_older(hseq, leave_seq));
   endfunction
 
-  function automatic logic exit_late(input exit_t exit_event, input logic later, input logic [PT_WAYS-1:0] freed);
-    return later & ~(|(exit_event.free & ~freed));
-  endfunction
-
-  // the lowest free way outside the mask, as the one the waiting receive held
-  function automatic logic [PT_WAYS-1:0] exit_way(input exit_t exit_event, input logic later,
-                                                  input logic [PT_WAYS-1:0] freed);
-    logic [PT_WAYS-1:0] earlier_free;
-    earlier_free = exit_event.free & ~freed;
-    return later ? (earlier_free & ~(earlier_free - PT_WAYS'(1))) : '0;
-  endfunction
-
-  logic [UX_WAYS-1:0] p1_stored_q;
-  logic [UX_WAYS-1:0] p2_stored_q;
-  logic [UX_WAYS-1:0] p3_stored_q;
-  logic [UX_WAYS-1:0] p4_stored_q;
-  logic               p1_late_q;
-  logic               p2_late_q;
-  logic               p3_late_q;
-  logic               p4_late_q;
-  logic [UX_WAYS-1:0] p0_stored_now;
-  logic [UX_WAYS-1:0] p1_stored_now;
-  logic [UX_WAYS-1:0] p2_stored_now;
-  logic [UX_WAYS-1:0] p3_stored_now;
-  logic [UX_WAYS-1:0] p4_stored_now;
-  logic               p0_later;
-  logic               p1_later;
-  logic               p2_later;
-  logic               p3_later;
-  logic               p4_later;
+  // STAGE COUNTS
+  logic [UX_WAYS-1:0]    p1_stored_q;
+  logic [UX_WAYS-1:0]    p2_stored_q;
+  logic [UX_WAYS-1:0]    p3_stored_q;
+  logic [UX_WAYS-1:0]    p4_stored_q;
+  logic [UX_WAYS-1:0]    p0_stored;
+  logic [UX_WAYS-1:0]    p1_stored;
+  logic [UX_WAYS-1:0]    p2_stored;
+  logic [UX_WAYS-1:0]    p3_stored;
+  logic [UX_WAYS-1:0]    p4_stored;
+  logic [LATER_BITS-1:0] p1_later_q;
+  logic [LATER_BITS-1:0] p2_later_q;
+  logic [LATER_BITS-1:0] p3_later_q;
+  logic [LATER_BITS-1:0] p4_later_q;
+  logic [LATER_BITS-1:0] p0_later;
+  logic [LATER_BITS-1:0] p1_later;
+  logic [LATER_BITS-1:0] p2_later;
+  logic [LATER_BITS-1:0] p3_later;
+  logic [LATER_BITS-1:0] p4_later;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      post_skid_stored[i] = stored_later(post_skid_bucket[i], post_skid_hseq[i], c4_store, c4_op_q.bucket,
-                                         c4_op_q.seq, c4_ux_way_q);
+      post_skid_stored[i]  = stored_later(post_skid_bucket[i], post_skid_hseq[i], c4_store, c4_op_q.bucket,
+                                          c4_op_q.seq, c4_ux_way_q);
+      post_skid_cleared[i] = cleared_later(post_skid_bucket[i], post_skid_hseq[i], c4_pt_clear, c4_op_q.bucket,
+                                           c4_op_q.seq);
     end
   end
 
-  assign p0_stored_now = stored_later(post_p0_op.bucket, post_p0_op.hseq, c4_store, c4_op_q.bucket,
-                                      c4_op_q.seq, c4_ux_way_q);
-  assign p1_stored_now = stored_later(p1_op_q.bucket, p1_op_q.hseq, c4_store, c4_op_q.bucket,
-                                      c4_op_q.seq, c4_ux_way_q);
-  assign p2_stored_now = stored_later(p2_op_q.bucket, p2_op_q.hseq, c4_store, c4_op_q.bucket,
-                                      c4_op_q.seq, c4_ux_way_q);
-  assign p3_stored_now = stored_later(p3_op_q.bucket, p3_op_q.hseq, c4_store, c4_op_q.bucket,
-                                      c4_op_q.seq, c4_ux_way_q);
-  assign p4_stored_now = stored_later(p4_op_q.bucket, p4_op_q.hseq, c4_store, c4_op_q.bucket,
-                                      c4_op_q.seq, c4_ux_way_q);
+  assign p0_stored = post_p0_stored | stored_later(post_p0_op.bucket, post_p0_op.hseq, c4_store, c4_op_q.bucket,
+                                                   c4_op_q.seq, c4_ux_way_q);
+  assign p1_stored = p1_stored_q | stored_later(p1_op_q.bucket, p1_op_q.hseq, c4_store, c4_op_q.bucket,
+                                                c4_op_q.seq, c4_ux_way_q);
+  assign p2_stored = p2_stored_q | stored_later(p2_op_q.bucket, p2_op_q.hseq, c4_store, c4_op_q.bucket,
+                                                c4_op_q.seq, c4_ux_way_q);
+  assign p3_stored = p3_stored_q | stored_later(p3_op_q.bucket, p3_op_q.hseq, c4_store, c4_op_q.bucket,
+                                                c4_op_q.seq, c4_ux_way_q);
+  assign p4_stored = p4_stored_q | stored_later(p4_op_q.bucket, p4_op_q.hseq, c4_store, c4_op_q.bucket,
+                                                c4_op_q.seq, c4_ux_way_q);
 
-  assign p0_later = exit_later(exit_now, post_p0_op.bucket, post_p0_op.hseq, post_p0_stored);
-  assign p1_later = exit_later(exit_now, p1_op_q.bucket, p1_op_q.hseq, p1_stored_q);
-  assign p2_later = exit_later(exit_now, p2_op_q.bucket, p2_op_q.hseq, p2_stored_q);
-  assign p3_later = exit_later(exit_now, p3_op_q.bucket, p3_op_q.hseq, p3_stored_q);
-  assign p4_later = exit_later(exit_now, p4_op_q.bucket, p4_op_q.hseq, p4_stored_q);
+  assign p0_later = later_add(post_p0_later,
+                              cleared_later(post_p0_op.bucket, post_p0_op.hseq, c4_pt_clear, c4_op_q.bucket,
+                                            c4_op_q.seq),
+                              leave_later(post_p0_op.bucket, post_p0_op.hseq, post_p0_stored, leave_q,
+                                          leave_bucket_q, leave_pull_q, leave_way_q, leave_seq_q));
+  assign p1_later = later_add(p1_later_q,
+                              cleared_later(p1_op_q.bucket, p1_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
+                                            c4_op_q.seq),
+                              leave_later(p1_op_q.bucket, p1_op_q.hseq, p1_stored_q, leave_q,
+                                          leave_bucket_q, leave_pull_q, leave_way_q, leave_seq_q));
+  assign p2_later = later_add(p2_later_q,
+                              cleared_later(p2_op_q.bucket, p2_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
+                                            c4_op_q.seq),
+                              leave_later(p2_op_q.bucket, p2_op_q.hseq, p2_stored_q, leave_q,
+                                          leave_bucket_q, leave_pull_q, leave_way_q, leave_seq_q));
+  assign p3_later = later_add(p3_later_q,
+                              cleared_later(p3_op_q.bucket, p3_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
+                                            c4_op_q.seq),
+                              leave_later(p3_op_q.bucket, p3_op_q.hseq, p3_stored_q, leave_q,
+                                          leave_bucket_q, leave_pull_q, leave_way_q, leave_seq_q));
+  assign p4_later = later_add(p4_later_q,
+                              cleared_later(p4_op_q.bucket, p4_op_q.hseq, c4_pt_clear, c4_op_q.bucket,
+                                            c4_op_q.seq),
+                              leave_later(p4_op_q.bucket, p4_op_q.hseq, p4_stored_q, leave_q,
+                                          leave_bucket_q, leave_pull_q, leave_way_q, leave_seq_q));
 
-  assign p0_exit_way = exit_way(exit_now, p0_later, post_p0_freed);
-  assign p1_exit_way = exit_way(exit_now, p1_later, p1_freed_q);
-  assign p2_exit_way = exit_way(exit_now, p2_later, p2_freed_q);
-  assign p3_exit_way = exit_way(exit_now, p3_later, p3_freed_q);
-  assign p4_exit_way = exit_way(exit_now, p4_later, p4_freed_q);
-  assign p4_late     = p4_late_q | exit_late(exit_now, p4_later, p4_freed_q);
-
-  // P4 takes an exit of the cycle before, which its receive may have
-  // followed in from P3
   always_ff @(posedge clk) begin
     if (post_p0_take) begin
-      p1_stored_q <= post_p0_stored | p0_stored_now;
-      p1_late_q   <= post_p0_late | exit_late(exit_now, p0_later, post_p0_freed);
+      p1_stored_q <= p0_stored;
+      p1_later_q  <= p0_later;
     end else begin
-      p1_stored_q <= p1_stored_q | p1_stored_now;
-      p1_late_q   <= p1_late_q | exit_late(exit_now, p1_later, p1_freed_q);
+      p1_stored_q <= p1_stored;
+      p1_later_q  <= p1_later;
     end
     if (p_adv) begin
-      p2_stored_q <= p1_stored_q | p1_stored_now;
-      p3_stored_q <= p2_stored_q | p2_stored_now;
-      p4_stored_q <= p3_stored_q | p3_stored_now;
-      p2_late_q   <= p1_late_q | exit_late(exit_now, p1_later, p1_freed_q);
-      p3_late_q   <= p2_late_q | exit_late(exit_now, p2_later, p2_freed_q);
-      p4_late_q   <= p3_late_q | exit_late(exit_now, p3_later, p3_freed_q);
+      p2_stored_q <= p1_stored;
+      p3_stored_q <= p2_stored;
+      p4_stored_q <= p3_stored;
+      p2_later_q  <= p1_later;
+      p3_later_q  <= p2_later;
+      p4_later_q  <= p3_later;
     end else begin
-      p2_stored_q <= p2_stored_q | p2_stored_now;
-      p3_stored_q <= p3_stored_q | p3_stored_now;
-      p4_stored_q <= p4_stored_q | p4_stored_now;
-      p2_late_q   <= p2_late_q | exit_late(exit_now, p2_later, p2_freed_q);
-      p3_late_q   <= p3_late_q | exit_late(exit_now, p3_later, p3_freed_q);
-      p4_late_q   <= p4_late;
+      p2_stored_q <= p2_stored;
+      p3_stored_q <= p3_stored;
+      p4_stored_q <= p4_stored;
+      p2_later_q  <= p2_later;
+      p3_later_q  <= p3_later;
+      p4_later_q  <= p4_later;
     end
   end
+
+  // P4 OCCUPANCY
+  // p4_pt_valid leaves out a way cleared now, which p4_later counts back
+  // when a later header cleared it.
+  localparam int OCC_BITS = QUEUE_BITS + 2;
+
+  logic [OCC_BITS-1:0] p4_occupancy;
+  logic                p4_full_then;     // full at its acceptance
+  logic                p4_waited_then;   // receives waited at its acceptance
+
+  always_comb begin
+    p4_occupancy = OCC_BITS'(post_query_count) + OCC_BITS'(p4_later);
+    for (int w = 0; w < PT_WAYS; w++) begin
+      p4_occupancy = p4_occupancy + OCC_BITS'(p4_pt_valid[w]);
+    end
+  end
+
+  assign p4_full_then   = p4_occupancy >= OCC_BITS'(PT_WAYS);
+  assign p4_waited_then = p4_occupancy > OCC_BITS'(PT_WAYS);
 
   // UNEXPECTED WAYS STORED SINCE P0
   // Kept for rechecks only, by bucket, counting the store in the P0 cycle,
@@ -1235,7 +1171,7 @@ module tme_match
     if (rst) begin
       post_res_queued <= 1'b0;
     end else begin
-      post_res_queued <= ~p4_op_q.probe & ((insert_go & (p4_order_full | p4_late)) | (pull_go & p4_late));
+      post_res_queued <= ~p4_op_q.probe & (((insert_go | p4_taken) & p4_full_then) | (pull_go & p4_waited_then));
     end
   end
 

@@ -152,6 +152,19 @@ package tme_pkg;
     return ~distance[SEQ_BITS-1];
   endfunction
 
+  // Bucket events of later headers seen by a receive before it decides. The
+  // count saturates at 7, above PT_WAYS + 1 for every accepted way count, since
+  // only whether it passes PT_WAYS matters.
+  localparam int LATER_BITS = 3;
+
+  function automatic logic [LATER_BITS-1:0] later_add(input logic [LATER_BITS-1:0] count,
+                                                      input logic first,
+                                                      input logic second);
+    logic [LATER_BITS:0] sum;
+    sum = (LATER_BITS + 1)'(count) + (LATER_BITS + 1)'(first) + (LATER_BITS + 1)'(second);
+    return sum[LATER_BITS] ? {LATER_BITS{1'b1}} : sum[LATER_BITS-1:0];
+  endfunction
+
   // A receive older than every header still before C4 keeps that order when
   // its count is pulled up to this distance from the current count, so that
   // a receive held longer than half the count's range stays older.

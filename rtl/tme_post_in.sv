@@ -1,9 +1,7 @@
 // Posted ingress: skid buffer, decode and hash of posted receives, and the posted overflow queue.
 module tme_post_in
   import tme_pkg::*;
-#(
-  parameter int PT_WAYS = 3
-) (
+(
   // CLOCK AND RESET
   input  logic                   clk,
   input  logic                   rst,
@@ -25,28 +23,26 @@ module tme_post_in
   output logic [1:0]             post_skid_valid,
   output logic [1:0][BUCKET_BITS-1:0] post_skid_bucket,
   output logic [1:0][SEQ_BITS-1:0]    post_skid_hseq,
-  input  logic [1:0][PT_WAYS-1:0]     post_skid_freed,
+  input  logic [1:0]                  post_skid_cleared,
   input  logic [1:0]                  post_skid_older,
   input  logic                        post_lane_busy,
   input  logic                        post_lane_hazard,
   input  logic [1:0]                  post_skid_ahead,
   input  logic [1:0][UX_WAYS-1:0]     post_skid_stored,
   output logic [UX_WAYS-1:0]          post_p0_stored,
-  output logic                        post_p0_late,
-  input  logic                        post_exit_valid,
-  input  logic [BUCKET_BITS-1:0]      post_exit_bucket,
-  input  logic [PT_WAYS-1:0]          post_exit_free,
-  input  logic                        post_exit_pull,
-  input  logic                        post_exit_way,
-  input  logic                        post_exit_taken,
-  input  logic [SEQ_BITS-1:0]         post_exit_seq,
-  output logic [PT_WAYS-1:0]          post_p0_freed,
+  output logic [LATER_BITS-1:0]       post_p0_later,
+  input  logic                        post_leave_valid,
+  input  logic [BUCKET_BITS-1:0]      post_leave_bucket,
+  input  logic                        post_leave_pull,
+  input  logic                        post_leave_way,
+  input  logic [SEQ_BITS-1:0]         post_leave_seq,
 
   // WAITING RECEIVES OF THE BUCKET IN P4
   input  logic [BUCKET_BITS-1:0] post_query_bucket,
   input  logic                   post_query_probe,
   input  logic [QUEUE_BITS-1:0]  post_query_slot,
   output logic                   post_query_waiting,
+  output logic [QUEUE_BITS:0]    post_query_count,
 
   // RESOLUTION IN P4 AND RECHECK TRIGGER
   input  logic                   post_res_valid,
@@ -167,9 +163,8 @@ module tme_post_in
   // Every receive passes the skid buffer, so that the port reaches only its
   // write enables; a waiting receive keeps its order count.
   post_op_t   skid_q [SKID_DEPTH];
-  logic [PT_WAYS-1:0] skid_freed_q [SKID_DEPTH];   // ways of its bucket full at its acceptance, freed since
-  logic [UX_WAYS-1:0] skid_stored_q [SKID_DEPTH];  // unexpected ways of its bucket stored by later headers
-  logic               skid_late_q [SKID_DEPTH];    // a waiting receive left by a later header
+  logic [UX_WAYS-1:0]    skid_stored_q [SKID_DEPTH];  // unexpected ways of its bucket stored by later headers
+  logic [LATER_BITS-1:0] skid_later_q [SKID_DEPTH];   // bucket events of later headers
   logic [1:0] skid_count_q;
   logic       skid_wr_q;
   logic       skid_rd_q;
@@ -231,23 +226,17 @@ module tme_post_in
     end
   end
 
-  // WAITING RECEIVES THAT LEAVE THE QUEUE
-  // A waiting receive that leaves by a header accepted after an entry either
-  // still waited when the entry was accepted, which makes the entry late, or
-  // held a free way then, which the entry keeps as full (see tme_match).
-  logic [SKID_DEPTH-1:0]              skid_exit_late;
-  logic [SKID_DEPTH-1:0][PT_WAYS-1:0] skid_exit_way;
+  // PULLS AND TAKES OF LATER HEADERS
+  // See tme_match: a pull of a way that a later header stored, or a take by
+  // a later header, lowers the bucket's occupancy after the entry's
+  // acceptance.
+  logic [SKID_DEPTH-1:0] skid_leave_later;
 
   always_comb begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      logic               later;
-      logic [PT_WAYS-1:0] earlier_free;
-      later = post_exit_valid & (post_exit_bucket == skid_q[i].bucket)
-            & (post_exit_pull ? skid_stored_q[i][post_exit_way]
-                              : (~post_exit_taken | post_older(skid_q[i].hseq, post_exit_seq)));
-      earlier_free      = post_exit_free & ~skid_freed_q[i];
-      skid_exit_late[i] = later & ~(|earlier_free);
-      skid_exit_way[i]  = later ? (earlier_free & ~(earlier_free - PT_WAYS'(1))) : '0;
+      skid_leave_later[i] = post_leave_valid & (post_leave_bucket == skid_q[i].bucket)
+                          & (post_leave_pull ? skid_stored_q[i][post_leave_way]
+                                             : post_older(skid_q[i].hseq, post_leave_seq));
     end
   end
 
@@ -256,21 +245,18 @@ module tme_post_in
       // a free entry takes the port every cycle; accept only moves the pointer
       if ((skid_count_q != 2'(SKID_DEPTH)) & (skid_wr_q == 1'(i))) begin
         skid_q[i]        <= port_op;
-        skid_freed_q[i]  <= '0;
         skid_stored_q[i] <= '0;
-        skid_late_q[i]   <= 1'b0;
+        skid_later_q[i]  <= '0;
       end else begin
         skid_q[i].hseq   <= clamp_seq(skid_q[i].hseq, hdr_seq);
-        skid_freed_q[i]  <= skid_freed_q[i] | post_skid_freed[i] | skid_exit_way[i];
         skid_stored_q[i] <= skid_stored_q[i] | post_skid_stored[i];
-        skid_late_q[i]   <= skid_late_q[i] | skid_exit_late[i];
+        skid_later_q[i]  <= later_add(skid_later_q[i], post_skid_cleared[i], skid_leave_later[i]);
       end
     end
   end
 
-  assign post_p0_freed  = skid_freed_q[skid_rd_q];
   assign post_p0_stored = skid_stored_q[skid_rd_q];
-  assign post_p0_late   = skid_late_q[skid_rd_q];
+  assign post_p0_later  = skid_later_q[skid_rd_q];
 
   // WAITING QUERY
   logic leaving;          // a waiting receive that pulled or was inserted
@@ -279,11 +265,13 @@ module tme_post_in
 
   always_comb begin
     post_query_waiting = 1'b0;
+    post_query_count   = '0;
     for (int j = 0; j < QUEUE_DEPTH; j++) begin
       if (slot_valid_q[j] & (slot_op_q[j].bucket == post_query_bucket)
           & (~post_query_probe | slot_older_q[j][post_query_slot])
           & ~(leaving & (post_res_op.slot == QUEUE_BITS'(j)))) begin
         post_query_waiting = 1'b1;
+        post_query_count   = post_query_count + (QUEUE_BITS + 1)'(1);
       end
     end
   end

@@ -52,16 +52,17 @@ queue_trace_open:
 	    --misses $(TRACE_OPEN_MISSES) --first-misses $(TRACE_OPEN_BASE_MISSES)
 
 # COUNT CASES OF THE PIPELINE MODEL
-# TC-OV-24 to TC-OV-26 (+test=count_open) trace the three count errors of the model with the RTL's exit rule. rtl/
-# counts one receive too few in six of them: TC-OV-24 gap=1 d=0 (case 0), TC-OV-25 gap=0 d=0, gap=0 d=1 and gap=1
-# d=0 (cases 6 to 8), TC-OV-26 d=1 late=5 and d=2 late=6 (cases 10 and 16). The target fails when a recorded miss
-# passes, another case fails, or a case is not reached.
+# TC-OV-24 to TC-OV-26 (+test=count_open) trace the three count errors of the model with the exit rule of the first
+# 2.0 freeze. rtl/ must pass every case. The folded 1.2 RTL counts one receive too few in exactly six of them:
+# TC-OV-24 gap=1 d=0 (case 0), TC-OV-25 gap=0 d=0, gap=0 d=1 and gap=1 d=0 (cases 6 to 8), TC-OV-26 d=1 late=5 and
+# d=2 late=6 (cases 10 and 16). The target fails when either list differs or a case is not reached.
 TRACE_COUNT_CASES ?= 0 6 10
-TRACE_COUNT_MISSES := 0 6 7 8 10 16
+TRACE_COUNT_MISSES :=
+TRACE_COUNT_BASE_MISSES := 0 6 7 8 10 16
 
 .PHONY: queue_trace_count_open
 queue_trace_count_open:
 	@$(MAKE) --no-print-directory -j 2 queue_trace_benches
 	python3 eco/trace/run_cases.py --test count_open --design base=$(TRACE_DIR)/base/obj/bench \
 	    --design fix=$(TRACE_DIR)/fix/obj/bench --out $(TRACE_DIR)/count --jobs $(TRACE_JOBS) --trace $(TRACE_COUNT_CASES) \
-	    --misses $(TRACE_COUNT_MISSES) --first-misses $(TRACE_COUNT_MISSES)
+	    --misses $(TRACE_COUNT_MISSES) --first-misses $(TRACE_COUNT_BASE_MISSES)

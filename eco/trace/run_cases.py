@@ -14,22 +14,27 @@ JOIN_SIGNALS = ("u_match.hdr_c0_valid,u_match.hdr_c1_valid,u_match.c2_valid_q,u_
                 "u_post_in.probe_any,u_post_in.post_p0_valid,u_match.p4_valid_q,u_match.post_query_waiting,"
                 "u_match.p4_join,u_match.p4_append,u_match.insert_go,u_match.pull_go,u_post_in.ev_posts_queued")
 JOIN_OPTIONAL = "u_post_in.skid_hold_q"
-# The queue trace adds the P4 exits; exit_q exists only in the fix
+# The queue trace adds the P4 decisions and the count signals of each design
 QUEUE_SIGNALS = ("u_match.c4_pt_clear,u_match.c4_store,u_match.c4_took_post_q,u_post_in.skid_hold_q,u_post_in.probe_any,"
                  "u_match.p4_valid_q,u_match.post_query_waiting,u_match.p4_taken,u_match.p4_convert,u_match.p4_join,"
                  "u_match.p4_append,u_match.insert_go,u_match.pull_go,u_match.exit_q,u_match.p4_late_q,"
-                 "u_match.p4_freed_q,u_match.p4_order_full,u_post_in.ev_posts_queued")
-QUEUE_OPTIONAL = "u_match.exit_q"
+                 "u_match.p4_freed_q,u_match.p4_order_full,u_match.leave_q,u_match.post_query_count,"
+                 "u_match.p4_later,u_match.p4_full_then,u_match.p4_waited_then,u_post_in.ev_posts_queued")
+# Each design lacks the other's count signals: exit_q only in the first 2.0 freeze, the occupancy count only in 2.0
+QUEUE_OPTIONAL = ("u_match.exit_q,u_match.p4_late_q,u_match.p4_freed_q,u_match.p4_order_full,u_match.leave_q,"
+                  "u_match.post_query_count,u_match.p4_later,u_match.p4_full_then,u_match.p4_waited_then")
 # The open cases show the rechecks of the overflow queue and the P4 take and convert
 OPEN_SIGNALS = ("u_match.c4_pt_clear,u_match.c4_store,u_match.c4_took_post_q,u_match.post_trig_valid,u_post_in.probe_any,"
                 "u_post_in.probe_slot_q,u_match.p4_valid_q,u_match.p4_hit_q,u_match.post_query_waiting,u_match.p4_taken,"
                 "u_match.p4_convert,u_match.p4_join,u_match.p4_append,u_match.insert_go,u_match.pull_go,"
                 "u_post_in.slot_valid_q,u_post_in.slot_trig_q,u_post_in.ev_posts_queued")
-# The count cases show the freed mask, the late flag and the exit event beside each P4 decision
+# The count cases show the 1.2 freed mask and late flag, or the 2.0 occupancy, beside each P4 decision
 COUNT_SIGNALS = ("u_match.c4_pt_clear,u_match.c4_store,u_match.c4_took_post_q,u_post_in.probe_any,u_match.p4_valid_q,"
                  "u_match.post_query_waiting,u_match.p4_pt_full,u_match.p4_taken,u_match.p4_convert,u_match.p4_join,"
                  "u_match.p4_append,u_match.insert_go,u_match.pull_go,u_match.exit_q,u_match.p4_freed_q,"
-                 "u_match.p4_late_q,u_match.p4_order_full,u_match.post_res_queued,u_post_in.ev_posts_queued")
+                 "u_match.p4_late_q,u_match.p4_order_full,u_match.leave_q,u_match.post_query_count,"
+                 "u_match.p4_later,u_match.p4_full_then,u_match.p4_waited_then,u_match.post_res_queued,"
+                 "u_post_in.ev_posts_queued")
 LABELS = {"frozen": "frozen RTL", "patched": "patched RTL", "base": "1.1 design", "fix": "fix"}
 
 parser = argparse.ArgumentParser(description="Trace cases, one a run, on two designs")
