@@ -152,25 +152,23 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
      - ``u_match``
      - receives in the skid buffer, except those held for room in the
        overflow queue
-   * - ``post_skid_freed[1:0]``
+   * - ``post_skid_cleared[1:0]``, ``post_skid_stored``
      - ``u_match``
      - ``u_post_in``
-     - ways of each skid entry's bucket that the header in C4 frees, when
-       that header was accepted after the receive
-   * - ``post_p0_freed``
+     - the header in C4 frees a way, or stores an unexpected way, of each
+       skid entry's bucket, and was accepted after the receive
+   * - ``post_p0_later[2:0]``, ``post_p0_stored``
      - ``u_post_in``
      - ``u_match``
-     - ways of the P0 receive's bucket full at its acceptance and freed
-       while it was in the skid buffer
-   * - ``post_exit_valid``, ``post_exit_bucket[7:0]``, ``post_exit_free``,
-       ``post_exit_pull``, ``post_exit_way``, ``post_exit_taken``,
-       ``post_exit_seq[7:0]``
+     - bucket events of later headers seen by the P0 receive in the skid
+       buffer, and the unexpected ways that later headers stored
+   * - ``post_leave_valid``, ``post_leave_bucket[7:0]``,
+       ``post_leave_pull``, ``post_leave_way``, ``post_leave_seq[7:0]``
      - ``u_match``
      - ``u_post_in``
-     - registered; a waiting receive left the queue in P4 in the cycle
-       before, with its bucket's free ways, the way of the header it pulled,
-       or the order of the header that took it (Fullness in acceptance
-       order)
+     - registered; a lookup in P4 pulled in the cycle before, with the
+       unexpected way it pulled, or a header took the insert in P4, with
+       that header's order (Fullness in acceptance order)
    * - ``post_query_bucket[7:0]``, ``post_query_probe``,
        ``post_query_slot[2:0]``
      - ``u_match``
@@ -180,6 +178,11 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
      - ``u_post_in``
      - ``u_match``
      - receives of that bucket are waiting (older ones, for a waiting receive)
+   * - ``post_query_count[3:0]``
+     - ``u_post_in``
+     - ``u_match``
+     - how many receives of that bucket are waiting, counted as for
+       ``post_query_waiting``
    * - ``post_res_valid``, ``post_res_kind[1:0]``, ``post_res_op``
        (``post_op_t``)
      - ``u_match``
@@ -191,8 +194,8 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
    * - ``post_res_queued``
      - ``u_match``
      - ``u_post_in``
-     - registered; the receive inserted in P4 was full in its acceptance
-       order and counts in ``POSTS_QUEUED``
+     - registered; the new receive inserted, taken or pulling in P4 counts
+       in ``POSTS_QUEUED``, from its bucket's occupancy in acceptance order
    * - ``post_trig_valid``, ``post_trig_bucket[7:0]``
      - ``u_match``
      - ``u_post_in``
@@ -395,29 +398,24 @@ to ``p4_fresh_q``, that cycle included). A recheck with an older receive
 of its bucket waiting (``post_query_waiting``) neither converts beside a
 store in P4 nor pulls a hit in such a way (``p4_yield``). It stays in the
 queue (``RES_STAY``) with the bit that the store set, and the restart from
-the oldest decides who takes the header (REQ-MT-06). A yield is not an
-exit of the queue (``exit_q`` stays low). The mask is kept by bucket, not by
+the oldest decides who takes the header (REQ-MT-06). A yield leaves the
+bucket's occupancy as it was. The mask is kept by bucket, not by
 key, so a header of another key in the bucket costs at most one more round
 of rechecks.
 
 Fullness in acceptance order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A new receive decides in P4 between insert and queue, from the valid flops
-of its bucket, the insert being written and the way that the header in C4
-frees. That is at least four cycles after its acceptance, so the flops can
-already show a way freed by a header accepted after the receive. The
-insert may take such a way, since the queue would admit the receive at
-once, but ``POSTS_QUEUED`` must count the receive (REQ-RG-06). Each stage
-from the skid buffer to P4 therefore keeps a mask of the ways of its bucket
-that were full at its acceptance and may be free now (``skid_freed_q``,
-``p1_freed_q`` to ``p4_freed_q``). A way enters the mask when a later header
-frees it, from the C4 clear and the C4 header's order, or when a waiting
-receive that held it leaves the queue (below). In P4 the mask is added back
-to the valid bits and a way freed now by an older header is taken out. An
-insert whose bucket is full in that view sets ``post_res_queued``.
-Rechecking receives keep the plain view, because the way that frees them is
-the point of the recheck.
+A new receive decides in P4 between insert, pull and queue, at least four
+cycles after its acceptance. By then a header accepted after the receive
+may have freed a way of its bucket, let a waiting receive leave, or stored
+a first packet of its key, so the table and the queue can show more room
+than the bucket had at the receive's acceptance. The receive may use that
+room at once, since the queue would let it through, but ``POSTS_QUEUED``
+must count it as in acceptance order (REQ-RG-06). P4 therefore rebuilds the
+bucket's occupancy at the receive's acceptance (below), and the holds of
+this section make sure that every header accepted before the receive has
+decided by then.
 
 The opposite case is a way freed by a header accepted before the receive.
 That header normally reaches C4 before the receive reaches P4, but a held
@@ -459,55 +457,60 @@ receives, which are ahead of it, and the rechecks it waits for pass it at
 P0.
 
 The holds let every header accepted before a new receive decide before the
-receive does, and the rechecks that those headers start pass it at P0. A
-waiting receive that has left the queue by then left by such a header, as
-in acceptance order, or by a later one, because a recheck sees every header
-decided by the time it looks up. P4 registers every exit of a waiting
-receive with what caused it, and each stage judges an exit of its own
-bucket against its receive in the next cycle:
+receive does, and the rechecks that those headers start pass it at P0. In
+P4 the ways taken and the receives waiting therefore show acceptance order
+up to the receive, less what later headers have done since. Each later
+header lowers the bucket's occupancy (ways taken plus receives waiting) by
+at most one, and the post lane sees each such step as one event of the
+bucket:
 
 .. list-table::
    :header-rows: 1
 
-   * - Register
-     - Contents
-   * - ``exit_q``
-     - a rechecking receive left the queue in P4: it pulled, was inserted or
-       was taken by a header on its way in (``p4_taken``)
-   * - ``exit_bucket_q``
-     - its bucket
-   * - ``exit_free_q``
-     - the free ways of the bucket in that cycle, the inserted one among
-       them
-   * - ``exit_pull_q``, ``exit_way_q``
-     - it pulled, and the unexpected way of the header it pulled
-   * - ``exit_taken_q``, ``exit_seq_q``
-     - a header took it, and that header's order
+   * - Event
+     - Seen as
+   * - a later header frees a way
+     - the C4 clear, with the header's order
+   * - a lookup in P4 pulls a header that a later header stored (a
+       recheck, a new receive's own lookup, or a meet)
+     - ``leave_q`` with ``leave_pull_q`` and the unexpected way pulled,
+       judged against the stage's mask of ways stored by later headers
+       (``skid_stored_q``, ``p1_stored_q`` to ``p4_stored_q``)
+   * - a later header takes an insert in P4 (``p4_taken``)
+     - ``leave_q`` with the taking header's order (``leave_seq_q``)
 
-The exit's cause is later than the stage's receive when the pulled way is
-one that a later header stored (``skid_stored_q``, ``p1_stored_q`` to
-``p4_stored_q``, from the C4 store and its header's order), when the taking
-header is younger than the receive, and always for an insert, since the
-inserted receive holds a way from then on. An exit caused by an older
-header changes nothing, since the leaving receive had left when the new one
-came. For a later cause the free ways decide:
+A waiting receive that takes a freed way changes neither the ways taken
+plus the waiting receives, nor the count, so its insert is no event. A way
+that a later header stored is only ever stored again by later headers, so
+the mask stays right after a pull. Each stage from the skid buffer to P4
+counts the events of its bucket (``skid_later_q``, ``p1_later_q`` to
+``p4_later_q``), saturating at 7. In P4 the count is added to the valid
+ways of the bucket, with a way cleared now left out, and to the receives
+of the bucket waiting in the queue, without one whose removal is on its
+way (``post_query_count``). The sum is the occupancy at the receive's
+acceptance:
 
-* Every free way is in the stage's mask. No way was free at the receive's
-  acceptance, so the leaving receive still waited then, and the stage sets
-  its late flag (``skid_late_q``, ``p1_late_q`` to ``p4_late_q``). A new
-  receive with the flag sets ``post_res_queued`` when it is inserted or
-  pulls at once, since the queue would let it through.
-* A free way is outside the mask. It was free before the receive's
-  acceptance, so in acceptance order the leaving receive took it then and
-  held it when the receive came, whichever way it takes now. The stage adds
-  the lowest such way to its mask, and the receive sees its bucket full.
+.. list-table::
+   :header-rows: 1
 
-The exit is registered so that the P4 decision stays off the stage flags.
-P4 also takes the exit of the cycle before, since its receive can follow a
-leaving receive in from P3, and ``post_res_queued`` uses the flag and mask
-with that exit included. The skid buffer judges exits in ``u_post_in``
-from the same registers (``post_exit_*``). An entry written in the exit's
-cycle is left out, as every header that caused the exit is older than it.
+   * - Outcome in P4
+     - ``post_res_queued``
+   * - queued or joins waiting receives
+     - counted by the append itself
+   * - inserted, or taken by a header in P4
+     - occupancy of at least ``PT_WAYS`` (``p4_full_then``)
+   * - pulls at once, by its own lookup or a meet
+     - occupancy above ``PT_WAYS`` (``p4_waited_then``)
+
+The count changes no decision of the lane. It replaces the freed-way masks,
+late flags and the registered exit of a waiting receive of the first 2.0
+freeze, which rebuilt the bucket from way numbers and lost a count in six
+directed cases (TC-OV-24 to TC-OV-26). The pull and take events are
+registered (``leave_q``), so that the P4 decision stays off the stage
+counts; the receive that follows a pull into P4 reads the event there. The
+skid buffer judges the same registers in ``u_post_in``
+(``post_leave_*``). An entry written in an event's cycle is left out, as
+every header that caused the event is older than it.
 
 Match complex to staging
 ------------------------

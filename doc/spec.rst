@@ -890,34 +890,28 @@ ignore writes. The map is in ``doc/interface.rst``.
        overflow queue (REQ-MT-06). A PULL sent again (REQ-RS-04) is not
        counted. ``POSTS_QUEUED`` counts every receive that enters the overflow
        queue, also one that joins waiting receives of its bucket after its
-       lookup hit. Fullness is that of the bucket in acceptance order: a
-       receive whose bucket is full counts even when a way freed by a header
-       accepted in its cycle or later takes it at once, as the queue would
-       (REQ-MT-06). A receive whose bucket has a way freed by a header
-       accepted before it is not full, so it is inserted and not counted,
-       also while that header still stands in the header lane (a full
-       restart queue, or pulled data ahead of it waiting for a pull). The
-       same holds for a receive whose bucket has receives waiting: it joins
-       them, and counts, only when they still wait once every header
-       accepted before it has decided, and is inserted and not counted when
-       those headers let the waiting receives leave and free a way. In
-       acceptance order a waiting receive leaves the queue at the first
-       header that lets it: a stored first packet of its key, which it
-       pulls, or a way of its bucket freed while it is the oldest receive
-       waiting, which it then holds until a header hits it. The new receive
-       counts when a waiting receive of its bucket still waited at its
-       acceptance in this order, even when that receive has left by the
-       time the new receive decides: when it leaves, by pulling a first
-       packet accepted after the new receive or by a way of its bucket,
-       while every way then free was freed after the new receive. A waiting
-       receive that took a way freed before the new receive, and that no
-       header accepted before the new receive hit, held that way at the new
-       receive's acceptance, whichever way it is given, so the bucket was
-       full and the new receive counts when it misses. Both hold also when
-       the new receive is then inserted or pulls at once. A
-       receive that meets a header never enters the queue, even
-       when its bucket is full, so it counts in ``PULLS`` alone, and the
-       header it meets counts in ``UX_STORED`` and sends its RESTART-WAIT.
+       lookup hit. The count is that of acceptance order, in which each
+       header and each receive is handled whole, one after another, in the
+       order of acceptance. In that order a new receive counts when receives
+       of its bucket are waiting at its acceptance, or when every posted way
+       of its bucket holds a receive then and its lookup misses. A waiting
+       receive leaves the queue at the first header that lets it: a stored
+       first packet of its key, which it pulls, or a way of its bucket freed
+       while it is the oldest receive waiting, which it then holds until a
+       header hits it. A receive that counts is counted also when the
+       pipeline lets it through at once because a header accepted in its
+       cycle or later has already freed a way, let a waiting receive leave
+       or stored a first packet of its key: it is then inserted, pulls, or
+       is taken on its way into the table, as the queue would have let it
+       through (REQ-MT-06). A receive whose bucket has a way freed, or whose
+       waiting receives left, by a header accepted before it is not counted
+       when it finds room, also while that header still stands in the
+       header lane (a full restart queue, or pulled data ahead of it waiting
+       for a pull). A receive that meets a header (REQ-MT-08) and had no
+       receive of its bucket waiting at its acceptance never enters the
+       queue, even when its bucket is full, so it counts in ``PULLS`` alone,
+       and the header it meets counts in ``UX_STORED`` and sends its
+       RESTART-WAIT.
 
 Size and sizing parameter
 -------------------------
