@@ -180,7 +180,7 @@ Function
      - TC-MT-01 to TC-MT-08, TC-RS-10, TC-RS-12 to TC-RS-16, TC-RD-01
      - model tests of each; Murphi ``pipeline.m``
    * - REQ-MT-06
-     - TC-OV-01 to TC-OV-03, TC-OV-06, TC-MT-11
+     - TC-OV-01 to TC-OV-03, TC-OV-06, TC-OV-16 to TC-OV-23, TC-MT-11
      - model ``test_req_mt_06_*``; Murphi ``pipeline.m``
    * - REQ-MT-07
      - TC-OV-04
@@ -220,8 +220,8 @@ Function
      - TC-RG-03 (the seed is written while the tables are empty)
      -
    * - REQ-RG-06
-     - TC-MT-09, TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10, TC-VC-02, every
-       run (counters at the end)
+     - TC-MT-09, TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10, TC-OV-16 to
+       TC-OV-26, TC-VC-02, every run (counters at the end)
      - model ``test_req_rg_06_*``
 
 Every run also checks that no control output is unknown once the reset has

@@ -1956,6 +1956,7 @@
   task automatic test_overflow();
     int queue_count;
     int open_count;
+    int count_total;
     key_t a[PT_WAYS + 1];
     key_t x;
     key_t k;
@@ -2215,6 +2216,15 @@
              open_reached);
     if (open_reached != open_count)
       fail($sformatf("bench: TC-OV-22 and TC-OV-23 reached %0d of %0d cases", open_reached, open_count));
+
+    // TC-OV-24 to TC-OV-26 (REQ-RG-06): a waiting receive leaves beside a new receive of its bucket by taking a
+    // freed way, by the later of two freed ways, or before a first packet takes the new receive's insert in P4
+    count_reached = 0;
+    count_cases(-1, count_total);
+    $display("REACHED TC-OV-24 to TC-OV-26: %0d receives counted beside a waiting receive that leaves the queue",
+             count_reached);
+    if (count_reached != count_total)
+      fail($sformatf("bench: TC-OV-24 to TC-OV-26 reached %0d of %0d cases", count_reached, count_total));
   endtask
 
   task automatic held_receives();
