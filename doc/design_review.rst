@@ -829,9 +829,11 @@ run that covers it.
 Changes for release 2.0
 -----------------------
 
-Three functional changes to the overflow queue, in ``rtl/`` itself. The
-trace of R-07 is recorded in ``runs/2026-12-22_queue_trace.rst``, and that
-of R-08 and R-09 in ``runs/2026-12-22_model_findings.rst``.
+Four functional changes to the overflow queue and its count, in ``rtl/``
+itself. The trace of R-07 is recorded in ``runs/2026-12-22_queue_trace.rst``,
+that of R-08 and R-09 in ``runs/2026-12-22_model_findings.rst``, and R-10 in
+``runs/2026-12-22_count_findings.rst`` and
+``runs/2026-12-22_occupancy_count.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -868,15 +870,12 @@ of R-08 and R-09 in ``runs/2026-12-22_model_findings.rst``.
        freed first needs the freeing order of every way of 256 buckets.
      - TC-OV-17 to TC-OV-21 (``overflow``), ``make queue_trace``, ``make
        regress``
-     - partly open: 22 of 22 cases reached on both designs, 3 fail on the
-       folded 1.2 RTL and none on the fix, 60 of 60 regression runs; but
-       the pipeline model with this rule (``EXIT_RULE``) finds three more
-       cases one count too low (a new receive inserted and counted registers
-       no exit, a new receive takes the later-freed way, a take of a new
-       receive's insert never counts); the RTL shows all three in 6 of 22
-       directed cases (TC-OV-24 to TC-OV-26, ``make
-       queue_trace_count_open``, recorded misses); a count right by
-       construction remains to be built
+     - superseded by R-10: 22 of 22 cases reached on both designs, 3 fail
+       on the folded 1.2 RTL and none on the fix; the pipeline model with
+       this rule (``EXIT_RULE``) found three more cases one count too low,
+       which the RTL showed in 6 of 22 directed cases (TC-OV-24 to
+       TC-OV-26). The exit registers, freed masks and late flags are gone
+       with R-10, and the 22 cases still pass on the RTL freeze 78566c4
    * - R-08
      - A first packet that takes a waiting receive R1 in P4 on its way into
        a free way (``p4_taken``) leaves that way free but triggers no
@@ -921,6 +920,44 @@ of R-08 and R-09 in ``runs/2026-12-22_model_findings.rst``.
        regress``
      - pass: 10 of 10 cases reached on both designs; d=5 to d=9 fail on the
        folded 1.2 RTL and pass on the fix; 60 of 60 regression runs
+   * - R-10
+     - The count of R-07 rebuilds the bucket from way numbers and misses
+       three cases, each one count too low. A new receive R1 that is
+       inserted and counted because a later header freed the way registers
+       no exit, so R2, which joined R1 in acceptance order, pulls a stored
+       header uncounted (TC-OV-24). R1 takes the way freed later, and R2
+       the way freed before R2's acceptance, uncounted although the bucket
+       was full for it (TC-OV-25). A first packet that takes R2's insert
+       in P4 never counts, since ``post_res_queued`` has terms only for an
+       insert and a pull (TC-OV-26). Found by the pipeline model
+       (``EXIT_RULE``); 6 of 22 directed cases fail on the first 2.0
+       freeze and on the folded 1.2 RTL.
+     - medium
+     - The count is taken from the bucket's occupancy (ways taken plus
+       receives waiting) at the receive's acceptance. The holds already let
+       every older header decide first, so P4 sees acceptance order less
+       what later headers did since, and each later header lowers the
+       occupancy by at most one event: a freed way, a pull in P4 of a way
+       that a later header stored, or a take in P4. Each stage counts the
+       events of its bucket (``p1_later_q`` to ``p4_later_q``, 3 bits,
+       saturating), and P4 adds the count back. An insert or take counts at
+       an occupancy of at least ``PT_WAYS``, a pull above it. The exit
+       registers, freed masks and late flags go. A fourth mask term for
+       each case was weighed and not taken, since each earlier fix of this
+       kind left cases the model then found. A count settled once every
+       older header has decided, replayed from stamped events in acceptance
+       order, was weighed too. It is exact as well, but needs the
+       acceptance stamp of every way and queue slot of the bucket and a
+       replay after the last older header, where the occupancy count needs
+       only the stage counts.
+     - TC-OV-24 to TC-OV-26 (``overflow``), ``make
+       queue_trace_count_open``, ``make queue_trace``, ``make
+       queue_trace_open``, ``make regress``, ``make model``
+       (``OCCUPANCY_RULE``)
+     - pass: 22 of 22 cases on the RTL freeze 78566c4, six fail on the
+       folded 1.2 RTL (cases 0, 6, 7, 8, 10 and 16); queue cases 22 of 22
+       and open cases 16 of 16 on the fix; 60 of 60 regression runs on the
+       bench of 011c6ac; model result below (ER-14)
 
 Review of the plan for release 2.0
 ----------------------------------
@@ -970,20 +1007,23 @@ a row, with the test or run that covers it.
      - ``scripts/check_floorplan.py`` with the planted faults
        ``spare_missing`` and ``spare_scattered``; ``make netsim``; sign-off
        ``equiv``
-     - pass: on ``layout_2_0b`` 696 spares in 24 islands, the 72 spare
+     - pass: on ``layout_2_0c`` 696 spares in 24 islands, the 72 spare
        flops on the core chains; ``check_floorplan`` passes and the two
        planted faults are caught (sign-off ``faults`` 20 of 20); ``make
        netsim`` shifts 24 of 24 chains; sign-off ``equiv`` 6 of 6 on the
-       placed database first and in ``signoff_2_0`` and ``signoff_2_0b``
+       placed database first and in ``signoff_2_0``, ``signoff_2_0b`` and
+       ``signoff_2_0c``
    * - ER-13
      - A counter whose carry is split by a register reads 2^k too low for one
        cycle after its lower part wraps, and a snapshot in that cycle
        captures it.
      - high
-     - No carry is split. ``rtl/tme_regs.sv`` is unchanged since 1.0, and the
-       fixes add no counter, so the snapshot test at the wrap is not needed.
-       The worst setup path of ``signoff_2_0b`` is a counter's own carry
-       (+53.5 ps at SS).
+     - No carry is split. ``rtl/tme_regs.sv`` is unchanged since 1.0, so
+       the snapshot test at the wrap is not needed. The only counts that
+       the fixes add are the 3-bit saturating stage counts of R-10, which
+       are read only inside P4 and have no carry to split.
+       The worst setup path of ``signoff_2_0c`` is an input port path
+       (``dma_tready``, +57.2 ps at SS).
      - ``git log v1.0..HEAD -- rtl/tme_regs.sv`` (empty)
      - pass: no counter changed
    * - ER-14
@@ -1009,8 +1049,8 @@ a row, with the test or run that covers it.
        spares counted, and ``die_area_um2`` is listed in
        ``signoff/pending`` with its figure. Spares, function and
        utilization are left as they are.
-     - floorplan report of ``layout_2_0b``; sign-off ``goals``
-     - open as planned: at the freeze 4ccf1d1, 11,513.6 um2 of scan-mapped
-       cells and 91.0 um2 of spares give a die of 227.88 x 142.56 um =
-       32,486.6 um2; sign-off ``goals`` open on ``die_area_um2`` alone
-       (``signoff_2_0b``)
+     - floorplan report of ``layout_2_0c``; sign-off ``goals``
+     - open as planned: at the freeze 78566c4, 11,518.7 um2 of scan-mapped
+       cells and 91.0 um2 of spares give a core of 224.53 x 138.24 um and
+       a die of 227.99 x 142.56 um = 32,502.0 um2; sign-off ``goals`` open
+       on ``die_area_um2`` alone (``signoff_2_0c``)

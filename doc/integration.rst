@@ -10,9 +10,10 @@ The tables under ``doc/integration/`` are written by
 ``scripts/integration_tables.py`` from the final DEF, from ``make skew``'s
 clock tables and from the report of the whole sign-off of the same layout.
 The generator refuses a clock table or a report made from another DEF. The
-tables now are of layout ``layout_2_0b``, the layout of the 2.0 RTL freeze, laid out
-from the RTL with its spare islands, and any figure in the text names its
-layout. The outline is 227.88 x 142.56 um, so every position on the east
+tables now are of layout ``layout_2_0c``, the layout of the 2.0 RTL freeze
+(78566c4), laid out from the RTL with its spare islands, and any figure in
+the text names its layout. The outline is 227.99 x 142.56 um, so every
+position on the east
 and north edges differs from 1.2. Pin order, edges and layers are those of
 1.0, and every flop takes its clock from the tree.
 
@@ -170,7 +171,7 @@ as ``func``. ``scan_en`` is a constant in both modes, so its own transitions
 are not timed and no capture mode is signed off. The tester changes it only
 while both clocks are stopped. The resets may stay asserted during shift,
 because the scan multiplexers override them. ``make netsim`` shifted all
-24 chains of layout ``layout_2_0b`` at 10 ns this way. In ``func``,
+24 chains of layout ``layout_2_0c`` at 10 ns this way. In ``func``,
 ``scan_en`` must be 0.
 
 Port budgets
@@ -266,17 +267,18 @@ Spare cells
 For a metal-only ECO the block carries 24 islands of spare cells, one at
 each point of a 6 x 4 grid over the core (``spare_columns``, ``spare_rows``
 and ``spare_island`` in ``flow/settings.tcl``). The grid points stand at the
-centres of equal parts of the core, 37.40 um apart in x and 34.56 um in y
-on layout ``layout_2_0b``. ``flow/4_spares.tcl`` adds the islands after global
+centres of equal parts of the core, 37.42 um apart in x and 34.56 um in y
+on layout ``layout_2_0c``. ``flow/4_spares.tcl`` adds the islands after global
 placement, and the detailed placement legalises them with the other cells.
 Each island takes the spot nearest its grid point that keeps 2.16 um from
 every macro and from the register-file channels, so that the macros' pin
 channels and the mouths of those channels stay free for their wires. On layout
-``layout_2_0b`` four grid points fall on macros or their clearance, and
-their islands stand beside them: ``x5_y0`` 20.5 um north of the staging
-column, ``x5_y3`` 11.9 um west of the resume pair, and ``x2_y2`` and
-``x2_y3`` 5.3 um east in channel C. ``x0_y2`` and ``x0_y3`` moved 3.4 um,
-and the other islands stand within 1.6 um of their grid points. The floorplan counts the islands'
+``layout_2_0c`` four grid points fall on macros or their clearance, and
+their islands stand beside them (centres of each island's cells): ``x5_y0``
+20.0 um north of the staging column, ``x5_y3`` 11.5 um west of the resume
+pair, and ``x2_y2`` and ``x2_y3`` 4.4 and 4.6 um east in channel C.
+``x0_y2``, ``x0_y3`` and ``x3_y3`` moved 2.7 to 3.0 um, and the other
+islands stand within 1.6 um of their grid points. The floorplan counts the islands'
 area (91.0 um2 with the tie cells) in the 52% utilization, from the same
 plan.
 
@@ -372,7 +374,7 @@ Rules for a later ECO
 
 The block was built under the rules below, and an ECO on it must keep them.
 ``make checks`` runs the first four checks on ``build/tme/final.def``, and
-they passed on layout ``layout_2_0b``. The ECOs of 1.1 and 1.2 kept every
+they passed on layout ``layout_2_0c``. The ECOs of 1.1 and 1.2 kept every
 rule below (their ``[frozen]`` tables at ``v1.1`` and ``v1.2``). IR is sign-off's own check
 (``signoff run signoff/tme.toml --only ir,power --out build/so_ir``, about
 30 minutes), fed at the landings that ``flow/power_sources.py`` lists in
@@ -418,7 +420,7 @@ Views
 ``build/tme/views`` and checks them, and ``make views_update`` copies the
 LEF and the Liberty models into ``views/``. Every view is found by query
 from the database, the DEF and ``flow/settings.tcl``, so a new outline
-needs no edit. The figures below are of layout ``layout_2_0b``.
+needs no edit. The figures below are of layout ``layout_2_0c``.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +498,7 @@ reached. Nothing is drawn on M8 or M9.
 and site, every signal pin's shapes, layer and edge, the landings on M7
 only, OBS over at least 95% of the die on M1 to M6 and over none of the
 pins, the reserved tracks open, nothing above M7, and every M7 wire of the
-block (24,091 shapes) under OBS.
+block (25,489 shapes) under OBS.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -546,17 +548,17 @@ each corner (setup 1,226, hold 1,218, late and early clock-to-output
      - Port
      - Largest setup or hold difference
    * - SS
-     - +1.37 ps
-     - ``ahb_hrdata[24]``, late rise
-     - +0.57 ps, ``ahb_haddr[2]``
+     - +1.50 ps
+     - ``ahb_hrdata[19]``, late rise
+     - +0.25 ps, ``ahb_haddr[3]``
    * - TT
-     - +0.60 ps
-     - ``ahb_hreadyout``, late fall
-     - +0.41 ps, ``post_data[29]``
+     - -1.05 ps
+     - ``ahb_hrdata[21]``, early rise
+     - +0.15 ps, ``ahb_haddr[3]``
    * - FF
-     - +0.52 ps
-     - ``hdr_dec_valid``, late fall
-     - +0.33 ps, ``ahb_haddr[3]``
+     - +0.61 ps
+     - ``ahb_hrdata[2]``, late rise
+     - +0.15 ps, ``ahb_haddr[3]``
 
 The kit's extraction rules hold one model, so the three SPEF files are
 the same extraction, with the via resistances of the kit's ``setRC.tcl``.
@@ -568,11 +570,11 @@ Refreshing the tables
 ---------------------
 
 After a new layout and its whole sign-off (``make signoff``, which also
-runs ``make eco_skew``), one command writes every table again::
+runs ``make skew``), one command writes every table again::
 
-    python3 scripts/integration_tables.py build/eco_1_2b/final.def \
-        --clock-table build/eco_1_2b/reports/clock_tree.rst \
-        --signoff-report build/signoff/tme-eco-1-2/report.json \
+    python3 scripts/integration_tables.py build/tme/final.def \
+        --clock-table build/tme/reports/clock_tree.rst \
+        --signoff-report build/signoff/tme/report.json \
         --run NAME -o doc/integration
 
 ``NAME`` is the layout's run in ``runs/runs.csv``. The figures in the text

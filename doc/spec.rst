@@ -1204,11 +1204,12 @@ for the resume unit and the decision logic. The floorplan stage computes the
 outline from the netlist it reads, so these figures are checked by its
 report.
 
-For 2.0 (RTL freeze 4ccf1d1 with the spare islands, layout
-``layout_2_0b``) the core is 224.42 x 138.24 um and the die 227.88 x
-142.56 um (32,486.6 um2), at 52.0% utilization at the floorplan with the
-planned spares counted and 56.8% after routing. The core keeps the height
-of 1.0 and is 3.4 um wider. The paragraph below gives the 1.0 outline, on
+For 2.0 (RTL freeze 78566c4 with the spare islands, layout
+``layout_2_0c``) the core is 224.53 x 138.24 um and the die 227.99 x
+142.56 um (32,502.0 um2), at 52.0% utilization at the floorplan with the
+planned spares counted (11,518.7 um2 of scan-mapped cells and 91.0 um2 of
+spares) and 56.7% after routing. The core keeps the height of 1.0 and is
+3.5 um wider. The paragraph below gives the 1.0 outline, on
 which the lock's die goal rests.
 
 As built (RTL of commit 1e0eed2, layout ``margin_x_hold``, and its ECO layout ``eco_queue_hold``), the core is
@@ -1229,7 +1230,7 @@ Layout pictures
 .. image:: images/tme_units.png
    :width: 800
 
-Standard cells of layout ``layout_2_0b``, the layout of the 2.0 RTL freeze, coloured
+Standard cells of layout ``layout_2_0c``, the layout of the 2.0 RTL freeze, coloured
 by unit, from its final DEF. A register or macro takes the unit of its
 name, and a logic cell the unit of the registers that read it, the nearest
 first. The cells that the flow adds after synthesis are grey, and the spare
@@ -1254,14 +1255,14 @@ first two posted ways.
      - .. image:: images/tme_congestion.png
           :width: 400
 
-The routed layout ``layout_2_0b`` beside its global-route congestion.
+The routed layout ``layout_2_0c`` beside its global-route congestion.
 The map is drawn from the gcell grid that the router keeps in
 ``8_global_route.odb`` (``flow/congestion.tcl``, then
 ``flow/picture_map.py``). Each gcell shows the share of its tracks that
 routes, straps and pin access take in the busier direction. Over a macro
 the layers that it blocks (M1 to M4) are left out, so the map shows the
 routes over it. The peak is 100% in one gcell at the west edge of
-``u_ps_0``, (174, 5) um, 0.8% of the gcells are at 90% or more, and no
+``u_ps_0``, (174, 5) um, 0.9% of the gcells are at 90% or more, and no
 gcell is over its capacity (1.0 had 1.0% at 90% or more). The busiest areas are the top ends of
 ``u_pt_way1``, ``u_pt_way2``, ``u_ux_way0`` and ``u_ux_way1``, where the
 routes between the north row and the resume unit cross over the macros,

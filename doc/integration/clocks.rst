@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4d3091c336a3), layout layout_2_0b; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 fa3186b83cfb), layout layout_2_0c; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
 
-.. list-table:: Insertion delay by sink group, layout ``layout_2_0b``
+.. list-table:: Insertion delay by sink group, layout ``layout_2_0c``
    :header-rows: 1
 
    * - Clock
@@ -12,76 +12,76 @@
      - Spread (ps)
    * - ``core_clk``
      - registers
-     - 18,842
+     - 18,832
      - func, shift
      - slow
-     - 256.5 to 302.5
-     - 46.0
+     - 256.5 to 294.2
+     - 37.7
    * - ``core_clk``
      - registers
-     - 18,842
+     - 18,832
      - func, shift
      - fast
-     - 124.2 to 151.4
-     - 27.2
+     - 121.7 to 147.0
+     - 25.3
    * - ``core_clk``
      - clock gates
-     - 865
+     - 863
      - func, shift
      - slow
-     - 147.6 to 202.8
-     - 55.2
+     - 142.7 to 211.2
+     - 68.5
    * - ``core_clk``
      - clock gates
-     - 865
+     - 863
      - func, shift
      - fast
-     - 75.9 to 104.9
-     - 29.0
+     - 71.8 to 108.8
+     - 37.0
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 265.6 to 299.0
-     - 33.4
+     - 266.7 to 292.7
+     - 26.0
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 136.1 to 151.7
-     - 15.6
+     - 134.5 to 150.3
+     - 15.8
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - slow
-     - 186.3 to 190.2
-     - 3.9
+     - 185.7 to 189.2
+     - 3.5
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - fast
-     - 89.7 to 99.1
-     - 9.4
+     - 90.4 to 97.9
+     - 7.5
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - slow
-     - 62.5 to 62.5
+     - 62.2 to 62.2
      - 0.0
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - fast
-     - 32.0 to 32.0
+     - 32.1 to 32.1
      - 0.0
 
-.. list-table:: Skew between launch and capture, layout ``layout_2_0b``
+.. list-table:: Skew between launch and capture, layout ``layout_2_0c``
    :header-rows: 1
 
    * - Clock
@@ -93,29 +93,29 @@
    * - ``core_clk``
      - func, shift
      - slow
-     - 212.0 to 302.5
-     - 177.5
-     - 94.3
+     - 212.0 to 294.2
+     - 187.2
+     - 113.2
    * - ``core_clk``
      - func, shift
      - fast
-     - 124.2 to 179.5
-     - 116.9
-     - -54.9
+     - 121.7 to 175.3
+     - 119.0
+     - 61.8
    * - ``fab_clk``
      - func, shift
      - slow
-     - 153.9 to 190.2
-     - 200.4
-     - 101.0
+     - 154.4 to 189.2
+     - 199.5
+     - 100.7
    * - ``fab_clk``
      - func, shift
      - fast
-     - 89.7 to 113.9
-     - 151.2
-     - 58.8
+     - 90.4 to 112.0
+     - 149.8
+     - 57.5
 
-.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_0b``
+.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_0c``
    :header-rows: 1
 
    * - Clock
@@ -127,36 +127,36 @@
    * - ``core_clk``
      - func, shift
      - SS
-     - 244.6
+     - 245.0
+     - 21.0
+     - 55.6 (func), 500.0 (shift)
+   * - ``core_clk``
+     - func, shift
+     - TT
+     - 179.8
      - 15.8
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
-     - TT
-     - 179.9
-     - 10.4
-     - 55.6 (func), 500.0 (shift)
-   * - ``core_clk``
-     - func, shift
      - FF
-     - 144.1
-     - 8.4
+     - 143.7
+     - 13.1
      - 55.6 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - SS
-     - 172.2
-     - 3.0
+     - 171.9
+     - 2.5
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - TT
-     - 126.1
-     - 5.5
+     - 125.8
+     - 4.2
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - FF
-     - 100.2
-     - 6.3
+     - 99.9
+     - 5.0
      - 125.0 (func), 500.0 (shift)

@@ -1,26 +1,24 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4d3091c336a3), layout layout_2_0b
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 fa3186b83cfb), layout layout_2_0c
 
-.. list-table:: Outline of layout ``layout_2_0b``
+.. list-table:: Outline of layout ``layout_2_0c``
    :header-rows: 1
    :widths: 30 70
 
    * - Figure
      - Value
    * - Die
-     - 227.880 x 142.560 um, 32,486.6 um2
+     - 227.988 x 142.560 um, 32,502.0 um2
    * - Origin
      - lower-left corner of the die at (0.000, 0.000), block in R0
    * - Core
-     - (1.728, 2.160) to (226.152, 140.400) um, 224.424 x 138.240 um
+     - (1.728, 2.160) to (226.260, 140.400) um, 224.532 x 138.240 um
    * - Core inset west, south, east, north
      - 1.728, 2.160, 1.728, 2.160 um
    * - Signal pins on M4
-     - 682 of 0.084 x 0.024 um
+     - 1,037 of 0.084 x 0.024 um
    * - Signal pins on M5
      - 267 of 0.024 x 0.084 um, 2 of 0.024 x 0.240 um
-   * - Signal pins on M6
-     - 355 of 0.069 x 0.032 um
    * - Macros
      - 5 ``fakeram_256x128``, 6 ``fakeregfile_128x64``
    * - Standard cells by threshold
-     - 73,826 cells without fill and taps: RVT 94.1%, LVT 5.9%, SLVT 0.0%
+     - 73,572 cells without fill and taps: RVT 93.2%, LVT 6.8%, SLVT 0.0%

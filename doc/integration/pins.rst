@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4d3091c336a3), layout layout_2_0b
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 fa3186b83cfb), layout layout_2_0c
 
-.. list-table:: Pins on the west edge of layout ``layout_2_0b``, by y from the origin
+.. list-table:: Pins on the west edge of layout ``layout_2_0c``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -13,37 +13,37 @@
    * - ``pl_data[255:0]``
      - input
      - M4
-     - 8.124
-     - 20.364
+     - 7.692
+     - 19.932
      - 0.048
    * - ``pl_err``
      - input
      - M4
-     - 20.412
+     - 19.980
      -
      -
    * - ``pl_keep[31:0]``
      - input
      - M4
-     - 20.460
-     - 21.948
+     - 20.028
+     - 21.516
      - 0.048
    * - ``pl_last``
      - input
      - M4
-     - 21.996
+     - 21.564
      -
      -
    * - ``pl_ready``
      - output
      - M4
-     - 22.044
+     - 21.612
      -
      -
    * - ``pl_valid``
      - input
      - M4
-     - 22.092
+     - 21.660
      -
      -
    * - ``hdr_data[255:0]``
@@ -77,7 +77,7 @@
      -
      -
 
-.. list-table:: Pins on the north edge of layout ``layout_2_0b``, by x from the origin
+.. list-table:: Pins on the north edge of layout ``layout_2_0c``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -90,23 +90,23 @@
    * - ``post_data[127:0]``
      - input
      - M5
-     - 95.964
-     - 102.060
+     - 96.252
+     - 102.348
      - 0.048
    * - ``post_ready``
      - output
      - M5
-     - 102.108
+     - 102.396
      -
      -
    * - ``post_valid``
      - input
      - M5
-     - 102.156
+     - 102.444
      -
      -
 
-.. list-table:: Pins on the east edge of layout ``layout_2_0b``, by y from the origin
+.. list-table:: Pins on the east edge of layout ``layout_2_0c``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -118,60 +118,60 @@
      - Pitch (um)
    * - ``dma_tdata[255:0]``
      - output
-     - M6
-     - 37.840
-     - 54.160
-     - 0.064
+     - M4
+     - 40.092
+     - 52.332
+     - 0.048
    * - ``dma_tkeep[31:0]``
      - output
-     - M6
-     - 54.224
-     - 56.208
-     - 0.064
+     - M4
+     - 52.380
+     - 53.868
+     - 0.048
    * - ``dma_tlast``
      - output
-     - M6
-     - 56.272
+     - M4
+     - 53.916
      -
      -
    * - ``dma_tready``
      - input
-     - M6
-     - 56.336
+     - M4
+     - 53.964
      -
      -
    * - ``dma_tuser[63:0]``
      - output
-     - M6
-     - 56.400
-     - 60.432
-     - 0.064
+     - M4
+     - 54.012
+     - 57.036
+     - 0.048
    * - ``dma_tvalid``
      - output
-     - M6
-     - 60.496
+     - M4
+     - 57.084
      -
      -
    * - ``rsp_data[127:0]``
      - output
      - M4
-     - 86.748
-     - 92.844
+     - 86.604
+     - 92.700
      - 0.048
    * - ``rsp_ready``
      - input
      - M4
-     - 92.892
+     - 92.748
      -
      -
    * - ``rsp_valid``
      - output
      - M4
-     - 92.940
+     - 92.796
      -
      -
 
-.. list-table:: Pins on the south edge of layout ``layout_2_0b``, by x from the origin
+.. list-table:: Pins on the south edge of layout ``layout_2_0c``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -241,16 +241,16 @@
      - 77.916
      -
      -
-   * - ``core_rst_n``
-     - input
-     - M5
-     - 77.964
-     -
-     -
    * - ``fab_rst_n``
      - input
      - M5
-     - 78.012
+     - 80.460
+     -
+     -
+   * - ``core_rst_n``
+     - input
+     - M5
+     - 80.508
      -
      -
    * - ``fab_clk``
@@ -268,18 +268,18 @@
    * - ``scan_en``
      - input
      - M5
-     - 123.564
+     - 129.132
      -
      -
    * - ``scan_in[23:0]``
      - input
      - M5
-     - 123.612
-     - 125.820
+     - 129.180
+     - 131.388
      - 0.096
    * - ``scan_out[23:0]``
      - output
      - M5
-     - 123.660
-     - 125.868
+     - 129.228
+     - 131.436
      - 0.096

@@ -1,23 +1,23 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4d3091c336a3), layout layout_2_0b; build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 fa3186b83cfb), layout layout_2_0c; build/signoff/tme/report.json
 
-.. list-table:: Power of layout ``layout_2_0b`` on test=workload, mode func, corner TT
+.. list-table:: Power of layout ``layout_2_0c`` on test=workload, mode func, corner TT
    :header-rows: 1
    :widths: 25 75
 
    * - Group
      - Power (mW)
    * - all
-     - 83.26
+     - 83.50
    * - clock network
-     - 8.61
+     - 8.78
    * - registers
-     - 11.84
+     - 11.78
    * - logic
-     - 4.00
+     - 4.12
    * - macros
-     - 58.82, of which 16.0 assumed: 5 x 2 mW (``fakeram_256x128``), 6 x 1 mW (``fakeregfile_128x64``)
+     - 58.81, of which 16.0 assumed: 5 x 2 mW (``fakeram_256x128``), 6 x 1 mW (``fakeregfile_128x64``)
 
-.. list-table:: Static IR drop of layout ``layout_2_0b``, ideal supplies at the landings
+.. list-table:: Static IR drop of layout ``layout_2_0c``, ideal supplies at the landings
    :header-rows: 1
 
    * - Rail
@@ -28,16 +28,16 @@
      - Limit (%)
      - Left for the top (%)
    * - VDD
-     - 1.11
-     - 7.80
-     - ``clkbuf_2_0__f_core_clk`` at (59.292, 76.95) um
+     - 1.21
+     - 8.49
+     - ``clkbuf_leaf_2_core_clk`` at (59.67, 81.81) um
      - 704
      - 2
-     - 0.89
+     - 0.79
    * - VSS
-     - 1.90
-     - 13.30
+     - 1.76
+     - 12.30
      - ``clkbuf_macro_5`` at (216, 137.7) um
      - 602
      - 2
-     - 0.10
+     - 0.24
