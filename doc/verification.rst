@@ -221,7 +221,7 @@ Function
      -
    * - REQ-RG-06
      - TC-MT-09, TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10, TC-OV-16 to
-       TC-OV-26, TC-VC-02, every run (counters at the end)
+       TC-OV-28, TC-VC-02, every run (counters at the end)
      - model ``test_req_rg_06_*``
 
 Every run also checks that no control output is unknown once the reset has

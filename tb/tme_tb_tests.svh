@@ -2217,14 +2217,15 @@
     if (open_reached != open_count)
       fail($sformatf("bench: TC-OV-22 and TC-OV-23 reached %0d of %0d cases", open_reached, open_count));
 
-    // TC-OV-24 to TC-OV-26 (REQ-RG-06): a waiting receive leaves beside a new receive of its bucket by taking a
-    // freed way, by the later of two freed ways, or before a first packet takes the new receive's insert in P4
+    // TC-OV-24 to TC-OV-28 (REQ-RG-06): a waiting receive leaves beside a new receive of its bucket by taking a
+    // freed way, by the later of two freed ways, or before a first packet takes the new receive's insert in P4; a
+    // new receive takes a way freed after it and is taken in P4, or waits behind a receive that meets a header
     count_reached = 0;
     count_cases(-1, count_total);
-    $display("REACHED TC-OV-24 to TC-OV-26: %0d receives counted beside a waiting receive that leaves the queue",
+    $display("REACHED TC-OV-24 to TC-OV-28: %0d receives counted in acceptance order beside later headers",
              count_reached);
     if (count_reached != count_total)
-      fail($sformatf("bench: TC-OV-24 to TC-OV-26 reached %0d of %0d cases", count_reached, count_total));
+      fail($sformatf("bench: TC-OV-24 to TC-OV-28 reached %0d of %0d cases", count_reached, count_total));
   endtask
 
   task automatic held_receives();
@@ -3397,11 +3398,15 @@
   localparam int COUNT_PULL_BESIDE = 0;  // TC-OV-24: R2 pulls beside R1, which was inserted, not queued
   localparam int COUNT_LATER_WAY = 1;    // TC-OV-25: R2 takes the way that was free before it
   localparam int COUNT_TAKEN = 2;        // TC-OV-26: a first packet takes R2's insert in P4
+  localparam int COUNT_FREED_TAKEN = 3;  // TC-OV-27: R1 takes a way freed after it and is taken in P4
+  localparam int COUNT_MET_BESIDE = 4;   // TC-OV-28: R2 waits between R1 and the header R1 meets
 
   function automatic string count_text(int kind);
     case (kind)
       COUNT_PULL_BESIDE: return "pull beside an insert";
       COUNT_LATER_WAY: return "later-freed way";
+      COUNT_FREED_TAKEN: return "later-freed way, taken insert";
+      COUNT_MET_BESIDE: return "meet beside a waiting receive";
       default: return "taken insert";
     endcase
   endfunction
@@ -3574,7 +3579,135 @@
     foreach (pulled[i]) finish_message(pulled[i]);
   endtask
 
-  // Cases of TC-OV-24 to TC-OV-26, numbered as queue_cases numbers its own
+  // Room made after the receive, with no receive of the bucket waiting before it.
+  //   TC-OV-27: the bucket is full, R0 is the entry of way 0 behind two older ones, and R1 of another key is the
+  //   second entry of the skid buffer behind ten pulls that fill the pull queue while the responses are held. H1
+  //   hits R0 gap cycles after R1 and frees way 0 while R1 stands, so R1 is inserted into it when the lane moves.
+  //   H2 of R1's key comes late cycles after the hold, so that it may take R1's insert in P4. R1 counts.
+  //   TC-OV-28: the bucket has one way free. R1 takes it in acceptance order, and R2 of another key, one cycle
+  //   later, finds the bucket full and waits. H1 of R1's key follows R1 by gap cycles. With held set, R1 and R2 are
+  //   the two entries of the skid buffer behind nine pulls, so H1 is stored before R1's lookup and R1 meets it;
+  //   otherwise the design may meet H1 or let it hit R1's insert. R2 counts and takes the way that R1 leaves.
+  // A case is reached on the stimulus and reference side only, so that no hold of the design can change it: H1 of
+  // TC-OV-27 is undecided 4 cycles after R1, the cycle in which R1 would decide without a hold, and H1 and H2 hit
+  // R0 and R1 in the reference. H1 of TC-OV-28 comes after R2 and within the meet window of R1. The reference
+  // counts one receive, and no receive of the bucket waits once traffic has drained.
+  task automatic count_later_room(string name, int kind, int gap, int late, bit held);
+    key_t keys[PT_WAYS];
+    key_t receive_key;
+    key_t waiting_key;
+    int pulled[$];
+    int freed_msg;
+    int header_msg;
+    int taking_msg;
+    int bucket;
+    int t0;
+    int t_receive;
+    int t_waiting;
+    int queued_before;
+    int values[COUNTERS];
+    packet_c header;
+    packet_c taking;
+    string seen;
+    bucket = empty_bucket();
+    taking_msg = -1;
+    taking = null;
+
+    // STORED HEADERS OF OTHER BUCKETS
+    if (held)
+      for (int i = 0; i < (kind == COUNT_FREED_TAKEN ? 10 : 9); i++) begin
+        pulled.push_back(stim.alloc_msg());
+        stim.key_of[pulled[i]] = stim.key_in_bucket(stim.next_bucket());
+        stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+      end
+    drain();
+
+    // FULL BUCKET OR ONE WAY FREE
+    if (kind == COUNT_FREED_TAKEN) begin
+      fill_bucket(bucket, PT_WAYS, keys);
+      send_first(keys[0], 0, freed_msg);
+      drain();
+      finish_message(freed_msg);
+      wait_cycles(ref_model.race_cycles);
+      keys[0] = stim.key_in_bucket(bucket);
+      stim.post(keys[0], stim.random_addr());
+      drain();
+      if (ref_model.ptab[bucket].size() != PT_WAYS || ref_model.find_posted(bucket, keys[0].src, keys[0].tag) < 0)
+        fail($sformatf("bench: %s: bucket %0d is not full with R0 in it", name, bucket));
+    end
+    else begin
+      fill_bucket(bucket, PT_WAYS - 1, keys);
+      if (ref_model.ptab[bucket].size() != PT_WAYS - 1)
+        fail($sformatf("bench: %s: bucket %0d does not have exactly one way free", name, bucket));
+    end
+    if (ref_model.has_waiting(bucket)) fail($sformatf("bench: %s: a receive waits in bucket %0d", name, bucket));
+
+    // RECEIVES AND FIRST PACKETS
+    receive_key = stim.key_in_bucket(bucket);
+    queued_before = ref_model.cnt[CNT_POSTS_QUEUED];
+    t0 = cyc + 8;
+    t_receive = t0;
+    if (held) begin
+      rsp_hold_until = t0 + 60;
+      foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i);
+      t_receive = t0 + pulled.size();
+    end
+    stim.post(receive_key, stim.random_addr(), t_receive, 1);
+    t_waiting = -1;
+    if (kind == COUNT_MET_BESIDE) begin
+      t_waiting = t_receive + 1;
+      waiting_key = stim.key_in_bucket(bucket);
+      stim.post(waiting_key, stim.random_addr(), t_waiting, 1);
+      send_first(receive_key, t_receive + gap, header_msg);
+    end
+    else begin
+      send_first(keys[0], t_receive + gap, header_msg);
+      send_first(receive_key, rsp_hold_until + late, taking_msg);
+    end
+
+    // CASE REACHED
+    watch_header(header_msg, 40, header);
+    while (cyc < t_receive + 4) @(negedge core_clk);
+    if (kind == COUNT_FREED_TAKEN && header.decided)
+      fail($sformatf("bench: %s: %s was decided within 4 cycles of the receive of cycle %0d", name, header.text(),
+                     t_receive));
+    if (taking_msg >= 0) watch_header(taking_msg, 120, taking);
+    drain();
+    if (ref_model.cnt[CNT_POSTS_QUEUED] != queued_before + 1)
+      fail($sformatf("bench: %s: the reference counted %0d receives, not one", name,
+                     ref_model.cnt[CNT_POSTS_QUEUED] - queued_before));
+    if (kind == COUNT_FREED_TAKEN) begin
+      if (header.rule != "MT-02 hit") fail($sformatf("bench: %s: %s did not hit R0 (%s)", name, header.text(), header.rule));
+      if (taking.rule != "MT-02 hit") fail($sformatf("bench: %s: %s did not hit R1 (%s)", name, taking.text(), taking.rule));
+    end
+    else begin
+      if (header.t_acc < t_waiting || header.t_acc - t_receive < 1 || header.t_acc - t_receive > ref_model.meet_window)
+        fail($sformatf("bench: %s: %s is not after R2 and within %0d cycles of R1 (cycle %0d)", name, header.text(),
+                       ref_model.meet_window, t_receive));
+      if (header.rule != "MT-02 hit" && header.rule != "MT-08 stored and pulled by an insert on its way")
+        fail($sformatf("bench: %s: %s neither hit nor met R1 (%s)", name, header.text(), header.rule));
+    end
+    if (ref_model.has_waiting(bucket)) fail($sformatf("bench: %s: a receive still waits in bucket %0d", name, bucket));
+    if (ref_model.failed) return;
+    count_reached++;
+    seen = decided_text(header);
+    if (taking != null) seen = {seen, decided_text(taking)};
+    $display("CASE %s: leave %s, receive accepted at cycle %0d into bucket %0d%s", name, count_text(kind), t_receive,
+             bucket, seen);
+    read_counters(values);
+    $display("POSTS_QUEUED %s after a later header made room: read %0d, expected %0d", name,
+             values[CNT_POSTS_QUEUED], ref_model.cnt[CNT_POSTS_QUEUED]);
+    check_counters({name, " after a later header made room"});
+
+    // CLEAN-UP
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    finish_message(header_msg);
+    if (taking_msg >= 0) finish_message(taking_msg);
+    foreach (pulled[i]) finish_message(pulled[i]);
+  endtask
+
+  // Cases of TC-OV-24 to TC-OV-28, numbered as queue_cases numbers its own
   task automatic count_cases(int wanted, output int n);
     n = 0;
     // TC-OV-24: R2 pulls a stored header beside R1, which took the freed way without waiting
@@ -3593,9 +3726,23 @@
       for (int late = d + 4; late <= d + 9; late++)
         if (queue_pick(wanted, n++))
           count_in_order($sformatf("TC-OV-26 d=%0d late=%0d", d, late), COUNT_TAKEN, 1, d, late);
+    // TC-OV-27: H1 frees R0's way while R1 stands, and H2 takes R1's insert in P4 (late=4) or hits the new entry
+    // H1 in R1's own cycle decides 4 cycles after it, and H2 earlier than 4 cycles after the hold is stored and met
+    // by R1, so neither is reached and both are left out
+    for (int gap = 1; gap <= 3; gap++)
+      for (int late = 4; late <= 6; late++)
+        if (queue_pick(wanted, n++))
+          count_later_room($sformatf("TC-OV-27 gap=%0d late=%0d", gap, late), COUNT_FREED_TAKEN, gap, late, 1);
+    // TC-OV-28: R2 waits between R1 and H1, which R1 meets behind the held lane or which hits R1's insert
+    for (int gap = 1; gap <= 7; gap++)
+      if (queue_pick(wanted, n++))
+        count_later_room($sformatf("TC-OV-28 held gap=%0d", gap), COUNT_MET_BESIDE, gap, 0, 1);
+    for (int gap = 1; gap <= 3; gap++)
+      if (queue_pick(wanted, n++))
+        count_later_room($sformatf("TC-OV-28 open gap=%0d", gap), COUNT_MET_BESIDE, gap, 0, 0);
   endtask
 
-  // One case of TC-OV-24 to TC-OV-26 a run (+case=N); +case=-1 prints the count
+  // One case of TC-OV-24 to TC-OV-28 a run (+case=N); +case=-1 prints the count
   task automatic test_count_open();
     int wanted;
     int count;

@@ -53,12 +53,15 @@ queue_trace_open:
 
 # COUNT CASES OF THE PIPELINE MODEL
 # TC-OV-24 to TC-OV-26 (+test=count_open) trace the three count errors of the model with the exit rule of the first
-# 2.0 freeze. rtl/ must pass every case. The folded 1.2 RTL counts one receive too few in exactly six of them:
-# TC-OV-24 gap=1 d=0 (case 0), TC-OV-25 gap=0 d=0, gap=0 d=1 and gap=1 d=0 (cases 6 to 8), TC-OV-26 d=1 late=5 and
-# d=2 late=6 (cases 10 and 16). The target fails when either list differs or a case is not reached.
-TRACE_COUNT_CASES ?= 0 6 10
+# 2.0 freeze, and TC-OV-27 and TC-OV-28 two more traces of the model with no receive waiting before the new one.
+# rtl/ must pass every case. The folded 1.2 RTL counts one receive too few in exactly 18 of them: TC-OV-24 gap=1
+# d=0 (case 0), TC-OV-25 gap=0 d=0, gap=0 d=1 and gap=1 d=0 (cases 6 to 8), TC-OV-26 d=1 late=5 and d=2 late=6
+# (cases 10 and 16), TC-OV-27 at late=4, where H2 takes R1's insert in P4 (cases 22, 25 and 28), TC-OV-28 held at
+# every gap (cases 31 to 37) and TC-OV-28 open at gap=1 and gap=2 (cases 38 and 39). The target fails when either
+# list differs or a case is not reached.
+TRACE_COUNT_CASES ?= 0 6 10 22 31 38
 TRACE_COUNT_MISSES :=
-TRACE_COUNT_BASE_MISSES := 0 6 7 8 10 16
+TRACE_COUNT_BASE_MISSES := 0 6 7 8 10 16 22 25 28 31 32 33 34 35 36 37 38 39
 
 .PHONY: queue_trace_count_open
 queue_trace_count_open:

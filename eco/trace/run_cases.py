@@ -95,7 +95,7 @@ def verdict(text):
 def queued(text):
     # POSTS_QUEUED read and expected at the case's own counter check
     match = re.search(r"^POSTS_QUEUED .*(?:joins waiting|hold before|blocked recheck|beside a waiting|behind a held|"
-                      r"leaves the queue).*: "
+                      r"leaves the queue|made room).*: "
                       r"read (\d+), expected (\d+)", text, re.M)
     return f"{match.group(1)} (expected {match.group(2)})" if match else "-"
 
