@@ -26,13 +26,18 @@ const
   SETTLED_COUNT: true;   -- the count from the exits in acceptance order, once older headers decided (release 2.0)
 
   -- the count of the 2.0 RTL, in place of both counts above
-  EXIT_RULE: false;      -- late flag and freed ways from one registered exit of a waiting receive
-  STAMPS: SETTLED_COUNT & !EXIT_RULE; -- the settled count is in use
+  OCCUPANCY_RULE: false; -- occupancy in P4 with the bucket events of later headers added back
+  OCC_CLEARS: true;      -- those events include ways freed by later headers
+  OCC_PULLS: true;       -- and P4 pulls of headers that later headers stored
+  OCC_TAKES: true;       -- and takes of an insert in P4 by later headers
+  EXIT_RULE: false;      -- superseded: late flag and freed ways from one registered exit of a waiting receive
+  STAMPS: SETTLED_COUNT & !EXIT_RULE & !OCCUPANCY_RULE; -- the settled count is in use
 
   -- compare only receives that saw exactly this leave way (1 pull, 2 insert, 3 join, 4 meet, 5 take),
   -- 6 those that saw no join, 0 all
   LEAVE_CHECK: 0;
   MISSED_ONLY: false;    -- compare only receives that acceptance order counts
+  MEET_IN_ORDER: true;   -- in the reference a met receive holds its way or waits until its header, and a take is a hit
 
 type
   hid_t: 0..HEADERS-1;
@@ -124,6 +129,7 @@ var
   exit_kind: exit_kind_t;
   exit_header: hid_t;                          -- header pulled or taking the insert
   exit_free: array [way_t] of boolean;         -- free ways when it left, with the way of its insert
+  later_events: array [rid_t] of hcount_t;     -- RTL p*_later: bucket events of later headers since acceptance
 
   -- PORTS
   headers_in: hcount_t;
@@ -139,7 +145,7 @@ var
   refused_header: array [hid_t] of boolean;
   matched_post: array [rid_t] of boolean;
   partner: array [hid_t] of rid_t;             -- receive matched to the header
-  met: array [rid_t] of boolean;               -- a new receive took a later header without a way or the queue
+  met: array [rid_t] of boolean;               -- a new receive met a later header (REQ-MT-08)
   order_exact: boolean;                        -- no cancelled insert has looked up again
   seen: array [rid_t] of array [leave_t] of boolean; -- leave ways while the receive was unresolved
 
@@ -619,6 +625,43 @@ begin
   undefine exit_free;
 end;
 
+-- OCCUPANCY RULE
+-- The count of the 2.0 RTL freeze, which replaced the exit rule. The holds
+-- let every header accepted before a new receive decide before the receive
+-- decides, so in P4 the ways taken and the receives waiting show acceptance
+-- order plus what later headers have done since. Each later header lowers
+-- that occupancy by at most one: it frees a way, a lookup in P4 pulls the
+-- header it stored, or it takes an insert in P4. Every unresolved receive
+-- counts these events of its bucket (p*_later_q), and P4 adds them back. A
+-- pull is later when its header was accepted no earlier than the receive,
+-- which is the RTL's mask of ways stored by later headers, since headers
+-- store in order. The RTL's count saturates at 7, above the HEADERS events
+-- that the model can reach.
+
+procedure occupancy_event(h: hid_t; kept: boolean);
+begin
+  if OCCUPANCY_RULE & kept then
+    for r: rid_t do
+      if r < posts_in & open[r] & post_seq[r] <= h then
+        later_events[r] := later_events[r] + 1;
+      endif;
+    endfor;
+  endif;
+end;
+
+-- ways taken, without the receive's own insert into way own, waiting receives and later events
+function occupancy(r: rid_t; own: way_t; with_own: boolean): 0..PT_WAYS + QUEUE_DEPTH + HEADERS;
+var total: 0..PT_WAYS + QUEUE_DEPTH + HEADERS;
+begin
+  total := queue_count + later_events[r];
+  for w: way_t do
+    if !way_free(w) & !(with_own & w = own) then
+      total := total + 1;
+    endif;
+  endfor;
+  return total;
+end;
+
 -- SETTLED COUNT
 -- Every exit of a receive from the queue in acceptance order carries the order
 -- of the event that caused it: a freed way, a stored header, or a new receive
@@ -692,6 +735,7 @@ end;
 procedure settle_counts();
 var at: order_t;
     blocked: boolean;
+    met_later: boolean;
 begin
   blocked := false;
   for r: rid_t do
@@ -702,15 +746,20 @@ begin
         if isundefined(settle_pull[r]) then
           counted[r] := waiting_at(r) | forall w: way_t do settle_view[r][w] endforall;
           at := settle_left[r];
+          met_later := false;
         else
           counted[r] := waiting_at(r);
-          if counted[r] then
+          met_later := settle_pull[r] >= post_seq[r];
+          if counted[r] | met_later then
             pull_in_order(settle_pull[r], at);
           endif;
         endif;
-        waited[r] := counted[r];
-        if counted[r] then
+        -- a receive that met a later header also held a way, or waited, until then
+        waited[r] := counted[r] | met_later;
+        if waited[r] then
           leave_queue(r, at);
+        endif;
+        if counted[r] then
           note_leave(r, LEFT_JOIN);
         endif;
         settling[r] := false;
@@ -732,6 +781,7 @@ end;
 procedure close_new(r: rid_t);
 begin
   open[r] := false;
+  undefine later_events[r];
   if !STAMPS then
     undefine freed_later[r];
     undefine late[r];
@@ -742,7 +792,9 @@ end;
 procedure count_accepted(r: rid_t);
 begin
   open[r] := true;
-  if !STAMPS then
+  if OCCUPANCY_RULE then
+    later_events[r] := 0;
+  elsif !STAMPS then
     late[r] := false;
     for v: way_t do
       freed_later[r][v] := false;
@@ -767,6 +819,8 @@ begin
         settle_view[r][w] := false;
       endif;
     endfor;
+  elsif OCCUPANCY_RULE then
+    occupancy_event(h, OCC_CLEARS);
   else
     late_freed(h, w);
   endif;
@@ -779,6 +833,8 @@ begin
   if STAMPS then
     pull_in_order(h, at);
     leave_queue(q, at);
+  elsif OCCUPANCY_RULE then
+    occupancy_event(h, OCC_PULLS);
   elsif EXIT_RULE then
     register_exit(EXIT_PULL, 0, false);
     exit_header := h;
@@ -803,7 +859,7 @@ procedure count_recheck_slot(q: rid_t; w: way_t);
 begin
   if EXIT_RULE then
     register_exit(EXIT_INSERT, w, true);
-  elsif !STAMPS then
+  elsif !STAMPS & !OCCUPANCY_RULE then
     late_way(w);
   endif;
   note_leave(q, LEFT_INSERT);
@@ -814,6 +870,8 @@ procedure count_recheck_taken(q: rid_t; w: way_t; h: hid_t);
 begin
   if STAMPS then
     free_since[w] := h + 1;
+  elsif OCCUPANCY_RULE then
+    occupancy_event(h, OCC_TAKES);
   elsif EXIT_RULE then
     register_exit(EXIT_TAKEN, w, true);
     exit_header := h;
@@ -856,6 +914,10 @@ begin
     settle_left[r] := at;
     settling[r] := true;
     settle_counts();
+  elsif OCCUPANCY_RULE then
+    counted[r] := occupancy(r, w, true) >= PT_WAYS;
+    if counted[r] then note_leave(r, LEFT_JOIN); endif;
+    close_new(r);
   else
     counted[r] := late[r] |
                   forall v: way_t do (v != w & !way_free(v)) | freed_later[r][v] endforall;
@@ -871,6 +933,11 @@ begin
     settle_pull[r] := h;
     settling[r] := true;
     settle_counts();
+  elsif OCCUPANCY_RULE then
+    counted[r] := occupancy(r, 0, false) > PT_WAYS;
+    if counted[r] then note_leave(r, LEFT_JOIN); endif;
+    close_new(r);
+    occupancy_event(h, OCC_PULLS);
   else
     counted[r] := late[r];
     if counted[r] then note_leave(r, LEFT_JOIN); endif;
@@ -878,10 +945,19 @@ begin
   endif;
 end;
 
--- header h takes a new receive's insert in P4; the RTL counts no take (post_res_queued)
-procedure count_taken(r: rid_t; h: hid_t);
+-- header h takes a new receive's insert into way w in P4; the first 2.0 RTL counted no take
+procedure count_taken(r: rid_t; w: way_t; h: hid_t);
 begin
-  if EXIT_RULE then
+  if STAMPS & h >= post_seq[r] then
+    -- in acceptance order the receive was inserted, or waited, and h hit its entry
+    count_insert(r, w);
+    count_way_freed(h, w);
+  elsif OCCUPANCY_RULE then
+    counted[r] := occupancy(r, w, true) >= PT_WAYS;
+    if counted[r] then note_leave(r, LEFT_JOIN); endif;
+    close_new(r);
+    occupancy_event(h, OCC_TAKES);
+  elsif EXIT_RULE then
     counted[r] := false;
     close_new(r);
   else
@@ -949,8 +1025,10 @@ begin
         count_recheck_taken(r, insert_way, h);
         freed := freed | TAKEN_FREES_WAY;
       else
-        met[r] := h >= post_seq[r];
-        count_taken(r, h);
+        if !MEET_IN_ORDER then
+          met[r] := h >= post_seq[r];
+        endif;
+        count_taken(r, insert_way, h);
       endif;
       clear_insert();
     endif;
@@ -999,9 +1077,9 @@ end;
 
 -- REFERENCE IN ACCEPTANCE ORDER
 -- Operations one at a time in acceptance order, each header paired as in the
--- pipeline. A new receive that took a later header without a way or the queue
--- met it (REQ-MT-08), which is taken first: it neither waits nor holds a way,
--- unless it joined waiting receives.
+-- pipeline. A take of an insert in P4 is a hit of the entry. A new receive
+-- that met a later header (REQ-MT-08) takes a way or waits like any other
+-- until that header, but is counted only when it joined waiting receives.
 
 function leave_check(r: rid_t): boolean;
 begin
@@ -1054,9 +1132,9 @@ begin
           if joined then
             reference[r] := true;
             waiting[r] := !pulled;
-          elsif pulled | met[r] then
+          elsif pulled | (met[r] & !MEET_IN_ORDER) then
           elsif total = PT_WAYS then
-            reference[r] := true;
+            reference[r] := !met[r];
             waiting[r] := true;
           else
             taken[r] := true;
@@ -1112,7 +1190,8 @@ var
   stored_key: key_t;
   h4_stored: hid_t;
   converted: boolean;
-  taken: boolean;
+  p4_free: boolean;
+  meeting: boolean;
   next_op: header_op_t;
   next_post: post_op_t;
   pick: boolean;
@@ -1125,11 +1204,13 @@ begin
   undefine stored_key;
   undefine h4_stored;
   converted := false;
-  taken := false;
   post_stall := false;
   if foreign != QUIET then
     foreign_left := foreign_left - 1;
   endif;
+
+  -- P3 moves on only behind an empty P4 or a pull
+  p4_free := !p4.valid & !insert_valid;
 
   -- EXIT OF THE CYCLE BEFORE
   if EXIT_RULE then
@@ -1152,13 +1233,13 @@ begin
       stored_key := header_key[h4.hid];
       h4_stored := h4.hid;
       if MEET_AT_STORE then
-        -- a take of the insert in P4
-        taken := insert_valid;
+        meeting := p4.valid;
         if !meet_at_store(h4.hid, way_freed) then
           write_buffer(h4.hid);
           header_stored := true;
         endif;
-        taken := taken & !insert_valid;
+        -- a new receive in P4 that meets the header pulls it
+        p4_free := p4_free | (meeting & !p4.valid);
       else
         write_buffer(h4.hid);
         header_stored := true;
@@ -1189,14 +1270,10 @@ begin
     endif;
   endif;
 
-  -- an insert holds P4 until it has its header-lane slot
-  -- With EXIT_RULE a taken insert also holds P4 for its cycle, as in the RTL,
-  -- so that the next receive decides one cycle later and sees the take's exit.
-  if p4.valid & (insert_valid | (EXIT_RULE & taken)) then
-    post_stall := true;
-  elsif p4.valid then
+  if p4.valid then
     if p4.queued then
       if p4.result = PULL then
+        p4_free := true;
         remove_stored(p4.target);
         check_pair(p4.target, p4.rid);
         remove_queue(p4.rid);
@@ -1238,6 +1315,7 @@ begin
       if older_header(p4.rid) then
         post_stall := true;
       else
+        p4_free := true;
         remove_stored(p4.target);
         check_pair(p4.target, p4.rid);
         met[p4.rid] := p4.target >= post_seq[p4.rid];
@@ -1294,7 +1372,7 @@ begin
   endif;
 
   -- POST LANE C3 TO C4
-  if p3.valid & !post_stall then
+  if p3.valid & p4_free then
     next_post := p3;
     undefine h;
     if stored_of(post_key[p3.rid], h) then
@@ -1364,7 +1442,7 @@ begin
 
   -- POST LANE ENTRY
   pick := false;
-  if !post_stall then
+  if p4_free then
     p3 := p2;
     clear_post_op(p2);
     if foreign = FOREIGN_READ then
@@ -1530,6 +1608,7 @@ begin
   undefine exit_kind;
   undefine exit_header;
   undefine exit_free;
+  undefine later_events;
   for w: way_t do
     if STAMPS then
       free_since[w] := 0;
@@ -1581,7 +1660,7 @@ cover "a header is refused" exists h: hid_t do refused_header[h] endexists;
 cover "the header lane stalls for the write buffer" h4.kind = HEADER & h4.result = STORE & buffer_count = WB_DEPTH;
 cover "a receive is looked up from the queue" p4.valid & p4.queued;
 cover "an insert is on its way to C4" h4.kind = INSERT;
-cover "an insert waits in P4 for its slot" p4.valid & insert_valid;
+cover "an insert waits in P4 for its slot" insert_valid;
 cover "a header waits in C3 for a pull" h3.kind = HEADER & header_data[h3.hid] & pull_wait(h3.hid);
 cover "a new receive waits in P4 for an older header" p4.valid & !p4.queued & older_header(p4.rid);
 cover "a receive that would join waits in the skid buffer"
@@ -1628,3 +1707,7 @@ cover "an exit sets the late flag"
     r < posts_in & open[r] & (exit_kind = EXIT_INSERT | post_seq[r] <= exit_header) &
     forall w: way_t do exit_free[w] -> freed_later[r][w] endforall
   endexists;
+
+-- later events of the RTL's occupancy count
+cover "an unresolved new receive counts a later event"
+  !OCCUPANCY_RULE | exists r: rid_t do r < posts_in & open[r] & later_events[r] > 0 endexists;

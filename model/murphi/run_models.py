@@ -49,12 +49,29 @@ EARLIER_RULES = [
     ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "3"}, COUNT),
     ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "4"}, COUNT),
     ("pipeline", {"SETTLED_COUNT": "false", "LEAVE_CHECK": "5"}, COUNT),
+    # the occupancy count without one kind of later event
+    ("pipeline", {"OCCUPANCY_RULE": "true", "SETTLED_COUNT": "false", "OCC_CLEARS": "false"}, COUNT),
+    ("pipeline", {"OCCUPANCY_RULE": "true", "SETTLED_COUNT": "false", "OCC_PULLS": "false"}, COUNT),
+    ("pipeline", {"OCCUPANCY_RULE": "true", "SETTLED_COUNT": "false", "OCC_TAKES": "false"}, COUNT),
+    # the reference's earlier reading, a take as a meet and a met receive without a way
+    ("pipeline", {"MEET_IN_ORDER": "false"}, COUNT),
+    # without the trigger a receive waits beside a free way, as with TAKEN_FREES_WAY false above
+    ("pipeline_posts", {"OCCUPANCY_RULE": "true", "SETTLED_COUNT": "false", "TAKEN_FREES_WAY": "false"}, COUNT),
 ]
 
-# the 2.0 RTL's count at every size, with the model's trigger and with the RTL's; these must pass
-DESIGN_RULES = [(name, dict(EXIT_RULE="true", SETTLED_COUNT="false", **rule))
-                for name in ("pipeline", "pipeline_keys", "pipeline_posts", "pipeline_ways")
-                for rule in ({}, {"TAKEN_FREES_WAY": "false"})]
+PIPELINES = ("pipeline", "pipeline_keys", "pipeline_posts", "pipeline_ways")
+
+# the first 2.0 count, superseded by the occupancy count; it misses at every size
+EARLIER_RULES += [(name, dict(EXIT_RULE="true", SETTLED_COUNT="false", **rule), COUNT)
+                  for name in PIPELINES
+                  for rule in ({}, {"TAKEN_FREES_WAY": "false"})]
+
+# the 2.0 RTL's count at every size, with the trigger of a take and, except in pipeline_posts, without it;
+# these must pass
+DESIGN_RULES = [(name, dict(OCCUPANCY_RULE="true", SETTLED_COUNT="false", **rule))
+                for name in PIPELINES
+                for rule in ({}, {"TAKEN_FREES_WAY": "false"})
+                if not (name == "pipeline_posts" and rule)]
 
 
 def configure(text, constants):
