@@ -950,14 +950,37 @@ that of R-08 and R-09 in ``runs/2026-12-22_model_findings.rst``, and R-10 in
        acceptance stamp of every way and queue slot of the bucket and a
        replay after the last older header, where the occupancy count needs
        only the stage counts.
-     - TC-OV-24 to TC-OV-26 (``overflow``), ``make
+     - TC-OV-24 to TC-OV-28 (``overflow``), ``make
        queue_trace_count_open``, ``make queue_trace``, ``make
        queue_trace_open``, ``make regress``, ``make model``
        (``OCCUPANCY_RULE``)
-     - pass: 22 of 22 cases on the RTL freeze 78566c4, six fail on the
-       folded 1.2 RTL (cases 0, 6, 7, 8, 10 and 16); queue cases 22 of 22
-       and open cases 16 of 16 on the fix; 60 of 60 regression runs on the
-       bench of 011c6ac; model result below (ER-14)
+     - pass: 41 of 41 count cases on the RTL freeze 78566c4 (TC-OV-27 and
+       TC-OV-28 from the model's two replay traces, below), 18 fail on the
+       folded 1.2 RTL; queue cases 22 of 22
+       and open cases 16 of 16 on the fix; 60 of 60 regression runs on the bench
+       of 7db12f1; model result in R-11
+       and ER-14
+   * - R-11
+     - The pipeline model's replay in acceptance order (``count_in_order``)
+       took a header that takes a receive's insert in P4 for a meet, and
+       gave a receive that meets a header no way. With the occupancy rule
+       of R-10 the model then failed in 8 runs, each one count too many: a
+       receive R1 admitted by a way freed after it and taken in P4, and a
+       receive R2 accepted between R1 and the header that R1 meets. REQ-RG-06
+       counts both, and so do the RTL and the bench's reference.
+     - medium
+     - The replay follows REQ-RG-06 and the reference: a take hits the
+       receive's entry, and a meet changes only the meeting receive's own
+       count, while for later receives it held its way, or waited, until
+       the header it meets. REQ-RG-06 says so in a sentence of its own. The
+       RTL is unchanged.
+     - TC-OV-27, TC-OV-28 (``overflow``), ``make queue_trace_count_open``,
+       ``make model``
+     - pass: 19 of 19 cases reached on both designs, all pass on the RTL,
+       12 fail on the folded 1.2 RTL; ``make model`` 45 of 45, the 7
+       ``OCCUPANCY_RULE`` runs pass and ``MEET_IN_ORDER`` false fails. The
+       model's P3 also moved beside an unresolved P4, which the RTL never
+       does (``p4_free``), and now holds as the RTL does
 
 Review of the plan for release 2.0
 ----------------------------------
@@ -1033,13 +1056,14 @@ a row, with the test or run that covers it.
      - Every model run still stops at five minutes. The extended model is cut
        down until it fits, and its notes say what it leaves out.
      - ``make model``, each new check seen to fail on its constant
-     - runs within the limit: the longest run takes 138 s
-       (``pipeline_ways``), ``make model`` 16 min 2 s in all at 3 threads;
+     - runs within the limit: the longest run takes 129.1 s
+       (``pipeline_ways``), ``make model`` 25 min 53 s in all at 4 threads;
        each new constant (``SETTLED_COUNT``, ``TAKEN_FREES_WAY``,
-       ``MEET_OLDEST_FIRST``, the 1.2 rules by leave way) fails when false.
-       The RTL's count rule (``EXIT_RULE``) fails the count check at every
-       size: 25 of 33 runs pass and the 8 ``EXIT_RULE`` runs are listed
-       misses (``model/murphi/README.rst``)
+       ``MEET_OLDEST_FIRST``, ``OCC_CLEARS``, ``OCC_PULLS``, ``OCC_TAKES``,
+       ``MEET_IN_ORDER``, the 1.2 rules by leave way) fails when false. The
+       RTL's count rule (``OCCUPANCY_RULE``) passes at every size, and the
+       superseded ``EXIT_RULE`` fails at every size as listed: 45 of 45
+       runs pass (``model/murphi/README.rst``)
    * - ER-15
      - The die goal of at most 32,100 um2 is the outline of the 1.0 freeze.
        At 52% the 2.0 RTL and the spares give a larger die, and holding the

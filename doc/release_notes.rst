@@ -7,9 +7,11 @@ Work toward release 2.0
 2.0 is the next base: the fixes of 1.1 and 1.2 in the sources, the last open
 ``POSTS_QUEUED`` cases traced and closed in the RTL, spare cells, and the
 block laid out again from the RTL under the same locked limits. It is not
-released. The layout of its RTL freeze (4ccf1d1), ``layout_2_0b``, has had
-one whole sign-off (``signoff_2_0b``, SIGNOFF OPEN,
-``runs/2026-12-22_layout_2_0.rst``).
+released. The layout of its RTL freeze (78566c4), ``layout_2_0c``, has had
+two whole sign-offs with the same result (``signoff_2_0c`` and, with the
+bench's TC-OV-27 and TC-OV-28, ``signoff_2_0c2``), SIGNOFF OPEN with only
+the die area goal open (``runs/2026-12-22_layout_2_0.rst``). The earlier freezes
+0d53924 and 4ccf1d1 and their layouts are superseded.
 
 Changes
 ~~~~~~~
@@ -19,15 +21,16 @@ Changes
   ``runs/2026-12-22_fold.rst``), and every target builds and signs off
   ``rtl/`` with ``signoff/tme.toml``. 1.0, 1.1 and 1.2 are built and signed
   off from their tags.
-* ``POSTS_QUEUED`` judges every exit of a waiting receive from the overflow
-  queue (a recheck's pull or insert, or a header that takes it in P4)
-  against each new receive of its bucket, from one registered exit event
-  (``u_match.exit_q`` and its fields). A cause accepted after the new
-  receive sets its late flag when every free way was freed later, and
-  otherwise marks the way that the leaving receive held in acceptance
-  order as full. This replaces the 1.2 late flags by pull and by insert.
-  Three of 22 directed cases fail on the folded 1.2 RTL and none on 2.0
-  (review row R-07, ``runs/2026-12-22_queue_trace.rst``).
+* ``POSTS_QUEUED`` counts a new receive from its bucket's occupancy (ways
+  taken plus receives waiting) at its acceptance. Each stage from the skid
+  buffer to P4 counts the events by which later headers lowered it (a
+  freed way, a pull in P4 of a way that a later header stored, a take in
+  P4), and P4 adds them back. An insert or a take counts at an occupancy
+  of at least ``PT_WAYS``, a pull above it (review row R-10,
+  ``runs/2026-12-22_occupancy_count.rst``). This replaces the 1.2 late
+  flags and the exit rule of the first 2.0 freeze (R-07). TC-OV-17 to
+  TC-OV-28 pass, 79 directed cases in all, of which 28 fail on the folded
+  1.2 RTL.
 * A header that takes a recheck in P4 triggers the bucket's waiting
   receives as a freed way does (R-08, TC-OV-22). Before, a receive that
   joined after the last trigger waited beside the free way, so a first
@@ -44,12 +47,14 @@ Changes
   ``runs/2026-12-22_reference_checks.rst``).
 * The pipeline model has two posted ways and every leave way, and a count
   settled in acceptance order (``SETTLED_COUNT``), which passes at four
-  sizes. It found R-08 and R-09, and it fails the RTL's count rule
-  (``EXIT_RULE``, ``model/murphi/README.rst``).
+  sizes. It found R-08 and R-09, and the three errors of the first 2.0
+  count rule (``EXIT_RULE``). The RTL's occupancy count
+  (``OCCUPANCY_RULE``) passes at every size, and ``make model`` passes 45
+  of 45 runs (R-11).
 * 696 spare cells in 24 islands, with 72 spare scan flops on the chains
   (``doc/integration.rst``).
 * The outline is sized at 52% of the frozen RTL with the spares counted:
-  227.88 x 142.56 um. The tree is built by the tree stage alone, so no flop
+  227.99 x 142.56 um. The tree is built by the tree stage alone, so no flop
   takes its clock through hand-placed buffers any more.
 
 Figures
@@ -60,22 +65,25 @@ Figures
 
    * - Figure
      - 1.2 (``eco12b_signoff_2``)
-     - 2.0 (``signoff_2_0b``)
+     - 2.0 (``signoff_2_0c2``)
    * - setup at SS, hold at FF
      - +16.7 ps, +13.7 ps
-     - +53.5 ps, +14.7 ps
+     - +57.2 ps, +13.9 ps
    * - die
      - 32,001.6 um2
-     - 32,486.6 um2 (goal 32,100, pending)
+     - 32,502.0 um2 (goal 32,100, pending)
    * - placed cells
      - 73,865
-     - 73,826
-   * - IR drop (worse rail), workload power at TT
-     - 1.23%, 83.78 mW
-     - 1.90%, 83.26 mW
+     - 73,572
+   * - IR drop VDD, VSS; workload power at TT
+     - 1.23% (worse rail), 83.78 mW
+     - 1.21%, 1.76%; 83.50 mW
    * - post rate with one receive waiting
      - 0.681 a cycle
      - 0.681 a cycle
+   * - ``POSTS_QUEUED`` directed cases TC-OV-17 to TC-OV-28
+     - 28 of 79 fail
+     - 79 of 79 pass
    * - whole sign-off
      - SIGNOFF PASS (release run)
      - SIGNOFF OPEN: 29 passed, die area goal open
@@ -83,25 +91,13 @@ Figures
 Known weaknesses of the 2.0 work
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``POSTS_QUEUED`` is still not exact. The RTL's exit rule misses three
-  kinds of case, each one count too low: a new receive that is inserted and
-  counted stands for a waiting receive but registers no exit, a new receive
-  takes the way freed later, and a header that takes a new receive's insert
-  in P4 is never counted. 6 of 22 directed cases fail (TC-OV-24 to
-  TC-OV-26, ``make queue_trace_count_open``, recorded misses outside the
-  sign-off runs), and the model's 8 ``EXIT_RULE`` runs fail. The 1.2 RTL
-  fails the same cases. A count right by construction (the ways taken and
-  receives waiting per bucket, in acceptance order) is the next design
-  task.
 * The lock's die goal (32,100 um2, the outline of the 1.0 freeze) is
   exceeded by the 2.0 outline at the same 52% rule. It stays pending until
   the goal is renewed.
-* The FF Liberty model's early clock-to-output of ``ahb_hrdata[12]`` is
-  2.13 ps below our own timing, over the 2 ps limit of ``make
-  view_checks`` (the first layout missed at SS on ``ahb_hrdata[18]`` by
-  5.98 ps). Not traced.
-* IR drop on VSS is 1.90% in the north-east corner, within the 2% limit
-  and over our 1.8% aim.
+* The Liberty models of ``layout_2_0`` and ``layout_2_0b`` missed our
+  own timing by more than 2 ps on one AHB read-data arc each (SS and FF,
+  early side). Those of ``layout_2_0c`` pass within 1.50 ps. The earlier
+  misses were not traced.
 * A waiting receive that meets a first packet in P4 (``p4_convert``) after a
   way freed before the new receive was not reached by any count case. Every
   stimulus tried put the packet more than 7 cycles after the freeing
@@ -114,7 +110,10 @@ Known weaknesses of the 2.0 work
   new receive ahead of R2 taking the earlier-freed way, a recheck that
   yields (R-09) while the pull queue is full.
 * The model leaves out three posted ways, a queue deeper than two, other
-  buckets, and the register timing of the flags (``model/murphi/README.rst``).
+  buckets, P0 and P1, the meet's extra cycle and the register timing of
+  the stage counts and of their pull and take events
+  (``model/murphi/README.rst``).
+* No test reaches the saturation of a stage count at 7.
 * The bench's race rule also records a free when a held receive's hold
   ends, and no test stores into that bucket within the 24-cycle window, so
   that part was not seen to fail. The window itself was not mutated.

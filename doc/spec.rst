@@ -911,7 +911,11 @@ ignore writes. The map is in ``doc/interface.rst``.
        receive of its bucket waiting at its acceptance never enters the
        queue, even when its bucket is full, so it counts in ``PULLS`` alone,
        and the header it meets counts in ``UX_STORED`` and sends its
-       RESTART-WAIT.
+       RESTART-WAIT. This changes only the meeting receive's own count. For
+       a receive accepted after it and before the header it meets, it held
+       its way, or waited, as in acceptance order. A header that takes a
+       receive's insert on its way into the table hits the receive's entry
+       and is no meet.
 
 Size and sizing parameter
 -------------------------

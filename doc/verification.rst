@@ -186,7 +186,7 @@ Function
      - TC-OV-04
      - model ``test_req_mt_07_*``
    * - REQ-MT-08
-     - TC-MT-05, TC-MT-09, TC-OV-07, TC-OV-08
+     - TC-MT-05, TC-MT-09, TC-OV-07, TC-OV-08, TC-OV-28
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
      - TC-BP-02, TC-BP-04, TC-BP-06, TC-MT-12, TC-RS-10, TC-RS-12 to

@@ -347,7 +347,13 @@ after 24 minutes (``signoff_2_0c``)::
     PASS  faults       20 of 20 items passed, 106 s
     SIGNOFF OPEN tme (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
 
-Every own check after it passed: ``make checks`` (padding, reserved M7
+``make record`` ran again on commit 8e94b43, whose bench adds TC-OV-27 and
+TC-OV-28 to the overflow run (``signoff_2_0c2``, 27 minutes to the verdict
+beside a model run). It gave the same verdict and the same 16 figures, so
+``runs/signoff.csv`` did not change, and the bench passed on the RTL and
+on both netlists (``gatesim`` 24 of 24).
+
+Every own check after each run passed: ``make checks`` (padding, reserved M7
 tracks, SLVT, clock trunks), ``make view_checks`` (the abstract, and the
 Liberty models within 1.50 ps at SS, 1.05 ps at TT and 0.61 ps at FF),
 ``make skew`` in both modes at SS and FF, ``make scan_links`` with a worst

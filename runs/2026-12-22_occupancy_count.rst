@@ -53,11 +53,12 @@ R2 counts that pull and the later take of its own insert by H2
 Results
 -------
 
-``make queue_trace_count_open`` on the RTL freeze 78566c4 (table in
-``runs/2026-12-22_occupancy_count.log``)::
+``make queue_trace_count_open`` on the RTL freeze 78566c4 with the bench
+of 7db12f1, which adds TC-OV-27 and TC-OV-28 (cases 22 to 40, below; table
+in ``runs/2026-12-22_occupancy_count.log``)::
 
     Failing on the fix: none
-    Failing on the folded 1.2: 0, 6, 7, 8, 10, 16
+    Failing on the folded 1.2: 0, 6, 7, 8, 10, 16, 22, 25, 28, 31, 32, 33, 34, 35, 36, 37, 38, 39
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +71,10 @@ Results
      - 6 fail one low
      - 6 fail one low
      - 22 pass
+   * - TC-OV-27 and TC-OV-28, 19 cases
+     - 12 fail one low
+     - not run
+     - 19 pass
    * - TC-OV-17 to TC-OV-21, 22 cases (``make queue_trace``)
      - 3 fail
      - 22 pass
@@ -78,14 +83,14 @@ Results
      - 7 fail
      - 16 pass
      - 16 pass
-   * - ``+test=overflow`` (TC-OV-01 to TC-OV-26)
+   * - ``+test=overflow`` (TC-OV-01 to TC-OV-28)
      - fails at TC-OV-19
      - fails at TC-OV-24
-     - pass, every case reached
+     - pass, every case reached (41 count cases)
    * - ``make regress``, seeds 1 to 6
      -
      - 60 of 60 (the bench without TC-OV-24 to TC-OV-26)
-     - 60 of 60 (bench of 011c6ac)
+     - 60 of 60 (bench of 7db12f1)
    * - synthesised cells, registers
      - 61,607, 19,298 (1.2 netlist)
      - 62,042, 19,327
@@ -101,6 +106,37 @@ receive waiting), as the fix adds no hold. ``make ways`` passed at 4 and 6
 posted ways, and sign-off's bench, coverage and mutant checks passed on the
 fix (``build/signoff_func``: coverage 99.57% of lines and 99.67% of
 branches, 100 of 100 control mutants, 230.42 Gb/s at one header a cycle).
+
+The model's replay
+------------------
+
+The pipeline model with the occupancy rule (``OCCUPANCY_RULE``) first
+failed all 8 of its design runs, each one count too many, in two kinds of
+trace. In one, a receive R1 finds its bucket full, a header accepted after
+it frees a way, R1 is inserted into it and a later header takes the insert
+in P4. In the other, a receive R2 is accepted between a receive R1 that
+takes the last way and the header that R1 then meets. The RTL counts R1 in
+the first trace and R2 in the second. The model's replay counted neither,
+because it took the take for a meet and gave a meeting receive no way.
+
+REQ-RG-06 counts both: a receive that counts "is then inserted, pulls, or
+is taken on its way into the table", and the exception for a meet is the
+meeting receive's own. The bench's reference handles every receive at its
+acceptance and only takes back the meeting receive's own count, so it
+counts both too. We wrote the two traces as directed cases, TC-OV-27 (a
+take after a later-freed way, gap 1 to 3, H2 4 to 6 cycles after the hold)
+and TC-OV-28 (R2 between R1 and the header it meets, held and open). Every
+one of the 19 is reached on both designs; the RTL passes all of them and the
+folded 1.2 RTL reads one low in 12. The replay was corrected to the same
+reading and REQ-RG-06 got a sentence of its own for it (review row R-11).
+With the replay corrected, the model still failed in one more trace, in
+which a receive moved into P4 beside an insert that waited there for its
+slot and met a header that the insert should have seen first. The RTL never
+does this: P3 moves on only behind an empty P4 or a pull (``p4_free``). With
+the model's P3 held the same way, ``make model`` passed all 45 runs in
+25 min 53 s at 4 threads, with the 7 ``OCCUPANCY_RULE`` runs passing and
+each of ``OCC_CLEARS``, ``OCC_PULLS``, ``OCC_TAKES`` and ``MEET_IN_ORDER``
+failing when false (``model/murphi/README.rst``).
 
 Not checked
 -----------
