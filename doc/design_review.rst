@@ -1015,8 +1015,9 @@ a row, with the test or run that covers it.
        README's "Releases"
      - pass: CI's sign-off step passed on 2884936 (lock, design, bench,
        mutants, coverage, 5 min 10 s); ``make eco_cases`` 9 of 9; ``.ci/run``
-       on clean clones with an empty home folder passed on bafe00a in 551 s
-       and on e19212c (the 2.0 freeze with its documents) in 654 s
+       on clean clones with an empty home folder passed on bafe00a in 551 s,
+       on e19212c in 654 s and on 6c13439 (the freeze 78566c4 with its
+       documents) in 689 s
    * - ER-12
      - Spare flops with tied inputs left off the chains fail the floorplan
        check on every CI run, and plain spare flops would let a later fix
