@@ -132,8 +132,9 @@ min = 0.998
 figure = "bench_max_decision_cycles"
 max = 8
 
-# Outline: 52% starting utilization of the scan-mapped netlist at three posted ways gives a die of
-# 224.75 x 142.56 um (32,040 um2, 1.58:1). The bound leaves room for one more placement row.
+# Outline: 52% starting utilization of the scan-mapped netlist of the 2.0 RTL freeze at three posted
+# ways, with the planned spare cells counted, gives a die of 227.99 x 142.56 um (32,502 um2, 1.60:1).
+# The bound leaves room for one more placement row (0.27 um x 227.99 um).
 [[goal]]
 figure = "die_area_um2"
-max = 32100
+max = 32570
