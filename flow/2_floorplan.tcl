@@ -70,29 +70,29 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [micron_area $master]}]
 }
 set spare_area [spare_plan_area]
-set core_area [expr {($cell_area + $spare_area) / $utilization + $macro_area}]
 
 # The north row ends flush with the core's top edge, within one row, with its origin on the macro grid
-set target_height [expr {sqrt($core_area / $aspect_ratio)}]
-set best ""
+set north_offset ""
 for {set steps 0} {$steps < 200} {incr steps} {
-    set height [snap_up [expr {$steps * $grid_step + $ram_height}] $row_height]
-    if {$best eq "" || abs($height - $target_height) < abs($best - $target_height)} {
-        set best $height
+    if {abs([snap_up [expr {$steps * $grid_step + $ram_height}] $row_height] - $core_height) < 1e-6} {
         set north_offset [expr {$steps * $grid_step}]
     }
 }
-set core_height $best
-set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+if {$north_offset eq ""} {
+    error "floorplan: no step of the macro grid ends the north row at the core height $core_height um"
+}
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_margin_x}]
 set die_y1 [expr {$core_y1 + $core_margin_y}]
+set start_utilization [expr {($cell_area + $spare_area) / ($core_width * $core_height - $macro_area)}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 puts [format "floorplan: cells %.1f um2 (scan-mapped), spares %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
     $cell_area $spare_area $macro_area $core_width $core_height]
+puts [format "floorplan: die %.2f x %.2f um = %.1f um2, starting utilization %.2f%% (aimed %.0f%%)" \
+    $die_x1 $die_y1 [expr {$die_x1 * $die_y1}] [expr {100.0 * $start_utilization}] [expr {100.0 * $utilization}]]
 
 # TRACKS
 # The kit's tracks, but every third M7 track is left out
