@@ -9,9 +9,10 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 PLACED_DEF := $(BUILD)/6_place.def
 FINAL_DEF := $(BUILD)/final.def
 FINAL_GDS := $(BUILD)/final.gds
-# The ECO stage's fix list is written from the routed stage's report, or from sign-off's report.json when given
+# The ECO stage reads the committed fix list, made for one routed DEF, so that a clean clone lays the same fixes.
+# make eco_list renews it from the routed stage's report, or from sign-off's report.json named by ECO_REPORT.
 ECO_REPORT ?= $(BUILD)/reports/9_route_violations.txt
-ECO_FIXES := $(BUILD)/10_eco_fixes.txt
+ECO_FIXES := flow/eco_fixes.txt
 PYTHON_EXE ?= python3
 PICTURE := doc/images/tme_placed.png
 ROUTED_PICTURE := doc/images/tme_routed.png
@@ -20,7 +21,7 @@ CONGESTION_PICTURE := doc/images/tme_congestion.png
 CONGESTION_GRID := $(BUILD)/reports/8_congestion_grid.txt
 # The project's own layout checks: the placed DEF against the floorplan targets, the routed one against the rules
 PLACED_CHECKS ?= check_floorplan check_m7_tracks check_padding check_slvt check_utilization
-ROUTED_CHECKS ?= check_m7_tracks check_padding check_slvt check_clock_trunks
+ROUTED_CHECKS ?= check_m7_tracks check_padding check_slvt check_clock_trunks check_landings
 # Where sign-off leaves its report and parasitics
 SIGNOFF_OUT ?= build/signoff/tme
 
@@ -28,7 +29,7 @@ export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan scan_swap global_place spares scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances power_kinds scan_links view_files view_checks views views_update record release clean FORCE
+.PHONY: tags eco_list synth floorplan scan_swap global_place spares scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances power_kinds scan_links view_files view_checks views views_update record release clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -99,12 +100,15 @@ $(BUILD)/9_route.odb: $(BUILD)/8_global_route.odb FORCE
 	    -- $(PNR_RUN) flow/9_detail_route.tcl
 $(BUILD)/9_route.odb: LOG = $(BUILD)/logs/9_route.log
 
-# Runs after every route; with an empty fix list the routed layout passes through unchanged
-$(ECO_FIXES): $(BUILD)/9_route.odb FORCE
-	@$(STAMP) $(BUILD)/10_eco_fixes.stamp --in scripts/eco_fixes.py flow/settings.tcl $(ECO_REPORT) --out $@ -- \
-	    "python3 scripts/eco_fixes.py $(ECO_REPORT) -o $@"
+# With an empty fix list the routed layout passes through unchanged. A list made for another routed DEF stops
+# the stage, since its fixes would name other cells.
+eco_list: $(BUILD)/9_route.odb
+	python3 scripts/eco_fixes.py $(ECO_REPORT) -o $(ECO_FIXES) --routed-def $(BUILD)/9_route.def
 
 $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(ECO_FIXES) FORCE
+	@routed=$$(sha256sum < $(BUILD)/9_route.def | cut -d' ' -f1); \
+	grep -qx "# routed DEF sha256 $$routed" $(ECO_FIXES) || { echo "eco: $(ECO_FIXES) was not made for the" \
+	    "routed DEF $$routed; renew it with make eco_list (ECO_REPORT=... for a sign-off report)" >&2; exit 1; }
 	@$(STAMP) $(BUILD)/10_eco.stamp --in flow/10_eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SDC_HELPER) $< $(ECO_FIXES) \
 	    --word "$(PNR_VERSION)" --out $@ $(FINAL_DEF) -- ECO_FIXES=$(ECO_FIXES) $(PNR_RUN) flow/10_eco.tcl
 $(BUILD)/10_eco.odb: LOG = $(BUILD)/logs/10_eco.log
@@ -300,11 +304,27 @@ signoff: $(FINAL_GDS)
 	$(MAKE) netsim || status=1; \
 	exit $$status
 
+# make record also records the final DEF's sha256, and make release stops before sign-off when the rebuilt
+# final DEF differs from it
+DEF_RECORD := runs/final_def.sha256
 record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
+	sha256sum $(FINAL_DEF) > $(DEF_RECORD)
 
-release:
+release: $(FINAL_GDS)
+	@sha256sum --check --status $(DEF_RECORD) || { echo "release: $(FINAL_DEF) differs from the recorded" \
+	    "$$(cut -c1-12 $(DEF_RECORD)), so this is not the recorded layout" >&2; exit 1; }
+	@echo "release: $(FINAL_DEF) is the recorded layout ($$(cut -c1-12 $(DEF_RECORD)))"
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# Release tags from the committed list, since a clone has none; a tag that names another commit stops it
+tags:
+	@tail -n +2 runs/releases.csv | while IFS=, read -r release tag commit record; do \
+	    found=$$(git rev-parse -q --verify "refs/tags/$$tag^{commit}"); \
+	    if [ -z "$$found" ]; then git tag "$$tag" "$$commit" && echo "tags: $$tag is $$commit (release $$release)"; \
+	    elif [ "$$found" != "$$commit" ]; then echo "tags: $$tag is $$found, not $$commit" >&2; exit 1; \
+	    else echo "tags: $$tag is $$commit (release $$release), already there"; fi; \
+	done
 
 clean:
 	rm -rf $(BUILD)

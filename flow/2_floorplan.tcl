@@ -314,6 +314,38 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $m5_strap_pitch -offset $m5_strap_offset
+# A ground strap at each pin edge of a register-file channel, on the M5 track nearest the edge outside the
+# grid's halo. The core pitch alone leaves the nearest ground strap 0.5 to 4 um from a pin edge as the column
+# moves, and the macros' leaf buffers there reached ground over that much M2 rail (layout_2_0c: 3.4 um,
+# 12.3 mV at clkbuf_macro_5). A core ground strap already that near is kept, and the strap moves inward by
+# tracks clear of a core power strap.
+proc m5_track {x} {
+    expr {[microns $::m5_first] + round(($x - [microns $::m5_first]) / [microns $::m5_pitch]) * [microns $::m5_pitch]}
+}
+proc core_strap_near {x net reach} {
+    set first [expr {$::core_x0 + $::m5_strap_offset + ($net eq "VSS" ? $::m5_strap_width + $::m5_strap_spacing : 0.0)}]
+    set nearest [expr {$first + round(($x - $first) / $::m5_strap_pitch) * $::m5_strap_pitch}]
+    expr {abs($nearest - $x) < $reach}
+}
+set clear [expr {$m5_strap_width + $m5_strap_spacing}]
+set channel_straps {}
+foreach {west east} [concat $resume_macros $staging_macros] {
+    set reach [expr {$regfile_grid_halo + $m5_strap_width / 2.0 + $channel_strap_clearance}]
+    foreach {edge direction} [list [expr {[microns [[$west getBBox] xMax]] + $reach}] 1 \
+                                   [expr {[microns [[$east getBBox] xMin]] - $reach}] -1] {
+        set x [m5_track $edge]
+        if {($x - $edge) * $direction < 0} { set x [expr {$x + $direction * [microns $m5_pitch]}] }
+        if {[core_strap_near $x VSS $channel_strap_reach]} continue
+        while {[core_strap_near $x VDD [expr {$clear + 1e-6}]]} { set x [expr {$x + $direction * [microns $m5_pitch]}] }
+        lappend channel_straps [format %.3f $x]
+    }
+}
+set channel_straps [lsort -real -unique $channel_straps]
+foreach x $channel_straps {
+    add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -nets VSS \
+        -offset [expr {$x - $core_x0}] -number_of_straps 1
+}
+puts "floorplan: channel ground straps on M5 at x = [join $channel_straps {, }] um"
 # M6 straps lie under the top's M8 straps, at the same pitch and offset from the block's origin
 set m6_offset [expr {$vdd_strap_offset - $core_y0}]
 set m6_spacing [expr {$vss_strap_offset - $vdd_strap_offset - $m6_strap_width}]

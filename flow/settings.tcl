@@ -83,6 +83,10 @@ set regfile_strap_count 7
 # The core's straps stop at this distance from a register file, a little inside its row halo, so that the
 # ground strap nearest each pin edge still runs through the pin channel beside the macros' leaf buffers
 set regfile_grid_halo 1.0
+# Room between the grid's halo and a channel ground strap's edge: the grid keeps its spacing (0.072) from the halo too
+set channel_strap_clearance 0.1
+# A core ground strap within this of a channel strap's place stands in for it
+set channel_strap_reach 0.5
 set landing_length 1.728
 # Four landings in each 10.8 um: at one in 10.8 um, those beside the register files carried 7.5 mA each
 set landing_pitch 2.7

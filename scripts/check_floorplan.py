@@ -707,8 +707,9 @@ def check_settings(lef, arguments, report):
     checks = [
         ("utilization", lambda value: abs(float(value) * 100 - arguments.util) < 0.5,
          f"{arguments.util / 100:.2f}"),
-        ("aspect_ratio", lambda value: arguments.aspect_min <= float(value) <= arguments.aspect_max,
-         f"{arguments.aspect_min} to {arguments.aspect_max}"),
+        # The outline is fixed by the core's width and height
+        ("core_width", lambda value: arguments.aspect_min <= float(value) / float(settings["core_height"])
+         <= arguments.aspect_max, f"{arguments.aspect_min} to {arguments.aspect_max} times core_height"),
         ("signal_layers", lambda value: lef.layer_index(layer_range_top(value)) <= lef.layer_index(TOP_LAYER),
          f"top layer at most {TOP_LAYER}"),
         ("clock_layers", lambda value: lef.layer_index(layer_range_top(value)) <= lef.layer_index(TOP_LAYER),

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import hashlib
 import os
 import re
 import sys
@@ -126,6 +127,7 @@ def main():
     parser.add_argument("-o", "--output", required=True, help="fix list to write")
     parser.add_argument("--lef", action="append", default=[], help="LEF file (repeat); default the kit's")
     parser.add_argument("--settings", default=flow_settings_path())
+    parser.add_argument("--routed-def", help="routed DEF that the list is for; its sha256 goes into the list")
     arguments = parser.parse_args()
 
     try:
@@ -139,6 +141,9 @@ def main():
 
     with open(arguments.output, "w", encoding="utf-8") as handle:
         handle.write(f"# Written by scripts/eco_fixes.py from {arguments.report}\n")
+        if arguments.routed_def:
+            with open(arguments.routed_def, "rb") as routed:
+                handle.write(f"# routed DEF sha256 {hashlib.sha256(routed.read()).hexdigest()}\n")
         for fix in fixes:
             handle.write(fix + "\n")
     found = ", ".join(f"{sum(entry['kind'] == kind for entry in entries)} {kind}" for kind in KINDS)
