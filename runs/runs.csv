@@ -65,3 +65,5 @@ signoff_2_0b,4ccf1d1,signoff,53.5,0.0,14.7,0,0,12685.6,whole sign-off of layout_
 layout_2_0c,78566c4,gds,42.2,0.0,17.2,0,0,12667.6,2.0 RTL freeze 78566c4 (R-07 to R-10) with the spare islands at 8 threads: 73572 placed cells (720 spare and tie cells); die 227.99 x 142.56 um = 32502.0 um2; final DEF fa3186b83cfb; flow figures after routing
 signoff_2_0c,011c6ac,signoff,57.2,0.0,13.9,0,0,12667.6,whole sign-off of layout_2_0c (make record on 011c6ac: RTL freeze 78566c4 with TC-OV-24 to TC-OV-26 in the overflow run): SIGNOFF OPEN with 29 checks passed; only goals open on die_area_um2 (pending); faults 20 of 20; IR VDD 1.21% VSS 1.76%; 83.50 mW; every own check passes
 signoff_2_0c2,8e94b43,signoff,57.2,0.0,13.9,0,0,12667.6,whole sign-off of layout_2_0c again with the bench of 7db12f1 (TC-OV-27 and TC-OV-28 in the overflow run): SIGNOFF OPEN with 29 checks passed; only goals open on die_area_um2 (pending); figures equal to signoff_2_0c; every own check passes
+layout_2_0d,612b487,gds,48.6,0.0,17.1,0,0,12698.7,RTL freeze 78566c4 with a ground strap at each pin edge of the register-file channels at 8 threads: 73461 placed cells; die 227.99 x 142.56 um (fixed outline); final DEF d35e93a7f260; flow figures after routing
+ir_2_0d,612b487,signoff,,,,,,12698.7,signoff run --only ir and power on layout_2_0d: IR VDD 0.95% (6.68 mV at clkbuf_macro_16) VSS 1.37% (9.59 mV at clkbuf_0__020707_); NE corner VSS 7.58 mV at clkbuf_macro_6 (layout_2_0c 12.3 mV); 83.91 mW
