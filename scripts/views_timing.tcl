@@ -20,6 +20,14 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
+# Reconvergence credit is turned off. The port budgets count from a register's clock pin, so with it on, each
+# launch register gets its own credit for the clock path it shares with that register, and the worst-slack path
+# need not be the earliest or latest arrival that the model's arc gives.
+if {![info exists ::sta_crpr_enabled]} {
+    error "views_timing: the timer has no sta_crpr_enabled switch"
+}
+set ::sta_crpr_enabled 0
+
 # The top adds its own clock uncertainty, so the port constraints are taken without it
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]

@@ -31,6 +31,9 @@ FAULTS = (
 # A cut of the slow model and the own timing of its ports
 LIBERTY_COMPARE = ["compare_liberty.py", "--func", "tests/cases/liberty_func.txt", "--shift", "tests/cases/liberty_shift.txt",
                    "--sdc", "constraints/tme_func.sdc"]
+# Own timing whose early clock-to-output of ahb_hreadyout took the worst-slack path, 5.98 ps after the earliest
+LIBERTY_EARLY = ["compare_liberty.py", "--func", "tests/cases/liberty_func_early.txt", "--shift",
+                 "tests/cases/liberty_shift.txt", "--sdc", "constraints/tme_func.sdc"]
 
 # hand-written cases: file, check and its options, expected exit status, text the check prints
 CASES = (
@@ -57,6 +60,7 @@ CASES = (
     ("abstract_m8.lef", ["check_abstract.py", "tests/cases/abstract.def"], 1, "1 shapes on M8"),
     ("liberty_pass.lib", LIBERTY_COMPARE, 0, "PASS compare_liberty"),
     ("liberty_moved.lib", LIBERTY_COMPARE, 1, "OVER setup ahb_hready fab_clk rise"),
+    ("liberty_pass.lib", LIBERTY_EARLY, 1, "OVER early ahb_hreadyout fab_clk rise"),
     ("power_instances.tsv", ["power_by_kind.py", "tests/cases/power_report.json", "--run", "case"], 0,
      "hold buffers                    1     0.000"),
     ("power_instances_cut.tsv", ["power_by_kind.py", "tests/cases/power_report.json", "--run", "case"], 1,
