@@ -29,7 +29,7 @@ export BUILD_DIR := $(BUILD)
 STAMP := python3 flow/stamp.py
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: tags eco_list synth floorplan scan_swap global_place spares scan_stitch place cts global_route route eco gds signoff signoff_timing early picture placed_checks checks cases skew instances power_kinds scan_links view_files view_checks views views_update record release clean FORCE
+.PHONY: tags eco_list synth floorplan scan_swap global_place spares scan_stitch place cts global_route route eco gds signoff signoff_timing early picture congestion_classes placed_checks checks cases skew instances power_kinds scan_links view_files view_checks views views_update record release clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -136,6 +136,11 @@ picture: $(PLACED_DEF) $(FINAL_DEF) $(BUILD)/8_global_route.odb
 	convert $(BUILD)/tme_routed.png -resize 800x -colors 64 PNG8:$(ROUTED_PICTURE)
 	convert $(BUILD)/tme_units.png -resize 800x -colors 64 PNG8:$(UNIT_PICTURE)
 	convert $(BUILD)/tme_congestion.png -resize 800x -colors 64 PNG8:$(CONGESTION_PICTURE)
+
+# Global-route demand through the south band by class of net, by layer, and the band's capacity lost to blockages
+congestion_classes: $(BUILD)/8_global_route.odb
+	@mkdir -p $(BUILD)/reports
+	CONGESTION_CLASSES=$(BUILD)/reports/8_congestion_classes.txt $(PNR_SCRIPT) flow/congestion_classes.tcl
 
 placed_checks: $(PLACED_DEF)
 	@status=0; for check in $(PLACED_CHECKS); do \

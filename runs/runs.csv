@@ -67,3 +67,5 @@ signoff_2_0c,011c6ac,signoff,57.2,0.0,13.9,0,0,12667.6,whole sign-off of layout_
 signoff_2_0c2,8e94b43,signoff,57.2,0.0,13.9,0,0,12667.6,whole sign-off of layout_2_0c again with the bench of 7db12f1 (TC-OV-27 and TC-OV-28 in the overflow run): SIGNOFF OPEN with 29 checks passed; only goals open on die_area_um2 (pending); figures equal to signoff_2_0c; every own check passes
 layout_2_0d,612b487,gds,48.6,0.0,17.1,0,0,12698.7,RTL freeze 78566c4 with a ground strap at each pin edge of the register-file channels at 8 threads: 73461 placed cells; die 227.99 x 142.56 um (fixed outline); final DEF d35e93a7f260; flow figures after routing
 ir_2_0d,612b487,signoff,,,,,,12698.7,signoff run --only ir and power on layout_2_0d: IR VDD 0.95% (6.68 mV at clkbuf_macro_16) VSS 1.37% (9.59 mV at clkbuf_0__020707_); NE corner VSS 7.58 mV at clkbuf_macro_6 (layout_2_0c 12.3 mV); 83.91 mW
+south_band_base,45b3ee9,8_global_route,37.6,0.0,,0,,12664.3,flow of 45b3ee9 on the netlist of layout_2_0c at 4 threads through global route; stage reports and congestion grid equal to those of layout_2_0c; south band (y 5.13 to 20.52 um) 290 of 10773 gcells at 90% or more; the payload path takes 53.0% of the band's horizontal tracks (make congestion_classes)
+south_band_pin_spread,45b3ee9+,8_global_route,-22.7,-40.9,,0,,12725.3,trial not adopted: pl_* pins on every second M4 track from y 3.18 um; south band 261 gcells at 90% or more and 1180 at 80% or more (1052 before); tightest area (206.3 13.7) um at 120%; core_clk fails at 4 endpoints in u_match
