@@ -232,7 +232,8 @@ Release 1.1
 
 Release 1.1 changes the design by an ECO, so its RTL and bench are the
 frozen ones with ``eco/tme_eco.patch`` applied, in a copy that ``make
-eco_layout`` (or ``python3 eco/sources.py``) writes to ``build/eco/src``.
+eco_layout`` at ``v1.1`` (or ``python3 eco/sources.py``) writes to
+``build/eco/src``.
 The patch adds TC-MT-11 to TC-MT-13, TC-OV-09 and TC-OV-10 to the runs
 ``tables`` and ``overflow``, each with a reach check that fails the run when
 its case is not reached (``tb/README.rst`` of the patched copy). Sign-off

@@ -21,7 +21,20 @@ proc old_net {references} {
         lassign $reference base name pin
         if {$base eq "port"} {
             set port [$block findBTerm $pin]
-            if {$port ne "NULL" && [$port getNet] ne "NULL"} { return [$port getNet] }
+            if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+            set net [$port getNet]
+            if {![$net isDoNotTouch]} { return $net }
+            # The placement holds the net between an input port and its port buffer, so that the buffer stays
+            # its only load; a new cone reads the buffer's output, which the synthesis netlist does not have
+            set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+            if {[llength $loads] == 1} {
+                set buffer [[lindex $loads 0] getInst]
+                if {[regexp {^(BUF|HB)[^_]*_ASAP7} [[$buffer getMaster] getName]]} {
+                    foreach iterm [$buffer getITerms] {
+                        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+                    }
+                }
+            }
             continue
         }
         set inst [$block findInst $name]

@@ -87,6 +87,10 @@ foreach inst $added {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set free_nets [$net getName] 1 }
     }
 }
+# The database's own dont_touch cells and nets (spare islands, their tie nets, port nets) are held again after
+# the repair, since the blanket unset below clears them too
+set held_cells [lmap inst [$block getInsts] { if {![$inst isDoNotTouch]} continue; set inst }]
+set held_nets [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; set net }]
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells [lmap inst $added { $inst getName }]]
@@ -98,6 +102,8 @@ if {[info exists ::env(ECO_REPAIR_MOVES)]} { set moves $::env(ECO_REPAIR_MOVES) 
 repair_timing -setup -setup_margin 60 -sequence $moves -skip_last_gasp
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+foreach inst $held_cells { $inst setDoNotTouch 1 }
+foreach net $held_nets { $net setDoNotTouch 1 }
 set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

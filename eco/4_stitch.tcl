@@ -384,6 +384,9 @@ proc pad_branches {flops targets out} {
 pad_branches $delayed {D 80 SI 30} $out
 close $out
 
+# The database's own dont_touch is held again after the repair, as in the placement stage
+set held_cells [lmap inst [$block getInsts] { if {![$inst isDoNotTouch]} continue; set inst }]
+set held_nets [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; set net }]
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells [lmap inst $added { $inst getName }]]
@@ -404,6 +407,8 @@ if {[info exists ::env(ECO_REPAIR_MOVES)]} { set moves $::env(ECO_REPAIR_MOVES) 
 repair_timing -setup -setup_margin 60 -sequence $moves -skip_last_gasp
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+foreach inst $held_cells { $inst setDoNotTouch 1 }
+foreach net $held_nets { $net setDoNotTouch 1 }
 set out [open $report_dir/4_stitch.txt a]
 pad_branches $delayed {D 45 SI 30} $out
 close $out

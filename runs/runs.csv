@@ -69,3 +69,7 @@ layout_2_0d,612b487,gds,48.6,0.0,17.1,0,0,12698.7,RTL freeze 78566c4 with a grou
 ir_2_0d,612b487,signoff,,,,,,12698.7,signoff run --only ir and power on layout_2_0d: IR VDD 0.95% (6.68 mV at clkbuf_macro_16) VSS 1.37% (9.59 mV at clkbuf_0__020707_); NE corner VSS 7.58 mV at clkbuf_macro_6 (layout_2_0c 12.3 mV); 83.91 mW
 south_band_base,45b3ee9,8_global_route,37.6,0.0,,0,,12664.3,flow of 45b3ee9 on the netlist of layout_2_0c at 4 threads through global route; stage reports and congestion grid equal to those of layout_2_0c; south band (y 5.13 to 20.52 um) 290 of 10773 gcells at 90% or more; the payload path takes 53.0% of the band's horizontal tracks (make congestion_classes)
 south_band_pin_spread,45b3ee9+,8_global_route,-22.7,-40.9,,0,,12725.3,trial not adopted: pl_* pins on every second M4 track from y 3.18 um; south band 261 gcells at 90% or more and 1180 at 80% or more (1052 before); tightest area (206.3 13.7) um at 120%; core_clk fails at 4 endpoints in u_match
+layout_2_0c_repeat,45b3ee9,gds,42.2,0.0,17.2,0,0,12667.6,make gds THREADS=8 from an empty build/ in 111 s: final DEF fa3186b83cfb as layout_2_0c; base of the ECO flow
+eco_case_hold,45b3ee9+,gds,42.1,0.0,17.2,0,0,,case ECO of make eco_cases on layout_2_0c at 4 threads (eco/cases/hold_ready.patch: u_hdr_in.held_q and its cone): 1 endpoint; 4 cells added with 1 flop stitched into chain 9; 1 swept; 10 nets rerouted; no fix; final DEF 26f004a08e37 in three builds; ECO stage figures after the fix stage
+eco_case_hold_2,45b3ee9+,gds,42.1,0.0,17.2,0,0,,case ECO laid on eco_case_hold at 4 threads (eco/cases/hold_ready_2.patch): 1 endpoint; 1 cell added; 2 cells of eco_case_hold swept; 5 nets rerouted; no fix; final DEF ecdf4f71693f; ECO stage figures after the fix stage
+eco_cases_2_0,45b3ee9+,,,,,,,,make eco_cases: 20 of 20 in 290 s with build/eco_cases empty and the release built (48 s with the case ECOs built)
