@@ -73,3 +73,4 @@ layout_2_0c_repeat,45b3ee9,gds,42.2,0.0,17.2,0,0,12667.6,make gds THREADS=8 from
 eco_case_hold,45b3ee9+,gds,42.1,0.0,17.2,0,0,,case ECO of make eco_cases on layout_2_0c at 4 threads (eco/cases/hold_ready.patch: u_hdr_in.held_q and its cone): 1 endpoint; 4 cells added with 1 flop stitched into chain 9; 1 swept; 10 nets rerouted; no fix; final DEF 26f004a08e37 in three builds; ECO stage figures after the fix stage
 eco_case_hold_2,45b3ee9+,gds,42.1,0.0,17.2,0,0,,case ECO laid on eco_case_hold at 4 threads (eco/cases/hold_ready_2.patch): 1 endpoint; 1 cell added; 2 cells of eco_case_hold swept; 5 nets rerouted; no fix; final DEF ecdf4f71693f; ECO stage figures after the fix stage
 eco_cases_2_0,45b3ee9+,,,,,,,,make eco_cases: 20 of 20 in 290 s with build/eco_cases empty and the release built (48 s with the case ECOs built)
+signoff_2_0d,dd17b38,signoff,50.4,0.0,14.5,0,0,12698.7,whole sign-off of layout_2_0d (make record on dd17b38 with the views of the layout): SIGNOFF PASS with 30 checks passed; setup +50.4 ps SS; hold +14.5 ps FF; IR VDD 0.95% VSS 1.37%; 83.91 mW; die 32502 um2 within the renewed 32570; every own check passes; final DEF d35e93a7f260

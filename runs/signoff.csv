@@ -2,19 +2,19 @@ name,figure,value
 tme,bench_decision_cycles,4
 tme,bench_headers_per_cycle,1
 tme,bench_payload_gbps,230.42
-tme,cell_area_um2,12667.6
+tme,cell_area_um2,12698.7
 tme,core_area_um2,31039.3
 tme,die_area_um2,32502
 tme,excepted_endpoints,2116
 tme,exceptions,22
-tme,hold_slack_ns,0.013889
+tme,hold_slack_ns,0.014508
 tme,max_delays_ns,1.111
 tme,period_ns,1.111
-tme,power_mw,83.4961
-tme,setup_slack_ns,0.05716
+tme,power_mw,83.9074
+tme,setup_slack_ns,0.050433
 tme,synth_cells,62092
 tme,timed_endpoints,81948
-tme,wire_length_um,656006
+tme,wire_length_um,653428
 tme-eco,bench_decision_cycles,4
 tme-eco,bench_headers_per_cycle,1
 tme-eco,bench_payload_gbps,230.42
