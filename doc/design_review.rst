@@ -1078,4 +1078,148 @@ a row, with the test or run that covers it.
      - open as planned: at the freeze 78566c4, 11,518.7 um2 of scan-mapped
        cells and 91.0 um2 of spares give a core of 224.53 x 138.24 um and
        a die of 227.99 x 142.56 um = 32,502.0 um2; sign-off ``goals`` open
-       on ``die_area_um2`` alone (``signoff_2_0c``)
+       on ``die_area_um2`` alone (``signoff_2_0c``); closed by the renewed goal of at most 32,570 um2, which the
+       same outline meets (``signoff_2_0e``)
+
+Review of the 2.0 layout
+------------------------
+
+The layout ``layout_2_0c`` and its sign-off were reviewed as the plans
+were. Each finding is fixed at its cause or left with the trace that shows
+why. The release layout is ``layout_2_0d``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - RV-01
+     - VSS drops 1.76% at the clock leaf buffer of the resume register files
+       (``clkbuf_macro_5``, 216.0, 137.7 um), above the top's last VSS
+       strap, and read 1.90% when the column stood 3.4 um further west.
+     - medium
+     - A VSS strap on M5 at each pin edge of every register-file channel,
+       placed from the macros rather than the core pitch, which had left
+       the nearest ground strap 3.4 um of M2 rail from the buffers. No
+       landing was added: ``scripts/check_landings.py`` in ``make checks``
+       holds every landing on a line of the top's M8 straps, and fails on
+       a VSS landing on the north edge strap (``make cases``).
+     - ``ir_2_0d``; sign-off ``ir`` of the release layout
+       (``runs/2026-12-22_ir_channel_straps.rst``)
+     - pass: VSS 1.37% (9.59 mV at ``clkbuf_0__020707_``, a core tree
+       buffer), VDD 0.95% (6.68 mV at ``clkbuf_macro_16``); 7.58 mV at
+       the resume leaf buffers
+   * - RV-02
+     - A band of 80 to 100% congestion along the south edge, 5 to 20 um
+       high, seen since 1.0 and not traced.
+     - low
+     - Traced by class of net (``make congestion_classes``): the payload
+       write path from the west pins to the staging register files'
+       write-data pins, 9.6 to 18.7 um above the south edge, takes 53% of
+       the band's horizontal tracks (AHB 1.2%, scan 2.6%, clocks 3.3%,
+       resets 1.1%, counters 2.6%). The M6 straps at 5.4 and 16.2 um take
+       every M6 track of their rows. The 100% peak is a gcell half over
+       ``u_ps_0``. The staging macros stay on the south edge, as the plan
+       places them beside the DMA port, and a spread of the payload pins
+       was no better.
+     - ``south_band_base``, ``south_band_pin_spread``
+       (``runs/2026-12-22_south_band.rst``)
+     - left as demand of the floorplan: 290 of 10,773 band gcells at 90% or
+       more (``layout_2_0c``), 304 in ``layout_2_0d``; the spread gave 261,
+       but 1,180 at 80% or more against 1,052 and −22.7 ps at global route
+   * - RV-03
+     - The Liberty models' early clock-to-output of ``ahb_hrdata`` was
+       5.98 ps (``layout_2_0``, SS) and 2.13 ps (``layout_2_0b``, FF) below
+       our own timing, and passed on ``layout_2_0c`` untraced.
+     - low
+     - Both sides used the same table point, slew and load. Our own timing
+       reported the worst-slack hold path, and each launch register got its
+       own clock reconvergence credit against the port budgets' reference
+       register, so that path was not the earliest arrival that the model
+       gives. ``scripts/views_timing.tcl`` now times without that credit.
+     - the comparison on the rebuilt ``layout_2_0`` and ``layout_2_0b`` and
+       on ``layout_2_0c``, each DEF hash checked before and after
+       (``runs/2026-12-22_liberty_trace.rst``); a failing case in ``make
+       cases``
+     - pass: both misses reproduced with the old scripts; 9 of 9 models pass
+       with the fixed ones, largest early difference −0.50 ps
+   * - RV-07
+     - A clean clone has no tags, so ``git checkout v1.2`` fails there.
+     - low
+     - ``runs/releases.csv`` lists each release's tag and commit, and ``make
+       tags`` creates the missing tags from it, and stops on a tag that
+       names another commit.
+     - ``make tags`` in a clone without tags, and with ``v1.1`` on another
+       commit
+     - pass: three tags made; exit 2 on the wrong ``v1.1``
+
+Review of the plan for release 2.0, second part
+-----------------------------------------------
+
+The plan for the release of 2.0 (the renewed die goal, the findings of the
+2.0 layout, the ECO cases on the 2.0 database and the release run) was
+reviewed as the other plans were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - ER-16
+     - The renewed goal leaves 68 um2 over the 2.0 outline, while the
+       floorplan sized the outline from each synthesis, so a small RTL
+       change could fail ``goals``.
+     - medium
+     - The outline is fixed at 227.99 x 142.56 um in ``flow/settings.tcl``
+       (core 224.532 x 138.24 um), and the floorplan reports the starting
+       utilization that the netlist gives.
+     - floorplan report of the release layout; sign-off ``goals``
+     - pass: 51.99% at the freeze 78566c4; ``goals`` pass
+       (``signoff_2_0e``)
+   * - ER-17
+     - A layout closed by the ECO stage from a sign-off report is not
+       rebuilt by a clean clone, and ``make release`` had no hash check.
+     - high
+     - The ECO stage reads the committed ``flow/eco_fixes.txt``, which
+       names the routed DEF that it was made for and stops the stage on
+       another; ``make eco_list`` renews it. ``make record`` writes
+       ``runs/final_def.sha256``, and ``make release`` stops before
+       sign-off when the rebuilt final DEF differs from it.
+     - ``make release`` on a clean clone of the release commit; the stage
+       with a list of another routed DEF
+     - the stage stops on a list of another routed DEF; release run below
+   * - ER-18
+     - The ECO cases' base would point at a layout that is never released.
+     - medium
+     - The ECO cases come back on the recorded release layout, with its
+       final DEF as their base hash, read from ``runs/final_def.sha256``.
+     - ``make eco_cases`` after the release run
+     - see the release run
+   * - ER-19
+     - ``make view_checks`` in an old build folder lays out HEAD's RTL
+       again, so the Liberty fix would not meet the layouts that missed.
+     - medium
+     - The view and comparison scripts were run directly on the three saved
+       databases, each rebuilt from its commit.
+     - RV-03
+     - pass (RV-03)
+   * - ER-20
+     - A VSS landing on the north edge strap, where the top has no strap,
+       would feed the IR analysis from a supply that the chip lacks.
+     - high
+     - No landing was added. ``scripts/check_landings.py`` runs in ``make
+       checks``, so in ``make signoff`` and ``make release``.
+     - ``make checks`` on the release layout; ``make cases``
+     - pass: 704 VDD and 602 VSS landings on 7 and 6 of the top's straps;
+       the edge case fails as it must
+

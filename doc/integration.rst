@@ -10,9 +10,9 @@ The tables under ``doc/integration/`` are written by
 ``scripts/integration_tables.py`` from the final DEF, from ``make skew``'s
 clock tables and from the report of the whole sign-off of the same layout.
 The generator refuses a clock table or a report made from another DEF. The
-tables now are of layout ``layout_2_0c``, the layout of the 2.0 RTL freeze
-(78566c4), laid out from the RTL with its spare islands, and any figure in
-the text names its layout. The outline is 227.99 x 142.56 um, so every
+tables now are of layout ``layout_2_0d``, the release 2.0 layout of the RTL
+freeze 78566c4 with its spare islands and the ground straps of the
+register-file channels, and any figure in the text names its layout. The outline is 227.99 x 142.56 um, so every
 position on the east
 and north edges differs from 1.2. Pin order, edges and layers are those of
 1.0, and every flop takes its clock from the tree.
@@ -171,7 +171,7 @@ as ``func``. ``scan_en`` is a constant in both modes, so its own transitions
 are not timed and no capture mode is signed off. The tester changes it only
 while both clocks are stopped. The resets may stay asserted during shift,
 because the scan multiplexers override them. ``make netsim`` shifted all
-24 chains of layout ``layout_2_0c`` at 10 ns this way. In ``func``,
+24 chains of layout ``layout_2_0d`` at 10 ns this way. In ``func``,
 ``scan_en`` must be 0.
 
 Port budgets
@@ -268,12 +268,12 @@ For a metal-only ECO the block carries 24 islands of spare cells, one at
 each point of a 6 x 4 grid over the core (``spare_columns``, ``spare_rows``
 and ``spare_island`` in ``flow/settings.tcl``). The grid points stand at the
 centres of equal parts of the core, 37.42 um apart in x and 34.56 um in y
-on layout ``layout_2_0c``. ``flow/4_spares.tcl`` adds the islands after global
+on layout ``layout_2_0d``. ``flow/4_spares.tcl`` adds the islands after global
 placement, and the detailed placement legalises them with the other cells.
 Each island takes the spot nearest its grid point that keeps 2.16 um from
 every macro and from the register-file channels, so that the macros' pin
 channels and the mouths of those channels stay free for their wires. On layout
-``layout_2_0c`` four grid points fall on macros or their clearance, and
+``layout_2_0d`` four grid points fall on macros or their clearance, and
 their islands stand beside them (centres of each island's cells): ``x5_y0``
 20.0 um north of the staging column, ``x5_y3`` 11.5 um west of the resume
 pair, and ``x2_y2`` and ``x2_y3`` 4.4 and 4.6 um east in channel C.
@@ -373,8 +373,8 @@ Rules for a later ECO
 ---------------------
 
 The block was built under the rules below, and an ECO on it must keep them.
-``make checks`` runs the first four checks on ``build/tme/final.def``, and
-they passed on layout ``layout_2_0c``. The ECOs of 1.1 and 1.2 kept every
+``make checks`` runs the first five checks on ``build/tme/final.def``, and
+they passed on layout ``layout_2_0d``. The ECOs of 1.1 and 1.2 kept every
 rule below (their ``[frozen]`` tables at ``v1.1`` and ``v1.2``). IR is sign-off's own check
 (``signoff run signoff/tme.toml --only ir,power --out build/so_ir``, about
 30 minutes), fed at the landings that ``flow/power_sources.py`` lists in
@@ -401,6 +401,10 @@ rule below (their ``[frozen]`` tables at ``v1.1`` and ``v1.2``). IR is sign-off'
    * - Threshold voltage
      - SLVT at most 35% of the cells
      - ``scripts/check_slvt.py``
+   * - Supply landings
+     - every VDD and VSS landing on M7, centred on a line of the top's M8
+       straps of its net; none on the edge strap
+     - ``scripts/check_landings.py``
    * - Static IR drop
      - at most 1.8% per rail on the final layout
      - sign-off ``ir``
@@ -409,8 +413,8 @@ The rows above the last full VSS strap (the supplies table) reach ground
 only through the M5 straps and the edge strap. With this grid the drop
 limit holds with the macros' clock leaf buffers there, so cells placed in
 those rows need no rule of their own. An ECO must keep the edge strap, the
-M5 straps that feed it and the ground straps in the register-file pin
-channels, and any ECO that adds cells or drive in the top rows is followed
+M5 straps that feed it and the ground straps at the pin edges of the
+register-file channels, and any ECO that adds cells or drive in the top rows is followed
 by the IR check.
 
 Views
@@ -420,7 +424,7 @@ Views
 ``build/tme/views`` and checks them, and ``make views_update`` copies the
 LEF and the Liberty models into ``views/``. Every view is found by query
 from the database, the DEF and ``flow/settings.tcl``, so a new outline
-needs no edit. The figures below are of layout ``layout_2_0c``.
+needs no edit. The figures below are of layout ``layout_2_0d``.
 
 .. list-table::
    :header-rows: 1

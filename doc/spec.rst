@@ -1024,10 +1024,13 @@ Physical plan
 -------------
 
 The block is one flat level. The outline is about 1.6:1 with the long edges
-north and south, sized for 52% utilization of the scan-mapped netlist (every
-flop at its scan cell's area) and the planned spare cells, over the core less
-the macros. The spare cells are placed after the floorplan, so the floorplan
-counts their area from the plan in ``flow/settings.tcl``. The top's
+north and south. It was sized for 52% utilization of the scan-mapped netlist
+of the 2.0 RTL freeze (78566c4, every flop at its scan cell's area) and the
+planned spare cells, over the core less the macros, and is now fixed at a
+core of 224.532 x 138.24 um and a die of 227.99 x 142.56 um
+(``flow/settings.tcl``). A later RTL change is laid into this outline, and
+the floorplan reports the starting utilization that it gives (51.99% at the
+freeze). The top's
 power grid is drawn on M8 and M9 and is not the block's. The top's M8 straps
 run east to west; VDD straps are centred at y = 5.4 um + 21.6 um k and VSS
 straps at y = 16.2 um + 21.6 um k from the block's origin. The block's M6
@@ -1046,12 +1049,15 @@ VDD comes from the strap at 135.0 um. We therefore add:
 * a VSS strap on M6 along the top edge of the core (y = 139.59 um), fed by
   every M5 ground strap that crosses it. It has no M7 landing and is no
   supply pin, because no strap of the top lies over it.
-* a ground strap through every register-file pin channel, 1.16 um from
-  its east pin edge. The core's M5 straps stop 1.0 um from a register file
-  (its rows stop at 1.08 um), so this strap is kept. Without it the macros'
-  leaf buffers at the east pin edge of the resume channel reached ground
-  over 4.9 um of M2 rail to the channel's only ground strap, and VSS
-  dropped 2.17% there.
+* a ground strap on M5 at each pin edge of every register-file channel, on
+  the M5 track nearest the edge outside the macro grid's halo. A core
+  ground strap within 0.5 um of that place stands in for it. The core's
+  straps follow their own pitch, so without these straps the nearest ground
+  strap lay anywhere from 0.5 to 4 um from a pin edge as the column moved,
+  and the macros' clock leaf buffers there reached ground over that much M2
+  rail: VSS dropped 2.17% in an early 1.0 layout, 1.90% in ``layout_2_0b``
+  and 1.76% in ``layout_2_0c``, and 1.37% with these straps
+  (``runs/2026-12-22_ir_channel_straps.rst``).
 
 With this grid the drop limit holds with every macro's clock leaf buffer on
 its own clock pin, which puts those of the north row and the resume pair in
@@ -1204,15 +1210,16 @@ The north row is 5 x 16.72 um of macros and three 12.96 um channels, about
 count (59,300), about 11,000 um2, plus 8,700 um2 of macros: about
 29,800 um2, or 218 x 137 um at 1.6:1. The north row and the east column
 together need about 180 um of the 218, which leaves about 38 um between them
-for the resume unit and the decision logic. The floorplan stage computes the
-outline from the netlist it reads, so these figures are checked by its
-report.
+for the resume unit and the decision logic. The floorplan stage computed the
+outline from the netlist it read until 2.0, and now takes the fixed outline
+below.
 
 For 2.0 (RTL freeze 78566c4 with the spare islands, layout
-``layout_2_0c``) the core is 224.53 x 138.24 um and the die 227.99 x
+``layout_2_0d``) the core is 224.53 x 138.24 um and the die 227.99 x
 142.56 um (32,502.0 um2), at 52.0% utilization at the floorplan with the
 planned spares counted (11,518.7 um2 of scan-mapped cells and 91.0 um2 of
-spares) and 56.7% after routing. The core keeps the height of 1.0 and is
+spares) and 56.9% after routing. This outline is fixed, and it meets the
+specification's die goal of at most 32,570 um2. The core keeps the height of 1.0 and is
 3.5 um wider. The paragraph below gives the 1.0 outline, on
 which the lock's die goal rests.
 
@@ -1234,7 +1241,7 @@ Layout pictures
 .. image:: images/tme_units.png
    :width: 800
 
-Standard cells of layout ``layout_2_0c``, the layout of the 2.0 RTL freeze, coloured
+Standard cells of layout ``layout_2_0d``, the release 2.0 layout, coloured
 by unit, from its final DEF. A register or macro takes the unit of its
 name, and a logic cell the unit of the registers that read it, the nearest
 first. The cells that the flow adds after synthesis are grey, and the spare
@@ -1259,16 +1266,22 @@ first two posted ways.
      - .. image:: images/tme_congestion.png
           :width: 400
 
-The routed layout ``layout_2_0c`` beside its global-route congestion.
+The routed layout ``layout_2_0d`` beside its global-route congestion.
 The map is drawn from the gcell grid that the router keeps in
 ``8_global_route.odb`` (``flow/congestion.tcl``, then
 ``flow/picture_map.py``). Each gcell shows the share of its tracks that
 routes, straps and pin access take in the busier direction. Over a macro
 the layers that it blocks (M1 to M4) are left out, so the map shows the
 routes over it. The peak is 100% in one gcell at the west edge of
-``u_ps_0``, (174, 5) um, 0.9% of the gcells are at 90% or more, and no
-gcell is over its capacity (1.0 had 1.0% at 90% or more). The busiest areas are the top ends of
-``u_pt_way1``, ``u_pt_way2``, ``u_ux_way0`` and ``u_ux_way1``, where the
-routes between the north row and the resume unit cross over the macros,
-and a band of rows about 10 um above the south edge (up to about 90%). We
-have not traced which nets fill that band.
+``u_ps_0``, (174, 5) um, which lies half over the macro, 0.9% of the gcells
+are at 90% or more, and no gcell is over its capacity (1.0 had 1.0% at 90%
+or more). The busiest areas are the top ends of ``u_pt_way1``,
+``u_pt_way2``, ``u_ux_way0`` and ``u_ux_way1``, where the routes between the
+north row and the resume unit cross over the macros, and a band of rows 5 to
+20 um above the south edge. That band is the payload write path: the
+``pl_*`` bits enter on the west edge and run to the write-data pins of the
+staging register files, 9.6 to 18.7 um above the south edge, and take 53% of
+the band's horizontal tracks, while AHB, scan, clocks and resets together
+take 8% (``make congestion_classes``,
+``runs/2026-12-22_south_band.rst``). The M6 straps under the top's straps at
+5.4 and 16.2 um take every M6 track of their rows.

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 fa3186b83cfb), layout layout_2_0c; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 d35e93a7f260), layout layout_2_0d; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
 
-.. list-table:: Insertion delay by sink group, layout ``layout_2_0c``
+.. list-table:: Insertion delay by sink group, layout ``layout_2_0d``
    :header-rows: 1
 
    * - Clock
@@ -15,73 +15,73 @@
      - 18,832
      - func, shift
      - slow
-     - 256.5 to 294.2
-     - 37.7
+     - 253.8 to 293.6
+     - 39.8
    * - ``core_clk``
      - registers
      - 18,832
      - func, shift
      - fast
-     - 121.7 to 147.0
-     - 25.3
+     - 120.9 to 148.8
+     - 27.9
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - slow
-     - 142.7 to 211.2
-     - 68.5
+     - 127.4 to 208.3
+     - 80.9
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - fast
-     - 71.8 to 108.8
-     - 37.0
+     - 67.5 to 106.0
+     - 38.5
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 266.7 to 292.7
-     - 26.0
+     - 268.4 to 288.4
+     - 20.0
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 134.5 to 150.3
-     - 15.8
+     - 138.9 to 146.5
+     - 7.6
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - slow
-     - 185.7 to 189.2
-     - 3.5
+     - 191.0 to 195.4
+     - 4.4
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - fast
-     - 90.4 to 97.9
-     - 7.5
+     - 91.8 to 102.1
+     - 10.3
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - slow
-     - 62.2 to 62.2
+     - 63.1 to 63.1
      - 0.0
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - fast
-     - 32.1 to 32.1
+     - 31.8 to 31.8
      - 0.0
 
-.. list-table:: Skew between launch and capture, layout ``layout_2_0c``
+.. list-table:: Skew between launch and capture, layout ``layout_2_0d``
    :header-rows: 1
 
    * - Clock
@@ -93,29 +93,29 @@
    * - ``core_clk``
      - func, shift
      - slow
-     - 212.0 to 294.2
-     - 187.2
-     - 113.2
+     - 209.5 to 293.6
+     - 176.9
+     - 95.6
    * - ``core_clk``
      - func, shift
      - fast
-     - 121.7 to 175.3
-     - 119.0
-     - 61.8
+     - 120.9 to 174.8
+     - 114.4
+     - -50.3
    * - ``fab_clk``
      - func, shift
      - slow
-     - 154.4 to 189.2
-     - 199.5
-     - 100.7
+     - 158.7 to 195.4
+     - 206.5
+     - 106.4
    * - ``fab_clk``
      - func, shift
      - fast
-     - 90.4 to 112.0
-     - 149.8
-     - 57.5
+     - 91.8 to 116.9
+     - 152.9
+     - 60.1
 
-.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_0c``
+.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_0d``
    :header-rows: 1
 
    * - Clock
@@ -127,36 +127,36 @@
    * - ``core_clk``
      - func, shift
      - SS
-     - 245.0
-     - 21.0
+     - 242.1
+     - 19.5
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - TT
-     - 179.8
-     - 15.8
+     - 178.5
+     - 12.9
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - FF
-     - 143.7
-     - 13.1
+     - 143.3
+     - 11.9
      - 55.6 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - SS
-     - 171.9
-     - 2.5
+     - 177.4
+     - 4.0
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - TT
-     - 125.8
-     - 4.2
+     - 129.3
+     - 6.1
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - FF
-     - 99.9
-     - 5.0
+     - 102.1
+     - 7.3
      - 125.0 (func), 500.0 (shift)

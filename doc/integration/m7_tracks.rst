@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 fa3186b83cfb), layout layout_2_0c
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 d35e93a7f260), layout layout_2_0d
 
-.. list-table:: Reserved M7 tracks of layout ``layout_2_0c``
+.. list-table:: Reserved M7 tracks of layout ``layout_2_0d``
    :header-rows: 1
    :widths: 35 65
 

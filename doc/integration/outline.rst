@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 fa3186b83cfb), layout layout_2_0c
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 d35e93a7f260), layout layout_2_0d
 
-.. list-table:: Outline of layout ``layout_2_0c``
+.. list-table:: Outline of layout ``layout_2_0d``
    :header-rows: 1
    :widths: 30 70
 
@@ -21,4 +21,4 @@
    * - Macros
      - 5 ``fakeram_256x128``, 6 ``fakeregfile_128x64``
    * - Standard cells by threshold
-     - 73,572 cells without fill and taps: RVT 93.2%, LVT 6.8%, SLVT 0.0%
+     - 73,461 cells without fill and taps: RVT 92.8%, LVT 7.2%, SLVT 0.0%

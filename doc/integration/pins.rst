@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 fa3186b83cfb), layout layout_2_0c
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 d35e93a7f260), layout layout_2_0d
 
-.. list-table:: Pins on the west edge of layout ``layout_2_0c``, by y from the origin
+.. list-table:: Pins on the west edge of layout ``layout_2_0d``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -77,7 +77,7 @@
      -
      -
 
-.. list-table:: Pins on the north edge of layout ``layout_2_0c``, by x from the origin
+.. list-table:: Pins on the north edge of layout ``layout_2_0d``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -106,7 +106,7 @@
      -
      -
 
-.. list-table:: Pins on the east edge of layout ``layout_2_0c``, by y from the origin
+.. list-table:: Pins on the east edge of layout ``layout_2_0d``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -171,7 +171,7 @@
      -
      -
 
-.. list-table:: Pins on the south edge of layout ``layout_2_0c``, by x from the origin
+.. list-table:: Pins on the south edge of layout ``layout_2_0d``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 

@@ -1,23 +1,23 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 fa3186b83cfb), layout layout_2_0c; build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 d35e93a7f260), layout layout_2_0d; build/signoff/tme/report.json
 
-.. list-table:: Power of layout ``layout_2_0c`` on test=workload, mode func, corner TT
+.. list-table:: Power of layout ``layout_2_0d`` on test=workload, mode func, corner TT
    :header-rows: 1
    :widths: 25 75
 
    * - Group
      - Power (mW)
    * - all
-     - 83.50
+     - 83.91
    * - clock network
-     - 8.78
+     - 9.13
    * - registers
-     - 11.78
+     - 11.82
    * - logic
-     - 4.12
+     - 4.14
    * - macros
      - 58.81, of which 16.0 assumed: 5 x 2 mW (``fakeram_256x128``), 6 x 1 mW (``fakeregfile_128x64``)
 
-.. list-table:: Static IR drop of layout ``layout_2_0c``, ideal supplies at the landings
+.. list-table:: Static IR drop of layout ``layout_2_0d``, ideal supplies at the landings
    :header-rows: 1
 
    * - Rail
@@ -28,16 +28,16 @@
      - Limit (%)
      - Left for the top (%)
    * - VDD
-     - 1.21
-     - 8.49
-     - ``clkbuf_leaf_2_core_clk`` at (59.67, 81.81) um
+     - 0.95
+     - 6.68
+     - ``clkbuf_macro_16`` at (216, 34.29) um
      - 704
      - 2
-     - 0.79
+     - 1.05
    * - VSS
-     - 1.76
-     - 12.30
-     - ``clkbuf_macro_5`` at (216, 137.7) um
+     - 1.37
+     - 9.59
+     - ``clkbuf_0__020707_`` at (59.994, 73.98) um
      - 602
      - 2
-     - 0.24
+     - 0.63
