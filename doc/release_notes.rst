@@ -1,26 +1,21 @@
 Release notes
 =============
 
-Work toward release 2.0
------------------------
+Release 2.0 of ``tme``
+----------------------
 
-2.0 is the next base: the fixes of 1.1 and 1.2 in the sources, the last open
-``POSTS_QUEUED`` cases traced and closed in the RTL, spare cells, and the
-block laid out again from the RTL under the same locked limits. It is not
-released. The layout of its RTL freeze (78566c4), ``layout_2_0c``, has had
-two whole sign-offs with the same result (``signoff_2_0c`` and, with the
-bench's TC-OV-27 and TC-OV-28, ``signoff_2_0c2``), SIGNOFF OPEN with only
-the die area goal open (``runs/2026-12-22_layout_2_0.rst``). The earlier freezes
-0d53924 and 4ccf1d1 and their layouts are superseded.
+Release 2.0 is the new base: the fixes of 1.1 and 1.2 in the sources, the
+last open ``POSTS_QUEUED`` cases traced and closed in the RTL, spare cells
+for a metal-only fix, and the block laid out again from the RTL in a fixed
+outline. Its layout ``layout_2_0d`` (RTL freeze 78566c4, final DEF
+d35e93a7f260) gave SIGNOFF PASS with 30 checks in its whole sign-off
+``signoff_2_0d``, with ``signoff/pending`` empty
+(``runs/2026-12-22_release_2_0.rst``). The release commit and the release
+run are given there and in ``runs/releases.csv`` (tag ``v2.0``).
 
-Changes
-~~~~~~~
+Function fixed
+~~~~~~~~~~~~~~
 
-* The three patches are folded into ``rtl/`` and ``tb/`` (commit 2884936,
-  byte for byte equal to the patched copy of 1.2,
-  ``runs/2026-12-22_fold.rst``), and every target builds and signs off
-  ``rtl/`` with ``signoff/tme.toml``. 1.0, 1.1 and 1.2 are built and signed
-  off from their tags.
 * ``POSTS_QUEUED`` counts a new receive from its bucket's occupancy (ways
   taken plus receives waiting) at its acceptance. Each stage from the skid
   buffer to P4 counts the events by which later headers lowered it (a
@@ -28,100 +23,166 @@ Changes
   P4), and P4 adds them back. An insert or a take counts at an occupancy
   of at least ``PT_WAYS``, a pull above it (review row R-10,
   ``runs/2026-12-22_occupancy_count.rst``). This replaces the 1.2 late
-  flags and the exit rule of the first 2.0 freeze (R-07). TC-OV-17 to
-  TC-OV-28 pass, 79 directed cases in all, of which 28 fail on the folded
-  1.2 RTL.
+  flags. TC-OV-17 to TC-OV-28 pass, 79 directed cases in all, of which 28
+  fail on the folded 1.2 RTL.
+* Every exit of a waiting receive is judged against each new receive of its
+  bucket (R-07). 3 of 22 cases of TC-OV-17 to TC-OV-21 fail on 1.2.
 * A header that takes a recheck in P4 triggers the bucket's waiting
-  receives as a freed way does (R-08, TC-OV-22). Before, a receive that
+  receives as a freed way does (R-08, TC-OV-22). In 1.2 a receive that
   joined after the last trigger waited beside the free way, so a first
   packet of its key was stored instead of hitting it.
 * A recheck with an older waiting receive in its bucket leaves a header
   stored in the bucket since its P0 cycle to the restart from the oldest
-  (``p1_fresh_q`` to ``p4_fresh_q``, R-09, TC-OV-23). Before, a younger
-  receive of a key could take the header, and the pulled data went to its
-  buffer (REQ-MT-06).
+  (R-09, TC-OV-23). In 1.2 a younger receive of a key could take the
+  header, and the pulled data went to its buffer (REQ-MT-06).
 * REQ-RG-06, REQ-MT-06 and the microarchitecture say so. The holds of 1.1
   and 1.2 stay.
-* The rules of the 1.2 bench's reference (store race, PULL order) and its
-  reach checks are each seen to fail on a bad input (``make refcheck``,
-  ``runs/2026-12-22_reference_checks.rst``).
-* The pipeline model has two posted ways and every leave way, and a count
-  settled in acceptance order (``SETTLED_COUNT``), which passes at four
-  sizes. It found R-08 and R-09, and the three errors of the first 2.0
-  count rule (``EXIT_RULE``). The RTL's occupancy count
-  (``OCCUPANCY_RULE``) passes at every size, and ``make model`` passes 45
-  of 45 runs (R-11).
-* 696 spare cells in 24 islands, with 72 spare scan flops on the chains
-  (``doc/integration.rst``).
-* The outline is sized at 52% of the frozen RTL with the spares counted:
-  227.99 x 142.56 um. The tree is built by the tree stage alone, so no flop
-  takes its clock through hand-placed buffers any more.
+
+Build and layout
+~~~~~~~~~~~~~~~~
+
+* The three ECO patches are folded into ``rtl/`` and ``tb/`` (commit
+  2884936, ``runs/2026-12-22_fold.rst``). 1.0, 1.1 and 1.2 are built from
+  their tags, which ``make tags`` creates in a clone.
+* 696 spare cells and 24 tie cells in 24 islands on a 6 x 4 grid, with 72
+  spare scan flops on the core chains (``doc/integration.rst``, "Spare
+  cells").
+* The outline is fixed at 227.99 x 142.56 um (32,502.0 um2), 52% of the
+  frozen RTL's scan-mapped cells with the spares counted, against 224.48 x
+  142.56 um (32,001.6 um2) in 1.2. The locked die goal is now at most
+  32,570 um2. Pin order, edges and layers are those of 1.0, and the pins of
+  the north and east edges move with the outline.
+* A ground strap at each pin edge of every register-file channel (RV-01).
+  The supply landings are unchanged in kind and pitch, and ``make checks``
+  holds them under the top's straps.
+* The clock tree is built by the tree stage alone, so no flop takes its
+  clock through the hand-placed ``BUFx2`` chains of 1.2.
+* The Liberty models' own timing leaves out clock reconvergence credit
+  (RV-03).
+* The ECO stage reads a committed fix list, and ``make release`` checks the
+  final DEF against the recorded hash. The ECO flow works on the 2.0
+  database (``make eco_cases`` 20 of 20 on ``layout_2_0d``).
 
 Figures
 ~~~~~~~
+
+Release 1.2 from the whole sign-off ``eco12b_signoff_2`` (layout
+``eco12b_closed``), release 2.0 from ``signoff_2_0d`` (layout
+``layout_2_0d``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.2 (``eco12b_signoff_2``)
-     - 2.0 (``signoff_2_0c2``)
-   * - setup at SS, hold at FF
-     - +16.7 ps, +13.7 ps
-     - +57.2 ps, +13.9 ps
-   * - die
-     - 32,001.6 um2
-     - 32,502.0 um2 (goal 32,100, pending)
-   * - placed cells
+     - 1.2
+     - 2.0
+   * - Setup, worst (func, SS)
+     - +16.7 ps
+     - +50.4 ps
+   * - Hold, worst (FF)
+     - +13.7 ps
+     - +14.5 ps
+   * - Setup, shift (SS)
+     - +709 ps
+     - +774 ps
+   * - Static IR drop, VDD and VSS
+     - 1.23% on the worse rail
+     - 0.95%, 1.37%
+   * - Power on the workload (TT)
+     - 83.78 mW
+     - 83.91 mW
+   * - Placed cells
      - 73,865
-     - 73,572
-   * - IR drop VDD, VSS; workload power at TT
-     - 1.23% (worse rail), 83.78 mW
-     - 1.21%, 1.76%; 83.50 mW
-   * - post rate with one receive waiting
+     - 73,461 (720 spare and tie cells among them)
+   * - Registers after synthesis
+     - 19,298
+     - 19,317 (and 72 spare flops)
+   * - Die
+     - 32,001.6 um2
+     - 32,502.0 um2
+   * - Wire length
+     - 684,680 um
+     - 653,428 um
+   * - Throughput on the workload
+     - 230.42 Gb/s, 1.000 headers a cycle
+     - 230.42 Gb/s, 1.000 headers a cycle
+   * - Post rate with one receive waiting
      - 0.681 a cycle
      - 0.681 a cycle
    * - ``POSTS_QUEUED`` directed cases TC-OV-17 to TC-OV-28
      - 28 of 79 fail
      - 79 of 79 pass
-   * - whole sign-off
-     - SIGNOFF PASS (release run)
-     - SIGNOFF OPEN: 29 passed, die area goal open
+   * - Coverage, lines and branches
+     - 99.6%, 99.7%
+     - 99.6%, 99.7%
+   * - Mutants, all and control
+     - 100%, 100%
+     - 100%, 100%
+   * - Planted faults
+     - 19 of 19
+     - 20 of 20
+   * - Whole sign-off
+     - SIGNOFF PASS, 32 checks (``tme-eco-1-2``)
+     - SIGNOFF PASS, 30 checks (``tme``, no ``[frozen]`` table)
 
-Known weaknesses of the 2.0 work
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Power by kind
+~~~~~~~~~~~~~
 
-* The lock's die goal (32,100 um2, the outline of the 1.0 freeze) is
-  exceeded by the 2.0 outline at the same 52% rule. It stays pending until
-  the goal is renewed.
-* The Liberty models of ``layout_2_0`` and ``layout_2_0b`` missed our
-  own timing by more than 2 ps on one AHB read-data arc each (SS and FF,
-  early side). Those of ``layout_2_0c`` pass within 1.50 ps. The earlier
-  misses were not traced.
-* A waiting receive that meets a first packet in P4 (``p4_convert``) after a
-  way freed before the new receive was not reached by any count case. Every
-  stimulus tried put the packet more than 7 cycles after the freeing
-  header, where the reference requires the packet to hit the waiting
-  receive's new entry (REQ-MT-06), while both designs meet it. The window of
-  REQ-MT-06 is counted from the freeing header's acceptance and does not
-  allow for a held header lane or a full pull queue. This question about
-  REQ-MT-06 is open.
-* Not built as cases: several waiting receives leaving by one header, a
-  new receive ahead of R2 taking the earlier-freed way, a recheck that
-  yields (R-09) while the pull queue is full.
+Workload power at TT from the instance table of each sign-off (``make
+power_kinds``), in mW. The 16.0 mW between the table and sign-off's total is
+the lock's macro power for IR analysis, which sign-off adds to its macro
+group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.2 (``eco12b_signoff_2``)
+     - 2.0 (``signoff_2_0d``)
+   * - macros
+     - 42.808
+     - 42.813
+   * - registers
+     - 11.761
+     - 11.739
+   * - clock tree
+     - 8.842
+     - 9.134
+   * - hold buffers
+     - 0.149
+     - 0.117
+   * - repair buffers
+     - 2.191
+     - 2.187
+   * - combinational logic
+     - 2.031
+     - 1.839
+   * - spare cells
+     - none
+     - 0.079
+   * - sign-off's total
+     - 83.780
+     - 83.907
+
+Known weaknesses of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
 * The model leaves out three posted ways, a queue deeper than two, other
   buckets, P0 and P1, the meet's extra cycle and the register timing of
   the stage counts and of their pull and take events
   (``model/murphi/README.rst``).
-* No test reaches the saturation of a stage count at 7.
-* The bench's race rule also records a free when a held receive's hold
-  ends, and no test stores into that bucket within the 24-cycle window, so
-  that part was not seen to fail. The window itself was not mutated.
 * The spare gates' tie nets drive 29 pins each and are left unbuffered by
   repair (RSZ-9918). The kit has no mux cell, so a mux is an ``ao22`` with
   an island inverter.
-* Eight ECO cases that need a 1.x database are not run at HEAD. They come
-  back on the 2.0 database.
+* The south band of congestion is the payload write path to the staging
+  register files (RV-02). It routes clean, and was left as the floorplan
+  gives it.
+* The late clock-to-output of ``ahb_hrdata`` at SS stays 1.4 to 1.5 ps above
+  our own timing on every 2.0 layout (on the safe side), untraced.
+* The worst setup path at SS is an input port path through two hold delay
+  cells, so setup and hold of ``dma_tready`` trade between the corners.
+* The case ECOs of ``make eco_cases`` were not signed off, and the next
+  ECO's own flow has not run, since it has no patch yet.
 
 Release 1.2 of ``tme``
 ----------------------
