@@ -1148,6 +1148,57 @@ why. The release layout is ``layout_2_0d``.
        cases``
      - pass: both misses reproduced with the old scripts; 9 of 9 models pass
        with the fixed ones, largest early difference −0.50 ps
+   * - RV-04
+     - REQ-MT-06 counted the window of a receive admitted by a freed way
+       from the freeing header's acceptance, with no allowance for a held
+       header lane or a full pull queue. A waiting receive that meets a
+       first packet in P4 behind such a hold was never reached, and there
+       both designs meet where the reference wanted a hit.
+     - medium
+     - REQ-MT-06 counts from an admitting cycle: the freeing header's
+       acceptance, or the fourth cycle before its decision when the header
+       lane held it, or the cycle in which a PULL frees a full pull queue
+       that held the post lane, whichever is latest, as REQ-MT-08 does for
+       a held receive. The reference computes the same cycle
+       (``admit_cycle``). The RTL is within the exact text at every
+       distance swept, so it is unchanged.
+     - TC-OV-29 (10 cases), TC-OV-30 (14), ``make queue_trace_review``;
+       ``make refcheck`` mutations ``admit_held_lane``,
+       ``admit_pull_free``, ``reach_review``
+       (``runs/2026-12-22_review_cases.rst``)
+     - pass: 24 of 24 reached and passed on ``rtl/`` (meets up to distance
+       6 behind the held lane and 3 behind the pull queue, hits from
+       there); the folded 1.2 RTL fails 3 on ``POSTS_QUEUED``; each
+       mutation fails
+   * - RV-05
+     - Four cases listed but not built (several receives leaving by one
+       header, a new receive ahead of R2 taking the earlier-freed way, an
+       R-09 yield with the pull queue full, a stage count at 7), and the
+       race rule's free at the end of a hold and its 24-cycle window never
+       seen to fail.
+     - medium
+     - TC-OV-31 to TC-OV-34. In acceptance order one header lets at most
+       one waiting receive leave, so TC-OV-31 has two back-to-back headers
+       whose receives leave in one pass of rechecks. The stage counts get
+       a bench assertion (``tb/tme_count_check.sv``) that stops a run when
+       a valid entry's count reaches 7. ``make refcheck`` gets
+       ``race_hold_free``, ``race_window`` and ``count_saturation``.
+     - ``make queue_trace_review``; ``make refcheck``; ``make regress``
+       and ``make ways`` with the assertion compiled in
+     - pass: 23 of 23 on ``rtl/``; the folded 1.2 RTL fails TC-OV-32 (6
+       of 6) and TC-OV-33 at two offsets; the three mutations fail; no
+       stimulus reaches a count of 7 (listed)
+   * - RV-06
+     - The listing run of ``+test=count_open`` printed BENCH FAIL and then
+       BENCH PASS, with a figure that was not measured.
+     - low
+     - A failure now ends the run's output: ``finish_run`` prints neither a
+       figure nor BENCH PASS after it, and a listing run gives one pass and
+       no figure. The trace runner requires the listing run to pass.
+     - every ``+test=`` of the bench, the four listing runs, an unknown
+       test and an unknown case
+     - pass: one verdict a run; before the fix the queue, queue_open and
+       count_open listings each gave a failure and a pass
    * - RV-07
      - A clean clone has no tags, so ``git checkout v1.2`` fails there.
      - low

@@ -37,6 +37,11 @@ Function fixed
   header, and the pulled data went to its buffer (REQ-MT-06).
 * REQ-RG-06, REQ-MT-06 and the microarchitecture say so. The holds of 1.1
   and 1.2 stay.
+* REQ-MT-06 counts the window of a receive admitted by a freed way from an
+  admitting cycle, which allows for a held header lane and a full pull
+  queue (RV-04). The RTL already kept it. TC-OV-29 to TC-OV-34 add 47
+  directed cases (``make queue_trace_review``), of which 11 fail on the
+  folded 1.2 RTL, and a bench run gives one verdict (RV-06).
 
 Build and layout
 ~~~~~~~~~~~~~~~~
@@ -181,6 +186,15 @@ Known weaknesses of 2.0
   our own timing on every 2.0 layout (on the safe side), untraced.
 * The worst setup path at SS is an input port path through two hold delay
   cells, so setup and hold of ``dma_tready`` trade between the corners.
+* TC-OV-29 to TC-OV-34 are not in sign-off's bench, so coverage and
+  mutants do not run them. No stimulus reaches a stage count of 7; the
+  bench assertion that stops a run there does not run in sign-off or on
+  the netlists.
+* The reference knows a full pull queue only from the PULLs that it owes,
+  so its view can start up to 8 cycles after the design's. A first packet
+  one cycle after the admitting cycle cannot be planned by the stimulus.
+* TC-OV-33 reaches the R-09 yield at two of its ten offsets, seen in the
+  signal dump rather than by the reach check.
 * The case ECOs of ``make eco_cases`` were not signed off, and the next
   ECO's own flow has not run, since it has no patch yet.
 

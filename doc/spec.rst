@@ -655,9 +655,15 @@ flops, behind a two-entry write buffer.
        even when its lookup hit, and is looked up from there. A stored header
        is thus always taken by the oldest receive with its key. A receive
        admitted by a freed way is seen by the headers accepted 8 or more cycles
-       after the header that freed the way; a header with its key accepted 1 to
-       7 cycles after that header either hits it or is stored and pulled by it.
-       This is the ordering exception that a full bucket allows: the message is
+       after its admitting cycle. A header with its key accepted after the
+       header that freed the way, and no more than 7 cycles after the
+       admitting cycle, either hits it or is stored and pulled by it. The
+       admitting cycle is the cycle in which the header that freed the way was
+       accepted. When the header lane held that header (REQ-MT-09), it is the
+       fourth cycle before the header's decision. When a full pull queue held
+       the post lane in the cycle of that decision (REQ-PI-01), it is the
+       cycle in which a PULL frees the pull queue, if that is later. This is
+       the ordering exception that a full bucket allows: the message is
        pulled, not placed eagerly.
    * - REQ-MT-07
      - A first packet refused by a full unexpected bucket (REQ-MT-04) is not

@@ -155,8 +155,8 @@ Function
      - TC-ST-01 to TC-ST-06, TC-ST-09
      -
    * - REQ-PI-01
-     - TC-OV-05, TC-OV-07 to TC-OV-10, TC-BP-05, TC-MT-10 to TC-MT-12,
-       TC-RS-10, TC-RS-12 to TC-RS-16
+     - TC-OV-05, TC-OV-07 to TC-OV-10, TC-OV-30, TC-OV-32 to TC-OV-34,
+       TC-BP-05, TC-MT-10 to TC-MT-12, TC-RS-10, TC-RS-12 to TC-RS-16
      - model ``test_req_pi_01_*``
    * - REQ-PI-02
      - TC-WL-01 (addresses only)
@@ -180,13 +180,14 @@ Function
      - TC-MT-01 to TC-MT-08, TC-RS-10, TC-RS-12 to TC-RS-16, TC-RD-01
      - model tests of each; Murphi ``pipeline.m``
    * - REQ-MT-06
-     - TC-OV-01 to TC-OV-03, TC-OV-06, TC-OV-16 to TC-OV-23, TC-MT-11
+     - TC-OV-01 to TC-OV-03, TC-OV-06, TC-OV-16 to TC-OV-23, TC-OV-29 to
+       TC-OV-33 (admitting cycle: TC-OV-29, TC-OV-30), TC-MT-11
      - model ``test_req_mt_06_*``; Murphi ``pipeline.m``
    * - REQ-MT-07
      - TC-OV-04
      - model ``test_req_mt_07_*``
    * - REQ-MT-08
-     - TC-MT-05, TC-MT-09, TC-OV-07, TC-OV-08, TC-OV-28
+     - TC-MT-05, TC-MT-09, TC-OV-07, TC-OV-08, TC-OV-28, TC-OV-34
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
      - TC-BP-02, TC-BP-04, TC-BP-06, TC-MT-12, TC-RS-10, TC-RS-12 to
@@ -221,11 +222,26 @@ Function
      -
    * - REQ-RG-06
      - TC-MT-09, TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10, TC-OV-16 to
-       TC-OV-28, TC-VC-02, every run (counters at the end)
+       TC-OV-33, TC-VC-02, every run (counters at the end)
      - model ``test_req_rg_06_*``
 
 Every run also checks that no control output is unknown once the reset has
 acted. The bench runs in four states in the simulator as well as in Verilator.
+
+TC-OV-17 to TC-OV-34 also run one case a run on ``rtl/`` and on the folded
+1.2 RTL (``make queue_trace``, ``queue_trace_open``,
+``queue_trace_count_open`` and ``queue_trace_review``), and each target
+fails when a case is not reached or the list of failing cases changes.
+TC-OV-29 to TC-OV-34 run only there and not in sign-off's bench. Their
+results are in ``runs/2026-12-22_review_cases.rst``.
+
+The stage counts of REQ-RG-06's occupancy (``skid_later_q``,
+``p1_later_q`` to ``p4_later_q``) saturate at 7. ``tb/tme_count_check.sv``
+fails a run when the count of a valid entry reaches 7. It binds to RTL
+signals and is compiled by ``make regress``, ``make ways``, ``make
+refcheck`` and the trace builds of ``rtl/``, not by sign-off, whose bench
+also runs on the netlists. ``make refcheck`` shows it failing on a copy of
+the RTL whose skid entry keeps the count of the receive before it.
 
 Release 1.1
 -----------

@@ -14,6 +14,7 @@ TIME_LIMIT_S = 300
 MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv"]
 REF = "tb/tme_ref_pkg.sv"
 TESTS = "tb/tme_tb_tests.svh"
+COUNT_CHECK = "tb/tme_count_check.sv"
 RACE = r"bench stimulus race .* while a waiting receive frees an unexpected way"
 
 
@@ -89,8 +90,9 @@ MUTATIONS = [
                    "        foreach (pull_exp[i]) if (pull_exp[i].floating")],
         "run": "+test=tables",
         "test": "TC-MT-17",
-        "expect": r"PULL response: expected .*, saw ",
-        "expect_text": "PULL response mismatch",
+        # a PULL that waits for its header's judgement can leave the 1.1 order stuck instead
+        "expect": r"PULL response: expected .*, saw |drain: traffic still pending .*PULL expected: ",
+        "expect_text": "PULL response mismatch or a PULL never matched",
     },
     {
         "name": "reach_pull_mt14",
@@ -129,6 +131,68 @@ MUTATIONS = [
         "test": "TC-OV-16",
         "expect": r"bench: TC-OV-16 .*: no PULL of message \d+ after the post lane moved",
         "expect_text": "no PULL of message after the lane moved",
+    },
+    {
+        "name": "admit_held_lane",
+        "rule": "admitting cycle: held header lane",
+        "what": "the reference counts a receive admitted behind a held header lane from the freeing header's acceptance",
+        "edits": [(REF, "      if (t_dec - DECISION_CYCLES > hi) hi = t_dec - DECISION_CYCLES;\n", "")],
+        "run": "+test=review +case=0",
+        "test": "TC-OV-29",
+        "expect": r"header #\d+ .*: expected forward \(MT-02 hit, .*saw\s+drop",
+        "expect_text": "met first packet taken for a fault",
+    },
+    {
+        "name": "admit_pull_free",
+        "rule": "admitting cycle: full pull queue",
+        "what": "the reference counts a receive admitted behind a full pull queue from the freeing header's acceptance",
+        "edits": [(REF, "        if (hold_from[i] <= t_dec && t_dec < hold_freed[i] && hold_freed[i] > hi) hi = hold_freed[i];",
+                   "        if (0) hi = hold_freed[i];")],
+        "run": "+test=review +case=10",
+        "test": "TC-OV-30",
+        "expect": r"header #\d+ .*: expected forward \(MT-02 hit, .*saw\s+drop",
+        "expect_text": "met first packet taken for a fault",
+    },
+    {
+        "name": "reach_review",
+        "rule": "reach: first packet after the admitting cycle",
+        "what": "the first packet of TC-OV-29 and TC-OV-30 comes 8 cycles later than planned",
+        "edits": [(TESTS, "    queue_leave(name, LEAVE_MEET, post_hold, hits, 1, meet);",
+                   "    queue_leave(name, LEAVE_MEET, post_hold, hits, 1, meet + 8);")],
+        "run": "+test=review +case=0",
+        "test": "TC-OV-29",
+        "expect": r"bench: TC-OV-29 .*: the header lane did not hold .*, or .* did not follow its decision",
+        "expect_text": "first packet not where planned",
+    },
+    {
+        "name": "race_hold_free",
+        "rule": "store race: free at the end of a hold",
+        "what": "in TC-OV-34 the first packet comes 1 cycle after the latest end of the held receive's hold",
+        "edits": [(TESTS, "    late_at = latest + ref_model.race_cycles + 1;", "    late_at = latest + 1;")],
+        "run": "+test=review +case=46",
+        "test": "TC-OV-34",
+        "expect": RACE,
+        "expect_text": "stimulus race on a store after a held pull",
+    },
+    {
+        "name": "race_window",
+        "rule": "store race: 24-cycle window",
+        "what": "in TC-OV-34 the first packet comes race_cycles (24) cycles after the latest end of the hold, not 25",
+        "edits": [(TESTS, "    late_at = latest + ref_model.race_cycles + 1;", "    late_at = latest + ref_model.race_cycles;")],
+        "run": "+test=review +case=46",
+        "test": "TC-OV-34",
+        "expect": RACE,
+        "expect_text": "stimulus race at the window's last cycle",
+    },
+    {
+        "name": "count_saturation",
+        "rule": "stage count below its saturation",
+        "what": "the RTL's skid entry keeps the count of the receive before it",
+        "edits": [("rtl/tme_post_in.sv", "        skid_later_q[i]  <= '0;", "        skid_later_q[i]  <= skid_later_q[i];")],
+        "run": "+test=overflow",
+        "test": "every run",
+        "expect": r"stage count \S+ of a receive in the post lane reached its saturation of 7",
+        "expect_text": "stage count saturated",
     },
     reach_count("reach_mt14", "REACHED TC-MT-14 to TC-MT-19",
                 'receive_joining_waiting($sformatf("TC-MT-19 misses=%0d d=1", misses)', "misses < 8",
@@ -227,8 +291,9 @@ def table(rows):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="Mutations of the reference model and the join tests, each of "
-                                                 "which must fail its run while the unmutated bench passes it")
+    parser = argparse.ArgumentParser(description="Mutations of the reference model, the join and review tests and "
+                                                 "one count of the RTL, each of which must fail its run while the "
+                                                 "unmutated bench passes it")
     parser.add_argument("--out", default="build/refcheck")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--verilator", required=True, help="Verilator command line without sources or folders")
@@ -239,7 +304,7 @@ def main(argv=None):
     start = time.time()
     with open(args.design) as handle:
         config = json.load(handle)
-    sources = config["files"] + config["bench"]["files"]
+    sources = config["files"] + config["bench"]["files"] + [COUNT_CHECK]
     period = config["clocks"][0]["period_ns"]
     unknown = [name for name in args.only if name not in [mutation["name"] for mutation in MUTATIONS]]
     if unknown:

@@ -21,6 +21,7 @@ package tme_ref_pkg;
   localparam int ROOM_EARLY = 4;      // REQ-PI-01: a receive held for room leaves 4 to 8 cycles after the decision
   localparam int ROOM_LATE = 8;
   localparam int LANE_SETTLE = 8;     // a receive held in the post lane ends its lookup this soon after the hold
+  localparam int DECISION_CYCLES = 4; // REQ-HI-03: acceptance to decision with the header lane moving
 
   localparam int VISIBLE_FINAL = 0;
   localparam int VISIBLE_INSERT = 1;
@@ -151,6 +152,9 @@ package tme_ref_pkg;
     post_t deferred[$];         // held receives whose key hits a stored header, pulled when the hold ends
     stored_t deferred_entry[$];
     int lane_hold_hi[int];      // receives that a long hold of the post lane may have kept, by uid
+    int hold_from[$];           // full pull queues: first cycle, and the first PULL that left after it
+    int hold_freed[$];
+    int admitted_hi[int];       // admitted receives whose window starts at a PULL still to come, by uid
     int recent_uid[$];
     int recent_at[$];
     bit lane_hold_now;
@@ -228,6 +232,9 @@ package tme_ref_pkg;
       deferred.delete();
       deferred_entry.delete();
       lane_hold_hi.delete();
+      hold_from.delete();
+      hold_freed.delete();
+      admitted_hi.delete();
       recent_uid.delete();
       recent_at.delete();
       lane_hold_now = 0;
@@ -360,9 +367,38 @@ package tme_ref_pkg;
         void'(recent_uid.pop_front());
       end
       if (hold && !lane_hold_now) foreach (recent_uid[i]) lane_hold_hi[recent_uid[i]] = HOLD_OPEN;
+      // a full pull queue (4 PULLs owed), not held ACKs or restarts alone, holds the post lane for REQ-MT-06
+      if (pull_exp.size() >= 4 && (hold_freed.size() == 0 || hold_freed[$] != HOLD_OPEN)) begin
+        hold_from.push_back(t);
+        hold_freed.push_back(HOLD_OPEN);
+      end
       if (!hold && lane_hold_now)
         foreach (lane_hold_hi[uid]) if (lane_hold_hi[uid] == HOLD_OPEN) lane_hold_hi[uid] = t + LANE_SETTLE;
       lane_hold_now = hold;
+    endfunction
+
+    // A PULL left the response port in cycle t, which frees a full pull queue (REQ-PI-01)
+    function void pull_left(int t);
+      if (hold_freed.size() > 0 && hold_freed[$] == HOLD_OPEN && hold_from[$] <= t) begin
+        hold_freed[$] = t;
+        foreach (admitted_hi[uid]) if (admitted_hi[uid] == HOLD_OPEN) admitted_hi[uid] = t;
+      end
+      while (hold_from.size() > 1 && hold_freed[0] != HOLD_OPEN && hold_freed[0] < t - 256) begin
+        void'(hold_from.pop_front());
+        void'(hold_freed.pop_front());
+      end
+    endfunction
+
+    // REQ-MT-06: the cycle from which a receive admitted by the header of acceptance t and decision t_dec is
+    // counted. A held header lane delays it to the fourth cycle before the decision, and a full pull queue that
+    // holds the post lane at the decision delays it to the cycle in which a PULL frees the queue.
+    function int admit_cycle(int t, int t_dec);
+      int hi;
+      hi = t;
+      if (t_dec - DECISION_CYCLES > hi) hi = t_dec - DECISION_CYCLES;
+      foreach (hold_from[i])
+        if (hold_from[i] <= t_dec && t_dec < hold_freed[i] && hold_freed[i] > hi) hi = hold_freed[i];
+      return hi;
     endfunction
 
     // Latest cycle from which a receive's lookup may count
@@ -370,6 +406,7 @@ package tme_ref_pkg;
       int hi;
       hi = p.t_ref_hi;
       if (lane_hold_hi.exists(p.uid) && lane_hold_hi[p.uid] > hi) hi = lane_hold_hi[p.uid];
+      if (admitted_hi.exists(p.uid) && admitted_hi[p.uid] > hi) hi = admitted_hi[p.uid];
       return hi;
     endfunction
 
@@ -599,10 +636,19 @@ package tme_ref_pkg;
       foreach (waiting[j]) begin
         if (waiting[j].bucket == b) begin
           if (ptab[b].size() < PT_WAYS) begin
+            int admitted;
             hit("MT-06 waiting receive admitted");
+            admitted = admit_cycle(t, t_dec);
+            if (admitted > t) hit("MT-06 admitted later than the freeing header's acceptance");
+            if (trace) $display("TRACE %0d: post %0d admitted by the header of cycle %0d, decided %0d, seen from %s", now,
+                                waiting[j].uid, t, t_dec, admitted == HOLD_OPEN ? "a PULL still to come" : $sformatf("%0d", admitted));
             waiting[j].visible_kind = VISIBLE_ADMITTED;
             waiting[j].t_ref = t;
-            if (waiting[j].t_ref_hi < t) waiting[j].t_ref_hi = t;
+            if (admitted == HOLD_OPEN) begin
+              admitted_hi[waiting[j].uid] = HOLD_OPEN;
+              admitted = t;
+            end
+            if (waiting[j].t_ref_hi < admitted) waiting[j].t_ref_hi = admitted;
             ptab[b].push_back(waiting[j]);
             waiting.delete(j);
           end
@@ -1168,6 +1214,8 @@ package tme_ref_pkg;
           found = 1;
           break;
         end
+        // a PULL by a header not yet judged, which meets a receive on its way (REQ-MT-06, REQ-MT-08)
+        if (!found) foreach (ops[i]) if (!ops[i].is_post && ops[i].pkt.h.msg == int'(pull_obs[0].word[14:8])) return;
         if (!found) begin
           first = -1;
           foreach (pull_exp[i]) if (!pull_exp[i].floating) begin

@@ -138,6 +138,7 @@ module tme_tb;
   int rsp_ready_pct;
   int rsp_hold_until;
   int pull_sent_at[MESSAGES];   // last cycle a PULL of the message left the response port
+  int pull_free_at;             // first PULL to leave after the last hold of the responses
   int pl_gap_pct;
 
   // Measurement
@@ -145,6 +146,7 @@ module tme_tb;
   int max_latency;
   string max_latency_text;
   int latency_count;
+  bit listing_run;              // +case=-1 prints the number of cases and runs no traffic
   int headers_taken;
   int dma_taken;
   int posts_taken;
@@ -254,7 +256,11 @@ module tme_tb;
       end
       if (rsp_valid === 1'b1 && rsp_ready) begin
         ref_model.response(rsp_data);
-        if (rsp_data[3:0] == 4'(KIND_PULL)) pull_sent_at[rsp_data[14:8]] = cyc;
+        if (rsp_data[3:0] == 4'(KIND_PULL)) begin
+          pull_sent_at[rsp_data[14:8]] = cyc;
+          if (cyc >= rsp_hold_until && pull_free_at < rsp_hold_until) pull_free_at = cyc;
+          ref_model.pull_left(cyc);
+        end
         last_progress = cyc;
         if (rsp_data[3:0] != 4'(KIND_ACK)) busy = 1;
       end
@@ -706,10 +712,25 @@ module tme_tb;
 
   // END OF RUN
 
+  // A failure ends the run only at the end of its time step, so nothing after it may print a figure or a pass
   task automatic finish_run();
+    if (ref_model.failed) begin
+      $finish;
+      return;
+    end
+    if (listing_run) begin
+      if (!ref_model.failed) $display("BENCH PASS");
+      $finish;
+      return;
+    end
     drain();
     check_counters("at the end");
-    if (latency_count == 0) fail("no header was decided without contention, so decision_cycles was not measured");
+    if (!ref_model.failed && latency_count == 0)
+      fail("no header was decided without contention, so decision_cycles was not measured");
+    if (ref_model.failed) begin
+      $finish;
+      return;
+    end
     $display("FIGURE decision_cycles %0d", max_latency);
     $display("LATENCY %0d cycles, largest uncontended, for %s", max_latency, max_latency_text);
     ref_model.print_hits();
@@ -813,6 +834,7 @@ module tme_tb;
     rsp_ready_pct = 100;
     dma_hold_until = 0;
     rsp_hold_until = 0;
+    pull_free_at = -1;
     pl_gap_pct = 0;
     ahb_state = AHB_IDLE;
     ahb_request = 0;
@@ -840,6 +862,7 @@ module tme_tb;
     for (int i = 0; i < 16; i++) for (int j = 0; j < COUNTERS; j++) cnt_hist[i][j] = 0;
     max_latency = 0;
     latency_count = 0;
+    listing_run = 0;
     last_busy = 0;
     last_progress = 0;
     first_header_at = 0;
@@ -867,6 +890,7 @@ module tme_tb;
       "queue": test_queue();
       "queue_open": test_queue_open();
       "count_open": test_count_open();
+      "review": test_review();
       "post_rate": test_post_rate();
       default: fail({"unknown test ", test_name});
     endcase

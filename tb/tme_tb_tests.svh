@@ -1073,6 +1073,9 @@
   localparam int LEAVE_WAYS = 4;     // first packets free the bucket's lowest and highest ways
 
   int queue_reached;
+  packet_c leave_freeing;       // the first event header of the last queue_leave case
+  packet_c leave_taking;        // and the first packet of the waiting key that follows it
+  bit leave_from_pull;          // that first packet follows the first PULL after the hold, not the hold's end
 
   function automatic string leave_text(int leave);
     case (leave)
@@ -1209,7 +1212,7 @@
       stim.send(stim.make_header(events[i], CLS_FIRST, 0, 32, 32, stim.key_of[events[i]]), t++, held < 9);
       held++;
     end
-    if (leave == LEAVE_MEET && post_hold)
+    if (leave == LEAVE_MEET && post_hold && !leave_from_pull)
       stim.send(stim.make_header(first_msg, CLS_FIRST, 0, 32, 32, waiting_key), rsp_hold_until + meet);
 
     // CASE REACHED
@@ -1224,10 +1227,17 @@
       watched.push_back(found);
     end
     freeing = watched[0];
+    leave_freeing = freeing;
+    leave_taking = null;
     if (leave == LEAVE_MEET && !post_hold) begin
       while (!freeing.decided) @(negedge core_clk);
       stim.send(stim.make_header(first_msg, CLS_FIRST, 0, 32, 32, waiting_key), freeing.t_dec + meet);
     end
+    if (leave == LEAVE_MEET && post_hold && leave_from_pull) begin
+      while (pull_free_at < rsp_hold_until) @(negedge core_clk);
+      stim.send(stim.make_header(first_msg, CLS_FIRST, 0, 32, 32, waiting_key), pull_free_at + meet);
+    end
+    if (leave == LEAVE_MEET) watch_header(first_msg, 200, leave_taking);
     drain();
     if (ref_model.has_waiting(bucket))
       fail($sformatf("bench: %s: a receive still waits in bucket %0d", name, bucket));
@@ -1316,6 +1326,7 @@
     queue_cases(-2, count);
     if (wanted < 0) begin
       $display("CASES %0d", count);
+      listing_run = 1;
       return;
     end
     if (wanted >= count) fail($sformatf("bench: no queue case %0d", wanted));
@@ -1543,6 +1554,7 @@
     open_cases(-2, count);
     if (wanted < 0) begin
       $display("CASES %0d", count);
+      listing_run = 1;
       return;
     end
     if (wanted >= count) fail($sformatf("bench: no open queue case %0d", wanted));
@@ -3751,10 +3763,440 @@
     count_cases(-2, count);
     if (wanted < 0) begin
       $display("CASES %0d", count);
+      listing_run = 1;
       return;
     end
     if (wanted >= count) fail($sformatf("bench: no count case %0d", wanted));
     count_reached = 0;
     count_cases(wanted, count);
     if (count_reached != 1) fail($sformatf("bench: count case %0d was not reached", wanted));
+  endtask
+
+  // LATE ADMISSION, SEVERAL LEAVING RECEIVES, YIELD AND HOLD FREES
+  int review_reached;
+
+  // TC-OV-29 and TC-OV-30: R1 waits in a full bucket, and a header H that frees a way admits it while a hold keeps
+  // its recheck back. In TC-OV-29 the header lane stands behind six misses and a full restart queue, with H accepted
+  // before R2. In TC-OV-30 the post lane stands behind ten pulls and a full pull queue, with H accepted after R2. A
+  // first packet S of R1's key follows H's decision (TC-OV-29) or the first PULL after the hold (TC-OV-30) by meet
+  // cycles. S comes more than 7 cycles after H's acceptance, so only the admitting cycle of REQ-MT-06 lets R1 meet
+  // it. From 8 cycles after that cycle S must hit R1's entry.
+  task automatic late_admission(string name, bit post_hold, bit hits, int meet);
+    int admitted;
+    int distance;
+    leave_from_pull = post_hold;
+    queue_reached = 0;
+    queue_leave(name, LEAVE_MEET, post_hold, hits, 1, meet);
+    leave_from_pull = 0;
+    if (ref_model.failed) return;
+
+    // CASE REACHED
+    if (queue_reached != 1 || leave_taking == null || !leave_taking.decided)
+      fail($sformatf("bench: %s: the first packet of the waiting key was not judged", name));
+    if (post_hold) begin
+      admitted = pull_free_at;
+      if (leave_freeing.t_dec >= pull_free_at || leave_taking.t_acc != pull_free_at + meet)
+        fail($sformatf("bench: %s: %s did not decide before the PULL of cycle %0d, or %s did not follow it by %0d cycles",
+                       name, leave_freeing.text(), pull_free_at, leave_taking.text(), meet));
+    end
+    else begin
+      admitted = leave_freeing.t_dec - DECISION_CYCLES;
+      if (admitted <= leave_freeing.t_acc || leave_taking.t_acc != leave_freeing.t_dec + meet)
+        fail($sformatf("bench: %s: the header lane did not hold %s, or %s did not follow its decision by %0d cycles", name,
+                       leave_freeing.text(), leave_taking.text(), meet));
+    end
+    if (leave_taking.t_acc - leave_freeing.t_acc <= ref_model.meet_window)
+      fail($sformatf("bench: %s: %s is within %0d cycles of %s", name, leave_taking.text(), ref_model.meet_window,
+                     leave_freeing.text()));
+    distance = leave_taking.t_acc - admitted;
+    if (distance > ref_model.meet_window && leave_taking.rule != "MT-02 hit")
+      fail($sformatf("bench: %s: %s, %0d cycles after R1 was admitted, did not hit its entry (%s)", name,
+                     leave_taking.text(), distance, leave_taking.rule));
+    if (ref_model.failed) return;
+    review_reached++;
+    $display("WINDOW %s: admitted from cycle %0d, first packet accepted %0d cycles after it: %s", name, admitted,
+             distance, leave_taking.rule);
+  endtask
+
+  // TC-OV-31: a full bucket with R1 and R1b of two keys waiting, and a stored header Y of a third key. Behind six
+  // misses that fill the restart queue, a first packet X of R1b's key and a header H that hits the bucket's oldest
+  // receive are accepted back to back, so that both decide one after the other when the responses go and one pass
+  // of rechecks lets R1 take H's way and R1b pull X. R2 pulls Y, accepted before X and H (it joins R1 and R1b) or
+  // d cycles after them. The case is reached when X and H were still undecided 4 cycles after the later of them
+  // and decided one cycle apart, and no receive of the bucket waits once traffic has drained.
+  task automatic two_leave_one_pass(string name, bit free_first, int d);
+    key_t keys[PT_WAYS];
+    key_t first_key;
+    key_t second_key;
+    key_t stored_key;
+    int stored_msg;
+    int pulled_msg;
+    int freeing_msg;
+    int miss;
+    int bucket;
+    int t0;
+    int t;
+    int t_receive;
+    int values[COUNTERS];
+    packet_c pulled;
+    packet_c freeing;
+    int later;
+    bucket = empty_bucket();
+
+    // STORED HEADER, FULL BUCKET, TWO RECEIVES WAITING
+    stored_key = stim.key_in_bucket(bucket);
+    send_first(stored_key, 0, stored_msg);
+    drain();
+    fill_bucket(bucket, PT_WAYS, keys);
+    first_key = stim.key_in_bucket(bucket);
+    stim.post(first_key, stim.random_addr());
+    drain();
+    second_key = stim.key_in_bucket(bucket);
+    stim.post(second_key, stim.random_addr());
+    drain();
+    if (ref_model.waiting.size() != 2 || ref_model.waiting[0].bucket != bucket || ref_model.waiting[1].bucket != bucket)
+      fail($sformatf("bench: %s: %0d receives wait, not two of bucket %0d", name, ref_model.waiting.size(), bucket));
+
+    // HELD HEADER LANE, THEN X AND H
+    t0 = cyc + 8;
+    t = t0;
+    rsp_hold_until = t0 + 100;
+    for (int i = 0; i < 6; i++) begin
+      miss = stim.alloc_msg();
+      stim.key_of[miss] = stim.key_in_bucket(stim.next_bucket());
+      stim.send(stim.make_header(miss, CLS_FIRST, 0, 32, 32, stim.key_of[miss]), t++, 1);
+    end
+    t_receive = -1;
+    if (d == 0) begin
+      t_receive = t++;
+      stim.post(stored_key, stim.random_addr(), t_receive, 1);
+    end
+    pulled_msg = stim.alloc_msg();
+    stim.key_of[pulled_msg] = second_key;
+    freeing_msg = stim.alloc_msg();
+    stim.key_of[freeing_msg] = keys[0];
+    stim.send(stim.make_header(free_first ? freeing_msg : pulled_msg, CLS_FIRST, 0, 32, 32,
+                               free_first ? keys[0] : second_key), t++, 1);
+    stim.send(stim.make_header(free_first ? pulled_msg : freeing_msg, CLS_FIRST, 0, 32, 32,
+                               free_first ? second_key : keys[0]), t++, 1);
+    later = t - 1;
+    if (d > 0) begin
+      t_receive = later + d;
+      stim.post(stored_key, stim.random_addr(), t_receive, 1);
+    end
+    watch_header(pulled_msg, 40, pulled);
+    watch_header(freeing_msg, 40, freeing);
+    while (cyc < later + 4) @(negedge core_clk);
+    if (pulled.decided || freeing.decided)
+      fail($sformatf("bench: %s: X or H was decided within 4 cycles of cycle %0d", name, later));
+    drain();
+
+    // CASE REACHED
+    if (pulled.rule != "MT-03 miss, stored" || freeing.rule != "MT-02 hit")
+      fail($sformatf("bench: %s: %s (%s) or %s (%s) did not act as planned", name, pulled.text(), pulled.rule,
+                     freeing.text(), freeing.rule));
+    if (pulled.t_dec - freeing.t_dec != (free_first ? 1 : -1))
+      fail($sformatf("bench: %s: X and H did not decide one after the other (cycles %0d and %0d)", name, pulled.t_dec,
+                     freeing.t_dec));
+    if (ref_model.has_waiting(bucket) || ref_model.find_posted(bucket, first_key.src, first_key.tag) < 0 ||
+        ref_model.msgs[pulled_msg].state != ST_PULLING || ref_model.msgs[stored_msg].state != ST_PULLING)
+      fail($sformatf("bench: %s: R1 did not take the way, or R1b and R2 did not pull", name));
+    if (ref_model.failed) return;
+    review_reached++;
+    $display("CASE %s: leave %s, receive accepted at cycle %0d into bucket %0d%s%s", name, "two in one pass", t_receive,
+             bucket, decided_text(pulled), decided_text(freeing));
+    read_counters(values);
+    $display("POSTS_QUEUED %s after a waiting receive leaves the queue: read %0d, expected %0d", name,
+             values[CNT_POSTS_QUEUED], ref_model.cnt[CNT_POSTS_QUEUED]);
+    check_counters({name, " after two waiting receives leave the queue"});
+
+    // PLACEMENT AND CLEAN-UP
+    finish_message(pulled_msg);
+    finish_message(stored_msg);
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    finish_message(freeing_msg);
+    for (int m = 0; m < MESSAGES; m++)
+      if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
+  endtask
+
+  // TC-OV-32: a full bucket with R1 waiting and a stored header Y. Nine receives that pull stored headers of other
+  // buckets fill the pull queue while the responses are held, and a new receive Rn of the bucket and R2, which hits
+  // Y, are the two entries of the skid buffer behind them. A first packet H1 frees one way one cycle before Rn and
+  // H2 another d cycles after R2, both while the post lane stands. In acceptance order R1 takes H1's way, Rn waits
+  // and takes H2's way, and R2 joins Rn and pulls Y, so Rn and R2 count. With highest set H1 frees the highest way
+  // and H2 the lowest, so R1's recheck takes the later-freed way and Rn the earlier-freed one. The case is reached
+  // when H1 and H2 decided before the first PULL after the hold, and no receive of the bucket waits once traffic
+  // has drained.
+  task automatic earlier_way_taken(string name, bit highest, int d);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    key_t new_key;
+    key_t stored_key;
+    int pulled[$];
+    int stored_msg;
+    int first_msg;
+    int second_msg;
+    int bucket;
+    int t0;
+    int t_new;
+    int queued_before;
+    int values[COUNTERS];
+    packet_c first;
+    packet_c second;
+    bucket = empty_bucket();
+
+    // STORED HEADERS, FULL BUCKET, R1 WAITING
+    for (int i = 0; i < 9; i++) begin
+      pulled.push_back(stim.alloc_msg());
+      stim.key_of[pulled[i]] = stim.key_in_bucket(stim.next_bucket());
+      stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+    end
+    stored_key = stim.key_in_bucket(bucket);
+    send_first(stored_key, 0, stored_msg);
+    drain();
+    fill_bucket(bucket, PT_WAYS, keys);
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    if (ref_model.waiting.size() != 1 || ref_model.waiting[0].bucket != bucket)
+      fail($sformatf("bench: %s: R1 does not wait in bucket %0d", name, bucket));
+
+    // PULL HOLD, H1, RN, R2, H2
+    queued_before = ref_model.cnt[CNT_POSTS_QUEUED];
+    t0 = cyc + 8;
+    rsp_hold_until = t0 + 60;
+    foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i);
+    t_new = t0 + pulled.size();
+    send_first(highest ? keys[PT_WAYS-1] : keys[0], t_new - 1, first_msg);
+    new_key = stim.key_in_bucket(bucket);
+    stim.post(new_key, stim.random_addr(), t_new, 1);
+    stim.post(stored_key, stim.random_addr(), t_new + 1, 1);
+    send_first(highest ? keys[0] : keys[PT_WAYS-1], t_new + 1 + d, second_msg);
+    watch_header(first_msg, 40, first);
+    watch_header(second_msg, 40, second);
+    drain();
+
+    // CASE REACHED
+    if (first.rule != "MT-02 hit" || second.rule != "MT-02 hit")
+      fail($sformatf("bench: %s: %s (%s) or %s (%s) did not free a way", name, first.text(), first.rule, second.text(),
+                     second.rule));
+    if (first.t_dec >= pull_free_at || second.t_dec >= pull_free_at)
+      fail($sformatf("bench: %s: H1 or H2 decided after the first PULL of cycle %0d (cycles %0d and %0d)", name,
+                     pull_free_at, first.t_dec, second.t_dec));
+    if (ref_model.cnt[CNT_POSTS_QUEUED] != queued_before + 2)
+      fail($sformatf("bench: %s: the reference counted %0d receives, not Rn and R2", name,
+                     ref_model.cnt[CNT_POSTS_QUEUED] - queued_before));
+    if (ref_model.has_waiting(bucket) || ref_model.find_posted(bucket, new_key.src, new_key.tag) < 0 ||
+        ref_model.find_posted(bucket, waiting_key.src, waiting_key.tag) < 0 || ref_model.ux[bucket].size() != 0)
+      fail($sformatf("bench: %s: R1 and Rn do not hold ways, or Y was not pulled", name));
+    if (ref_model.failed) return;
+    review_reached++;
+    $display("CASE %s: leave %s, receive accepted at cycle %0d into bucket %0d%s%s", name, "earlier-freed way taken",
+             t_new, bucket, decided_text(first), decided_text(second));
+    read_counters(values);
+    $display("POSTS_QUEUED %s after a waiting receive leaves the queue: read %0d, expected %0d", name,
+             values[CNT_POSTS_QUEUED], ref_model.cnt[CNT_POSTS_QUEUED]);
+    check_counters({name, " after a new receive took the earlier-freed way"});
+
+    // PLACEMENT AND CLEAN-UP
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    finish_message(stored_msg);
+    finish_message(first_msg);
+    finish_message(second_msg);
+    foreach (pulled[i]) finish_message(pulled[i]);
+  endtask
+
+  // TC-OV-33: TC-OV-23 with the post lane behind a full pull queue. R1 and R2 of one key wait in a full bucket. Ten
+  // receives that pull stored headers of other buckets fill the pull queue while the responses are held, a first
+  // packet X of another key of the bucket is accepted at cycle offset x of that sequence, and a first packet S of
+  // the waiting key while the post lane stands. A recheck of R2 that stands in the lane when S is stored must yield
+  // it to R1 (R-09), which pulls S, and S's pulled data must reach R1's buffer. The case is reached when X and S were
+  // stored while both receives waited and S was accepted before the first PULL after the hold.
+  task automatic yield_behind_pulls(string name, int x);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    key_t other_key;
+    int pulled[$];
+    int other_msg;
+    int first_msg;
+    int bucket;
+    int t0;
+    int waited;
+    int values[COUNTERS];
+    packet_c other;
+    packet_c first;
+    bucket = empty_bucket();
+
+    // FULL BUCKET, R1 AND R2 WAITING
+    for (int i = 0; i < 10; i++) begin
+      pulled.push_back(stim.alloc_msg());
+      stim.key_of[pulled[i]] = stim.key_in_bucket(stim.next_bucket());
+      stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+    end
+    drain();
+    fill_bucket(bucket, PT_WAYS, keys);
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    if (ref_model.waiting.size() != 2 || ref_model.waiting[0].bucket != bucket || ref_model.waiting[1].bucket != bucket)
+      fail($sformatf("bench: %s: %0d receives wait, not two of bucket %0d", name, ref_model.waiting.size(), bucket));
+
+    // PULL HOLD, X, THEN S
+    t0 = cyc + 8;
+    rsp_hold_until = t0 + 60;
+    foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i);
+    other_key = stim.key_in_bucket(bucket);
+    send_first(other_key, t0 + x, other_msg);
+    send_first(waiting_key, t0 + 40, first_msg);
+    watch_header(other_msg, 40, other);
+    watch_header(first_msg, 80, first);
+    waited = 0;
+    while (!ref_model.failed && first.rule == "") begin
+      waited = ref_model.waiting.size();
+      @(negedge core_clk);
+    end
+    drain();
+
+    // CASE REACHED
+    if (other.rule != "MT-03 miss, stored" || first.rule != "MT-03 miss, stored" || waited != 2)
+      fail($sformatf("bench: %s: %s (%s) and %s (%s) were not both stored with two receives waiting", name,
+                     other.text(), other.rule, first.text(), first.rule));
+    if (first.t_acc >= pull_free_at)
+      fail($sformatf("bench: %s: %s was accepted after the first PULL of cycle %0d", name, first.text(), pull_free_at));
+    if (ref_model.failed) return;
+    review_reached++;
+    $display("CASE %s: leave recheck pulls, receive accepted at cycle %0d into bucket %0d%s%s", name, t0, bucket,
+             decided_text(other), decided_text(first));
+    read_counters(values);
+    $display("POSTS_QUEUED %s after a waiting receive leaves the queue: read %0d, expected %0d", name,
+             values[CNT_POSTS_QUEUED], ref_model.cnt[CNT_POSTS_QUEUED]);
+    check_counters({name, " after a yield behind a full pull queue"});
+
+    // PULLED DATA INTO R1'S BUFFER, CLEAN-UP
+    finish_message(first_msg);
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    finish_message(other_msg);
+    foreach (pulled[i]) finish_message(pulled[i]);
+  endtask
+
+  // TC-OV-34: a receive held for room in a full overflow queue hits one of two headers stored in its bucket and
+  // pulls it when its hold ends (REQ-MT-08). A first packet Z of a new key of that bucket is accepted race_cycles + 1
+  // cycles after the latest end of the hold, when the store race of the reference no longer counts the way that the
+  // pull freed, and must be stored. The case is reached when the receive was held and pulled, and Z was stored.
+  task automatic store_after_held_pull(string name);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    key_t stored_keys[2];
+    key_t key;
+    int stored_msgs[2];
+    int freeing_msg;
+    int late_msg;
+    int full_bucket;
+    int bucket;
+    int t0;
+    int latest;
+    int late_at;
+    int values[COUNTERS];
+    packet_c freeing;
+    packet_c late;
+
+    // FULL OVERFLOW QUEUE, FULL UNEXPECTED BUCKET
+    full_bucket = empty_bucket();
+    fill_bucket(full_bucket, PT_WAYS, keys);
+    waiting_key = stim.key_in_bucket(full_bucket);
+    for (int i = 0; i < OVERFLOW_DEPTH; i++) stim.post(waiting_key, stim.random_addr());
+    drain();
+    bucket = empty_bucket();
+    foreach (stored_keys[i]) begin
+      stored_keys[i] = stim.key_in_bucket(bucket);
+      send_first(stored_keys[i], 0, stored_msgs[i]);
+    end
+    drain();
+    if (ref_model.waiting.size() != OVERFLOW_DEPTH || ref_model.ux[bucket].size() != UX_WAYS)
+      fail($sformatf("bench: %s: the overflow queue or unexpected bucket %0d is not full", name, bucket));
+
+    // HELD RECEIVE, THE HEADER THAT ENDS ITS HOLD, Z
+    t0 = cyc + 8;
+    stim.post(stored_keys[1], stim.random_addr(), t0, 1);
+    send_first(keys[0], t0 + 40, freeing_msg);
+    watch_header(freeing_msg, 80, freeing);
+    while (!freeing.decided) @(negedge core_clk);
+    latest = freeing.t_dec + ROOM_LATE;
+    late_at = latest + ref_model.race_cycles + 1;
+    key = stim.key_in_bucket(bucket);
+    send_first(key, late_at, late_msg);
+    watch_header(late_msg, 80, late);
+    drain();
+
+    // CASE REACHED
+    if (ref_model.msgs[stored_msgs[1]].state != ST_PULLING || late.rule != "MT-03 miss, stored")
+      fail($sformatf("bench: %s: the held receive did not pull message %0d, or %s was not stored (%s)", name,
+                     stored_msgs[1], late.text(), late.rule));
+    if (ref_model.failed) return;
+    review_reached++;
+    $display("CASE %s: leave held receive pulls, receive accepted at cycle %0d into bucket %0d%s%s, hold ended by %0d", name,
+             t0, bucket, decided_text(freeing), decided_text(late), latest);
+    read_counters(values);
+    check_counters({name, " after a store behind a held receive's pull"});
+
+    // CLEAN-UP
+    finish_message(stored_msgs[1]);
+    finish_message(stored_msgs[0]);
+    finish_message(late_msg);
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(full_bucket);
+    finish_message(freeing_msg);
+  endtask
+
+  // Cases of TC-OV-29 to TC-OV-34, numbered as queue_cases numbers its own
+  task automatic review_cases(int wanted, output int n);
+    n = 0;
+    // TC-OV-29: late admission behind a held header lane
+    for (int hits = 0; hits <= 1; hits++)
+      for (int meet = 2; meet <= 6; meet++)
+        if (queue_pick(wanted, n++))
+          late_admission($sformatf("TC-OV-29 %s meet=%0d", hit_text(hits), meet), 0, hits, meet);
+    // TC-OV-30: late admission behind a full pull queue
+    for (int hits = 0; hits <= 1; hits++)
+      for (int meet = 2; meet <= 8; meet++)
+        if (queue_pick(wanted, n++))
+          late_admission($sformatf("TC-OV-30 %s meet=%0d", hit_text(hits), meet), 1, hits, meet);
+    // TC-OV-31: two waiting receives leave in one pass of rechecks
+    for (int free_first = 0; free_first <= 1; free_first++)
+      for (int d = 0; d <= 2; d++)
+        if (queue_pick(wanted, n++))
+          two_leave_one_pass($sformatf("TC-OV-31 %s d=%0d", free_first ? "free first" : "store first", d), free_first, d);
+    // TC-OV-32: a new receive ahead of R2 takes the earlier-freed way
+    for (int highest = 0; highest <= 1; highest++)
+      for (int d = 1; d <= 3; d++)
+        if (queue_pick(wanted, n++))
+          earlier_way_taken($sformatf("TC-OV-32 first=%s d=%0d", highest ? "highest" : "lowest", d), highest, d);
+    // TC-OV-33: a yield to the oldest receive while the pull queue is full
+    for (int x = 0; x <= 9; x++)
+      if (queue_pick(wanted, n++)) yield_behind_pulls($sformatf("TC-OV-33 x=%0d", x), x);
+    // TC-OV-34: a store after a held receive's pull
+    if (queue_pick(wanted, n++)) store_after_held_pull("TC-OV-34");
+  endtask
+
+  // One case of TC-OV-29 to TC-OV-34 a run (+case=N); +case=-1 prints the count
+  task automatic test_review();
+    int wanted;
+    int count;
+    set_seed(8'h11);
+    if (!$value$plusargs("case=%d", wanted)) wanted = 0;
+    review_cases(-2, count);
+    if (wanted < 0) begin
+      $display("CASES %0d", count);
+      listing_run = 1;
+      return;
+    end
+    if (wanted >= count) fail($sformatf("bench: no review case %0d", wanted));
+    review_reached = 0;
+    review_cases(wanted, count);
+    if (review_reached != 1) fail($sformatf("bench: review case %0d was not reached", wanted));
   endtask

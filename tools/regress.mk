@@ -1,8 +1,12 @@
 REGRESS_SEEDS ?= 1 2 3 4 5 6
+# The stage-count check binds into the RTL's own modules, so it stays out of design.json, whose bench also runs on
+# the netlists
+COUNT_CHECK := tb/tme_count_check.sv
 REGRESS_JOBS ?= 4
 REGRESS_DIR := build/regress
 REGRESS_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
-REGRESS_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+REGRESS_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+    $(COUNT_CHECK)
 
 # Built without optimisation, as for make ways: all runs together take less than the optimised compile
 REGRESS_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

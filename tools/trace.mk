@@ -22,13 +22,14 @@ $(TRACE_DIR)/$(1)/obj/bench: FORCE
 	$(2)
 	@echo "queue_trace: building the $(1) bench"
 	@$$(TRACE_VERILATOR) --Mdir $(TRACE_DIR)/$(1)/obj -Itb -I$(TRACE_DIR)/$(1)/src/rtl $(TRACE_MODELS) \
-	    $$(addprefix $(TRACE_DIR)/$(1)/src/,$$(TRACE_RTL)) $$(TRACE_BENCH) eco/trace/trace_dump.sv \
+	    $$(addprefix $(TRACE_DIR)/$(1)/src/,$$(TRACE_RTL)) $$(TRACE_BENCH) $(3) eco/trace/trace_dump.sv \
 	    > $(TRACE_DIR)/$(1)/build.log 2>&1 || { tail -20 $(TRACE_DIR)/$(1)/build.log; echo "queue_trace: $(1) build failed"; exit 1; }
 endef
 # The base is the folded 1.2 RTL: rtl/ with the generated eco/trace/queue_fix.patch reversed. The check stops the
-# build when the patch no longer matches rtl/, which would give a base that is not 1.2.
+# build when the patch no longer matches rtl/, which would give a base that is not 1.2. Only the fix has the stage
+# counts that the count check binds to.
 $(eval $(call trace_bench,base,@python3 eco/trace/queue_patch.py --check $(TRACE_PATCH) && patch -s -R -p1 -d $(TRACE_DIR)/base/src < $(TRACE_PATCH)))
-$(eval $(call trace_bench,fix,@true))
+$(eval $(call trace_bench,fix,@true,$(COUNT_CHECK)))
 
 # Every case once on each design, the signals of the cases in TRACE_CASES, and the post rate on each design
 queue_trace:
@@ -69,3 +70,19 @@ queue_trace_count_open:
 	python3 eco/trace/run_cases.py --test count_open --design base=$(TRACE_DIR)/base/obj/bench \
 	    --design fix=$(TRACE_DIR)/fix/obj/bench --out $(TRACE_DIR)/count --jobs $(TRACE_JOBS) --trace $(TRACE_COUNT_CASES) \
 	    --misses $(TRACE_COUNT_MISSES) --first-misses $(TRACE_COUNT_BASE_MISSES)
+
+# REVIEW CASES
+# TC-OV-29 and TC-OV-30 check the admitting cycle of REQ-MT-06 behind a held header lane and behind a full pull
+# queue, TC-OV-31 two waiting receives that leave in one pass of rechecks, TC-OV-32 a new receive that takes the
+# earlier-freed way, TC-OV-33 a yield to the oldest receive while the pull queue is full, and TC-OV-34 a store after
+# a held receive's pull. rtl/ must pass every case, and the folded 1.2 RTL must fail exactly the listed ones.
+TRACE_REVIEW_CASES ?= 0 10 24 33 36
+TRACE_REVIEW_MISSES :=
+TRACE_REVIEW_BASE_MISSES := 1 5 19 30 31 32 33 34 35 36 37
+
+.PHONY: queue_trace_review
+queue_trace_review:
+	@$(MAKE) --no-print-directory -j 2 queue_trace_benches
+	python3 eco/trace/run_cases.py --test review --design base=$(TRACE_DIR)/base/obj/bench \
+	    --design fix=$(TRACE_DIR)/fix/obj/bench --out $(TRACE_DIR)/review --jobs $(TRACE_JOBS) --trace $(TRACE_REVIEW_CASES) \
+	    --misses $(TRACE_REVIEW_MISSES) --first-misses $(TRACE_REVIEW_BASE_MISSES)

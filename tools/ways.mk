@@ -27,7 +27,7 @@ $(WAYS_COUNTS:%=ways-%): ways-%:
 	@grep -q '^  tme #(.PT_WAYS($*)) dut (' $(WAYS_DIR)/ways_$*/tme_tb.sv || \
 	    { echo "ways: the dut instance was not set to $* ways in $(WAYS_DIR)/ways_$*/tme_tb.sv"; exit 1; }
 	$(WAYS_VERILATOR) --Mdir $(WAYS_DIR)/ways_$*/obj -I$(WAYS_DIR)/ways_$* -Irtl $(WAYS_MODELS) \
-	    $$(cat rtl/files.f) $(addprefix $(WAYS_DIR)/ways_$*/,$(WAYS_BENCH_FILES)) > $(WAYS_DIR)/ways_$*/build.log 2>&1 || \
+	    $$(cat rtl/files.f) $(addprefix $(WAYS_DIR)/ways_$*/,$(WAYS_BENCH_FILES)) $(COUNT_CHECK) > $(WAYS_DIR)/ways_$*/build.log 2>&1 || \
 	    { tail -20 $(WAYS_DIR)/ways_$*/build.log; echo "ways: build at $* ways failed"; exit 1; }
 	@$(WAYS_DIR)/ways_$*/obj/bench $(WAYS_RUN) +period_ns=1.111 > $(WAYS_DIR)/ways_$*/run.log 2>&1; \
 	    grep -v '^- ' $(WAYS_DIR)/ways_$*/run.log | grep . | tail -1 | grep -qx 'BENCH PASS' && \

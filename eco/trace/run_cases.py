@@ -35,6 +35,12 @@ COUNT_SIGNALS = ("u_match.c4_pt_clear,u_match.c4_store,u_match.c4_took_post_q,u_
                  "u_match.p4_late_q,u_match.p4_order_full,u_match.leave_q,u_match.post_query_count,"
                  "u_match.p4_later,u_match.p4_full_then,u_match.p4_waited_then,u_match.post_res_queued,"
                  "u_post_in.ev_posts_queued")
+# The review cases add the recheck's yield and the free way of each insert
+REVIEW_SIGNALS = ("u_match.c4_pt_clear,u_match.c4_store,u_match.c4_took_post_q,u_match.post_trig_valid,u_post_in.probe_any,"
+                  "u_post_in.skid_hold_q,u_match.p4_valid_q,u_match.p4_hit_q,u_match.post_query_waiting,u_match.p4_taken,"
+                  "u_match.p4_convert,u_match.p4_yield,u_match.p4_join,u_match.p4_append,u_match.insert_go,"
+                  "u_match.p4_free_way,u_match.pull_go,u_match.p4_later,u_match.post_res_queued,u_post_in.ev_posts_queued")
+REVIEW_OPTIONAL = "u_match.p4_yield,u_match.p4_later,u_match.post_res_queued,u_post_in.skid_hold_q"
 LABELS = {"frozen": "frozen RTL", "patched": "patched RTL", "base": "1.1 design", "fix": "fix"}
 
 parser = argparse.ArgumentParser(description="Trace cases, one a run, on two designs")
@@ -61,7 +67,7 @@ if args.frozen or args.patched:
 if len(designs) != 2 or not all(bench for _, bench in designs):
     sys.exit("run_cases: give two benches, --frozen and --patched or two --design NAME=BENCH")
 join = args.test != "behind"
-queue = args.test in ("queue", "queue_open", "count_open")
+queue = args.test in ("queue", "queue_open", "count_open", "review")
 is_open = args.test == "queue_open"
 if queue:
     LABELS["base"] = "folded 1.2"
@@ -107,6 +113,8 @@ match = re.search(r"^CASES (\d+)", text, re.M)
 if not match:
     sys.exit("run_cases: the trace bench printed no case count")
 count = int(match.group(1))
+if verdict(text) != "pass":
+    sys.exit(f"run_cases: the listing run gave {verdict(text)}, not one pass")
 
 # EVERY CASE ON BOTH
 rows = {}
@@ -245,6 +253,9 @@ for case in args.trace:
                    os.path.join(folder, "trace.vcd"), "--first", str(receive), "--last", str(decision + (24 if queue else 12 if join else 8))]
         if is_open:
             command += ["--scope", "tme_tb.dut", "--clock", "u_match.clk", "--signals", OPEN_SIGNALS]
+        elif args.test == "review":
+            command += ["--scope", "tme_tb.dut", "--clock", "u_match.clk", "--signals", REVIEW_SIGNALS,
+                        "--optional", REVIEW_OPTIONAL]
         elif args.test == "count_open":
             command += ["--scope", "tme_tb.dut", "--clock", "u_match.clk", "--signals", COUNT_SIGNALS,
                         "--optional", QUEUE_OPTIONAL]
