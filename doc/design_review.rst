@@ -1079,7 +1079,7 @@ a row, with the test or run that covers it.
        cells and 91.0 um2 of spares give a core of 224.53 x 138.24 um and
        a die of 227.99 x 142.56 um = 32,502.0 um2; sign-off ``goals`` open
        on ``die_area_um2`` alone (``signoff_2_0c``); closed by the renewed goal of at most 32,570 um2, which the
-       same outline meets (``signoff_2_0e``)
+       same outline meets (``signoff_2_0d``)
 
 Review of the 2.0 layout
 ------------------------
@@ -1236,7 +1236,7 @@ reviewed as the other plans were.
        utilization that the netlist gives.
      - floorplan report of the release layout; sign-off ``goals``
      - pass: 51.99% at the freeze 78566c4; ``goals`` pass
-       (``signoff_2_0e``)
+       (``signoff_2_0d``)
    * - ER-17
      - A layout closed by the ECO stage from a sign-off report is not
        rebuilt by a clean clone, and ``make release`` had no hash check.
