@@ -1248,14 +1248,15 @@ reviewed as the other plans were.
        sign-off when the rebuilt final DEF differs from it.
      - ``make release`` on a clean clone of the release commit; the stage
        with a list of another routed DEF
-     - the stage stops on a list of another routed DEF; release run below
+     - pass: the stage stops on a list of another routed DEF; the release
+       run of 70ef69f rebuilt d35e93a7f260 byte for byte, and SIGNOFF PASS
    * - ER-18
      - The ECO cases' base would point at a layout that is never released.
      - medium
      - The ECO cases come back on the recorded release layout, with its
        final DEF as their base hash, read from ``runs/final_def.sha256``.
      - ``make eco_cases`` after the release run
-     - see the release run
+     - pass: 20 of 20 in the release clone, 220 s
    * - ER-19
      - ``make view_checks`` in an old build folder lays out HEAD's RTL
        again, so the Liberty fix would not meet the layouts that missed.

@@ -9,9 +9,10 @@ last open ``POSTS_QUEUED`` cases traced and closed in the RTL, spare cells
 for a metal-only fix, and the block laid out again from the RTL in a fixed
 outline. Its layout ``layout_2_0d`` (RTL freeze 78566c4, final DEF
 d35e93a7f260) gave SIGNOFF PASS with 30 checks in its whole sign-off
-``signoff_2_0d``, with ``signoff/pending`` empty
-(``runs/2026-12-22_release_2_0.rst``). The release commit and the release
-run are given there and in ``runs/releases.csv`` (tag ``v2.0``).
+``signoff_2_0d``, with ``signoff/pending`` empty. The release commit is
+70ef69f (tag ``v2.0``), and ``make release`` on a clean clone of it gave
+the same final DEF and SIGNOFF PASS in 38 minutes
+(``runs/2026-12-22_release_2_0.rst``).
 
 Function fixed
 ~~~~~~~~~~~~~~

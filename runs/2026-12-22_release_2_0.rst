@@ -11,6 +11,28 @@ that routed DEF. The whole sign-off ``signoff_2_0d`` (``make record`` on
 dd17b38, with the views of the layout) gave SIGNOFF PASS, and ``make
 record`` wrote the final DEF's hash into ``runs/final_def.sha256``.
 
+Release run
+-----------
+
+The release commit is 70ef69f (tag ``v2.0``). ``make release THREADS=8`` on
+a clean clone of it, with no ``build/`` folder, took 38 min 4 s (21:47 to
+22:25) and ended with exit 0. It synthesised ``rtl/``, laid the block out,
+found the final DEF equal to the recorded one and went on to sign-off::
+
+    wrote build/tme/final.def sha256=d35e93a7f260dd1993cc67802270fed3eaad44ec0256bcc24de8b035abb1ba87
+    release: build/tme/final.def is the recorded layout (d35e93a7f260)
+    PASS  rebuilt      4 of 4 items passed, 6 s
+    PASS  record       18 of 18 items passed, 0 s
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    SIGNOFF PASS tme: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The clone stood where sign-off finds no locked limits beside it, so
+``lock`` was not applicable there. The same commit, cloned beside them,
+passed ``signoff run signoff/tme.toml --only lock`` (2 of 2 items). Every
+own check after the run passed, with the figures of ``signoff_2_0d``, and
+``make eco_cases`` in the release clone then passed 20 of 20 in 220 s with
+``build/eco_cases`` empty.
+
 Whole sign-off
 --------------
 

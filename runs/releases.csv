@@ -2,3 +2,4 @@ release,tag,commit,record
 1.0,v1.0,b16f67a06d225a001c5ceabfc2bfec877d1f4f8f,runs/2026-12-21_release.rst
 1.1,v1.1,dc0e1adc12bdebfba5cae4f73a687d524eb1470e,runs/2026-12-21_release_1_1.rst
 1.2,v1.2,e614a873deae2f583cecb4f69ebbf954c0859218,runs/2026-12-21_release_1_2.rst
+2.0,v2.0,70ef69f700cc97100ac002888e39079cd7d19259,runs/2026-12-22_release_2_0.rst
