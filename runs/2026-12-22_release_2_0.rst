@@ -31,7 +31,15 @@ The clone stood where sign-off finds no locked limits beside it, so
 passed ``signoff run signoff/tme.toml --only lock`` (2 of 2 items). Every
 own check after the run passed, with the figures of ``signoff_2_0d``, and
 ``make eco_cases`` in the release clone then passed 20 of 20 in 220 s with
-``build/eco_cases`` empty.
+``build/eco_cases`` empty. CI (``.ci/run`` with an empty home folder) on a
+clean clone of 70ef69f passed in 12 min 43 s::
+
+    ci: signoff pass in 545 s
+    ci: model pass in 0 s
+    ci: flow pass in 23 s
+    ci: equiv pass in 30 s
+    ci: early pass in 145 s
+    ci: floorplan pass in 20 s
 
 Whole sign-off
 --------------

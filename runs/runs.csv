@@ -76,3 +76,4 @@ eco_cases_2_0,45b3ee9+,,,,,,,,make eco_cases: 20 of 20 in 290 s with build/eco_c
 signoff_2_0d,dd17b38,signoff,50.4,0.0,14.5,0,0,12698.7,whole sign-off of layout_2_0d (make record on dd17b38 with the views of the layout): SIGNOFF PASS with 30 checks passed; setup +50.4 ps SS; hold +14.5 ps FF; IR VDD 0.95% VSS 1.37%; 83.91 mW; die 32502 um2 within the renewed 32570; every own check passes; final DEF d35e93a7f260
 release_2_0,70ef69f,signoff,50.4,0.0,14.5,0,0,12698.7,make release THREADS=8 on a clean clone of 70ef69f with no build folder: final DEF d35e93a7f260 equal to the record; SIGNOFF PASS with 30 checks passed (lock not applicable there; passed from a clone beside the locked limits); record 18 of 18; every own check passes; 38 min 4 s
 eco_cases_2_0d,70ef69f,,,,,,,,make eco_cases in the release clone after the release run: 20 of 20 in 220 s with build/eco_cases empty
+ci_2_0,70ef69f,ci,,,,,,,.ci/run on a clean clone of 70ef69f with an empty home folder: pass in 12 min 43 s (sign-off checks 545 s; model 0 s; flow 23 s; equivalence 30 s; early checks 145 s; floorplan 20 s)
