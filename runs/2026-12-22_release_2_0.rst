@@ -23,11 +23,10 @@ found the final DEF equal to the recorded one and went on to sign-off::
     release: build/tme/final.def is the recorded layout (d35e93a7f260)
     PASS  rebuilt      4 of 4 items passed, 6 s
     PASS  record       18 of 18 items passed, 0 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     SIGNOFF PASS tme: 30 passed; not applicable: lock, frozen, antenna, levels
 
 The clone stood where sign-off finds no locked limits beside it, so
-``lock`` was not applicable there. The same commit, cloned beside them,
+``lock`` was not applicable there (N/A, with that reason). The same commit, cloned beside them,
 passed ``signoff run signoff/tme.toml --only lock`` (2 of 2 items). Every
 own check after the run passed, with the figures of ``signoff_2_0d``, and
 ``make eco_cases`` in the release clone then passed 20 of 20 in 220 s with
