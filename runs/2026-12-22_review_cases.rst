@@ -233,6 +233,23 @@ mismatch, because a PULL of a message with an unjudged header now waits.
 Both patterns were corrected, and the three mutations were run again on
 the final bench (``REFCHECK_ONLY``).
 
+After the merge
+---------------
+
+On main at f82a68d (the bench above, committed) ``make queue_trace``,
+``make queue_trace_open`` and ``make queue_trace_count_open`` passed again,
+each with the listed failures of the folded 1.2 RTL. A whole ``make
+refcheck REFCHECK_JOBS=3`` (19 builds, 48 min 14 s) saw all 18 mutations
+fail as expected, but the unmutated copy's build was killed (``c++: fatal
+error: Killed signal terminated program cc1plus``) while the release run
+took the memory beside it, so its five runs did not run and the whole run
+ended in FAIL. A second run with ``REFCHECK_ONLY`` set to one mutation of
+each run (``race_wide``, ``pull_order``, ``reach_review``,
+``admit_pull_free``, ``race_window``; 6 builds, 19 min 17 s) passed: the
+unmutated copy passed all five runs and each of the five mutations failed
+again. No single run has shown all 18 mutations and the unmutated copy
+together on the final bench.
+
 Not checked
 -----------
 

@@ -77,3 +77,4 @@ signoff_2_0d,dd17b38,signoff,50.4,0.0,14.5,0,0,12698.7,whole sign-off of layout_
 release_2_0,70ef69f,signoff,50.4,0.0,14.5,0,0,12698.7,make release THREADS=8 on a clean clone of 70ef69f with no build folder: final DEF d35e93a7f260 equal to the record; SIGNOFF PASS with 30 checks passed (lock not applicable there; passed from a clone beside the locked limits); record 18 of 18; every own check passes; 38 min 4 s
 eco_cases_2_0d,70ef69f,,,,,,,,make eco_cases in the release clone after the release run: 20 of 20 in 220 s with build/eco_cases empty
 ci_2_0,70ef69f,ci,,,,,,,.ci/run on a clean clone of 70ef69f with an empty home folder: pass in 12 min 43 s (sign-off checks 545 s; model 0 s; flow 23 s; equivalence 30 s; early checks 145 s; floorplan 20 s)
+refcheck_2_0,f82a68d,refcheck,,,,,,,make refcheck REFCHECK_JOBS=3 on the final bench: 18 of 18 mutations seen; the unmutated build was killed for memory beside the release run so the run FAILED; rerun with one mutation per run (6 builds in 19 min 17 s): unmutated passes all 5 runs; PASS
