@@ -150,6 +150,29 @@ A reset of one domain alone does the following:
   the core uses, so software writes both again. A configuration write cut
   by the reset is applied whole or not at all (REQ-CD-01).
 
+Posted receives
+---------------
+
+The queue engine must keep within the room that the block has for posted
+receives that still wait for their messages (REQ-PI-01):
+
+* Each bucket holds ``PT_WAYS`` receives in the posted table, three in this
+  build.
+* At most 8 more receives wait in the posted overflow queue, shared by all
+  buckets.
+* A receive that needs a ninth place is held in the posted skid buffer, and
+  every later receive waits behind it, until a header lets a waiting receive
+  leave.
+
+Nothing is lost in such a hold, but receives of every bucket wait, and
+``post_ready`` falls once the two-entry skid buffer is full. A host that posts
+receives ahead of their messages must therefore not let more than 8 of them
+wait beyond the ways of their buckets unless those messages are sure to come.
+Otherwise a receive for another source can wait behind them while that source
+waits for the host. The bucket is a hash of source and tag (REQ-HI-05), so a
+host that does not compute it stays within the limit with at most
+``PT_WAYS`` + 8 receives (11 in this build) waiting for their messages.
+
 Scan
 ----
 

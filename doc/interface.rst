@@ -8,8 +8,8 @@ The register block is a 32-bit AHB-Lite slave on ``fab_clk`` with a 4 KB
 window (``ahb_haddr[11:0]``). Only word accesses (``ahb_hsize`` = 2, address
 bits 1:0 zero) are served; any other access ends with a two-cycle ERROR
 response. Unmapped addresses read 0 and ignore writes, and writes to read-only
-registers are ignored. Read accesses and ignored writes end without wait
-states.
+registers are ignored. Reads, writes to unmapped addresses and writes to
+read-only registers end without wait states.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -45,7 +45,8 @@ states.
      - WO
      - 0
      - writing 1 copies all counters at one core cycle into the fabric-side
-       shadow (REQ-RG-02); writing 0 does nothing; reads 0
+       shadow (REQ-RG-02); writing 0 does nothing and ends after one wait
+       state; reads 0
    * - 0x010
      - ``STATUS``
      - 0 ``CORE_RESET``, 1 ``BUSY``

@@ -444,8 +444,8 @@ after its header's decision.
    * - REQ-PL-03
      - ``pl_ready`` falls only when the staging ring has fewer than two free
        beats, when 8 packets whose payload has started are not yet committed
-       or freed, while a discarded tail waits for the command queue to empty
-       (REQ-ST-04), or while the core is in reset.
+       or freed, while a discarded tail waits until no DMA command is queued
+       or being read (REQ-ST-04), or while the core is in reset.
 
 Posted receive interface (north)
 --------------------------------
@@ -475,16 +475,20 @@ Posted receive interface (north)
      - Rule
    * - REQ-PI-01
      - ``post_ready`` falls when the posted skid buffer (2 receives) is
-       full, and while the core is in reset. A receive leaves the skid
-       buffer for the post lane in the cycle after its acceptance, or later
-       when it is held: only while the posted overflow queue (8 entries) has
-       room for it and for every new receive in the post lane, and while the
-       post lane moves. While receives of its bucket wait in the overflow
-       queue, or new receives of its bucket are ahead of it in the post
-       lane, it also stays in the skid buffer until every header accepted
-       before it, of its bucket or still in the header skid buffer, is
-       decided, and until every recheck due in its bucket has entered the
-       post lane (REQ-RG-06). It leaves two cycles after its acceptance at
+       full, and while the core is in reset. The posted table holds
+       ``PT_WAYS`` receives of each bucket, and at most 8 more receives wait
+       in the posted overflow queue, which all buckets share (REQ-MT-06). A
+       receive leaves the skid buffer for the post lane in the cycle after
+       its acceptance, or later when it is held. A receive that needs a
+       ninth place in the overflow queue is held in the skid buffer, and
+       every later receive waits behind it, until a header lets a waiting
+       receive leave the queue. A receive also stays while the post lane is
+       held. While receives of its bucket wait in the overflow queue, or new
+       receives of its bucket are ahead of it in the post lane, it also
+       stays in the skid buffer until every header accepted before it, of
+       its bucket or still in the header skid buffer, is decided, and until
+       every recheck due in its bucket has entered the post lane
+       (REQ-RG-06). It leaves two cycles after its acceptance at
        the earliest while a receive waits and a header is before C4 or a
        recheck is due, and while a new receive ahead of it has a header of
        its bucket before C4. The post lane is held by a full pull queue
@@ -585,15 +589,22 @@ scheduler.
      - Responses of each kind leave in the order of their causes. Between
        kinds, ACK has priority, then PULL, then the two restarts; the order
        between kinds is otherwise free. The cause of an ACK is its payload
-       end (cycle T + 1 of REQ-RS-13) or its decision (acceptance + 4); of a
-       PULL, the receive's lookup (acceptance + 3) or the store of the
-       header it hits (the header's acceptance + 4). Two responses of one
-       kind whose causes are of different sources and 8 cycles or less
-       apart may leave in either order.
+       end (cycle T + 1 of REQ-RS-13) or its decision, taken as the
+       header's acceptance + 4 also when the header lane holds the header
+       (REQ-MT-09). The cause of a PULL is the receive's lookup
+       (acceptance + 3) or the store of the header it hits (the header's
+       acceptance + 4). A PULL sent again (REQ-RS-04) has its decision
+       (acceptance + 4) as its cause, which is a source of its own. Two
+       responses of one kind whose causes are of different sources and 8
+       cycles or less apart may leave in either order.
    * - REQ-RP-02
      - A full response queue holds its producer: an ACK queue of 8, a restart
-       queue of 4 and a pull queue of 4. A held producer stalls the header
-       lane in C3 (REQ-MT-09); nothing is lost.
+       queue of 4 and a pull queue of 4. The output register holds one
+       response beside the queues. With the port stalled and no other
+       response waiting, five PULLs therefore leave the post lane, and the
+       sixth pulling receive holds it. A held producer stalls the header
+       lane in C3 (REQ-MT-09); nothing is lost. ``rsp_valid`` and ``rsp_data``
+       stay stable until ``rsp_ready``.
 
 Match rules
 -----------
@@ -654,10 +665,13 @@ flops, behind a two-entry write buffer.
        while receives of its bucket wait joins them at the tail of the queue,
        even when its lookup hit, and is looked up from there. A stored header
        is thus always taken by the oldest receive with its key. A receive
-       admitted by a freed way is seen by the headers accepted 8 or more cycles
-       after its admitting cycle. A header with its key accepted after the
-       header that freed the way, and no more than 7 cycles after the
-       admitting cycle, either hits it or is stored and pulled by it. The
+       that joined after its own lookup hit pulls when the queue looks it up,
+       with no header event, and the order of its PULL against other PULLs
+       is free. A receive admitted by a freed way is seen by the headers
+       accepted 8 or more cycles after the later of its admitting cycle and
+       the cycle from which the receive of its bucket admitted before it is
+       seen. Before that, a header with its key accepted after the header
+       that freed the way may be stored and pulled by it instead. The
        admitting cycle is the cycle in which the header that freed the way was
        accepted. When the header lane held that header (REQ-MT-09), it is the
        fourth cycle before the header's decision. When a full pull queue held
@@ -841,7 +855,12 @@ ranges is paired in order with the decisions.
      - A forwarded packet is committed in chunks of up to 8 beats (256 bytes):
        a chunk ends after 8 beats or at the packet's last beat. Each chunk
        becomes one DMA command. The command queue holds 16 commands, as many
-       as the ring has chunks.
+       as the ring has chunks. The DMA side takes the next command out of
+       the queue as soon as the current one is read, and it holds two beats
+       already read (at the macro output and in the DMA output register),
+       which may belong to two earlier commands. Beside the 16 in the queue it
+       thus holds up to three commands and two beats, so with ``dma_tready``
+       low from the start, 19 one-beat packets are resolved.
    * - REQ-ST-03
      - The DMA side reads the macros with the next read address when a beat
        is taken, so that beats leave back to back (CTU CAN FD IP Core, merge
@@ -852,12 +871,16 @@ ranges is paired in order with the decisions.
        committed into an empty ring is never read stale.
    * - REQ-ST-04
      - A forwarded packet that ends badly discards its uncommitted tail, and
-       does so only when no DMA command is pending; until then ``pl_ready`` is
-       low (omap_target: Verification Report, section 2, the finding on a
-       write ended right after a complete chunk). Committed chunks are still
-       written; the retransmission rewrites the same host bytes. The chunk
-       that holds the last beat of a bad end is part of the tail and is never
-       committed, even when it has 8 beats.
+       does so only when no DMA command is queued or being read; until then
+       ``pl_ready`` is low (omap_target: Verification Report, section 2, the
+       finding on a write ended right after a complete chunk). With commands
+       pending, ``pl_ready`` falls at the latest in the third cycle after the
+       last of these: the bad packet's last beat, its decision, the
+       resolution of the packet before it and the commit of its own chunks
+       ahead of the tail. Beats taken before then are written normally.
+       Committed chunks are still written; the retransmission rewrites the
+       same host bytes. The chunk that holds the last beat of a bad end is
+       part of the tail and is never committed, even when it has 8 beats.
    * - REQ-ST-05
      - A dropped packet's beats never reach the DMA stream. A beat of a
        packet already decided as dropped when the beat is taken is not
@@ -896,20 +919,22 @@ ignore writes. The map is in ``doc/interface.rst``.
        overflow queue (REQ-MT-06). A PULL sent again (REQ-RS-04) is not
        counted. ``POSTS_QUEUED`` counts every receive that enters the overflow
        queue, also one that joins waiting receives of its bucket after its
-       lookup hit. The count is that of acceptance order, in which each
-       header and each receive is handled whole, one after another, in the
-       order of acceptance. In that order a new receive counts when receives
-       of its bucket are waiting at its acceptance, or when every posted way
-       of its bucket holds a receive then and its lookup misses. A waiting
-       receive leaves the queue at the first header that lets it: a stored
-       first packet of its key, which it pulls, or a way of its bucket freed
-       while it is the oldest receive waiting, which it then holds until a
-       header hits it. A receive that counts is counted also when the
-       pipeline lets it through at once because a header accepted in its
-       cycle or later has already freed a way, let a waiting receive leave
-       or stored a first packet of its key: it is then inserted, pulls, or
-       is taken on its way into the table, as the queue would have let it
-       through (REQ-MT-06). A receive whose bucket has a way freed, or whose
+       lookup hit. Whether a receive counts is decided by acceptance order,
+       in which each header and each receive is handled whole, one after
+       another. In that order a new receive counts when receives of its
+       bucket are waiting at its acceptance, or when every posted way of its
+       bucket holds a receive then and its lookup misses. Each counter is
+       incremented when the receive leaves the post lane, which the holds of
+       REQ-PI-01 can delay. A waiting receive leaves the queue at the first
+       header that lets it: a stored first packet of its key, which it
+       pulls, or a way of its bucket freed while it is the oldest receive
+       waiting, which it then holds until a header hits it. A receive that
+       counts is counted also when the pipeline lets it through at once
+       because a header accepted in its cycle or later has already freed a
+       way, let a waiting receive leave or stored a first packet of its
+       key: it is then inserted, pulls, or is taken on its way into the
+       table, as the queue would have let it through (REQ-MT-06). A receive
+       whose bucket has a way freed, or whose
        waiting receives left, by a header accepted before it is not counted
        when it finds room, also while that header still stands in the
        header lane (a full restart queue, or pulled data ahead of it waiting
