@@ -24,13 +24,137 @@ stays in and is listed in ``signoff/pending``.
 Model vectors
 -------------
 
-The vectors hold two sets, ``directed`` (58 headers, 27 receives, one core
-reset) and ``random`` (236 headers, 97 receives), with the model's
+The vectors hold two sets, ``directed`` (794 headers, 356 receives, one
+core reset) and ``random`` (236 headers, 97 receives), with the model's
 decisions, DMA beats, responses and counters. ``+test=vectors`` (TC-VC-01,
 TC-VC-02) drives their inputs and fails at the first output that differs,
-naming its kind and index. On the RTL of commit 1e0eed2 every decision
-(294), DMA beat (528), ACK (189), restart (57) and PULL (35) of both sets
-equals the model's, and so do the 16 counters of each set.
+naming its kind and index.
+
+Races in the model
+~~~~~~~~~~~~~~~~~~
+
+The model executes the operations one at a time in acceptance order
+(REQ-MT-01). A posted receive that hits a stored header takes it at its
+own acceptance, and a waiting receive takes a stored first packet of its
+key at the store. The unexpected way is then free, and the message is
+pulling, for every header accepted after that operation, however long the
+design takes to send the PULL. The model keeps only the freedoms that the
+specification states. It lists every operation whose outcome one of them
+leaves open under ``free``, with its rule, and the generator leaves such
+operations out, so every expected value in the vectors is exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Rule
+     - Outcome left open
+     - Window in the model
+   * - REQ-MT-04
+     - a first packet stored or refused when a receive accepted in the same
+       cycle pulls from its full unexpected bucket
+     - the same cycle
+   * - REQ-MT-06
+     - a header of the key of a receive admitted by a freed way hits it, or
+       is stored and pulled by it
+     - until 8 cycles after the later of the admitting cycle and the cycle
+       from which the receive admitted before it in its bucket is seen
+   * - REQ-MT-06
+     - the order of the PULL of a receive that joins waiting receives after
+       its own lookup hit, against other PULLs
+     - 32 cycles, the queue's lookup of 8 receives at 4 cycles each
+   * - REQ-MT-08
+     - a header of the key of a receive on its way into the table or the
+       queue meets it, or hits the entry or finds it in the queue
+     - 1 to 7 cycles after the receive's cycle
+   * - REQ-MT-08, REQ-PI-01
+     - a receive held for room leaves the skid buffer 4 to 8 cycles after
+       the decision that makes room, so its meet, the state of a message it
+       pulls, and a first packet stored or refused in its bucket depend on
+       that cycle
+     - the model lets it leave 4 cycles after the decision, and headers
+       up to 8 cycles after the decision (15 for a meet) are open
+   * - REQ-RS-13
+     - a header of a message accepted near one of its payload ends
+     - 8 cycles on either side of T, or decided after it
+   * - REQ-RP-01
+     - two ACKs or two PULLs with causes of different kinds (payload end,
+       decision, lookup, store, repeated PULL) and unequal words
+     - 8 cycles
+   * - REQ-ST-04, REQ-PL-03
+     - payload beats offered while the tail of a bad end may hold
+       ``pl_ready`` low
+     - until 8 cycles after the tail may be discarded
+   * - REQ-CK-03
+     - responses, payload ends and chunks next to a core reset
+     - 8 cycles on either side (16 before it for a chunk)
+
+A response caused by a decision takes acceptance + 4 as its cause in the
+model, also when the header lane holds the header. A completion ACK takes
+T + 1, with T counted from the decision as it falls (REQ-RS-13).
+
+Cases at the edges of acceptance order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The directed set ends, before its core reset, with the edges of acceptance
+order around a pull from a full unexpected bucket. In each case one
+unexpected way of the bucket is taken by a header that no receive wants, so
+a first packet of another key is stored only when the pull has freed the
+second way. The cases are these (301 in all):
+
+* A waiting receive pulls a stored first packet of its key at its store,
+  with 0, 1 and 2 receives of other keys of the bucket waiting ahead of it.
+  For each count, 1 to 32 cycles after the store, come a first packet of
+  another key of the bucket (stored), the pulled message's first packet
+  sent again (PULL again, REQ-RS-04) and its pulled data (placed), 288
+  cases.
+* A posted receive pulls by its own lookup, and 1 cycle later come a first
+  packet of another key, the first packet sent again or the pulled data.
+* The same with the receive held in the posted skid buffer behind an older
+  header of its bucket (REQ-PI-01), once while a receive of the bucket
+  waits and once behind a new receive of the bucket that is inserted. The
+  first packet of another key comes 1, 4 and 10 cycles after the receive,
+  and the other two headers 1 cycle after it.
+
+Results
+~~~~~~~
+
+On the RTL of release 2.0 (commit 70ef69f) the run fails in the directed
+set at restart 15 (cycle 2293). There the first packet of another key, 1
+cycle after a store that a waiting receive pulls with no receive ahead of
+it, is refused (RESTART-RETRY) where the model stores it (RESTART-WAIT).
+The random set is not replayed in that run.
+
+Random sets of other seeds are written with ``--seed N --out DIR``. We
+replayed those of seeds 2 to 13 on the same RTL, each behind the directed
+set of commit 70ef69f so that the run reaches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Seed
+     - Result on the RTL of release 2.0
+   * - 6 to 9, 11 to 13
+     - pass
+   * - 2, 10
+     - the bench's reference stops the run as a stimulus race at a first
+       packet stored in a bucket from which a waiting receive pulled a
+       stored header less than 24 cycles before
+   * - 3
+     - ACK 123 differs: the RTL sends an ACK sent again (cause 1271) ahead
+       of a completion ACK of another message (cause 1262), which
+       REQ-RP-01 orders the other way
+   * - 4
+     - restart 38 differs: a first packet 13 cycles after a store that a
+       waiting receive pulls, with receives of other keys waiting ahead of
+       it, is refused where the model stores it (REQ-MT-06)
+   * - 5
+     - decision 11 differs: a first packet 10 cycles after the header that
+       freed a way for the waiting receive of its key, and 11 cycles after
+       a store in the bucket that another waiting receive pulled, is stored
+       and pulled where the model forwards it to the admitted receive
+       (REQ-MT-06)
 
 The comparison was seen to fail on a changed vector. We copied the vectors
 and raised the count of one expected ACK from 96 to 97 (line 8 of
@@ -40,47 +164,9 @@ and raised the count of one expected ACK from 96 to 97 (line 8 of
     sed -i '8s/00006000/00006100/' build/vectors_changed/directed_ack.hex
     build/regress/obj/bench +test=vectors +vectors=build/vectors_changed
 
-The run fails at cycle 807 with ``vectors build/vectors_changed/directed:
+The run fails at cycle 797 with ``vectors build/vectors_changed/directed:
 ACK 5: model ... count=97 ..., RTL ... count=96 ...``. A folder without the
 vectors fails at the first file it reads.
-
-We also replayed the sets that the generator writes for seeds 2 to 13
-(``--out build/vectors_seedN``). Where the model and the RTL disagreed, the
-bench's reference was read as well, and the specification decided:
-
-* The model was wrong in three places, each an outcome that the
-  specification leaves free and the model took as fixed: a first packet
-  stored or refused up to 32 cycles after a waiting receive pulled a header
-  of its bucket (REQ-MT-06, seed 6), pulled data of a message accepted
-  before its pull from the overflow queue had surely ended (REQ-MT-06,
-  seeds 8 and 13), and payload offered while the tail of a bad end holds
-  ``pl_ready`` low (REQ-ST-04, REQ-PL-03, seeds 2 and 3, where the later
-  payload end let two ACKs of different sources swap under REQ-RP-01).
-  The model now lists these as free, the generator leaves them out, and
-  the vectors were written again.
-* The RTL disagreed with the specification in three places, which the
-  model and the bench's reference agree on. A receive accepted into a
-  full bucket two cycles before a first packet that frees a way of that
-  bucket was inserted without entering the overflow queue, so
-  ``POSTS_QUEUED`` counted one less (REQ-MT-01, REQ-RG-06; receive 40 and
-  header 68 of the committed random set, and receive 16 with header 18
-  of the same cycle at seed 13). The receive judged its bucket in P4,
-  where the C4 clear of the later header (receive 40) or the valid flops
-  it had already cleared (seed 13) showed a free way. Commit 1e0eed2
-  counts a receive whose bucket is full in acceptance order and lets it
-  take the freed way, as the queue would admit it at once, and both sets
-  now pass. With the model of
-  commit 74b6fdb, seed 5 gives a first packet accepted 10 cycles after the
-  header that freed the way for the waiting receive of its key, which the
-  RTL stores and lets the receive pull instead of hitting it (REQ-MT-06;
-  random header 23 at vector cycle 214, freeing header 19 at 204), and
-  seed 7 gives a first packet refused one cycle after a receive pulled a
-  stored header of its bucket, where only a receive of the same cycle
-  leaves the refusal free (REQ-MT-04; random header 182 at vector cycle
-  1090, receive 65 at 1089, restart 45).
-  The sets that the present generator writes for seeds 5, 7 and 13 pass on
-  the RTL of commit 1e0eed2; the cases of seeds 5 and 7 above are not in
-  them, and those two disagreements were not traced further.
 
 Regression over seeds
 ---------------------
@@ -172,7 +258,7 @@ Function
      -
    * - REQ-RP-01
      - TC-RS-01, TC-BP-01
-     - model ``test_req_rp_01_ack_order_and_window``
+     - model ``test_req_rp_01_*``
    * - REQ-RP-02
      - TC-BP-02
      -
@@ -204,7 +290,7 @@ Function
      - model ``test_req_rs_08_*``, ``test_req_rs_11_*``
    * - REQ-RS-09, REQ-RS-10
      - TC-RS-03, TC-RS-07
-     -
+     - model ``test_req_rs_09_window_base_never_wraps``
    * - REQ-RS-12, REQ-RS-13
      - TC-RS-04, TC-RS-06, TC-BP-04, TC-BP-06
      - model ``test_req_rs_13_*``

@@ -11,9 +11,10 @@ from tme_model import (  # noqa: E402
     QUEUE_LOOKUP_CYCLES, Engine, Trace, encode_header, encode_post, key_in_bucket, parse_int)
 
 # VECTOR SETS
-# Writes two sets into tb/vectors/: "directed" (the rule cases in sequence, a
-# core reset, the first header after it) and "random" (senders and a host
-# with losses, retries, duplicates, bad ends; seeded). Outputs are taken to be
+# Writes two sets into tb/vectors/: "directed" (the rule cases in sequence,
+# headers 1 to 32 cycles after pulls from full unexpected buckets, a core
+# reset, the first header after it) and "random" (senders and a host with
+# losses, retries, duplicates, bad ends; seeded). Outputs are taken to be
 # always ready, and the model takes every decision 4 cycles after its header
 # (no hold of REQ-MT-09). No operation is placed where the specification
 # leaves the outcome free, and none that the model refuses (two transfers of
@@ -36,9 +37,9 @@ from tme_model import (  # noqa: E402
 # port accepts it and offers one transfer a cycle per port.
 
 RESET_CYCLES = 8
-QUEUE_REACH = QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH
+PULL_WINDOW = QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH
 QUIET_CYCLES = 40
-SIZE_LIMIT = 200 * 1024
+SIZE_LIMIT = 512 * 1024
 
 
 # COMMON
@@ -109,8 +110,7 @@ def directed():
     post(tag, base + 0x480000)
     post(tag, base + 0x490000)
     header(tag, 7, 1, CLS_FIRST, 0, 96, 96)
-    # the pulled data waits until the queue's pull has surely ended
-    header(tag, 7, 1, CLS_PULLED, 0, 96, 96, step=QUEUE_REACH + FREE_WINDOW)
+    header(tag, 7, 1, CLS_PULLED, 0, 96, 96)
     header(tag_in(5, 0, src), 8, 1, CLS_FIRST, 0, 96, 96)
     header(tag, 9, 1, CLS_FIRST, 0, 96, 96)
 
@@ -163,6 +163,9 @@ def directed():
     header(tag_in(10, 0, src), 71, 1, CLS_EAGER, 1, 32, 8192)
     header(tag_in(1, 0, src), 1, 2, CLS_EAGER, 1, 32, 8192)
 
+    # pulls in acceptance order (REQ-MT-01, REQ-MT-04, REQ-MT-06, REQ-MT-09, REQ-RS-04)
+    cycle = acceptance_order_pulls(trace, src, later(), base + 0x1000000)
+
     # core reset during placement, then the first header after it (DR-08)
     tag = tag_in(11, 0, src)
     post(tag, base + 0xC00000)
@@ -176,6 +179,127 @@ def directed():
     post(tag, base + 0xD00000)
     header(tag, 81, 1, CLS_FIRST, 0, 64, 64)
     return trace
+
+
+# PULLS IN ACCEPTANCE ORDER
+
+def acceptance_order_pulls(trace, src, cycle, base):
+    """Headers 1 to 32 cycles after a pull from a full unexpected bucket; returns the next free cycle.
+
+    A waiting receive pulls a stored first packet of its key at its store, and a posted receive pulls at its own
+    acceptance, so the way and the message are free for every later header. One unexpected way of each bucket
+    stays taken throughout, so a first packet of another key is refused whenever the pull is missed.
+    """
+    generations = {}
+    addr = base
+
+    def at(step):
+        nonlocal cycle
+        cycle = max(cycle, trace.payload_free) + step
+        return cycle
+
+    def post(tag, when=None):
+        nonlocal addr
+        addr += 0x10000
+        trace.post(at(QUIET_CYCLES) if when is None else when, src, tag, addr)
+
+    def header(when, tag, msg, cls, new=False):
+        if new:
+            generations[msg] = (generations.get(msg, 0) + 1) & 0xF
+        trace.header(when, src, tag, msg, generations[msg], cls, 0, 32, 32)
+
+    def burst(start, items):
+        nonlocal cycle
+        for offset, tag, msg, cls, new in sorted(items, key=lambda item: item[0]):
+            header(start + offset, tag, msg, cls, new)
+        cycle = max(cycle, start + max(item[0] for item in items))
+
+    def deliver(tag, msg):
+        post(tag)
+        header(at(QUIET_CYCLES), tag, msg, CLS_PULLED)
+
+    def probe(start, kind, step, pulled, other, msgs):
+        """The header under test after a pull at start, then both messages completed."""
+        pulled_msg, other_msg = msgs
+        if kind == "other":
+            burst(start, [(step, other, other_msg, CLS_FIRST, True)])
+            deliver(other, other_msg)
+        elif kind == "again":
+            burst(start, [(step, pulled, pulled_msg, CLS_FIRST, False)])
+        if kind == "pulled":
+            burst(start, [(step, pulled, pulled_msg, CLS_PULLED, False)])
+        else:
+            header(at(QUIET_CYCLES), pulled, pulled_msg, CLS_PULLED)
+
+    # a store that a waiting receive pulls, with 0, 1 and 2 receives of other keys waiting ahead
+    for ahead in range(3):
+        bucket = 40 + ahead
+        held_msg, pulled_msg, other_msg = 84 + 4 * ahead, 85 + 4 * ahead, 86 + 4 * ahead
+        for index in range(trace.pt_ways):
+            post(tag_in(bucket, index, src))
+        for index in range(ahead):
+            post(tag_in(bucket, 10 + index, src))
+        header(at(QUIET_CYCLES), tag_in(bucket, 20, src), held_msg, CLS_FIRST, new=True)
+
+        # another key's first packet at k, the pulled message's first packet again at a second offset
+        for step in range(1, PULL_WINDOW + 1):
+            again = (step + 10) % PULL_WINDOW + 1
+            pulled, other = tag_in(bucket, 100 + step, src), tag_in(bucket, 200 + step, src)
+            post(pulled)
+            burst(at(QUIET_CYCLES), [(0, pulled, pulled_msg, CLS_FIRST, True),
+                                     (step, other, other_msg, CLS_FIRST, True),
+                                     (again, pulled, pulled_msg, CLS_FIRST, False)])
+            header(at(QUIET_CYCLES), pulled, pulled_msg, CLS_PULLED)
+            deliver(other, other_msg)
+
+        # the pulled message's data at k
+        for step in range(1, PULL_WINDOW + 1):
+            pulled = tag_in(bucket, 300 + step, src)
+            post(pulled)
+            burst(at(QUIET_CYCLES), [(0, pulled, pulled_msg, CLS_FIRST, True),
+                                     (step, pulled, pulled_msg, CLS_PULLED, False)])
+
+    # one cycle after a receive's own pull, with the pulled message in the second way
+    bucket = 43
+    held_msg, msgs = 96, (97, 98)
+    header(at(QUIET_CYCLES), tag_in(bucket, 20, src), held_msg, CLS_FIRST, new=True)
+    for variant, kind in enumerate(("other", "again", "pulled")):
+        pulled, other = tag_in(bucket, 30 + variant, src), tag_in(bucket, 40 + variant, src)
+        header(at(QUIET_CYCLES), pulled, msgs[0], CLS_FIRST, new=True)
+        start = at(QUIET_CYCLES)
+        post(pulled, start)
+        probe(start, kind, 1, pulled, other, msgs)
+
+    # the same with the receive held in the skid buffer behind an older header of its bucket, while a receive
+    # of the bucket waits (REQ-PI-01)
+    bucket = 44
+    held_msg, msgs = 99, (100, 101)
+    for index in range(trace.pt_ways + 1):
+        post(tag_in(bucket, index, src))
+    header(at(QUIET_CYCLES), tag_in(bucket, 20, src), held_msg, CLS_FIRST, new=True)
+    for variant, (kind, step) in enumerate((("other", 1), ("other", 4), ("other", 10), ("again", 1), ("pulled", 1))):
+        pulled, other = tag_in(bucket, 30 + variant, src), tag_in(bucket, 40 + variant, src)
+        header(at(QUIET_CYCLES), pulled, msgs[0], CLS_FIRST, new=True)
+        start = at(QUIET_CYCLES)
+        header(start - 1, tag_in(bucket, 20, src), held_msg, CLS_EAGER)
+        post(pulled, start)
+        probe(start, kind, step, pulled, other, msgs)
+
+    # held behind a new receive of its bucket that is inserted, with no receive waiting
+    bucket = 45
+    held_msg, msgs, inserted_msg = 102, (103, 104), 105
+    header(at(QUIET_CYCLES), tag_in(bucket, 20, src), held_msg, CLS_FIRST, new=True)
+    for variant, (kind, step) in enumerate((("other", 1), ("other", 4), ("other", 10), ("again", 1), ("pulled", 1))):
+        pulled, other, inserted = (tag_in(bucket, 30 + variant, src), tag_in(bucket, 40 + variant, src),
+                                   tag_in(bucket, 50 + variant, src))
+        header(at(QUIET_CYCLES), pulled, msgs[0], CLS_FIRST, new=True)
+        start = at(QUIET_CYCLES)
+        header(start - 2, tag_in(bucket, 20, src), held_msg, CLS_EAGER)
+        post(inserted, start - 1)
+        post(pulled, start)
+        probe(start, kind, step, pulled, other, msgs)
+        header(at(QUIET_CYCLES), inserted, inserted_msg, CLS_FIRST, new=True)
+    return at(QUIET_CYCLES)
 
 
 # RANDOM

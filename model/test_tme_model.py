@@ -8,14 +8,13 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tme_model import (  # noqa: E402
-    CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, FREE_WINDOW, OVERFLOW_DEPTH, PACKET_BYTES, PT_WAYS_DEFAULT,
-    QUEUE_LOOKUP_CYCLES, Trace, bucket_of, decode_header, encode_header, key_in_bucket)
+    CLS_EAGER, CLS_FIRST, CLS_PULLED, CLS_RESERVED, PACKET_BYTES, POST_LOOKUP_DELAY, PT_WAYS_DEFAULT, ROOM_EARLY,
+    Trace, bucket_of, decode_header, encode_header, key_in_bucket)
 
 SRC = 0x0A0B
 GAP = 20
 ADDR = 0x1000_0000
 WAYS = PT_WAYS_DEFAULT
-QUEUE_REACH = QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH   # a pull from the overflow queue ends within this
 
 
 def tag_in(bucket, index, src=SRC):
@@ -174,14 +173,23 @@ class HeaderRules(ModelCase):
 
 class PostedRules(ModelCase):
     def fill_queue(self, trace):
-        """Receives fill bucket 60, eight more wait in the overflow queue; returns the next cycle."""
+        """Receives fill buckets 61 and 60, eight more of bucket 60 wait in the overflow queue; returns the next cycle.
+
+        A receive of bucket 61 then needs a ninth place in the queue and is held for room.
+        """
+        for index in range(WAYS):
+            trace.post(20 * index, SRC, tag_in(61, 1 + index), ADDR + 0x1000000 + index * 0x100000)
+        start = 20 * WAYS
         for index in range(WAYS + 8):
-            trace.post(20 * index, SRC, tag_in(60, index), ADDR + index * 0x100000)
-        return 20 * (WAYS + 8)
+            trace.post(start + 20 * index, SRC, tag_in(60, index), ADDR + index * 0x100000)
+        return start + 20 * (WAYS + 8)
+
+    def free_way(self, trace, cycle):
+        """A first packet that hits a posted receive of bucket 61 and leaves a way free there."""
+        trace.header(cycle, SRC, tag_in(61, 1), 30, 1, CLS_FIRST, 0, 32, 32)
 
     def test_req_pi_01_full_queue_holds_receives_in_skid_buffer(self):
-        # earlier REQ-PI-01: post_ready fell with the overflow queue full, so the ninth waiting
-        # receive was an error; now it and one more wait in the skid buffer, the next is refused
+        # a receive that needs a ninth place and the one behind it wait in the skid buffer; the next is refused
         for extra, errors in ((2, 0), (3, 1)):
             scenario = Scenario()
             for index in range(WAYS + 8 + extra):
@@ -204,30 +212,33 @@ class PostedRules(ModelCase):
             held = self.fill_queue(trace)
             tag = tag_in(61, 0)
             trace.post(held, SRC, tag, ADDR + 0xF00000)
+            self.free_way(trace, held + 2)
             freeing = held + 30
             trace.header(freeing, SRC, waiting, 1, 1, CLS_FIRST, 0, 32, 32)
             trace.header(freeing + 4 + distance, SRC, tag, 2, 1, CLS_FIRST, 0, 32, 32)
             result = trace.run()
             self.assertEqual(result["errors"], [])
-            self.assertEqual(reasons(result), ["stored", reason], distance)
+            self.assertEqual(reasons(result), ["match", "stored", reason], distance)
             self.assertEqual(self.counter(result, "POSTS_QUEUED"), 8)
             self.assertEqual([item["rule"] for item in result["free"] if item["rule"] != "REQ-RP-01"], free, distance)
 
     def test_req_mt_08_header_during_skid_hold_meets_receive(self):
-        # earlier, free: a header with the key of a receive held in the skid buffer does not see it; it is
-        # stored, and the receive pulls it when it leaves the skid buffer
+        # a header with the key of a receive held in the skid buffer does not see it; it is stored, and the
+        # receive pulls it when it leaves the skid buffer
         for distance in (0, 5, 20, 29):
             trace = Trace()
             held = self.fill_queue(trace)
             tag = tag_in(61, 0)
             trace.post(held, SRC, tag, ADDR + 0xF00000)
+            self.free_way(trace, held + 3)
             trace.header(held + distance, SRC, tag, 9, 1, CLS_FIRST, 0, 32, 32)
             freeing = held + 30
             trace.header(freeing, SRC, tag_in(60, WAYS), 1, 1, CLS_FIRST, 0, 32, 32)
             result = trace.run()
             self.assertEqual(result["errors"], [])
             self.assertEqual([item["rule"] for item in result["free"] if item["rule"] != "REQ-RP-01"], [])
-            self.assertEqual(reasons(result), ["stored", "stored"])
+            self.assertEqual([item["reason"] for item in result["decisions"] if item["msg"] != 30],
+                             ["stored", "stored"])
             self.assertEqual(sorted(pull["msg"] for pull in result["responses"]["pull"]), [1, 9])
             self.assertEqual(self.counter(result, "PULLS"), 2)
 
@@ -423,7 +434,6 @@ class MatchRules(ModelCase):
         waiting = tag_in(50, 9)
         scenario.post(waiting, ADDR + 0x900000)
         scenario.header(waiting, msg=20, length=64, mlen=64)
-        scenario.wait(QUEUE_REACH)
         scenario.header(waiting, msg=20, cls=CLS_PULLED, length=64, mlen=64)
         result = scenario.run()
         self.assertClean(result)
@@ -440,10 +450,8 @@ class MatchRules(ModelCase):
         scenario.post(waiting, ADDR + 0x900000)
         scenario.post(waiting, ADDR + 0xA00000)
         scenario.header(waiting, msg=20, length=64, mlen=64)
-        scenario.wait(QUEUE_REACH)
         scenario.header(waiting, msg=20, cls=CLS_PULLED, length=64, mlen=64)
         scenario.header(waiting, msg=21, length=64, mlen=64)
-        scenario.wait(QUEUE_REACH)
         scenario.header(waiting, msg=21, cls=CLS_PULLED, length=64, mlen=64)
         result = scenario.run()
         self.assertClean(result)
@@ -479,36 +487,59 @@ class MatchRules(ModelCase):
             self.assertEqual(reasons(result), ["match", "match"])
             self.assertEqual([item["rule"] for item in result["free"]], ["REQ-MT-06"] if free else [])
 
-    def test_req_mt_06_reentry_pull_leaves_store_or_refusal_free(self):
-        # a waiting receive pulls the header stored in its bucket; a first packet that then finds one unexpected
-        # way taken is stored or refused, depending on when the queue's lookup ended
-        for distance, free in ((10, True), (32, True), (33, False)):
-            trace = Trace()
-            for index in range(WAYS):
-                trace.post(index * 2, SRC, tag_in(52, index), ADDR + index * 0x100000)
-            waiting = tag_in(52, 9)
-            trace.post(10, SRC, waiting, ADDR + 0x900000)
-            trace.header(40, SRC, waiting, 20, 1, CLS_FIRST, 0, 32, 32)
-            trace.header(42, SRC, tag_in(52, 10), 21, 1, CLS_FIRST, 0, 32, 32)
-            trace.header(40 + distance, SRC, tag_in(52, 11), 22, 1, CLS_FIRST, 0, 32, 32)
-            result = trace.run()
-            self.assertEqual(reasons(result), ["stored", "stored", "stored"])
-            self.assertEqual([item["rule"] for item in result["free"] if item["rule"] != "REQ-RP-01"],
-                             ["REQ-MT-06"] if free else [], distance)
+    def queue_pull_trace(self, bucket, ahead, probe, distance):
+        """A store at cycle 40 that a waiting receive pulls, with receives of other keys waiting ahead of it.
 
-    def test_req_mt_06_pulled_data_before_the_queue_pull_ends_is_free(self):
-        for distance, free in ((20, True), (QUEUE_REACH + 8, False)):
-            trace = Trace()
-            for index in range(WAYS):
-                trace.post(index * 2, SRC, tag_in(53, index), ADDR + index * 0x100000)
-            waiting = tag_in(53, 9)
-            trace.post(10, SRC, waiting, ADDR + 0x900000)
-            trace.header(40, SRC, waiting, 20, 1, CLS_FIRST, 0, 64, 64)
-            trace.header(40 + distance, SRC, waiting, 20, 1, CLS_PULLED, 0, 64, 64)
-            result = trace.run()
-            self.assertEqual(reasons(result), ["stored", "forward"])
-            self.assertEqual([item["rule"] for item in result["free"] if item["rule"] != "REQ-RP-01"],
-                             ["REQ-MT-06"] if free else [], distance)
+        One unexpected way of the bucket is taken before; probe(trace, cycle) adds the header under test.
+        """
+        trace = Trace()
+        for index in range(WAYS):
+            trace.post(index * 2, SRC, tag_in(bucket, index), ADDR + index * 0x100000)
+        for index in range(ahead):
+            trace.post(10 + 2 * index, SRC, tag_in(bucket, 20 + index), ADDR + 0x800000 + index * 0x10000)
+        waiting = tag_in(bucket, 9)
+        trace.post(16, SRC, waiting, ADDR + 0x900000)
+        trace.header(24, SRC, tag_in(bucket, 10), 21, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(40, SRC, waiting, 20, 1, CLS_FIRST, 0, 64, 64)
+        probe(trace, 40 + distance)
+        return trace.run()
+
+    def test_req_mt_06_waiting_receive_pulls_at_the_store(self):
+        # the way that the pull frees is free for every header accepted after the store
+        for ahead in (0, 1, 2):
+            for distance in range(1, 34):
+                result = self.queue_pull_trace(52, ahead, lambda trace, cycle: trace.header(
+                    cycle, SRC, tag_in(52, 11), 22, 1, CLS_FIRST, 0, 32, 32), distance)
+                self.assertClean(result)
+                self.assertEqual(reasons(result), ["stored", "stored", "stored"], (ahead, distance))
+                self.assertEqual(kinds(result, "restart"), ["RESTART-WAIT"] * 3)
+                self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [20])
+                self.assertEqual(self.counter(result, "POSTS_QUEUED"), ahead + 1)
+        # without the pull the same packet is refused
+        trace = Trace()
+        trace.header(24, SRC, tag_in(52, 10), 21, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(40, SRC, tag_in(52, 9), 20, 1, CLS_FIRST, 0, 64, 64)
+        trace.header(41, SRC, tag_in(52, 11), 22, 1, CLS_FIRST, 0, 32, 32)
+        self.assertEqual(reasons(trace.run()), ["stored", "stored", "retry"])
+
+    def test_req_mt_06_pulled_message_after_the_store(self):
+        # pulled data is placed and a first packet sent again gets its PULL again (REQ-RS-04)
+        waiting = tag_in(53, 9)
+        for ahead in (0, 1, 2):
+            for distance in range(1, 34):
+                result = self.queue_pull_trace(
+                    53, ahead, lambda trace, cycle: trace.header(cycle, SRC, waiting, 20, 1, CLS_PULLED, 0, 64, 64),
+                    distance)
+                self.assertClean(result)
+                self.assertEqual(reasons(result), ["stored", "stored", "forward"], (ahead, distance))
+                self.assertEqual(addresses(result)[2], hexaddr(ADDR + 0x900000))
+                result = self.queue_pull_trace(
+                    53, ahead, lambda trace, cycle: trace.header(cycle, SRC, waiting, 20, 1, CLS_FIRST, 0, 64, 64),
+                    distance)
+                self.assertClean(result)
+                self.assertEqual(reasons(result), ["stored", "stored", "late_repeat"], (ahead, distance))
+                self.assertEqual(kinds(result, "pull"), ["PULL", "PULL"])
+                self.assertEqual(kinds(result, "restart"), ["RESTART-WAIT"] * 2)
 
     def test_req_mt_06_queue_keeps_posting_order(self):
         # pipeline model, earlier REQ-MT-06: with receives waiting, a header stored while the
@@ -537,7 +568,6 @@ class MatchRules(ModelCase):
         stored = tag_in(50, 8)
         scenario.header(stored, msg=20, length=64, mlen=64)
         scenario.post(stored, ADDR + 0x800000)
-        scenario.wait(QUEUE_REACH)
         scenario.header(stored, msg=20, cls=CLS_PULLED, length=64, mlen=64)
         result = scenario.run()
         self.assertClean(result)
@@ -691,10 +721,10 @@ class MatchRules(ModelCase):
         for queue in ("ack", "restart", "pull"):
             self.assertEqual([item["word"] for item in plain["responses"][queue]],
                              [item["word"] for item in held["responses"][queue]], queue)
-        # causes move with the decisions: restart, the ACK sent again, payload ends after them
-        self.assertEqual(held["responses"]["restart"][0]["cause"], 100 + 4 + 12)
+        # a decision causes its responses at acceptance + 4 even when held; a payload end moves with the decision
+        self.assertEqual(held["responses"]["restart"][0]["cause"], 100 + 4)
         self.assertEqual([ack["cause"] for ack in plain["responses"]["ack"]], [25, 65, 144, 225])
-        self.assertEqual([ack["cause"] for ack in held["responses"]["ack"]], [37, 77, 156, 237])
+        self.assertEqual([ack["cause"] for ack in held["responses"]["ack"]], [37, 77, 144, 237])
 
     def test_req_mt_09_nothing_lost_behind_full_queues(self):
         trace = Trace()
@@ -725,6 +755,223 @@ class MatchRules(ModelCase):
         self.assertEqual(reasons(plain)[8:], reasons(mixed)[8:])
         self.assertEqual(mixed["counters"]["PULLS"], 8)
         self.assertEqual(mixed["counters"]["HDR_FORWARDED"], 120)
+
+
+# ACCEPTANCE ORDER AT THE EDGES
+
+class AcceptanceOrder(ModelCase):
+    def full_unexpected_bucket(self, trace, bucket):
+        """Two first packets without receives fill both unexpected ways of the bucket."""
+        trace.header(0, SRC, tag_in(bucket, 1), 1, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(20, SRC, tag_in(bucket, 2), 2, 1, CLS_FIRST, 0, 32, 32)
+
+    def test_req_mt_04_first_packet_after_a_pull_is_stored(self):
+        for distance in (1, 2, 4, 10):
+            trace = Trace()
+            self.full_unexpected_bucket(trace, 54)
+            trace.post(100, SRC, tag_in(54, 2), ADDR)
+            trace.header(100 + distance, SRC, tag_in(54, 3), 3, 1, CLS_FIRST, 0, 32, 32)
+            result = trace.run()
+            self.assertClean(result)
+            self.assertEqual(reasons(result), ["stored", "stored", "stored"], distance)
+            self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [2])
+        # an older refused first packet of the bucket is still undecided as the receive comes
+        trace = Trace()
+        self.full_unexpected_bucket(trace, 54)
+        trace.header(98, SRC, tag_in(54, 4), 4, 1, CLS_FIRST, 0, 32, 32)
+        trace.post(100, SRC, tag_in(54, 2), ADDR)
+        trace.header(101, SRC, tag_in(54, 3), 3, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["stored", "stored", "retry", "stored"])
+
+    def test_req_mt_04_receive_held_in_the_skid_buffer_pulls_at_acceptance(self):
+        # an insert and a repeated PULL hold the post lane, so the receive of cycle 100 enters it at 102
+        trace = Trace()
+        self.full_unexpected_bucket(trace, 54)
+        pulled = tag_in(55, 0)
+        trace.header(40, SRC, pulled, 9, 1, CLS_FIRST, 0, 32, 32)
+        trace.post(60, SRC, pulled, ADDR + 0x900000)
+        trace.post(96, SRC, tag_in(56, 0), ADDR + 0xA00000)
+        trace.header(97, SRC, pulled, 9, 1, CLS_FIRST, 0, 32, 32)
+        trace.post(100, SRC, tag_in(54, 2), ADDR)
+        trace.header(101, SRC, tag_in(54, 3), 3, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertEqual(result["errors"], [])
+        self.assertEqual(reasons(result), ["stored", "stored", "stored", "late_repeat", "stored"])
+        self.assertEqual([(pull["msg"], pull["cause"]) for pull in result["responses"]["pull"]],
+                         [(9, 63), (9, 101), (2, 105)])
+        self.assertEqual([item["rule"] for item in result["free"]], ["REQ-RP-01"])
+
+    def test_req_mt_06_pulled_message_after_a_receive_pull(self):
+        # a receive pulls by its own lookup; the next header sees the message pulling
+        for cls, reason in ((CLS_PULLED, "forward"), (CLS_FIRST, "late_repeat")):
+            for distance in (1, 2, 3):
+                trace = Trace()
+                tag = tag_in(57, 0)
+                trace.header(0, SRC, tag, 5, 1, CLS_FIRST, 0, 32, 32)
+                trace.post(100, SRC, tag, ADDR)
+                trace.header(100 + distance, SRC, tag, 5, 1, cls, 0, 32, 32)
+                result = trace.run()
+                self.assertClean(result)
+                self.assertEqual(reasons(result), ["stored", reason], (cls, distance))
+
+    def test_req_rp_01_acks_in_the_order_of_their_causes(self):
+        # outputs are ready in the model, so only the order shows: the ACK sent again at the decision of a done
+        # message leaves before the completion ACK of an earlier packet whose payload ends 12 to 80 cycles later
+        mlen = 10 * PACKET_BYTES
+        for late in (12, 40, 80):
+            trace = Trace()
+            done, placed = tag_in(58, 0), tag_in(58, 1)
+            trace.post(0, SRC, done, ADDR)
+            trace.header(10, SRC, done, 2, 1, CLS_FIRST, 0, 32, 32)
+            trace.post(30, SRC, placed, ADDR + 0x100000)
+            for psn in range(8):
+                trace.header(40 + psn, SRC, placed, 1, 1, CLS_FIRST if psn == 0 else CLS_EAGER, psn, 32, mlen)
+            cycle = 100
+            trace.header(cycle, SRC, placed, 1, 1, CLS_EAGER, 8, 32, mlen, payload_cycle=cycle + 5 + late)
+            trace.header(cycle + 1, SRC, done, 2, 1, CLS_FIRST, 0, 32, 32)
+            result = trace.run()
+            self.assertClean(result)
+            acks = [(ack["msg"], ack["psn"]) for ack in result["responses"]["ack"]]
+            self.assertEqual(acks[-2:], [(2, 0), (1, 8)], late)
+        # a held header lane: a payload end with T at 1267 and a duplicate accepted at 1273, decided at 1278
+        trace = Trace()
+        trace.post(1000, SRC, tag_in(59, 9), ADDR)
+        trace.header(1100, SRC, tag_in(59, 9), 9, 1, CLS_FIRST, 0, 32, 32)
+        trace.post(1200, SRC, tag_in(59, 74), ADDR + 0x100000)
+        trace.header(1250, SRC, tag_in(59, 74), 74, 1, CLS_FIRST, 0, 32, 32, payload_cycle=1267)
+        trace.header(1273, SRC, tag_in(59, 9), 9, 1, CLS_FIRST, 0, 32, 32, decided=1278)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual([(ack["msg"], ack["cause"]) for ack in result["responses"]["ack"]][-2:],
+                         [(74, 1268), (9, 1277)])
+
+    def test_req_mt_08_pulled_data_after_a_meet(self):
+        # a header of the receive's cycle meets it; the pulled data and the first packet sent again after it see
+        # the message pulling
+        for cls, reason in ((CLS_PULLED, "forward"), (CLS_FIRST, "late_repeat")):
+            for distance in (1, 2, 3):
+                trace = Trace()
+                tag = tag_in(70, 0)
+                trace.post(100, SRC, tag, ADDR)
+                trace.header(100, SRC, tag, 4, 1, CLS_FIRST, 0, 32, 32)
+                trace.header(100 + distance, SRC, tag, 4, 1, cls, 0, 32, 32)
+                result = trace.run()
+                self.assertClean(result)
+                self.assertEqual(reasons(result), ["stored_insert_cancelled", reason], (cls, distance))
+        # one cycle after the receive the first packet may hit the entry instead; the model takes the hit
+        trace = Trace()
+        trace.post(100, SRC, tag_in(70, 0), ADDR)
+        trace.header(101, SRC, tag_in(70, 0), 4, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertEqual(reasons(result), ["match"])
+        self.assertEqual([item["rule"] for item in result["free"]], ["REQ-MT-08"])
+
+    def test_req_rs_09_window_base_never_wraps(self):
+        trace = Trace()
+        tag = tag_in(71, 0)
+        trace.post(0, SRC, tag, ADDR)
+        for psn in range(256):
+            trace.header(10 + 3 * psn, SRC, tag, 6, 1, CLS_FIRST if psn == 0 else CLS_EAGER, psn, 64, 0)
+        again = (0, 1, 5, 31, 32, 33, 100, 200, 224, 225, 254, 255)
+        for index, psn in enumerate(again):
+            trace.header(1000 + 20 * index, SRC, tag, 6, 1, CLS_FIRST if psn == 0 else CLS_EAGER, psn, 64, 0)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result)[256:], ["duplicate"] * len(again))
+        acks = result["responses"]["ack"]
+        self.assertEqual([(ack["psn"], ack["count"]) for ack in acks[256:]], [(psn, 256 * 64) for psn in again])
+        self.assertEqual(self.counter(result, "DUPLICATES"), len(again))
+        self.assertEqual(self.counter(result, "OUTSIDE_WINDOW"), 0)
+        self.assertEqual(self.counter(result, "DMA_BEATS"), 2 * 256)
+
+    def test_req_pi_01_receive_with_a_free_way_is_not_held(self):
+        trace = Trace()
+        crowded = tag_in(62, 0)
+        for index in range(WAYS + 8):
+            trace.post(2 * index, SRC, crowded, ADDR + index * 0x100000)
+        start = 2 * (WAYS + 8) + 10
+        trace.post(start, SRC, tag_in(63, 0), ADDR + 0xC00000)
+        trace.header(start + 20, SRC, tag_in(63, 0), 7, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match"])
+        self.assertEqual(addresses(result), [hexaddr(ADDR + 0xC00000)])
+        self.assertEqual(self.counter(result, "POSTS_QUEUED"), 8)
+        # a receive that needs a ninth place is held, and a later one of an empty bucket waits behind it
+        trace.post(start + 40, SRC, crowded, ADDR + 0xD00000)
+        trace.post(start + 42, SRC, tag_in(64, 0), ADDR + 0xE00000)
+        trace.header(start + 60, SRC, tag_in(64, 0), 8, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(start + 100, SRC, crowded, 9, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(start + 140, SRC, tag_in(64, 0), 8, 1, CLS_PULLED, 0, 32, 32)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match", "stored", "match", "forward"])
+        self.assertEqual(addresses(result)[2:], [hexaddr(ADDR), hexaddr(ADDR + 0xE00000)])
+        # the held receive leaves after the one ahead of it, which leaves 4 cycles after the freeing decision
+        self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [8])
+        self.assertGreater(result["responses"]["pull"][0]["cause"], start + 104 + ROOM_EARLY + POST_LOOKUP_DELAY)
+        self.assertEqual(self.counter(result, "POSTS_QUEUED"), 9)
+
+    def test_req_mt_06_oldest_waiting_receive_takes_the_first_freed_way(self):
+        trace = Trace()
+        for index in range(WAYS):
+            trace.post(2 * index, SRC, tag_in(65, index), ADDR + index * 0x100000)
+        trace.post(10, SRC, tag_in(65, 9), ADDR + 0x900000)
+        trace.post(100, SRC, tag_in(65, 10), ADDR + 0xA00000)
+        trace.header(105, SRC, tag_in(65, 0), 1, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(109, SRC, tag_in(65, 1), 2, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(309, SRC, tag_in(65, 10), 3, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(329, SRC, tag_in(65, 9), 4, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result), ["match"] * 4)
+        self.assertEqual(addresses(result)[2:], [hexaddr(ADDR + 0xA00000), hexaddr(ADDR + 0x900000)])
+
+    def test_req_mt_06_way_left_by_a_pulling_receive_goes_to_the_next(self):
+        bucket = 66
+        trace = Trace()
+        for index in range(WAYS):
+            trace.post(2 * index, SRC, tag_in(bucket, index), ADDR + index * 0x100000)
+        trace.post(10, SRC, tag_in(bucket, 8), ADDR + 0x800000)
+        cycle = 100
+        trace.post(cycle, SRC, tag_in(bucket, 9), ADDR + 0x900000)
+        trace.header(cycle, SRC, tag_in(bucket, 0), 1, 1, CLS_FIRST, 0, 32, 32)
+        for offset in (1, 2, 3):
+            trace.header(cycle + offset, SRC, tag_in(bucket, 20 + offset), 120, 1, CLS_EAGER, 1, 32, 8192)
+        trace.post(cycle + 3, SRC, tag_in(bucket, 10), ADDR + 0xA00000)
+        trace.header(cycle + 5, SRC, tag_in(bucket, 1), 2, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(cycle + 6, SRC, tag_in(bucket, 9), 3, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(cycle + 206, SRC, tag_in(bucket, 10), 4, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertEqual(result["errors"], [])
+        self.assertEqual([item["rule"] for item in result["free"]], ["REQ-MT-06"])
+        self.assertEqual(reasons(result)[-1], "match")
+        self.assertEqual(addresses(result)[-1], hexaddr(ADDR + 0xA00000))
+
+    def test_req_mt_06_receives_admitted_in_one_pass(self):
+        # each receive admitted in the pass is seen 8 cycles after the later of its admitting cycle and the
+        # cycle from which the one before it is seen
+        bucket = 67
+        for count in (1, 2, 3, 4):
+            seen = 8 * count - (count - 1)
+            for distance in (1, seen - 1, seen):
+                trace = Trace(pt_ways=6)
+                for index in range(6):
+                    trace.post(2 * index, SRC, tag_in(bucket, index), ADDR + index * 0x100000)
+                for index in range(count):
+                    trace.post(20 + 2 * index, SRC, tag_in(bucket, 10 + index), ADDR + 0x900000 + index * 0x10000)
+                for index in range(count):
+                    trace.header(100 + index, SRC, tag_in(bucket, index), 1 + index, 1, CLS_FIRST, 0, 32, 32)
+                freeing = 100 + count - 1
+                trace.header(freeing + distance, SRC, tag_in(bucket, 10 + count - 1), 20, 1, CLS_FIRST, 0, 32, 32)
+                result = trace.run()
+                self.assertEqual(result["errors"], [])
+                self.assertEqual(reasons(result), ["match"] * (count + 1), (count, distance))
+                self.assertEqual(addresses(result)[-1], hexaddr(ADDR + 0x900000 + (count - 1) * 0x10000))
+                free = [item["rule"] for item in result["free"]]
+                self.assertEqual(free, [] if distance == seen else ["REQ-MT-06"], (count, distance))
 
 
 # MESSAGE STATES
@@ -1137,7 +1384,8 @@ class MessageRules(ModelCase):
         self.assertEqual([(pull["msg"], pull["cause"]) for pull in result["responses"]["pull"]], [(2, 83), (3, 104)])
 
     def test_req_rp_02_held_producer_delays_later_decisions(self):
-        # the restart queue of 4 is full: the fifth header waits in C3 and every later decision moves
+        # the restart queue of 4 is full: the fifth header waits in C3 and every later decision moves, while
+        # the causes stay at acceptance + 4
         decided = [14, 15, 16, 17, 18, 30, 31, 32]
         trace = Trace()
         for index in range(8):
@@ -1146,7 +1394,7 @@ class MessageRules(ModelCase):
         result = trace.run()
         self.assertClean(result)
         self.assertEqual([(restart["msg"], restart["cause"]) for restart in result["responses"]["restart"]],
-                         list(zip(range(8), decided)))
+                         [(index, 14 + index) for index in range(8)])
         # a decision before acceptance + 4, and one that does not follow the previous decision
         for header, wrong, error in ((0, 13, "REQ-HI-03"), (6, 29, "REQ-HI-02")):
             bad = Trace()
@@ -1425,6 +1673,27 @@ class ReviewCases(ModelCase):
                 self.assertEqual(result["responses"]["ack"][-1]["count"], 4096 * (psn + 1))
                 self.assertEqual(result["counters"]["BAD_ENDS"], 1)
                 self.assertEqual(result["counters"]["DMA_BEATS"], 128 * (psn + 1) + 56)
+
+
+class Vectors(ModelCase):
+    def test_directed_set_holds_the_acceptance_order_cases(self):
+        import gen_vectors
+        trace = gen_vectors.directed()
+        result = trace.run()
+        self.assertClean(result)
+        headers = sorted((event for event in trace.events if event["type"] == "hdr"), key=lambda event: event["cycle"])
+        outcomes = {}
+        for event, decision in zip(headers, result["decisions"]):
+            bucket = bucket_of(event["src"], event["tag"], 0)
+            if 40 <= bucket <= 45:
+                outcomes[bucket, decision["reason"]] = outcomes.get((bucket, decision["reason"]), 0) + 1
+        for bucket in (40, 41, 42):
+            self.assertEqual(outcomes[bucket, "stored"], 1 + 3 * 32, bucket)
+            self.assertEqual(outcomes[bucket, "late_repeat"], 32, bucket)
+            self.assertEqual(outcomes[bucket, "forward"], 3 * 32, bucket)
+        self.assertNotIn((43, "retry"), outcomes)
+        self.assertNotIn((44, "retry"), outcomes)
+        self.assertNotIn((45, "retry"), outcomes)
 
 
 class CommandLine(unittest.TestCase):

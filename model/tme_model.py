@@ -9,14 +9,16 @@ import sys
 # Operations are executed one at a time in acceptance order (posted receive
 # before header in one cycle). A payload end is a derived event placed after
 # the operations of cycle T, the later of its last beat and its decision
-# (REQ-RS-13). A posted receive passes the two-entry skid buffer and takes
-# effect when it enters the post lane (REQ-PI-01): at its acceptance unless the
-# lane is held (one more cycle after the lookup of a receive that is inserted
-# or queued, a repeated PULL) or the overflow queue lacks room; its lookup ends
-# POST_LOOKUP_DELAY moving cycles later. Outcomes that the specification leaves
-# free (races inside FREE_WINDOW cycles, the leaving cycle of a receive held for
-# room in the overflow queue) are listed under "free" with the rule that allows
-# them.
+# (REQ-RS-13). A posted receive that hits a stored header takes it at its
+# acceptance, so the way frees and the message is pulling for every later
+# header. It then passes the two-entry skid buffer and enters the post lane
+# (REQ-PI-01), at its acceptance unless the lane is held (one more cycle after
+# the lookup of a receive that is inserted or queued, a repeated PULL) or the
+# overflow queue lacks room. Its lookup ends POST_LOOKUP_DELAY moving cycles
+# later, which is the cause of its PULL and the cycle of an insert or a queue
+# entry. A receive held for room looks up the store only when it leaves the
+# skid buffer. Outcomes that the specification leaves free are listed under
+# "free" with the rule that allows them.
 
 # TRACE FORMAT
 # Usage: python3 model/tme_model.py TRACE.json
@@ -95,6 +97,18 @@ COUNTERS = [
     "ACKS_SENT",
     "DMA_BEATS",
 ]
+
+# CAUSES OF RESPONSES (REQ-RP-01)
+CAUSE_KINDS = {
+    "completion": "payload end",
+    "decision": "decision",
+    "post": "lookup",
+    "queue": "lookup",
+    "store": "store",
+    "insert_cancel": "store",
+    "way_freed": "store",
+    "repeat": "decision of a first packet sent again",
+}
 
 # ORDER OF EVENTS IN ONE CYCLE
 ORDER_RESET = 0
@@ -308,8 +322,8 @@ class Engine:
         self.packets = []
         self.pending_ends = []
         self.pulled_at = set()
-        self.freed_at = {}
-        self.queue_pulls = {}
+        self.held_takes = []
+        self.seen_from = {}
         self.held_pulls = {}
         self.dma_free = 0
         self.tail_holds = []
@@ -341,50 +355,64 @@ class Engine:
             self.count("ACKS_SENT")
         return entry
 
-    def pull(self, bucket, receive, cause, source):
-        """Posted receive hits a stored header (REQ-MT-05)."""
-        key = receive["key"]
+    def take(self, bucket, receive, cycle):
+        """Posted receive takes the oldest stored header of its key (REQ-MT-05); its PULL follows."""
         ways = self.stored[bucket]
         for position, stored in enumerate(ways):
-            if stored["key"] == key:
+            if stored["key"] == receive["key"]:
                 del ways[position]
                 msg = stored["msg"]
                 receive["pulled_msg"] = msg
+                receive["taken"] = stored
                 self.state[msg] = PULLING
                 self.gen[msg] = stored["gen"]
                 self.record[msg] = Record(receive["addr"])
-                self.history[msg].append(("pull", cause))
-                if source in ("queue", "store", "way_freed"):
-                    self.queue_pulls[msg] = cause
-                else:
-                    self.queue_pulls.pop(msg, None)
+                self.history[msg].append(("pull", cycle))
                 self.count("PULLS")
-                self.respond("pull", KIND_PULL, cause, source,
-                             gen=stored["gen"], msg=msg, src=stored["src"],
-                             count=message_length(stored["mlen"]), tag=stored["tag"])
                 return True
         return False
+
+    def send_pull(self, receive, cause, source):
+        stored = receive.pop("taken")
+        self.respond("pull", KIND_PULL, cause, source,
+                     gen=stored["gen"], msg=stored["msg"], src=stored["src"],
+                     count=message_length(stored["mlen"]), tag=stored["tag"])
+
+    def pull(self, bucket, receive, cycle, cause, source):
+        if not self.take(bucket, receive, cycle):
+            return False
+        self.send_pull(receive, cause, source)
+        return True
 
     def insert(self, bucket, receive, cycle, reentry):
         entry = dict(receive)
         entry["inserted"] = cycle
         entry["reentry"] = reentry
+        entry["seen_from"] = cycle + FREE_WINDOW
+        if reentry:
+            # receives admitted in one pass become visible one after another
+            entry["seen_from"] = max(cycle, self.seen_from.get(bucket, cycle)) + FREE_WINDOW
+            self.seen_from[bucket] = entry["seen_from"]
         self.posted[bucket].append(entry)
 
-    def recheck(self, bucket, cycle, cause, source):
-        """Waiting receives of a bucket repeat their lookup (REQ-MT-06)."""
+    def recheck(self, bucket, cycle, decide, source):
+        """Waiting receives of a bucket repeat their lookup after the header accepted in cycle (REQ-MT-06).
+
+        A receive admitted by a freed way counts from the admitting cycle, which a held header lane moves to the
+        fourth cycle before the decision.
+        """
+        admitting = max(cycle, decide - DECISION_DELAY)
         before = len(self.queue)
         kept = []
         for receive in self.queue:
             if receive["bucket"] != bucket:
                 kept.append(receive)
                 continue
-            if self.pull(bucket, receive, cause, source):
-                self.freed_at[bucket] = cycle
+            if self.pull(bucket, receive, cycle, cycle + DECISION_DELAY, source):
                 continue
             if len(self.posted[bucket]) < self.pt_ways and not any(
                     other["bucket"] == bucket for other in kept):
-                self.insert(bucket, receive, cycle, True)
+                self.insert(bucket, receive, admitting, True)
                 continue
             kept.append(receive)
         self.queue = kept
@@ -392,7 +420,7 @@ class Engine:
             # receives held for room leave the skid buffer 4 to 8 cycles after the trigger's decision
             for receive in self.skid:
                 if receive.pop("blocked", False):
-                    receive["room_at"] = max(receive.get("room_at", cause + ROOM_EARLY), cause + ROOM_EARLY)
+                    receive["room_at"] = max(receive.get("room_at", decide + ROOM_EARLY), decide + ROOM_EARLY)
                     receive["room_hold"] = True
 
     def waiting(self, bucket):
@@ -413,12 +441,50 @@ class Engine:
         if waiting >= SKID_DEPTH:
             self.errors.append({"cycle": cycle, "error": "post accepted with the posted skid buffer full (REQ-PI-01)"})
             return
-        self.skid.append({
+        receive = {
             "key": (fields["src"], fields["tag"]),
             "addr": fields["addr"],
             "bucket": bucket_of(fields["src"], fields["tag"], self.hash_seed),
             "accepted": cycle,
-        })
+        }
+        ahead = list(self.skid)
+        self.skid.append(receive)
+
+        # hit at acceptance
+        bucket = receive["bucket"]
+        receive["waiting"] = self.waiting(bucket)
+        if self.held_for_room(receive, ahead, cycle):
+            return
+        # an older receive of the key still on its way meets a header stored before it enters the lane
+        if any(other["key"] == receive["key"] and "taken" not in other for other in ahead):
+            return
+        if self.take(bucket, receive, cycle):
+            self.pulled_at.add((bucket, cycle))
+
+    def needs_room(self, receive, ahead):
+        """The receive may enter the overflow queue: receives of its bucket wait, or no way is left for it."""
+        bucket = receive["bucket"]
+        if self.waiting(bucket):
+            return True
+        inserts = sum(1 for other in ahead if other["bucket"] == bucket and "taken" not in other)
+        return len(self.posted[bucket]) + inserts >= self.pt_ways
+
+    def held_for_room(self, receive, ahead, cycle):
+        """A receive that waits for room in the overflow queue, or behind one that does (REQ-PI-01)."""
+        if any(other.get("room_held") or other.get("blocked") for other in ahead):
+            receive["room_held"] = True
+        elif self.needs_room(receive, ahead):
+            places = sum(1 for other in ahead if self.needs_room(other, []))
+            if len(self.queue) + len(self.lane_new(cycle)) + places + 1 > OVERFLOW_DEPTH:
+                receive["room_held"] = True
+        return receive.get("room_held", False)
+
+    def wait_for_room(self, receive):
+        receive["room_held"] = True
+        if "taken" in receive and not receive.get("room_error"):
+            receive["room_error"] = True
+            self.errors.append({"cycle": receive["accepted"], "error": "receive took a stored header at its acceptance "
+                                "and then waited for room in the overflow queue, which the model does not order"})
 
     def lane_new(self, cycle):
         """New receives in the post lane whose lookup has not ended and that are not queued."""
@@ -430,15 +496,22 @@ class Engine:
         if not self.skid:
             return None
         receive = self.skid[0]
+        # only a waiting receive that leaves the queue ends a hold for room
+        if receive.get("blocked"):
+            return None
         entry = max(receive["accepted"], receive.get("room_at", receive["accepted"]))
         if self.last_entry is not None:
             entry = max(entry, self.last_entry + 1)
         while True:
             while entry in self.lane_held:
                 entry += 1
+            # a receive with a free way in its bucket and none waiting never needs the queue
+            if not self.needs_room(receive, []):
+                return entry
             lane = self.lane_new(entry)
             if len(self.queue) + len(lane) + 1 <= OVERFLOW_DEPTH:
                 return entry
+            self.wait_for_room(receive)
             if not lane or len(self.queue) + 1 > OVERFLOW_DEPTH:
                 receive["blocked"] = True
                 return None
@@ -472,12 +545,19 @@ class Engine:
     def lookup(self, cycle, end, receive):
         """Lookup of a receive in the post lane (REQ-MT-05, REQ-MT-06)."""
         bucket = receive["bucket"]
-        waiting = self.waiting(bucket)
+        early = "taken" in receive
+        # an older receive of the bucket that entered the queue after this one's acceptance waited before it
+        waiting = self.waiting(bucket) or (early and receive["waiting"])
         source = "queue" if waiting else "post"
-        if self.pull(bucket, receive, end, source):
-            self.pulled_at.add((bucket, cycle))
+        if early:
+            self.send_pull(receive, end, source)
+        elif self.pull(bucket, receive, cycle, end, source):
             if receive.get("room_hold"):
                 self.held_pulls[receive["pulled_msg"]] = cycle
+                self.held_takes.append({"bucket": bucket, "entry": cycle, "latest": cycle + ROOM_LATE - ROOM_EARLY})
+            else:
+                self.pulled_at.add((bucket, cycle))
+        if "pulled_msg" in receive:
             if waiting:
                 # joins the waiting receives of its bucket and is looked up from there
                 self.count("POSTS_QUEUED")
@@ -544,7 +624,6 @@ class Engine:
         in_flight = self.flight_of(msg)
         outcome = classify(header, self.state[msg], self.gen[msg], self.record[msg], in_flight)
         self.check_end_race(packet, outcome)
-        self.check_queue_pull(packet, outcome, in_flight)
         self.check_held_pull(packet, outcome, in_flight)
 
         if outcome == "match":
@@ -555,7 +634,7 @@ class Engine:
         elif outcome in ("duplicate", "done_duplicate"):
             self.finish_decision(packet, cycle, outcome)
             self.count("DUPLICATES")
-            self.respond("ack", KIND_ACK, decide, "decision", gen=self.gen[msg], msg=msg,
+            self.respond("ack", KIND_ACK, cycle + DECISION_DELAY, "decision", gen=self.gen[msg], msg=msg,
                          src=header["src"], psn=header["psn"], count=self.record[msg].placed)
         elif outcome == "in_flight":
             self.finish_decision(packet, cycle, outcome)
@@ -604,15 +683,16 @@ class Engine:
         header = packet["header"]
         msg = header["msg"]
         state = self.state[msg]
+        cause = packet["accepted"] + DECISION_DELAY
         packet["reason"] = "late_repeat"
         if state == RESTARTED:
-            self.respond("restart", KIND_RESTART_WAIT, decide, "decision", gen=header["gen"], msg=msg,
+            self.respond("restart", KIND_RESTART_WAIT, cause, "decision", gen=header["gen"], msg=msg,
                          src=header["src"])
         elif state == RETRY:
-            self.respond("restart", KIND_RESTART_RETRY, decide, "decision", gen=header["gen"], msg=msg,
+            self.respond("restart", KIND_RESTART_RETRY, cause, "decision", gen=header["gen"], msg=msg,
                          src=header["src"])
         elif state == PULLING:
-            self.respond("pull", KIND_PULL, decide, "decision", gen=header["gen"], msg=msg, src=header["src"],
+            self.respond("pull", KIND_PULL, cause, "repeat", gen=header["gen"], msg=msg, src=header["src"],
                          count=message_length(header["mlen"]), tag=header["tag"])
             # the repeated PULL holds the post lane in its decision cycle (REQ-PI-01)
             self.lane_held.add(decide)
@@ -641,6 +721,7 @@ class Engine:
         key = (header["src"], header["tag"])
         bucket = bucket_of(header["src"], header["tag"], self.hash_seed)
         decide = packet["decided"]
+        cause = cycle + DECISION_DELAY
         self.note_held_receives(packet, bucket)
         ways = self.posted[bucket]
         racing = None
@@ -663,23 +744,15 @@ class Engine:
                 self.recheck(bucket, cycle, decide, "way_freed")
             return
 
-        if len(self.stored[bucket]) + 1 >= UX_WAYS and (bucket, cycle) in self.pulled_at:
-            self.free.append({"rule": "REQ-MT-04", "header": header["index"], "cycle": cycle,
-                              "note": "a receive accepted in the same cycle pulled from the bucket; stored or refused"})
-        # the queue looks up its receives one at a time, so a pull on re-entry frees its way at no fixed cycle
-        freed = self.freed_at.get(bucket)
-        if (freed is not None and cycle - freed <= QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH
-                and len(self.stored[bucket]) + 1 >= UX_WAYS):
-            self.free.append({"rule": "REQ-MT-06", "header": header["index"], "cycle": cycle,
-                              "note": "a waiting receive pulled from the bucket %d cycles before; stored or refused" %
-                              (cycle - freed)})
+        if len(self.stored[bucket]) + 1 >= UX_WAYS:
+            self.note_bucket_pulls(packet, bucket)
         if len(self.stored[bucket]) >= UX_WAYS:
             self.state[msg] = RETRY
             self.gen[msg] = header["gen"]
             self.history[msg].append(("retry", cycle))
             self.finish_decision(packet, cycle, "retry")
             self.count("RETRY_REFUSED")
-            self.respond("restart", KIND_RESTART_RETRY, decide, "decision",
+            self.respond("restart", KIND_RESTART_RETRY, cause, "decision",
                          gen=header["gen"], msg=msg, src=header["src"])
             return
 
@@ -691,17 +764,31 @@ class Engine:
         self.history[msg].append(("store", cycle))
         self.finish_decision(packet, cycle, "stored")
         self.count("UX_STORED")
-        self.respond("restart", KIND_RESTART_WAIT, decide, "decision",
+        self.respond("restart", KIND_RESTART_WAIT, cause, "decision",
                      gen=header["gen"], msg=msg, src=header["src"])
         if racing is not None:
             # Insert cancelled, the receive repeats its lookup (REQ-MT-08)
             ways.remove(racing)
-            if not self.pull(bucket, racing, decide, "insert_cancel"):
+            if not self.pull(bucket, racing, cycle, cause, "insert_cancel"):
                 self.insert(bucket, racing, cycle, False)
             packet["reason"] = "stored_insert_cancelled"
         self.note_queue_meeting(packet, bucket, key, cycle)
         if self.waiting(bucket):
             self.recheck(bucket, cycle, decide, "store")
+
+    def note_bucket_pulls(self, packet, bucket):
+        """A first packet let into its full unexpected bucket by a pull, stored or refused (REQ-MT-04, REQ-PI-01)."""
+        cycle = packet["accepted"]
+        if (bucket, cycle) in self.pulled_at:
+            self.free.append({"rule": "REQ-MT-04", "header": packet["header"]["index"], "cycle": cycle,
+                              "note": "a receive accepted in the same cycle pulled from the bucket; stored or refused"})
+        self.held_takes = [hold for hold in self.held_takes if hold["latest"] >= cycle]
+        for hold in self.held_takes:
+            if hold["bucket"] == bucket and hold["entry"] <= cycle:
+                self.free.append({"rule": "REQ-PI-01", "header": packet["header"]["index"], "cycle": cycle,
+                                  "note": "a receive held for room pulled from the bucket on leaving the skid buffer "
+                                  "at %d to %d; stored or refused" % (hold["entry"], hold["latest"])})
+                return
 
     def note_queue_meeting(self, packet, bucket, key, cycle):
         """A receive on its way into the overflow queue meets the header stored now (REQ-MT-08, REQ-RG-06).
@@ -727,26 +814,11 @@ class Engine:
     # FREE ORDER
 
     def note_insert_race(self, packet, entry, cycle):
-        distance = cycle - entry["inserted"]
-        if 0 < distance < FREE_WINDOW:
+        if entry["inserted"] < cycle < entry["seen_from"]:
             rule = "REQ-MT-06" if entry["reentry"] else "REQ-MT-08"
             self.free.append({"rule": rule, "header": packet["header"]["index"], "cycle": cycle,
-                              "note": "hit a receive whose insert is %d cycles old; it may instead be stored and pulled" % distance})
-
-    def check_queue_pull(self, packet, outcome, in_flight):
-        """A header of a message that the overflow queue pulled, before that lookup surely ended (REQ-MT-06).
-
-        The queue looks up its receives one at a time, so the message may still be restarted.
-        """
-        header = packet["header"]
-        msg = header["msg"]
-        pulled = self.queue_pulls.get(msg)
-        if pulled is None or self.state[msg] != PULLING or header["accepted"] - pulled > QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH:
-            return
-        other = classify(header, RESTARTED, self.gen[msg], Record(), in_flight)
-        if other != outcome:
-            self.free.append({"rule": "REQ-MT-06", "header": header["index"], "cycle": header["accepted"],
-                              "note": "%s here, %s if the queue's pull at %d has not ended" % (outcome, other, pulled)})
+                              "note": "hit a receive inserted at %d and seen from %d; it may instead be stored and "
+                              "pulled" % (entry["inserted"], entry["seen_from"])})
 
     def check_held_pull(self, packet, outcome, in_flight):
         """A header of a message that a receive held for room pulled, before it surely left the skid buffer (REQ-MT-08).
@@ -955,21 +1027,27 @@ class Engine:
                 return
 
     def flag_response_order(self, resets):
-        slow = ("queue", "store")
         reach = QUEUE_LOOKUP_CYCLES * OVERFLOW_DEPTH
         for queue in ("ack", "pull"):
             entries = sorted(enumerate(self.responses[queue]), key=lambda item: item[1]["cause"])
             for position, (first, a) in enumerate(entries):
                 for second, b in entries[position + 1:]:
-                    window = reach if a["source"] in slow or b["source"] in slow else FREE_WINDOW
-                    if b["cause"] - a["cause"] > reach:
+                    distance = b["cause"] - a["cause"]
+                    if distance > reach:
                         break
-                    if b["cause"] - a["cause"] > window:
+                    if a["word"] == b["word"]:
                         continue
-                    if a["source"] != b["source"] or a["source"] in slow:
-                        self.free.append({"rule": "REQ-RP-01", "response": queue, "index": sorted([first, second]),
-                                          "cycle": a["cause"],
-                                          "note": "%s and %s causes within the window" % (a["source"], b["source"])})
+                    # the queue looks up a receive that joined it after its own hit later, and its PULL with it
+                    if "queue" in (a["source"], b["source"]):
+                        rule = "REQ-MT-06"
+                    elif distance <= FREE_WINDOW and CAUSE_KINDS[a["source"]] != CAUSE_KINDS[b["source"]]:
+                        rule = "REQ-RP-01"
+                    else:
+                        continue
+                    self.free.append({"rule": rule, "response": queue, "index": sorted([first, second]),
+                                      "cycle": a["cause"],
+                                      "note": "%s and %s causes %d cycles apart" % (
+                                          a["source"], b["source"], distance)})
         for reset in resets:
             for queue, entries in self.responses.items():
                 for position, entry in enumerate(entries):
