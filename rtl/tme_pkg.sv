@@ -111,11 +111,14 @@ package tme_pkg;
     logic [COUNT_BITS-1:0] mlen;
   } ux_rec_t;
 
-  // RESUME RECORD IN u_rs_lo: bytes [20:0], base [28:21], bitmap [60:29];
-  // bitmap bit (psn mod 32) stands for packet psn of the window
+  // RESUME RECORD IN u_rs_lo: bytes [20:0], base [29:21], bitmap [61:30];
+  // bitmap bit (psn mod 32) stands for packet psn of the window. The base
+  // reaches 256 once psn 255 is placed, so it has a ninth bit.
+  localparam int BASE_BITS = 9;
+
   typedef struct packed {
     logic [WINDOW-1:0]     bitmap;
-    logic [7:0]            base;
+    logic [BASE_BITS-1:0]  base;
     logic [COUNT_BITS-1:0] bytes;
   } rs_rec_t;
 

@@ -128,20 +128,25 @@ module tme_resume
   logic [ENTRY_BITS:0]   slot_pkts_q [SLOTS];
 
   // ORDER OF PAYLOAD ENDS AND HEADERS
-  // An end takes effect after the headers accepted before it. Ends wait in
-  // a queue until every such header has left C3 (decided headers are
-  // counted in C4), so a header held in the lane never sees a later end. A
-  // header accepted well after an end that is still on its way waits in C3
-  // until the end is written; each header's count of such ends is noted
-  // when it is accepted.
+  // An end takes effect after the headers accepted more than 10 cycles
+  // before it arrives, which are those accepted more than 8 cycles before
+  // its T, since it arrives 2 or 3 cycles after T. Ends wait in a queue until
+  // every such header has left C3 (decided headers are counted in C4), so a
+  // header held in the lane never sees a later end. Headers accepted in the
+  // 10 cycles before the arrival may see the end or not (REQ-RS-13), and the
+  // end does not wait for them, so that its ACK is queued before a header
+  // accepted 3 cycles after the arrival leaves C3. A header accepted well
+  // after an end that is still on its way waits in C3 until the end is
+  // written; each header's count of such ends is noted when it is accepted.
   localparam int END_DUE_DELAY = 6;
+  localparam int END_FREE_CYCLES = 10;
   localparam int END_COUNT_BITS = ENTRY_BITS + 1;
   localparam int STAMPS = 16;
   localparam int IN_LANE = 3;                           // headers in C2 to C4
 
   logic [ENTRY_BITS-1:0]     endq_id_q    [ENTRIES];
   logic                      endq_good_q  [ENTRIES];
-  logic [SEQ_BITS-1:0]       endq_seq_q   [ENTRIES];     // headers accepted before the end
+  logic [SEQ_BITS-1:0]       endq_seq_q   [ENTRIES];     // headers the end waits for
   logic [ENTRY_BITS-1:0]     endq_head_q;
   logic [ENTRY_BITS-1:0]     endq_tail_q;
   logic [ENTRY_BITS:0]       endq_count_q;
@@ -152,6 +157,9 @@ module tme_resume
   logic [END_COUNT_BITS-1:0] ends_due_q;                 // ends older than the delay
   logic [END_COUNT_BITS-1:0] ends_done_q;                // ends written
   logic [SEQ_BITS-1:0]       seq_seen_q;
+  logic                      accept_seen;                // a header was accepted in the cycle before
+  logic [END_FREE_CYCLES-2:0] accepts_q;                 // and in the cycles before that
+  logic [3:0]                accepts_recent;
   logic [END_COUNT_BITS-1:0] stamp_due_q [STAMPS];
   logic [STAMPS-1:0]         stamp_valid_q;
   logic [3:0]                c3_stamp;
@@ -164,6 +172,15 @@ module tme_resume
   logic entries_short;
 
   assign entries_short = rs_inflight_count >= (ENTRY_BITS + 1)'(ENTRIES - IN_LANE);
+  assign accept_seen   = hdr_seq != seq_seen_q;
+
+  always_comb begin
+    accepts_recent = 4'(accept_seen);
+    for (int i = 0; i < END_FREE_CYCLES - 1; i++) begin
+      accepts_recent = accepts_recent + 4'(accepts_q[i]);
+    end
+  end
+
   assign endq_wait     = decided_q - endq_seq_q[endq_head_q];
   assign endq_release  = (endq_count_q != '0) & (~endq_wait[SEQ_BITS-1] | entries_short);
 
@@ -176,6 +193,7 @@ module tme_resume
       end_age_q     <= '0;
       ends_due_q    <= '0;
       seq_seen_q    <= '0;
+      accepts_q     <= '0;
       stamp_valid_q <= '0;
     end else begin
       endq_head_q   <= endq_head_q + ENTRY_BITS'(endq_release);
@@ -185,7 +203,8 @@ module tme_resume
       end_age_q     <= {end_age_q[END_DUE_DELAY-2:0], end_valid};
       ends_due_q    <= ends_due_q + END_COUNT_BITS'(end_age_q[END_DUE_DELAY-1]);
       seq_seen_q    <= hdr_seq;
-      if (hdr_seq != seq_seen_q) begin
+      accepts_q     <= {accepts_q[END_FREE_CYCLES-3:0], accept_seen};
+      if (accept_seen) begin
         stamp_valid_q[seq_seen_q[3:0]] <= 1'b1;
       end
       if (c4_valid_q) begin
@@ -198,15 +217,74 @@ module tme_resume
     if (end_valid) begin
       endq_id_q[endq_tail_q]   <= end_id;
       endq_good_q[endq_tail_q] <= end_good;
-      endq_seq_q[endq_tail_q]  <= hdr_seq;
+      endq_seq_q[endq_tail_q]  <= hdr_seq - SEQ_BITS'(accepts_recent);
     end
-    if (hdr_seq != seq_seen_q) begin
+    if (accept_seen) begin
       stamp_due_q[seq_seen_q[3:0]] <= ends_due_q;
     end
   end
 
   assign c3_stamp     = lane_c3_op.seq[3:0];
   assign c3_ends_open = stamp_due_q[c3_stamp] - ends_done_q;
+
+  // ORDER OF ACKS AGAINST EARLIER ENDS
+  // A header leaves C3 only once the ACKs of the good ends that arrived 3 or
+  // more cycles before its acceptance have been taken by the response unit.
+  // These are the ACKs whose causes lie more than 8 cycles before that of
+  // the header's repeated ACK (REQ-RP-01), and the response unit queues a
+  // repeated ACK ahead of a completion ACK of the same cycle. The hold is
+  // not limited to headers that acknowledge again, which keeps the packet
+  // rule off the lane's advance. With the lane moving and the ACK queue not
+  // full, the ACKs are taken before the header reaches C3. The hold is
+  // registered for the header that will be in C3 in the next cycle, which
+  // is the next header in acceptance order when the lane moves.
+  localparam int ACK_DUE_DELAY  = 3;
+  localparam int ACK_COUNT_BITS = ENTRY_BITS + 2;
+
+  logic [ACK_DUE_DELAY-1:0]  ack_age_q;
+  logic [ACK_COUNT_BITS-1:0] acks_due_q;                 // good ends older than the delay
+  logic [ACK_COUNT_BITS-1:0] acks_taken_q;               // completion ACKs taken by u_rsp
+  logic [ACK_COUNT_BITS-1:0] ack_stamp_q [STAMPS];
+  logic [3:0]                c3_next_stamp_q;            // stamp of the next header to enter C3
+  logic                      ack_pop;                    // a completion ACK taken by u_rsp
+  logic [ACK_COUNT_BITS-1:0] acks_taken_next;
+  logic [ACK_COUNT_BITS-1:0] stay_acks_open;
+  logic [ACK_COUNT_BITS-1:0] enter_acks_open;
+  logic                      stay_ack_hold;
+  logic                      enter_ack_hold;
+  logic                      c3_ack_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_age_q  <= '0;
+      acks_due_q <= '0;
+    end else begin
+      ack_age_q  <= {ack_age_q[ACK_DUE_DELAY-2:0], end_valid & end_good};
+      acks_due_q <= acks_due_q + ACK_COUNT_BITS'(ack_age_q[ACK_DUE_DELAY-1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_seen) begin
+      ack_stamp_q[seq_seen_q[3:0]] <= acks_due_q;
+    end
+  end
+
+  assign acks_taken_next = acks_taken_q + ACK_COUNT_BITS'(ack_pop);
+  assign stay_acks_open  = ack_stamp_q[c3_stamp] - acks_taken_next;
+  assign enter_acks_open = ack_stamp_q[c3_next_stamp_q] - acks_taken_next;
+  assign stay_ack_hold   = (stay_acks_open != '0) & ~stay_acks_open[ACK_COUNT_BITS-1];
+  assign enter_ack_hold  = (enter_acks_open != '0) & ~enter_acks_open[ACK_COUNT_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c3_next_stamp_q <= '0;
+      c3_ack_hold_q   <= 1'b0;
+    end else begin
+      c3_next_stamp_q <= c3_next_stamp_q + 4'(lane_adv & lane_c2_valid);
+      c3_ack_hold_q   <= lane_adv ? enter_ack_hold : stay_ack_hold;
+    end
+  end
 
   // COMPLETION, THREE CYCLES AFTER ITS RELEASE
   // A released end is registered, then its entry and record are read; then
@@ -272,7 +350,7 @@ module tme_resume
   assign comp_run        = leading_run(comp_turned);
   assign comp_clear      = to_ring(comp_run, comp_rec_in.base[4:0]);
   assign comp_rec.bitmap = comp_rec_in.bitmap & ~comp_clear;
-  assign comp_rec.base   = comp_rec_in.base + 8'(run_length(comp_run));
+  assign comp_rec.base   = comp_rec_in.base + BASE_BITS'(run_length(comp_run));
   assign comp_rec.bytes  = comp_rec_in.bytes;
   assign comp_done       = comp_valid & comp_done_q;
 
@@ -668,7 +746,7 @@ module tme_resume
   assign c3_first    = lane_c3_op.cls == CLS_FIRST;
   assign c3_pulled   = lane_c3_op.cls == CLS_PULLED;
   assign c3_same_gen = lane_c3_op.gen == view_gen;
-  assign view_offset = {1'b0, lane_c3_op.psn} - {1'b0, view_rec.base};
+  assign view_offset = {1'b0, lane_c3_op.psn} - view_rec.base;
   assign view_window_bit = view_rec.bitmap[lane_c3_op.psn[4:0]];
 
   always_comb begin
@@ -705,10 +783,12 @@ module tme_resume
     rs_view.count = view_rec.bytes;
     rs_view.entry = view_entry;
     // an end that was due before this header was accepted is still on its
-    // way, or a receive accepted no later than it may still pull its message
+    // way, the ACK of an earlier end is not yet taken, or a receive accepted
+    // no later than it may still pull its message
     rs_view.pull_wait = lane_c3_valid & lane_post_wait & view_pull_matters;
     rs_view.hold      = (lane_c3_valid & stamp_valid_q[c3_stamp]
                          & (c3_ends_open != '0) & ~c3_ends_open[END_COUNT_BITS-1])
+                      | (lane_c3_valid & c3_ack_hold_q)
                       | rs_view.pull_wait;
     rs_view.again = AGAIN_NONE;
     if (lane_c3_op.proto_err) begin
@@ -816,7 +896,6 @@ module tme_resume
   logic [ENTRY_BITS-1:0] ack_head_q;
   logic [ENTRY_BITS-1:0] ack_tail_q;
   logic [ENTRY_BITS:0]   ack_count_q;
-  logic                  ack_pop;
   logic                  ack_push;
   logic [ENTRY_BITS-1:0] ack_entry;
 
@@ -832,13 +911,15 @@ module tme_resume
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack_head_q  <= '0;
-      ack_tail_q  <= '0;
-      ack_count_q <= '0;
+      ack_head_q   <= '0;
+      ack_tail_q   <= '0;
+      ack_count_q  <= '0;
+      acks_taken_q <= '0;
     end else begin
-      ack_head_q  <= ack_head_q + ENTRY_BITS'(ack_pop);
-      ack_tail_q  <= ack_tail_q + ENTRY_BITS'(ack_push);
-      ack_count_q <= ack_count_q + (ENTRY_BITS + 1)'(ack_push) - (ENTRY_BITS + 1)'(ack_pop);
+      ack_head_q   <= ack_head_q + ENTRY_BITS'(ack_pop);
+      ack_tail_q   <= ack_tail_q + ENTRY_BITS'(ack_push);
+      ack_count_q  <= ack_count_q + (ENTRY_BITS + 1)'(ack_push) - (ENTRY_BITS + 1)'(ack_pop);
+      acks_taken_q <= acks_taken_next;
     end
   end
 

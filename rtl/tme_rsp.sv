@@ -54,7 +54,10 @@ module tme_rsp (
   localparam logic [3:0] KIND_RESTART_RETRY = 4'd3;
   localparam logic [3:0] KIND_PULL          = 4'd4;
 
-  // ACK QUEUE (two pushes a cycle, completion first)
+  // ACK QUEUE (two pushes a cycle, repeated ACK first)
+  // A completion ACK that must leave ahead of a repeated ACK is taken before
+  // that header leaves C3 (tme_resume holds the header), so one of the same
+  // cycle is the younger of the two or within 8 cycles of it (REQ-RP-01).
   logic [ACK_BITS-1:0] ack_entry [ACK_DEPTH];
   logic [2:0]          ack_head;
   logic [2:0]          ack_tail;
@@ -63,25 +66,26 @@ module tme_rsp (
   logic                ackc_push;
   logic                ackd_push;
   logic                ack_pop;
-  logic [2:0]          ackd_slot;
+  logic [2:0]          ackc_slot;
   logic [1:0]          ack_pushes;
 
   assign ackc_push = ackc_valid && ackc_ready;
   assign ackd_push = ackd_valid && ackd_ready;
-  assign ackd_slot = ackc_push ? ack_tail + 3'd1 : ack_tail;
+  assign ackc_slot = ackd_push ? ack_tail + 3'd1 : ack_tail;
   assign ack_pushes = {1'b0, ackc_push} + {1'b0, ackd_push};
   assign ack_count_next = ack_count + {2'b00, ack_pushes} - {3'b000, ack_pop};
 
   always_ff @(posedge clk) begin
-    if (ackc_push) begin
-      ack_entry[ack_tail] <= {ackc_count, ackc_psn, ackc_src, ackc_msg, ackc_gen};
-    end
     if (ackd_push) begin
-      ack_entry[ackd_slot] <= {ackd_count, ackd_psn, ackd_src, ackd_msg, ackd_gen};
+      ack_entry[ack_tail] <= {ackd_count, ackd_psn, ackd_src, ackd_msg, ackd_gen};
+    end
+    if (ackc_push) begin
+      ack_entry[ackc_slot] <= {ackc_count, ackc_psn, ackc_src, ackc_msg, ackc_gen};
     end
   end
 
-  // Ready leaves room for both producers of the same cycle
+  // Ready leaves room for both producers of the same cycle, and is the same
+  // for both, so a completion ACK never passes a waiting repeated ACK
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_head   <= '0;

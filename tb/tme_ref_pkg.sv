@@ -60,6 +60,22 @@ package tme_ref_pkg;
     bit floating;       // its order against the fixed ones is free
   } response_t;
 
+  // Cause of an ACK (REQ-RP-01): a payload end at T + 1, or a decision at the header's acceptance + 4
+  typedef struct {
+    bit from_end;
+    int cause;
+    int msg;
+    int t_end;          // T of REQ-RS-13, for an end
+    int t_acc;          // its header's acceptance and decision
+    int t_dec;
+  } ack_cause_t;
+
+  typedef struct {
+    int order;          // place among the ACKs seen at the port
+    ack_cause_t why;
+    logic [127:0] word;
+  } ack_seen_t;
+
   // An ACK sent again whose place among the message's ACKs, and its count, are free (REQ-RS-13)
   typedef struct {
     logic [127:0] word;  // count field ignored
@@ -67,6 +83,7 @@ package tme_ref_pkg;
     bit optional;
     int absent_counter;
     int header;
+    ack_cause_t why;
   } ack_float_t;
 
   // Rule outcome of one header against its message
@@ -172,8 +189,12 @@ package tme_ref_pkg;
     dma_t dma_exp[$];
     dma_t dma_obs[$];
     response_t ack_exp[MESSAGES][$];
+    ack_cause_t ack_exp_why[MESSAGES][$];
     response_t ack_obs[MESSAGES][$];
+    int ack_obs_order[MESSAGES][$];
     ack_float_t ack_float[MESSAGES][$];
+    ack_seen_t acks_placed[$];  // ACKs seen and explained, for the order across messages
+    int acks_seen;
     response_t restart_exp[$];
     response_t restart_obs[$];
     response_t pull_exp[$];
@@ -223,9 +244,13 @@ package tme_ref_pkg;
         msgs[m] = '{state: ST_IDLE, gen: 0, base: 0, bitmap: '0, bytes: 0, mlen: 0, inflight: '0, addr: '0};
         pend[m].delete();
         ack_exp[m].delete();
+        ack_exp_why[m].delete();
         ack_obs[m].delete();
+        ack_obs_order[m].delete();
         ack_float[m].delete();
       end
+      acks_placed.delete();
+      acks_seen = 0;
       waiting.delete();
       held_uid.delete();
       held_bucket.delete();
@@ -345,6 +370,7 @@ package tme_ref_pkg;
         KIND_ACK: begin
           cnt[CNT_ACKS_SENT]++;
           ack_obs[word[14:8]].push_back(r);
+          ack_obs_order[word[14:8]].push_back(acks_seen++);
           compare_ack(int'(word[14:8]));
         end
         KIND_WAIT, KIND_RETRY: begin
@@ -895,6 +921,7 @@ package tme_ref_pkg;
       f.word = response_pack(KIND_ACK, k.h.gen, m, k.h.src, k.h.psn, 0, '0);
       f.optional = 0;
       f.header = k.id;
+      f.why = '{from_end: 0, cause: k.t_acc + DECISION_CYCLES, msg: m, t_end: 0, t_acc: k.t_acc, t_dec: k.t_dec};
       foreach (chosen[j]) begin
         outcome_t o;
         bit known;
@@ -922,7 +949,7 @@ package tme_ref_pkg;
         if ((pend[m][i].t_end - end_window <= k.t_acc || pend[m][i].t_end <= k.t_dec) && pend[m][i].pkt.good()) good_left = 1;
       if (!differ && !good_left) begin
         cnt[CNT_DUPLICATES]++;
-        emit_ack(m, k.h.gen, k.h.src, k.h.psn, f.counts[0]);
+        emit_ack(m, k.h.gen, k.h.src, k.h.psn, f.counts[0], f.why);
         return;
       end
       if (!f.optional) cnt[CNT_DUPLICATES]++;
@@ -1081,7 +1108,8 @@ package tme_ref_pkg;
         hit("RS-08 bad end");
       end
       else begin
-        emit_ack(m, k.h.gen, k.h.src, k.h.psn, count);
+        emit_ack(m, k.h.gen, k.h.src, k.h.psn, count,
+                 '{from_end: 1, cause: c.t_end + 1, msg: m, t_end: c.t_end, t_acc: k.t_acc, t_dec: k.t_dec});
         if (msgs[m].state == ST_DONE) hit("RS-10 done");
       end
     endfunction
@@ -1136,12 +1164,62 @@ package tme_ref_pkg;
 
     // RESPONSES
 
-    function void emit_ack(int m, int gen, logic [15:0] src, int psn, int count);
+    function void emit_ack(int m, int gen, logic [15:0] src, int psn, int count, ack_cause_t why);
       response_t r;
       r.word = response_pack(KIND_ACK, gen, m, src, psn, count, '0);
       r.floating = 0;
       ack_exp[m].push_back(r);
+      ack_exp_why[m].push_back(why);
       compare_ack(m);
+    endfunction
+
+    // REQ-RP-01: a payload end's ACK against a decision's, free within 8 cycles; an ACK sent again against the
+    // ACK of an end of its own message that its header raced (REQ-RS-13)
+    function bit ack_order_free(ack_cause_t a, ack_cause_t b);
+      ack_cause_t e;
+      ack_cause_t d;
+      if (a.from_end == b.from_end) return 0;
+      if (a.cause - b.cause <= 8 && b.cause - a.cause <= 8) return 1;
+      e = a.from_end ? a : b;
+      d = a.from_end ? b : a;
+      if (e.msg != d.msg) return 0;
+      return (d.t_acc - e.t_end <= 8 && e.t_end - d.t_acc <= 8) || (d.t_acc < e.t_end && d.t_dec > e.t_end);
+    endfunction
+
+    function string ack_cause_text(ack_cause_t why);
+      return $sformatf("%s, cause cycle %0d", why.from_end ? "payload end" : "decision", why.cause);
+    endfunction
+
+    // ACKs leave in the order of their causes across messages; each ACK is placed once it is explained, against
+    // every one placed before it, seen earlier or later at the port
+    function void place_ack(int order, ack_cause_t why, logic [127:0] word);
+      ack_seen_t first;
+      ack_seen_t second;
+      ack_seen_t now_seen;
+      now_seen = '{order: order, why: why, word: word};
+      foreach (acks_placed[i]) begin
+        if (acks_placed[i].order < order) begin
+          first = acks_placed[i];
+          second = now_seen;
+        end
+        else begin
+          first = now_seen;
+          second = acks_placed[i];
+        end
+        if (first.why.cause <= second.why.cause) continue;
+        if (ack_order_free(first.why, second.why)) continue;
+        fail($sformatf("REQ-RP-01: ACK %s (%s) left before ACK %s (%s)", response_text(first.word),
+                       ack_cause_text(first.why), response_text(second.word), ack_cause_text(second.why)));
+        return;
+      end
+      foreach (acks_placed[i])
+        if (acks_placed[i].why.msg != why.msg && acks_placed[i].why.from_end != why.from_end &&
+            (acks_placed[i].why.cause - why.cause > 8 || why.cause - acks_placed[i].why.cause > 8)) begin
+          hit("RP-01 ACKs of an end and a decision more than 8 cycles apart, in order");
+          break;
+        end
+      acks_placed.push_back(now_seen);
+      if (acks_placed.size() > 256) void'(acks_placed.pop_front());
     endfunction
 
     function bit float_matches(ack_float_t f, logic [127:0] word);
@@ -1157,8 +1235,11 @@ package tme_ref_pkg;
       int found;
       while (ack_obs[m].size() > 0 && !failed) begin
         if (ack_exp[m].size() > 0 && ack_obs[m][0].word === ack_exp[m][0].word) begin
+          place_ack(ack_obs_order[m][0], ack_exp_why[m][0], ack_obs[m][0].word);
           void'(ack_obs[m].pop_front());
+          void'(ack_obs_order[m].pop_front());
           void'(ack_exp[m].pop_front());
+          void'(ack_exp_why[m].pop_front());
           continue;
         end
         // the ACK of an end not yet applied may look like an ACK sent again: wait for the end
@@ -1175,8 +1256,10 @@ package tme_ref_pkg;
             cnt[CNT_DUPLICATES]++;
             hit("RS-13 racing duplicate acknowledged");
           end
+          place_ack(ack_obs_order[m][0], ack_float[m][found].why, ack_obs[m][0].word);
           ack_float[m].delete(found);
           void'(ack_obs[m].pop_front());
+          void'(ack_obs_order[m].pop_front());
           continue;
         end
         if (ack_exp[m].size() == 0) return;

@@ -882,6 +882,7 @@ module tme_tb;
       "tables": test_tables();
       "overflow": test_overflow();
       "messages": test_messages();
+      "responses": test_responses();
       "staging": test_staging();
       "backpressure": test_backpressure();
       "resets": test_resets();

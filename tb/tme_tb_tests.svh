@@ -2652,6 +2652,9 @@
     // TC-RS-17: pulled data accepted one cycle before its receive, at eight successive header counts; the receive
     // is younger, so the header lane does not wait for its pull and the decision comes 4 cycles after acceptance
     for (int count = 0; count < 8; count++) pulled_before_receive(count);
+
+    // TC-RS-18 to TC-RS-20: ACK order across messages, and the window base past psn 255
+    response_order_cases(0);
   endtask
 
   task automatic pulled_before_receive(int count);
@@ -4199,4 +4202,137 @@
     review_reached = 0;
     review_cases(wanted, count);
     if (review_reached != 1) fail($sformatf("bench: review case %0d was not reached", wanted));
+  endtask
+
+  // ACK ORDER AND WINDOW BASE (TC-RS-18 to TC-RS-20)
+  int ack_end_after[4] = '{12, 30, 55, 80};
+
+  // TC-RS-18: with responses held, eight one-beat packets of M1 fill the ACK queue. Packet P of M1 is accepted at
+  // c and a first packet of the done message M2 at c + 1, so M2's ACK again waits for room from its decision at
+  // c + 5. P's payload ends end_after cycles after that decision, then responses are let go. M2's ACK must leave
+  // first (REQ-RP-01).
+  task automatic ack_behind_full_queue(int end_after);
+    int m1;
+    int m2;
+    int c;
+    header_t h;
+    packet_c p_pkt;
+    packet_c d_pkt;
+    eager_message(32, 0, m2);
+    drain();
+    placing_message(m1);
+    rsp_hold_until = cyc + 100000;
+    c = cyc + 30;
+    h = stim.make_header(m1, CLS_CONT, 1, 32, 1 << 20, stim.key_of[m1]);
+    for (int p = 1; p <= 8; p++) begin
+      h.psn = p;
+      stim.send(h, c - 20 + p, 1);
+    end
+    h.psn = 9;
+    stim.send(h, c, 1, 0, 0, end_after + 4);
+    stim.send(stim.make_header(m2, CLS_FIRST, 0, 32, 32, stim.key_of[m2]), c + 1, 1);
+    watch_header(m1, 100, p_pkt);
+    while (p_pkt.h.psn != 9) begin
+      @(negedge core_clk);
+      watch_header(m1, 100, p_pkt);
+    end
+    watch_header(m2, 100, d_pkt);
+    while (!p_pkt.ended) @(negedge core_clk);
+    wait_cycles(20);
+    if (!d_pkt.decided || p_pkt.t_last - d_pkt.t_dec != end_after)
+      fail($sformatf("bench: TC-RS-18 payload end %0d cycles after the ACK's decision, not %0d", p_pkt.t_last - d_pkt.t_dec,
+                     end_after));
+    rsp_hold_until = cyc + 1;
+    drain();
+  endtask
+
+  // TC-RS-19: responses held while seven first packets miss, so that the header lane stands behind a full restart
+  // queue. Packet P of a placing message, accepted ahead of the misses, ends at L while the lane is held, and a
+  // first packet D of a done message is accepted at L + offset. D's ACK again has its cause offset + 3 cycles after
+  // P's, so for offsets of 6 or more P's ACK must leave first (REQ-RP-01).
+  task automatic ack_behind_held_lane(int offset);
+    int mp;
+    int md;
+    int ms;
+    int t0;
+    int last;
+    header_t h;
+    packet_c d_pkt;
+    eager_message(32, 0, md);
+    drain();
+    placing_message(mp);
+    rsp_hold_until = cyc + 100000;
+    t0 = cyc + 8;
+    last = t0 + 31;
+    h = stim.make_header(mp, CLS_CONT, 1, 32, 1 << 20, stim.key_of[mp]);
+    stim.send(h, t0, 1, 0, 0, 30);
+    for (int i = 0; i < 7; i++) begin
+      ms = stim.alloc_msg();
+      stim.key_of[ms] = stim.random_key();
+      stim.send(stim.make_header(ms, CLS_FIRST, 0, 32, 32, stim.key_of[ms]), t0 + 1 + i, 1);
+    end
+    stim.send(stim.make_header(md, CLS_FIRST, 0, 32, 32, stim.key_of[md]), last + offset, 1);
+    watch_header(md, 100, d_pkt);
+    wait_cycles(12);
+    if (d_pkt.decided || ref_model.undecided.size() < 2)
+      fail("bench: TC-RS-19 header lane not held behind the full restart queue when D arrived");
+    rsp_hold_until = cyc + 1;
+    drain();
+    for (int m = 0; m < MESSAGES; m++)
+      if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
+  endtask
+
+  // TC-RS-20: a message of 1,048,576 bytes (mlen 0) placed with packets 0 to 255 of 64 bytes, so that the window
+  // base passes psn 255; every packet sent again is then a duplicate, acknowledged again with the bytes placed
+  task automatic window_past_last_psn();
+    int resend[12] = '{0, 1, 5, 31, 32, 33, 100, 200, 224, 225, 254, 255};
+    int m;
+    int duplicates;
+    key_t k;
+    header_t h;
+    m = stim.alloc_msg();
+    k = stim.random_key();
+    stim.key_of[m] = k;
+    stim.post(k, stim.random_addr());
+    drain();
+    h = stim.make_header(m, CLS_FIRST, 0, 64, 0, k);
+    for (int p = 0; p < 256; p++) begin
+      h.cls = (p == 0) ? CLS_FIRST : CLS_CONT;
+      h.psn = p;
+      stim.send(h);
+      if (p % 16 == 15) drain();
+    end
+    drain();
+    if (ref_model.msgs[m].state != ST_PLACING || ref_model.msgs[m].base != 256 || ref_model.msgs[m].bytes != 256 * 64)
+      fail($sformatf("bench: TC-RS-20 message %0d not placing with base 256 and 16384 bytes (base %0d, bytes %0d)", m,
+                     ref_model.msgs[m].base, ref_model.msgs[m].bytes));
+    duplicates = ref_model.cnt[CNT_DUPLICATES];
+    foreach (resend[i]) begin
+      h.cls = (resend[i] == 0) ? CLS_FIRST : CLS_CONT;
+      h.psn = resend[i];
+      stim.send(h);
+      drain();
+    end
+    if (ref_model.cnt[CNT_DUPLICATES] - duplicates != 12)
+      fail($sformatf("bench: TC-RS-20 counted %0d duplicates, not 12", ref_model.cnt[CNT_DUPLICATES] - duplicates));
+  endtask
+
+  task automatic response_order_cases(int wanted);
+    if (wanted == 0 || wanted == 18)
+      foreach (ack_end_after[i]) ack_behind_full_queue(ack_end_after[i]);
+    if (wanted == 0 || wanted == 19)
+      for (int offset = 5; offset <= 9; offset++) ack_behind_held_lane(offset);
+    if (wanted == 0 || wanted == 20) window_past_last_psn();
+  endtask
+
+  // TC-RS-18 to TC-RS-20 alone; +case=18, 19 or 20 picks one
+  task automatic test_responses();
+    int wanted;
+    set_seed(8'h3C);
+    if (!$value$plusargs("case=%d", wanted)) wanted = 0;
+    if (wanted != 0 && (wanted < 18 || wanted > 20)) fail($sformatf("bench: no response case %0d", wanted));
+    response_order_cases(wanted);
+    wait_cycles(20);
+    stim.send(stim.filler_header());
+    drain();
   endtask
