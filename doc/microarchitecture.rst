@@ -273,8 +273,14 @@ Payload ends
 ~~~~~~~~~~~~
 
 An end from staging waits in a 16-entry queue until every header accepted
-before it has left C3 (or less long when the in-flight entries run short),
-and then goes through three stages:
+more than 10 cycles before its arrival has left C3 (or less long when the
+in-flight entries run short), and then goes through three stages. Headers
+accepted later may see the end or not (REQ-RS-13). A header stands in C3
+until the ACKs of the good ends that arrived 3 or more cycles before its
+acceptance have been taken by the response generator, so that its repeated
+ACK never passes an ACK whose cause is more than 8 cycles earlier. The
+hold is registered for the header that enters C3 next, and applies to
+every header, to keep the packet rule off the lane's advance.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +316,7 @@ packet, so the base would stop short.
 The merge puts one AND on the completion stage's path into
 ``place_rec_in``, which that stage already drives when it alone holds the
 slot. The place stage and the advance (a five-level prefix AND, a rotation
-and an 8-bit add) are unchanged. An end is placed at least four cycles
+and a 9-bit add) are unchanged. An end is placed at least four cycles
 after its header left C3, and its record then holds every advance up to
 the cycle before, which covers every advance that the header saw.
 
@@ -643,7 +649,8 @@ Each request is a valid/ready pair; a low ready stalls its producer.
 
 Each signal is the request's prefix and the field name (``ackc_valid``,
 ``ackc_ready``, ``ackc_src``, ``rst_retry``, ``pull_tag``).
-A completion ACK and a repeated ACK in the same cycle leave in that order.
+A repeated ACK and a completion ACK in the same cycle leave in that order,
+so that a completion ACK never passes a repeated ACK that waits for room.
 
 Configuration and events
 ------------------------

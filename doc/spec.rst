@@ -722,7 +722,9 @@ flops, behind a two-entry write buffer.
        of its bucket, accepted no later than it, may still pull. Such a
        receive may be in the post lane or in the skid buffer, also held
        there for older headers (REQ-PI-01), but not held there for room in
-       the overflow queue. Stalls cost throughput only;
+       the overflow queue. It also stalls until the ACKs of the good payload
+       ends that arrived 3 or more cycles before the header's acceptance have
+       left for the response queue (REQ-RP-01). Stalls cost throughput only;
        outcomes stay those of REQ-MT-01.
    * - REQ-MT-10
      - A header of a full bucket-free workload runs at one per cycle; only
@@ -735,7 +737,8 @@ Message states
 Each of the 128 message slots has a state and a generation in flops with
 reset, and a 128-bit record in two register-file macros: ``u_rs_hi`` holds the
 buffer address, ``u_rs_lo`` the bytes placed (21 bits), the window base
-(8 bits) and the 32-packet bitmap. The record of a message with packets in
+(9 bits, so that it never wraps within a message of 256 packets) and the
+32-packet bitmap. The record of a message with packets in
 flight is held in flops (the in-flight records) and written back when its last
 packet in flight ends.
 
