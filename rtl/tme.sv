@@ -129,6 +129,14 @@ module tme
   logic                   post_res_queued;
   logic                   post_trig_valid;
   logic [BUCKET_BITS-1:0] post_trig_bucket;
+  logic                   post_res_hit;
+  logic                   post_query_dead;
+  logic [79:0]            store_c2_key;
+  logic [79:0]            store_c3_key;
+  logic                   store_c3_waiting;
+  logic                   store_c4_hit;
+  logic [ADDR_BITS-1:0]   store_c4_addr;
+  logic                   store_take;
   logic                   rs_rd_en;
   logic [MSG_BITS-1:0]    rs_rd_msg;
   logic                   lane_adv;
@@ -268,6 +276,15 @@ module tme
     .post_res_queued   (post_res_queued),
     .post_trig_valid   (post_trig_valid),
     .post_trig_bucket  (post_trig_bucket),
+    .post_res_hit      (post_res_hit),
+    .post_query_dead   (post_query_dead),
+    .lane_adv          (lane_adv),
+    .store_c2_key      (store_c2_key),
+    .store_c3_key      (store_c3_key),
+    .store_c3_waiting  (store_c3_waiting),
+    .store_c4_hit      (store_c4_hit),
+    .store_c4_addr     (store_c4_addr),
+    .store_take        (store_take),
     .ev_posts_accepted (ev_posts_accepted),
     .ev_posts_queued   (ev_posts_queued)
   );
@@ -314,6 +331,14 @@ module tme
     .post_res_queued   (post_res_queued),
     .post_trig_valid   (post_trig_valid),
     .post_trig_bucket  (post_trig_bucket),
+    .post_res_hit      (post_res_hit),
+    .post_query_dead   (post_query_dead),
+    .store_c2_key      (store_c2_key),
+    .store_c3_key      (store_c3_key),
+    .store_c3_waiting  (store_c3_waiting),
+    .store_c4_hit      (store_c4_hit),
+    .store_c4_addr     (store_c4_addr),
+    .store_take        (store_take),
     .rs_rd_en          (rs_rd_en),
     .rs_rd_msg         (rs_rd_msg),
     .lane_adv          (lane_adv),

@@ -47,6 +47,14 @@ module tme_match
   output logic                   post_res_queued,
   output logic                   post_trig_valid,
   output logic [BUCKET_BITS-1:0] post_trig_bucket,
+  output logic                   post_res_hit,
+  input  logic                   post_query_dead,
+  output logic [79:0]            store_c2_key,
+  output logic [79:0]            store_c3_key,
+  input  logic                   store_c3_waiting,
+  input  logic                   store_c4_hit,
+  input  logic [ADDR_BITS-1:0]   store_c4_addr,
+  output logic                   store_take,
 
   // RESUME STATE
   output logic                   rs_rd_en,
@@ -178,11 +186,18 @@ module tme_match
   logic                                c4_drop_q;
 
   logic                                c4_pt_clear;
-  logic                                c4_store;
+  logic                                c4_store_out;    // stored in acceptance order
+  logic                                c4_spull_q;      // a waiting receive had its key in C3
+  logic                                c4_spull;        // the oldest such receive pulls it at its store
+  logic                                c4_store;        // written to the unexpected store
+  logic                                c4_store_view;   // the same from registers, for the lookups of P2 and P3
   logic                                c4_first_hit;
 
   assign c4_pt_clear  = c4_valid_q & (|c4_pt_way_q);
-  assign c4_store     = c4_valid_q & (c4_rule_q == RULE_MATCH) & (c4_outcome_q == OUT_STORE);
+  assign c4_store_out = c4_valid_q & (c4_rule_q == RULE_MATCH) & (c4_outcome_q == OUT_STORE);
+  assign c4_spull     = c4_store_out & c4_spull_q & store_c4_hit;
+  assign c4_store     = c4_store_out & ~c4_spull;
+  assign c4_store_view = c4_store_out & ~c4_spull_q;
   assign c4_first_hit = c4_valid_q & (c4_rule_q == RULE_MATCH) & (c4_outcome_q == OUT_HIT);
 
   // ---------------------------------------------------------------------------
@@ -198,6 +213,8 @@ module tme_match
   post_op_t                            p3_op_q;
   ux_rec_t [UX_WAYS-1:0]               p3_data_q;
   logic                                p4_valid_q;
+  logic                                p4_dead;         // a recheck whose receive pulled at a store
+  logic                                p4_live;
   post_op_t                            p4_op_q;
   logic                                p4_hit_q;
   logic                                p4_way_q;
@@ -222,13 +239,21 @@ module tme_match
   logic                                insert_go;
   logic                                reread_q;             // C2 header reads its bucket again
   logic [ENTRY_BITS+1:0]               in_flight_sum;
+  logic                                ux_wait;              // a refusal waits for an older receive's pull
+  logic                                lane_wait;            // the C3 header waits for a pull
 
-  // the C3 header moves only when every resource of its C4 has room
+  // The C3 header moves only when every resource of its C4 has room. It also
+  // stands for one cycle behind a store that a waiting receive pulls, so that
+  // it reads that pull through its state registers and the repeated-PULL
+  // register is free for the pull.
   assign c3_go = ~rs_view.hold
+               & ~ux_wait
+               & ~c4_spull_q
                & (~ackd_valid | ackd_ready)
                & (~rst_valid | rst_ready)
                & (~pull_again_valid_q | pull_ready)
-               & ((ux_buf_count + 2'(c4_store)) < 2'(WB_DEPTH));
+               & ((ux_buf_count + 2'(c4_store_out)) < 2'(WB_DEPTH));
+  assign lane_wait = rs_view.pull_wait | ux_wait;
   assign adv   = ~c3_valid_q | c3_go;
 
   assign in_flight_sum  = (ENTRY_BITS + 2)'(rs_inflight_count) + (ENTRY_BITS + 2)'(c2_valid_q)
@@ -251,6 +276,9 @@ module tme_match
     end
   end
 
+  // An insert written into the bucket of a header standing in C3 also
+  // replaces the header's copy of that way, because a header waiting for a
+  // refusal is matched after inserts that the overlay cannot all hold.
   always_ff @(posedge clk) begin
     if (adv) begin
       c2_op_q       <= hdr_c1_op;
@@ -258,6 +286,13 @@ module tme_match
       c3_way_data_q <= pt_rd_data;
       c3_ovl_way_q  <= (fi_valid_q & (fi_bucket_q == c2_op_q.bucket)) ? fi_way_q : '0;
       c3_ovl_data_q <= fi_data_q;
+    end else if (fi_write_q & (fi_bucket_q == c3_op_q.bucket)) begin
+      for (int w = 0; w < PT_WAYS; w++) begin
+        if (fi_way_q[w]) begin
+          c3_way_data_q[w] <= fi_data_q;
+          c3_ovl_way_q[w]  <= 1'b0;
+        end
+      end
     end
   end
 
@@ -281,14 +316,18 @@ module tme_match
   logic [PT_WAYS-1:0]                  p4_pt_valid;
   logic                                p4_pt_full;
 
+  // A recheck of a receive that pulled a header at its store resolves without effect.
+  assign p4_dead     = p4_valid_q & p4_op_q.probe & post_query_dead;
+  assign p4_live     = p4_valid_q & ~p4_dead;
+
   assign p4_key      = {p4_op_q.src, p4_op_q.tag};
-  assign p4_meet     = p4_valid_q & ~p4_hit_q & c4_store & ({c4_op_q.src, c4_op_q.tag} == p4_key);
-  assign p4_taken    = p4_valid_q & ~p4_hit_q & c4_valid_q & c4_took_post_q;
+  assign p4_meet     = p4_live & ~p4_hit_q & c4_store_out & ({c4_op_q.src, c4_op_q.tag} == p4_key);
+  assign p4_taken    = p4_live & ~p4_hit_q & c4_valid_q & c4_took_post_q;
   assign p4_pt_valid = pt_post_valid
                      & ~((c4_pt_clear & (c4_op_q.bucket == p4_op_q.bucket)) ? c4_pt_way_q : '0);
   assign p4_pt_full  = &p4_pt_valid;
   assign p4_queue    = post_query_waiting | p4_pt_full;
-  assign p4_inserting = p4_valid_q & ~p4_hit_q & ~p4_meet & ~p4_taken & ~p4_queue;
+  assign p4_inserting = p4_live & ~p4_hit_q & ~p4_meet & ~p4_taken & ~p4_queue;
 
   // A header stored in a recheck's bucket from the recheck's P0 cycle on
   // belongs to the older receives of the bucket, whose restart from the
@@ -297,8 +336,8 @@ module tme_match
   logic [UX_WAYS-1:0] p4_fresh_q;       // unexpected ways stored since P0
 
   assign p4_behind  = p4_op_q.probe & post_query_waiting;
-  assign p4_convert = p4_meet & ~p4_behind;
-  assign p4_yield   = p4_valid_q & p4_hit_q & p4_behind & p4_fresh_q[p4_way_q];
+  assign p4_convert = p4_meet & ~p4_behind & ~c4_spull_q;
+  assign p4_yield   = p4_live & p4_hit_q & p4_behind & p4_fresh_q[p4_way_q];
 
   // ---------------------------------------------------------------------------
   // C3: POSTED-TABLE COMPARE AND OLDEST HIT
@@ -376,13 +415,49 @@ module tme_match
     end
   end
 
-  // unexpected ways: the older header stored in C4 takes its way, a pull
-  // acting now frees one
+  // UNEXPECTED WAYS OF THE C3 BUCKET
+  // Valid bits of the bucket, read in C2 and kept up to date in C3, to keep
+  // the table's read mux off the lane's advance.
+  logic [UX_WAYS-1:0] c2_uxv_next;
+  logic [UX_WAYS-1:0] c3_uxv_q;
+  logic [UX_WAYS-1:0] c3_uxv_next;
+  logic               c3_ux_full_now;   // both ways taken before any pull of this cycle
+
+  function automatic logic [UX_WAYS-1:0] ux_next(input logic [UX_WAYS-1:0] valid,
+                                                 input logic [BUCKET_BITS-1:0] bucket,
+                                                 input logic store,
+                                                 input logic [BUCKET_BITS-1:0] store_bucket,
+                                                 input logic store_way,
+                                                 input logic clear,
+                                                 input logic [BUCKET_BITS-1:0] clear_bucket,
+                                                 input logic clear_way);
+    logic [UX_WAYS-1:0] next;
+    next = valid;
+    if (clear & (clear_bucket == bucket)) begin
+      next[clear_way] = 1'b0;
+    end
+    if (store & (store_bucket == bucket)) begin
+      next[store_way] = 1'b1;
+    end
+    return next;
+  endfunction
+
+  assign c2_uxv_next = ux_next(ux_hdr_valid, c2_op_q.bucket, c4_store, c4_op_q.bucket, c4_ux_way_q,
+                               ux_clr_valid, p4_op_q.bucket, p4_way_q);
+  assign c3_uxv_next = ux_next(c3_uxv_q, c3_op_q.bucket, c4_store, c4_op_q.bucket, c4_ux_way_q,
+                               ux_clr_valid, p4_op_q.bucket, p4_way_q);
+
+  always_ff @(posedge clk) begin
+    c3_uxv_q <= adv ? c2_uxv_next : c3_uxv_next;
+  end
+
+  // the older header stored in C4 takes its way, a pull acting now frees one
   always_comb begin
-    c3_ux_taken = ux_hdr_valid;
-    if (c4_store & (c4_op_q.bucket == c3_op_q.bucket)) begin
+    c3_ux_taken = c3_uxv_q;
+    if (c4_store_out & ~c4_spull_q & (c4_op_q.bucket == c3_op_q.bucket)) begin
       c3_ux_taken[c4_ux_way_q] = 1'b1;
     end
+    c3_ux_full_now = &c3_ux_taken;
     if (ux_clr_valid & (p4_op_q.bucket == c3_op_q.bucket)) begin
       c3_ux_taken[p4_way_q] = 1'b0;
     end
@@ -390,6 +465,11 @@ module tme_match
 
   assign c3_ux_free = ~(&c3_ux_taken);
   assign c3_ux_way  = c3_ux_taken[0];
+
+  // A first packet that a full bucket would refuse waits while a receive of
+  // its bucket accepted no later than it may still pull, since in acceptance
+  // order that pull frees a way first (REQ-MT-01, REQ-MT-04).
+  assign ux_wait = c3_valid_q & post_wait_q & (c3_op_q.cls == CLS_FIRST) & c3_matching & c3_ux_full_now;
 
   always_comb begin
     if (~c3_matching) begin
@@ -414,13 +494,23 @@ module tme_match
     if (rst) begin
       c4_valid_q <= 1'b0;
       c4_drop_q  <= 1'b0;
+      c4_spull_q <= 1'b0;
     end else begin
       c4_valid_q <= adv & c3_valid_q;
+      c4_spull_q <= adv & c3_valid_q & c3_matching & (c3_outcome == OUT_STORE) & store_c3_waiting;
       if (adv) begin
         c4_drop_q <= ~c3_forward;
       end
     end
   end
+
+  // WAITING RECEIVES OF THE STORED KEY
+  // u_post_in compares the keys of the headers in C2 and C3 with the waiting
+  // receives; the oldest one with the key of the header stored in C4 pulls it
+  // there, as the store's recheck would in acceptance order (REQ-MT-06).
+  assign store_c2_key = {c2_op_q.src, c2_op_q.tag};
+  assign store_c3_key = c3_key;
+  assign store_take   = c4_spull;
 
   always_ff @(posedge clk) begin
     if (adv) begin
@@ -525,12 +615,20 @@ module tme_match
     if (rst) begin
       pull_again_valid_q <= 1'b0;
     end else begin
-      pull_again_valid_q <= pull_again_load | (pull_again_valid_q & ~pull_ready);
+      pull_again_valid_q <= pull_again_load | c4_spull | (pull_again_valid_q & ~pull_ready);
     end
   end
 
+  // a store pulled by a waiting receive sends the same word from C4, while
+  // the lane stands
   always_ff @(posedge clk) begin
-    if (pull_again_take) begin
+    if (c4_spull) begin
+      pull_again_src  <= c4_op_q.src;
+      pull_again_msg  <= c4_op_q.msg;
+      pull_again_gen  <= c4_op_q.gen;
+      pull_again_mlen <= c4_op_q.mlen;
+      pull_again_tag  <= c4_op_q.tag;
+    end else if (pull_again_take) begin
       pull_again_src  <= c3_op_q.src;
       pull_again_msg  <= c3_op_q.msg;
       pull_again_gen  <= c3_op_q.gen;
@@ -629,10 +727,10 @@ module tme_match
       if (ux_drain_valid & (ux_drain_bucket == p2_op_q.bucket) & (ux_drain_way == 1'(w))) begin
         p2_view[w] = ux_drain_rec;
       end
-      p2_view[w] = ux_newest(p2_op_q.bucket, 1'(w), p2_view[w], c4_store, c4_op_q.bucket,
+      p2_view[w] = ux_newest(p2_op_q.bucket, 1'(w), p2_view[w], c4_store_view, c4_op_q.bucket,
                              c4_ux_way_q, ux_store_rec, ux_buf_valid, ux_buf_bucket,
                              ux_buf_way, ux_buf_rec);
-      p3_view[w] = ux_newest(p3_op_q.bucket, 1'(w), p3_data_q[w], c4_store, c4_op_q.bucket,
+      p3_view[w] = ux_newest(p3_op_q.bucket, 1'(w), p3_data_q[w], c4_store_view, c4_op_q.bucket,
                              c4_ux_way_q, ux_store_rec, ux_buf_valid, ux_buf_bucket,
                              ux_buf_way, ux_buf_rec);
     end
@@ -669,12 +767,12 @@ module tme_match
   always_comb begin
     p3_valid      = ux_post_valid;
     p3_way1_older = ux_post_way1_older;
-    if (c4_store & (c4_op_q.bucket == p3_op_q.bucket)) begin
+    if (c4_store_view & (c4_op_q.bucket == p3_op_q.bucket)) begin
       p3_valid[c4_ux_way_q] = 1'b1;
       p3_way1_older         = ~c4_ux_way_q;
     end
     // the stored header that P4 pulls is gone for younger receives
-    if (p4_valid_q & p4_hit_q & (p4_op_q.bucket == p3_op_q.bucket)) begin
+    if (p4_live & p4_hit_q & (p4_op_q.bucket == p3_op_q.bucket)) begin
       p3_valid[p4_way_q] = 1'b0;
     end
     for (int w = 0; w < UX_WAYS; w++) begin
@@ -729,21 +827,22 @@ module tme_match
   // for a pull, since the receive that pulls may be behind it. Never in two
   // cycles running, and at most once after the read of the header in C2
   // while the lane stands, so that a header between its read and C3 meets at
-  // most two inserts. A header waiting for a pull is never matched, so C3
-  // needs no such limit.
+  // most two inserts. C3 needs no such limit: pulled data waiting for a pull
+  // is never matched, and a first packet waiting before a refusal takes
+  // every insert into its copy of the bucket.
   logic insert_used_q;    // an insert since the header in C2 was read
   logic insert_full;
   logic insert_order;
 
   // The order checks are skipped while the header in C3 waits for a pull, so
-  // that no insert holds the pulling receive. Every header behind it is
-  // younger than a new receive ahead of that receive, and was accepted after
-  // the header that freed the way a rechecking receive takes, so it may hit
-  // the new entry.
+  // that no insert holds the pulling receive. The waiting header and every
+  // header behind it are younger than a new receive ahead of that receive,
+  // and were accepted after the header that freed the way a rechecking
+  // receive takes, so they may hit the new entry.
   assign insert_full  = insert_used_q & c2_valid_q & ~reread_q;
   assign insert_order = ~p4_older_same_key & ~p4_c3_same_key & p4_slot_ok;
   assign insert_go    = p4_inserting & ~fi_write_q
-                      & ((adv & insert_order) | (rs_view.pull_wait & ~insert_full));
+                      & ((adv & insert_order) | (lane_wait & ~insert_full));
 
   // When the limit holds an insert during a pull wait, the header in C2
   // reads its bucket again in the next cycle, which has no read or write of
@@ -752,7 +851,7 @@ module tme_match
     if (rst) begin
       reread_q <= 1'b0;
     end else begin
-      reread_q <= rs_view.pull_wait & insert_full & p4_inserting;
+      reread_q <= lane_wait & insert_full & p4_inserting;
     end
   end
 
@@ -768,11 +867,11 @@ module tme_match
 
   // a new receive whose bucket has receives waiting joins them, even on a hit
   logic queue_hold;
-  assign p4_join   = p4_valid_q & ~p4_op_q.probe & post_query_waiting & ~p4_taken;
+  assign p4_join   = p4_live & ~p4_op_q.probe & post_query_waiting & ~p4_taken;
   assign pull_go   = p4_pull & ~pull_again_valid_q & pull_ready;
   assign p4_append = p4_join | p4_yield
-                   | (p4_valid_q & ~p4_hit_q & ~p4_convert & ~p4_taken & p4_queue & ~queue_hold);
-  assign p4_resolve = p4_taken | p4_append | insert_go | pull_go;
+                   | (p4_live & ~p4_hit_q & ~p4_convert & ~p4_taken & p4_queue & ~queue_hold);
+  assign p4_resolve = p4_taken | p4_append | insert_go | pull_go | p4_dead;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -902,7 +1001,7 @@ module tme_match
 
   // pull: a repeated PULL goes first; the buffer-address write of a receive
   // waits for a first-packet hit's write
-  assign p4_pull        = p4_valid_q & p4_hit_q & ~p4_join & ~p4_yield & ~c4_first_hit
+  assign p4_pull        = p4_live & p4_hit_q & ~p4_join & ~p4_yield & ~c4_first_hit & ~c4_spull_q
                         & ~(pull_hold_q & ~p4_op_q.probe);
   assign pull_valid     = pull_again_valid_q | p4_pull;
   assign pull_src       = pull_again_valid_q ? pull_again_src  : p4_rec_q.src;
@@ -910,10 +1009,10 @@ module tme_match
   assign pull_gen       = pull_again_valid_q ? pull_again_gen  : p4_rec_q.gen;
   assign pull_mlen      = pull_again_valid_q ? pull_again_mlen : p4_rec_q.mlen;
   assign pull_tag       = pull_again_valid_q ? pull_again_tag  : p4_rec_q.tag;
-  assign pull_upd_valid = pull_go;
-  assign pull_upd_msg   = p4_rec_q.msg;
-  assign pull_upd_gen   = p4_rec_q.gen;
-  assign pull_upd_addr  = p4_op_q.addr;
+  assign pull_upd_valid = pull_go | c4_spull;
+  assign pull_upd_msg   = c4_spull ? c4_op_q.msg : p4_rec_q.msg;
+  assign pull_upd_gen   = c4_spull ? c4_op_q.gen : p4_rec_q.gen;
+  assign pull_upd_addr  = c4_spull ? store_c4_addr : p4_op_q.addr;
   assign ux_clr_valid   = pull_go;
 
   // resolution towards the overflow queue
@@ -939,6 +1038,7 @@ module tme_match
                       : ((p4_hit_q | (post_trig_valid & (post_trig_bucket == p4_op_q.bucket)))
                          ? RES_RECHECK : RES_APPEND));
     post_res_op   <= p4_op_q;
+    post_res_hit  <= p4_hit_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -985,12 +1085,12 @@ module tme_match
     if (rst) begin
       leave_q <= 1'b0;
     end else begin
-      leave_q <= pull_go | p4_taken;
+      leave_q <= pull_go | p4_taken | c4_spull;
     end
   end
 
   always_ff @(posedge clk) begin
-    leave_bucket_q <= p4_op_q.bucket;
+    leave_bucket_q <= c4_spull ? c4_op_q.bucket : p4_op_q.bucket;
     leave_pull_q   <= pull_go;
     leave_way_q    <= p4_way_q;
     leave_seq_q    <= c4_op_q.seq;
@@ -1180,11 +1280,13 @@ module tme_match
   // ---------------------------------------------------------------------------
   // The post lane looks a receive up one stage after the header lane decides
   // a header of the same acceptance cycle. A header therefore learns here of
-  // any new receive of its bucket, accepted no later than it, that has not
-  // pulled yet, from the skid buffer to P4, and u_resume holds it in C3 when
-  // a pull would change its rule. The flag is registered for the header in
-  // C3 next cycle. Every term comes from registers, and the header in C3 has
-  // its own copy of bucket and order, to keep this off the lane's advance.
+  // any receive of its bucket, accepted no later than it, that has not
+  // pulled yet, from the skid buffer to P4, and of a recheck of its bucket in
+  // P4 that will pull. u_resume holds it in C3 when a pull would change its
+  // rule, and so does a refusal (ux_wait). The flag is registered for the
+  // header in C3 next cycle. Every term comes from registers, and the header
+  // in C3 has its own copy of bucket and order, to keep this off the lane's
+  // advance.
   localparam int POST_STAGES = 7;
 
   logic                                    p4_pull_ahead;
@@ -1197,12 +1299,14 @@ module tme_match
   logic                                    post_ahead_c3;
   logic                                    post_wait_q;
 
-  assign p4_pull_ahead = p4_valid_q & p4_hit_q & ~p4_resolve;
+  // A receive that met a header stored now pulls it in the next cycle. A
+  // recheck in P4 that will pull is counted whatever its order, since a
+  // recheck counts its order only from its entry into P0, and nothing ahead
+  // of P4 can hold it.
+  assign p4_pull_ahead = p4_live & (p4_hit_q | p4_convert) & ~p4_resolve;
 
   assign ahead_valid  = {post_skid_valid,
-                         p4_pull_ahead & ~p4_op_q.probe, p3_valid_q & ~p3_op_q.probe,
-                         p2_valid_q & ~p2_op_q.probe, p1_valid_q & ~p1_op_q.probe,
-                         post_p0_valid & ~post_p0_op.probe};
+                         p4_pull_ahead & ~p4_op_q.probe, p3_valid_q, p2_valid_q, p1_valid_q, post_p0_valid};
   assign ahead_bucket = {post_skid_bucket,
                          p4_op_q.bucket, p3_op_q.bucket, p2_op_q.bucket, p1_op_q.bucket,
                          post_p0_op.bucket};
@@ -1222,6 +1326,10 @@ module tme_match
           & post_older(ahead_hseq[s], wait_seq_q)) begin
         post_ahead_c3 = 1'b1;
       end
+    end
+    if (p4_pull_ahead & p4_op_q.probe) begin
+      post_ahead_c2 = post_ahead_c2 | (p4_op_q.bucket == c2_op_q.bucket);
+      post_ahead_c3 = post_ahead_c3 | (p4_op_q.bucket == wait_bucket_q);
     end
   end
 
@@ -1285,7 +1393,7 @@ module tme_match
     .post_bucket    (p3_op_q.bucket),
     .post_valid     (ux_post_valid),
     .post_way1_older(ux_post_way1_older),
-    .hdr_bucket     (c3_op_q.bucket),
+    .hdr_bucket     (c2_op_q.bucket),
     .hdr_valid      (ux_hdr_valid),
     .buf_count      (ux_buf_count),
     .buf_valid      (ux_buf_valid),
@@ -1305,7 +1413,7 @@ module tme_match
     if (rst) begin
       ev_pulls <= 1'b0;
     end else begin
-      ev_pulls <= pull_go;
+      ev_pulls <= pull_go | c4_spull;
     end
   end
 
@@ -1316,7 +1424,7 @@ module tme_match
   assign ev_late_originals  = c4_valid_q & (c4_rule_q == RULE_LATE);
   assign ev_out_of_state    = c4_valid_q & (c4_rule_q == RULE_OUT_STATE);
   assign ev_protocol_errors = c4_valid_q & (c4_rule_q == RULE_PROTOCOL);
-  assign ev_ux_stored       = c4_store;
+  assign ev_ux_stored       = c4_store_out;
   assign ev_retry_refused   = c4_valid_q & (c4_rule_q == RULE_MATCH) & (c4_outcome_q == OUT_REFUSE);
 
 endmodule

@@ -51,6 +51,17 @@ module tme_post_in
   input  logic                   post_res_queued,
   input  logic                   post_trig_valid,
   input  logic [BUCKET_BITS-1:0] post_trig_bucket,
+  input  logic                   post_res_hit,
+  output logic                   post_query_dead,
+
+  // WAITING RECEIVES OF THE HEADERS IN C2 TO C4
+  input  logic                   lane_adv,
+  input  logic [79:0]            store_c2_key,
+  input  logic [79:0]            store_c3_key,
+  output logic                   store_c3_waiting,
+  output logic                   store_c4_hit,
+  output logic [ADDR_BITS-1:0]   store_c4_addr,
+  input  logic                   store_take,
 
   // EVENTS
   output logic                   ev_posts_accepted,
@@ -81,6 +92,7 @@ module tme_post_in
   logic [QUEUE_DEPTH-1:0]   slot_valid_q;
   logic [QUEUE_DEPTH-1:0]   slot_trig_q;
   logic [QUEUE_DEPTH-1:0]   slot_busy_q;      // rechecking in the post lane
+  logic [QUEUE_DEPTH-1:0]   slot_dead_q;      // pulled at a store, recheck still in the lane
   post_op_t [QUEUE_DEPTH-1:0]                 slot_op_q;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   slot_older_q;   // [i][j]: i older than j
   logic [LANE_BITS-1:0]     lane_new_q;       // new receives between P0 and P4
@@ -267,7 +279,7 @@ module tme_post_in
     post_query_waiting = 1'b0;
     post_query_count   = '0;
     for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      if (slot_valid_q[j] & (slot_op_q[j].bucket == post_query_bucket)
+      if (slot_valid_q[j] & ~slot_dead_q[j] & (slot_op_q[j].bucket == post_query_bucket)
           & (~post_query_probe | slot_older_q[j][post_query_slot])
           & ~(leaving & (post_res_op.slot == QUEUE_BITS'(j)))) begin
         post_query_waiting = 1'b1;
@@ -294,6 +306,97 @@ module tme_post_in
     free_first[free_slot] = append;
   end
 
+  // WAITING RECEIVES WITH THE KEY OF A HEADER IN C3 AND C4
+  // Each bit marks a slot whose receive has the key of the header, kept up to
+  // date as receives join. The oldest such receive still waiting pulls the
+  // header in C4 when it is stored. A receive that joined after its own lookup
+  // hit has a header of its own to pull and is left out. A receive that pulls
+  // while its recheck is in the post lane stays in its slot, marked dead,
+  // until the recheck resolves, so that the recheck finds its slot.
+  logic [QUEUE_DEPTH-1:0] c3_key_q;
+  logic [QUEUE_DEPTH-1:0] c4_key_q;
+  logic [QUEUE_DEPTH-1:0] slot_owe_q;       // joined after a hit
+  logic [QUEUE_DEPTH-1:0] c2_key_eq;
+  logic [QUEUE_DEPTH-1:0] c3_key_next;
+  logic [QUEUE_DEPTH-1:0] slot_ready;
+  logic [QUEUE_DEPTH-1:0] take_live;
+  logic [QUEUE_DEPTH-1:0] take_now;
+  logic [QUEUE_DEPTH-1:0] take_busy;
+  logic                   res_c2_eq;
+  logic                   res_c3_eq;
+  logic [QUEUE_BITS-1:0]  take_slot;
+
+  assign res_c2_eq = {post_res_op.src, post_res_op.tag} == store_c2_key;
+  assign res_c3_eq = {post_res_op.src, post_res_op.tag} == store_c3_key;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      c2_key_eq[i]   = {slot_op_q[i].src, slot_op_q[i].tag} == store_c2_key;
+      c3_key_next[i] = free_first[i] ? res_c3_eq : c3_key_q[i];
+      slot_ready[i]  = slot_valid_q[i] & ~slot_dead_q[i] & ~slot_owe_q[i];
+      take_live[i]   = c4_key_q[i] & slot_ready[i] & ~(leaving & (post_res_op.slot == QUEUE_BITS'(i)));
+      take_busy[i]   = (slot_busy_q[i] & ~(post_res_valid & post_res_op.probe & (post_res_op.slot == QUEUE_BITS'(i))))
+                     | (probe_take & (probe_slot == QUEUE_BITS'(i)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (lane_adv) begin
+        c3_key_q[i] <= free_first[i] ? res_c2_eq : c2_key_eq[i];
+        c4_key_q[i] <= c3_key_next[i];
+      end else begin
+        c3_key_q[i] <= c3_key_next[i];
+      end
+      if (free_first[i]) begin
+        slot_owe_q[i] <= post_res_hit & ~post_res_op.probe;
+      end
+    end
+  end
+
+  assign store_c3_waiting = |(c3_key_q & slot_ready);
+
+  always_comb begin
+    take_slot = '0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      logic oldest;
+      oldest = take_live[i];
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (take_live[j] & slot_older_q[j][i]) begin
+          oldest = 1'b0;
+        end
+      end
+      if (oldest) begin
+        take_slot = QUEUE_BITS'(i);
+      end
+    end
+  end
+
+  assign store_c4_hit  = |take_live;
+  assign store_c4_addr = slot_op_q[take_slot].addr;
+
+  always_comb begin
+    take_now = '0;
+    take_now[take_slot] = store_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_dead_q <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (post_res_valid & post_res_op.probe & (post_res_op.slot == QUEUE_BITS'(i))) begin
+          slot_dead_q[i] <= 1'b0;
+        end
+        if (take_now[i] & take_busy[i]) begin
+          slot_dead_q[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign post_query_dead = slot_dead_q[post_query_slot];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid_q <= '0;
@@ -310,6 +413,10 @@ module tme_post_in
           if (post_res_kind == RES_DONE) begin
             slot_valid_q[i] <= 1'b0;
           end
+        end
+        if ((take_now[i] & ~take_busy[i])
+            | (post_res_valid & post_res_op.probe & (post_res_op.slot == QUEUE_BITS'(i)) & slot_dead_q[i])) begin
+          slot_valid_q[i] <= 1'b0;
         end
         if (free_first[i]) begin
           slot_valid_q[i] <= 1'b1;

@@ -15,7 +15,9 @@ MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_128x64.sv", "tb
 REF = "tb/tme_ref_pkg.sv"
 TESTS = "tb/tme_tb_tests.svh"
 COUNT_CHECK = "tb/tme_count_check.sv"
-RACE = r"bench stimulus race .* while a waiting receive frees an unexpected way"
+RACE = r"bench stimulus race .* pulled by a receive of the same cycle \(REQ-MT-04\)"
+SAME_CYCLE = "        if (k.t_acc == ux_pulled_at[b] && ux[b].size() + ux_claimed[b] == UX_WAYS - 1)"
+WIDE_WINDOW = "        if (k.t_acc >= ux_pulled_at[b] && k.t_acc - ux_pulled_at[b] <= 24 && ux[b].size() + ux_claimed[b] == UX_WAYS - 1)"
 
 
 def reach_count(name, rule, old, condition, test, label):
@@ -36,43 +38,38 @@ def reach_count(name, rule, old, condition, test, label):
 # Each edit replaces a text that must occur exactly once in its file of the copy
 MUTATIONS = [
     {
-        "name": "race_wide",
-        "rule": "store race: full without recent frees",
-        "what": "the 1.1 rule, a store within race_cycles of the latest free is a race",
-        "edits": [(REF,
-                   "if (recent_frees(b, k.t_acc) > 0 && ux[b].size() + ux_claimed[b] + recent_frees(b, k.t_acc) >= UX_WAYS)",
-                   "if (ux_freed_at[b].size() > 0 && k.t_acc - ux_freed_at[b][$] <= race_cycles)")],
-        "run": "+test=overflow",
-        "test": "TC-OV-11",
+        "name": "window_waiting_pull",
+        "rule": "store after a waiting receive's pull",
+        "what": "a store up to 24 cycles after a waiting receive pulled from its bucket is a race again",
+        "edits": [(REF, '            hit("MT-06 waiting receive pulls on re-entry");\n',
+                   '            hit("MT-06 waiting receive pulls on re-entry");\n            ux_pulled_at[b] = t;\n'),
+                  (REF, SAME_CYCLE, WIDE_WINDOW)],
+        "run": "+test=pull +case=8",
+        "test": "TC-OV-36",
         "expect": RACE,
-        "expect_text": "stimulus race on a store after a free",
+        "expect_text": "stimulus race on a store after a waiting pull",
     },
     {
-        "name": "race_store",
-        "rule": "store race: full without recent frees",
-        "what": "the header behind the first packet in TC-OV-13 misses, with one header stored in the bucket",
-        "edits": [(TESTS,
-                   "    t_header = t0 + 7;\n"
-                   "    stim.send(stim.make_header(freeing, CLS_FIRST, 0, 32, 32, keys[0]), t_header, 1);",
-                   "    t_header = t0 + 7;\n"
-                   "    stim.send(stim.make_header(freeing, CLS_FIRST, 0, 32, 32, stim.key_in_bucket(bucket)), t_header, 1);")],
-        "run": "+test=overflow",
-        "test": "TC-OV-13",
+        "name": "window_own_pull",
+        "rule": "store after a receive's own pull",
+        "what": "a store up to 24 cycles after a receive's own pull from its bucket is a race again",
+        "edits": [(REF, SAME_CYCLE, WIDE_WINDOW)],
+        "run": "+test=pull +case=0",
+        "test": "TC-OV-35",
         "expect": RACE,
-        "expect_text": "stimulus race on a store after a free",
+        "expect_text": "stimulus race on a store after an own pull",
     },
     {
-        "name": "race_two_frees",
-        "rule": "store race: every recent free counted",
-        "what": "the header behind both first packets in TC-OV-11 misses, with nothing stored in the bucket",
-        "edits": [(TESTS,
-                   "stim.send(stim.make_header(freeing, CLS_FIRST, 0, 32, 32, keys[0]), t++, !slip);",
-                   "stim.send(stim.make_header(freeing, CLS_FIRST, 0, 32, 32,\n"
-                   "                                 order == ORDER_TWO_BOTH ? stim.key_in_bucket(bucket) : keys[0]), t++, !slip);")],
-        "run": "+test=overflow",
-        "test": "TC-OV-11",
+        "name": "window_held_pull",
+        "rule": "store after a held receive's pull",
+        "what": "a store up to 24 cycles after the latest end of a held receive's hold is a race again",
+        "edits": [(REF, "        ux_claimed[p.bucket]--;\n",
+                   "        ux_claimed[p.bucket]--;\n        ux_pulled_at[p.bucket] = visible_hi(p);\n"),
+                  (REF, SAME_CYCLE, WIDE_WINDOW)],
+        "run": "+test=review +case=46",
+        "test": "TC-OV-34",
         "expect": RACE,
-        "expect_text": "stimulus race on a store after two frees",
+        "expect_text": "stimulus race on a store after a held pull",
     },
     {
         "name": "pull_order",
@@ -163,26 +160,6 @@ MUTATIONS = [
         "test": "TC-OV-29",
         "expect": r"bench: TC-OV-29 .*: the header lane did not hold .*, or .* did not follow its decision",
         "expect_text": "first packet not where planned",
-    },
-    {
-        "name": "race_hold_free",
-        "rule": "store race: free at the end of a hold",
-        "what": "in TC-OV-34 the first packet comes 1 cycle after the latest end of the held receive's hold",
-        "edits": [(TESTS, "    late_at = latest + ref_model.race_cycles + 1;", "    late_at = latest + 1;")],
-        "run": "+test=review +case=46",
-        "test": "TC-OV-34",
-        "expect": RACE,
-        "expect_text": "stimulus race on a store after a held pull",
-    },
-    {
-        "name": "race_window",
-        "rule": "store race: 24-cycle window",
-        "what": "in TC-OV-34 the first packet comes race_cycles (24) cycles after the latest end of the hold, not 25",
-        "edits": [(TESTS, "    late_at = latest + ref_model.race_cycles + 1;", "    late_at = latest + ref_model.race_cycles;")],
-        "run": "+test=review +case=46",
-        "test": "TC-OV-34",
-        "expect": RACE,
-        "expect_text": "stimulus race at the window's last cycle",
     },
     {
         "name": "count_saturation",

@@ -8,10 +8,12 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 TIME_LIMIT_S = 300
+# Directed runs that are not in design.json, since sign-off also runs that bench on the netlists
+EXTRA_RUNS = ["+test=pull"]
 
 
 def bench_runs(design):
-    """Runs of design.json without their seeds, each once, in its order."""
+    """Runs of design.json without their seeds, each once, in its order, then the extra runs."""
     with open(design) as handle:
         config = json.load(handle)
     rows = []
@@ -19,6 +21,7 @@ def bench_runs(design):
         plain = " ".join(word for word in entry.split() if not re.fullmatch(r"\+seed=\d+", word))
         if plain not in rows:
             rows.append(plain)
+    rows += [run for run in EXTRA_RUNS if run not in rows]
     return rows, config["clocks"][0]["period_ns"]
 
 

@@ -131,7 +131,6 @@ package tme_ref_pkg;
     // SETTINGS
     int end_window = 8;         // REQ-RS-13: a payload end and a header this close may pass each other
     int meet_window = 7;        // REQ-MT-06, REQ-MT-08: an insert seen or met within this
-    int race_cycles = 24;       // re-entry of waiting receives settles within this
     logic [7:0] seed;
     bit seed_known = 1;
     int now;
@@ -142,7 +141,6 @@ package tme_ref_pkg;
     stored_t ux[BUCKETS][$];
     post_t waiting[$];
     message_t msgs[MESSAGES];
-    int ux_freed_at[BUCKETS][$];  // a waiting receive pulled a stored header, by cycle
     int ux_pulled_at[BUCKETS];  // a posted receive pulled a stored header
     int ux_claimed[BUCKETS];    // stored headers taken by a held receive, still in their ways
 
@@ -215,7 +213,6 @@ package tme_ref_pkg;
       for (int b = 0; b < BUCKETS; b++) begin
         ptab[b].delete();
         ux[b].delete();
-        ux_freed_at[b].delete();
         ux_pulled_at[b] = -1000;
         ux_claimed[b] = 0;
       end
@@ -452,16 +449,6 @@ package tme_ref_pkg;
       return -1;
     endfunction
 
-    // Ways of bucket b that waiting receives freed within race_cycles of cycle t. The design may not have freed
-    // them yet, so a store is a race only when the bucket would be full without them.
-    function int recent_frees(int b, int t);
-      int count;
-      while (ux_freed_at[b].size() > 0 && t - ux_freed_at[b][0] > race_cycles) void'(ux_freed_at[b].pop_front());
-      count = 0;
-      foreach (ux_freed_at[b][i]) if (t - ux_freed_at[b][i] <= race_cycles) count++;
-      return count;
-    endfunction
-
     function bit has_waiting(int b);
       foreach (waiting[i]) if (waiting[i].bucket == b) return 1;
       return 0;
@@ -501,6 +488,7 @@ package tme_ref_pkg;
                             s >= 0 ? " and pulls" : "");
         if (s >= 0) begin
           hit("MT-06 post behind waiting receives pulls");
+          ux_pulled_at[b] = p.t_acc;
           pull(p, s, 1);
         end
         else begin
@@ -590,7 +578,6 @@ package tme_ref_pkg;
         p = deferred.pop_front();
         e = deferred_entry.pop_front();
         ux_claimed[p.bucket]--;
-        ux_freed_at[p.bucket].push_back(visible_hi(p));
         if (has_waiting(p.bucket)) begin
           hit("MT-06 held receive behind waiting receives pulls");
           cnt[CNT_POSTS_QUEUED]++;
@@ -625,7 +612,6 @@ package tme_ref_pkg;
           s = find_stored(b, waiting[i].src, waiting[i].tag);
           if (s >= 0) begin
             hit("MT-06 waiting receive pulls on re-entry");
-            ux_freed_at[b].push_back(t);
             pull(waiting[i], s, 1);
             waiting.delete(i);
             continue;
@@ -986,8 +972,6 @@ package tme_ref_pkg;
       cnt[CNT_HDR_DROPPED]++;
       deferred_race(k, b);
       if (ux[b].size() + ux_claimed[b] < UX_WAYS) begin
-        if (recent_frees(b, k.t_acc) > 0 && ux[b].size() + ux_claimed[b] + recent_frees(b, k.t_acc) >= UX_WAYS)
-          race($sformatf("%s stored in bucket %0d while a waiting receive frees an unexpected way", k.text(), b));
         if (k.t_acc == ux_pulled_at[b] && ux[b].size() + ux_claimed[b] == UX_WAYS - 1)
           race($sformatf("%s stored or refused in bucket %0d, pulled by a receive of the same cycle (REQ-MT-04)", k.text(), b));
         cnt[CNT_UX_STORED]++;

@@ -276,7 +276,6 @@
     stim.send(stim.make_header(ms, CLS_PULLED, 0, 32, 32, stored_key), t0 + 1, 1);
     stim.send(stim.filler_header(), t0 + 2, 1);
     drain();
-    wait_cycles(ref_model.race_cycles);
   endtask
 
   // RECEIVES BEHIND A HELD HEADER
@@ -412,7 +411,6 @@
         stim.key_of[miss].tag = ref_model.ptab[waiting_bucket][0].tag;
         stim.send(stim.make_header(miss, CLS_FIRST, 0, 32, 32, stim.key_of[miss]));
         drain();
-        wait_cycles(ref_model.race_cycles + 8);
       end
     while (ref_model.waiting.size() > 0 || ref_model.ptab[bucket].size() > 0) begin
       miss = stim.alloc_msg();
@@ -420,7 +418,6 @@
       stim.key_of[miss].tag = ref_model.ptab[bucket][0].tag;
       stim.send(stim.make_header(miss, CLS_FIRST, 0, 32, 32, stim.key_of[miss]));
       drain();
-      wait_cycles(ref_model.race_cycles + 8);
     end
     for (int m = 0; m < MESSAGES; m++)
       if (m != stim.filler_msg && ref_model.msgs[m].state == ST_RESTARTED) finish_message(m);
@@ -647,7 +644,6 @@
     stim.key_of[meeting] = key;
     stim.send(stim.make_header(meeting, CLS_FIRST, 0, 32, 32, key));
     drain();
-    wait_cycles(ref_model.race_cycles);
 
     // CLEAN-UP
     if (order == ORDER_QUEUE_FULL) clear_bucket(full_bucket);
@@ -669,7 +665,6 @@
       stim.key_of[m].tag = ref_model.ptab[bucket][0].tag;
       stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, stim.key_of[m]));
       drain();
-      wait_cycles(ref_model.race_cycles + 8);
     end
   endtask
 
@@ -818,7 +813,6 @@
     check_counters({name, " after a receive that joins beside a younger header"});
 
     // CLEAN-UP
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     foreach (other_buckets[i]) clear_bucket(other_buckets[i]);
     if (spare >= 0) clear_bucket(spare);
@@ -859,7 +853,6 @@
     stim.key_of[stored] = stored_key;
     stim.send(stim.make_header(stored, CLS_FIRST, 0, 32, 32, stored_key));
     drain();
-    wait_cycles(ref_model.race_cycles);
     if (ref_model.ux[bucket].size() != 1 || !ref_model.has_waiting(bucket))
       fail($sformatf("bench: %s: bucket %0d does not hold one stored header with a receive waiting", name, bucket));
     first_msg = stim.alloc_msg();
@@ -905,7 +898,6 @@
     $display("CASE %s: receive accepted at cycle %0d into bucket %0d, %s decided at cycle %0d, %s decided at cycle %0d",
              name, t_receive, bucket, first.text(), first.t_dec, data.text(), data.t_dec);
     check_counters({name, " after a hold before pulled data"});
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     finish_message(first_msg);
     finish_message(stored);
@@ -967,7 +959,6 @@
     $display("CASE %s: receive accepted at cycle %0d into bucket %0d, %s decided at cycle %0d, PULL at cycle %0d", name,
              t_receive, bucket, first.text(), first.t_dec, pull_sent_at[first_msg]);
     check_counters({name, " after a hold for a blocked recheck"});
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     finish_message(first_msg);
     for (int i = 0; i < pulls; i++) finish_message(pulled[i]);
@@ -1059,7 +1050,6 @@
     check_counters({name, " after a waiting receive took a later freed way"});
 
     // LATER MATCH ORDER
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     finish_message(stored);
     foreach (pulled[i]) finish_message(pulled[i]);
@@ -1253,7 +1243,6 @@
     check_counters({name, " after a waiting receive leaves the queue"});
 
   // CLEAN-UP
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     finish_message(first_msg);
     if (hit_msg >= 0) finish_message(hit_msg);
@@ -1427,7 +1416,6 @@
              taking.t_dec);
 
     // R4 OR A FIRST PACKET OF R3'S KEY
-    wait_cycles(ref_model.race_cycles);
     joined_msg = -1;
     if (outcome == 0) begin
       stim.post(stored_key, stim.random_addr());
@@ -1449,7 +1437,6 @@
     check_counters({name, " after a waiting receive leaves the queue"});
 
     // CLEAN-UP
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     finish_message(stored_msg);
     finish_message(taking_msg);
@@ -1526,7 +1513,6 @@
     finish_message(first_msg);
 
     // CLEAN-UP
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     finish_message(other_msg);
   endtask
@@ -1628,7 +1614,6 @@
         found = 1;
       end
       drain();
-      wait_cycles(ref_model.race_cycles);
     end while (found);
     if (ref_model.waiting.size() > 0) fail("bench: receives still wait in the overflow queue with the posted table empty");
     for (int b = 0; b < BUCKETS; b++)
@@ -1694,7 +1679,6 @@
       stim.key_of[msgs[i]] = key;
       stim.send(stim.make_header(msgs[i], CLS_FIRST, 0, 32, 32, key));
       drain();
-      wait_cycles(ref_model.race_cycles + 8);
     end
 
     // TC-MT-07: a hit frees a way of a full bucket; a post 1 to 3 cycles later is inserted, not queued
@@ -1996,7 +1980,6 @@
       stim.key_of[m] = a[i];
       stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, a[i]));
       drain();
-      wait_cycles(ref_model.race_cycles + 8);
     end
 
     // TC-OV-02 (DR-05): one post with one key more than the ways, a header, another post; posting order holds
@@ -2009,13 +1992,11 @@
     stim.send(stim.make_header(m, CLS_FIRST, 0, 96, 96, k), t0, 1);
     stim.post(k, stim.random_addr(), t0 + 2, 1);
     drain();
-    wait_cycles(ref_model.race_cycles + 8);
     for (int i = 0; i <= PT_WAYS; i++) begin
       m = stim.alloc_msg();
       stim.key_of[m] = k;
       stim.send(stim.make_header(m, CLS_FIRST, 0, 96, 96, k));
       drain();
-      wait_cycles(ref_model.race_cycles + 8);
     end
 
     // TC-OV-03 (REQ-MT-06): a waiting receive pulls a header stored in its bucket; a receive whose own lookup
@@ -2029,7 +2010,6 @@
     stim.key_of[m] = k;
     stim.send(stim.make_header(m, CLS_FIRST, 0, 4096 + 100, 4096 + 100, k));
     drain();
-    wait_cycles(ref_model.race_cycles + 8);
     finish_message(m);
     x = stim.key_in_bucket(120);
     stim.post(x, stim.random_addr());
@@ -2038,26 +2018,22 @@
     stim.key_of[m] = k;
     stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, k));
     drain();
-    wait_cycles(ref_model.race_cycles + 8);
     taken = ref_model.cnt[CNT_POSTS_QUEUED];
     stim.post(k, stim.random_addr());
     drain();
     if (ref_model.cnt[CNT_POSTS_QUEUED] != taken + 1 || ref_model.msgs[m].state != ST_PULLING)
       fail("bench: the receive behind a waiting one did not join the queue and pull");
-    wait_cycles(ref_model.race_cycles + 8);
     finish_message(m);
     for (int i = 0; i < PT_WAYS; i++) begin
       m = stim.alloc_msg();
       stim.key_of[m] = a[i];
       stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, a[i]));
       drain();
-      wait_cycles(ref_model.race_cycles + 8);
     end
     m = stim.alloc_msg();
     stim.key_of[m] = x;
     stim.send(stim.make_header(m, CLS_FIRST, 0, 64, 64, x));
     drain();
-    wait_cycles(ref_model.race_cycles + 8);
 
     // TC-OV-04 (REQ-MT-04, REQ-MT-07, REQ-RS-06): a full unexpected bucket refuses; the retry with a new gen matches
     begin
@@ -2143,7 +2119,6 @@
       stim.key_of[m].tag = ref_model.ptab[230][0].tag;
       stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, stim.key_of[m]));
       drain();
-      wait_cycles(ref_model.race_cycles + 8);
     end
     finish_message(mx);
     for (int i = 0; i < 8; i++) begin
@@ -2151,7 +2126,6 @@
       stim.key_of[m] = k;
       stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
       drain();
-      wait_cycles(ref_model.race_cycles + 8);
     end
 
     // TC-OV-07 (REQ-PI-01, REQ-MT-08): a receive held in the skid buffer for room in the overflow queue is not
@@ -2276,7 +2250,6 @@
       if (ref_model.msgs[mh].state != (round < 2 ? ST_PULLING : ST_DONE))
         fail("bench: header of a held receive not judged as REQ-MT-08 gives");
       finish_message(mh);
-      wait_cycles(ref_model.race_cycles + 8);
     end
 
     // TC-OV-08 (REQ-PI-01, REQ-MT-08, REQ-MT-09): a held receive whose key hits a stored header pulls it only when
@@ -2300,7 +2273,6 @@
     drain();
     if (ref_model.msgs[mh].state != ST_PULLING) fail("bench: held receive did not pull when its hold ended");
     finish_message(mh);
-    wait_cycles(ref_model.race_cycles + 8);
 
     while (ref_model.waiting.size() > 0 || ref_model.ptab[240].size() > 0) begin
       m = stim.alloc_msg();
@@ -2308,7 +2280,6 @@
       stim.key_of[m].tag = ref_model.ptab[240][0].tag;
       stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, stim.key_of[m]));
       drain();
-      wait_cycles(ref_model.race_cycles + 8);
     end
   endtask
 
@@ -3496,7 +3467,6 @@
       send_first(keys[0], 0, other_msg);
       drain();
       finish_message(other_msg);
-      wait_cycles(ref_model.race_cycles);
       keys[0] = stim.key_in_bucket(bucket);
       stim.post(keys[0], stim.random_addr());
       drain();
@@ -3582,7 +3552,6 @@
     check_counters({name, " after a waiting receive leaves the queue"});
 
     // CLEAN-UP
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     if (stored_msg >= 0) finish_message(stored_msg);
     if (other_msg >= 0) finish_message(other_msg);
@@ -3640,7 +3609,6 @@
       send_first(keys[0], 0, freed_msg);
       drain();
       finish_message(freed_msg);
-      wait_cycles(ref_model.race_cycles);
       keys[0] = stim.key_in_bucket(bucket);
       stim.post(keys[0], stim.random_addr());
       drain();
@@ -3712,7 +3680,6 @@
     check_counters({name, " after a later header made room"});
 
     // CLEAN-UP
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     finish_message(header_msg);
     if (taking_msg >= 0) finish_message(taking_msg);
@@ -3820,10 +3787,10 @@
 
   // TC-OV-31: a full bucket with R1 and R1b of two keys waiting, and a stored header Y of a third key. Behind six
   // misses that fill the restart queue, a first packet X of R1b's key and a header H that hits the bucket's oldest
-  // receive are accepted back to back, so that both decide one after the other when the responses go and one pass
-  // of rechecks lets R1 take H's way and R1b pull X. R2 pulls Y, accepted before X and H (it joins R1 and R1b) or
-  // d cycles after them. The case is reached when X and H were still undecided 4 cycles after the later of them
-  // and decided one cycle apart, and no receive of the bucket waits once traffic has drained.
+  // receive are accepted back to back, so that both decide one after the other when the responses go, R1 takes
+  // H's way and R1b pulls X. R2 pulls Y, accepted before X and H (it joins R1 and R1b) or d cycles after them. The
+  // case is reached when X and H were still undecided 4 cycles after the later of them and decided one after the
+  // other, and no receive of the bucket waits once traffic has drained.
   task automatic two_leave_one_pass(string name, bit free_first, int d);
     key_t keys[PT_WAYS];
     key_t first_key;
@@ -3895,7 +3862,8 @@
     if (pulled.rule != "MT-03 miss, stored" || freeing.rule != "MT-02 hit")
       fail($sformatf("bench: %s: %s (%s) or %s (%s) did not act as planned", name, pulled.text(), pulled.rule,
                      freeing.text(), freeing.rule));
-    if (pulled.t_dec - freeing.t_dec != (free_first ? 1 : -1))
+    // R1b pulls X at its store, and the header behind such a store stands one cycle in C3
+    if (pulled.t_dec - freeing.t_dec != (free_first ? 1 : -2))
       fail($sformatf("bench: %s: X and H did not decide one after the other (cycles %0d and %0d)", name, pulled.t_dec,
                      freeing.t_dec));
     if (ref_model.has_waiting(bucket) || ref_model.find_posted(bucket, first_key.src, first_key.tag) < 0 ||
@@ -3913,7 +3881,6 @@
     // PLACEMENT AND CLEAN-UP
     finish_message(pulled_msg);
     finish_message(stored_msg);
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     finish_message(freeing_msg);
     for (int m = 0; m < MESSAGES; m++)
@@ -4000,7 +3967,6 @@
     check_counters({name, " after a new receive took the earlier-freed way"});
 
     // PLACEMENT AND CLEAN-UP
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     finish_message(stored_msg);
     finish_message(first_msg);
@@ -4078,16 +4044,15 @@
 
     // PULLED DATA INTO R1'S BUFFER, CLEAN-UP
     finish_message(first_msg);
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     finish_message(other_msg);
     foreach (pulled[i]) finish_message(pulled[i]);
   endtask
 
   // TC-OV-34: a receive held for room in a full overflow queue hits one of two headers stored in its bucket and
-  // pulls it when its hold ends (REQ-MT-08). A first packet Z of a new key of that bucket is accepted race_cycles + 1
-  // cycles after the latest end of the hold, when the store race of the reference no longer counts the way that the
-  // pull freed, and must be stored. The case is reached when the receive was held and pulled, and Z was stored.
+  // pulls it when its hold ends (REQ-MT-08). A first packet Z of a new key of that bucket is accepted one cycle
+  // after the latest end of the hold, when the receive has surely pulled, and must be stored in the way that the
+  // pull freed. The case is reached when the receive was held and pulled, and Z was stored.
   task automatic store_after_held_pull(string name);
     key_t keys[PT_WAYS];
     key_t waiting_key;
@@ -4127,7 +4092,7 @@
     watch_header(freeing_msg, 80, freeing);
     while (!freeing.decided) @(negedge core_clk);
     latest = freeing.t_dec + ROOM_LATE;
-    late_at = latest + ref_model.race_cycles + 1;
+    late_at = latest + 1;
     key = stim.key_in_bucket(bucket);
     send_first(key, late_at, late_msg);
     watch_header(late_msg, 80, late);
@@ -4148,7 +4113,6 @@
     finish_message(stored_msgs[1]);
     finish_message(stored_msgs[0]);
     finish_message(late_msg);
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(full_bucket);
     finish_message(freeing_msg);
   endtask
@@ -4199,4 +4163,306 @@
     review_reached = 0;
     review_cases(wanted, count);
     if (review_reached != 1) fail($sformatf("bench: review case %0d was not reached", wanted));
+  endtask
+
+  // PULLS IN ACCEPTANCE ORDER
+  localparam int OWN_OPEN = 0;      // the receive pulls by its own lookup, nothing ahead of it
+  localparam int OWN_REFUSED = 1;   // a refused first packet of the bucket is still undecided at the receive
+  localparam int OWN_HELD = 2;      // the receive waits in the skid buffer for an older header of its bucket
+  localparam int OWN_MISSES = 6;    // misses that fill the restart queue while responses are held
+
+  localparam int LATE_STORE = 0;    // a first packet of a new key of the bucket
+  localparam int LATE_AGAIN = 1;    // the pulled message's first packet sent again
+  localparam int LATE_PULLED = 2;   // the pulled message's first pulled-data packet
+
+  int pull_reached;
+
+  function automatic string late_text(int what);
+    case (what)
+      LATE_AGAIN: return "first packet again";
+      LATE_PULLED: return "pulled data";
+      default: return "store";
+    endcase
+  endfunction
+
+  function automatic string late_rule(int what);
+    case (what)
+      LATE_AGAIN: return "RS-04 pulling, first packet again, PULL again";
+      LATE_PULLED: return "RS-03 inside the window";
+      default: return "MT-03 miss, stored";
+    endcase
+  endfunction
+
+  // The header of what kind for message m (or a new message of bucket when what is LATE_STORE), at cycle at
+  task automatic send_late(int what, int m, key_t key, int bucket, int at, output int late_msg);
+    late_msg = m;
+    case (what)
+      LATE_AGAIN: stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, key), at, 1);
+      LATE_PULLED: stim.send(stim.make_header(m, CLS_PULLED, 0, 32, 32, key), at, 1);
+      default: send_first(stim.key_in_bucket(bucket), at, late_msg);
+    endcase
+  endtask
+
+  // The header of message m accepted after header earlier, before it decides
+  task automatic watch_later(int m, packet_c earlier, int limit, output packet_c found);
+    int start;
+    start = cyc;
+    found = null;
+    while (found == null) begin
+      foreach (ref_model.undecided[i])
+        if (ref_model.undecided[i].h.msg == m && ref_model.undecided[i].id > earlier.id) found = ref_model.undecided[i];
+      if (found != null) break;
+      if (cyc - start > limit) fail($sformatf("bench: message %0d was not accepted again within %0d cycles", m, limit));
+      @(negedge core_clk);
+    end
+  endtask
+
+  // TC-OV-35 and TC-OV-40: both unexpected ways of a bucket hold stored first packets of K1 and K2. A receive R of
+  // K2 is accepted at t0 and pulls by its own lookup, and a header follows it by d cycles: a first packet of a new
+  // key of the bucket, which must be stored because R freed a way (TC-OV-35), or the pulled message's first packet
+  // sent again or its pulled data (TC-OV-40). With OWN_REFUSED, a first packet of a third key accepted gap cycles
+  // before R is refused and still undecided at t0. With OWN_HELD, that refused first packet comes 2 cycles before
+  // R, behind misses that fill the restart queue while responses are held, and a receive of a fourth key, inserted
+  // into the bucket, 1 cycle before R, so that R waits in the skid buffer until the refused packet decides
+  // (REQ-PI-01). The case is reached when every header came as planned, R pulled K2, the older first packet was
+  // refused after t0, and the late header had the outcome of acceptance order.
+  task automatic own_pull_then(string name, int kind, int gap, int what, int d);
+    key_t stored_keys[2];
+    int stored_msgs[2];
+    int older_msg;
+    int late_msg;
+    int misses[$];
+    int bucket;
+    int t0;
+    packet_c older;
+    packet_c late;
+    bucket = empty_bucket();
+
+    // FULL UNEXPECTED BUCKET
+    foreach (stored_keys[i]) begin
+      stored_keys[i] = stim.key_in_bucket(bucket);
+      send_first(stored_keys[i], 0, stored_msgs[i]);
+    end
+    drain();
+    if (ref_model.ux[bucket].size() != UX_WAYS)
+      fail($sformatf("bench: %s: unexpected bucket %0d is not full", name, bucket));
+
+    // MISSES, OLDER HEADER, RECEIVE, LATE HEADER
+    t0 = cyc + 12;
+    if (kind == OWN_HELD) begin
+      rsp_hold_until = t0 + 40;
+      for (int i = 0; i < OWN_MISSES; i++) begin
+        misses.push_back(stim.alloc_msg());
+        stim.key_of[misses[i]] = stim.key_in_bucket(stim.next_bucket());
+        stim.send(stim.make_header(misses[i], CLS_FIRST, 0, 32, 32, stim.key_of[misses[i]]), t0 - 10 + i, 1);
+      end
+    end
+    older_msg = -1;
+    older = null;
+    if (kind != OWN_OPEN) send_first(stim.key_in_bucket(bucket), t0 - gap, older_msg);
+    if (kind == OWN_HELD) stim.post(stim.key_in_bucket(bucket), stim.random_addr(), t0 - 1, 1);
+    stim.post(stored_keys[1], stim.random_addr(), t0, 1);
+    send_late(what, stored_msgs[1], stored_keys[1], bucket, t0 + d, late_msg);
+    if (older_msg >= 0) watch_header(older_msg, 40, older);
+    watch_header(late_msg, 40, late);
+    drain();
+
+    // CASE REACHED
+    if (late.t_acc != t0 + d || late.rule != late_rule(what))
+      fail($sformatf("bench: %s: %s came %0d cycles after the receive of cycle %0d, not %0d, or was not judged %s (%s)",
+                     name, late.text(), late.t_acc - t0, t0, d, late_rule(what), late.rule));
+    if (what == LATE_STORE && ref_model.msgs[stored_msgs[1]].state != ST_PULLING)
+      fail($sformatf("bench: %s: the receive did not pull message %0d", name, stored_msgs[1]));
+    if (older != null && (older.rule != "MT-04 miss, unexpected bucket full" || older.t_dec <= t0))
+      fail($sformatf("bench: %s: %s was not refused after cycle %0d (%s)", name, older.text(), t0, older.rule));
+    if (ref_model.failed) return;
+    pull_reached++;
+    $display("CASE %s: receive accepted at cycle %0d into bucket %0d%s%s", name, t0, bucket,
+             older == null ? "" : decided_text(older), decided_text(late));
+    check_counters({name, " after a header behind a receive's own pull"});
+
+    // CLEAN-UP
+    clear_bucket(bucket);
+    finish_message(stored_msgs[1]);
+    finish_message(stored_msgs[0]);
+    if (what == LATE_STORE) finish_message(late_msg);
+    foreach (misses[i]) finish_message(misses[i]);
+  endtask
+
+  // TC-OV-36 and TC-MT-22 (recheck): the bucket's posted ways are full, and behind them wait ahead receives of
+  // other keys of the bucket and then R of key K. A first packet X of another key is stored early cycles before a
+  // first packet S of K, accepted at t0 (early 0: X is stored and its rechecks settle first). S is stored and R
+  // pulls it at its store (REQ-MT-06, REQ-RG-06), so a header k cycles after S sees R's pull: a first packet of a
+  // new key of the bucket is stored (TC-OV-36), the first packet of S's message sent again gets a PULL again, and
+  // its pulled data is placed. The case is reached when S and the late header came as planned, both X and S were
+  // stored, and the late header had the outcome of acceptance order.
+  task automatic waiting_pull_then(string name, int ahead, int early, int what, int k);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    int other_msg;
+    int first_msg;
+    int late_msg;
+    int bucket;
+    int t0;
+    packet_c other;
+    packet_c first;
+    packet_c late;
+    bucket = empty_bucket();
+
+    // FULL BUCKET, AHEAD AND R WAITING
+    fill_bucket(bucket, PT_WAYS, keys);
+    for (int i = 0; i < ahead; i++) stim.post(stim.key_in_bucket(bucket), stim.random_addr());
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    if (ref_model.waiting.size() != ahead + 1 || ref_model.waiting[ahead].tag != waiting_key.tag)
+      fail($sformatf("bench: %s: %0d receives wait, not %0d of bucket %0d", name, ref_model.waiting.size(), ahead + 1,
+                     bucket));
+
+    // X, S, LATE HEADER
+    other = null;
+    if (early == 0) begin
+      send_first(stim.key_in_bucket(bucket), 0, other_msg);
+      drain();
+    end
+    t0 = cyc + 8;
+    if (early != 0) send_first(stim.key_in_bucket(bucket), t0 - early, other_msg);
+    send_first(waiting_key, t0, first_msg);
+    send_late(what, first_msg, waiting_key, bucket, t0 + k, late_msg);
+    if (early != 0) watch_header(other_msg, 40, other);
+    watch_header(first_msg, 40, first);
+    if (what == LATE_STORE) watch_header(late_msg, 80, late);
+    else watch_later(late_msg, first, 80, late);
+    drain();
+
+    // CASE REACHED
+    if (first.t_acc != t0 || late.t_acc != t0 + k || late.rule != late_rule(what))
+      fail($sformatf("bench: %s: %s or %s did not come as planned (%0d, %0d), or the latter was not judged %s (%s)",
+                     name, first.text(), late.text(), t0, t0 + k, late_rule(what), late.rule));
+    if ((other != null && other.rule != "MT-03 miss, stored") || first.rule != "MT-03 miss, stored")
+      fail($sformatf("bench: %s: the first packet of message %0d and %s (%s) were not both stored", name, other_msg,
+                     first.text(), first.rule));
+    if (what == LATE_STORE && ref_model.msgs[first_msg].state != ST_PULLING)
+      fail($sformatf("bench: %s: the waiting receive did not pull message %0d", name, first_msg));
+    if (ref_model.failed) return;
+    pull_reached++;
+    $display("CASE %s: bucket %0d%s%s%s", name, bucket, other == null ? "" : decided_text(other), decided_text(first),
+             decided_text(late));
+    check_counters({name, " after a header behind a waiting receive's pull"});
+
+    // CLEAN-UP
+    clear_bucket(bucket);
+    finish_message(first_msg);
+    finish_message(other_msg);
+    if (what == LATE_STORE) finish_message(late_msg);
+  endtask
+
+  // TC-MT-22: a receive of key K is accepted at t0 into an empty bucket, and the first packet S of a new message of
+  // K at t0 + 1 meets it (REQ-MT-08), so the receive pulls S at once. Pulled data of that message, or S sent again,
+  // follows S by d - 1 cycles and must find the message pulling. The case is reached when S was stored and pulled
+  // by the meeting receive and the late header came as planned.
+  task automatic meet_then(string name, int what, int d);
+    key_t key;
+    int first_msg;
+    int late_msg;
+    int bucket;
+    int t0;
+    packet_c first;
+    packet_c late;
+    bucket = empty_bucket();
+    key = stim.key_in_bucket(bucket);
+    t0 = cyc + 8;
+    stim.post(key, stim.random_addr(), t0, 1);
+    send_first(key, t0 + 1, first_msg);
+    send_late(what, first_msg, key, bucket, t0 + d, late_msg);
+    watch_header(first_msg, 40, first);
+    if (what == LATE_STORE) watch_header(late_msg, 40, late);
+    else watch_later(late_msg, first, 40, late);
+    drain();
+
+    // CASE REACHED
+    if (first.t_acc != t0 + 1 || first.rule != "MT-08 stored and pulled by an insert on its way")
+      fail($sformatf("bench: %s: %s did not meet the receive of cycle %0d (%s)", name, first.text(), t0, first.rule));
+    if (late.t_acc != t0 + d || late.rule != late_rule(what))
+      fail($sformatf("bench: %s: %s did not come at cycle %0d, or was not judged %s (%s)", name, late.text(), t0 + d,
+                     late_rule(what), late.rule));
+    if (ref_model.failed) return;
+    pull_reached++;
+    $display("CASE %s: receive accepted at cycle %0d into bucket %0d%s%s", name, t0, bucket, decided_text(first),
+             decided_text(late));
+    check_counters({name, " after a header behind a meet"});
+    finish_message(first_msg);
+  endtask
+
+  // Cases of TC-OV-35, TC-OV-36, TC-MT-22 and TC-OV-40, numbered as queue_cases numbers its own
+  task automatic pull_cases(int wanted, output int n);
+    int held_d[3] = '{1, 4, 10};
+    int window_k[12] = '{1, 2, 3, 4, 5, 6, 8, 12, 16, 20, 24, 32};
+    n = 0;
+    // TC-OV-35: a first packet behind a receive that pulls from its full unexpected bucket
+    for (int d = 1; d <= 3; d++)
+      if (queue_pick(wanted, n++)) own_pull_then($sformatf("TC-OV-35 open d=%0d", d), OWN_OPEN, 0, LATE_STORE, d);
+    for (int gap = 1; gap <= 2; gap++)
+      if (queue_pick(wanted, n++))
+        own_pull_then($sformatf("TC-OV-35 refused gap=%0d d=1", gap), OWN_REFUSED, gap, LATE_STORE, 1);
+    foreach (held_d[i])
+      if (queue_pick(wanted, n++))
+        own_pull_then($sformatf("TC-OV-35 held d=%0d", held_d[i]), OWN_HELD, 2, LATE_STORE, held_d[i]);
+    // TC-OV-36: a first packet of a new key k cycles after a store that a waiting receive pulls
+    for (int ahead = 0; ahead <= 2; ahead++)
+      for (int k = 1; k <= 32; k++)
+        if (queue_pick(wanted, n++))
+          waiting_pull_then($sformatf("TC-OV-36 ahead=%0d store k=%0d", ahead, k), ahead, 0, LATE_STORE, k);
+    // TC-OV-36: the pulled message's first packet sent again, and its pulled data, in the same window
+    for (int what = LATE_AGAIN; what <= LATE_PULLED; what++)
+      for (int ahead = 0; ahead <= 2; ahead++)
+        foreach (window_k[i])
+          if (queue_pick(wanted, n++))
+            waiting_pull_then($sformatf("TC-OV-36 ahead=%0d %s k=%0d", ahead, late_text(what), window_k[i]), ahead, 0,
+                              what, window_k[i]);
+    // TC-MT-22: pulled data and a first packet sent again behind a meet
+    for (int what = LATE_AGAIN; what <= LATE_PULLED; what++)
+      for (int d = 2; d <= 4; d++)
+        if (queue_pick(wanted, n++)) meet_then($sformatf("TC-MT-22 meet %s d=%0d", late_text(what), d), what, d);
+    // TC-MT-22: the same one cycle behind a store that a rechecking receive takes
+    for (int what = LATE_AGAIN; what <= LATE_PULLED; what++)
+      for (int early = 1; early <= 4; early++)
+        if (queue_pick(wanted, n++))
+          waiting_pull_then($sformatf("TC-MT-22 recheck %s early=%0d", late_text(what), early), 0, early, what, 1);
+    // TC-OV-40: the pulled message's first packet sent again, and its pulled data, behind a receive's own pull
+    for (int what = LATE_AGAIN; what <= LATE_PULLED; what++) begin
+      if (queue_pick(wanted, n++))
+        own_pull_then($sformatf("TC-OV-40 open %s d=1", late_text(what)), OWN_OPEN, 0, what, 1);
+      if (queue_pick(wanted, n++))
+        own_pull_then($sformatf("TC-OV-40 held %s d=1", late_text(what)), OWN_HELD, 2, what, 1);
+    end
+  endtask
+
+  // Every case of TC-OV-35, TC-OV-36, TC-MT-22 and TC-OV-40 (no +case), one of them (+case=N), or their count
+  // (+case=-1)
+  task automatic test_pull();
+    int wanted;
+    int count;
+    int expected;
+    bit one;
+    set_seed(8'h11);
+    max_cycles = 4000000;
+    one = $value$plusargs("case=%d", wanted);
+    pull_cases(-2, count);
+    if (one && wanted < 0) begin
+      $display("CASES %0d", count);
+      listing_run = 1;
+      return;
+    end
+    if (one && wanted >= count) fail($sformatf("bench: no pull case %0d", wanted));
+    if (!one) wanted = -1;
+    expected = one ? 1 : count;
+    pull_reached = 0;
+    pull_cases(wanted, count);
+
+    // one header after quiet cycles, so that a run of one short case measures its decision
+    stim.send(stim.filler_header());
+    drain();
+    $display("REACHED %0d of %0d pull cases", pull_reached, expected);
+    if (pull_reached != expected) fail($sformatf("bench: %0d of %0d pull cases were reached", pull_reached, expected));
   endtask
