@@ -111,6 +111,7 @@ module tme
   logic                        post_lane_hazard;
   logic [1:0]                  post_skid_ahead;
   logic [1:0][UX_WAYS-1:0]     post_skid_stored;
+  logic [2:0]                  post_p0_free;
   logic [UX_WAYS-1:0]          post_p0_stored;
   logic [LATER_BITS-1:0]       post_p0_later;
   logic                        post_leave_valid;
@@ -127,6 +128,7 @@ module tme
   logic [1:0]             post_res_kind;
   post_op_t               post_res_op;
   logic                   post_res_queued;
+  logic                   post_res_free;
   logic                   post_trig_valid;
   logic [BUCKET_BITS-1:0] post_trig_bucket;
   logic                   rs_rd_en;
@@ -252,6 +254,7 @@ module tme
     .post_skid_stored  (post_skid_stored),
     .post_p0_stored    (post_p0_stored),
     .post_p0_later     (post_p0_later),
+    .post_p0_free      (post_p0_free),
     .post_leave_valid  (post_leave_valid),
     .post_leave_bucket (post_leave_bucket),
     .post_leave_pull   (post_leave_pull),
@@ -266,6 +269,7 @@ module tme
     .post_res_kind     (post_res_kind),
     .post_res_op       (post_res_op),
     .post_res_queued   (post_res_queued),
+    .post_res_free     (post_res_free),
     .post_trig_valid   (post_trig_valid),
     .post_trig_bucket  (post_trig_bucket),
     .ev_posts_accepted (ev_posts_accepted),
@@ -298,6 +302,7 @@ module tme
     .post_skid_stored  (post_skid_stored),
     .post_p0_stored    (post_p0_stored),
     .post_p0_later     (post_p0_later),
+    .post_p0_free      (post_p0_free),
     .post_leave_valid  (post_leave_valid),
     .post_leave_bucket (post_leave_bucket),
     .post_leave_pull   (post_leave_pull),
@@ -312,6 +317,7 @@ module tme
     .post_res_kind     (post_res_kind),
     .post_res_op       (post_res_op),
     .post_res_queued   (post_res_queued),
+    .post_res_free     (post_res_free),
     .post_trig_valid   (post_trig_valid),
     .post_trig_bucket  (post_trig_bucket),
     .rs_rd_en          (rs_rd_en),

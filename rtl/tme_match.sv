@@ -31,6 +31,7 @@ module tme_match
   output logic [1:0][UX_WAYS-1:0] post_skid_stored,
   input  logic [UX_WAYS-1:0]     post_p0_stored,
   input  logic [LATER_BITS-1:0]  post_p0_later,
+  output logic [2:0]             post_p0_free,
   output logic                   post_leave_valid,
   output logic [BUCKET_BITS-1:0] post_leave_bucket,
   output logic                   post_leave_pull,
@@ -45,6 +46,7 @@ module tme_match
   output logic [1:0]             post_res_kind,
   output post_op_t               post_res_op,
   output logic                   post_res_queued,
+  output logic                   post_res_free,
   output logic                   post_trig_valid,
   output logic [BUCKET_BITS-1:0] post_trig_bucket,
 
@@ -132,6 +134,7 @@ module tme_match
   logic [PT_WAYS-1:0]                  pt_hdr_valid;
   logic [PT_WAYS-1:0][PT_WAYS-1:0]     pt_hdr_older;
   logic [PT_WAYS-1:0]                  pt_post_valid;
+  logic [PT_WAYS-1:0]                  pt_p0_valid;
 
   logic                                ux_rd_en;
   logic [UX_WAYS-1:0][WORD_BITS-1:0]   ux_rd_data;
@@ -931,14 +934,40 @@ module tme_match
     end
   end
 
+  // A new receive joins to look up again after a hit, when a trigger of its
+  // bucket comes in the cycle of the decision, or when its bucket has a free
+  // way, whose trigger came before it joined.
   always_ff @(posedge clk) begin
-    // a new receive joins to look up again after a hit, or when a trigger of
-    // its bucket comes in the cycle of the decision
     post_res_kind <= ~p4_append ? RES_DONE
                    : (p4_op_q.probe ? RES_STAY
-                      : ((p4_hit_q | (post_trig_valid & (post_trig_bucket == p4_op_q.bucket)))
+                      : ((p4_hit_q | ~p4_pt_full | (post_trig_valid & (post_trig_bucket == p4_op_q.bucket)))
                          ? RES_RECHECK : RES_APPEND));
     post_res_op   <= p4_op_q;
+  end
+
+  // A waiting receive that pulls leaves free the way that its trigger was for,
+  // so the other waiting receives of its bucket look up again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      post_res_free <= 1'b0;
+    end else begin
+      post_res_free <= pull_go & p4_op_q.probe & ~p4_pt_full;
+    end
+  end
+
+  // FREE WAYS OF THE RECEIVE OFFERED TO P0
+  // A way cleared now counts as free, as in P4; u_post_in counts it back
+  // when a later header cleared it.
+  logic [PT_WAYS-1:0] p0_pt_valid;
+
+  assign p0_pt_valid = pt_p0_valid
+                     & ~((c4_pt_clear & (c4_op_q.bucket == post_p0_op.bucket)) ? c4_pt_way_q : '0);
+
+  always_comb begin
+    post_p0_free = '0;
+    for (int w = 0; w < PT_WAYS; w++) begin
+      post_p0_free = post_p0_free + {2'b00, ~p0_pt_valid[w]};
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1266,7 +1295,9 @@ module tme_match
     .hdr_valid  (pt_hdr_valid),
     .hdr_older  (pt_hdr_older),
     .post_bucket(p4_op_q.bucket),
-    .post_valid (pt_post_valid)
+    .post_valid (pt_post_valid),
+    .p0_bucket  (post_p0_op.bucket),
+    .p0_valid   (pt_p0_valid)
   );
 
   tme_uxs u_uxs (

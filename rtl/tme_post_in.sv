@@ -31,6 +31,7 @@ module tme_post_in
   input  logic [1:0][UX_WAYS-1:0]     post_skid_stored,
   output logic [UX_WAYS-1:0]          post_p0_stored,
   output logic [LATER_BITS-1:0]       post_p0_later,
+  input  logic [2:0]                  post_p0_free,
   input  logic                        post_leave_valid,
   input  logic [BUCKET_BITS-1:0]      post_leave_bucket,
   input  logic                        post_leave_pull,
@@ -49,6 +50,7 @@ module tme_post_in
   input  logic [1:0]             post_res_kind,
   input  post_op_t               post_res_op,
   input  logic                   post_res_queued,
+  input  logic                   post_res_free,
   input  logic                   post_trig_valid,
   input  logic [BUCKET_BITS-1:0] post_trig_bucket,
 
@@ -83,7 +85,11 @@ module tme_post_in
   logic [QUEUE_DEPTH-1:0]   slot_busy_q;      // rechecking in the post lane
   post_op_t [QUEUE_DEPTH-1:0]                 slot_op_q;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   slot_older_q;   // [i][j]: i older than j
-  logic [LANE_BITS-1:0]     lane_new_q;       // new receives between P0 and P4
+  logic [LANE_BITS-1:0]     lane_new_q;       // new receives between P0 and their resolution
+  logic [QUEUE_DEPTH-1:0]   lane_need_q;      // of those, the ones that may need a queue place, oldest first
+  logic [LANE_BITS-1:0]     lane_need_count_q;
+  logic [LANE_BITS-1:0]     lane_new_next;
+  logic [QUEUE_DEPTH-1:0]   lane_need_next;
   logic [LANE_BITS-1:0]     queue_count;
 
   always_comb begin
@@ -168,14 +174,15 @@ module tme_post_in
   logic [1:0] skid_count_q;
   logic       skid_wr_q;
   logic       skid_rd_q;
-  logic       admit;          // room in the queue for every new receive in the lane
+  logic       room_hold_q;    // head entry held for room in the overflow queue
+  logic       room_firm_q;    // and no header before it may still make room in its bucket
+  logic       need_q;         // head entry may need a queue place
   logic       new_take;
   logic       new_resolved;
   logic       probe_take;
   logic       skid_pop;
   logic [SKID_DEPTH-1:0] skid_hold_q;   // entry held for older headers
 
-  assign admit        = (queue_count + lane_new_q) < LANE_BITS'(QUEUE_DEPTH);
   assign probe_take   = post_p0_take & probe_any;
   assign new_take     = post_p0_take & ~probe_any;
   assign skid_pop     = new_take;
@@ -190,9 +197,9 @@ module tme_post_in
       post_p0_op.hseq  = hdr_seq;
       post_p0_op.probe = 1'b1;
       post_p0_op.slot  = probe_slot;
-    end else if (admit & (skid_count_q != 2'd0)) begin
-      // a held entry is offered but not valid, to keep the hold off the operation's select
-      post_p0_valid    = ~skid_hold_q[skid_rd_q];
+    end else begin
+      // a held entry is offered but not valid, to keep the holds off the operation's select
+      post_p0_valid    = (skid_count_q != 2'd0) & ~skid_hold_q[skid_rd_q] & ~room_hold_q;
       post_p0_op       = skid_q[skid_rd_q];
     end
   end
@@ -204,23 +211,31 @@ module tme_post_in
       skid_rd_q         <= 1'b0;
       ready_q           <= 1'b0;
       lane_new_q        <= '0;
+      lane_need_q       <= '0;
+      lane_need_count_q <= '0;
       ev_posts_accepted <= 1'b0;
     end else begin
       skid_count_q      <= skid_count_q + {1'b0, accept} - {1'b0, skid_pop};
       skid_wr_q         <= skid_wr_q ^ accept;
       skid_rd_q         <= skid_rd_q ^ skid_pop;
       ready_q           <= cfg_enable & ((skid_count_q + {1'b0, accept} - {1'b0, skid_pop}) < 2'(SKID_DEPTH));
-      lane_new_q        <= lane_new_q + LANE_BITS'(new_take) - LANE_BITS'(new_resolved);
+      lane_new_q        <= lane_new_next;
+      lane_need_q       <= lane_need_next;
+      lane_need_count_q <= lane_need_count_q + LANE_BITS'(new_take & need_q)
+                         - LANE_BITS'(new_resolved & lane_need_q[0]);
       ev_posts_accepted <= accept;
     end
   end
 
-  // Entries seen by the header lane's pull wait. One held for room in the
-  // overflow queue is left out, because only a decision can release it.
+  // Entries seen by the header lane's pull wait. A head held for room in the
+  // overflow queue, and the entry behind it, are left out, because only a
+  // decision can release them. While a header accepted before the head may
+  // still free a way of its bucket, the hold may end without one, so both
+  // stay in.
   always_comb begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      post_skid_valid[i]  = admit & ((skid_count_q == 2'(SKID_DEPTH))
-                                     | ((skid_count_q != 2'd0) & (skid_rd_q == 1'(i))));
+      post_skid_valid[i]  = ~(room_hold_q & room_firm_q)
+                          & ((skid_count_q == 2'(SKID_DEPTH)) | ((skid_count_q != 2'd0) & (skid_rd_q == 1'(i))));
       post_skid_bucket[i] = skid_q[i].bucket;
       post_skid_hseq[i]   = skid_q[i].hseq;
     end
@@ -278,10 +293,12 @@ module tme_post_in
 
   // QUEUE UPDATE
   logic                   append;
+  logic                   res_trig;       // a waiting receive pulled beside a free way of its bucket
   logic [QUEUE_DEPTH-1:0] free_first;
   logic [QUEUE_BITS-1:0]  free_slot;
 
-  assign append = post_res_valid & ((post_res_kind == RES_APPEND) | (post_res_kind == RES_RECHECK));
+  assign append   = post_res_valid & ((post_res_kind == RES_APPEND) | (post_res_kind == RES_RECHECK));
+  assign res_trig = post_res_valid & post_res_free;
 
   always_comb begin
     free_slot  = '0;
@@ -320,6 +337,9 @@ module tme_post_in
         if (post_trig_valid & slot_valid_q[i] & (slot_op_q[i].bucket == post_trig_bucket)) begin
           slot_trig_q[i] <= 1'b1;
         end
+        if (res_trig & slot_valid_q[i] & (slot_op_q[i].bucket == post_res_op.bucket)) begin
+          slot_trig_q[i] <= 1'b1;
+        end
       end
     end
   end
@@ -351,33 +371,34 @@ module tme_post_in
   // recheck is due, and while a new receive ahead of it has a header of its
   // bucket before C4.
   logic [SKID_DEPTH-1:0] skid_hold_next;
+  logic [SKID_DEPTH-1:0] skid_waiting;   // receives of its bucket wait, or new ones ahead may
   logic                  queue_busy;
   logic                  fresh_hold;
 
   assign queue_busy = (|slot_valid_q) | append;
-  assign fresh_hold = (queue_busy & (post_lane_busy | post_trig_valid | (|(slot_valid_q & slot_trig_q))
+  assign fresh_hold = (queue_busy & (post_lane_busy | post_trig_valid | res_trig | (|(slot_valid_q & slot_trig_q))
                                      | (append & (post_res_kind == RES_RECHECK))))
                     | post_lane_hazard;
 
   always_comb begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      logic waiting;
       logic recheck_due;
-      waiting     = (append & (post_res_op.bucket == skid_q[i].bucket)) | post_skid_ahead[i]
-                  | ((skid_count_q == 2'(SKID_DEPTH)) & (skid_rd_q != 1'(i))
-                     & (skid_q[skid_rd_q].bucket == skid_q[i].bucket));
+      skid_waiting[i] = (append & (post_res_op.bucket == skid_q[i].bucket)) | post_skid_ahead[i]
+                      | ((skid_count_q == 2'(SKID_DEPTH)) & (skid_rd_q != 1'(i))
+                         & (skid_q[skid_rd_q].bucket == skid_q[i].bucket));
       recheck_due = (post_trig_valid & (post_trig_bucket == skid_q[i].bucket))
+                  | (res_trig & (post_res_op.bucket == skid_q[i].bucket))
                   | (append & (post_res_kind == RES_RECHECK) & (post_res_op.bucket == skid_q[i].bucket));
       for (int j = 0; j < QUEUE_DEPTH; j++) begin
         if (slot_valid_q[j] & (slot_op_q[j].bucket == skid_q[i].bucket)) begin
-          waiting     = 1'b1;
-          recheck_due = recheck_due | slot_trig_q[j];
+          skid_waiting[i] = 1'b1;
+          recheck_due     = recheck_due | slot_trig_q[j];
         end
       end
       if ((skid_count_q != 2'(SKID_DEPTH)) & (skid_wr_q == 1'(i))) begin
         skid_hold_next[i] = fresh_hold;
       end else begin
-        skid_hold_next[i] = waiting & (post_skid_older[i] | recheck_due);
+        skid_hold_next[i] = skid_waiting[i] & (post_skid_older[i] | recheck_due);
       end
     end
   end
@@ -387,6 +408,52 @@ module tme_post_in
       skid_hold_q <= '0;
     end else begin
       skid_hold_q <= skid_hold_next;
+    end
+  end
+
+  // HOLD FOR ROOM IN THE OVERFLOW QUEUE
+  // Only a receive that may need a queue place waits for room: one whose
+  // bucket has receives waiting or new receives ahead of it, or whose bucket
+  // had every posted way taken at its acceptance (the later events counted
+  // back). Such a receive reserves a place from P0 to its resolution, and the
+  // head waits while the queue and the reserved places leave none for it.
+  // The flag is registered for the head of the next cycle. The bucket of a new
+  // head is read only once it is the head, so it counts as needing a place
+  // for one cycle, and so does every head while a recheck holds P0.
+  logic [LANE_BITS-1:0]   reserved_next;
+  logic [LATER_BITS-1:0]  head_later;
+  logic                   head_fresh;
+  logic                   need_now;
+  logic                   need_next;
+
+  always_comb begin
+    lane_new_next  = lane_new_q - LANE_BITS'(new_resolved);
+    lane_need_next = new_resolved ? (lane_need_q >> 1) : lane_need_q;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (new_take & (lane_new_next == LANE_BITS'(k))) begin
+        lane_need_next[k] = need_q;
+      end
+    end
+    lane_new_next = lane_new_next + LANE_BITS'(new_take);
+  end
+
+  assign reserved_next = queue_count + LANE_BITS'(append) - LANE_BITS'(leaving)
+                       + lane_need_count_q + LANE_BITS'(new_take & need_q)
+                       - LANE_BITS'(new_resolved & lane_need_q[0]);
+  assign head_later    = later_add(skid_later_q[skid_rd_q], post_skid_cleared[skid_rd_q], skid_leave_later[skid_rd_q]);
+  assign need_now      = probe_any | skid_waiting[skid_rd_q] | (head_later >= post_p0_free);
+  assign head_fresh    = skid_pop | (skid_count_q == 2'd0);
+  assign need_next     = head_fresh | need_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      need_q      <= 1'b1;
+      room_hold_q <= 1'b0;
+      room_firm_q <= 1'b0;
+    end else begin
+      need_q      <= need_next;
+      room_hold_q <= need_next & (reserved_next >= LANE_BITS'(QUEUE_DEPTH));
+      room_firm_q <= ~head_fresh & ~post_skid_older[skid_rd_q];
     end
   end
 

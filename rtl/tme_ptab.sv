@@ -29,7 +29,11 @@ module tme_ptab
 
   // VALID OF THE RECEIVE IN P4
   input  logic [BUCKET_BITS-1:0]        post_bucket,
-  output logic [PT_WAYS-1:0]            post_valid
+  output logic [PT_WAYS-1:0]            post_valid,
+
+  // VALID OF THE RECEIVE OFFERED TO P0
+  input  logic [BUCKET_BITS-1:0]        p0_bucket,
+  output logic [PT_WAYS-1:0]            p0_valid
 );
 
   localparam int BUCKETS  = 1 << BUCKET_BITS;
@@ -155,16 +159,19 @@ module tme_ptab
   end
 
   // READ PORTS
-  // the insert written in this cycle is already seen by both ports
+  // the insert written in this cycle is already seen by every port
   logic [PAIRS-1:0]   hdr_order;
   logic               hdr_ins;
   logic               post_ins;
+  logic               p0_ins;
 
   assign hdr_ins    = ins_valid & (ins_bucket == hdr_bucket);
   assign post_ins   = ins_valid & (ins_bucket == post_bucket);
+  assign p0_ins     = ins_valid & (ins_bucket == p0_bucket);
   assign hdr_valid  = valid_q[hdr_bucket] | (hdr_ins ? ins_way : '0);
   assign hdr_order  = order_q[hdr_bucket];
   assign post_valid = valid_q[post_bucket] | (post_ins ? ins_way : '0);
+  assign p0_valid   = valid_q[p0_bucket] | (p0_ins ? ins_way : '0);
 
   always_comb begin
     for (int i = 0; i < PT_WAYS; i++) begin

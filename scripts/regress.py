@@ -9,6 +9,9 @@ from concurrent.futures import ThreadPoolExecutor
 
 TIME_LIMIT_S = 300
 
+# Directed runs kept out of design.json, whose bench also runs on the netlists and at sign-off
+EXTRA_RUNS = ["+test=room"]
+
 
 def bench_runs(design):
     """Runs of design.json without their seeds, each once, in its order."""
@@ -65,6 +68,7 @@ def main(argv=None):
         print("regress: no bench at %s" % args.bench)
         return 1
     rows, period = bench_runs(args.design)
+    rows += [run for run in EXTRA_RUNS if run not in rows]
     os.makedirs(args.logs, exist_ok=True)
     jobs = [(plusargs, seed) for plusargs in rows for seed in args.seeds]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:

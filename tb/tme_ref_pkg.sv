@@ -20,6 +20,7 @@ package tme_ref_pkg;
   localparam int HOLD_OPEN = 32'h3FFF_FFFF;
   localparam int ROOM_EARLY = 4;      // REQ-PI-01: a receive held for room leaves 4 to 8 cycles after the decision
   localparam int ROOM_LATE = 8;
+  localparam int ROOM_BEHIND = 3;     // a receive behind a held one leaves this soon after it
   localparam int LANE_SETTLE = 8;     // a receive held in the post lane ends its lookup this soon after the hold
   localparam int DECISION_CYCLES = 4; // REQ-HI-03: acceptance to decision with the header lane moving
 
@@ -147,14 +148,18 @@ package tme_ref_pkg;
     int ux_claimed[BUCKETS];    // stored headers taken by a held receive, still in their ways
 
     // HOLDS OF THE POST LANE
-    int held_uid[$];            // receives held for room, oldest first
+    int held_uid[$];            // receives held for room, oldest first, and the receives behind them
     int held_bucket[$];
+    bit held_needy[$];          // it may need a place in the overflow queue
     post_t deferred[$];         // held receives whose key hits a stored header, pulled when the hold ends
     stored_t deferred_entry[$];
     int lane_hold_hi[int];      // receives that a long hold of the post lane may have kept, by uid
     int hold_from[$];           // full pull queues: first cycle, and the first PULL that left after it
     int hold_freed[$];
     int admitted_hi[int];       // admitted receives whose window starts at a PULL still to come, by uid
+    int admitted_last[BUCKETS]; // receive last admitted by a freed way in each bucket, or -1
+    int admitted_prev[int];     // receive of its bucket admitted before it, while that one was not yet seen
+    int admitted_ref_hi[int];   // its own latest admitting cycle
     int recent_uid[$];
     int recent_at[$];
     bit lane_hold_now;
@@ -218,6 +223,7 @@ package tme_ref_pkg;
         ux_freed_at[b].delete();
         ux_pulled_at[b] = -1000;
         ux_claimed[b] = 0;
+        admitted_last[b] = -1;
       end
       for (int m = 0; m < MESSAGES; m++) begin
         msgs[m] = '{state: ST_IDLE, gen: 0, base: 0, bitmap: '0, bytes: 0, mlen: 0, inflight: '0, addr: '0};
@@ -229,6 +235,9 @@ package tme_ref_pkg;
       waiting.delete();
       held_uid.delete();
       held_bucket.delete();
+      held_needy.delete();
+      admitted_prev.delete();
+      admitted_ref_hi.delete();
       deferred.delete();
       deferred_entry.delete();
       lane_hold_hi.delete();
@@ -407,6 +416,20 @@ package tme_ref_pkg;
       hi = p.t_ref_hi;
       if (lane_hold_hi.exists(p.uid) && lane_hold_hi[p.uid] > hi) hi = lane_hold_hi[p.uid];
       if (admitted_hi.exists(p.uid) && admitted_hi[p.uid] > hi) hi = admitted_hi[p.uid];
+      if (admitted_prev.exists(p.uid) && admitted_hi_of(admitted_prev[p.uid]) + meet_window + 1 > hi)
+        hi = admitted_hi_of(admitted_prev[p.uid]) + meet_window + 1;
+      return hi;
+    endfunction
+
+    // REQ-MT-06: the queue admits the receives of one bucket one at a time, so a receive admitted while the one
+    // admitted before it is not yet seen counts from the cycle in which that one is seen
+    function int admitted_hi_of(int uid);
+      int hi;
+      hi = admitted_ref_hi[uid];
+      if (lane_hold_hi.exists(uid) && lane_hold_hi[uid] > hi) hi = lane_hold_hi[uid];
+      if (admitted_hi.exists(uid) && admitted_hi[uid] > hi) hi = admitted_hi[uid];
+      if (admitted_prev.exists(uid) && admitted_hi_of(admitted_prev[uid]) + meet_window + 1 > hi)
+        hi = admitted_hi_of(admitted_prev[uid]) + meet_window + 1;
       return hi;
     endfunction
 
@@ -472,15 +495,18 @@ package tme_ref_pkg;
       int s;
       b = p.bucket;
       if (!seed_known) fail("bench: posted receive while the hash seed of the core is not known");
-      // REQ-PI-01: no room in the overflow queue for it, so it waits in the skid buffer
-      if (waiting.size() >= OVERFLOW_DEPTH) begin
+      // REQ-PI-01: a receive that may need a place in the full overflow queue waits in the skid buffer, and every
+      // later receive waits behind it
+      if (held_uid.size() > 0 || (waiting.size() >= OVERFLOW_DEPTH && (has_waiting(b) || ptab[b].size() >= PT_WAYS))) begin
         p.held = 1;
         p.t_ref = HOLD_OPEN;
         p.t_ref_hi = HOLD_OPEN;
+        held_needy.push_back(has_waiting(b) || ptab[b].size() >= PT_WAYS);
         held_uid.push_back(p.uid);
         held_bucket.push_back(b);
-        hit("PI-01 receive held for room in the overflow queue");
-        if (trace) $display("TRACE %0d: post %0d held in the skid buffer for room in the overflow queue", now, p.uid);
+        hit(held_needy[$] ? "PI-01 receive held for room in the overflow queue" : "PI-01 receive held behind a held receive");
+        if (trace) $display("TRACE %0d: post %0d held in the skid buffer %s", now, p.uid,
+                            held_needy[$] ? "for room in the overflow queue" : "behind a receive held for room");
       end
       s = find_stored(b, p.src, p.tag);
       if (p.held && s >= 0) begin
@@ -549,18 +575,22 @@ package tme_ref_pkg;
     endfunction
 
     // Held receives whose older waiting receives now leave them room (REQ-PI-01); t_dec is the decision that
-    // made the room
+    // made the room. A receive behind the one that leaves follows it within ROOM_BEHIND cycles.
     function void release_held(int t_dec);
+      int late;
+      late = t_dec + ROOM_LATE;
       while (held_uid.size() > 0) begin
         int older;
         older = 0;
         foreach (waiting[i]) if (waiting[i].uid < held_uid[0]) older++;
-        if (older >= OVERFLOW_DEPTH) break;
-        set_hold_end(held_bucket[0], held_uid[0], t_dec + ROOM_EARLY, t_dec + ROOM_LATE);
+        if (held_needy[0] && older >= OVERFLOW_DEPTH) break;
+        set_hold_end(held_bucket[0], held_uid[0], t_dec + ROOM_EARLY, late);
         if (trace) $display("TRACE %0d: post %0d leaves the skid buffer %0d to %0d", now, held_uid[0], t_dec + ROOM_EARLY,
-                            t_dec + ROOM_LATE);
+                            late);
+        late += ROOM_BEHIND;
         void'(held_uid.pop_front());
         void'(held_bucket.pop_front());
+        void'(held_needy.pop_front());
       end
     endfunction
 
@@ -649,6 +679,12 @@ package tme_ref_pkg;
               admitted = t;
             end
             if (waiting[j].t_ref_hi < admitted) waiting[j].t_ref_hi = admitted;
+            admitted_ref_hi[waiting[j].uid] = waiting[j].t_ref_hi;
+            if (admitted_last[b] >= 0 && admitted_hi_of(admitted_last[b]) + meet_window + 1 > waiting[j].t_ref_hi) begin
+              admitted_prev[waiting[j].uid] = admitted_last[b];
+              hit("MT-06 admitted while the receive admitted before it is not yet seen");
+            end
+            admitted_last[b] = waiting[j].uid;
             ptab[b].push_back(waiting[j]);
             waiting.delete(j);
           end

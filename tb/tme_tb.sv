@@ -891,6 +891,7 @@ module tme_tb;
       "queue_open": test_queue_open();
       "count_open": test_count_open();
       "review": test_review();
+      "room": test_room();
       "post_rate": test_post_rate();
       default: fail({"unknown test ", test_name});
     endcase

@@ -1972,6 +1972,7 @@
     key_t a[PT_WAYS + 1];
     key_t x;
     key_t k;
+    key_t extra[2];
     int mx;
     int m;
     int t0;
@@ -2120,7 +2121,8 @@
       end
     end
 
-    // TC-OV-05 (REQ-PI-01): eight waiting receives fill the queue; the skid buffer takes two more, then post_ready falls
+    // TC-OV-05 (REQ-PI-01): eight waiting receives fill the queue; a receive that needs a ninth place is held, the
+    // skid buffer takes one more behind it, then post_ready falls
     for (int i = 0; i < PT_WAYS; i++) stim.post_key(stim.key_in_bucket(230));
     k = stim.key_in_bucket(230);
     for (int i = 0; i < 8; i++) stim.post(k, stim.random_addr());
@@ -2132,8 +2134,12 @@
     stim.send(stim.make_header(mx, CLS_FIRST, 0, 32, 32, x));
     drain();
     taken = posts_taken;
+    stim.post(k, stim.random_addr());
     stim.post(x, stim.random_addr());
-    for (int i = 0; i < 3; i++) stim.post_key(stim.random_key());
+    foreach (extra[i]) begin
+      extra[i] = stim.key_in_bucket(empty_bucket());
+      stim.post(extra[i], stim.random_addr());
+    end
     wait_cycles(60);
     if (posts_taken - taken > 2) fail("REQ-PI-01: more than two receives accepted with the overflow queue full");
     if (post_ready !== 1'b0) fail("REQ-PI-01: post_ready high with the overflow queue and the skid buffer full");
@@ -2146,17 +2152,18 @@
       wait_cycles(ref_model.race_cycles + 8);
     end
     finish_message(mx);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < OVERFLOW_DEPTH + 1; i++) begin
       m = stim.alloc_msg();
       stim.key_of[m] = k;
       stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, k));
       drain();
       wait_cycles(ref_model.race_cycles + 8);
     end
+    foreach (extra[i]) clear_bucket(stim.bucket_of_key(extra[i]));
 
-    // TC-OV-07 (REQ-PI-01, REQ-MT-08): a receive held in the skid buffer for room in the overflow queue is not
-    // seen by headers; one of its key accepted while it is held, or 4 cycles after the decision that makes room,
-    // meets it, and one 40 cycles after that decision hits its entry
+    // TC-OV-07 (REQ-PI-01, REQ-MT-08): a receive held in the skid buffer behind one that needs a ninth place in the
+    // overflow queue is not seen by headers; one of its key accepted while it is held, or 4 cycles after the
+    // decision that makes room, meets it, and one 40 cycles after that decision hits its entry
     held_receives();
 
     // TC-OV-09 (REQ-RG-06, REQ-PI-01): the receive behind a header that frees a way waits in the skid buffer while
@@ -2242,12 +2249,19 @@
 
   task automatic held_receives();
     key_t full[PT_WAYS];
+    key_t other[PT_WAYS];
     key_t waiting_key;
+    key_t needy_key;
     key_t held;
     int m;
     int mh;
     int t0;
     int f;
+    int needy_bucket;
+    // a full bucket that no header triggers, so that a receive of it is held for room alone
+    do needy_bucket = empty_bucket(); while (needy_bucket >= 240 && needy_bucket <= 244);
+    fill_bucket(needy_bucket, PT_WAYS, other);
+    needy_key = stim.key_in_bucket(needy_bucket);
     for (int i = 0; i < PT_WAYS; i++) begin
       full[i] = stim.key_in_bucket(240);
       stim.post(full[i], stim.random_addr());
@@ -2256,15 +2270,13 @@
     for (int i = 0; i < OVERFLOW_DEPTH; i++) stim.post(waiting_key, stim.random_addr());
     drain();
     if (ref_model.waiting.size() != OVERFLOW_DEPTH) fail("bench: overflow queue not full");
+    // each round's receive of the full bucket takes the place that the round's freed way makes
     for (int round = 0; round < 3; round++) begin
-      if (round > 0) begin
-        stim.post(waiting_key, stim.random_addr());
-        drain();
-      end
       held = stim.key_in_bucket(241 + round);
       mh = stim.alloc_msg();
       stim.key_of[mh] = held;
       t0 = cyc + 8;
+      stim.post(needy_key, stim.random_addr(), t0 - 1, 1);
       stim.post(held, stim.random_addr(), t0, 1);
       f = t0 + 40;
       m = stim.alloc_msg();
@@ -2281,8 +2293,6 @@
 
     // TC-OV-08 (REQ-PI-01, REQ-MT-08, REQ-MT-09): a held receive whose key hits a stored header pulls it only when
     // its hold ends; pulled data of that message accepted during the hold finds the message restarted
-    stim.post(waiting_key, stim.random_addr());
-    drain();
     held = stim.key_in_bucket(244);
     mh = stim.alloc_msg();
     stim.key_of[mh] = held;
@@ -2290,6 +2300,7 @@
     drain();
     if (ref_model.msgs[mh].state != ST_RESTARTED) fail("bench: first packet of bucket 244 not stored");
     t0 = cyc + 8;
+    stim.post(needy_key, stim.random_addr(), t0 - 1, 1);
     stim.post(held, stim.random_addr(), t0, 1);
     stim.send(stim.make_header(mh, CLS_PULLED, 0, 32, 32, held), t0 + 20, 1);
     f = t0 + 40;
@@ -2302,6 +2313,7 @@
     finish_message(mh);
     wait_cycles(ref_model.race_cycles + 8);
 
+    clear_bucket(needy_bucket);
     while (ref_model.waiting.size() > 0 || ref_model.ptab[240].size() > 0) begin
       m = stim.alloc_msg();
       stim.key_of[m].src = ref_model.ptab[240][0].src;
@@ -4084,15 +4096,18 @@
     foreach (pulled[i]) finish_message(pulled[i]);
   endtask
 
-  // TC-OV-34: a receive held for room in a full overflow queue hits one of two headers stored in its bucket and
-  // pulls it when its hold ends (REQ-MT-08). A first packet Z of a new key of that bucket is accepted race_cycles + 1
-  // cycles after the latest end of the hold, when the store race of the reference no longer counts the way that the
-  // pull freed, and must be stored. The case is reached when the receive was held and pulled, and Z was stored.
+  // TC-OV-34: a receive held behind one that needs a ninth place in the full overflow queue hits one of two headers
+  // stored in its bucket and pulls it when its hold ends (REQ-MT-08). A first packet Z of a new key of that bucket is
+  // accepted race_cycles + 1 cycles after the latest end of the hold, when the store race of the reference no longer
+  // counts the way that the pull freed, and must be stored. The case is reached when the receive was held and pulled, and Z was stored.
   task automatic store_after_held_pull(string name);
     key_t keys[PT_WAYS];
     key_t waiting_key;
     key_t stored_keys[2];
     key_t key;
+    key_t other[PT_WAYS];
+    key_t needy_key;
+    int needy_bucket;
     int stored_msgs[2];
     int freeing_msg;
     int late_msg;
@@ -4106,6 +4121,9 @@
     packet_c late;
 
     // FULL OVERFLOW QUEUE, FULL UNEXPECTED BUCKET
+    needy_bucket = empty_bucket();
+    fill_bucket(needy_bucket, PT_WAYS, other);
+    needy_key = stim.key_in_bucket(needy_bucket);
     full_bucket = empty_bucket();
     fill_bucket(full_bucket, PT_WAYS, keys);
     waiting_key = stim.key_in_bucket(full_bucket);
@@ -4120,13 +4138,14 @@
     if (ref_model.waiting.size() != OVERFLOW_DEPTH || ref_model.ux[bucket].size() != UX_WAYS)
       fail($sformatf("bench: %s: the overflow queue or unexpected bucket %0d is not full", name, bucket));
 
-    // HELD RECEIVE, THE HEADER THAT ENDS ITS HOLD, Z
+    // HELD RECEIVE BEHIND ONE THAT NEEDS A NINTH PLACE, THE HEADER THAT ENDS THE HOLD, Z
     t0 = cyc + 8;
+    stim.post(needy_key, stim.random_addr(), t0 - 1, 1);
     stim.post(stored_keys[1], stim.random_addr(), t0, 1);
     send_first(keys[0], t0 + 40, freeing_msg);
     watch_header(freeing_msg, 80, freeing);
     while (!freeing.decided) @(negedge core_clk);
-    latest = freeing.t_dec + ROOM_LATE;
+    latest = freeing.t_dec + ROOM_LATE + ROOM_BEHIND;
     late_at = latest + ref_model.race_cycles + 1;
     key = stim.key_in_bucket(bucket);
     send_first(key, late_at, late_msg);
@@ -4150,6 +4169,7 @@
     finish_message(late_msg);
     wait_cycles(ref_model.race_cycles);
     clear_bucket(full_bucket);
+    clear_bucket(needy_bucket);
     finish_message(freeing_msg);
   endtask
 
@@ -4199,4 +4219,309 @@
     review_reached = 0;
     review_cases(wanted, count);
     if (review_reached != 1) fail($sformatf("bench: review case %0d was not reached", wanted));
+  endtask
+
+  // ROOM FOR WAITING RECEIVES, RECHECKS BESIDE A FREE WAY, ADMISSIONS BACK TO BACK
+  int room_reached;
+
+  // PT_WAYS + 8 receives of one key fill a bucket and the overflow queue
+  task automatic fill_overflow(string name, output int bucket, output key_t key);
+    bucket = empty_bucket();
+    key = stim.key_in_bucket(bucket);
+    for (int i = 0; i < PT_WAYS + OVERFLOW_DEPTH; i++) stim.post(key, stim.random_addr());
+    drain();
+    if (ref_model.waiting.size() != OVERFLOW_DEPTH || ref_model.ptab[bucket].size() != PT_WAYS)
+      fail($sformatf("bench: %s: %0d receives wait, not %0d of bucket %0d", name, ref_model.waiting.size(),
+                     OVERFLOW_DEPTH, bucket));
+  endtask
+
+  // TC-OV-37: eight receives of one key wait behind their full bucket. With free, receives of three empty buckets
+  // are accepted in their planned cycles, and a first packet of each key 20 cycles later hits its entry. Otherwise
+  // a receive that needs a ninth place (its bucket has receives waiting, or its bucket is full) is held with the
+  // receive of an empty bucket behind it. A first packet of the second receive's key, accepted during the hold,
+  // is stored and pulled when a first packet that frees a way of the waiting key's bucket ends the hold.
+  task automatic room_for_receive(string name, int kind);
+    key_t waiting_key;
+    key_t full_keys[PT_WAYS];
+    key_t keys[3];
+    int msgs[3];
+    int buckets[3];
+    int waiting_bucket;
+    int full_bucket;
+    int freeing_msg;
+    int t0;
+    packet_c found[3];
+    packet_c freeing;
+    fill_overflow(name, waiting_bucket, waiting_key);
+    full_bucket = -1;
+    if (kind == 2) begin
+      full_bucket = empty_bucket();
+      fill_bucket(full_bucket, PT_WAYS, full_keys);
+    end
+    t0 = cyc + 8;
+
+    // RECEIVES OF EMPTY BUCKETS, FIRST PACKETS 20 CYCLES LATER
+    if (kind == 0) begin
+      foreach (keys[i]) begin
+        buckets[i] = empty_bucket();
+        keys[i] = stim.key_in_bucket(buckets[i]);
+      end
+      stim.post(keys[0], stim.random_addr(), t0, 1);
+      stim.post(keys[1], stim.random_addr(), t0 + 1, 1);
+      stim.post(keys[2], stim.random_addr(), t0 + 4, 1);
+      send_first(keys[0], t0 + 20, msgs[0]);
+      send_first(keys[1], t0 + 21, msgs[1]);
+      send_first(keys[2], t0 + 24, msgs[2]);
+      foreach (msgs[i]) watch_header(msgs[i], 40, found[i]);
+      drain();
+
+      // CASE REACHED
+      foreach (found[i])
+        if (found[i].rule != "MT-02 hit" || found[i].t_acc - t0 < 20)
+          fail($sformatf("bench: %s: %s did not hit the receive of bucket %0d (%s)", name, found[i].text(), buckets[i],
+                         found[i].rule));
+      if (ref_model.failed) return;
+      room_reached++;
+      $display("CASE %s: receives of empty buckets accepted at cycles %0d, %0d and %0d beside %0d waiting receives%s%s%s",
+               name, t0, t0 + 1, t0 + 4, OVERFLOW_DEPTH, decided_text(found[0]), decided_text(found[1]),
+               decided_text(found[2]));
+      check_counters({name, " after receives of empty buckets"});
+      wait_cycles(ref_model.race_cycles);
+      clear_bucket(waiting_bucket);
+      return;
+    end
+
+    // HELD RECEIVE, A RECEIVE BEHIND IT, THE HEADER THAT ENDS THE HOLD
+    buckets[0] = kind == 1 ? waiting_bucket : full_bucket;
+    keys[0] = kind == 1 ? waiting_key : stim.key_in_bucket(full_bucket);
+    buckets[1] = empty_bucket();
+    keys[1] = stim.key_in_bucket(buckets[1]);
+    stim.post(keys[0], stim.random_addr(), t0, 1);
+    stim.post(keys[1], stim.random_addr(), t0 + 1, 1);
+    send_first(keys[1], t0 + 30, msgs[1]);
+    send_first(waiting_key, t0 + 50, freeing_msg);
+    watch_header(msgs[1], 40, found[1]);
+    watch_header(freeing_msg, 40, freeing);
+    drain();
+
+    // CASE REACHED
+    if (found[1].rule != "MT-08 stored and pulled by an insert on its way" || freeing.rule != "MT-02 hit" ||
+        ref_model.msgs[msgs[1]].state != ST_PULLING)
+      fail($sformatf("bench: %s: %s (%s) was not pulled by the held receive after %s (%s)", name, found[1].text(),
+                     found[1].rule, freeing.text(), freeing.rule));
+    if (ref_model.failed) return;
+    room_reached++;
+    $display("CASE %s: receive of bucket %0d held from cycle %0d with one behind it%s%s", name, buckets[0], t0,
+             decided_text(found[1]), decided_text(freeing));
+    check_counters({name, " after a hold for room"});
+    finish_message(msgs[1]);
+    finish_message(freeing_msg);
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(waiting_bucket);
+    if (full_bucket >= 0) clear_bucket(full_bucket);
+  endtask
+
+  // TC-OV-38: a full bucket with receive Q waiting and a receive R of key K of the bucket. In held, six receives
+  // of other buckets pull stored headers while the responses are held, so the sixth stands in P4 and R behind it
+  // in the post lane. Two first packets that hit two receives of the bucket follow R and decide during the hold,
+  // so in acceptance order Q takes the first freed way and R the second. With again, a first packet of a pulling
+  // message behind them sends its PULL again into the full pull queue, which holds P4 one cycle longer. Without a hold, R1 joins Q0 in the cycle of a
+  // first packet that admits Q0, three dropped headers of the bucket follow, R2 joins R1, a first packet admits
+  // R1 and a first packet of R1's key, one cycle later, is pulled by R1, which leaves the way to R2. A first
+  // packet of the last receive's key, 200 cycles later, must hit its entry.
+  task automatic recheck_beside_free_way(string name, int kind);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    key_t key;
+    key_t joined_key;
+    key_t again_key;
+    int pulled[$];
+    int freeing[2];
+    int again_msg;
+    int first_msg;
+    int joined_msg;
+    int bucket;
+    int t0;
+    int m;
+    packet_c frees[2];
+    packet_c last;
+    bucket = empty_bucket();
+
+    // STORED HEADERS, FULL BUCKET, ONE RECEIVE WAITING
+    if (kind != 2)
+      for (int i = 0; i < 6; i++) begin
+        pulled.push_back(stim.alloc_msg());
+        stim.key_of[pulled[i]] = stim.key_in_bucket(stim.next_bucket());
+        stim.send(stim.make_header(pulled[i], CLS_FIRST, 0, 32, 32, stim.key_of[pulled[i]]));
+      end
+    again_msg = -1;
+    if (kind == 1) begin
+      again_key = stim.key_in_bucket(stim.next_bucket());
+      send_first(again_key, 0, again_msg);
+      drain();
+      stim.post(again_key, stim.random_addr());
+    end
+    drain();
+    fill_bucket(bucket, PT_WAYS, keys);
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    if (ref_model.waiting.size() != 1 || ref_model.waiting[0].bucket != bucket)
+      fail($sformatf("bench: %s: Q does not wait in bucket %0d", name, bucket));
+    key = stim.key_in_bucket(bucket);
+    t0 = cyc + 8;
+
+    if (kind != 2) begin
+      // HELD POST LANE, R, TWO FREEING HEADERS
+      rsp_hold_until = t0 + 60;
+      foreach (pulled[i]) stim.post(stim.key_of[pulled[i]], stim.random_addr(), t0 + i, 1);
+      stim.post(key, stim.random_addr(), t0 + 6, 1);
+      send_first(keys[0], t0 + 9, freeing[0]);
+      send_first(keys[1], t0 + 11, freeing[1]);
+      if (kind == 1) stim.send(stim.make_header(again_msg, CLS_FIRST, 0, 32, 32, again_key), t0 + 13, 1);
+    end
+    else begin
+      // R1 WITH THE HEADER THAT ADMITS Q0, DROPPED HEADERS, R2, R1 ADMITTED, R1'S KEY
+      joined_key = stim.key_in_bucket(bucket);
+      stim.post(joined_key, stim.random_addr(), t0, 1);
+      send_first(keys[0], t0, freeing[0]);
+      for (int i = 1; i <= 3; i++) begin
+        m = stim.alloc_msg();
+        stim.key_of[m] = stim.key_in_bucket(bucket);
+        stim.send(stim.make_header(m, CLS_CONT, 1, 32, 8192, stim.key_of[m]), t0 + i, 1);
+      end
+      stim.post(key, stim.random_addr(), t0 + 3, 1);
+      send_first(keys[1], t0 + 5, freeing[1]);
+      send_first(joined_key, t0 + 6, joined_msg);
+    end
+    foreach (freeing[i]) watch_header(freeing[i], 40, frees[i]);
+    drain();
+
+    // CASE REACHED
+    foreach (frees[i])
+      if (frees[i].rule != "MT-02 hit")
+        fail($sformatf("bench: %s: %s did not free a way (%s)", name, frees[i].text(), frees[i].rule));
+    if (kind != 2 && frees[1].t_dec >= pull_free_at)
+      fail($sformatf("bench: %s: %s decided after the first PULL of cycle %0d", name, frees[1].text(), pull_free_at));
+    if (kind == 2 && ref_model.msgs[joined_msg].state != ST_PULLING)
+      fail($sformatf("bench: %s: R1 did not pull the first packet of its key", name));
+    if (ref_model.has_waiting(bucket) || ref_model.find_posted(bucket, key.src, key.tag) < 0)
+      fail($sformatf("bench: %s: the reference did not admit the receive of cycle %0d", name, kind == 2 ? t0 + 3 : t0 + 6));
+    send_first(key, cyc + 200, first_msg);
+    watch_header(first_msg, 240, last);
+    drain();
+    if (last.rule != "MT-02 hit")
+      fail($sformatf("bench: %s: %s did not hit the admitted receive (%s)", name, last.text(), last.rule));
+    if (ref_model.failed) return;
+    room_reached++;
+    $display("CASE %s: receive of bucket %0d admitted into the second freed way%s%s%s", name, bucket,
+             decided_text(frees[0]), decided_text(frees[1]), decided_text(last));
+    check_counters({name, " after a recheck beside a free way"});
+
+    // CLEAN-UP
+    wait_cycles(ref_model.race_cycles);
+    clear_bucket(bucket);
+    if (kind == 2) finish_message(joined_msg);
+    foreach (pulled[i]) finish_message(pulled[i]);
+    if (again_msg >= 0) finish_message(again_msg);
+    foreach (freeing[i]) finish_message(freeing[i]);
+    finish_message(first_msg);
+  endtask
+
+  // TC-OV-39: a full bucket with n receives waiting, and n first packets on consecutive cycles that each free a
+  // way, so that the queue admits the waiting receives one after the other. A first packet of the n-th admitted
+  // receive's key follows the n-th freeing header by s cycles, and is either stored and pulled or hits the entry,
+  // as the admission window of REQ-MT-06 allows.
+  task automatic admitted_back_to_back(string name, int n, int s);
+    key_t keys[PT_WAYS];
+    key_t waiting_keys[$];
+    int freeing[$];
+    int first_msg;
+    int bucket;
+    int t0;
+    int m;
+    packet_c frees[$];
+    packet_c last;
+    string outcome;
+    bucket = empty_bucket();
+    fill_bucket(bucket, PT_WAYS, keys);
+    for (int i = 0; i < n; i++) begin
+      waiting_keys.push_back(stim.key_in_bucket(bucket));
+      stim.post(waiting_keys[i], stim.random_addr());
+    end
+    drain();
+    if (ref_model.waiting.size() != n)
+      fail($sformatf("bench: %s: %0d receives wait, not %0d of bucket %0d", name, ref_model.waiting.size(), n, bucket));
+
+    // FREEING HEADERS, THEN THE N-TH ADMITTED RECEIVE'S KEY
+    t0 = cyc + 8;
+    for (int i = 0; i < n; i++) begin
+      send_first(keys[i], t0 + i, m);
+      freeing.push_back(m);
+    end
+    send_first(waiting_keys[n-1], t0 + n - 1 + s, first_msg);
+    foreach (freeing[i]) begin
+      packet_c k;
+      watch_header(freeing[i], 40, k);
+      frees.push_back(k);
+    end
+    watch_header(first_msg, 80, last);
+    drain();
+
+    // CASE REACHED
+    foreach (frees[i])
+      if (frees[i].rule != "MT-02 hit" || frees[i].t_acc != t0 + i)
+        fail($sformatf("bench: %s: %s did not free a way as planned (%s)", name, frees[i].text(), frees[i].rule));
+    if (last.t_acc != t0 + n - 1 + s ||
+        (last.rule != "MT-02 hit" && last.rule != "MT-08 stored and pulled by an insert on its way"))
+      fail($sformatf("bench: %s: %s was not judged against the admitted receive (%s)", name, last.text(), last.rule));
+    if (ref_model.failed) return;
+    room_reached++;
+    outcome = last.rule == "MT-02 hit" ? "hit" : "stored and pulled";
+    $display("WINDOW %s: first packet %0d cycles after the n-th freeing header: %s", name, s, outcome);
+    check_counters({name, " after admissions back to back"});
+
+    // CLEAN-UP
+    wait_cycles(ref_model.race_cycles);
+    finish_message(first_msg);
+    clear_bucket(bucket);
+    foreach (freeing[i]) finish_message(freeing[i]);
+  endtask
+
+  // Cases of TC-OV-37 to TC-OV-39, numbered as queue_cases numbers its own
+  task automatic room_cases(int wanted, output int n);
+    n = 0;
+    // TC-OV-37: room for receives beside a full overflow queue
+    if (queue_pick(wanted, n++)) room_for_receive("TC-OV-37 free", 0);
+    if (queue_pick(wanted, n++)) room_for_receive("TC-OV-37 limit waiting", 1);
+    if (queue_pick(wanted, n++)) room_for_receive("TC-OV-37 limit full", 2);
+    // TC-OV-38: rechecks beside a free way
+    if (queue_pick(wanted, n++)) recheck_beside_free_way("TC-OV-38 held", 0);
+    if (queue_pick(wanted, n++)) recheck_beside_free_way("TC-OV-38 again", 1);
+    if (queue_pick(wanted, n++)) recheck_beside_free_way("TC-OV-38 open", 2);
+    // TC-OV-39: admissions back to back, n up to 4 where PT_WAYS allows
+    for (int count = 1; count <= 4 && count <= PT_WAYS; count++)
+      for (int s = 1; s <= 8 * count + 2; s++)
+        if (queue_pick(wanted, n++)) admitted_back_to_back($sformatf("TC-OV-39 n=%0d s=%0d", count, s), count, s);
+  endtask
+
+  // Every case of TC-OV-37 to TC-OV-39 in one run, or one case (+case=N); +case=-1 prints the count
+  task automatic test_room();
+    int wanted;
+    int count;
+    set_seed(8'h11);
+    if (!$value$plusargs("case=%d", wanted)) wanted = -1;
+    room_cases(-2, count);
+    if (PT_WAYS < 4) $display("NOTE TC-OV-39 n=4 not run: it needs 4 posted ways, and PT_WAYS is %0d", PT_WAYS);
+    if (wanted == -1 && $test$plusargs("case=")) begin
+      $display("CASES %0d", count);
+      listing_run = 1;
+      return;
+    end
+    if (wanted >= count) fail($sformatf("bench: no room case %0d", wanted));
+    room_reached = 0;
+    room_cases(wanted, count);
+    if (room_reached != (wanted == -1 ? count : 1))
+      fail($sformatf("bench: %0d of %0d room cases reached", room_reached, wanted == -1 ? count : 1));
+    $display("REACHED %0d room cases", room_reached);
   endtask
