@@ -111,6 +111,7 @@ module tme
   logic                        post_lane_hazard;
   logic [1:0]                  post_skid_ahead;
   logic [1:0][UX_WAYS-1:0]     post_skid_stored;
+  logic [2:0]                  post_p0_free;
   logic [UX_WAYS-1:0]          post_p0_stored;
   logic [LATER_BITS-1:0]       post_p0_later;
   logic                        post_leave_valid;
@@ -127,6 +128,7 @@ module tme
   logic [1:0]             post_res_kind;
   post_op_t               post_res_op;
   logic                   post_res_queued;
+  logic                   post_res_free;
   logic                   post_trig_valid;
   logic [BUCKET_BITS-1:0] post_trig_bucket;
   logic                   post_res_hit;
@@ -260,6 +262,7 @@ module tme
     .post_skid_stored  (post_skid_stored),
     .post_p0_stored    (post_p0_stored),
     .post_p0_later     (post_p0_later),
+    .post_p0_free      (post_p0_free),
     .post_leave_valid  (post_leave_valid),
     .post_leave_bucket (post_leave_bucket),
     .post_leave_pull   (post_leave_pull),
@@ -274,6 +277,7 @@ module tme
     .post_res_kind     (post_res_kind),
     .post_res_op       (post_res_op),
     .post_res_queued   (post_res_queued),
+    .post_res_free     (post_res_free),
     .post_trig_valid   (post_trig_valid),
     .post_trig_bucket  (post_trig_bucket),
     .post_res_hit      (post_res_hit),
@@ -315,6 +319,7 @@ module tme
     .post_skid_stored  (post_skid_stored),
     .post_p0_stored    (post_p0_stored),
     .post_p0_later     (post_p0_later),
+    .post_p0_free      (post_p0_free),
     .post_leave_valid  (post_leave_valid),
     .post_leave_bucket (post_leave_bucket),
     .post_leave_pull   (post_leave_pull),
@@ -329,6 +334,7 @@ module tme
     .post_res_kind     (post_res_kind),
     .post_res_op       (post_res_op),
     .post_res_queued   (post_res_queued),
+    .post_res_free     (post_res_free),
     .post_trig_valid   (post_trig_valid),
     .post_trig_bucket  (post_trig_bucket),
     .post_res_hit      (post_res_hit),

@@ -8,8 +8,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 TIME_LIMIT_S = 300
-# Directed runs that are not in design.json, since sign-off also runs that bench on the netlists
-EXTRA_RUNS = ["+test=pull"]
+# Directed runs kept out of design.json, whose bench also runs on the netlists and at sign-off
+EXTRA_RUNS = ["+test=pull", "+test=room"]
 
 
 def bench_runs(design):

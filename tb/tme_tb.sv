@@ -893,6 +893,7 @@ module tme_tb;
       "count_open": test_count_open();
       "review": test_review();
       "pull": test_pull();
+      "room": test_room();
       "post_rate": test_post_rate();
       default: fail({"unknown test ", test_name});
     endcase
