@@ -4688,7 +4688,6 @@
                name, t0, t0 + 1, t0 + 4, OVERFLOW_DEPTH, decided_text(found[0]), decided_text(found[1]),
                decided_text(found[2]));
       check_counters({name, " after receives of empty buckets"});
-      wait_cycles(ref_model.race_cycles);
       clear_bucket(waiting_bucket);
       return;
     end
@@ -4718,7 +4717,6 @@
     check_counters({name, " after a hold for room"});
     finish_message(msgs[1]);
     finish_message(freeing_msg);
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(waiting_bucket);
     if (full_bucket >= 0) clear_bucket(full_bucket);
   endtask
@@ -4821,7 +4819,6 @@
     check_counters({name, " after a recheck beside a free way"});
 
     // CLEAN-UP
-    wait_cycles(ref_model.race_cycles);
     clear_bucket(bucket);
     if (kind == 2) finish_message(joined_msg);
     foreach (pulled[i]) finish_message(pulled[i]);
@@ -4884,7 +4881,6 @@
     check_counters({name, " after admissions back to back"});
 
     // CLEAN-UP
-    wait_cycles(ref_model.race_cycles);
     finish_message(first_msg);
     clear_bucket(bucket);
     foreach (freeing[i]) finish_message(freeing[i]);
