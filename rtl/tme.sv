@@ -124,6 +124,11 @@ module tme
   logic [QUEUE_BITS-1:0]  post_query_slot;
   logic                   post_query_waiting;
   logic [QUEUE_BITS:0]    post_query_count;
+  logic [79:0]            post_query_key;
+  logic                   post_query_append;
+  logic                   post_next_adv;
+  post_op_t               post_next_op;
+  logic                   post_next_key_older;
   logic                   post_res_valid;
   logic [1:0]             post_res_kind;
   post_op_t               post_res_op;
@@ -273,6 +278,11 @@ module tme
     .post_query_slot   (post_query_slot),
     .post_query_waiting(post_query_waiting),
     .post_query_count  (post_query_count),
+    .post_query_key    (post_query_key),
+    .post_query_append (post_query_append),
+    .post_next_adv     (post_next_adv),
+    .post_next_op      (post_next_op),
+    .post_next_key_older(post_next_key_older),
     .post_res_valid    (post_res_valid),
     .post_res_kind     (post_res_kind),
     .post_res_op       (post_res_op),
@@ -330,6 +340,11 @@ module tme
     .post_query_slot   (post_query_slot),
     .post_query_waiting(post_query_waiting),
     .post_query_count  (post_query_count),
+    .post_query_key    (post_query_key),
+    .post_query_append (post_query_append),
+    .post_next_adv     (post_next_adv),
+    .post_next_op      (post_next_op),
+    .post_next_key_older(post_next_key_older),
     .post_res_valid    (post_res_valid),
     .post_res_kind     (post_res_kind),
     .post_res_op       (post_res_op),

@@ -57,6 +57,11 @@ module tme_match
   input  logic                   store_c4_hit,
   input  logic [ADDR_BITS-1:0]   store_c4_addr,
   output logic                   store_take,
+  output logic [79:0]            post_query_key,
+  output logic                   post_query_append,
+  output logic                   post_next_adv,
+  output post_op_t               post_next_op,
+  input  logic                   post_next_key_older,
 
   // RESUME STATE
   output logic                   rs_rd_en,
@@ -868,9 +873,16 @@ module tme_match
     end
   end
 
-  // a new receive whose bucket has receives waiting joins them, even on a hit
+  // A new receive whose bucket has receives waiting joins them. One that
+  // hits, or meets a header stored now, pulls at once as acceptance order
+  // gives, unless an older waiting receive has its key and so owns the header.
   logic queue_hold;
-  assign p4_join   = p4_live & ~p4_op_q.probe & post_query_waiting & ~p4_taken;
+  assign p4_join   = p4_live & ~p4_op_q.probe & post_query_waiting & ~p4_taken
+                   & (post_next_key_older | ~(p4_hit_q | p4_meet));
+  assign post_query_key    = p4_key;
+  assign post_query_append = p4_append;
+  assign post_next_adv     = p_adv;
+  assign post_next_op      = p3_op_q;
   assign pull_go   = p4_pull & ~pull_again_valid_q & pull_ready;
   assign p4_append = p4_join | p4_yield
                    | (p4_live & ~p4_hit_q & ~p4_convert & ~p4_taken & p4_queue & ~queue_hold);

@@ -44,6 +44,11 @@ module tme_post_in
   input  logic [QUEUE_BITS-1:0]  post_query_slot,
   output logic                   post_query_waiting,
   output logic [QUEUE_BITS:0]    post_query_count,
+  input  logic [79:0]            post_query_key,
+  input  logic                   post_query_append,
+  input  logic                   post_next_adv,
+  input  post_op_t               post_next_op,
+  output logic                   post_next_key_older,
 
   // RESOLUTION IN P4 AND RECHECK TRIGGER
   input  logic                   post_res_valid,
@@ -321,6 +326,33 @@ module tme_post_in
       end
     end
     free_first[free_slot] = append;
+  end
+
+  // WAITING RECEIVES WITH THE KEY OF THE NEW RECEIVE IN P3
+  // Compared against the waiting receives, the receive being appended and
+  // the one appending from P4, which are all older than it, and kept for P4.
+  // Only P4 appends, so the flag holds while the receive stands there.
+  logic [79:0] next_key;
+  logic        key_older_next;
+
+  assign next_key = {post_next_op.src, post_next_op.tag};
+
+  always_comb begin
+    key_older_next = (post_query_append & (post_query_bucket == post_next_op.bucket) & (post_query_key == next_key))
+                   | (append & (post_res_op.bucket == post_next_op.bucket)
+                      & ({post_res_op.src, post_res_op.tag} == next_key));
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      if (slot_valid_q[j] & ~slot_dead_q[j] & (slot_op_q[j].bucket == post_next_op.bucket)
+          & ({slot_op_q[j].src, slot_op_q[j].tag} == next_key)) begin
+        key_older_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (post_next_adv) begin
+      post_next_key_older <= key_older_next;
+    end
   end
 
   // WAITING RECEIVES WITH THE KEY OF A HEADER IN C3 AND C4

@@ -4325,6 +4325,7 @@
   localparam int OWN_OPEN = 0;      // the receive pulls by its own lookup, nothing ahead of it
   localparam int OWN_REFUSED = 1;   // a refused first packet of the bucket is still undecided at the receive
   localparam int OWN_HELD = 2;      // the receive waits in the skid buffer for an older header of its bucket
+  localparam int OWN_JOIN = 3;      // receives of the bucket wait in the overflow queue ahead of the receive
   localparam int OWN_MISSES = 6;    // misses that fill the restart queue while responses are held
 
   localparam int LATE_STORE = 0;    // a first packet of a new key of the bucket
@@ -4380,9 +4381,12 @@
   // before R is refused and still undecided at t0. With OWN_HELD, that refused first packet comes 2 cycles before
   // R, behind misses that fill the restart queue while responses are held, and a receive of a fourth key, inserted
   // into the bucket, 1 cycle before R, so that R waits in the skid buffer until the refused packet decides
-  // (REQ-PI-01). The case is reached when every header came as planned, R pulled K2, the older first packet was
-  // refused after t0, and the late header had the outcome of acceptance order.
+  // (REQ-PI-01). With OWN_JOIN, the bucket's posted ways hold receives of other keys and one more waits in the
+  // overflow queue, so that R hits while receives of its bucket wait and must still pull at once (REQ-MT-06). The
+  // case is reached when every header came as planned, R pulled K2, the older first packet was refused after t0,
+  // and the late header had the outcome of acceptance order.
   task automatic own_pull_then(string name, int kind, int gap, int what, int d);
+    key_t posted_keys[PT_WAYS];
     key_t stored_keys[2];
     int stored_msgs[2];
     int older_msg;
@@ -4402,6 +4406,13 @@
     drain();
     if (ref_model.ux[bucket].size() != UX_WAYS)
       fail($sformatf("bench: %s: unexpected bucket %0d is not full", name, bucket));
+    if (kind == OWN_JOIN) begin
+      fill_bucket(bucket, PT_WAYS, posted_keys);
+      stim.post(stim.key_in_bucket(bucket), stim.random_addr());
+      drain();
+      if (!ref_model.has_waiting(bucket))
+        fail($sformatf("bench: %s: no receive waits in bucket %0d", name, bucket));
+    end
 
     // MISSES, OLDER HEADER, RECEIVE, LATE HEADER
     t0 = cyc + 12;
@@ -4415,7 +4426,7 @@
     end
     older_msg = -1;
     older = null;
-    if (kind != OWN_OPEN) send_first(stim.key_in_bucket(bucket), t0 - gap, older_msg);
+    if (kind == OWN_REFUSED || kind == OWN_HELD) send_first(stim.key_in_bucket(bucket), t0 - gap, older_msg);
     if (kind == OWN_HELD) stim.post(stim.key_in_bucket(bucket), stim.random_addr(), t0 - 1, 1);
     stim.post(stored_keys[1], stim.random_addr(), t0, 1);
     send_late(what, stored_msgs[1], stored_keys[1], bucket, t0 + d, late_msg);
@@ -4592,6 +4603,13 @@
       if (queue_pick(wanted, n++))
         own_pull_then($sformatf("TC-OV-40 held %s d=1", late_text(what)), OWN_HELD, 2, what, 1);
     end
+    // TC-OV-35 and TC-OV-40: the same behind a receive that hits while receives of its bucket wait
+    for (int d = 1; d <= 4; d++)
+      if (queue_pick(wanted, n++)) own_pull_then($sformatf("TC-OV-35 join d=%0d", d), OWN_JOIN, 0, LATE_STORE, d);
+    for (int what = LATE_AGAIN; what <= LATE_PULLED; what++)
+      for (int d = 1; d <= 2; d++)
+        if (queue_pick(wanted, n++))
+          own_pull_then($sformatf("TC-OV-40 join %s d=%0d", late_text(what), d), OWN_JOIN, 0, what, d);
   endtask
 
   // Every case of TC-OV-35, TC-OV-36, TC-MT-22 and TC-OV-40 (no +case), one of them (+case=N), or their count
