@@ -150,8 +150,9 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
    * - ``post_skid_valid[1:0]``, ``post_skid_bucket``, ``post_skid_hseq``
      - ``u_post_in``
      - ``u_match``
-     - receives in the skid buffer, except those held for room in the
-       overflow queue
+     - receives in the skid buffer, for the header lane's pull wait; a head
+       held for room in the overflow queue and the entry behind it are left
+       out once no header accepted before the head is undecided
    * - ``post_skid_cleared[1:0]``, ``post_skid_stored``
      - ``u_match``
      - ``u_post_in``
@@ -162,13 +163,20 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
      - ``u_match``
      - bucket events of later headers seen by the P0 receive in the skid
        buffer, and the unexpected ways that later headers stored
+   * - ``post_p0_free[2:0]``
+     - ``u_match``
+     - ``u_post_in``
+     - free posted ways of the bucket of the receive offered to P0, from the
+       third read port of the valid flops in ``u_ptab``; a way cleared in C4
+       in the same cycle counts as free
    * - ``post_leave_valid``, ``post_leave_bucket[7:0]``,
        ``post_leave_pull``, ``post_leave_way``, ``post_leave_seq[7:0]``
      - ``u_match``
      - ``u_post_in``
      - registered; a lookup in P4 pulled in the cycle before, with the
-       unexpected way it pulled, or a header took the insert in P4, with
-       that header's order (Fullness in acceptance order)
+       unexpected way it pulled, or a header took the insert in P4 or was
+       pulled at its store in C4 by a waiting receive, with that header's
+       order (Fullness in acceptance order)
    * - ``post_query_bucket[7:0]``, ``post_query_probe``,
        ``post_query_slot[2:0]``
      - ``u_match``
@@ -177,20 +185,53 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
    * - ``post_query_waiting``
      - ``u_post_in``
      - ``u_match``
-     - receives of that bucket are waiting (older ones, for a waiting receive)
+     - receives of that bucket are waiting (older ones, for a waiting
+       receive), leaving out a receive marked dead and one whose removal is
+       on its way
    * - ``post_query_count[3:0]``
      - ``u_post_in``
      - ``u_match``
      - how many receives of that bucket are waiting, counted as for
        ``post_query_waiting``
+   * - ``post_query_dead``
+     - ``u_post_in``
+     - ``u_match``
+     - the waiting receive whose recheck is in P4 has pulled a header at its
+       store, so the recheck resolves without effect
+   * - ``post_query_key[79:0]``, ``post_query_append``
+     - ``u_match``
+     - ``u_post_in``
+     - key of the receive in P4, and that it is appended to the queue now
+   * - ``post_next_adv``, ``post_next_op`` (``post_op_t``)
+     - ``u_match``
+     - ``u_post_in``
+     - the post lane moves P3 to P4 in this cycle, and the receive in P3
+   * - ``post_next_key_older``
+     - ``u_post_in``
+     - ``u_match``
+     - registered when the lane moves; a waiting receive of the bucket of
+       the receive entering P4, or one being appended ahead of it, has that
+       receive's key
    * - ``post_res_valid``, ``post_res_kind[1:0]``, ``post_res_op``
        (``post_op_t``)
      - ``u_match``
      - ``u_post_in``
      - registered; a receive in P4 was resolved: done (0), append to the
        overflow queue (1), stay waiting (2), or append and look up again (3,
-       a new receive that hit while receives of its bucket wait, or that met
-       a header stored in its bucket)
+       a new receive that joins after its lookup hit, while a way of its
+       bucket is free, or in the cycle of a trigger of its bucket)
+   * - ``post_res_hit``
+     - ``u_match``
+     - ``u_post_in``
+     - registered with ``post_res_op``; the receive's lookup hit. A new
+       receive that joins after a hit owes a pull of its own and is left out
+       of the pulls at a store
+   * - ``post_res_free``
+     - ``u_match``
+     - ``u_post_in``
+     - registered; a rechecking receive pulled in P4 while a way of its
+       bucket was free, so the other waiting receives of the bucket look up
+       again
    * - ``post_res_queued``
      - ``u_match``
      - ``u_post_in``
@@ -199,8 +240,9 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
    * - ``post_trig_valid``, ``post_trig_bucket[7:0]``
      - ``u_match``
      - ``u_post_in``
-     - a header was stored in, or a posted way freed in, this bucket, or a
-       header took a rechecking receive in P4 on its way into a free way
+     - a header was stored in this bucket (and not pulled at its store), a
+       posted way freed in it, or a header took a rechecking receive in P4
+       on its way into a free way
    * - ``rs_rd_en``, ``rs_rd_msg[6:0]``
      - ``u_match``
      - ``u_resume``
@@ -208,13 +250,15 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
    * - ``lane_adv``, ``lane_c2_valid``, ``lane_c2_msg[6:0]``,
        ``lane_c3_valid``, ``lane_c3_op`` (``hdr_op_t``)
      - ``u_match``
-     - ``u_resume``
+     - ``u_resume``, ``u_post_in`` (``lane_adv``)
      - header lane moves C2 to C3 to C4; the headers in C2 and C3
    * - ``lane_post_wait``
      - ``u_match``
      - ``u_resume``
-     - a new receive of the C3 header's bucket, accepted no later than the
-       header, may still pull (from registers, see Resume state)
+     - a receive of the C3 header's bucket may still pull: a new receive
+       accepted no later than the header, a recheck that entered P0 no
+       later than it, or a recheck in P4 that will pull (from registers, see
+       Pulls and the header lane)
    * - ``rs_view`` (``rs_view_t``)
      - ``u_resume``
      - ``u_match``
@@ -230,7 +274,28 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
        ``pull_upd_addr[47:0]``
      - ``u_match``
      - ``u_resume``
-     - a posted receive hit a stored header: message pulling, buffer address
+     - a posted receive hit a stored header: message pulling, buffer
+       address; from P4, or from C4 when a waiting receive pulls the header
+       stored there
+   * - ``store_c2_key[79:0]``, ``store_c3_key[79:0]``
+     - ``u_match``
+     - ``u_post_in``
+     - keys of the headers in C2 and C3
+   * - ``store_c3_waiting``
+     - ``u_post_in``
+     - ``u_match``
+     - a waiting receive has the key of the header in C3 (registered match
+       vector)
+   * - ``store_c4_hit``, ``store_c4_addr[47:0]``
+     - ``u_post_in``
+     - ``u_match``
+     - a waiting receive still has the key of the header in C4, and the
+       buffer address of the oldest such receive
+   * - ``store_take``
+     - ``u_match``
+     - ``u_post_in``
+     - that receive pulls the header in C4 at its store and leaves the
+       queue, or is marked dead while its recheck is in the post lane
    * - ``rs_inflight_count[4:0]``
      - ``u_resume``
      - ``u_match``
@@ -325,40 +390,62 @@ Pulls and the header lane
 
 The post lane looks a receive up in P3 and writes its pull in P4, two
 cycles after a header accepted in the same cycle is in C3. ``u_match``
-therefore sets ``lane_post_wait`` while a new receive of the C3 header's
-bucket that was accepted no later than the header is in the skid buffer,
-in P0 to P3, or in P4 with a pull not yet made. ``u_post_in`` shows both
-skid entries (``post_skid_*``), because a receive can sit behind another
-in the skid buffer while the post lane is held. An entry held for room in
-the overflow queue is left out. Only a decision can release it, so a wait
-for it would never end. The flag is formed from registers for the header
-that will be in C3 in the next cycle, with its own copy of that header's
-bucket and order, so that it adds no compare to the lane's advance.
-``u_resume`` holds the header in C3 on the flag when a pull would change
-its rule, which is pulled data or a first packet of a restarted message
-with the message's generation (``rs_view.pull_wait``). The header then sees
-the pull through its C3 state registers in the cycle after the pull is
+therefore sets ``lane_post_wait`` while a receive of the C3 header's bucket
+may still pull:
+
+* a new receive accepted no later than the header, in the skid buffer, in
+  P0 to P3, or in P4 with a pull not yet made, which includes a receive
+  that meets a header stored in C4 (``p4_convert``) and pulls in the next
+  cycle
+* a recheck in P0 to P3 that entered P0 no later than the header's
+  acceptance
+* a recheck in P4 that will pull, whatever its order, because a recheck
+  takes its order only at P0 and nothing ahead of P4 can hold it
+
+``u_post_in`` shows both skid entries (``post_skid_*``), because a receive
+can sit behind another in the skid buffer while the post lane is held. A
+head held for room in the overflow queue, and the entry behind it, are left
+out once no header accepted before the head is undecided (``room_firm_q``).
+From then on only a decision can release them, so a wait for them would
+never end. The flag is formed from registers for the header that will be
+in C3 in the next cycle, with its own copy of that header's bucket and
+order, so that it adds no compare to the lane's advance. ``u_resume``
+holds the header in C3 on the flag when a pull would change its rule,
+which is pulled data or a first packet of a restarted message with the
+message's generation (``rs_view.pull_wait``). The header then sees the
+pull through its C3 state registers in the cycle after the pull is
 written.
+
+A first packet that its full unexpected bucket would refuse waits on the
+same flag in ``u_match`` (``ux_wait``), because in acceptance order the
+pull frees a way first (REQ-MT-04). The valid bits of the C3 bucket are
+read from ``u_uxs`` in C2 (its ``hdr_bucket`` is the C2 bucket) and kept
+in ``c3_uxv_q``, up to date with the stores of C4 and the pulls of P4,
+which keeps the 256:1 valid mux off the lane's advance. A way that P4
+pulls in the current cycle counts as free for the C3 header. While the
+header waits, every insert written into its bucket also replaces its copy
+of that way (``c3_way_data_q``), so it is matched against every receive
+inserted before its decision.
 
 A receive that missed can be in P4 ahead of the one that pulls, and its
 insert normally needs the header lane to move. While a header waits for a
 pull, we let such an insert go in the held lane instead, so the wait always
 ends. Two rules make that safe:
 
-* A header waiting for a pull is never matched, so only the header in C2
-  limits these inserts. A header allows for two inserts between its read
-  and C3 and the moving lane gives it at most one. When a second one comes
-  during the wait, ``reread_q`` reads the C2 header's bucket again in the
-  next cycle and the insert goes in that cycle. The C1 header takes no
-  read in that cycle, and it has no write because the insert was held in
-  the cycle before. The count then starts over from the new read.
+* Pulled data waiting for a pull is never matched, and a first packet
+  waiting before a refusal takes every insert into its copy of the bucket,
+  so only the header in C2 limits these inserts. A header allows for two
+  inserts between its read and C3 and the moving lane gives it at most one.
+  When a second one comes during the wait, ``reread_q`` reads the C2
+  header's bucket again in the next cycle and the insert goes in that cycle.
+  The C1 header takes no read in that cycle, and it has no write because the
+  insert was held in the cycle before. The count then starts over from the
+  new read.
 * The order checks of the moving lane are skipped. Every header behind the
   waiting one is younger than a new receive ahead of the pulling receive.
   A rechecking receive takes a way freed by a header that has already been
   decided, so every header still in the lane was accepted after that
   header and may hit the new entry (REQ-MT-06).
-
-Receives rechecked from the overflow queue are never waited for.
 
 The opposite case needs a hold in the post lane. A header that stands in
 C1 to C3 behind a held header lane reads the message state late, so a
@@ -377,6 +464,43 @@ in the lane however long it is held. Without that, a receive held in P4
 behind a full pull queue while 128 headers passed would look younger than
 its own pulled data, which would then not wait for it.
 
+Stores pulled by a waiting receive
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In acceptance order a first packet stored while a receive of its key waits
+is pulled at once by that receive's recheck. The queue would send the
+recheck only several cycles later, one receive of the bucket at a time,
+so the receive pulls the header in C4 instead, at its store:
+
+* ``u_post_in`` compares the key of the header in C2 with every waiting
+  receive and keeps the match vectors for C3 and C4 (``c3_key_q``,
+  ``c4_key_q``), updated as receives join. A receive that joined after its
+  own lookup hit owes a pull of a header of its own and is left out
+  (``slot_owe_q``).
+* A header in C3 that will be stored while a waiting receive has its key
+  (``store_c3_waiting``) sets ``c4_spull_q``. In C4 the oldest such
+  receive still waiting pulls it (``c4_spull``, ``store_take``). The header
+  keeps its RESTART-WAIT and its ``UX_STORED`` count but is not written to
+  the unexpected store and raises no trigger. The PULL leaves through the
+  repeated-PULL register, and ``pull_upd_*`` come from C4.
+* The header behind stands one cycle in C3, so that it reads the pull
+  through its state registers and the repeated-PULL register is free for
+  the pull. A receive in P4 does not convert beside such a store.
+* A receive whose recheck is in the post lane when it pulls stays in its
+  slot, marked dead (``slot_dead_q``), so that the recheck finds the slot.
+  The recheck resolves in P4 without effect (``post_query_dead``).
+
+A new receive whose lookup hits, or that meets a header stored in C4,
+while receives of its bucket wait pulls at once, as acceptance order gives.
+It joins them instead, and is looked up from the queue, when an older
+waiting receive has its key and so owns the header. ``u_post_in`` compares
+the key of the receive in P3 with the waiting receives, the receive being
+appended and the one appending from P4, all older than it, and registers
+the result for P4 (``post_next_key_older``), so that the compare stays off
+P4's decision. A receive that pulls at once beside waiting receives is
+counted in ``POSTS_QUEUED`` as one that joins them (Fullness in
+acceptance order).
+
 Rechecks of waiting receives
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -385,15 +509,22 @@ A waiting receive looks up again when its slot's trigger bit
 receive of its bucket. It fires in C4 for three events:
 
 * a header frees a posted way (``c4_pt_clear``)
-* a header is stored in the unexpected store (``c4_store``)
+* a header is stored in the unexpected store and not pulled at its store
+  (``c4_store``)
 * a first packet takes a rechecking receive in P4 on its way into a free
   way (``p4_taken`` with ``p4_op_q.probe``), which leaves that way free
 
-The queue chooses the oldest slot with its bit set one cycle ahead and
-sends the receives of one bucket down the post lane one at a time. A
+A rechecking receive that pulls in P4 while a way of its bucket is free
+sets the bits of the other waiting receives of its bucket one cycle later
+(``post_res_free``), because the way that its trigger was for is still
+free. The queue chooses the oldest slot with its bit set one cycle ahead
+and sends the receives of one bucket down the post lane one at a time. A
 trigger of the chosen bucket cancels the registered choice, so the next
-choice starts again from the oldest. A new receive that joins in P4 in the
-cycle of a trigger of its bucket enters with its bit set.
+choice starts again from the oldest. A new receive that joins in P4 enters
+with its bit set (``RES_RECHECK``) when its lookup hit, when a trigger of
+its bucket comes in that cycle, or when a way of its bucket is free, whose
+trigger came before it joined. No receive is thus left waiting beside a
+free way.
 
 A trigger cancels only the choice after it, so a recheck can take P0 in
 the cycle of a store or while a store follows it down the lane. A header
@@ -408,6 +539,34 @@ the oldest decides who takes the header (REQ-MT-06). A yield leaves the
 bucket's occupancy as it was. The mask is kept by bucket, not by
 key, so a header of another key in the bucket costs at most one more round
 of rechecks.
+
+The queue admits the waiting receives of a bucket one every 7 cycles, so
+the window of REQ-MT-06 for a receive admitted behind another one counts
+from the cycle from which that one is seen.
+
+Room in the overflow queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 8 places of the queue are shared by all buckets, and only a new
+receive that may need one waits for room in the skid buffer: receives of
+its bucket wait, a new receive of its bucket is ahead of it, or every
+posted way of its bucket was taken at its acceptance. For the last test
+``u_ptab`` has a third read port of its valid flops, for the bucket of the
+receive offered to P0, and ``u_match`` returns the free ways
+(``post_p0_free``), with a way cleared in C4 counted as free. The head
+entry's count of later bucket events (``skid_later_q`` and this cycle's
+events) is added back, so a way freed by a later header does not count.
+
+Each receive that may need a place reserves one from P0 until it resolves
+in P4. The need bits travel through the lane as a FIFO in lane order
+(``lane_need_q``), with their count in ``lane_need_count_q``. The head
+waits (``room_hold_q``) while the queue and the reserved places leave no
+place for it. The flag is registered for the head of the next cycle. The
+bucket of a new head is read only once it is the head, so a new head
+counts as needing a place for one cycle, and so does every head while a
+recheck holds P0. While the queue is full in this sense, a receive that
+becomes the head therefore leaves one cycle later than it otherwise
+would, and the receive behind a held one leaves up to 3 cycles after it.
 
 Fullness in acceptance order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,33 +593,33 @@ When the older header frees its way in C4, the receive sees the way free
 and is inserted, and ``post_res_queued`` stays low because the freeing
 header is older. When the older header frees nothing, the receive is queued
 and counted in the cycle after it passes C3. The wait cannot deadlock, as
-the header lane waits only for receives accepted no later than its header,
-and those are ahead of the waiting receive in the post lane. Rechecking
-receives are not held.
+the header lane waits only for receives accepted, and rechecks started, no
+later than its header, or for a recheck in P4, and those are ahead of the
+waiting receive in the post lane. Rechecking receives are not held.
 
-A new receive whose bucket has receives waiting joins them in P4, and the
-same older header can make that wrong. When it stores a first packet of a
-waiting receive's key or frees a way, the waiting receive leaves by its
-recheck, and in acceptance order the new receive then finds nothing waiting
-and room in the bucket. The recheck runs in the post lane itself, so a hold
-in P4 would keep it out, and the new receive is held in the skid buffer
-instead, where rechecks take P0 first. ``skid_hold_q`` holds an entry while
-its bucket has receives waiting, or new receives ahead of it in P1 to P4 or
-at the head of the skid buffer (``post_skid_ahead``), which may yet be
-queued, and either a header accepted before it, of its bucket or in the
-header skid buffer, is undecided (``post_skid_older``) or a recheck of its
-bucket is due (a waiting slot with its trigger set, a trigger now, or an
-append with a recheck now). The flag is registered for each entry and
+A new receive whose bucket has receives waiting joins them in P4, or pulls
+beside them, and the same older header can make that wrong. When it stores a
+first packet of a waiting receive's key or frees a way, the waiting receive
+leaves at that store or by its recheck, and in acceptance order the new
+receive then finds nothing waiting and room in the bucket. The recheck runs
+in the post lane itself, so a hold in P4 would keep it out, and the new
+receive is held in the skid buffer instead, where rechecks take P0 first.
+``skid_hold_q`` holds an entry while its bucket has receives waiting, or new
+receives ahead of it in P1 to P4 or at the head of the skid buffer
+(``post_skid_ahead``), which may yet be queued, and either a header accepted
+before it, of its bucket or in the header skid buffer, is undecided
+(``post_skid_older``) or a recheck of its bucket is due (a waiting slot with
+its trigger set, a trigger now, a recheck that pulls beside a free way now,
+or an append with a recheck now). The flag is registered for each entry and
 selected by the read pointer, so it enters ``post_p0_valid`` at the last
-gate and leaves the operation's select alone. The bucket of an entry
-written in the current cycle is not yet stored, so that entry is held for
-one cycle while any receive waits and a header is before C4 or a recheck is
-due, and while a new receive ahead of it has a header of its own bucket
-before C4 (``post_lane_hazard``). A held entry still counts for the header
-lane's pull wait (REQ-MT-09). The hold cannot deadlock: every header it
-waits for is older than the held receive and waits only for older
-receives, which are ahead of it, and the rechecks it waits for pass it at
-P0.
+gate and leaves the operation's select alone. The bucket of an entry written
+in the current cycle is not yet stored, so that entry is held for one cycle
+while any receive waits and a header is before C4 or a recheck is due, and
+while a new receive ahead of it has a header of its own bucket before C4
+(``post_lane_hazard``). A held entry still counts for the header lane's pull
+wait (REQ-MT-09). The hold cannot deadlock: every header it waits for is
+older than the held receive and waits only for older receives and rechecks,
+which are ahead of it, and the rechecks it waits for pass it at P0.
 
 The holds let every header accepted before a new receive decide before the
 receive does, and the rechecks that those headers start pass it at P0. In
@@ -484,6 +643,8 @@ bucket:
        (``skid_stored_q``, ``p1_stored_q`` to ``p4_stored_q``)
    * - a later header takes an insert in P4 (``p4_taken``)
      - ``leave_q`` with the taking header's order (``leave_seq_q``)
+   * - a waiting receive pulls a later header at its store (``c4_spull``)
+     - ``leave_q`` with that header's order
 
 A waiting receive that takes a freed way changes neither the ways taken
 plus the waiting receives, nor the count, so its insert is no event. A way
@@ -700,8 +861,8 @@ Configuration and events
      - posted ingress
    * - 11
      - ``POSTS_QUEUED``
-     - posted ingress (entered the overflow queue, or inserted in P4 while
-       full in acceptance order)
+     - posted ingress (entered the overflow queue, or resolved in P4 as
+       counted in acceptance order, ``post_res_queued``)
    * - 12
      - ``PULLS``
      - match (receives that hit a stored header; a PULL repeated for a late

@@ -479,40 +479,50 @@ Posted receive interface (north)
        ``PT_WAYS`` receives of each bucket, and at most 8 more receives wait
        in the posted overflow queue, which all buckets share (REQ-MT-06). A
        receive leaves the skid buffer for the post lane in the cycle after
-       its acceptance, or later when it is held. A receive that needs a
-       ninth place in the overflow queue is held in the skid buffer, and
-       every later receive waits behind it, until a header lets a waiting
-       receive leave the queue. A receive also stays while the post lane is
-       held. While receives of its bucket wait in the overflow queue, or new
-       receives of its bucket are ahead of it in the post lane, it also
-       stays in the skid buffer until every header accepted before it, of
-       its bucket or still in the header skid buffer, is decided, and until
-       every recheck due in its bucket has entered the post lane
-       (REQ-RG-06). It leaves two cycles after its acceptance at
-       the earliest while a receive waits and a header is before C4 or a
-       recheck is due, and while a new receive ahead of it has a header of
-       its bucket before C4. The post lane is held by a full pull queue
-       (REQ-RP-02), by a repeated PULL (REQ-RS-04), by a drain of the full
-       write buffer, by a new receive that hits a stored header while a
-       header accepted before it, of its bucket or still in the header skid
-       buffer, is not yet decided, by a new receive that misses in a full
-       bucket with no receives waiting while such a header is not yet
-       decided (REQ-RG-06), and by an insert that waits for its
-       header-lane slot. An insert takes a slot in a cycle in which the
-       header lane moves, or in which the header in C3 waits for a pull
+       its acceptance, or later when it is held. A receive may need a place
+       in the overflow queue when receives of its bucket wait, when a new
+       receive of its bucket is ahead of it, or when every posted way of its
+       bucket held a receive at its acceptance, counting a header accepted
+       before it once that header is decided. Such a receive leaves only
+       while the queue has room for it and for every such receive ahead of
+       it in the post lane. A receive that needs a ninth place is thus held
+       in the skid buffer, and every later receive waits behind it (both are
+       held for room), until a header lets a waiting receive leave the
+       queue. While the queue has no such room, a receive that reaches the
+       head of the skid buffer leaves it one cycle later than it otherwise
+       would. A receive also stays while the post lane is held. While receives
+       of its bucket wait in the overflow queue, or new receives of its bucket
+       are ahead of it in the post lane, it also stays in the skid buffer
+       until every header accepted before it, of its bucket or still in the
+       header skid buffer, is decided, and until every recheck due in its
+       bucket has entered the post lane (REQ-RG-06). It leaves two cycles
+       after its acceptance at the earliest while a receive waits and a header
+       is before C4 or a recheck is due, and while a new receive ahead of it
+       has a header of its bucket before C4. The post lane is held by a full
+       pull queue (REQ-RP-02), by a repeated PULL (REQ-RS-04) or the PULL of a
+       waiting receive that pulls a header at its store (REQ-MT-06), by a
+       drain of the full write buffer, by a new receive that hits a stored
+       header while a header accepted before it, of its bucket or still in the
+       header skid buffer, is not yet decided, by a new receive that misses in
+       a full bucket with no receives waiting while such a header is not yet
+       decided (REQ-RG-06), and by an insert that waits for its header-lane
+       slot. An insert takes a slot in a cycle in which the header lane moves,
+       or in which the header in C3 waits for a pull, also before a refusal
        (REQ-MT-09), and never in two cycles running. During such a wait, a
-       second insert after the read of the header in C2 waits one more
-       cycle, in which that header reads its bucket again. A receive that is inserted or queued holds the post
-       lane for one more cycle. A receive held for room in the overflow
-       queue leaves the skid buffer 4 to 8 cycles after the decision of the
-       header whose store or freed way lets a waiting receive leave the
-       queue, unless another hold keeps it longer. A receive held in the
-       post lane by a full pull queue moves on in the cycle in which a PULL
-       leaves the response port. A header of its key does not find a held
-       receive in the posted table (REQ-MT-08). A receive held for room
-       looks up the unexpected store only when it leaves the skid buffer,
-       and the header lane never waits for it (REQ-MT-09), because only a
-       decision ends that hold.
+       second insert after the read of the header in C2 waits one more cycle,
+       in which that header reads its bucket again. A receive that is inserted
+       or queued holds the post lane for one more cycle. A receive that needs
+       a ninth place leaves the skid buffer 4 to 8 cycles after the decision
+       of the header whose store or freed way lets a waiting receive leave the
+       queue, and the receive behind it up to 3 cycles after it, unless
+       another hold keeps them longer. A receive held in the post lane by a
+       full pull queue moves on in the cycle in which a PULL leaves the
+       response port. A header of its key does not find a held receive in the
+       posted table (REQ-MT-08). A receive held for room looks up the
+       unexpected store only when it leaves the skid buffer. The header lane
+       waits for it, and for the receive behind it, only while a header
+       accepted before it, of its bucket or still in the header skid buffer,
+       is undecided (REQ-MT-09). After that only a decision can end the hold.
    * - REQ-PI-02
      - The receive buffer is taken to hold the whole message; its length is
        not checked.
@@ -658,24 +668,31 @@ flops, behind a two-entry write buffer.
        when a way of that bucket frees, and when a header takes a waiting
        receive on its way into a free way, which leaves that way free, the
        waiting receives of that bucket repeat their unexpected-store lookup
-       in posting order; the oldest one
-       that misses is inserted if a way is free. The queue looks up the
-       receives of a bucket one at a time, and a header stored in the bucket
-       restarts these lookups from the oldest. A receive whose own lookup ends
-       while receives of its bucket wait joins them at the tail of the queue,
-       even when its lookup hit, and is looked up from there. A stored header
-       is thus always taken by the oldest receive with its key. A receive
-       that joined after its own lookup hit pulls when the queue looks it up,
-       with no header event, and the order of its PULL against other PULLs
-       is free. A receive admitted by a freed way is seen by the headers
-       accepted 8 or more cycles after the later of its admitting cycle and
-       the cycle from which the receive of its bucket admitted before it is
-       seen. Before that, a header with its key accepted after the header
-       that freed the way may be stored and pulled by it instead. The
-       admitting cycle is the cycle in which the header that freed the way was
-       accepted. When the header lane held that header (REQ-MT-09), it is the
-       fourth cycle before the header's decision. When a full pull queue held
-       the post lane in the cycle of that decision (REQ-PI-01), it is the
+       in posting order; the oldest one that misses is inserted if a way is
+       free. The queue looks up the receives of a bucket one at a time, and a
+       header stored in the bucket restarts these lookups from the oldest. A
+       first packet stored while receives with its key wait is instead pulled
+       at its store by the oldest of them that did not join after its own
+       lookup hit, which frees its unexpected way at once and starts no
+       lookups. A receive that joins while a way of its bucket is free, and a
+       waiting receive that pulls while one is free, also start these lookups,
+       so that no receive is left waiting beside a free way. A receive whose
+       own lookup misses while receives of its bucket wait joins them at the
+       tail of the queue. One whose lookup hits, or that meets a header
+       (REQ-MT-08), pulls at once, unless an older waiting receive has its
+       key. It then joins them at the tail and is looked up from there. A
+       stored header is thus always taken by the oldest receive with its key.
+       A receive that joined after its own lookup hit pulls when the queue
+       looks it up, with no header event, and the order of its PULL against
+       other PULLs is free. A receive admitted by a freed way is seen by the
+       headers accepted 8 or more cycles after the later of its admitting
+       cycle and the cycle from which the receive of its bucket admitted
+       before it is seen. Before that, a header with its key accepted after
+       the header that freed the way may be stored and pulled by it instead.
+       The admitting cycle is the cycle in which the header that freed the way
+       was accepted. When the header lane held that header (REQ-MT-09), it is
+       the fourth cycle before the header's decision. When a full pull queue
+       held the post lane in the cycle of that decision (REQ-PI-01), it is the
        cycle in which a PULL frees the pull queue, if that is later. This is
        the ordering exception that a full bucket allows: the message is
        pulled, not placed eagerly.
@@ -715,17 +732,23 @@ flops, behind a two-entry write buffer.
    * - REQ-MT-09
      - The header lane stalls as a whole, with its header held in C3, while
        the write buffer has no room for one more header or while the
-       repeated-ACK or restart request of the previous decision is still
-       waiting for its queue. It also stalls while the header in C3 waits
-       for a pull: the header is pulled data, or a first packet of a
-       restarted message with the message's generation, and a posted receive
-       of its bucket, accepted no later than it, may still pull. Such a
-       receive may be in the post lane or in the skid buffer, also held
-       there for older headers (REQ-PI-01), but not held there for room in
-       the overflow queue. It also stalls until the ACKs of the good payload
-       ends that arrived 3 or more cycles before the header's acceptance have
-       left for the response queue (REQ-RP-01). Stalls cost throughput only;
-       outcomes stay those of REQ-MT-01.
+       repeated-ACK, restart or PULL request of the previous decision is still
+       waiting for its queue. The header behind a first packet that a waiting
+       receive pulls at its store (REQ-MT-06) stands in C3 for one cycle. The
+       lane also stalls while the header in C3 waits for a pull: the header is
+       pulled data, a first packet of a restarted message with the message's
+       generation, or a first packet that a full unexpected bucket would
+       refuse, and a posted receive of its bucket, accepted no later than it,
+       may still pull. Such a receive may be in the post lane or in the skid
+       buffer, also held there for older headers (REQ-PI-01), but not held
+       there for room in the overflow queue once every header accepted before
+       it is decided. The lane also waits for a waiting receive of the bucket
+       that repeats its lookup (REQ-MT-06), when that lookup began no later
+       than the header's acceptance, or at any time once it has found a header
+       to pull. It also stalls until the ACKs of the good payload ends that
+       arrived 3 or more cycles before the header's acceptance have left for
+       the response queue (REQ-RP-01). Stalls cost throughput only; outcomes
+       stay those of REQ-MT-01.
    * - REQ-MT-10
      - A header of a full bucket-free workload runs at one per cycle; only
        inserts take a header-lane slot. A receive that hits a stored header
@@ -921,35 +944,34 @@ ignore writes. The map is in ``doc/interface.rst``.
        its own lookup (REQ-MT-05), by meeting a header (REQ-MT-08) or from the
        overflow queue (REQ-MT-06). A PULL sent again (REQ-RS-04) is not
        counted. ``POSTS_QUEUED`` counts every receive that enters the overflow
-       queue, also one that joins waiting receives of its bucket after its
-       lookup hit. Whether a receive counts is decided by acceptance order,
-       in which each header and each receive is handled whole, one after
-       another. In that order a new receive counts when receives of its
-       bucket are waiting at its acceptance, or when every posted way of its
-       bucket holds a receive then and its lookup misses. Each counter is
-       incremented when the receive leaves the post lane, which the holds of
-       REQ-PI-01 can delay. A waiting receive leaves the queue at the first
-       header that lets it: a stored first packet of its key, which it
-       pulls, or a way of its bucket freed while it is the oldest receive
-       waiting, which it then holds until a header hits it. A receive that
-       counts is counted also when the pipeline lets it through at once
-       because a header accepted in its cycle or later has already freed a
-       way, let a waiting receive leave or stored a first packet of its
-       key: it is then inserted, pulls, or is taken on its way into the
+       queue, and also a receive that pulls at once while receives of its
+       bucket wait (REQ-MT-06). Whether a receive counts is decided by
+       acceptance order, in which each header and each receive is handled
+       whole, one after another. In that order a new receive counts when
+       receives of its bucket are waiting at its acceptance, or when every
+       posted way of its bucket holds a receive then and its lookup misses.
+       Each counter is incremented when the receive leaves the post lane,
+       which the holds of REQ-PI-01 can delay. A waiting receive leaves the
+       queue at the first header that lets it: a stored first packet of its
+       key, which it pulls, or a way of its bucket freed while it is the
+       oldest receive waiting, which it then holds until a header hits it. A
+       receive that counts is counted also when the pipeline lets it through
+       at once because a header accepted in its cycle or later has already
+       freed a way, let a waiting receive leave or stored a first packet of
+       its key: it is then inserted, pulls, or is taken on its way into the
        table, as the queue would have let it through (REQ-MT-06). A receive
-       whose bucket has a way freed, or whose
-       waiting receives left, by a header accepted before it is not counted
-       when it finds room, also while that header still stands in the
-       header lane (a full restart queue, or pulled data ahead of it waiting
-       for a pull). A receive that meets a header (REQ-MT-08) and had no
-       receive of its bucket waiting at its acceptance never enters the
-       queue, even when its bucket is full, so it counts in ``PULLS`` alone,
-       and the header it meets counts in ``UX_STORED`` and sends its
-       RESTART-WAIT. This changes only the meeting receive's own count. For
-       a receive accepted after it and before the header it meets, it held
-       its way, or waited, as in acceptance order. A header that takes a
-       receive's insert on its way into the table hits the receive's entry
-       and is no meet.
+       whose bucket has a way freed, or whose waiting receives left, by a
+       header accepted before it is not counted when it finds room, also while
+       that header still stands in the header lane (a full restart queue, or
+       pulled data ahead of it waiting for a pull). A receive that meets a
+       header (REQ-MT-08) and had no receive of its bucket waiting at its
+       acceptance never enters the queue, even when its bucket is full, so it
+       counts in ``PULLS`` alone, and the header it meets counts in
+       ``UX_STORED`` and sends its RESTART-WAIT. This changes only the meeting
+       receive's own count. For a receive accepted after it and before the
+       header it meets, it held its way, or waited, as in acceptance order. A
+       header that takes a receive's insert on its way into the table hits the
+       receive's entry and is no meet.
 
 Size and sizing parameter
 -------------------------

@@ -138,9 +138,11 @@ set of commit 70ef69f so that the run reaches them:
    * - 6 to 9, 11 to 13
      - pass
    * - 2, 10
-     - the bench's reference stops the run as a stimulus race at a first
-       packet stored in a bucket from which a waiting receive pulled a
-       stored header less than 24 cycles before
+     - no comparison: the bench's reference of that RTL stopped the run at
+       a first packet stored in a bucket less than 24 cycles after a
+       waiting receive pulled from it, which it took as a free outcome. The
+       present reference has no such window, and these two seeds were not
+       replayed on the RTL of release 2.0 with it
    * - 3
      - ACK 123 differs: the RTL sends an ACK sent again (cause 1271) ahead
        of a completion ACK of another message (cause 1262), which
@@ -172,8 +174,10 @@ Regression over seeds
 ---------------------
 
 Sign-off runs each bench run at the seed that ``design.json`` gives.
-``make regress`` (``tools/regress.mk``) runs every one at seeds 1 to 6, and
-the result is kept in ``runs/2026-12-21_regression.rst``. At more seeds,
+``make regress`` (``tools/regress.mk``) runs every one at seeds 1 to 6,
+and also ``+test=pull`` and ``+test=room``, which ``design.json`` does not
+list. The result kept in ``runs/2026-12-21_regression.rst`` covers the runs
+of ``design.json`` only. At more seeds,
 ``+test=tables`` failed as a stimulus race at seeds 2 to 6 until TC-MT-08 was
 given an empty posted table to start from. The vector run reads no seed, so
 its row repeats one result.
@@ -232,7 +236,7 @@ Function
      - every run (``FIGURE decision_cycles``), TC-RS-17
      - sign-off goal ``bench_max_decision_cycles``
    * - REQ-HI-04
-     - TC-RS-05
+     - TC-RS-05, TC-RS-20
      - model ``test_req_hi_04_*``
    * - REQ-HI-05
      - every run (keys are chosen by bucket), TC-RG-03
@@ -241,8 +245,9 @@ Function
      - TC-ST-01 to TC-ST-06, TC-ST-09
      -
    * - REQ-PI-01
-     - TC-OV-05, TC-OV-07 to TC-OV-10, TC-OV-30, TC-OV-32 to TC-OV-34,
-       TC-BP-05, TC-MT-10 to TC-MT-12, TC-RS-10, TC-RS-12 to TC-RS-16
+     - TC-OV-05, TC-OV-07 to TC-OV-10, TC-OV-30, TC-OV-32 to TC-OV-35,
+       TC-OV-37, TC-OV-40, TC-BP-05, TC-MT-10 to TC-MT-12, TC-RS-10,
+       TC-RS-12 to TC-RS-16
      - model ``test_req_pi_01_*``
    * - REQ-PI-02
      - TC-WL-01 (addresses only)
@@ -257,39 +262,44 @@ Function
      - TC-BP-01, TC-BP-03
      -
    * - REQ-RP-01
-     - TC-RS-01, TC-BP-01
+     - TC-RS-01, TC-RS-18, TC-RS-19, TC-BP-01
      - model ``test_req_rp_01_*``
    * - REQ-RP-02
      - TC-BP-02
      -
    * - REQ-MT-01 to REQ-MT-05
-     - TC-MT-01 to TC-MT-08, TC-RS-10, TC-RS-12 to TC-RS-16, TC-RD-01
+     - TC-MT-01 to TC-MT-08, TC-OV-35, TC-RS-10, TC-RS-12 to TC-RS-16,
+       TC-RD-01
      - model tests of each; Murphi ``pipeline.m``
    * - REQ-MT-06
      - TC-OV-01 to TC-OV-03, TC-OV-06, TC-OV-16 to TC-OV-23, TC-OV-29 to
-       TC-OV-33 (admitting cycle: TC-OV-29, TC-OV-30), TC-MT-11
+       TC-OV-33 (admitting cycle: TC-OV-29, TC-OV-30), TC-OV-35, TC-OV-36,
+       TC-OV-38 to TC-OV-40 (admissions back to back: TC-OV-39), TC-MT-11,
+       TC-MT-22
      - model ``test_req_mt_06_*``; Murphi ``pipeline.m``
    * - REQ-MT-07
      - TC-OV-04
      - model ``test_req_mt_07_*``
    * - REQ-MT-08
-     - TC-MT-05, TC-MT-09, TC-OV-07, TC-OV-08, TC-OV-28, TC-OV-34
+     - TC-MT-05, TC-MT-09, TC-MT-22, TC-OV-07, TC-OV-08, TC-OV-28,
+       TC-OV-34
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
-     - TC-BP-02, TC-BP-04, TC-BP-06, TC-MT-12, TC-RS-10, TC-RS-12 to
-       TC-RS-17
+     - TC-BP-02, TC-BP-04, TC-BP-06, TC-MT-12, TC-MT-22, TC-OV-35,
+       TC-OV-36, TC-OV-40, TC-RS-10, TC-RS-12 to TC-RS-19
      -
    * - REQ-MT-10
      - TC-WL-02, TC-WL-03 (``FIGURE headers_per_cycle``)
      - sign-off goal ``bench_headers_per_cycle``
    * - REQ-RS-01 to REQ-RS-07, REQ-RS-14
-     - TC-RS-01 to TC-RS-07, TC-OV-04, TC-RD-01
+     - TC-RS-01 to TC-RS-07, TC-RS-20, TC-OV-04, TC-OV-36, TC-OV-40,
+       TC-MT-22, TC-RD-01
      - model tests of each; Murphi ``messages.m``
    * - REQ-RS-08, REQ-RS-11
      - TC-ST-03, TC-ST-04
      - model ``test_req_rs_08_*``, ``test_req_rs_11_*``
    * - REQ-RS-09, REQ-RS-10
-     - TC-RS-03, TC-RS-07
+     - TC-RS-03, TC-RS-07, TC-RS-20
      - model ``test_req_rs_09_window_base_never_wraps``
    * - REQ-RS-12, REQ-RS-13
      - TC-RS-04, TC-RS-06, TC-BP-04, TC-BP-06
@@ -308,8 +318,21 @@ Function
      -
    * - REQ-RG-06
      - TC-MT-09, TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10, TC-OV-16 to
-       TC-OV-33, TC-VC-02, every run (counters at the end)
+       TC-OV-40, TC-VC-02, every run (counters at the end)
      - model ``test_req_rg_06_*``
+
+TC-OV-35, TC-OV-36, TC-OV-40 and TC-MT-22 run in ``+test=pull``, and
+TC-OV-37 to TC-OV-39 in ``+test=room``. Neither run is in ``design.json``,
+so sign-off's bench and its coverage and mutant runs do not include them,
+and ``make regress`` runs both.
+
+TC-OV-39 measures the window of REQ-MT-06 for receives admitted back to
+back. On the RTL of commit a2bb5ed a first packet of the n-th admitted
+receive's key, s cycles after the n-th freeing header, hit the receive's
+entry from s = 7, 14, 21 and 28 for n = 1 to 4 (n = 4 at 6 ways), and was
+stored and pulled by the receive up to s = 6, 13, 20 and 27. The rule
+requires a hit from s = 8, 15, 22 and 29, so the design meets it with one
+cycle to spare.
 
 Every run also checks that no control output is unknown once the reset has
 acted. The bench runs in four states in the simulator as well as in Verilator.
@@ -391,19 +414,20 @@ retransmission of its first packet is read) and the last TC-RS-10 loop (the
 insert count during a pull wait). TC-RS-03, TC-RS-07, TC-RS-08, TC-OV-03 and
 TC-BP-06 were extended or added for branches that no run reached.
 
-The last survivor was bit 2 of the C2 header's order count stuck at 1 in
-the compare that starts the pull wait, against the first skid entry. A
-receive accepted up to four headers after the header is then taken as
-older, and the header waits in C3 for one cycle before the C3 compare
-releases it. That receive can't pull while the header is before C4, so
-every outcome stays the same and only the decision comes a cycle late. The
-cycle is not free. REQ-MT-09 lets the header lane wait only for a receive
+The last survivor was bit 2 of the C2 header's order count stuck at 1 in the
+compare that starts the pull wait, against the first skid entry. A receive
+accepted up to four headers after the header is then taken as older, and the
+header waits in C3 for one cycle before the C3 compare releases it. That
+receive can't pull while the header is before C4, so every outcome stays the
+same and only the decision comes a cycle late. The cycle is not free.
+REQ-MT-09 lets the header lane wait for a new receive only when it was
 accepted no later than the header, and REQ-HI-03 then fixes the decision 4
 cycles after acceptance. TC-RS-17 offers pulled data one cycle before a
 receive of its message, at eight successive header counts so that both skid
 entries meet a count with bit 2 clear, and requires that decision cycle. It
-fails on the mutant, built by hand in a copy of the RTL, in ``+test=messages``
-(``decided after 5 cycles``), and sign-off's mutant run now catches it.
+fails on the mutant, built by hand in a copy of the RTL, in
+``+test=messages`` (``decided after 5 cycles``), and sign-off's mutant run
+now catches it.
 
 Implementation
 --------------
