@@ -29,9 +29,9 @@ set report_dir $build_dir/reports
 set func_sdc constraints/tme_func.sdc
 
 # FLOORPLAN
-# The outline is fixed with the 2.0 RTL freeze (78566c4): 52% of its 11,518.7 um2 of scan-mapped cells with the
-# 91.0 um2 of planned spares. A later RTL change stays in it, and the floorplan reports the utilization it gives.
-set core_width 224.532
+# The outline is fixed with the 2.1 RTL: 52% of its scan-mapped cells with the 91.0 um2 of planned spares, at the
+# core height of 1.0. The floorplan reports the utilization that a netlist gives in it.
+set core_width 233.064
 set core_height 138.24
 set utilization 0.52
 # Core inset. In y, 2.16 um is the least step on both the row (0.27) and the M4 track (0.048) grids; in x,
