@@ -1275,3 +1275,114 @@ reviewed as the other plans were.
      - pass: 704 VDD and 602 VSS landings on 7 and 6 of the top's straps;
        the edge case fails as it must
 
+
+Changes for release 2.1
+-----------------------
+
+Seven faults of the match pipeline, the posted ingress and the resume unit
+against the specification, each run at the ports on the 2.0 RTL at 3 and 6
+posted ways, and a variant of the first found while mending it. All are
+mended in ``rtl/``, and the block was laid out again from synthesis in the
+fixed outline. Both references (``tb/tme_ref_pkg.sv``,
+``model/tme_model.py``) had treated the first two as free races, and now
+keep only the same-cycle freedom of REQ-MT-04 and the freedoms that the
+specification states. The runs are in ``runs/2026-12-23_release_2_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - M-01
+     - A first packet one cycle after a receive that pulls from its full
+       unexpected bucket, or a few cycles after such a receive held in the
+       skid buffer or behind an older refused first packet, is refused
+       (REQ-MT-01, REQ-MT-04). C3 counted a way free only in the cycle P4
+       pulled it.
+     - medium
+     - A first packet that a full bucket would refuse waits in C3 while a
+       receive of its bucket accepted no later than it may still pull.
+     - TC-OV-35 (``+test=pull``)
+     - 2.0 fails 6 of 8; pass
+   * - M-02
+     - A new receive that hits, or meets, a stored header while receives
+       of its bucket wait joins them and pulls 14 to 30 cycles later, so a
+       first packet 1 to 4 cycles after it is refused, a first packet sent
+       again is restarted again and pulled data is dropped. Same cause as
+       M-01.
+     - medium
+     - Such a receive pulls at once, unless an older waiting receive has its
+       key; it still counts in ``POSTS_QUEUED``.
+     - TC-OV-35 and TC-OV-40 ``join`` cases
+     - 8 of 8 fail on the RTL without this fix; pass
+   * - M-03
+     - A store that a waiting receive pulls keeps its way, and its message
+       stays restarted, until that receive's recheck reaches P4, about 7
+       cycles per receive of the bucket waiting ahead (REQ-RG-06).
+     - medium
+     - The oldest waiting receive with the stored header's key pulls it in
+       C4, at its store; its recheck in the lane resolves without effect.
+     - TC-OV-36, TC-MT-22 (recheck)
+     - 2.0 fails up to k = 6, 13, 20 with 0, 1, 2 ahead; pass
+   * - M-04
+     - A completion ACK leaves ahead of a repeated ACK that waited longer,
+       and a repeated ACK of a header accepted within 6 cycles of a payload
+       end leaves ahead of the end's ACK (REQ-RP-01).
+     - low
+     - The repeated ACK of a cycle goes first. An end waits only for
+       headers accepted more than 10 cycles before it, and a header stands
+       in C3 until the ACKs of ends 3 or more cycles older are taken. The
+       reference checks ACK order across messages.
+     - TC-RS-18, TC-RS-19; random and backpressure runs
+     - 2.0 fails both, and random seeds 1 to 6; pass
+   * - M-05
+     - Pulled data or a first packet sent again 2 or 3 cycles after a meet,
+       or one cycle after a take by a rechecking receive, finds the message
+       restarted (REQ-MT-08, REQ-MT-09, REQ-RS-04).
+     - low
+     - The pull wait counts a meet in P4 and rechecks in P0 to P4.
+     - TC-MT-22
+     - 2.0 fails 12 of 14; pass
+   * - M-06
+     - The 8-bit window base wraps past psn 255, so late packets of a
+       message of 256 packets are placed a second time (REQ-RS-03,
+       REQ-RS-09).
+     - medium
+     - 9-bit base in the spare bits of ``u_rs_lo``.
+     - TC-RS-20
+     - 2.0 fails; pass
+   * - M-07
+     - With 8 receives waiting, a receive of an empty bucket is accepted and
+       held for as long as no header lets a waiting receive leave, with
+       every later receive behind it (REQ-PI-01, REQ-MT-05).
+     - high
+     - Only a receive that may need a queue place waits for room. The
+       posted table has a third read port of its valid flops for the head
+       of the skid buffer.
+     - TC-OV-37 (``+test=room``)
+     - 2.0 fails 3 of 3; pass
+   * - M-08
+     - A receive waits in the overflow queue beside a free way of its bucket
+       when it joined after the bucket's trigger, or when a recheck that
+       pulled left free the way it was triggered for (REQ-MT-06).
+     - medium
+     - A joining receive that sees a free way enters with its trigger set,
+       and a recheck that pulls beside a free way triggers the bucket.
+     - TC-OV-38
+     - 2.0 fails 3 of 3; pass
+   * - M-09
+     - REQ-MT-06 gave 8 cycles from the admitting cycle for every admitted
+       receive, but the queue admits a bucket's receives one at a time,
+       about 7 cycles apart.
+     - low
+     - The window counts from the later of the admitting cycle and the
+       cycle from which the receive admitted before it is seen; both
+       references follow it.
+     - TC-OV-39
+     - pass on both RTLs (hit from s = 7, 14, 21, 28); the 2.0 reference
+       fails it

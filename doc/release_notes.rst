@@ -1,6 +1,75 @@
 Release notes
 =============
 
+Release 2.1 of ``tme`` (not signed off)
+---------------------------------------
+
+Release 2.1 mends seven faults of the match pipeline, the posted ingress and
+the resume unit against the specification, and a variant of the first
+(review rows M-01 to M-09, ``runs/2026-12-23_release_2_1.rst``). The mends
+grew the scan-mapped cells from 11,519 to 12,136 um2, so the block was laid
+out again from synthesis at the required 52% starting utilization in a
+wider outline (core 233.064 x 138.24 um, die 236.52 x 142.56 um =
+33,718.3 um2). That die is above the locked goal of at most 32,570 um2,
+which was set from the 2.0 freeze, and the goal stands in
+``signoff/pending``. The layout is ``layout_2_1``; no release run or tag
+was made for it.
+
+Function fixed
+~~~~~~~~~~~~~~
+
+* A first packet that a full unexpected bucket would refuse waits in C3
+  while a receive of its bucket accepted no later than it may still pull,
+  so it sees that pull (M-01, TC-OV-35).
+* A new receive that hits or meets a stored header while receives of its
+  bucket wait pulls at once, unless an older waiting receive has its key
+  (M-02, TC-OV-35 and TC-OV-40 ``join``).
+* The oldest waiting receive with the key of a stored first packet pulls it
+  at its store, so its way is free and its message pulling for every later
+  header (M-03, TC-OV-36).
+* ACKs leave in the order of their causes: a repeated ACK before a
+  completion ACK of its cycle, ends waiting only for headers accepted more
+  than 10 cycles before them, and a header held in C3 until the ACKs of
+  older ends are taken (M-04, TC-RS-18, TC-RS-19).
+* The pull wait counts a meet in P4 and rechecks (M-05, TC-MT-22).
+* The window base has 9 bits and never wraps within a message (M-06,
+  TC-RS-20).
+* A receive that never needs the overflow queue is never held for its room
+  (M-07, TC-OV-37), and no receive waits beside a free way of its bucket
+  (M-08, TC-OV-38).
+* REQ-MT-06 gives the window of receives admitted back to back (M-09,
+  TC-OV-39).
+
+Both references follow the specification without the race windows that
+had excused the first two faults, and the model's directed vectors hold
+301 cases of those windows.
+
+Known weaknesses of 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The die goal is pending, as above. The posted-table read port, the key
+  compares of the store and join mends and the ACK stamps added about 5,400
+  cells after synthesis.
+* ``+test=pull``, ``+test=room`` and ``+test=responses`` run in ``make
+  regress`` and ``make ways`` only, not in sign-off's bench, so coverage and
+  mutants do not run them.
+* Two narrow races of the store mend remain as a mechanism: a slot that
+  leaves between C3 and C4 lets the header be stored and then pulled by a
+  recheck, and a receive that joins in the cycle of the store pulls by a
+  recheck. No test reaches either.
+* Under a short supply of in-flight entries (13 or more in use) payload
+  ends still pass every undecided header, so the ACK of a much later end
+  could leave ahead of a held repeated ACK. Two directed attempts did not
+  reach it.
+* The case ECOs of ``make eco_cases`` and the ``make queue_trace`` targets
+  were not run on the 2.1 RTL. The trace targets' base patch no longer
+  matches ``rtl/``, so they run at ``v2.0`` (70ef69f).
+* ``make refcheck`` on 4ca9af2: 16 of 17 mutations failed the bench as they
+  must and the unmutated copy passed, but the build of ``pull_order`` was
+  killed for memory beside the sign-off, so the run is a FAIL. Three
+  mutants of ``tme_post_in`` survive in sign-off (90% of all, above the
+  85% bar) and have no better test yet.
+
 Release 2.0 of ``tme``
 ----------------------
 

@@ -78,3 +78,5 @@ release_2_0,70ef69f,signoff,50.4,0.0,14.5,0,0,12698.7,make release THREADS=8 on 
 eco_cases_2_0d,70ef69f,,,,,,,,make eco_cases in the release clone after the release run: 20 of 20 in 220 s with build/eco_cases empty
 ci_2_0,70ef69f,ci,,,,,,,.ci/run on a clean clone of 70ef69f with an empty home folder: pass in 12 min 43 s (sign-off checks 545 s; model 0 s; flow 23 s; equivalence 30 s; early checks 145 s; floorplan 20 s)
 refcheck_2_0,f82a68d,refcheck,,,,,,,make refcheck REFCHECK_JOBS=3 on the final bench: 18 of 18 mutations seen; the unmutated build was killed for memory beside the release run so the run FAILED; rerun with one mutation per run (6 builds in 19 min 17 s): unmutated passes all 5 runs; PASS
+layout_2_1_first,1f34fd7,9_route,48.8,0.0,,0,0,,2.1 RTL in the 2.0 outline: 54.75% starting utilization; whole sign-off SIGNOFF FAIL on faults (check_floorplan fails on the clean layout); final DEF f6a3e3e10f6c
+signoff_2_1,18615d5,signoff,29.3,0.0,14.2,0,0,13311,layout_2_1 at 52% (die 236.52 x 142.56 um = 33718.3 um2): SIGNOFF OPEN with 29 passed and goals open (die pending against 32570); IR VDD 1.09% VSS 1.19%; 84.34 mW; mutants 90%; final DEF 0ee0f39dbb9f
