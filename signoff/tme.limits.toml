@@ -132,9 +132,10 @@ min = 0.998
 figure = "bench_max_decision_cycles"
 max = 8
 
-# Outline: 52% starting utilization of the scan-mapped netlist of the 2.0 RTL freeze at three posted
-# ways, with the planned spare cells counted, gives a die of 227.99 x 142.56 um (32,502 um2, 1.60:1).
-# The bound leaves room for one more placement row (0.27 um x 227.99 um).
+# Outline: 52% starting utilization of the scan-mapped netlist of the 2.1 RTL at three posted ways
+# (12,136 um2 of cells and 91.0 um2 of planned spares) gives a core of 233.064 x 138.24 um and a die of
+# 236.52 x 142.56 um (33,718.3 um2, 1.66:1). The bound leaves room for one more placement row
+# (0.27 um x 236.52 um).
 [[goal]]
 figure = "die_area_um2"
-max = 32570
+max = 33790
