@@ -396,7 +396,10 @@ Header interface (west)
        after its decision and the second cycle after its last beat: a
        dropped packet in the first cycle so allowed, a forwarded one in the
        first such cycle in which its last chunk has room in the command queue
-       (REQ-ST-02) or its bad tail is discarded (REQ-ST-04). With no payload
+       (REQ-ST-02) or its bad tail is discarded (REQ-ST-04). A forwarded
+       packet's chunks are committed one a cycle from the cycle after its
+       decision, so a packet is resolved when its last chunk is committed.
+       With no payload
        ending, headers offered every cycle from cycle 0 are taken in cycles
        0 to 13. ``hdr_ready`` is also low while the header skid buffer holds
        two headers that the header lane has not taken (REQ-MT-09, REQ-RS-12),
@@ -610,7 +613,9 @@ scheduler.
    * - REQ-RP-02
      - A full response queue holds its producer: an ACK queue of 8, a restart
        queue of 4 and a pull queue of 4. The output register holds one
-       response beside the queues. With the port stalled and no other
+       response beside the queues. The ACK queue takes an ACK only while 6 or
+       fewer are queued, so one producer fills 7 places, and a stalled port
+       holds 8 completion ACKs with the output register. With the port stalled and no other
        response waiting, five PULLs therefore leave the post lane, and the
        sixth pulling receive holds it. A held producer stalls the header
        lane in C3 (REQ-MT-09); nothing is lost. ``rsp_valid`` and ``rsp_data``

@@ -655,7 +655,9 @@ class Engine:
         """Earliest cycle in which a decided packet leaves the decision queue (REQ-HI-01).
 
         One leaves a cycle, in decision order, no earlier than the cycle after its decision and the second cycle
-        after its last beat; a forwarded packet may wait longer for room in the command queue.
+        after its last beat. A forwarded packet that ends well leaves no earlier than the commit of its last chunk,
+        one chunk a cycle from the cycle after its decision (finish_decision), and may wait longer for room in the
+        command queue.
         """
         end = packet["payload"][1] if packet["payload"] else None
         if end is None:
@@ -705,6 +707,12 @@ class Engine:
         packet["reason"] = reason
         self.decisions.append(packet)
         self.count("HDR_DROPPED" if packet["drop"] else "HDR_FORWARDED")
+        if forward and packet["resolved"] is not None:
+            beats = packet["payload"][0]
+            good = not beats[-1]["err"] and sum(popcount(beat["keep"]) for beat in beats) == packet["len"]
+            if good:
+                chunks = (len(beats) + CHUNK_BEATS - 1) // CHUNK_BEATS
+                packet["resolved"] = max(packet["resolved"], packet["decided"] + chunks)
 
     def forward(self, packet, cycle):
         msg = packet["msg"]

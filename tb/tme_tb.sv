@@ -157,6 +157,8 @@ module tme_tb;
   int hold_dec[$];
   int hold_last[$];
   int hold_resolved[$];         // earliest cycle of leaving the decision queue, -1 while unknown
+  int hold_chunks[$];           // chunks committed before it leaves: 0 for a drop or a bad end, -1 while unknown
+  bit hold_forward[$];
   int hold_head;                // packets before it are resolved
   bit hold_exact;               // every packet is dropped or forwarded with room: the count is exact
   int hold_exact_cycles;
@@ -223,19 +225,21 @@ module tme_tb;
         hold_dec.push_back(-1);
         hold_last.push_back(-1);
         hold_resolved.push_back(-1);
+        hold_chunks.push_back(-1);
+        hold_forward.push_back(0);
       end
       if (pl_valid && pl_ready) begin
         ref_model.payload_beat(cyc, pl_data, pl_keep, pl_last, pl_err);
         pl_beat_index++;
         if (pl_last) begin
-          hold_note_last(cyc);
+          hold_note_last(cyc, pl_err ? 0 : (pl_beat_index + 7) / 8);
           void'(stim.pl_q.pop_front());
           void'(stim.pl_start.pop_front());
           pl_beat_index = 0;
         end
       end
       if (hdr_dec_valid === 1'b1) begin
-        hold_note_decision(cyc);
+        hold_note_decision(cyc, hdr_dec_drop !== 1'b1);
         k = ref_model.decision(cyc, hdr_dec_drop);
         latency = k.t_dec - k.t_acc;
         if (last_busy < k.t_acc - 16) begin
@@ -381,18 +385,22 @@ module tme_tb;
 
   // REQ-HI-01: hdr_ready is low in a cycle when 10 or more packets decided before it are not resolved before it.
   // Packets leave one a cycle in order, no earlier than the cycle after the decision and the second cycle after
-  // the last beat; a forwarded one may wait for command room, so outside hold_exact the count is a lower bound.
-  function automatic void hold_note_decision(int t);
+  // the last beat. A forwarded one that ends well leaves when its last chunk is committed, and chunks are
+  // committed one a cycle from the cycle after the decision. It may also wait for command room, so outside
+  // hold_exact the count is a lower bound. Chunks are counted from the beats, none for an end with pl_err.
+  function automatic void hold_note_decision(int t, bit forward);
     for (int i = hold_head; i < hold_dec.size(); i++) if (hold_dec[i] < 0) begin
       hold_dec[i] = t;
+      hold_forward[i] = forward;
       hold_resolve(i);
       return;
     end
   endfunction
 
-  function automatic void hold_note_last(int t);
+  function automatic void hold_note_last(int t, int chunks);
     for (int i = hold_head; i < hold_last.size(); i++) if (hold_last[i] < 0) begin
       hold_last[i] = t;
+      hold_chunks[i] = chunks;
       hold_resolve(i);
       return;
     end
@@ -406,6 +414,7 @@ module tme_tb;
       if (i > 0 && hold_resolved[i - 1] < 0) return;
       earliest = hold_dec[i] + 1;
       if (hold_last[i] + 2 > earliest) earliest = hold_last[i] + 2;
+      if (hold_forward[i] && hold_dec[i] + hold_chunks[i] > earliest) earliest = hold_dec[i] + hold_chunks[i];
       if (i > 0 && hold_resolved[i - 1] + 1 > earliest) earliest = hold_resolved[i - 1] + 1;
       hold_resolved[i] = earliest;
     end
@@ -432,6 +441,8 @@ module tme_tb;
     hold_dec.delete();
     hold_last.delete();
     hold_resolved.delete();
+    hold_chunks.delete();
+    hold_forward.delete();
     hold_head = 0;
   endfunction
 
