@@ -175,12 +175,12 @@ Regression over seeds
 
 Sign-off runs each bench run at the seed that ``design.json`` gives.
 ``make regress`` (``tools/regress.mk``) runs every one at seeds 1 to 6,
-and also ``+test=pull`` and ``+test=room``, which ``design.json`` does not
-list. The result kept in ``runs/2026-12-21_regression.rst`` covers the runs
-of ``design.json`` only. At more seeds,
-``+test=tables`` failed as a stimulus race at seeds 2 to 6 until TC-MT-08 was
-given an empty posted table to start from. The vector run reads no seed, so
-its row repeats one result.
+and also ``+test=pull``, ``+test=store_pull`` and ``+test=room``, which
+``design.json`` does not list. The result kept in
+``runs/2026-12-21_regression.rst`` covers the runs of ``design.json`` only.
+At more seeds, ``+test=tables`` failed as a stimulus race at seeds 2 to 6
+until TC-MT-08 was given an empty posted table to start from. The vector run
+reads no seed, so its row repeats one result.
 
 Function
 --------
@@ -262,27 +262,27 @@ Function
      - TC-BP-01, TC-BP-03
      -
    * - REQ-RP-01
-     - TC-RS-01, TC-RS-18, TC-RS-19, TC-BP-01
+     - TC-RS-01, TC-RS-18, TC-RS-19, TC-RS-21, TC-OV-41, TC-BP-01
      - model ``test_req_rp_01_*``
    * - REQ-RP-02
-     - TC-BP-02
+     - TC-BP-02, TC-RS-21
      -
    * - REQ-MT-01 to REQ-MT-05
-     - TC-MT-01 to TC-MT-08, TC-OV-35, TC-RS-10, TC-RS-12 to TC-RS-16,
-       TC-RD-01
+     - TC-MT-01 to TC-MT-08, TC-OV-35, TC-OV-41, TC-RS-10, TC-RS-12 to
+       TC-RS-16, TC-RD-01
      - model tests of each; Murphi ``pipeline.m``
    * - REQ-MT-06
      - TC-OV-01 to TC-OV-03, TC-OV-06, TC-OV-16 to TC-OV-23, TC-OV-29 to
        TC-OV-33 (admitting cycle: TC-OV-29, TC-OV-30), TC-OV-35, TC-OV-36,
-       TC-OV-38 to TC-OV-40 (admissions back to back: TC-OV-39), TC-MT-11,
-       TC-MT-22
+       TC-OV-38 to TC-OV-41 (admissions back to back: TC-OV-39), TC-MT-11,
+       TC-MT-22, TC-RS-21
      - model ``test_req_mt_06_*``; Murphi ``pipeline.m``
    * - REQ-MT-07
      - TC-OV-04
      - model ``test_req_mt_07_*``
    * - REQ-MT-08
      - TC-MT-05, TC-MT-09, TC-MT-22, TC-OV-07, TC-OV-08, TC-OV-28,
-       TC-OV-34
+       TC-OV-34, TC-OV-41
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
      - TC-BP-02, TC-BP-04, TC-BP-06, TC-MT-12, TC-MT-22, TC-OV-35,
@@ -292,8 +292,8 @@ Function
      - TC-WL-02, TC-WL-03 (``FIGURE headers_per_cycle``)
      - sign-off goal ``bench_headers_per_cycle``
    * - REQ-RS-01 to REQ-RS-07, REQ-RS-14
-     - TC-RS-01 to TC-RS-07, TC-RS-20, TC-OV-04, TC-OV-36, TC-OV-40,
-       TC-MT-22, TC-RD-01
+     - TC-RS-01 to TC-RS-07, TC-RS-20, TC-RS-21, TC-OV-04, TC-OV-36,
+       TC-OV-40, TC-OV-41, TC-MT-22, TC-RD-01
      - model tests of each; Murphi ``messages.m``
    * - REQ-RS-08, REQ-RS-11
      - TC-ST-03, TC-ST-04
@@ -318,13 +318,14 @@ Function
      -
    * - REQ-RG-06
      - TC-MT-09, TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10, TC-OV-16 to
-       TC-OV-40, TC-VC-02, every run (counters at the end)
+       TC-OV-41, TC-VC-02, every run (counters at the end)
      - model ``test_req_rg_06_*``
 
-TC-OV-35, TC-OV-36, TC-OV-40 and TC-MT-22 run in ``+test=pull``, and
-TC-OV-37 to TC-OV-39 in ``+test=room``. Neither run is in ``design.json``,
-so sign-off's bench and its coverage and mutant runs do not include them,
-and ``make regress`` runs both.
+TC-OV-35, TC-OV-36, TC-OV-40 and TC-MT-22 run in ``+test=pull``, TC-OV-41
+in ``+test=store_pull``, and TC-OV-37 to TC-OV-39 in ``+test=room``. None
+of these runs is in ``design.json``, so sign-off's bench and its coverage
+and mutant runs do not include them, and ``make regress`` runs all three.
+TC-RS-21 runs in ``+test=messages`` and so in sign-off.
 
 TC-OV-39 measures the window of REQ-MT-06 for receives admitted back to
 back. On the RTL of commit a2bb5ed a first packet of the n-th admitted

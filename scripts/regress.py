@@ -9,7 +9,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 TIME_LIMIT_S = 300
 # Directed runs kept out of design.json, whose bench also runs on the netlists and at sign-off
-EXTRA_RUNS = ["+test=pull", "+test=room"]
+EXTRA_RUNS = ["+test=pull", "+test=store_pull", "+test=room"]
 
 
 def bench_runs(design):

@@ -138,6 +138,8 @@ module tme_tb;
   int rsp_ready_pct;
   int rsp_hold_until;
   int pull_sent_at[MESSAGES];   // last cycle a PULL of the message left the response port
+  int restart_sent_at[MESSAGES];  // last cycle a restart of the message left, and its kind
+  int restart_sent_kind[MESSAGES];
   int pull_free_at;             // first PULL to leave after the last hold of the responses
   int pl_gap_pct;
 
@@ -260,6 +262,10 @@ module tme_tb;
           pull_sent_at[rsp_data[14:8]] = cyc;
           if (cyc >= rsp_hold_until && pull_free_at < rsp_hold_until) pull_free_at = cyc;
           ref_model.pull_left(cyc);
+        end
+        if (rsp_data[3:0] == 4'(KIND_WAIT) || rsp_data[3:0] == 4'(KIND_RETRY)) begin
+          restart_sent_at[rsp_data[14:8]] = cyc;
+          restart_sent_kind[rsp_data[14:8]] = int'(rsp_data[3:0]);
         end
         last_progress = cyc;
         if (rsp_data[3:0] != 4'(KIND_ACK)) busy = 1;
@@ -893,6 +899,7 @@ module tme_tb;
       "count_open": test_count_open();
       "review": test_review();
       "pull": test_pull();
+      "store_pull": test_store_pull();
       "room": test_room();
       "post_rate": test_post_rate();
       default: fail({"unknown test ", test_name});

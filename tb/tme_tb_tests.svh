@@ -2636,7 +2636,8 @@
     // is younger, so the header lane does not wait for its pull and the decision comes 4 cycles after acceptance
     for (int count = 0; count < 8; count++) pulled_before_receive(count);
 
-    // TC-RS-18 to TC-RS-20: ACK order across messages, and the window base past psn 255
+    // TC-RS-18 to TC-RS-21: ACK order across messages, the window base past psn 255, and PULL order across the
+    // two lanes
     response_order_cases(0);
   endtask
 
@@ -4188,7 +4189,7 @@
     if (review_reached != 1) fail($sformatf("bench: review case %0d was not reached", wanted));
   endtask
 
-  // ACK ORDER AND WINDOW BASE (TC-RS-18 to TC-RS-20)
+  // ACK AND PULL ORDER, WINDOW BASE (TC-RS-18 to TC-RS-21)
   int ack_end_after[4] = '{12, 30, 55, 80};
 
   // TC-RS-18: with responses held, eight one-beat packets of M1 fill the ACK queue. Packet P of M1 is accepted at
@@ -4301,20 +4302,154 @@
       fail($sformatf("bench: TC-RS-20 counted %0d duplicates, not 12", ref_model.cnt[CNT_DUPLICATES] - duplicates));
   endtask
 
+  // TC-RS-21: responses are held while six receives hit first packets stored two in each of three buckets, so
+  // that five PULLs fill the pull queue and the output register and the sixth receive R6, accepted at t, holds the
+  // post lane (REQ-RP-02). A header at t + g sends a PULL from the header lane: in form (a) a first packet of key
+  // K, which the receive Q waiting in a full bucket pulls at its store, in form (b) the first packet of the pulling
+  // message P sent again. Responses go 10 cycles after that header's decision, and R6's PULL, caused g + 1
+  // cycles earlier, must leave first (REQ-RP-01). The case is reached when every transfer came as planned,
+  // no PULL left before that decision, and the reference judged the header as planned.
+  localparam int FORM_STORE = 0;
+  localparam int FORM_AGAIN = 1;
+
+  int held_gaps[3] = '{10, 20, 30};
+  int held_reached;
+
+  task automatic pull_behind_held_lookup(string name, int form, int g);
+    key_t keys[PT_WAYS];
+    key_t waiting_key;
+    key_t again_key;
+    int pulled[6];
+    int buckets[3];
+    int again_msg;
+    int late_msg;
+    int bucket;
+    int t;
+    int start;
+    string source;
+    string planned;
+    packet_c late;
+
+    // SIX STORED FIRST PACKETS, FULL BUCKET WITH Q WAITING, P PULLING
+    foreach (buckets[i]) buckets[i] = empty_bucket();
+    foreach (pulled[i]) send_first(stim.key_in_bucket(buckets[i % 3]), 0, pulled[i]);
+    drain();
+    bucket = empty_bucket();
+    fill_bucket(bucket, PT_WAYS, keys);
+    waiting_key = stim.key_in_bucket(bucket);
+    stim.post(waiting_key, stim.random_addr());
+    drain();
+    again_msg = -1;
+    if (form == FORM_AGAIN) begin
+      again_key = stim.key_in_bucket(empty_bucket());
+      send_first(again_key, 0, again_msg);
+      drain();
+      stim.post(again_key, stim.random_addr());
+      drain();
+      if (ref_model.msgs[again_msg].state != ST_PULLING) fail($sformatf("bench: %s: P is not pulling", name));
+    end
+    foreach (buckets[i])
+      if (ref_model.ux[buckets[i]].size() != UX_WAYS)
+        fail($sformatf("bench: %s: unexpected bucket %0d is not full", name, buckets[i]));
+    if (ref_model.find_posted(bucket, waiting_key.src, waiting_key.tag) >= 0 || !ref_model.has_waiting(bucket))
+      fail($sformatf("bench: %s: Q does not wait in bucket %0d", name, bucket));
+
+    // HELD RESPONSES, SIX RECEIVES, HEADER-LANE PULL
+    t = cyc + 16;
+    rsp_hold_until = t + 100000;
+    foreach (pulled[i]) begin
+      stim.post(stim.key_of[pulled[i]], stim.random_addr(), t - 5 + i, 1);
+      pull_sent_at[pulled[i]] = -1;
+    end
+    if (form == FORM_STORE) send_first(waiting_key, t + g, late_msg);
+    else begin
+      late_msg = again_msg;
+      stim.send(stim.make_header(again_msg, CLS_FIRST, 0, 32, 32, again_key), t + g, 1);
+    end
+    pull_sent_at[late_msg] = -1;
+    watch_header(late_msg, g + 40, late);
+    start = cyc;
+    while (!late.decided && cyc - start < 200) @(negedge core_clk);
+    if (!late.decided) fail($sformatf("bench: %s: %s not decided within 200 cycles", name, late.text()));
+    rsp_hold_until = late.t_dec + 10;
+    foreach (pulled[i])
+      if (pull_sent_at[pulled[i]] >= 0)
+        fail($sformatf("bench: %s: the PULL of message %0d left at cycle %0d, before the responses were let go", name,
+                       pulled[i], pull_sent_at[pulled[i]]));
+
+    // R6'S PULL FIRST
+    source = "sent again";
+    if (form == FORM_STORE) source = "store";
+    while ((pull_sent_at[pulled[5]] < 0 || pull_sent_at[late_msg] < 0) && cyc - start < 400) @(negedge core_clk);
+    if (pull_sent_at[pulled[5]] < 0 || pull_sent_at[late_msg] < 0)
+      fail($sformatf("%s: the PULLs of messages %0d and %0d did not both leave within 400 cycles", name, pulled[5],
+                     late_msg));
+    if (pull_sent_at[late_msg] < pull_sent_at[pulled[5]])
+      fail($sformatf("%s: REQ-RP-01: PULL of message %0d (%s, cause cycle %0d) left at cycle %0d, before the PULL of R6 (message %0d, lookup, cause cycle %0d) at cycle %0d",
+                     name, late_msg, source, late.t_acc + 4, pull_sent_at[late_msg],
+                     pulled[5], t + 3, pull_sent_at[pulled[5]]));
+    drain();
+
+    // CASE REACHED
+    planned = "RS-04 pulling, first packet again, PULL again";
+    if (form == FORM_STORE) planned = "MT-03 miss, stored";
+    if (late.t_acc != t + g || late.rule != planned)
+      fail($sformatf("bench: %s: %s did not come at cycle %0d, or was not judged %s (%s)", name, late.text(), t + g,
+                     planned, late.rule));
+    if (form == FORM_STORE && (ref_model.msgs[late_msg].state != ST_PULLING || ref_model.has_waiting(bucket)))
+      fail($sformatf("bench: %s: Q did not pull message %0d at its store", name, late_msg));
+    foreach (pulled[i])
+      if (ref_model.msgs[pulled[i]].state != ST_PULLING)
+        fail($sformatf("bench: %s: message %0d was not pulled", name, pulled[i]));
+    if (ref_model.failed) return;
+    held_reached++;
+    $display("CASE %s: R6 accepted at cycle %0d%s, responses from cycle %0d, PULLs of R6 at %0d and of the header at %0d",
+             name, t, decided_text(late), late.t_dec + 10, pull_sent_at[pulled[5]], pull_sent_at[late_msg]);
+    check_counters({name, " after a header-lane PULL behind a held lookup"});
+
+    // CLEAN-UP
+    clear_bucket(bucket);
+    foreach (pulled[i]) finish_message(pulled[i]);
+    finish_message(late_msg);
+  endtask
+
+  // TC-RS-21 in forms (a) and (b) at every gap; +form=a or b and +gap=G pick some of them
+  task automatic held_lookup_cases();
+    string form_arg;
+    string form_name;
+    int gap_arg;
+    int expected;
+    if (!$value$plusargs("form=%s", form_arg)) form_arg = "";
+    if (!$value$plusargs("gap=%d", gap_arg)) gap_arg = 0;
+    expected = 0;
+    held_reached = 0;
+    for (int form = FORM_STORE; form <= FORM_AGAIN; form++)
+      foreach (held_gaps[i]) begin
+        form_name = form == FORM_STORE ? "a" : "b";
+        if ((form_arg != "" && form_arg != form_name) || (gap_arg != 0 && gap_arg != held_gaps[i])) continue;
+        expected++;
+        pull_behind_held_lookup($sformatf("TC-RS-21 (%s) g=%0d", form_name, held_gaps[i]), form, held_gaps[i]);
+      end
+    $display("REACHED %0d of %0d TC-RS-21 cases", held_reached, expected);
+    if (expected == 0 || held_reached != expected)
+      fail($sformatf("bench: %0d of %0d TC-RS-21 cases were reached", held_reached, expected));
+  endtask
+
   task automatic response_order_cases(int wanted);
     if (wanted == 0 || wanted == 18)
       foreach (ack_end_after[i]) ack_behind_full_queue(ack_end_after[i]);
     if (wanted == 0 || wanted == 19)
       for (int offset = 5; offset <= 9; offset++) ack_behind_held_lane(offset);
     if (wanted == 0 || wanted == 20) window_past_last_psn();
+    if (wanted == 0 || wanted == 21) held_lookup_cases();
   endtask
 
-  // TC-RS-18 to TC-RS-20 alone; +case=18, 19 or 20 picks one
+  // TC-RS-18 to TC-RS-21 alone; +case=18, 19, 20 or 21 picks one
   task automatic test_responses();
     int wanted;
     set_seed(8'h3C);
     if (!$value$plusargs("case=%d", wanted)) wanted = 0;
-    if (wanted != 0 && (wanted < 18 || wanted > 20)) fail($sformatf("bench: no response case %0d", wanted));
+    if (wanted != 0 && (wanted < 18 || wanted > 21)) fail($sformatf("bench: no response case %0d", wanted));
     response_order_cases(wanted);
     wait_cycles(20);
     stim.send(stim.filler_header());
@@ -4639,6 +4774,207 @@
     drain();
     $display("REACHED %0d of %0d pull cases", pull_reached, expected);
     if (pull_reached != expected) fail($sformatf("bench: %0d of %0d pull cases were reached", pull_reached, expected));
+  endtask
+
+  // STORE PULLS OF RECEIVES ENTERING THE QUEUE (TC-OV-41)
+  localparam int ENTRY_JOINED = 0;  // R joins a receive of another key waiting in its bucket
+  localparam int ENTRY_ALONE = 1;   // R misses in its full bucket with no receive waiting
+  localparam int OTHER_AFTER = 10;  // the other bucket's receive follows M by this, so its PULL's cause is 9 later
+
+  int store_reached;
+
+  function automatic void expect_change(string name, int opening[COUNTERS], int closing[COUNTERS], int counter, int low,
+                                        int high);
+    int change;
+    change = closing[counter] - opening[counter];
+    if (change < low || change > high)
+      fail($sformatf("%s: %s rose by %0d, not %s", name, counter_name(counter), change,
+                     low == high ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high)));
+  endfunction
+
+  // TC-OV-41: bucket B is full and holds a stored first packet X, so one unexpected way is free. With
+  // ENTRY_JOINED a receive of another key waits in B's overflow queue. A receive R of key K is accepted at c and
+  // enters the queue, and the first packet of a new message M of K follows at c + d. R waits when M comes, so R
+  // pulls M at its store, which frees M's way at once (REQ-MT-01, REQ-MT-06, REQ-MT-08). The header k cycles
+  // after M is a first packet of a new key Y of B, which must be stored, or M's pulled data, which must be placed.
+  // A receive of another bucket that hits a stored header there follows M by OTHER_AFTER cycles, so M's PULL must
+  // leave first (REQ-RP-01). The case is reached when every transfer came in its planned cycle, R waited in the
+  // reference when M came, R pulled M at its store, and the late header was judged as acceptance order gives.
+  task automatic store_beside_entry(string name, int entry, int d, int what, int k);
+    key_t keys[PT_WAYS];
+    key_t key;
+    key_t other_key;
+    int stored_msg;
+    int other_msg;
+    int first_msg;
+    int late_msg;
+    int bucket;
+    int other_bucket;
+    int c;
+    int start;
+    int opening[COUNTERS];
+    int closing[COUNTERS];
+    bit found;
+    packet_c first;
+    packet_c late;
+    bucket = empty_bucket();
+    other_bucket = empty_bucket();
+
+    // STORED HEADER OF THE OTHER BUCKET, FULL BUCKET, X STORED
+    other_key = stim.key_in_bucket(other_bucket);
+    send_first(other_key, 0, other_msg);
+    fill_bucket(bucket, PT_WAYS, keys);
+    if (entry == ENTRY_JOINED) begin
+      stim.post(stim.key_in_bucket(bucket), stim.random_addr());
+      drain();
+    end
+    send_first(stim.key_in_bucket(bucket), 0, stored_msg);
+    drain();
+    if (ref_model.ptab[bucket].size() != PT_WAYS || ref_model.ux[bucket].size() != 1 ||
+        ref_model.has_waiting(bucket) != (entry == ENTRY_JOINED) || ref_model.ux[other_bucket].size() != 1)
+      fail($sformatf("bench: %s: bucket %0d is not full with one stored header and %0d receives waiting", name, bucket,
+                     entry == ENTRY_JOINED));
+    read_counters(opening);
+
+    // R, M, LATE HEADER, OTHER RECEIVE
+    key = stim.key_in_bucket(bucket);
+    c = cyc + 12;
+    stim.post(key, stim.random_addr(), c, 1);
+    send_first(key, c + d, first_msg);
+    send_late(what, first_msg, key, bucket, c + d + k, late_msg);
+    stim.post(other_key, stim.random_addr(), c + d + OTHER_AFTER, 1);
+    pull_sent_at[first_msg] = -1;
+    pull_sent_at[other_msg] = -1;
+    restart_sent_at[late_msg] = -1;
+    while (cyc < c) @(negedge core_clk);
+    found = 0;
+    foreach (ref_model.waiting[i])
+      if (ref_model.waiting[i].src == key.src && ref_model.waiting[i].tag == key.tag) begin
+        found = 1;
+        // With no receive waiting, M 1 to 7 cycles after R either meets R or finds it in the queue (REQ-MT-08), and
+        // only POSTS_QUEUED differs (REQ-RG-06). The reference would stop on that race, so it takes R as queued and
+        // the counter check below takes either count.
+        if (entry == ENTRY_ALONE) ref_model.waiting[i].own_lookup = 0;
+      end
+    if (!found) fail($sformatf("bench: %s: the receive of cycle %0d does not wait in bucket %0d", name, c, bucket));
+    watch_header(first_msg, 40, first);
+    if (what == LATE_STORE) watch_header(late_msg, 40, late);
+    else watch_later(first_msg, first, 40, late);
+
+    // PULLED DATA PLACED, Y STORED
+    start = cyc;
+    while (!late.decided && cyc - start < 200) @(negedge core_clk);
+    if (!late.decided) fail($sformatf("bench: %s: %s not decided within 200 cycles", name, late.text()));
+    if (what == LATE_PULLED && late.drop_seen)
+      fail($sformatf("%s: REQ-MT-06: %s dropped at cycle %0d; R pulled message %0d at its store, so its pulled data must be placed",
+                     name, late.text(), late.t_dec, first_msg));
+    if (what == LATE_STORE) begin
+      while (restart_sent_at[late_msg] < 0 && cyc - start < 200) @(negedge core_clk);
+      if (restart_sent_at[late_msg] < 0) fail($sformatf("%s: no restart response for %s", name, late.text()));
+      if (restart_sent_kind[late_msg] != KIND_WAIT)
+        fail($sformatf("%s: REQ-MT-06: %s refused (RESTART-RETRY at cycle %0d); R pulled message %0d at its store, which freed its way, so Y must be stored",
+                       name, late.text(), restart_sent_at[late_msg], first_msg));
+    end
+
+    // M'S PULL FIRST
+    while ((pull_sent_at[first_msg] < 0 || pull_sent_at[other_msg] < 0) && cyc - start < 400) @(negedge core_clk);
+    if (pull_sent_at[first_msg] < 0 || pull_sent_at[other_msg] < 0)
+      fail($sformatf("%s: the PULLs of messages %0d and %0d did not both leave within 400 cycles", name, first_msg,
+                     other_msg));
+    if (pull_sent_at[first_msg] > pull_sent_at[other_msg])
+      fail($sformatf("%s: REQ-RP-01: PULL of message %0d (store, cause cycle %0d) left at cycle %0d, after the PULL of message %0d (lookup, cause cycle %0d) at cycle %0d",
+                     name, first_msg, first.t_acc + 4, pull_sent_at[first_msg], other_msg, c + d + OTHER_AFTER + 3,
+                     pull_sent_at[other_msg]));
+    drain();
+
+    // CASE REACHED
+    if (first.t_acc != c + d || first.rule != "MT-03 miss, stored" || late.t_acc != c + d + k ||
+        late.rule != late_rule(what))
+      fail($sformatf("bench: %s: %s or %s did not come as planned (%0d, %0d), or was not judged as planned (%s, %s)", name,
+                     first.text(), late.text(), c + d, c + d + k, first.rule, late.rule));
+    if (what == LATE_STORE && ref_model.msgs[first_msg].state != ST_PULLING)
+      fail($sformatf("bench: %s: R did not pull message %0d", name, first_msg));
+    if (ref_model.msgs[other_msg].state != ST_PULLING)
+      fail($sformatf("bench: %s: the receive of cycle %0d did not pull message %0d", name, c + d + OTHER_AFTER, other_msg));
+    if (ref_model.failed) return;
+    read_counters(closing);
+    expect_change(name, opening, closing, CNT_UX_STORED, what == LATE_STORE ? 2 : 1, what == LATE_STORE ? 2 : 1);
+    expect_change(name, opening, closing, CNT_RETRY_REFUSED, 0, 0);
+    expect_change(name, opening, closing, CNT_OUT_OF_STATE, 0, 0);
+    expect_change(name, opening, closing, CNT_PULLS, 2, 2);
+    expect_change(name, opening, closing, CNT_POSTS_QUEUED, entry == ENTRY_ALONE ? 0 : 1, 1);
+    if (closing[CNT_POSTS_QUEUED] == opening[CNT_POSTS_QUEUED]) ref_model.cnt[CNT_POSTS_QUEUED]--;
+    if (ref_model.failed) return;
+    store_reached++;
+    $display("CASE %s: receive accepted at cycle %0d into bucket %0d%s%s, PULLs at cycles %0d and %0d, POSTS_QUEUED +%0d",
+             name, c, bucket, decided_text(first), decided_text(late), pull_sent_at[first_msg], pull_sent_at[other_msg],
+             closing[CNT_POSTS_QUEUED] - opening[CNT_POSTS_QUEUED]);
+    check_counters({name, " after a store beside a receive entering the queue"});
+
+    // CLEAN-UP
+    clear_bucket(bucket);
+    finish_message(first_msg);
+    finish_message(stored_msg);
+    finish_message(other_msg);
+    if (what == LATE_STORE) finish_message(late_msg);
+  endtask
+
+  // Cases of TC-OV-41, numbered as queue_cases numbers its own
+  task automatic store_pull_cases(int wanted, output int n);
+    int late_kinds[2] = '{LATE_STORE, LATE_PULLED};
+    int joined_k[4] = '{1, 3, 6, 10};
+    int near_k[2] = '{1, 3};
+    int control_d[5] = '{0, 1, 4, 5, 6};
+    n = 0;
+    // R joins a waiting receive, M 2 or 3 cycles after it
+    for (int d = 2; d <= 3; d++)
+      foreach (late_kinds[j])
+        foreach (joined_k[i])
+          if (queue_pick(wanted, n++))
+            store_beside_entry($sformatf("TC-OV-41 joined d=%0d %s k=%0d", d, late_text(late_kinds[j]), joined_k[i]),
+                               ENTRY_JOINED, d, late_kinds[j], joined_k[i]);
+    // R enters the queue by its own miss in the full bucket
+    for (int d = 2; d <= 3; d++)
+      foreach (late_kinds[j])
+        foreach (near_k[i])
+          if (queue_pick(wanted, n++))
+            store_beside_entry($sformatf("TC-OV-41 alone d=%0d %s k=%0d", d, late_text(late_kinds[j]), near_k[i]),
+                               ENTRY_ALONE, d, late_kinds[j], near_k[i]);
+    // controls: M in R's cycle, one cycle after it, or after R has entered the queue
+    foreach (control_d[m])
+      foreach (late_kinds[j])
+        foreach (near_k[i])
+          if (queue_pick(wanted, n++))
+            store_beside_entry($sformatf("TC-OV-41 control d=%0d %s k=%0d", control_d[m], late_text(late_kinds[j]),
+                                         near_k[i]), ENTRY_JOINED, control_d[m], late_kinds[j], near_k[i]);
+  endtask
+
+  // Every case of TC-OV-41 (no +case), one of them (+case=N), or their count (+case=-1)
+  task automatic test_store_pull();
+    int wanted;
+    int count;
+    int expected;
+    bit one;
+    set_seed(8'h11);
+    max_cycles = 1000000;
+    one = $value$plusargs("case=%d", wanted);
+    store_pull_cases(-2, count);
+    if (one && wanted < 0) begin
+      $display("CASES %0d", count);
+      listing_run = 1;
+      return;
+    end
+    if (one && wanted >= count) fail($sformatf("bench: no store pull case %0d", wanted));
+    if (!one) wanted = -1;
+    expected = one ? 1 : count;
+    store_reached = 0;
+    store_pull_cases(wanted, count);
+
+    // one header after quiet cycles, so that a run of one short case measures its decision
+    stim.send(stim.filler_header());
+    drain();
+    $display("REACHED %0d of %0d store pull cases", store_reached, expected);
+    if (store_reached != expected) fail($sformatf("bench: %0d of %0d store pull cases were reached", store_reached, expected));
   endtask
 
   // ROOM FOR WAITING RECEIVES, RECHECKS BESIDE A FREE WAY, ADMISSIONS BACK TO BACK
