@@ -1286,7 +1286,10 @@ mended in ``rtl/``, and the block was laid out again from synthesis in the
 fixed outline. Both references (``tb/tme_ref_pkg.sv``,
 ``model/tme_model.py``) had treated the first two as free races, and now
 keep only the same-cycle freedom of REQ-MT-04 and the freedoms that the
-specification states. The runs are in ``runs/2026-12-23_release_2_1.rst``.
+specification states. M-10 and M-11 are two faults of the 2.1 RTL itself,
+the first left by the store pull of M-03. The runs are in
+``runs/2026-12-23_release_2_1.rst`` and
+``runs/2026-12-23_store_pull_order.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -1386,3 +1389,27 @@ specification states. The runs are in ``runs/2026-12-23_release_2_1.rst``.
      - TC-OV-39
      - pass on both RTLs (hit from s = 7, 14, 21, 28); the 2.0 reference
        fails it
+   * - M-10
+     - A receive that joins the overflow queue while a first packet of its
+       key, accepted 2 or 3 cycles after it, passes C3 is missed by the
+       store pull of M-03, whose key vectors do not yet hold it. The header
+       keeps its way until a recheck pulls it 15 to 22 cycles later, so a
+       first packet behind it is refused, its pulled data is dropped and
+       its PULL leaves late (REQ-MT-06, REQ-MT-08).
+     - medium
+     - A receive written into the queue counts for the header in C3 in that
+       cycle, and one that would leave P4 for the queue while the header
+       moves to C4 stands a cycle and meets it; the pull wait counts that
+       receive.
+     - TC-OV-41 (``+test=store_pull``)
+     - eb0f615 fails 24 of 24; pass
+   * - M-11
+     - The header lane's PULL register (a PULL sent again, or a store
+       pulled by a waiting receive) always went before a pull waiting in
+       P4, so behind a stalled port it overtook PULLs caused up to 31
+       cycles earlier (REQ-RP-01).
+     - low
+     - The two producers leave in the order of their causes, from the
+       header count of the register's PULL and the cause order kept in P4.
+     - TC-RS-21 (``+test=responses``, also in ``messages``)
+     - eb0f615 fails 6 of 6; pass

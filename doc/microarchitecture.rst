@@ -396,7 +396,8 @@ may still pull:
 * a new receive accepted no later than the header, in the skid buffer, in
   P0 to P3, or in P4 with a pull not yet made, which includes a receive
   that meets a header stored in C4 (``p4_convert``) and pulls in the next
-  cycle
+  cycle, and one that stands to meet the header going to C4
+  (``enter_wait``)
 * a recheck in P0 to P3 that entered P0 no later than the header's
   acceptance
 * a recheck in P4 that will pull, whatever its order, because a recheck
@@ -490,6 +491,18 @@ so the receive pulls the header in C4 instead, at its store:
   slot, marked dead (``slot_dead_q``), so that the recheck finds the slot.
   The recheck resolves in P4 without effect (``post_query_dead``).
 
+A receive that enters the queue while a first packet of its key passes C3
+and C4 must still take that header, since it was accepted first. The key
+vectors are loaded as the header moves, so two timings need more:
+
+* A receive written into the queue while the header is in C3 (``append``
+  in ``u_post_in``) counts for ``store_c3_waiting`` in that cycle by its
+  own key, and its bit reaches ``c4_key_q`` as the header moves on.
+* A new receive that would enter the queue from P4 while the header moves
+  from C3 to C4 stands one more cycle in P4 (``enter_wait``). It then
+  meets the header in C4 (``p4_convert``), or joins the queue behind an
+  older waiting receive that pulls the header there.
+
 A new receive whose lookup hits, or that meets a header stored in C4,
 while receives of its bucket wait pulls at once, as acceptance order gives.
 It joins them instead, and is looked up from the queue, when an older
@@ -500,6 +513,21 @@ the result for P4 (``post_next_key_older``), so that the compare stays off
 P4's decision. A receive that pulls at once beside waiting receives is
 counted in ``POSTS_QUEUED`` as one that joins them (Fullness in
 acceptance order).
+
+Order of PULLs
+~~~~~~~~~~~~~~
+
+PULLs come from two producers: P4, for a receive's own lookup or a header
+that it met, and the repeated-PULL register of the header lane, for a PULL
+sent again or a waiting receive's pull at a store. They leave in the order
+of their causes (REQ-RP-01). The register keeps the count of its header
+(``pull_again_seq``), and P4 keeps the order of its PULL's cause
+(``p4_cause_q``), which is the receive's ``hseq`` or the count of the
+header that it met, pulled up like ``hseq``. While P4 holds a hit whose
+cause is no later than the register's (``p4_first``), the register waits,
+and with it the header lane, even while the receive cannot pull yet. That
+receive only waits for headers older than the one in the register, so the
+two never wait for each other.
 
 Rechecks of waiting receives
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

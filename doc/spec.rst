@@ -503,8 +503,10 @@ Posted receive interface (north)
        is before C4 or a recheck is due, and while a new receive ahead of it
        has a header of its bucket before C4. The post lane is held by a full
        pull queue (REQ-RP-02), by a repeated PULL (REQ-RS-04) or the PULL of a
-       waiting receive that pulls a header at its store (REQ-MT-06), by a
-       drain of the full write buffer, by a new receive that hits a stored
+       waiting receive that pulls a header at its store (REQ-MT-06) with an
+       earlier cause (REQ-RP-01), by a drain of the full write buffer, for one
+       cycle by a new receive bound for the overflow queue while a first
+       packet of its key moves from C3 to C4 (REQ-MT-08), by a new receive that hits a stored
        header while a header accepted before it, of its bucket or still in the
        header skid buffer, is not yet decided, by a new receive that misses in
        a full bucket with no receives waiting while such a header is not yet
@@ -738,7 +740,8 @@ flops, behind a two-entry write buffer.
      - The header lane stalls as a whole, with its header held in C3, while
        the write buffer has no room for one more header or while the
        repeated-ACK, restart or PULL request of the previous decision is still
-       waiting for its queue. The header behind a first packet that a waiting
+       waiting for its queue, a PULL also behind a PULL of the post lane with
+       an earlier cause (REQ-RP-01). The header behind a first packet that a waiting
        receive pulls at its store (REQ-MT-06) stands in C3 for one cycle. The
        lane also stalls while the header in C3 waits for a pull: the header is
        pulled data, a first packet of a restarted message with the message's

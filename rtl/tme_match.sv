@@ -228,6 +228,7 @@ module tme_match
   logic                                p4_way_q;
   ux_rec_t [UX_WAYS-1:0]               p4_recs_q;       // both ways, selected by p4_way_q
   ux_rec_t                             p4_rec_q;
+  logic [SEQ_BITS-1:0]                 p4_cause_q;      // order of its PULL's cause
 
   // last insert, always equal to the macro word it wrote; written to the
   // table in the cycle after P4 decided it
@@ -243,6 +244,7 @@ module tme_match
   logic                                adv;
   logic                                c3_go;
   logic                                pull_again_valid_q;   // PULL repeated by a late first packet
+  logic                                again_go;             // that PULL leaves now
   logic                                in_flight_hold;
   logic                                insert_go;
   logic                                reread_q;             // C2 header reads its bucket again
@@ -259,7 +261,7 @@ module tme_match
                & ~c4_spull_q
                & (~ackd_valid | ackd_ready)
                & (~rst_valid | rst_ready)
-               & (~pull_again_valid_q | pull_ready)
+               & (~pull_again_valid_q | again_go)
                & ((ux_buf_count + 2'(c4_store_out)) < 2'(WB_DEPTH));
   assign lane_wait = rs_view.pull_wait | ux_wait;
   assign adv   = ~c3_valid_q | c3_go;
@@ -615,15 +617,16 @@ module tme_match
   logic [3:0]            pull_again_gen;
   logic [COUNT_BITS-1:0] pull_again_mlen;
   logic [63:0]           pull_again_tag;
+  logic [SEQ_BITS-1:0]   pull_again_seq;       // header of its cause
 
   assign pull_again_load = adv & c3_valid_q & (rs_view.again == AGAIN_PULL);
-  assign pull_again_take = adv & c3_valid_q & (~pull_again_valid_q | pull_ready);
+  assign pull_again_take = adv & c3_valid_q & (~pull_again_valid_q | again_go);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pull_again_valid_q <= 1'b0;
     end else begin
-      pull_again_valid_q <= pull_again_load | c4_spull | (pull_again_valid_q & ~pull_ready);
+      pull_again_valid_q <= pull_again_load | c4_spull | (pull_again_valid_q & ~again_go);
     end
   end
 
@@ -636,12 +639,14 @@ module tme_match
       pull_again_gen  <= c4_op_q.gen;
       pull_again_mlen <= c4_op_q.mlen;
       pull_again_tag  <= c4_op_q.tag;
+      pull_again_seq  <= c4_op_q.seq;
     end else if (pull_again_take) begin
       pull_again_src  <= c3_op_q.src;
       pull_again_msg  <= c3_op_q.msg;
       pull_again_gen  <= c3_op_q.gen;
       pull_again_mlen <= c3_op_q.mlen;
       pull_again_tag  <= c3_op_q.tag;
+      pull_again_seq  <= c3_op_q.seq;
     end
   end
 
@@ -652,6 +657,8 @@ module tme_match
   logic p4_free;
   logic p4_resolve;
   logic pull_go;
+  logic p4_first;         // P4's PULL has the earlier cause
+  logic again_first;      // the header lane's PULL goes first
   logic drain_block;
 
   // a full write buffer takes the read slot of P1
@@ -877,15 +884,21 @@ module tme_match
   // hits, or meets a header stored now, pulls at once as acceptance order
   // gives, unless an older waiting receive has its key and so owns the header.
   logic queue_hold;
+  logic enter_wait;
   assign p4_join   = p4_live & ~p4_op_q.probe & post_query_waiting & ~p4_taken
                    & (post_next_key_older | ~(p4_hit_q | p4_meet));
+
+  // A new receive that missed enters the queue one cycle later when a first
+  // packet of its key goes from C3 to C4 now. The queue's key vectors of that
+  // header would not hold it, so it meets the header in C4 instead.
+  assign enter_wait = ~p4_op_q.probe & ~p4_hit_q & c3_first_key & adv;
   assign post_query_key    = p4_key;
   assign post_query_append = p4_append;
   assign post_next_adv     = p_adv;
   assign post_next_op      = p3_op_q;
-  assign pull_go   = p4_pull & ~pull_again_valid_q & pull_ready;
-  assign p4_append = p4_join | p4_yield
-                   | (p4_live & ~p4_hit_q & ~p4_convert & ~p4_taken & p4_queue & ~queue_hold);
+  assign pull_go   = p4_pull & ~again_first & pull_ready;
+  assign p4_append = (p4_join & ~enter_wait) | p4_yield
+                   | (p4_live & ~p4_hit_q & ~p4_convert & ~p4_taken & p4_queue & ~queue_hold & ~enter_wait);
   assign p4_resolve = p4_taken | p4_append | insert_go | pull_go | p4_dead;
 
   always_ff @(posedge clk) begin
@@ -911,6 +924,18 @@ module tme_match
         p4_way_q  <= c4_ux_way_q;
         p4_recs_q <= {ux_store_rec, ux_store_rec};
       end
+    end
+  end
+
+  // A PULL's cause is the receive's lookup, or the store of the header that it
+  // met. Kept as an order against header counts, like hseq.
+  always_ff @(posedge clk) begin
+    if (p_adv) begin
+      p4_cause_q <= p3_op_q.hseq;
+    end else if (p4_convert) begin
+      p4_cause_q <= c4_op_q.seq;
+    end else begin
+      p4_cause_q <= clamp_seq(p4_cause_q, hdr_seq);
     end
   end
 
@@ -1014,16 +1039,25 @@ module tme_match
     end
   end
 
-  // pull: a repeated PULL goes first; the buffer-address write of a receive
-  // waits for a first-packet hit's write
+  // pull: the buffer-address write of a receive waits for a first-packet
+  // hit's write
   assign p4_pull        = p4_live & p4_hit_q & ~p4_join & ~p4_yield & ~c4_first_hit & ~c4_spull_q
                         & ~(pull_hold_q & ~p4_op_q.probe);
-  assign pull_valid     = pull_again_valid_q | p4_pull;
-  assign pull_src       = pull_again_valid_q ? pull_again_src  : p4_rec_q.src;
-  assign pull_msg       = pull_again_valid_q ? pull_again_msg  : p4_rec_q.msg;
-  assign pull_gen       = pull_again_valid_q ? pull_again_gen  : p4_rec_q.gen;
-  assign pull_mlen      = pull_again_valid_q ? pull_again_mlen : p4_rec_q.mlen;
-  assign pull_tag       = pull_again_valid_q ? pull_again_tag  : p4_rec_q.tag;
+
+  // The two PULL producers leave in the order of their causes. A receive in
+  // P4 with a hit whose cause is no later than the header lane's PULL keeps
+  // that register waiting even while it cannot pull yet. It only ever waits
+  // for headers older than the one in the register, so this cannot lock.
+  assign p4_first    = p4_valid_q & p4_hit_q & post_older(p4_cause_q, pull_again_seq);
+  assign again_first = pull_again_valid_q & ~p4_first;
+  assign again_go    = again_first & pull_ready;
+
+  assign pull_valid     = again_first | p4_pull;
+  assign pull_src       = again_first ? pull_again_src  : p4_rec_q.src;
+  assign pull_msg       = again_first ? pull_again_msg  : p4_rec_q.msg;
+  assign pull_gen       = again_first ? pull_again_gen  : p4_rec_q.gen;
+  assign pull_mlen      = again_first ? pull_again_mlen : p4_rec_q.mlen;
+  assign pull_tag       = again_first ? pull_again_tag  : p4_rec_q.tag;
   assign pull_upd_valid = pull_go | c4_spull;
   assign pull_upd_msg   = c4_spull ? c4_op_q.msg : p4_rec_q.msg;
   assign pull_upd_gen   = c4_spull ? c4_op_q.gen : p4_rec_q.gen;
@@ -1340,11 +1374,12 @@ module tme_match
   logic                                    post_ahead_c3;
   logic                                    post_wait_q;
 
-  // A receive that met a header stored now pulls it in the next cycle. A
+  // A receive that met a header stored now pulls it in the next cycle, and
+  // one that waits to meet the header going to C4 now may pull after that. A
   // recheck in P4 that will pull is counted whatever its order, since a
   // recheck counts its order only from its entry into P0, and nothing ahead
   // of P4 can hold it.
-  assign p4_pull_ahead = p4_live & (p4_hit_q | p4_convert) & ~p4_resolve;
+  assign p4_pull_ahead = p4_live & (p4_hit_q | p4_convert | enter_wait) & ~p4_resolve;
 
   assign ahead_valid  = {post_skid_valid,
                          p4_pull_ahead & ~p4_op_q.probe, p3_valid_q, p2_valid_q, p1_valid_q, post_p0_valid};

@@ -403,7 +403,8 @@ module tme_post_in
     end
   end
 
-  assign store_c3_waiting = |(c3_key_q & slot_ready);
+  // A receive entering the queue now has no key bit for the header in C3 yet.
+  assign store_c3_waiting = (|(c3_key_q & slot_ready)) | (append & res_c3_eq & ~post_res_hit);
 
   always_comb begin
     take_slot = '0;
