@@ -262,7 +262,8 @@ Function
      - TC-BP-01, TC-BP-03
      -
    * - REQ-RP-01
-     - TC-RS-01, TC-RS-18, TC-RS-19, TC-BP-01
+     - TC-RS-01, TC-RS-18, TC-RS-19, TC-BP-01, every run (ACKs and PULLs in
+       the order of their causes)
      - model ``test_req_rp_01_*``
    * - REQ-RP-02
      - TC-BP-02

@@ -973,6 +973,94 @@ class AcceptanceOrder(ModelCase):
                 free = [item["rule"] for item in result["free"]]
                 self.assertEqual(free, [] if distance == seen else ["REQ-MT-06"], (count, distance))
 
+    def store_about_queue_entry(self, lag, probe=None, step=0, waiting=True):
+        """A receive of cycle 100 misses in the full bucket 62 and enters the overflow queue, and the first packet of
+        its key (message 20) comes lag cycles later.
+
+        One unexpected way of the bucket holds a header that no receive wants, and with waiting set a receive of
+        another key waits in the queue. probe is the header at 102 + step: "other" a first packet of another key,
+        "pulled" the pulled data of message 20. A receive of cycle 112 hits a header stored in bucket 61.
+        """
+        trace = Trace()
+        for index in range(WAYS):
+            trace.post(2 * index, SRC, tag_in(62, index), ADDR + index * 0x100000)
+        if waiting:
+            trace.post(10, SRC, tag_in(62, 8), ADDR + 0x800000)
+        trace.header(20, SRC, tag_in(62, 7), 30, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(40, SRC, tag_in(61, 0), 31, 1, CLS_FIRST, 0, 32, 32)
+        trace.post(100, SRC, tag_in(62, 9), ADDR + 0x900000)
+        trace.header(100 + lag, SRC, tag_in(62, 9), 20, 1, CLS_FIRST, 0, 64, 64)
+        if probe == "other":
+            trace.header(102 + step, SRC, tag_in(62, 10), 21, 1, CLS_FIRST, 0, 32, 32)
+        elif probe == "pulled":
+            trace.header(102 + step, SRC, tag_in(62, 9), 20, 1, CLS_PULLED, 0, 64, 64)
+        trace.post(112, SRC, tag_in(61, 0), ADDR + 0xA00000)
+        return trace.run()
+
+    def test_req_mt_06_receive_entering_the_queue_about_the_store_pulls_there(self):
+        # the receive waits when the first packet of its key comes, so it pulls it at its store: the way is free
+        # at once and the message is pulling for every later header
+        for lag in (2, 3):
+            for step in range(lag - 1, lag + 9):
+                for probe, reason in (("other", "stored"), ("pulled", "forward")):
+                    result = self.store_about_queue_entry(lag, probe, step)
+                    self.assertEqual(result["errors"], [])
+                    self.assertEqual(reasons(result), ["stored", "stored", "stored", reason], (lag, step, probe))
+                    self.assertEqual(self.counter(result, "RETRY_REFUSED"), 0)
+                    self.assertEqual(self.counter(result, "OUT_OF_STATE"), 0)
+                    self.assertEqual(self.counter(result, "POSTS_QUEUED"), 2)
+                    if probe == "pulled":
+                        self.assertEqual(addresses(result)[3], hexaddr(ADDR + 0x900000))
+        # the store's PULL, caused 9 cycles before the other receive's lookup, leaves first; 8 cycles apart the
+        # two may leave in either order
+        for lag, free in ((2, []), (3, ["REQ-RP-01"])):
+            result = self.store_about_queue_entry(lag)
+            self.assertEqual([item["rule"] for item in result["free"]], free, lag)
+            self.assertEqual([(pull["msg"], pull["cause"]) for pull in result["responses"]["pull"]],
+                             [(20, 104 + lag), (31, 115)])
+        # with no receive waiting the receive enters the queue by its own lookup; it may instead meet the
+        # header, which leaves only POSTS_QUEUED open, and either way it pulls at the store
+        for lag in (2, 3):
+            for probe, reason in (("other", "stored"), ("pulled", "forward")):
+                result = self.store_about_queue_entry(lag, probe, lag, waiting=False)
+                self.assertEqual({item["rule"] for item in result["free"]} - {"REQ-RP-01"}, {"REQ-MT-08"})
+                self.assertEqual(reasons(result), ["stored", "stored", "stored", reason], (lag, probe))
+                self.assertEqual(self.counter(result, "RETRY_REFUSED"), 0)
+        # the receive accepted 0, 1 or 4 to 6 cycles before the first packet
+        for lag in (0, 1, 4, 5, 6):
+            result = self.store_about_queue_entry(lag, "other", lag + 1)
+            self.assertEqual(reasons(result), ["stored", "stored", "stored", "stored"], lag)
+            self.assertEqual(result["responses"]["pull"][0]["msg"], 20)
+
+    def test_req_rp_01_pulls_of_the_header_lane_after_earlier_lookups(self):
+        # six receives of cycles 95 to 100 pull stored headers (causes 98 to 103); a first packet that a waiting
+        # receive pulls at its store, or a first packet sent again of a pulling message, comes 10 to 30 cycles
+        # later, and its PULL (acceptance + 4) follows the six
+        stored = [tag_in(71 + index // 2, index % 2) for index in range(6)]
+        waiting, pulled = tag_in(74, 9), tag_in(75, 0)
+        for form in ("store", "again"):
+            for gap in (10, 20, 30):
+                trace = Trace()
+                for index, tag in enumerate(stored):
+                    trace.header(2 * index, SRC, tag, 40 + index, 1, CLS_FIRST, 0, 32, 32)
+                for index in range(WAYS):
+                    trace.post(20 + 2 * index, SRC, tag_in(74, index), ADDR + index * 0x100000)
+                trace.post(30, SRC, waiting, ADDR + 0x900000)
+                trace.header(40, SRC, pulled, 50, 1, CLS_FIRST, 0, 32, 32)
+                trace.post(60, SRC, pulled, ADDR + 0xA00000)
+                for index, tag in enumerate(stored):
+                    trace.post(95 + index, SRC, tag, ADDR + 0xB00000 + index * 0x10000)
+                if form == "store":
+                    trace.header(100 + gap, SRC, waiting, 51, 1, CLS_FIRST, 0, 32, 32)
+                else:
+                    trace.header(100 + gap, SRC, pulled, 50, 1, CLS_FIRST, 0, 32, 32)
+                result = trace.run()
+                self.assertClean(result)
+                pulls = [(pull["msg"], pull["cause"]) for pull in result["responses"]["pull"]]
+                self.assertEqual(pulls, [(50, 63)] + [(40 + index, 98 + index) for index in range(6)] +
+                                 [(51 if form == "store" else 50, 104 + gap)], (form, gap))
+                self.assertEqual(reasons(result)[-1], "stored" if form == "store" else "late_repeat")
+
 
 # MESSAGE STATES
 

@@ -73,23 +73,25 @@ MUTATIONS = [
     },
     {
         "name": "pull_order",
-        "rule": "PULL in order before a floating one",
-        "what": "the 1.1 order, a floating PULL of the same word is taken first",
+        "rule": "PULL of the earliest cause among equal words",
+        "what": "of the PULLs with the word seen, the one of the latest cause is taken first",
         "edits": [(REF,
-                   "        foreach (pull_exp[i]) if (!pull_exp[i].floating) begin\n"
-                   "          if (pull_exp[i].word === pull_obs[0].word) begin\n"
-                   "            pull_exp.delete(i);\n"
-                   "            found = 1;\n"
-                   "          end\n"
-                   "          break;\n"
-                   "        end\n"
-                   "        if (!found) foreach (pull_exp[i]) if (pull_exp[i].floating",
-                   "        foreach (pull_exp[i]) if (pull_exp[i].floating")],
+                   "(found < 0 || pull_exp_why[i].lo < pull_exp_why[found].lo)) found = i;",
+                   "(found < 0 || pull_exp_why[i].lo > pull_exp_why[found].lo)) found = i;")],
         "run": "+test=tables",
         "test": "TC-MT-17",
-        # a PULL that waits for its header's judgement can leave the 1.1 order stuck instead
-        "expect": r"PULL response: expected .*, saw |drain: traffic still pending .*PULL expected: ",
-        "expect_text": "PULL response mismatch or a PULL never matched",
+        "expect": r"REQ-RP-01: PULL .* left before PULL ",
+        "expect_text": "PULLs out of cause order",
+    },
+    {
+        "name": "pull_cause_order",
+        "rule": "PULLs by cause across sources",
+        "what": "a PULL caused by a header is expected ahead of the lookup PULLs of the 100 cycles before it",
+        "edits": [(REF, "      if (t_dec > why.hi) why.hi = t_dec;\n", "      why.lo -= 100;\n      why.hi = why.lo;\n")],
+        "run": "+test=pull",
+        "test": "TC-MT-22",
+        "expect": r"REQ-RP-01: PULL .* \(lookup, cause cycle \d+\) left before PULL .* \((store|sent again), cause cycle ",
+        "expect_text": "lookup PULL before a header's PULL",
     },
     {
         "name": "reach_pull_mt14",

@@ -77,6 +77,28 @@ package tme_ref_pkg;
     logic [127:0] word;
   } ack_seen_t;
 
+  // Source of a PULL's cause (REQ-RP-01)
+  localparam int PULL_LOOKUP = 0;     // the receive's lookup, acceptance + 3
+  localparam int PULL_STORE = 1;      // the store of the header it pulls, acceptance + 4
+  localparam int PULL_AGAIN = 2;      // a first packet sent again, acceptance + 4 (REQ-RS-04)
+  localparam int PULL_FREE = 3;       // joined waiting receives after its own hit, free against every PULL (REQ-MT-06)
+
+  localparam int PULL_ROOM = 5;       // REQ-RP-02: pull queue and output register
+  localparam int RECHECK_CYCLES = 32; // REQ-MT-06: the queue looks up 8 receives at 4 cycles each
+
+  typedef struct {
+    int source;
+    int lo;             // earliest cause cycle
+    int hi;             // latest cause cycle, HOLD_OPEN when a hold may have delayed the lookup
+    int uid;            // the receive that pulls, or -1 for a PULL of the header lane
+  } pull_cause_t;
+
+  typedef struct {
+    int order;          // place among the PULLs seen at the port
+    pull_cause_t why;
+    logic [127:0] word;
+  } pull_seen_t;
+
   // An ACK sent again whose place among the message's ACKs, and its count, are free (REQ-RS-13)
   typedef struct {
     logic [127:0] word;  // count field ignored
@@ -201,7 +223,14 @@ package tme_ref_pkg;
     response_t restart_exp[$];
     response_t restart_obs[$];
     response_t pull_exp[$];
+    pull_cause_t pull_exp_why[$];
     response_t pull_obs[$];
+    int pull_obs_order[$];
+    pull_seen_t pulls_placed[$]; // PULLs seen and explained, for their order
+    int pulls_seen;
+    bit lookup_late[int];       // receives whose lookup a hold of the post lane may have delayed, by uid
+    int recheck_at[$];          // cycles in which lookups of waiting receives started
+    post_t joined_hit[$];       // receives that joined waiting receives after their own hit, until their PULL
 
     int cnt[COUNTERS];
     int post_uid;
@@ -279,7 +308,14 @@ package tme_ref_pkg;
       restart_exp.delete();
       restart_obs.delete();
       pull_exp.delete();
+      pull_exp_why.delete();
       pull_obs.delete();
+      pull_obs_order.delete();
+      pulls_placed.delete();
+      pulls_seen = 0;
+      lookup_late.delete();
+      recheck_at.delete();
+      joined_hit.delete();
       for (int i = 0; i < COUNTERS; i++) cnt[i] = 0;
       dma_quiet = 0;
       seed = 8'h00;
@@ -385,6 +421,7 @@ package tme_ref_pkg;
         end
         KIND_PULL: begin
           pull_obs.push_back(r);
+          pull_obs_order.push_back(pulls_seen++);
           compare_pull();
         end
         default: fail({"response of unknown kind: ", response_text(word)});
@@ -407,6 +444,41 @@ package tme_ref_pkg;
       if (!hold && lane_hold_now)
         foreach (lane_hold_hi[uid]) if (lane_hold_hi[uid] == HOLD_OPEN) lane_hold_hi[uid] = t + LANE_SETTLE;
       lane_hold_now = hold;
+      note_late_lookups(t);
+    endfunction
+
+    // A receive of the last 3 cycles has not yet ended its lookup. It may end it late when a PULL ahead of it cannot
+    // leave the post lane for a full pull queue (REQ-RP-02), or when a header waits in the header lane past its
+    // decision cycle and so holds inserts and pulls of the post lane (REQ-PI-01, REQ-MT-09).
+    function void note_late_lookups(int t);
+      bit other;
+      bit stalled;
+      int room;
+      int owed;
+      int uid;
+      other = responses_due() || comps.size() > 0;
+      for (int m = 0; m < MESSAGES && !other; m++) if (ack_float[m].size() > 0) other = 1;
+      foreach (ops[i]) if (!ops[i].is_post) other = 1;
+      // an ACK or a restart may hold the output register
+      room = other ? PULL_ROOM - 1 : PULL_ROOM;
+      stalled = 0;
+      foreach (undecided[i]) if (undecided[i].t_acc + DECISION_CYCLES < t) stalled = 1;
+      for (int i = recent_uid.size() - 1; i >= 0; i--) begin
+        if (recent_at[i] < t - 3) break;
+        uid = recent_uid[i];
+        if (lookup_late.exists(uid)) continue;
+        owed = -pull_obs.size();
+        foreach (pull_exp_why[j]) if (pull_exp_why[j].uid < uid) owed++;
+        foreach (ops[j]) begin
+          if (ops[j].is_post && ops[j].post.uid < uid) owed++;
+          if (!ops[j].is_post && ops[j].pkt.h.cls == CLS_FIRST && ops[j].pkt.decided) owed++;
+        end
+        if (stalled || owed > room) begin
+          lookup_late[uid] = 1;
+          if (trace) $display("TRACE %0d: post %0d may end its lookup late (%0d PULLs ahead%s)", now, uid, owed,
+                              stalled ? ", header lane held" : "");
+        end
+      end
     endfunction
 
     // A PULL left the response port in cycle t, which frees a full pull queue (REQ-PI-01)
@@ -535,13 +607,14 @@ package tme_ref_pkg;
       if (has_waiting(b)) begin
         // REQ-MT-06: joins the waiting receives of its bucket and is looked up from there
         cnt[CNT_POSTS_QUEUED]++;
+        if (ptab[b].size() < PT_WAYS) recheck_at.push_back(p.t_acc);
         s = find_stored(b, p.src, p.tag);
         if (trace) $display("TRACE %0d: post %0d key %h/%h bucket %0d joins waiting receives%s", now, p.uid, p.src, p.tag, b,
                             s >= 0 ? " and pulls" : "");
         if (s >= 0) begin
           hit("MT-06 post behind waiting receives pulls");
           ux_pulled_at[b] = p.t_acc;
-          pull(p, s, 1);
+          pull(p, s, lookup_cause(p, p.t_acc + 3));
         end
         else begin
           hit("MT-06 post behind waiting receives");
@@ -555,7 +628,7 @@ package tme_ref_pkg;
       if (s >= 0) begin
         hit("MT-05 post hits stored header");
         ux_pulled_at[b] = p.t_acc;
-        pull(p, s, 0);
+        pull(p, s, lookup_cause(p, p.t_acc + 3));
       end
       else if (ptab[b].size() >= PT_WAYS) begin
         hit("MT-06 post to full bucket");
@@ -570,22 +643,68 @@ package tme_ref_pkg;
       end
     endfunction
 
-    function void pull(post_t p, int s, bit floating);
+    function void pull(post_t p, int s, pull_cause_t why);
       stored_t e;
       e = ux[p.bucket][s];
       ux[p.bucket].delete(s);
-      start_pull(e, p.addr, floating);
+      start_pull(e, p.addr, why);
     endfunction
 
-    function void start_pull(stored_t e, logic [47:0] addr, bit floating);
+    function void start_pull(stored_t e, logic [47:0] addr, pull_cause_t why);
       response_t r;
       msgs[e.msg] = '{state: ST_PULLING, gen: e.gen, base: 0, bitmap: '0, bytes: 0, mlen: mlen_bytes(e.mlen), inflight: '0,
                       addr: {16'h0, addr}};
       cnt[CNT_PULLS]++;
       r.word = response_pack(KIND_PULL, e.gen, e.msg, e.src, 0, mlen_bytes(e.mlen), e.tag);
-      r.floating = floating;
+      expect_pull(r.word, why);
+    endfunction
+
+    function void expect_pull(logic [127:0] word, pull_cause_t why);
+      response_t r;
+      r.word = word;
+      r.floating = why.source == PULL_FREE;
+      if (trace) $display("TRACE %0d: PULL of msg %0d expected, %s", now, int'(word[14:8]), pull_cause_text(why));
       pull_exp.push_back(r);
+      pull_exp_why.push_back(why);
       compare_pull();
+    endfunction
+
+    // REQ-MT-06: an older receive of the key in the queue takes the header, so this one joins after its own hit
+    function bit key_owned(post_t p);
+      foreach (waiting[i])
+        if (waiting[i].bucket == p.bucket && waiting[i].uid < p.uid && waiting[i].src == p.src && waiting[i].tag == p.tag)
+          return 1;
+      foreach (joined_hit[i])
+        if (joined_hit[i].bucket == p.bucket && joined_hit[i].uid < p.uid && joined_hit[i].src == p.src &&
+            joined_hit[i].tag == p.tag)
+          return 1;
+      return 0;
+    endfunction
+
+    // Cause of the PULL of a receive's own lookup, lo its earliest cycle. A lookup that a hold of the post lane, a
+    // hold for room or lookups of waiting receives may have delayed has no latest cycle.
+    function pull_cause_t lookup_cause(post_t p, int lo);
+      pull_cause_t why;
+      why = '{source: PULL_LOOKUP, lo: lo, hi: lo, uid: p.uid};
+      if (key_owned(p)) begin
+        hit("MT-06 receive joins after its own hit, its PULL free in order");
+        why.source = PULL_FREE;
+        joined_hit.push_back(p);
+        return why;
+      end
+      if (lookup_late.exists(p.uid) || lo != p.t_acc + 3) why.hi = HOLD_OPEN;
+      foreach (recheck_at[i]) if (recheck_at[i] <= p.t_acc + 3 && p.t_acc <= recheck_at[i] + RECHECK_CYCLES + LANE_SETTLE)
+        why.hi = HOLD_OPEN;
+      if (why.hi == HOLD_OPEN) hit("RP-01 lookup that a hold may have delayed, no latest cause");
+      return why;
+    endfunction
+
+    // The header of acceptance t and decision t_dec stores or sends again the message that is pulled
+    function pull_cause_t header_cause(int source, int t, int t_dec);
+      pull_cause_t why;
+      why = '{source: source, lo: t + DECISION_CYCLES, hi: t + DECISION_CYCLES, uid: -1};
+      if (t_dec > why.hi) why.hi = t_dec;
+      return why;
     endfunction
 
     // Held receives whose older waiting receives now leave them room (REQ-PI-01); t_dec is the decision that
@@ -640,7 +759,8 @@ package tme_ref_pkg;
         end
         else hit("MT-05 held receive pulls");
         if (trace) $display("TRACE %0d: held post %0d pulls msg %0d", now, p.uid, e.msg);
-        start_pull(e, p.addr, 1);
+        // the receive leaves the skid buffer at t_ref at the earliest
+        start_pull(e, p.addr, lookup_cause(p, p.t_ref + 2));
       end
     endfunction
 
@@ -658,17 +778,26 @@ package tme_ref_pkg;
     endfunction
 
     // Waiting receives of bucket b repeat their lookup in posting order; t is the trigger header's acceptance,
-    // t_dec its decision
-    function void reenter(int b, int t, int t_dec);
+    // t_dec its decision, and stored the message it stored, else -1
+    function void reenter(int b, int t, int t_dec, int stored);
       int i;
       int s;
+      pull_cause_t why;
       i = 0;
+      recheck_at.push_back(t_dec);
+      while (recheck_at.size() > 0 && recheck_at[0] < t_dec - 512) void'(recheck_at.pop_front());
       while (i < waiting.size()) begin
         if (waiting[i].bucket == b) begin
           s = find_stored(b, waiting[i].src, waiting[i].tag);
           if (s >= 0) begin
             hit("MT-06 waiting receive pulls on re-entry");
-            pull(waiting[i], s, 1);
+            why = header_cause(PULL_STORE, t, t_dec);
+            why.uid = waiting[i].uid;
+            if (ux[b][s].msg != stored) begin
+              hit("MT-06 waiting receive pulls a header stored before the trigger");
+              why.source = PULL_FREE;
+            end
+            pull(waiting[i], s, why);
             waiting.delete(i);
             continue;
           end
@@ -908,13 +1037,9 @@ package tme_ref_pkg;
           cnt[CNT_HDR_DROPPED]++;
           drop_effects(k, branch, chosen);
           if (o.resp == KIND_WAIT || o.resp == KIND_RETRY) emit_restart(o.resp, h);
-          if (o.resp == KIND_PULL) begin
-            response_t r;
-            r.word = response_pack(KIND_PULL, h.gen, m, h.src, 0, mlen_bytes(h.mlen), h.tag);
-            r.floating = 1;
-            pull_exp.push_back(r);
-            compare_pull();
-          end
+          if (o.resp == KIND_PULL)
+            expect_pull(response_pack(KIND_PULL, h.gen, m, h.src, 0, mlen_bytes(h.mlen), h.tag),
+                        header_cause(PULL_AGAIN, k.t_acc, k.t_dec));
         end
       endcase
       expect_drop = !k.forward;
@@ -1029,7 +1154,7 @@ package tme_ref_pkg;
         ptab[b].delete(e);
         k.rule = "MT-02 hit";
         forward(k, msgs[m].addr);
-        if (has_waiting(b)) reenter(b, k.t_acc, k.t_dec);
+        if (has_waiting(b)) reenter(b, k.t_acc, k.t_dec, -1);
         return;
       end
       cnt[CNT_HDR_DROPPED]++;
@@ -1044,8 +1169,8 @@ package tme_ref_pkg;
           hit("MT-08 header met by an insert on its way");
           k.rule = "MT-08 stored and pulled by an insert on its way";
           ptab[b].delete(e);
-          start_pull('{src: h.src, tag: h.tag, msg: m, gen: h.gen, mlen: h.mlen}, entry.addr, 1);
-          if (has_waiting(b)) reenter(b, k.t_acc, k.t_dec);
+          start_pull('{src: h.src, tag: h.tag, msg: m, gen: h.gen, mlen: h.mlen}, entry.addr, meet_cause(k, entry));
+          if (has_waiting(b)) reenter(b, k.t_acc, k.t_dec, -1);
         end
         else begin
           hit("MT-03 miss, stored");
@@ -1053,7 +1178,7 @@ package tme_ref_pkg;
           ux[b].push_back('{src: h.src, tag: h.tag, msg: m, gen: h.gen, mlen: h.mlen});
           msgs[m] = '{state: ST_RESTARTED, gen: h.gen, base: 0, bitmap: '0, bytes: 0, mlen: mlen_bytes(h.mlen), inflight: '0,
                       addr: '0};
-          if (has_waiting(b)) reenter(b, k.t_acc, k.t_dec);
+          if (has_waiting(b)) reenter(b, k.t_acc, k.t_dec, m);
         end
       end
       else begin
@@ -1083,6 +1208,17 @@ package tme_ref_pkg;
         end
         return;
       end
+    endfunction
+
+    // REQ-MT-08: a receive met by the header pulls it at the store, or by its own lookup when it was on its way or held
+    function pull_cause_t meet_cause(packet_c k, post_t entry);
+      pull_cause_t why;
+      why = header_cause(PULL_STORE, k.t_acc, k.t_dec);
+      why.uid = entry.uid;
+      if (entry.visible_kind == VISIBLE_ADMITTED) return why;
+      if (entry.t_acc + 3 < why.lo) why.lo = entry.t_acc + 3;
+      if (entry.t_ref != entry.t_acc || lookup_late.exists(entry.uid) || lane_hold_hi.exists(entry.uid)) why.hi = HOLD_OPEN;
+      return why;
     endfunction
 
     function void emit_restart(int kind, header_t h);
@@ -1299,39 +1435,98 @@ package tme_ref_pkg;
       end
     endfunction
 
+    function string pull_cause_text(pull_cause_t why);
+      string name;
+      case (why.source)
+        PULL_LOOKUP: name = "lookup";
+        PULL_STORE: name = "store";
+        PULL_AGAIN: name = "sent again";
+        default: name = "joined after its hit, free";
+      endcase
+      if (why.hi == why.lo) return $sformatf("%s, cause cycle %0d", name, why.lo);
+      if (why.hi == HOLD_OPEN) return $sformatf("%s, cause cycle %0d or later", name, why.lo);
+      return $sformatf("%s, cause cycle %0d to %0d", name, why.lo, why.hi);
+    endfunction
+
+    // REQ-RP-01: the PULL that left first may have the later cause only if the two are of different sources and
+    // 8 cycles or less apart. A PULL of a receive that joined after its own hit is free (REQ-MT-06).
+    function bit pull_order_free(pull_cause_t first, pull_cause_t second);
+      if (first.source == PULL_FREE || second.source == PULL_FREE) return 1;
+      if (first.lo <= second.hi) return 1;
+      return first.source != second.source && first.lo - second.hi <= 8;
+    endfunction
+
+    // PULLs leave in the order of their causes; each PULL is placed once it is explained, against every one placed
+    // before it, seen earlier or later at the port
+    function void place_pull(int order, pull_cause_t why, logic [127:0] word);
+      pull_seen_t first;
+      pull_seen_t second;
+      pull_seen_t now_seen;
+      now_seen = '{order: order, why: why, word: word};
+      foreach (pulls_placed[i]) begin
+        if (pulls_placed[i].order < order) begin
+          first = pulls_placed[i];
+          second = now_seen;
+        end
+        else begin
+          first = now_seen;
+          second = pulls_placed[i];
+        end
+        if (pull_order_free(first.why, second.why)) begin
+          if (first.why.source != PULL_FREE && second.why.source != PULL_FREE && first.why.source != second.why.source &&
+              first.why.lo > second.why.hi)
+            hit("RP-01 PULLs of different sources within 8 cycles, out of cause order");
+          continue;
+        end
+        fail($sformatf("REQ-RP-01: PULL %s (%s) left before PULL %s (%s)", response_text(first.word),
+                       pull_cause_text(first.why), response_text(second.word), pull_cause_text(second.why)));
+        return;
+      end
+      foreach (pulls_placed[i])
+        if (pulls_placed[i].why.source != why.source && pulls_placed[i].why.source != PULL_FREE && why.source != PULL_FREE &&
+            (pulls_placed[i].why.lo - why.hi > 8 || why.lo - pulls_placed[i].why.hi > 8)) begin
+          hit("RP-01 PULLs of different sources more than 8 cycles apart, in order");
+          break;
+        end
+      if (why.source == PULL_FREE)
+        foreach (joined_hit[i]) if (joined_hit[i].uid == why.uid) begin
+          joined_hit.delete(i);
+          break;
+        end
+      pulls_placed.push_back(now_seen);
+      if (pulls_placed.size() > 256) void'(pulls_placed.pop_front());
+    endfunction
+
     function void compare_pull();
-      bit found;
+      int found;
       int first;
+      int m;
       while (pull_obs.size() > 0 && !failed) begin
-        found = 0;
-        // the next PULL in order when it is the one seen, since a floating one of the same message is equal
-        foreach (pull_exp[i]) if (!pull_exp[i].floating) begin
-          if (pull_exp[i].word === pull_obs[0].word) begin
-            pull_exp.delete(i);
-            found = 1;
-          end
-          break;
-        end
-        if (!found) foreach (pull_exp[i]) if (pull_exp[i].floating && pull_exp[i].word === pull_obs[0].word) begin
-          pull_exp.delete(i);
-          found = 1;
-          break;
-        end
-        // a PULL by a header not yet judged, which meets a receive on its way (REQ-MT-06, REQ-MT-08)
-        if (!found) foreach (ops[i]) if (!ops[i].is_post && ops[i].pkt.h.msg == int'(pull_obs[0].word[14:8])) return;
-        if (!found) begin
+        // of the PULLs with the word seen, the one of the earliest cause, since a PULL sent again equals the first
+        found = -1;
+        foreach (pull_exp[i])
+          if (pull_exp[i].word === pull_obs[0].word && (found < 0 || pull_exp_why[i].lo < pull_exp_why[found].lo)) found = i;
+        if (found < 0) begin
+          m = int'(pull_obs[0].word[14:8]);
+          // a PULL by a header not yet judged, which meets a receive on its way (REQ-MT-06, REQ-MT-08), by a held
+          // receive whose hold has not surely ended, or by a receive behind a header not yet judged
+          foreach (ops[i]) if (ops[i].is_post || ops[i].pkt.h.msg == m) return;
+          foreach (deferred_entry[i]) if (deferred_entry[i].msg == m) return;
           first = -1;
-          foreach (pull_exp[i]) if (!pull_exp[i].floating) begin
+          foreach (pull_exp[i]) if (pull_exp_why[i].source == PULL_LOOKUP) begin
             first = i;
             break;
           end
           if (first < 0) return;
-          if (pull_exp[first].word !== pull_obs[0].word)
-            fail($sformatf("PULL response: expected %s, saw %s", response_text(pull_exp[first].word),
-                           response_text(pull_obs[0].word)));
-          pull_exp.delete(first);
+          fail($sformatf("PULL response: expected %s, saw %s", response_text(pull_exp[first].word),
+                         response_text(pull_obs[0].word)));
+          return;
         end
+        place_pull(pull_obs_order[0], pull_exp_why[found], pull_obs[0].word);
+        pull_exp.delete(found);
+        pull_exp_why.delete(found);
         void'(pull_obs.pop_front());
+        void'(pull_obs_order.pop_front());
       end
     endfunction
 
