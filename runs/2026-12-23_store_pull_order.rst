@@ -96,11 +96,34 @@ header 1 to 7 cycles after a receive bound for the queue; the test takes
 R as queued and accepts either count (the mended RTL gave +0 in 2 cases
 and +1 in 4).
 
+The references
+--------------
+
+The model already gave both outcomes; two model tests of the cases were
+added (103 tests pass, vectors unchanged). The bench's reference now
+checks PULLs in the order of their causes as it checks ACKs, with the
+8-cycle allowance between sources and the free PULL of a receive that
+joined after its own hit. On eb0f615 it fails ``overflow``, ``tables``
+(TC-MT-17) and ``room`` on case 2 alone, for example::
+
+    REQ-RP-01: PULL ... (store, cause 37922) before ... (lookup, cause 37913)
+
+The cause of a lookup that a hold may have delayed has no latest cycle, so
+a later PULL may pass it unchecked; 2,298 such PULLs were seen in 36 runs
+(about 10 to 30% a run). ``make regress`` (seeds 1 to 6, with ``pull``,
+``store_pull`` and ``room``) gives 78 of 78 on the mended RTL with the new
+reference, and the 126 queue cases and 44 TC-OV-41 cases pass one a run.
+
 What was not run
 ----------------
 
-* The directed cases ran at 3 posted ways; ``make ways`` runs
-  ``+test=tables`` at 4 and 6.
+* At 4 and 6 posted ways, ``make ways WAYS_RUN=+test=store_pull`` passed
+  (all 44 cases), and ``+test=responses +case=21``, ``+test=pull`` and
+  ``+test=room`` passed on the same benches, which were built before the
+  reference's PULL-order check was merged.
+* ``make refcheck`` was not run in full; its two PULL-order mutations
+  (``pull_order``, ``pull_cause_order``) were run alone on the mended RTL
+  and each failed the bench as it must, with the unmutated copy passing.
 * No test reaches the remaining narrow race of the store pull: a waiting
   receive that leaves its slot between the header's C3 and C4 cycles lets
   the header be stored and then pulled by a recheck.

@@ -80,3 +80,5 @@ ci_2_0,70ef69f,ci,,,,,,,.ci/run on a clean clone of 70ef69f with an empty home f
 refcheck_2_0,f82a68d,refcheck,,,,,,,make refcheck REFCHECK_JOBS=3 on the final bench: 18 of 18 mutations seen; the unmutated build was killed for memory beside the release run so the run FAILED; rerun with one mutation per run (6 builds in 19 min 17 s): unmutated passes all 5 runs; PASS
 layout_2_1_first,1f34fd7,9_route,48.8,0.0,,0,0,,2.1 RTL in the 2.0 outline: 54.75% starting utilization; whole sign-off SIGNOFF FAIL on faults (check_floorplan fails on the clean layout); final DEF f6a3e3e10f6c
 signoff_2_1,18615d5,signoff,29.3,0.0,14.2,0,0,13311,layout_2_1 at 52% (die 236.52 x 142.56 um = 33718.3 um2): SIGNOFF OPEN with 29 passed and goals open (die pending against 32570); IR VDD 1.09% VSS 1.19%; 84.34 mW; mutants 90%; final DEF 0ee0f39dbb9f
+layout_2_1b,ab18f5b,10_eco,34.6,0.0,17.1,0,0,13308,2.1 RTL with the store pull race and PULL order mended (3583092) in the 2.1 outline: 51.71% starting utilization; routed core_clk WNS +34.6 ps; no ECO fix; final DEF b124adcbdd0b
+signoff_2_1b,ab18f5b,signoff,48.9,0.0,12.1,0,0,13293,make record on 0d71d05 (layout_2_1b): SIGNOFF PASS with 30 passed; setup SS +48.9 ps; hold FF +12.1 ps; IR VDD 1.07% VSS 1.19%; 84.07 mW; coverage 99.28/99.40%; mutants 86.7% all and 95% control (5 survivors); own checks pass
