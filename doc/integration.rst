@@ -10,12 +10,12 @@ The tables under ``doc/integration/`` are written by
 ``scripts/integration_tables.py`` from the final DEF, from ``make skew``'s
 clock tables and from the report of the whole sign-off of the same layout.
 The generator refuses a clock table or a report made from another DEF. The
-tables now are of layout ``layout_2_0d``, the release 2.0 layout of the RTL
-freeze 78566c4 with its spare islands and the ground straps of the
-register-file channels, and any figure in the text names its layout. The outline is 227.99 x 142.56 um, so every
-position on the east
-and north edges differs from 1.2. Pin order, edges and layers are those of
-1.0, and every flop takes its clock from the tree.
+tables now are of layout ``layout_2_1b``, the release 2.1 layout, with its
+spare islands and the ground straps of the register-file channels, and any
+figure in the text names its layout. The outline is 236.52 x 142.56 um, so
+every position on the east and north edges differs from 2.0. Pin order,
+edges and layers are those of 1.0, and every flop takes its clock from the
+tree.
 
 Outline and pins
 ----------------
@@ -194,7 +194,7 @@ as ``func``. ``scan_en`` is a constant in both modes, so its own transitions
 are not timed and no capture mode is signed off. The tester changes it only
 while both clocks are stopped. The resets may stay asserted during shift,
 because the scan multiplexers override them. ``make netsim`` shifted all
-24 chains of layout ``layout_2_0d`` at 10 ns this way. In ``func``,
+24 chains of layout ``layout_2_1b`` at 10 ns this way. In ``func``,
 ``scan_en`` must be 0.
 
 Port budgets
@@ -290,16 +290,16 @@ Spare cells
 For a metal-only ECO the block carries 24 islands of spare cells, one at
 each point of a 6 x 4 grid over the core (``spare_columns``, ``spare_rows``
 and ``spare_island`` in ``flow/settings.tcl``). The grid points stand at the
-centres of equal parts of the core, 37.42 um apart in x and 34.56 um in y
-on layout ``layout_2_0d``. ``flow/4_spares.tcl`` adds the islands after global
+centres of equal parts of the core, 38.84 um apart in x and 34.56 um in y
+on layout ``layout_2_1b``. ``flow/4_spares.tcl`` adds the islands after global
 placement, and the detailed placement legalises them with the other cells.
 Each island takes the spot nearest its grid point that keeps 2.16 um from
 every macro and from the register-file channels, so that the macros' pin
 channels and the mouths of those channels stay free for their wires. On layout
-``layout_2_0d`` four grid points fall on macros or their clearance, and
-their islands stand beside them (centres of each island's cells): ``x5_y0``
-20.0 um north of the staging column, ``x5_y3`` 11.5 um west of the resume
-pair, and ``x2_y2`` and ``x2_y3`` 4.4 and 4.6 um east in channel C.
+``layout_2_1b`` two grid points fall on macros or their clearance, and
+their islands stand beside them: ``x5_y0`` 20.9 um north of the staging
+column and ``x5_y3`` 11.1 um west of the resume pair. Every other island
+stands within 3.7 um of its grid point.
 ``x0_y2``, ``x0_y3`` and ``x3_y3`` moved 2.7 to 3.0 um, and the other
 islands stand within 1.6 um of their grid points. The floorplan counts the islands'
 area (91.0 um2 with the tie cells) in the 52% utilization, from the same
@@ -397,7 +397,7 @@ Rules for a later ECO
 
 The block was built under the rules below, and an ECO on it must keep them.
 ``make checks`` runs the first five checks on ``build/tme/final.def``, and
-they passed on layout ``layout_2_0d``. The ECOs of 1.1 and 1.2 kept every
+they passed on layout ``layout_2_1b``. The ECOs of 1.1 and 1.2 kept every
 rule below (their ``[frozen]`` tables at ``v1.1`` and ``v1.2``). IR is sign-off's own check
 (``signoff run signoff/tme.toml --only ir,power --out build/so_ir``, about
 30 minutes), fed at the landings that ``flow/power_sources.py`` lists in
@@ -447,7 +447,7 @@ Views
 ``build/tme/views`` and checks them, and ``make views_update`` copies the
 LEF and the Liberty models into ``views/``. Every view is found by query
 from the database, the DEF and ``flow/settings.tcl``, so a new outline
-needs no edit. The figures below are of layout ``layout_2_0d``.
+needs no edit. The figures below are of layout ``layout_2_1b``.
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +513,9 @@ shapes on their own layers:
      - ``ahb_*``, clocks, resets, ``scan_*`` (M5)
      - 139
 
-``VDD`` (704 shapes) and ``VSS`` (602) are the M7 landings over the M6
+``VDD`` (731 shapes) and ``VSS`` (628) are the M7 landings over the M6
 straps. M1 to M6 are obstructed over the whole die. M7 is obstructed over
-the two tracks of every three that belong to the block, and the 1,187
+the two tracks of every three that belong to the block, and the 1,232
 reserved tracks (x = 0.144 um + 0.192 um k) stay open over the whole
 height, one spacing clear on each side, for the chip's spine. Each pin
 keeps one spacing of open metal around it on its layer, so that it can be
@@ -525,7 +525,7 @@ reached. Nothing is drawn on M8 or M9.
 and site, every signal pin's shapes, layer and edge, the landings on M7
 only, OBS over at least 95% of the die on M1 to M6 and over none of the
 pins, the reserved tracks open, nothing above M7, and every M7 wire of the
-block (25,489 shapes) under OBS.
+block (25,563 shapes) under OBS.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -1,19 +1,20 @@
 Release notes
 =============
 
-Release 2.1 of ``tme`` (not signed off)
----------------------------------------
+Release 2.1 of ``tme``
+----------------------
 
-Release 2.1 mends seven faults of the match pipeline, the posted ingress and
-the resume unit against the specification, and a variant of the first
-(review rows M-01 to M-09, ``runs/2026-12-23_release_2_1.rst``). The mends
-grew the scan-mapped cells from 11,519 to 12,136 um2, so the block was laid
-out again from synthesis at the required 52% starting utilization in a
-wider outline (core 233.064 x 138.24 um, die 236.52 x 142.56 um =
-33,718.3 um2). That die is above the locked goal of at most 32,570 um2,
-which was set from the 2.0 freeze, and the goal stands in
-``signoff/pending``. The layout is ``layout_2_1``; no release run or tag
-was made for it.
+Release 2.1 mends nine faults of the match pipeline, the posted ingress
+and the resume unit against the specification, and a variant of the
+first (review rows M-01 to M-11, ``runs/2026-12-23_release_2_1.rst``,
+``runs/2026-12-23_store_pull_order.rst``). The mends grew the scan-mapped
+cells from 11,519 to 12,068 um2, so the block was laid out again from
+synthesis at the required 52% starting utilization in a wider outline
+(core 233.064 x 138.24 um, die 236.52 x 142.56 um = 33,718.3 um2), within
+the locked goal of at most 33,790 um2. Its layout ``layout_2_1b`` (final
+DEF b124adcbdd0b) gave SIGNOFF PASS with 30 checks in its whole sign-off
+``signoff_2_1b``, with ``signoff/pending`` empty. The release tag is
+``v2.1`` (commit in ``runs/releases.csv``).
 
 Function fixed
 ~~~~~~~~~~~~~~
@@ -26,11 +27,15 @@ Function fixed
   (M-02, TC-OV-35 and TC-OV-40 ``join``).
 * The oldest waiting receive with the key of a stored first packet pulls it
   at its store, so its way is free and its message pulling for every later
-  header (M-03, TC-OV-36).
+  header (M-03, TC-OV-36). That holds also for a receive that enters the
+  overflow queue while the header passes C3 and C4 (M-10, TC-OV-41).
 * ACKs leave in the order of their causes: a repeated ACK before a
   completion ACK of its cycle, ends waiting only for headers accepted more
   than 10 cycles before them, and a header held in C3 until the ACKs of
   older ends are taken (M-04, TC-RS-18, TC-RS-19).
+* PULLs leave in the order of their causes: a PULL waiting in P4 goes
+  before a PULL sent again or a store's PULL with a later cause (M-11,
+  TC-RS-21).
 * The pull wait counts a meet in P4 and rechecks (M-05, TC-MT-22).
 * The window base has 9 bits and never wraps within a message (M-06,
   TC-RS-20).
@@ -42,33 +47,38 @@ Function fixed
 
 Both references follow the specification without the race windows that
 had excused the first two faults, and the model's directed vectors hold
-301 cases of those windows.
+301 cases of those windows. The bench's reference checks PULLs in the
+order of their causes, as it checks ACKs.
 
 Known weaknesses of 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* The die goal is pending, as above. The posted-table read port, the key
-  compares of the store and join mends and the ACK stamps added about 5,400
-  cells after synthesis.
-* ``+test=pull``, ``+test=room`` and ``+test=responses`` run in ``make
-  regress`` and ``make ways`` only, not in sign-off's bench, so coverage and
-  mutants do not run them.
-* Two narrow races of the store mend remain as a mechanism: a slot that
-  leaves between C3 and C4 lets the header be stored and then pulled by a
-  recheck, and a receive that joins in the cycle of the store pulls by a
-  recheck. No test reaches either.
+* Mutants: 86.7% of all and 95% of control pass the bars, but five
+  survive without a better test: ``skid_waiting`` stuck at 0 in
+  ``need_now``, an inverted bucket compare in ``skid_waiting`` and one
+  inverted key bit of ``c2_key_eq`` (all ``tme_post_in``), bit 0 of
+  ``c3_uxv_next`` stuck at 1 after a pull's clear, and the inverted load
+  condition of ``pull_again_seq`` (``tme_match``, control).
+* The bench's PULL-order check gives a lookup that a hold may have delayed
+  no latest cause, so a later PULL may pass it unchecked (10 to 30% of the
+  lookup PULLs of a run). The model frees the PULL of every receive that
+  hits beside waiting receives within 32 cycles, wider than REQ-MT-06, and
+  has no ``rsp_ready``.
+* One narrow race of the store pull remains as a mechanism: a waiting
+  receive that leaves its slot between the header's C3 and C4 cycles lets
+  the header be stored and then pulled by a recheck. No test reaches it.
 * Under a short supply of in-flight entries (13 or more in use) payload
   ends still pass every undecided header, so the ACK of a much later end
   could leave ahead of a held repeated ACK. Two directed attempts did not
   reach it.
+* ``+test=pull``, ``+test=store_pull``, ``+test=room`` and most of
+  ``+test=responses`` run in ``make regress`` and ``make ways`` only, not
+  in sign-off's bench; TC-RS-18 to TC-RS-21 also run in ``messages``.
 * The case ECOs of ``make eco_cases`` and the ``make queue_trace`` targets
-  were not run on the 2.1 RTL. The trace targets' base patch no longer
-  matches ``rtl/``, so they run at ``v2.0`` (70ef69f).
-* ``make refcheck`` on 4ca9af2: 16 of 17 mutations failed the bench as they
-  must and the unmutated copy passed, but the build of ``pull_order`` was
-  killed for memory beside the sign-off, so the run is a FAIL. Three
-  mutants of ``tme_post_in`` survive in sign-off (90% of all, above the
-  85% bar) and have no better test yet.
+  run at ``v2.0`` (70ef69f) and were not run on the 2.1 RTL. ``make
+  refcheck`` was not run in full on 2.1; its two PULL-order mutations were
+  run alone and fail the bench as they must. ``make model`` (the Murphi
+  models) last ran on b2c7937, before the RTL mends (45 of 45).
 
 Release 2.0 of ``tme``
 ----------------------

@@ -1088,13 +1088,12 @@ Physical plan
 -------------
 
 The block is one flat level. The outline is about 1.6:1 with the long edges
-north and south. It was sized for 52% utilization of the scan-mapped netlist
-of the 2.0 RTL freeze (78566c4, every flop at its scan cell's area) and the
-planned spare cells, over the core less the macros, and is now fixed at a
-core of 224.532 x 138.24 um and a die of 227.99 x 142.56 um
-(``flow/settings.tcl``). A later RTL change is laid into this outline, and
-the floorplan reports the starting utilization that it gives (51.99% at the
-freeze). The top's
+north and south. It is sized for 52% utilization of the scan-mapped netlist
+of the 2.1 RTL (every flop at its scan cell's area) and the planned spare
+cells, over the core less the macros, and is fixed at a core of 233.064 x
+138.24 um and a die of 236.52 x 142.56 um (``flow/settings.tcl``). A later
+RTL change is laid into this outline, and the floorplan reports the
+starting utilization that it gives (51.71% for ``layout_2_1b``). The top's
 power grid is drawn on M8 and M9 and is not the block's. The top's M8 straps
 run east to west; VDD straps are centred at y = 5.4 um + 21.6 um k and VSS
 straps at y = 16.2 um + 21.6 um k from the block's origin. The block's M6
@@ -1278,14 +1277,14 @@ for the resume unit and the decision logic. The floorplan stage computed the
 outline from the netlist it read until 2.0, and now takes the fixed outline
 below.
 
-For 2.0 (RTL freeze 78566c4 with the spare islands, layout
-``layout_2_0d``) the core is 224.53 x 138.24 um and the die 227.99 x
-142.56 um (32,502.0 um2), at 52.0% utilization at the floorplan with the
-planned spares counted (11,518.7 um2 of scan-mapped cells and 91.0 um2 of
-spares) and 56.9% after routing. This outline is fixed, and it meets the
-specification's die goal of at most 32,570 um2. The core keeps the height of 1.0 and is
-3.5 um wider. The paragraph below gives the 1.0 outline, on
-which the lock's die goal rests.
+For 2.1 (layout ``layout_2_1b``, with the spare islands) the core is
+233.06 x 138.24 um and the die 236.52 x 142.56 um (33,718.3 um2), at 51.7%
+utilization at the floorplan with the planned spares counted (12,067.5 um2
+of scan-mapped cells and 91.0 um2 of spares) and 56.5% after routing. It
+meets the specification's die goal of at most 33,790 um2. The core keeps
+the height of 1.0 and is 12.0 um wider, and the east column starts at
+x = 183.82 um. The paragraph below gives the 1.0 outline, from which the
+pin order, edges and layers come.
 
 As built (RTL of commit 1e0eed2, layout ``margin_x_hold``, and its ECO layout ``eco_queue_hold``), the core is
 221.02 x 138.24 um, at 52.0% utilization at the floorplan and 57.0% after
@@ -1305,13 +1304,13 @@ Layout pictures
 .. image:: images/tme_units.png
    :width: 800
 
-Standard cells of layout ``layout_2_0d``, the release 2.0 layout, coloured
+Standard cells of layout ``layout_2_1b``, the release 2.1 layout, coloured
 by unit, from its final DEF. A register or macro takes the unit of its
 name, and a logic cell the unit of the registers that read it, the nearest
 first. The cells that the flow adds after synthesis are grey, and the spare
 islands count as top level. ``make picture`` draws it with
-``flow/picture_map.py``. The layouts of 1.0 to 1.2 look the same at this
-scale.
+``flow/picture_map.py``. The layouts of 1.0 to 2.0 look much the same at
+this scale.
 
 The picture shows the floorplan as planned in most places. The resume unit
 fills the area between the north row and the east column, the DMA output
@@ -1330,16 +1329,15 @@ first two posted ways.
      - .. image:: images/tme_congestion.png
           :width: 400
 
-The routed layout ``layout_2_0d`` beside its global-route congestion.
+The routed layout ``layout_2_1b`` beside its global-route congestion.
 The map is drawn from the gcell grid that the router keeps in
 ``8_global_route.odb`` (``flow/congestion.tcl``, then
 ``flow/picture_map.py``). Each gcell shows the share of its tracks that
 routes, straps and pin access take in the busier direction. Over a macro
 the layers that it blocks (M1 to M4) are left out, so the map shows the
 routes over it. The peak is 100% in one gcell at the west edge of
-``u_ps_0``, (174, 5) um, which lies half over the macro, 0.9% of the gcells
-are at 90% or more, and no gcell is over its capacity (1.0 had 1.0% at 90%
-or more). The busiest areas are the top ends of ``u_pt_way1``,
+``u_ps_0``, (183.5, 5.1) um, which lies half over the macro, 0.6% of the
+gcells are at 90% or more, and no gcell is over its capacity. The busiest areas are the top ends of ``u_pt_way1``,
 ``u_pt_way2``, ``u_ux_way0`` and ``u_ux_way1``, where the routes between the
 north row and the resume unit cross over the macros, and a band of rows 5 to
 20 um above the south edge. That band is the payload write path: the

@@ -5,8 +5,12 @@ Release 2.1 mends seven faults of the match pipeline, the posted ingress and
 the resume unit against the specification, and one variant of the first
 that came up while it was mended. Each case was run at the ports on the 2.0
 RTL at 3 and 6 posted ways and failed on both. The block was then laid out
-again from synthesis in the fixed outline (``layout_2_1``) and signed off
-whole. The review rows are M-01 to M-09 in ``doc/design_review.rst``.
+again from synthesis at 52% starting utilization (``layout_2_1``) and
+signed off whole, which left the die goal open. With the goal renewed, two
+more faults of this RTL mended (M-10, M-11,
+``runs/2026-12-23_store_pull_order.rst``) and the block laid out once more
+(``layout_2_1b``), the release signed off with ``signoff/pending`` empty.
+The review rows are M-01 to M-11 in ``doc/design_review.rst``.
 
 Cases, causes and mends
 -----------------------
@@ -224,25 +228,85 @@ THREADS=8`` on 18615d5 (final DEF 0ee0f39dbb9f). Its whole sign-off
      - 230.42 Gb/s, 4 (at most 5)
      - 230.42 Gb/s, 4 (at most 5)
 
+Release layout
+--------------
+
+The lock now bounds the die at 33,790 um2 (the 2.1 netlist at 52% plus
+one row), and ``signoff/pending`` is empty (5048b85). The mends of M-10
+and M-11 (3583092) changed ``rtl/``. An ECO on ``layout_2_1`` was not
+tried: the store-pull and PULL-order logic touches C3, P4 and the queue's
+key vectors in many cones, and a run from synthesis takes minutes. The
+mended netlist gives 51.71% in the outline of ``layout_2_1`` (12,067.5 um2
+of scan-mapped cells with 91.0 um2 of spares), so the outline stays.
+``layout_2_1b`` is ``make gds THREADS=8`` on ab18f5b: routed core_clk WNS
++34.6 ps, no ECO fix, final DEF b124adcbdd0b. Its whole sign-off
+``signoff_2_1b`` (``make record`` on 0d71d05)::
+
+    figures: bench_payload_gbps=230.42 bench_headers_per_cycle=1 bench_decision_cycles=4 synth_cells=66621
+      die_area_um2=33718 core_area_um2=32219 cell_area_um2=13293 wire_length_um=7.1502e+05 power_mw=84.07
+      setup_slack_ns=0.048852 hold_slack_ns=0.012119
+    SIGNOFF PASS tme: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_2_1``
+     - ``signoff_2_1b``
+   * - Die
+     - 33,718.3 um2 (pending)
+     - 33,718.3 um2 (goal at most 33,790)
+   * - Starting utilization
+     - 52.0%
+     - 51.71%
+   * - Setup, func SS
+     - +29.3 ps
+     - +48.9 ps (``u_resume.endq_head_q`` to ``endq_count_q``)
+   * - Hold, FF
+     - +14.2 ps
+     - +12.1 ps (``u_match.fi_data_q`` into ``u_pt_way2`` write data)
+   * - IR drop VDD, VSS
+     - 1.09%, 1.19%
+     - 1.07%, 1.19%
+   * - Power (TT, workload)
+     - 84.34 mW
+     - 84.07 mW
+   * - Cells after synthesis
+     - 67,484
+     - 66,621
+   * - Coverage, lines and branches
+     - 99.28%, 99.40%
+     - 99.28%, 99.40%
+   * - Mutants, all and control
+     - 90% (27 of 30), 100%
+     - 86.7% (26 of 30), 95% (19 of 20)
+   * - Throughput, decision latency
+     - 230.42 Gb/s, 4 (at most 5)
+     - 230.42 Gb/s, 4 (at most 5)
+
+The own checks after it passed: ``make checks``, the views (Liberty within
+1.50, 0.91 and 0.72 ps at SS, TT and FF), ``make skew`` (port skew 12.5 ps
+at worst), ``make scan_links`` (worst scan input hold +17.1 ps) and ``make
+netsim`` (24 of 24 chains, resets clean on both netlists).
+
+The mutant draw follows the RTL, so the new control logic drew mutants of
+its own. Two survive besides the three of ``tme_post_in``: the load
+condition of ``pull_again_seq`` inverted (control) and bit 0 of
+``c3_uxv_next`` stuck at 1 after a pull's clear.
+
 What was not run or stays open
 ------------------------------
 
-* No release run and no tag: ``layout_2_1`` is not signed off while the
-  die goal is pending. ``make record`` wrote its final DEF's hash into
-  ``runs/final_def.sha256``, so the ECO flow's base is now this layout.
-* Mutants: three survivors in ``tme_post_in`` (``skid_waiting`` stuck at 0
-  in ``need_now``, an inverted bucket compare in ``skid_waiting``, one
-  inverted key bit of ``c2_key_eq``) have no better test yet.
-* ``make refcheck`` (62 min, 3 jobs): the unmutated copy passed, 16 of 17
-  mutations failed the bench as they must (the three window mutations
-  among them), and the build of ``pull_order`` was killed for memory beside
-  the sign-off, so the run is a FAIL. Its rerun was stopped to keep memory
-  for the sign-off and CI, and did not finish.
-* CI on a clean clone of 18615d5 with an empty home folder: sign-off
-  checks pass in 808 s and the model in 0 s; the flow failed at synthesis
-  in that run only because ``FLOW_HOME`` was cleared with the environment,
-  and flow (27 s), equivalence (24 s), early checks (144 s) and floorplan
-  (18 s) then passed in the same clone with only the home folder empty.
-* Not run on the release RTL: ``make eco_cases``, the ``make queue_trace``
-  targets (their base patch matches ``rtl/`` of ``v2.0``), ``make model``
-  (run on b2c7937 before the RTL mends: 45 of 45), the picture.
+* Mutants: five survivors have no better test yet (above, and
+  ``doc/release_notes.rst``).
+* ``make refcheck``: the full run on 4ca9af2 (62 min, 3 jobs) passed the
+  unmutated copy and 16 of 17 mutations, but the build of ``pull_order``
+  was killed for memory beside a sign-off, so that run is a FAIL. On the
+  release it was not run in full; ``pull_order`` (renewed for the PULL-order
+  check) and ``pull_cause_order`` were run alone on the mended RTL, each
+  failed the bench as it must, and the unmutated copy passed.
+* Not run on the release RTL: ``make eco_cases`` and the ``make
+  queue_trace`` targets, which run at ``v2.0`` (70ef69f), whose ``rtl/``
+  their base patch matches.
+* ``make model`` (the Murphi models) last passed on b2c7937 (45 of 45); they
+  model the rules, not the RTL's registers, and are rerun on the release.

@@ -1,12 +1,12 @@
 # ECOS
-# Each ECO is laid into a routed database: the release 2.0 layout, or the layout of an ECO before it. It is
+# Each ECO is laid into a routed database: the release layout, or the layout of an ECO before it. It is
 # described by its folder, its patches in the order applied, its base (the make target that builds it, the
 # thread count that target was run at, its database, its final DEF with that DEF's sha256, and a name), its
 # old netlist, the name stem of its new cells and the registers that its patches add. The 1.1 and 1.2 ECOs
 # on the 1.0 database are built from the tag v1.2.
 ECOS := eco eco_case_hold eco_case_hold_2
 
-# Final DEF of the release 2.0 layout, the base of every ECO on it, as make record wrote it
+# Final DEF of the release layout, the base of every ECO on it, as make record wrote it
 release_sha256 := $(firstword $(shell cat runs/final_def.sha256 2>/dev/null))
 
 # NEXT ECO
@@ -19,7 +19,7 @@ eco_base_threads := 8
 eco_base_odb := $(BUILD)/10_eco.odb
 eco_base_def := $(FINAL_DEF)
 eco_base_sha256 := $(release_sha256)
-eco_base_name := release 2.0
+eco_base_name := release 2.1
 eco_old_netlist := $(BUILD)/1_synth.v
 eco_stem := eco_cone
 eco_cone_flags := --unit-names
@@ -38,7 +38,7 @@ eco_case_hold_base_threads := 8
 eco_case_hold_base_odb := $(BUILD)/10_eco.odb
 eco_case_hold_base_def := $(FINAL_DEF)
 eco_case_hold_base_sha256 := $(release_sha256)
-eco_case_hold_base_name := release 2.0
+eco_case_hold_base_name := release 2.1
 eco_case_hold_old_netlist := $(BUILD)/1_synth.v
 eco_case_hold_stem := eco_case_hold_cone
 eco_case_hold_cone_flags := --unit-names
@@ -278,6 +278,6 @@ eco_scan_chains: $(ECO_CHAINS)
 	    echo "eco: $(ECO_CHAINS) is the same as $(ECO_CHAINS_REFERENCE)"; \
 	else echo "eco: chains that differ from $(ECO_CHAINS_REFERENCE)"; diff $(ECO_CHAINS_REFERENCE) $(ECO_CHAINS); exit 1; fi
 
-# The ECO's own checks against inputs that must fail them, with the case ECOs on the release 2.0 database
+# The ECO's own checks against inputs that must fail them, with the case ECOs on the release database
 eco_cases:
 	python3 eco/cases/run.py

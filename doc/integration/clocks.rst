@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 d35e93a7f260), layout layout_2_0d; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 b124adcbdd0b), layout layout_2_1b; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
 
-.. list-table:: Insertion delay by sink group, layout ``layout_2_0d``
+.. list-table:: Insertion delay by sink group, layout ``layout_2_1b``
    :header-rows: 1
 
    * - Clock
@@ -12,76 +12,76 @@
      - Spread (ps)
    * - ``core_clk``
      - registers
-     - 18,832
+     - 19,049
      - func, shift
      - slow
-     - 253.8 to 293.6
-     - 39.8
+     - 259.7 to 292.8
+     - 33.1
    * - ``core_clk``
      - registers
-     - 18,832
+     - 19,049
      - func, shift
      - fast
-     - 120.9 to 148.8
-     - 27.9
+     - 124.8 to 150.8
+     - 26.0
    * - ``core_clk``
      - clock gates
-     - 863
+     - 865
      - func, shift
      - slow
-     - 127.4 to 208.3
-     - 80.9
+     - 127.7 to 215.8
+     - 88.1
    * - ``core_clk``
      - clock gates
-     - 863
+     - 865
      - func, shift
      - fast
-     - 67.5 to 106.0
-     - 38.5
+     - 67.0 to 111.5
+     - 44.5
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 268.4 to 288.4
-     - 20.0
+     - 277.0 to 285.2
+     - 8.2
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 138.9 to 146.5
-     - 7.6
+     - 141.8 to 147.1
+     - 5.3
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - slow
-     - 191.0 to 195.4
-     - 4.4
+     - 208.7 to 213.7
+     - 5.0
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - fast
-     - 91.8 to 102.1
-     - 10.3
+     - 105.5 to 114.0
+     - 8.5
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - slow
-     - 63.1 to 63.1
+     - 81.8 to 81.8
      - 0.0
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - fast
-     - 31.8 to 31.8
+     - 45.9 to 45.9
      - 0.0
 
-.. list-table:: Skew between launch and capture, layout ``layout_2_0d``
+.. list-table:: Skew between launch and capture, layout ``layout_2_1b``
    :header-rows: 1
 
    * - Clock
@@ -93,29 +93,29 @@
    * - ``core_clk``
      - func, shift
      - slow
-     - 209.5 to 293.6
-     - 176.9
-     - 95.6
+     - 216.2 to 292.8
+     - 181.8
+     - 100.9
    * - ``core_clk``
      - func, shift
      - fast
-     - 120.9 to 174.8
-     - 114.4
-     - -50.3
+     - 124.8 to 176.8
+     - 121.6
+     - 55.1
    * - ``fab_clk``
      - func, shift
      - slow
-     - 158.7 to 195.4
-     - 206.5
-     - 106.4
+     - 174.1 to 213.7
+     - 204.2
+     - 103.6
    * - ``fab_clk``
      - func, shift
      - fast
-     - 91.8 to 116.9
-     - 152.9
-     - 60.1
+     - 105.5 to 131.1
+     - 153.0
+     - 59.7
 
-.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_0d``
+.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_1b``
    :header-rows: 1
 
    * - Clock
@@ -127,36 +127,36 @@
    * - ``core_clk``
      - func, shift
      - SS
-     - 242.1
-     - 19.5
+     - 248.9
+     - 12.5
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - TT
-     - 178.5
-     - 12.9
+     - 182.9
+     - 11.9
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - FF
-     - 143.3
-     - 11.9
+     - 146.3
+     - 11.6
      - 55.6 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - SS
-     - 177.4
+     - 193.4
      - 4.0
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - TT
-     - 129.3
-     - 6.1
+     - 144.6
+     - 4.9
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - FF
-     - 102.1
-     - 7.3
+     - 117.0
+     - 5.5
      - 125.0 (func), 500.0 (shift)

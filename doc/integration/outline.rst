@@ -1,17 +1,17 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 d35e93a7f260), layout layout_2_0d
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 b124adcbdd0b), layout layout_2_1b
 
-.. list-table:: Outline of layout ``layout_2_0d``
+.. list-table:: Outline of layout ``layout_2_1b``
    :header-rows: 1
    :widths: 30 70
 
    * - Figure
      - Value
    * - Die
-     - 227.988 x 142.560 um, 32,502.0 um2
+     - 236.520 x 142.560 um, 33,718.3 um2
    * - Origin
      - lower-left corner of the die at (0.000, 0.000), block in R0
    * - Core
-     - (1.728, 2.160) to (226.260, 140.400) um, 224.532 x 138.240 um
+     - (1.728, 2.160) to (234.792, 140.400) um, 233.064 x 138.240 um
    * - Core inset west, south, east, north
      - 1.728, 2.160, 1.728, 2.160 um
    * - Signal pins on M4
@@ -21,4 +21,4 @@
    * - Macros
      - 5 ``fakeram_256x128``, 6 ``fakeregfile_128x64``
    * - Standard cells by threshold
-     - 73,461 cells without fill and taps: RVT 92.8%, LVT 7.2%, SLVT 0.0%
+     - 78,722 cells without fill and taps: RVT 91.5%, LVT 8.5%, SLVT 0.0%

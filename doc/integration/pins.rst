@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 d35e93a7f260), layout layout_2_0d
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 b124adcbdd0b), layout layout_2_1b
 
-.. list-table:: Pins on the west edge of layout ``layout_2_0d``, by y from the origin
+.. list-table:: Pins on the west edge of layout ``layout_2_1b``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -13,37 +13,37 @@
    * - ``pl_data[255:0]``
      - input
      - M4
-     - 7.692
-     - 19.932
+     - 7.644
+     - 19.884
      - 0.048
    * - ``pl_err``
      - input
      - M4
-     - 19.980
+     - 19.932
      -
      -
    * - ``pl_keep[31:0]``
      - input
      - M4
-     - 20.028
-     - 21.516
+     - 19.980
+     - 21.468
      - 0.048
    * - ``pl_last``
      - input
      - M4
-     - 21.564
+     - 21.516
      -
      -
    * - ``pl_ready``
      - output
      - M4
-     - 21.612
+     - 21.564
      -
      -
    * - ``pl_valid``
      - input
      - M4
-     - 21.660
+     - 21.612
      -
      -
    * - ``hdr_data[255:0]``
@@ -77,7 +77,7 @@
      -
      -
 
-.. list-table:: Pins on the north edge of layout ``layout_2_0d``, by x from the origin
+.. list-table:: Pins on the north edge of layout ``layout_2_1b``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -90,23 +90,23 @@
    * - ``post_data[127:0]``
      - input
      - M5
-     - 96.252
-     - 102.348
+     - 95.964
+     - 102.060
      - 0.048
    * - ``post_ready``
      - output
      - M5
-     - 102.396
+     - 102.108
      -
      -
    * - ``post_valid``
      - input
      - M5
-     - 102.444
+     - 102.156
      -
      -
 
-.. list-table:: Pins on the east edge of layout ``layout_2_0d``, by y from the origin
+.. list-table:: Pins on the east edge of layout ``layout_2_1b``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -119,37 +119,37 @@
    * - ``dma_tdata[255:0]``
      - output
      - M4
-     - 40.092
-     - 52.332
+     - 40.332
+     - 52.572
      - 0.048
    * - ``dma_tkeep[31:0]``
      - output
      - M4
-     - 52.380
-     - 53.868
+     - 52.620
+     - 54.108
      - 0.048
    * - ``dma_tlast``
      - output
      - M4
-     - 53.916
+     - 54.156
      -
      -
    * - ``dma_tready``
      - input
      - M4
-     - 53.964
+     - 54.204
      -
      -
    * - ``dma_tuser[63:0]``
      - output
      - M4
-     - 54.012
-     - 57.036
+     - 54.252
+     - 57.276
      - 0.048
    * - ``dma_tvalid``
      - output
      - M4
-     - 57.084
+     - 57.324
      -
      -
    * - ``rsp_data[127:0]``
@@ -171,7 +171,7 @@
      -
      -
 
-.. list-table:: Pins on the south edge of layout ``layout_2_0d``, by x from the origin
+.. list-table:: Pins on the south edge of layout ``layout_2_1b``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -184,102 +184,102 @@
    * - ``ahb_haddr[11:0]``
      - input
      - M5
-     - 73.836
-     - 74.364
+     - 77.724
+     - 78.252
      - 0.048
    * - ``ahb_hrdata[31:0]``
      - output
      - M5
-     - 74.412
-     - 75.900
+     - 78.300
+     - 79.788
      - 0.048
    * - ``ahb_hready``
      - input
      - M5
-     - 75.948
+     - 79.836
      -
      -
    * - ``ahb_hreadyout``
      - output
      - M5
-     - 75.996
+     - 79.884
      -
      -
    * - ``ahb_hresp``
      - output
      - M5
-     - 76.044
+     - 79.932
      -
      -
    * - ``ahb_hsel``
      - input
      - M5
-     - 76.092
+     - 79.980
      -
      -
    * - ``ahb_hsize[2:0]``
      - input
      - M5
-     - 76.140
-     - 76.236
+     - 80.028
+     - 80.124
      - 0.048
    * - ``ahb_htrans[1:0]``
      - input
      - M5
-     - 76.284
-     - 76.332
+     - 80.172
+     - 80.220
      - 0.048
    * - ``ahb_hwdata[31:0]``
      - input
      - M5
-     - 76.380
-     - 77.868
+     - 80.268
+     - 81.756
      - 0.048
    * - ``ahb_hwrite``
      - input
      - M5
-     - 77.916
-     -
-     -
-   * - ``fab_rst_n``
-     - input
-     - M5
-     - 80.460
+     - 81.804
      -
      -
    * - ``core_rst_n``
      - input
      - M5
-     - 80.508
+     - 84.012
+     -
+     -
+   * - ``fab_rst_n``
+     - input
+     - M5
+     - 84.828
      -
      -
    * - ``fab_clk``
      - input
      - M5
-     - 81.756
+     - 86.076
      -
      -
    * - ``core_clk``
      - input
      - M5
-     - 86.556
+     - 90.876
      -
      -
    * - ``scan_en``
      - input
      - M5
-     - 129.132
+     - 137.148
      -
      -
    * - ``scan_in[23:0]``
      - input
      - M5
-     - 129.180
-     - 131.388
+     - 137.196
+     - 139.404
      - 0.096
    * - ``scan_out[23:0]``
      - output
      - M5
-     - 129.228
-     - 131.436
+     - 137.244
+     - 139.452
      - 0.096

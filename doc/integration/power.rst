@@ -1,23 +1,23 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 d35e93a7f260), layout layout_2_0d; build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 b124adcbdd0b), layout layout_2_1b; build/signoff/tme/report.json
 
-.. list-table:: Power of layout ``layout_2_0d`` on test=workload, mode func, corner TT
+.. list-table:: Power of layout ``layout_2_1b`` on test=workload, mode func, corner TT
    :header-rows: 1
    :widths: 25 75
 
    * - Group
      - Power (mW)
    * - all
-     - 83.91
+     - 84.07
    * - clock network
-     - 9.13
+     - 8.61
    * - registers
-     - 11.82
+     - 12.07
    * - logic
-     - 4.14
+     - 4.56
    * - macros
-     - 58.81, of which 16.0 assumed: 5 x 2 mW (``fakeram_256x128``), 6 x 1 mW (``fakeregfile_128x64``)
+     - 58.84, of which 16.0 assumed: 5 x 2 mW (``fakeram_256x128``), 6 x 1 mW (``fakeregfile_128x64``)
 
-.. list-table:: Static IR drop of layout ``layout_2_0d``, ideal supplies at the landings
+.. list-table:: Static IR drop of layout ``layout_2_1b``, ideal supplies at the landings
    :header-rows: 1
 
    * - Rail
@@ -28,16 +28,16 @@
      - Limit (%)
      - Left for the top (%)
    * - VDD
-     - 0.95
-     - 6.68
-     - ``clkbuf_macro_16`` at (216, 34.29) um
-     - 704
+     - 1.07
+     - 7.46
+     - ``clkbuf_macro_14`` at (219.348, 34.29) um
+     - 731
      - 2
-     - 1.05
+     - 0.93
    * - VSS
-     - 1.37
-     - 9.59
-     - ``clkbuf_0__020707_`` at (59.994, 73.98) um
-     - 602
+     - 1.19
+     - 8.33
+     - ``u_stage.u_ps_3.u_mem`` at (230.494, 18.72) um
+     - 628
      - 2
-     - 0.63
+     - 0.81

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 d35e93a7f260), layout layout_2_0d
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 b124adcbdd0b), layout layout_2_1b
 
-.. list-table:: Scan chains of layout ``layout_2_0d``
+.. list-table:: Scan chains of layout ``layout_2_1b``
    :header-rows: 1
 
    * - Clock
@@ -8,12 +8,12 @@
      - Flops per chain
      - scan_out against scan_in
    * - ``core_clk``
-     - 0, 4, 9, 13, 18
-     - 818
+     - 0 to 3, 5 to 8, 10 to 12, 14 to 17, 19 to 21
+     - 828
      - true
    * - ``core_clk``
-     - 1 to 3, 5 to 8, 10 to 12, 14 to 17, 19 to 22
-     - 819
+     - 4, 9, 13, 18, 22
+     - 829
      - inverted
    * - ``fab_clk``
      - 23
@@ -21,5 +21,5 @@
      - inverted
    * - all
      - 24 chains
-     - 19,389 of 19,389 scan flops
+     - 19,606 of 19,606 scan flops
      -
