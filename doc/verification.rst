@@ -269,8 +269,8 @@ Function
      - TC-BP-02, TC-RS-21
      -
    * - REQ-MT-01 to REQ-MT-05
-     - TC-MT-01 to TC-MT-08, TC-OV-35, TC-OV-41, TC-RS-10, TC-RS-12 to
-       TC-RS-16, TC-RD-01
+     - TC-MT-01 to TC-MT-08, TC-OV-35, TC-OV-41, TC-OV-42, TC-RS-10,
+       TC-RS-12 to TC-RS-16, TC-RD-01
      - model tests of each; Murphi ``pipeline.m``
    * - REQ-MT-06
      - TC-OV-01 to TC-OV-03, TC-OV-06, TC-OV-16 to TC-OV-23, TC-OV-29 to
@@ -319,14 +319,15 @@ Function
      -
    * - REQ-RG-06
      - TC-MT-09, TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10, TC-OV-16 to
-       TC-OV-41, TC-VC-02, every run (counters at the end)
+       TC-OV-42, TC-VC-02, every run (counters at the end)
      - model ``test_req_rg_06_*``
 
 TC-OV-35, TC-OV-36, TC-OV-40 and TC-MT-22 run in ``+test=pull``, TC-OV-41
 in ``+test=store_pull``, and TC-OV-37 to TC-OV-39 in ``+test=room``. None
 of these runs is in ``design.json``, so sign-off's bench and its coverage
 and mutant runs do not include them, and ``make regress`` runs all three.
-TC-RS-21 runs in ``+test=messages`` and so in sign-off.
+TC-RS-21 runs in ``+test=messages`` and TC-OV-42 in ``+test=overflow``, so
+both are in sign-off.
 
 TC-OV-39 measures the window of REQ-MT-06 for receives admitted back to
 back. On the RTL of commit a2bb5ed a first packet of the n-th admitted

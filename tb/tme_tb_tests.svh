@@ -1948,6 +1948,90 @@
     for (int m = 0; m < MESSAGES; m++) if (m != stim.filler_msg) finish_message(m);
   endtask
 
+  // TC-OV-42: both unexpected ways of a bucket hold stored first packets of K0 (way 0) and K1, and responses are
+  // held while five receives of first packets stored elsewhere fill the pull queue. A receive R of K0 at t waits in
+  // P4, the first packet of a pulling message P sent again at t + 2 puts its PULL in the header lane's register,
+  // and a first packet N of a new key of the bucket at t + 4 stands in C3. When responses go, R pulls K0 first and
+  // N decides only after the register's PULL has left, some cycles after that pull, so it must find way 0 free and
+  // be stored with RESTART-WAIT.
+  task automatic store_behind_waiting_pull(string name);
+    key_t stored_keys[2];
+    key_t again_key;
+    int stored_msgs[2];
+    int fillers[5];
+    int buckets[3];
+    int again_msg;
+    int new_msg;
+    int bucket;
+    int t;
+    int start;
+    packet_c again;
+    packet_c late;
+
+    // FULL UNEXPECTED BUCKET, FIVE STORED FIRST PACKETS, P PULLING
+    bucket = empty_bucket();
+    foreach (stored_keys[i]) begin
+      stored_keys[i] = stim.key_in_bucket(bucket);
+      send_first(stored_keys[i], 0, stored_msgs[i]);
+      drain();
+    end
+    foreach (buckets[i]) buckets[i] = empty_bucket();
+    foreach (fillers[i]) send_first(stim.key_in_bucket(buckets[i % 3]), 0, fillers[i]);
+    drain();
+    again_key = stim.key_in_bucket(empty_bucket());
+    send_first(again_key, 0, again_msg);
+    drain();
+    stim.post(again_key, stim.random_addr());
+    drain();
+    if (ref_model.ux[bucket].size() != UX_WAYS)
+      fail($sformatf("bench: %s: unexpected bucket %0d is not full", name, bucket));
+    if (ref_model.msgs[again_msg].state != ST_PULLING) fail($sformatf("bench: %s: P is not pulling", name));
+
+    // HELD RESPONSES, FIVE RECEIVES, R, P AGAIN, N
+    t = cyc + 16;
+    rsp_hold_until = t + 100000;
+    foreach (fillers[i]) stim.post(stim.key_of[fillers[i]], stim.random_addr(), t - 5 + i, 1);
+    stim.post(stored_keys[0], stim.random_addr(), t, 1);
+    stim.send(stim.make_header(again_msg, CLS_FIRST, 0, 32, 32, again_key), t + 2, 1);
+    send_first(stim.key_in_bucket(bucket), t + 4, new_msg);
+    restart_sent_at[new_msg] = -1;
+    watch_header(again_msg, 40, again);
+    watch_header(new_msg, 40, late);
+    while (cyc < t + 30) @(negedge core_clk);
+    if (late.decided || !again.decided)
+      fail($sformatf("bench: %s: %s did not decide, or %s decided, while the responses were held", name,
+                     again.text(), late.text()));
+    rsp_hold_until = cyc + 1;
+    start = cyc;
+    while (restart_sent_at[new_msg] < 0 && cyc - start < 200) @(negedge core_clk);
+    if (restart_sent_at[new_msg] < 0) fail($sformatf("%s: no restart response for %s", name, late.text()));
+    if (restart_sent_kind[new_msg] != KIND_WAIT)
+      fail($sformatf("%s: %s was refused at cycle %0d, though the receive of cycle %0d had pulled way 0 before it decided",
+                     name, late.text(), restart_sent_at[new_msg], t));
+    drain();
+
+    // CASE REACHED
+    if (again.t_acc != t + 2 || again.rule != "RS-04 pulling, first packet again, PULL again")
+      fail($sformatf("bench: %s: %s did not come at cycle %0d, or did not send its PULL again (%s)", name,
+                     again.text(), t + 2, again.rule));
+    if (late.t_acc != t + 4 || late.t_dec <= t + 30 || late.rule != "MT-03 miss, stored")
+      fail($sformatf("bench: %s: %s did not come at cycle %0d and decide after the hold, or was not stored (%s)",
+                     name, late.text(), t + 4, late.rule));
+    if (ref_model.msgs[stored_msgs[0]].state != ST_PULLING)
+      fail($sformatf("bench: %s: the receive did not pull message %0d", name, stored_msgs[0]));
+    if (ref_model.failed) return;
+    $display("CASE %s: receive accepted at cycle %0d into bucket %0d%s%s", name, t, bucket, decided_text(again),
+             decided_text(late));
+    check_counters({name, " after a store behind a waiting PULL"});
+
+    // CLEAN-UP
+    clear_bucket(bucket);
+    foreach (fillers[i]) finish_message(fillers[i]);
+    foreach (stored_msgs[i]) finish_message(stored_msgs[i]);
+    finish_message(again_msg);
+    finish_message(new_msg);
+  endtask
+
   // OVERFLOW: full buckets, the posted overflow queue and a full unexpected bucket (TC-OV-01 to TC-OV-05)
   task automatic test_overflow();
     int queue_count;
@@ -2219,6 +2303,9 @@
              count_reached);
     if (count_reached != count_total)
       fail($sformatf("bench: TC-OV-24 to TC-OV-28 reached %0d of %0d cases", count_reached, count_total));
+
+    // TC-OV-42: a first packet decided some cycles after a pull freed way 0 of its full bucket
+    store_behind_waiting_pull("TC-OV-42");
   endtask
 
   task automatic held_receives();
@@ -4309,8 +4396,13 @@
   // message P sent again. Responses go 10 cycles after that header's decision, and R6's PULL, caused g + 1
   // cycles earlier, must leave first (REQ-RP-01). The case is reached when every transfer came as planned,
   // no PULL left before that decision, and the reference judged the header as planned.
+  // Form (c) turns the order round. The first packet of P is sent again at t, just after the fifth receive, so
+  // its PULL waits in the header lane's register. R6 comes at t + g and waits in P4, and a filler header X
+  // accepted after R6 stands in C3 behind the register. Responses go 12 cycles after X's acceptance, and the
+  // register's PULL, caused g - 1 cycles before R6's, must leave first.
   localparam int FORM_STORE = 0;
   localparam int FORM_AGAIN = 1;
+  localparam int FORM_FIRST = 2;
 
   int held_gaps[3] = '{10, 20, 30};
   int held_reached;
@@ -4329,6 +4421,7 @@
     string source;
     string planned;
     packet_c late;
+    packet_c behind;
 
     // SIX STORED FIRST PACKETS, FULL BUCKET WITH Q WAITING, P PULLING
     foreach (buckets[i]) buckets[i] = empty_bucket();
@@ -4340,7 +4433,7 @@
     stim.post(waiting_key, stim.random_addr());
     drain();
     again_msg = -1;
-    if (form == FORM_AGAIN) begin
+    if (form != FORM_STORE) begin
       again_key = stim.key_in_bucket(empty_bucket());
       send_first(again_key, 0, again_msg);
       drain();
@@ -4358,33 +4451,47 @@
     t = cyc + 16;
     rsp_hold_until = t + 100000;
     foreach (pulled[i]) begin
-      stim.post(stim.key_of[pulled[i]], stim.random_addr(), t - 5 + i, 1);
+      stim.post(stim.key_of[pulled[i]], stim.random_addr(), (form == FORM_FIRST && i == 5) ? t + g : t - 5 + i, 1);
       pull_sent_at[pulled[i]] = -1;
     end
     if (form == FORM_STORE) send_first(waiting_key, t + g, late_msg);
     else begin
       late_msg = again_msg;
-      stim.send(stim.make_header(again_msg, CLS_FIRST, 0, 32, 32, again_key), t + g, 1);
+      stim.send(stim.make_header(again_msg, CLS_FIRST, 0, 32, 32, again_key), form == FORM_FIRST ? t : t + g, 1);
     end
+    if (form == FORM_FIRST) stim.send(stim.filler_header(), t + g + 2, 1);
     pull_sent_at[late_msg] = -1;
     watch_header(late_msg, g + 40, late);
     start = cyc;
     while (!late.decided && cyc - start < 200) @(negedge core_clk);
     if (!late.decided) fail($sformatf("bench: %s: %s not decided within 200 cycles", name, late.text()));
-    rsp_hold_until = late.t_dec + 10;
+    behind = null;
+    if (form == FORM_FIRST) begin
+      watch_header(stim.filler_msg, g + 40, behind);
+      rsp_hold_until = behind.t_acc + 12;
+      while (cyc < rsp_hold_until - 1) @(negedge core_clk);
+      if (behind.decided || behind.t_acc <= t + g || pull_sent_at[late_msg] >= 0)
+        fail($sformatf("bench: %s: X (%s) was not accepted after R6 and held behind the waiting PULL", name,
+                       behind.text()));
+    end
+    else rsp_hold_until = late.t_dec + 10;
     foreach (pulled[i])
       if (pull_sent_at[pulled[i]] >= 0)
         fail($sformatf("bench: %s: the PULL of message %0d left at cycle %0d, before the responses were let go", name,
                        pulled[i], pull_sent_at[pulled[i]]));
 
-    // R6'S PULL FIRST
+    // EARLIER CAUSE FIRST
     source = "sent again";
     if (form == FORM_STORE) source = "store";
     while ((pull_sent_at[pulled[5]] < 0 || pull_sent_at[late_msg] < 0) && cyc - start < 400) @(negedge core_clk);
     if (pull_sent_at[pulled[5]] < 0 || pull_sent_at[late_msg] < 0)
       fail($sformatf("%s: the PULLs of messages %0d and %0d did not both leave within 400 cycles", name, pulled[5],
                      late_msg));
-    if (pull_sent_at[late_msg] < pull_sent_at[pulled[5]])
+    if (form == FORM_FIRST && pull_sent_at[late_msg] > pull_sent_at[pulled[5]])
+      fail($sformatf("%s: REQ-RP-01: PULL of R6 (message %0d, lookup, cause cycle %0d) left at cycle %0d, before the PULL of message %0d (sent again, cause cycle %0d) at cycle %0d",
+                     name, pulled[5], t + g + 3, pull_sent_at[pulled[5]], late_msg, late.t_acc + 4,
+                     pull_sent_at[late_msg]));
+    if (form != FORM_FIRST && pull_sent_at[late_msg] < pull_sent_at[pulled[5]])
       fail($sformatf("%s: REQ-RP-01: PULL of message %0d (%s, cause cycle %0d) left at cycle %0d, before the PULL of R6 (message %0d, lookup, cause cycle %0d) at cycle %0d",
                      name, late_msg, source, late.t_acc + 4, pull_sent_at[late_msg],
                      pulled[5], t + 3, pull_sent_at[pulled[5]]));
@@ -4393,9 +4500,9 @@
     // CASE REACHED
     planned = "RS-04 pulling, first packet again, PULL again";
     if (form == FORM_STORE) planned = "MT-03 miss, stored";
-    if (late.t_acc != t + g || late.rule != planned)
-      fail($sformatf("bench: %s: %s did not come at cycle %0d, or was not judged %s (%s)", name, late.text(), t + g,
-                     planned, late.rule));
+    if (late.t_acc != (form == FORM_FIRST ? t : t + g) || late.rule != planned)
+      fail($sformatf("bench: %s: %s did not come at cycle %0d, or was not judged %s (%s)", name, late.text(),
+                     form == FORM_FIRST ? t : t + g, planned, late.rule));
     if (form == FORM_STORE && (ref_model.msgs[late_msg].state != ST_PULLING || ref_model.has_waiting(bucket)))
       fail($sformatf("bench: %s: Q did not pull message %0d at its store", name, late_msg));
     foreach (pulled[i])
@@ -4404,7 +4511,8 @@
     if (ref_model.failed) return;
     held_reached++;
     $display("CASE %s: R6 accepted at cycle %0d%s, responses from cycle %0d, PULLs of R6 at %0d and of the header at %0d",
-             name, t, decided_text(late), late.t_dec + 10, pull_sent_at[pulled[5]], pull_sent_at[late_msg]);
+             name, form == FORM_FIRST ? t + g : t, decided_text(late), rsp_hold_until, pull_sent_at[pulled[5]],
+             pull_sent_at[late_msg]);
     check_counters({name, " after a header-lane PULL behind a held lookup"});
 
     // CLEAN-UP
@@ -4413,7 +4521,7 @@
     finish_message(late_msg);
   endtask
 
-  // TC-RS-21 in forms (a) and (b) at every gap; +form=a or b and +gap=G pick some of them
+  // TC-RS-21 in forms (a), (b) and (c) at every gap; +form=a, b or c and +gap=G pick some of them
   task automatic held_lookup_cases();
     string form_arg;
     string form_name;
@@ -4423,9 +4531,9 @@
     if (!$value$plusargs("gap=%d", gap_arg)) gap_arg = 0;
     expected = 0;
     held_reached = 0;
-    for (int form = FORM_STORE; form <= FORM_AGAIN; form++)
+    for (int form = FORM_STORE; form <= FORM_FIRST; form++)
       foreach (held_gaps[i]) begin
-        form_name = form == FORM_STORE ? "a" : "b";
+        form_name = form == FORM_STORE ? "a" : form == FORM_AGAIN ? "b" : "c";
         if ((form_arg != "" && form_arg != form_name) || (gap_arg != 0 && gap_arg != held_gaps[i])) continue;
         expected++;
         pull_behind_held_lookup($sformatf("TC-RS-21 (%s) g=%0d", form_name, held_gaps[i]), form, held_gaps[i]);
