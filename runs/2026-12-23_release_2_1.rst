@@ -294,6 +294,22 @@ its own. Two survive besides the three of ``tme_post_in``: the load
 condition of ``pull_again_seq`` inverted (control) and bit 0 of
 ``c3_uxv_next`` stuck at 1 after a pull's clear.
 
+Release run
+-----------
+
+The release commit is 735c39d (tag ``v2.1``). ``make release THREADS=8``
+on a clean clone of it, with ``build/`` empty, rebuilt the final DEF
+byte for byte and ran the whole sign-off with the release bars and the
+own checks, in 53 minutes (3,202 s), beside other runs::
+
+    release: build/tme/final.def is the recorded layout (b124adcbdd0b)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tme: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal those of ``signoff_2_1b``. Every own check after it
+passed (exit 0).
+
 What was not run or stays open
 ------------------------------
 
@@ -308,5 +324,5 @@ What was not run or stays open
 * Not run on the release RTL: ``make eco_cases`` and the ``make
   queue_trace`` targets, which run at ``v2.0`` (70ef69f), whose ``rtl/``
   their base patch matches.
-* ``make model`` (the Murphi models) last passed on b2c7937 (45 of 45); they
-  model the rules, not the RTL's registers, and are rerun on the release.
+* ``make model`` (the Murphi models) passed 45 of 45 on 735c39d; they model
+  the rules, not the RTL's registers.
