@@ -53,12 +53,19 @@ order of their causes, as it checks ACKs.
 Known weaknesses of 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* Mutants: 86.7% of all and 95% of control pass the bars, but five
-  survive without a better test: ``skid_waiting`` stuck at 0 in
+* Mutants: 86.7% of all and 95% of control pass the bars in the release's
+  sign-off, with five survivors: ``skid_waiting`` stuck at 0 in
   ``need_now``, an inverted bucket compare in ``skid_waiting`` and one
   inverted key bit of ``c2_key_eq`` (all ``tme_post_in``), bit 0 of
   ``c3_uxv_next`` stuck at 1 after a pull's clear, and the inverted load
-  condition of ``pull_again_seq`` (``tme_match``, control).
+  condition of ``pull_again_seq`` (``tme_match``, control). After the
+  release, TC-RS-21 form (c) (``messages``) kills the last one, and control
+  is at 100% in CI on 510bb32. TC-OV-42 (``overflow``) fails a hand-made
+  copy of the ``c3_uxv_next`` mutant, but sign-off's own mutant 31 still
+  survives in that CI run; the difference was not traced. The three of
+  ``tme_post_in`` have no better test yet. TC-RS-21 (c) catches its mutant
+  by the case's own check that the header behind the waiting PULL stays
+  undecided, not by the PULL-order check.
 * The bench's PULL-order check gives a lookup that a hold may have delayed
   no latest cause, so a later PULL may pass it unchecked (10 to 30% of the
   lookup PULLs of a run). The model frees the PULL of every receive that

@@ -313,8 +313,15 @@ passed (exit 0).
 What was not run or stays open
 ------------------------------
 
-* Mutants: five survivors have no better test yet (above, and
-  ``doc/release_notes.rst``).
+* CI on a clean clone of 510bb32 (the release with TC-RS-21 form (c) and
+  TC-OV-42 after it) with an empty home folder: pass in 1,506 s (sign-off
+  checks 1,248 s, model 1 s, flow 31 s, equivalence 33 s, early checks
+  169 s, floorplan 23 s). A first attempt on 2b7ac25 beside the release
+  run and three bench builds failed in ``bench`` and ``mutants`` with the
+  compiler killed for memory.
+* Mutants: in that CI run, 86.7% of all (26 of 30) and 100% of control (20
+  of 20). Four survive: the three of ``tme_post_in`` and mutant 31
+  (``c3_uxv_next``), which TC-OV-42 kills only as hand-made.
 * ``make refcheck``: the full run on 4ca9af2 (62 min, 3 jobs) passed the
   unmutated copy and 16 of 17 mutations, but the build of ``pull_order``
   was killed for memory beside a sign-off, so that run is a FAIL. On the
