@@ -182,6 +182,11 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
      - ``u_match``
      - ``u_post_in``
      - bucket of the receive in P4, and its overflow slot if it is waiting
+   * - ``post_query_leave``
+     - ``u_match``
+     - ``u_post_in``
+     - the waiting receive in P4 resolves now and leaves its slot (pulled,
+       inserted or taken)
    * - ``post_query_waiting``
      - ``u_post_in``
      - ``u_match``
@@ -209,9 +214,9 @@ and ``u_ptab`` take the parameter ``PT_WAYS``.
    * - ``post_next_key_older``
      - ``u_post_in``
      - ``u_match``
-     - registered when the lane moves; a waiting receive of the bucket of
-       the receive entering P4, or one being appended ahead of it, has that
-       receive's key
+     - registered each cycle; a receive of the bucket of the receive in P4
+       that waited or was being appended when it entered P4, and still
+       waits, has that receive's key
    * - ``post_res_valid``, ``post_res_kind[1:0]``, ``post_res_op``
        (``post_op_t``)
      - ``u_match``
@@ -479,8 +484,11 @@ so the receive pulls the header in C4 instead, at its store:
   own lookup hit owes a pull of a header of its own and is left out
   (``slot_owe_q``).
 * A header in C3 that will be stored while a waiting receive has its key
-  (``store_c3_waiting``) sets ``c4_spull_q``. In C4 the oldest such
-  receive still waiting pulls it (``c4_spull``, ``store_take``). The header
+  (``store_c3_waiting``) sets ``c4_spull_q``. A receive that leaves its
+  slot as the header moves to C4, or in the C4 cycle by its resolution from
+  P4 (``post_query_leave``), does not count, so ``c4_spull_q`` holds only
+  when a receive still waits in C4. In C4 the oldest such receive pulls it
+  (``c4_spull``, ``store_take``). The header
   keeps its RESTART-WAIT and its ``UX_STORED`` count but is not written to
   the unexpected store and raises no trigger. The PULL leaves through the
   repeated-PULL register, and ``pull_upd_*`` come from C4.
@@ -508,9 +516,12 @@ while receives of its bucket wait pulls at once, as acceptance order gives.
 It joins them instead, and is looked up from the queue, when an older
 waiting receive has its key and so owns the header. ``u_post_in`` compares
 the key of the receive in P3 with the waiting receives, the receive being
-appended and the one appending from P4, all older than it, and registers
-the result for P4 (``post_next_key_older``), so that the compare stays off
-P4's decision. A receive that pulls at once beside waiting receives is
+appended and the one appending from P4, all older than it, and keeps the
+result for P4 as a vector of slots (``key_older_q``), so that the compare
+stays off P4's decision. A slot's bit clears as its receive leaves, by a
+pull at a store or by its recheck, and ``post_next_key_older`` is the
+registered OR of the vector, so a receive that stands in P4 while the older
+receives of its key leave pulls at once. A receive that pulls at once beside waiting receives is
 counted in ``POSTS_QUEUED`` as one that joins them (Fullness in
 acceptance order).
 

@@ -122,6 +122,7 @@ module tme
   logic [BUCKET_BITS-1:0] post_query_bucket;
   logic                   post_query_probe;
   logic [QUEUE_BITS-1:0]  post_query_slot;
+  logic                   post_query_leave;
   logic                   post_query_waiting;
   logic [QUEUE_BITS:0]    post_query_count;
   logic [79:0]            post_query_key;
@@ -276,6 +277,7 @@ module tme
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),
     .post_query_slot   (post_query_slot),
+    .post_query_leave  (post_query_leave),
     .post_query_waiting(post_query_waiting),
     .post_query_count  (post_query_count),
     .post_query_key    (post_query_key),
@@ -338,6 +340,7 @@ module tme
     .post_query_bucket (post_query_bucket),
     .post_query_probe  (post_query_probe),
     .post_query_slot   (post_query_slot),
+    .post_query_leave  (post_query_leave),
     .post_query_waiting(post_query_waiting),
     .post_query_count  (post_query_count),
     .post_query_key    (post_query_key),

@@ -40,6 +40,7 @@ module tme_match
   output logic [BUCKET_BITS-1:0] post_query_bucket,
   output logic                   post_query_probe,
   output logic [QUEUE_BITS-1:0]  post_query_slot,
+  output logic                   post_query_leave,
   input  logic                   post_query_waiting,
   input  logic [QUEUE_BITS:0]    post_query_count,
   output logic                   post_res_valid,
@@ -1068,6 +1069,8 @@ module tme_match
   assign post_query_bucket = p4_op_q.bucket;
   assign post_query_probe  = p4_op_q.probe;
   assign post_query_slot   = p4_op_q.slot;
+  // a waiting receive that leaves its slot from P4 now
+  assign post_query_leave  = p4_live & p4_op_q.probe & p4_resolve & ~p4_append;
   // The resolution reaches the queue one cycle later, to keep P4's decision
   // off the queue's enables; P4 is empty in that cycle unless it pulled, and
   // the queue hides a slot whose removal is on its way.

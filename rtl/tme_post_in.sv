@@ -42,6 +42,7 @@ module tme_post_in
   input  logic [BUCKET_BITS-1:0] post_query_bucket,
   input  logic                   post_query_probe,
   input  logic [QUEUE_BITS-1:0]  post_query_slot,
+  input  logic                   post_query_leave,
   output logic                   post_query_waiting,
   output logic [QUEUE_BITS:0]    post_query_count,
   input  logic [79:0]            post_query_key,
@@ -328,33 +329,6 @@ module tme_post_in
     free_first[free_slot] = append;
   end
 
-  // WAITING RECEIVES WITH THE KEY OF THE NEW RECEIVE IN P3
-  // Compared against the waiting receives, the receive being appended and
-  // the one appending from P4, which are all older than it, and kept for P4.
-  // Only P4 appends, so the flag holds while the receive stands there.
-  logic [79:0] next_key;
-  logic        key_older_next;
-
-  assign next_key = {post_next_op.src, post_next_op.tag};
-
-  always_comb begin
-    key_older_next = (post_query_append & (post_query_bucket == post_next_op.bucket) & (post_query_key == next_key))
-                   | (append & (post_res_op.bucket == post_next_op.bucket)
-                      & ({post_res_op.src, post_res_op.tag} == next_key));
-    for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      if (slot_valid_q[j] & ~slot_dead_q[j] & (slot_op_q[j].bucket == post_next_op.bucket)
-          & ({slot_op_q[j].src, slot_op_q[j].tag} == next_key)) begin
-        key_older_next = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (post_next_adv) begin
-      post_next_key_older <= key_older_next;
-    end
-  end
-
   // WAITING RECEIVES WITH THE KEY OF A HEADER IN C3 AND C4
   // Each bit marks a slot whose receive has the key of the header, kept up to
   // date as receives join. The oldest such receive still waiting pulls the
@@ -404,7 +378,19 @@ module tme_post_in
   end
 
   // A receive entering the queue now has no key bit for the header in C3 yet.
-  assign store_c3_waiting = (|(c3_key_q & slot_ready)) | (append & res_c3_eq & ~post_res_hit);
+  // One that leaves now, or in the header's C4 cycle by its resolution from
+  // P4, no longer waits when the header is stored.
+  logic [QUEUE_DEPTH-1:0] slot_leave;       // leaves at this edge
+  logic [QUEUE_DEPTH-1:0] c3_leave;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      slot_leave[i] = take_now[i] | (leaving & (post_res_op.slot == QUEUE_BITS'(i)));
+      c3_leave[i]   = slot_leave[i] | (post_query_leave & (post_query_slot == QUEUE_BITS'(i)));
+    end
+  end
+
+  assign store_c3_waiting = (|(c3_key_q & slot_ready & ~c3_leave)) | (append & res_c3_eq & ~post_res_hit);
 
   always_comb begin
     take_slot = '0;
@@ -420,6 +406,45 @@ module tme_post_in
         take_slot = QUEUE_BITS'(i);
       end
     end
+  end
+
+  // WAITING RECEIVES WITH THE KEY OF THE NEW RECEIVE IN P3
+  // Compared against the waiting receives, the receive being appended and
+  // the one appending from P4, which are all older than it, and kept for P4
+  // as a slot vector. Only P4 appends, so no receive joins while it stands
+  // there, but older ones may leave by a pull at a store or a recheck; their
+  // bits are cleared as they leave, so that the flag holds only receives
+  // still waiting.
+  logic [79:0]            next_key;
+  logic [QUEUE_DEPTH-1:0] key_older_q;      // slots of older waiting receives with the key
+  logic                   key_older_res_q;  // the older receive appending from P4, in a slot one cycle later
+  logic [QUEUE_DEPTH-1:0] key_older_next;
+  logic                   key_older_res_next;
+
+  assign next_key = {post_next_op.src, post_next_op.tag};
+
+  always_comb begin
+    if (post_next_adv) begin
+      key_older_res_next = post_query_append & (post_query_bucket == post_next_op.bucket)
+                         & (post_query_key == next_key);
+      key_older_next     = (append & (post_res_op.bucket == post_next_op.bucket)
+                            & ({post_res_op.src, post_res_op.tag} == next_key)) ? free_first : '0;
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (slot_valid_q[j] & ~slot_dead_q[j] & ~slot_leave[j] & (slot_op_q[j].bucket == post_next_op.bucket)
+            & ({slot_op_q[j].src, slot_op_q[j].tag} == next_key)) begin
+          key_older_next[j] = 1'b1;
+        end
+      end
+    end else begin
+      key_older_res_next = 1'b0;
+      key_older_next     = (key_older_q & ~slot_leave) | (key_older_res_q ? free_first : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_older_q         <= key_older_next;
+    key_older_res_q     <= key_older_res_next;
+    post_next_key_older <= (|key_older_next) | key_older_res_next;
   end
 
   assign store_c4_hit  = |take_live;

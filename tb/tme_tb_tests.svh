@@ -5027,12 +5027,153 @@
     if (what == LATE_STORE) finish_message(late_msg);
   endtask
 
-  // Cases of TC-OV-41, numbered as queue_cases numbers its own
+  // TC-OV-43: bucket B is full and holds a stored first packet X, so one unexpected way is free. A receive Q of key
+  // K waits in B's overflow queue, and with behind set a receive O of another key of B waits after it. A header of
+  // B that is dropped comes at c - 1 and a receive R of K at c. The first packet of a new message M0 of K comes at
+  // c + lead and is pulled by Q at its store; that of M1 follows it by gap cycles. Once Q has taken M0, R is the
+  // oldest waiting receive of K and was accepted before M1, so R pulls M1 at its store or meets it, which frees
+  // M1's way at once (REQ-MT-01, REQ-MT-06, REQ-MT-08). The header k cycles after M1 is a first packet of a new key
+  // Y of B, which must be stored, or M1's pulled data, which must be placed. A receive of another bucket that hits
+  // a stored header there follows M1 by OTHER_AFTER cycles, so M1's PULL must leave first (REQ-RP-01). The case is
+  // reached when every transfer came in its planned cycle, Q and R pulled M0 and M1 in the reference, and the late
+  // header was judged as acceptance order gives.
+  function automatic int waiting_in(int bucket);
+    int n;
+    n = 0;
+    foreach (ref_model.waiting[i]) if (ref_model.waiting[i].bucket == bucket) n++;
+    return n;
+  endfunction
+
+  task automatic store_after_leave(string name, int lead, int gap, int what, int k, bit behind);
+    key_t keys[PT_WAYS];
+    key_t key;
+    key_t other_key;
+    int stored_msg;
+    int other_msg;
+    int drop_msg;
+    int msg0;
+    int msg1;
+    int late_msg;
+    int bucket;
+    int other_bucket;
+    int c;
+    int start;
+    int opening[COUNTERS];
+    int closing[COUNTERS];
+    packet_c first;
+    packet_c second;
+    packet_c late;
+    bucket = empty_bucket();
+    other_bucket = empty_bucket();
+
+    // STORED HEADER OF THE OTHER BUCKET, FULL BUCKET, X STORED, Q AND O WAITING
+    other_key = stim.key_in_bucket(other_bucket);
+    send_first(other_key, 0, other_msg);
+    fill_bucket(bucket, PT_WAYS, keys);
+    send_first(stim.key_in_bucket(bucket), 0, stored_msg);
+    drain();
+    key = stim.key_in_bucket(bucket);
+    stim.post(key, stim.random_addr());
+    drain();
+    if (behind) begin
+      stim.post(stim.key_in_bucket(bucket), stim.random_addr());
+      drain();
+    end
+    if (ref_model.ptab[bucket].size() != PT_WAYS || ref_model.ux[bucket].size() != 1 ||
+        waiting_in(bucket) != 1 + behind || ref_model.ux[other_bucket].size() != 1)
+      fail($sformatf("bench: %s: bucket %0d is not full with one stored header and %0d receives waiting", name, bucket,
+                     1 + behind));
+    read_counters(opening);
+
+    // DROPPED HEADER, R, M0, M1, LATE HEADER, OTHER RECEIVE
+    c = cyc + 12;
+    drop_msg = stim.alloc_msg();
+    stim.send(stim.make_header(drop_msg, CLS_RESERVED, 0, 32, 64, stim.key_in_bucket(bucket)), c - 1, 1);
+    stim.post(key, stim.random_addr(), c, 1);
+    send_first(key, c + lead, msg0);
+    send_first(key, c + lead + gap, msg1);
+    send_late(what, msg1, key, bucket, c + lead + gap + k, late_msg);
+    stim.post(other_key, stim.random_addr(), c + lead + gap + OTHER_AFTER, 1);
+    pull_sent_at[msg0] = -1;
+    pull_sent_at[msg1] = -1;
+    pull_sent_at[other_msg] = -1;
+    restart_sent_at[late_msg] = -1;
+    watch_header(msg0, 40, first);
+    watch_header(msg1, 40, second);
+    if (what == LATE_STORE) watch_header(late_msg, 40, late);
+    else watch_later(msg1, second, 40, late);
+
+    // PULLED DATA PLACED, Y STORED
+    start = cyc;
+    while (!late.decided && cyc - start < 200) @(negedge core_clk);
+    if (!late.decided) fail($sformatf("bench: %s: %s not decided within 200 cycles", name, late.text()));
+    if (what == LATE_PULLED && late.drop_seen)
+      fail($sformatf("%s: REQ-MT-06: %s dropped at cycle %0d; R pulled message %0d at its store, so its pulled data must be placed",
+                     name, late.text(), late.t_dec, msg1));
+    if (what == LATE_STORE) begin
+      while (restart_sent_at[late_msg] < 0 && cyc - start < 200) @(negedge core_clk);
+      if (restart_sent_at[late_msg] < 0) fail($sformatf("%s: no restart response for %s", name, late.text()));
+      if (restart_sent_kind[late_msg] != KIND_WAIT)
+        fail($sformatf("%s: REQ-MT-06: %s refused (RESTART-RETRY at cycle %0d); R pulled message %0d at its store, which freed its way, so Y must be stored",
+                       name, late.text(), restart_sent_at[late_msg], msg1));
+    end
+
+    // M1'S PULL FIRST
+    while ((pull_sent_at[msg0] < 0 || pull_sent_at[msg1] < 0 || pull_sent_at[other_msg] < 0) && cyc - start < 400)
+      @(negedge core_clk);
+    if (pull_sent_at[msg0] < 0 || pull_sent_at[msg1] < 0 || pull_sent_at[other_msg] < 0)
+      fail($sformatf("%s: the PULLs of messages %0d, %0d and %0d did not all leave within 400 cycles", name, msg0, msg1,
+                     other_msg));
+    if (pull_sent_at[msg1] > pull_sent_at[other_msg])
+      fail($sformatf("%s: REQ-RP-01: PULL of message %0d (store, cause cycle %0d) left at cycle %0d, after the PULL of message %0d (lookup, cause cycle %0d) at cycle %0d",
+                     name, msg1, second.t_acc + 4, pull_sent_at[msg1], other_msg, c + lead + gap + OTHER_AFTER + 3,
+                     pull_sent_at[other_msg]));
+    drain();
+
+    // CASE REACHED
+    if (first.t_acc != c + lead || second.t_acc != c + lead + gap || late.t_acc != c + lead + gap + k ||
+        first.rule != "MT-03 miss, stored" || second.rule != "MT-03 miss, stored" || late.rule != late_rule(what))
+      fail($sformatf("bench: %s: %s, %s or %s did not come as planned (%0d, %0d, %0d), or was not judged as planned (%s, %s, %s)",
+                     name, first.text(), second.text(), late.text(), c + lead, c + lead + gap, c + lead + gap + k,
+                     first.rule, second.rule, late.rule));
+    if (ref_model.msgs[msg0].state != ST_PULLING || (what == LATE_STORE && ref_model.msgs[msg1].state != ST_PULLING))
+      fail($sformatf("bench: %s: Q and R did not pull messages %0d and %0d", name, msg0, msg1));
+    if (ref_model.msgs[other_msg].state != ST_PULLING)
+      fail($sformatf("bench: %s: the receive of cycle %0d did not pull message %0d", name, c + lead + gap + OTHER_AFTER,
+                     other_msg));
+    if (ref_model.failed) return;
+    read_counters(closing);
+    expect_change(name, opening, closing, CNT_UX_STORED, what == LATE_STORE ? 3 : 2, what == LATE_STORE ? 3 : 2);
+    expect_change(name, opening, closing, CNT_RETRY_REFUSED, 0, 0);
+    expect_change(name, opening, closing, CNT_OUT_OF_STATE, 0, 0);
+    expect_change(name, opening, closing, CNT_PROTOCOL_ERRORS, 1, 1);
+    expect_change(name, opening, closing, CNT_PULLS, 3, 3);
+    expect_change(name, opening, closing, CNT_POSTS_QUEUED, 0, 1);
+    if (closing[CNT_POSTS_QUEUED] == opening[CNT_POSTS_QUEUED]) ref_model.cnt[CNT_POSTS_QUEUED]--;
+    if (ref_model.failed) return;
+    store_reached++;
+    $display("CASE %s: receive accepted at cycle %0d into bucket %0d%s%s%s, PULLs at cycles %0d, %0d and %0d, POSTS_QUEUED +%0d",
+             name, c, bucket, decided_text(first), decided_text(second), decided_text(late), pull_sent_at[msg0],
+             pull_sent_at[msg1], pull_sent_at[other_msg], closing[CNT_POSTS_QUEUED] - opening[CNT_POSTS_QUEUED]);
+    check_counters({name, " after a store beside a leaving receive"});
+
+    // CLEAN-UP
+    clear_bucket(bucket);
+    finish_message(msg0);
+    finish_message(msg1);
+    finish_message(stored_msg);
+    finish_message(other_msg);
+    if (what == LATE_STORE) finish_message(late_msg);
+  endtask
+
+  // Cases of TC-OV-41 and TC-OV-43, numbered as queue_cases numbers its own
   task automatic store_pull_cases(int wanted, output int n);
     int late_kinds[2] = '{LATE_STORE, LATE_PULLED};
     int joined_k[4] = '{1, 3, 6, 10};
     int near_k[2] = '{1, 3};
     int control_d[5] = '{0, 1, 4, 5, 6};
+    int leave_lead[2] = '{3, 0};
+    int leave_k[2] = '{1, 6};
     n = 0;
     // R joins a waiting receive, M 2 or 3 cycles after it
     for (int d = 2; d <= 3; d++)
@@ -5055,9 +5196,20 @@
           if (queue_pick(wanted, n++))
             store_beside_entry($sformatf("TC-OV-41 control d=%0d %s k=%0d", control_d[m], late_text(late_kinds[j]),
                                          near_k[i]), ENTRY_JOINED, control_d[m], late_kinds[j], near_k[i]);
+    // TC-OV-43: R and M0 3 cycles or 0 cycles apart, M1 1 or 2 cycles after M0, with O waiting behind Q, and
+    // without O as controls
+    for (int behind = 1; behind >= 0; behind--)
+      foreach (leave_lead[a])
+        for (int gap = 1; gap <= 2; gap++)
+          foreach (late_kinds[j])
+            foreach (leave_k[i])
+              if (queue_pick(wanted, n++))
+                store_after_leave($sformatf("TC-OV-43 %s lead=%0d gap=%0d %s k=%0d", behind ? "behind" : "control",
+                                            leave_lead[a], gap, late_text(late_kinds[j]), leave_k[i]),
+                                  leave_lead[a], gap, late_kinds[j], leave_k[i], behind);
   endtask
 
-  // Every case of TC-OV-41 (no +case), one of them (+case=N), or their count (+case=-1)
+  // Every case of TC-OV-41 and TC-OV-43 (no +case), one of them (+case=N), or their count (+case=-1)
   task automatic test_store_pull();
     int wanted;
     int count;
