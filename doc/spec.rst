@@ -608,10 +608,12 @@ scheduler.
        header's acceptance + 4 also when the header lane holds the header
        (REQ-MT-09). The cause of a PULL is the receive's lookup
        (acceptance + 3) or the store of the header it hits (the header's
-       acceptance + 4). A PULL sent again (REQ-RS-04) has its decision
-       (acceptance + 4) as its cause, which is a source of its own. Two
-       responses of one kind whose causes are of different sources and 8
-       cycles or less apart may leave in either order.
+       acceptance + 4). PULLs of receives that pull at once (REQ-MT-05,
+       REQ-MT-06, REQ-MT-08) leave in posting order. A PULL sent again
+       (REQ-RS-04) has its decision (acceptance + 4) as its cause, which is
+       a source of its own. Two responses of one kind whose causes are of
+       different sources and 8 cycles or less apart may leave in either
+       order.
    * - REQ-RP-02
      - A full response queue holds its producer: an ACK queue of 8, a restart
        queue of 4 and a pull queue of 4. The output register holds one

@@ -84,6 +84,17 @@ MUTATIONS = [
         "expect_text": "PULLs out of cause order",
     },
     {
+        "name": "pull_posting_order",
+        "rule": "PULLs of receives that pull at once in posting order",
+        "what": "PULLs of receives that pull at once are expected against posting order",
+        "edits": [(REF, "      if (first.at_once && second.at_once) return first.uid < second.uid;\n",
+                   "      if (first.at_once && second.at_once) return first.uid > second.uid;\n")],
+        "run": "+test=tables",
+        "test": "TC-MT-17",
+        "expect": r"REQ-RP-01: PULL .* left before PULL .*, out of posting order",
+        "expect_text": "PULLs of receives that pull at once out of posting order",
+    },
+    {
         "name": "pull_cause_order",
         "rule": "PULLs by cause across sources",
         "what": "a PULL caused by a header is expected ahead of the lookup PULLs of the 100 cycles before it",

@@ -15,6 +15,7 @@ package tme_ref_pkg;
     int t_ref_hi;       // latest cycle in which a held receive may end its hold
     bit held;           // in the skid buffer for room in the overflow queue
     bit own_lookup;     // queued by its own lookup, with no receive of its bucket waiting
+    bit met;            // met a header on its way into the overflow queue, and pulls it at once
   } post_t;
 
   localparam int HOLD_OPEN = 32'h3FFF_FFFF;
@@ -91,6 +92,7 @@ package tme_ref_pkg;
     int lo;             // earliest cause cycle
     int hi;             // latest cause cycle, HOLD_OPEN when a hold may have delayed the lookup
     int uid;            // the receive that pulls, or -1 for a PULL of the header lane
+    bit at_once;        // the receive pulls at once in the post lane, so in posting order
   } pull_cause_t;
 
   typedef struct {
@@ -338,6 +340,7 @@ package tme_ref_pkg;
       p.t_ref_hi = t;
       p.held = 0;
       p.own_lookup = 0;
+      p.met = 0;
       cnt[CNT_POSTS_ACCEPTED]++;
       recent_uid.push_back(p.uid);
       recent_at.push_back(t);
@@ -685,10 +688,11 @@ package tme_ref_pkg;
     // hold for room or lookups of waiting receives may have delayed has no latest cycle.
     function pull_cause_t lookup_cause(post_t p, int lo);
       pull_cause_t why;
-      why = '{source: PULL_LOOKUP, lo: lo, hi: lo, uid: p.uid};
+      why = '{source: PULL_LOOKUP, lo: lo, hi: lo, uid: p.uid, at_once: 1};
       if (key_owned(p)) begin
         hit("MT-06 receive joins after its own hit, its PULL free in order");
         why.source = PULL_FREE;
+        why.at_once = 0;
         joined_hit.push_back(p);
         return why;
       end
@@ -702,7 +706,7 @@ package tme_ref_pkg;
     // The header of acceptance t and decision t_dec stores or sends again the message that is pulled
     function pull_cause_t header_cause(int source, int t, int t_dec);
       pull_cause_t why;
-      why = '{source: source, lo: t + DECISION_CYCLES, hi: t + DECISION_CYCLES, uid: -1};
+      why = '{source: source, lo: t + DECISION_CYCLES, hi: t + DECISION_CYCLES, uid: -1, at_once: 0};
       if (t_dec > why.hi) why.hi = t_dec;
       return why;
     endfunction
@@ -793,6 +797,7 @@ package tme_ref_pkg;
             hit("MT-06 waiting receive pulls on re-entry");
             why = header_cause(PULL_STORE, t, t_dec);
             why.uid = waiting[i].uid;
+            why.at_once = waiting[i].met;
             if (ux[b][s].msg != stored) begin
               hit("MT-06 waiting receive pulls a header stored before the trigger");
               why.source = PULL_FREE;
@@ -1201,6 +1206,7 @@ package tme_ref_pkg;
             hit("MT-08 receive on its way into the overflow queue meets a header");
             cnt[CNT_POSTS_QUEUED]--;
             waiting[i].own_lookup = 0;
+            waiting[i].met = 1;
           end
           else if (k.t_acc - visible_hi(waiting[i]) <= meet_window)
             race($sformatf("%s stored %0d cycles after receive %0d headed for the overflow queue (REQ-MT-08, REQ-RG-06)",
@@ -1216,6 +1222,7 @@ package tme_ref_pkg;
       why = header_cause(PULL_STORE, k.t_acc, k.t_dec);
       why.uid = entry.uid;
       if (entry.visible_kind == VISIBLE_ADMITTED) return why;
+      why.at_once = 1;
       if (entry.t_acc + 3 < why.lo) why.lo = entry.t_acc + 3;
       if (entry.t_ref != entry.t_acc || lookup_late.exists(entry.uid) || lane_hold_hi.exists(entry.uid)) why.hi = HOLD_OPEN;
       return why;
@@ -1449,9 +1456,11 @@ package tme_ref_pkg;
     endfunction
 
     // REQ-RP-01: the PULL that left first may have the later cause only if the two are of different sources and
-    // 8 cycles or less apart. A PULL of a receive that joined after its own hit is free (REQ-MT-06).
+    // 8 cycles or less apart. A PULL of a receive that joined after its own hit is free (REQ-MT-06). PULLs of
+    // receives that pull at once leave in posting order, whatever their causes.
     function bit pull_order_free(pull_cause_t first, pull_cause_t second);
       if (first.source == PULL_FREE || second.source == PULL_FREE) return 1;
+      if (first.at_once && second.at_once) return first.uid < second.uid;
       if (first.lo <= second.hi) return 1;
       return first.source != second.source && first.lo - second.hi <= 8;
     endfunction
@@ -1473,13 +1482,21 @@ package tme_ref_pkg;
           second = pulls_placed[i];
         end
         if (pull_order_free(first.why, second.why)) begin
-          if (first.why.source != PULL_FREE && second.why.source != PULL_FREE && first.why.source != second.why.source &&
-              first.why.lo > second.why.hi)
+          if (first.why.at_once && second.why.at_once) begin
+            if (first.why.lo > second.why.hi) hit("RP-01 PULLs of receives that pull at once, in posting order against their causes");
+          end
+          else if (first.why.source != PULL_FREE && second.why.source != PULL_FREE && first.why.source != second.why.source &&
+                   first.why.lo > second.why.hi)
             hit("RP-01 PULLs of different sources within 8 cycles, out of cause order");
           continue;
         end
-        fail($sformatf("REQ-RP-01: PULL %s (%s) left before PULL %s (%s)", response_text(first.word),
-                       pull_cause_text(first.why), response_text(second.word), pull_cause_text(second.why)));
+        if (first.why.at_once && second.why.at_once)
+          fail($sformatf("REQ-RP-01: PULL %s (%s, receive %0d) left before PULL %s (%s, receive %0d), out of posting order",
+                         response_text(first.word), pull_cause_text(first.why), first.why.uid, response_text(second.word),
+                         pull_cause_text(second.why), second.why.uid));
+        else
+          fail($sformatf("REQ-RP-01: PULL %s (%s) left before PULL %s (%s)", response_text(first.word),
+                         pull_cause_text(first.why), response_text(second.word), pull_cause_text(second.why)));
         return;
       end
       foreach (pulls_placed[i])
