@@ -1287,9 +1287,10 @@ fixed outline. Both references (``tb/tme_ref_pkg.sv``,
 ``model/tme_model.py``) had treated the first two as free races, and now
 keep only the same-cycle freedom of REQ-MT-04 and the freedoms that the
 specification states. M-10 and M-11 are two faults of the 2.1 RTL itself,
-the first left by the store pull of M-03. The runs are in
-``runs/2026-12-23_release_2_1.rst`` and
-``runs/2026-12-23_store_pull_order.rst``.
+the first left by the store pull of M-03, and M-12 one of release 2.1,
+mended in 2.2. The runs are in ``runs/2026-12-23_release_2_1.rst``,
+``runs/2026-12-23_store_pull_order.rst`` and
+``runs/2026-12-23_store_pull_leave.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -1413,3 +1414,18 @@ the first left by the store pull of M-03. The runs are in
        header count of the register's PULL and the cause order kept in P4.
      - TC-RS-21 (``+test=responses``, also in ``messages``)
      - eb0f615 fails 6 of 6; pass
+   * - M-12
+     - A receive standing in P4 kept the registered flag that an older
+       waiting receive had its key after that receive left by a pull at a
+       store, so it met the key's next first packet and joined the queue
+       behind a receive of another key instead of pulling. The header kept
+       its way until a recheck pulled it, so a first packet behind it was
+       refused, its pulled data dropped and its PULL late (REQ-MT-06,
+       REQ-MT-08). The store pull's own flag counted a receive leaving its
+       slot as the header moved to C4.
+     - low
+     - The flag is kept as a vector of slots whose bits clear as receives
+       leave, and the store pull's flag leaves out a receive that leaves as
+       the header moves to C4 or in its C4 cycle.
+     - TC-OV-43 (``+test=store_pull``)
+     - 30994f1 fails 16 of 16; pass

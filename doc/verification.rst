@@ -262,28 +262,29 @@ Function
      - TC-BP-01, TC-BP-03
      -
    * - REQ-RP-01
-     - TC-RS-01, TC-RS-18, TC-RS-19, TC-RS-21, TC-OV-41, TC-BP-01, every run
-       (ACKs and PULLs in the order of their causes)
+     - TC-RS-01, TC-RS-18, TC-RS-19, TC-RS-21, TC-OV-41, TC-OV-43,
+       TC-BP-01, every run (ACKs and PULLs in the order of their causes,
+       PULLs of receives that pull at once in posting order)
      - model ``test_req_rp_01_*``
    * - REQ-RP-02
      - TC-BP-02, TC-RS-21
      -
    * - REQ-MT-01 to REQ-MT-05
-     - TC-MT-01 to TC-MT-08, TC-OV-35, TC-OV-41, TC-OV-42, TC-RS-10,
+     - TC-MT-01 to TC-MT-08, TC-OV-35, TC-OV-41 to TC-OV-43, TC-RS-10,
        TC-RS-12 to TC-RS-16, TC-RD-01
      - model tests of each; Murphi ``pipeline.m``
    * - REQ-MT-06
      - TC-OV-01 to TC-OV-03, TC-OV-06, TC-OV-16 to TC-OV-23, TC-OV-29 to
        TC-OV-33 (admitting cycle: TC-OV-29, TC-OV-30), TC-OV-35, TC-OV-36,
-       TC-OV-38 to TC-OV-41 (admissions back to back: TC-OV-39), TC-MT-11,
-       TC-MT-22, TC-RS-21
+       TC-OV-38 to TC-OV-41 (admissions back to back: TC-OV-39), TC-OV-43,
+       TC-MT-11, TC-MT-22, TC-RS-21
      - model ``test_req_mt_06_*``; Murphi ``pipeline.m``
    * - REQ-MT-07
      - TC-OV-04
      - model ``test_req_mt_07_*``
    * - REQ-MT-08
      - TC-MT-05, TC-MT-09, TC-MT-22, TC-OV-07, TC-OV-08, TC-OV-28,
-       TC-OV-34, TC-OV-41
+       TC-OV-34, TC-OV-41, TC-OV-43
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
      - TC-BP-02, TC-BP-04, TC-BP-06, TC-MT-12, TC-MT-22, TC-OV-35,
@@ -294,7 +295,7 @@ Function
      - sign-off goal ``bench_headers_per_cycle``
    * - REQ-RS-01 to REQ-RS-07, REQ-RS-14
      - TC-RS-01 to TC-RS-07, TC-RS-20, TC-RS-21, TC-OV-04, TC-OV-36,
-       TC-OV-40, TC-OV-41, TC-MT-22, TC-RD-01
+       TC-OV-40, TC-OV-41, TC-OV-43, TC-MT-22, TC-RD-01
      - model tests of each; Murphi ``messages.m``
    * - REQ-RS-08, REQ-RS-11
      - TC-ST-03, TC-ST-04
@@ -319,15 +320,15 @@ Function
      -
    * - REQ-RG-06
      - TC-MT-09, TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10, TC-OV-16 to
-       TC-OV-42, TC-VC-02, every run (counters at the end)
+       TC-OV-43, TC-VC-02, every run (counters at the end)
      - model ``test_req_rg_06_*``
 
 TC-OV-35, TC-OV-36, TC-OV-40 and TC-MT-22 run in ``+test=pull``, TC-OV-41
-in ``+test=store_pull``, and TC-OV-37 to TC-OV-39 in ``+test=room``. None
-of these runs is in ``design.json``, so sign-off's bench and its coverage
-and mutant runs do not include them, and ``make regress`` runs all three.
-TC-RS-21 runs in ``+test=messages`` and TC-OV-42 in ``+test=overflow``, so
-both are in sign-off.
+and TC-OV-43 in ``+test=store_pull``, and TC-OV-37 to TC-OV-39 in
+``+test=room``. None of these runs is in ``design.json``, so sign-off's
+bench and its coverage and mutant runs do not include them, and ``make
+regress`` runs all three. TC-RS-21 runs in ``+test=messages``, and TC-OV-42
+and one case of TC-OV-43 in ``+test=overflow``, so these are in sign-off.
 
 TC-OV-39 measures the window of REQ-MT-06 for receives admitted back to
 back. On the RTL of commit a2bb5ed a first packet of the n-th admitted

@@ -2306,6 +2306,9 @@
 
     // TC-OV-42: a first packet decided some cycles after a pull freed way 0 of its full bucket
     store_behind_waiting_pull("TC-OV-42");
+
+    // TC-OV-43: a first packet of a waiting receive's key after an older receive of the key pulled at a store
+    store_after_leave("TC-OV-43 behind drop=1 lead=3 gap=1 store k=1", 1, 3, 1, LATE_STORE, 1, 1);
   endtask
 
   task automatic held_receives();
@@ -5029,8 +5032,9 @@
 
   // TC-OV-43: bucket B is full and holds a stored first packet X, so one unexpected way is free. A receive Q of key
   // K waits in B's overflow queue, and with behind set a receive O of another key of B waits after it. A header of
-  // B that is dropped comes at c - 1 and a receive R of K at c. The first packet of a new message M0 of K comes at
-  // c + lead and is pulled by Q at its store; that of M1 follows it by gap cycles. Once Q has taken M0, R is the
+  // B that is dropped comes drop cycles before c (none for 0), which holds R in the skid buffer until its decision,
+  // and a receive R of K at c. The first packet of a new message M0 of K comes at c + lead and is pulled by Q at
+  // its store; that of M1 follows it by gap cycles. Once Q has taken M0, R is the
   // oldest waiting receive of K and was accepted before M1, so R pulls M1 at its store or meets it, which frees
   // M1's way at once (REQ-MT-01, REQ-MT-06, REQ-MT-08). The header k cycles after M1 is a first packet of a new key
   // Y of B, which must be stored, or M1's pulled data, which must be placed. A receive of another bucket that hits
@@ -5044,7 +5048,7 @@
     return n;
   endfunction
 
-  task automatic store_after_leave(string name, int lead, int gap, int what, int k, bit behind);
+  task automatic store_after_leave(string name, int drop, int lead, int gap, int what, int k, bit behind);
     key_t keys[PT_WAYS];
     key_t key;
     key_t other_key;
@@ -5088,7 +5092,7 @@
     // DROPPED HEADER, R, M0, M1, LATE HEADER, OTHER RECEIVE
     c = cyc + 12;
     drop_msg = stim.alloc_msg();
-    stim.send(stim.make_header(drop_msg, CLS_RESERVED, 0, 32, 64, stim.key_in_bucket(bucket)), c - 1, 1);
+    if (drop > 0) stim.send(stim.make_header(drop_msg, CLS_RESERVED, 0, 32, 64, stim.key_in_bucket(bucket)), c - drop, 1);
     stim.post(key, stim.random_addr(), c, 1);
     send_first(key, c + lead, msg0);
     send_first(key, c + lead + gap, msg1);
@@ -5146,7 +5150,7 @@
     expect_change(name, opening, closing, CNT_UX_STORED, what == LATE_STORE ? 3 : 2, what == LATE_STORE ? 3 : 2);
     expect_change(name, opening, closing, CNT_RETRY_REFUSED, 0, 0);
     expect_change(name, opening, closing, CNT_OUT_OF_STATE, 0, 0);
-    expect_change(name, opening, closing, CNT_PROTOCOL_ERRORS, 1, 1);
+    expect_change(name, opening, closing, CNT_PROTOCOL_ERRORS, drop > 0, drop > 0);
     expect_change(name, opening, closing, CNT_PULLS, 3, 3);
     expect_change(name, opening, closing, CNT_POSTS_QUEUED, 0, 1);
     if (closing[CNT_POSTS_QUEUED] == opening[CNT_POSTS_QUEUED]) ref_model.cnt[CNT_POSTS_QUEUED]--;
@@ -5173,6 +5177,7 @@
     int near_k[2] = '{1, 3};
     int control_d[5] = '{0, 1, 4, 5, 6};
     int leave_lead[2] = '{3, 0};
+    int leave_drop[2] = '{1, 0};
     int leave_k[2] = '{1, 6};
     n = 0;
     // R joins a waiting receive, M 2 or 3 cycles after it
@@ -5196,17 +5201,17 @@
           if (queue_pick(wanted, n++))
             store_beside_entry($sformatf("TC-OV-41 control d=%0d %s k=%0d", control_d[m], late_text(late_kinds[j]),
                                          near_k[i]), ENTRY_JOINED, control_d[m], late_kinds[j], near_k[i]);
-    // TC-OV-43: R and M0 3 cycles or 0 cycles apart, M1 1 or 2 cycles after M0, with O waiting behind Q, and
-    // without O as controls
+    // TC-OV-43: the dropped header 1 cycle before R and M0 3 cycles after it, or no dropped header and R and M0
+    // in one cycle; M1 1 or 2 cycles after M0; with O waiting behind Q, and without O as controls
     for (int behind = 1; behind >= 0; behind--)
       foreach (leave_lead[a])
         for (int gap = 1; gap <= 2; gap++)
           foreach (late_kinds[j])
             foreach (leave_k[i])
               if (queue_pick(wanted, n++))
-                store_after_leave($sformatf("TC-OV-43 %s lead=%0d gap=%0d %s k=%0d", behind ? "behind" : "control",
-                                            leave_lead[a], gap, late_text(late_kinds[j]), leave_k[i]),
-                                  leave_lead[a], gap, late_kinds[j], leave_k[i], behind);
+                store_after_leave($sformatf("TC-OV-43 %s drop=%0d lead=%0d gap=%0d %s k=%0d", behind ? "behind" : "control",
+                                            leave_drop[a], leave_lead[a], gap, late_text(late_kinds[j]), leave_k[i]),
+                                  leave_drop[a], leave_lead[a], gap, late_kinds[j], leave_k[i], behind);
   endtask
 
   // Every case of TC-OV-41 and TC-OV-43 (no +case), one of them (+case=N), or their count (+case=-1)
