@@ -997,6 +997,27 @@ class AcceptanceOrder(ModelCase):
         trace.post(112, SRC, tag_in(61, 0), ADDR + 0xA00000)
         return trace.run()
 
+    def test_req_mt_06_next_first_packet_after_an_older_receive_pulls(self):
+        # Q and O wait in a full bucket; R of Q's key follows a dropped header, Q pulls M0 and R pulls M1
+        bucket = 60
+        trace = Trace()
+        for index in range(WAYS):
+            trace.post(10 + 4 * index, SRC, tag_in(bucket, index), ADDR + index * 0x100000)
+        trace.header(40, SRC, tag_in(bucket, 10), 1, 1, CLS_FIRST, 0, 32, 32)
+        key = tag_in(bucket, 11)
+        trace.post(60, SRC, key, ADDR + 0x500000)
+        trace.post(70, SRC, tag_in(bucket, 12), ADDR + 0x600000)
+        trace.header(99, SRC, tag_in(bucket, 13), 2, 1, 3, 0, 32, 64)
+        trace.post(100, SRC, key, ADDR + 0x700000)
+        trace.header(103, SRC, key, 3, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(104, SRC, key, 4, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(105, SRC, tag_in(bucket, 14), 5, 1, CLS_FIRST, 0, 32, 32)
+        result = trace.run()
+        self.assertClean(result)
+        self.assertEqual(reasons(result)[-3:], ["stored", "stored", "stored"])
+        self.assertEqual([(pull["msg"], pull["cause"]) for pull in result["responses"]["pull"]], [(3, 107), (4, 108)])
+        self.assertEqual(self.counter(result, "RETRY_REFUSED"), 0)
+
     def test_req_mt_06_receive_entering_the_queue_about_the_store_pulls_there(self):
         # the receive waits when the first packet of its key comes, so it pulls it at its store: the way is free
         # at once and the message is pulling for every later header
