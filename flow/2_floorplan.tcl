@@ -302,7 +302,8 @@ place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0.0] -pin_size {
 place_pin -pin_name fab_clk -layer M5 -location [list [expr {$clock_x - 4.8}] 0.0] -pin_size {0.024 0.240}
 set_io_pin_constraint -region bottom:[interval [expr {$clock_x - 12.0}] [expr {$clock_x - 6.0}]] \
     -pin_names [ports_like {core_rst_n fab_rst_n}]
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+# Horizontal pins on M4 only: with M6 allowed the placer put the DMA bus on M6 for one netlist
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
 # POWER GRID
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -21,6 +21,8 @@ PIN_SIDES = (
     ("north", ("post_*",)),
     ("south", ("ahb_*", "core_clk", "fab_clk", "core_rst_n", "fab_rst_n", "scan_*")),
 )
+# The pin layer of each edge, as the top's integration notes give it
+PIN_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 CHAINS = "core_clk:23,fab_clk:1"
 # Where the router reached the register-file pins without markers
 PIN_TRACK_INWARD_NM = (2, 8)
@@ -416,6 +418,9 @@ def check_pins(lef, layout, arguments, report):
             wrong.append(f"{pin.name} matches no pin rule (on the {side} edge)")
         elif side != expected:
             wrong.append(f"{pin.name} is on the {side} edge, not {expected}")
+        elif {layer for layer, _ in shapes} != {PIN_LAYERS[side]}:
+            wrong.append(f"{pin.name} is on {'/'.join(sorted({layer for layer, _ in shapes}))}, not "
+                         f"{PIN_LAYERS[side]} of the {side} edge")
         else:
             counts[side] += 1
     for side, _ in rules:
