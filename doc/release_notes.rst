@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 2.2 of ``tme``
+----------------------
+
+Release 2.2 mends the last case of the store pull's race (review row M-12,
+``runs/2026-12-23_store_pull_leave.rst``) and states the order of the
+PULLs of receives that pull at once (REQ-RP-01). The mend grew the logic
+slightly, and the block was laid out again from synthesis in the 2.1
+outline (die 236.52 x 142.56 um = 33,718.3 um2) at 51.78% starting
+utilization, within the locked goal of at most 33,790 um2. Horizontal
+signal pins are now held to M4, as the integration notes give them. Its
+layout ``layout_2_2b`` (final DEF 4b6ef3446197) gave SIGNOFF PASS with 30 checks
+in its whole sign-off ``signoff_2_2b``, with ``signoff/pending`` empty. The
+release tag is ``v2.2`` (commit in ``runs/releases.csv``).
+
+Function fixed
+~~~~~~~~~~~~~~
+
+* A new receive that stands in P4 while an older waiting receive of its
+  key leaves the queue, by a pull at a store or by its recheck, no longer
+  joins the queue on the older receive's account: it pulls the key's next
+  first packet at its store or meets it, so that header's way is free at
+  once (M-12, TC-OV-43).
+* A waiting receive that leaves its slot as a first packet of its key moves
+  from C3 to C4, or in that packet's C4 cycle, no longer counts for the
+  packet's store pull, so the packet is stored and seen as stored by the
+  post lane (M-12).
+
+Specification
+~~~~~~~~~~~~~
+
+* REQ-RP-01: PULLs of receives that pull at once (REQ-MT-05, REQ-MT-06,
+  REQ-MT-08) leave in posting order. The bench's reference compares such
+  PULLs by posting order and fails a run out of it.
+
+Known weaknesses of 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Mutants: 86.7% of all and 100% of control pass the bars in the
+  release's sign-off, with four survivors: ``skid_waiting`` stuck at 0 in
+  ``need_now``, an inverted bucket compare in ``skid_waiting`` and one
+  inverted key bit of ``c2_key_eq`` (all ``tme_post_in``), and bit 0 of
+  ``c3_uxv_next`` stuck at 1 after a pull's clear (``tme_match``). TC-OV-42
+  fails a hand-made copy of the last, but sign-off's own mutant 31
+  survives; the difference was not traced. None has a better test yet.
+* No run of ``make regress`` reached two PULLs of receives that pull at
+  once out of cause order, so the reference's posting-order rule is
+  checked only in its failing form (refcheck mutation
+  ``pull_posting_order``). The store pull's flag mend for a receive leaving
+  as the header moves to C4 has no test that reaches its case.
+* The bench's PULL-order check gives a lookup that a hold may have delayed
+  no latest cause, so a later PULL may pass it unchecked. The model frees
+  the PULL of every receive that hits beside waiting receives within 32
+  cycles, wider than REQ-MT-06, and has no ``rsp_ready``.
+* Under a short supply of in-flight entries (13 or more in use) payload
+  ends still pass every undecided header, so the ACK of a much later end
+  could leave ahead of a held repeated ACK. Two directed attempts did not
+  reach it.
+* ``+test=pull``, ``+test=store_pull``, ``+test=room`` and most of
+  ``+test=responses`` run in ``make regress`` and ``make ways`` only, not
+  in sign-off's bench; one TC-OV-43 case runs in ``overflow``.
+* The case ECOs of ``make eco_cases`` and the ``make queue_trace`` targets
+  run at ``v2.0`` (70ef69f) and were not run on the 2.2 RTL. ``make
+  refcheck`` was not run in full; its PULL-order mutations were run alone.
+  ``make model`` (the Murphi models) last ran on b2c7937 (45 of 45).
+
 Release 2.1 of ``tme``
 ----------------------
 
@@ -71,9 +136,6 @@ Known weaknesses of 2.1
   lookup PULLs of a run). The model frees the PULL of every receive that
   hits beside waiting receives within 32 cycles, wider than REQ-MT-06, and
   has no ``rsp_ready``.
-* One narrow race of the store pull remains as a mechanism: a waiting
-  receive that leaves its slot between the header's C3 and C4 cycles lets
-  the header be stored and then pulled by a recheck. No test reaches it.
 * Under a short supply of in-flight entries (13 or more in use) payload
   ends still pass every undecided header, so the ACK of a much later end
   could leave ahead of a held repeated ACK. Two directed attempts did not

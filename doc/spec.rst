@@ -1095,7 +1095,7 @@ of the 2.1 RTL (every flop at its scan cell's area) and the planned spare
 cells, over the core less the macros, and is fixed at a core of 233.064 x
 138.24 um and a die of 236.52 x 142.56 um (``flow/settings.tcl``). A later
 RTL change is laid into this outline, and the floorplan reports the
-starting utilization that it gives (51.71% for ``layout_2_1b``). The top's
+starting utilization that it gives (51.78% for ``layout_2_2b``). The top's
 power grid is drawn on M8 and M9 and is not the block's. The top's M8 straps
 run east to west; VDD straps are centred at y = 5.4 um + 21.6 um k and VSS
 straps at y = 16.2 um + 21.6 um k from the block's origin. The block's M6
@@ -1279,10 +1279,10 @@ for the resume unit and the decision logic. The floorplan stage computed the
 outline from the netlist it read until 2.0, and now takes the fixed outline
 below.
 
-For 2.1 (layout ``layout_2_1b``, with the spare islands) the core is
-233.06 x 138.24 um and the die 236.52 x 142.56 um (33,718.3 um2), at 51.7%
-utilization at the floorplan with the planned spares counted (12,067.5 um2
-of scan-mapped cells and 91.0 um2 of spares) and 56.5% after routing. It
+For 2.2 (layout ``layout_2_2b``, with the spare islands) the core is
+233.06 x 138.24 um and the die 236.52 x 142.56 um (33,718.3 um2), at 51.8%
+utilization at the floorplan with the planned spares counted (12,082.3 um2
+of scan-mapped cells and 91.0 um2 of spares) and 56.4% after routing. It
 meets the specification's die goal of at most 33,790 um2. The core keeps
 the height of 1.0 and is 12.0 um wider, and the east column starts at
 x = 183.82 um. The paragraph below gives the 1.0 outline, from which the
@@ -1306,7 +1306,7 @@ Layout pictures
 .. image:: images/tme_units.png
    :width: 800
 
-Standard cells of layout ``layout_2_1b``, the release 2.1 layout, coloured
+Standard cells of layout ``layout_2_2b``, the release 2.2 layout, coloured
 by unit, from its final DEF. A register or macro takes the unit of its
 name, and a logic cell the unit of the registers that read it, the nearest
 first. The cells that the flow adds after synthesis are grey, and the spare
@@ -1331,7 +1331,7 @@ first two posted ways.
      - .. image:: images/tme_congestion.png
           :width: 400
 
-The routed layout ``layout_2_1b`` beside its global-route congestion.
+The routed layout ``layout_2_2b`` beside its global-route congestion.
 The map is drawn from the gcell grid that the router keeps in
 ``8_global_route.odb`` (``flow/congestion.tcl``, then
 ``flow/picture_map.py``). Each gcell shows the share of its tracks that

@@ -84,3 +84,5 @@ layout_2_1b,ab18f5b,10_eco,34.6,0.0,17.1,0,0,13308,2.1 RTL with the store pull r
 signoff_2_1b,ab18f5b,signoff,48.9,0.0,12.1,0,0,13293,make record on 0d71d05 (layout_2_1b): SIGNOFF PASS with 30 passed; setup SS +48.9 ps; hold FF +12.1 ps; IR VDD 1.07% VSS 1.19%; 84.07 mW; coverage 99.28/99.40%; mutants 86.7% all and 95% control (5 survivors); own checks pass
 layout_2_2,8191444,10_eco,57.0,0.0,,0,0,13347,2.2 RTL with the store pull mended for receives that leave (7f61d7b) in the 2.1 outline: 51.78% starting utilization; routed core_clk WNS +57.0 ps; no ECO fix; final DEF 9d6c2b93bf3c; the pin placer put the 355 dma_* pins on M6, against the M4 of the integration notes, so superseded by layout_2_2b
 signoff_2_2,8191444,signoff,60.9,0.0,10.8,0,0,13347,make record on 8191444 (layout_2_2): SIGNOFF PASS with 30 passed; setup SS +60.9 ps; hold FF +10.8 ps; IR VDD 1.09% VSS 1.19%; 84.38 mW; coverage 99.29/99.40%; mutants 86.7% all and 100% control (4 survivors); own checks pass; not released (dma_* pins on M6)
+layout_2_2b,dabcfa5,10_eco,35.7,0.0,,0,0,13269,2.2 RTL (7f61d7b) in the 2.1 outline with horizontal pins held to M4: 51.78% starting utilization; routed core_clk WNS +35.7 ps; no ECO fix; final DEF 4b6ef3446197
+signoff_2_2b,dabcfa5,signoff,42.6,0.0,13.0,0,0,13269,make record on dabcfa5 (layout_2_2b): SIGNOFF PASS with 30 passed; setup SS +42.6 ps; hold FF +13.0 ps; IR VDD 1.09% VSS 1.19%; 84.15 mW; coverage 99.29/99.40%; mutants 86.7% all and 100% control (4 survivors); own checks pass

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 b124adcbdd0b), layout layout_2_1b; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4b6ef3446197), layout layout_2_2b; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
 
-.. list-table:: Insertion delay by sink group, layout ``layout_2_1b``
+.. list-table:: Insertion delay by sink group, layout ``layout_2_2b``
    :header-rows: 1
 
    * - Clock
@@ -12,76 +12,76 @@
      - Spread (ps)
    * - ``core_clk``
      - registers
-     - 19,049
+     - 19,058
      - func, shift
      - slow
-     - 259.7 to 292.8
-     - 33.1
+     - 260.8 to 288.1
+     - 27.3
    * - ``core_clk``
      - registers
-     - 19,049
+     - 19,058
      - func, shift
      - fast
-     - 124.8 to 150.8
-     - 26.0
+     - 126.1 to 147.3
+     - 21.2
    * - ``core_clk``
      - clock gates
-     - 865
+     - 863
      - func, shift
      - slow
-     - 127.7 to 215.8
-     - 88.1
+     - 142.4 to 215.1
+     - 72.7
    * - ``core_clk``
      - clock gates
-     - 865
+     - 863
      - func, shift
      - fast
-     - 67.0 to 111.5
-     - 44.5
+     - 73.6 to 111.4
+     - 37.8
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 277.0 to 285.2
-     - 8.2
+     - 273.7 to 283.5
+     - 9.8
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 141.8 to 147.1
-     - 5.3
+     - 138.1 to 146.0
+     - 7.9
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - slow
-     - 208.7 to 213.7
-     - 5.0
+     - 188.6 to 193.2
+     - 4.6
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - fast
-     - 105.5 to 114.0
-     - 8.5
+     - 91.7 to 100.5
+     - 8.8
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - slow
-     - 81.8 to 81.8
+     - 64.1 to 64.1
      - 0.0
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - fast
-     - 45.9 to 45.9
+     - 33.2 to 33.2
      - 0.0
 
-.. list-table:: Skew between launch and capture, layout ``layout_2_1b``
+.. list-table:: Skew between launch and capture, layout ``layout_2_2b``
    :header-rows: 1
 
    * - Clock
@@ -93,29 +93,29 @@
    * - ``core_clk``
      - func, shift
      - slow
-     - 216.2 to 292.8
-     - 181.8
-     - 100.9
+     - 216.2 to 288.1
+     - 180.9
+     - 103.0
    * - ``core_clk``
      - func, shift
      - fast
-     - 124.8 to 176.8
-     - 121.6
-     - 55.1
+     - 126.1 to 174.8
+     - 121.3
+     - 60.1
    * - ``fab_clk``
      - func, shift
      - slow
-     - 174.1 to 213.7
-     - 204.2
-     - 103.6
+     - 156.1 to 193.2
+     - 200.5
+     - 100.6
    * - ``fab_clk``
      - func, shift
      - fast
-     - 105.5 to 131.1
-     - 153.0
-     - 59.7
+     - 91.7 to 114.8
+     - 150.2
+     - 57.5
 
-.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_1b``
+.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_2b``
    :header-rows: 1
 
    * - Clock
@@ -127,36 +127,36 @@
    * - ``core_clk``
      - func, shift
      - SS
-     - 248.9
-     - 12.5
+     - 247.2
+     - 14.4
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - TT
-     - 182.9
-     - 11.9
+     - 181.8
+     - 12.2
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - FF
-     - 146.3
-     - 11.6
+     - 145.4
+     - 11.4
      - 55.6 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - SS
-     - 193.4
-     - 4.0
+     - 174.1
+     - 3.8
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - TT
-     - 144.6
-     - 4.9
+     - 127.6
+     - 5.6
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - FF
-     - 117.0
-     - 5.5
+     - 101.6
+     - 6.1
      - 125.0 (func), 500.0 (shift)

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 b124adcbdd0b), layout layout_2_1b
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4b6ef3446197), layout layout_2_2b
 
-.. list-table:: Reserved M7 tracks of layout ``layout_2_1b``
+.. list-table:: Reserved M7 tracks of layout ``layout_2_2b``
    :header-rows: 1
    :widths: 35 65
 

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 b124adcbdd0b), layout layout_2_1b
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4b6ef3446197), layout layout_2_2b
 
-.. list-table:: Pins on the west edge of layout ``layout_2_1b``, by y from the origin
+.. list-table:: Pins on the west edge of layout ``layout_2_2b``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -13,37 +13,37 @@
    * - ``pl_data[255:0]``
      - input
      - M4
-     - 7.644
-     - 19.884
+     - 7.932
+     - 20.172
      - 0.048
    * - ``pl_err``
      - input
      - M4
-     - 19.932
+     - 20.220
      -
      -
    * - ``pl_keep[31:0]``
      - input
      - M4
-     - 19.980
-     - 21.468
+     - 20.268
+     - 21.756
      - 0.048
    * - ``pl_last``
      - input
      - M4
-     - 21.516
+     - 21.804
      -
      -
    * - ``pl_ready``
      - output
      - M4
-     - 21.564
+     - 21.852
      -
      -
    * - ``pl_valid``
      - input
      - M4
-     - 21.612
+     - 21.900
      -
      -
    * - ``hdr_data[255:0]``
@@ -77,7 +77,7 @@
      -
      -
 
-.. list-table:: Pins on the north edge of layout ``layout_2_1b``, by x from the origin
+.. list-table:: Pins on the north edge of layout ``layout_2_2b``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -106,7 +106,7 @@
      -
      -
 
-.. list-table:: Pins on the east edge of layout ``layout_2_1b``, by y from the origin
+.. list-table:: Pins on the east edge of layout ``layout_2_2b``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -119,59 +119,59 @@
    * - ``dma_tdata[255:0]``
      - output
      - M4
-     - 40.332
-     - 52.572
+     - 40.092
+     - 52.332
      - 0.048
    * - ``dma_tkeep[31:0]``
      - output
      - M4
-     - 52.620
-     - 54.108
+     - 52.380
+     - 53.868
      - 0.048
    * - ``dma_tlast``
      - output
      - M4
-     - 54.156
+     - 53.916
      -
      -
    * - ``dma_tready``
      - input
      - M4
-     - 54.204
+     - 53.964
      -
      -
    * - ``dma_tuser[63:0]``
      - output
      - M4
-     - 54.252
-     - 57.276
+     - 54.012
+     - 57.036
      - 0.048
    * - ``dma_tvalid``
      - output
      - M4
-     - 57.324
+     - 57.084
      -
      -
    * - ``rsp_data[127:0]``
      - output
      - M4
-     - 86.604
-     - 92.700
+     - 89.004
+     - 95.100
      - 0.048
    * - ``rsp_ready``
      - input
      - M4
-     - 92.748
+     - 95.148
      -
      -
    * - ``rsp_valid``
      - output
      - M4
-     - 92.796
+     - 95.196
      -
      -
 
-.. list-table:: Pins on the south edge of layout ``layout_2_1b``, by x from the origin
+.. list-table:: Pins on the south edge of layout ``layout_2_2b``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -244,7 +244,7 @@
    * - ``core_rst_n``
      - input
      - M5
-     - 84.012
+     - 83.196
      -
      -
    * - ``fab_rst_n``
@@ -268,18 +268,18 @@
    * - ``scan_en``
      - input
      - M5
-     - 137.148
+     - 136.092
      -
      -
    * - ``scan_in[23:0]``
      - input
      - M5
-     - 137.196
-     - 139.404
+     - 136.140
+     - 138.348
      - 0.096
    * - ``scan_out[23:0]``
      - output
      - M5
-     - 137.244
-     - 139.452
+     - 136.188
+     - 138.396
      - 0.096

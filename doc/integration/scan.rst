@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 b124adcbdd0b), layout layout_2_1b
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4b6ef3446197), layout layout_2_2b
 
-.. list-table:: Scan chains of layout ``layout_2_1b``
+.. list-table:: Scan chains of layout ``layout_2_2b``
    :header-rows: 1
 
    * - Clock
@@ -8,11 +8,11 @@
      - Flops per chain
      - scan_out against scan_in
    * - ``core_clk``
-     - 0 to 3, 5 to 8, 10 to 12, 14 to 17, 19 to 21
+     - 0, 2, 5, 7, 10, 12, 15, 17, 20
      - 828
      - true
    * - ``core_clk``
-     - 4, 9, 13, 18, 22
+     - 1, 3 to 4, 6, 8 to 9, 11, 13 to 14, 16, 18 to 19, 21 to 22
      - 829
      - inverted
    * - ``fab_clk``
@@ -21,5 +21,5 @@
      - inverted
    * - all
      - 24 chains
-     - 19,606 of 19,606 scan flops
+     - 19,615 of 19,615 scan flops
      -
