@@ -127,7 +127,26 @@ Verification on the release RTL
 Release run
 -----------
 
-The release commit and tag are in ``runs/releases.csv`` (``v2.2``).
+The release commit is 2f8776a (tag ``v2.2``, listed in
+``runs/releases.csv``). ``make release THREADS=8`` on a clean clone of
+it, with ``build/`` empty and the locked limits beside it, rebuilt the
+final DEF byte for byte and ran the whole sign-off with the release bars
+and the own checks, in 57 minutes (3,409 s), beside the CI run::
+
+    release: build/tme/final.def is the recorded layout (4b6ef3446197)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 4 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tme: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal those of ``signoff_2_2b``, and every own check after it
+passed (exit 0).
+
+CI (``.ci/run``) on a clean clone of 2f8776a with an empty home folder
+passed in 1,832 s beside the release run: sign-off checks 1,507 s (lock not
+applicable there; mutants 86.7% of all and 100% of control, the same four
+survivors), model 1 s, flow 34 s, equivalence 38 s, early checks 224 s,
+floorplan check 28 s.
 
 What was not run or stays open
 ------------------------------
