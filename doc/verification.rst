@@ -270,14 +270,14 @@ Function
      - TC-BP-02, TC-RS-21
      -
    * - REQ-MT-01 to REQ-MT-05
-     - TC-MT-01 to TC-MT-08, TC-OV-35, TC-OV-41 to TC-OV-43, TC-RS-10,
-       TC-RS-12 to TC-RS-16, TC-RD-01
+     - TC-MT-01 to TC-MT-08, TC-OV-35, TC-OV-41 to TC-OV-43, TC-OV-46,
+       TC-RS-10, TC-RS-12 to TC-RS-16, TC-RD-01
      - model tests of each; Murphi ``pipeline.m``
    * - REQ-MT-06
      - TC-OV-01 to TC-OV-03, TC-OV-06, TC-OV-16 to TC-OV-23, TC-OV-29 to
        TC-OV-33 (admitting cycle: TC-OV-29, TC-OV-30), TC-OV-35, TC-OV-36,
        TC-OV-38 to TC-OV-41 (admissions back to back: TC-OV-39), TC-OV-43,
-       TC-MT-11, TC-MT-22, TC-RS-21
+       TC-OV-46, TC-OV-47, TC-MT-11, TC-MT-22, TC-RS-21
      - model ``test_req_mt_06_*``; Murphi ``pipeline.m``
    * - REQ-MT-07
      - TC-OV-04
@@ -288,7 +288,7 @@ Function
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
      - TC-BP-02, TC-BP-04, TC-BP-06, TC-MT-12, TC-MT-22, TC-OV-35,
-       TC-OV-36, TC-OV-40, TC-RS-10, TC-RS-12 to TC-RS-19
+       TC-OV-36, TC-OV-40, TC-OV-46, TC-RS-10, TC-RS-12 to TC-RS-19
      -
    * - REQ-MT-10
      - TC-WL-02, TC-WL-03 (``FIGURE headers_per_cycle``)
@@ -327,8 +327,9 @@ TC-OV-35, TC-OV-36, TC-OV-40 and TC-MT-22 run in ``+test=pull``, TC-OV-41
 and TC-OV-43 in ``+test=store_pull``, and TC-OV-37 to TC-OV-39 in
 ``+test=room``. None of these runs is in ``design.json``, so sign-off's
 bench and its coverage and mutant runs do not include them, and ``make
-regress`` runs all three. TC-RS-21 runs in ``+test=messages``, and TC-OV-42
-and one case of TC-OV-43 in ``+test=overflow``, so these are in sign-off.
+regress`` runs all three. TC-RS-21 runs in ``+test=messages``, and TC-OV-42,
+one case of TC-OV-43, TC-OV-46 and TC-OV-47 in ``+test=overflow``, so these
+are in sign-off.
 
 TC-OV-39 measures the window of REQ-MT-06 for receives admitted back to
 back. On the RTL of commit a2bb5ed a first packet of the n-th admitted

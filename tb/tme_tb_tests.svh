@@ -2032,6 +2032,117 @@
     finish_message(new_msg);
   endtask
 
+  // TC-OV-46: way 0 of a bucket holds a stored first packet of K0 and way 1 is free. Responses are held while five
+  // receives of first packets stored elsewhere fill the pull queue, so a receive R of K0 at t waits in P4 for room.
+  // A first packet H1 of a new key of the bucket at t + 2 is stored, and a first packet H2 of another new key
+  // follows H1 by gap cycles and stands in C3 for R's pull, since the bucket is full. Responses are released resume
+  // cycles after H1, so R's pull frees way 0 about the cycle in which H1 is stored, and H2 must then find way 0
+  // free and be stored. The case is reached when R pulled K0 and both first packets were stored.
+  task automatic store_beside_pull(string name, int resume, int gap);
+    key_t stored_key;
+    int stored_msg;
+    int first_msgs[2];
+    int fillers[5];
+    int buckets[3];
+    int bucket;
+    int t;
+    packet_c firsts[2];
+
+    // WAY 0 STORED, FIVE STORED FIRST PACKETS ELSEWHERE
+    bucket = empty_bucket();
+    stored_key = stim.key_in_bucket(bucket);
+    send_first(stored_key, 0, stored_msg);
+    foreach (buckets[i]) buckets[i] = empty_bucket();
+    foreach (fillers[i]) send_first(stim.key_in_bucket(buckets[i % 3]), 0, fillers[i]);
+    drain();
+
+    // HELD RESPONSES, FIVE RECEIVES, R, H1, H2
+    t = cyc + 16;
+    rsp_hold_until = t + 2 + resume;
+    foreach (fillers[i]) stim.post(stim.key_of[fillers[i]], stim.random_addr(), t - 5 + i, 1);
+    stim.post(stored_key, stim.random_addr(), t, 1);
+    send_first(stim.key_in_bucket(bucket), t + 2, first_msgs[0]);
+    send_first(stim.key_in_bucket(bucket), t + 2 + gap, first_msgs[1]);
+    watch_header(first_msgs[0], 40, firsts[0]);
+    watch_header(first_msgs[1], 40, firsts[1]);
+    drain();
+
+    // CASE REACHED
+    if (firsts[0].t_acc != t + 2 || firsts[1].t_acc != t + 2 + gap)
+      fail($sformatf("bench: %s: %s or %s did not come at cycles %0d and %0d", name, firsts[0].text(),
+                     firsts[1].text(), t + 2, t + 2 + gap));
+    foreach (firsts[i])
+      if (firsts[i].rule != "MT-03 miss, stored")
+        fail($sformatf("%s: %s was not stored (%s) beside the receive of cycle %0d that pulled way 0", name,
+                       firsts[i].text(), firsts[i].rule, t));
+    if (ref_model.msgs[stored_msg].state != ST_PULLING)
+      fail($sformatf("bench: %s: the receive did not pull message %0d", name, stored_msg));
+    if (ref_model.failed) return;
+    $display("CASE %s: receive accepted at cycle %0d into bucket %0d, responses from cycle %0d%s%s", name, t, bucket,
+             t + 2 + resume, decided_text(firsts[0]), decided_text(firsts[1]));
+    check_counters({name, " after a store beside a held pull"});
+
+    // CLEAN-UP
+    foreach (fillers[i]) finish_message(fillers[i]);
+    finish_message(stored_msg);
+    foreach (first_msgs[i]) finish_message(first_msgs[i]);
+  endtask
+
+  // TC-OV-47: a full bucket has a waiting receive in every place of the overflow queue, each of its own key. For
+  // each place in turn, a first packet of that receive's key is stored, so the receive pulls it at its store
+  // (REQ-MT-06), and the message's pulled data follows it by one cycle and must be placed. The case is reached when
+  // the queue was full, every first packet was stored and every pulled data packet was judged inside the window.
+  task automatic store_pull_every_place(string name);
+    key_t keys[PT_WAYS];
+    key_t waiting_keys[OVERFLOW_DEPTH];
+    int first_msgs[OVERFLOW_DEPTH];
+    int late_msg;
+    int bucket;
+    int t;
+    packet_c first;
+    packet_c late;
+
+    // FULL BUCKET, FULL QUEUE
+    bucket = empty_bucket();
+    if (ref_model.waiting.size() != 0) fail($sformatf("bench: %s: receives wait before the case", name));
+    fill_bucket(bucket, PT_WAYS, keys);
+    foreach (waiting_keys[i]) begin
+      waiting_keys[i] = stim.key_in_bucket(bucket);
+      stim.post(waiting_keys[i], stim.random_addr());
+    end
+    drain();
+    if (ref_model.waiting.size() != OVERFLOW_DEPTH)
+      fail($sformatf("bench: %s: %0d receives wait, not %0d", name, ref_model.waiting.size(), OVERFLOW_DEPTH));
+
+    // A STORE PULL FROM EACH PLACE
+    foreach (waiting_keys[i]) begin
+      t = cyc + 8;
+      send_first(waiting_keys[i], t, first_msgs[i]);
+      send_late(LATE_PULLED, first_msgs[i], waiting_keys[i], bucket, t + 1, late_msg);
+      watch_header(first_msgs[i], 40, first);
+      watch_later(first_msgs[i], first, 40, late);
+      drain();
+      if (first.t_acc != t || late.t_acc != t + 1)
+        fail($sformatf("bench: %s: %s or %s did not come at cycles %0d and %0d", name, first.text(), late.text(), t,
+                       t + 1));
+      if (first.rule != "MT-03 miss, stored")
+        fail($sformatf("%s: %s was not stored for waiting receive %0d to pull (%s)", name, first.text(), i,
+                       first.rule));
+      if (late.rule != late_rule(LATE_PULLED))
+        fail($sformatf("%s: %s, pulled data of the store that waiting receive %0d pulls, was judged %s", name,
+                       late.text(), i, late.rule));
+      if (ref_model.failed) return;
+    end
+    if (ref_model.waiting.size() != 0)
+      fail($sformatf("bench: %s: %0d receives still wait", name, ref_model.waiting.size()));
+    $display("CASE %s: %0d waiting receives of bucket %0d pulled at their stores", name, OVERFLOW_DEPTH, bucket);
+    check_counters({name, " after store pulls from every place"});
+
+    // CLEAN-UP
+    clear_bucket(bucket);
+    foreach (first_msgs[i]) finish_message(first_msgs[i]);
+  endtask
+
   // OVERFLOW: full buckets, the posted overflow queue and a full unexpected bucket (TC-OV-01 to TC-OV-05)
   task automatic test_overflow();
     int queue_count;
@@ -2309,6 +2420,14 @@
 
     // TC-OV-43: a first packet of a waiting receive's key after an older receive of the key pulled at a store
     store_after_leave("TC-OV-43 behind drop=1 lead=3 gap=1 store k=1", 1, 3, 1, LATE_STORE, 1, 1);
+
+    // TC-OV-46: a first packet standing in C3 while a held pull frees way 0 about the store of the header ahead
+    for (int resume = 0; resume <= 8; resume++)
+      for (int gap = 1; gap <= 2; gap++)
+        store_beside_pull($sformatf("TC-OV-46 resume=%0d gap=%0d", resume, gap), resume, gap);
+
+    // TC-OV-47: a store pulled by a waiting receive in each place of the overflow queue
+    store_pull_every_place("TC-OV-47");
   endtask
 
   task automatic held_receives();
