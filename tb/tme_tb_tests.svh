@@ -2032,6 +2032,129 @@
     finish_message(new_msg);
   endtask
 
+  // TC-OV-44: eight receives wait behind their full bucket W, the oldest (W0) with a key of its own, and bucket Y
+  // has one free way. Receives A and B of Y come back to back. A takes the last way, so B needs a ninth place and
+  // must be held for room, although Y still shows a free way while A is on its way to P4. A first packet of B's key
+  // during the hold is stored, and a first packet that frees a way of W, 50 cycles after A, admits W0 and ends the
+  // hold. B may pull its stored header only then, and a first packet of W0's key after that must hit W0's entry.
+  task automatic room_behind_new_receive(string name);
+    key_t full_keys[PT_WAYS];
+    key_t side_keys[PT_WAYS];
+    key_t oldest_key;
+    key_t waiting_key;
+    key_t ahead_key;
+    key_t held_key;
+    int waiting_bucket;
+    int side_bucket;
+    int held_msg;
+    int freeing_msg;
+    int oldest_msg;
+    int t0;
+    packet_c held_first;
+    packet_c freeing;
+    packet_c oldest_first;
+
+    // FULL QUEUE, ONE FREE WAY IN Y
+    if (ref_model.waiting.size() != 0)
+      fail($sformatf("bench: %s: %0d receives already wait", name, ref_model.waiting.size()));
+    waiting_bucket = empty_bucket();
+    fill_bucket(waiting_bucket, PT_WAYS, full_keys);
+    oldest_key = stim.key_in_bucket(waiting_bucket);
+    waiting_key = stim.key_in_bucket(waiting_bucket);
+    stim.post(oldest_key, stim.random_addr());
+    for (int i = 1; i < OVERFLOW_DEPTH; i++) stim.post(waiting_key, stim.random_addr());
+    side_bucket = empty_bucket();
+    fill_bucket(side_bucket, PT_WAYS - 1, side_keys);
+    if (ref_model.waiting.size() != OVERFLOW_DEPTH || ref_model.waiting[0].tag != oldest_key.tag ||
+        ref_model.ptab[side_bucket].size() != PT_WAYS - 1)
+      fail($sformatf("bench: %s: the queue is not full behind W0, or bucket %0d has no single free way", name,
+                     side_bucket));
+
+    // A AND B, B'S KEY DURING THE HOLD, THE FREEING HEADER
+    t0 = cyc + 8;
+    ahead_key = stim.key_in_bucket(side_bucket);
+    held_key = stim.key_in_bucket(side_bucket);
+    stim.post(ahead_key, stim.random_addr(), t0, 1);
+    stim.post(held_key, stim.random_addr(), t0 + 1, 1);
+    send_first(held_key, t0 + 30, held_msg);
+    send_first(full_keys[0], t0 + 50, freeing_msg);
+    pull_sent_at[held_msg] = -1;
+    while (cyc < t0 + 3) @(negedge core_clk);
+    if (ref_model.held_uid.size() != 1 || ref_model.find_posted(side_bucket, ahead_key.src, ahead_key.tag) < 0)
+      fail($sformatf("bench: %s: A was not inserted, or B was not held for room", name));
+    watch_header(held_msg, 40, held_first);
+    watch_header(freeing_msg, 40, freeing);
+    drain();
+    if (held_first.rule != "MT-03 miss, stored" || freeing.rule != "MT-02 hit" || freeing.t_acc != t0 + 50)
+      fail($sformatf("bench: %s: %s (%s) was not stored, or %s (%s) did not free a way as planned", name,
+                     held_first.text(), held_first.rule, freeing.text(), freeing.rule));
+    if (pull_sent_at[held_msg] <= freeing.t_dec)
+      fail($sformatf("%s: the PULL of %s left at cycle %0d, before the decision at cycle %0d that made room for B",
+                     name, held_first.text(), pull_sent_at[held_msg], freeing.t_dec));
+
+    // W0'S KEY
+    send_first(oldest_key, 0, oldest_msg);
+    watch_header(oldest_msg, 40, oldest_first);
+    drain();
+
+    // CASE REACHED
+    if (oldest_first.rule != "MT-02 hit")
+      fail($sformatf("%s: %s did not hit the entry of W0 (%s)", name, oldest_first.text(), oldest_first.rule));
+    if (ref_model.msgs[held_msg].state != ST_PULLING) fail($sformatf("bench: %s: B did not pull", name));
+    if (ref_model.failed) return;
+    $display("CASE %s: receives of bucket %0d accepted at cycles %0d and %0d beside %0d waiting receives, PULL at cycle %0d%s%s%s",
+             name, side_bucket, t0, t0 + 1, OVERFLOW_DEPTH, pull_sent_at[held_msg], decided_text(held_first),
+             decided_text(freeing), decided_text(oldest_first));
+    check_counters({name, " after a hold behind a new receive of the bucket"});
+
+    // CLEAN-UP
+    finish_message(held_msg);
+    finish_message(freeing_msg);
+    finish_message(oldest_msg);
+    clear_bucket(waiting_bucket);
+    clear_bucket(side_bucket);
+  endtask
+
+  // TC-OV-45: eight receives of one key wait behind their full bucket, so every place of the overflow queue holds a
+  // receive of another bucket than two receives of empty buckets that then come back to back, one into each skid
+  // entry. Neither can need a place, so neither may be held for room. Both must be accepted in their planned
+  // cycles, and a first packet of each key 20 cycles later must hit its entry.
+  task automatic receives_beside_full_queue(string name);
+    key_t waiting_key;
+    key_t keys[2];
+    int buckets[2];
+    int msgs[2];
+    int waiting_bucket;
+    int t0;
+    packet_c found[2];
+
+    // FULL QUEUE, RECEIVES OF EMPTY BUCKETS
+    fill_overflow(name, waiting_bucket, waiting_key);
+    t0 = cyc + 8;
+    foreach (keys[i]) begin
+      buckets[i] = empty_bucket();
+      keys[i] = stim.key_in_bucket(buckets[i]);
+      stim.post(keys[i], stim.random_addr(), t0 + i, 1);
+      send_first(keys[i], t0 + 20 + i, msgs[i]);
+    end
+    foreach (msgs[i]) watch_header(msgs[i], 40, found[i]);
+    drain();
+
+    // CASE REACHED
+    foreach (found[i])
+      if (found[i].rule != "MT-02 hit" || found[i].t_acc != t0 + 20 + i)
+        fail($sformatf("%s: %s did not hit the receive of bucket %0d accepted at cycle %0d (%s)", name, found[i].text(),
+                       buckets[i], t0 + i, found[i].rule));
+    if (ref_model.failed) return;
+    $display("CASE %s: receives of empty buckets accepted at cycles %0d and %0d beside %0d waiting receives%s%s", name,
+             t0, t0 + 1, OVERFLOW_DEPTH, decided_text(found[0]), decided_text(found[1]));
+    check_counters({name, " after receives beside a full queue"});
+
+    // CLEAN-UP
+    foreach (msgs[i]) finish_message(msgs[i]);
+    clear_bucket(waiting_bucket);
+  endtask
+
   // OVERFLOW: full buckets, the posted overflow queue and a full unexpected bucket (TC-OV-01 to TC-OV-05)
   task automatic test_overflow();
     int queue_count;
@@ -2309,6 +2432,12 @@
 
     // TC-OV-43: a first packet of a waiting receive's key after an older receive of the key pulled at a store
     store_after_leave("TC-OV-43 behind drop=1 lead=3 gap=1 store k=1", 1, 3, 1, LATE_STORE, 1, 1);
+
+    // TC-OV-44: a receive held for room behind a new receive of its bucket that takes the last way
+    room_behind_new_receive("TC-OV-44");
+
+    // TC-OV-45: receives of empty buckets in both skid entries beside a full overflow queue
+    receives_beside_full_queue("TC-OV-45");
   endtask
 
   task automatic held_receives();
