@@ -2049,6 +2049,7 @@
     int held_msg;
     int freeing_msg;
     int oldest_msg;
+    int taken;
     int t0;
     packet_c held_first;
     packet_c freeing;
@@ -2079,7 +2080,10 @@
     send_first(held_key, t0 + 30, held_msg);
     send_first(full_keys[0], t0 + 50, freeing_msg);
     pull_sent_at[held_msg] = -1;
+    taken = posts_taken;
     while (cyc < t0 + 3) @(negedge core_clk);
+    if (posts_taken != taken + 2)
+      fail($sformatf("REQ-PI-01: %s: A and B were not both accepted at cycles %0d and %0d", name, t0, t0 + 1));
     if (ref_model.held_uid.size() != 1 || ref_model.find_posted(side_bucket, ahead_key.src, ahead_key.tag) < 0)
       fail($sformatf("bench: %s: A was not inserted, or B was not held for room", name));
     watch_header(held_msg, 40, held_first);
@@ -2433,11 +2437,11 @@
     // TC-OV-43: a first packet of a waiting receive's key after an older receive of the key pulled at a store
     store_after_leave("TC-OV-43 behind drop=1 lead=3 gap=1 store k=1", 1, 3, 1, LATE_STORE, 1, 1);
 
-    // TC-OV-44: a receive held for room behind a new receive of its bucket that takes the last way
-    room_behind_new_receive("TC-OV-44");
-
     // TC-OV-45: receives of empty buckets in both skid entries beside a full overflow queue
     receives_beside_full_queue("TC-OV-45");
+
+    // TC-OV-44: a receive held for room behind a new receive of its bucket that takes the last way
+    room_behind_new_receive("TC-OV-44");
   endtask
 
   task automatic held_receives();
