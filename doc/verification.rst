@@ -246,8 +246,8 @@ Function
      -
    * - REQ-PI-01
      - TC-OV-05, TC-OV-07 to TC-OV-10, TC-OV-30, TC-OV-32 to TC-OV-35,
-       TC-OV-37, TC-OV-40, TC-BP-05, TC-MT-10 to TC-MT-12, TC-RS-10,
-       TC-RS-12 to TC-RS-16
+       TC-OV-37, TC-OV-40, TC-OV-44, TC-OV-45, TC-BP-05, TC-MT-10 to
+       TC-MT-12, TC-RS-10, TC-RS-12 to TC-RS-16
      - model ``test_req_pi_01_*``
    * - REQ-PI-02
      - TC-WL-01 (addresses only)
@@ -327,8 +327,9 @@ TC-OV-35, TC-OV-36, TC-OV-40 and TC-MT-22 run in ``+test=pull``, TC-OV-41
 and TC-OV-43 in ``+test=store_pull``, and TC-OV-37 to TC-OV-39 in
 ``+test=room``. None of these runs is in ``design.json``, so sign-off's
 bench and its coverage and mutant runs do not include them, and ``make
-regress`` runs all three. TC-RS-21 runs in ``+test=messages``, and TC-OV-42
-and one case of TC-OV-43 in ``+test=overflow``, so these are in sign-off.
+regress`` runs all three. TC-RS-21 runs in ``+test=messages``, and TC-OV-42,
+one case of TC-OV-43, TC-OV-44 and TC-OV-45 in ``+test=overflow``, so these
+are in sign-off.
 
 TC-OV-39 measures the window of REQ-MT-06 for receives admitted back to
 back. On the RTL of commit a2bb5ed a first packet of the n-th admitted
@@ -432,6 +433,23 @@ entries meet a count with bit 2 clear, and requires that decision cycle. It
 fails on the mutant, built by hand in a copy of the RTL, in
 ``+test=messages`` (``decided after 5 cycles``), and sign-off's mutant run
 now catches it.
+
+Two later survivors are in the posted skid buffer's view of waiting
+receives (``skid_waiting`` in ``tme_post_in``). With that view left out of
+the head's need for a queue place (``need_now``), a receive whose bucket
+still shows a free way, because a new receive of the bucket ahead of it has
+not yet reached P4, passes a full overflow queue, and its append takes the
+place of the oldest waiting receive. TC-OV-44 sets this up and requires the
+held receive's PULL to leave after the decision that makes room. With the
+bucket compare of queue slot 4 inverted for the second skid entry, a receive
+of an empty bucket in that entry counts as waiting and is held for room
+beside a full queue. TC-OV-45 posts receives of two empty buckets back to
+back, so one of them is in that entry whatever the entry order, and its
+first packet 20 cycles later must hit. On a copy of the RTL mutated by hand
+as sign-off mutates it, ``+test=overflow`` fails in TC-OV-44 (``left at
+cycle 109011, before the decision at cycle 109028``) and in TC-OV-45
+(``expected forward (MT-02 hit ...), saw drop``) respectively, and passes
+on ``rtl/``. The two tests take about 1,700 of the run's 109,940 cycles.
 
 Implementation
 --------------
