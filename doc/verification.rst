@@ -449,7 +449,7 @@ first packet 20 cycles later must hit. On a copy of the RTL mutated by hand
 as sign-off mutates it, ``+test=overflow`` fails in TC-OV-44 (``left at
 cycle 109011, before the decision at cycle 109028``) and in TC-OV-45
 (``expected forward (MT-02 hit ...), saw drop``) respectively, and passes
-on ``rtl/``. The two tests take about 1,700 of the run's 109,940 cycles.
+on ``rtl/``. The two tests take about 1,700 of the run's 109,942 cycles.
 
 Implementation
 --------------
