@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Since release 2.2
+-----------------
+
+The bench has four more tests in ``+test=overflow``, one for each mutant
+that survived the release's sign-off (``runs/2026-12-24_mutant_tests.rst``).
+``rtl/`` and the layout are unchanged.
+
+* TC-OV-46: a first packet standing in C3 while a held pull frees way 0 of
+  its bucket as the first packet ahead of it is stored. Sign-off's mutant
+  31 acts only in that cycle, which TC-OV-42 never reached.
+* TC-OV-47: a store pull from each of the eight places of the overflow
+  queue, with the pulled data one cycle behind. Mutant 26 was in the
+  compare of place 4 alone.
+* TC-OV-44 and TC-OV-45: the room hold beside a full overflow queue, for a
+  receive behind a new receive of its bucket that takes the last way, and
+  for receives of empty buckets in both skid entries (mutants 3 and 18).
+
+The whole sign-off ``signoff_2_2d`` (``make record`` on 8e88e00) of
+``layout_2_2b`` gave SIGNOFF PASS with 30 checks, 30 of 30 mutants of all
+and 20 of 20 of control caught; every other figure equals the release's.
+``make model`` passed 45 of 45 on 8523a69 (32 minutes), ``make regress``
+78 of 78 on 8e88e00, and ``make ways`` passed ``+test=tables`` and
+``+test=overflow`` at 4 and 6 ways on c0fb4b3.
+
+Of the weaknesses of 2.2 below, the mutants are answered. The rest stand,
+and one more is known:
+
+* The bench's reference gives a receive that a hold for room keeps out of
+  the queue, and that a header meets on its way back in, a fixed store
+  cause for its PULL. A draft of TC-OV-44 failed on ``rtl/`` for that
+  reason alone. No committed run reaches the case.
+* ``make refcheck`` in full, ``make eco_cases`` and the ``make
+  queue_trace`` targets were not run on the 2.2 RTL.
+
 Release 2.2 of ``tme``
 ----------------------
 

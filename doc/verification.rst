@@ -295,7 +295,7 @@ Function
      - sign-off goal ``bench_headers_per_cycle``
    * - REQ-RS-01 to REQ-RS-07, REQ-RS-14
      - TC-RS-01 to TC-RS-07, TC-RS-20, TC-RS-21, TC-OV-04, TC-OV-36,
-       TC-OV-40, TC-OV-41, TC-OV-43, TC-MT-22, TC-RD-01
+       TC-OV-40, TC-OV-41, TC-OV-43, TC-OV-47, TC-MT-22, TC-RD-01
      - model tests of each; Murphi ``messages.m``
    * - REQ-RS-08, REQ-RS-11
      - TC-ST-03, TC-ST-04
@@ -320,7 +320,7 @@ Function
      -
    * - REQ-RG-06
      - TC-MT-09, TC-MT-11 to TC-MT-13, TC-OV-09, TC-OV-10, TC-OV-16 to
-       TC-OV-43, TC-VC-02, every run (counters at the end)
+       TC-OV-47, TC-VC-02, every run (counters at the end)
      - model ``test_req_rg_06_*``
 
 TC-OV-35, TC-OV-36, TC-OV-40 and TC-MT-22 run in ``+test=pull``, TC-OV-41
@@ -380,8 +380,8 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks rerun every bench run on the RTL. The
-figures below are those of the RTL of commit 1e0eed2 and the testbench of
-commit a90b7cb.
+figures below are those of ``signoff_2_2d`` (``make record`` on 8e88e00,
+the RTL of 7f61d7b).
 
 .. list-table::
    :header-rows: 1
@@ -391,10 +391,10 @@ commit a90b7cb.
      - Result
    * - coverage, lines
      - 90%
-     - 99.5% (1292 of 1298)
+     - 99.29% (1533 of 1544)
    * - coverage, branches
      - 90%
-     - 99.7% (585 of 587)
+     - 99.4% (663 of 667)
    * - mutants, all
      - 26 of 30
      - 30 of 30 (one more proved equivalent, one set aside as a clock-gate
@@ -403,13 +403,16 @@ commit a90b7cb.
      - 14 of 20
      - 20 of 20
 
-Two branches of ``tme_resume`` are not reached. The default arm of the rule
-view's state case is unreachable, because the message state only ever holds
-the six codes of the message state table; it wants a coverage exclusion. The
-allocation of a new in-flight record in C4 while the header behind it, of the
-same message, is held in C3 needs a hold that starts in the cycle after a
-forward, which only a payload end due between the two acceptances gives; no
-run reaches it yet.
+Four branches are not reached. The default arm of the rule view's state
+case in ``tme_resume`` is unreachable, because the message state only ever
+holds the six codes of the message state table; it wants a coverage
+exclusion. The allocation of a new in-flight record in C4 while the header
+behind it, of the same message, is held in C3 (``tme_resume``) needs a hold
+that starts in the cycle after a forward, which only a payload end due
+between the two acceptances gives. The pull wait's term for a recheck that
+pulls in P4 (``tme_match``) and the trigger that a resolution raises for a
+waiting receive of its bucket (``res_trig`` in ``tme_post_in``) are not
+reached by any run either.
 
 Each mutant that survived an earlier draw has a test that catches it:
 TC-MT-08 (order bits of the unexpected store written for other buckets),
@@ -434,22 +437,33 @@ fails on the mutant, built by hand in a copy of the RTL, in
 ``+test=messages`` (``decided after 5 cycles``), and sign-off's mutant run
 now catches it.
 
-Two later survivors are in the posted skid buffer's view of waiting
-receives (``skid_waiting`` in ``tme_post_in``). With that view left out of
-the head's need for a queue place (``need_now``), a receive whose bucket
-still shows a free way, because a new receive of the bucket ahead of it has
-not yet reached P4, passes a full overflow queue, and its append takes the
-place of the oldest waiting receive. TC-OV-44 sets this up and requires the
-held receive's PULL to leave after the decision that makes room. With the
-bucket compare of queue slot 4 inverted for the second skid entry, a receive
-of an empty bucket in that entry counts as waiting and is held for room
-beside a full queue. TC-OV-45 posts receives of two empty buckets back to
-back, so one of them is in that entry whatever the entry order, and its
-first packet 20 cycles later must hit. On a copy of the RTL mutated by hand
-as sign-off mutates it, ``+test=overflow`` fails in TC-OV-44 (``left at
-cycle 109011, before the decision at cycle 109028``) and in TC-OV-45
-(``expected forward (MT-02 hit ...), saw drop``) respectively, and passes
-on ``rtl/``. The two tests take about 1,700 of the run's 109,942 cycles.
+The four survivors of the 2.2 draw have tests in ``+test=overflow``
+(``runs/2026-12-24_mutant_tests.rst``), each seen to fail sign-off's own
+mutated design and to pass on ``rtl/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test
+     - Failure on the mutant
+   * - bit 0 of ``c3_uxv_next`` set beside a store into the C3 bucket
+       (``tme_match``)
+     - TC-OV-46
+     - the first packet standing in C3 is refused, not stored
+   * - one key bit of the store pull's compare of queue place 4
+       (``c2_key_eq``)
+     - TC-OV-47
+     - place 4's store is not pulled, so its pulled data is dropped
+   * - ``skid_waiting`` left out of the room hold (``need_now``)
+     - TC-OV-44
+     - a receive passes a full queue and takes the oldest receive's place,
+       so its PULL leaves before the decision that makes room
+   * - bucket compare of queue place 4 inverted for the second skid entry
+       (``skid_waiting``)
+     - TC-OV-45
+     - a receive of an empty bucket is held beside a full queue, so its
+       first packet finds no receive
 
 Implementation
 --------------

@@ -86,3 +86,5 @@ layout_2_2,8191444,10_eco,57.0,0.0,,0,0,13347,2.2 RTL with the store pull mended
 signoff_2_2,8191444,signoff,60.9,0.0,10.8,0,0,13347,make record on 8191444 (layout_2_2): SIGNOFF PASS with 30 passed; setup SS +60.9 ps; hold FF +10.8 ps; IR VDD 1.09% VSS 1.19%; 84.38 mW; coverage 99.29/99.40%; mutants 86.7% all and 100% control (4 survivors); own checks pass; not released (dma_* pins on M6)
 layout_2_2b,dabcfa5,10_eco,35.7,0.0,,0,0,13269,2.2 RTL (7f61d7b) in the 2.1 outline with horizontal pins held to M4: 51.78% starting utilization; routed core_clk WNS +35.7 ps; no ECO fix; final DEF 4b6ef3446197
 signoff_2_2b,dabcfa5,signoff,42.6,0.0,13.0,0,0,13269,make record on dabcfa5 (layout_2_2b): SIGNOFF PASS with 30 passed; setup SS +42.6 ps; hold FF +13.0 ps; IR VDD 1.09% VSS 1.19%; 84.15 mW; coverage 99.29/99.40%; mutants 86.7% all and 100% control (4 survivors); own checks pass
+signoff_2_2c,c0fb4b3,signoff,42.6,0.0,13.0,0,0,13269,make record on c0fb4b3 (layout_2_2b; bench with TC-OV-46 and TC-OV-47): SIGNOFF PASS with 30 passed; figures as signoff_2_2b; mutants 93.3% all (survivors 3 and 18) and 100% control; own checks pass
+signoff_2_2d,8e88e00,signoff,42.6,0.0,13.0,0,0,13269,make record on 8e88e00 (layout_2_2b; bench with TC-OV-44 to TC-OV-47): SIGNOFF PASS with 30 passed; figures as signoff_2_2b; mutants 100% all (30 of 30) and 100% control; coverage 99.29/99.40%; own checks pass
