@@ -422,7 +422,7 @@ retransmission of its first packet is read) and the last TC-RS-10 loop (the
 insert count during a pull wait). TC-RS-03, TC-RS-07, TC-RS-08, TC-OV-03 and
 TC-BP-06 were extended or added for branches that no run reached.
 
-The last survivor was bit 2 of the C2 header's order count stuck at 1 in the
+An earlier survivor was bit 2 of the C2 header's order count stuck at 1 in the
 compare that starts the pull wait, against the first skid entry. A receive
 accepted up to four headers after the header is then taken as older, and the
 header waits in C3 for one cycle before the C3 compare releases it. That
