@@ -23,7 +23,10 @@ The whole sign-off ``signoff_2_2d`` (``make record`` on 8e88e00) of
 and 20 of 20 of control caught; every other figure equals the release's.
 ``make model`` passed 45 of 45 on 8523a69 (32 minutes), ``make regress``
 78 of 78 on 8e88e00, and ``make ways`` passed ``+test=tables`` and
-``+test=overflow`` at 4 and 6 ways on c0fb4b3.
+``+test=overflow`` at 4 and 6 ways on c0fb4b3. ``make refcheck`` ran in
+full on 11c1472 (bench of 8e88e00, 4 jobs, 19 builds in 69 minutes): the
+unmutated copy passed every run and each of the 18 mutations of the
+reference failed the bench, so it gave PASS.
 
 Of the weaknesses of 2.2 below, the mutants are answered. The rest stand,
 and one more is known:
@@ -32,8 +35,8 @@ and one more is known:
   the queue, and that a header meets on its way back in, a fixed store
   cause for its PULL. A draft of TC-OV-44 failed on ``rtl/`` for that
   reason alone. No committed run reaches the case.
-* ``make refcheck`` in full, ``make eco_cases`` and the ``make
-  queue_trace`` targets were not run on the 2.2 RTL.
+* ``make eco_cases`` and the ``make queue_trace`` targets were not run on
+  the 2.2 RTL.
 
 Release 2.2 of ``tme``
 ----------------------

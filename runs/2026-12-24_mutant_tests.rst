@@ -152,7 +152,11 @@ latency 4. The own checks after each run passed. ``make regress`` (seeds 1
 to 6 with ``pull``, ``store_pull`` and ``room``) gives 78 of 78 on c0fb4b3
 and on 8e88e00, and ``make ways`` passes ``+test=tables`` at 4 and 6 ways
 on c0fb4b3, where ``+test=overflow`` with TC-OV-46 and TC-OV-47 also passes
-on the same benches.
+on the same benches. ``make refcheck`` in full on 11c1472 (the bench of
+8e88e00, ``REFCHECK_JOBS=4``): 19 builds in 69 min 22 s, the unmutated
+copy passes, each of the 18 mutations fails the bench, ``refcheck: PASS``.
+CI (``.ci/run`` on a clean clone of 8e88e00, empty home folder) passed in
+1,725 s.
 
 What failed or went unchecked
 -----------------------------
