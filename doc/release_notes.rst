@@ -5,8 +5,8 @@ Since release 2.2
 -----------------
 
 The bench has four more tests in ``+test=overflow``, one for each mutant
-that survived the release's sign-off (``runs/2026-12-24_mutant_tests.rst``).
-``rtl/`` and the layout are unchanged.
+that survived the release's sign-off (``runs/2026-12-24_mutant_tests.rst``),
+and one more in ``+test=resets``. ``rtl/`` and the layout are unchanged.
 
 * TC-OV-46: a first packet standing in C3 while a held pull frees way 0 of
   its bucket as the first packet ahead of it is stored. Sign-off's mutant
@@ -17,6 +17,10 @@ that survived the release's sign-off (``runs/2026-12-24_mutant_tests.rst``).
 * TC-OV-44 and TC-OV-45: the room hold beside a full overflow queue, for a
   receive behind a new receive of its bucket that takes the last way, and
   for receives of empty buckets in both skid entries (mutants 3 and 18).
+* TC-RG-10 in ``+test=resets``: the ACK hold of C3 after a core reset, in
+  two rounds. A fault that left the reset of ``c3_next_stamp_q`` out of
+  ``tme_resume`` passed every CI run; it fails this test at the response
+  port (REQ-RP-01, ``runs/2026-12-25_ack_stamp_reset.rst``).
 
 The whole sign-off ``signoff_2_2d`` (``make record`` on 8e88e00) of
 ``layout_2_2b`` gave SIGNOFF PASS with 30 checks, 30 of 30 mutants of all

@@ -263,7 +263,7 @@ Function
      -
    * - REQ-RP-01
      - TC-RS-01, TC-RS-18, TC-RS-19, TC-RS-21, TC-OV-41, TC-OV-43,
-       TC-BP-01, every run (ACKs and PULLs in the order of their causes,
+       TC-BP-01, TC-RG-10, every run (ACKs and PULLs in the order of their causes,
        PULLs of receives that pull at once in posting order)
      - model ``test_req_rp_01_*``
    * - REQ-RP-02
@@ -464,6 +464,17 @@ mutated design and to pass on ``rtl/``:
      - TC-OV-45
      - a receive of an empty bucket is held beside a full queue, so its
        first packet finds no receive
+
+A fault outside sign-off's draw, the reset of ``c3_next_stamp_q`` left out
+of ``tme_resume``, passed every bench run of CI. After a core reset it
+gives each header, in its first cycle in C3, the ACK hold of a stamp some
+places on. TC-RG-10 holds the responses after a core reset until two
+completion ACKs wait behind a full ACK queue, with every other stamp
+asking for no more ACKs than are taken, and offers a duplicate first
+packet behind them; on the fault its ACK again leaves first
+(``runs/2026-12-25_ack_stamp_reset.rst``). At a reset count of 0 modulo 16
+the fault is without effect, so the test runs in two rounds whose header
+count apart is not a multiple of 16.
 
 Implementation
 --------------

@@ -3675,6 +3675,54 @@
       stim.send(stim.make_header(m, CLS_FIRST, 0, 32, 32, keys[i]));
     end
     drain();
+
+    // TC-RG-10 (REQ-RP-01): the ACK hold of C3 after a core reset, twice. The header count between the two resets
+    // is kept off a multiple of 16, so the stamp of the next header to enter C3 is not left from before a reset in
+    // both rounds.
+    taken = headers_taken;
+    ack_hold_after_reset(1);
+    if ((headers_taken - taken) % 16 == 0) begin
+      stim.send(stim.filler_header());
+      drain();
+    end
+    ack_hold_after_reset(2);
+  endtask
+
+  // TC-RG-10: after a core reset, 16 or more headers whose ACKs are all taken write every ACK stamp. With responses
+  // held, ten one-beat packets of a placing message follow, one a cycle, so that each packet's stamp counts at most
+  // 8 ACKs and eight ACKs fill the response unit while two wait in tme_resume. A first packet D of a done message,
+  // accepted 30 cycles after the first of them, must then stand in C3 until those two ACKs are taken, and its ACK
+  // again leaves after them (REQ-RP-01). The case is reached when D is decided only after the responses are let go.
+  task automatic ack_hold_after_reset(int round);
+    int md;
+    int mp;
+    int c;
+    int t_release;
+    header_t h;
+    packet_c d_pkt;
+    core_reset(20);
+    core_first_cycle_checks();
+    eager_message(32, 0, md);
+    drain();
+    placing_message(mp);
+    for (int i = 0; i < 16; i++) stim.send(stim.filler_header());
+    drain();
+    rsp_hold_until = cyc + 100000;
+    c = cyc + 10;
+    h = stim.make_header(mp, CLS_CONT, 1, 32, 1 << 20, stim.key_of[mp]);
+    for (int p = 1; p <= 10; p++) begin
+      h.psn = p;
+      stim.send(h, c + p, 1);
+    end
+    stim.send(stim.make_header(md, CLS_FIRST, 0, 32, 32, stim.key_of[md]), c + 30, 1);
+    watch_header(md, 100, d_pkt);
+    wait_cycles(30);
+    t_release = cyc;
+    rsp_hold_until = cyc + 1;
+    drain();
+    if (!d_pkt.decided || d_pkt.t_dec <= t_release)
+      fail($sformatf("bench: TC-RG-10 round %0d: D decided at cycle %0d, before the responses were let go at %0d", round,
+                     d_pkt.t_dec, t_release));
   endtask
 
   // Traffic that moves every counter
