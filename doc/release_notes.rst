@@ -22,11 +22,12 @@ and one more in ``+test=resets``. ``rtl/`` and the layout are unchanged.
   ``tme_resume`` passed every CI run; it fails this test at the response
   port (REQ-RP-01, ``runs/2026-12-25_ack_stamp_reset.rst``).
 
-The whole sign-off ``signoff_2_2d`` (``make record`` on 8e88e00) of
-``layout_2_2b`` gave SIGNOFF PASS with 30 checks, 30 of 30 mutants of all
-and 20 of 20 of control caught; every other figure equals the release's.
-``make model`` passed 45 of 45 on 8523a69 (32 minutes), ``make regress``
-78 of 78 on 8e88e00, and ``make ways`` passed ``+test=tables`` and
+The whole sign-off ``signoff_2_2e`` (``make record`` on 656d384, with
+``build/`` empty) rebuilt ``layout_2_2b`` to the same final DEF and gave
+SIGNOFF PASS with 30 checks, 30 of 30 mutants of all and 20 of 20 of
+control caught; every other figure equals the release's. ``signoff_2_2d``
+(on 8e88e00, before TC-RG-10) gave the same. ``make model`` passed 45 of
+45 on 8523a69 (32 minutes), ``make regress`` 78 of 78 on 656d384, and ``make ways`` passed ``+test=tables`` and
 ``+test=overflow`` at 4 and 6 ways on c0fb4b3. ``make refcheck`` ran in
 full on 11c1472 (bench of 8e88e00, 4 jobs, 19 builds in 69 minutes): the
 unmutated copy passed every run and each of the 18 mutations of the

@@ -380,7 +380,7 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks rerun every bench run on the RTL. The
-figures below are those of ``signoff_2_2d`` (``make record`` on 8e88e00,
+figures below are those of ``signoff_2_2e`` (``make record`` on 656d384,
 the RTL of 7f61d7b).
 
 .. list-table::

@@ -98,8 +98,37 @@ held, and the run ends with::
 
     BENCH FAIL: cycle 6179 (6871000): bench: TC-RG-10 round 1: D decided at cycle 6129, before the responses were let go at 6155
 
-Not run
--------
+On 656d384 (the change), ``make regress`` passed 78 of 78 runs, and the
+whole sign-off ``signoff_2_2e`` (``make record THREADS=8`` with ``build/``
+empty) rebuilt the same final DEF
+(4b6ef3446197) and gave::
 
-The whole sign-off and ``make regress`` on this change are recorded in
-``runs/runs.csv`` where they were run.
+    PASS  mutants      2 of 2 items passed, 1994 s
+    PASS  bench        16 of 16 items passed, 2302 s
+    SIGNOFF PASS tme: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_2_2d`` (8e88e00)
+     - ``signoff_2_2e`` (656d384)
+   * - setup slack, SS
+     - +42.6 ps
+     - +42.6 ps
+   * - hold slack, FF
+     - +13.0 ps
+     - +13.0 ps
+   * - IR drop, VDD / VSS
+     - 1.09% / 1.19%
+     - 1.09% / 1.19%
+   * - coverage, lines / branches
+     - 99.29% / 99.40%
+     - 99.29% / 99.40%
+   * - mutants, all / control
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+
+Sign-off's mutant draw does not hold the reported fault, so its figures
+do not show the new test; the fault was run only by hand as above. The
+other 11 bench runs were not run on the faulty copy.

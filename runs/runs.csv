@@ -88,3 +88,4 @@ layout_2_2b,dabcfa5,10_eco,35.7,0.0,,0,0,13269,2.2 RTL (7f61d7b) in the 2.1 outl
 signoff_2_2b,dabcfa5,signoff,42.6,0.0,13.0,0,0,13269,make record on dabcfa5 (layout_2_2b): SIGNOFF PASS with 30 passed; setup SS +42.6 ps; hold FF +13.0 ps; IR VDD 1.09% VSS 1.19%; 84.15 mW; coverage 99.29/99.40%; mutants 86.7% all and 100% control (4 survivors); own checks pass
 signoff_2_2c,c0fb4b3,signoff,42.6,0.0,13.0,0,0,13269,make record on c0fb4b3 (layout_2_2b; bench with TC-OV-46 and TC-OV-47): SIGNOFF PASS with 30 passed; figures as signoff_2_2b; mutants 93.3% all (survivors 3 and 18) and 100% control; own checks pass
 signoff_2_2d,8e88e00,signoff,42.6,0.0,13.0,0,0,13269,make record on 8e88e00 (layout_2_2b; bench with TC-OV-44 to TC-OV-47): SIGNOFF PASS with 30 passed; figures as signoff_2_2b; mutants 100% all (30 of 30) and 100% control; coverage 99.29/99.40%; own checks pass
+signoff_2_2e,656d384,signoff,42.6,0.0,13.0,0,0,13269,make record on 656d384 with build/ empty (layout_2_2b rebuilt from synthesis to final DEF 4b6ef3446197; bench with TC-RG-10): SIGNOFF PASS with 30 passed; figures as signoff_2_2b; mutants 100% all (30 of 30) and 100% control; coverage 99.29/99.40%; own checks pass
