@@ -581,7 +581,24 @@ of rechecks.
 
 The queue admits the waiting receives of a bucket one every 7 cycles, so
 the window of REQ-MT-06 for a receive admitted behind another one counts
-from the cycle from which that one is seen.
+from the cycle from which that one is seen. A receive that a trigger
+admits is chosen in the cycle after the trigger and looks up one cycle
+later, unless something holds its choice back, and each cycle of delay
+moves its admitting cycle on by one:
+
+* a trigger of its bucket in the cycle of the choice cancels it, so
+  header events of the bucket on consecutive cycles delay it to the cycle
+  after the last of them;
+* a lookup of another receive of its bucket on its way keeps the bucket
+  busy until one cycle after it resolves. A lookup chosen in the cycle
+  before the trigger resolves in the fifth cycle after the trigger, so
+  the choice comes 5 cycles late;
+* an older receive of another bucket ready in the same cycle is chosen
+  first, one a cycle, and an older receive of its own bucket looks up
+  first, 7 cycles for each;
+* a lookup offered to P0 while the post lane stands is dropped and chosen
+  again, and once in the lane it stands with it, for instance for a cycle
+  behind each lookup ahead of it that resolves in P4 without a pull.
 
 Room in the overflow queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,6 +22,17 @@ and one more in ``+test=resets``. ``rtl/`` and the layout are unchanged.
   ``tme_resume`` passed every CI run; it fails this test at the response
   port (REQ-RP-01, ``runs/2026-12-25_ack_stamp_reset.rst``).
 
+Two rules of the specification are corrected to what the RTL of 2.2 does
+(``runs/2026-12-25_admission_window.rst``):
+
+* REQ-MT-06: the window of a receive admitted by a freed way also moves
+  with the bucket's header events on the cycles that follow, with other
+  waiting receives of the bucket (up to 5 cycles), with lookups of older
+  waiting receives and with a standing post lane.
+* REQ-RP-01: the PULL of a receive that REQ-PI-01 holds has its lookup at
+  the end of the hold as its cause, also when it meets a header accepted
+  during the hold.
+
 The whole sign-off ``signoff_2_2e`` (``make record`` on 656d384, with
 ``build/`` empty) rebuilt ``layout_2_2b`` to the same final DEF and gave
 SIGNOFF PASS with 30 checks, 30 of 30 mutants of all and 20 of 20 of
@@ -34,12 +45,18 @@ unmutated copy passed every run and each of the 18 mutations of the
 reference failed the bench, so it gave PASS.
 
 Of the weaknesses of 2.2 below, the mutants are answered. The rest stand,
-and one more is known:
+and these are known:
 
 * The bench's reference gives a receive that a hold for room keeps out of
   the queue, and that a header meets on its way back in, a fixed store
   cause for its PULL. A draft of TC-OV-44 failed on ``rtl/`` for that
   reason alone. No committed run reaches the case.
+* The bench's reference and the model keep the admission window of 2.2
+  (REQ-MT-06), so they would fail the RTL where a receive is seen later,
+  as in the cases of ``runs/2026-12-25_admission_window.rst``. No
+  committed run reaches them. The 7 cycles for an older receive of the
+  bucket looked up first and the standing post lane rest on reading the
+  RTL only, and lookups of older receives of other buckets have no figure.
 * ``make eco_cases`` and the ``make queue_trace`` targets were not run on
   the 2.2 RTL.
 

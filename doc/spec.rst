@@ -608,8 +608,11 @@ scheduler.
        header's acceptance + 4 also when the header lane holds the header
        (REQ-MT-09). The cause of a PULL is the receive's lookup
        (acceptance + 3) or the store of the header it hits (the header's
-       acceptance + 4). PULLs of receives that pull at once (REQ-MT-05,
-       REQ-MT-06, REQ-MT-08) leave in posting order. A PULL sent again
+       acceptance + 4). For a receive that REQ-PI-01 holds, the cause of
+       its PULL, also when it meets a header accepted during the hold, is
+       its lookup: the cycle in which the hold ends (REQ-MT-08) + 3. PULLs
+       of receives that pull at once (REQ-MT-05, REQ-MT-06, REQ-MT-08)
+       leave in posting order. A PULL sent again
        (REQ-RS-04) has its decision (acceptance + 4) as its cause, which is
        a source of its own. Two responses of one kind whose causes are of
        different sources and 8 cycles or less apart may leave in either
@@ -702,9 +705,20 @@ flops, behind a two-entry write buffer.
        was accepted. When the header lane held that header (REQ-MT-09), it is
        the fourth cycle before the header's decision. When a full pull queue
        held the post lane in the cycle of that decision (REQ-PI-01), it is the
-       cycle in which a PULL frees the pull queue, if that is later. This is
-       the ordering exception that a full bucket allows: the message is
-       pulled, not placed eagerly.
+       cycle in which a PULL frees the pull queue, if that is later. When
+       more headers of the bucket free a way or are stored on the cycles
+       that follow, each counted at its own admitting cycle, it is the
+       admitting cycle of the last of them. While other receives of the
+       bucket wait, it is up to 5 cycles later, since the queue looks up one
+       receive of a bucket at a time, and headers of the bucket on the
+       cycles that follow count from there as before. It is later again by
+       one cycle for each cycle in which the queue takes up the lookup of an
+       older waiting receive of another bucket first, since it takes up one
+       a cycle, the oldest first, by up to 7 cycles for each older receive
+       of the bucket looked up first, and by the cycles in which the post
+       lane holds the lookup behind the receives ahead of it. This is the
+       ordering exception that a full bucket allows: the message is pulled,
+       not placed eagerly.
    * - REQ-MT-07
      - A first packet refused by a full unexpected bucket (REQ-MT-04) is not
        seen by later receives; its message is delivered by the sender's next
