@@ -590,9 +590,10 @@ moves its admitting cycle on by one:
   header events of the bucket on consecutive cycles delay it to the cycle
   after the last of them;
 * a lookup of another receive of its bucket on its way keeps the bucket
-  busy until one cycle after it resolves. A lookup chosen in the cycle
-  before the trigger resolves in the fifth cycle after the trigger, so
-  the choice comes 5 cycles late;
+  busy up to the cycle in which its resolution reaches the queue, one
+  cycle after P4. A lookup chosen in the cycle before the trigger is in P4
+  in the fourth cycle after the trigger, so the choice comes 5 cycles
+  late;
 * an older receive of another bucket ready in the same cycle is chosen
   first, one a cycle, and an older receive of its own bucket looks up
   first, 7 cycles for each;
