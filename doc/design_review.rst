@@ -1287,10 +1287,12 @@ fixed outline. Both references (``tb/tme_ref_pkg.sv``,
 ``model/tme_model.py``) had treated the first two as free races, and now
 keep only the same-cycle freedom of REQ-MT-04 and the freedoms that the
 specification states. M-10 and M-11 are two faults of the 2.1 RTL itself,
-the first left by the store pull of M-03, and M-12 one of release 2.1,
-mended in 2.2. The runs are in ``runs/2026-12-23_release_2_1.rst``,
-``runs/2026-12-23_store_pull_order.rst`` and
-``runs/2026-12-23_store_pull_leave.rst``.
+the first left by the store pull of M-03, M-12 one of release 2.1,
+mended in 2.2, and M-13 one of release 2.2 left by the mend of M-11,
+mended in 2.3. The runs are in ``runs/2026-12-23_release_2_1.rst``,
+``runs/2026-12-23_store_pull_order.rst``,
+``runs/2026-12-23_store_pull_leave.rst`` and
+``runs/2026-12-26_lane_pull_lock.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -1429,3 +1431,15 @@ mended in 2.2. The runs are in ``runs/2026-12-23_release_2_1.rst``,
        the header moves to C4 or in its C4 cycle.
      - TC-OV-43 (``+test=store_pull``)
      - 30994f1 fails 16 of 16; pass
+   * - M-13
+     - A receive in P4 that met a header at its store had a cause earlier
+       than the header lane's PULL register, so the register waited for it
+       while an older header of its bucket held the receive (REQ-PI-01).
+       That header stood in C3 waiting for the register, so the header lane
+       stopped for good: no header was decided and no response left
+       (REQ-HI-02, REQ-MT-09).
+     - high
+     - The register does not wait for a receive that an older header
+       holds; by REQ-RP-01 that receive's cause is the end of its hold.
+     - TC-RS-22 (``+test=responses``, also in ``messages``)
+     - 7f61d7b fails 11 of 11; pass

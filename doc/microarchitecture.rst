@@ -536,9 +536,13 @@ of their causes (REQ-RP-01). The register keeps the count of its header
 (``p4_cause_q``), which is the receive's ``hseq`` or the count of the
 header that it met, pulled up like ``hseq``. While P4 holds a hit whose
 cause is no later than the register's (``p4_first``), the register waits,
-and with it the header lane, even while the receive cannot pull yet. That
-receive only waits for headers older than the one in the register, so the
-two never wait for each other.
+and with it the header lane, also in a cycle in which a first-packet write
+or a store pull in C4 keeps the receive from pulling. It does not wait for a
+receive that an older header of its bucket holds (REQ-PI-01,
+``pull_hold_q``): that header may stand in C3 behind the register, and the
+receive's cause is then the end of its hold + 3, after the register's. A
+receive that joins or yields leaves P4 at once. So nothing that the register
+waits for waits on the header lane.
 
 Rechecks of waiting receives
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -230,8 +230,9 @@ Function
        TC-ST-06, TC-BP-01 to TC-BP-03
      - model ``test_req_hi_01_*``
    * - REQ-HI-02
-     - every run (one decision per accepted header, in order)
-     -
+     - every run (one decision per accepted header, in order), TC-RS-22
+       (a receive held beside the header lane's PULL)
+     - model ``test_req_hi_02_lane_pull_beside_held_receive``
    * - REQ-HI-03
      - every run (``FIGURE decision_cycles``), TC-RS-17
      - sign-off goal ``bench_max_decision_cycles``
@@ -262,7 +263,7 @@ Function
      - TC-BP-01, TC-BP-03
      -
    * - REQ-RP-01
-     - TC-RS-01, TC-RS-18, TC-RS-19, TC-RS-21, TC-OV-41, TC-OV-43,
+     - TC-RS-01, TC-RS-18, TC-RS-19, TC-RS-21, TC-RS-22, TC-OV-41, TC-OV-43,
        TC-BP-01, TC-RG-10, every run (ACKs and PULLs in the order of their causes,
        PULLs of receives that pull at once in posting order)
      - model ``test_req_rp_01_*``
@@ -288,7 +289,8 @@ Function
      - model ``test_req_mt_08_*``; Murphi ``pipeline.m``
    * - REQ-MT-09
      - TC-BP-02, TC-BP-04, TC-BP-06, TC-MT-12, TC-MT-22, TC-OV-35,
-       TC-OV-36, TC-OV-40, TC-OV-46, TC-RS-10, TC-RS-12 to TC-RS-19
+       TC-OV-36, TC-OV-40, TC-OV-46, TC-RS-10, TC-RS-12 to TC-RS-19,
+       TC-RS-22
      -
    * - REQ-MT-10
      - TC-WL-02, TC-WL-03 (``FIGURE headers_per_cycle``)
@@ -327,7 +329,7 @@ TC-OV-35, TC-OV-36, TC-OV-40 and TC-MT-22 run in ``+test=pull``, TC-OV-41
 and TC-OV-43 in ``+test=store_pull``, and TC-OV-37 to TC-OV-39 in
 ``+test=room``. None of these runs is in ``design.json``, so sign-off's
 bench and its coverage and mutant runs do not include them, and ``make
-regress`` runs all three. TC-RS-21 runs in ``+test=messages``, and TC-OV-42,
+regress`` runs all three. TC-RS-21 and TC-RS-22 run in ``+test=messages``, and TC-OV-42,
 one case of TC-OV-43 and TC-OV-44 to TC-OV-47 in ``+test=overflow``, so these
 are in sign-off.
 

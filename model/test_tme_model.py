@@ -734,6 +734,25 @@ class MatchRules(ModelCase):
         self.assertClean(result)
         self.assertEqual([restart["msg"] for restart in result["responses"]["restart"]], list(range(8)))
 
+    def test_req_hi_02_lane_pull_beside_held_receive(self):
+        # TC-RS-22: a receive held by a header of its bucket does not keep the header lane's PULL waiting
+        trace = Trace()
+        pulling, key, other = tag_in(40, 0), tag_in(41, 0), tag_in(41, 1)
+        trace.header(0, SRC, pulling, 1, 1, CLS_FIRST, 0, 32, 32)
+        trace.post(20, SRC, pulling, ADDR)
+        for cycle in range(60, 66):
+            trace.header(cycle, SRC, pulling, 1, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(66, SRC, key, 2, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(67, SRC, pulling, 1, 1, CLS_FIRST, 0, 32, 32)
+        trace.header(68, SRC, other, 3, 1, CLS_EAGER, 1, 32, 2 * PACKET_BYTES)
+        trace.post(70, SRC, key, ADDR + 0x100000)
+        result = trace.run()
+        self.assertEqual(result["errors"], [])
+        self.assertEqual(reasons(result), ["stored"] + ["late_repeat"] * 6 + ["stored", "late_repeat", "out_of_state"])
+        self.assertEqual(drops(result)[-1], 1)
+        self.assertEqual([pull["msg"] for pull in result["responses"]["pull"]], [1] * 8 + [2])
+        self.assertEqual(self.counter(result, "PULLS"), 2)
+
     def test_req_mt_10_receive_hits_do_not_change_headers(self):
         def workload(with_posts):
             trace = Trace()

@@ -1047,9 +1047,13 @@ module tme_match
 
   // The two PULL producers leave in the order of their causes. A receive in
   // P4 with a hit whose cause is no later than the header lane's PULL keeps
-  // that register waiting even while it cannot pull yet. It only ever waits
-  // for headers older than the one in the register, so this cannot lock.
-  assign p4_first    = p4_valid_q & p4_hit_q & post_older(p4_cause_q, pull_again_seq);
+  // that register waiting while it cannot pull yet, but not while an older
+  // header holds it (REQ-PI-01): that header may stand in C3 waiting for the
+  // register, and the receive's cause is then the end of its hold anyway.
+  // Its other waits (a first-packet write or a store pull in C4) last one
+  // cycle, and a receive that joins or yields leaves P4 at once.
+  assign p4_first    = p4_valid_q & p4_hit_q & ~(pull_hold_q & ~p4_op_q.probe)
+                     & post_older(p4_cause_q, pull_again_seq);
   assign again_first = pull_again_valid_q & ~p4_first;
   assign again_go    = again_first & pull_ready;
 

@@ -138,6 +138,7 @@ module tme_tb;
   int rsp_ready_pct;
   int rsp_hold_until;
   int pull_sent_at[MESSAGES];   // last cycle a PULL of the message left the response port
+  int pull_count[MESSAGES];     // PULLs of the message that left
   int restart_sent_at[MESSAGES];  // last cycle a restart of the message left, and its kind
   int restart_sent_kind[MESSAGES];
   int pull_free_at;             // first PULL to leave after the last hold of the responses
@@ -264,6 +265,7 @@ module tme_tb;
         ref_model.response(rsp_data);
         if (rsp_data[3:0] == 4'(KIND_PULL)) begin
           pull_sent_at[rsp_data[14:8]] = cyc;
+          pull_count[rsp_data[14:8]]++;
           if (cyc >= rsp_hold_until && pull_free_at < rsp_hold_until) pull_free_at = cyc;
           ref_model.pull_left(cyc);
         end

@@ -2978,8 +2978,8 @@
     // is younger, so the header lane does not wait for its pull and the decision comes 4 cycles after acceptance
     for (int count = 0; count < 8; count++) pulled_before_receive(count);
 
-    // TC-RS-18 to TC-RS-21: ACK order across messages, the window base past psn 255, and PULL order across the
-    // two lanes
+    // TC-RS-18 to TC-RS-22: ACK order across messages, the window base past psn 255, PULL order across the two
+    // lanes, and a held receive beside the header lane's PULL
     response_order_cases(0);
   endtask
 
@@ -4846,6 +4846,153 @@
       fail($sformatf("bench: %0d of %0d TC-RS-21 cases were reached", held_reached, expected));
   endtask
 
+  // TC-RS-22: the header lane never waits for good behind its PULL register (REQ-HI-02, REQ-MT-09). Message M is
+  // pulling and responses are held from before cycle c. From c, lates first packets of M again queue its PULL again
+  // (REQ-RS-04). A first packet H of a new message N of key K, in an empty bucket B, follows and is stored. The
+  // header after H loads the register with a PULL: a first packet of M again (forms a and d), or a first packet of a
+  // new key KQ whose receive Q waits behind the full bucket B2, so that Q pulls it at its store (form b); form c
+  // sends two first packets of M. A header O of bucket B follows them: psn 1 of a message not under way, dropped
+  // (forms a to c), or a first packet of another key of B, stored (form d). A receive R of K two cycles after O hits
+  // or meets H and is held by O (REQ-PI-01). Responses go 16 cycles after H. The case is reached when every header
+  // came as planned, O was decided, and M's PULLs, the register's PULL and R's PULL of N left, R's after O's
+  // decision.
+  localparam int LOCK_AGAIN = 0;
+  localparam int LOCK_STORE = 1;
+  localparam int LOCK_TWO = 2;
+  localparam int LOCK_STORED_O = 3;
+
+  int lock_reached;
+
+  task automatic lane_behind_held_pull(string name, int form, int lates);
+    key_t keys[PT_WAYS];
+    key_t m_key;
+    key_t k_key;
+    key_t q_key;
+    int m_msg;
+    int n_msg;
+    int o_msg;
+    int q_msg;
+    int b;
+    int b2;
+    int c;
+    int t_h;
+    int t_o;
+    int between;
+    int m_pulls;
+    packet_c h_pkt;
+    packet_c o_pkt;
+
+    // M PULLING, FULL BUCKET B2 WITH Q WAITING, EMPTY BUCKET B
+    m_key = stim.key_in_bucket(empty_bucket());
+    send_first(m_key, 0, m_msg);
+    drain();
+    stim.post(m_key, stim.random_addr());
+    drain();
+    if (ref_model.msgs[m_msg].state != ST_PULLING) fail($sformatf("bench: %s: M (message %0d) is not pulling", name, m_msg));
+    if (form == LOCK_STORE) begin
+      b2 = empty_bucket();
+      fill_bucket(b2, PT_WAYS, keys);
+      q_key = stim.key_in_bucket(b2);
+      stim.post(q_key, stim.random_addr());
+      drain();
+      if (waiting_in(b2) != 1) fail($sformatf("bench: %s: Q does not wait in bucket %0d", name, b2));
+    end
+    b = empty_bucket();
+    k_key = stim.key_in_bucket(b);
+
+    // LATE FIRST PACKETS, H, REGISTER'S HEADER, O, R
+    c = cyc + 16;
+    t_h = c + lates;
+    between = (form == LOCK_TWO) ? 2 : 1;
+    t_o = t_h + between + 1;
+    rsp_hold_until = t_h + 16;
+    for (int i = 0; i < lates; i++) stim.send(stim.make_header(m_msg, CLS_FIRST, 0, 32, 32, m_key), c + i, 1);
+    send_first(k_key, t_h, n_msg);
+    if (form == LOCK_STORE) send_first(q_key, t_h + 1, q_msg);
+    else for (int i = 1; i <= between; i++) stim.send(stim.make_header(m_msg, CLS_FIRST, 0, 32, 32, m_key), t_h + i, 1);
+    if (form == LOCK_STORED_O) send_first(stim.other_key(k_key), t_o, o_msg);
+    else begin
+      o_msg = stim.alloc_msg();
+      stim.send(stim.make_header(o_msg, CLS_CONT, 1, 32, 2 * PACKET_BYTES, stim.key_in_bucket(b)), t_o, 1);
+    end
+    stim.post(k_key, stim.random_addr(), t_o + 2, 1);
+    pull_count[m_msg] = 0;
+    pull_sent_at[n_msg] = -1;
+    if (form == LOCK_STORE) pull_sent_at[q_msg] = -1;
+    watch_header(n_msg, lates + 40, h_pkt);
+    watch_header(o_msg, lates + 40, o_pkt);
+
+    // EVERY HEADER DECIDED, EVERY PULL OUT
+    while (!o_pkt.decided && cyc < rsp_hold_until + 100) @(negedge core_clk);
+    if (!o_pkt.decided)
+      fail($sformatf("%s: REQ-HI-02: %s, accepted at cycle %0d, was not decided within 100 cycles of the responses' release at cycle %0d",
+                     name, o_pkt.text(), o_pkt.t_acc, rsp_hold_until));
+    m_pulls = lates + ((form == LOCK_STORE) ? 0 : between);
+    while ((pull_count[m_msg] < m_pulls || pull_sent_at[n_msg] < 0 || (form == LOCK_STORE && pull_sent_at[q_msg] < 0))
+           && cyc < rsp_hold_until + 200) @(negedge core_clk);
+    if (pull_count[m_msg] < m_pulls)
+      fail($sformatf("%s: REQ-RS-04: %0d of the %0d PULLs of message %0d left within 200 cycles of the responses' release",
+                     name, pull_count[m_msg], m_pulls, m_msg));
+    if (form == LOCK_STORE && pull_sent_at[q_msg] < 0)
+      fail($sformatf("%s: REQ-MT-06: Q's PULL of message %0d did not leave within 200 cycles of the responses' release",
+                     name, q_msg));
+    if (pull_sent_at[n_msg] < 0)
+      fail($sformatf("%s: REQ-MT-08: R's PULL of message %0d did not leave within 200 cycles of the responses' release",
+                     name, n_msg));
+    if (pull_sent_at[n_msg] <= o_pkt.t_dec)
+      fail($sformatf("%s: REQ-PI-01: R's PULL of message %0d left at cycle %0d, before %s was decided at cycle %0d",
+                     name, n_msg, pull_sent_at[n_msg], o_pkt.text(), o_pkt.t_dec));
+    drain();
+
+    // CASE REACHED
+    if (h_pkt.t_acc != t_h || o_pkt.t_acc != t_o || h_pkt.rule != "MT-03 miss, stored" ||
+        (form == LOCK_STORED_O ? o_pkt.rule != "MT-03 miss, stored" : !o_pkt.drop_seen))
+      fail($sformatf("bench: %s: %s or %s did not come as planned (%0d, %0d), or was not judged as planned (%s, %s)",
+                     name, h_pkt.text(), o_pkt.text(), t_h, t_o, h_pkt.rule, o_pkt.rule));
+    if (ref_model.msgs[n_msg].state != ST_PULLING)
+      fail($sformatf("bench: %s: R did not pull message %0d", name, n_msg));
+    if (form == LOCK_STORE && (ref_model.msgs[q_msg].state != ST_PULLING || waiting_in(b2) != 0))
+      fail($sformatf("bench: %s: Q did not pull message %0d at its store", name, q_msg));
+    if (ref_model.failed) return;
+    lock_reached++;
+    $display("CASE %s: H%s, O%s, responses from cycle %0d, %0d PULLs of M, PULL of N at cycle %0d", name,
+             decided_text(h_pkt), decided_text(o_pkt), rsp_hold_until, pull_count[m_msg], pull_sent_at[n_msg]);
+    check_counters({name, " after a held receive beside the header lane's PULL"});
+
+    // CLEAN-UP
+    finish_message(m_msg);
+    finish_message(n_msg);
+    if (form == LOCK_STORED_O) finish_message(o_msg);
+    if (form == LOCK_STORE) begin
+      finish_message(q_msg);
+      clear_bucket(b2);
+    end
+  endtask
+
+  // TC-RS-22 in forms (a) to (d) after 6 to 8 late first packets; +form=a to d and +lates=6 to 8 pick some of them.
+  // Form (c) stops at 7: with 8, a header of its run finds hdr_ready low (REQ-HI-01) and comes later than planned.
+  task automatic lock_cases();
+    string form_arg;
+    string form_name;
+    int lates_arg;
+    int expected;
+    if (!$value$plusargs("form=%s", form_arg)) form_arg = "";
+    if (!$value$plusargs("lates=%d", lates_arg)) lates_arg = 0;
+    expected = 0;
+    lock_reached = 0;
+    for (int form = LOCK_AGAIN; form <= LOCK_STORED_O; form++)
+      for (int lates = 6; lates <= 8; lates++) begin
+        form_name = form == LOCK_AGAIN ? "a" : form == LOCK_STORE ? "b" : form == LOCK_TWO ? "c" : "d";
+        if ((form_arg != "" && form_arg != form_name) || (lates_arg != 0 && lates_arg != lates)) continue;
+        if (form == LOCK_TWO && lates == 8) continue;
+        expected++;
+        lane_behind_held_pull($sformatf("TC-RS-22 (%s) lates=%0d", form_name, lates), form, lates);
+      end
+    $display("REACHED %0d of %0d TC-RS-22 cases", lock_reached, expected);
+    if (expected == 0 || lock_reached != expected)
+      fail($sformatf("bench: %0d of %0d TC-RS-22 cases were reached", lock_reached, expected));
+  endtask
+
   task automatic response_order_cases(int wanted);
     if (wanted == 0 || wanted == 18)
       foreach (ack_end_after[i]) ack_behind_full_queue(ack_end_after[i]);
@@ -4853,14 +5000,15 @@
       for (int offset = 5; offset <= 9; offset++) ack_behind_held_lane(offset);
     if (wanted == 0 || wanted == 20) window_past_last_psn();
     if (wanted == 0 || wanted == 21) held_lookup_cases();
+    if (wanted == 0 || wanted == 22) lock_cases();
   endtask
 
-  // TC-RS-18 to TC-RS-21 alone; +case=18, 19, 20 or 21 picks one
+  // TC-RS-18 to TC-RS-22 alone; +case=18 to 22 picks one
   task automatic test_responses();
     int wanted;
     set_seed(8'h3C);
     if (!$value$plusargs("case=%d", wanted)) wanted = 0;
-    if (wanted != 0 && (wanted < 18 || wanted > 21)) fail($sformatf("bench: no response case %0d", wanted));
+    if (wanted != 0 && (wanted < 18 || wanted > 22)) fail($sformatf("bench: no response case %0d", wanted));
     response_order_cases(wanted);
     wait_cycles(20);
     stim.send(stim.filler_header());
