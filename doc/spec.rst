@@ -607,14 +607,15 @@ scheduler.
        end (cycle T + 1 of REQ-RS-13) or its decision, taken as the
        header's acceptance + 4 also when the header lane holds the header
        (REQ-MT-09). The cause of a PULL is the receive's lookup
-       (acceptance + 3) or the store of the header it hits (the header's
-       acceptance + 4). For a receive that REQ-PI-01 holds, the cause of
-       its PULL, also when it meets a header accepted during the hold, is
-       its lookup: the cycle in which the hold ends (REQ-MT-08) + 3. PULLs
-       of receives that pull at once (REQ-MT-05, REQ-MT-06, REQ-MT-08)
-       leave in posting order. A PULL sent again
-       (REQ-RS-04) has its decision (acceptance + 4) as its cause, which is
-       a source of its own. Two responses of one kind whose causes are of
+       (acceptance + 3) or the store of the header it hits, and a PULL sent
+       again (REQ-RS-04) has its decision as its cause, which is a source of
+       its own. Such a store or decision is taken in the cycle in which it
+       is made: the header's acceptance + 4, or later while the header lane
+       holds the header (REQ-MT-09). For a receive that REQ-PI-01 holds, the
+       cause of its PULL, also when it meets a header accepted during the
+       hold, is its lookup: the cycle in which the hold ends (REQ-MT-08) + 3.
+       PULLs of receives that pull at once (REQ-MT-05, REQ-MT-06, REQ-MT-08)
+       leave in posting order. Two responses of one kind whose causes are of
        different sources and 8 cycles or less apart may leave in either
        order.
    * - REQ-RP-02
@@ -987,7 +988,10 @@ ignore writes. The map is in ``doc/interface.rst``.
        whose bucket has a way freed, or whose waiting receives left, by a
        header accepted before it is not counted when it finds room, also while
        that header still stands in the header lane (a full restart queue, or
-       pulled data ahead of it waiting for a pull). A receive that meets a
+       pulled data ahead of it waiting for a pull). A receive accepted before
+       a receive of its bucket admitted by a freed way is seen (REQ-MT-06)
+       may instead join it in the queue and count; it is then inserted from
+       the queue. A receive that meets a
        header (REQ-MT-08) and had no receive of its bucket waiting at its
        acceptance never enters the queue, even when its bucket is full, so it
        counts in ``PULLS`` alone, and the header it meets counts in
