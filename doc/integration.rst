@@ -10,12 +10,15 @@ The tables under ``doc/integration/`` are written by
 ``scripts/integration_tables.py`` from the final DEF, from ``make skew``'s
 clock tables and from the report of the whole sign-off of the same layout.
 The generator refuses a clock table or a report made from another DEF. The
-tables now are of layout ``layout_2_2b``, the release 2.2 layout, with its
+tables now are of layout ``layout_2_3``, the release 2.3 layout, with its
 spare islands and the ground straps of the register-file channels, and any
 figure in the text names its layout. The outline is 236.52 x 142.56 um, so
-every position on the east and north edges differs from 2.0. Pin order,
-edges and layers are those of 1.0, and every flop takes its clock from the
-tree.
+every position on the east and north edges differs from 2.0. Edges and
+layers are those of 1.0, and every flop takes its clock from the tree.
+Against ``layout_2_2b`` the pin placer moved the west edge's pins by up to
+0.24 um and the east edge's by up to 2.4 um, moved the scan pins 15.1 um
+west, and put ``fab_rst_n`` before ``core_rst_n`` on the south edge; the
+north edge and the clock pins are unchanged.
 
 Outline and pins
 ----------------
@@ -195,7 +198,7 @@ as ``func``. ``scan_en`` is a constant in both modes, so its own transitions
 are not timed and no capture mode is signed off. The tester changes it only
 while both clocks are stopped. The resets may stay asserted during shift,
 because the scan multiplexers override them. ``make netsim`` shifted all
-24 chains of layout ``layout_2_2b`` at 10 ns this way. In ``func``,
+24 chains of layout ``layout_2_3`` at 10 ns this way. In ``func``,
 ``scan_en`` must be 0.
 
 Port budgets
@@ -292,17 +295,18 @@ For a metal-only ECO the block carries 24 islands of spare cells, one at
 each point of a 6 x 4 grid over the core (``spare_columns``, ``spare_rows``
 and ``spare_island`` in ``flow/settings.tcl``). The grid points stand at the
 centres of equal parts of the core, 38.84 um apart in x and 34.56 um in y
-on layout ``layout_2_2b``. ``flow/4_spares.tcl`` adds the islands after global
+on layout ``layout_2_3``. ``flow/4_spares.tcl`` adds the islands after global
 placement, and the detailed placement legalises them with the other cells.
 Each island takes the spot nearest its grid point that keeps 2.16 um from
 every macro and from the register-file channels, so that the macros' pin
 channels and the mouths of those channels stay free for their wires. On layout
-``layout_2_2b`` two grid points fall on macros or their clearance, and
+``layout_2_3`` two grid points fall on macros or their clearance, and
 their islands stand beside them: ``x5_y0`` 20.9 um north of the staging
 column and ``x5_y3`` 11.1 um west of the resume pair. Every other island
 stands within 3.7 um of its grid point.
-``x0_y2``, ``x0_y3`` and ``x3_y3`` moved 2.7 to 3.0 um, and the other
-islands stand within 1.6 um of their grid points. The floorplan counts the islands'
+``x1_y2`` and ``x1_y3`` moved 3.7 um, ``x0_y2`` and ``x0_y3`` 2.7 um,
+``x2_y2`` and ``x2_y3`` 1.7 um, and the other islands stand within 1.6 um
+of their grid points. The floorplan counts the islands'
 area (91.0 um2 with the tie cells) in the 52% utilization, from the same
 plan.
 
@@ -398,7 +402,7 @@ Rules for a later ECO
 
 The block was built under the rules below, and an ECO on it must keep them.
 ``make checks`` runs the first five checks on ``build/tme/final.def``, and
-they passed on layout ``layout_2_2b``. The ECOs of 1.1 and 1.2 kept every
+they passed on layout ``layout_2_3``. The ECOs of 1.1 and 1.2 kept every
 rule below (their ``[frozen]`` tables at ``v1.1`` and ``v1.2``). IR is sign-off's own check
 (``signoff run signoff/tme.toml --only ir,power --out build/so_ir``, about
 30 minutes), fed at the landings that ``flow/power_sources.py`` lists in
@@ -448,7 +452,7 @@ Views
 ``build/tme/views`` and checks them, and ``make views_update`` copies the
 LEF and the Liberty models into ``views/``. Every view is found by query
 from the database, the DEF and ``flow/settings.tcl``, so a new outline
-needs no edit. The figures below are of layout ``layout_2_2b``.
+needs no edit. The figures below are of layout ``layout_2_3``.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +530,7 @@ reached. Nothing is drawn on M8 or M9.
 and site, every signal pin's shapes, layer and edge, the landings on M7
 only, OBS over at least 95% of the die on M1 to M6 and over none of the
 pins, the reserved tracks open, nothing above M7, and every M7 wire of the
-block (27,189 shapes) under OBS.
+block (25,161 shapes) under OBS.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -576,17 +580,17 @@ each corner (setup 1,226, hold 1,218, late and early clock-to-output
      - Port
      - Largest setup or hold difference
    * - SS
-     - +1.49 ps
-     - ``ahb_hrdata[22]``, late rise
-     - +0.37 ps, ``ahb_haddr[5]``
+     - +1.33 ps
+     - ``ahb_hrdata[29]``, late rise
+     - +0.36 ps, ``ahb_haddr[2]``
    * - TT
-     - +0.82 ps
-     - ``ahb_hrdata[22]``, late rise
-     - +0.36 ps, ``ahb_haddr[5]``
+     - +0.64 ps
+     - ``rsp_data[10]``, late fall
+     - +0.28 ps, ``ahb_haddr[2]``
    * - FF
-     - +0.66 ps
-     - ``ahb_hrdata[5]``, late rise
-     - +0.20 ps, ``ahb_haddr[4]``
+     - +0.52 ps
+     - ``hdr_dec_valid``, late fall
+     - +0.19 ps, ``ahb_haddr[3]``
 
 The kit's extraction rules hold one model, so the three SPEF files are
 the same extraction, with the via resistances of the kit's ``setRC.tcl``.

@@ -1,64 +1,133 @@
 Release notes
 =============
 
-Since release 2.2
------------------
+Release 2.3 of ``tme``
+----------------------
 
-The bench has four more tests in ``+test=overflow``, one for each mutant
-that survived the release's sign-off (``runs/2026-12-24_mutant_tests.rst``),
-and one more in ``+test=resets``. ``rtl/`` and the layout are unchanged.
+Release 2.3 mends a lock of the header lane (review row M-13,
+``runs/2026-12-26_lane_pull_lock.rst``). The mend is one term of
+``u_match``, and the block was laid out again from synthesis in the 2.2
+outline (die 236.52 x 142.56 um = 33,718.3 um2) at 51.81% starting
+utilization, within the locked goal of at most 33,790 um2. Its layout
+``layout_2_3`` (final DEF abbca85714f3) gave SIGNOFF PASS with 30 checks in
+its whole sign-off ``signoff_2_3``, with ``signoff/pending`` empty. The
+release tag is ``v2.3`` (commit in ``runs/releases.csv``).
 
-* TC-OV-46: a first packet standing in C3 while a held pull frees way 0 of
-  its bucket as the first packet ahead of it is stored. Sign-off's mutant
-  31 acts only in that cycle, which TC-OV-42 never reached.
-* TC-OV-47: a store pull from each of the eight places of the overflow
-  queue, with the pulled data one cycle behind. Mutant 26 was in the
-  compare of place 4 alone.
-* TC-OV-44 and TC-OV-45: the room hold beside a full overflow queue, for a
-  receive behind a new receive of its bucket that takes the last way, and
-  for receives of empty buckets in both skid entries (mutants 3 and 18).
-* TC-RG-10 in ``+test=resets``: the ACK hold of C3 after a core reset, in
-  two rounds. A fault that left the reset of ``c3_next_stamp_q`` out of
-  ``tme_resume`` passed every CI run; it fails this test at the response
-  port (REQ-RP-01, ``runs/2026-12-25_ack_stamp_reset.rst``).
+Function fixed
+~~~~~~~~~~~~~~
 
-Two rules of the specification are corrected to what the RTL of 2.2 does
-(``runs/2026-12-25_admission_window.rst``):
+* The header lane's PULL register no longer waits for a receive in P4 that
+  an older header of its bucket holds (REQ-PI-01). Such a receive, after
+  meeting a header at its store, had a cause earlier than the register's
+  PULL, and the older header waited in C3 for the register, so the lane
+  stopped for good: no header was decided, no response left, and the
+  header and post ports stayed not ready (M-13, TC-RS-22). By REQ-RP-01
+  the held receive's cause is the end of its hold, so its PULL may follow
+  the register's.
+
+Tests
+~~~~~
+
+* TC-RS-22 in ``+test=responses`` and ``+test=messages`` (so in sign-off's
+  bench): 11 cases in four forms. All 11 fail on the 2.2 RTL, one a run, at
+  3 and at 6 ways, and all pass on the 2.3 RTL.
+* Added since 2.2, one for each mutant that survived the 2.2 sign-off
+  (``runs/2026-12-24_mutant_tests.rst``): TC-OV-46 (a first packet in C3
+  while a held pull frees way 0 as the first packet ahead of it is
+  stored), TC-OV-47 (a store pull from each of the eight places of the
+  overflow queue), TC-OV-44 and TC-OV-45 (the room hold beside a full
+  overflow queue), all in ``+test=overflow``.
+* TC-RG-10 in ``+test=resets``: the ACK hold of C3 after a core reset. A
+  fault that left the reset of ``c3_next_stamp_q`` out of ``tme_resume``
+  passed every CI run before it (``runs/2026-12-25_ack_stamp_reset.rst``).
+* The model's test ``test_req_hi_02_lane_pull_beside_held_receive`` runs
+  the case of TC-RS-22 form (a).
+
+Specification
+~~~~~~~~~~~~~
+
+Rules corrected to what the RTL does, documents only:
 
 * REQ-MT-06: the window of a receive admitted by a freed way also moves
   with the bucket's header events on the cycles that follow, with other
   waiting receives of the bucket (up to 5 cycles), with lookups of older
-  waiting receives and with a standing post lane.
+  waiting receives and with a standing post lane
+  (``runs/2026-12-25_admission_window.rst``).
 * REQ-RP-01: the PULL of a receive that REQ-PI-01 holds has its lookup at
   the end of the hold as its cause, also when it meets a header accepted
-  during the hold.
+  during the hold. The store or decision that causes a PULL is taken in
+  the cycle in which it is made, which is later than the header's
+  acceptance + 4 while the header lane holds the header.
+* REQ-RG-06: a receive accepted before a receive of its bucket admitted by
+  a freed way is seen may join it in the queue and count in
+  ``POSTS_QUEUED``; it is then inserted from the queue.
 
-The whole sign-off ``signoff_2_2e`` (``make record`` on 656d384, with
-``build/`` empty) rebuilt ``layout_2_2b`` to the same final DEF and gave
-SIGNOFF PASS with 30 checks, 30 of 30 mutants of all and 20 of 20 of
-control caught; every other figure equals the release's. ``signoff_2_2d``
-(on 8e88e00, before TC-RG-10) gave the same. ``make model`` passed 45 of
-45 on 8523a69 (32 minutes), ``make regress`` 78 of 78 on 656d384, and ``make ways`` passed ``+test=tables`` and
-``+test=overflow`` at 4 and 6 ways on c0fb4b3. ``make refcheck`` ran in
-full on 11c1472 (bench of 8e88e00, 4 jobs, 19 builds in 69 minutes): the
-unmutated copy passed every run and each of the 18 mutations of the
-reference failed the bench, so it gave PASS.
+Results
+~~~~~~~
 
-Of the weaknesses of 2.2 below, the mutants are answered. The rest stand,
-and these are known:
+.. list-table::
+   :header-rows: 1
 
-* The bench's reference gives a receive that a hold for room keeps out of
-  the queue, and that a header meets on its way back in, a fixed store
-  cause for its PULL. A draft of TC-OV-44 failed on ``rtl/`` for that
-  reason alone. No committed run reaches the case.
+   * - Figure
+     - ``signoff_2_2e`` (2.2)
+     - ``signoff_2_3``
+   * - Setup, func SS
+     - +42.6 ps
+     - +56.4 ps (``dma_tready`` to ``u_ps_2`` read enable)
+   * - Hold, FF
+     - +13.0 ps
+     - +14.3 ps (``u_uxs.entry_rec_q`` into ``u_ux_way1`` write data)
+   * - IR drop VDD, VSS
+     - 1.09%, 1.19%
+     - 1.13% (7.93 mV), 1.19% (8.33 mV)
+   * - Power (TT, workload)
+     - 84.15 mW
+     - 84.17 mW
+   * - Cells after synthesis, placed
+     - 66,780, 79,137
+     - 66,792, 78,927
+   * - Coverage, lines and branches
+     - 99.29%, 99.40%
+     - 99.29%, 99.40%
+   * - Mutants, all and control
+     - 100%, 100%
+     - 100% (30 of 30), 100% (20 of 20)
+   * - Throughput, decision latency
+     - 230.42 Gb/s, 4 (at most 5)
+     - 230.42 Gb/s, 4 (at most 5)
+
+Known weaknesses of 2.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
 * The bench's reference and the model keep the admission window of 2.2
   (REQ-MT-06), so they would fail the RTL where a receive is seen later,
   as in the cases of ``runs/2026-12-25_admission_window.rst``. No
   committed run reaches them. The 7 cycles for an older receive of the
   bucket looked up first and the standing post lane rest on reading the
   RTL only, and lookups of older receives of other buckets have no figure.
-* ``make eco_cases`` and the ``make queue_trace`` targets were not run on
-  the 2.2 RTL.
+* The bench's reference gives a receive that a hold for room keeps out of
+  the queue, and that a header meets on its way back in, a fixed store
+  cause for its PULL. No committed run reaches the case.
+* The model takes a decision's acceptance + 4 as the cause of its PULL also
+  while the header lane holds the header; it has no header lane and no
+  ``rsp_ready``. The bench's reference gives such a PULL a cause range up
+  to the decision, as REQ-RP-01 states.
+* The case of REQ-RG-06 added in 2.3 (a receive that joins an admitted
+  receive not yet seen) and the PULL order of REQ-RP-01 for a header held
+  in the lane are stated from reading the RTL; no directed test here
+  reaches them.
+* The reasoning that no other wait between the repeated-PULL register, P4
+  and the header lane closes a cycle (the run record's table) is not
+  backed by a formal proof; TC-RS-22 covers the forms found.
+* TC-RS-22 form (c) runs after 6 and 7 late first packets only, since with
+  8 a header of its run finds ``hdr_ready`` low.
+* The hold margin at FF is 14.3 ps against the 10 ps bar.
+* ``+test=pull``, ``+test=store_pull`` and ``+test=room`` run in ``make
+  regress`` and ``make ways`` only, not in sign-off's bench.
+* ``make eco_cases`` and the ``make queue_trace`` targets run at ``v2.0``
+  and were not run on the 2.2 or 2.3 RTL. ``make model`` (Murphi) last
+  passed 45 of 45 on 8523a69, and ``make refcheck`` in full on 11c1472;
+  neither was run on the 2.3 RTL, whose change they do not model.
 
 Release 2.2 of ``tme``
 ----------------------

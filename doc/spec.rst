@@ -1113,7 +1113,7 @@ of the 2.1 RTL (every flop at its scan cell's area) and the planned spare
 cells, over the core less the macros, and is fixed at a core of 233.064 x
 138.24 um and a die of 236.52 x 142.56 um (``flow/settings.tcl``). A later
 RTL change is laid into this outline, and the floorplan reports the
-starting utilization that it gives (51.78% for ``layout_2_2b``). The top's
+starting utilization that it gives (51.81% for ``layout_2_3``). The top's
 power grid is drawn on M8 and M9 and is not the block's. The top's M8 straps
 run east to west; VDD straps are centred at y = 5.4 um + 21.6 um k and VSS
 straps at y = 16.2 um + 21.6 um k from the block's origin. The block's M6
@@ -1297,14 +1297,15 @@ for the resume unit and the decision logic. The floorplan stage computed the
 outline from the netlist it read until 2.0, and now takes the fixed outline
 below.
 
-For 2.2 (layout ``layout_2_2b``, with the spare islands) the core is
+For 2.3 (layout ``layout_2_3``, with the spare islands) the core is
 233.06 x 138.24 um and the die 236.52 x 142.56 um (33,718.3 um2), at 51.8%
-utilization at the floorplan with the planned spares counted (12,082.3 um2
-of scan-mapped cells and 91.0 um2 of spares) and 56.4% after routing. It
+utilization at the floorplan with the planned spares counted (12,089.2 um2
+of scan-mapped cells and 91.0 um2 of spares) and 56.6% after routing. It
 meets the specification's die goal of at most 33,790 um2. The core keeps
 the height of 1.0 and is 12.0 um wider, and the east column starts at
 x = 183.82 um. The paragraph below gives the 1.0 outline, from which the
-pin order, edges and layers come.
+edges and layers come, and the pin order but for the two resets, which
+``layout_2_3`` has in the other order.
 
 As built (RTL of commit 1e0eed2, layout ``margin_x_hold``, and its ECO layout ``eco_queue_hold``), the core is
 221.02 x 138.24 um, at 52.0% utilization at the floorplan and 57.0% after
@@ -1324,7 +1325,7 @@ Layout pictures
 .. image:: images/tme_units.png
    :width: 800
 
-Standard cells of layout ``layout_2_2b``, the release 2.2 layout, coloured
+Standard cells of layout ``layout_2_3``, the release 2.3 layout, coloured
 by unit, from its final DEF. A register or macro takes the unit of its
 name, and a logic cell the unit of the registers that read it, the nearest
 first. The cells that the flow adds after synthesis are grey, and the spare
@@ -1349,7 +1350,7 @@ first two posted ways.
      - .. image:: images/tme_congestion.png
           :width: 400
 
-The routed layout ``layout_2_2b`` beside its global-route congestion.
+The routed layout ``layout_2_3`` beside its global-route congestion.
 The map is drawn from the gcell grid that the router keeps in
 ``8_global_route.odb`` (``flow/congestion.tcl``, then
 ``flow/picture_map.py``). Each gcell shows the share of its tracks that

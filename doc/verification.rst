@@ -382,8 +382,8 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks rerun every bench run on the RTL. The
-figures below are those of ``signoff_2_2e`` (``make record`` on 656d384,
-the RTL of 7f61d7b).
+figures below are those of ``signoff_2_3`` (``make record`` on 6dfe30a,
+the RTL of a7fdd5a).
 
 .. list-table::
    :header-rows: 1

@@ -112,6 +112,16 @@ with the test, one case a run on the old RTL:
    * - mended
      - 11 in one run
      - ``REACHED 11 of 11 TC-RS-22 cases``, ``BENCH PASS``
+   * - 7f61d7b at 6 ways (bench and dut set as ``make ways`` sets them)
+     - 11, one a run
+     - 11 fail, the same message
+   * - mended at 6 ways
+     - 11 in one run; ``tables``, ``overflow``, ``messages``,
+       ``responses``
+     - ``REACHED 11 of 11``; each ``BENCH PASS``
+   * - mended, every run of ``make regress`` at seeds 1 to 6
+     - 78
+     - 78 of 78 pass
 
 On 7f61d7b, case (a) after 6 late first packets::
 
@@ -131,3 +141,9 @@ the outcome that the specification asks for. Its test
 (a) and checks every decision, O dropped, eight PULLs of M and R's PULL of
 N. The bench's reference already gives a header that the lane holds a PULL
 cause up to its decision, as REQ-RP-01 now states it.
+
+What was not run: the 4-way bench, ``make refcheck``, ``make model``
+(Murphi) and the ``queue_trace`` targets. The regression used
+``scripts/regress.py`` on a bench built with the flags of ``make regress``
+from the working tree of a7fdd5a, not the make target itself. The layout
+and sign-off of the mended RTL are in ``runs/2026-12-26_release_2_3.rst``.

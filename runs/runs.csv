@@ -89,3 +89,5 @@ signoff_2_2b,dabcfa5,signoff,42.6,0.0,13.0,0,0,13269,make record on dabcfa5 (lay
 signoff_2_2c,c0fb4b3,signoff,42.6,0.0,13.0,0,0,13269,make record on c0fb4b3 (layout_2_2b; bench with TC-OV-46 and TC-OV-47): SIGNOFF PASS with 30 passed; figures as signoff_2_2b; mutants 93.3% all (survivors 3 and 18) and 100% control; own checks pass
 signoff_2_2d,8e88e00,signoff,42.6,0.0,13.0,0,0,13269,make record on 8e88e00 (layout_2_2b; bench with TC-OV-44 to TC-OV-47): SIGNOFF PASS with 30 passed; figures as signoff_2_2b; mutants 100% all (30 of 30) and 100% control; coverage 99.29/99.40%; own checks pass
 signoff_2_2e,656d384,signoff,42.6,0.0,13.0,0,0,13269,make record on 656d384 with build/ empty (layout_2_2b rebuilt from synthesis to final DEF 4b6ef3446197; bench with TC-RG-10): SIGNOFF PASS with 30 passed; figures as signoff_2_2b; mutants 100% all (30 of 30) and 100% control; coverage 99.29/99.40%; own checks pass
+layout_2_3,6dfe30a,10_eco,53.5,0.0,17.2,0,0,13313,2.3 RTL (a7fdd5a) in the 2.2 outline: 51.81% starting utilization; routed core_clk WNS +53.5 ps; no ECO fix; final DEF abbca85714f3
+signoff_2_3,6dfe30a,signoff,56.4,0.0,14.3,0,0,13313,make record on 6dfe30a (layout_2_3; bench with TC-RS-22): SIGNOFF PASS with 30 passed; setup SS +56.4 ps; hold FF +14.3 ps; IR VDD 1.13% VSS 1.19%; 84.17 mW; coverage 99.29/99.40%; mutants 100% all (30 of 30) and 100% control; own checks pass

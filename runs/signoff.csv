@@ -2,19 +2,19 @@ name,figure,value
 tme,bench_decision_cycles,4
 tme,bench_headers_per_cycle,1
 tme,bench_payload_gbps,230.42
-tme,cell_area_um2,13269.3
+tme,cell_area_um2,13312.6
 tme,core_area_um2,32218.8
 tme,die_area_um2,33718.3
 tme,excepted_endpoints,2116
 tme,exceptions,22
-tme,hold_slack_ns,0.012985
+tme,hold_slack_ns,0.014253
 tme,max_delays_ns,1.111
 tme,period_ns,1.111
-tme,power_mw,84.1468
-tme,setup_slack_ns,0.042566
-tme,synth_cells,66780
-tme,timed_endpoints,82852
-tme,wire_length_um,703205
+tme,power_mw,84.1735
+tme,setup_slack_ns,0.056351
+tme,synth_cells,66792
+tme,timed_endpoints,82854
+tme,wire_length_um,703181
 tme-eco,bench_decision_cycles,4
 tme-eco,bench_headers_per_cycle,1
 tme-eco,bench_payload_gbps,230.42

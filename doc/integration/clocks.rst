@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4b6ef3446197), layout layout_2_2b; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 abbca85714f3), layout layout_2_3; build/tme/reports/clock_tree.rst and build/signoff/tme/report.json
 
-.. list-table:: Insertion delay by sink group, layout ``layout_2_2b``
+.. list-table:: Insertion delay by sink group, layout ``layout_2_3``
    :header-rows: 1
 
    * - Clock
@@ -15,73 +15,73 @@
      - 19,058
      - func, shift
      - slow
-     - 260.8 to 288.1
-     - 27.3
+     - 253.6 to 291.7
+     - 38.1
    * - ``core_clk``
      - registers
      - 19,058
      - func, shift
      - fast
-     - 126.1 to 147.3
-     - 21.2
+     - 124.6 to 146.6
+     - 22.0
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - slow
-     - 142.4 to 215.1
-     - 72.7
+     - 122.7 to 214.9
+     - 92.2
    * - ``core_clk``
      - clock gates
      - 863
      - func, shift
      - fast
-     - 73.6 to 111.4
-     - 37.8
+     - 62.4 to 111.0
+     - 48.6
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - slow
-     - 273.7 to 283.5
-     - 9.8
+     - 265.6 to 270.5
+     - 4.9
    * - ``core_clk``
      - macros
      - 17
      - func, shift
      - fast
-     - 138.1 to 146.0
-     - 7.9
+     - 136.9 to 141.2
+     - 4.3
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - slow
-     - 188.6 to 193.2
-     - 4.6
+     - 189.8 to 193.3
+     - 3.5
    * - ``fab_clk``
      - registers
      - 557
      - func, shift
      - fast
-     - 91.7 to 100.5
-     - 8.8
+     - 90.1 to 96.4
+     - 6.3
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - slow
-     - 64.1 to 64.1
+     - 67.2 to 67.2
      - 0.0
    * - ``fab_clk``
      - clock gates
      - 1
      - func, shift
      - fast
-     - 33.2 to 33.2
+     - 34.6 to 34.6
      - 0.0
 
-.. list-table:: Skew between launch and capture, layout ``layout_2_2b``
+.. list-table:: Skew between launch and capture, layout ``layout_2_3``
    :header-rows: 1
 
    * - Clock
@@ -93,29 +93,29 @@
    * - ``core_clk``
      - func, shift
      - slow
-     - 216.2 to 288.1
-     - 180.9
-     - 103.0
+     - 211.8 to 291.7
+     - 205.4
+     - 123.5
    * - ``core_clk``
      - func, shift
      - fast
-     - 126.1 to 174.8
-     - 121.3
-     - 60.1
+     - 124.6 to 171.9
+     - 131.5
+     - 67.8
    * - ``fab_clk``
      - func, shift
      - slow
-     - 156.1 to 193.2
-     - 200.5
-     - 100.6
+     - 157.6 to 193.2
+     - 199.1
+     - 98.0
    * - ``fab_clk``
      - func, shift
      - fast
-     - 91.7 to 114.8
-     - 150.2
-     - 57.5
+     - 90.0 to 111.2
+     - 146.1
+     - 53.3
 
-.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_2b``
+.. list-table:: Mean clock arrival at the registers, the port budgets' reference, layout ``layout_2_3``
    :header-rows: 1
 
    * - Clock
@@ -127,36 +127,36 @@
    * - ``core_clk``
      - func, shift
      - SS
-     - 247.2
-     - 14.4
+     - 246.2
+     - 20.2
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - TT
-     - 181.8
-     - 12.2
+     - 180.8
+     - 14.3
      - 55.6 (func), 500.0 (shift)
    * - ``core_clk``
      - func, shift
      - FF
-     - 145.4
-     - 11.4
+     - 144.6
+     - 11.1
      - 55.6 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - SS
-     - 174.1
-     - 3.8
+     - 175.5
+     - 1.7
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - TT
-     - 127.6
-     - 5.6
+     - 127.3
+     - 3.1
      - 125.0 (func), 500.0 (shift)
    * - ``fab_clk``
      - func, shift
      - FF
-     - 101.6
-     - 6.1
+     - 100.1
+     - 3.6
      - 125.0 (func), 500.0 (shift)

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4b6ef3446197), layout layout_2_2b
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 abbca85714f3), layout layout_2_3
 
-.. list-table:: Outline of layout ``layout_2_2b``
+.. list-table:: Outline of layout ``layout_2_3``
    :header-rows: 1
    :widths: 30 70
 
@@ -21,4 +21,4 @@
    * - Macros
      - 5 ``fakeram_256x128``, 6 ``fakeregfile_128x64``
    * - Standard cells by threshold
-     - 79,137 cells without fill and taps: RVT 92.2%, LVT 7.8%, SLVT 0.0%
+     - 78,927 cells without fill and taps: RVT 91.9%, LVT 8.1%, SLVT 0.0%

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4b6ef3446197), layout layout_2_2b
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 abbca85714f3), layout layout_2_3
 
-.. list-table:: Pins on the west edge of layout ``layout_2_2b``, by y from the origin
+.. list-table:: Pins on the west edge of layout ``layout_2_3``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -13,37 +13,37 @@
    * - ``pl_data[255:0]``
      - input
      - M4
-     - 7.932
-     - 20.172
+     - 8.172
+     - 20.412
      - 0.048
    * - ``pl_err``
      - input
      - M4
-     - 20.220
+     - 20.460
      -
      -
    * - ``pl_keep[31:0]``
      - input
      - M4
-     - 20.268
-     - 21.756
+     - 20.508
+     - 21.996
      - 0.048
    * - ``pl_last``
      - input
      - M4
-     - 21.804
+     - 22.044
      -
      -
    * - ``pl_ready``
      - output
      - M4
-     - 21.852
+     - 22.092
      -
      -
    * - ``pl_valid``
      - input
      - M4
-     - 21.900
+     - 22.140
      -
      -
    * - ``hdr_data[255:0]``
@@ -77,7 +77,7 @@
      -
      -
 
-.. list-table:: Pins on the north edge of layout ``layout_2_2b``, by x from the origin
+.. list-table:: Pins on the north edge of layout ``layout_2_3``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -106,7 +106,7 @@
      -
      -
 
-.. list-table:: Pins on the east edge of layout ``layout_2_2b``, by y from the origin
+.. list-table:: Pins on the east edge of layout ``layout_2_3``, by y from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -119,59 +119,59 @@
    * - ``dma_tdata[255:0]``
      - output
      - M4
-     - 40.092
-     - 52.332
+     - 39.228
+     - 51.468
      - 0.048
    * - ``dma_tkeep[31:0]``
      - output
      - M4
-     - 52.380
-     - 53.868
+     - 51.516
+     - 53.004
      - 0.048
    * - ``dma_tlast``
      - output
      - M4
-     - 53.916
+     - 53.052
      -
      -
    * - ``dma_tready``
      - input
      - M4
-     - 53.964
+     - 53.100
      -
      -
    * - ``dma_tuser[63:0]``
      - output
      - M4
-     - 54.012
-     - 57.036
+     - 53.148
+     - 56.172
      - 0.048
    * - ``dma_tvalid``
      - output
      - M4
-     - 57.084
+     - 56.220
      -
      -
    * - ``rsp_data[127:0]``
      - output
      - M4
-     - 89.004
-     - 95.100
+     - 86.604
+     - 92.700
      - 0.048
    * - ``rsp_ready``
      - input
      - M4
-     - 95.148
+     - 92.748
      -
      -
    * - ``rsp_valid``
      - output
      - M4
-     - 95.196
+     - 92.796
      -
      -
 
-.. list-table:: Pins on the south edge of layout ``layout_2_2b``, by x from the origin
+.. list-table:: Pins on the south edge of layout ``layout_2_3``, by x from the origin
    :header-rows: 1
    :widths: 30 12 10 16 16 16
 
@@ -241,13 +241,13 @@
      - 81.804
      -
      -
-   * - ``core_rst_n``
+   * - ``fab_rst_n``
      - input
      - M5
-     - 83.196
+     - 84.780
      -
      -
-   * - ``fab_rst_n``
+   * - ``core_rst_n``
      - input
      - M5
      - 84.828
@@ -268,18 +268,18 @@
    * - ``scan_en``
      - input
      - M5
-     - 136.092
+     - 120.972
      -
      -
    * - ``scan_in[23:0]``
      - input
      - M5
-     - 136.140
-     - 138.348
+     - 121.020
+     - 123.228
      - 0.096
    * - ``scan_out[23:0]``
      - output
      - M5
-     - 136.188
-     - 138.396
+     - 121.068
+     - 123.276
      - 0.096

@@ -1,6 +1,6 @@
-.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 4b6ef3446197), layout layout_2_2b
+.. Written by scripts/integration_tables.py from build/tme/final.def (sha256 abbca85714f3), layout layout_2_3
 
-.. list-table:: Supply straps and M7 landings of layout ``layout_2_2b``
+.. list-table:: Supply straps and M7 landings of layout ``layout_2_3``
    :header-rows: 1
 
    * - Net
