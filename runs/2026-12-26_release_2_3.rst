@@ -84,3 +84,27 @@ The own checks after it passed: ``make checks``, the views (Liberty within
 ``make skew``, ``make scan_links`` (worst scan input hold +17.6 ps) and
 ``make netsim`` (24 of 24 chains, 19,615 scan flops; resets clean on both
 netlists).
+
+Release run
+-----------
+
+The release commit is 4597299 (tag ``v2.3``, listed in
+``runs/releases.csv``). ``make release THREADS=8`` on a clean clone of it,
+with ``build/`` empty and the locked limits beside it, rebuilt the final
+DEF byte for byte and ran the whole sign-off with the release bars and the
+own checks, in 69 minutes (4,128 s), beside the CI run::
+
+    release: build/tme/final.def is the recorded layout (abbca85714f3)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 4 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tme: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal those of ``signoff_2_3``, and every own check after it
+passed.
+
+CI (``.ci/run``) on a clean clone of 4597299 with an empty home folder
+passed in 36.1 minutes beside the release run: sign-off checks 1,815 s
+(lock not applicable there; mutants 30 of 30 of all and 20 of 20 of
+control), model 1 s, flow 38 s, equivalence 35 s, early checks 231 s,
+floorplan check 43 s.
